@@ -195,12 +195,19 @@ the specification, section 10.3.
 3.2 Registers
 ^^^^^^^^^^^^^
 
-Every register is 16 bits wide. Bits not listed read as zero.
+Every register is 16 bits wide. Bits not listed read as zero and ignore
+writes, and addresses that are not listed read as zero and ignore writes.
+RO is read-only, RW read-write, W1C cleared by writing 1 to a bit and RC
+cleared by the read. A count is a 16-bit count that wraps, kept in the
+domain of its events and cleared by that domain's reset, unless the table
+says otherwise.
+
+The global registers follow.
 
 =======  ================  ====  =======  ====================================
 Address  Name              Type  Reset    Bits
 =======  ================  ====  =======  ====================================
-00       ID                RO    CF04     device identifier
+00       ID                RO    CF05     device identifier
 01       CONTROL           RW    0F42     1:0 modulation, 2 guard 64,
                                           6:4 early window E (writes above 4
                                           are held at 4), 11:8 branch enable
@@ -211,23 +218,102 @@ Address  Name              Type  Reset    Bits
 03       STATUS            RO             3:0 branch tracking, 7:4 branch in
                                           the last combined symbol, 11:8 DCO
                                           active, 12 PLL A lock, 13 PLL B lock
-04       ALARM             W1C   0000     3:0 capture FIFO fill alarm, 7:4
+04       IRQ_STATUS        W1C   0000     3:0 capture FIFO fill alarm, 7:4
                                           branch loss, 8 framer overflow,
-                                          9 combiner FIFO overflow
+                                          9 combiner FIFO overflow, 10
+                                          snapshot full, 11 empty frame sent
 05       SYMBOLS           RO             combined symbol counter
 06       SCALE             RO             soft-value scale of the last symbol
-08+b     BRANCH b          RO             1:0 lock state, 15:8 loss count
-0C+b     CAPTURE_FILL b    RO             capture FIFO fill level
-10+b     COMBINER_FILL b   RC             highest combiner FIFO fill level
-                                          since the last read
-14+b     FREQUENCY b       RO             NCO frequency word, bits 23:8
-18+b     GAIN b            RW    0020     5:0 manual gain code
+07       IRQ_MASK          RW    0000     11:0 enable of the IRQ_STATUS bit of
+                                          the same number. irq_n is low while
+                                          any enabled status bit is set.
+08       DROPS             RO    0000     mid-symbol branch drops (count)
+09       EMPTY_FRAMES      RO    0000     frames sent with no branch (count)
+0A       FRAMES            RO    0000     frames sent (count, transmitter)
+0B       FILL_WORDS        RO    0000     fill words sent inside frames
+                                          (count, transmitter)
+0C       OVERFLOWS         RO    0000     symbols lost to a framer overflow
+                                          (count)
+0D       TEST_PATTERN      RW    0000     11:0 word that every ADC in lane
+                                          check sends on both channels
+0E       LANE_CHECK        RW    0000     3:0 lane check of ADC b on
+10       SNAP_CONTROL      RW    0000     0 arm (reads 1 while armed or
+                                          filling), 1 trigger on branch loss,
+                                          7:4 branches whose loss triggers
+11       SNAP_STATUS       RO    0000     1:0 state (0 idle, 1 armed, 2
+                                          filling, 3 full), 7:4 branch whose
+                                          loss triggered the fill
+12       SNAP_TIME_LOW     RO    0000     timestamp of the first sample, 15:0
+13       SNAP_TIME_HIGH    RO    0000     timestamp of the first sample,
+                                          7:0 holding bits 23:16
+14       SNAP_ADDRESS      RW    0000     14:13 branch, 12:1 sample, 0 word
+                                          of the sample
+15       SNAP_DATA         RO             data window, see section 3.3
 =======  ================  ====  =======  ====================================
 
-RO is read-only, RW read-write, W1C cleared by writing 1 to a bit, RC
-cleared by the read. Addresses that are not listed read as zero and ignore
-writes.
+Each ADC a has eight lane registers at 20 + 8a, listed in the following
+table. The tap defaults are derived in the specification, section 12.3.
 
+=======  ================  ====  =======  ====================================
+Address  Name              Type  Reset    Bits
+=======  ================  ====  =======  ====================================
+20+8a    DELAY_01 a        RW    see      6:0 DELAYF tap of lane 0, 14:8 tap
+                                 12.3     of lane 1
+21+8a    DELAY_23 a        RW    see      6:0 DELAYF tap of lane 2, 14:8 tap
+                                 12.3     of lane 3
+22+8a    DELAY_FCO a       RW    see      6:0 DELAYF tap of FCO
+                                 12.3
+23+8a    FRAME_ERRORS a    RC    0000     FCO words that broke the frame
+                                          pattern since the last read
+24+8a    LANE_ERRORS a 0   RC    0000     words of lane 0 that differed from
+                                          TEST_PATTERN since the last read,
+                                          counted while LANE_CHECK a is on
+25+8a    LANE_ERRORS a 1   RC    0000     the same for lane 1
+26+8a    LANE_ERRORS a 2   RC    0000     the same for lane 2
+27+8a    LANE_ERRORS a 3   RC    0000     the same for lane 3
+=======  ================  ====  =======  ====================================
+
+Each branch b has sixteen registers at 40 + 16b, listed in the following
+table.
+
+=======  ================  ====  =======  ====================================
+Address  Name              Type  Reset    Bits
+=======  ================  ====  =======  ====================================
+40+16b   BRANCH b          RO    0000     1:0 lock state, 15:8 loss count
+                                          (saturates at 255, host domain)
+41+16b   RESTARTS b        RO    0000     returns to acquisition (count)
+42+16b   CAPTURE_FILL b    RO             capture FIFO fill level
+43+16b   COMBINER_FILL b   RC    0000     highest combiner FIFO fill level
+                                          since the last read
+44+16b   CARRIER_BINS b    RO    0000     carrier offset, whole bins, signed
+45+16b   CARRIER_FRAC b    RO    0000     carrier offset less CARRIER_BINS,
+                                          signed, in 2^-14 bin
+46+16b   SLIPS b           RO    0000     window slips (count)
+47+16b   PILOT_SNR b       RO    0000     9:0 pilot SNR estimate of the last
+                                          symbol in 0.25 dB
+48+16b   GAIN b            RW    0020     5:0 manual gain code
+49+16b   AGC b             RW    1E00     0 automatic gain, 15:8 target
+                                          level in 0.5 dB below full scale
+4A+16b   GAIN_CODE b       RO    0020     5:0 gain code in force
+4B+16b   IQ_CONTROL b      RW    0000     0 freeze the I/Q and DC terms,
+                                          1 hold the I/Q terms at zero
+4C+16b   IQ_GAIN b         RO    0000     I/Q gain term, signed, in 2^-16
+4D+16b   IQ_PHASE b        RO    0000     I/Q phase term, signed, in 2^-16
+4E+16b   DC_I b            RO    0000     DC estimate of I, signed, in 1/16
+                                          ADC LSB
+4F+16b   DC_Q b            RO    0000     DC estimate of Q, signed, in 1/16
+                                          ADC LSB
+=======  ================  ====  =======  ====================================
+
+3.3 Bursts and the snapshot window
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In a burst the register address steps by one after every word, except at
+SNAP_DATA, where it stays. Every read of SNAP_DATA returns the word that
+SNAP_ADDRESS points at and then steps SNAP_ADDRESS by one, so a burst from
+SNAP_DATA reads consecutive words of one branch's buffer. Word 0 of a sample
+holds the I code in bits 11:0 and the discontinuity flag in bit 15, and
+word 1 holds the Q code in bits 11:0.
 
 4. Concurrent requests
 ----------------------
