@@ -241,8 +241,8 @@ Address  Name              Type  Reset    Bits
                                           filling), 1 trigger on branch loss,
                                           7:4 branches whose loss triggers
 11       SNAP_STATUS       RO    0000     1:0 state (0 idle, 1 armed, 2
-                                          filling, 3 full), 7:4 branch whose
-                                          loss triggered the fill
+                                          filling, 3 full), 7:4 branches
+                                          whose loss triggered the fill
 12       SNAP_TIME_LOW     RO    0000     timestamp of the first sample, 15:0
 13       SNAP_TIME_HIGH    RO    0000     timestamp of the first sample,
                                           7:0 holding bits 23:16
@@ -311,9 +311,33 @@ Address  Name              Type  Reset    Bits
 In a burst the register address steps by one after every word, except at
 SNAP_DATA, where it stays. Every read of SNAP_DATA returns the word that
 SNAP_ADDRESS points at and then steps SNAP_ADDRESS by one, so a burst from
-SNAP_DATA reads consecutive words of one branch's buffer. Word 0 of a sample
-holds the I code in bits 11:0 and the discontinuity flag in bit 15, and
-word 1 holds the Q code in bits 11:0.
+SNAP_DATA reads consecutive words of one branch's buffer. SNAP_ADDRESS
+wraps from 7FFF hex to 0000 hex.
+
+A snapshot holds 4,096 consecutive clk_dp cycles of every branch. Sample n
+of every branch is the capture output of the cycle whose timestamp is
+SNAP_TIME + n, modulo 2^24, so the four branches can be compared sample for
+sample. A cycle in which the capture unit delivered no sample (a bubble or a
+loss) is kept with its valid bit clear. The two words of a sample are given
+in the following table, and every other bit reads as zero.
+
+=====  =====  ================================================================
+Word   Bits   Content
+=====  =====  ================================================================
+0      15     discontinuity flag of the sample
+0      14     valid, a sample was delivered in this cycle
+0      11:0   I code, 12-bit two's complement
+1      11:0   Q code, 12-bit two's complement
+=====  =====  ================================================================
+
+A write of SNAP_CONTROL with bit 0 set arms a fill. With bit 1 clear the
+fill takes the next 4,096 cycles. With bit 1 set the buffers run as a ring
+until a branch named in bits 7:4 leaves the track state, and then hold the
+4,096 cycles that end two cycles after that loss. All four branches stop in
+the same cycle. A write with bit 0 clear cancels the fill. SNAP_STATUS reads
+full and IRQ_STATUS bit 10 is set when the fill ends, and only then are
+SNAP_TIME and the buffers a snapshot. The fill is specified in the
+specification, section 4.4.
 
 4. Concurrent requests
 ----------------------
@@ -347,4 +371,35 @@ a RESET bit and a host reset    the host reset clears the RESET register, so
                                 the domain leaves reset with the host
 start records of two branches   the order is free, because the branch set is
 in one cycle                    decided from timestamps alone
+a SNAP_DATA read while the      the word as it stands, from the new fill or an
+snapshot is armed or filling    earlier one, and undefined if its entry is
+                                written in the same cycle
+an arm between two bursts that  the new fill starts at once, later words come
+read a full snapshot            from either fill, and SNAP_TIME and the
+                                sample order keep the old snapshot until the
+                                new one is full
+an arm while armed or filling   the fill starts again under the new settings,
+                                and the abandoned fill sets no IRQ_STATUS
+                                bit 10
+a SNAP_CONTROL write with bit   the fill stops and SNAP_STATUS reads idle, the
+0 clear                         buffers keep what was written
+losses of two branches of the   both bits are set in SNAP_STATUS 7:4
+mask in one cycle
+a loss during a fill armed      the loss is ignored
+with bit 1 clear
+a datapath reset during a fill  the fill is abandoned and SNAP_STATUS reads
+                                idle, and SNAP_TIME and the sample order keep
+                                the last full snapshot
+a datapath reset while a        SNAP_STATUS reads idle, and the snapshot still
+snapshot is full or being read  reads word for word from the first access
+                                after the reset
+a host reset during a fill      the fill goes on, SNAP_CONTROL bits 1 and 7:4
+                                and SNAP_ADDRESS read zero, and the end of the
+                                fill sets IRQ_STATUS bit 10
+a host reset while a snapshot   the burst is dropped, SNAP_ADDRESS reads zero,
+is full or being read           and the snapshot reads word for word from the
+                                first access after the reset, with no new
+                                IRQ_STATUS bit 10
+a burst from SNAP_DATA that     the word fetched after the last one is not
+ends                            taken, so SNAP_ADDRESS does not step for it
 ==============================  ==============================================

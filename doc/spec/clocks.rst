@@ -122,6 +122,8 @@ C7    clk_rx[b]            clk_ref              cdc_sync, DCO activity
 C8    clk_ref              every domain         reset_sync, domain resets
 C9    clk_tx               clk_tx_edge          inside ODDRX2F, related
                                                 clocks of PLL A
+C10   clk_dp               clk_host             snapshot block RAMs,
+                                                entries (section 4.4.5)
 ====  ===================  ===================  ===========================
 
 The Gray pointers of C1 to C3 change one bit per write or read, so a

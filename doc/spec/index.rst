@@ -16,6 +16,7 @@ Four-Antenna COFDM Demodulator Specification
    capture
    frontend
    timing
+   snapshot
    fft
    estimator
    combiner

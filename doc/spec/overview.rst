@@ -49,6 +49,8 @@ LVDS capture, crossing FIFO         4      clk_rx[b],       4.1
                                            clk_dp
 Front end (DC removal, derotation)  4      clk_dp           4.2
 Guard correlation, symbol timing    4      clk_dp           4.3
+Snapshot buffer                     4      clk_dp,          4.4
+                                           clk_host
 Streaming 1,024-point FFT           4      clk_dp           5
 Pilot channel estimation            4      clk_dp           6
 Combiner, phase correction,         1      clk_cmb          7

@@ -1,0 +1,337 @@
+..
+   ===========================================================================
+   snapshot.rst : snapshot buffer of the raw ADC samples
+   ===========================================================================
+
+4.4 Snapshot buffer
+===================
+
+The snapshot buffer lets the host read 4,096 consecutive raw samples of
+every branch, as they leave the capture FIFO and before DC removal. Each
+branch has its own buffer (``snapshot_buffer``), placed in the branch's
+region beside its capture unit. The buffer is a true dual-port RAM of 4,096
+entries, written from clk_dp through its first port and read in clk_host
+through its second, so a read never touches the datapath. One fill
+controller (``snapshot``) serves the four buffers. It holds the snapshot
+registers of the host port, takes the arm command into clk_dp and drives a
+common write enable and write address into every buffer, so the four
+buffers always hold the same clk_dp cycles and one timestamp describes
+them all.
+
+A buffer stores one entry in every clk_dp cycle of a fill, whether or not
+the capture unit delivers a sample in that cycle, and marks the entry with
+the sample's valid bit. Entry n of every branch therefore holds the cycle
+whose timestamp is SNAP_TIME + n, modulo 2^24. In normal running the capture
+reader delivers a sample in every cycle, so each entry holds a sample. A
+slower ADC clock leaves bubbles, and a capture loss or a branch reset leaves
+a run of entries without a sample. Keeping the cycles aligned in this way
+lets the host compare the antennas sample for sample even when one branch
+has bubbles that the others do not. The snapshot does not change the data
+path, and the bit-exact model has no part for it.
+
+4.4.1 Ports
+-----------
+
+The ports of ``snapshot_buffer`` are listed in the following table. The
+sample inputs are the capture outputs of its own branch (section 3.4).
+
+===============  =====  ===  ========  =======================================
+Port             Width  Dir  Clock     Function
+===============  =====  ===  ========  =======================================
+clk_dp           1      in   -         96 MHz datapath clock
+smp_valid        1      in   clk_dp    a sample is present this cycle
+smp_disc         1      in   clk_dp    discontinuity flag of the sample
+smp_i, smp_q     12     in   clk_dp    raw ADC codes
+write_enable     1      in   clk_dp    store this cycle's entry
+write_address    12     in   clk_dp    entry address of the store
+clk_host         1      in   -         48 MHz host clock
+read_address     12     in   clk_host  entry address of the read
+read_data        26     out  clk_host  entry at read_address, two cycles
+                                       later (section 4.4.2)
+===============  =====  ===  ========  =======================================
+
+The entry formed from the sample inputs of a cycle in which write_enable is
+high is stored at write_address. The value of read_address in clk_host cycle
+n selects the entry that read_data holds in cycle n + 2. The buffer has no
+reset and no other state than its RAM and pipeline registers.
+
+The ports of ``snapshot`` are listed in the following table. The host-side
+inputs form the snapshot bus of the register bus (section 10), which
+forwards every access to addresses 10 to 17 hex.
+
+=====================  ======  ===  ========  ================================
+Port                   Width   Dir  Clock     Function
+=====================  ======  ===  ========  ================================
+clk_dp                 1       in   -         96 MHz datapath clock
+rst_dp                 1       in   clk_dp    whole datapath reset
+time_now               24      in   clk_dp    timestamp counter (section 3.4)
+loss_event             4       in   clk_dp    branch b left track, a pulse
+buffer_write_enable    4       out  clk_dp    write_enable of buffer b
+buffer_write_address   4 x 12  out  clk_dp    write_address of buffer b
+clk_host               1       in   -         48 MHz host clock
+rst_host               1       in   clk_host  host domain reset
+snap_select            1       in   clk_host  bus address is 10 to 17 hex
+snap_address           3       in   clk_host  bus address bits 2:0
+snap_write             1       in   clk_host  write strobe, with
+                                              snap_write_data
+snap_write_data        16      in   clk_host  written word
+snap_taken             1       in   clk_host  a SNAP_DATA word was taken by
+                                              the host, so SNAP_ADDRESS steps
+snap_read_data         16      out  clk_host  register at snap_address
+snap_full_event        1       out  clk_host  one-cycle pulse when
+                                              SNAP_STATUS becomes full
+buffer_read_address    12      out  clk_host  read_address of every buffer
+buffer_read_data       4 x 26  in   clk_host  read_data of buffer b
+=====================  ======  ===  ========  ================================
+
+A write takes effect only when snap_select and snap_write are both high.
+snap_read_data depends only on snap_address and the unit's registers, so it
+holds the addressed register at any time. For offset 5 (SNAP_DATA) it holds
+the word at SNAP_ADDRESS from the fourth clk_host cycle after SNAP_ADDRESS or
+the read mapping of section 4.4.4 has changed. The SPI slave fetches a word
+at least 28 clk_host cycles after SNAP_ADDRESS can change, so it never sees
+a stale word. Offsets 6 and 7 read as zero.
+
+4.4.2 Entries and host words
+----------------------------
+
+An entry is 26 bits wide, in the format of the following table.
+
+=======  =====================================================================
+Bits     Content
+=======  =====================================================================
+25       valid, smp_valid of the cycle
+24       discontinuity flag, smp_disc and smp_valid of the cycle
+23:12    I code, smp_i of the cycle
+11:0     Q code, smp_q of the cycle
+=======  =====================================================================
+
+The codes of an entry without a sample are whatever the capture outputs
+held in that cycle and carry no meaning. The host reads each entry as two
+16-bit words through SNAP_DATA, in the format of the following table.
+
+=====  ========  =============================================================
+Word   Bits      Content
+=====  ========  =============================================================
+0      15        discontinuity flag
+0      14        a sample is present (valid)
+0      11:0      I code, 12-bit two's complement
+1      11:0      Q code, 12-bit two's complement
+=====  ========  =============================================================
+
+Every other bit reads as zero.
+
+4.4.3 Fill
+----------
+
+A write to SNAP_CONTROL with bit 0 set arms a fill with the trigger that
+bits 1 and 7:4 of the same word select, and a write with bit 0 clear
+cancels any fill and returns the state to idle. The command reaches clk_dp
+through a word crossing within 0.2 µs, and a new command always replaces
+the one before it. The states of the fill, as SNAP_STATUS bits 1:0 show
+them, are listed in the following table.
+
+=====  =======  ==============================================================
+Code   State    Meaning
+=====  =======  ==============================================================
+0      idle     no fill, nothing is written
+1      armed    an arm is on its way to clk_dp, or a loss-triggered fill is
+                writing its ring and waiting for a loss
+2      filling  the fill is writing and will end after a known number of
+                entries
+3      full     the fill has ended and the buffers hold a snapshot
+=====  =======  ==============================================================
+
+With bit 1 clear the fill starts at once. buffer_write_enable rises in the
+second clk_dp cycle after the command arrives, stays high for exactly 4,096
+cycles and falls, and the state is filling until the last write and full
+after it.
+
+With bit 1 set the fill writes the buffers as a ring from the second cycle
+after the command arrives, and the state is armed. A loss of a branch whose
+bit is set in SNAP_CONTROL bits 7:4 ends the fill. A loss is a pulse of
+that branch's loss_event (section 4.3.7), which is raised when the branch
+leaves the track state, so a branch that is not tracking cannot trigger. A
+loss_event counts from the cycle two before the first write of the fill.
+The last write of the fill is the one in the second cycle after the
+loss_event pulse, if that write is at least the fill's 4,096th, and
+otherwise the fill's 4,096th write, in which case the state is filling
+until then. The buffers therefore always hold the 4,096 cycles that end two
+cycles after the loss, or the first 4,096 cycles of the fill if the loss
+came earlier. SNAP_STATUS bits 7:4 show every branch of the mask whose
+loss_event was high in the triggering cycle. Losses after the trigger, and
+every loss during a fill with bit 1 clear, are ignored.
+
+All four buffers take part in every fill and stop in the same cycle,
+whichever branch triggered it, so the other branches hold the same cycles
+as the branch that was lost. Where the lost branch's capture stopped
+delivering samples, its last entries read without a sample.
+
+At the end of the fill the controller records the timestamp of its first
+entry and the address of that entry in the ring. The timestamp of entry 0
+is the value of time_now in the first cycle of the 4,096 in which
+buffer_write_enable was high, which is the timestamp that the branch gives
+the sample of that cycle. buffer_write_address advances by one, modulo
+4,096, after every cycle in which buffer_write_enable is high, and is the
+same for the four buffers. Its value is carried from fill to fill, and the
+ring position of entry 0 is the address that follows the last write. The
+status then reaches clk_host within 0.25 µs, SNAP_STATUS reads full, and
+snap_full_event pulses for one clk_host cycle.
+
+4.4.4 Reading
+-------------
+
+SNAP_ADDRESS selects branch b (bits 14:13), entry n (bits 12:1) and the word
+of the entry (bit 0). Every SNAP_DATA word that the host takes steps
+SNAP_ADDRESS by one, from 7FFF hex back to 0000 hex, so a burst of 8,192
+words from address 2000 hex x b reads the whole of branch b. A word that is
+fetched but not taken, at the end of a burst, does not step the address.
+
+The read mapping is held in clk_host. When the status of a full fill
+arrives, the controller takes the ring position of entry 0 and the
+timestamp of the fill, which SNAP_TIME_LOW and SNAP_TIME_HIGH then show.
+buffer_read_address is the ring position plus n, modulo 4,096, registered
+once, and the controller selects the branch and the word from
+buffer_read_data two cycles later and registers the word. The mapping and
+SNAP_TIME keep their values until the next full status arrives or the host
+domain is reset, so a snapshot can be read at any time, but it is complete
+only while SNAP_STATUS reads full. During a fill a read returns the word as
+it stands, from the new fill or an earlier one. A word read in the same
+cycle as its entry is written returns undefined data, as the block RAM
+gives for an address that both ports access at once.
+
+SNAP_CONTROL reads back bits 1 and 7:4 as last written. Its bit 0 reads 1
+while the state is armed or filling.
+
+4.4.5 Crossings
+---------------
+
+The crossings of the snapshot unit are listed in the following table. They
+belong to rows C4 and C5 of section 2.3, except S3, which is a crossing of
+its own.
+
+====  ================  ===============  =====================================
+No.   From, to          Cell             Content and bound
+====  ================  ===============  =====================================
+S1    clk_host, clk_dp  cdc_bus, 9 bits  command (valid, sequence, arm,
+                                         trigger on loss, branch mask),
+                                         within 0.2 µs
+S2    clk_dp, clk_host  cdc_bus,         status (synchronised, sequence,
+                        45 bits          state, trigger mask, ring position
+                                         of entry 0, timestamp), within
+                                         0.25 µs
+S3    clk_dp, clk_host  block RAM of     entries, written in clk_dp and read
+                        each buffer      in clk_host
+====  ================  ===============  =====================================
+
+Each SNAP_CONTROL write advances a 2-bit command sequence number in clk_host.
+clk_dp acts on a command word whose sequence differs from the last one it
+applied, and returns that sequence with its status. Until the status
+carries the sequence of the last write, clk_host shows the state as armed
+for an arm and idle for a cancel, so the arm bit reads 1 from the first
+read after the write. A full status is reported, and snap_full_event
+raised, only for the last command written.
+
+S3 needs no synchroniser, because a word belongs to a snapshot only once
+the full status of S2 has arrived, and the host learns of that through a
+SNAP_STATUS read or the interrupt, which takes a whole SPI transaction of at
+least 2 µs before its next SNAP_DATA fetch. nextpnr times the two ports of
+the block RAM in their own clocks, and no path runs through the array.
+
+4.4.6 Resets
+------------
+
+The unit has two resets, rst_dp for the fill controller and rst_host for
+the registers. The buffers and their RAM have no reset. The effect of each
+reset alone is listed in the following table.
+
+==============  ==============================================================
+Reset           Effect
+==============  ==============================================================
+rst_dp          The fill in progress is abandoned and the state reads idle
+                within 0.25 µs. Nothing is written while the reset lasts.
+                The read mapping and SNAP_TIME keep the last full snapshot,
+                so a snapshot that was full before the reset can still be
+                read word for word, although the timestamp counter has
+                restarted. After the reset clk_dp adopts the sequence of
+                the first command word it receives without acting on it, so
+                the last command is never replayed. An arm that reached
+                clk_dp before the reset is lost, and one written while the
+                reset lasts is applied after it.
+rst_branch[b]   The fill goes on. While capture b's reader is in reset its
+                entries read without a sample, and its first sample after
+                the reset carries the discontinuity flag.
+rst_rx[b]       The fill goes on, with the entries of branch b that the
+                capture loss leaves without a sample.
+rst_host        SNAP_CONTROL, SNAP_ADDRESS and the read mapping return to
+                zero, and a transaction in progress is dropped by the SPI
+                slave. The fill in clk_dp goes on. clk_host adopts the
+                sequence of the first status it receives without acting on
+                it, and takes the mapping and SNAP_TIME from it if the fill
+                is full, within 0.25 µs, well before the first SPI fetch
+                after the reset can happen. A fill that was already full
+                gives no snap_full_event, and a fill that ends after the
+                reset gives one.
+==============  ==============================================================
+
+Before clk_host has adopted a sequence it sends commands marked invalid,
+which clk_dp ignores. A SNAP_CONTROL write cannot fall in that window,
+because the first data bit of a write needs at least 24 SCLK periods (2 µs
+at 12 MHz).
+
+4.4.7 Resources
+---------------
+
+A buffer holds 4,096 entries of 26 bits, 106,496 bits, while one DP16KD
+holds 18,432 bits, so no fewer than six block RAMs can hold it. The
+configurations of DP16KD that give both ports their own clock are listed in
+the following table with the block RAMs that 4,096 entries of 26 bits need
+in each.
+
+====================  ================  =======================  ==========
+Configuration         Entries per RAM   RAMs for 26 bits         Block RAMs
+====================  ================  =======================  ==========
+16,384 x 1            16,384            26                       26
+8,192 x 2             8,192             13                       13
+4,096 x 4             4,096             7                        7
+2,048 x 9             2,048             3, twice in depth        6
+1,024 x 18            1,024             2, four times in depth   8
+512 x 36, one write   512               1, eight times in depth  8
+and one read port
+====================  ================  =======================  ==========
+
+The 2,048 x 9 configuration reaches the bound of six with one spare bit in
+27, which the valid bit of the entry takes, so storing it costs no RAM.
+Yosys infers this configuration from the buffer's memory, and each buffer
+uses six block RAMs, 24 in all, against the eight per branch (32 in all)
+of the unit estimate. The estimate is not used as a target. Besides the
+block RAMs, each buffer needs a 2:1 multiplexer of 26 bits after the two
+halves in depth, and the controller needs the command and status
+crossings, the fill state and the read path.
+
+4.4.8 Verification
+------------------
+
+The top-level scenarios named snapshot_* arm the snapshot in mid-traffic
+through the register bus and read the entries back over SPI. Every entry
+read is compared with the sample that the testbench recorded at the capture
+taps for the same branch and timestamp, and an entry without a sample must
+match a cycle in which the tap recorded none. The checks are listed in the
+following table.
+
+===============================  =============================================
+Check                            Rule
+===============================  =============================================
+fill at once                     first and last 64 entries of every branch
+                                 match the taps at SNAP_TIME + n
+alignment                        the four branches share SNAP_TIME, and entry
+                                 n of each holds the same cycle
+loss trigger                     SNAP_STATUS shows the lost branch, and the
+                                 last entries of that branch are the cycles
+                                 around its loss
+read after a host reset          a full snapshot reads correctly in the first
+                                 access after the reset
+read after a datapath reset      a full snapshot reads correctly in the first
+                                 access after the reset, with the state idle
+whole branch (outside CI)        all 4,096 entries of one branch match
+===============================  =============================================
