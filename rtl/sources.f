@@ -19,6 +19,8 @@ rtl/fft/fft1024.sv
 rtl/estimator/estimator_ram.sv
 rtl/estimator/estimator.sv
 rtl/branch/branch.sv
+rtl/snapshot/snapshot_buffer.sv
+rtl/snapshot/snapshot.sv
 rtl/combiner/combiner_skid.sv
 rtl/combiner/combiner_align.sv
 rtl/combiner/combiner_cordic.sv

@@ -212,6 +212,11 @@ module top (
     logic [3:0][23:0]  freq_word;
     logic [3:0]        loss_event;
 
+    logic [3:0]        snap_write_enable;
+    logic [3:0][11:0]  snap_write_pointer;
+    logic [11:0]       snap_read_pointer;
+    logic [3:0][25:0]  snap_entry;
+
     // Local reset copies
     // The capture's datapath side, the branch and the combiner's record FIFO
     // write side take copies of equal depth, so they leave reset in the same
@@ -280,6 +285,21 @@ module top (
             .lock_state   (lock_state[index]),
             .freq_word    (freq_word[index]),
             .loss_event   (loss_event[index])
+        );
+
+        // Inside the branch's block, so the floorplan keeps the buffer in
+        // the branch's region beside its capture unit
+        snapshot_buffer snapshot_buffer (
+            .clk_dp        (clk_dp),
+            .smp_valid     (smp_valid[index]),
+            .smp_disc      (smp_disc[index]),
+            .smp_i         (smp_i[index]),
+            .smp_q         (smp_q[index]),
+            .write_enable  (snap_write_enable[index]),
+            .write_address (snap_write_pointer[index]),
+            .clk_host      (clk_host),
+            .read_address  (snap_read_pointer),
+            .read_data     (snap_entry[index])
         );
     end
 
@@ -396,6 +416,23 @@ module top (
     logic spi_miso_oe;
     logic irq;
 
+    logic        snap_select;
+    logic [2:0]  snap_address;
+    logic        snap_write;
+    logic [15:0] snap_write_data;
+    logic        snap_taken;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] snap_read_data;
+    logic        snap_full_event;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Snapshot bus, idle until the register bus forwards it
+    assign snap_select     = 1'b0;
+    assign snap_address    = '0;
+    assign snap_write      = 1'b0;
+    assign snap_write_data = '0;
+    assign snap_taken      = 1'b0;
+
     host host (
         .clk_host            (clk_host),
         .rst_host            (rst_host),
@@ -433,6 +470,34 @@ module top (
         .ref_dco_active      (dco_active),
         .ref_pll_a_lock      (pll_a_locked),
         .ref_pll_b_lock      (pll_b_locked)
+    );
+
+    // ------------------------------------------------------------------------
+    // Snapshot controller
+    // ------------------------------------------------------------------------
+
+    logic rst_snapshot;
+
+    reset_pipe snapshot_pipe (.clk(clk_dp), .rst_in(rst_dp), .rst_out(rst_snapshot));
+
+    snapshot snapshot (
+        .clk_dp               (clk_dp),
+        .rst_dp               (rst_snapshot),
+        .time_now             (time_now),
+        .loss_event           (loss_event),
+        .buffer_write_enable  (snap_write_enable),
+        .buffer_write_address (snap_write_pointer),
+        .clk_host             (clk_host),
+        .rst_host             (rst_host),
+        .snap_select          (snap_select),
+        .snap_address         (snap_address),
+        .snap_write           (snap_write),
+        .snap_write_data      (snap_write_data),
+        .snap_taken           (snap_taken),
+        .snap_read_data       (snap_read_data),
+        .snap_full_event      (snap_full_event),
+        .buffer_read_address  (snap_read_pointer),
+        .buffer_read_data     (snap_entry)
     );
 
     assign spi_miso = spi_miso_oe ? spi_miso_data : 1'bz;
