@@ -165,6 +165,135 @@ def latency(frame, expected, times):
 
 
 # ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+
+SNAP_ENTRIES = 4096
+SNAP_LOSS_DELAY = 2
+
+
+def read_taps(path):
+    """Samples at a capture tap by timestamp. A datapath reset restarts the
+    timestamps, so the first line of each timestamp is kept."""
+    taps = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
+            taps.setdefault(int(fields[0], 16), tuple(int(f, 16) for f in fields[1:]))
+    return taps
+
+
+def read_table(path, width):
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != width:
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
+            rows.append(fields)
+    return rows
+
+
+def snapshot_fills(reads):
+    """(time, SNAP_STATUS, SNAP_TIME) of every full status read, one per fill."""
+    fills = []
+    for index, (time_ps, address, value) in enumerate(reads):
+        if address != 0x11 or value & 3 != 3 or index + 2 >= len(reads):
+            continue
+        low, high = reads[index + 1], reads[index + 2]
+        if low[1] != 0x12 or high[1] != 0x13:
+            continue
+        stamp = (high[2] & 0xFF) << 16 | low[2]
+        if not fills or fills[-1][2] != stamp:
+            fills.append((time_ps, value, stamp))
+    return fills
+
+
+def check_snapshot(items, run_dir, reads):
+    """Every entry read must be the capture tap's sample of its timestamp."""
+    problems = []
+    taps = [read_taps(f"{run_dir}/capture{b}.txt") for b in range(4)]
+    losses = [(int(t, 16), int(b)) for t, b in read_table(f"{run_dir}/loss.txt", 2)]
+    words = read_table(f"{run_dir}/snapshot.txt", 4)
+    fills = snapshot_fills(reads)
+    if len(fills) != len(items):
+        return [f"{len(fills)} full snapshots read, expected {len(items)}"]
+
+    # Pair the words of each entry under the fill read last before them
+    entries = [{} for _ in items]
+    tags = [{} for _ in items]
+    for position, (time_ps, address, value, tag) in enumerate(words):
+        time_ps, address, value = int(time_ps), int(address, 16), int(value, 16)
+        fill = max((n for n, f in enumerate(fills) if f[0] < time_ps), default=None)
+        if fill is None:
+            problems.append(f"snapshot word at {time_ps} ps read before any full status")
+            continue
+        key = (address >> 13, address >> 1 & 0xFFF)
+        entries[fill].setdefault(key, [None, None])[address & 1] = value
+        tags[fill][tag] = tags[fill].get(tag, 0) + 1
+
+    for n, item in enumerate(items):
+        status, stamp = fills[n][1], fills[n][2]
+        mismatches, absent, without = [], [], {b: 0 for b in range(4)}
+        for (branch, entry), (word0, word1) in sorted(entries[n].items()):
+            if word0 is None or word1 is None:
+                problems.append(f"snapshot {n}: branch {branch} entry {entry} read in half")
+                continue
+            stamp_n = (stamp + entry) % (1 << 24)
+            tap = taps[branch].get(stamp_n)
+            if word0 & 0x3000 or word1 & 0xF000:
+                mismatches.append((branch, entry))
+            elif word0 >> 14 & 1:
+                if tap != (word0 >> 15, word0 & 0xFFF, word1 & 0xFFF):
+                    mismatches.append((branch, entry))
+            else:
+                without[branch] += 1
+                if tap is not None or word0 >> 15:
+                    mismatches.append((branch, entry))
+        if mismatches:
+            problems.append(f"snapshot {n}: {len(mismatches)} entries differ from the capture taps, "
+                            f"first {mismatches[:3]}")
+
+        for first, count, *branches in item["entries"]:
+            for branch in (branches[0] if branches else range(4)):
+                absent += [(branch, e) for e in range(first, first + count) if (branch, e) not in entries[n]]
+        if absent:
+            problems.append(f"snapshot {n}: {len(absent)} entries not read, first {absent[:3]}")
+
+        for branch in item.get("samples_everywhere", []):
+            if without[branch]:
+                problems.append(f"snapshot {n}: branch {branch} has {without[branch]} entries without a sample")
+        for branch in item.get("samples_missing", []):
+            if not without[branch]:
+                problems.append(f"snapshot {n}: branch {branch} has a sample in every entry read")
+
+        if status >> 4 & 0xF != item.get("trigger", 0):
+            problems.append(f"snapshot {n}: SNAP_STATUS {status:04x}, trigger expected {item.get('trigger', 0):x}")
+
+        if "loss_branch" in item:
+            branch = item["loss_branch"]
+            last = (stamp + SNAP_ENTRIES - 1) % (1 << 24)
+            if not any(b == branch and (t + SNAP_LOSS_DELAY) % (1 << 24) == last for t, b in losses):
+                problems.append(f"snapshot {n}: last entry at {last:06x} is not {SNAP_LOSS_DELAY} cycles "
+                                f"after a loss of branch {branch}")
+            if without[branch] == 0:
+                problems.append(f"snapshot {n}: the entries read of branch {branch} show no loss")
+
+        for after in item.get("after_reset", []):
+            if tags[n].get(after["domain"], 0) != 2 * after["samples"]:
+                problems.append(f"snapshot {n}: {tags[n].get(after['domain'], 0) // 2} samples read after "
+                                f"the {after['domain']} reset, expected {after['samples']}")
+
+    if items and "final_state" in items[-1]:
+        status = last_read(reads, 0x11)
+        if status is None or status & 3 != items[-1]["final_state"]:
+            problems.append(f"last SNAP_STATUS read {status}, expected state {items[-1]['final_state']}")
+    return problems
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -320,6 +449,9 @@ def check(expected, run_dir, lead_ps, link_path):
                 problems.append(f"ALARM {alarm:04x} lacks bits {expect['alarm_set']:04x}")
             if alarm & expect.get("alarm_clear", 0):
                 problems.append(f"ALARM {alarm:04x} has bits of {expect['alarm_clear']:04x} set")
+
+    if "snapshot" in expect:
+        problems += check_snapshot(expect["snapshot"], run_dir, reads)
 
     if expect.get("report_fill"):
         fill = [last_read(reads, 0x10 + b) for b in range(4)]

@@ -29,6 +29,7 @@ module host_bfm (
     localparam int    OP_RESET       = 1;
     localparam int    OP_FORCE       = 2;
     localparam int    OP_FINAL       = 3;
+    localparam int    OP_SNAP        = 4;
 
     int     errors;
     int     registers_fd;
@@ -165,6 +166,73 @@ module host_bfm (
     endtask
 
     // ------------------------------------------------------------------------
+    // Snapshot reads
+    // ------------------------------------------------------------------------
+
+    localparam [6:0] ADDR_SNAP_STATUS  = 7'h11;
+    localparam [6:0] ADDR_SNAP_ADDRESS = 7'h14;
+    localparam [6:0] ADDR_SNAP_DATA    = 7'h15;
+    localparam int   SNAP_POLLS        = 100;
+
+    int          snapshot_fd;
+    logic [14:0] snap_pointer;
+
+    // SNAP_DATA burst, each word logged with the address it was read from and
+    // the reset it follows, if it is the first access after one
+    task automatic snap_burst(input int words, input string after);
+        logic        unused, miso_bit;
+        logic [15:0] word;
+        spi_begin();
+        spi_command(1'b1, ADDR_SNAP_DATA);
+        for (int k = 7; k >= 0; k--) spi_bit(1'b0, unused);
+        for (int w = 0; w < words; w++) begin
+            for (int k = 15; k >= 0; k--) begin
+                spi_bit(1'b0, miso_bit);
+                word[k] = miso_bit;
+            end
+            if (snapshot_fd != 0)
+                $fwrite(snapshot_fd, "%0d %04h %04h %s\n", longint'($realtime), snap_pointer, word, after);
+            snap_pointer = snap_pointer + 15'd1;
+        end
+        spi_end();
+    endtask
+
+    task automatic snap_point(input logic [14:0] address);
+        write_one(ADDR_SNAP_ADDRESS, {1'b0, address});
+        snap_pointer = address;
+    endtask
+
+    // Waits for the full state, then reads entries first to first + count - 1
+    // of every branch in the mask
+    task automatic snap_read(input int first, input int count, input logic [3:0] branches);
+        int polls;
+        polls = 0;
+        do begin
+            spi_read(ADDR_SNAP_STATUS, 3);
+            polls++;
+        end while (read_words[0][1:0] != 2'd3 && polls < SNAP_POLLS);
+        if (read_words[0][1:0] != 2'd3) begin
+            $display("TB ERROR host: snapshot not full after %0d polls, SNAP_STATUS %04h", polls, read_words[0]);
+            errors++;
+            return;
+        end
+        for (int b = 0; b < 4; b++)
+            if (branches[b]) begin
+                snap_point({2'(b), 12'(first), 1'b0});
+                snap_burst(2 * count, "-");
+            end
+    endtask
+
+    function automatic string domain_name(input int target, input bit forced);
+        if (forced && target >= 4) return "host";
+        if (target < 4)            return $sformatf("capture%0d", target);
+        if (target < 8)            return $sformatf("branch%0d", target - 4);
+        if (target == 8)           return "datapath";
+        if (target == 9)           return "combiner";
+        return "transmitter";
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Schedule
     // ------------------------------------------------------------------------
 
@@ -172,6 +240,8 @@ module host_bfm (
     real   op_time [MAX_OPS];
     real   op_a    [MAX_OPS];
     real   op_b    [MAX_OPS];
+    real   op_c    [MAX_OPS];
+    real   op_d    [MAX_OPS];
     int    ops;
 
     real         boot_ps;
@@ -203,17 +273,19 @@ module host_bfm (
             if (key == "boot") boot_ps = value[0];
             else if (key == "control") config_control = 16'(int'(value[0]));
             else if (key == "gain" && value[0] >= 0.0 && value[0] < 4.0) config_gain[int'(value[0])] = 16'(int'(value[1]));
-            else if (key == "write" || key == "reset" || key == "force" || key == "final") begin
+            else if (key == "write" || key == "reset" || key == "force" || key == "final" || key == "snap") begin
                 if (ops == MAX_OPS) begin
                     $display("TB ERROR host: more than %0d operations", MAX_OPS);
                     errors++;
                     break;
                 end
                 op_code[ops] = key == "write" ? OP_WRITE : key == "reset" ? OP_RESET
-                             : key == "force" ? OP_FORCE : OP_FINAL;
+                             : key == "force" ? OP_FORCE : key == "snap" ? OP_SNAP : OP_FINAL;
                 op_time[ops] = value[0];
                 op_a[ops]    = value[1];
                 op_b[ops]    = value[2];
+                op_c[ops]    = value[3];
+                op_d[ops]    = value[4];
                 ops++;
             end
         end
@@ -250,6 +322,12 @@ module host_bfm (
             $display("TB ERROR host: cannot write %s/registers.txt", out_dir);
             errors++;
         end
+        snapshot_fd = $fopen($sformatf("%s/snapshot.txt", out_dir), "w");
+        if (snapshot_fd == 0) begin
+            $display("TB ERROR host: cannot write %s/snapshot.txt", out_dir);
+            errors++;
+        end
+        snap_pointer = '0;
         read_schedule(config_path);
 
         // Boot: wait for the host port to answer
@@ -277,26 +355,36 @@ module host_bfm (
 
                 // Register reset: held from the end of the setting write to
                 // the end of the clearing write, then read back at once
+                // A snapshot read, when asked, is the first access instead
                 OP_RESET: begin
+                    if (op_c[n] > 0.0) snap_point(15'(int'(op_d[n])));
                     reset_value = reset_value | (16'd1 << int'(op_a[n]));
                     write_one(ADDR_RESET, reset_value);
                     #(op_b[n]);
                     reset_value = reset_value & ~(16'd1 << int'(op_a[n]));
                     write_one(ADDR_RESET, reset_value);
+                    if (op_c[n] > 0.0) snap_burst(2 * int'(op_c[n]), domain_name(int'(op_a[n]), 1'b0));
                     check_read(ADDR_CONTROL, control_value, "first access after reset");
                 end
 
                 // Forced reset: CS_N falls in the first cycle after release
                 OP_FORCE: begin
+                    if (op_c[n] > 0.0 && int'(op_a[n]) < 4) snap_point(15'(int'(op_d[n])));
                     if (int'(op_a[n]) < 4) force_capture[int'(op_a[n])] = 1'b1;
                     else force_host = 1'b1;
                     #(op_b[n]);
                     force_capture = '0;
                     force_host = 1'b0;
-                    if (int'(op_a[n]) >= 4) forget_config();
+                    if (int'(op_a[n]) >= 4) begin
+                        forget_config();
+                        snap_pointer = '0;
+                    end
+                    if (op_c[n] > 0.0) snap_burst(2 * int'(op_c[n]), domain_name(int'(op_a[n]), 1'b1));
                     check_read(ADDR_CONTROL, control_value, "first access after reset");
                     if (int'(op_a[n]) >= 4) apply_config();
                 end
+
+                OP_SNAP: snap_read(int'(op_a[n]), int'(op_b[n]), 4'(int'(op_c[n])));
 
                 OP_FINAL: begin
                     spi_read(7'h00, 7);
@@ -330,6 +418,7 @@ module host_bfm (
 
     final begin
         if (registers_fd != 0) $fclose(registers_fd);
+        if (snapshot_fd != 0) $fclose(snapshot_fd);
     end
 
 endmodule

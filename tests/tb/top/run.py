@@ -171,19 +171,33 @@ def write_config(expected, path, forced_resets=True):
     for write in expected["writes"]:
         operations.append((lead_ps + write["at_us"] * 1e6,
                            f"write {{:.3f}} {write['address']} {write['data']} 0 0"))
+
+    # Snapshot reads, and snapshot reads as the first access after a reset
+    first_reads = {}
+    for snapshot in expected["expect"].get("snapshot", []):
+        for first, count, *branches in snapshot["entries"]:
+            mask = sum(1 << b for b in (branches[0] if branches else range(4)))
+            operations.append((lead_ps + snapshot["read_us"] * 1e6, f"snap {{:.3f}} {first} {count} {mask} 0"))
+        for item in snapshot.get("after_reset", []):
+            address = item.get("branch", 0) << 13 | item.get("entry", 0) << 1
+            first_reads[item["domain"]] = f"{item['samples']} {address}"
+
     for reset in expected["resets"]:
         at_ps = lead_ps + reset["at_us"] * 1e6
         domain, length_ns = reset["domain"], reset["length_ns"]
+        first = first_reads.pop(domain, "0 0")
         if not forced_resets and (domain == "host" or length_ns < SHORTEST_REGISTER_RESET_NS):
             raise ValueError(f"reset of {domain} for {length_ns} ns needs a forced reset, which this build lacks")
         if domain == "host":
-            operations.append((at_ps, f"force {{:.3f}} {HOST_FORCE_TARGET} {length_ns * 1e3} 0 0"))
+            operations.append((at_ps, f"force {{:.3f}} {HOST_FORCE_TARGET} {length_ns * 1e3} {first}"))
         elif domain.startswith("capture") and length_ns < SHORTEST_REGISTER_RESET_NS:
-            operations.append((at_ps, f"force {{:.3f}} {RESET_BITS[domain]} {length_ns * 1e3} 0 0"))
+            operations.append((at_ps, f"force {{:.3f}} {RESET_BITS[domain]} {length_ns * 1e3} {first}"))
         elif domain in RESET_BITS and length_ns >= SHORTEST_REGISTER_RESET_NS:
-            operations.append((at_ps, f"reset {{:.3f}} {RESET_BITS[domain]} {length_ns * 1e3} 0 0"))
+            operations.append((at_ps, f"reset {{:.3f}} {RESET_BITS[domain]} {length_ns * 1e3} {first}"))
         else:
             raise ValueError(f"reset of {domain} for {length_ns} ns cannot be applied")
+    if first_reads:
+        raise ValueError(f"snapshot read after a reset of {', '.join(first_reads)}, which the scenario lacks")
 
     stimulus_ps = expected["samples"] * SAMPLE_PS
     final_ps = lead_ps + stimulus_ps + 2 * (1024 + max(expected["guards"])) * SAMPLE_PS + 2e6

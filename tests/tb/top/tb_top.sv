@@ -170,6 +170,23 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // Loss events, for the snapshot's loss trigger
+    // ------------------------------------------------------------------------
+
+    int loss_fd;
+
+    initial begin
+        string out_dir;
+        if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        loss_fd = $fopen($sformatf("%s/loss.txt", out_dir), "w");
+    end
+
+    always @(posedge dut.clk_dp)
+        for (int b = 0; b < 4; b++)
+            if (dut.loss_event[b] && loss_fd != 0)
+                $fwrite(loss_fd, "%06h %0d\n", dut.time_now, b);
+
+    // ------------------------------------------------------------------------
     // Settings seen by each timing unit
     // ------------------------------------------------------------------------
 
@@ -262,6 +279,11 @@ module tb_top;
             end
             else $fclose(settings_fd[b]);
         end
+        if (loss_fd == 0) begin
+            $display("TB ERROR loss.txt could not be written");
+            errors++;
+        end
+        else $fclose(loss_fd);
         $display("TB SUMMARY words=%0d captured=%0d,%0d,%0d,%0d emitted=%0d,%0d,%0d,%0d",
                  u_link.words, captured[0], captured[1], captured[2], captured[3],
                  g_adc[0].u_adc.emitted, g_adc[1].u_adc.emitted,
