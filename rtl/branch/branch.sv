@@ -19,6 +19,13 @@ module branch #(
     input  logic [2:0]  cfg_early,
     input  logic        cfg_enable,
     input  logic [5:0]  cfg_gain,
+    // Taken by the AGC and the I/Q correction, which are not built yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        cfg_agc_auto,
+    input  logic [7:0]  cfg_agc_target,
+    input  logic        cfg_iq_freeze,
+    input  logic        cfg_iq_zero,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic        rec_valid,
     output logic [71:0] rec_data,
@@ -28,10 +35,31 @@ module branch #(
     output logic        gain_strobe,
     output logic [1:0]  lock_state,
     output logic [23:0] freq_word,
-    output logic        loss_event
+    output logic        loss_event,
+    output logic [15:0] restart_count,
+    output logic [15:0] slip_count,
+    output logic [9:0]  pilot_snr,
+    output logic [15:0] iq_gain,
+    output logic [15:0] iq_phase,
+    output logic [15:0] dc_i,
+    output logic [15:0] dc_q
 );
 
     localparam int DEPTH = 4;
+
+    // -----------------------------------------------------------------------
+    // Branch status for the host
+    // -----------------------------------------------------------------------
+
+    // Held at zero until the I/Q correction, the pilot SNR estimate and the
+    // restart and slip counts are built
+    assign restart_count   = '0;
+    assign slip_count      = '0;
+    assign pilot_snr       = '0;
+    assign iq_gain         = '0;
+    assign iq_phase        = '0;
+    assign dc_i            = '0;
+    assign dc_q            = '0;
 
     // -----------------------------------------------------------------------
     // Front end

@@ -21,7 +21,9 @@ module framer (
     input  logic            clk_tx,
     input  logic            rst_tx,
     output logic [15:0]     link_data,
-    output logic [3:0]      link_frame
+    output logic [3:0]      link_frame,
+    output logic            frame_sent,
+    output logic            fill_sent
 );
 
     localparam logic [15:0] SYNC_HIGH       = 16'h1ACF;
@@ -614,6 +616,8 @@ module framer (
             crc           <= CRC_INIT;
             link_data     <= 16'h0000;
             link_frame    <= FRAME_FILL;
+            frame_sent    <= 1'b0;
+            fill_sent     <= 1'b0;
         end else begin
             tx_state      <= tx_state_next;
             second_word   <= second_word_next;
@@ -623,6 +627,8 @@ module framer (
             crc_data_term <= crc_step(32'd0, link_data);
             link_data     <= send_data;
             link_frame    <= send_frame;
+            frame_sent    <= tx_state == TX_CRC_LOW;
+            fill_sent     <= tx_state != TX_IDLE && send_frame == FRAME_FILL;
 
             if (tx_state == TX_IDLE)
                 crc <= CRC_INIT;

@@ -60,7 +60,9 @@ module framer_ooc (
         .clk_tx     (clk_tx),
         .rst_tx     (rst_tx),
         .link_data  (link_data),
-        .link_frame (link_frame)
+        .link_frame (link_frame),
+        .frame_sent (),
+        .fill_sent  ()
     );
 
     ECLKSYNCB u_edge_sync (

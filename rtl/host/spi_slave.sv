@@ -2,7 +2,9 @@
 // spi_slave.sv : oversampled mode 0 SPI slave with word bus
 // ============================================================================
 
-module spi_slave (
+module spi_slave #(
+    parameter logic [6:0] HOLD_ADDRESS = 7'h15
+) (
     input  logic        clk_host,
     input  logic        rst_host,
     input  logic        spi_sclk,
@@ -63,7 +65,11 @@ module spi_slave (
     logic [15:0] next_word;
     logic        last_bit;
 
-    assign active   = armed && !cs_n_sync;
+    // A burst stays on the data window, whose own address steps instead
+    logic [6:0] next_address;
+
+    assign next_address = (bus_address == HOLD_ADDRESS) ? bus_address : bus_address + 1'b1;
+    assign active       = armed && !cs_n_sync;
     assign last_bit = (phase == PHASE_DATA) ? (bit_count == 4'd15) : (bit_count == 4'd7);
 
     always_ff @(posedge clk_host) begin
@@ -146,7 +152,7 @@ module spi_slave (
 
             // Writes advance the address once the strobe has gone out
             if (bus_write)
-                bus_address <= bus_address + 1'b1;
+                bus_address <= next_address;
         end
     end
 
@@ -154,7 +160,7 @@ module spi_slave (
         spi_miso          <= next_word[15];
         shift_out         <= {next_word[14:0], 1'b0};
         bus_taken_address <= bus_address;
-        bus_address       <= bus_address + 1'b1;
+        bus_address       <= next_address;
     endtask
 
     // ------------------------------------------------------------------------

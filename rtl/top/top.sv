@@ -202,6 +202,10 @@ module top (
     logic [2:0]        cfg_early;
     logic [3:0]        cfg_enable;
     logic [3:0][5:0]   cfg_gain;
+    logic [3:0]        cfg_agc_auto;
+    logic [3:0][7:0]   cfg_agc_target;
+    logic [3:0]        cfg_iq_freeze;
+    logic [3:0]        cfg_iq_zero;
 
     logic [3:0]        rec_valid;
     logic [3:0][71:0]  rec_data;
@@ -211,6 +215,13 @@ module top (
     logic [3:0][1:0]   lock_state;
     logic [3:0][23:0]  freq_word;
     logic [3:0]        loss_event;
+    logic [3:0][15:0]  restart_count;
+    logic [3:0][15:0]  slip_count;
+    logic [3:0][9:0]   pilot_snr;
+    logic [3:0][15:0]  iq_gain;
+    logic [3:0][15:0]  iq_phase;
+    logic [3:0][15:0]  dc_i;
+    logic [3:0][15:0]  dc_q;
 
     // Local reset copies
     // The capture's datapath side, the branch and the combiner's record FIFO
@@ -272,6 +283,10 @@ module top (
             .cfg_early    (cfg_early),
             .cfg_enable   (cfg_enable[index]),
             .cfg_gain     (cfg_gain[index]),
+            .cfg_agc_auto   (cfg_agc_auto[index]),
+            .cfg_agc_target (cfg_agc_target[index]),
+            .cfg_iq_freeze  (cfg_iq_freeze[index]),
+            .cfg_iq_zero    (cfg_iq_zero[index]),
             .rec_valid    (rec_valid[index]),
             .rec_data     (rec_data[index]),
             .rec_full     (rec_full[index]),
@@ -279,7 +294,14 @@ module top (
             .gain_strobe  (branch_gain_strobe[index]),
             .lock_state   (lock_state[index]),
             .freq_word    (freq_word[index]),
-            .loss_event   (loss_event[index])
+            .loss_event   (loss_event[index]),
+            .restart_count (restart_count[index]),
+            .slip_count    (slip_count[index]),
+            .pilot_snr     (pilot_snr[index]),
+            .iq_gain       (iq_gain[index]),
+            .iq_phase      (iq_phase[index]),
+            .dc_i          (dc_i[index]),
+            .dc_q          (dc_q[index])
         );
     end
 
@@ -327,6 +349,8 @@ module top (
     logic             framer_overflow;
     logic [15:0]      link_data;
     logic [3:0]       link_frame;
+    logic             frame_sent;
+    logic             fill_sent;
 
     combiner combiner (
         .clk_dp          (clk_dp),
@@ -373,7 +397,9 @@ module top (
         .clk_tx     (clk_tx),
         .rst_tx     (rst_framer_tx),
         .link_data  (link_data),
-        .link_frame (link_frame)
+        .link_frame (link_frame),
+        .frame_sent (frame_sent),
+        .fill_sent  (fill_sent)
     );
 
     lvds_tx lvds_tx (
@@ -396,6 +422,33 @@ module top (
     logic spi_miso_oe;
     logic irq;
 
+    // Capture taps and eye-scan counts, held at their defaults until the
+    // captures take them
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0][4:0][6:0]  lane_delay;
+    logic [11:0]           test_pattern;
+    logic [3:0]            lane_check;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0][15:0]      frame_errors;
+    logic [3:0][3:0][15:0] lane_errors;
+
+    assign frame_errors = '0;
+    assign lane_errors  = '0;
+
+    // Snapshot bus, answered with zero until the snapshot unit is placed
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        snap_select;
+    logic [2:0]  snap_address;
+    logic        snap_write;
+    logic [15:0] snap_write_data;
+    logic        snap_taken;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0] snap_read_data;
+    logic        snap_full_event;
+
+    assign snap_read_data  = '0;
+    assign snap_full_event = 1'b0;
+
     host host (
         .clk_host            (clk_host),
         .rst_host            (rst_host),
@@ -416,6 +469,18 @@ module top (
         .dp_loss_event       (loss_event),
         .dp_fill_level       (fill_level),
         .dp_fill_alarm       (fill_alarm),
+        .dp_agc_auto         (cfg_agc_auto),
+        .dp_agc_target       (cfg_agc_target),
+        .dp_iq_freeze        (cfg_iq_freeze),
+        .dp_iq_zero          (cfg_iq_zero),
+        .dp_gain_code        (branch_gain),
+        .dp_restart_count    (restart_count),
+        .dp_slip_count       (slip_count),
+        .dp_pilot_snr        (pilot_snr),
+        .dp_iq_gain          (iq_gain),
+        .dp_iq_phase         (iq_phase),
+        .dp_dc_i             (dc_i),
+        .dp_dc_q             (dc_q),
         .clk_cmb             (clk_cmb),
         .rst_cmb             (rst_cmb),
         .cmb_mod             (cfg_mod),
@@ -425,9 +490,27 @@ module top (
         .cmb_hdr_count       (hdr_count),
         .cmb_hdr_mask        (hdr_mask),
         .cmb_hdr_scale       (hdr_scale),
+        .cmb_tlr_valid       (tlr_valid),
+        .cmb_tlr_drop        (tlr_drop),
         .cmb_fifo_peak       (fifo_peak),
         .cmb_fifo_overflow   (fifo_overflow),
         .cmb_framer_overflow (framer_overflow),
+        .clk_tx              (clk_tx),
+        .rst_tx              (rst_tx),
+        .tx_frame_sent       (frame_sent),
+        .tx_fill_sent        (fill_sent),
+        .lane_delay          (lane_delay),
+        .test_pattern        (test_pattern),
+        .lane_check          (lane_check),
+        .frame_errors        (frame_errors),
+        .lane_errors         (lane_errors),
+        .snap_select         (snap_select),
+        .snap_address        (snap_address),
+        .snap_write          (snap_write),
+        .snap_write_data     (snap_write_data),
+        .snap_taken          (snap_taken),
+        .snap_read_data      (snap_read_data),
+        .snap_full_event     (snap_full_event),
         .clk_ref             (clk_ref),
         .ref_reset_request   (reset_request),
         .ref_dco_active      (dco_active),

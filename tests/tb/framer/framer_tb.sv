@@ -29,6 +29,8 @@ module framer_tb;
     logic            overflow;
     logic [15:0]     link_data;
     logic [3:0]      link_frame;
+    logic            frame_sent;
+    logic            fill_sent;
 
     framer dut (.*);
 

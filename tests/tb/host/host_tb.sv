@@ -14,6 +14,7 @@ module host_tb;
     localparam int DP_HALF     = 5208;
     localparam int CMB_HALF    = 5952;
     localparam int REF_HALF    = 20833;
+    localparam int TX_HALF     = 3472;
 
     localparam int SCLK_IN     = 3000;
     localparam int MISO_OUT    = 10000;
@@ -27,11 +28,13 @@ module host_tb;
     logic clk_dp   = 1'b0;
     logic clk_cmb  = 1'b0;
     logic clk_ref  = 1'b0;
+    logic clk_tx   = 1'b0;
 
     always #(HOST_HALF)       clk_host = ~clk_host;
     always #(DP_HALF)         clk_dp   = ~clk_dp;
     always #(CMB_HALF)        clk_cmb  = ~clk_cmb;
     always #(REF_HALF)        clk_ref  = ~clk_ref;
+    always #(TX_HALF)         clk_tx   = ~clk_tx;
 
     // ------------------------------------------------------------------------
     // Device under test
@@ -70,6 +73,40 @@ module host_tb;
     logic            cmb_fifo_overflow = 1'b0;
     logic            cmb_framer_overflow = 1'b0;
 
+    logic [3:0]      dp_agc_auto;
+    logic [3:0][7:0] dp_agc_target;
+    logic [3:0]      dp_iq_freeze;
+    logic [3:0]      dp_iq_zero;
+    logic [3:0][5:0]  dp_gain_code     = {4{6'h20}};
+    logic [3:0][15:0] dp_restart_count = '0;
+    logic [3:0][15:0] dp_slip_count    = '0;
+    logic [3:0][9:0]  dp_pilot_snr     = '0;
+    logic [3:0][15:0] dp_iq_gain       = '0;
+    logic [3:0][15:0] dp_iq_phase      = '0;
+    logic [3:0][15:0] dp_dc_i          = '0;
+    logic [3:0][15:0] dp_dc_q          = '0;
+
+    logic            cmb_tlr_valid = 1'b0;
+    logic [3:0]      cmb_tlr_drop  = '0;
+
+    logic            rst_tx        = 1'b1;
+    logic            tx_frame_sent = 1'b0;
+    logic            tx_fill_sent  = 1'b0;
+
+    logic [3:0][4:0][6:0]  lane_delay;
+    logic [11:0]           test_pattern;
+    logic [3:0]            lane_check;
+    logic [3:0][15:0]      frame_errors = '0;
+    logic [3:0][3:0][15:0] lane_errors  = '0;
+
+    logic            snap_select;
+    logic [2:0]      snap_address;
+    logic            snap_write;
+    logic [15:0]     snap_write_data;
+    logic            snap_taken;
+    logic [15:0]     snap_read_data;
+    logic            snap_full_event = 1'b0;
+
     logic [10:0]     ref_reset_request;
     logic [3:0]      ref_dco_active = '0;
     logic            ref_pll_a_lock = 1'b0;
@@ -80,6 +117,31 @@ module host_tb;
     assign #(SCLK_IN) spi_mosi = mosi_host;
 
     host dut (.*);
+
+    // ------------------------------------------------------------------------
+    // Snapshot stand-in
+    // ------------------------------------------------------------------------
+    // Eight words that take every write, except SNAP_DATA, which reads a
+    // word counter that steps on every taken word.
+    logic [15:0] snap_words [8];
+    logic [15:0] snap_data_word = 16'h5000;
+    int          snap_taken_count = 0;
+
+    initial
+        for (int k = 0; k < 8; k++)
+            snap_words[k] = 16'h0000;
+
+    assign snap_read_data = !snap_select ? 16'hDEAD
+                          : (snap_address == 3'd5) ? snap_data_word : snap_words[snap_address];
+
+    always @(posedge clk_host) begin
+        if (snap_write && snap_address != 3'd5)
+            snap_words[snap_address] <= snap_write_data;
+        if (snap_taken) begin
+            snap_data_word <= snap_data_word + 1'b1;
+            snap_taken_count++;
+        end
+    end
 
     // MISO as the host sees it, after the assumed output and board delay
     logic miso_host;
@@ -204,24 +266,57 @@ module host_tb;
     // ------------------------------------------------------------------------
     // Register table
     // ------------------------------------------------------------------------
-    // Reset value and writable bits of every address, for status inputs at
-    // zero. RO, W1C and RC registers have no writable bits.
+    // Reset value and writable bits of every address outside the snapshot
+    // window, for status inputs at their initial values. RO, W1C and RC
+    // registers have no writable bits.
     function automatic logic [15:0] reset_value(input logic [6:0] address);
-        case (address)
-            7'h00:                      return 16'hCF04;
-            7'h01:                      return 16'h0F42;
-            7'h18, 7'h19, 7'h1A, 7'h1B: return 16'h0020;
-            default:                    return 16'h0000;
-        endcase
+        if (address == 7'h00)
+            return 16'hCF05;
+        if (address == 7'h01)
+            return 16'h0F42;
+        if (address[6] && (address[3:0] == 4'h8 || address[3:0] == 4'hA))
+            return 16'h0020;
+        if (address[6] && address[3:0] == 4'h9)
+            return 16'h1E00;
+        return 16'h0000;
     endfunction
 
     function automatic logic [15:0] writable(input logic [6:0] address);
         case (address)
-            7'h01:                      return 16'h0F77;
-            7'h02:                      return 16'h07FF;
-            7'h18, 7'h19, 7'h1A, 7'h1B: return 16'h003F;
-            default:                    return 16'h0000;
+            7'h01:        return 16'h0F77;
+            7'h02:        return 16'h07FF;
+            7'h07:        return 16'h0FFF;
+            7'h0D:        return 16'h0FFF;
+            7'h0E:        return 16'h000F;
+            default: begin
+                if (address[6:5] == 2'd1 && address[2:0] <= 3'd1)
+                    return 16'h7F7F;
+                if (address[6:5] == 2'd1 && address[2:0] == 3'd2)
+                    return 16'h007F;
+                if (address[6] && address[3:0] == 4'h8)
+                    return 16'h003F;
+                if (address[6] && address[3:0] == 4'h9)
+                    return 16'hFF01;
+                if (address[6] && address[3:0] == 4'hB)
+                    return 16'h0003;
+                return 16'h0000;
+            end
         endcase
+    endfunction
+
+    function automatic bit in_snapshot(input logic [6:0] address);
+        return address[6:3] == 4'b0010;
+    endfunction
+
+    // Carrier offset split, worked in reals apart from the design's method
+    function automatic logic [15:0] bins_of(input logic [23:0] word);
+        real offset;
+        offset = $signed(word) / 16384.0;
+        return 16'($rtoi($floor(offset + 0.5)));
+    endfunction
+
+    function automatic logic [15:0] frac_of(input logic [23:0] word);
+        return 16'($signed(word) - 16384 * $signed(bins_of(word)));
     endfunction
 
     // ------------------------------------------------------------------------
@@ -245,6 +340,39 @@ module host_tb;
         @(posedge clk_cmb);
         cmb_fifo_overflow   <= 1'b0;
         cmb_framer_overflow <= 1'b0;
+    endtask
+
+    task automatic cmb_header(input logic [15:0] count, input logic [3:0] mask,
+                              input logic [15:0] scale);
+        @(posedge clk_cmb);
+        cmb_hdr_valid <= 1'b1;
+        cmb_hdr_count <= count;
+        cmb_hdr_mask  <= mask;
+        cmb_hdr_scale <= scale;
+        @(posedge clk_cmb);
+        cmb_hdr_valid <= 1'b0;
+        cmb_hdr_count <= 16'h0000;
+        cmb_hdr_scale <= 16'h0000;
+    endtask
+
+    task automatic cmb_trailer(input logic [3:0] drop);
+        @(posedge clk_cmb);
+        cmb_tlr_valid <= 1'b1;
+        cmb_tlr_drop  <= drop;
+        @(posedge clk_cmb);
+        cmb_tlr_valid <= 1'b0;
+        cmb_tlr_drop  <= '0;
+    endtask
+
+    task automatic tx_pulses(input int frames_count, input int fills);
+        for (int n = 0; n < frames_count || n < fills; n++) begin
+            @(posedge clk_tx);
+            tx_frame_sent <= n < frames_count;
+            tx_fill_sent  <= n < fills;
+        end
+        @(posedge clk_tx);
+        tx_frame_sent <= 1'b0;
+        tx_fill_sent  <= 1'b0;
     endtask
 
     task automatic wait_host(input int cycles);
@@ -283,6 +411,25 @@ module host_tb;
         if (dut.bus_write)
             last_write = $realtime;
 
+    // An event placed in the cycle in which a write to IRQ_STATUS is applied
+    bit clash_armed = 1'b0;
+    bit clash_pulse = 1'b0;
+    bit clash_done  = 1'b0;
+
+    always @(posedge clk_host) begin
+        #1;
+        if (clash_pulse) begin
+            snap_full_event = 1'b0;
+            clash_pulse     = 1'b0;
+        end
+        if (clash_armed && dut.bus_write && dut.bus_address == 7'h04) begin
+            snap_full_event = 1'b1;
+            clash_armed     = 1'b0;
+            clash_pulse     = 1'b1;
+            clash_done      = 1'b1;
+        end
+    end
+
     // ========================================================================
     // Test sequence
     // ========================================================================
@@ -290,6 +437,8 @@ module host_tb;
     bit  ok;
     real latency_ns;
     string detail;
+    logic [15:0] status_word;
+    logic [23:0] freq_words [4];
 
     initial begin
         if (!$value$plusargs("break=%s", broken))
@@ -299,15 +448,18 @@ module host_tb;
         rst_host = 1'b0;
         rst_dp   = 1'b0;
         rst_cmb  = 1'b0;
+        rst_tx   = 1'b0;
         wait_host(20);
 
         // --------------------------------------------------------------------
-        // Reset values at 12 MHz and at 1 MHz
+        // Reset values, the whole map at 12 MHz and part of it at 1 MHz
         // --------------------------------------------------------------------
         for (int speed = 0; speed < 2; speed++) begin
             errors = 0;
             detail = "";
-            for (int address = 0; address < 32; address++) begin
+            for (int address = 0; address < (speed == 0 ? 128 : 32); address++) begin
+                if (in_snapshot(7'(address)))
+                    continue;
                 read_one(7'(address), value, speed == 0 ? FAST_HALF : SLOW_HALF);
                 if (value !== spoil("reset_value", reset_value(7'(address)))) begin
                     errors++;
@@ -320,13 +472,19 @@ module host_tb;
             verdict(speed == 0 ? "reset_values_12MHz" : "reset_values_1MHz", errors == 0, detail);
         end
 
+        // Configuration outputs hold the register reset values
+        ok = lane_delay == '0 && test_pattern == 12'd0 && lane_check == 4'd0
+          && dp_agc_auto == 4'd0 && dp_agc_target == {4{8'h1E}} && dp_iq_freeze == 4'd0
+          && dp_iq_zero == 4'd0 && dp_gain == {4{6'h20}} && 16'(dp_early) == spoil("outputs_reset", 16'd4);
+        verdict("outputs_at_reset", ok, "");
+
         // --------------------------------------------------------------------
         // Access types: every address written with ones, then zeros
         // --------------------------------------------------------------------
         errors = 0;
         detail = "";
-        for (int address = 0; address < 32; address++) begin
-            if (address == 7'h02 || address == 7'h04)
+        for (int address = 0; address < 128; address++) begin
+            if (address == 7'h02 || address == 7'h04 || in_snapshot(7'(address)))
                 continue;
             for (int pattern = 0; pattern < 2; pattern++) begin
                 logic [15:0] data;
@@ -345,8 +503,10 @@ module host_tb;
             end
         end
         write_one(7'h01, 16'h0F42);
-        for (int b = 0; b < 4; b++)
-            write_one(7'(7'h18 + b), 16'h0020);
+        for (int b = 0; b < 4; b++) begin
+            write_one(7'(7'h48 + 16 * b), 16'h0020);
+            write_one(7'(7'h49 + 16 * b), 16'h1E00);
+        end
         verdict("access_types", errors == 0, detail);
 
         // Early window values above 4 are held at 4
@@ -369,23 +529,38 @@ module host_tb;
         ok &= ref_reset_request == 11'd0;
         verdict("reset_requests", ok, $sformatf("%03h", ref_reset_request));
 
+        // Capture settings leave on their own ports
+        spi_write(7'h30, 3, {16'h1234, 16'h5607, 16'h0071, 16'd0});
+        write_one(7'h0D, 16'h0ABC);
+        write_one(7'h0E, 16'h0004);
+        ok = lane_delay[2][0] == 7'h34 && lane_delay[2][1] == 7'h12
+          && lane_delay[2][2] == 7'h07 && lane_delay[2][3] == 7'h56
+          && lane_delay[2][4] == 7'h71 && lane_delay[1] == '0 && lane_delay[3] == '0
+          && test_pattern == 12'hABC && 16'(lane_check) == spoil("capture_settings", 16'h0004);
+        spi_write(7'h30, 3, 64'd0);
+        write_one(7'h0D, 16'h0000);
+        write_one(7'h0E, 16'h0000);
+        verdict("capture_settings", ok, $sformatf("%h %h %h", lane_delay[2], test_pattern, lane_check));
+
         // --------------------------------------------------------------------
         // Burst write and read with address increment
         // --------------------------------------------------------------------
-        spi_write(7'h18, 4, {16'h0011, 16'h0022, 16'h0033, 16'h003F});
-        spi_read(7'h18, 4, words);
-        ok = words == {16'h0011, 16'h0022, 16'h0033, spoil("burst", 16'h003F)};
+        spi_write(7'h48, 4, {16'h0011, 16'h2201, 16'hFFFF, 16'h0003});
+        spi_read(7'h48, 4, words);
+        ok = words == {16'h0011, 16'h2201, 16'h0020, spoil("burst", 16'h0003)};
         verdict("burst_access", ok, $sformatf("%h", words));
 
         // --------------------------------------------------------------------
         // Configuration reaches clk_dp and clk_cmb
         // --------------------------------------------------------------------
-        spi_write(7'h18, 1, {16'h0015, 48'd0});
+        spi_write(7'h48, 1, {16'h0015, 48'd0});
         write_one(7'h01, 16'h0A23);
         config_written = last_write;
         wait_config(2'd3, 3'd2, 6'h15);
         ok = dp_arrival > 0 && cmb_arrival > 0
           && dp_guard64 == 1'b0 && dp_enable == 4'hA
+          && dp_agc_auto == 4'b0001 && dp_agc_target[0] == 8'h22 && dp_agc_target[1] == 8'h1E
+          && dp_iq_freeze == 4'b0001 && dp_iq_zero == 4'b0001
           && cmb_guard64 == 1'b0 && cmb_enable == spoil("config", 16'hA);
         latency_ns = ((dp_arrival > cmb_arrival ? dp_arrival : cmb_arrival) - config_written) / 1000.0;
         ok &= latency_ns < 1000.0;
@@ -397,7 +572,8 @@ module host_tb;
         @(posedge clk_dp);
         rst_dp <= 1'b1;
         repeat (8) @(posedge clk_dp);
-        ok = 16'(dp_early) == spoil("dp_reset", 16'd4) && dp_gain[0] == 6'h20;
+        ok = 16'(dp_early) == spoil("dp_reset", 16'd4) && dp_gain[0] == 6'h20
+          && dp_agc_target[0] == 8'h1E && dp_iq_zero == 4'd0;
         repeat (60) @(posedge clk_dp);
         rst_dp <= 1'b0;
         @(posedge clk_dp);
@@ -416,24 +592,30 @@ module host_tb;
         verdict("config_after_cmb_reset", ok, "");
 
         write_one(7'h01, 16'h0F42);
-        write_one(7'h18, 16'h0020);
+        spi_write(7'h48, 4, {16'h0020, 16'h1E00, 16'h0000, 16'h0000});
 
         // --------------------------------------------------------------------
         // Status registers from every domain
         // --------------------------------------------------------------------
+        freq_words[0] = 24'h0F0F0F;
+        freq_words[1] = 24'hFEDCBA;
+        freq_words[2] = 24'h002000;
+        freq_words[3] = 24'hA1B2C3;
         @(posedge clk_dp);
         dp_lock_state <= {2'd2, 2'd1, 2'd0, 2'd2};
-        dp_freq_word  <= {24'hA1B2C3, 24'h123456, 24'hFEDCBA, 24'h0F0F0F};
         dp_fill_level <= {10'd511, 10'd300, 10'd1, 10'd1023};
-        @(posedge clk_cmb);
-        cmb_hdr_valid <= 1'b1;
-        cmb_hdr_count <= 16'h1234;
-        cmb_hdr_scale <= 16'hBEEF;
-        cmb_hdr_mask  <= 4'h5;
-        @(posedge clk_cmb);
-        cmb_hdr_valid <= 1'b0;
-        cmb_hdr_count <= 16'h0000;
-        cmb_hdr_scale <= 16'h0000;
+        for (int b = 0; b < 4; b++) begin
+            dp_freq_word[b]     <= freq_words[b];
+            dp_gain_code[b]     <= 6'(6'h30 + b);
+            dp_restart_count[b] <= 16'(16'h1100 + b);
+            dp_slip_count[b]    <= 16'(16'h2200 + b);
+            dp_pilot_snr[b]     <= 10'(10'h300 + b);
+            dp_iq_gain[b]       <= 16'(16'h8400 + b);
+            dp_iq_phase[b]      <= 16'(16'h7500 + b);
+            dp_dc_i[b]          <= 16'(16'hF600 + b);
+            dp_dc_q[b]          <= 16'(16'h0700 + b);
+        end
+        cmb_header(16'h1234, 4'h5, 16'hBEEF);
         @(posedge clk_ref);
         ref_dco_active <= 4'b1011;
         ref_pll_a_lock <= 1'b1;
@@ -443,36 +625,84 @@ module host_tb;
         spi_read(7'h03, 4, words);
         ok = word_of(words, 0) == 16'h3B59 && word_of(words, 2) == 16'h1234
           && word_of(words, 3) == spoil("status", 16'hBEEF);
-        spi_read(7'h08, 4, words);
-        ok &= words == {16'h0002, 16'h0000, 16'h0001, 16'h0002};
-        spi_read(7'h0C, 4, words);
-        ok &= words == {16'd1023, 16'd1, 16'd300, 16'd511};
-        spi_read(7'h14, 4, words);
-        ok &= words == {16'h0F0F, 16'hFEDC, 16'h1234, 16'hA1B2};
-        verdict("status_registers", ok, $sformatf("%h", words));
+        detail = $sformatf("%h", words);
+        for (int b = 0; b < 4; b++) begin
+            logic [6:0] base;
+            base = 7'(7'h40 + 16 * b);
+            spi_read(base, 3, words);
+            ok &= words[63:16] == {16'(dp_lock_state[b]), 16'(16'h1100 + b), 16'(dp_fill_level[b])};
+            spi_read(base + 7'h4, 4, words);
+            ok &= words == {bins_of(freq_words[b]), frac_of(freq_words[b]),
+                            16'(16'h2200 + b), 16'(16'h0300 + b)};
+            if (words[63:32] != {bins_of(freq_words[b]), frac_of(freq_words[b])})
+                detail = $sformatf("%s carrier %0d %h", detail, b, words[63:32]);
+            read_one(base + 7'hA, value);
+            ok &= value == 16'(16'h0030 + b);
+            spi_read(base + 7'hC, 4, words);
+            ok &= words == {16'(16'h8400 + b), 16'(16'h7500 + b), 16'(16'hF600 + b), 16'(16'h0700 + b)};
+        end
+        verdict("status_registers", ok, detail);
+        $display("INFO carrier offsets %h %h %h %h as bins %h %h %h %h and fractions %h %h %h %h",
+                 freq_words[0], freq_words[1], freq_words[2], freq_words[3],
+                 bins_of(freq_words[0]), bins_of(freq_words[1]), bins_of(freq_words[2]), bins_of(freq_words[3]),
+                 frac_of(freq_words[0]), frac_of(freq_words[1]), frac_of(freq_words[2]), frac_of(freq_words[3]));
 
         // --------------------------------------------------------------------
-        // Alarms, interrupt and W1C
+        // Interrupt status, mask and W1C
         // --------------------------------------------------------------------
         ok = !irq;
         dp_pulse(1, 2);
         cmb_pulse(1'b1, 1'b1);
+        cmb_header(16'h1235, 4'h0, 16'h0000);
+        @(posedge clk_host);
+        snap_full_event <= 1'b1;
+        @(posedge clk_host);
+        snap_full_event <= 1'b0;
         wait_host(40);
         read_one(7'h04, value);
-        ok &= value == spoil("alarm", 16'h0324) && irq;
-        read_one(7'h09, value);
-        ok &= value == 16'h0100;
+        ok &= value == spoil("irq_status", 16'h0F24) && !irq;
+        detail = $sformatf("status %04h irq %b", value, irq);
+        read_one(7'h41 + 16, value);
         write_one(7'h04, 16'h0000);
         read_one(7'h04, value);
-        ok &= value == 16'h0324;
+        ok &= value == 16'h0F24;
         write_one(7'h04, 16'h0020);
         read_one(7'h04, value);
-        ok &= value == 16'h0304 && irq;
+        ok &= value == 16'h0F04 && !irq;
+        verdict("irq_status_w1c", ok, detail);
+
+        // The mask gates irq, and a masked bit stays in IRQ_STATUS
+        write_one(7'h07, 16'h0020);
+        wait_host(2);
+        ok = !irq;
+        write_one(7'h07, 16'h0800);
+        wait_host(2);
+        ok &= irq;
+        write_one(7'h04, 16'h0800);
+        wait_host(2);
+        ok &= !irq;
+        write_one(7'h07, 16'h0FFF);
+        wait_host(2);
+        ok &= irq;
         write_one(7'h04, 16'hFFFF);
         read_one(7'h04, value);
         wait_host(2);
-        ok &= value == 16'h0000 && !irq;
-        verdict("alarm_w1c_irq", ok, $sformatf("%04h irq %b", value, irq));
+        ok &= value == 16'h0000 && 16'(irq) == spoil("irq_mask", 16'd0);
+        verdict("irq_mask", ok, $sformatf("%04h irq %b", value, irq));
+
+        // An event in the cycle of a clearing write wins
+        @(posedge clk_host);
+        snap_full_event <= 1'b1;
+        @(posedge clk_host);
+        snap_full_event <= 1'b0;
+        wait_host(4);
+        clash_armed = 1'b1;
+        write_one(7'h04, 16'h0400);
+        read_one(7'h04, value);
+        ok = clash_done && value == spoil("event_wins", 16'h0400) && irq;
+        write_one(7'h04, 16'hFFFF);
+        write_one(7'h07, 16'h0000);
+        verdict("event_wins_over_clear", ok, $sformatf("%04h, clash %b", value, clash_done));
 
         // Loss count saturates at 255
         for (int n = 0; n < 260; n++) begin
@@ -480,10 +710,45 @@ module host_tb;
             repeat (40) @(posedge clk_dp);
         end
         wait_host(40);
-        read_one(7'h0B, value);
+        read_one(7'h70, value);
         ok = value == spoil("loss_count", 16'hFF02);
         write_one(7'h04, 16'hFFFF);
         verdict("loss_count_saturates", ok, $sformatf("%04h", value));
+
+        // --------------------------------------------------------------------
+        // Counts and the resets of their domains
+        // --------------------------------------------------------------------
+        cmb_trailer(4'b0101);
+        cmb_trailer(4'b1111);
+        cmb_trailer(4'b0000);
+        cmb_pulse(1'b0, 1'b1);
+        cmb_pulse(1'b0, 1'b1);
+        cmb_header(16'h1236, 4'h0, 16'h0000);
+        tx_pulses(5, 9);
+        wait_host(40);
+        spi_read(7'h08, 4, words);
+        read_one(7'h0C, value);
+        ok = words == {16'd6, 16'd2, 16'd5, 16'd9} && value == spoil("counts", 16'd3);
+        verdict("counts", ok, $sformatf("%h %04h", words, value));
+
+        @(posedge clk_cmb);
+        rst_cmb <= 1'b1;
+        repeat (60) @(posedge clk_cmb);
+        rst_cmb <= 1'b0;
+        wait_host(40);
+        spi_read(7'h08, 4, words);
+        read_one(7'h0C, value);
+        ok = words == {16'd0, 16'd0, 16'd5, 16'd9} && value == 16'd0;
+        @(posedge clk_tx);
+        rst_tx <= 1'b1;
+        repeat (60) @(posedge clk_tx);
+        rst_tx <= 1'b0;
+        tx_pulses(1, 0);
+        wait_host(40);
+        spi_read(7'h0A, 2, words);
+        ok &= words[63:32] == {16'd1, spoil("count_resets", 16'd0)};
+        write_one(7'h04, 16'hFFFF);
+        verdict("counts_cleared_by_own_reset", ok, $sformatf("%h", words));
 
         // --------------------------------------------------------------------
         // Combiner fill peaks, cleared by the read
@@ -493,18 +758,18 @@ module host_tb;
         repeat (40) @(posedge clk_cmb);
         cmb_fifo_peak[2] <= 7'd10;
         wait_host(40);
-        read_one(7'h12, value);
+        read_one(7'h63, value);
         ok = value == 16'd50;
-        read_one(7'h12, value);
+        read_one(7'h63, value);
         ok &= value == 16'd10;
         @(posedge clk_cmb);
         cmb_fifo_peak[2] <= 7'd90;
         @(posedge clk_cmb);
         cmb_fifo_peak[2] <= 7'd10;
         wait_host(40);
-        read_one(7'h12, value);
+        read_one(7'h63, value);
         ok &= value == spoil("rc", 16'd90);
-        read_one(7'h12, value);
+        read_one(7'h63, value);
         ok &= value == 16'd10;
         verdict("combiner_fill_rc", ok, $sformatf("%0d", value));
 
@@ -514,21 +779,84 @@ module host_tb;
         @(posedge clk_cmb);
         cmb_fifo_peak[0] <= 7'd0;
         wait_host(40);
-        read_one(7'h0F, value);
-        read_one(7'h10, value);
+        read_one(7'h42, value);
+        read_one(7'h43, value);
         ok = value == spoil("rc_neighbour", 16'd77);
         verdict("rc_untouched_by_neighbour", ok, $sformatf("%0d", value));
 
         // --------------------------------------------------------------------
+        // Eye-scan counts, cleared by the read through a base
+        // --------------------------------------------------------------------
+        frame_errors[1] = 16'd100;
+        lane_errors[1][2] = 16'hFFF0;
+        read_one(7'h2B, value);
+        ok = value == 16'd100;
+        read_one(7'h2B, value);
+        ok &= value == 16'd0;
+        frame_errors[1] = 16'd130;
+        read_one(7'h2B, value);
+        ok &= value == 16'd30;
+        read_one(7'h2E, value);
+        ok &= value == 16'hFFF0;
+        lane_errors[1][2] = 16'h0005;
+        read_one(7'h2E, value);
+        ok &= value == spoil("eye_rc", 16'h0015);
+        verdict("eye_counts_rc", ok, $sformatf("%04h", value));
+
+        // A burst that ends before an eye count leaves it, and an event that
+        // lands between the fetch and the taken bit is kept
+        lane_errors[3][0] = 16'd7;
+        lane_errors[3][1] = 16'd9;
+        lane_errors[3][2] = 16'd4;
+        spi_read(7'h3A, 2, words);
+        ok = words[63:32] == {16'd0, 16'd0};
+        fork
+            spi_read(7'h3C, 2, words);
+            begin
+                wait (dut.bus_fetch && dut.bus_address == 7'h3C);
+                @(posedge clk_host);
+                lane_errors[3][0] = 16'd8;
+            end
+        join
+        ok &= words[63:32] == {16'd7, 16'd9};
+        read_one(7'h3C, value);
+        ok &= value == 16'd1;
+        read_one(7'h3D, value);
+        ok &= value == 16'd0;
+        read_one(7'h3E, value);
+        ok &= value == spoil("eye_rc_burst", 16'd4);
+        verdict("eye_counts_rc_in_burst", ok, $sformatf("%h %04h", words, value));
+
+        // --------------------------------------------------------------------
+        // Snapshot window
+        // --------------------------------------------------------------------
+        spi_write(7'h10, 4, {16'h0031, 16'h0000, 16'h0000, 16'h4321});
+        ok = snap_words[0] == 16'h0031 && snap_words[4] == 16'h0000 && snap_words[3] == 16'h4321;
+        write_one(7'h14, 16'h2468);
+        ok &= snap_words[4] == 16'h2468;
+        snap_taken_count = 0;
+        spi_read(7'h13, 4, words);
+        ok &= words == {16'h4321, 16'h2468, snap_data_word - 16'd2, snap_data_word - 16'd1};
+        ok &= snap_taken_count == 2;
+        spi_read(7'h15, 4, words);
+        ok &= words == {snap_data_word - 16'd4, snap_data_word - 16'd3,
+                        snap_data_word - 16'd2, snap_data_word - 16'd1};
+        ok &= snap_taken_count == spoil("snapshot", 16'd6);
+        read_one(7'h16, value);
+        ok &= snap_taken_count == 6 && value == 16'h0000;
+        verdict("snapshot_window", ok, $sformatf("%h, %0d taken", words, snap_taken_count));
+
+        // --------------------------------------------------------------------
         // 12 MHz read with the worst synchroniser phase
         // --------------------------------------------------------------------
+        read_one(7'h03, status_word);
         setup_violations = 0;
         hold_violations  = 0;
         worst_setup      = 1.0e9;
         errors = 0;
         for (int n = 0; n < 8; n++) begin
             spi_read(7'h00, 4, words, broken == "timing" ? 3 * HOST_PERIOD / 2 : FAST_HALF, 1);
-            if (words != {16'hCF04, 16'h0F42, 16'h0000, 16'h3B59})
+            if (words != {16'hCF05, 16'h0F42, 16'h0000, status_word})
                 errors++;
         end
         ok = errors == 0 && setup_violations == 0 && hold_violations == 0;
@@ -542,7 +870,7 @@ module host_tb;
         errors = 0;
         for (int n = 0; n < 40; n++) begin
             spi_read(7'h00, 2, words);
-            if (words[63:32] != {spoil("random_phase", 16'hCF04), 16'h0F42})
+            if (words[63:32] != {spoil("random_phase", 16'hCF05), 16'h0F42})
                 errors++;
         end
         ok = errors == 0 && setup_violations == 0 && hold_violations == 0;
@@ -562,7 +890,7 @@ module host_tb;
         write_one(7'h01, 16'h0A21);
         stray_strobes = 0;
         fork
-            spi_write(7'h18, 1, {16'h0005, 48'd0}, SLOW_HALF);
+            spi_write(7'h48, 1, {16'h0005, 48'd0}, SLOW_HALF);
             begin
                 #(15000000);
                 @(posedge clk_host);
@@ -575,7 +903,7 @@ module host_tb;
             end
         join
         watch_strobes = 1'b0;
-        read_one(7'h18, value);
+        read_one(7'h48, value);
         ok &= stray_strobes == 0 && value == spoil("mid_transaction", 16'h0020);
         verdict("reset_in_mid_transaction", ok,
                 $sformatf("%0d strobes after the reset, GAIN0 %04h", stray_strobes, value));

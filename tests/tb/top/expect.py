@@ -314,15 +314,15 @@ def check(expected, run_dir, lead_ps, link_path):
     alarm = last_read(reads, 0x04)
     if "alarm_set" in expect or "alarm_clear" in expect:
         if alarm is None:
-            problems.append("ALARM was never read")
+            problems.append("IRQ_STATUS was never read")
         else:
             if alarm & expect.get("alarm_set", 0) != expect.get("alarm_set", 0):
-                problems.append(f"ALARM {alarm:04x} lacks bits {expect['alarm_set']:04x}")
+                problems.append(f"IRQ_STATUS {alarm:04x} lacks bits {expect['alarm_set']:04x}")
             if alarm & expect.get("alarm_clear", 0):
-                problems.append(f"ALARM {alarm:04x} has bits of {expect['alarm_clear']:04x} set")
+                problems.append(f"IRQ_STATUS {alarm:04x} has bits of {expect['alarm_clear']:04x} set")
 
     if expect.get("report_fill"):
-        fill = [last_read(reads, 0x10 + b) for b in range(4)]
+        fill = [last_read(reads, 0x43 + 16 * b) for b in range(4)]
         notes.append("combiner fill " + ",".join("?" if v is None else str(v) for v in fill))
 
     return problems, notes

@@ -16,14 +16,15 @@ module host_bfm (
 
     localparam real   HALF_SCLK_PS   = 0.5e12 / 12.0e6;
     localparam int    MAX_OPS        = 256;
-    localparam [15:0] ID_VALUE       = 16'hCF04;
+    localparam [15:0] ID_VALUE       = 16'hCF05;
     localparam [15:0] CONTROL_RESET  = 16'h0F42;
     localparam [15:0] GAIN_RESET     = 16'h0020;
 
     localparam [6:0]  ADDR_ID        = 7'h00;
     localparam [6:0]  ADDR_CONTROL   = 7'h01;
     localparam [6:0]  ADDR_RESET     = 7'h02;
-    localparam [6:0]  ADDR_GAIN      = 7'h18;
+    localparam [6:0]  ADDR_BRANCH    = 7'h40;
+    localparam [3:0]  OFFSET_GAIN    = 4'h8;
 
     localparam int    OP_WRITE       = 0;
     localparam int    OP_RESET       = 1;
@@ -32,7 +33,7 @@ module host_bfm (
 
     int     errors;
     int     registers_fd;
-    logic [15:0] read_words [32];
+    logic [15:0] read_words [128];
     logic [15:0] write_words [32];
 
     // Configuration asked for by the scenario
@@ -137,25 +138,24 @@ module host_bfm (
             if (control_value[6:4] > 3'd4) control_value[6:4] = 3'd4;
         end
         else if (address == ADDR_RESET) reset_value = data & 16'h07FF;
-        else if (address >= ADDR_GAIN && address < ADDR_GAIN + 4) gain_value[2'(address - ADDR_GAIN)] = data & 16'h003F;
+        else if (address[6] && address[3:0] == OFFSET_GAIN) gain_value[address[5:4]] = data & 16'h003F;
     endtask
+
+    function automatic logic [6:0] gain_address(input int branch);
+        return ADDR_BRANCH + 7'(16 * branch) + 7'(OFFSET_GAIN);
+    endfunction
 
     // Writes the scenario's configuration where it differs from reset
     task automatic apply_config();
-        bit gains_differ;
         if (config_control != CONTROL_RESET) begin
             write_one(ADDR_CONTROL, config_control);
             note_write(ADDR_CONTROL, config_control);
         end
-        gains_differ = 1'b0;
-        for (int b = 0; b < 4; b++) begin
-            write_words[b] = config_gain[b];
-            if (config_gain[b] != GAIN_RESET) gains_differ = 1'b1;
-        end
-        if (gains_differ) begin
-            spi_write(ADDR_GAIN, 4);
-            for (int b = 0; b < 4; b++) note_write(ADDR_GAIN + 7'(b), config_gain[b]);
-        end
+        for (int b = 0; b < 4; b++)
+            if (config_gain[b] != GAIN_RESET) begin
+                write_one(gain_address(b), config_gain[b]);
+                note_write(gain_address(b), config_gain[b]);
+            end
     endtask
 
     task automatic forget_config();
@@ -298,8 +298,9 @@ module host_bfm (
                     if (int'(op_a[n]) >= 4) apply_config();
                 end
 
+                // Final dump of the whole map
                 OP_FINAL: begin
-                    spi_read(7'h00, 7);
+                    spi_read(7'h00, 15);
                     if (read_words[0] !== ID_VALUE) begin
                         $display("TB ERROR host: final ID read %04h", read_words[0]);
                         errors++;
@@ -308,12 +309,15 @@ module host_bfm (
                         $display("TB ERROR host: final CONTROL read %04h, expected %04h", read_words[1], control_value);
                         errors++;
                     end
-                    spi_read(7'h08, 20);
-                    for (int b = 0; b < 4; b++)
-                        if (read_words[16 + b] !== gain_value[b]) begin
-                            $display("TB ERROR host: final GAIN %0d read %04h, expected %04h", b, read_words[16 + b], gain_value[b]);
+                    for (int b = 0; b < 4; b++) begin
+                        spi_read(ADDR_BRANCH + 7'(16 * b), 16);
+                        if (read_words[OFFSET_GAIN] !== gain_value[b]) begin
+                            $display("TB ERROR host: final GAIN %0d read %04h, expected %04h", b, read_words[OFFSET_GAIN], gain_value[b]);
                             errors++;
                         end
+                    end
+                    spi_read(7'h10, 6);
+                    spi_read(7'h20, 32);
                     finished = 1'b1;
                 end
 

@@ -150,7 +150,7 @@ def write_config(expected, path, forced_resets=True):
 
     # Lead-in of idle codes covers the board reset, the ID poll and the setup writes
     setup_us = 6.0 + (2.5 if control != CONTROL_RESET else 0.0) \
-        + (6.0 if any(g != GAIN_RESET for g in gains) else 0.0)
+        + 2.5 * sum(1 for g in gains if g != GAIN_RESET)
     lead_ps = round(setup_us * 1e6 / SAMPLE_PS) * SAMPLE_PS
 
     lines = [f"lead {lead_ps:.3f} 0 0 0 0", "boot 2000000 0 0 0 0", f"control {control} 0 0 0 0"]

@@ -104,7 +104,7 @@ lanes for the samples that start inside the pause, and those samples never
 leave the pins. A lane_error inverts the four lanes and the FCO of the
 samples that start inside it, which moves the frame pattern by three bits.
 
-The host first polls ID until it reads CF04 hex, then writes CONTROL and the
+The host first polls ID until it reads CF05 hex, then writes CONTROL and the
 GAIN registers where they differ from their reset values, and reads CONTROL
 back. A reset of a domain with a RESET register bit is held from the end of
 the write that sets the bit to the end of the write that clears it. A host
@@ -114,7 +114,8 @@ has no register bit and an SPI write lasts 2 µs. Every reset is followed at
 once by a read of CONTROL, which must return the value in force. After a
 forced reset CS_N falls in the same instant as the release, so the access
 arrives in the first host cycle after the reset. At the end the host reads
-addresses 00 to 06 and 08 to 1B, and checks ID, CONTROL and every GAIN.
+the whole register map (00 to 0E, the four branch blocks, 10 to 15 and 20 to
+3F) into registers.txt, and checks ID, CONTROL and every GAIN.
 
 ### 3.2 Files written
 
@@ -153,7 +154,7 @@ scenario leaves out is not checked.
 | outage | some transmitted symbol, from two before the event's symbol on, has no frame |
 | frames_after | at least this many frames start after this time |
 | continuous_from_us | from this time, frames follow one a symbol with consecutive counters |
-| alarm_set, alarm_clear | ALARM bits set and clear at the end |
+| alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
 
