@@ -173,16 +173,21 @@ SNAP_LOSS_DELAY = 2
 
 
 def read_taps(path):
-    """Samples at a capture tap by timestamp. A datapath reset restarts the
-    timestamps, so the first line of each timestamp is kept."""
-    taps = {}
+    """Samples at a capture tap by timestamp, one table per epoch. A datapath
+    reset restarts the timestamps, which starts a new epoch."""
+    epochs = [{}]
+    last = -1
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
             if len(fields) != 4:
                 raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
-            taps.setdefault(int(fields[0], 16), tuple(int(f, 16) for f in fields[1:]))
-    return taps
+            stamp = int(fields[0], 16)
+            if stamp < last:
+                epochs.append({})
+            epochs[-1][stamp] = tuple(int(f, 16) for f in fields[1:])
+            last = stamp
+    return epochs
 
 
 def read_table(path, width):
@@ -214,12 +219,15 @@ def snapshot_fills(reads):
 def check_snapshot(items, run_dir, reads):
     """Every entry read must be the capture tap's sample of its timestamp."""
     problems = []
-    taps = [read_taps(f"{run_dir}/capture{b}.txt") for b in range(4)]
+    epochs = [read_taps(f"{run_dir}/capture{b}.txt") for b in range(4)]
+    releases = [int(t) for (t,) in read_table(f"{run_dir}/epochs.txt", 1)]
     losses = [(int(t, 16), int(b)) for t, b in read_table(f"{run_dir}/loss.txt", 2)]
     words = read_table(f"{run_dir}/snapshot.txt", 4)
     fills = snapshot_fills(reads)
     if len(fills) != len(items):
         return [f"{len(fills)} full snapshots read, expected {len(items)}"]
+    if any(len(e) > len(releases) for e in epochs):
+        return [f"{len(releases)} datapath reset releases, but {[len(e) for e in epochs]} epochs at the taps"]
 
     # Pair the words of each entry under the fill read last before them
     entries = [{} for _ in items]
@@ -236,6 +244,11 @@ def check_snapshot(items, run_dir, reads):
 
     for n, item in enumerate(items):
         status, stamp = fills[n][1], fills[n][2]
+        epoch = sum(1 for t in releases if t < fills[n][0]) - 1
+        if any(epoch not in range(len(e)) for e in epochs):
+            problems.append(f"snapshot {n}: no capture taps in timestamp epoch {epoch}")
+            continue
+        taps = [e[epoch] for e in epochs]
         mismatches, absent, without = [], [], {b: 0 for b in range(4)}
         for (branch, entry), (word0, word1) in sorted(entries[n].items()):
             if word0 is None or word1 is None:

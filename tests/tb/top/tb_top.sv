@@ -170,21 +170,31 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
-    // Loss events, for the snapshot's loss trigger
+    // Loss events and timestamp restarts, for the snapshot checks
     // ------------------------------------------------------------------------
 
-    int loss_fd;
+    // A datapath reset restarts the timestamps, so each release is logged
+    // with its time, which tells the epochs of the capture taps apart
+    int   loss_fd;
+    int   epoch_fd;
+    logic rst_dp_seen;
 
     initial begin
         string out_dir;
         if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
-        loss_fd = $fopen($sformatf("%s/loss.txt", out_dir), "w");
+        loss_fd  = $fopen($sformatf("%s/loss.txt", out_dir), "w");
+        epoch_fd = $fopen($sformatf("%s/epochs.txt", out_dir), "w");
+        rst_dp_seen = 1'b0;
     end
 
-    always @(posedge dut.clk_dp)
+    always @(posedge dut.clk_dp) begin
         for (int b = 0; b < 4; b++)
             if (dut.loss_event[b] && loss_fd != 0)
                 $fwrite(loss_fd, "%06h %0d\n", dut.time_now, b);
+        if (rst_dp_seen && !dut.rst_dp && epoch_fd != 0)
+            $fwrite(epoch_fd, "%0d\n", longint'($realtime));
+        rst_dp_seen = dut.rst_dp;
+    end
 
     // ------------------------------------------------------------------------
     // Settings seen by each timing unit
@@ -279,11 +289,14 @@ module tb_top;
             end
             else $fclose(settings_fd[b]);
         end
-        if (loss_fd == 0) begin
-            $display("TB ERROR loss.txt could not be written");
+        if (loss_fd == 0 || epoch_fd == 0) begin
+            $display("TB ERROR loss.txt or epochs.txt could not be written");
             errors++;
         end
-        else $fclose(loss_fd);
+        else begin
+            $fclose(loss_fd);
+            $fclose(epoch_fd);
+        end
         $display("TB SUMMARY words=%0d captured=%0d,%0d,%0d,%0d emitted=%0d,%0d,%0d,%0d",
                  u_link.words, captured[0], captured[1], captured[2], captured[3],
                  g_adc[0].u_adc.emitted, g_adc[1].u_adc.emitted,
