@@ -99,4 +99,23 @@ R16  A branch that stops in mid-symbol stalls  major     A member whose head is 
      one.                                                dropped for a stall. The admission  testbench's stall, missing and restart
                                                          reference lapses when every member  scenarios.
                                                          has been reset.
+R28  A 0.5 % slow ADC clock gives a bubble     major     One entry per clk_dp cycle, with    Top-level scenario snapshot_branch
+     about every 200 cycles, at a different              a valid bit in the spare 27th bit   (outside CI, runs/snapshot-branch.md):
+     cycle in each branch. A buffer that                 of the 2,048 x 9 block RAMs, and    bubbles in every branch, every entry
+     stores each branch's next 4,096                     one write address for all four      read matches the capture taps at
+     samples then holds sample n of one                  buffers, so entry n of every        SNAP_TIME + n. snapshot_fill in CI
+     branch some cycles after sample n of                branch is the cycle SNAP_TIME + n.  checks the same with clean clocks.
+     another, and the one SNAP_TIME of the
+     register map cannot describe all four.
+R29  A loss-triggered ring that stops at the   minor     A loss before the ring has been     No test of the project shows it yet.
+     loss keeps, when the loss comes within              written once ends the fill at its   The rule is specified in section
+     4,096 cycles of the arm, entries of an              4,096th write, so the buffers       4.4.3.
+     earlier fill beside the new ones, and               always hold cycles of this fill
+     SNAP_TIME cannot say where they begin.              only.
+R30  The loss trigger follows loss_event,      minor     None. The trigger is the loss of    Section 4.4.3 states it. snapshot_fill
+     which a branch raises only when it                  IRQ_STATUS bits 7:4, so both name   triggers on a loss of a tracking
+     leaves the track state. A branch that               the same event. A capture fault of  branch.
+     cannot lock, for example one with an                an unlocked branch is seen by
+     intermittent lane fault, never                      filling at once and reading the
+     triggers a snapshot armed on its loss.              entries without a sample.
 ===  ========================================  ========  ==================================  ========================================

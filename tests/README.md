@@ -113,7 +113,11 @@ domain's reset net (rst_host, rst_rx[b]) instead, because the host domain
 has no register bit and an SPI write lasts 2 µs. Every reset is followed at
 once by a read of CONTROL, which must return the value in force. After a
 forced reset CS_N falls in the same instant as the release, so the access
-arrives in the first host cycle after the reset. At the end the host reads
+arrives in the first host cycle after the reset. A scenario with snapshot
+expectations can make a SNAP_DATA burst the first access after a reset
+instead, ahead of the CONTROL read, and its snapshot reads poll SNAP_STATUS
+until it reads full, then write SNAP_ADDRESS and read each range of entries
+in one SNAP_DATA burst per branch. At the end the host reads
 the whole register map (00 to 0E, the four branch blocks, 10 to 15 and 20 to
 3F) into registers.txt, and checks ID, CONTROL and every GAIN.
 
@@ -127,6 +131,9 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | capture<b>.txt | `T D III QQQ` | every sample at the capture taps, T the timestamp in hex |
 | adc<b>_times.txt | `INDEX TIME_PS` | the end of the last bit of every stimulus sample that left the pins |
 | registers.txt | `TIME_PS AA DDDD` | every register read, with the end time of its transaction |
+| snapshot.txt | `TIME_PS AAAA DDDD TAG` | every SNAP_DATA word, AAAA the SNAP_ADDRESS it was read from, TAG the reset it is the first access after, or - |
+| loss.txt | `T B` | every loss_event pulse of branch B, T the timestamp in hex |
+| epochs.txt | `TIME_PS` | every release of the datapath reset, which restarts the timestamps |
 | sim.log | | testbench errors, the final levels of gain_word, gain_strobe and irq_n, and the closing `TB DONE errors=N` line |
 
 The link decoder samples every bit half a bit time after the tx_clk edge
@@ -157,6 +164,7 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
+| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). Every frame that names a transmitted symbol is also
@@ -195,6 +203,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | ber_max | no hard-decision error asked of noise_offsets |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
+| snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 
 ## 4. Scenarios
 
@@ -235,6 +244,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
+| snapshot_fill | yes | a snapshot armed to trigger on a loss of branch 2 and its last 16 entries of every branch, a snapshot filled at once in mid-traffic with its first and last 64 entries of every branch, then a host reset and a datapath reset, each followed by a SNAP_DATA burst as the first access; about 1.7 ms of simulated time, most of it SPI reads |
+| snapshot_branch | no | every ADC and the camera 0.5 % slow, so every branch has bubbles, and all 4,096 entries of branch 1 with the first and last 64 of the others |
 
 ## 5. Checks not yet possible
 
