@@ -36,6 +36,12 @@ module snapshot_buffer (
     (* no_rw_check *)
     logic [25:0] memory [4096];
 
+    // Zero, as the block RAMs leave configuration, so that a read before the
+    // first fill gives zero rather than an unknown in a four-state run
+    initial
+        for (int index = 0; index < 4096; index++)
+            memory[index] = '0;
+
     always_ff @(posedge clk_dp) begin
         if (store)
             memory[store_address] <= store_entry;
