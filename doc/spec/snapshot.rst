@@ -53,7 +53,8 @@ read_data        26     out  clk_host  entry at read_address, two cycles
 The entry formed from the sample inputs of a cycle in which write_enable is
 high is stored at write_address. The value of read_address in clk_host cycle
 n selects the entry that read_data holds in cycle n + 2. The buffer has no
-reset and no other state than its RAM and pipeline registers.
+reset and no other state than its RAM and pipeline registers. The RAM holds
+zero after configuration, so a read before the first fill returns zero.
 
 The ports of ``snapshot`` are listed in the following table. The host-side
 inputs form the snapshot bus of the register bus (section 10), which
@@ -302,36 +303,56 @@ and one read port
 
 The 2,048 x 9 configuration reaches the bound of six with one spare bit in
 27, which the valid bit of the entry takes, so storing it costs no RAM.
-Yosys infers this configuration from the buffer's memory, and each buffer
-uses six block RAMs, 24 in all, against the eight per branch (32 in all)
-of the unit estimate. The estimate is not used as a target. Besides the
-block RAMs, each buffer needs a 2:1 multiplexer of 26 bits after the two
-halves in depth, and the controller needs the command and status
-crossings, the fill state and the read path.
+Yosys infers this configuration from the buffer's memory. Besides the block
+RAMs, each buffer needs a 2:1 multiplexer of 26 bits after the two halves
+in depth, and the controller needs the command and status crossings, the
+fill state and the read path.
+
+The whole-design synthesis (``make synth`` at commit 528d492) gives the
+figures of the following table, against the unit estimate of 300 LUTs and
+eight block RAMs per branch, which is not used as a target.
+
+=======================  =====  ====  ====  ================================
+Instance                 LUT4   FF    EBR   Note
+=======================  =====  ====  ====  ================================
+snapshot_buffer, each    29     66    6     four instances, in the branches
+snapshot                 299    324   0     crossings included
+Unit, four branches      415    588   24    estimate 1,200 LUTs, 32 RAMs
+=======================  =====  ====  ====  ================================
 
 4.4.8 Verification
 ------------------
 
-The top-level scenarios named snapshot_* arm the snapshot in mid-traffic
-through the register bus and read the entries back over SPI. Every entry
-read is compared with the sample that the testbench recorded at the capture
-taps for the same branch and timestamp, and an entry without a sample must
-match a cycle in which the tap recorded none. The checks are listed in the
-following table.
+The top-level scenario snapshot_fill, in CI, arms the snapshot through the
+register bus in mid-traffic and reads the entries back over SPI at 12 MHz.
+snapshot_branch, outside CI, reads one whole branch. Every entry read is
+compared with the sample that the testbench recorded at the capture taps
+for the same branch and timestamp, and an entry without a sample must fall
+on a cycle in which the tap recorded none. The checks and their results
+are listed in the following table.
 
-===============================  =============================================
-Check                            Rule
-===============================  =============================================
-fill at once                     first and last 64 entries of every branch
-                                 match the taps at SNAP_TIME + n
-alignment                        the four branches share SNAP_TIME, and entry
-                                 n of each holds the same cycle
-loss trigger                     SNAP_STATUS shows the lost branch, and the
-                                 last entries of that branch are the cycles
-                                 around its loss
-read after a host reset          a full snapshot reads correctly in the first
-                                 access after the reset
-read after a datapath reset      a full snapshot reads correctly in the first
-                                 access after the reset, with the state idle
-whole branch (outside CI)        all 4,096 entries of one branch match
-===============================  =============================================
+===============================  ============================================
+Check                            Result
+===============================  ============================================
+loss trigger (snapshot_fill)     armed on branch 2, which a 100 ns DCO pause
+                                 takes out of track. SNAP_STATUS 0043 hex,
+                                 last entry two cycles after the loss_event,
+                                 last 16 entries of every branch match, three
+                                 of branch 2 without a sample
+fill at once (snapshot_fill)     first and last 64 entries of every branch
+                                 match, one SNAP_TIME for all four
+read after a host reset          16 entries of branch 0 read as the first
+(snapshot_fill)                  access after a 1 µs forced reset match
+read after a datapath reset      16 entries of branch 3 read as the first
+(snapshot_fill)                  access after the reset match, and
+                                 SNAP_STATUS then reads idle
+whole branch (snapshot_branch)   all 4,096 entries of branch 1 match, 21 of
+                                 them bubbles of a 0.5 % slow ADC clock, and
+                                 the other branches' bubbles fall on other
+                                 entries
+===============================  ============================================
+
+The expectation was seen to fail on bad input, as listed in the tests
+README, and on a design that set SNAP_TIME one cycle early, which failed
+318 entries. The early loss of section 4.4.3, the cancel write and an arm
+while filling are not exercised by the top-level scenarios.
