@@ -181,12 +181,8 @@ module snapshot (
         end
     end
 
-    assign status_dp = '{synced:        synced,
-                         serial:        applied,
-                         state:         state,
-                         trigger:       trigger,
-                         first_address: first_address,
-                         first_time:    first_time};
+    // Concatenated in field order, because Icarus takes no named pattern
+    assign status_dp = {synced, applied, state, trigger, first_address, first_time};
 
     // One register stage per buffer, so that each copy can sit on the way
     // to its own branch
@@ -223,11 +219,7 @@ module snapshot (
     assign control_written = snap_select && snap_write && snap_address == OFFSET_CONTROL;
     assign address_written = snap_select && snap_write && snap_address == OFFSET_ADDRESS;
 
-    assign command_host = '{valid:    host_synced,
-                            serial:   serial,
-                            arm:      control_arm,
-                            on_loss:  control_on_loss,
-                            mask:     control_mask};
+    assign command_host = {host_synced, serial, control_arm, control_on_loss, control_mask};
 
     // Until the status carries the serial number of the last write, the
     // state is shown from the command on its way

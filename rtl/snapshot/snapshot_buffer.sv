@@ -36,11 +36,15 @@ module snapshot_buffer (
     (* no_rw_check *)
     logic [25:0] memory [4096];
 
-    // Zero, as the block RAMs leave configuration, so that a read before the
-    // first fill gives zero rather than an unknown in a four-state run
+    // The block RAMs leave configuration at zero. Simulation starts them the
+    // same way, so a read before the first fill is not unknown in a
+    // four-state run, and synthesis skips the loop, which is longer than the
+    // elaborator unrolls.
+`ifndef SYNTHESIS
     initial
         for (int index = 0; index < 4096; index++)
             memory[index] = '0;
+`endif
 
     always_ff @(posedge clk_dp) begin
         if (store)
