@@ -59,6 +59,10 @@ module top (
     assign smp_i = netlist.smp_i;
     assign smp_q = netlist.smp_q;
 
+    // Loss events and timestamp restarts, for the snapshot checks
+    wire  [3:0]       loss_event = netlist.loss_event;
+    wire              rst_dp     = netlist.rst_dp;
+
     // Forced resets go to the netlist's nets by the testbench's reset
     // macros, and these copies are only read
     wire  [3:0]       rst_rx    = netlist.rst_rx;
