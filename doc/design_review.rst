@@ -107,9 +107,9 @@ R28  A 0.5 % slow ADC clock gives a bubble     major     One entry per clk_dp cy
      branch some cycles after sample n of                branch is the cycle SNAP_TIME + n.  checks the same with clean clocks.
      another, and the one SNAP_TIME of the
      register map cannot describe all four.
-R29  A loss-triggered ring that stops at the   minor     A loss before the ring has been     No test of the project shows it yet.
-     loss keeps, when the loss comes within              written once ends the fill at its   The rule is specified in section
-     4,096 cycles of the arm, entries of an              4,096th write, so the buffers       4.4.3.
+R29  A loss-triggered ring that stops at the   minor     A loss before the ring has been     Snapshot unit testbench, check
+     loss keeps, when the loss comes within              written once ends the fill at its   early_loss (tests/tb/snapshot).
+     4,096 cycles of the arm, entries of an              4,096th write, so the buffers
      earlier fill beside the new ones, and               always hold cycles of this fill
      SNAP_TIME cannot say where they begin.              only.
 R30  The loss trigger follows loss_event,      minor     None. The trigger is the loss of    Section 4.4.3 states it. snapshot_fill

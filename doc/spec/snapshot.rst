@@ -214,7 +214,8 @@ its own.
 ====  ================  ===============  =====================================
 No.   From, to          Cell             Content and bound
 ====  ================  ===============  =====================================
-S1    clk_host, clk_dp  cdc_bus, 9 bits  command (valid, sequence, arm,
+S1    clk_host, clk_dp  cdc_bus,         command (valid, sequence, last
+                        11 bits          acknowledged sequence, arm,
                                          trigger on loss, branch mask),
                                          within 0.2 µs
 S2    clk_dp, clk_host  cdc_bus,         status (synchronised, sequence,
@@ -231,7 +232,9 @@ applied, and returns that sequence with its status. Until the status
 carries the sequence of the last write, clk_host shows the state as armed
 for an arm and idle for a cancel, so the arm bit reads 1 from the first
 read after the write. A full status is reported, and snap_full_event
-raised, only for the last command written.
+raised, only for the last command written. The command word also carries
+the last sequence that clk_host has seen returned, which clk_dp takes as
+the one it applied when it leaves reset (section 4.4.6).
 
 S3 needs no synchroniser, because a word belongs to a snapshot only once
 the full status of S2 has arrived, and the host learns of that through a
@@ -254,11 +257,13 @@ rst_dp          The fill in progress is abandoned and the state reads idle
                 The read mapping and SNAP_TIME keep the last full snapshot,
                 so a snapshot that was full before the reset can still be
                 read word for word, although the timestamp counter has
-                restarted. After the reset clk_dp adopts the sequence of
-                the first command word it receives without acting on it, so
-                the last command is never replayed. An arm that reached
-                clk_dp before the reset is lost, and one written while the
-                reset lasts is applied after it.
+                restarted. After the reset clk_dp takes the last sequence
+                that clk_host saw returned as the one it applied, so a
+                command written while the reset lasts, or shortly before
+                it, is applied after it, and one that clk_host saw applied
+                is not replayed. An arm that was applied less than 0.25 µs
+                before the reset, before its status could return, is
+                applied again after it.
 rst_branch[b]   The fill goes on. While capture b's reader is in reset its
                 entries read without a sample, and its first sample after
                 the reset carries the discontinuity flag.
@@ -266,19 +271,21 @@ rst_rx[b]       The fill goes on, with the entries of branch b that the
                 capture loss leaves without a sample.
 rst_host        SNAP_CONTROL, SNAP_ADDRESS and the read mapping return to
                 zero, and a transaction in progress is dropped by the SPI
-                slave. The fill in clk_dp goes on. clk_host adopts the
-                sequence of the first status it receives without acting on
-                it, and takes the mapping and SNAP_TIME from it if the fill
+                slave. The fill in clk_dp goes on. Until the first
+                SNAP_CONTROL write after the reset, clk_host follows the
+                sequence of the status and sends no command that differs
+                from it, so the reset never cancels or replays a fill. It
+                takes the mapping and SNAP_TIME from the status if the fill
                 is full, within 0.25 µs, well before the first SPI fetch
                 after the reset can happen. A fill that was already full
                 gives no snap_full_event, and a fill that ends after the
                 reset gives one.
 ==============  ==============================================================
 
-Before clk_host has adopted a sequence it sends commands marked invalid,
-which clk_dp ignores. A SNAP_CONTROL write cannot fall in that window,
-because the first data bit of a write needs at least 24 SCLK periods (2 µs
-at 12 MHz).
+Before clk_host has received its first status after a reset it sends
+commands marked invalid, which clk_dp ignores. A SNAP_CONTROL write cannot
+fall in that window, because the first data bit of a write needs at least
+24 SCLK periods (2 µs at 12 MHz).
 
 4.4.7 Resources
 ---------------

@@ -37,7 +37,7 @@ module snapshot (
     localparam logic [2:0] OFFSET_ADDRESS   = 3'd4;
     localparam logic [2:0] OFFSET_DATA      = 3'd5;
 
-    localparam int COMMAND_BITS = 9;
+    localparam int COMMAND_BITS = 11;
     localparam int STATUS_BITS  = 45;
 
     // ========================================================================
@@ -47,6 +47,7 @@ module snapshot (
     typedef struct packed {
         logic       valid;
         logic [1:0] serial;
+        logic [1:0] acknowledged;
         logic       arm;
         logic       on_loss;
         logic [3:0] mask;
@@ -109,6 +110,7 @@ module snapshot (
     logic [23:0] first_time;
 
     logic        writing;
+    logic [1:0]  serial_base;
     logic        command_new;
     logic        last_write;
     logic [3:0]  hit;
@@ -118,7 +120,12 @@ module snapshot (
         loss_seen <= loss_event;
 
     assign writing     = (state == STATE_ARMED) || (state == STATE_FILLING);
-    assign command_new = synced && command_update && command_dp.valid && command_dp.serial != applied;
+
+    // After a reset the base is the last serial number that clk_host saw
+    // acknowledged, so a command written during the reset is applied and an
+    // acknowledged one is never replayed
+    assign serial_base = synced ? applied : command_dp.acknowledged;
+    assign command_new = command_update && command_dp.valid && command_dp.serial != serial_base;
     assign hit         = loss_seen & mask;
 
     always_comb begin
@@ -148,11 +155,9 @@ module snapshot (
                     count <= count + 13'd1;
             end
 
-            // The first command after a reset is taken as the current one,
-            // so that a command applied before the reset is never replayed
-            if (!synced && command_update && command_dp.valid) begin
+            if (command_update && command_dp.valid) begin
                 synced  <= 1'b1;
-                applied <= command_dp.serial;
+                applied <= serial_base;
             end
 
             if (command_new) begin
@@ -201,7 +206,9 @@ module snapshot (
     // ========================================================================
 
     logic        host_synced;
+    logic        written;
     logic [1:0]  serial;
+    logic [1:0]  acknowledged;
     logic        control_arm;
     logic        control_on_loss;
     logic [3:0]  control_mask;
@@ -211,6 +218,7 @@ module snapshot (
     logic [1:0]  shown_state;
     logic [3:0]  shown_trigger;
 
+    logic        command_valid;
     logic        pending;
     logic [1:0]  state_next;
     logic        control_written;
@@ -219,7 +227,11 @@ module snapshot (
     assign control_written = snap_select && snap_write && snap_address == OFFSET_CONTROL;
     assign address_written = snap_select && snap_write && snap_address == OFFSET_ADDRESS;
 
-    assign command_host = {host_synced, serial, control_arm, control_on_loss, control_mask};
+    // Until the first write after a host reset the serial number follows the
+    // status, and no word goes out that is behind a command already applied,
+    // because clk_dp would take it for a new one
+    assign command_valid = host_synced && (written || !status_host.synced || status_host.serial == serial);
+    assign command_host  = {command_valid, serial, acknowledged, control_arm, control_on_loss, control_mask};
 
     // Until the status carries the serial number of the last write, the
     // state is shown from the command on its way
@@ -237,7 +249,9 @@ module snapshot (
     always_ff @(posedge clk_host) begin
         if (rst_host) begin
             host_synced     <= 1'b0;
+            written         <= 1'b0;
             serial          <= '0;
+            acknowledged    <= '0;
             control_arm     <= 1'b0;
             control_on_loss <= 1'b0;
             control_mask    <= '0;
@@ -253,7 +267,14 @@ module snapshot (
                 serial      <= status_host.serial;
             end
 
+            if (status_update && status_host.synced) begin
+                acknowledged <= status_host.serial;
+                if (!written)
+                    serial <= status_host.serial;
+            end
+
             if (control_written) begin
+                written         <= 1'b1;
                 serial          <= serial + 2'd1;
                 control_arm     <= snap_write_data[0];
                 control_on_loss <= snap_write_data[1];
