@@ -76,8 +76,12 @@ module async_fifo #(
     // ahead from the pointer after this cycle's write. Both only ever
     // overstate the fill, so the FIFO never overflows, and wfull leaves the
     // cell straight from flip-flops.
+    // wfull rises a cycle after wrst, through whold, and in that first cycle
+    // wtake refuses the write instead. This keeps the writer's reset net out
+    // of the writer's full logic, and the writer is in the same reset then.
     logic               level_full;
     logic [ADDR_BITS:0] wbin_next;
+    logic               wtake;
 
     always_ff @(posedge wclk)
         rbin_in_w <= to_binary(rgray_in_w);
@@ -86,7 +90,8 @@ module async_fifo #(
     // overstates the fill, and keeps the reset terms off the carry chain.
     assign wbin_next = wbin + {{ADDR_BITS{1'b0}}, wen && !level_full};
     assign wlevel    = wbin - rbin_in_w;
-    assign wfull     = wrst | rrst_in_w | whold | level_full;
+    assign wfull     = rrst_in_w | whold | level_full;
+    assign wtake     = wen && !wfull && !wrst;
 
     always_ff @(posedge wclk) begin
         if (whold)
@@ -96,7 +101,7 @@ module async_fifo #(
     end
 
     always_ff @(posedge wclk) begin
-        if (wen && !wfull)
+        if (wtake)
             memory[wbin[ADDR_BITS-1:0]] <= wdata;
     end
 
@@ -104,7 +109,7 @@ module async_fifo #(
         if (whold) begin
             wbin  <= '0;
             wgray <= '0;
-        end else if (wen && !wfull) begin
+        end else if (wtake) begin
             wbin  <= wbin + 1'b1;
             wgray <= to_gray(wbin + 1'b1);
         end

@@ -946,6 +946,18 @@ module estimator (
     logic [2:0]  best_boundary;
     logic        good_value;
 
+    // the sum of the block just ended, before this output adds to it
+    always_ff @(posedge clk) begin
+        absolute_re      <= sum_re < 0 ? 26'(-sum_re) : 26'(sum_re);
+        absolute_im      <= sum_im < 0 ? 26'(-sum_im) : 26'(sum_im);
+        absolute_search  <= done_tag.search_symbol;
+
+        magnitude        <= absolute_re >= absolute_im
+                            ? 27'(absolute_re) + 27'(absolute_im >> 1)
+                            : 27'(absolute_im) + 27'(absolute_re >> 1);
+        magnitude_search <= absolute_search;
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             absolute_boundary  <= BOUNDARY_NONE;
@@ -954,17 +966,8 @@ module estimator (
             best_magnitude     <= '0;
             best_boundary      <= BOUNDARY_PILOTS;
         end else begin
-            // the sum of the block just ended, before this output adds to it
-            absolute_re       <= sum_re < 0 ? 26'(-sum_re) : 26'(sum_re);
-            absolute_im       <= sum_im < 0 ? 26'(-sum_im) : 26'(sum_im);
-            absolute_boundary <= done_tag.boundary;
-            absolute_search   <= done_tag.search_symbol;
-
-            magnitude          <= absolute_re >= absolute_im
-                                  ? 27'(absolute_re) + 27'(absolute_im >> 1)
-                                  : 27'(absolute_im) + 27'(absolute_re >> 1);
+            absolute_boundary  <= done_tag.boundary;
             magnitude_boundary <= absolute_boundary;
-            magnitude_search   <= absolute_search;
 
             if (magnitude_boundary == BOUNDARY_PILOTS) begin
                 good_value     <= !magnitude_search && {magnitude, 1'b0} > 28'(power);
@@ -1049,13 +1052,15 @@ module estimator (
     logic        started_next, cut_next, abort_pending_next, end_pending_next;
     logic        load;
     logic [1:0]  load_kind;
-    logic [71:0] load_word;
     logic        lost;
     logic        drop_next;
     logic [1:0]  presented_kind;
 
+    logic [1:0]  record_kind;
+    logic [69:0] record_fields;
+
     assign lost           = rec_valid && rec_full;
-    assign presented_kind = rec_data[71:70];
+    assign presented_kind = record_kind;
 
     always_comb begin
         started_next       = started;
@@ -1129,15 +1134,21 @@ module estimator (
         end
     end
 
-    // every field is zero outside its own record kind
+    // Record fields
+    // The fields are picked from the stage 13 tag alone and the kind clears
+    // them at the output, so rec_full reaches only the kind and the control
+    // state. A start record always comes from a start slot and a carrier
+    // record never does. End and abort records are all zero below the kind.
     logic [69:0] start_fields;
     logic [69:0] carrier_fields;
 
     assign start_fields   = {descriptor_time, descriptor_gain, descriptor_sequence, 32'd0};
     assign carrier_fields = {done_tag.pilot, done_tag.bin, z13_re, z13_im, w13, 5'd0};
-    assign load_word      = {load_kind,
-                             (load && load_kind == KIND_START ? start_fields : 70'd0)
-                             | (load && load_kind == KIND_CARRIER ? carrier_fields : 70'd0)};
+
+    always_ff @(posedge clk)
+        record_fields <= done_tag.start_slot ? start_fields : carrier_fields;
+
+    assign rec_data = {record_kind, record_kind[1] ? 70'd0 : record_fields};
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -1146,7 +1157,7 @@ module estimator (
             abort_pending <= 1'b0;
             end_pending   <= 1'b0;
             rec_valid     <= 1'b0;
-            rec_data      <= '0;
+            record_kind   <= KIND_CARRIER;
             drop_event    <= 1'b0;
         end else begin
             started       <= started_next;
@@ -1154,7 +1165,7 @@ module estimator (
             abort_pending <= abort_pending_next;
             end_pending   <= end_pending_next;
             rec_valid     <= load;
-            rec_data      <= load_word;
+            record_kind   <= load_kind;
             drop_event    <= drop_next;
         end
     end

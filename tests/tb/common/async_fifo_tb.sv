@@ -23,23 +23,37 @@ module async_fifo_tb;
 
     int errors = 0;
     logic resync = 1;
+    logic sparse = 0;
     int written = 0;
     int read = 0;
     logic [WIDTH-1:0] expected = 0;
     logic [WIDTH-1:0] next_write = 0;
 
     // Writer
+    // wfull rises a cycle after wrst, so a writer in its own reset never
+    // counts a write.
     always @(posedge wclk) begin
-        if (wen && !wfull) begin
-            if (wrst) begin
-                $display("FAIL write accepted in write reset");
-                errors++;
-            end
+        if (wen && !wfull && !wrst) begin
             next_write = next_write + 1'b1;
             written = written + 1;
         end
-        wen   <= ($urandom % 4) != 0;
+        wen   <= sparse ? ($urandom % 4) == 0 : ($urandom % 4) != 0;
         wdata <= next_write;
+    end
+
+    // No write taken in write reset
+    // The first cycle of wrst is the only one in which wfull may still be
+    // low, so the write pointer must not step there.
+    logic [ADDR_BITS:0] pointer_before;
+    logic               offered = 0;
+
+    always @(posedge wclk) begin
+        if (offered && dut.wbin == pointer_before + 1'b1) begin
+            $display("FAIL write accepted in write reset");
+            errors++;
+        end
+        pointer_before = dut.wbin;
+        offered        = wen && wrst && !dut.whold;
     end
 
     // Reader
@@ -87,6 +101,22 @@ module async_fifo_tb;
         @(negedge wclk) wrst = 1;
         repeat (8) @(negedge wclk);
         wrst = 0;
+        repeat (50) @(posedge rclk);
+        resync = 0;
+        repeat (2000) @(posedge rclk);
+
+        // write side reset with room in the FIFO, so that a write is
+        // offered in the first cycle of wrst
+        sparse = 1;
+        repeat (200) @(posedge rclk);
+        resync = 1;
+        repeat (4) begin
+            @(negedge wclk) wrst = 1;
+            repeat (8) @(negedge wclk);
+            wrst = 0;
+            repeat (50) @(posedge rclk);
+        end
+        sparse = 0;
         repeat (50) @(posedge rclk);
         resync = 0;
         repeat (2000) @(posedge rclk);
