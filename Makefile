@@ -17,13 +17,14 @@ DEVICE       := --85k --package CABGA381 --speed 8
 SEED         ?= 1
 FLOORPLAN    := --pre-place scripts/floorplan.py
 
-.PHONY: ci lint model-test unit-test tb coverage synth pack pnr seeds figures release clean
+.PHONY: ci lint flow-test model-test unit-test tb coverage synth pack pnr pnr-run seeds figures \
+        release clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Synthesis runs beside the simulations, because it takes the longest
-ci: lint model-test
+ci: lint flow-test model-test
 	$(MAKE) -j3 --output-sync=target unit-test tb synth
 	$(MAKE) pack faults
 	@echo "ci: every stage passed"
@@ -37,6 +38,10 @@ lint:
 	$(PYTHON) scripts/pins.py --check
 	$(PYTHON) scripts/pins.py --self-test
 	$(PYTHON) scripts/check_docs.py
+
+# Place and route summary and edge clock check on small designs and inputs
+flow-test:
+	$(PYTHON) tests/flow/run.py --build $(BUILD)/flow
 
 # ----------------------------------------------------------------------------
 # Model unit tests
@@ -78,33 +83,44 @@ synth: $(BUILD)/synth/top.json
 # clock constraint on a net that does not exist.
 pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json $(addprefix --lpf ,$(LPF)) \
-	    --pack-only --log $(BUILD)/synth/pack.log
+	    --pack-only --write $(BUILD)/synth/packed.json --log $(BUILD)/synth/pack.log
 	! grep -n "Warning" $(BUILD)/synth/pack.log
 	grep -q "Program finished normally" $(BUILD)/synth/pack.log
+	$(PYTHON) scripts/edge_clocks.py $(BUILD)/synth/pack.log $(BUILD)/synth/packed.json
 
 # ----------------------------------------------------------------------------
 # Place and route (outside CI)
 # ----------------------------------------------------------------------------
-pnr: synth
-	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(STAGE) pnr-seed$(SEED) $(BUILD)/synth/top.json $(LPF) scripts/floorplan.py -- \
-	    nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json $(addprefix --lpf ,$(LPF)) \
-	    --placer static --seed $(SEED) $(FLOORPLAN) \
-	    --write $(BUILD)/pnr/seed$(SEED)/routed.json \
-	    --report $(BUILD)/pnr/seed$(SEED)/report.json \
-	    --textcfg $(BUILD)/pnr/seed$(SEED)/top.config \
-	    --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
-	ecppack $(BUILD)/pnr/seed$(SEED)/top.config $(BUILD)/pnr/seed$(SEED)/top.bit
-	$(PYTHON) scripts/placement.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
-	$(PYTHON) scripts/pnr_summary.py --no-fail $(BUILD)/pnr/seed$(SEED) > $(BUILD)/pnr/seed$(SEED)/summary.txt
-	cat $(BUILD)/pnr/seed$(SEED)/summary.txt
-	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr/seed$(SEED) > /dev/null
+# pnr-run keeps the exit status of nextpnr and ecppack beside the log, so a
+# seed that misses a clock still leaves its log and report, and the summary
+# gives the verdict of every seed.
+SEEDS        := 1 2 3 4
+RUN          := $(BUILD)/pnr/seed$(SEED)
 
-seeds:
-	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+pnr: synth
+	$(MAKE) pnr-run SEED=$(SEED)
+	$(PYTHON) scripts/pnr_summary.py $(RUN)
+
+seeds: synth
+	-$(MAKE) -j4 -k $(addprefix pnr-seed-,$(SEEDS))
+	$(PYTHON) scripts/pnr_summary.py --seeds $(addprefix $(BUILD)/pnr/seed,$(SEEDS)) \
+	    | tee $(BUILD)/pnr/seeds.txt
 
 pnr-seed-%:
-	$(MAKE) pnr SEED=$*
+	$(MAKE) pnr-run SEED=$*
+
+pnr-run:
+	rm -rf $(RUN)
+	mkdir -p $(RUN)
+	status=0; nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/top.json $(addprefix --lpf ,$(LPF)) \
+	    --placer static --seed $(SEED) $(FLOORPLAN) \
+	    --write $(RUN)/routed.json --report $(RUN)/report.json \
+	    --textcfg $(RUN)/top.config --log $(RUN)/nextpnr.log > $(RUN)/stdout.txt 2>&1 \
+	    || status=$$?; echo $$status > $(RUN)/nextpnr.exit
+	status=0; ecppack $(RUN)/top.config $(RUN)/top.bit > $(RUN)/ecppack.txt 2>&1 \
+	    || status=$$?; echo $$status > $(RUN)/ecppack.exit
+	$(PYTHON) scripts/placement.py $(RUN)/routed.json $(RUN)/placement.png
+	$(PYTHON) scripts/pnr_summary.py --no-fail $(RUN) > $(RUN)/summary.txt
 
 # ----------------------------------------------------------------------------
 # Model figures

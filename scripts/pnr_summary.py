@@ -1,14 +1,20 @@
 #!/usr/bin/env python3
 # ============================================================================
-# pnr_summary.py : clocks, hold, crossings and use from a nextpnr run
+# pnr_summary.py : clocks, hold, crossings and use of nextpnr runs
 # ============================================================================
 """Usage: pnr_summary.py RUN_DIR [--no-fail]
+       pnr_summary.py --seeds RUN_DIR RUN_DIR ... [--no-fail]
 
-Reads RUN_DIR/nextpnr.log and RUN_DIR/report.json and prints each clock's
-achieved frequency against its constraint (the routed figures, which nextpnr
-prints last), the hold violations, every cross-domain maximum delay, the
-worst path of each clock and the device use. It exits 1 when a clock fails,
-a hold violation is listed, or the log lacks its final timing section.
+Reads RUN_DIR/nextpnr.log, RUN_DIR/report.json and, when present,
+RUN_DIR/nextpnr.exit, RUN_DIR/ecppack.exit and RUN_DIR/routed.json. Every
+figure is taken from the timing report that nextpnr prints after routing.
+A run fails when that report is missing or incomplete, a clock fails, a hold
+violation is listed, nextpnr or ecppack exited non-zero, or an edge clock or
+divider is off its planned site.
+
+With --seeds the runs are printed side by side. The first run is the
+committed seed, and the set passes when it passes and at least one other
+run passes. A missing or unreadable run counts as a failed one.
 """
 
 import argparse
@@ -17,9 +23,15 @@ import os
 import re
 import sys
 
-FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import edge_clocks  # noqa: E402
+
+FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([-\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+PAIR = re.compile(r"Max frequency for ((?:pos|neg)edge \S+)\s+-> ((?:pos|neg)edge \S+)\s*: "
+                  r"([-\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CROSS = re.compile(r"Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns")
-HOLD = re.compile(r"(\d+) Hold/min time violations")
+HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
+HOLD_PATH = re.compile(r"Hold/min time violation for (clock|path) '([^']+)'(?: -> '([^']+)')?")
 KEEP = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B",
         "TRELLIS_IO", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "IOLOGIC",
         "SIOLOGIC", "DELAYF"]
@@ -29,94 +41,219 @@ def clock_name(name):
     return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("run")
-    parser.add_argument("--no-fail", action="store_true")
-    args = parser.parse_args()
-    log_path = os.path.join(args.run, "nextpnr.log")
-    report_path = os.path.join(args.run, "report.json")
-    problems = []
+# ----------------------------------------------------------------------------
+# One run
+# ----------------------------------------------------------------------------
+
+def read_status(path):
+    if not os.path.exists(path):
+        return None
+    text = open(path).read().strip()
+    if not text.lstrip("-").isdigit():
+        return f"unreadable ({text[:20]!r})"
+    return int(text)
+
+
+def analyse(run, edge_plan=True):
+    """Figures of one run and the list of its problems."""
+    result = {"run": run, "clocks": [], "hold": None, "crossings": {}, "paths": [],
+              "use": {}, "problems": []}
+    problems = result["problems"]
+    log_path = os.path.join(run, "nextpnr.log")
+    report_path = os.path.join(run, "report.json")
     for path in (log_path, report_path):
         if not os.path.exists(path):
-            sys.exit(f"pnr_summary: {path} is missing")
+            problems.append(f"{path} is missing")
+    if problems:
+        return result
     log = open(log_path).read().splitlines()
-    report = json.load(open(report_path))
+    try:
+        report = json.load(open(report_path))
+    except ValueError as error:
+        problems.append(f"{report_path} is not JSON ({error})")
+        return result
 
+    for name in ("nextpnr", "ecppack"):
+        status = read_status(os.path.join(run, f"{name}.exit"))
+        if status not in (None, 0):
+            problems.append(f"{name} exited with status {status}")
     if not any("Program finished normally" in line for line in log):
         problems.append("nextpnr did not finish normally")
 
-    # The last block of frequency lines is the routed one
-    blocks, current = [], []
-    for line in log:
-        match = FMAX.search(line)
+    # Post-route timing report
+    # The hold verdict rests on the report printed after routing, which lists
+    # hold violations only when there are some and ends with the frequency
+    # lines, so a log without that block is no evidence of zero violations.
+    ends = [k for k, line in enumerate(log) if "Routing complete." in line]
+    if not ends:
+        problems.append("no 'Routing complete.' line, so no post-route timing report")
+        return result
+    section = log[ends[-1] + 1:]
+    if not any("Critical path report" in line for line in section):
+        problems.append("no critical path report after routing")
+    # Related clocks (a common driver) get a frequency line of their own pair
+    clocks = []
+    for line in section:
+        if "Max frequency for" not in line:
+            continue
+        match, pair = FMAX.search(line), PAIR.search(line)
         if match:
-            current.append(match.groups())
-        elif current:
-            blocks.append(current)
-            current = []
-    if current:
-        blocks.append(current)
-    if not blocks:
-        problems.append("no 'Max frequency' lines in the log")
-        routed = []
-    else:
-        routed = blocks[-1]
-
-    print("Clocks (routed)")
-    print(f"  {'clock':44}{'achieved':>10}{'target':>10}{'margin':>9}  result")
-    for name, achieved, verdict, target in routed:
-        margin = 100.0 * (float(achieved) / float(target) - 1.0)
-        print(f"  {clock_name(name):44}{float(achieved):>10.2f}{float(target):>10.2f}{margin:>8.1f}%  {verdict}")
+            clocks.append(match.groups())
+        elif pair:
+            launch, capture, achieved, verdict, target = pair.groups()
+            clocks.append((f"{launch} -> {capture}", achieved, verdict, target))
+        else:
+            problems.append(f"unparsed line: {line.strip()}")
+    if not clocks:
+        problems.append("no 'Max frequency' lines after routing")
+    for name, achieved, verdict, target in clocks:
+        result["clocks"].append((clock_name(name), float(achieved), float(target), verdict))
         if verdict != "PASS":
             problems.append(f"clock {clock_name(name)} fails: {achieved} MHz against {target} MHz")
 
-    holds = [int(m.group(1)) for line in log for m in [HOLD.search(line)] if m]
-    print()
-    print(f"Hold: {holds[-1] if holds else 0} violations listed by nextpnr "
-          "(nextpnr prints the line only when there is at least one)")
-    if holds and holds[-1] > 0:
-        problems.append(f"{holds[-1]} hold violations")
+    counts = [int(m.group(1)) for line in section for m in [HOLD_COUNT.search(line)] if m]
+    paths = [(m.group(1), clock_name(m.group(2))
+              + (f" -> {clock_name(m.group(3))}" if m.group(3) else ""))
+             for line in section for m in [HOLD_PATH.search(line)] if m]
+    if len(counts) > 1:
+        problems.append(f"{len(counts)} hold count lines after routing")
+    result["hold"] = counts[-1] if counts else 0
+    result["hold_paths"] = paths
+    if result["hold"] or paths:
+        problems.append(f"{max(result['hold'], len(paths))} hold violations, first on "
+                        f"{paths[0][1] if paths else 'an unnamed path'}")
 
-    crossings = {}
-    for line in log:
+    for line in section:
         match = CROSS.search(line)
         if match:
-            crossings[(clock_name(match.group(1).strip()), clock_name(match.group(2).strip()))] = float(match.group(3))
-    print()
-    print("Cross-domain maximum delays (routed)")
-    for (source, sink), delay in sorted(crossings.items()):
-        print(f"  {source:36} -> {sink:36} {delay:6.2f} ns")
+            key = (clock_name(match.group(1).strip()), clock_name(match.group(2).strip()))
+            result["crossings"][key] = float(match.group(3))
 
-    print()
-    print("Worst path per clock")
     for path in report.get("critical_paths", []):
         steps = path.get("path", [])
-        if not steps:
-            continue
-        total = sum(step.get("delay", 0.0) for step in steps)
-        first = steps[0]["from"]["cell"]
-        last = steps[-1]["to"]["cell"]
-        print(f"  {clock_name(path['from'])} -> {clock_name(path['to'])}: {total:.2f} ns")
+        if steps:
+            result["paths"].append((clock_name(path["from"]), clock_name(path["to"]),
+                                    sum(step.get("delay", 0.0) for step in steps),
+                                    steps[0]["from"]["cell"], steps[-1]["to"]["cell"]))
+    result["use"] = report.get("utilization", {})
+
+    # Edge clock sites, from the promotions in the log and the routed netlist
+    routed = os.path.join(run, "routed.json")
+    if not edge_plan:
+        result["edge_clocks"] = "not checked (--no-edge-clocks)"
+    elif not os.path.exists(routed):
+        problems.append(f"{routed} is missing, so the edge clock sites are not checked")
+    else:
+        clocks_plan, sites_plan = edge_clocks.load_plan(edge_clocks.PLAN)
+        problems += edge_clocks.compare("edge clock", clocks_plan,
+                                        edge_clocks.read_promotions(log_path))
+        problems += edge_clocks.compare("cell", sites_plan, edge_clocks.read_sites(routed))
+    return result
+
+
+def print_run(result):
+    print(f"Run {result['run']}")
+    print()
+    print("Clocks (routed)")
+    print(f"  {'clock':30}{'achieved':>10}{'target':>10}{'margin':>9}  result")
+    for name, achieved, target, verdict in result["clocks"]:
+        margin = 100.0 * (achieved / target - 1.0)
+        print(f"  {name:30}{achieved:>10.2f}{target:>10.2f}{margin:>8.1f}%  {verdict}")
+    print()
+    if result["hold"] is not None:
+        print(f"Hold: {result['hold']} violations in the post-route timing report")
+        for kind, name in result.get("hold_paths", []):
+            print(f"  on {kind} {name}")
+        print()
+    print("Cross-domain maximum delays (routed)")
+    for (source, sink), delay in sorted(result["crossings"].items()):
+        print(f"  {source:30} -> {sink:30} {delay:6.2f} ns")
+    print()
+    print("Worst path per clock")
+    for source, sink, total, first, last in result["paths"]:
+        print(f"  {source} -> {sink}: {total:.2f} ns")
         print(f"      from {first}")
         print(f"      to   {last}")
-
     print()
     print("Device use")
-    use = report.get("utilization", {})
     for kind in KEEP:
-        if kind in use and use[kind]["used"]:
-            print(f"  {kind:14}{use[kind]['used']:>8} of {use[kind]['available']:<8}"
-                  f"({100.0 * use[kind]['used'] / max(1, use[kind]['available']):.1f} %)")
-
-    if problems:
-        print()
-        for problem in problems:
-            print(f"FAIL: {problem}")
-        return 0 if args.no_fail else 1
+        entry = result["use"].get(kind)
+        if entry and entry["used"]:
+            share = 100.0 * entry["used"] / max(1, entry["available"])
+            print(f"  {kind:14}{entry['used']:>8} of {entry['available']:<8}({share:.1f} %)")
     print()
-    print("PASS: every clock met, no hold violation listed")
-    return 0
+    if "edge_clocks" in result:
+        print(f"Edge clock sites: {result['edge_clocks']}")
+    for problem in result["problems"]:
+        print(f"FAIL: {problem}")
+    if not result["problems"]:
+        print("PASS: every clock met, no hold violation in the post-route report"
+              + ("" if "edge_clocks" in result else ", edge clocks on their sites"))
+
+
+# ----------------------------------------------------------------------------
+# Seeds side by side
+# ----------------------------------------------------------------------------
+
+def print_seeds(results):
+    names = [os.path.basename(os.path.normpath(r["run"])) for r in results]
+    clocks = []
+    for result in results:
+        for name, *_ in result["clocks"]:
+            if name not in clocks:
+                clocks.append(name)
+    print(f"  {'clock':20}{'target':>8}" + "".join(f"{name:>12}" for name in names))
+    for clock in clocks:
+        target = next((t for r in results for n, _, t, _ in r["clocks"] if n == clock), 0.0)
+        cells = []
+        for result in results:
+            found = [(a, v) for n, a, _, v in result["clocks"] if n == clock]
+            cells.append("missing" if not found else
+                         f"{found[0][0]:.2f}" + ("" if found[0][1] == "PASS" else " F"))
+        print(f"  {clock:20}{target:>8.1f}" + "".join(f"{c:>12}" for c in cells))
+    holds = ["missing" if r["hold"] is None else str(r["hold"]) for r in results]
+    print(f"  {'hold violations':28}" + "".join(f"{h:>12}" for h in holds))
+    verdicts = ["FAIL" if r["problems"] else "PASS" for r in results]
+    print(f"  {'verdict':28}" + "".join(f"{v:>12}" for v in verdicts))
+    print()
+    for name, result in zip(names, results):
+        for problem in result["problems"]:
+            print(f"{name}: {problem}")
+
+    committed = not results[0]["problems"]
+    others = sum(1 for r in results[1:] if not r["problems"])
+    print()
+    if len(results) < 2:
+        print("FAIL: fewer than two runs given")
+        return False
+    if committed and others:
+        print(f"PASS: the committed seed ({names[0]}) and {others} of {len(results) - 1} others meet "
+              "every clock with no hold violation")
+        return True
+    print(f"FAIL: committed seed {'passes' if committed else 'fails'}, "
+          f"{others} of {len(results) - 1} others pass")
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+")
+    parser.add_argument("--seeds", action="store_true")
+    parser.add_argument("--no-fail", action="store_true")
+    parser.add_argument("--no-edge-clocks", action="store_true",
+                        help="skip the edge clock sites, for designs other than top")
+    args = parser.parse_args()
+
+    if not args.seeds:
+        if len(args.runs) != 1:
+            sys.exit("pnr_summary: give one run, or --seeds with several")
+        result = analyse(args.runs[0], not args.no_edge_clocks)
+        print_run(result)
+        return 0 if args.no_fail or not result["problems"] else 1
+
+    results = [analyse(run, not args.no_edge_clocks) for run in args.runs]
+    passed = print_seeds(results)
+    return 0 if args.no_fail or passed else 1
 
 
 if __name__ == "__main__":

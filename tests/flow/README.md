@@ -1,0 +1,48 @@
+# Flow checks
+
+## 1. Design
+
+The place and route summary (scripts/pnr_summary.py) and the edge clock
+check (scripts/edge_clocks.py) decide whether a run of the whole design
+passes, so they are themselves tested on inputs whose verdict is known.
+`python3 tests/flow/run.py` (or `make flow-test`, part of `make ci`) places
+and routes the two small designs of hold_demo.sv, writes small logs and
+netlists of its own under build/flow, runs both checks on them and ends
+with "N passed, M failed". A missing tool, a crash or an unexpected verdict
+fails the run. It takes about 8 s.
+
+## 2. Cases
+
+The cases and the verdict that each must give are listed below.
+
+| Case | Input | Expected |
+|---|---|---|
+| hold race placed and routed | hold_race routed with hold_demo.lpf | fail, "hold violations" |
+| clean design placed and routed | hold_clean routed with hold_demo.lpf | pass |
+| clean log cut after routing | hold_clean's log ending at "Routing complete." | fail, no critical path report |
+| clean log without routing | hold_clean's log with "Routing complete." removed | fail, no post-route report |
+| edge clocks as planned | promotion lines and sites of the pin plan | pass |
+| bank 2 edge clocks swapped | the transmitter on ECLK1 and capture 0 on ECLK0 | fail |
+| capture 0 divider moved | capture 0's CLKDIVF on CLKDIV0 | fail |
+| edge clock log missing | a path that does not exist | fail |
+
+The summary runs with `--no-edge-clocks` on the small designs, because
+they have no edge clocks.
+
+## 3. Hold race
+
+In hold_race a register on clk takes data from a register on a copy of clk
+gated in a LUT. clk drives only two cells, so nextpnr leaves it on fabric
+routing and relates the two clocks through their common driver. nextpnr
+0.11.1 reports the pair as one hold violation and exits with status 1.
+
+```
+Info: 1 Hold/min time violations (showing 10 worst paths):
+ERROR: Hold/min time violation for path 'posedge $glbnet$gated_clock' -> 'posedge clk$TRELLIS_IO_IN':
+Info:   clk-skew -4.82 -5.00 Net  (15,2) -> (16,2)
+```
+
+The summary prints "FAIL: 1 hold violations, first on posedge gated_clock
+-> posedge clk", beside the failed pair frequency line and the exit status.
+What nextpnr's hold analysis covers, and what it misses, is recorded in the
+run record of the hold verdict (runs/pnr-hold.md).
