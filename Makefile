@@ -86,6 +86,7 @@ pack: synth
 	    --pack-only --write $(BUILD)/synth/packed.json --log $(BUILD)/synth/pack.log
 	! grep -n "Warning" $(BUILD)/synth/pack.log
 	grep -q "Program finished normally" $(BUILD)/synth/pack.log
+	$(PYTHON) scripts/clock_constraints.py $(BUILD)/synth/pack.log
 	$(PYTHON) scripts/edge_clocks.py $(BUILD)/synth/pack.log $(BUILD)/synth/packed.json
 
 # ----------------------------------------------------------------------------

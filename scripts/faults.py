@@ -103,7 +103,7 @@ UNIT_NAME = {
 # netlist of the unmodified design can be reused, and pack-synth pays for a
 # whole synthesis.
 COST = {
-    "tb-common": 20, "tb-capture": 51, "tb-fft": 59, "tb-branch": 19,
+    "tb-common": 20, "tb-capture": 51, "tb-fft": 59, "tb-branch": 31,
     "tb-estimator": 23, "tb-combiner": 44, "tb-framer": 7, "tb-host": 16,
     "tb-top": 900, "pins": 1, "pack": 30, "pack-synth": 450, "lint": 5,
     "model": 30,
@@ -693,11 +693,12 @@ def draw(args):
     scratch = ROOT / "build" / "faults" / "draw"
     copy_tree(ROOT, scratch)
 
-    # a table without a live row in the constraints or flow settings gets one first
+    # a table without a live row in the constraints or flow settings gets one
+    # first, and so does a draw with --flow
     added = []
     order = rng.sample(pool, len(pool))
     flow_first = []
-    if not any(is_flow(r["file"]) and r["status"] == "live" for r in rows):
+    if args.flow or not any(is_flow(r["file"]) and r["status"] == "live" for r in rows):
         flow_first = [c for c in order if is_flow(c[0])]
 
     for position, (path, index) in enumerate(flow_first + order):
@@ -962,6 +963,8 @@ def main():
     command = commands.add_parser("draw")
     command.add_argument("--count", type=int, required=True)
     command.add_argument("--seed", type=int, required=True)
+    command.add_argument("--flow", action="store_true",
+                         help="draw the first new row from the constraints and flow settings")
     command.add_argument("--budget", type=int, default=400,
                          help="estimated serial seconds of the whole check")
     command.add_argument("--table", default=str(TABLE))

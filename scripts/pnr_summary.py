@@ -10,7 +10,7 @@ RUN_DIR/nextpnr.exit, RUN_DIR/ecppack.exit and RUN_DIR/routed.json. Every
 figure is taken from the timing report that nextpnr prints after routing.
 A run fails when that report is missing or incomplete, a clock fails, a hold
 violation is listed, nextpnr or ecppack exited non-zero, or an edge clock or
-divider is off its planned site.
+divider is off its planned site, or a planned clock has no constraint.
 
 With --seeds the runs are printed side by side. The first run is the
 committed seed, and the set passes when it passes and at least one other
@@ -24,6 +24,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import clock_constraints  # noqa: E402
 import edge_clocks  # noqa: E402
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([-\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
@@ -137,10 +138,18 @@ def analyse(run, edge_plan=True):
                                     steps[0]["from"]["cell"], steps[-1]["to"]["cell"]))
     result["use"] = report.get("utilization", {})
 
-    # Edge clock sites, from the promotions in the log and the routed netlist
+    # Clock constraints and edge clock sites
+    # Both plans belong to the device top level, so a small design skips them.
     routed = os.path.join(run, "routed.json")
+    if edge_plan:
+        planned = clock_constraints.load_plan(clock_constraints.PLAN)
+        found = {m.group(1): float(m.group(2)) for line in log
+                 for m in [clock_constraints.CONSTRAINED.search(line)] if m}
+        for name, frequency in sorted(planned.items()):
+            if abs(found.get(name, -1.0) - frequency) > 0.005:
+                problems.append(f"clock {name} not constrained to its planned {frequency} MHz")
     if not edge_plan:
-        result["edge_clocks"] = "not checked (--no-edge-clocks)"
+        result["edge_clocks"] = "clock constraints and edge clock sites not checked (--no-edge-clocks)"
     elif not os.path.exists(routed):
         problems.append(f"{routed} is missing, so the edge clock sites are not checked")
     else:
@@ -183,7 +192,7 @@ def print_run(result):
             print(f"  {kind:14}{entry['used']:>8} of {entry['available']:<8}({share:.1f} %)")
     print()
     if "edge_clocks" in result:
-        print(f"Edge clock sites: {result['edge_clocks']}")
+        print(f"Plan: {result['edge_clocks']}")
     for problem in result["problems"]:
         print(f"FAIL: {problem}")
     if not result["problems"]:

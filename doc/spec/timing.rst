@@ -343,7 +343,17 @@ disc_window   30 dB, +0.3 bin, discontinuity inside a tracked window
 fade          30 dB, -0.2 bin, 40 us fade in track
 late_start    25 dB, -0.4 bin, 700 samples of noise first, E = 3
 drift_p100    25 dB, +1.2 bins, 100 ppm, 30 symbols
+deadline_95   as clean_p074, every result given with sample b(k+2) + 95
+deadline_96   as clean_p074, every result given with sample b(k+2) + 96
 ============  ==============================================================
+
+The two deadline cases place each result at a sample instead of a cycle.
+The unit reads the result at b(k+2) + 96 (section 4.3.8), so deadline_95
+gives it in the last sample in time and must match the model, and
+deadline_96 gives it one sample late and passes only if the deadline
+assertion stops the simulation ("estimator result for symbol 1 missing").
+They run without --wrapper only, because the wrapper's results come from the
+real estimator.
 
 Every case passes with Verilator in both modes (run.py and run.py
 --wrapper), and with Icarus in the first (run.py --sim icarus). The disc_window case aborts one tracked symbol, and the fade

@@ -21,8 +21,10 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "flow"
 SUMMARY = ROOT / "scripts" / "pnr_summary.py"
 EDGE = ROOT / "scripts" / "edge_clocks.py"
+CONSTRAINTS = ROOT / "scripts" / "clock_constraints.py"
 
 sys.path.insert(0, str(ROOT / "scripts"))
+import clock_constraints  # noqa: E402
 import edge_clocks  # noqa: E402
 
 
@@ -110,6 +112,17 @@ def main():
     (build / "edge_moved.json").write_text(json.dumps(netlist("gen_branch[0].capture.divider")))
 
     # ------------------------------------------------------------------------
+    # Clock constraint inputs
+    # ------------------------------------------------------------------------
+
+    planned = clock_constraints.load_plan(clock_constraints.PLAN)
+    lines = [f"Info: constraining clock net '{name}' to {frequency:.2f} MHz"
+             for name, frequency in planned.items()]
+    (build / "constraints_planned.log").write_text("\n".join(lines) + "\n")
+    (build / "constraints_pins_only.log").write_text(
+        "\n".join(line for line in lines if "adc_dco" in line or "clk_ref_24" in line) + "\n")
+
+    # ------------------------------------------------------------------------
     # Cases
     # ------------------------------------------------------------------------
 
@@ -130,6 +143,11 @@ def main():
                                             str(build / "edge_moved.json")], False,
          "gen_branch[0].capture.divider: planned"),
         ("edge clock log missing", edge + [str(build / "no_such.log")], False, "is missing"),
+        ("every clock constrained", [sys.executable, str(CONSTRAINTS),
+                                     str(build / "constraints_planned.log")], True, "as planned"),
+        ("only the port clocks constrained", [sys.executable, str(CONSTRAINTS),
+                                              str(build / "constraints_pins_only.log")], False,
+         "clk_dp: no constraint"),
     ]
 
     failures = 0

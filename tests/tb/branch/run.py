@@ -42,7 +42,12 @@ CASES = {
     "fade":         dict(symbols=22, cfo=-0.2, snr=30.0, fade=(100.0, 40000.0)),
     "late_start":   dict(symbols=12, cfo=-0.4, snr=25.0, early=3, lead=700),
     "drift_p100":   dict(symbols=30, cfo=1.2, snr=25.0, sco=100.0),
+    # estimator results given with sample b(k+2) + 95, the last one in time
+    # for the read at + 96, and with + 96, which the deadline assertion stops
+    "deadline_95":  dict(symbols=12, cfo=0.74, deadline=95),
+    "deadline_96":  dict(symbols=12, cfo=0.74, deadline=96, missed=True),
 }
+MISSED = "timing: estimator result for symbol"
 
 
 def stream(case, seed):
@@ -127,8 +132,9 @@ def build(simulator, top):
         raise SystemExit("FAIL simulator build")
 
 
-def simulate(simulator, top, folder, config, seed, busy, late):
+def simulate(simulator, top, folder, config, seed, busy, late, deadline):
     arguments = [f"+dir={folder}", f"+busy={busy}", f"+seed={seed}", f"+late={late}",
+                 f"+deadline={deadline}",
                  f"+guard64={int(config['guard'] == 64)}", f"+early={config['early']}"]
     if simulator == "verilator":
         command = [str(BUILD / f"obj_{top}" / top)] + arguments
@@ -271,13 +277,21 @@ def main():
     args = parser.parse_args()
 
     top = "tb_branch" if args.wrapper else "tb_timing"
+    # the wrapper has the real estimator, so its results cannot be placed
+    cases = [name for name in args.cases if not (args.wrapper and "deadline" in CASES[name])]
     build(args.sim, top)
     failures = 0
-    for name in args.cases:
-        folder, expected, config, unit = write_case(name, CASES[name], args.seed,
-                                                    args.bad_input)
+    for name in cases:
+        case = CASES[name]
+        folder, expected, config, unit = write_case(name, case, args.seed, args.bad_input)
         code, log = simulate(args.sim, top, folder, config, args.seed, args.busy,
-                             args.late)
+                             args.late, case.get("deadline", -1))
+        if case.get("missed"):
+            ok = MISSED in log and "missing" in log
+            print(f"{'PASS' if ok else 'FAIL'} {name:13s} result one sample late, deadline "
+                  f"assertion {'fired' if ok else 'did not fire'}")
+            failures += not ok
+            continue
         notes = []
         ok = code == 0 and "DONE" in log and \
             not any(mark in log for mark in ("FAIL", "%Error", "ERROR:"))
@@ -301,7 +315,7 @@ def main():
               f"tracked {tracked:3d} slips {slips} states {states}")
         print("     " + ", ".join(notes))
         failures += not ok
-    print(f"{len(args.cases) - failures} of {len(args.cases)} cases pass")
+    print(f"{len(cases) - failures} of {len(cases)} cases pass")
     return 1 if failures else 0
 
 

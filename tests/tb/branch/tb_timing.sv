@@ -22,6 +22,7 @@ module tb_timing;
     int          early;
     int          gain;
     int          late;
+    int          deadline;
 
     initial begin
         if (!$value$plusargs("dir=%s", directory))
@@ -38,6 +39,8 @@ module tb_timing;
             gain = 32;
         if (!$value$plusargs("late=%d", late))
             late = 0;
+        if (!$value$plusargs("deadline=%d", deadline))
+            deadline = -1;
     end
 
     // -----------------------------------------------------------------------
@@ -243,37 +246,61 @@ module tb_timing;
     // -----------------------------------------------------------------------
     // Estimator stand-in: the result of window k follows the end of window k+1
     // -----------------------------------------------------------------------
+    // With +deadline=D the result is given in the very cycle in which the
+    // timing unit takes sample b(k+2) + D, the first boundary after window
+    // k+1. The unit reads it at b(k+2) + 96, so D = 95 is the last sample in
+    // time and D = 96 is one sample late.
 
-    int windows_done, delivered, countdown, window_samples;
+    int          windows_done, delivered, countdown, window_samples;
+    logic        timed_valid, aligned, armed, waiting;
+    logic [15:0] target;
+
+    assign aligned      = deadline >= 0;
+    assign result_valid = aligned ? armed && unit.s_valid && unit.n == target : timed_valid;
 
     always_ff @(posedge clk) begin
-        result_valid <= 1'b0;
+        timed_valid <= 1'b0;
         if (rst) begin
             windows_done   <= 0;
             delivered      <= 0;
             countdown      <= -1;
             window_samples <= 0;
+            armed          <= 1'b0;
+            waiting        <= 1'b0;
         end else begin
             if (win_valid) begin
                 if (window_samples == 1023) begin
                     windows_done <= windows_done + 1;
-                    if (windows_done >= 1 && delivered < windows_done)
-                        countdown <= late + $urandom_range(40);
+                    if (windows_done >= 1 && delivered < windows_done) begin
+                        countdown <= aligned ? -1 : late + $urandom_range(40);
+                        waiting   <= aligned;
+                    end
                 end
                 window_samples <= win_first ? 1 : window_samples + 1;
                 if (win_first && window_samples != 0 && window_samples != 1024)
                     $display("FAIL window cut short after %0d samples", window_samples);
             end
-            if (countdown == 0) begin
-                result_valid       <= 1'b1;
+            if (countdown == 0 || (waiting && unit.boundary_now)) begin
                 result_sequence    <= 8'(delivered);
                 result_pilot_good  <= results[delivered][4];
                 result_shift_valid <= results[delivered][3];
                 result_shift       <= results[delivered][2:0];
-                delivered          <= delivered + 1;
+            end
+            if (countdown == 0) begin
+                timed_valid <= 1'b1;
+                delivered   <= delivered + 1;
             end
             if (countdown >= 0)
                 countdown <= countdown - 1;
+            if (waiting && unit.boundary_now) begin
+                waiting <= 1'b0;
+                armed   <= 1'b1;
+                target  <= unit.n + 16'(deadline);
+            end
+            if (result_valid && aligned) begin
+                armed     <= 1'b0;
+                delivered <= delivered + 1;
+            end
         end
     end
 

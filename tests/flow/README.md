@@ -2,12 +2,14 @@
 
 ## 1. Design
 
-The place and route summary (scripts/pnr_summary.py) and the edge clock
-check (scripts/edge_clocks.py) decide whether a run of the whole design
-passes, so they are themselves tested on inputs whose verdict is known.
+The place and route summary (scripts/pnr_summary.py), the edge clock check
+(scripts/edge_clocks.py) and the clock constraint check
+(scripts/clock_constraints.py) decide whether a pack or a run of the whole
+design passes, so they are themselves tested on inputs whose verdict is
+known.
 `python3 tests/flow/run.py` (or `make flow-test`, part of `make ci`) places
 and routes the two small designs of hold_demo.sv, writes small logs and
-netlists of its own under build/flow, runs both checks on them and ends
+netlists of its own under build/flow, runs the checks on them and ends
 with "N passed, M failed". A missing tool, a crash or an unexpected verdict
 fails the run. It takes about 8 s.
 
@@ -25,9 +27,11 @@ The cases and the verdict that each must give are listed below.
 | bank 2 edge clocks swapped | the transmitter on ECLK1 and capture 0 on ECLK0 | fail |
 | capture 0 divider moved | capture 0's CLKDIVF on CLKDIV0 | fail |
 | edge clock log missing | a path that does not exist | fail |
+| every clock constrained | a constraint line for every clock of the pin plan | pass |
+| only the port clocks constrained | the constraint lines of the five clock pins alone | fail, "clk_dp: no constraint" |
 
 The summary runs with `--no-edge-clocks` on the small designs, because
-they have no edge clocks.
+they have neither the clocks nor the edge clocks of the device top level.
 
 ## 3. Hold race
 
