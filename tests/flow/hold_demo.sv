@@ -49,3 +49,28 @@ module hold_clean (
     end
 
 endmodule
+
+// The same gate with the registers swapped: the capture register now runs on
+// the late gated copy, so new data reaches it before its own clock edge, a
+// real race that nextpnr 0.11.1 does not report as a hold violation.
+module hold_unseen (
+    input  logic       clk,
+    input  logic       enable,
+    input  logic       d,
+    output logic       q,
+    output logic [3:0] count
+);
+
+    logic gated_clock, launch;
+
+    assign gated_clock = clk & enable;
+
+    always_ff @(posedge clk)
+        launch <= d;
+
+    always_ff @(posedge gated_clock) begin
+        q     <= launch;
+        count <= count + 4'd1;
+    end
+
+endmodule

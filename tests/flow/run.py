@@ -84,6 +84,7 @@ def main():
     # ------------------------------------------------------------------------
 
     race = place(build, "hold_race")
+    unseen = place(build, "hold_unseen")
     clean = place(build, "hold_clean")
     cut = cut_copy(clean, build / "hold_cut", until_routed)
     unrouted = cut_copy(clean, build / "hold_unrouted", without_routing)
@@ -131,6 +132,8 @@ def main():
     cases = [
         ("hold race placed and routed", summary + [str(race)], False, "hold violations"),
         ("clean design placed and routed", summary + [str(clean)], True, "PASS"),
+        # a real race that nextpnr does not report, kept to show when it starts to
+        ("capture-side race, unseen", summary + [str(unseen)], True, "0 violations"),
         ("clean log cut after routing", summary + [str(cut)], False,
          "no critical path report after routing"),
         ("clean log without routing", summary + [str(unrouted)], False,

@@ -11,7 +11,7 @@ known.
 and routes the two small designs of hold_demo.sv, writes small logs and
 netlists of its own under build/flow, runs the checks on them and ends
 with "N passed, M failed". A missing tool, a crash or an unexpected verdict
-fails the run. It takes about 8 s.
+fails the run. It takes about 10 s.
 
 ## 2. Cases
 
@@ -21,6 +21,7 @@ The cases and the verdict that each must give are listed below.
 |---|---|---|
 | hold race placed and routed | hold_race routed with hold_demo.lpf | fail, "hold violations" |
 | clean design placed and routed | hold_clean routed with hold_demo.lpf | pass |
+| capture-side race, unseen | hold_unseen routed with hold_demo.lpf | pass, nextpnr lists no violation |
 | clean log cut after routing | hold_clean's log ending at "Routing complete." | fail, no critical path report |
 | clean log without routing | hold_clean's log with "Routing complete." removed | fail, no post-route report |
 | edge clocks as planned | promotion lines and sites of the pin plan | pass |
@@ -48,5 +49,9 @@ Info:   clk-skew -4.82 -5.00 Net  (15,2) -> (16,2)
 
 The summary prints "FAIL: 1 hold violations, first on posedge gated_clock
 -> posedge clk", beside the failed pair frequency line and the exit status.
-What nextpnr's hold analysis covers, and what it misses, is recorded in the
-run record of the hold verdict (runs/pnr-hold.md).
+hold_unseen swaps the two registers, so the capture register runs on the
+late gated clock and new data reaches it before its own edge. That race is
+real, and nextpnr 0.11.1 does not report it (it adds the skew to the setup
+path instead). The case must pass, so that a change in nextpnr's behaviour
+shows up here. What nextpnr's hold analysis covers, and what it misses, is
+recorded in the run record of the hold verdict (runs/pnr-hold.md).
