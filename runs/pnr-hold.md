@@ -65,17 +65,18 @@ edge clock is off its site. The hold line of a passing run now reads "0
 violations in the post-route timing report".
 
 The cases of tests/flow/run.py (`make flow-test`, in CI) are listed below
-with the verdict before and after the change of the summary.
+with the verdict of the summary at ecf7d0d (`git show
+ecf7d0d:scripts/pnr_summary.py`, run on the same folders) and after the
+change.
 
-| Case | Summary before | Summary after |
+| Case | Summary at ecf7d0d | Summary now |
 |---|---|---|
-| hold_race, routed | fail (hold count) | fail (hold, related pair, exit status) |
+| hold_race, routed | fail (hold count only, the failed pair line not read) | fail (hold, related pair, exit status) |
 | hold_clean, routed | pass | pass |
 | hold_unseen, routed | pass | pass (nextpnr reports no violation) |
-| hold_clean log cut after "Routing complete." | fail (no frequency lines) | fail (no critical path report after routing) |
-| hold_clean log without "Routing complete." | pass, with the placement estimate taken as routed | fail (no post-route timing report) |
+| hold_clean log cut after "Routing complete." | pass, with the placement estimate of 836.82 MHz taken as routed | fail (no critical path report after routing) |
+| hold_clean log without "Routing complete." | pass | fail (no post-route timing report) |
 
-The first column was worked out from the old script's rules and not run.
 Run 10's log passes the new summary with the same figures as before.
 
 ## Not checked
