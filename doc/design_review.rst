@@ -9,8 +9,9 @@ Design Review
 The plan was reviewed before design work by working concrete cases through
 it. Every finding below was shown with a failing case, and the plan was
 corrected. Rows R1 to R10 come from the review of the architecture, rows R11
-to R15 from a second reading of the plan against the requirements, and row
-R16 from the top-level testbench. The last column names the test or run
+to R15 from a second reading of the plan against the requirements, row
+R16 from the top-level testbench, and rows R17 to R19 from the checks of the
+implementation flow. The last column names the test or run
 that shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
@@ -99,4 +100,23 @@ R16  A branch that stops in mid-symbol stalls  major     A member whose head is 
      one.                                                dropped for a stall. The admission  testbench's stall, missing and restart
                                                          reference lapses when every member  scenarios.
                                                          has been reset.
+R17  Capture 0's edge clock is given index 0   major     nextpnr 0.11.1 ignores BEL          scripts/edge_clocks.py in make pack (CI)
+     of bank 2 when the packer meets its                 attributes on these cells, so the   and in the place and route summary, and
+     IDDRX2F cells before the transmitter's.             sites are checked instead. Every    the flow test cases with the bank 2
+     Its CLKDIVF then needs the right side's             pack and place compares the edge    indices swapped and capture 0's divider
+     CLKDIV0, which capture 1 holds, and the             clock promotions and the            moved (both fail).
+     pack fails, or a divider lands off the              ECLKSYNCB, CLKDIVF and
+     pin and bank plan unnoticed.                        ECLKBRIDGECS sites with the pin
+                                                         specification.
+R18  A log that stops after placement, or a    major     The summary takes every figure      Flow test cases hold_race (reported and
+     routed report without its timing                    from the report after the last      caught), two cut logs (both fail) and
+     section, reads as zero hold violations,             'Routing complete.' line and fails  hold_unseen (nextpnr reports nothing,
+     because nextpnr prints the hold count               when it is missing, when a          recorded). No independent hold analysis,
+     only when it is not zero. nextpnr also              frequency line cannot be read, or   run record pnr-hold.
+     misses a race onto a late capture clock.            when nextpnr exited non-zero.
+R19  No testbench gives an estimator result    minor     The branch testbench places each    Branch testbench cases deadline_95 and
+     within one sample of the timing unit's              result at sample b(k+2) + 95 and +  deadline_96, and the planted-fault check
+     read at b(k+2) + 96, so reading one                 96. The first must match the        (F03 caught).
+     sample later (planted fault F03) passes             model, the second must stop at the
+     every check.                                        deadline assertion.
 ===  ========================================  ========  ==================================  ========================================
