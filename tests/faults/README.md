@@ -24,6 +24,7 @@ The commands run from the repository root and are listed below.
 | Command | Action |
 |---|---|
 | `python3 scripts/faults.py draw --count N --seed S` | append N new rows, drawn at random with seed S |
+| `python3 scripts/faults.py draw --count N --seed S --flow` | the same, with the first new row taken from the constraints and flow settings |
 | `python3 scripts/faults.py plant ID OUTDIR` | copy the tracked files into OUTDIR and apply row ID |
 | `python3 scripts/faults.py check [--only ID]` | plant and check every row (or row ID) under build/faults/ |
 | `python3 scripts/faults.py mark ID equivalent REASON` | keep a row listed but stop counting it |
@@ -84,7 +85,7 @@ given below.
 |---|---|---|---|
 | rtl/common/async_fifo.sv, cdc_sync.sv | tb-common | `tests/tb/run_units.py --only "crossing fifo"` | 20 s |
 | rtl/common/reset_sync.sv, rtl/capture/, rtl/top/clock_reset.sv | tb-capture | `tests/tb/run_units.py --only capture` | 51 s |
-| rtl/frontend/, rtl/timing/, rtl/branch/ | tb-branch | `tests/tb/run_units.py --only "front end and timing"` | 19 s |
+| rtl/frontend/, rtl/timing/, rtl/branch/ | tb-branch | `tests/tb/run_units.py --only "front end and timing"` | 31 s |
 | rtl/fft/ | tb-fft | `tests/tb/run_units.py --only fft` | 59 s |
 | rtl/estimator/ | tb-estimator | `tests/tb/run_units.py --only estimator` | 23 s |
 | rtl/common/cdc_pulse.sv, rtl/combiner/ | tb-combiner | `tests/tb/run_units.py --only combiner` | 44 s |
@@ -142,47 +143,48 @@ The rules below keep the table honest.
 
 ## 7. Results
 
-The table was drawn with `draw --count 4 --seed 1`, and F05 with
-`draw --count 1 --seed 2` after F04 was shown equivalent. The latest run of
-`python3 scripts/faults.py check`, on the design after the units' landings
-that rewrote the timing unit and split the combiner, gave the results below.
+The table was drawn with `draw --count 4 --seed 1`, F05 with
+`draw --count 1 --seed 2` after F04 was shown equivalent, and F06 and F07
+with `draw --count 2 --seed 3 --flow`, committed before their first check.
+The latest run of `make faults`, with two other packages' runs on the same
+machine, gave the results below.
 
 | Row | Line | Operator | Check | Result |
 |---|---|---|---|---|
 | F01 | pins.lpf, IOBUF of adc_data[9] | drop-diffresistor | pins | caught |
-| F02 | timing.sv, `searched <= searched + 2'd1;` | tie-zero | tb-branch | caught, line found 63 lines lower |
-| F03 | timing.sv, `RESULT_OFFSET = 16'd96` | constant-plus-one | tb-branch | missed |
+| F02 | timing.sv, `searched <= searched + 2'd1;` | tie-zero | tb-branch | caught |
+| F03 | timing.sv, `RESULT_OFFSET = 16'd96` | constant-plus-one | tb-branch | caught |
 | F04 | combiner.sv, `state[b] <= IDLE;` | tie-zero | tb-combiner | equivalent, not run |
-| F05 | timing.sv, `if (boundary_now && angle_busy)` | invert-condition | tb-branch | caught, line found 70 lines lower |
+| F05 | timing.sv, `if (boundary_now && angle_busy)` | invert-condition | tb-branch | caught |
+| F06 | pins.lpf, LOCATE of gain_strobe[2] | move-locate | pins | caught |
+| F07 | fft_twiddle.sv, `rom[ 441] = 36'hd6cbb3c1e;` | tie-zero | tb-fft | caught |
 
-The run took 45 s of wall time with two jobs and ended with "3 passed,
-1 failed", so `make faults` exits 1 until F03 is seen.
+The run took 213 s of wall time with two jobs and ended with "6 passed,
+0 failed". The FFT testbench took 106 s on the unmodified copy and 62 s on
+F07, against the 59 s measured on an idle machine, so the check should take
+about two minutes in CI.
 
 F04 is equivalent because IDLE is the localparam 2'd0, so the tied value is
 the value it replaces. Its line has since moved to combiner_align.sv, where
 IDLE is still 2'd0.
 
-F03 is a listed miss. RESULT_OFFSET is the sample, counted from a symbol
-boundary, at which the timing unit takes the estimator's result for the
-symbol two boundaries back. Moving it from 96 to 97 changes the design only
-when a result arrives in that one-sample gap. The branch testbench delivers
-its results with a fixed extra delay (`--late`) plus up to 40 random cycles.
-The case was run in both copies with
-`python3 tests/tb/branch/run.py --cases clean_p074 --late N`. With N = 30, 95
-and 100 the unmodified design and F03 both pass, and with N = 110 to 140 in
-steps of 5 both fail, because the model assumes that every result arrives in
-time. The fault is not equivalent, because a result that arrives in the gap
-is taken by F03 and dropped by the unmodified design. No case can see it
-until the specification states what a late result does and a testbench case
-delivers a result exactly at the deadline.
+F03 reads the estimator's result one sample later than the deadline of
+b(k+2) + 96, which changes the design only for a result that arrives in
+that one sample. It was missed while the branch testbench gave its results
+a number of cycles after a window, and it is caught since the testbench
+case deadline_96 gives every result with sample b(k+2) + 96 and expects the
+deadline assertion to stop the simulation. With F03 the unit reads at
+b(k+2) + 97, takes the result, and the assertion does not fire.
 
-No row is checked by `make pack` yet. That path was tried with a scratch
-table on the design before those landings, with the netlist of the working
-tree reused. The clean pack took 26 s. A 10 % higher FREQUENCY on clk_dp was
-caught by the packer's warning "Overriding derived constraint of 105.6 MHz on
-net clk_dp with user-specified constraint of 96.0 MHz", but leaving
-clocks.lpf out of the Makefile's LPF list was missed, because the pack alone
-reports no warning without the net constraints.
+F06 moves a gain strobe pin to another ball of bank 0, which the pin
+generator's check finds as a difference from a fresh run. The pack check of
+the constraints was tried on scratch rows before the draw. A 10 % higher
+FREQUENCY on clk_dp was caught by the packer's warning "Overriding derived
+constraint of 105.6 MHz on net clk_dp with user-specified constraint of
+96.0 MHz". Leaving clocks.lpf out of the Makefile's LPF list gave no warning
+and was missed then. It is now caught by scripts/clock_constraints.py in
+`make pack`, which found all 19 planned clocks unconstrained in a pack with
+pins.lpf alone.
 
 ## 8. Failure of the check itself
 
