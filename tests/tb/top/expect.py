@@ -282,6 +282,10 @@ def check_snapshot(items, run_dir, reads):
             if not without[branch]:
                 problems.append(f"snapshot {n}: branch {branch} has a sample in every entry read")
 
+        irq = next((v for t, a, v in reads if a == 0x04 and t > fills[n][0]), None)
+        if irq is None or not irq >> 10 & 1:
+            problems.append(f"snapshot {n}: IRQ_STATUS read after the full status lacks bit 10 ({irq})")
+
         if status >> 4 & 0xF != item.get("trigger", 0):
             problems.append(f"snapshot {n}: SNAP_STATUS {status:04x}, trigger expected {item.get('trigger', 0):x}")
 

@@ -169,6 +169,7 @@ module host_bfm (
     // Snapshot reads
     // ------------------------------------------------------------------------
 
+    localparam [6:0] ADDR_IRQ_STATUS   = 7'h04;
     localparam [6:0] ADDR_SNAP_STATUS  = 7'h11;
     localparam [6:0] ADDR_SNAP_ADDRESS = 7'h14;
     localparam [6:0] ADDR_SNAP_DATA    = 7'h15;
@@ -216,6 +217,8 @@ module host_bfm (
             errors++;
             return;
         end
+        spi_read(ADDR_IRQ_STATUS, 1);
+        write_one(ADDR_IRQ_STATUS, 16'h0400);
         for (int b = 0; b < 4; b++)
             if (branches[b]) begin
                 snap_point({2'(b), 12'(first), 1'b0});

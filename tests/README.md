@@ -116,8 +116,9 @@ forced reset CS_N falls in the same instant as the release, so the access
 arrives in the first host cycle after the reset. A scenario with snapshot
 expectations can make a SNAP_DATA burst the first access after a reset
 instead, ahead of the CONTROL read, and its snapshot reads poll SNAP_STATUS
-until it reads full, then write SNAP_ADDRESS and read each range of entries
-in one SNAP_DATA burst per branch. At the end the host reads
+until it reads full, read IRQ_STATUS and clear its bit 10, then write
+SNAP_ADDRESS and read each range of entries in one SNAP_DATA burst per
+branch. At the end the host reads
 the whole register map (00 to 0E, the four branch blocks, 10 to 15 and 20 to
 3F) into registers.txt, and checks ID, CONTROL and every GAIN.
 
@@ -164,7 +165,7 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
-| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
+| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, IRQ_STATUS bit 10 set in the first read after the full status, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). Every frame that names a transmitted symbol is also
@@ -203,7 +204,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | ber_max | no hard-decision error asked of noise_offsets |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
-| snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
+| snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 
 ## 4. Scenarios
 
