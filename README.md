@@ -64,8 +64,12 @@ Each entry gives the reason and, for a missed target, the best figure.
 
 Parts not built yet:
 
-1. Snapshot buffer (4,096 raw samples per branch for the host). It has no
-   registers in the map and no RTL.
+1. Snapshot buffer (section 4.4). It is built and read back bit for bit
+   in the CI scenario snapshot_fill, and one whole branch in
+   snapshot_branch (runs/snapshot-branch.md). Its early-loss rule, the
+   cancel write and an arm while filling are not exercised at the top
+   level, and it was placed and routed only once, on seed 1 before the
+   flow package's reset changes (runs/snapshot-pnr.md).
 2. AGC and blind I/Q gain and phase correction in the front end. Both are
    specified in section 4.2.5. The gain words carry the host's manual gain
    code, and the estimator's gain rescale uses that code.
