@@ -327,6 +327,10 @@ snapshot                 299    324   0     crossings included
 Unit, four branches      415    588   24    estimate 1,200 LUTs, 32 RAMs
 =======================  =====  ====  ====  ================================
 
+The design with the snapshot buffer was placed and routed once, on seed 1
+(runs/snapshot-pnr.md). Every clock was met, clk_dp at 101.69 MHz, and no
+snapshot path was the worst path of its clock.
+
 4.4.8 Verification
 ------------------
 
@@ -347,9 +351,11 @@ loss trigger (snapshot_fill)     armed on branch 2, which a 100 ns DCO pause
                                  last 16 entries of every branch match, three
                                  of branch 2 without a sample
 fill at once (snapshot_fill)     first and last 64 entries of every branch
-                                 match, one SNAP_TIME for all four
+                                 match, one SNAP_TIME for all four, and
+                                 IRQ_STATUS bit 10 set after each fill
 read after a host reset          16 entries of branch 0 read as the first
-(snapshot_fill)                  access after a 1 µs forced reset match
+(snapshot_fill)                  access after a 1 µs forced reset match, and
+                                 IRQ_STATUS bit 10 stays clear
 read after a datapath reset      16 entries of branch 3 read as the first
 (snapshot_fill)                  access after the reset match, and
                                  SNAP_STATUS then reads idle
