@@ -149,6 +149,48 @@ def read_times(path):
     return times
 
 
+def read_windows(run_dir, branch):
+    """Push time, sample index and track flag of every window, in stream order."""
+    stamps = []
+    with open(f"{run_dir}/capture{branch}.txt") as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError(f"capture{branch}.txt:{number}: unparsed line {line.strip()!r}")
+            stamps.append(int(fields[0], 16))
+    windows = []
+    index = 0
+    with open(f"{run_dir}/windows{branch}.txt") as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 3:
+                raise ValueError(f"windows{branch}.txt:{number}: unparsed line {line.strip()!r}")
+            stamp = int(fields[1], 16)
+            while index < len(stamps) and stamps[index] != stamp:
+                index += 1
+            if index == len(stamps):
+                raise ValueError(f"windows{branch}.txt:{number}: window at {stamp:06x} is not in capture{branch}.txt")
+            windows.append((int(fields[0]), index, fields[2] == "1"))
+    return windows
+
+
+def window_slips(windows, stream_end_ps):
+    """Slips between consecutive tracked windows that lie inside the camera stream.
+
+    A slip is +1 when the window moved one sample late and -1 when early.
+    """
+    slips = []
+    # The push comes a few cycles after the window's first sample left the pins
+    inside = [w for w in windows if w[0] + 960 * 1e12 / 96e6 < stream_end_ps]
+    for (_, first, tracked), (_, second, next_tracked) in zip(inside, inside[1:]):
+        spacing = second - first
+        if tracked and next_tracked:
+            for length in (1152, 1088):
+                if abs(spacing - length) == 1:
+                    slips.append(spacing - length)
+    return slips
+
+
 def latency(frame, expected, times):
     """Last soft bit at the output pins less the symbol's last sample at the ADC pins."""
     symbol = frame["symbol"]
@@ -320,6 +362,27 @@ def check(expected, run_dir, lead_ps, link_path):
                 problems.append(f"ALARM {alarm:04x} lacks bits {expect['alarm_set']:04x}")
             if alarm & expect.get("alarm_clear", 0):
                 problems.append(f"ALARM {alarm:04x} has bits of {expect['alarm_clear']:04x} set")
+
+    # Window slips in the direction of the drift, from the window starts of
+    # each timing unit. A slip back on the next symbol is reported, not failed.
+    if "slips" in expect:
+        counts = []
+        direction = expect["slips"]["direction"]
+        last = len(expected["starts"]) - 1
+        end = expected["starts"][last] + 1024 + guards[last] - 1
+        for branch in expect["slips"]["branches"]:
+            index = end + round(expected["adc"][branch]["delay_samples"])
+            stream_end_ps = times[branch].get(index)
+            if stream_end_ps is None:
+                problems.append(f"no ADC pin time for the last stream sample of branch {branch}")
+                continue
+            slips = window_slips(read_windows(run_dir, branch), stream_end_ps)
+            net = sum(slips) * direction
+            counts.append(f"{net}/{sum(1 for s in slips if s != direction)}")
+            if net < expect["slips"]["min"]:
+                problems.append(f"branch {branch} slipped {net} times net with the drift, "
+                                f"expected at least {expect['slips']['min']}")
+        notes.append("slips with/against " + ",".join(counts))
 
     if expect.get("report_fill"):
         fill = [last_read(reads, 0x10 + b) for b in range(4)]

@@ -241,6 +241,27 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // Window starts of each timing unit
+    // ------------------------------------------------------------------------
+
+    int windows_fd [4];
+
+    initial begin
+        string out_dir;
+        if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        for (int b = 0; b < 4; b++)
+            windows_fd[b] = $fopen($sformatf("%s/windows%0d.txt", out_dir, b), "w");
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_windows
+        always @(posedge dut.clk_dp)
+            if (dut.gen_branch[b].datapath.unit.desc_push && windows_fd[b] != 0)
+                $fwrite(windows_fd[b], "%0d %06h %1d\n", longint'($realtime),
+                        dut.gen_branch[b].datapath.unit.desc_time,
+                        dut.gen_branch[b].datapath.unit.desc_track);
+    end
+
+    // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
 
@@ -261,6 +282,11 @@ module tb_top;
                 errors++;
             end
             else $fclose(settings_fd[b]);
+            if (windows_fd[b] == 0) begin
+                $display("TB ERROR windows%0d.txt could not be written", b);
+                errors++;
+            end
+            else $fclose(windows_fd[b]);
         end
         $display("TB SUMMARY words=%0d captured=%0d,%0d,%0d,%0d emitted=%0d,%0d,%0d,%0d",
                  u_link.words, captured[0], captured[1], captured[2], captured[3],

@@ -126,6 +126,7 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | capture<b>.txt | `T D III QQQ` | every sample at the capture taps, T the timestamp in hex |
 | adc<b>_times.txt | `INDEX TIME_PS` | the end of the last bit of every stimulus sample that left the pins |
 | registers.txt | `TIME_PS AA DDDD` | every register read, with the end time of its transaction |
+| windows<b>.txt | `TIME_PS T K` | every window start of timing unit b (desc_push), T its timestamp in hex, K its track flag |
 | sim.log | | testbench errors, the final levels of gain_word, gain_strobe and irq_n, and the closing `TB DONE errors=N` line |
 
 The link decoder samples every bit half a bit time after the tx_clk edge
@@ -156,6 +157,7 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | ALARM bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
+| slips | each listed branch slipped its window at least min times net in the given direction (+1 late, -1 early) between tracked windows that lie inside the camera stream |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). Every frame that names a transmitted symbol is also
@@ -194,6 +196,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | ber_max | no hard-decision error asked of noise_offsets |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
+| slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, and three slips asked of sco_plus_100ppm |
 
 ## 4. Scenarios
 
@@ -225,6 +228,10 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | early_rejoin | yes | branch 0 lost and rejoining 40 to 47 samples ahead of the others |
 | adc_wander | yes | ADC phase wander up to 8 ns and one ADC 100 ppm slow, no loss and no alarm |
 | mode_changes | yes | 64-QAM, QPSK, 16-QAM and 64-QAM again by CONTROL writes |
+| mode_step_down | yes | 64-QAM, 16-QAM, QPSK and 64-QAM again by CONTROL writes, every branch undisturbed |
+| mode_branch_enable | yes | branch 2 disabled by a CONTROL write at 110 µs and enabled again at 146 µs, leaving and rejoining with the others undisturbed |
+| sco_plus_100ppm | yes | camera clock 100 ppm fast, 30 symbols, at least two early window slips on every branch |
+| sco_minus_100ppm | yes | camera clock 100 ppm slow, 38 symbols, at least two late window slips on every branch |
 | reset_capture | yes | capture 2 reset by register in mid-traffic |
 | reset_branch | yes | datapath branch 1 reset by register |
 | reset_datapath | yes | whole datapath reset by register |
