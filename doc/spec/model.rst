@@ -142,7 +142,8 @@ all branches and the rest for each branch.
    wander_period_us), the branch delay and the camera's clock offset
    (sco_ppm), through the resampler below.
 4. The carrier offset rotates each sample by 2 pi cfo_bins t / 1024, with t
-   the sample's time in nominal samples.
+   the sample's time in nominal samples. A drift of cfo_drift bins per ms
+   adds pi d t^2 / 1024, with d the drift in bins per nominal sample.
 5. The branch gain and phase are applied, and a fade zeroes the signal but
    keeps the noise.
 6. Complex white Gaussian noise of variance (1024 / 800) / SNR is added, so
@@ -238,6 +239,7 @@ early             4             early window E of the receiver
 enable            F hex         branch enable mask of the receiver
 snr_db            null          SNR per active carrier, null for no noise
 cfo_bins          0             carrier offset in bins
+cfo_drift         0             carrier offset drift in bins per ms
 sco_ppm           0             camera clock offset
 paths             [[0, 0, 0]]   [delay samples, gain dB, phase degrees]
 branches          four {}       per-branch settings, below

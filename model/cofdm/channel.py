@@ -140,7 +140,8 @@ def camera_restart(tx, at_sample, gap_samples):
 class Channel:
 
     def __init__(self, branches=None, paths=((0, 0.0, 0.0),), snr_db=None,
-                 cfo_bins=0.0, sco_ppm=0.0, backoff_db=BACKOFF_DB, seed=0):
+                 cfo_bins=0.0, sco_ppm=0.0, backoff_db=BACKOFF_DB, seed=0,
+                 cfo_drift=0.0):
         self.branches = list(branches) if branches else \
             [BranchChannel() for _ in range(BRANCHES)]
         if len(self.branches) != BRANCHES:
@@ -148,6 +149,7 @@ class Channel:
         self.snr_db = snr_db
         self.cfo_bins = float(cfo_bins)
         self.sco_ppm = float(sco_ppm)
+        self.cfo_drift = float(cfo_drift)
         self.backoff_db = float(backoff_db)
         self.seed = int(seed)
 
@@ -199,6 +201,12 @@ class Channel:
 
         t = self.sample_times(b, count)
         signal *= np.exp(2j * np.pi * self.cfo_bins * t / plan.N)
+
+        # Carrier drift in bins per ms, a phase quadratic in time
+        if self.cfo_drift:
+            rate = self.cfo_drift / (SAMPLE_RATE * 1e-3)
+            signal *= np.exp(1j * np.pi * rate * t * t / plan.N)
+
         signal *= 10 ** (branch.gain_db / 20) * np.exp(
             1j * np.radians(branch.phase_deg))
 

@@ -35,6 +35,7 @@ TOP_DEFAULTS = {
     "enable":       0xF,
     "snr_db":       None,
     "cfo_bins":     0.0,
+    "cfo_drift":    0.0,
     "sco_ppm":      0.0,
     "paths":        [[0, 0.0, 0.0]],
     "branches":     None,
@@ -186,6 +187,7 @@ def build(case):
     radio = channel.Channel(branches, paths=case["paths"],
                             snr_db=case["snr_db"], cfo_bins=case["cfo_bins"],
                             sco_ppm=case["sco_ppm"],
+                            cfo_drift=case["cfo_drift"],
                             backoff_db=case["backoff_db"], seed=case["seed"] + 1)
 
     longest = max(item["delay_samples"] for item in case["branches"]) + \

@@ -84,3 +84,25 @@ def test_noise_is_seeded(cofdm):
     _, other = codes(cofdm, same(cofdm), snr_db=20.0, seed=9)
     np.testing.assert_array_equal(first[0][0], again[0][0])
     assert not np.array_equal(first[0][0], other[0][0])
+
+
+def test_carrier_drift_is_a_quadratic_phase(cofdm):
+    tx, channel = cofdm("tx"), cofdm("channel")
+    sent = tx.transmit(4, mod=2, guard=128, seed=3)
+    count = len(sent.samples)
+    plain = channel.Channel(branches=same(cofdm), cfo_bins=0.3).received(0, sent.samples, count)
+    drifting = channel.Channel(branches=same(cofdm), cfo_bins=0.3, cfo_drift=2.0).received(0, sent.samples, count)
+    t = np.arange(count)
+    rate = 2.0 / 96e3
+    turned = np.unwrap(np.angle(drifting / np.where(plain == 0, 1, plain)))
+    assert np.max(np.abs(turned - np.pi * rate * t * t / 1024)) < 1e-9
+
+
+def test_zero_drift_adds_nothing(cofdm):
+    tx, channel = cofdm("tx"), cofdm("channel")
+    sent = tx.transmit(4, mod=2, guard=128, seed=3)
+    count = len(sent.samples)
+    plain = channel.Channel(branches=same(cofdm)).received(0, sent.samples, count)
+    offset = channel.Channel(branches=same(cofdm), cfo_bins=0.7, cfo_drift=0.0).received(0, sent.samples, count)
+    t = np.arange(count, dtype=np.float64)
+    assert np.array_equal(offset, plain * np.exp(2j * np.pi * 0.7 * t / 1024))

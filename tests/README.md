@@ -241,6 +241,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
+| sco_plus_100ppm_long | no | camera clock 100 ppm fast for 1,300 symbols with the carrier offset drifting from +0.3 bin at 0.04 bin per ms downwards, at least 140 early slips on every branch |
 
 ## 5. Checks not yet possible
 
