@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
 import pathlib
@@ -131,6 +132,38 @@ def build_icarus(build_dir, log, lists):
     if result.returncode != 0 or not binary.exists():
         return None, f"iverilog exit {result.returncode}"
     return binary, None
+
+
+# ----------------------------------------------------------------------------
+# Build stamp
+# ----------------------------------------------------------------------------
+
+# A reused build must be of the sources in the tree, or a run checks one
+# design against the model of another. The stamp covers every RTL and
+# testbench source and the netlist, if any.
+def source_digest(netlist=None):
+    digest = hashlib.sha256()
+    files = sorted(p for p in (ROOT / "rtl").rglob("*") if p.is_file() and p.suffix in (".sv", ".svh", ".v", ".f"))
+    files += [TB / name for name in TB_SOURCES]
+    if netlist is not None:
+        files += [pathlib.Path(netlist), ROOT / "tests" / "tb" / "gate" / "netlist.f"]
+    for path in files:
+        digest.update(shown(path).encode() + b"\0" + path.read_bytes() + b"\0")
+    return digest.hexdigest()
+
+
+def stamp_path(binary):
+    return binary.parent / "sources.sha256"
+
+
+def check_stamp(binary, netlist=None):
+    """None when the build is of the present sources, else the reason it is not."""
+    path = stamp_path(binary)
+    if not path.exists():
+        return f"{shown(path)} missing, so the build cannot be matched to the sources"
+    if path.read_text().strip() != source_digest(netlist):
+        return "the RTL or testbench sources changed since the build"
+    return None
 
 
 # ----------------------------------------------------------------------------
@@ -366,11 +399,15 @@ def main():
     if not args.no_build:
         with open(build_dir / "build.log", "w") as log:
             binary, error = build(build_dir, log, args.coverage, args.simulator, netlist)
+        if not error:
+            stamp_path(binary).write_text(source_digest(netlist) + "\n")
     elif not binary.exists():
         error = "no earlier build"
+    else:
+        error = check_stamp(binary, netlist)
 
     if error:
-        print(f"build: {error}, see {build_dir / 'build.log'}")
+        print(f"build: {error}" + ("" if args.no_build else f", see {build_dir / 'build.log'}"))
         results.update({n: (False, "testbench did not build") for n in names})
     else:
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -160,12 +160,14 @@ module tb_top;
         end
     end
 
+    // The count is updated nonblocking, so the settings block reads the count
+    // before this edge whichever of the two processes runs first.
     always @(posedge dut.clk_dp) begin
         for (int b = 0; b < 4; b++)
             if (dut.smp_valid[b] && capture_fd[b] != 0) begin
                 $fwrite(capture_fd[b], "%06h %1h %03h %03h\n",
                         dut.time_now, dut.smp_disc[b], dut.smp_i[b], dut.smp_q[b]);
-                captured[b]++;
+                captured[b] <= captured[b] + 1;
             end
     end
 
