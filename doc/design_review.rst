@@ -9,8 +9,9 @@ Design Review
 The plan was reviewed before design work by working concrete cases through
 it. Every finding below was shown with a failing case, and the plan was
 corrected. Rows R1 to R10 come from the review of the architecture, rows R11
-to R15 from a second reading of the plan against the requirements, and row
-R16 from the top-level testbench. The last column names the test or run
+to R15 from a second reading of the plan against the requirements, row R16
+from the top-level testbench, and rows R21 to R24 from the camera clock
+scenarios and the long runs. The last column names the test or run
 that shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
@@ -99,4 +100,31 @@ R16  A branch that stops in mid-symbol stalls  major     A member whose head is 
      one.                                                dropped for a stall. The admission  testbench's stall, missing and restart
                                                          reference lapses when every member  scenarios.
                                                          has been reset.
+R21  A camera clock 100 ppm slow makes the     minor     None. The window stays inside the   Top-level scenarios sco_plus_100ppm and
+     window late by 0.115 samples a symbol.              guard at E = 4 up to 100 ppm        sco_minus_100ppm (CI, two slips or more
+     The error filter e + ((16 delta - e) >>             either way (timing section sweep),  per branch, bit-exact, latency limit)
+     4) rounds down, so with the peak one                and every frame is bit-exact        and sco_plus_100ppm_long with the
+     sample late it settles at e = 1 and                 through the slips. A rounding term  carrier drifting (148 or 149 slips per
+     never slips. A late slip waits for a                in the filter would make it         branch, runs/long-runs.md).
+     peak two samples late, and the first one            symmetric.
+     came 13 to 16 symbols into track against
+     4 to 6 for an early slip at +100 ppm.
+R22  No scenario ran the camera clock far      minor     The testbench dumps every window    Expectation key slips, seen to fail with
+     enough off to slip the window more than             start of each timing unit, and the  the direction reversed and with three
+     once, and SLIPS b reads zero because the            slips expectation counts slips      slips asked. SLIPS b against the dump is
+     branch drives slip_count with zero, so a            from it in the drift's direction.   not checked.
+     missing slip would not show.                        SLIPS b and RESTARTS b stay
+                                                         unwired.
+R23  adc_fast_200ppm_long matched 1,287 of     major     run.py stores a digest of the RTL   The refusal seen with one RTL line
+     1,298 frames once and every frame in                and testbench sources with each     changed, repeated runs at six ADC phases
+     three later runs, one of them the                   build and refuses a reused build    with identical dumps, and the long runs
+     unchanged tree of the same commit. The              that differs. Each run prints its   of runs/long-runs.md.
+     first run reused a build with                       commit, marked dirty for a tree
+     --no-build, and nothing tied that build             with edits.
+     to the sources.
+R24  The capture taps and the settings dump    minor     The count is updated nonblocking,   Top-level scenarios reset_branch and
+     both ran at each clk_dp edge and shared             so the release line always counts   reset_datapath, whose settings dumps are
+     a blocking line count, so a sample at a             the lines before the edge.          unchanged by the fix.
+     release edge would land in either
+     segment by process order.
 ===  ========================================  ========  ==================================  ========================================

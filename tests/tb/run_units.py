@@ -36,6 +36,8 @@ def benches(build):
          [sys.executable, "tests/tb/framer/run.py"], 600),
         ("host", "tests/tb/host/run.py",
          [sys.executable, "tests/tb/host/run.py"], 600),
+        ("host registers", "tests/tb/host/registers.py",
+         [sys.executable, "tests/tb/host/registers.py", "--build", f"{build}/host_registers"], 900),
     ]
 
 

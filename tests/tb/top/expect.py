@@ -383,6 +383,8 @@ def check(expected, run_dir, lead_ps, link_path):
                 problems.append(f"branch {branch} slipped {net} times net with the drift, "
                                 f"expected at least {expect['slips']['min']}")
         notes.append("slips with/against " + ",".join(counts))
+        registers = [last_read(reads, 0x46 + 16 * b) for b in expect["slips"]["branches"]]
+        notes.append("SLIPS " + ",".join("?" if v is None else str(v) for v in registers))
 
     if expect.get("report_fill"):
         fill = [last_read(reads, 0x43 + 16 * b) for b in range(4)]

@@ -374,6 +374,11 @@ def main():
     build_dir = pathlib.Path(args.build).resolve()
     build_dir.mkdir(parents=True, exist_ok=True)
 
+    # The run record needs the tree the sources came from, edits included
+    described = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT,
+                               capture_output=True, text=True)
+    print(f"sources: {described.stdout.strip() if described.returncode == 0 else 'no git checkout'}", flush=True)
+
     known = {}
     if args.allow_known:
         for line in KNOWN_MISSES.read_text().splitlines():

@@ -26,6 +26,8 @@ The commands are listed below.
 | `python3 tests/tb/top/run.py --model-link` | the checks alone, on the link that the bit-exact model sends for the captured streams |
 | `python3 tests/tb/top/run.py --allow-known` | the CI scenarios, with the known misses reported apart |
 | `make tb` | the CI scenarios, as CI runs them |
+| `python3 tests/tb/top/variants.py NAME --phases P0,P1,P2,P3 ... --repeat 2` | one scenario at other ADC phases, each run twice and compared dump by dump |
+| `python3 tests/tb/host/registers.py` | the register map test of the host unit (section 7) |
 
 run.py builds the testbench once with Verilator, then for each scenario makes
 the stimulus (`python3 -m cofdm.stimulus`), runs the simulation under a
@@ -34,6 +36,17 @@ the scenario's own expectations. It prints one line per scenario and ends
 with "N passed, M failed". It exits non-zero on any failure, including a
 missing source list, a build error, a missing or empty dump, a crash and a
 time-out. Two scenarios run side by side unless `--jobs` says otherwise.
+Its first line names the commit of the tree, marked dirty when the tree
+holds edits. Each build stores a digest of every RTL and testbench source
+(obj/sources.sha256), and `--no-build` refuses a build whose digest differs
+from the tree or is missing, because a reused build of other sources once
+gave a long-run result that its commit did not reproduce
+(runs/long-runs.md).
+
+variants.py writes copies of one scenario with the ADC phases given, runs
+each through run.py's steps in its own build folder, and with `--repeat`
+compares the link, register, capture, settings and window dumps of the
+repeats byte for byte. A repeat that differs fails the run.
 
 With `--allow-known` a failing scenario that is listed in
 tests/tb/top/known_misses.txt prints MISS with its reason and does not fail
@@ -175,8 +188,9 @@ flipped, with the link decoder's bit order reversed, with the SPI command
 sent least significant bit first and with a forced reset held for half its
 length. run.py failed on a missing source list, on a build error (an include
 file not found), on a simulation cut by its time-out, on an unknown scenario
-and on a checker failure. The MISO check failed against a loop-back SPI
-target that drove 0 while CS_N was high, and the Icarus run of clean_64qam
+and on a checker failure, and refused `--no-build` after a line was added
+to rtl/top/top.sv and when the digest was missing. The MISO check failed
+against a loop-back SPI target that drove 0 while CS_N was high, and the Icarus run of clean_64qam
 failed with "unknown value in capture0.txt" when bit 0 of the branch 0 I tap
 was forced to x from 100 µs on. Each expectation key failed on the model link
 when the scenario asked for the wrong outcome, as listed below.
@@ -363,3 +377,71 @@ known_misses.txt lists none.
 | reset_branch | The design flags a discontinuity on the first sample after the reset of datapath branch 1, and the frame checker counts only gaps without a flag, so it finds no gap for the listed reset. |
 | reset_datapath | The third frame after the whole datapath reset differs from the model, in 3 words starting with the soft-value scale (D354 hex against the model's BE57 hex). |
 | reset_transmitter | The frame in the transmitter when its reset arrives is lost, so the symbol counter on the link steps from 1 to 3, and the frame checker allows a step only at a combiner reset. |
+
+## 7. Register map test
+
+tests/tb/host/registers_tb.sv checks the host unit against the register map,
+the bursts and the concurrent-request outcomes of the interface document
+(sections 3 and 4), and against the port contract of the host unit. It was
+written from those documents and the unit's port list only. Every port of
+the unit is driven in its own clock at its nominal rate (clk_host 48 MHz,
+clk_dp 96 MHz, clk_cmb 84 MHz, clk_tx 144 MHz, clk_ref 24 MHz), the SPI host
+runs mode 0 at 12 MHz, and a stand-in for the snapshot unit answers the
+snapshot bus. Inputs change on the falling edge of their clock, so an event
+given with a reset release is sampled in the first cycle out of reset.
+`python3 tests/tb/host/registers.py` builds it with Icarus and prints one
+verdict per check. It fails on a build error, a missing verdict, a
+simulation that ends early and a time-out, and with `--break NAME` it spoils
+one expected value of the named check. A check listed in
+tests/tb/host/registers_known_misses.txt prints MISS, and fails the run if
+it passes.
+
+The checks are listed in the following table.
+
+| Check | Rule |
+|---|---|
+| reset_values | every address from 00 to 7F hex, less the snapshot window 10 to 17 hex, reads its reset value, the lane taps those of the unit's parameter |
+| access_types | FFFF and 0000 hex written to every address without a read or write side effect, RW fields take the value and nothing else changes |
+| early_limit | E written as 0 to 7 reads 0, 1, 2, 3, 4, 4, 4 and 4 |
+| config_outputs | CONTROL, GAIN, AGC, IQ_CONTROL, TEST_PATTERN, LANE_CHECK and the three DELAY registers reach their outputs in their own domains |
+| reset_request | RESET bits reach ref_reset_request |
+| unlisted | 0F and 18 to 1F hex read zero after a write of FFFF |
+| burst | a burst write and read over eight branch registers, RO ones among them, and a read across the lane and branch blocks |
+| snapshot_window | a burst from SNAP_ADDRESS stays at SNAP_DATA, every word taken steps the stand-in's pointer once, and SNAP_ADDRESS is then 8 on |
+| irq_status_w1c | the six event sources set their bits, a write of 0 keeps them and a write of 1 clears only its bits |
+| irq_mask | the interrupt follows IRQ_STATUS and IRQ_MASK, set, masked and cleared |
+| event_in_clear | snapshot-full events swept over 25 cycles around the clearing write: once one stays set, every later one does |
+| status | STATUS, SYMBOLS, SCALE and every branch register from its input |
+| carrier_split | CARRIER_BINS x 2^14 + CARRIER_FRAC equals the NCO word, with the fraction within half a bin |
+| loss_count | 260 losses read as 255, kept through a datapath reset |
+| counts | DROPS, EMPTY_FRAMES, FRAMES, FILL_WORDS and OVERFLOWS count one per event |
+| count_wrap | FRAMES wraps after 65,536 |
+| rc_peak | COMBINER_FILL returns the peak once, then the level |
+| rc_peak_in_read | a new peak at 32 places in a read of COMBINER_FILL is returned by that read or the next |
+| rc_neighbour | a burst that ends next to COMBINER_FILL or FRAME_ERRORS leaves it |
+| eye_rc | FRAME_ERRORS and LANE_ERRORS return the errors since the last read, across the 16-bit wrap of the capture's count |
+| capture_reset_count | after a capture reset clears the capture's count, FRAME_ERRORS returns the errors before and after the reset since the last read |
+| first_cycle_dp | a loss during rst_dp is not taken and one in the first cycle after it is, and the settings return |
+| first_cycle_cmb | a header during rst_cmb is not taken and one in the first cycle after it is, and the combiner counts restart |
+| first_cycle_tx | a sent frame during rst_tx is not counted and one in the first cycle after it is |
+| first_cycle_host | CS_N falls with the release of rst_host, and ID, CONTROL and RESET read their reset values in that access, the reset requests fall and the loss counts clear |
+| miso_released | the MISO enable is low while CS_N is high |
+
+The checks at the capture side take a capture reset as the drop of the
+capture's count to zero, because the host unit has no capture reset port.
+
+The test was run at commit c927bcc with the test files of this section by
+`python3 tests/tb/host/registers.py`, which took 48 s and printed "25
+passed, 0 failed, 1 known misses". The miss is capture_reset_count, which
+read FFEF hex for 8 errors: the host takes the drop of the capture's count at
+its reset for a wrap, so the next read returns 65,519.
+
+The outcomes below are not checked, for the reasons given.
+
+| Outcome | Reason |
+|---|---|
+| an IRQ_STATUS event wins over a clear in the same cycle | the cycle in which a write takes effect is not visible at the ports, so the sweep shows only that no event after the clear is lost |
+| two CONTROL writes within one crossing period | a write over SPI at 12 MHz takes 2 µs, ten times the crossing period |
+| the burst address after 7F hex | the document does not say where it goes |
+| DROPS for a trailer that drops two branches | the document does not say whether that counts one or two |
+| reads of 16 and 17 hex | the register bus forwards them, so their value is the snapshot unit's |
