@@ -38,6 +38,8 @@ def benches(build):
          [sys.executable, "tests/tb/host/run.py"], 600),
         ("host registers", "tests/tb/host/registers.py",
          [sys.executable, "tests/tb/host/registers.py", "--build", f"{build}/host_registers"], 900),
+        ("snapshot", "tests/tb/snapshot/run.py",
+         [sys.executable, "tests/tb/snapshot/run.py", "--build", f"{build}/snapshot"], 900),
     ]
 
 

@@ -456,3 +456,43 @@ The outcomes below are not checked, for the reasons given.
 | the burst address after 7F hex | the document does not say where it goes |
 | DROPS for a trailer that drops two branches | the document does not say whether that counts one or two |
 | reads of 16 and 17 hex | the register bus forwards them, so their value is the snapshot unit's |
+
+## 8. Snapshot unit testbench
+
+tests/tb/snapshot/snapshot_tb.sv checks the fill controller and the four
+buffers against the snapshot buffer section of the specification (section
+4.4), written from that section and the two port lists only. It drives the
+snapshot bus as the register bus does, takes each SNAP_DATA word in the
+fourth clk_host cycle after SNAP_ADDRESS changed, and records every clk_dp
+cycle of every branch by its timestamp, so each entry read is compared with
+the cycle SNAP_TIME + n. Branches 1 and 2 have a bubble in about one cycle
+of four, and every branch has occasional discontinuity flags.
+`python3 tests/tb/snapshot/run.py` builds it with Verilator and prints one
+verdict per check, with the same failure rules, `--break NAME` and
+known-miss list (tests/tb/snapshot/known_misses.txt) as the register map
+test.
+
+The checks are listed in the following table.
+
+| Check | Rule |
+|---|---|
+| reset_state | every register reads zero after reset and nothing is written |
+| fill_at_once | one run of exactly 4,096 writes on all four buffers alike, the address stepping by one, SNAP_TIME at the first write, the arm bit read 1 at once and 0 when full, one full event |
+| entries | the first and last 64 entries of every branch match their cycles, flags and codes, or show no sample |
+| whole_branch | all 4,096 entries of branch 2 |
+| offsets_6_7 | offsets 6 and 7 read zero |
+| address_steps | SNAP_ADDRESS steps from 7FFE hex through 7FFF to 0000 and 0001, a word not taken leaves it, bit 15 is not stored |
+| loss_trigger | a loss outside the mask is ignored, a loss of branches 2 and 3 with mask 1010 shows branch 3, the last write comes two cycles after the loss, losses after it are ignored |
+| early_loss | a loss before the 4,096th write shows filling and ends the fill at the 4,096th write |
+| loss_ignored | losses of every branch during a fill at once change nothing |
+| cancel | a write with bit 0 clear stops the fill and the state reads idle |
+| dp_reset | a full snapshot survives rst_dp word for word, a fill under way is abandoned, nothing is written in reset, and the last command is not replayed |
+| arm_in_dp_reset | an arm written while rst_dp lasts is applied after it |
+| host_reset | SNAP_ADDRESS and SNAP_CONTROL read zero after rst_host, the full status and SNAP_TIME are taken back within 0.25 µs, no full event for the old fill and one for the next |
+
+The testbench was run at commit ae5d646 by `python3 tests/tb/snapshot/run.py`,
+which printed "12 passed, 0 failed, 1 known misses" after a build of about a
+minute and 0.3 s of simulation. The miss is arm_in_dp_reset: an arm written
+1 µs into a 2 µs datapath reset left SNAP_STATUS and SNAP_CONTROL at 0000
+and started no fill, where section 4.4.6 says that it is applied after the
+reset. Every check failed with its `--break` on the same build.
