@@ -95,11 +95,14 @@ Missed targets and listed misses:
 7. Planted fault F03 (estimator result deadline one sample later) is not
    caught, because the branch testbench never delivers a result exactly at
    the deadline. It is listed in tests/faults/known_misses.txt.
-8. The long run adc_fast_200ppm_long (16 ms, outside CI) matched 1,287 of
-   1,298 frames with the model at commit 2fa59f4 (tests/README.md). A rerun
-   of that commit matched all 1,298 (runs/frame-checker.md), so the cause of
-   the first result was not found. It has not been rerun on the current
-   design.
+8. Two unit testbench checks are listed misses. In the register map test
+   (capture_reset_count) a capture reset clears the capture's FCO error
+   count, and FRAME_ERRORS then reads 65,519 for 8 errors, because the host
+   takes the drop of the count for a wrap. In the snapshot testbench
+   (arm_in_dp_reset) an arm written while rst_dp lasts is lost, where
+   section 4.4.6 says that it is applied after the reset. They are listed
+   in tests/tb/host/registers_known_misses.txt and
+   tests/tb/snapshot/known_misses.txt.
 9. LUT use above the architecture's estimates, which are neither padded nor
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800
@@ -145,6 +148,18 @@ Weaknesses found by reasoning or by the runs:
     cycles between its records. That held in every scenario, but the
     estimator's output gaps were not measured directly. Its branch_tracking
     input is unused.
+21. The first result of adc_fast_200ppm_long (1,287 of 1,298 frames at
+    2fa59f4) came back neither in three runs of that commit's sources, one
+    of them with its testbench unchanged, nor on the present design (1,298
+    of 1,298 at two sets of ADC phases). It was made on a reused build that
+    nothing tied to the sources, which run.py now refuses, but that build
+    no longer exists, so the cause is not proven (runs/long-runs.md).
+22. The timing error filter rounds down, so a late window slip waits for a
+    guard peak two samples late while an early slip needs one. At -100 ppm
+    the first late slip came 13 to 16 symbols into track. SLIPS b and
+    RESTARTS b read zero, because the branch drives slip_count and
+    restart_count with zero, so the slip checks use the testbench's window
+    dump.
 
 ## Repository
 

@@ -370,7 +370,10 @@ frames of counts 546 and 1145 differed in 986 and 979 words, those of counts
 609, 864, 889, 921, 952, 973, 1182 and 1224 in 3 words each, and that of
 count 1295 in 4 words. The scenario then also asked for a final mask of F
 hex, which the run did not meet because branch 3 was out at the end. The
-present expectations, written after the run, pass on its dumps.
+present expectations, written after the run, pass on its dumps. The
+eleven differing frames did not come back in later runs of the same
+sources, and the run is taken to have used a reused build of other
+sources (runs/long-runs.md).
 
 At that run four scenarios were known misses, with the causes below. All
 four were cleared later by a frame checker that follows settings changes
