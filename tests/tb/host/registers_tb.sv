@@ -782,8 +782,9 @@ module registers_tb;
         expect_word("FRAME_ERRORS 0 across the wrap", value, 16'd10);
         end_check();
 
-        // A capture reset clears the capture's own count. Errors since the
-        // last read are those before the reset plus those after it.
+        // A capture reset clears the capture's own count for one cycle, and
+        // errors arrive in the first cycle after it. Errors since the last
+        // read are those before the reset plus those after it.
         begin_check("capture_reset_count");
         frame_errors[3] = 16'd20;
         settle();
@@ -791,8 +792,7 @@ module registers_tb;
         frame_errors[3] = 16'd25;
         settle();
         @(negedge clk_host) frame_errors[3] = 16'd0;
-        repeat (3) @(negedge clk_host);
-        frame_errors[3] = 16'd3;
+        @(negedge clk_host) frame_errors[3] = 16'd3;
         settle();
         read_one(lane_register(3, 3), value);
         expect_word("FRAME_ERRORS 3, 5 before the capture reset and 3 after", value, 16'd8);

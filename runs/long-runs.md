@@ -12,9 +12,9 @@ Every run below ended with its checker's line `frames: 1298 decoded, 1298 matche
 | earlier rerun | `git archive 2fa59f4`, settings dump added | 0, 450, 880, 1290 | 1,298 of 1,298 | 50 (3200 hex) | not recorded | |
 | A | `git archive 2fa59f4` as committed | 0, 450, 880, 1290 | 1,298 of 1,298 | 50 (3200 hex) | 41 | 489 s |
 | B | ecf7d0d | 0, 450, 880, 1290 | 1,298 of 1,298 | 60 (3C01 hex) | 45 | 410 s |
-| C | c927bcc | 868, 1318, 12, 422 | see below | | | |
+| C | c927bcc | 868, 1318, 12, 422 | 1,298 of 1,298 | 61 (3D00 hex) | 45 | 804 s |
 
-Run A is `python3 tests/tb/top/run.py --jobs 1 adc_fast_200ppm` inside the unpacked tree of 2fa59f4, so its testbench, model and checker are those of the first record, with nothing added. Its final reads match the first record (BRANCH 3 at 3200 hex, ALARM at 0088 hex). Run B is `python3 tests/tb/top/run.py --build build/long_a --no-build --jobs 1 adc_fast_200ppm_long` on a testbench built from ecf7d0d. Run C is `python3 tests/tb/top/variants.py adc_fast_200ppm_long --build build/variants2 --jobs 1 --phases 868,1318,12,422` on a fresh build, with every ADC phase moved by 868 ps (half a sample).
+Run A is `python3 tests/tb/top/run.py --jobs 1 adc_fast_200ppm` inside the unpacked tree of 2fa59f4, so its testbench, model and checker are those of the first record, with nothing added. Its final reads match the first record (BRANCH 3 at 3200 hex, ALARM at 0088 hex). Run B is `python3 tests/tb/top/run.py --build build/long_a --no-build --jobs 1 adc_fast_200ppm_long` on a testbench built from ecf7d0d. Run C is `python3 tests/tb/top/variants.py adc_fast_200ppm_long --build build/variants2 --jobs 1 --phases 868,1318,12,422` on a fresh build, with every ADC phase moved by 868 ps (half a sample). Runs B and C were made on a loaded machine, so their simulation times are not comparable with the first record.
 
 The 40-symbol adc_fast_200ppm was also run at six sets of ADC phases, each twice, by `python3 tests/tb/top/variants.py adc_fast_200ppm --build build/variants --jobs 1 --repeat 2 --phases 0,450,880,1290 --phases 173,623,1053,1463 --phases 347,797,1227,101 --phases 520,970,1400,274 --phases 868,1318,12,422 --phases 1215,1665,359,769`. All twelve passed bit-exact, with one or two mid-symbol drops of branch 3 each, and each repeat left every dump (link, registers, captures, settings and window starts) identical to its first run:
 
