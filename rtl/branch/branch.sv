@@ -51,10 +51,23 @@ module branch #(
     // Branch status for the host
     // -----------------------------------------------------------------------
 
-    // Held at zero until the I/Q correction, the pilot SNR estimate and the
-    // restart and slip counts are built
-    assign restart_count   = '0;
-    assign slip_count      = '0;
+    logic restart_event;
+    logic slip_event;
+
+    always_ff @(posedge clk_dp) begin
+        if (rst_branch) begin
+            restart_count <= '0;
+            slip_count    <= '0;
+        end else begin
+            if (restart_event)
+                restart_count <= restart_count + 1'b1;
+            if (slip_event)
+                slip_count <= slip_count + 1'b1;
+        end
+    end
+
+    // Held at zero until the I/Q correction and the pilot SNR estimate are
+    // built
     assign pilot_snr       = '0;
     assign iq_gain         = '0;
     assign iq_phase        = '0;
@@ -150,7 +163,9 @@ module branch #(
         .gain_word           (gain_word),
         .gain_strobe         (gain_strobe),
         .lock_state          (lock_state),
-        .loss_event          (loss_event)
+        .loss_event          (loss_event),
+        .restart_event       (restart_event),
+        .slip_event          (slip_event)
     );
 
     // -----------------------------------------------------------------------

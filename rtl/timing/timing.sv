@@ -50,7 +50,9 @@ module timing (
     output logic [5:0]         gain_word,
     output logic               gain_strobe,
     output logic [1:0]         lock_state,
-    output logic               loss_event
+    output logic               loss_event,
+    output logic               restart_event,
+    output logic               slip_event
 );
 
     localparam logic [1:0] ACQUIRE = 2'd0;
@@ -327,6 +329,8 @@ module timing (
         loss_clear  <= 1'b0;
         loss_abort  <= 1'b0;
         loss_event  <= 1'b0;
+        restart_event <= 1'b0;
+        slip_event  <= 1'b0;
         desc_push   <= 1'b0;
         win_valid   <= 1'b0;
         win_first   <= 1'b0;
@@ -418,6 +422,7 @@ module timing (
             end
             2'd3: begin
                 next_boundary <= boundary_plus + slip_word;
+                slip_event    <= slip_word != 16'd0;
                 measure_step  <= 2'd0;
                 place_step  <= 2'd2;
             end
@@ -473,7 +478,8 @@ module timing (
                 loss_abort          <= 1'b1;
                 loss_abort_sequence <= start_now ? symbol_count : last_sequence;
             end
-            loss_event <= (state == TRACK);
+            loss_event    <= (state == TRACK);
+            restart_event <= 1'b1;
         end
 
         if (restart) begin
@@ -643,6 +649,8 @@ module timing (
             loss_clear_sequence <= '0;
             loss_abort_sequence <= '0;
             loss_event     <= 1'b0;
+            restart_event  <= 1'b0;
+            slip_event     <= 1'b0;
             search_done    <= 1'b0;
         end
     end

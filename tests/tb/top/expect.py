@@ -2,6 +2,7 @@
 # expect.py : scenario expectations on the link and registers
 # ============================================================================
 
+import bisect
 import zlib
 
 import numpy as np
@@ -83,6 +84,85 @@ def read_registers(path):
 def last_read(reads, address):
     values = [value for _, where, value in reads if where == address]
     return values[-1] if values else None
+
+
+# ----------------------------------------------------------------------------
+# Counts against the link
+# ----------------------------------------------------------------------------
+
+SCLK_PS = 1e12 / 12e6
+
+# A count may miss events of the last microsecond before its word was
+# fetched, which covers the crossing and the link gearbox
+COUNT_SLACK_PS = 1e6
+
+
+def fetch_times(reads):
+    """Each read as (fetch time, address, value). The host logs a transaction
+    when it ends, three SCLK periods after its last rising edge, and word w
+    is fetched at edge 16 w + 14."""
+    groups = {}
+    for time_ps, address, value in reads:
+        groups.setdefault(time_ps, []).append((address, value))
+    fetched = []
+    for time_ps, items in groups.items():
+        last_edge = time_ps - 3 * SCLK_PS
+        bits = 16 + 16 * len(items)
+        for w, (address, value) in enumerate(items):
+            fetched.append((last_edge - (bits - 1 - (16 * w + 14)) * SCLK_PS, address, value))
+    return fetched
+
+
+def last_fetch(fetched, address):
+    found = [(time_ps, value) for time_ps, where, value in fetched if where == address]
+    return found[-1] if found else (None, None)
+
+
+def check_counts(expected, fetched, words, frames):
+    """Compare the count registers of the final dump with the link."""
+    problems = []
+    domains = {reset["domain"] for reset in expected["resets"]}
+    fills = [time_ps for time_ps, pattern, _ in words if pattern == 0x8]
+    fills_inside = []
+    for frame in frames:
+        first = bisect.bisect_right(fills, frame["start"])
+        fills_inside += fills[first:bisect.bisect_left(fills, frame["end"])]
+
+    def within(name, value, low, high):
+        if not low <= value <= high:
+            problems.append(f"{name} {value}, link shows {low} to {high}")
+
+    def counted(address, name, times, weights=None):
+        at, value = last_fetch(fetched, address)
+        if at is None:
+            problems.append(f"{name} was never read")
+            return None
+        weights = weights or [1] * len(times)
+        low = sum(w for t, w in zip(times, weights) if t <= at - COUNT_SLACK_PS) % 65536
+        high = sum(w for t, w in zip(times, weights) if t <= at) % 65536
+        within(name, value, low, high)
+        return value
+
+    if "transmitter" not in domains:
+        counted(0x0A, "FRAMES", [f["end"] for f in frames])
+        counted(0x0B, "FILL_WORDS", fills_inside)
+    if "combiner" not in domains:
+        counted(0x08, "DROPS", [f["start"] for f in frames], [bin(f["drop"]).count("1") for f in frames])
+        counted(0x09, "EMPTY_FRAMES", [f["start"] for f in frames], [int(f["mask"] == 0) for f in frames])
+        at, symbols = last_fetch(fetched, 0x05)
+        heads = [f["count"] for f in frames if f["start"] <= at + 12e6] if at is not None else []
+        if symbols is None or symbols not in heads[-2:]:
+            problems.append(f"SYMBOLS {symbols} is not the count of a frame near its read")
+
+    _, overflows = last_fetch(fetched, 0x0C)
+    _, status = last_fetch(fetched, 0x04)
+    if overflows is None or status is None:
+        problems.append("OVERFLOWS or IRQ_STATUS was never read")
+    elif "transmitter" not in domains and "combiner" not in domains and overflows != 0:
+        problems.append(f"OVERFLOWS {overflows} with no reset behind the framer")
+    elif "host" not in domains and bool(overflows) != bool(status >> 8 & 1):
+        problems.append(f"OVERFLOWS {overflows} against IRQ_STATUS {status:04x} bit 8")
+    return problems
 
 
 def collapse(values):
@@ -320,6 +400,8 @@ def check(expected, run_dir, lead_ps, link_path):
                 problems.append(f"IRQ_STATUS {alarm:04x} lacks bits {expect['alarm_set']:04x}")
             if alarm & expect.get("alarm_clear", 0):
                 problems.append(f"IRQ_STATUS {alarm:04x} has bits of {expect['alarm_clear']:04x} set")
+
+    problems += check_counts(expected, fetch_times(reads), words, frames)
 
     if expect.get("report_fill"):
         fill = [last_read(reads, 0x43 + 16 * b) for b in range(4)]
