@@ -9,9 +9,10 @@ Design Review
 The plan was reviewed before design work by working concrete cases through
 it. Every finding below was shown with a failing case, and the plan was
 corrected. Rows R1 to R10 come from the review of the architecture, rows R11
-to R15 from a second reading of the plan against the requirements, and row
-R16 from the top-level testbench. The last column names the test or run
-that shows the fix, or says plainly that it does not exist yet.
+to R15 from a second reading of the plan against the requirements, row R16
+from the top-level testbench and rows R25 to R27 from the layout of the full
+register map. The last column names the test or run that shows the fix, or
+says plainly that it does not exist yet.
 
 1. Findings
 -----------
@@ -99,4 +100,21 @@ R16  A branch that stops in mid-symbol stalls  major     A member whose head is 
      one.                                                dropped for a stall. The admission  testbench's stall, missing and restart
                                                          reference lapses when every member  scenarios.
                                                          has been reset.
+R25  A burst read from SNAP_DATA steps the     major     The slave holds the address at      Host unit testbench, check
+     bus address like any other, so a burst              SNAP_DATA (15 hex), and             snapshot_window: a four-word burst from
+     of 4,096 words returns one buffer word              snap_taken steps the snapshot       13 hex reads 13, 14 and two buffer
+     and then 16 to 7F hex over and over,                address once for every word the     words, a burst from 15 hex four words,
+     24 bits of command for every sample                 host has begun to clock.            with six taken pulses.
+     word if it is read one at a time.
+R26  The eye-scan registers are read by        major     The counts are kept in clk_host     Host unit testbench, check
+     difference from wrapping counts. A                  and cleared only by rst_host,       eye_counts_rc (reads of 100, 0 and 30,
+     capture reset that cleared a count of               which also clears the bases         and a wrap from FFF0 to 5 hex read as
+     200 against a base of 200 would make                (section 10.1 and the interface,    15 hex). The capture's side of the rule
+     the next read return 65,336 errors.                 section 4).                         is not tested here.
+R27  A burst of two words from 3C hex          minor     The base takes the fetched value    Host unit testbench, check
+     fetches 3E hex during its last word. If             only when the first bit of its      eye_counts_rc_in_burst: the burst reads
+     an eye-scan register cleared at the                 word has been clocked, so a         7 and 9, the next reads 1 (an error
+     fetch, a host that stops after two                  fetched but unsent word clears      between fetch and taken edge) and 4
+     words would lose the 4 errors of                    nothing and an error between        (the register after the burst).
+     LANE_ERRORS 3 2.                                    fetch and taken edge is kept.
 ===  ========================================  ========  ==================================  ========================================

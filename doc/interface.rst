@@ -185,7 +185,7 @@ starts with CS_N falling and begins with a command byte, most significant bit
 first: bit 7 is 1 for a read and 0 for a write, and bits 6:0 are the
 register address. A write is followed by 16 data bits. A read is followed by
 one dummy byte and then 16 data bits on MISO. While CS_N stays low, further
-16-bit words go to or come from the next addresses. MISO changes right after
+16-bit words go to or come from the next addresses (section 3.3). MISO changes right after
 the slave detects a rising SCLK edge, which gives the host one full SCLK
 period to sample it, and is high impedance while CS_N is high.
 
@@ -200,7 +200,12 @@ writes, and addresses that are not listed read as zero and ignore writes.
 RO is read-only, RW read-write, W1C cleared by writing 1 to a bit and RC
 cleared by the read. A count is a 16-bit count that wraps, kept in the
 domain of its events and cleared by that domain's reset, unless the table
-says otherwise.
+says otherwise. The domain of each count is named in the table (combiner,
+transmitter, branch). A status value or count reaches its register within
+0.25 µs of the event. The reset values are those read after a host reset.
+Read-only registers return them until the first status word lands, at most
+0.25 µs later, except STATUS bits 13:8, which follow the PLL locks and the
+DCO monitors at once.
 
 The global registers follow.
 
@@ -215,28 +220,36 @@ Address  Name              Type  Reset    Bits
                                           b, 8 whole datapath, 9 combiner,
                                           10 transmitter (each held in reset
                                           while its bit is 1)
-03       STATUS            RO             3:0 branch tracking, 7:4 branch in
+03       STATUS            RO    0000     3:0 branch tracking, 7:4 branch in
                                           the last combined symbol, 11:8 DCO
                                           active, 12 PLL A lock, 13 PLL B lock
 04       IRQ_STATUS        W1C   0000     3:0 capture FIFO fill alarm, 7:4
                                           branch loss, 8 framer overflow,
                                           9 combiner FIFO overflow, 10
                                           snapshot full, 11 empty frame sent
-05       SYMBOLS           RO             combined symbol counter
-06       SCALE             RO             soft-value scale of the last symbol
+                                          (a header with no branch)
+05       SYMBOLS           RO    0000     combined symbol counter of the
+                                          last header (combiner)
+06       SCALE             RO    0000     soft-value scale of the last header
+                                          (combiner)
 07       IRQ_MASK          RW    0000     11:0 enable of the IRQ_STATUS bit of
                                           the same number. irq_n is low while
                                           any enabled status bit is set.
-08       DROPS             RO    0000     mid-symbol branch drops (count)
-09       EMPTY_FRAMES      RO    0000     frames sent with no branch (count)
-0A       FRAMES            RO    0000     frames sent (count, transmitter)
-0B       FILL_WORDS        RO    0000     fill words sent inside frames
+08       DROPS             RO    0000     mid-symbol branch drops, one for
+                                          every bit of a trailer's drop mask
+                                          (count, combiner)
+09       EMPTY_FRAMES      RO    0000     headers with no branch in the mask
+                                          (count, combiner)
+0A       FRAMES            RO    0000     frames whose last CRC word was sent
                                           (count, transmitter)
+0B       FILL_WORDS        RO    0000     fill words sent after the first
+                                          word of a frame and before its last
+                                          CRC word (count, transmitter)
 0C       OVERFLOWS         RO    0000     symbols lost to a framer overflow
-                                          (count)
+                                          (count, combiner)
 0D       TEST_PATTERN      RW    0000     11:0 word that every ADC in lane
                                           check sends on both channels
-0E       LANE_CHECK        RW    0000     3:0 lane check of ADC b on
+0E       LANE_CHECK        RW    0000     3:0 lane check on, bit a for ADC a
 10       SNAP_CONTROL      RW    0000     0 arm (reads 1 while armed or
                                           filling), 1 trigger on branch loss,
                                           7:4 branches whose loss triggers
@@ -281,14 +294,19 @@ Address  Name              Type  Reset    Bits
 =======  ================  ====  =======  ====================================
 40+16b   BRANCH b          RO    0000     1:0 lock state, 15:8 loss count
                                           (saturates at 255, host domain)
-41+16b   RESTARTS b        RO    0000     returns to acquisition (count)
-42+16b   CAPTURE_FILL b    RO             capture FIFO fill level
+41+16b   RESTARTS b        RO    0000     returns to acquisition from a found
+                                          symbol boundary (count, branch)
+42+16b   CAPTURE_FILL b    RO    0000     capture FIFO fill level
 43+16b   COMBINER_FILL b   RC    0000     highest combiner FIFO fill level
                                           since the last read
-44+16b   CARRIER_BINS b    RO    0000     carrier offset, whole bins, signed
+44+16b   CARRIER_BINS b    RO    0000     carrier offset in whole bins,
+                                          signed, the NCO word over 2^14
+                                          rounded to nearest, half up
 45+16b   CARRIER_FRAC b    RO    0000     carrier offset less CARRIER_BINS,
-                                          signed, in 2^-14 bin
-46+16b   SLIPS b           RO    0000     window slips (count)
+                                          signed, in 2^-14 bin (-8192 to
+                                          8191)
+46+16b   SLIPS b           RO    0000     window slips of one sample (count,
+                                          branch)
 47+16b   PILOT_SNR b       RO    0000     9:0 pilot SNR estimate of the last
                                           symbol in 0.25 dB
 48+16b   GAIN b            RW    0020     5:0 manual gain code
@@ -325,16 +343,51 @@ is free and the result is the same either way.
 ==============================  ==============================================
 Requests                        Outcome
 ==============================  ==============================================
-an ALARM event and a write of   the event wins and the bit stays set
-1 to its bit in the same cycle
+an IRQ_STATUS event and a       the event wins and the bit stays set
+write of 1 to its bit in the
+same cycle
+an event on a bit that          the bit is set in IRQ_STATUS, and irq_n goes
+IRQ_MASK disables               low one clk_host cycle after the mask bit is
+                                written to 1
+an IRQ_MASK write and an        irq_n follows IRQ_STATUS and IRQ_MASK as they
+event in the same cycle         stand after that cycle, one cycle later
+a read of a count or status     the read returns the value of the last status
+value and an event on it        word before the word was fetched, and an event
+                                is in every read fetched 0.25 µs or more after
+                                it
 a read of COMBINER_FILL b and   the read returns the level before the new
 a new higher fill level         peak, and the new peak is returned by the next
                                 read
+a read of FRAME_ERRORS a or     the read returns the count up to the fetch,
+LANE_ERRORS a l and a new       and the new error is returned by the next read
+error
+an RC register in a burst       it is cleared when the first bit of its word
+                                is clocked, so every word of the burst clears
+                                its own register once
 a burst read that ends on a     the RC register after the last word is not
 word boundary next to an RC     cleared
 register
-two CONTROL writes within one   both reach every domain in order, and the
-crossing period (0.2 us)        domain keeps the last
+a burst read that starts at or  the address stays at SNAP_DATA, and every
+runs into SNAP_DATA             further word is the next word of the snapshot
+                                buffer
+a host reset in the middle of   the rest of the transaction is ignored, MISO
+a transaction                   is released, every register returns to its
+                                reset value, and the next transaction is
+                                served once CS_N has been seen high
+a reset of the combiner, the    the domain's own counts restart from zero
+transmitter or a branch         (DROPS, EMPTY_FRAMES, OVERFLOWS, SYMBOLS and
+datapath and its counts         SCALE with the combiner, FRAMES and
+                                FILL_WORDS with the transmitter, RESTARTS b
+                                and SLIPS b with the branch), and a read
+                                during the reset returns the last value sent
+                                before it
+a reset of the combiner, the    host-domain values keep counting: the loss
+transmitter or a branch and     count in BRANCH b, COMBINER_FILL b,
+the host-domain values          IRQ_STATUS, FRAME_ERRORS and LANE_ERRORS are
+                                cleared only by a host reset
+two CONTROL writes in a row     an SPI write lasts 2 µs, longer than the
+                                crossing, so every value reaches every domain
+                                in order, and the domain keeps the last
 a CONTROL write of the          the combiner takes the modulation at its next
 modulation during a symbol      symbol start, and that frame's header shows
                                 the modulation used

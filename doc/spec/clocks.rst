@@ -115,7 +115,7 @@ C3    clk_cmb              clk_tx               async_fifo, framer words
 C4    clk_host             clk_dp, clk_cmb,     cdc_bus, configuration
                            clk_ref
 C5    clk_dp, clk_cmb,     clk_host             cdc_bus and cdc_sync,
-      clk_ref                                   status and counters
+      clk_tx, clk_ref                           status and counters
 C6    clk_dp               clk_cmb              cdc_sync, branch tracking
 C7    clk_rx[b]            clk_ref              cdc_sync, DCO activity
                                                 toggle

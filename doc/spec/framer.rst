@@ -39,6 +39,10 @@ clk_tx         1       in   -        144 MHz transmit clock
 rst_tx         1       in   clk_tx   transmit side reset
 link_data      16      out  clk_tx   link word
 link_frame     4       out  clk_tx   frame pair pattern of the link word
+frame_sent     1       out  clk_tx   with the last CRC word of every frame
+fill_sent      1       out  clk_tx   with every fill word after the first
+                                     word of a frame and before its last CRC
+                                     word
 =============  ======  ===  =======  =========================================
 
 The ports of ``lvds_tx`` are listed in the following table. tx_eclk_stop is

@@ -70,6 +70,9 @@ gain_word            6      out  gain word to the pins
 gain_strobe          1      out  gain word strobe
 lock_state           2      out  0 acquire, 1 search, 2 track
 loss_event           1      out  pulse when the branch leaves track
+restart_event        1      out  pulse when a restart leaves search, track or
+                                 an acquisition that has found its peak
+slip_event           1      out  pulse when a slip of one sample is applied
 ===================  =====  ===  ==============================================
 
 4.3.2 Guard correlator

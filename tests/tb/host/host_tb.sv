@@ -439,6 +439,7 @@ module host_tb;
     string detail;
     logic [15:0] status_word;
     logic [23:0] freq_words [4];
+    realtime     worst_latency;
 
     initial begin
         if (!$value$plusargs("break=%s", broken))
@@ -749,6 +750,47 @@ module host_tb;
         ok &= words[63:32] == {16'd1, spoil("count_resets", 16'd0)};
         write_one(7'h04, 16'hFFFF);
         verdict("counts_cleared_by_own_reset", ok, $sformatf("%h", words));
+
+        // Event to register latency from each source domain, random phases
+        worst_latency = 0;
+        for (int n = 0; n < 24; n++) begin
+            realtime started;
+            #($urandom % 50000);
+            case (n % 3)
+                0: begin
+                    @(posedge clk_dp);
+                    dp_restart_count[1] <= dp_restart_count[1] + 1'b1;
+                    started = $realtime;
+                    wait (dut.branch_status[1].restarts == dp_restart_count[1]);
+                end
+                1: begin
+                    cmb_trailer(4'b0001);
+                    started = $realtime;
+                    wait (dut.combiner_status.drops == 16'(n / 3 + 1));
+                end
+                default: begin
+                    @(posedge clk_tx);
+                    tx_frame_sent <= 1'b1;
+                    started = $realtime;
+                    @(posedge clk_tx);
+                    tx_frame_sent <= 1'b0;
+                    wait (dut.frames == 16'(n / 3 + 2));
+                end
+            endcase
+            if ($realtime - started > worst_latency)
+                worst_latency = $realtime - started;
+        end
+        ok = worst_latency < (broken == "latency" ? 1000.0 : 250000.0);
+        verdict("status_latency", ok, $sformatf("%0.1f ns", worst_latency / 1000.0));
+        $display("INFO worst status latency %0.1f ns", worst_latency / 1000.0);
+        @(posedge clk_cmb);
+        rst_cmb <= 1'b1;
+        @(posedge clk_tx);
+        rst_tx <= 1'b1;
+        repeat (60) @(posedge clk_cmb);
+        rst_cmb <= 1'b0;
+        rst_tx  <= 1'b0;
+        wait_host(40);
 
         // --------------------------------------------------------------------
         // Combiner fill peaks, cleared by the read

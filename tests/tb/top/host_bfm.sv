@@ -165,6 +165,73 @@ module host_bfm (
     endtask
 
     // ------------------------------------------------------------------------
+    // Write-back
+    // ------------------------------------------------------------------------
+    // Every writable register is written with the value it holds and read
+    // again, and IRQ_STATUS takes a write of zero, so nothing changes but
+    // every write path of the map is used at the end of each run.
+    task automatic write_back();
+        logic [15:0] held [32];
+
+        spi_read(7'h07, 1);
+        held[0] = read_words[0];
+        spi_read(7'h0D, 2);
+        held[1] = read_words[0];
+        held[2] = read_words[1];
+        for (int a = 0; a < 4; a++) begin
+            spi_read(7'h20 + 7'(8 * a), 3);
+            for (int k = 0; k < 3; k++) held[3 + 3 * a + k] = read_words[k];
+        end
+        for (int b = 0; b < 4; b++) begin
+            spi_read(ADDR_BRANCH + 7'(16 * b) + 7'(OFFSET_GAIN), 4);
+            for (int k = 0; k < 4; k++) held[15 + 4 * b + k] = read_words[k];
+        end
+
+        write_words[0] = 16'h0000;
+        spi_write(7'h04, 1);
+        write_words[0] = held[0];
+        spi_write(7'h07, 1);
+        write_words[0] = held[1];
+        write_words[1] = held[2];
+        spi_write(7'h0D, 2);
+        for (int a = 0; a < 4; a++) begin
+            for (int k = 0; k < 3; k++) write_words[k] = held[3 + 3 * a + k];
+            spi_write(7'h20 + 7'(8 * a), 3);
+        end
+        for (int b = 0; b < 4; b++) begin
+            for (int k = 0; k < 4; k++) write_words[k] = held[15 + 4 * b + k];
+            spi_write(ADDR_BRANCH + 7'(16 * b) + 7'(OFFSET_GAIN), 4);
+        end
+
+        spi_read(7'h07, 1);
+        if (read_words[0] !== held[0]) begin
+            $display("TB ERROR host: IRQ_MASK %04h after write-back, was %04h", read_words[0], held[0]);
+            errors++;
+        end
+        spi_read(7'h0D, 2);
+        if (read_words[0] !== held[1] || read_words[1] !== held[2]) begin
+            $display("TB ERROR host: TEST_PATTERN or LANE_CHECK changed by write-back");
+            errors++;
+        end
+        for (int a = 0; a < 4; a++) begin
+            spi_read(7'h20 + 7'(8 * a), 3);
+            for (int k = 0; k < 3; k++)
+                if (read_words[k] !== held[3 + 3 * a + k]) begin
+                    $display("TB ERROR host: lane register %02h changed by write-back", 7'h20 + 7'(8 * a + k));
+                    errors++;
+                end
+        end
+        for (int b = 0; b < 4; b++) begin
+            spi_read(ADDR_BRANCH + 7'(16 * b) + 7'(OFFSET_GAIN), 4);
+            if (read_words[0] !== held[15 + 4 * b] || read_words[1] !== held[16 + 4 * b]
+                || read_words[3] !== held[18 + 4 * b]) begin
+                $display("TB ERROR host: branch %0d settings changed by write-back", b);
+                errors++;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Schedule
     // ------------------------------------------------------------------------
 
@@ -317,7 +384,14 @@ module host_bfm (
                         end
                     end
                     spi_read(7'h10, 6);
+                    spi_read(7'h16, 10);
+                    for (int w = 2; w < 10; w++)
+                        if (read_words[w] !== 16'h0000) begin
+                            $display("TB ERROR host: unlisted address %02h read %04h", 7'h16 + 7'(w), read_words[w]);
+                            errors++;
+                        end
                     spi_read(7'h20, 32);
+                    write_back();
                     finished = 1'b1;
                 end
 

@@ -159,7 +159,17 @@ scenario leaves out is not checked.
 | report_fill | report the final COMBINER_FILL reads |
 
 Every scenario must also end with both PLLs locked and every DCO active
-(STATUS bits 13 to 8). Every frame that names a transmitted symbol is also
+(STATUS bits 13 to 8). The counts of the final register dump are compared
+with the link in every scenario. Each word of a read is given the time of
+its fetch, 14 SCLK edges into the word before it, and a count must lie
+between the link's count of events up to 1 µs before that time and its
+count up to that time. FRAMES counts complete frames and FILL_WORDS the fill
+words inside them, unless the scenario resets the transmitter, and DROPS
+(set bits of the trailers' drop masks), EMPTY_FRAMES (frames with mask 0)
+and SYMBOLS (the counter of one of the last two frames started by 12 µs after
+the fetch) are checked unless it resets the combiner. OVERFLOWS must be 0
+without a reset of either domain, and must agree with IRQ_STATUS bit 8
+unless the host is reset. Every frame that names a transmitted symbol is also
 held to the latency
 limit of two symbol periods, measured from the symbol's last sample at the
 ADC pins of the latest branch in its mask to the end of its last payload
@@ -195,6 +205,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | ber_max | no hard-decision error asked of noise_offsets |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
+| counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 
 ## 4. Scenarios
 
