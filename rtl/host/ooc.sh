@@ -69,9 +69,10 @@ IOBUF PORT "cmb_check"   IO_TYPE=LVCMOS33;
 IOBUF PORT "ref_check"   IO_TYPE=LVCMOS33;
 LPF
 
+files="rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/host/spi_slave.sv rtl/host/host.sv rtl/host/host_ooc.sv"
+
 yosys -q -l "$out/yosys.log" -p "
-    read_slang rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/host/spi_slave.sv
-               rtl/host/host.sv rtl/host/host_ooc.sv --top host_ooc
+    read_slang $files --top host_ooc
     synth_ecp5 -top host_ooc -json $out/host.json
     tee -q -o $out/stat.txt stat"
 
