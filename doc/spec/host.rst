@@ -307,7 +307,13 @@ and rtl/host/host.sv, takes 1,955 LUT4, 110 CCU2C, 262 PFUMX, 12 L6MUX21
 and 2,718 flip-flops. Of the flip-flops, 1,200 hold the four branch status
 words on both sides of their crossings. The clock and reset controller
 comes on top, inside the 2,500 LUTs budgeted for the register bus and the
-clock and reset control.
+clock and reset control. Placed in its harness (rtl/host/ooc.sh) with every
+clock a third above its rate, it met clk_host at 126.7 and 120.1 MHz on
+seeds 1 and 2 against 64 MHz, and every other clock with at least 45 %
+to spare (run record "Framer, transmitter and register bus out-of-context
+timing", commit 9257a00). The
+worst clk_host path ends in the slave's read word after the eye-scan
+subtraction.
 
 10.7 Verification
 -----------------

@@ -50,6 +50,33 @@ A local copy of `async_fifo` that compares the Gray pointers directly for its no
 
 The routed delays between domains, which bound the crossings, were at most 1.15 ns from clk_cmb to clk_tx and 1.20 ns back in the framer, and 1.82 ns from clk_host to clk_cmb, 1.47 ns to clk_dp, 1.12 ns to clk_ref and 1.27 ns at most into clk_host in the register bus (seed 1). Synthesis with the hierarchy kept gave 939 LUT4, 245 flip-flops and 12 RAM slices for `framer`, 76 LUT4, 72 flip-flops and one EBR for its FIFO, and 6 LUT4, 28 flip-flops and six ODDRX2F for `lvds_tx`. The flat register bus without its harness took 769 LUT4 and 833 flip-flops.
 
+## Register bus with the full map, commit 9257a00
+
+The register map grew from 28 registers to the whole 7-bit space: a status word per branch of 150 bits, the combiner counts, a transmit-side crossing from clk_tx, read-clear eye-scan counts by difference and the snapshot window. The harness now also loads the capture and snapshot inputs from a scan chain in clk_host and clk_tx inputs from one in clk_tx, and clk_tx is constrained at 192 MHz on H2. The run was `sh rtl/host/ooc.sh 1 2`, which writes the LPF into build/ooc/host and places seeds 1 and 2 side by side.
+
+Every clock met its target on both seeds. The worst clk_host path runs from the bus address through the eye-scan count and base multiplexers and their subtraction into the SPI slave's read word.
+
+```
+Info: Max frequency for clock '$glbnet$clk_host$TRELLIS_IO_IN': 126.66 MHz (PASS at 64.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_host.u_spi.bus_address_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  7.89 Source u_host.u_spi.next_word_TRELLIS_FF_Q_13.DI
+Info: 2.00 ns logic, 5.90 ns routing
+Info: 	        TRELLIS_COMB:    2491/  83640     2%
+Info: 	          TRELLIS_FF:    3743/  83640     4%
+```
+
+The results are compared with the earlier register bus in the following table (MHz, seeds 1 and 2).
+
+| Clock | eefceaf | 9257a00 | Target |
+|---|---|---|---|
+| clk_host | 202.59, 192.38 | 126.66, 120.05 | 64 |
+| clk_dp | 256.87, 299.76 | 185.70, 194.59 | 128 |
+| clk_cmb | 250.56, 241.37 | 189.47, 198.33 | 112 |
+| clk_tx | not in the harness | 289.35, 347.46 | 192 |
+| clk_ref | 457.04, 448.03 | 370.10, 380.52 | 32 |
+
+The routed delays between domains were at most 2.33 ns from clk_host to clk_cmb, 1.92 ns to clk_dp, 1.38 ns to clk_tx and 1.11 ns to clk_ref, and 1.57 ns from clk_cmb, 1.26 ns from clk_dp, 1.19 ns from clk_tx and 0.94 ns from clk_ref into clk_host (seed 1). Seed 2 reached 2.74 ns from clk_cmb into clk_host. Synthesis of the harness gave 2,173 LUT4, 110 CCU2C and 3,743 flip-flops, of which the scan chains take 1,017 flip-flops. `host` alone, synthesised flat with `synth_ecp5`, took 1,955 LUT4, 110 CCU2C and 2,718 flip-flops. The whole design was not placed with the new register bus in this run, and hold was not reported.
+
 ## Open points
 
 The clk_tx target of 192 MHz is missed on all three seeds by 4 to 10 %, in paths inside `async_fifo`. The transmit clock itself runs at 144 MHz, which every seed meets with at least 19 % to spare. Closing 192 MHz needs the FIFO's not-empty test on the Gray pointers and its EBR output register used, which is a change to the shared crossing library. Hold was not reported by these runs and is unchecked. The SCLK to ECLK transfer inside ODDRX2F is not timed by nextpnr and is carried as arithmetic in the specification.
