@@ -182,7 +182,17 @@ scenario leaves out is not checked.
 | snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
 
 Every scenario must also end with both PLLs locked and every DCO active
-(STATUS bits 13 to 8). Every frame that names a transmitted symbol is also
+(STATUS bits 13 to 8). The counts of the final register dump are compared
+with the link in every scenario. Each word of a read is given the time of
+its fetch, 14 SCLK edges into the word before it, and a count must lie
+between the link's count of events up to 1 µs before that time and its
+count up to that time. FRAMES counts complete frames and FILL_WORDS the fill
+words inside them, unless the scenario resets the transmitter, and DROPS
+(set bits of the trailers' drop masks), EMPTY_FRAMES (frames with mask 0)
+and SYMBOLS (the counter of one of the last two frames started by 12 µs after
+the fetch) are checked unless it resets the combiner. OVERFLOWS must be 0
+without a reset of either domain, and must agree with IRQ_STATUS bit 8
+unless the host is reset. Every frame that names a transmitted symbol is also
 held to the latency
 limit of two symbol periods, measured from the symbol's last sample at the
 ADC pins of the latest branch in its mask to the end of its last payload
@@ -221,6 +231,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, and three slips asked of sco_plus_100ppm |
 | snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
+| counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 
 ## 4. Scenarios
 
