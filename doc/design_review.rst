@@ -131,11 +131,12 @@ R21  A camera clock 100 ppm slow makes the     minor     None. The window stays 
      came 13 to 16 symbols into track against
      4 to 6 for an early slip at +100 ppm.
 R22  No scenario ran the camera clock far      minor     The testbench dumps every window    Expectation key slips, seen to fail with
-     enough off to slip the window more than             start of each timing unit, and the  the direction reversed and with three
-     once, and SLIPS b reads zero because the            slips expectation counts slips      slips asked. SLIPS b against the dump is
-     branch drives slip_count with zero, so a            from it in the drift's direction.   not checked.
-     missing slip would not show.                        SLIPS b and RESTARTS b stay
-                                                         unwired.
+     enough off to slip the window more than             start of each timing unit, and the  the direction reversed, with three slips
+     once, and SLIPS b read zero, so a                   slips expectation counts slips      asked and with SLIPS 0 moved by two.
+     missing slip would not show.                        from it in the drift's direction.
+                                                         The branch now counts its slips,
+                                                         and the final SLIPS b read must
+                                                         agree with the dump.
 R23  adc_fast_200ppm_long matched 1,287 of     major     run.py stores a digest of the RTL   The refusal seen with one RTL line
      1,298 frames once and every frame in                and testbench sources with each     changed, repeated runs at six ADC phases
      three later runs, one of them the                   build and refuses a reused build    with identical dumps, and the long runs

@@ -18,8 +18,9 @@ TIMEOUT = 900
 CHECKS = ("reset_values", "access_types", "early_limit", "config_outputs", "reset_request",
           "unlisted", "burst", "snapshot_window", "irq_status_w1c", "irq_mask", "event_in_clear",
           "status", "carrier_split", "loss_count", "counts", "count_wrap", "rc_peak",
-          "rc_peak_in_read", "rc_neighbour", "eye_rc", "capture_reset_count", "first_cycle_dp",
-          "first_cycle_cmb", "first_cycle_tx", "first_cycle_host", "miso_released")
+          "rc_peak_in_read", "rc_neighbour", "eye_rc", "capture_reset_count", "status_latency",
+          "eye_rc_in_read", "rc_burst", "cmb_reset_read", "first_cycle_dp", "first_cycle_cmb",
+          "first_cycle_tx", "host_reset_in_transaction", "first_cycle_host", "miso_released")
 
 
 def known_misses():

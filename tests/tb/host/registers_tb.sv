@@ -517,6 +517,9 @@ module registers_tb;
         expect_word("address 3F", words[1], delay_reset(7'h3F));
         expect_word("address 40", words[2], 16'h0000);
         expect_word("address 41", words[3], 16'h0000);
+        spi_read(7'h7F, 2);
+        expect_word("address 7F", words[0], 16'h0000);
+        expect_word("address 00 after the wrap", words[1], 16'hCF05);
         end_check();
 
         // ---- snapshot window ----
@@ -649,21 +652,21 @@ module registers_tb;
         end
         end_check();
 
-        // Whole whole_bins to the nearest, the rest as a signed fraction
+        // Whole bins to the nearest, ties up, the rest as a signed fraction
         begin_check("carrier_split");
         begin
             logic signed [23:0] word_value [4];
-            logic signed [15:0] whole_bins, fraction;
-            word_value = '{24'sd40000, -24'sd9000, 24'sd8191, -24'sd27000};
+            logic signed [15:0] want_bins [4];
+            logic signed [15:0] want_fraction [4];
+            word_value    = '{24'sd40960, -24'sd40960, 24'sd40000, -24'sd9000};
+            want_bins     = '{16'sd3, -16'sd2, 16'sd2, -16'sd1};
+            want_fraction = '{-16'sd8192, -16'sd8192, 16'sd7232, 16'sd7384};
             for (int b = 0; b < 4; b++) dp_freq_word[b] = word_value[b];
             settle();
             for (int b = 0; b < 4; b++) begin
                 spi_read(branch_register(b, 4), 2);
-                whole_bins = words[0];
-                fraction = words[1];
-                expect_true($sformatf("branch %0d word %0d: bins %0d, fraction %0d", b, word_value[b], whole_bins, fraction),
-                            32'(whole_bins) * 16384 + 32'(fraction) == 32'(word_value[b])
-                            && fraction >= -16'sd8192 && fraction <= 16'sd8192);
+                expect_word($sformatf("CARRIER_BINS %0d for word %0d", b, word_value[b]), words[0], want_bins[b]);
+                expect_word($sformatf("CARRIER_FRAC %0d for word %0d", b, word_value[b]), words[1], want_fraction[b]);
             end
         end
         end_check();
@@ -688,6 +691,7 @@ module registers_tb;
         // ---- counts ----
         begin_check("counts");
         for (int k = 0; k < 5; k++) cmb_trailer(4'b0100);
+        cmb_trailer(4'b1011);
         for (int k = 0; k < 3; k++) cmb_header(16'(k), 4'h0, 16'd0);
         cmb_header(16'd9, 4'h3, 16'd0);
         repeat (4) begin
@@ -697,7 +701,7 @@ module registers_tb;
         tx_pulses(6, 9);
         settle();
         spi_read(DROPS, 5);
-        expect_word("DROPS", words[0], 16'd5);
+        expect_word("DROPS, one per dropped branch", words[0], 16'd8);
         expect_word("EMPTY_FRAMES", words[1], 16'd4);
         expect_word("FRAMES", words[2], 16'd6);
         expect_word("FILL_WORDS", words[3], 16'd9);
@@ -798,6 +802,106 @@ module registers_tb;
         expect_word("FRAME_ERRORS 3, 5 before the capture reset and 3 after", value, 16'd8);
         end_check();
 
+        // A value reaches its register within 0.25 us of its event, so a read
+        // fetched 0.27 us after the event must hold it. The fetch comes one or
+        // two clk_host cycles after the seventh SCLK edge of the dummy byte.
+        begin_check("status_latency");
+        begin
+            real launch_ps;
+            launch_ps = 30.0 * SCLK_HALF_PS + 2.0 * HOST_HALF_PS - 0.28e6;
+            fork
+                read_one(FRAMES, value);
+                begin
+                    #(launch_ps);
+                    tx_pulses(1, 0);
+                end
+            join
+            expect_word("FRAMES", value, 16'd7);
+            fork
+                read_one(SYMBOLS, value);
+                begin
+                    #(launch_ps);
+                    cmb_header(16'h5151, 4'h1, 16'd0);
+                end
+            join
+            expect_word("SYMBOLS", value, 16'h5151);
+            fork
+                read_one(branch_register(2, 2), value);
+                begin
+                    #(launch_ps);
+                    @(negedge clk_dp) dp_fill_level[2] = 10'd777;
+                end
+            join
+            expect_word("CAPTURE_FILL 2", value, 16'd777);
+        end
+        end_check();
+
+        // New errors during a read are returned by that read or the next one,
+        // each exactly once
+        begin_check("eye_rc_in_read");
+        begin
+            int wrong;
+            logic [15:0] total;
+            wrong = 0;
+            read_one(lane_register(1, 4), value);
+            for (int step = 0; step < 32; step++) begin
+                fork
+                    read_one(lane_register(1, 4), first_word);
+                    begin
+                        #(real'(step) * 2.0 * SCLK_HALF_PS);
+                        @(negedge clk_host) lane_errors[1][0] = lane_errors[1][0] + 16'd3;
+                    end
+                join
+                read_one(lane_register(1, 4), second_word);
+                total = first_word + second_word;
+                if (total != 16'd3) begin
+                    if (wrong < 4) $display("INFO eye_rc_in_read: step %0d read %0d then %0d", step, first_word, second_word);
+                    wrong++;
+                end
+            end
+            expect_true("three errors returned once over 32 placements", wrong == 0);
+        end
+        end_check();
+
+        // Every read-clear word of a burst clears its own register once
+        begin_check("rc_burst");
+        frame_errors[3] = frame_errors[3] + 16'd2;
+        for (int l = 0; l < 4; l++) lane_errors[3][l] = lane_errors[3][l] + 16'(l + 1);
+        settle();
+        spi_read(lane_register(3, 3), 5);
+        for (int k = 0; k < 5; k++)
+            expect_word($sformatf("first burst word %0d", k), words[k], k == 0 ? 16'd2 : 16'(k));
+        spi_read(lane_register(3, 3), 5);
+        for (int k = 0; k < 5; k++)
+            expect_word($sformatf("second burst word %0d", k), words[k], 16'd0);
+        end_check();
+
+        // A read in a long combiner reset returns the last value sent before
+        // it, and the host-domain values keep theirs through it
+        begin_check("cmb_reset_read");
+        cmb_trailer(4'b0001);
+        @(negedge clk_cmb) cmb_framer_overflow = 1'b1;
+        @(negedge clk_cmb) cmb_framer_overflow = 1'b0;
+        settle();
+        spi_read(DROPS, 5);
+        for (int k = 0; k < 5; k++) expected[k] = words[k];
+        read_one(IRQ_STATUS, written);
+        @(negedge clk_cmb) rst_cmb = 1'b1;
+        settle();
+        spi_read(DROPS, 5);
+        expect_word("DROPS during the reset", words[0], expected[0]);
+        expect_word("EMPTY_FRAMES during the reset", words[1], expected[1]);
+        expect_word("OVERFLOWS during the reset", words[4], expected[4]);
+        @(negedge clk_cmb) rst_cmb = 1'b0;
+        settle();
+        spi_read(DROPS, 5);
+        expect_word("DROPS after the reset", words[0], 16'd0);
+        expect_word("FRAMES kept by the transmitter", words[2], expected[2]);
+        expect_word("OVERFLOWS after the reset", words[4], 16'd0);
+        read_one(IRQ_STATUS, value);
+        expect_word("IRQ_STATUS kept", value, written);
+        end_check();
+
         // ---- first cycle after each reset ----
         begin_check("first_cycle_dp");
         write_one(IRQ_STATUS, 16'hFFFF);
@@ -842,6 +946,28 @@ module registers_tb;
         spi_read(FRAMES, 2);
         expect_word("FRAMES counts the first-cycle frame only", words[0], 16'd1);
         expect_word("FILL_WORDS cleared by the transmitter reset", words[1], 16'd0);
+        end_check();
+
+        // A host reset in a burst write drops the rest of it, and the next
+        // transaction is served
+        begin_check("host_reset_in_transaction");
+        write_one(IRQ_MASK, 16'h0000);
+        words[0] = 16'h0123;
+        words[1] = 16'h0FFF;
+        fork
+            spi_write(IRQ_MASK, 2);
+            begin
+                #(20.0 * 2.0 * SCLK_HALF_PS);
+                @(negedge clk_host) rst_host = 1'b1;
+                repeat (3) @(negedge clk_host);
+                rst_host = 1'b0;
+            end
+        join
+        spi_read(IRQ_MASK, 1);
+        expect_word("IRQ_MASK at its reset value", words[0], 16'h0000);
+        spi_read(CONTROL, 1);
+        expect_word("CONTROL at its reset value", words[0], 16'h0F42);
+        expect_true("MISO released", spi_miso_oe == 1'b0);
         end_check();
 
         begin_check("first_cycle_host");

@@ -598,15 +598,22 @@ def check(expected, run_dir, lead_ps, link_path):
             if stream_end_ps is None:
                 problems.append(f"no ADC pin time for the last stream sample of branch {branch}")
                 continue
-            slips = window_slips(read_windows(run_dir, branch), stream_end_ps)
+            windows = read_windows(run_dir, branch)
+            slips = window_slips(windows, stream_end_ps)
             net = sum(slips) * direction
             counts.append(f"{net}/{sum(1 for s in slips if s != direction)}")
             if net < expect["slips"]["min"]:
                 problems.append(f"branch {branch} slipped {net} times net with the drift, "
                                 f"expected at least {expect['slips']['min']}")
+
+            # SLIPS b also counts a slip decided after the last window
+            every = len(window_slips(windows, float("inf")))
+            register = last_read(reads, 0x46 + 16 * branch)
+            if register is None:
+                problems.append(f"SLIPS {branch} was never read")
+            elif (register - every) % 65536 > 1:
+                problems.append(f"SLIPS {branch} reads {register}, the windows show {every} slips")
         notes.append("slips with/against " + ",".join(counts))
-        registers = [last_read(reads, 0x46 + 16 * b) for b in expect["slips"]["branches"]]
-        notes.append("SLIPS " + ",".join("?" if v is None else str(v) for v in registers))
 
     if "snapshot" in expect:
         problems += check_snapshot(expect["snapshot"], run_dir, reads)

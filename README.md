@@ -95,10 +95,13 @@ Missed targets and listed misses:
 7. Planted fault F03 (estimator result deadline one sample later) is not
    caught, because the branch testbench never delivers a result exactly at
    the deadline. It is listed in tests/faults/known_misses.txt.
-8. Two unit testbench checks are listed misses. In the register map test
+8. Three unit testbench checks are listed misses. In the register map test
    (capture_reset_count) a capture reset clears the capture's FCO error
    count, and FRAME_ERRORS then reads 65,519 for 8 errors, because the host
-   takes the drop of the count for a wrap. In the snapshot testbench
+   takes the drop of the count for a wrap. In the same test
+   (cmb_reset_read) DROPS, EMPTY_FRAMES and OVERFLOWS read zero during a
+   combiner reset, where the interface document says that a read during
+   the reset returns the last value sent before it. In the snapshot testbench
    (arm_in_dp_reset) an arm written while rst_dp lasts is lost, where
    section 4.4.6 says that it is applied after the reset. They are listed
    in tests/tb/host/registers_known_misses.txt and
@@ -156,10 +159,7 @@ Weaknesses found by reasoning or by the runs:
     no longer exists, so the cause is not proven (runs/long-runs.md).
 22. The timing error filter rounds down, so a late window slip waits for a
     guard peak two samples late while an early slip needs one. At -100 ppm
-    the first late slip came 13 to 16 symbols into track. SLIPS b and
-    RESTARTS b read zero, because the branch drives slip_count and
-    restart_count with zero, so the slip checks use the testbench's window
-    dump.
+    the first late slip came 13 to 16 symbols into track.
 
 ## Repository
 

@@ -67,4 +67,4 @@ The timing error filter, e = e + ((16 delta - e) >> 4), rounds down. With a meas
 
 ## 5. Not run or not checked
 
-The first record's build and dumps no longer exist, so its eleven frames could not be compared word by word. The SLIPS registers read zero in every run, because the branch drives slip_count with zero, so the slip counts come from the testbench's window dump alone. The long runs were run once each, outside CI.
+The first record's build and dumps no longer exist, so its eleven frames could not be compared word by word. The SLIPS registers read zero in the runs above, which were made before the branch counted its slips, so their slip counts come from the testbench's window dump alone. The long runs were run once each, outside CI.

@@ -178,7 +178,7 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
-| slips | each listed branch slipped its window at least min times net in the given direction (+1 late, -1 early) between tracked windows that lie inside the camera stream |
+| slips | each listed branch slipped its window at least min times net in the given direction (+1 late, -1 early) between tracked windows that lie inside the camera stream, and its final SLIPS b read holds every slip between tracked windows of the whole run and at most one more, decided after the last window |
 | snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
 
 Every scenario must also end with both PLLs locked and every DCO active
@@ -229,7 +229,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | ber_max | no hard-decision error asked of noise_offsets |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
-| slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, and three slips asked of sco_plus_100ppm |
+| slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
 | snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 
@@ -431,44 +431,51 @@ The checks are listed in the following table.
 | config_outputs | CONTROL, GAIN, AGC, IQ_CONTROL, TEST_PATTERN, LANE_CHECK and the three DELAY registers reach their outputs in their own domains |
 | reset_request | RESET bits reach ref_reset_request |
 | unlisted | 0F and 18 to 1F hex read zero after a write of FFFF |
-| burst | a burst write and read over eight branch registers, RO ones among them, and a read across the lane and branch blocks |
+| burst | a burst write and read over eight branch registers, RO ones among them, a read across the lane and branch blocks, and a read from 7F hex that wraps to 00 hex |
 | snapshot_window | a burst from SNAP_ADDRESS stays at SNAP_DATA, every word taken steps the stand-in's pointer once, and SNAP_ADDRESS is then 8 on |
 | irq_status_w1c | the six event sources set their bits, a write of 0 keeps them and a write of 1 clears only its bits |
 | irq_mask | the interrupt follows IRQ_STATUS and IRQ_MASK, set, masked and cleared |
 | event_in_clear | snapshot-full events swept over 25 cycles around the clearing write: once one stays set, every later one does |
 | status | STATUS, SYMBOLS, SCALE and every branch register from its input |
-| carrier_split | CARRIER_BINS x 2^14 + CARRIER_FRAC equals the NCO word, with the fraction within half a bin |
+| carrier_split | CARRIER_BINS and CARRIER_FRAC of the NCO words +2.5, -2.5, +2.44 and -0.55 bins, ties rounded up |
 | loss_count | 260 losses read as 255, kept through a datapath reset |
-| counts | DROPS, EMPTY_FRAMES, FRAMES, FILL_WORDS and OVERFLOWS count one per event |
+| counts | DROPS counts one per dropped branch of a trailer, EMPTY_FRAMES, FRAMES, FILL_WORDS and OVERFLOWS one per event |
 | count_wrap | FRAMES wraps after 65,536 |
 | rc_peak | COMBINER_FILL returns the peak once, then the level |
 | rc_peak_in_read | a new peak at 32 places in a read of COMBINER_FILL is returned by that read or the next |
 | rc_neighbour | a burst that ends next to COMBINER_FILL or FRAME_ERRORS leaves it |
 | eye_rc | FRAME_ERRORS and LANE_ERRORS return the errors since the last read, across the 16-bit wrap of the capture's count |
 | capture_reset_count | after a capture reset clears the capture's count, FRAME_ERRORS returns the errors before and after the reset since the last read |
+| status_latency | a read fetched 0.27 µs after an event of clk_tx, clk_cmb or clk_dp holds it (FRAMES, SYMBOLS, CAPTURE_FILL) |
+| eye_rc_in_read | three new lane errors at 32 places in a read of LANE_ERRORS are returned by that read or the next, once |
+| rc_burst | a burst over FRAME_ERRORS and the four LANE_ERRORS of one ADC returns each count, and a second burst reads zeros |
+| cmb_reset_read | a read during a combiner reset returns the counts sent before it, the counts restart after it, and FRAMES and IRQ_STATUS keep their values |
 | first_cycle_dp | a loss during rst_dp is not taken and one in the first cycle after it is, and the settings return |
 | first_cycle_cmb | a header during rst_cmb is not taken and one in the first cycle after it is, and the combiner counts restart |
 | first_cycle_tx | a sent frame during rst_tx is not counted and one in the first cycle after it is |
+| host_reset_in_transaction | a host reset in the first word of a burst write drops the write, MISO is released and the next transactions are served |
 | first_cycle_host | CS_N falls with the release of rst_host, and ID, CONTROL and RESET read their reset values in that access, the reset requests fall and the loss counts clear |
 | miso_released | the MISO enable is low while CS_N is high |
 
 The checks at the capture side take a capture reset as the drop of the
 capture's count to zero, because the host unit has no capture reset port.
 
-The test was run at commit c927bcc with the test files of this section by
-`python3 tests/tb/host/registers.py`, which took 48 s and printed "25
-passed, 0 failed, 1 known misses". The miss is capture_reset_count, which
-read FFEF hex for 8 errors: the host takes the drop of the capture's count at
-its reset for a wrap, so the next read returns 65,519.
+The test was run at commit 34019b6, with the test files of this section,
+by `python3 tests/tb/host/registers.py`, which took 68 s and printed "29
+passed, 0 failed, 2 known misses". Every check failed with its `--break`.
+The two misses are findings against the register bus. capture_reset_count
+read FFEF hex for 8 errors, because the host takes the drop of the
+capture's count at its reset for a wrap, so the next read returns 65,519.
+cmb_reset_read read 0000 for DROPS, EMPTY_FRAMES and OVERFLOWS while the
+combiner was in reset, where section 4 of the interface document says that
+a read during the reset returns the last value sent before it (9, 4 and 6).
 
 The outcomes below are not checked, for the reasons given.
 
 | Outcome | Reason |
 |---|---|
 | an IRQ_STATUS event wins over a clear in the same cycle | the cycle in which a write takes effect is not visible at the ports, so the sweep shows only that no event after the clear is lost |
-| two CONTROL writes within one crossing period | a write over SPI at 12 MHz takes 2 µs, ten times the crossing period |
-| the burst address after 7F hex | the document does not say where it goes |
-| DROPS for a trailer that drops two branches | the document does not say whether that counts one or two |
+| irq_n one clk_host cycle after an IRQ_MASK write | the cycle in which the write takes effect is not visible at the ports |
 | reads of 16 and 17 hex | the register bus forwards them, so their value is the snapshot unit's |
 
 ## 8. Snapshot unit testbench
