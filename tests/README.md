@@ -460,9 +460,9 @@ The checks are listed in the following table.
 The checks at the capture side take a capture reset as the drop of the
 capture's count to zero, because the host unit has no capture reset port.
 
-The test was run at commit 34019b6, with the test files of this section,
-by `python3 tests/tb/host/registers.py`, which took 68 s and printed "29
-passed, 0 failed, 2 known misses". Every check failed with its `--break`.
+The test was run at commit 745522b by `python3 tests/tb/host/registers.py`,
+which took 68 s and printed "29 passed, 0 failed, 2 known misses", and
+passed in `python3 tests/tb/run_units.py` at the same commit. Every check failed with its `--break`.
 The two misses are findings against the register bus. capture_reset_count
 read FFEF hex for 8 errors, because the host takes the drop of the
 capture's count at its reset for a wrap, so the next read returns 65,519.
@@ -513,7 +513,8 @@ The checks are listed in the following table.
 
 The testbench was run at commit ae5d646 by `python3 tests/tb/snapshot/run.py`,
 which printed "12 passed, 0 failed, 1 known misses" after a build of about a
-minute and 0.3 s of simulation. The miss is arm_in_dp_reset: an arm written
+minute and 0.3 s of simulation, and passed again in
+`python3 tests/tb/run_units.py` at commit 745522b. The miss is arm_in_dp_reset: an arm written
 1 µs into a 2 µs datapath reset left SNAP_STATUS and SNAP_CONTROL at 0000
 and started no fill, where section 4.4.6 says that it is applied after the
 reset. Every check failed with its `--break` on the same build.
