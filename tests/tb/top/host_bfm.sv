@@ -204,7 +204,7 @@ module host_bfm (
 
     // Waits for the full state, then reads entries first to first + count - 1
     // of every branch in the mask
-    task automatic snap_read(input int first, input int count, input logic [3:0] branches);
+    task automatic snap_read(input logic [11:0] first, input int count, input logic [3:0] branches);
         int polls;
         polls = 0;
         do begin
@@ -218,7 +218,7 @@ module host_bfm (
         end
         for (int b = 0; b < 4; b++)
             if (branches[b]) begin
-                snap_point({2'(b), 12'(first), 1'b0});
+                snap_point({2'(b), first, 1'b0});
                 snap_burst(2 * count, "-");
             end
     endtask
@@ -451,7 +451,7 @@ module host_bfm (
                     if (int'(op_a[n]) >= 4) apply_config();
                 end
 
-                OP_SNAP: snap_read(int'(op_a[n]), int'(op_b[n]), 4'(int'(op_c[n])));
+                OP_SNAP: snap_read(12'(int'(op_a[n])), int'(op_b[n]), 4'(int'(op_c[n])));
 
                 // Final dump of the whole map
                 OP_FINAL: begin
@@ -466,8 +466,8 @@ module host_bfm (
                     end
                     for (int b = 0; b < 4; b++) begin
                         spi_read(ADDR_BRANCH + 7'(16 * b), 16);
-                        if (read_words[OFFSET_GAIN] !== gain_value[b]) begin
-                            $display("TB ERROR host: final GAIN %0d read %04h, expected %04h", b, read_words[OFFSET_GAIN], gain_value[b]);
+                        if (read_words[7'(OFFSET_GAIN)] !== gain_value[b]) begin
+                            $display("TB ERROR host: final GAIN %0d read %04h, expected %04h", b, read_words[7'(OFFSET_GAIN)], gain_value[b]);
                             errors++;
                         end
                     end
