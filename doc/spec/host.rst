@@ -305,9 +305,13 @@ The ``host`` module alone, synthesised by ``yosys`` with ``synth_ecp5``
 from rtl/common/cdc_sync.sv, rtl/common/cdc_bus.sv, rtl/host/spi_slave.sv
 and rtl/host/host.sv, takes 1,955 LUT4, 110 CCU2C, 262 PFUMX, 12 L6MUX21
 and 2,718 flip-flops. Of the flip-flops, 1,200 hold the four branch status
-words on both sides of their crossings. The clock and reset controller
-comes on top, inside the 2,500 LUTs budgeted for the register bus and the
-clock and reset control. Placed in its harness (rtl/host/ooc.sh) with every
+words on both sides of their crossings. In the whole-design synthesis
+(``make synth`` at commit 474c889) ``host`` takes 2,110 LUT4 and 2,728
+flip-flops and ``clock_reset`` 309 LUT4, 2,419 together against the 2,500
+LUTs budgeted for the register bus and the clock and reset control. The
+capture counts and the snapshot bus were still tied to zero in that build,
+so the eye-scan subtraction was partly removed, and with live counts the
+two units come close to the budget. Placed in its harness (rtl/host/ooc.sh) with every
 clock a third above its rate, it met clk_host at 126.7 and 120.1 MHz on
 seeds 1 and 2 against 64 MHz, and every other clock with at least 45 %
 to spare (run record "Framer, transmitter and register bus out-of-context
