@@ -185,9 +185,10 @@ starts with CS_N falling and begins with a command byte, most significant bit
 first: bit 7 is 1 for a read and 0 for a write, and bits 6:0 are the
 register address. A write is followed by 16 data bits. A read is followed by
 one dummy byte and then 16 data bits on MISO. While CS_N stays low, further
-16-bit words go to or come from the next addresses (section 3.3). MISO changes right after
-the slave detects a rising SCLK edge, which gives the host one full SCLK
-period to sample it, and is high impedance while CS_N is high.
+16-bit words go to or come from the next addresses (section 3.3). MISO
+changes right after the slave detects a rising SCLK edge, which gives the
+host one full SCLK period to sample it, and is high impedance while CS_N is
+high.
 
 The timing of the host port, with its assumed board figures, is derived in
 the specification, section 10.3.
