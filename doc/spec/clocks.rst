@@ -92,7 +92,11 @@ rst_host         SPI slave, registers          configuration returns to its
 
 No port accepts a transfer while the logic behind it is in reset. A crossing
 FIFO whose far side is in reset reports full to its writer and empty to its
-reader, and its writer drops and counts whole symbols or frames. The SPI
+reader, and its writer drops and counts whole symbols or frames. In the
+first cycle of its own write-side reset the FIFO refuses a write while wfull
+is still low, and wfull rises in the next cycle. The full flag therefore
+leaves flip-flops only, and the writer, which shares that reset, ignores it
+in that cycle. The SPI
 slave ignores a transaction that starts while rst_host is asserted and
 leaves MISO at high impedance.
 

@@ -179,8 +179,10 @@ rst_cmb asserted                 the frame being sent is closed with the
                                  and overflow does not pulse
 ===============================  ============================================
 
-While either side is in reset the FIFO reports full to the writer and empty
-to the reader, so no entry is taken by logic in reset. The write side sees
+While either side is in reset the FIFO takes no entry and reports empty to
+the reader. It reports full to the writer throughout a read-side reset and
+from the second cycle of a write-side reset, whose first cycle the writer
+spends in the same reset, so no entry is taken by logic in reset. The write side sees
 rst_tx through a synchroniser and counts the frame it was writing and any
 complete frame whose last entry was still queued (at most one, because a
 frame is never shorter than 181 entries). After a reset of clk_tx the

@@ -120,7 +120,9 @@ module framer_tb;
             overflow_count = overflow_count + 1;
         if (int'(dut.u_fifo.wlevel) > fifo_peak && !rst_cmb && !rst_tx)
             fifo_peak = int'(dut.u_fifo.wlevel);
-        if (rst_cmb && dut.put && !dut.fifo_wfull)
+        // wfull is still low in the first cycle of rst_cmb, when the FIFO
+        // refuses the write itself, so the write is read from the FIFO
+        if (rst_cmb && dut.u_fifo.wtake)
             entry_in_reset = 1'b1;
     end
 
