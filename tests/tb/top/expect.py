@@ -2,6 +2,7 @@
 # expect.py : scenario expectations on the link and registers
 # ============================================================================
 
+import bisect
 import zlib
 
 import numpy as np
@@ -85,6 +86,85 @@ def last_read(reads, address):
     return values[-1] if values else None
 
 
+# ----------------------------------------------------------------------------
+# Counts against the link
+# ----------------------------------------------------------------------------
+
+SCLK_PS = 1e12 / 12e6
+
+# A count may miss events of the last microsecond before its word was
+# fetched, which covers the crossing and the link gearbox
+COUNT_SLACK_PS = 1e6
+
+
+def fetch_times(reads):
+    """Each read as (fetch time, address, value). The host logs a transaction
+    when it ends, three SCLK periods after its last rising edge, and word w
+    is fetched at edge 16 w + 14."""
+    groups = {}
+    for time_ps, address, value in reads:
+        groups.setdefault(time_ps, []).append((address, value))
+    fetched = []
+    for time_ps, items in groups.items():
+        last_edge = time_ps - 3 * SCLK_PS
+        bits = 16 + 16 * len(items)
+        for w, (address, value) in enumerate(items):
+            fetched.append((last_edge - (bits - 1 - (16 * w + 14)) * SCLK_PS, address, value))
+    return fetched
+
+
+def last_fetch(fetched, address):
+    found = [(time_ps, value) for time_ps, where, value in fetched if where == address]
+    return found[-1] if found else (None, None)
+
+
+def check_counts(expected, fetched, words, frames):
+    """Compare the count registers of the final dump with the link."""
+    problems = []
+    domains = {reset["domain"] for reset in expected["resets"]}
+    fills = [time_ps for time_ps, pattern, _ in words if pattern == 0x8]
+    fills_inside = []
+    for frame in frames:
+        first = bisect.bisect_right(fills, frame["start"])
+        fills_inside += fills[first:bisect.bisect_left(fills, frame["end"])]
+
+    def within(name, value, low, high):
+        if not low <= value <= high:
+            problems.append(f"{name} {value}, link shows {low} to {high}")
+
+    def counted(address, name, times, weights=None):
+        at, value = last_fetch(fetched, address)
+        if at is None:
+            problems.append(f"{name} was never read")
+            return None
+        weights = weights or [1] * len(times)
+        low = sum(w for t, w in zip(times, weights) if t <= at - COUNT_SLACK_PS) % 65536
+        high = sum(w for t, w in zip(times, weights) if t <= at) % 65536
+        within(name, value, low, high)
+        return value
+
+    if "transmitter" not in domains:
+        counted(0x0A, "FRAMES", [f["end"] for f in frames])
+        counted(0x0B, "FILL_WORDS", fills_inside)
+    if "combiner" not in domains:
+        counted(0x08, "DROPS", [f["start"] for f in frames], [bin(f["drop"]).count("1") for f in frames])
+        counted(0x09, "EMPTY_FRAMES", [f["start"] for f in frames], [int(f["mask"] == 0) for f in frames])
+        at, symbols = last_fetch(fetched, 0x05)
+        heads = [f["count"] for f in frames if f["start"] <= at + 12e6] if at is not None else []
+        if symbols is None or symbols not in heads[-2:]:
+            problems.append(f"SYMBOLS {symbols} is not the count of a frame near its read")
+
+    _, overflows = last_fetch(fetched, 0x0C)
+    _, status = last_fetch(fetched, 0x04)
+    if overflows is None or status is None:
+        problems.append("OVERFLOWS or IRQ_STATUS was never read")
+    elif "transmitter" not in domains and "combiner" not in domains and overflows != 0:
+        problems.append(f"OVERFLOWS {overflows} with no reset behind the framer")
+    elif "host" not in domains and bool(overflows) != bool(status >> 8 & 1):
+        problems.append(f"OVERFLOWS {overflows} against IRQ_STATUS {status:04x} bit 8")
+    return problems
+
+
 def collapse(values):
     runs = []
     for value in values:
@@ -147,6 +227,48 @@ def read_times(path):
                 raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
             times[int(fields[0])] = int(fields[1])
     return times
+
+
+def read_windows(run_dir, branch):
+    """Push time, sample index and track flag of every window, in stream order."""
+    stamps = []
+    with open(f"{run_dir}/capture{branch}.txt") as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError(f"capture{branch}.txt:{number}: unparsed line {line.strip()!r}")
+            stamps.append(int(fields[0], 16))
+    windows = []
+    index = 0
+    with open(f"{run_dir}/windows{branch}.txt") as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 3:
+                raise ValueError(f"windows{branch}.txt:{number}: unparsed line {line.strip()!r}")
+            stamp = int(fields[1], 16)
+            while index < len(stamps) and stamps[index] != stamp:
+                index += 1
+            if index == len(stamps):
+                raise ValueError(f"windows{branch}.txt:{number}: window at {stamp:06x} is not in capture{branch}.txt")
+            windows.append((int(fields[0]), index, fields[2] == "1"))
+    return windows
+
+
+def window_slips(windows, stream_end_ps):
+    """Slips between consecutive tracked windows that lie inside the camera stream.
+
+    A slip is +1 when the window moved one sample late and -1 when early.
+    """
+    slips = []
+    # The push comes a few cycles after the window's first sample left the pins
+    inside = [w for w in windows if w[0] + 960 * 1e12 / 96e6 < stream_end_ps]
+    for (_, first, tracked), (_, second, next_tracked) in zip(inside, inside[1:]):
+        spacing = second - first
+        if tracked and next_tracked:
+            for length in (1152, 1088):
+                if abs(spacing - length) == 1:
+                    slips.append(spacing - length)
+    return slips
 
 
 def latency(frame, expected, times):
@@ -467,8 +589,39 @@ def check(expected, run_dir, lead_ps, link_path):
             if alarm & expect.get("alarm_clear", 0):
                 problems.append(f"IRQ_STATUS {alarm:04x} has bits of {expect['alarm_clear']:04x} set")
 
+    # Window slips in the direction of the drift, from the window starts of
+    # each timing unit. A slip back on the next symbol is reported, not failed.
+    if "slips" in expect:
+        counts = []
+        direction = expect["slips"]["direction"]
+        last = len(expected["starts"]) - 1
+        end = expected["starts"][last] + 1024 + guards[last] - 1
+        for branch in expect["slips"]["branches"]:
+            index = end + round(expected["adc"][branch]["delay_samples"])
+            stream_end_ps = times[branch].get(index)
+            if stream_end_ps is None:
+                problems.append(f"no ADC pin time for the last stream sample of branch {branch}")
+                continue
+            windows = read_windows(run_dir, branch)
+            slips = window_slips(windows, stream_end_ps)
+            net = sum(slips) * direction
+            counts.append(f"{net}/{sum(1 for s in slips if s != direction)}")
+            if net < expect["slips"]["min"]:
+                problems.append(f"branch {branch} slipped {net} times net with the drift, "
+                                f"expected at least {expect['slips']['min']}")
+
+            # SLIPS b also counts a slip decided after the last window
+            every = len(window_slips(windows, float("inf")))
+            register = last_read(reads, 0x46 + 16 * branch)
+            if register is None:
+                problems.append(f"SLIPS {branch} was never read")
+            elif (register - every) % 65536 > 1:
+                problems.append(f"SLIPS {branch} reads {register}, the windows show {every} slips")
+        notes.append("slips with/against " + ",".join(counts))
+
     if "snapshot" in expect:
         problems += check_snapshot(expect["snapshot"], run_dir, reads)
+    problems += check_counts(expected, fetch_times(reads), words, frames)
 
     if expect.get("report_fill"):
         fill = [last_read(reads, 0x43 + 16 * b) for b in range(4)]

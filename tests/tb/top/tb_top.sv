@@ -160,12 +160,14 @@ module tb_top;
         end
     end
 
+    // The count is updated nonblocking, so the settings block reads the count
+    // before this edge whichever of the two processes runs first.
     always @(posedge dut.clk_dp) begin
         for (int b = 0; b < 4; b++)
             if (dut.smp_valid[b] && capture_fd[b] != 0) begin
                 $fwrite(capture_fd[b], "%06h %1h %03h %03h\n",
                         dut.time_now, dut.smp_disc[b], dut.smp_i[b], dut.smp_q[b]);
-                captured[b]++;
+                captured[b] <= captured[b] + 1;
             end
     end
 
@@ -268,6 +270,27 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // Window starts of each timing unit
+    // ------------------------------------------------------------------------
+
+    int windows_fd [4];
+
+    initial begin
+        string out_dir;
+        if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        for (int b = 0; b < 4; b++)
+            windows_fd[b] = $fopen($sformatf("%s/windows%0d.txt", out_dir, b), "w");
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_windows
+        always @(posedge dut.clk_dp)
+            if (dut.gen_branch[b].datapath.unit.desc_push && windows_fd[b] != 0)
+                $fwrite(windows_fd[b], "%0d %06h %1d\n", longint'($realtime),
+                        dut.gen_branch[b].datapath.unit.desc_time,
+                        dut.gen_branch[b].datapath.unit.desc_track);
+    end
+
+    // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
 
@@ -288,6 +311,11 @@ module tb_top;
                 errors++;
             end
             else $fclose(settings_fd[b]);
+            if (windows_fd[b] == 0) begin
+                $display("TB ERROR windows%0d.txt could not be written", b);
+                errors++;
+            end
+            else $fclose(windows_fd[b]);
         end
         if (loss_fd == 0 || epoch_fd == 0) begin
             $display("TB ERROR loss.txt or epochs.txt could not be written");
