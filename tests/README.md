@@ -518,4 +518,9 @@ minute and 0.3 s of simulation, and passed again in
 `python3 tests/tb/run_units.py` at commit 745522b. The miss is arm_in_dp_reset: an arm written
 1 µs into a 2 µs datapath reset left SNAP_STATUS and SNAP_CONTROL at 0000
 and started no fill, where section 4.4.6 says that it is applied after the
-reset. Every check failed with its `--break` on the same build.
+reset. Every check failed with its `--break` on the same build. The miss
+was cleared at commit 15a8c4e, where clk_dp leaves reset with the last
+sequence that clk_host saw returned instead of adopting the first command
+word, which the crossing had already loaded with the new arm. Run again
+at commit ba43081 by `python3 tests/tb/snapshot/run.py`, the testbench
+printed "13 passed, 0 failed, 0 known misses".
