@@ -367,5 +367,11 @@ whole branch (snapshot_branch)   all 4,096 entries of branch 1 match, 21 of
 
 The expectation was seen to fail on bad input, as listed in the tests
 README, and on a design that set SNAP_TIME one cycle early, which failed
-318 entries. The early loss of section 4.4.3, the cancel write and an arm
-while filling are not exercised by the top-level scenarios.
+318 entries.
+
+The snapshot unit testbench (tests/tb/snapshot) drives the two modules
+from their ports and checks the rules of this section, among them the
+early loss of section 4.4.3, the cancel write, a loss during a fill at
+once and an arm written during a datapath reset. Run by
+``python3 tests/tb/snapshot/run.py`` at commit ba43081, it passed all 13
+checks. An arm while a fill is under way is not exercised by any test.
