@@ -69,7 +69,7 @@ Parts not built yet:
    snapshot_branch (runs/snapshot-branch.md), and its unit testbench
    passes 13 of 13 checks. An arm while a fill is under way is not
    exercised by any test, and it was placed and routed only once, on seed
-   1 before the flow package's reset changes (runs/snapshot-pnr.md).
+   1 before the reset changes of commit 6218386 (runs/snapshot-pnr.md).
 2. AGC and blind I/Q gain and phase correction in the front end. Both are
    specified in section 4.2.5. The gain words carry the host's manual gain
    code, and the estimator's gain rescale uses that code.

@@ -5,8 +5,8 @@ from one fill controller to the four branch regions, and a read address and
 four 26-bit entries in clk_host between the controller and the branches.
 Before it was merged, the whole design with the buffer was placed and
 routed once to see whether these nets cost the clk_dp margin. The run was
-`make pnr SEED=1 BUILD=build` at commit b6f9219, which holds the register
-bus of the host package's first step and none of the later flow changes.
+`make pnr SEED=1 BUILD=build` at commit b6f9219, which holds the full
+register map (commit 2796d7d) but not the reset changes of commit 6218386.
 It met every clock with no hold violation listed, and ecppack packed it.
 
     clk_host                          128.17     48.00   167.0%  PASS
@@ -28,7 +28,7 @@ of its status crossing (clk_host to clk_dp, 2.86 ns). The block RAM
 crossing (C10) has no timed path through the array. The device used 91 of
 208 block RAMs, 24 of them in the four buffers.
 
-Only seed 1 was run, on a netlist that predates the merge of the flow
-package's reset changes and the snapshot's command fix of commit 15a8c4e,
+Only seed 1 was run, on a netlist that predates the reset changes of
+commit 6218386 and the snapshot's command fix of commit 15a8c4e,
 which adds two bits to the command crossing. The release runs on the final
 netlist are left to the final four-seed place and route.
