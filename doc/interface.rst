@@ -447,6 +447,9 @@ a datapath reset during a fill  the fill is abandoned and SNAP_STATUS reads
 a datapath reset while a        SNAP_STATUS reads idle, and the snapshot still
 snapshot is full or being read  reads word for word from the first access
                                 after the reset
+a SNAP_CONTROL write during a   the command is applied when the reset ends,
+datapath reset                  and one applied less than 0.25 µs before the
+                                reset can be applied again after it
 a host reset during a fill      the fill goes on, SNAP_CONTROL bits 1 and 7:4
                                 and SNAP_ADDRESS read zero, and the end of the
                                 fill sets IRQ_STATUS bit 10
