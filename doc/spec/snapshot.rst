@@ -315,7 +315,7 @@ RAMs, each buffer needs a 2:1 multiplexer of 26 bits after the two halves
 in depth, and the controller needs the command and status crossings, the
 fill state and the read path.
 
-The whole-design synthesis (``make synth`` at commit 528d492) gives the
+The whole-design synthesis (``make synth`` at commit 21e2e9f) gives the
 figures of the following table, against the unit estimate of 300 LUTs and
 eight block RAMs per branch, which is not used as a target.
 
@@ -323,8 +323,8 @@ eight block RAMs per branch, which is not used as a target.
 Instance                 LUT4   FF    EBR   Note
 =======================  =====  ====  ====  ================================
 snapshot_buffer, each    29     66    6     four instances, in the branches
-snapshot                 299    324   0     crossings included
-Unit, four branches      415    588   24    estimate 1,200 LUTs, 32 RAMs
+snapshot                 304    331   0     crossings included
+Unit, four branches      420    595   24    estimate 1,200 LUTs, 32 RAMs
 =======================  =====  ====  ====  ================================
 
 The design with the snapshot buffer was placed and routed once, on seed 1
