@@ -22,6 +22,7 @@ class Branch:
         self.config.update(config or {})
         self.fixed = bool(fixed)
         self.index = 0
+        self.front_end_class = frontend.FrontEnd
 
     # ---- per-window work ---------------------------------------------------
 
@@ -78,7 +79,7 @@ class Branch:
         self.fft_inputs = []
         self.fft_outputs = []
         self.waiting = None
-        self.nco = frontend.FrontEnd(fixed=True)
+        self.nco = self.front_end_class(fixed=True)
         self.unit = timing.Timing(self.config, self.nco, on_window=self.window_done,
                                   on_loss=self.loss)
         self.unit.index = self.index
@@ -95,7 +96,7 @@ class Branch:
             a, b, word = self.nco.step(n, i[n], q[n])
             fe_i[n], fe_q[n], words[n] = a, b, word
             if twin_front is not None:
-                twin_front.word = word
+                twin_front.follow(self.nco)
                 x, y, _ = twin_front.step(n, i[n], q[n])
                 self.twin_samples[n] = complex(x, y)
             self.unit.step(n, a, b, bool(disc[n]), int(time[n]))

@@ -1,5 +1,5 @@
 # =============================================================================
-# frontend.py : DC removal and NCO derotation of one branch
+# frontend.py : DC removal, I/Q correction and NCO derotation
 # =============================================================================
 
 import numpy as np
@@ -12,6 +12,20 @@ CODE_SHIFT   = 4          # one ADC LSB is 16 LSB of the corrected sample
 DC_SHIFT     = 13         # DC loop time constant, 8192 samples
 SAMPLE_MAX   = (1 << 15) - 1
 SAMPLE_MIN   = -(1 << 15)
+
+TERM_FRACTION  = 20          # I/Q terms in 2^-20, range -0.5 to 0.5
+TERM_MAX       = (1 << (TERM_FRACTION - 1)) - 1
+TERM_MIN       = -(1 << (TERM_FRACTION - 1))
+REPORT_SHIFT   = 4           # registers show the terms in 2^-16
+COEFF_SHIFT    = 8           # products take 12-bit terms in 2^-12
+COEFF_FRACTION = TERM_FRACTION - COEFF_SHIFT
+IQ_DELAY       = 128         # pilot waveform period
+IQ_LAG         = 8           # samples from a sign to its update
+IQ_FLOOR       = 256         # 16 ADC LSB, below it no update
+GEAR_FIRST     = 8           # first step 2^-8
+GEAR_LAST      = 20          # last step 2^-20
+GEAR_HOLD      = 9           # count bits held in the first gear
+COUNT_MAX      = 1 << (GEAR_LAST - GEAR_FIRST + GEAR_HOLD - 1)
 
 PHASE_BITS   = 24
 PHASE_MASK   = (1 << PHASE_BITS) - 1
@@ -57,6 +71,47 @@ def signed_word(value, bits=PHASE_BITS):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+def gear_step(count):
+    """Term step in 2^-20 after `count` updates since reset or clear."""
+    shift = GEAR_FIRST + max(0, count.bit_length() - GEAR_HOLD)
+    return 1 << (TERM_FRACTION - min(shift, GEAR_LAST))
+
+
+def iq_correct(i, q, gain_term, phase_term):
+    """q' = (1 + a) q - p i with a and p taken in 2^-12, rounded half up."""
+    a = gain_term >> COEFF_SHIFT
+    p = phase_term >> COEFF_SHIFT
+    half = 1 << (COEFF_FRACTION - 1)
+    return saturate(q + ((a * q - p * i + half) >> COEFF_FRACTION))
+
+
+def image_rejection_db(gain_db, phase_deg, gain_term, phase_term):
+    """Image rejection of the corrected front end on the channel's imbalance.
+
+    The channel splits the imbalance evenly between the axes, so
+    i = g (c x - s y) and q = (c y - s x) / g with g = 10^(gain_db / 40),
+    c = cos(phase / 2) and s = sin(phase / 2). The terms are in 2^-20 and
+    may be arrays. Returns 10 log10 |alpha|^2 / |beta|^2 for the output
+    alpha z + beta z* of the input z = x + j y.
+    """
+    half = np.radians(phase_deg) / 2
+    g = 10 ** (gain_db / 40)
+    a = np.asarray(gain_term, dtype=np.float64) / (1 << TERM_FRACTION)
+    p = np.asarray(phase_term, dtype=np.float64) / (1 << TERM_FRACTION)
+    ix, iy = g * np.cos(half), -g * np.sin(half)
+    qx, qy = -np.sin(half) / g, np.cos(half) / g
+    ox = ix + 1j * ((1 + a) * qx - p * ix)
+    oy = iy + 1j * ((1 + a) * qy - p * iy)
+    alpha = (ox - 1j * oy) / 2
+    beta = (ox + 1j * oy) / 2
+    with np.errstate(divide="ignore"):
+        return 10 * np.log10(np.abs(alpha) ** 2 / np.abs(beta) ** 2)
+
+
 # -----------------------------------------------------------------------------
 # Front end
 # -----------------------------------------------------------------------------
@@ -65,7 +120,10 @@ class FrontEnd:
     """One sample at a time, so the NCO word can change at any sample index.
 
     The word in force at sample n advances the phase from n to n + 1, and
-    sample n is derotated by the phase reached before it.
+    sample n is derotated by the phase reached before it. Sample n is
+    corrected with the I/Q terms a(n) and p(n), and the update that forms
+    a(n + 1) uses the signs of sample n - IQ_LAG. The twin takes the terms
+    and the word of the bit-exact front end through follow().
     """
 
     def __init__(self, fixed=True):
@@ -80,18 +138,50 @@ class FrontEnd:
         self.phase_float = 0.0
         self.pending = None
         self.applied = []
+        self.gain_term = 0
+        self.phase_term = 0
+        self.count = 0
+        self.freeze = False
+        self.zero = False
+        self.line = [(0, 0)] * IQ_DELAY
+        self.signs = [(0, 0)] * IQ_LAG
+        self.controls = []
+        self.used = (0, 0)
 
     def schedule(self, at, word):
         """Load `word` from sample index `at` on. A later request replaces it."""
         self.pending = (int(at), signed_word(int(word)))
+
+    def control(self, at, freeze, zero):
+        """Freeze and zero settings in force from sample index `at` on."""
+        self.controls.append((int(at), bool(freeze), bool(zero)))
+        self.controls.sort(key=lambda entry: entry[0])
+
+    def follow(self, other):
+        """Take the word, the settings and the terms that `other` used last."""
+        self.word = other.word
+        self.freeze = other.freeze
+        self.zero = other.zero
+        self.gain_term, self.phase_term = other.used
+
+    @property
+    def iq_terms(self):
+        """Gain and phase terms as the registers show them, in 2^-16."""
+        return (self.gain_term >> REPORT_SHIFT, self.phase_term >> REPORT_SHIFT)
+
+    @property
+    def dc_estimate(self):
+        """DC estimates (I, Q) in 1/16 ADC LSB, saturated to 16 bits."""
+        return (saturate(self.dc_i >> DC_SHIFT), saturate(self.dc_q >> DC_SHIFT))
 
     def dc_fixed(self, code_i, code_q):
         x_i = int(code_i) << CODE_SHIFT
         x_q = int(code_q) << CODE_SHIFT
         y_i = x_i - (self.dc_i >> DC_SHIFT)
         y_q = x_q - (self.dc_q >> DC_SHIFT)
-        self.dc_i += y_i
-        self.dc_q += y_q
+        if not self.freeze:
+            self.dc_i += y_i
+            self.dc_q += y_q
         return saturate(y_i), saturate(y_q)
 
     def dc_float(self, code_i, code_q):
@@ -99,9 +189,48 @@ class FrontEnd:
         x_q = float(code_q) * (1 << CODE_SHIFT)
         y_i = x_i - self.dc_i / (1 << DC_SHIFT)
         y_q = x_q - self.dc_q / (1 << DC_SHIFT)
-        self.dc_i += y_i
-        self.dc_q += y_q
+        if not self.freeze:
+            self.dc_i += y_i
+            self.dc_q += y_q
         return y_i, y_q
+
+    def iq_fixed(self, n, i, q):
+        """Corrected q' of sample n, then the term update of the sample."""
+        self.used = (self.gain_term, self.phase_term)
+        if self.zero:
+            q_out = q
+        else:
+            q_out = iq_correct(i, q, self.gain_term, self.phase_term)
+
+        # Differences over one pilot period, so the fixed pilots cancel
+        slot = n % IQ_DELAY
+        old_i, old_q = self.line[slot]
+        self.line[slot] = (i, q_out)
+        d_i, d_q = i - old_i, q_out - old_q
+        if n >= IQ_DELAY and max(abs(d_i), abs(d_q)) >= IQ_FLOOR:
+            self.signs.append((sign(d_i + d_q) * sign(d_i - d_q),
+                               sign(d_i) * sign(d_q)))
+        else:
+            self.signs.append((0, 0))
+        gain_sign, phase_sign = self.signs.pop(0)
+
+        if self.zero:
+            self.gain_term = self.phase_term = self.count = 0
+        elif not self.freeze:
+            step = gear_step(self.count)
+            self.gain_term = saturate(self.gain_term + gain_sign * step,
+                                      TERM_MIN, TERM_MAX)
+            self.phase_term = saturate(self.phase_term + phase_sign * step,
+                                       TERM_MIN, TERM_MAX)
+            self.count = min(self.count + 1, COUNT_MAX)
+        return q_out
+
+    def iq_float(self, i, q):
+        if self.zero:
+            return q
+        a = self.gain_term / (1 << TERM_FRACTION)
+        p = self.phase_term / (1 << TERM_FRACTION)
+        return (1 + a) * q - p * i
 
     def step(self, n, code_i, code_q):
         """Corrected sample n. Returns (fe_i, fe_q) and the word in force."""
@@ -109,9 +238,12 @@ class FrontEnd:
             self.word = self.pending[1]
             self.pending = None
             self.applied.append((n, self.word))
+        while self.controls and self.controls[0][0] <= n:
+            _, self.freeze, self.zero = self.controls.pop(0)
 
         if self.fixed:
             y_i, y_q = self.dc_fixed(code_i, code_q)
+            y_q = self.iq_fixed(n, y_i, y_q)
             c, s = cos_sin(self.phase)
             rounding = 1 << (PRODUCT_SHIFT - 1)
             out_i = saturate((y_i * c + y_q * s + rounding) >> PRODUCT_SHIFT)
@@ -119,6 +251,7 @@ class FrontEnd:
             self.phase = (self.phase + self.word) & PHASE_MASK
         else:
             y_i, y_q = self.dc_float(code_i, code_q)
+            y_q = self.iq_float(y_i, y_q)
             rotation = np.exp(-2j * np.pi * self.phase_float)
             value = complex(y_i, y_q) * rotation
             out_i, out_q = value.real, value.imag

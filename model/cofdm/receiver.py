@@ -266,7 +266,7 @@ def settled_classes():
                 a, b, word = self.nco.step(n, i[n], q[n])
                 fe_i[n], fe_q[n], words[n] = a, b, word
                 if twin_front is not None:
-                    twin_front.word = word
+                    twin_front.follow(self.nco)
                     x, y, _ = twin_front.step(n, i[n], q[n])
                     self.twin_samples[n] = complex(x, y)
                 self.unit.step(n, a, b, bool(disc[n]), int(time[n]))

@@ -65,10 +65,10 @@ reset_transmitter cannot pass in this mode.
 ## 2. Model unit tests
 
 The model unit tests cover the carrier plan and pilot sequence, the Gray
-mapping, the transmitter, the channel, the FFT, the framer, the link checker,
-the estimator and the combiner. They use only the model's documented calls.
-tests/model/README.md lists their bounds and the bad input that made each
-test fail once.
+mapping, the transmitter, the channel, the front end, the FFT, the framer,
+the link checker, the estimator and the combiner. They use only the model's
+documented calls. tests/model/README.md lists their bounds and the bad input
+that made each test fail once.
 
 ## 3. Top-level testbench
 

@@ -26,6 +26,9 @@ section's assumed figure. The other bounds are set by these tests.
 | Gain code step (power gain relative to code 20 hex) | 1 dB | test_estimator.py, test_combiner.py |
 | Combined equalised value against the level u on a flat channel | within 0.05 of 2^m | test_combiner.py |
 | Soft values with different gain codes (bit-exact), differing by one | at most 1 % | test_combiner.py |
+| Image rejection over the last 5 of 40 symbols, 1 dB and 3 degrees, DC of 64 and -64 LSB | above 40 dB | test_frontend.py |
+| DC estimate after 40 symbols against 64 and -64 LSB | within 4 LSB (64 in 1/16 LSB) | test_frontend.py |
+| Front end against its twin, unsaturated samples, largest and rms difference | below 12 and 2 LSB | test_frontend.py |
 
 ## Failure on bad input
 
@@ -90,3 +93,10 @@ bad input that each test was given.
 | test_combiner::test_flat_channel_recovers_levels_and_bits | soft value 5 negated |
 | test_combiner::test_counter_and_trailer | counter forced to 0, and first carrier of branch 0 set to 0 |
 | test_combiner::test_gain_codes_give_the_same_result | every 50th soft value zeroed when branch 1 has another gain code |
+| test_frontend::test_correction_arithmetic | rounding constant 2^10 instead of 2^11 |
+| test_frontend::test_gear_steps | first gear held for 1,024 updates |
+| test_frontend::test_image_rejection_of_ideal_terms | sign of the phase imbalance inverted |
+| test_frontend::test_terms_converge_on_imbalance_and_dc | every term step negated |
+| test_frontend::test_no_update_without_signal | difference floor set to 0 |
+| test_frontend::test_freeze_and_zero | settings ignored |
+| test_frontend::test_twin_follows_the_terms | twin given zero terms |
