@@ -26,7 +26,7 @@ Step                                      Budget,    Budget,    Design      Sect
                                           guard 128  guard 64
 ========================================  =========  =========  ==========  =======
 Capture and crossing to clk_dp            0.21 us    0.21 us    0.17 us     4.1
-Front end                                 0.25 us    0.25 us    5 cycles    4.2
+Front end                                 0.25 us    0.25 us    7 cycles    4.2
 FFT, window end to last output            12.38 us   11.71 us   12.28 us    5
                                                                 (11.61 us)
 Channel estimation pipeline               0.25 us    0.25 us    0.15 us     6.8

@@ -47,7 +47,7 @@ Unit                                Count  Clock            Section
 ==================================  =====  ===============  =========
 LVDS capture, crossing FIFO         4      clk_rx[b],       4.1
                                            clk_dp
-Front end (DC removal, derotation)  4      clk_dp           4.2
+Front end (DC, I/Q, derotation)     4      clk_dp           4.2
 Guard correlation, symbol timing    4      clk_dp           4.3
 Streaming 1,024-point FFT           4      clk_dp           5
 Pilot channel estimation            4      clk_dp           6

@@ -294,8 +294,8 @@ track starts 4L later, which is 8,190 samples (85.3 us) after the epoch with
 the 128-sample guard.
 
 The timing unit adds eleven correlator stages and one output register, so a
-sample reaches the FFT 12 cycles after the front end and 17 cycles after
-the capture FIFO, 0.18 us against the 0.25 us of the front-end row of the
+sample reaches the FFT 12 cycles after the front end and 19 cycles after
+the capture FIFO, 0.20 us against the 0.25 us of the front-end row of the
 latency budget.
 
 The resources of the timing unit are listed in the following table, from

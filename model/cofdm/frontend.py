@@ -22,6 +22,7 @@ COEFF_FRACTION = TERM_FRACTION - COEFF_SHIFT
 IQ_DELAY       = 128         # pilot waveform period
 IQ_LAG         = 8           # samples from a sign to its update
 IQ_FLOOR       = 256         # 16 ADC LSB, below it no update
+IQ_SWITCH      = 1 << 14     # count from which the differences are used
 GEAR_FIRST     = 8           # first step 2^-8
 GEAR_LAST      = 20          # last step 2^-20
 GEAR_HOLD      = 9           # count bits held in the first gear
@@ -75,6 +76,13 @@ def sign(value):
     return (value > 0) - (value < 0)
 
 
+def sample_signs(x, y):
+    """Signs of x^2 - y^2 and of x y, zero when both are below the floor."""
+    if max(abs(x), abs(y)) < IQ_FLOOR:
+        return (0, 0)
+    return (sign(x + y) * sign(x - y), sign(x) * sign(y))
+
+
 def gear_step(count):
     """Term step in 2^-20 after `count` updates since reset or clear."""
     shift = GEAR_FIRST + max(0, count.bit_length() - GEAR_HOLD)
@@ -122,7 +130,8 @@ class FrontEnd:
     The word in force at sample n advances the phase from n to n + 1, and
     sample n is derotated by the phase reached before it. Sample n is
     corrected with the I/Q terms a(n) and p(n), and the update that forms
-    a(n + 1) uses the signs of sample n - IQ_LAG. The twin takes the terms
+    a(n + 1) uses the signs of sample n - IQ_LAG, of the sample itself while
+    the count is below IQ_SWITCH and of its difference over IQ_DELAY after. The twin takes the terms
     and the word of the bit-exact front end through follow().
     """
 
@@ -144,7 +153,7 @@ class FrontEnd:
         self.freeze = False
         self.zero = False
         self.line = [(0, 0)] * IQ_DELAY
-        self.signs = [(0, 0)] * IQ_LAG
+        self.signs = [(0, 0, 0, 0)] * IQ_LAG
         self.controls = []
         self.used = (0, 0)
 
@@ -202,17 +211,18 @@ class FrontEnd:
         else:
             q_out = iq_correct(i, q, self.gain_term, self.phase_term)
 
-        # Differences over one pilot period, so the fixed pilots cancel
+        # Signs of the sample and of its difference over one pilot period
         slot = n % IQ_DELAY
         old_i, old_q = self.line[slot]
         self.line[slot] = (i, q_out)
         d_i, d_q = i - old_i, q_out - old_q
-        if n >= IQ_DELAY and max(abs(d_i), abs(d_q)) >= IQ_FLOOR:
-            self.signs.append((sign(d_i + d_q) * sign(d_i - d_q),
-                               sign(d_i) * sign(d_q)))
+        own = sample_signs(i, q_out)
+        if n >= IQ_DELAY:
+            self.signs.append(own + sample_signs(d_i, d_q))
         else:
-            self.signs.append((0, 0))
-        gain_sign, phase_sign = self.signs.pop(0)
+            self.signs.append(own + (0, 0))
+        entry = self.signs.pop(0)
+        gain_sign, phase_sign = entry[:2] if self.count < IQ_SWITCH else entry[2:]
 
         if self.zero:
             self.gain_term = self.phase_term = self.count = 0

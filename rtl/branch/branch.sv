@@ -19,6 +19,8 @@ module branch #(
     input  logic [2:0]  cfg_early,
     input  logic        cfg_enable,
     input  logic [5:0]  cfg_gain,
+    input  logic        cfg_iq_freeze,
+    input  logic        cfg_iq_zero,
 
     output logic        rec_valid,
     output logic [71:0] rec_data,
@@ -28,7 +30,11 @@ module branch #(
     output logic        gain_strobe,
     output logic [1:0]  lock_state,
     output logic [23:0] freq_word,
-    output logic        loss_event
+    output logic        loss_event,
+    output logic [15:0] iq_gain,
+    output logic [15:0] iq_phase,
+    output logic [15:0] dc_i,
+    output logic [15:0] dc_q
 );
 
     localparam int DEPTH = 4;
@@ -55,6 +61,8 @@ module branch #(
         .freq_load  (freq_load),
         .freq_next  (freq_next),
         .freq_at    (freq_at),
+        .cfg_iq_freeze (cfg_iq_freeze),
+        .cfg_iq_zero   (cfg_iq_zero),
         .out_valid  (fe_valid),
         .out_disc   (fe_disc),
         .out_i      (fe_i),
@@ -62,7 +70,11 @@ module branch #(
         .out_time   (fe_time),
         .out_index  (fe_index),
         .freq_word  (freq_word),
-        .next_index (fe_next_index)
+        .next_index (fe_next_index),
+        .iq_gain    (iq_gain),
+        .iq_phase   (iq_phase),
+        .dc_i       (dc_i),
+        .dc_q       (dc_q)
     );
 
     // -----------------------------------------------------------------------

@@ -1,5 +1,5 @@
 // ===========================================================================
-// frontend.sv : DC removal and NCO derotation
+// frontend.sv : DC removal, I/Q correction and NCO derotation
 // ===========================================================================
 
 module frontend (
@@ -16,6 +16,9 @@ module frontend (
     input  logic [23:0]        freq_next,
     input  logic [15:0]        freq_at,
 
+    input  logic               cfg_iq_freeze,
+    input  logic               cfg_iq_zero,
+
     output logic               out_valid,
     output logic               out_disc,
     output logic signed [15:0] out_i,
@@ -23,11 +26,19 @@ module frontend (
     output logic [23:0]        out_time,
     output logic [15:0]        out_index,
     output logic [23:0]        freq_word,
-    output logic [15:0]        next_index
+    output logic [15:0]        next_index,
+
+    output logic signed [15:0] iq_gain,
+    output logic signed [15:0] iq_phase,
+    output logic signed [15:0] dc_i,
+    output logic signed [15:0] dc_q
 );
 
-    localparam int DC_SHIFT = 13;
-    localparam int ACC_BITS = 31;
+    localparam int DC_SHIFT   = 13;
+    localparam int ACC_BITS   = 31;
+    localparam int TERM_BITS  = 20;
+    localparam int COEFF_BITS = 12;
+    localparam int COUNT_BITS = 21;
 
     // -----------------------------------------------------------------------
     // Sample index and NCO word
@@ -111,6 +122,8 @@ module frontend (
         return value[15:0];
     endfunction
 
+    logic s1_freeze, s1_zero;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             acc_i    <= '0;
@@ -120,8 +133,10 @@ module frontend (
         end else begin
             s1_valid <= in_valid;
             if (in_valid) begin
-                acc_i <= acc_i + ACC_BITS'(y_i);
-                acc_q <= acc_q + ACC_BITS'(y_q);
+                if (!cfg_iq_freeze) begin
+                    acc_i <= acc_i + ACC_BITS'(y_i);
+                    acc_q <= acc_q + ACC_BITS'(y_q);
+                end
                 phase <= phase + word_now;
             end
         end
@@ -134,6 +149,178 @@ module frontend (
         s1_i       <= clip16(y_i);
         s1_q       <= clip16(y_q);
         s1_address <= phase[23:14];
+        s1_freeze  <= cfg_iq_freeze;
+        s1_zero    <= cfg_iq_zero;
+    end
+
+    // -----------------------------------------------------------------------
+    // I/Q terms
+    // -----------------------------------------------------------------------
+
+    // The update of sample n takes the signs of sample n - 8 from a table
+    // indexed by the sample index, so the loop is a function of the sample
+    // sequence and never of the cycles between samples. The entry is read as
+    // the sample enters, which is safe because sample n - 8 wrote it at
+    // least eight cycles earlier.
+    logic signed [TERM_BITS-1:0]  gain_term, phase_term;
+    logic [COUNT_BITS-1:0]        count, count_next;
+    logic [TERM_BITS-1:0]         step, step_next;
+    logic [7:0][7:0]              signs;
+    logic [7:0]                   s1_signs;
+    logic [1:0]                   s1_gain_sign, s1_phase_sign;
+    logic                         sign_write;
+    logic [2:0]                   sign_slot;
+    logic [7:0]                   new_signs;
+
+    assign count_next = count + 1'b1;
+
+    always_comb begin
+        step_next = TERM_BITS'(4096);
+        for (int b = 9; b < COUNT_BITS; b++)
+            if (count_next[b])
+                step_next = TERM_BITS'(4096) >> (b - 8);
+    end
+
+    // Signs are coded {nonzero, negative}. A sum that leaves the term's
+    // range shows as differing top bits and is saturated.
+    function automatic logic signed [TERM_BITS-1:0] nudge(
+            input logic signed [TERM_BITS-1:0] term, input logic [1:0] direction,
+            input logic [TERM_BITS-1:0] amount);
+        logic signed [TERM_BITS:0] moved;
+        if (!direction[1])
+            return term;
+        moved = direction[0] ? (TERM_BITS+1)'(term) - $signed({1'b0, amount})
+                             : (TERM_BITS+1)'(term) + $signed({1'b0, amount});
+        if (moved[TERM_BITS] != moved[TERM_BITS-1])
+            return {moved[TERM_BITS], {(TERM_BITS-1){!moved[TERM_BITS]}}};
+        return moved[TERM_BITS-1:0];
+    endfunction
+
+    always_ff @(posedge clk)
+        s1_signs <= signs[index[2:0]];
+
+    // Signs of the sample itself while the step is above 2^-14, then of
+    // the differences
+    assign {s1_gain_sign, s1_phase_sign} = (count[COUNT_BITS-1:14] == '0) ? s1_signs[7:4]
+                                                                         : s1_signs[3:0];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            gain_term   <= '0;
+            phase_term  <= '0;
+            count       <= '0;
+            step        <= TERM_BITS'(4096);
+            signs       <= '0;
+        end else begin
+            if (s1_valid) begin
+                if (s1_zero) begin
+                    gain_term  <= '0;
+                    phase_term <= '0;
+                    count      <= '0;
+                    step       <= TERM_BITS'(4096);
+                end else if (!s1_freeze) begin
+                    gain_term  <= nudge(gain_term, s1_gain_sign, step);
+                    phase_term <= nudge(phase_term, s1_phase_sign, step);
+                    if (!count[COUNT_BITS-1]) begin
+                        count <= count_next;
+                        step  <= step_next;
+                    end
+                end
+            end
+            if (sign_write)
+                signs[sign_slot] <= new_signs;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Stage 2: operands of the correction products
+    // -----------------------------------------------------------------------
+
+    logic signed [COEFF_BITS-1:0] s2_gain, s2_phase;
+    logic signed [16:0]           s2_neg_i, s2_neg_q;
+    logic signed [15:0]           s2_ci, s2_cq;
+
+    always_ff @(posedge clk) begin
+        s2_gain  <= s1_zero ? '0 : gain_term[TERM_BITS-1 -: COEFF_BITS];
+        s2_phase <= s1_zero ? '0 : phase_term[TERM_BITS-1 -: COEFF_BITS];
+        s2_ci    <= s1_i;
+        s2_cq    <= s1_q;
+        s2_neg_i <= -17'(s1_i);
+        s2_neg_q <= -17'(s1_q);
+    end
+
+    // -----------------------------------------------------------------------
+    // Stage 3: radix-4 partial products, summed in pairs
+    // -----------------------------------------------------------------------
+
+    // Booth digit k of c times x, with the digit negated when flip is set.
+    // The negation of x is formed once in stage 2, so no partial product
+    // needs its own carry.
+    function automatic logic signed [17:0] booth(
+            input logic signed [COEFF_BITS-1:0] c, input int k, input logic flip,
+            input logic signed [15:0] x, input logic signed [16:0] neg_x);
+        logic [2:0] bits;
+        logic       low;
+        low  = (k == 0) ? 1'b0 : c[2*k-1];
+        bits = {c[2*k+1], c[2*k], low};
+        if (flip)
+            bits = ~bits;
+        case (bits)
+            3'b001, 3'b010: return 18'(x);
+            3'b011:         return 18'(x) <<< 1;
+            3'b100:         return 18'(neg_x) <<< 1;
+            3'b101, 3'b110: return 18'(neg_x);
+            default:        return '0;
+        endcase
+    endfunction
+
+    logic signed [20:0] s3_gain_pair [3];
+    logic signed [20:0] s3_phase_pair [3];
+    logic signed [15:0] s3_ci, s3_cq;
+
+    always_ff @(posedge clk) begin
+        for (int j = 0; j < 3; j++) begin
+            s3_gain_pair[j]  <= 21'(booth(s2_gain, 2*j, 1'b0, s2_cq, s2_neg_q))
+                              + (21'(booth(s2_gain, 2*j+1, 1'b0, s2_cq, s2_neg_q)) <<< 2);
+            s3_phase_pair[j] <= 21'(booth(s2_phase, 2*j, 1'b1, s2_ci, s2_neg_i))
+                              + (21'(booth(s2_phase, 2*j+1, 1'b1, s2_ci, s2_neg_i)) <<< 2);
+        end
+        s3_ci <= s2_ci;
+        s3_cq <= s2_cq;
+    end
+
+    // -----------------------------------------------------------------------
+    // Stages 4 and 5: sum, round and saturate q'
+    // -----------------------------------------------------------------------
+
+    logic signed [29:0] s4_left, s4_right;
+    logic signed [15:0] s4_ci;
+    logic signed [29:0] corrected_sum;
+    logic signed [18:0] corrected_wide;
+    logic signed [15:0] s5_ci, s5_cq;
+
+    always_ff @(posedge clk) begin
+        s4_left  <= (30'(s3_gain_pair[0]) + (30'(s3_gain_pair[1]) <<< 4))
+                  + ((30'(s3_gain_pair[2]) <<< 8) + 30'(s3_phase_pair[0]));
+        s4_right <= ((30'(s3_phase_pair[1]) <<< 4) + (30'(s3_phase_pair[2]) <<< 8))
+                  + $signed({{2{s3_cq[15]}}, s3_cq, 12'b1000_0000_0000});
+        s4_ci    <= s3_ci;
+    end
+
+    assign corrected_sum  = s4_left + s4_right;
+    assign corrected_wide = 19'(corrected_sum >>> 12);
+
+    function automatic logic signed [15:0] clip19(input logic signed [18:0] value);
+        if (value > 19'sd32767)
+            return 16'sh7fff;
+        if (value < -19'sd32768)
+            return 16'sh8000;
+        return value[15:0];
+    endfunction
+
+    always_ff @(posedge clk) begin
+        s5_ci <= s4_ci;
+        s5_cq <= clip19(corrected_wide);
     end
 
     // -----------------------------------------------------------------------
@@ -153,7 +340,7 @@ module frontend (
     logic               s2_valid, s2_disc, s3_valid, s3_disc;
     logic [23:0]        s2_time, s3_time;
     logic [15:0]        s2_index, s3_index;
-    logic signed [15:0] s2_i, s2_q, s3_i, s3_q, s3_cos, s3_sin;
+    logic signed [15:0] s3_cos, s3_sin;
 
     assign offset = s1_address[7:0];
 
@@ -177,8 +364,6 @@ module frontend (
         s2_disc     <= s1_disc;
         s2_time     <= s1_time;
         s2_index    <= s1_index;
-        s2_i        <= s1_i;
-        s2_q        <= s1_q;
         s2_low      <= sine_table[offset];
         s2_high     <= sine_table[~offset];
         s2_quadrant <= s1_address[9:8];
@@ -186,37 +371,132 @@ module frontend (
         s3_disc     <= s2_disc;
         s3_time     <= s2_time;
         s3_index    <= s2_index;
-        s3_i        <= s2_i;
-        s3_q        <= s2_q;
         s3_cos      <= cosine;
         s3_sin      <= sine;
     end
 
-    // -----------------------------------------------------------------------
-    // Stage 4: products
-    // -----------------------------------------------------------------------
-
-    logic signed [31:0] ic, qs, qc, is_;
-    logic               s4_valid, s4_disc;
-    logic [23:0]        s4_time;
-    logic [15:0]        s4_index;
+    // Stages 4 and 5 hold the NCO side while q' is formed
+    logic               s4_valid, s4_disc, s5_valid, s5_disc;
+    logic [23:0]        s4_time, s5_time;
+    logic [15:0]        s4_index, s5_index;
+    logic signed [15:0] s4_cos, s4_sin, s5_cos, s5_sin;
 
     always_ff @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             s4_valid <= 1'b0;
-        else
+            s5_valid <= 1'b0;
+        end else begin
             s4_valid <= s3_valid;
+            s5_valid <= s4_valid;
+        end
         s4_disc  <= s3_disc;
         s4_time  <= s3_time;
         s4_index <= s3_index;
-        ic       <= s3_i * s3_cos;
-        qs       <= s3_q * s3_sin;
-        qc       <= s3_q * s3_cos;
-        is_      <= s3_i * s3_sin;
+        s4_cos   <= s3_cos;
+        s4_sin   <= s3_sin;
+        s5_disc  <= s4_disc;
+        s5_time  <= s4_time;
+        s5_index <= s4_index;
+        s5_cos   <= s4_cos;
+        s5_sin   <= s4_sin;
     end
 
     // -----------------------------------------------------------------------
-    // Stage 5: sum, round and saturate
+    // Signs of the differences over one pilot period
+    // -----------------------------------------------------------------------
+
+    // The pilots repeat every 128 samples, so they cancel in the difference
+    // and leave a circular signal for the blind update. Slot n + 1 is read
+    // while slot n is written, so a read never meets a write.
+    (* ram_style = "block" *) logic [31:0] history [0:127];
+    logic [31:0]        history_read, history_old;
+    logic               s6_valid, s7_valid, filled;
+    logic               s6_late, s7_late;
+    logic [2:0]         s6_slot, s7_slot;
+    logic signed [15:0] s6_ci, s6_cq, s7_ci, s7_cq;
+    logic signed [16:0] s7_di, s7_dq;
+
+    always_ff @(posedge clk) begin
+        if (s5_valid) begin
+            history[s5_index[6:0]] <= {s5_ci, s5_cq};
+            history_read           <= history[7'(s5_index[6:0] + 7'd1)];
+            history_old            <= history_read;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            s6_valid <= 1'b0;
+            s7_valid <= 1'b0;
+            filled   <= 1'b0;
+        end else begin
+            s6_valid <= s5_valid;
+            s7_valid <= s6_valid;
+            if (s7_valid && s7_late)
+                filled <= 1'b1;
+        end
+        s6_late   <= s5_index[7];
+        s6_slot   <= s5_index[2:0];
+        s6_ci     <= s5_ci;
+        s6_cq     <= s5_cq;
+        s7_late   <= s6_late;
+        s7_slot   <= s6_slot;
+        s7_ci     <= s6_ci;
+        s7_cq     <= s6_cq;
+        s7_di     <= 17'(s6_ci) - 17'($signed(history_old[31:16]));
+        s7_dq     <= 17'(s6_cq) - 17'($signed(history_old[15:0]));
+    end
+
+    // Signs of x^2 - y^2 and of x y as {nonzero, negative} pairs. Values
+    // below 16 ADC LSB on both axes give no sign, so a branch without
+    // signal, whose DC loop is still settling, leaves the terms alone.
+    function automatic logic [3:0] signs_of(input logic signed [16:0] x,
+                                            input logic signed [16:0] y);
+        logic signed [17:0] sum, difference;
+        logic               quiet;
+        sum        = 18'(x) + 18'(y);
+        difference = 18'(x) - 18'(y);
+        quiet      = x < 17'sd256 && x > -17'sd256 && y < 17'sd256 && y > -17'sd256;
+        if (quiet || sum == '0 || difference == '0)
+            signs_of[3:2] = 2'b00;
+        else
+            signs_of[3:2] = {1'b1, sum[17] ^ difference[17]};
+        if (quiet || x == '0 || y == '0)
+            signs_of[1:0] = 2'b00;
+        else
+            signs_of[1:0] = {1'b1, x[16] ^ y[16]};
+    endfunction
+
+    assign sign_write = s7_valid;
+    assign sign_slot  = s7_slot;
+    assign new_signs  = {signs_of(17'(s7_ci), 17'(s7_cq)),
+                         (filled || s7_late) ? signs_of(s7_di, s7_dq) : 4'b0000};
+
+    // -----------------------------------------------------------------------
+    // Stage 6: products
+    // -----------------------------------------------------------------------
+
+    logic signed [31:0] ic, qs, qc, is_;
+    logic               p6_valid, p6_disc;
+    logic [23:0]        p6_time;
+    logic [15:0]        p6_index;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            p6_valid <= 1'b0;
+        else
+            p6_valid <= s5_valid;
+        p6_disc  <= s5_disc;
+        p6_time  <= s5_time;
+        p6_index <= s5_index;
+        ic       <= s5_ci * s5_cos;
+        qs       <= s5_cq * s5_sin;
+        qc       <= s5_cq * s5_cos;
+        is_      <= s5_ci * s5_sin;
+    end
+
+    // -----------------------------------------------------------------------
+    // Stage 7: sum, round and saturate
     // -----------------------------------------------------------------------
 
     localparam logic signed [32:0] HALF = 33'sd16384;
@@ -241,12 +521,31 @@ module frontend (
         if (rst)
             out_valid <= 1'b0;
         else
-            out_valid <= s4_valid;
-        out_disc  <= s4_disc;
-        out_time  <= s4_time;
-        out_index <= s4_index;
+            out_valid <= p6_valid;
+        out_disc  <= p6_disc;
+        out_time  <= p6_time;
+        out_index <= p6_index;
         out_i     <= clip18(wide_i);
         out_q     <= clip18(wide_q);
+    end
+
+    // -----------------------------------------------------------------------
+    // Terms for the registers
+    // -----------------------------------------------------------------------
+
+    function automatic logic signed [15:0] clip_estimate(input logic signed [17:0] value);
+        if (value > 18'sd32767)
+            return 16'sh7fff;
+        if (value < -18'sd32768)
+            return 16'sh8000;
+        return value[15:0];
+    endfunction
+
+    always_ff @(posedge clk) begin
+        iq_gain  <= gain_term[TERM_BITS-1 -: 16];
+        iq_phase <= phase_term[TERM_BITS-1 -: 16];
+        dc_i     <= clip_estimate(18'(acc_i >>> DC_SHIFT));
+        dc_q     <= clip_estimate(18'(acc_q >>> DC_SHIFT));
     end
 
 endmodule

@@ -272,6 +272,8 @@ module top (
             .cfg_early    (cfg_early),
             .cfg_enable   (cfg_enable[index]),
             .cfg_gain     (cfg_gain[index]),
+            .cfg_iq_freeze (1'b0),
+            .cfg_iq_zero   (1'b0),
             .rec_valid    (rec_valid[index]),
             .rec_data     (rec_data[index]),
             .rec_full     (rec_full[index]),
@@ -279,7 +281,13 @@ module top (
             .gain_strobe  (branch_gain_strobe[index]),
             .lock_state   (lock_state[index]),
             .freq_word    (freq_word[index]),
-            .loss_event   (loss_event[index])
+            .loss_event   (loss_event[index]),
+            /* verilator lint_off PINCONNECTEMPTY */
+            .iq_gain      (),
+            .iq_phase     (),
+            .dc_i         (),
+            .dc_q         ()
+            /* verilator lint_on PINCONNECTEMPTY */
         );
     end
 

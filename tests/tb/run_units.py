@@ -26,6 +26,8 @@ def benches(build):
          ["bash", "tests/tb/capture/run.sh", f"{build}/capture"], 600),
         ("fft", "tests/tb/fft/Makefile",
          ["make", "-C", "tests/tb/fft", "all"], 900),
+        ("front end", "tests/tb/frontend/run.py",
+         [sys.executable, "tests/tb/frontend/run.py", "--build", f"{build}/frontend"], 600),
         ("front end and timing", "tests/tb/branch/run.py",
          [sys.executable, "tests/tb/branch/run.py"], 900),
         ("estimator", "tests/tb/estimator/run.py",

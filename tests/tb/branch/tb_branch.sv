@@ -64,6 +64,8 @@ module tb_branch;
         .cfg_early    (early[2:0]),
         .cfg_enable   (1'b1),
         .cfg_gain     (gain[5:0]),
+        .cfg_iq_freeze (1'b0),
+        .cfg_iq_zero   (1'b0),
         .rec_valid    (rec_valid),
         .rec_data     (rec_data),
         .rec_full     (1'b0),
@@ -71,7 +73,13 @@ module tb_branch;
         .gain_strobe  (gain_strobe),
         .lock_state   (lock_state),
         .freq_word    (freq_word),
-        .loss_event   (loss_event)
+        .loss_event   (loss_event),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .iq_gain      (),
+        .iq_phase     (),
+        .dc_i         (),
+        .dc_q         ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     // -----------------------------------------------------------------------

@@ -84,6 +84,8 @@ module tb_timing;
         .freq_load  (freq_load),
         .freq_next  (freq_next),
         .freq_at    (freq_at),
+        .cfg_iq_freeze (1'b0),
+        .cfg_iq_zero   (1'b0),
         .out_valid  (fe_valid),
         .out_disc   (fe_disc),
         .out_i      (fe_i),
@@ -91,7 +93,13 @@ module tb_timing;
         .out_time   (fe_time),
         .out_index  (fe_index),
         .freq_word  (freq_word),
-        .next_index (fe_next_index)
+        .next_index (fe_next_index),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .iq_gain    (),
+        .iq_phase   (),
+        .dc_i       (),
+        .dc_q       ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     timing unit (

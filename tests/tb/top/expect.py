@@ -325,4 +325,52 @@ def check(expected, run_dir, lead_ps, link_path):
         fill = [last_read(reads, 0x10 + b) for b in range(4)]
         notes.append("combiner fill " + ",".join("?" if v is None else str(v) for v in fill))
 
+    if "iq_rejection" in expect:
+        gain_db, phase_deg, least_db = expect["iq_rejection"]
+        figures = []
+        for b in range(4):
+            gain = last_read(reads, IQ_GAIN + 16 * b)
+            phase = last_read(reads, IQ_PHASE + 16 * b)
+            if gain is None or phase is None:
+                problems.append(f"IQ_GAIN or IQ_PHASE of branch {b} was never read")
+                continue
+            figure = image_rejection_db(gain_db, phase_deg, signed16(gain), signed16(phase))
+            figures.append(f"{figure:.1f}")
+            if not figure >= least_db:
+                problems.append(f"branch {b} image rejection {figure:.1f} dB from its "
+                                f"registers, below {least_db} dB")
+        notes.append("image rejection dB " + ",".join(figures))
+
     return problems, notes
+
+
+# ----------------------------------------------------------------------------
+# I/Q correction
+# ----------------------------------------------------------------------------
+
+IQ_GAIN  = 0x4C
+IQ_PHASE = 0x4D
+
+
+def signed16(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def image_rejection_db(gain_db, phase_deg, gain, phase):
+    """Image rejection of the front end on the channel's imbalance.
+
+    gain and phase are the register values in 2^-16. The channel splits the
+    imbalance evenly between the axes (cofdm.channel), and the front end
+    forms q' = (1 + a) q - p i.
+    """
+    half = np.radians(phase_deg) / 2
+    g = 10 ** (gain_db / 40)
+    a, p = gain / 65536, phase / 65536
+    ix, iy = g * np.cos(half), -g * np.sin(half)
+    qx, qy = -np.sin(half) / g, np.cos(half) / g
+    ox = ix + 1j * ((1 + a) * qx - p * ix)
+    oy = iy + 1j * ((1 + a) * qy - p * iy)
+    alpha, beta = (ox - 1j * oy) / 2, (ox + 1j * oy) / 2
+    if beta == 0:
+        return np.inf
+    return float(10 * np.log10(abs(alpha) ** 2 / abs(beta) ** 2))
