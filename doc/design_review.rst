@@ -99,4 +99,29 @@ R16  A branch that stops in mid-symbol stalls  major     A member whose head is 
      one.                                                dropped for a stall. The admission  testbench's stall, missing and restart
                                                          reference lapses when every member  scenarios.
                                                          has been reset.
+R35  The pilots are the same BPSK values in    minor     Once the step is 2^-14 or finer     scripts/iq_figures.py --plan-rule (60 to
+     every symbol, so at zero carrier offset             the signs are taken on differences  73 dB with the chosen rule), the front-
+     the signal is improper (mean of z^2 0.7             of samples 128 apart, over which    end unit testbench and the top-level
+     % of the power), and the planned blind              the pilot waveform repeats, so the  scenario iq_imbalance, in the run record
+     I/Q rule, on the sample itself, settles             pilots and the DC residual cancel.  of the I/Q correction.
+     with an error that holds the image
+     rejection at 48 to 52 dB (model, last 30
+     of 300 symbols), short of the 60 dB or
+     so that a clean 64-QAM link needs to
+     lose no more than 0.5 dB of MER.
+R36  The planned fixed step of 2^-16 per       major     The step starts at 2^-8 and halves  The same model run (2 to 13 symbols with
+     sample gives a time constant of about               each time the update count          the chosen rule) and the top-level
+     103,000 samples (89 symbols): at 1 dB               doubles, down to 2^-20, which       scenario iq_imbalance (40 symbols, terms
+     and 3 degrees the image rejection stays             follows the running mean of the     read from the registers).
+     above 40 dB only from symbol 160 to 225             signs.
+     on (model), so no CI scenario can show
+     convergence.
+R37  With no signal (a fade, a stopped camera  major     No update is made while both        Model unit test
+     or the idle codes after the stimulus)               values of a pair are below 16 ADC   test_no_update_without_signal, which
+     the settling DC loop leaves small values            LSB.                                fails with the floor set to 0.
+     of fixed sign, and the sign rule walks
+     the terms away: in the model the image
+     rejection fell from about 48 dB to 26 to
+     31 dB over the idle samples after the
+     last symbol.
 ===  ========================================  ========  ==================================  ========================================

@@ -25,6 +25,8 @@ TARGET_DB     = 40.0
 MER_MARGIN_DB = 0.5
 IDENTIFY_DB   = 15.0
 SYMBOL        = plan.symbol_length(128)
+IDLE_BEFORE   = 576           # the testbench's 6 us lead-in
+IDLE_AFTER    = 3000          # idle samples before the final register reads
 
 
 def scenario(name, symbols, seed, snr_db, impaired, backoff_db):
@@ -100,6 +102,30 @@ def rule_rejection(codes, difference, geared):
     return result
 
 
+def scenario_terms(case):
+    """Image rejection of the terms that the registers show at the end of a run.
+
+    The testbench's ADC drivers send idle codes of zero before and after the
+    stimulus, so the codes are framed by zeros as long as the lead-in and
+    the time to the final register reads.
+    """
+    _, _, _, codes = stimulus.build(case)
+    gain_db, phase_deg = case["branches"][0]["iq"]
+    result = []
+    for codes_i, codes_q in codes:
+        lead = np.zeros(IDLE_BEFORE, dtype=np.int64)
+        tail = np.zeros(IDLE_AFTER, dtype=np.int64)
+        codes_i = np.concatenate([lead, codes_i, tail])
+        codes_q = np.concatenate([lead, codes_q, tail])
+        unit = frontend.FrontEnd(fixed=True)
+        for n in range(codes_i.size):
+            unit.step(n, codes_i[n], codes_q[n])
+        gain, phase = unit.iq_terms
+        result.append(float(frontend.image_rejection_db(
+            gain_db, phase_deg, gain << frontend.REPORT_SHIFT, phase << frontend.REPORT_SHIFT)))
+    return result
+
+
 def settle(curve):
     """First symbol from which the curve stays at or above the target."""
     below = np.nonzero(curve < TARGET_DB)[0]
@@ -150,12 +176,27 @@ def main(argv=None):
     parser.add_argument("--backoff-db", type=float, default=12.0)
     parser.add_argument("--ideal", action="store_true",
                         help="also run the impaired channel with the ideal terms")
+    parser.add_argument("--scenario",
+                        help="a scenario file whose final register terms to predict")
+    parser.add_argument("--seeds", default="",
+                        help="seeds for --scenario, comma-separated, its own by default")
     parser.add_argument("--plan-rule", action="store_true",
                         help="image rejection of the first planned rule only")
     args = parser.parse_args(argv)
 
     edges = [int(v) for v in args.windows.split(",")]
     snrs = args.snr_db or [None]
+    if args.scenario:
+        raw = json.loads(Path(args.scenario).read_text())
+        seeds = [int(v) for v in args.seeds.split(",")] if args.seeds else [raw["seed"]]
+        for seed in seeds:
+            raw.update(symbols=args.symbols, seed=seed)
+            print(f"{raw['name']}, {args.symbols} symbols, seed {seed}: image rejection "
+                  "from the final terms " + ", ".join(
+                      f"{v:.1f}" for v in scenario_terms(stimulus.check_scenario(raw)))
+                  + " dB", flush=True)
+        return 0
+
     if args.plan_rule:
         sent, _, _, codes = stimulus.build(scenario("plan", args.symbols, args.seed,
                                                     snrs[0], True, args.backoff_db))

@@ -40,6 +40,8 @@ RELEASE_LINE  = re.compile(r"^R\s+(\d+)\s+" + SETTING_VALUES)
 CHANGE_LINE   = re.compile(
     r"^S\s+([0-9A-Fa-f]{6}|------)\s+([01])\s+([01])\s+" + SETTING_VALUES)
 TIMES_LINE    = re.compile(r"^(\d+)\s+(\d+)$")
+IQ_RELEASE    = re.compile(r"^R\s+([01])\s+([01])$")
+IQ_CHANGE     = re.compile(r"^C\s+(\d+)\s+([01])\s+([01])$")
 
 
 class CheckError(Exception):
@@ -439,12 +441,38 @@ def segments(stream, entries, resets, b):
     return result
 
 
-def run_segments(config, streams, entries, resets):
+def read_iq_settings(path):
+    """I/Q settings of one front end: per release, (sample, freeze, zero)."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"I/Q settings file {path} missing")
+    releases = []
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        text = text.strip()
+        release = IQ_RELEASE.match(text)
+        change = IQ_CHANGE.match(text)
+        if release:
+            releases.append([(0, release.group(1) == "1", release.group(2) == "1")])
+        elif change and releases:
+            releases[-1].append((int(change.group(1)), change.group(2) == "1",
+                                 change.group(3) == "1"))
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line {text!r}")
+    return releases
+
+
+def run_segments(config, streams, entries, resets, iq=None):
     """Branch symbols, each branch restarted at its releases from reset."""
     result = []
     for b, stream in enumerate(streams):
         symbols = []
-        for segment, (first, last, settings) in enumerate(segments(stream, entries[b], resets, b)):
+        parts_of_b = list(segments(stream, entries[b], resets, b))
+        if iq is not None and len(iq[b]) != len(parts_of_b):
+            raise CheckError(f"branch {b}: {len(iq[b])} I/Q releases against "
+                             f"{len(parts_of_b)} releases from reset")
+        for segment, (first, last, settings) in enumerate(parts_of_b):
+            if iq is not None:
+                settings.iq = iq[b][segment]
             unit = receiver.Receiver(config, fixed=True)
             part = {key: value[first:last] for key, value in stream.items()}
             parts = [receiver.empty_stream()] * receiver.BRANCHES
@@ -591,6 +619,8 @@ def run_check(case_dir, capture_dir, link_path, out=sys.stdout):
                for b in range(receiver.BRANCHES)]
     entries = [read_settings(Path(capture_dir) / f"settings{b}.txt")
                for b in range(receiver.BRANCHES)]
+    iq = [read_iq_settings(Path(capture_dir) / f"iq{b}.txt")
+          for b in range(receiver.BRANCHES)]
     cuts = []
     frames, problems = decode_link(read_link(link_path), cuts)
     for frame in frames:
@@ -600,7 +630,7 @@ def run_check(case_dir, capture_dir, link_path, out=sys.stdout):
     problems.extend(check_counts(frames, cuts, resets, windows))
 
     unit = receiver.Receiver(config, fixed=True)
-    groups = group_symbols(run_segments(config, streams, entries, resets))
+    groups = group_symbols(run_segments(config, streams, entries, resets, iq))
 
     matched = []
     notes = []

@@ -143,11 +143,14 @@ class Settings:
     """One branch's settings at its start, their changes and the segment end.
 
     values hold guard (128 or 64), early (register value), enable, gain (the
-    branch's code) and loss (capture loss).
+    branch's code) and loss (capture loss). iq holds the front end's I/Q
+    settings as (sample, freeze, zero), each in force from that sample of
+    the segment on.
     """
     start: dict
     changes: list = field(default_factory=list)
     flush: bool = False
+    iq: list = field(default_factory=list)
 
 
 SETTLED = {}
@@ -247,6 +250,8 @@ def settled_classes():
             self.fft_outputs = []
             self.waiting = None
             self.nco = frontend.FrontEnd(fixed=True)
+            for at, freeze, zero in self.settings.iq:
+                self.nco.control(at, freeze, zero)
             self.unit = SettledTiming(self.config, self.nco, self.settings,
                                       np.nonzero(disc)[0],
                                       on_window=self.window_done,

@@ -341,6 +341,15 @@ def check(expected, run_dir, lead_ps, link_path):
                                 f"registers, below {least_db} dB")
         notes.append("image rejection dB " + ",".join(figures))
 
+    if "iq_zero" in expect:
+        for b in range(4):
+            terms = (last_read(reads, IQ_GAIN + 16 * b), last_read(reads, IQ_PHASE + 16 * b))
+            if None in terms:
+                problems.append(f"IQ_GAIN or IQ_PHASE of branch {b} was never read")
+            elif (terms == (0, 0)) != (b in expect["iq_zero"]):
+                problems.append(f"branch {b} I/Q terms read {terms[0]:04x} {terms[1]:04x}, "
+                                f"expected {'zero' if b in expect['iq_zero'] else 'moved'}")
+
     return problems, notes
 
 

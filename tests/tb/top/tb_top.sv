@@ -241,6 +241,52 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // I/Q settings seen by each front end
+    // ------------------------------------------------------------------------
+
+    // A front end takes cfg_iq_freeze and cfg_iq_zero for the sample that
+    // enters in the same cycle, so each change names the number of samples
+    // accepted since the release from reset before that cycle.
+    int iq_fd [4];
+
+    initial begin
+        string out_dir;
+        if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        for (int b = 0; b < 4; b++)
+            iq_fd[b] = $fopen($sformatf("%s/iq%0d.txt", out_dir, b), "w");
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_iq_settings
+        wire       in_reset = dut.rst_datapath[b];
+        wire [1:0] setting  = {dut.cfg_iq_freeze[b], dut.cfg_iq_zero[b]};
+
+        logic       started, was_reset;
+        logic [1:0] held;
+        longint     accepted;
+
+        initial begin
+            started   = 1'b0;
+            was_reset = 1'b0;
+            accepted  = 0;
+        end
+
+        always @(posedge dut.clk_dp) begin
+            if (was_reset && !in_reset) begin
+                started = 1'b1;
+                $fwrite(iq_fd[b], "R %1d %1d\n", setting[1], setting[0]);
+            end else if (started && !in_reset && setting != held) begin
+                $fwrite(iq_fd[b], "C %0d %1d %1d\n", accepted, setting[1], setting[0]);
+            end
+            if (in_reset)
+                accepted = 0;
+            else if (dut.smp_valid[b])
+                accepted++;
+            was_reset = in_reset;
+            held = setting;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
 
@@ -261,6 +307,11 @@ module tb_top;
                 errors++;
             end
             else $fclose(settings_fd[b]);
+            if (iq_fd[b] == 0) begin
+                $display("TB ERROR iq%0d.txt could not be written", b);
+                errors++;
+            end
+            else $fclose(iq_fd[b]);
         end
         $display("TB SUMMARY words=%0d captured=%0d,%0d,%0d,%0d emitted=%0d,%0d,%0d,%0d",
                  u_link.words, captured[0], captured[1], captured[2], captured[3],

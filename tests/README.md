@@ -127,6 +127,7 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | capture<b>.txt | `T D III QQQ` | every sample at the capture taps, T the timestamp in hex |
 | adc<b>_times.txt | `INDEX TIME_PS` | the end of the last bit of every stimulus sample that left the pins |
 | registers.txt | `TIME_PS AA DDDD` | every register read, with the end time of its transaction |
+| iq<b>.txt | `R F Z`, `C N F Z` | the freeze (F) and zero (Z) settings of front end b at each release from reset, and each change with the number N of samples it had taken since the release |
 | sim.log | | testbench errors, the final levels of gain_word, gain_strobe and irq_n, and the closing `TB DONE errors=N` line |
 
 The link decoder samples every bit half a bit time after the tx_clk edge
@@ -157,6 +158,8 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
+| iq_rejection | image rejection of every branch from its final IQ_GAIN and IQ_PHASE reads, on the given gain and phase imbalance, at least the given figure in dB |
+| iq_zero | the final IQ_GAIN and IQ_PHASE reads are zero for the listed branches and not both zero for the others |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). Every frame that names a transmitted symbol is also
@@ -235,7 +238,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
-| iq_imbalance | yes | 1 dB and 3 degrees of I/Q imbalance and DC offsets of 64 and -64 LSB on every branch, 40 symbols, so that the blind correction converges |
+| iq_imbalance | yes | 1 dB and 3 degrees of I/Q imbalance and DC offsets of 64 and -64 LSB on every branch, 80 symbols, so that the blind correction converges, with the image rejection of every branch checked from its registers |
+| iq_control | yes | the same channel, with IQ_CONTROL writes in mid-traffic: branch 0 held at zero for 100 us, branch 1 frozen and branch 2 frozen and held at zero to the end |
 
 ## 5. Checks not yet possible
 
