@@ -238,13 +238,13 @@ module frontend (
 
     logic signed [COEFF_BITS-1:0] s2_gain, s2_phase;
     logic signed [16:0]           s2_neg_i, s2_neg_q;
-    logic signed [15:0]           s2_ci, s2_cq;
+    logic signed [15:0]           s2_i, s2_q;
 
     always_ff @(posedge clk) begin
         s2_gain  <= s1_zero ? '0 : gain_term[TERM_BITS-1 -: COEFF_BITS];
         s2_phase <= s1_zero ? '0 : phase_term[TERM_BITS-1 -: COEFF_BITS];
-        s2_ci    <= s1_i;
-        s2_cq    <= s1_q;
+        s2_i     <= s1_i;
+        s2_q     <= s1_q;
         s2_neg_i <= -17'(s1_i);
         s2_neg_q <= -17'(s1_q);
     end
@@ -276,17 +276,17 @@ module frontend (
 
     logic signed [20:0] s3_gain_pair [3];
     logic signed [20:0] s3_phase_pair [3];
-    logic signed [15:0] s3_ci, s3_cq;
+    logic signed [15:0] s3_i, s3_q;
 
     always_ff @(posedge clk) begin
         for (int j = 0; j < 3; j++) begin
-            s3_gain_pair[j]  <= 21'(booth(s2_gain, 2*j, 1'b0, s2_cq, s2_neg_q))
-                              + (21'(booth(s2_gain, 2*j+1, 1'b0, s2_cq, s2_neg_q)) <<< 2);
-            s3_phase_pair[j] <= 21'(booth(s2_phase, 2*j, 1'b1, s2_ci, s2_neg_i))
-                              + (21'(booth(s2_phase, 2*j+1, 1'b1, s2_ci, s2_neg_i)) <<< 2);
+            s3_gain_pair[j]  <= 21'(booth(s2_gain, 2*j, 1'b0, s2_q, s2_neg_q))
+                              + (21'(booth(s2_gain, 2*j+1, 1'b0, s2_q, s2_neg_q)) <<< 2);
+            s3_phase_pair[j] <= 21'(booth(s2_phase, 2*j, 1'b1, s2_i, s2_neg_i))
+                              + (21'(booth(s2_phase, 2*j+1, 1'b1, s2_i, s2_neg_i)) <<< 2);
         end
-        s3_ci <= s2_ci;
-        s3_cq <= s2_cq;
+        s3_i <= s2_i;
+        s3_q <= s2_q;
     end
 
     // -----------------------------------------------------------------------
@@ -294,17 +294,17 @@ module frontend (
     // -----------------------------------------------------------------------
 
     logic signed [29:0] s4_left, s4_right;
-    logic signed [15:0] s4_ci;
+    logic signed [15:0] s4_i;
     logic signed [29:0] corrected_sum;
     logic signed [18:0] corrected_wide;
-    logic signed [15:0] s5_ci, s5_cq;
+    logic signed [15:0] s5_i, s5_q;
 
     always_ff @(posedge clk) begin
         s4_left  <= (30'(s3_gain_pair[0]) + (30'(s3_gain_pair[1]) <<< 4))
                   + ((30'(s3_gain_pair[2]) <<< 8) + 30'(s3_phase_pair[0]));
         s4_right <= ((30'(s3_phase_pair[1]) <<< 4) + (30'(s3_phase_pair[2]) <<< 8))
-                  + $signed({{2{s3_cq[15]}}, s3_cq, 12'b1000_0000_0000});
-        s4_ci    <= s3_ci;
+                  + $signed({{2{s3_q[15]}}, s3_q, 12'b1000_0000_0000});
+        s4_i     <= s3_i;
     end
 
     assign corrected_sum  = s4_left + s4_right;
@@ -319,8 +319,8 @@ module frontend (
     endfunction
 
     always_ff @(posedge clk) begin
-        s5_ci <= s4_ci;
-        s5_cq <= clip19(corrected_wide);
+        s5_i <= s4_i;
+        s5_q <= clip19(corrected_wide);
     end
 
     // -----------------------------------------------------------------------
@@ -402,7 +402,7 @@ module frontend (
     end
 
     // -----------------------------------------------------------------------
-    // Signs of the differences over one pilot period
+    // Signs of the samples and of their differences
     // -----------------------------------------------------------------------
 
     // The pilots repeat every 128 samples, so they cancel in the difference
@@ -413,12 +413,12 @@ module frontend (
     logic               s6_valid, s7_valid, filled;
     logic               s6_late, s7_late;
     logic [2:0]         s6_slot, s7_slot;
-    logic signed [15:0] s6_ci, s6_cq, s7_ci, s7_cq;
-    logic signed [16:0] s7_di, s7_dq;
+    logic signed [15:0] s6_i, s6_q, s7_i, s7_q;
+    logic signed [16:0] s7_delta_i, s7_delta_q;
 
     always_ff @(posedge clk) begin
         if (s5_valid) begin
-            history[s5_index[6:0]] <= {s5_ci, s5_cq};
+            history[s5_index[6:0]] <= {s5_i, s5_q};
             history_read           <= history[7'(s5_index[6:0] + 7'd1)];
             history_old            <= history_read;
         end
@@ -435,16 +435,16 @@ module frontend (
             if (s7_valid && s7_late)
                 filled <= 1'b1;
         end
-        s6_late   <= s5_index[7];
-        s6_slot   <= s5_index[2:0];
-        s6_ci     <= s5_ci;
-        s6_cq     <= s5_cq;
-        s7_late   <= s6_late;
-        s7_slot   <= s6_slot;
-        s7_ci     <= s6_ci;
-        s7_cq     <= s6_cq;
-        s7_di     <= 17'(s6_ci) - 17'($signed(history_old[31:16]));
-        s7_dq     <= 17'(s6_cq) - 17'($signed(history_old[15:0]));
+        s6_late    <= s5_index[7];
+        s6_slot    <= s5_index[2:0];
+        s6_i       <= s5_i;
+        s6_q       <= s5_q;
+        s7_late    <= s6_late;
+        s7_slot    <= s6_slot;
+        s7_i       <= s6_i;
+        s7_q       <= s6_q;
+        s7_delta_i <= 17'(s6_i) - 17'($signed(history_old[31:16]));
+        s7_delta_q <= 17'(s6_q) - 17'($signed(history_old[15:0]));
     end
 
     // Signs of x^2 - y^2 and of x y as {nonzero, negative} pairs. Values
@@ -469,8 +469,8 @@ module frontend (
 
     assign sign_write = s7_valid;
     assign sign_slot  = s7_slot;
-    assign new_signs  = {signs_of(17'(s7_ci), 17'(s7_cq)),
-                         (filled || s7_late) ? signs_of(s7_di, s7_dq) : 4'b0000};
+    assign new_signs  = {signs_of(17'(s7_i), 17'(s7_q)),
+                         (filled || s7_late) ? signs_of(s7_delta_i, s7_delta_q) : 4'b0000};
 
     // -----------------------------------------------------------------------
     // Stage 6: products
@@ -489,10 +489,10 @@ module frontend (
         p6_disc  <= s5_disc;
         p6_time  <= s5_time;
         p6_index <= s5_index;
-        ic       <= s5_ci * s5_cos;
-        qs       <= s5_cq * s5_sin;
-        qc       <= s5_cq * s5_cos;
-        is_      <= s5_ci * s5_sin;
+        ic       <= s5_i * s5_cos;
+        qs       <= s5_q * s5_sin;
+        qc       <= s5_q * s5_cos;
+        is_      <= s5_i * s5_sin;
     end
 
     // -----------------------------------------------------------------------
