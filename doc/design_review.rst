@@ -111,7 +111,7 @@ R35  The pilots are the same BPSK values in    minor     Once the step is 2^-14 
      lose no more than 0.5 dB of MER.
 R36  The planned fixed step of 2^-16 per       major     The step starts at 2^-8 and halves  The same model run (2 to 13 symbols with
      sample gives a time constant of about               each time the update count          the chosen rule) and the top-level
-     103,000 samples (89 symbols): at 1 dB               doubles, down to 2^-20, which       scenario iq_imbalance (40 symbols, terms
+     103,000 samples (89 symbols): at 1 dB               doubles, down to 2^-20, which       scenario iq_imbalance (80 symbols, terms
      and 3 degrees the image rejection stays             follows the running mean of the     read from the registers).
      above 40 dB only from symbol 160 to 225             signs.
      on (model), so no CI scenario can show

@@ -347,4 +347,13 @@ a RESET bit and a host reset    the host reset clears the RESET register, so
                                 the domain leaves reset with the host
 start records of two branches   the order is free, because the branch set is
 in one cycle                    decided from timestamps alone
+an IQ_CONTROL b write while     the front end applies the new bits from the
+samples flow                    first sample that enters it in the clk_dp
+                                cycle in which they arrive, and IQ_GAIN b and
+                                IQ_PHASE b read zero once a sample has passed
+                                with bit 1 set
+a read of IQ_GAIN b, IQ_PHASE   the read returns the value held in one clk_dp
+b, DC_I b or DC_Q b while the   cycle, carried with the branch's other status
+term moves                      by one crossing, so it can be that crossing's
+                                period old
 ==============================  ==============================================

@@ -56,6 +56,8 @@ made it and the commit it came from.
 | Clocks met after place and route, seed 1 | every clock, hold too | all met: clk_dp 96.13 MHz (target 96), clk_rx[0..3] 203.7, 164.4, 161.8, 175.8 (144), clk_cmb 103.8 (84), clk_tx 160.2 (144), clk_host 202.0 (48), clk_ref 199.1 (24); no hold violation listed | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met, clk_dp with 0.1 % margin |
 | Device use | fits | 63,358 of 83,640 LUTs (75.8 %), 46,487 FF, 67 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met |
 | Bitstream packs | ecppack accepts the routed design | 5 s, not committed | `make pnr SEED=1` (ecppack), runs/pnr-10.md | 47ac2df | met |
+| Image rejection of the blind I/Q correction after convergence, 1 dB and 3 degrees, DC of 64 and -64 LSB on every branch | 40 dB or better | 41.9 to 45.3 dB on the four branches from their registers after 80 symbols; 59.1 to 72.9 dB in the model after 300 symbols | `tests/tb/top/run.py iq_imbalance`, runs/frontend-iq.md | a1c5b64 | met |
+| 64-QAM MER against the transmitted symbols with that imbalance, against the balanced channel | within 0.5 dB | 0.41 dB at most at 30 dB SNR; 1.1 to 3.6 dB on a clean channel at 12 dB back-off, where the ideal terms do no better | `scripts/iq_figures.py`, runs/frontend-iq.md | a1c5b64 | met at 30 dB SNR, missed on a clean channel |
 | Out-of-context timing, a third above each clock | FFT 128 MHz, combiner 112 MHz | FFT 165.6 MHz, combiner 151.2 and 146.8 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/combiner-stall.md | 2ff138f, d992c6d | met |
 
 ## Known issues
@@ -66,9 +68,9 @@ Parts not built yet:
 
 1. Snapshot buffer (4,096 raw samples per branch for the host). It has no
    registers in the map and no RTL.
-2. AGC and blind I/Q gain and phase correction in the front end. Both are
-   specified in section 4.2.5. The gain words carry the host's manual gain
-   code, and the estimator's gain rescale uses that code.
+2. AGC in the front end. It is specified in section 4.2.5. The gain words
+   carry the host's manual gain code, and the estimator's gain rescale uses
+   that code.
 3. DELAYF tap control from a register. The taps are a static parameter.
 4. 256-QAM. It is specified and modelled, and the combiner has it behind a
    parameter that is off in the release build (its unit testbench runs the
@@ -145,6 +147,21 @@ Weaknesses found by reasoning or by the runs:
     cycles between its records. That held in every scenario, but the
     estimator's output gaps were not measured directly. Its branch_tracking
     input is unused.
+21. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
+    I/Q imbalance on every branch, is missed on a clean channel at 12 dB
+    back-off by 1.1 to 3.6 dB (runs/frontend-iq.md). The imbalance makes
+    the I axis clip more, and terms that remove the imbalance exactly do no
+    better. It is met at 30 dB SNR and at 18 dB back-off.
+22. The blind I/Q terms take their error from the data, which the four
+    branches share, so on a clean channel it does not average out in the
+    combiner. Over symbols 8 to 30 they give 10 dB less MER than ideal
+    terms, and over symbols 90 to 120 2 dB less. In the 14-symbol scenarios
+    the worst hard-decision error ratio of a frame rose in noise_offsets and
+    two_path. A DC step moves the terms during the 128 samples in which the
+    differences carry it.
+23. The front end takes 2,930 LUT4 and one DP16KD without the AGC, against
+    1,800 LUTs and no RAM estimated for the whole front end, because the
+    two I/Q correction products are built in LUTs (section 4.2.6).
 
 ## Repository
 
