@@ -154,8 +154,9 @@ Each sample n gives two pairs of signs: those of the corrected sample
 (x = i(n), y = q'(n)) and those of its difference over 128 samples
 (x = i(n) - i(n - 128), y = q'(n) - q'(n - 128)), which are zero for the
 first 128 samples after reset. Every pilot is on a bin that is a multiple
-of 8, so the pilot waveform repeats every 128 samples and cancels in the
-difference, and the DC residual cancels with it. The pilots are the same in
+of 8, so the pilot waveform repeats every 128 samples (inside a symbol, and
+across symbols with the 128-sample guard) and cancels in the difference,
+and the DC residual cancels with it. The pilots are the same in
 every symbol, so at zero carrier offset they make the signal improper (the
 mean of z^2 is 0.7 % of the mean power), and terms taken from the samples
 alone settle with an error of about 0.005, which holds the image rejection
@@ -178,8 +179,8 @@ last clear.
    mu(c)    = 2^-8 for c < 512, else 2^-(L - 1) with L the bit length of c
 
 The step starts at 2^-8 and halves each time c doubles, down to 2^-20 from
-c = 2^20 on, so the terms approach the running mean of the signs, which is
-the fastest convergence the sign rule allows. At 1 dB and 3 degrees of
+c = 2^20 on, so the terms follow the running mean of the signs, which is
+close to the fastest convergence that the sign rule allows. At 1 dB and 3 degrees of
 imbalance the image rejection passes 40 dB within a few tens of symbols and
 keeps improving until the step reaches 2^-20. The figures are in the run
 record of the I/Q correction. A term moves only while a sign differs from

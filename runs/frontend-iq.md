@@ -25,8 +25,8 @@ has both the speed and the floor.
     python3 scripts/iq_figures.py --build build/iqfig_plan --symbols 300 --plan-rule
 
 The run, at commit fb62789, printed the symbol from which each branch stays
-above 40 dB and the mean image rejection over symbols 270 to 300. The first three rows have
-neither the floor of 16 ADC LSB nor the lag of 8 samples.
+above 40 dB and the mean image rejection over symbols 270 to 300. The first
+three rows have neither the floor of 16 ADC LSB nor the lag of 8 samples.
 
 | Rule | Above 40 dB from symbol | Mean, symbols 270 to 300 |
 |---|---|---|
@@ -36,8 +36,9 @@ neither the floor of 16 ADC LSB nor the lag of 8 samples.
 | chosen rule (cofdm.frontend) | 13.0, 2.4, 9.6, 6.3 | 59.1, 68.1, 72.9, 67.3 dB |
 
 A first version without the floor of 16 ADC LSB let the idle samples after
-the last symbol move the terms. Over them the image rejection fell from
-about 48 dB to 26 to 31 dB (R37). With the floor the terms hold, which the
+the last symbol move the terms. In `scripts/iq_figures.py --symbols 24` on
+that working tree, before commit df71125, the image rejection fell over
+them from about 48 dB to 26 to 31 dB (R37). With the floor the terms hold, which the
 model unit test test_no_update_without_signal checks.
 
 ## RTL
@@ -72,8 +73,8 @@ against the model, no hard-decision error and a worst latency of 15.64 us.
 The image rejection from the final IQ_GAIN and IQ_PHASE reads was 42.9,
 41.9, 44.1 and 45.3 dB on branches 0 to 3. Those reads come after the
 stimulus, when the ADC drivers change to idle codes of zero. That is a DC
-step of 64 LSB, and for 128 samples the differences carry it, which moved
-the terms by about 2 dB of image rejection at 40 symbols. The length of 80
+step of 64 LSB, and for 128 samples the differences carry it and move the
+terms. The prediction below includes the step. The length of 80
 symbols was chosen from the model's prediction of the registers for the
 scenario and three other seeds (`scripts/iq_figures.py --scenario
 tests/cases/iq_imbalance.json --symbols N --seeds 131,132,133,134`).
@@ -155,8 +156,8 @@ Info: Max frequency for clock 'clk_dp': 128.47 MHz (PASS at 128.00 MHz)
 Info:     Total LUT4s:     14090/83640    16%
 ```
 
-The worst path ran in the estimator. An earlier run of the same RTL with
-the sign table read, the step and the saturation in one cycle failed at
+The worst path ran in the estimator. An earlier version, which read the
+sign table, formed the step and saturated the term in one cycle, failed at
 118.86 MHz on the front end's term update. The sign entry is now read as
 the sample enters, the step is kept in a register and the saturation uses
 the sum's top bits. The front end took 2,160 LUT4, 385 CCU2C, 1,491
@@ -179,8 +180,9 @@ with the placement.
   reason given above. It is met at 30 dB SNR and at 18 dB of back-off.
 - In the 14-symbol CI scenarios the blind terms are still young, and the
   worst hard-decision error ratio of a frame rose in noise_offsets from
-  4.8e-4 to 4.1e-3 and in two_path from 1.7e-3 to 7.9e-3 (the same
-  scenarios at commit 2796d7d against a1c5b64).
+  4.8e-4 to 4.1e-3 and in two_path from 1.7e-3 to 7.9e-3 (a run of the
+  design without the correction on the same stimulus, against commit
+  a1c5b64). Every frame still matched the model.
 - A DC step moves the terms for the 128 samples in which the differences
   carry it, by 128 steps, which is 0.004 at a step of 2^-15.
 - The routed figure is out of context on one seed. The whole design was not
