@@ -199,6 +199,12 @@ when the scenario asked for the wrong outcome, as listed below.
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
 
+The I/Q keys were seen to fail on the design's own link and registers
+instead: iq_rejection when 50 dB was asked of iq_imbalance, and iq_zero
+when branch 1 was named in iq_control. The frame checker failed iq_control,
+with 17 of 23 frames differing, when the recorded I/Q settings (iq<b>.txt)
+were left out of its model.
+
 ## 4. Scenarios
 
 The scenarios in tests/cases/ are listed below. A scenario without an event
