@@ -243,8 +243,10 @@ sine, two sums to q', NCO products, and sum with rounding. A sample leaves
 seven cycles after it enters. The sign path runs alongside it for two more
 cycles and reads its old samples from a 128-entry RAM. The resources of one
 front end are listed in the following table, from the whole-branch run
-rtl/branch/ooc.sh on seed 1 (with a CCU2C counted as two LUT4). That run met
-128 MHz (128.47 MHz), with its worst path in the estimator.
+rtl/branch/ooc.sh on seed 1 (with a CCU2C counted as two LUT4). The branch
+met 128 MHz on seed 1 (128.47 MHz) and missed it on seed 2 (127.00 MHz),
+both times on a path in the estimator. The front end placed alone reached
+146.6 and 149.3 MHz on the same seeds.
 
 ==============  ==========  =================================================
 Resource        Count       Use

@@ -173,6 +173,29 @@ All three runs used seed 1. The second and third runs differ in the front
 end only, so the estimator's margin out of context moves by a few per cent
 with the placement.
 
+After main was merged (commit a8f0fa8), the branch was run again on seed 2
+(`rtl/branch/ooc.sh iq4 2`) and missed by 0.8 %, again in the estimator.
+The front end was then placed alone on both seeds, with read_slang and
+synth_ecp5 -nowidelut on rtl/frontend/frontend.sv and the same nextpnr
+options as rtl/branch/ooc.sh, because ooc.sh cannot take a submodule as
+its top.
+
+```
+ERROR: Max frequency for clock 'clk_dp': 127.00 MHz (FAIL at 128.00 MHz)
+Info: Max frequency for clock 'clk': 146.63 MHz (PASS at 128.00 MHz)
+Info: Max frequency for clock 'clk': 149.28 MHz (PASS at 128.00 MHz)
+```
+
+| Run | Seed | clk_dp | Worst path |
+|---|---|---|---|
+| branch, a8f0fa8 | 2 | 127.00 MHz, fail | estimator queue |
+| front end alone, a8f0fa8 | 1 | 146.63 MHz, pass | sample signs into the sign table |
+| front end alone, a8f0fa8 | 2 | 149.28 MHz, pass | sample index into the NCO request compare |
+
+The whole design was synthesised at the same commit by `make synth`: 66,295
+LUT4 (79.3 %), 51,511 flip-flops, 71 EBR and 129 MULT18, with 2,933 LUT4
+and 1,491 flip-flops in each front end. `make pack` passed on it.
+
 ## Not met or not run
 
 - MER within 0.5 dB of the balanced channel is not met on a clean channel
@@ -185,8 +208,9 @@ with the placement.
   a1c5b64). Every frame still matched the model.
 - A DC step moves the terms for the 128 samples in which the differences
   carry it, by 128 steps, which is 0.004 at a step of 2^-15.
-- The routed figure is out of context on one seed. The whole design was not
-  placed and routed with the correction.
+- Out of context the branch met 128 MHz on seed 1 and missed on seed 2 by
+  0.8 % in the estimator. The whole design was not placed and routed with
+  the correction, which adds about 6,500 LUT4 and 4 EBR to it.
 - Four-state, the front end ran only in the branch testbench's clean_p074
   case on Icarus (`tests/tb/branch/run.py --sim icarus --cases clean_p074`,
   pass at commit 22db9b8). The top level was not run on Icarus.
