@@ -39,6 +39,10 @@ clk_tx         1       in   -        144 MHz transmit clock
 rst_tx         1       in   clk_tx   transmit side reset
 link_data      16      out  clk_tx   link word
 link_frame     4       out  clk_tx   frame pair pattern of the link word
+frame_sent     1       out  clk_tx   with the last CRC word of every frame
+fill_sent      1       out  clk_tx   with every fill word after the first
+                                     word of a frame and before its last CRC
+                                     word
 =============  ======  ===  =======  =========================================
 
 The ports of ``lvds_tx`` are listed in the following table. tx_eclk_stop is
@@ -179,8 +183,10 @@ rst_cmb asserted                 the frame being sent is closed with the
                                  and overflow does not pulse
 ===============================  ============================================
 
-While either side is in reset the FIFO reports full to the writer and empty
-to the reader, so no entry is taken by logic in reset. The write side sees
+While either side is in reset the FIFO takes no entry and reports empty to
+the reader. It reports full to the writer throughout a read-side reset and
+from the second cycle of a write-side reset, whose first cycle the writer
+spends in the same reset, so no entry is taken by logic in reset. The write side sees
 rst_tx through a synchroniser and counts the frame it was writing and any
 complete frame whose last entry was still queued (at most one, because a
 frame is never shorter than 181 entries). After a reset of clk_tx the

@@ -97,11 +97,17 @@ Missed targets and listed misses:
 7. Planted fault F03 (estimator result deadline one sample later) is not
    caught, because the branch testbench never delivers a result exactly at
    the deadline. It is listed in tests/faults/known_misses.txt.
-8. The long run adc_fast_200ppm_long (16 ms, outside CI) matched 1,287 of
-   1,298 frames with the model at commit 2fa59f4 (tests/README.md). A rerun
-   of that commit matched all 1,298 (runs/frame-checker.md), so the cause of
-   the first result was not found. It has not been rerun on the current
-   design.
+8. Three unit testbench checks are listed misses. In the register map test
+   (capture_reset_count) a capture reset clears the capture's FCO error
+   count, and FRAME_ERRORS then reads 65,519 for 8 errors, because the host
+   takes the drop of the count for a wrap. In the same test
+   (cmb_reset_read) DROPS, EMPTY_FRAMES and OVERFLOWS read zero during a
+   combiner reset, where the interface document says that a read during
+   the reset returns the last value sent before it. In the snapshot testbench
+   (arm_in_dp_reset) an arm written while rst_dp lasts is lost, where
+   section 4.4.6 says that it is applied after the reset. They are listed
+   in tests/tb/host/registers_known_misses.txt and
+   tests/tb/snapshot/known_misses.txt.
 9. LUT use above the architecture's estimates, which are neither padded nor
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800
@@ -147,19 +153,28 @@ Weaknesses found by reasoning or by the runs:
     cycles between its records. That held in every scenario, but the
     estimator's output gaps were not measured directly. Its branch_tracking
     input is unused.
-21. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
+21. The first result of adc_fast_200ppm_long (1,287 of 1,298 frames at
+    2fa59f4) came back neither in three runs of that commit's sources, one
+    of them with its testbench unchanged, nor on the present design (1,298
+    of 1,298 at two sets of ADC phases). It was made on a reused build that
+    nothing tied to the sources, which run.py now refuses, but that build
+    no longer exists, so the cause is not proven (runs/long-runs.md).
+22. The timing error filter rounds down, so a late window slip waits for a
+    guard peak two samples late while an early slip needs one. At -100 ppm
+    the first late slip came 13 to 16 symbols into track.
+23. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
     I/Q imbalance on every branch, is missed on a clean channel at 12 dB
     back-off by 1.1 to 3.6 dB (runs/frontend-iq.md). The imbalance makes
     the I axis clip more, and terms that remove the imbalance exactly do no
     better. It is met at 30 dB SNR and at 18 dB back-off.
-22. The blind I/Q terms take their error from the data, which the four
+24. The blind I/Q terms take their error from the data, which the four
     branches share, so on a clean channel it does not average out in the
     combiner. Over symbols 8 to 30 they give 10 dB less MER than ideal
     terms, and over symbols 90 to 120 2 dB less. In the 14-symbol scenarios
     the worst hard-decision error ratio of a frame rose in noise_offsets and
     two_path. A DC step moves the terms during the 128 samples in which the
     differences carry it.
-23. The front end takes 2,930 LUT4 and one DP16KD without the AGC, against
+25. The front end takes 2,930 LUT4 and one DP16KD without the AGC, against
     1,800 LUTs and no RAM estimated for the whole front end, because the
     two I/Q correction products are built in LUTs (section 4.2.6).
 
