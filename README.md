@@ -41,8 +41,8 @@ made it and the commit it came from.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.37 dB | `make figures`, runs/model-figures.md | 7297f1d | met |
-| MER against the transmitted symbols, clean, E = 4 / E = 0 / reference two-path | reported | 53.07 / 36.36 / 38.75 dB | `make figures`, runs/model-figures.md | 7297f1d | reported |
+| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.23 dB | `make figures`, runs/frontend-iq.md | a8f0fa8 | met |
+| MER against the transmitted symbols, clean, E = 4 / E = 0 / reference two-path | reported | 39.14 / 38.72 / 37.42 dB, lower than the 53.07 / 36.36 / 38.75 dB of 7297f1d at E = 4 because the blind I/Q terms are young in these 24-symbol runs | `make figures`, runs/frontend-iq.md | a8f0fa8 | reported |
 | Pilot interpolator (review finding R6) | chosen from the model | four-tap: 38.1 dB against 25.4 dB linear on the two-path channel at E = 4 | scripts/interpolator_study.py, runs/estimator-interpolator.md | 8e74ba7 | met |
 | FFT SQNR, OFDM at -12 dBFS | reported | 79.7 dB, 18-bit stages, halving in stages 3, 5, 7, 8, 9 | `python3 -m cofdm.fft --search`, runs/fft-sqnr.md | 2ff138f | reported |
 | Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | 15.60 to 16.32 us (guard 128), 14.95 us (guard 64), worst per scenario | `make ci` (top-level scenarios) on a clean clone | 287b17b | met |

@@ -146,6 +146,31 @@ branches share, so it does not average out in the combiner. In the clean
 18 dB rows the blind correction is 10.2 dB below the ideal terms over
 symbols 8 to 30 and 2.3 dB below over symbols 90 to 120.
 
+## Model figures of the whole chain
+
+`make figures` (24 symbols, no imbalance, clean channel) was run at commit
+a8f0fa8. The fixed-point chain keeps its margin against the twin, which
+takes the bit-exact terms, but its MER against the sent levels at E = 4
+drops by 13.9 dB, because over symbols 7 to 24 the blind terms still carry
+their estimation error.
+
+```
+case         symbols skipped  fixed/twin  fixed/sent  twin/sent  (overall MER, dB)
+clean_e4          17       1       62.23       39.14      39.17
+clean_e0          17       1       62.23       38.72      38.74
+two_path_e4       17       1       56.42       37.42      37.43
+combined 64-QAM, clean, four branches: 62.23 dB against the twin (worst symbol 55.99 dB), limit 33.0 dB met
+```
+
+The results before and after the correction are compared in the following
+table. The earlier figures are those of commit 7297f1d.
+
+| Case | Fixed against twin, before | after | Fixed against sent, before | after |
+|---|---|---|---|---|
+| clean, E = 4 | 62.40 dB | 62.23 dB | 53.08 dB | 39.14 dB |
+| clean, E = 0 | 62.38 dB | 62.23 dB | 36.37 dB | 38.72 dB |
+| two-path, E = 4 | 57.36 dB | 56.42 dB | 38.69 dB | 37.42 dB |
+
 ## Out of context
 
 The whole branch was placed and routed out of context by
@@ -201,6 +226,8 @@ and 1,491 flip-flops in each front end. `make pack` passed on it.
 - MER within 0.5 dB of the balanced channel is not met on a clean channel
   at 12 dB of back-off (loss 1.1 to 3.6 dB after symbol 30), for the
   reason given above. It is met at 30 dB SNR and at 18 dB of back-off.
+- In short runs on a clean channel the blind terms cost MER: `make figures`
+  fell from 53.08 to 39.14 dB against the sent levels at E = 4.
 - In the 14-symbol CI scenarios the blind terms are still young, and the
   worst hard-decision error ratio of a frame rose in noise_offsets from
   4.8e-4 to 4.1e-3 and in two_path from 1.7e-3 to 7.9e-3 (a run of the
