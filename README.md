@@ -17,10 +17,12 @@ The test command is
 
     make ci
 
-It lints the RTL, checks the pin plan and the documents, runs the model's
-unit tests, the unit testbenches and the short top-level testbench scenarios
-on Verilator, synthesises the whole design with Yosys, packs it for the
-LFE5U-85F CABGA381 with nextpnr and runs the planted-fault check.
+It lints the RTL, checks the pin plan and the documents, tests the place
+and route checks on small designs (tests/flow), runs the model's unit
+tests, the unit testbenches and the short top-level testbench scenarios on
+Verilator, synthesises the whole design with Yosys, packs it for the
+LFE5U-85F CABGA381 with nextpnr, checks every clock constraint and edge
+clock site in the pack, and runs the planted-fault check.
 `.ci/run` installs what it needs and calls it. A scenario or planted fault
 that fails today is listed with its reason in tests/tb/top/known_misses.txt
 or tests/faults/known_misses.txt. CI reports it as a miss, and fails if a
@@ -29,7 +31,8 @@ listed one starts to pass or an unlisted one fails.
 Full-size runs are outside CI:
 
     make pnr SEED=1     # place and route of the whole design, one seed
-    make seeds          # the committed seed and three others, side by side
+    make seeds          # the committed seed and three others, side by side;
+                        # passes when seed 1 and one other meet every clock
     make figures        # model figures (combined MER)
     python3 tests/tb/top/run.py --all        # every scenario, long ones too
     python3 tests/tb/top/run.py --coverage --build build/tbcov
@@ -49,7 +52,7 @@ made it and the commit it came from.
 | Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 26 of 26 pass, no listed miss | `make ci` on a clean clone | 287b17b | met |
 | Model unit tests | pass | 105 passed | `make ci` on a clean clone | 287b17b | met |
 | Unit testbenches, bit-exact against the model where the unit has one | pass | 8 of 8 | `make ci` on a clean clone | 287b17b | met |
-| Planted faults caught | every live row | 3 caught, 1 listed miss (F03), 1 equivalent | `make ci` on a clean clone | 287b17b | open |
+| Planted faults caught | every live row | 6 caught (F01 to F03, F05 to F07), 1 equivalent | `make faults`, tests/faults/README.md | 11b3f41 | met |
 | Whole CI on a clean clone, empty HOME | about 20 minutes | 6 min 44 s | `bash .ci/run` | 287b17b | met |
 | Line coverage of the RTL by the top-level scenarios | 90 % | 95.4 % | `tests/tb/top/run.py --coverage`, tests/README.md | 873e1d5 | met |
 | Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check`, in `make ci` | 287b17b | met |
@@ -92,9 +95,12 @@ Missed targets and listed misses:
    of three others is not shown. Seeds 2 to 4 of the earlier run 8 netlist
    each missed one or two clocks by up to 6 % on reset paths that run 10's
    fixes address (runs/pnr-8.md).
-7. Planted fault F03 (estimator result deadline one sample later) is not
-   caught, because the branch testbench never delivers a result exactly at
-   the deadline. It is listed in tests/faults/known_misses.txt.
+7. The branch misses 128 MHz out of context, a third above clk_dp: 125.55,
+   125.42 and 122.38 MHz on seeds 1 to 3 (`rtl/branch/ooc.sh`, commit
+   6218386, runs/pnr-11.md). Every seed's worst path is the estimator's
+   feed logic, from est_first or est_abort through the queue position to
+   the queue_ready and queue_inject compares, which is also the worst
+   clk_dp path in context. It has not been pipelined.
 8. The long run adc_fast_200ppm_long (16 ms, outside CI) matched 1,287 of
    1,298 frames with the model at commit 2fa59f4 (tests/README.md). A rerun
    of that commit matched all 1,298 (runs/frame-checker.md), so the cause of
@@ -122,16 +128,23 @@ Weaknesses found by reasoning or by the runs:
     41.5 dB, so soft values are under-confident there. The 16-bit scale
     field saturates at 35.7 dB at the nominal level.
 13. Acquisition takes about 84 us (seven symbols) after a restart.
-14. Hold is taken from nextpnr's own timing report, which lists hold
-    violations only when there are some. No independent hold analysis was
-    run.
+14. Hold is taken from nextpnr's post-route timing report, and the summary
+    fails a log without it. nextpnr 0.11.1 checks hold with no clock
+    network skew inside a clock and none between unrelated clocks, and
+    between clocks related through logic it applies the skew with the sign
+    of a late launch, so a race onto a late capture clock is not reported
+    (runs/pnr-hold.md, tests/flow). No independent hold analysis was run.
 15. nextpnr does not time the clk_tx to clk_tx_edge transfer inside
     ODDRX2F. It is carried as arithmetic with assumed clock-tree figures
     (section 8.7, 0.42 ns of margin) until measured.
-16. nextpnr gives every bank's first edge clock index 0. The left side packs
-    only because capture 2 goes through an edge clock bridge, and the right
-    side only because the transmitter takes bank 2's index 0 first, which
-    depends on the packer's cell order. A change fails the pack in CI.
+16. nextpnr gives every bank's first edge clock index 0 and replaces a BEL
+    attribute on an ECLKSYNCB or CLKDIVF with its own choice, so the edge
+    clock sites cannot be constrained. The left side packs only because
+    capture 2 goes through an edge clock bridge, and the right side only
+    because the transmitter takes bank 2's index 0 first, which held in
+    eight packs with the netlist's cells and ports reordered. Every pack
+    and place checks the sites against the pin specification (section
+    11.8) and fails on any difference.
 17. The ADC input and output link budgets (section 12.3) rest on assumed
     ADC, board and decoder figures, and the bridge delay of ADC 2 is not in
     the input budget.

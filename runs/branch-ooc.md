@@ -107,3 +107,32 @@ side. This is listed as a miss and not eased.
 The four seeds ran out of context, so the figures leave out the placement of
 four branches and the combiner together. No hold analysis and no I/O timing
 apply to an out-of-context run.
+
+## After the reset fix
+
+The branch was timed again at 6218386, with the estimator's record fields
+off rec_full and its magnitude registers without reset, by `rtl/branch/ooc.sh
+fix1 1` and nextpnr on the same netlist with seeds 2 and 3. It misses
+128 MHz on all three.
+
+```
+ERROR: Max frequency for clock 'clk_dp': 125.55 MHz (FAIL at 128.00 MHz)
+ERROR: Max frequency for clock 'clk_dp': 125.42 MHz (FAIL at 128.00 MHz)
+ERROR: Max frequency for clock 'clk_dp': 122.38 MHz (FAIL at 128.00 MHz)
+```
+
+The worst paths of the three seeds are listed below.
+
+| Seed | Fmax | Worst path |
+|---|---|---|
+| 1 | 125.55 MHz | est_first through the queue position into the queue_inject compare, 7.97 ns |
+| 2 | 125.42 MHz | the same, 7.97 ns |
+| 3 | 122.38 MHz | est_first into the queue_ready compare, 8.17 ns |
+
+The estimator's pilot replay and data queue were added after the last run
+of the branch (85d9b78). They met 128 MHz in the estimator's own
+out-of-context runs (runs/estimator-ooc.md), but in the branch their
+next-state compares take five LUT levels and a carry chain after the
+registered FFT outputs and miss it. The same logic sets the worst clk_dp path of the
+whole design after the fix (runs/pnr-11.md). It was not pipelined, so the
+out-of-context margin is a listed miss.
