@@ -56,9 +56,9 @@ made it and the commit it came from.
 | Whole CI on a clean clone, empty HOME | about 20 minutes | 6 min 44 s | `bash .ci/run` | 287b17b | met |
 | Line coverage of the RTL by the top-level scenarios | 90 % | 95.4 % | `tests/tb/top/run.py --coverage`, tests/README.md | 873e1d5 | met |
 | Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check`, in `make ci` | 287b17b | met |
-| Clocks met after place and route, seed 1 | every clock, hold too | all met: clk_dp 96.13 MHz (target 96), clk_rx[0..3] 203.7, 164.4, 161.8, 175.8 (144), clk_cmb 103.8 (84), clk_tx 160.2 (144), clk_host 202.0 (48), clk_ref 199.1 (24); no hold violation listed | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met, clk_dp with 0.1 % margin |
-| Device use | fits | 63,358 of 83,640 LUTs (75.8 %), 46,487 FF, 67 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met |
-| Bitstream packs | ecppack accepts the routed design | 5 s, not committed | `make pnr SEED=1` (ecppack), runs/pnr-10.md | 47ac2df | met |
+| Clocks met after place and route, committed seed and three others | every clock, hold too, on seed 1 and one other | all met on seeds 1 to 4: clk_dp 112.82, 109.43, 103.56, 109.21 MHz (target 96), clk_rx 178.1 or more (144), clk_cmb 109.1 or more (84), clk_tx 151.4 or more (144), clk_host 124.9 or more (48); 0 hold violations in each post-route report | `make seeds`, runs/pnr-11.md | a7a2d18 | met |
+| Device use | fits | 65,063 of 83,640 LUTs (77.8 %), 48,371 FF, 67 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks | `make seeds` (seed 1), runs/pnr-11.md | a7a2d18 | met |
+| Bitstream packs | ecppack accepts the routed design | exit status 0 on all four seeds, not committed | `make seeds` (ecppack), runs/pnr-11.md | a7a2d18 | met |
 | Out-of-context timing, a third above each clock | FFT 128 MHz, combiner 112 MHz | FFT 165.6 MHz, combiner 151.2 and 146.8 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/combiner-stall.md | 2ff138f, d992c6d | met |
 
 ## Known issues
@@ -77,30 +77,29 @@ Parts not built yet:
    parameter that is off in the release build (its unit testbench runs the
    256-QAM build bit-exact). The 64-sample guard is built and passes its
    scenario (guard64).
-5. Release runs on the final netlist: the committed seed and three others
-   (run 8's netlist was placed with all four, runs/pnr-8.md). The
+5. Release runs on the final netlist. The committed seed and three others
+   met every clock on the netlist of a7a2d18 (run 11, `make seeds`,
+   runs/pnr-11.md), which lacks the units still being written. The
    gate-level smoke test passed once on the netlist of commit c23acf3
    (clean_64qam, 12 of 12 frames bit-exact, 16 minutes, `make gate`,
-   runs/gate-smoke.md), and the short four-state run on Icarus once
-   (clean_64qam, no unknown value in any dump or at the pins,
-   `tests/tb/top/run.py --simulator icarus`, commit 1be7846). Neither was
-   repeated on the final RTL.
+   runs/gate-smoke.md). The short four-state run on Icarus passed on
+   clean_64qam at 6218386 (no unknown value in any dump or at the pins,
+   `tests/tb/top/run.py --simulator icarus`). Neither was repeated on the
+   final RTL.
 
 Missed targets and listed misses:
 
-6. Timing closure margin. Run 10 (seed 1, 47ac2df) meets every clock, but
-   clk_dp only by 0.1 % (96.13 MHz, worst path 10.40 ns from a branch's
-   reset copy through the estimator's record logic). Only seed 1 was run on
-   that netlist, so the release requirement of the committed seed and one
-   of three others is not shown. Seeds 2 to 4 of the earlier run 8 netlist
-   each missed one or two clocks by up to 6 % on reset paths that run 10's
-   fixes address (runs/pnr-8.md).
+6. Timing closure margin. Run 11 meets every clock on all four seeds, with
+   clk_dp at 103.56 to 112.82 MHz (7.9 % margin on the worst seed). Its
+   worst paths are the estimator's feed compares and enables of the timing
+   unit fanning out over their registers, no longer resets. The margin on
+   the final netlist is not known yet.
 7. The branch misses 128 MHz out of context, a third above clk_dp: 125.55,
    125.42 and 122.38 MHz on seeds 1 to 3 (`rtl/branch/ooc.sh`, commit
    6218386, runs/pnr-11.md). Every seed's worst path is the estimator's
    feed logic, from est_first or est_abort through the queue position to
    the queue_ready and queue_inject compares, which is also the worst
-   clk_dp path in context. It has not been pipelined.
+   clk_dp path of run 11's seed 1. It has not been pipelined.
 8. The long run adc_fast_200ppm_long (16 ms, outside CI) matched 1,287 of
    1,298 frames with the model at commit 2fa59f4 (tests/README.md). A rerun
    of that commit matched all 1,298 (runs/frame-checker.md), so the cause of
