@@ -9,10 +9,12 @@ Design Review
 The plan was reviewed before design work by working concrete cases through
 it. Every finding below was shown with a failing case, and the plan was
 corrected. Rows R1 to R10 come from the review of the architecture, rows R11
-to R15 from a second reading of the plan against the requirements, row
-R16 from the top-level testbench, and rows R17 to R19 from the checks of the
-implementation flow. The last column names the test or run
-that shows the fix, or says plainly that it does not exist yet.
+to R15 from a second reading of the plan against the requirements, row R16
+from the top-level testbench, rows R17 to R19 from the checks of the
+implementation flow, rows R21 to R24 from the camera clock scenarios and the
+long runs, rows R25 to R27 from the layout of the full register map, and
+rows R28 to R30 from the snapshot buffer. The last column names the test or
+run that shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
 -----------
@@ -119,4 +121,68 @@ R19  No testbench gives an estimator result    minor     The branch testbench pl
      read at b(k+2) + 96, so reading one                 96. The first must match the        (F03 caught).
      sample later (planted fault F03) passes             model, the second must stop at the
      every check.                                        deadline assertion.
+R21  A camera clock 100 ppm slow makes the     minor     None. The window stays inside the   Top-level scenarios sco_plus_100ppm and
+     window late by 0.115 samples a symbol.              guard at E = 4 up to 100 ppm        sco_minus_100ppm (CI, two slips or more
+     The error filter e + ((16 delta - e) >>             either way (timing section sweep),  per branch, bit-exact, latency limit)
+     4) rounds down, so with the peak one                and every frame is bit-exact        and sco_plus_100ppm_long with the
+     sample late it settles at e = 1 and                 through the slips. A rounding term  carrier drifting (148 or 149 slips per
+     never slips. A late slip waits for a                in the filter would make it         branch, runs/long-runs.md).
+     peak two samples late, and the first one            symmetric.
+     came 13 to 16 symbols into track against
+     4 to 6 for an early slip at +100 ppm.
+R22  No scenario ran the camera clock far      minor     The testbench dumps every window    Expectation key slips, seen to fail with
+     enough off to slip the window more than             start of each timing unit, and the  the direction reversed, with three slips
+     once, and SLIPS b read zero, so a                   slips expectation counts slips      asked and with SLIPS 0 moved by two.
+     missing slip would not show.                        from it in the drift's direction.
+                                                         The branch now counts its slips,
+                                                         and the final SLIPS b read must
+                                                         agree with the dump.
+R23  adc_fast_200ppm_long matched 1,287 of     major     run.py stores a digest of the RTL   The refusal seen with one RTL line
+     1,298 frames once and every frame in                and testbench sources with each     changed, repeated runs at six ADC phases
+     three later runs, one of them the                   build and refuses a reused build    with identical dumps, and the long runs
+     unchanged tree of the same commit. The              that differs. Each run prints its   of runs/long-runs.md.
+     first run reused a build with                       commit, marked dirty for a tree
+     --no-build, and nothing tied that build             with edits.
+     to the sources.
+R24  The capture taps and the settings dump    minor     The count is updated nonblocking,   Top-level scenarios reset_branch and
+     both ran at each clk_dp edge and shared             so the release line always counts   reset_datapath, whose settings dumps are
+     a blocking line count, so a sample at a             the lines before the edge.          unchanged by the fix.
+     release edge would land in either
+     segment by process order.
+R25  A burst read from SNAP_DATA steps the     major     The slave holds the address at      Host unit testbench, check
+     bus address like any other, so a burst              SNAP_DATA (15 hex), and             snapshot_window: a four-word burst from
+     of 4,096 words returns one buffer word              snap_taken steps the snapshot       13 hex reads 13, 14 and two buffer
+     and then 16 to 7F hex over and over,                address once for every word the     words, a burst from 15 hex four words,
+     24 bits of command for every sample                 host has begun to clock.            with six taken pulses.
+     word if it is read one at a time.
+R26  The eye-scan registers are read by        major     The counts are kept in clk_host     Host unit testbench, check
+     difference from wrapping counts. A                  and cleared only by rst_host,       eye_counts_rc (reads of 100, 0 and 30,
+     capture reset that cleared a count of               which also clears the bases         and a wrap from FFF0 to 5 hex read as
+     200 against a base of 200 would make                (section 10.1 and the interface,    15 hex). The capture's side of the rule
+     the next read return 65,336 errors.                 section 4).                         is not tested here.
+R27  A burst of two words from 3C hex          minor     The base takes the fetched value    Host unit testbench, check
+     fetches 3E hex during its last word. If             only when the first bit of its      eye_counts_rc_in_burst: the burst reads
+     an eye-scan register cleared at the                 word has been clocked, so a         7 and 9, the next reads 1 (an error
+     fetch, a host that stops after two                  fetched but unsent word clears      between fetch and taken edge) and 4
+     words would lose the 4 errors of                    nothing and an error between        (the register after the burst).
+     LANE_ERRORS 3 2.                                    fetch and taken edge is kept.
+R28  A 0.5 % slow ADC clock gives a bubble     major     One entry per clk_dp cycle, with    Top-level scenario snapshot_branch
+     about every 200 cycles, at a different              a valid bit in the spare 27th bit   (outside CI, runs/snapshot-branch.md):
+     cycle in each branch. A buffer that                 of the 2,048 x 9 block RAMs, and    bubbles in every branch, every entry
+     stores each branch's next 4,096                     one write address for all four      read matches the capture taps at
+     samples then holds sample n of one                  buffers, so entry n of every        SNAP_TIME + n. snapshot_fill in CI
+     branch some cycles after sample n of                branch is the cycle SNAP_TIME + n.  checks the same with clean clocks.
+     another, and the one SNAP_TIME of the
+     register map cannot describe all four.
+R29  A loss-triggered ring that stops at the   minor     A loss before the ring has been     No test of the project shows it yet.
+     loss keeps, when the loss comes within              written once ends the fill at its   The rule is specified in section
+     4,096 cycles of the arm, entries of an              4,096th write, so the buffers       4.4.3.
+     earlier fill beside the new ones, and               always hold cycles of this fill
+     SNAP_TIME cannot say where they begin.              only.
+R30  The loss trigger follows loss_event,      minor     None. The trigger is the loss of    Section 4.4.3 states it. snapshot_fill
+     which a branch raises only when it                  IRQ_STATUS bits 7:4, so both name   triggers on a loss of a tracking
+     leaves the track state. A branch that               the same event. A capture fault of  branch.
+     cannot lock, for example one with an                an unlocked branch is seen by
+     intermittent lane fault, never                      filling at once and reading the
+     triggers a snapshot armed on its loss.              entries without a sample.
 ===  ========================================  ========  ==================================  ========================================
