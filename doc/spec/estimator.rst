@@ -193,8 +193,10 @@ never writes into a full FIFO. If an abort record is still owed when the
 next symbol's start record is due, the abort record takes the slot and the
 new symbol is dropped as well.
 
-A reset empties the pipeline and clears the record output and the search
-history. The records of a symbol in flight stop without an end or abort
+A reset empties the pipeline, clears rec_valid, the record kind and the
+search history. The 70 field bits of rec_data carry no reset. They are
+picked from the pipeline alone and are undefined while rec_valid is low, so
+rec_full reaches only the kind and the control state. The records of a symbol in flight stop without an end or abort
 record, which is safe because the branch reset also empties the record
 FIFO. FFT outputs are ignored until the next fft_first, which may arrive in
 the first cycle after the reset ends.
