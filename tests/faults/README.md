@@ -146,8 +146,8 @@ The rules below keep the table honest.
 The table was drawn with `draw --count 4 --seed 1`, F05 with
 `draw --count 1 --seed 2` after F04 was shown equivalent, and F06 and F07
 with `draw --count 2 --seed 3 --flow`, committed before their first check.
-The latest run of `make faults`, with two other packages' runs on the same
-machine, gave the results below.
+The latest run of `make faults`, on the design with the snapshot buffer
+and the register map merged, gave the results below.
 
 | Row | Line | Operator | Check | Result |
 |---|---|---|---|---|
@@ -159,10 +159,9 @@ machine, gave the results below.
 | F06 | pins.lpf, LOCATE of gain_strobe[2] | move-locate | pins | caught |
 | F07 | fft_twiddle.sv, `rom[ 441] = 36'hd6cbb3c1e;` | tie-zero | tb-fft | caught |
 
-The run took 213 s of wall time with two jobs and ended with "6 passed,
-0 failed". The FFT testbench took 106 s on the unmodified copy and 62 s on
-F07, against the 59 s measured on an idle machine, so the check should take
-about two minutes in CI.
+The run took 98 s of wall time with two jobs and ended with "6 passed,
+0 failed". An earlier run of the same table on a machine busy with other
+place and route runs took 213 s, most of it in the FFT testbench.
 
 F04 is equivalent because IDLE is the localparam 2'd0, so the tied value is
 the value it replaces. Its line has since moved to combiner_align.sv, where
