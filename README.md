@@ -52,7 +52,7 @@ made it and the commit it came from.
 | Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 26 of 26 pass, no listed miss | `make ci` on a clean clone | 287b17b | met |
 | Model unit tests | pass | 105 passed | `make ci` on a clean clone | 287b17b | met |
 | Unit testbenches, bit-exact against the model where the unit has one | pass | 8 of 8 | `make ci` on a clean clone | 287b17b | met |
-| Planted faults caught | every live row | 6 caught (F01 to F03, F05 to F07), 1 equivalent | `make faults`, tests/faults/README.md | 11b3f41 | met |
+| Planted faults caught | every live row | 6 caught (F01 to F03, F05 to F07), 1 equivalent | `make faults`, tests/faults/README.md | b8ec240 | met |
 | Whole CI on a clean clone, empty HOME | about 20 minutes | 6 min 44 s | `bash .ci/run` | 287b17b | met |
 | Line coverage of the RTL by the top-level scenarios | 90 % | 95.4 % | `tests/tb/top/run.py --coverage`, tests/README.md | 873e1d5 | met |
 | Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check`, in `make ci` | 287b17b | met |
