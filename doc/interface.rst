@@ -459,4 +459,16 @@ is full or being read           and the snapshot reads word for word from the
                                 IRQ_STATUS bit 10
 a burst from SNAP_DATA that     the word fetched after the last one is not
 ends                            taken, so SNAP_ADDRESS does not step for it
+an IQ_CONTROL b write while     the front end applies the new bits from the
+samples flow                    first sample that enters it in the clk_dp
+                                cycle in which they arrive, and IQ_GAIN b and
+                                IQ_PHASE b read zero once a sample has passed
+                                with bit 1 set
+a datapath reset of branch b    the I/Q terms, the DC estimates and the step
+and its I/Q terms               count restart from zero, so the correction
+                                converges again from its first step
+a read of IQ_GAIN b, IQ_PHASE   the read returns the value held in one clk_dp
+b, DC_I b or DC_Q b while the   cycle, carried with the branch's other status
+term moves                      by one crossing, so it can be that crossing's
+                                period old
 ==============================  ==============================================

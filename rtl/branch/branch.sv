@@ -19,13 +19,13 @@ module branch #(
     input  logic [2:0]  cfg_early,
     input  logic        cfg_enable,
     input  logic [5:0]  cfg_gain,
-    // Taken by the AGC and the I/Q correction, which are not built yet
+    // Taken by the AGC, which is not built yet
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic        cfg_agc_auto,
     input  logic [7:0]  cfg_agc_target,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        cfg_iq_freeze,
     input  logic        cfg_iq_zero,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic        rec_valid,
     output logic [71:0] rec_data,
@@ -66,13 +66,8 @@ module branch #(
         end
     end
 
-    // Held at zero until the I/Q correction and the pilot SNR estimate are
-    // built
+    // Held at zero until the pilot SNR estimate is built
     assign pilot_snr       = '0;
-    assign iq_gain         = '0;
-    assign iq_phase        = '0;
-    assign dc_i            = '0;
-    assign dc_q            = '0;
 
     // -----------------------------------------------------------------------
     // Front end
@@ -96,6 +91,8 @@ module branch #(
         .freq_load  (freq_load),
         .freq_next  (freq_next),
         .freq_at    (freq_at),
+        .cfg_iq_freeze (cfg_iq_freeze),
+        .cfg_iq_zero   (cfg_iq_zero),
         .out_valid  (fe_valid),
         .out_disc   (fe_disc),
         .out_i      (fe_i),
@@ -103,7 +100,11 @@ module branch #(
         .out_time   (fe_time),
         .out_index  (fe_index),
         .freq_word  (freq_word),
-        .next_index (fe_next_index)
+        .next_index (fe_next_index),
+        .iq_gain    (iq_gain),
+        .iq_phase   (iq_phase),
+        .dc_i       (dc_i),
+        .dc_q       (dc_q)
     );
 
     // -----------------------------------------------------------------------

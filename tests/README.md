@@ -78,10 +78,10 @@ reset_transmitter cannot pass in this mode.
 ## 2. Model unit tests
 
 The model unit tests cover the carrier plan and pilot sequence, the Gray
-mapping, the transmitter, the channel, the FFT, the framer, the link checker,
-the estimator and the combiner. They use only the model's documented calls.
-tests/model/README.md lists their bounds and the bad input that made each
-test fail once.
+mapping, the transmitter, the channel, the front end, the FFT, the framer,
+the link checker, the estimator and the combiner. They use only the model's
+documented calls. tests/model/README.md lists their bounds and the bad input
+that made each test fail once.
 
 ## 3. Top-level testbench
 
@@ -149,6 +149,7 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | snapshot.txt | `TIME_PS AAAA DDDD TAG` | every SNAP_DATA word, AAAA the SNAP_ADDRESS it was read from, TAG the reset it is the first access after, or - |
 | loss.txt | `T B` | every loss_event pulse of branch B, T the timestamp in hex |
 | epochs.txt | `TIME_PS` | every release of the datapath reset, which restarts the timestamps |
+| iq<b>.txt | `R F Z`, `C N F Z` | the freeze (F) and zero (Z) settings of front end b at each release from reset, and each change with the number N of samples it had taken since the release |
 | sim.log | | testbench errors, the final levels of gain_word, gain_strobe and irq_n, and the closing `TB DONE errors=N` line |
 
 The link decoder samples every bit half a bit time after the tx_clk edge
@@ -181,6 +182,8 @@ scenario leaves out is not checked.
 | report_fill | report the final COMBINER_FILL reads |
 | slips | each listed branch slipped its window at least min times net in the given direction (+1 late, -1 early) between tracked windows that lie inside the camera stream, and its final SLIPS b read holds every slip between tracked windows of the whole run and at most one more, decided after the last window |
 | snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, IRQ_STATUS bit 10 set in the first read after the full status, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
+| iq_rejection | image rejection of every branch from its final IQ_GAIN and IQ_PHASE reads, on the given gain and phase imbalance, at least the given figure in dB |
+| iq_zero | the final IQ_GAIN and IQ_PHASE reads are zero for the listed branches and not both zero for the others |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). The counts of the final register dump are compared
@@ -234,6 +237,12 @@ when the scenario asked for the wrong outcome, as listed below.
 | snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 
+The I/Q keys were seen to fail on the design's own link and registers
+instead: iq_rejection when 50 dB was asked of iq_imbalance, and iq_zero
+when branch 1 was named in iq_control. The frame checker failed iq_control,
+with 17 of 23 frames differing, when the recorded I/Q settings (iq<b>.txt)
+were left out of its model.
+
 ## 4. Scenarios
 
 The scenarios in tests/cases/ are listed below. A scenario without an event
@@ -280,6 +289,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | sco_plus_100ppm_long | no | camera clock 100 ppm fast for 1,300 symbols with the carrier offset drifting from +0.3 bin at 0.04 bin per ms downwards, at least 140 early slips on every branch |
 | snapshot_fill | yes | a snapshot armed to trigger on a loss of branch 2 and its last 16 entries of every branch, a snapshot filled at once in mid-traffic with its first and last 64 entries of every branch, then a host reset and a datapath reset, each followed by a SNAP_DATA burst as the first access; about 1.7 ms of simulated time, most of it SPI reads |
 | snapshot_branch | no | every ADC and the camera 0.5 % slow, so every branch has bubbles, and all 4,096 entries of branch 1 with the first and last 64 of the others |
+| iq_imbalance | yes | 1 dB and 3 degrees of I/Q imbalance and DC offsets of 64 and -64 LSB on every branch, 80 symbols, so that the blind correction converges, with the image rejection of every branch checked from its registers |
+| iq_control | yes | the same channel, with IQ_CONTROL writes in mid-traffic: branch 0 held at zero for 100 us, branch 1 frozen and branch 2 frozen and held at zero to the end |
 
 ## 5. Checks not yet possible
 
