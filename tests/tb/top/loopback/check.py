@@ -33,11 +33,19 @@ CONTROL = 0x0F41
 GAINS = [32, 40, 20, 32]
 CONTROL_WRITE_PS = LEAD_PS + 16.0e6
 RESET_PS = LEAD_PS + 20.0e6
-CONTROL_RESTORE_PS = LEAD_PS + 32.0e6
-CAPTURE_FORCE = (1, LEAD_PS + 36.0e6, 250.0e3)
-HOST_FORCE = (LEAD_PS + 40.0e6, 1000.0e3)
-FINAL_PS = LEAD_PS + 56.0e6
+CONTROL_RESTORE_PS = LEAD_PS + 40.0e6
+CAPTURE_FORCE = (1, LEAD_PS + 46.0e6, 250.0e3)
+HOST_FORCE = (LEAD_PS + 52.0e6, 1000.0e3)
+SNAP_PS = LEAD_PS + 66.0e6
+FINAL_PS = LEAD_PS + 96.0e6
 HOST_CYCLE_PS = 1e12 / 48e6
+
+# Snapshot reads: after the register reset (samples, SNAP_ADDRESS), after the
+# host reset, and a polled read of entries FFE to 1000 of branches 0 and 3,
+# which wraps SNAP_ADDRESS on branch 3
+RESET_SNAP = (2, 0x2FFE)
+HOST_SNAP = 1
+SNAP_READ = (0xFFE, 3, 0b1001)
 
 
 # ----------------------------------------------------------------------------
@@ -73,10 +81,11 @@ def make_inputs(case_dir, seed):
     lines.append(f"pause {PAUSE[0]} {PAUSE[1]:.3f} {PAUSE[2]:.3f} 0 0")
     lines.append(f"lane_error {LANE_ERROR[0]} {LANE_ERROR[1]:.3f} {LANE_ERROR[2]:.3f} 0 0")
     lines.append(f"write {CONTROL_WRITE_PS:.3f} 1 {0x0F73} 0 0")
-    lines.append(f"reset {RESET_PS:.3f} 9 3000000 0 0")
+    lines.append(f"reset {RESET_PS:.3f} 9 3000000 {RESET_SNAP[0]} {RESET_SNAP[1]}")
     lines.append(f"write {CONTROL_RESTORE_PS:.3f} 1 {CONTROL} 0 0")
     lines.append(f"force {CAPTURE_FORCE[1]:.3f} {CAPTURE_FORCE[0]} {CAPTURE_FORCE[2]:.3f} 0 0")
-    lines.append(f"force {HOST_FORCE[0]:.3f} 4 {HOST_FORCE[1]:.3f} 0 0")
+    lines.append(f"force {HOST_FORCE[0]:.3f} 4 {HOST_FORCE[1]:.3f} {HOST_SNAP} 0")
+    lines.append(f"snap {SNAP_PS:.3f} {SNAP_READ[0]} {SNAP_READ[1]} {SNAP_READ[2]} 0")
     lines.append(f"final {FINAL_PS:.3f} 0 0 0 0")
     (case_dir / "tb.cfg").write_text("\n".join(lines) + "\n")
     return codes, words
@@ -167,17 +176,68 @@ def check_link(words, run_dir):
     return problems, f"{len(decoded)} words"
 
 
+# Register contents of the fixture after a host reset, as tb_loopback.sv
+# sets them: read-only registers 5A00 hex plus their address, read-clear
+# counts 0C00 hex plus theirs, unlisted addresses zero
+def register_kind(address):
+    if address & 0x40:
+        return {0x3: "RC", 0x8: "RW", 0x9: "RW", 0xB: "RW"}.get(address & 0xF, "RO")
+    if address & 0x20:
+        return "RW" if address & 7 < 3 else "RC"
+    if address in (0x00, 0x03, 0x05, 0x06, 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x11, 0x12, 0x13):
+        return "RO"
+    if address in (0x01, 0x02, 0x07, 0x0D, 0x0E, 0x10, 0x14):
+        return "RW"
+    return "W1C" if address == 0x04 else "unlisted"
+
+
+def final_values():
+    values = {}
+    for address in range(128):
+        kind = register_kind(address)
+        values[address] = {"RO": 0x5A00 | address, "RC": 0x0C00 | address}.get(kind, 0)
+    values.update({0x00: 0xCF05, 0x01: CONTROL, 0x04: 0x0C30, 0x11: 0x0003})
+    for a in range(4):
+        values[0x20 + 8 * a] = 0x1010 + 0x0101 * a
+        values[0x21 + 8 * a] = 0x1212 + 0x0101 * a
+        values[0x22 + 8 * a] = 0x0014 + a
+    for b, gain in enumerate(GAINS):
+        values[0x48 + 16 * b] = gain
+        values[0x49 + 16 * b] = 0x1E00
+    return values
+
+
+def snapshot_word(pointer):
+    return pointer ^ 0xA55A
+
+
 def check_spi(run_dir, log):
     problems = []
     reads = [(int(t), int(a, 16), int(v, 16)) for t, a, v in read_pairs(run_dir / "registers.txt", 3)]
-    final = {}
-    for _, address, value in reads[-27:]:
-        final[address] = value
-    wanted = {0x00: 0xCF04, 0x01: CONTROL, 0x02: 0x0000, 0x03: 0x1003, 0x06: 0x1006, 0x08: 0x1008, 0x17: 0x1017}
-    wanted.update({0x18 + b: g for b, g in enumerate(GAINS)})
-    for address, value in wanted.items():
-        if final.get(address) != value:
-            problems.append(f"final read of {address:02x} gave {final.get(address)}, expected {value:04x}")
+
+    # The final dump, the write-back and its reads again: a read-clear count
+    # returns its value once, and SNAP_DATA the word at SNAP_ADDRESS
+    wanted = final_values()
+    final = [(a, v) for t, a, v in reads if t > FINAL_PS]
+    pointer = None
+    for address, value in final:
+        if address == 0x15:
+            expected = None if pointer is None else snapshot_word(pointer)
+            pointer = None if pointer is None else (pointer + 1) & 0x7FFF
+        elif address == 0x14:
+            expected = value
+            pointer = value
+        else:
+            expected = wanted[address]
+            if register_kind(address) == "RC":
+                wanted[address] = 0
+        if value != expected:
+            problems.append(f"final read of {address:02x} gave {value:04x}, expected "
+                            f"{'a SNAP_ADDRESS read first' if expected is None else f'{expected:04x}'}")
+    missing = sorted(set(range(0x80)) - {0x0F} - {a for a, _ in final})
+    if missing:
+        problems.append(f"final dump lacks {len(missing)} addresses, first {missing[0]:02x}")
+
     after_reset = [v for t, a, v in reads if a == 0x01 and RESET_PS < t < CONTROL_RESTORE_PS]
     if after_reset != [0x0F43]:
         problems.append(f"CONTROL after the register reset read {after_reset}, expected the held E of 4")
@@ -185,6 +245,24 @@ def check_spi(run_dir, log):
     if errors:
         problems.append(f"{len(errors)} testbench errors, first: {errors[0]}")
     return problems, f"{len(reads)} reads"
+
+
+def check_snapshot(run_dir):
+    problems = []
+    rows = [(int(a, 16), int(d, 16), tag) for _, a, d, tag in read_pairs(run_dir / "snapshot.txt", 4)]
+    wanted = [(RESET_SNAP[1] + n, "combiner") for n in range(2 * RESET_SNAP[0])]
+    wanted += [(n, "host") for n in range(2 * HOST_SNAP)]
+    first, count, mask = SNAP_READ
+    for b in range(4):
+        if mask >> b & 1:
+            wanted += [(((b << 13 | first << 1) + n) & 0x7FFF, "-") for n in range(2 * count)]
+    if [(a, tag) for a, _, tag in rows] != wanted:
+        problems.append(f"{len(rows)} snapshot words at {[f'{a:04x} {t}' for a, _, t in rows[:3]]}..., "
+                        f"expected {len(wanted)} from {wanted[0][0]:04x}")
+    wrong = [(a, d) for a, d, _ in rows if d != snapshot_word(a)]
+    if wrong:
+        problems.append(f"{len(wrong)} snapshot words differ, first {wrong[0][1]:04x} at {wrong[0][0]:04x}")
+    return problems, f"{len(rows)} words"
 
 
 def check_resets(run_dir):
@@ -252,7 +330,7 @@ def main():
         else:
             checks = [(f"adc{b}", lambda b=b: check_adc(b, codes[b], run_dir)) for b in range(4)]
             checks += [("link", lambda: check_link(words, run_dir)), ("spi", lambda: check_spi(run_dir, log)),
-                       ("resets", lambda: check_resets(run_dir))]
+                       ("snapshot", lambda: check_snapshot(run_dir)), ("resets", lambda: check_resets(run_dir))]
             for name, function in checks:
                 try:
                     problems, note = function()

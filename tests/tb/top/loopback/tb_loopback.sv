@@ -113,37 +113,106 @@ module spi_target (
     // Emulates the slave's oversampled edge detection before MISO moves
     localparam real MISO_DELAY_PS = 45.0e3;
 
-    logic [15:0] registers [32];
+    localparam logic [6:0] ADDR_SNAP_ADDRESS = 7'h14;
+    localparam logic [6:0] ADDR_SNAP_DATA    = 7'h15;
+
+    logic [15:0] registers [128];
     logic [15:0] shift;
     logic [6:0]  address;
     logic        reading;
     logic        miso_bit;
     logic [15:0] word;
+    logic [6:0]  word_address;
     int          count;
-    int          position;
     int          event_fd;
 
     assign spi_miso = spi_cs_n ? 1'bz : miso_bit;
 
+    // Read-only registers hold 5A00 hex plus their address, the read-clear
+    // counts 0C00 hex plus theirs, so the check can tell every word apart
+    function automatic logic [2:0] kind(input logic [6:0] where);
+        // 0 unlisted, 1 RW, 2 RO, 3 RC, 4 W1C
+        if (where[6]) begin
+            case (where[3:0])
+                4'h3:                return 3'd3;
+                4'h8, 4'h9, 4'hB:    return 3'd1;
+                default:             return 3'd2;
+            endcase
+        end
+        if (where[5]) return (where[2:0] < 3'd3) ? 3'd1 : 3'd3;
+        case (where)
+            7'h00, 7'h03, 7'h05, 7'h06, 7'h08, 7'h09, 7'h0A, 7'h0B, 7'h0C,
+            7'h11, 7'h12, 7'h13:                      return 3'd2;
+            7'h01, 7'h02, 7'h07, 7'h0D, 7'h0E, 7'h10, 7'h14: return 3'd1;
+            7'h04:                                    return 3'd4;
+            default:                                  return 3'd0;
+        endcase
+    endfunction
+
+    function automatic logic [15:0] writable(input logic [6:0] where);
+        if (where[6]) begin
+            case (where[3:0])
+                4'h8:    return 16'h003F;
+                4'h9:    return 16'hFF01;
+                4'hB:    return 16'h0003;
+                default: return 16'h0000;
+            endcase
+        end
+        if (where[5]) return (where[2:0] == 3'd2) ? 16'h007F : 16'h7F7F;
+        case (where)
+            7'h01:   return 16'h0F77;
+            7'h02:   return 16'h07FF;
+            7'h07:   return 16'h0FFF;
+            7'h0D:   return 16'h0FFF;
+            7'h0E:   return 16'h000F;
+            7'h10:   return 16'h00F3;
+            7'h14:   return 16'h7FFF;
+            default: return 16'h0000;
+        endcase
+    endfunction
+
+    function automatic logic [15:0] snapshot_word(input logic [15:0] pointer);
+        return pointer ^ 16'hA55A;
+    endfunction
+
     task automatic clear_registers();
-        for (int a = 0; a < 32; a++) registers[a] = 16'h1000 | 16'(a);
-        registers[5'h00] = 16'hCF04;
-        registers[5'h01] = 16'h0F42;
-        registers[5'h02] = 16'h0000;
-        for (int b = 0; b < 4; b++) registers[24 + b] = 16'h0020;
+        for (int a = 0; a < 128; a++) begin
+            case (kind(7'(a)))
+                3'd2:    registers[a] = 16'h5A00 | 16'(a);
+                3'd3:    registers[a] = 16'h0C00 | 16'(a);
+                default: registers[a] = 16'h0000;
+            endcase
+        end
+        registers[7'h00] = 16'hCF05;
+        registers[7'h01] = 16'h0F42;
+        registers[7'h04] = 16'h0C30;
+        registers[7'h11] = 16'h0003;
+        for (int a = 0; a < 4; a++) begin
+            registers['h20 + 8 * a] = 16'h1010 + 16'h0101 * 16'(a);
+            registers['h21 + 8 * a] = 16'h1212 + 16'h0101 * 16'(a);
+            registers['h22 + 8 * a] = 16'h0014 + 16'(a);
+        end
+        for (int b = 0; b < 4; b++) begin
+            registers['h48 + 16 * b] = 16'h0020;
+            registers['h49 + 16 * b] = 16'h1E00;
+        end
     endtask
 
     task automatic store(input logic [6:0] where, input logic [15:0] value);
-        case (where)
-            7'h01: begin
-                registers[1] = value & 16'h0F77;
-                if (value[6:4] > 3'd4) registers[1][6:4] = 3'd4;
+        case (kind(where))
+            3'd1: begin
+                registers[where] = value & writable(where);
+                if (where == 7'h01 && value[6:4] > 3'd4) registers[where][6:4] = 3'd4;
             end
-            7'h02: registers[2] = value & 16'h07FF;
-            7'h18, 7'h19, 7'h1A, 7'h1B: registers[where[4:0]] = value & 16'h003F;
+            3'd4: registers[where] = registers[where] & ~value;
             default: ;
         endcase
     endtask
+
+    // A burst steps the address after every word, except at SNAP_DATA
+    function automatic logic [6:0] next_address(input logic [6:0] where);
+        return (where == ADDR_SNAP_DATA) ? where : where + 7'd1;
+    endfunction
 
     initial begin
         string out_dir;
@@ -168,6 +237,9 @@ module spi_target (
         if (event_fd != 0) $fwrite(event_fd, "%0d cs_fall %0d\n", longint'($realtime), rst_host);
     end
 
+    // A read word is fetched at the edge before its first bit, and its read
+    // side effect lands only when the host clocks that bit, so a burst that
+    // ends leaves the next register alone
     always @(posedge spi_sclk) begin
         if (!spi_cs_n && !rst_host) begin
             shift = {shift[14:0], spi_mosi};
@@ -178,14 +250,25 @@ module spi_target (
             end
             else if (!reading && count > 8 && (count - 8) % 16 == 0) begin
                 store(address, shift);
-                address++;
+                address = next_address(address);
+            end
+
+            if (reading && count > 16 && (count - 16) % 16 == 1) begin
+                if (word_address == ADDR_SNAP_DATA)
+                    registers[ADDR_SNAP_ADDRESS] = (registers[ADDR_SNAP_ADDRESS] + 16'd1) & 16'h7FFF;
+                else if (kind(word_address) == 3'd3)
+                    registers[word_address] = 16'h0000;
             end
 
             if (reading && count >= 16) begin
-                position = count - 16;
-                word = registers[5'(address + 7'(position / 16))];
+                if ((count - 16) % 16 == 0) begin
+                    if (count > 16) address = next_address(address);
+                    word_address = address;
+                    word = (address == ADDR_SNAP_DATA) ? snapshot_word(registers[ADDR_SNAP_ADDRESS])
+                                                       : registers[address];
+                end
                 #(MISO_DELAY_PS);
-                miso_bit = word[15 - position % 16];
+                miso_bit = word[15 - (count - 16) % 16];
             end
         end
     end

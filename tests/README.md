@@ -203,8 +203,9 @@ word.
 Each check of the testbench was seen to fail once. The loop-back self-test
 failed with the lanes' bit order changed, with the sign of the ppm offset
 flipped, with the link decoder's bit order reversed, with the SPI command
-sent least significant bit first and with a forced reset held for half its
-length. run.py failed on a missing source list, on a build error (an include
+sent least significant bit first, with a forced reset held for half its
+length, with the fixture's ID at the old value CF04 hex (spi) and with the
+host model's snapshot pointer held still in a SNAP_DATA burst (snapshot). run.py failed on a missing source list, on a build error (an include
 file not found), on a simulation cut by its time-out, on an unknown scenario
 and on a checker failure, and refused `--no-build` after a line was added
 to rtl/top/top.sv and when the digest was missing. The MISO check failed
