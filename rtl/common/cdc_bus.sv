@@ -3,8 +3,9 @@
 // ============================================================================
 
 module cdc_bus #(
-    parameter int               WIDTH = 8,
-    parameter logic [WIDTH-1:0] RESET = '0
+    parameter int               WIDTH     = 8,
+    parameter logic [WIDTH-1:0] RESET     = '0,
+    parameter bit               KEEP_LAST = 1'b0
 ) (
     input  logic             src_clk,
     input  logic             src_rst,
@@ -17,8 +18,10 @@ module cdc_bus #(
     output logic             dst_update
 );
 
-    logic [WIDTH-1:0] held;
-    logic             request;
+    /* verilator lint_off PROCASSINIT */
+    logic [WIDTH-1:0] held    = RESET;
+    logic             request = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     logic             request_sync;
     logic             request_seen;
     logic             acknowledge_sync;
@@ -28,7 +31,11 @@ module cdc_bus #(
 
     // Source side
     // A destination reset clears dst_data, so the held word is sent again
-    // once the destination has left reset.
+    // once the destination has left reset. With KEEP_LAST a source reset
+    // leaves the held word and the request toggle alone, because resetting
+    // the toggle would pass the reset word across as a new one. The
+    // destination then keeps the last word until the first one after the
+    // reset. Both start from their initial values at configuration.
     cdc_sync u_acknowledge (.clk(src_clk), .d(request_seen), .q(acknowledge_sync));
     cdc_sync u_dst_reset   (.clk(src_clk), .d(dst_rst),      .q(dst_rst_sync));
 
@@ -36,8 +43,10 @@ module cdc_bus #(
 
     always_ff @(posedge src_clk) begin
         if (src_rst) begin
-            held         <= RESET;
-            request      <= 1'b0;
+            if (!KEEP_LAST) begin
+                held    <= RESET;
+                request <= 1'b0;
+            end
             resend       <= 1'b0;
             dst_rst_seen <= 1'b0;
         end else begin

@@ -249,7 +249,7 @@ module host #(
             end
         end
 
-        cdc_bus #(.WIDTH($bits(branch_status_t)), .RESET(BRANCH_STATUS_RESET)) u_status (
+        cdc_bus #(.WIDTH($bits(branch_status_t)), .RESET(BRANCH_STATUS_RESET), .KEEP_LAST(1'b1)) u_status (
             .src_clk    (clk_dp),
             .src_rst    (rst_dp),
             .src_data   (word),
@@ -356,7 +356,7 @@ module host #(
         end
     end
 
-    cdc_bus #(.WIDTH($bits(combiner_status_t))) u_cmb_status (
+    cdc_bus #(.WIDTH($bits(combiner_status_t)), .KEEP_LAST(1'b1)) u_cmb_status (
         .src_clk    (clk_cmb),
         .src_rst    (rst_cmb),
         .src_data   (cmb_status),
@@ -389,7 +389,7 @@ module host #(
     end
 
     /* verilator lint_off PINCONNECTEMPTY */
-    cdc_bus #(.WIDTH(32)) u_tx_status (
+    cdc_bus #(.WIDTH(32), .KEEP_LAST(1'b1)) u_tx_status (
         .src_clk    (clk_tx),
         .src_rst    (rst_tx),
         .src_data   ({tx_fill_words, tx_frames}),
@@ -626,7 +626,14 @@ module host #(
     // The capture counts only wrap, so each register reads the count less a
     // base taken at the last read. The base moves to the value that was
     // fetched, and only once the host has clocked its first bit.
-    logic [15:0] eye_count [4][5];
+    //
+    // A count that steps back within one clk_host cycle (by up to half its
+    // range, so a wrap still counts forward) is taken as a capture that has
+    // cleared it and restarted from zero. The count then carries on from its
+    // last value by an offset, so the errors before the restart are kept.
+    logic [15:0] eye_input [4][5];
+    logic [15:0] eye_last [4][5];
+    logic [15:0] eye_offset [4][5];
     logic [15:0] eye_base [4][5];
     logic        eye_selected;
     logic [2:0]  eye_index;
@@ -635,24 +642,38 @@ module host #(
     logic [15:0] eye_fetched;
 
     for (genvar a = 0; a < 4; a++) begin : gen_eye
-        assign eye_count[a][0] = frame_errors[a];
+        assign eye_input[a][0] = frame_errors[a];
         for (genvar l = 0; l < 4; l++) begin : gen_lane
-            assign eye_count[a][l + 1] = lane_errors[a][l];
+            assign eye_input[a][l + 1] = lane_errors[a][l];
         end
+    end
+
+    always_ff @(posedge clk_host) begin
+        for (int a = 0; a < 4; a++)
+            for (int e = 0; e < 5; e++) begin
+                eye_last[a][e] <= eye_input[a][e];
+                if (rst_host)
+                    eye_offset[a][e] <= '0;
+                else if (eye_input[a][e] - eye_last[a][e] >= 16'h8000)
+                    eye_offset[a][e] <= eye_offset[a][e] + eye_last[a][e];
+            end
     end
 
     always_comb begin
         eye_index          = bus_address[2:0] - LANE_FRAME_ERRORS;
         eye_selected       = bus_address[6:5] == 2'd1 && bus_address[2:0] >= LANE_FRAME_ERRORS;
-        eye_selected_count = eye_selected ? eye_count[lane_adc][eye_index] : 16'd0;
+        eye_selected_count = eye_selected ? eye_input[lane_adc][eye_index] + eye_offset[lane_adc][eye_index]
+                                          : 16'd0;
         eye_selected_base  = eye_selected ? eye_base[lane_adc][eye_index] : 16'd0;
     end
 
+    // The bases follow the counts during a host reset, so the first read
+    // after it counts from its end
     always_ff @(posedge clk_host) begin
         if (rst_host) begin
             for (int a = 0; a < 4; a++)
                 for (int e = 0; e < 5; e++)
-                    eye_base[a][e] <= '0;
+                    eye_base[a][e] <= eye_input[a][e];
             eye_fetched <= '0;
         end else begin
             if (bus_fetch)
