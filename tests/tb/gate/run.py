@@ -14,7 +14,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 GATE = ROOT / "tests" / "tb" / "gate"
 
 SMOKE_SCENARIO = "clean_64qam"
-TAPS = ["clk_dp", "time_now", "smp_valid", "smp_disc", "smp_i", "smp_q", "rst_rx", "rst_host"]
+TAPS = ["clk_dp", "time_now", "smp_valid", "smp_disc", "smp_i", "smp_q", "rst_rx", "rst_host", "rst_dp",
+        "rst_datapath", "loss_event", "capture_loss", "cfg_guard64", "cfg_early", "cfg_enable", "cfg_gain"]
+UNIT_TAPS = ["s_valid", "s_time", "desc_push", "desc_time", "desc_track"]
 
 # Cell models, their testbenches, and planted faults that each testbench
 # must catch
@@ -109,15 +111,28 @@ def models(args):
 # Netlist smoke test
 # ----------------------------------------------------------------------------
 
-def missing_taps(netlist):
-    """Taps that the netlist's top module does not declare."""
-    text = netlist.read_text(errors="replace")
-    start = text.find("\nmodule top_netlist(")
+def module_body(text, header):
+    start = text.find(f"\nmodule {header}")
     if start < 0:
+        return None
+    return text[start:text.find("\nendmodule", start)]
+
+
+def missing_taps(netlist):
+    """Taps that the netlist's top module or timing units do not declare."""
+    text = netlist.read_text(errors="replace")
+    body = module_body(text, "top_netlist(")
+    if body is None:
         return ["module top_netlist"]
-    end = text.find("\nendmodule", start)
-    body = text[start:end]
-    return [tap for tap in TAPS if not re.search(rf"^\s*wire (\[\d+:0\] )?{tap};", body, re.M)]
+    missing = [tap for tap in TAPS if not re.search(rf"^\s*wire (\[\d+:0\] )?{tap};", body, re.M)]
+    for b in range(4):
+        unit = module_body(text, f"\\timing$top.gen_branch[{b}].datapath.unit (")
+        if unit is None or f"\\gen_branch[{b}].datapath  (" not in body:
+            missing.append(f"timing unit {b}")
+            continue
+        missing += [f"{tap} of timing unit {b}" for tap in UNIT_TAPS
+                    if not re.search(rf"^\s*wire (\[\d+:0\] )?{tap};", unit, re.M)]
+    return missing
 
 
 def smoke(args):

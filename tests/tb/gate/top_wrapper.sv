@@ -64,4 +64,64 @@ module top (
     wire  [3:0]       rst_rx    = netlist.rst_rx;
     wire              rst_host  = netlist.rst_host;
 
+    // ------------------------------------------------------------------------
+    // Settings, loss and window taps
+    // ------------------------------------------------------------------------
+
+    wire              rst_dp       = netlist.rst_dp;
+    wire  [3:0]       rst_datapath = netlist.rst_datapath;
+    wire  [3:0]       loss_event   = netlist.loss_event;
+    wire  [3:0]       capture_loss = netlist.capture_loss;
+    wire              cfg_guard64  = netlist.cfg_guard64;
+    wire  [2:0]       cfg_early    = netlist.cfg_early;
+    wire  [3:0]       cfg_enable   = netlist.cfg_enable;
+    logic [3:0][5:0]  cfg_gain;
+
+    assign cfg_gain = netlist.cfg_gain;
+
+    // The timing units sit below escaped instance names, which a generate
+    // index cannot form, so each is named once here and the testbench finds
+    // it under the same path as in the RTL
+    logic [3:0]       unit_s_valid;
+    logic [3:0][23:0] unit_s_time;
+    logic [3:0]       unit_desc_push;
+    logic [3:0][23:0] unit_desc_time;
+    logic [3:0]       unit_desc_track;
+
+    assign unit_s_valid[0]    = netlist.\gen_branch[0].datapath .unit.s_valid ;
+    assign unit_s_time[0]     = netlist.\gen_branch[0].datapath .unit.s_time ;
+    assign unit_desc_push[0]  = netlist.\gen_branch[0].datapath .unit.desc_push ;
+    assign unit_desc_time[0]  = netlist.\gen_branch[0].datapath .unit.desc_time ;
+    assign unit_desc_track[0] = netlist.\gen_branch[0].datapath .unit.desc_track ;
+
+    assign unit_s_valid[1]    = netlist.\gen_branch[1].datapath .unit.s_valid ;
+    assign unit_s_time[1]     = netlist.\gen_branch[1].datapath .unit.s_time ;
+    assign unit_desc_push[1]  = netlist.\gen_branch[1].datapath .unit.desc_push ;
+    assign unit_desc_time[1]  = netlist.\gen_branch[1].datapath .unit.desc_time ;
+    assign unit_desc_track[1] = netlist.\gen_branch[1].datapath .unit.desc_track ;
+
+    assign unit_s_valid[2]    = netlist.\gen_branch[2].datapath .unit.s_valid ;
+    assign unit_s_time[2]     = netlist.\gen_branch[2].datapath .unit.s_time ;
+    assign unit_desc_push[2]  = netlist.\gen_branch[2].datapath .unit.desc_push ;
+    assign unit_desc_time[2]  = netlist.\gen_branch[2].datapath .unit.desc_time ;
+    assign unit_desc_track[2] = netlist.\gen_branch[2].datapath .unit.desc_track ;
+
+    assign unit_s_valid[3]    = netlist.\gen_branch[3].datapath .unit.s_valid ;
+    assign unit_s_time[3]     = netlist.\gen_branch[3].datapath .unit.s_time ;
+    assign unit_desc_push[3]  = netlist.\gen_branch[3].datapath .unit.desc_push ;
+    assign unit_desc_time[3]  = netlist.\gen_branch[3].datapath .unit.desc_time ;
+    assign unit_desc_track[3] = netlist.\gen_branch[3].datapath .unit.desc_track ;
+
+    for (genvar b = 0; b < 4; b++) begin : gen_branch
+        if (1) begin : datapath
+            if (1) begin : unit
+                wire        s_valid    = unit_s_valid[b];
+                wire [23:0] s_time     = unit_s_time[b];
+                wire        desc_push  = unit_desc_push[b];
+                wire [23:0] desc_time  = unit_desc_time[b];
+                wire        desc_track = unit_desc_track[b];
+            end
+        end
+    end
+
 endmodule
