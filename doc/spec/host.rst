@@ -105,8 +105,9 @@ ref_pll_b_lock       1           in   -         PLL B lock
 A branch counts as tracking in STATUS bits 3:0 when its lock state reads 2.
 That value must match the lock state encoding of the timing unit. The
 parameter LANE_DELAY_RESET (140 bits) holds the tap reset values in the bit
-order of lane_delay. frame_errors and lane_errors must be cleared by
-rst_host only, because the registers are formed from them by difference.
+order of lane_delay. frame_errors and lane_errors are formed into
+registers by difference, so they should be cleared by rst_host only. A count
+that is cleared elsewhere is taken as restarted from zero (section 10.4).
 
 10.2 SPI Slave
 --------------
@@ -218,7 +219,11 @@ DELAY_FCO      LANE_DELAY_RESET, sent to the captures on lane_delay
 FRAME_ERRORS,  the input count less a base. The base takes the count that
 LANE_ERRORS    was fetched when the word is taken, so an error that lands
                between the fetch and the taken edge is read next time. The
-               bases are cleared by rst_host.
+               bases follow the counts while rst_host is asserted. A count
+               that steps back by 1 to 32,768 from one clk_host cycle to the
+               next is taken as restarted from zero, and an offset carries
+               it on from its last value, so the errors before the restart
+               are kept.
 SNAP_CONTROL   addresses 10 to 17 hex are read from snap_read_data and
 to SNAP_DATA   written through snap_write, and SNAP_DATA steps its own
                address with snap_taken
@@ -247,7 +252,10 @@ that fall within one word period (at most 0.21 µs) are counted once.
 The crossings of the register bus are listed in the following table. The
 words of ``cdc_bus`` are loaded again as soon as the previous word has
 landed, so every destination holds the current value without any update
-request. The latency counts from the register write or from the status
+request. H4 to H6 are built with KEEP_LAST, so a reset of their source
+domain leaves the held word and the request toggle alone and loads nothing
+while it lasts. A toggle reset with the source would carry the reset word
+across as a new one, and the counts would read zero during the reset. The latency counts from the register write or from the status
 change, in the worst phase, as a round trip of at most four cycles on each
 side and a transfer of four destination cycles.
 
@@ -284,8 +292,9 @@ Reset      Effect
 =========  ==================================================================
 rst_host   Registers return to their reset values, which then reach clk_dp,
            clk_cmb and clk_ref as a normal change. The SPI slave ignores the
-           transaction in progress and MISO is released. The eye-scan bases
-           and the loss counts are cleared.
+           transaction in progress and MISO is released. The loss counts
+           and the eye-scan offsets are cleared, and the eye-scan bases
+           take the capture counts.
 rst_dp     dp_guard64, dp_early, dp_enable, dp_gain and the AGC and I/Q
            settings show their reset values while it lasts, and the current
            settings within 0.17 µs after it. Status registers keep their
@@ -293,7 +302,8 @@ rst_dp     dp_guard64, dp_early, dp_enable, dp_gain and the AGC and I/Q
            cleared branch counts.
 rst_cmb    cmb_mod, cmb_guard64 and cmb_enable behave in the same way.
            SYMBOLS, SCALE, STATUS bits 7:4, DROPS, EMPTY_FRAMES and
-           OVERFLOWS read zero from the first word after it.
+           OVERFLOWS keep their last values while it lasts and read zero
+           from the first word after it.
 rst_tx     FRAMES and FILL_WORDS keep their last values while it lasts and
            read zero from the first word after it.
 =========  ==================================================================

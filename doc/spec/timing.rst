@@ -139,6 +139,17 @@ sample delay line. The filter gain of 1/16 holds the window within a sample
 of its place on the reference two-path channel, at the cost of a lag of
 16 times the drift per symbol (0.74 samples at 40 ppm).
 
+The filter takes every measured symbol, also one that fails the guard test,
+so a tracking branch that has lost its signal keeps slipping until its
+third bad symbol restarts it (section 4.3.7). With no signal at all the
+metric is equal over the span, the first sample wins, delta is -8 and the
+window slips one sample early every second symbol. SLIPS b counts these
+slips like any other. Every top-level scenario ends with idle codes after
+the camera stream, so each branch that is still tracking there counts them.
+In clean_64qam (commit 908fddb) every branch tracked five windows of idle
+codes and slipped early in the third and fifth, so SLIPS b reads 2 on a
+clean channel.
+
 4.3.5 Carrier frequency
 -----------------------
 

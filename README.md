@@ -95,16 +95,9 @@ Missed targets and listed misses:
 7. Planted fault F03 (estimator result deadline one sample later) is not
    caught, because the branch testbench never delivers a result exactly at
    the deadline. It is listed in tests/faults/known_misses.txt.
-8. Three unit testbench checks are listed misses. In the register map test
-   (capture_reset_count) a capture reset clears the capture's FCO error
-   count, and FRAME_ERRORS then reads 65,519 for 8 errors, because the host
-   takes the drop of the count for a wrap. In the same test
-   (cmb_reset_read) DROPS, EMPTY_FRAMES and OVERFLOWS read zero during a
-   combiner reset, where the interface document says that a read during
-   the reset returns the last value sent before it. In the snapshot testbench
+8. One unit testbench check is a listed miss. In the snapshot testbench
    (arm_in_dp_reset) an arm written while rst_dp lasts is lost, where
-   section 4.4.6 says that it is applied after the reset. They are listed
-   in tests/tb/host/registers_known_misses.txt and
+   section 4.4.6 says that it is applied after the reset. It is listed in
    tests/tb/snapshot/known_misses.txt.
 9. LUT use above the architecture's estimates, which are neither padded nor
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and

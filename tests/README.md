@@ -461,15 +461,20 @@ The checks are listed in the following table.
 The checks at the capture side take a capture reset as the drop of the
 capture's count to zero, because the host unit has no capture reset port.
 
-The test was run at commit 745522b by `python3 tests/tb/host/registers.py`,
+The test was first run at commit 745522b by `python3 tests/tb/host/registers.py`,
 which took 68 s and printed "29 passed, 0 failed, 2 known misses", and
 passed in `python3 tests/tb/run_units.py` at the same commit. Every check failed with its `--break`.
-The two misses are findings against the register bus. capture_reset_count
-read FFEF hex for 8 errors, because the host takes the drop of the
-capture's count at its reset for a wrap, so the next read returns 65,519.
+The two misses were findings against the register bus. capture_reset_count
+read FFEF hex for 8 errors, because the host took the drop of the
+capture's count at its reset for a wrap, so the next read returned 65,519.
 cmb_reset_read read 0000 for DROPS, EMPTY_FRAMES and OVERFLOWS while the
 combiner was in reset, where section 4 of the interface document says that
-a read during the reset returns the last value sent before it (9, 4 and 6).
+a read during the reset returns the last value sent before it (9, 4 and 6),
+because the status crossing passed its reset word across as a new word.
+Both were fixed in the host unit at commit 1bfcb9a (section 10 of the
+specification), and the test then printed "31 passed, 0 failed, 0 known
+misses" in 70 s. capture_reset_count and cmb_reset_read each failed again
+with its `--break`.
 
 The outcomes below are not checked, for the reasons given.
 
