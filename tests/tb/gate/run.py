@@ -15,7 +15,8 @@ GATE = ROOT / "tests" / "tb" / "gate"
 
 SMOKE_SCENARIO = "clean_64qam"
 TAPS = ["clk_dp", "time_now", "smp_valid", "smp_disc", "smp_i", "smp_q", "rst_rx", "rst_host", "rst_dp",
-        "rst_datapath", "loss_event", "capture_loss", "cfg_guard64", "cfg_early", "cfg_enable", "cfg_gain"]
+        "rst_datapath", "loss_event", "capture_loss", "cfg_guard64", "cfg_early", "cfg_enable", "cfg_gain",
+        "cfg_iq_freeze", "cfg_iq_zero"]
 UNIT_TAPS = ["s_valid", "s_time", "desc_push", "desc_time", "desc_track"]
 
 # Cell models, their testbenches, and planted faults that each testbench
@@ -135,7 +136,22 @@ def missing_taps(netlist):
     return missing
 
 
+def wrapper_gaps():
+    """Names that tb_top.sv reads below dut and top_wrapper.sv does not declare."""
+    bench = (ROOT / "tests" / "tb" / "top" / "tb_top.sv").read_text()
+    wrapper = (GATE / "top_wrapper.sv").read_text()
+    names = set(re.findall(r"\bdut\.(\w+)", bench)) - {"gen_branch"}
+    names |= set(re.findall(r"\bdut\.gen_branch\[b\]\.datapath\.unit\.(\w+)", bench))
+    return sorted(n for n in names
+                  if not re.search(rf"^\s*(wire|logic)\b[^;=]*\b{n}\s*[;=]", wrapper, re.M))
+
+
 def smoke(args):
+    gaps = wrapper_gaps()
+    if gaps:
+        print(f"FAIL wrapper: tb_top.sv reads {', '.join(gaps)}, which top_wrapper.sv lacks")
+        return 1
+
     build = pathlib.Path(args.build).resolve()
     work = build / "netlist"
     work.mkdir(parents=True, exist_ok=True)

@@ -75,6 +75,8 @@ module top (
     wire              cfg_guard64  = netlist.cfg_guard64;
     wire  [2:0]       cfg_early    = netlist.cfg_early;
     wire  [3:0]       cfg_enable   = netlist.cfg_enable;
+    wire  [3:0]       cfg_iq_freeze = netlist.cfg_iq_freeze;
+    wire  [3:0]       cfg_iq_zero   = netlist.cfg_iq_zero;
     logic [3:0][5:0]  cfg_gain;
 
     assign cfg_gain = netlist.cfg_gain;
