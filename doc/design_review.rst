@@ -210,4 +210,23 @@ R37  With no signal (a fade, a stopped camera  major     No update is made while
      rejection fell from about 48 dB to 26 to
      31 dB over the idle samples after the
      last symbol.
+R45  A combiner reset during a read of DROPS:  minor     The branch, combiner and            Host unit testbench, check
+     the status crossing resets its request              transmitter status crossings keep   cmb_reset_read (DROPS, EMPTY_FRAMES and
+     toggle with its source, so the reset                their held word and request toggle  OVERFLOWS read 9, 4 and 6 during the
+     word crosses as a new word and DROPS,               through a source reset (cdc_bus     reset, zero after it).
+     EMPTY_FRAMES and OVERFLOWS read 0000                KEEP_LAST), so nothing crosses
+     while it lasts, where the interface says            until the first word after it.
+     they keep their last values.
+R46  A capture that clears its error count     minor     A count that steps back within one  Host unit testbench, check
+     (25 to 0, then 3) makes FRAME_ERRORS                clk_host cycle is taken as          capture_reset_count (reads 8). A drop
+     read FFEF hex for 8 errors, because the             restarted from zero, and an offset  from 32,768 or more still reads as a
+     host takes the drop for a wrap.                     carries it on from its last value.  wrap. The capture keeps its counts
+                                                                                             through its own reset, so the case
+                                                                                             arises only at the host's port.
+R47  After the camera stream ends, every       minor     None. The filter takes every        The window dump of clean_64qam at commit
+     tracking branch counts window slips on              measured symbol, so a branch slips  908fddb (early slips in the third and
+     idle codes (SLIPS b reads 2 on a clean              on a lost signal until its third    fifth windows after the stream), and the
+     channel), because the metric is equal               bad symbol restarts it. Section     slips key, which asks the final SLIPS b
+     over the span and the first sample wins,            4.3.4 states it.                    to hold every slip between tracked
+     so the error filter reads -8.                                                           windows.
 ===  ========================================  ========  ==================================  ========================================
