@@ -129,7 +129,7 @@ pnr-run:
 figures:
 	$(PYTHON) scripts/model_figures.py --build $(BUILD)/figures
 
-release: ci seeds figures coverage gate
+release: ci seeds figures coverage gate icarus
 	@echo "release: full-size runs finished"
 
 clean:

@@ -23,6 +23,8 @@ The commands are listed below.
 | `python3 tests/tb/top/run.py NAME ...` | the named scenarios |
 | `python3 tests/tb/top/run.py --coverage --build build/tbcov` | the CI scenarios with line coverage, merged and summed per RTL folder |
 | `python3 tests/tb/top/run.py --simulator icarus --build build/tb_icarus NAME` | one scenario, four-state on Icarus |
+| `make icarus` | clean_64qam four-state on Icarus, the release's check for unknown values after reset |
+| `make gate` | synthesis, the cell model tests and clean_64qam on the synthesised netlist (runs/gate-smoke.md) |
 | `python3 tests/tb/top/run.py --model-link` | the checks alone, on the link that the bit-exact model sends for the captured streams |
 | `python3 tests/tb/top/run.py --allow-known` | the CI scenarios, with the known misses reported apart |
 | `make tb` | the CI scenarios, as CI runs them |
@@ -300,7 +302,8 @@ The checks below are not made, for the reasons given.
 |---|---|
 | spi_miso high impedance while CS_N is high, on Verilator | Verilator has two states, so the testbench sees only the level of a pull-up there. On Icarus the check asks for z and rejects any driven level. |
 | Register access in the first cycle after a register-driven reset | The reset ends in its own domain some cycles after the clearing SPI write lands, and the next SPI command takes 2 µs, so the first access is the traffic that crosses the domain's ports, not a register read. |
-| Smoke test on the synthesised netlist in CI | It runs (`python3 tests/tb/gate/run.py smoke`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step (`make gate`). |
+| Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds. |
+| Four-state run in CI | `make icarus` takes about 6 minutes on one core, so it is a release step. |
 | Forced resets on Icarus | Icarus cannot force a bit of a variable that a port drives, so reset_host and capture_reset_short run on Verilator only. |
 | qam256_guard64 in CI | The combiner demaps 256-QAM only when built with its 256-QAM option (the field update), so the scenario stays out of CI until the top level is built that way for it. |
 
