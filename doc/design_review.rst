@@ -210,13 +210,15 @@ R37  With no signal (a fade, a stopped camera  major     No update is made while
      rejection fell from about 48 dB to 26 to
      31 dB over the idle samples after the
      last symbol.
-R45  A combiner reset during a read of DROPS:  minor     The branch, combiner and            Host unit testbench, check
+R45  A combiner reset during a read of DROPS:  minor     The branch, combiner and            Host unit testbench, checks
      the status crossing resets its request              transmitter status crossings keep   cmb_reset_read (DROPS, EMPTY_FRAMES and
      toggle with its source, so the reset                their held word and request toggle  OVERFLOWS read 9, 4 and 6 during the
-     word crosses as a new word and DROPS,               through a source reset (cdc_bus     reset, zero after it).
-     EMPTY_FRAMES and OVERFLOWS read 0000                KEEP_LAST), so nothing crosses
-     while it lasts, where the interface says            until the first word after it.
-     they keep their last values.
+     word crosses as a new word and DROPS,               through a source reset (cdc_bus     reset, zero after it) and
+     EMPTY_FRAMES and OVERFLOWS read 0000                KEEP_LAST), so nothing crosses      branch_reset_read (RESTARTS 1 and SLIPS
+     while it lasts, where the interface says            until the first word after it. The  1 read 3 and 5 during the reset).
+     they keep their last values. A reset of             host takes each branch's reset and
+     one branch's datapath zeroed RESTARTS b             loads no word of a branch in
+     and SLIPS b in the same way.                        reset.
 R46  A capture that clears its error count     minor     A count that steps back within one  Host unit testbench, check
      (25 to 0, then 3) makes FRAME_ERRORS                clk_host cycle is taken as          capture_reset_count (reads 8). A drop
      read FFEF hex for 8 errors, because the             restarted from zero, and an offset  from 32,768 or more still reads as a

@@ -40,6 +40,7 @@ irq                  1           out  clk_host  an enabled IRQ_STATUS bit is set
                                                 (active high)
 clk_dp               1           in   -         96 MHz datapath clock
 rst_dp               1           in   clk_dp    whole datapath reset
+dp_branch_reset      4           in   clk_dp    reset of branch b's datapath
 dp_guard64           1           out  clk_dp    CONTROL bit 2
 dp_early             3           out  clk_dp    CONTROL bits 6:4
 dp_enable            4           out  clk_dp    CONTROL bits 11:8, bit b to branch b
@@ -254,7 +255,8 @@ words of ``cdc_bus`` are loaded again as soon as the previous word has
 landed, so every destination holds the current value without any update
 request. H4 to H6 are built with KEEP_LAST, so a reset of their source
 domain leaves the held word and the request toggle alone and loads nothing
-while it lasts. A toggle reset with the source would carry the reset word
+while it lasts. The word of branch b is not loaded either while
+dp_branch_reset b is asserted. A toggle reset with the source would carry the reset word
 across as a new one, and the counts would read zero during the reset. The latency counts from the register write or from the status
 change, in the worst phase, as a round trip of at most four cycles on each
 side and a transfer of four destination cycles.
@@ -300,6 +302,9 @@ rst_dp     dp_guard64, dp_early, dp_enable, dp_gain and the AGC and I/Q
            settings within 0.17 µs after it. Status registers keep their
            last values until the first word after it, which carries the
            cleared branch counts.
+branch b   The registers of branch b keep their last values while
+reset      dp_branch_reset b is asserted, and RESTARTS b and SLIPS b read
+           zero from the first word after it.
 rst_cmb    cmb_mod, cmb_guard64 and cmb_enable behave in the same way.
            SYMBOLS, SCALE, STATUS bits 7:4, DROPS, EMPTY_FRAMES and
            OVERFLOWS keep their last values while it lasts and read zero

@@ -24,6 +24,7 @@ module host #(
     // ------------------------------------------------------------------------
     input  logic                  clk_dp,
     input  logic                  rst_dp,
+    input  logic [3:0]            dp_branch_reset,
     output logic                  dp_guard64,
     output logic [2:0]            dp_early,
     output logic [3:0]            dp_enable,
@@ -239,8 +240,10 @@ module host #(
             word.lock_state = dp_lock_state[b];
         end
 
+        // A branch in reset loads no word, so its counts read their last
+        // values until the first word after the reset
         always_ff @(posedge clk_dp) begin
-            if (rst_dp || !busy) begin
+            if (rst_dp || (!busy && !dp_branch_reset[b])) begin
                 loss_pending  <= 1'b0;
                 alarm_pending <= 1'b0;
             end else begin
@@ -253,7 +256,7 @@ module host #(
             .src_clk    (clk_dp),
             .src_rst    (rst_dp),
             .src_data   (word),
-            .src_load   (1'b1),
+            .src_load   (!dp_branch_reset[b]),
             .src_busy   (busy),
             .dst_clk    (clk_host),
             .dst_rst    (rst_host),

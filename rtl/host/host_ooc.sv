@@ -33,7 +33,7 @@ module host_ooc (
     // configuration output is folded into one pin per domain, so all host
     // paths start and end at flip-flops as they would in the device
     localparam int HOST_CHAIN = 337;
-    localparam int DP_CHAIN   = 600;
+    localparam int DP_CHAIN   = 604;
     localparam int CMB_CHAIN  = 72;
 
     logic                  rst_host;
@@ -125,6 +125,7 @@ module host_ooc (
         .dp_iq_phase         (dp_chain[471:408]),
         .dp_dc_i             (dp_chain[535:472]),
         .dp_dc_q             (dp_chain[599:536]),
+        .dp_branch_reset     (dp_chain[603:600]),
         .clk_cmb             (clk_cmb),
         .rst_cmb             (rst_cmb),
         .cmb_mod             (cmb_mod),

@@ -495,6 +495,7 @@ module top (
         .dp_iq_phase         (iq_phase),
         .dp_dc_i             (dc_i),
         .dp_dc_q             (dc_q),
+        .dp_branch_reset     (rst_datapath),
         .clk_cmb             (clk_cmb),
         .rst_cmb             (rst_cmb),
         .cmb_mod             (cfg_mod),

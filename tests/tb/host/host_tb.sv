@@ -85,6 +85,7 @@ module host_tb;
     logic [3:0][15:0] dp_iq_phase      = '0;
     logic [3:0][15:0] dp_dc_i          = '0;
     logic [3:0][15:0] dp_dc_q          = '0;
+    logic [3:0]       dp_branch_reset  = '0;
 
     logic            cmb_tlr_valid = 1'b0;
     logic [3:0]      cmb_tlr_drop  = '0;

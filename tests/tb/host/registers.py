@@ -19,7 +19,7 @@ CHECKS = ("reset_values", "access_types", "early_limit", "config_outputs", "rese
           "unlisted", "burst", "snapshot_window", "irq_status_w1c", "irq_mask", "event_in_clear",
           "status", "carrier_split", "loss_count", "counts", "count_wrap", "rc_peak",
           "rc_peak_in_read", "rc_neighbour", "eye_rc", "capture_reset_count", "status_latency",
-          "eye_rc_in_read", "rc_burst", "cmb_reset_read", "first_cycle_dp", "first_cycle_cmb",
+          "eye_rc_in_read", "rc_burst", "cmb_reset_read", "branch_reset_read", "first_cycle_dp", "first_cycle_cmb",
           "first_cycle_tx", "host_reset_in_transaction", "first_cycle_host", "miso_released")
 
 

@@ -65,6 +65,7 @@ module registers_tb;
     logic [3:0][15:0]      dp_iq_phase      = '0;
     logic [3:0][15:0]      dp_dc_i          = '0;
     logic [3:0][15:0]      dp_dc_q          = '0;
+    logic [3:0]            dp_branch_reset  = '0;
 
     wire  [1:0]            cmb_mod;
     wire                   cmb_guard64;
@@ -900,6 +901,30 @@ module registers_tb;
         expect_word("OVERFLOWS after the reset", words[4], 16'd0);
         read_one(IRQ_STATUS, value);
         expect_word("IRQ_STATUS kept", value, written);
+        end_check();
+
+        // The counts of a branch in reset read their last values, and the
+        // cleared counts from the first word after the reset
+        begin_check("branch_reset_read");
+        dp_restart_count[1] = 16'd3;
+        dp_slip_count[1] = 16'd5;
+        settle();
+        @(negedge clk_dp) begin
+            dp_branch_reset[1] = 1'b1;
+            dp_restart_count[1] = 16'd0;
+            dp_slip_count[1] = 16'd0;
+        end
+        settle();
+        spi_read(branch_register(1, 1), 1);
+        expect_word("RESTARTS 1 during the reset", words[0], 16'd3);
+        spi_read(branch_register(1, 6), 1);
+        expect_word("SLIPS 1 during the reset", words[0], 16'd5);
+        @(negedge clk_dp) dp_branch_reset[1] = 1'b0;
+        settle();
+        spi_read(branch_register(1, 1), 1);
+        expect_word("RESTARTS 1 after the reset", words[0], 16'd0);
+        spi_read(branch_register(1, 6), 1);
+        expect_word("SLIPS 1 after the reset", words[0], 16'd0);
         end_check();
 
         // ---- first cycle after each reset ----

@@ -465,6 +465,7 @@ The checks are listed in the following table.
 | eye_rc_in_read | three new lane errors at 32 places in a read of LANE_ERRORS are returned by that read or the next, once |
 | rc_burst | a burst over FRAME_ERRORS and the four LANE_ERRORS of one ADC returns each count, and a second burst reads zeros |
 | cmb_reset_read | a read during a combiner reset returns the counts sent before it, the counts restart after it, and FRAMES and IRQ_STATUS keep their values |
+| branch_reset_read | RESTARTS 1 and SLIPS 1 read 3 and 5 while dp_branch_reset 1 is asserted and the branch's counts are zero, and 0 after it |
 | first_cycle_dp | a loss during rst_dp is not taken and one in the first cycle after it is, and the settings return |
 | first_cycle_cmb | a header during rst_cmb is not taken and one in the first cycle after it is, and the combiner counts restart |
 | first_cycle_tx | a sent frame during rst_tx is not counted and one in the first cycle after it is |
@@ -488,7 +489,13 @@ because the status crossing passed its reset word across as a new word.
 Both were fixed in the host unit at commit 1bfcb9a (section 10 of the
 specification), and the test then printed "31 passed, 0 failed, 0 known
 misses" in 70 s. capture_reset_count and cmb_reset_read each failed again
-with its `--break`.
+with its `--break`. The same reasoning showed that a reset of one branch's
+datapath zeroed RESTARTS b and SLIPS b while it lasted, because the host
+unit saw only the whole datapath reset. The unit now takes the reset of each
+branch (dp_branch_reset), and the check branch_reset_read was added. It
+failed with the word still loaded during the branch reset (RESTARTS 1 read
+0000 for 3) and with its `--break`, and the test then printed "32 passed,
+0 failed, 0 known misses".
 
 The outcomes below are not checked, for the reasons given.
 
