@@ -75,6 +75,21 @@ from the netlist's nets, and the forced resets are pointed at
 macros. run.py checks that every tap is declared in top_netlist before it
 builds.
 
+The settings, I/Q settings, loss and window dumps that the frame checker and
+the slips key need were added to tb_top.sv later. They read rst_dp,
+rst_datapath, loss_event, capture_loss, the cfg_* nets of top, and s_valid,
+s_time, desc_push, desc_time and desc_track of each timing unit
+(`dut.gen_branch[b].datapath.unit`). The netlist keeps the hierarchy
+(`synth_ecp5 -noflatten`), and every one of these nets kept its name in top
+or in the timing module. The timing units sit below escaped instance names
+(`\gen_branch[0].datapath `), which a generate index cannot form, so the
+wrapper names each of the four once and offers them again in a generate
+block with the RTL's path. The dumps of a netlist run therefore come from
+the synthesised nets themselves. Before it builds, the smoke test compares
+every name that tb_top.sv reads below dut with the wrapper's declarations,
+and checks that top_netlist and each timing module declare the nets the
+wrapper takes.
+
 ## 3. Runs
 
 The netlist was written from the synthesis of commit c23acf3 (`make synth`,
@@ -166,6 +181,43 @@ The smoke test takes 16.4 minutes on two cores, most of the twenty minutes
 that CI aims at for all its stages, so it is a release target (`make gate`)
 outside CI.
 
+### 3.1 Netlist of commit 908fddb
+
+By commit 908fddb the testbench no longer built against the netlist, because
+its new settings and window dumps read RTL hierarchy (for example
+`dut.gen_branch[b].datapath.unit.desc_push`) that the wrapper did not give.
+After the wrapper change of section 2, the design was synthesised at
+908fddb (`make synth`, 6 minutes, 60,352 LUT4) and the smoke test was run
+by `python3 tests/tb/gate/run.py smoke --netlist
+build/gate/netlist/top_netlist.v`. Verilator's front end accepted the
+netlist with the wrapper, and the build took 15 minutes. The scenario step
+of that run used a model that had moved on during the build (the I/Q
+correction landed in between), so its checker stopped at a missing
+iq0.txt. The same binary was therefore run through run.py's scenario step
+(`run.run_case`) in a checkout of 908fddb, which gave the following.
+
+```
+PASS clean_64qam frames 12, worst hard-decision error ratio 0.00e+00, latency 15.60 us, 465 s
+frames: 12 decoded, 12 matched the model, 12 model symbols
+Verilator: $finish at 571us; walltime 464.142 s; speed 1.232 us/s
+```
+
+Every dump of the netlist run is identical, byte for byte, to that of the RTL
+run of the same commit (`python3 tests/tb/top/run.py clean_64qam`), as
+compared below.
+
+| Dump | RTL, 908fddb | Netlist, 908fddb |
+|---|---|---|
+| link.txt | 82,014 words | identical |
+| registers.txt | 191 reads | identical |
+| capture0.txt to capture3.txt | 54,447, 54,447, 54,455, 54,455 samples | identical |
+| settings, windows, loss and epoch dumps | | identical |
+| Frame checker | PASS, 12 of 12 frames | PASS, 12 of 12 frames |
+
+The simulation is longer than in the first runs (571 µs against about 280
+µs of simulated time), because the final register dump now reads the whole
+map and writes every writable register back.
+
 ## 4. Failure on bad input
 
 The smoke test was given the bad inputs below.
@@ -174,6 +226,8 @@ The smoke test was given the bad inputs below.
 |---|---|
 | JSON missing (`--json build/gate/none.json`) | `FAIL netlist: ... is missing, run make synth first` |
 | smp_valid renamed in the netlist | `FAIL netlist: no smp_valid in top` |
+| s_time renamed in the timing module of branch 2 | `FAIL netlist: no s_time of timing unit 2 in top` |
+| cfg_iq_zero left out of top_wrapper.sv | `FAIL wrapper: tb_top.sv reads cfg_iq_zero, which top_wrapper.sv lacks` |
 | SIGNEDA of every MULT18X18D tied low in the netlist | not run, its build was stopped during C++ compilation to stay within two cores |
 
 ## 5. Not checked
