@@ -334,6 +334,15 @@ timing", commit 9257a00). The
 worst clk_host path ends in the slave's read word after the eye-scan
 subtraction.
 
+The eye-scan restart rule, the bases that follow the counts during
+rst_host and the branch reset hold add 640 flip-flops (the last count and
+the offset of each of the 20 counts) and about 1,300 LUT4. In the
+whole-design synthesis at commit a3a088a ``host`` takes 3,393 LUT4 and
+3,368 flip-flops, against 2,102 and 2,728 at commit 908fddb, with the
+capture counts still tied to zero in both. With ``clock_reset`` (309 LUT4)
+the two units take 3,702 LUT4 against the 2,500 budgeted. The out-of-context
+timing above was not repeated.
+
 10.7 Verification
 -----------------
 

@@ -110,7 +110,10 @@ Missed targets and listed misses:
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800
    (synthesis at f6d699c). The estimator's leave-one-out pilot replay costs
-   one EBR and about 1.3 us of latency.
+   one EBR and about 1.3 us of latency. The register bus and the clock and
+   reset control take 3,702 LUT4 against 2,500 (synthesis at a3a088a),
+   about 1,300 of them for the eye-scan restart rule and bases (section
+   10.6).
 10. The 256-QAM build of the combiner takes 5,496 LUT4, 4 below its budget
     of 5,500, so the field update has almost no room left in that unit.
 
@@ -167,6 +170,15 @@ Weaknesses found by reasoning or by the runs:
 22. The timing error filter rounds down, so a late window slip waits for a
     guard peak two samples late while an early slip needs one. At -100 ppm
     the first late slip came 13 to 16 symbols into track.
+23. The host takes an eye-scan count that steps back as restarted from
+    zero. A capture that cleared a count of 32,768 or more would still be
+    read as a wrap. The capture keeps its counts through its own reset, so
+    the rule is never used in the device as built.
+24. During a reset of a branch datapath, the whole datapath, the combiner
+    or the transmitter, every register that the domain feeds keeps its
+    last value, the lock state in BRANCH b and STATUS bits 3:0 included.
+    A branch in reset therefore reads as tracking until the first status
+    word after the reset.
 23. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
     I/Q imbalance on every branch, is missed on a clean channel at 12 dB
     back-off by 1.1 to 3.6 dB (runs/frontend-iq.md). The imbalance makes
