@@ -222,9 +222,9 @@ R45  A combiner reset during a read of DROPS:  minor     The branch, combiner an
 R46  A capture that clears its error count     minor     A count that steps back within one  Host unit testbench, check
      (25 to 0, then 3) makes FRAME_ERRORS                clk_host cycle is taken as          capture_reset_count (reads 8). A drop
      read FFEF hex for 8 errors, because the             restarted from zero, and an offset  from 32,768 or more still reads as a
-     host takes the drop for a wrap.                     carries it on from its last value.  wrap. The capture keeps its counts
-                                                                                             through its own reset, so the case
-                                                                                             arises only at the host's port.
+     host takes the drop for a wrap.                     carries it on from its last value.  wrap. A capture that keeps its counts
+                                                                                             through its own reset, as section 10.1
+                                                                                             asks, never brings the rule into use.
 R47  After the camera stream ends, every       minor     None. The filter takes every        The window dump of clean_64qam at commit
      tracking branch counts window slips on              measured symbol, so a branch slips  908fddb (early slips in the third and
      idle codes (SLIPS b reads 2 on a clean              on a lost signal until its third    fifth windows after the stream), and the

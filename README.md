@@ -172,8 +172,8 @@ Weaknesses found by reasoning or by the runs:
     the first late slip came 13 to 16 symbols into track.
 23. The host takes an eye-scan count that steps back as restarted from
     zero. A capture that cleared a count of 32,768 or more would still be
-    read as a wrap. The capture keeps its counts through its own reset, so
-    the rule is never used in the device as built.
+    read as a wrap. A capture that keeps its counts through its own reset,
+    as section 10.1 asks, never brings the rule into use.
 24. During a reset of a branch datapath, the whole datapath, the combiner
     or the transmitter, every register that the domain feeds keeps its
     last value, the lock state in BRANCH b and STATUS bits 3:0 included.
