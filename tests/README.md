@@ -23,6 +23,8 @@ The commands are listed below.
 | `python3 tests/tb/top/run.py NAME ...` | the named scenarios |
 | `python3 tests/tb/top/run.py --coverage --build build/tbcov` | the CI scenarios with line coverage, merged and summed per RTL folder |
 | `python3 tests/tb/top/run.py --simulator icarus --build build/tb_icarus NAME` | one scenario, four-state on Icarus |
+| `make icarus` | clean_64qam four-state on Icarus, the release's check for unknown values after reset |
+| `make gate` | synthesis, the cell model tests and clean_64qam on the synthesised netlist (runs/gate-smoke.md) |
 | `python3 tests/tb/top/run.py --model-link` | the checks alone, on the link that the bit-exact model sends for the captured streams |
 | `python3 tests/tb/top/run.py --allow-known` | the CI scenarios, with the known misses reported apart |
 | `make tb` | the CI scenarios, as CI runs them |
@@ -207,8 +209,9 @@ word.
 Each check of the testbench was seen to fail once. The loop-back self-test
 failed with the lanes' bit order changed, with the sign of the ppm offset
 flipped, with the link decoder's bit order reversed, with the SPI command
-sent least significant bit first and with a forced reset held for half its
-length. run.py failed on a missing source list, on a build error (an include
+sent least significant bit first, with a forced reset held for half its
+length, with the fixture's ID at the old value CF04 hex (spi) and with the
+host model's snapshot pointer held still in a SNAP_DATA burst (snapshot). run.py failed on a missing source list, on a build error (an include
 file not found), on a simulation cut by its time-out, on an unknown scenario
 and on a checker failure, and refused `--no-build` after a line was added
 to rtl/top/top.sv and when the digest was missing. The MISO check failed
@@ -300,7 +303,8 @@ The checks below are not made, for the reasons given.
 |---|---|
 | spi_miso high impedance while CS_N is high, on Verilator | Verilator has two states, so the testbench sees only the level of a pull-up there. On Icarus the check asks for z and rejects any driven level. |
 | Register access in the first cycle after a register-driven reset | The reset ends in its own domain some cycles after the clearing SPI write lands, and the next SPI command takes 2 µs, so the first access is the traffic that crosses the domain's ports, not a register read. |
-| Smoke test on the synthesised netlist in CI | It runs (`python3 tests/tb/gate/run.py smoke`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step (`make gate`). |
+| Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds. |
+| Four-state run in CI | `make icarus` takes about 6 minutes on one core, so it is a release step. |
 | Forced resets on Icarus | Icarus cannot force a bit of a variable that a port drives, so reset_host and capture_reset_short run on Verilator only. |
 | qam256_guard64 in CI | The combiner demaps 256-QAM only when built with its 256-QAM option (the field update), so the scenario stays out of CI until the top level is built that way for it. |
 
@@ -462,6 +466,7 @@ The checks are listed in the following table.
 | eye_rc_in_read | three new lane errors at 32 places in a read of LANE_ERRORS are returned by that read or the next, once |
 | rc_burst | a burst over FRAME_ERRORS and the four LANE_ERRORS of one ADC returns each count, and a second burst reads zeros |
 | cmb_reset_read | a read during a combiner reset returns the counts sent before it, the counts restart after it, and FRAMES and IRQ_STATUS keep their values |
+| branch_reset_read | RESTARTS 1 and SLIPS 1 read 3 and 5 while dp_branch_reset 1 is asserted and the branch's counts are zero, and 0 after it |
 | first_cycle_dp | a loss during rst_dp is not taken and one in the first cycle after it is, and the settings return |
 | first_cycle_cmb | a header during rst_cmb is not taken and one in the first cycle after it is, and the combiner counts restart |
 | first_cycle_tx | a sent frame during rst_tx is not counted and one in the first cycle after it is |
@@ -472,15 +477,26 @@ The checks are listed in the following table.
 The checks at the capture side take a capture reset as the drop of the
 capture's count to zero, because the host unit has no capture reset port.
 
-The test was run at commit 745522b by `python3 tests/tb/host/registers.py`,
+The test was first run at commit 745522b by `python3 tests/tb/host/registers.py`,
 which took 68 s and printed "29 passed, 0 failed, 2 known misses", and
 passed in `python3 tests/tb/run_units.py` at the same commit. Every check failed with its `--break`.
-The two misses are findings against the register bus. capture_reset_count
-read FFEF hex for 8 errors, because the host takes the drop of the
-capture's count at its reset for a wrap, so the next read returns 65,519.
+The two misses were findings against the register bus. capture_reset_count
+read FFEF hex for 8 errors, because the host took the drop of the
+capture's count at its reset for a wrap, so the next read returned 65,519.
 cmb_reset_read read 0000 for DROPS, EMPTY_FRAMES and OVERFLOWS while the
 combiner was in reset, where section 4 of the interface document says that
-a read during the reset returns the last value sent before it (9, 4 and 6).
+a read during the reset returns the last value sent before it (9, 4 and 6),
+because the status crossing passed its reset word across as a new word.
+Both were fixed in the host unit at commit 1bfcb9a (section 10 of the
+specification), and the test then printed "31 passed, 0 failed, 0 known
+misses" in 70 s. capture_reset_count and cmb_reset_read each failed again
+with its `--break`. The same reasoning showed that a reset of one branch's
+datapath zeroed RESTARTS b and SLIPS b while it lasted, because the host
+unit saw only the whole datapath reset. The unit now takes the reset of each
+branch (dp_branch_reset), and the check branch_reset_read was added. It
+failed with the word still loaded during the branch reset (RESTARTS 1 read
+0000 for 3) and with its `--break`, and the test then printed "32 passed,
+0 failed, 0 known misses".
 
 The outcomes below are not checked, for the reasons given.
 
