@@ -315,6 +315,45 @@ SNAP_DATA reads consecutive words of one branch's buffer. Word 0 of a sample
 holds the I code in bits 11:0 and the discontinuity flag in bit 15, and
 word 1 holds the Q code in bits 11:0.
 
+3.4 Eye scan
+^^^^^^^^^^^^
+
+The host finds the centre of every lane's eye by moving its DELAYF tap
+across the range and counting the words that break at each tap. A tap moved
+across a bit edge shifts that lane by one bit, so the branch must be out of
+the combiner while its taps are scanned. The scan of one ADC a runs as
+follows.
+
+1. Clear the branch enable bit of a in CONTROL.
+2. Write tap 0 into the tap register, wait at least 2 µs and read the count
+   register once, to discard the words broken by that first move.
+3. For each tap t from 0 to 127 in steps of s, write t, wait a dwell time of
+   at least 1 µs, and read the count register, whose value is the count of
+   tap t.
+4. Take the longest run of taps with a count of zero that has a tap with a
+   count above zero at each end. The centre is halfway between those two
+   taps, accurate to within one step s. Write it into the tap register.
+
+For FCO the tap register is DELAY_FCO a and the count register FRAME_ERRORS
+a. A move of FCO across a bit edge gives at least eight frame errors at the
+tap it reaches, after which the capture realigns on FCO, so the counts mark
+the edges while the taps in between count zero.
+
+For data lane l the ADC must send its test pattern on both channels (set up
+through the ADC's own interface), with the same 12-bit word in TEST_PATTERN
+and bit a of LANE_CHECK set. The tap register is DELAY_01 a or DELAY_23 a,
+whose other field keeps its value, and the count register LANE_ERRORS a l.
+A data lane counts errors at every tap outside its eye.
+
+Afterwards the host clears LANE_CHECK bit a, returns the ADC to conversions,
+resets the capture (RESET bit a) so that the words realign with every lane
+at its centre, and sets the branch enable bit again. The branch rejoins after
+acquisition. The procedure assumes that the lanes of one ADC are skewed by
+well under half a unit interval (35 taps) against each other, so that every
+centre lies in the same bit. A lane whose eye shows only one edge has its
+centre 35 taps from that edge, on the side that lies within 35 taps of the
+FCO centre.
+
 4. Concurrent requests
 ----------------------
 
@@ -347,4 +386,11 @@ a RESET bit and a host reset    the host reset clears the RESET register, so
                                 the domain leaves reset with the host
 start records of two branches   the order is free, because the branch set is
 in one cycle                    decided from timestamps alone
+a write of a DELAY register     the cell steps on from the tap it has reached
+while its lane is still moving  towards the newest value
+a capture reset and the eye     FRAME_ERRORS and LANE_ERRORS are not cleared,
+counts                          and the words broken by the reset and the
+                                search after it are counted
+a write of a DELAY register     the cell is held at its default tap until the
+during a capture reset          reset ends, then moves to the register value
 ==============================  ==============================================

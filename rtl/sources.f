@@ -4,6 +4,7 @@ rtl/common/cdc_bus.sv
 rtl/common/reset_sync.sv
 rtl/common/reset_pipe.sv
 rtl/common/async_fifo.sv
+rtl/capture/capture_pkg.sv
 rtl/capture/capture.sv
 -Irtl/frontend
 rtl/frontend/frontend.sv

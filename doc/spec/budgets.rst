@@ -90,8 +90,36 @@ Each external interface has a timing budget below. Assumed figures are
 marked, and they must be replaced by measured ones before a board release.
 
 The ADC input is a centred source-synchronous interface at 576 Mb/s (unit
-interval 1.736 ns), captured by IDDRX2F on the DCO's edge clock. Its budget
-for one side of the eye is given in the following table.
+interval 1.736 ns), captured by IDDRX2F on the DCO's edge clock. The DCO
+reaches the IDDRX2F through its input buffer, ECLKSYNCB and the edge clock
+tree, while each lane passes its input buffer and a DELAYF. The default tap
+of every DELAYF makes up the difference, so the DCO stays centred in the
+eye at the IDDRX2F. The figures behind the default taps are given in the
+following table.
+
+=============================================  =========  ====================
+Item                                           Value      Source
+=============================================  =========  ====================
+DELAYF tap                                     25 ps      assumed, no public
+                                                          figure found
+DCO pin to IDDRX2F clock, less lane pin to     1.000 ns   assumed, no public
+IDDRX2F data at tap 0                                     figure found
+ECLKBRIDGECS insertion (ADC 2 only)            0.250 ns   assumed, no public
+                                                          figure found
+Default tap, ADC 0, 1 and 3                    40         1.000 ns / 25 ps
+Default tap, ADC 2                             50         1.250 ns / 25 ps
+=============================================  =========  ====================
+
+Neither the ECP5 family data sheet's switching figures nor the device timing
+database that nextpnr uses gives the bridge's insertion delay or the edge
+clock tree's delay from a PCLK pin, so all three figures are assumed. The
+data sheet's figure for a centred X2 input applies to the vendor's own
+centred delay setting, whose tap count is not published. Half a unit
+interval is 34.7 taps, so an eye scan from tap 0 sees both edges of an eye
+whose centre lies between taps 35 and 92. Both defaults do.
+
+The budget for one side of the eye, with the default taps, is given in the
+following table.
 
 ============================================  =========  ====================
 Item                                          Value      Source
@@ -103,12 +131,19 @@ DCO jitter                                    0.050 ns   assumed ADC figure
 Device setup (and hold), generic DDRX2 input  0.320 ns   device figure for a
 with centred clock                                       centred X2 input at
                                                          400 MHz
-Margin                                        0.248 ns
+Tap resolution                                0.013 ns   half of 25 ps
+Margin                                        0.235 ns
 ============================================  =========  ====================
 
-The edge clock bridge in front of capture 2 (section 4.1.2) adds an insertion
-delay to that ADC's DCO which is not in this table. It must be absorbed by
-the DELAYF taps of its lanes, which are static today.
+The defaults keep this margin only while the real clock path lies within
+0.235 ns of the assumed one. A tap step 20 % off its nominal 25 ps moves
+the 40-tap default by 0.200 ns on its own. An eye scan on the board
+(interface section 3.4) measures both, and its centres replace the
+defaults. In simulation the ADC driver of the top-level testbench delays
+each DCO by the clock path of the table (1.000 ns, and 1.250 ns for ADC 2),
+because the primitive models have no clock-path delay. The figures are
+therefore checked only for consistency with the taps, not against the
+device.
 
 The output link is edge aligned: tx_clk changes with the data, and the
 decoder board is expected to delay it by a quarter period. The device keeps

@@ -17,8 +17,8 @@ Each ADC has its own capture unit, placed in the ADC's bank. The bit clock
 (DCO) drives an edge clock synchroniser (ECLKSYNCB) and a divide-by-2 clock
 divider (CLKDIVF), which give the 288 MHz edge clock ``clk_rx_edge`` and the
 144 MHz capture clock ``clk_rx``. The frame clock (FCO) and the four data
-lanes each pass a static input delay (DELAYF) into a 4:1 input gearbox
-(IDDRX2F). In clk_rx a fabric gearbox turns the 4-bit nibbles into 6-bit
+lanes each pass an input delay (DELAYF), whose tap the host sets, into a 4:1
+input gearbox (IDDRX2F). In clk_rx a fabric gearbox turns the 4-bit nibbles into 6-bit
 words, aligns them on the frame clock and assembles one sample (I and Q,
 formats 3.3) from every word. The samples cross to clk_dp through a
 Gray-pointer FIFO, which the clk_dp reader keeps half full. Samples leave as
@@ -29,27 +29,38 @@ the stream of formats 3.4, without the timestamp, which the branch adds.
 
 The ports of ``capture`` are listed in the following table.
 
-==============  =====  ===  =========  =====================================
-Port            Width  Dir  Clock      Function
-==============  =====  ===  =========  =====================================
-dco             1      in   -          ADC bit clock, 288 MHz (LVDS)
-fco             1      in   dco        ADC frame clock (LVDS)
-lane            4      in   dco        I lane 0, I lane 1, Q lane 0, Q lane
-                                       1 (LVDS)
-clk_ref         1      in   -          24 MHz reference
-eclk_stop       1      in   clk_ref    stops the edge clock
-div_reset       1      in   clk_ref    resets the clock divider
-rst_rx          1      in   clk_ref    capture reset, synchronised inside
-clk_rx          1      out  -          144 MHz capture clock
-clk_dp          1      in   -          96 MHz datapath clock
-rst_branch      1      in   clk_dp     reset of the FIFO read side
-smp_valid       1      out  clk_dp     one sample this cycle
-smp_disc        1      out  clk_dp     discontinuity flag
-smp_i, smp_q    12     out  clk_dp     raw ADC codes
-fill_level      10     out  clk_dp     FIFO fill level in samples
-fill_alarm      1      out  clk_dp     fill level outside the window
-loss            1      out  clk_dp     capture not delivering samples
-==============  =====  ===  =========  =====================================
+==============  ======  ===  =========  =====================================
+Port            Width   Dir  Clock      Function
+==============  ======  ===  =========  =====================================
+dco             1       in   -          ADC bit clock, 288 MHz (LVDS)
+fco             1       in   dco        ADC frame clock (LVDS)
+lane            4       in   dco        I lane 0, I lane 1, Q lane 0, Q lane
+                                        1 (LVDS)
+clk_ref         1       in   -          24 MHz reference
+eclk_stop       1       in   clk_ref    stops the edge clock
+div_reset       1       in   clk_ref    resets the clock divider
+rst_rx          1       in   clk_ref    capture reset, synchronised inside
+clk_rx          1       out  -          144 MHz capture clock
+clk_dp          1       in   -          96 MHz datapath clock
+rst_branch      1       in   clk_dp     reset of the FIFO read side
+smp_valid       1       out  clk_dp     one sample this cycle
+smp_disc        1       out  clk_dp     discontinuity flag
+smp_i, smp_q    12      out  clk_dp     raw ADC codes
+fill_level      10      out  clk_dp     FIFO fill level in samples
+fill_alarm      1       out  clk_dp     fill level outside the window
+loss            1       out  clk_dp     capture not delivering samples
+clk_host        1       in   -          48 MHz host clock
+rst_host        1       in   clk_host   host reset, source side of the tap
+                                        crossing
+lane_delay      5 x 7   in   clk_host   DELAYF taps of lanes 0 to 3, then
+                                        FCO
+test_pattern    12      in   clk_host   word of the ADC test pattern
+lane_check      1       in   clk_host   count lane errors against the
+                                        pattern
+frame_errors    16      out  clk_host   wrapping count of frame errors
+lane_errors     4 x 16  out  clk_host   wrapping count of lane errors per
+                                        lane
+==============  ======  ===  =========  =====================================
 
 The parameters are given in the following table.
 
@@ -57,12 +68,16 @@ The parameters are given in the following table.
 Parameter       Default  Meaning
 ==============  =======  ===================================================
 BRANCH          0        branch number, for names only
-DELAY_TAPS      0        static DELAYF tap on FCO and every lane
 FIFO_BITS       4        FIFO depth 2^FIFO_BITS (16 samples)
 ALARM_MARGIN    4        fill alarm beyond half depth plus or minus this
 STALL_CYCLES    6        clk_dp cycles without a write that make a loss
-EDGE_BRIDGE     0        drive the ECLKSYNCB through an ECLKBRIDGECS
+EDGE_BRIDGE     0        drive the ECLKSYNCB through an ECLKBRIDGECS, and
+                         add the bridge's taps to the default tap
 ==============  =======  ===================================================
+
+The default tap of every lane and of FCO is set in ``capture_pkg`` (40 taps,
+50 with EDGE_BRIDGE), as derived in section 12.3. The host registers reset
+to the same values.
 
 The writer puts two words into the FIFO in every three clk_rx cycles, so in
 normal running clk_dp sees the write pointer move at least every second
@@ -91,7 +106,7 @@ synchroniser makes nextpnr choose index 1 on the left side, so capture 2
 takes bank 2 index 0, capture 0 gets index 1 and capture 1 (bank 3) index 0.
 That order depends on the packer's cell order, and a change shows up as the
 same packing error in CI. The bridge adds insertion delay to the DCO of ADC
-2 only, which its DELAY_TAPS must absorb in the input timing budget.
+2 only, which the default taps of that capture absorb (section 12.3).
 
 4.1.3 Word Alignment
 ~~~~~~~~~~~~~~~~~~~~
@@ -124,7 +139,73 @@ ADC stream therefore lets up to seven misaligned samples through before the
 loss is raised, and the branch must discard the symbol in which ``loss``
 rises.
 
-4.1.4 Crossing FIFO
+4.1.4 Input Delay and Error Counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each DELAYF starts at its default tap (DEL_VALUE) and is stepped one tap at
+a time, through LOADN, MOVE and DIRECTION, to the tap in its host register.
+The five taps, TEST_PATTERN and the lane check bit cross from clk_host to
+clk_rx as one 48-bit word by toggle handshake. The word is sent again after
+every acknowledge, so a register write reaches the capture within about
+0.1 µs. The tap in force is counted in fabric and CFLAG is not used. LOADN is
+held low while the capture is in reset, which reloads every cell with its
+default and the count with it, so the two agree after any capture reset.
+After the reset the cells move to the register values again. A sequencer
+common to the five cells runs the four-cycle step of the following table
+for every cell whose tap differs from its target.
+
+=====  ==================================================================
+Cycle  Action
+=====  ==================================================================
+0      compare tap and target, set DIRECTION (1 to remove delay)
+1      raise MOVE where the tap differs
+2      hold MOVE
+3      lower MOVE, count the tap one up or down
+=====  ==================================================================
+
+One tap therefore takes 27.8 ns, and a move across the whole range of 127
+taps 3.5 µs. DIRECTION is settled a cycle before MOVE rises and held until it
+falls, which satisfies the cell whichever edge of MOVE it acts on.
+
+A tap move is not a loss and sets no discontinuity flag, because a move
+inside the eye changes no bit and would otherwise cost a reacquisition.
+A move across a bit edge shifts that lane by one bit. On FCO the frame
+words then break, count as frame errors, and after eight the aligner
+returns to search, which is a loss followed by a flagged sample (section
+4.1.6). Note that the words then realign on FCO, so the data lanes stay one
+bit off their word until FCO crosses the same edge back, and nothing but a
+lane check shows it. On a data lane the shift corrupts every sample of that
+lane and is seen only as lane errors while the lane check is on. The host
+therefore takes the branch out of the combiner before it moves taps by more
+than a few, and checks the lanes before it returns the branch (interface
+section 3.4).
+
+The counts are kept in clk_rx. The frame error count steps for every FCO
+word that the aligner judges and that is not 111000, which is every word in
+the aligned and drain states and every word after the three settle words in
+search. Counting in search means an FCO held at a bit edge, which never
+completes a lock, still counts. While the lane check is on and the aligner
+is aligned or draining, the count of lane l steps for every word of that
+lane that differs from its part of the test pattern, given in the following
+table.
+
+=====  ===========================  =======
+Lane   Pattern bits, first in time  Channel
+=====  ===========================  =======
+0      11, 9, 7, 5, 3, 1            I
+1      10, 8, 6, 4, 2, 0            I
+2      11, 9, 7, 5, 3, 1            Q
+3      10, 8, 6, 4, 2, 0            Q
+=====  ===========================  =======
+
+Each count is 16 bits, wraps, and steps at most once per clk_rx cycle. The
+counts carry no reset and start from zero at configuration, so a capture
+reset never disturbs the host's difference of two reads, although the words
+broken by the reset and the search after it are counted. Each count is
+Gray-coded in clk_rx, passes a two-flop synchroniser into clk_host and is
+converted back there, about 0.1 µs after its event.
+
+4.1.5 Crossing FIFO
 ~~~~~~~~~~~~~~~~~~~
 
 The FIFO holds 16 words of 25 bits (discontinuity flag, I, Q). Its depth is
@@ -146,7 +227,7 @@ pause that breaks the word alignment without a reset, because the writer
 needs up to eight words to notice. The fill alarm is asserted while the
 reader runs and the fill level is below 4 or above 12.
 
-4.1.5 Discontinuity and Loss
+4.1.6 Discontinuity and Loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The writer flags the first word written after a capture reset, a
@@ -175,7 +256,7 @@ the alarm and ends in an overflow, which is a branch loss, after which the
 FIFO starts again at half depth. Note that after a slow clock has drained
 the FIFO the phase-wander margin is one-sided until the next restart.
 
-4.1.6 Clock and Reset Controller
+4.1.7 Clock and Reset Controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clock_reset`` runs on clk_ref. It synchronises the board reset and both
@@ -225,7 +306,7 @@ The DCO is judged only after the restart, because clk_rx is still while the
 edge clock is stopped. The flops of the controller carry power-up values, so
 every reset is asserted from configuration until both PLLs lock.
 
-4.1.7 PLL Settings
+4.1.8 PLL Settings
 ~~~~~~~~~~~~~~~~~~
 
 Both PLLs are instantiated in ``top`` with feedback from CLKOP and every
@@ -246,7 +327,7 @@ Output divider  1 to 128        2, 4, 6, 12                 8
 Output (MHz)    3.125 to 400    288, 144, 96, 48            84
 ==============  ==============  ==========================  ===============
 
-4.1.8 Primitive Models
+4.1.9 Primitive Models
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The project's own behavioural models in ``rtl/sim`` stand in for the ECP5
@@ -274,8 +355,11 @@ CLKDIVF       DIV 2.0 and 4.0 only. RST holds the output low, the first
               rising edge follows the second input edge after release, and
               a rising ALIGNWD holds the output for one extra input cycle.
 DELAYF        Transport delay of 25 ps per tap (an assumed figure), 128
-              taps, reload by LOADN, one tap per MOVE rising edge, CFLAG at
-              the end of the range in the direction of travel.
+              taps, reload by LOADN, one tap per MOVE rising edge
+              (DIRECTION 0 adds delay), CFLAG at the end of the range in
+              the direction of travel. Every input edge is scheduled on its
+              own, so none is lost while another is in flight. A move takes
+              effect for edges that arrive after it, with no glitch.
 IDDRX2F       D is taken on both ECLK edges. At each SCLK rising edge the
               four bits taken before that instant leave on Q0 to Q3, Q0
               first in time. An ECLK edge at the same instant as the SCLK
@@ -285,8 +369,8 @@ ODDRX2F       D0 to D3 are latched at the SCLK rising edge and sent from the
               next ECLK rising edge, D0 first, one bit per ECLK edge.
 ============  ===============================================================
 
-4.1.9 Verification
-~~~~~~~~~~~~~~~~~~
+4.1.10 Verification
+~~~~~~~~~~~~~~~~~~~
 
 The unit testbenches run on Verilator 5.046 and Icarus 13 with
 ``tests/tb/capture/run.sh``, and every result below passed on both. The

@@ -13,7 +13,7 @@ import numpy as np
 from . import channel, plan, qam, tx
 
 SAMPLES_PER_US = channel.SAMPLE_RATE * 1e-6
-EVENT_KINDS    = ("dco_pause", "lane_error", "fade", "restart")
+EVENT_KINDS    = ("dco_pause", "lane_error", "fade", "restart", "test_pattern")
 RESET_DOMAINS  = ("capture0", "capture1", "capture2", "capture3",
                  "branch0", "branch1", "branch2", "branch3",
                  "datapath", "combiner", "transmitter", "host")
@@ -40,6 +40,8 @@ TOP_DEFAULTS = {
     "branches":     None,
     "resets":       [],
     "writes":       [],
+    "eye_scans":    [],
+    "test_pattern": 0,
     "expect":       {},
     "lead_samples": 0,
     "backoff_db":   channel.BACKOFF_DB,
@@ -62,6 +64,7 @@ BRANCH_DEFAULTS = {
 EVENT_KEYS = {"kind", "at_us", "length_ns"}
 RESET_KEYS = {"domain", "at_us", "length_ns"}
 WRITE_KEYS = {"at_us", "address", "data"}
+EYE_KEYS   = {"at_us", "adc", "lane", "step", "dwell_ns"}
 
 
 class ScenarioError(ValueError):
@@ -137,6 +140,13 @@ def check_scenario(raw):
         need_keys(write, WRITE_KEYS, "write")
         if not 0 <= write["address"] <= 0x7F or not 0 <= write["data"] <= 0xFFFF:
             raise ScenarioError("write address is 7 bits and data 16 bits")
+    for scan in case["eye_scans"]:
+        only_keys(scan, EYE_KEYS, "eye scan")
+        need_keys(scan, EYE_KEYS, "eye scan")
+        if not (0 <= scan["adc"] <= 3 and 0 <= scan["lane"] <= 4 and 1 <= scan["step"] <= 127):
+            raise ScenarioError("eye scan: adc 0 to 3, lane 0 to 4 (4 is FCO), step 1 to 127")
+    if not 0 <= case["test_pattern"] <= 0xFFF:
+        raise ScenarioError("test_pattern is a 12-bit code")
     if not isinstance(case["expect"], dict):
         raise ScenarioError("expect must be an object")
     return case
@@ -228,6 +238,8 @@ def expected(case, sent, starts, count):
         "events":   events,
         "resets":   sorted(case["resets"], key=lambda r: r["at_us"]),
         "writes":   sorted(case["writes"], key=lambda w: w["at_us"]),
+        "eye_scans": sorted(case["eye_scans"], key=lambda s: s["at_us"]),
+        "test_pattern": case["test_pattern"],
         "expect":   case["expect"],
     }
 

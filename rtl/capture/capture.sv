@@ -6,7 +6,6 @@
 /* verilator lint_off UNUSEDPARAM */
 module capture #(
     parameter int BRANCH       = 0,
-    parameter int DELAY_TAPS   = 0,
     parameter int FIFO_BITS    = 4,
     parameter int ALARM_MARGIN = 4,
     parameter int STALL_CYCLES = 6,
@@ -30,7 +29,15 @@ module capture #(
     output logic [11:0] smp_q,
     output logic [9:0]  fill_level,
     output logic        fill_alarm,
-    output logic        loss
+    output logic        loss,
+
+    input  logic             clk_host,
+    input  logic             rst_host,
+    input  logic [4:0][6:0]  lane_delay,
+    input  logic [11:0]      test_pattern,
+    input  logic             lane_check,
+    output logic [15:0]      frame_errors,
+    output logic [3:0][15:0] lane_errors
 );
 /* verilator lint_on UNUSEDPARAM */
 
@@ -91,6 +98,81 @@ module capture #(
     );
 
     // ------------------------------------------------------------------------
+    // Tap settings from the host
+    // ------------------------------------------------------------------------
+
+    localparam logic [6:0]  TAP_DEFAULT   = capture_pkg::tap_default(EDGE_BRIDGE);
+    localparam logic [47:0] CONTROL_RESET = {13'd0, {5{TAP_DEFAULT}}};
+
+    logic [4:0][6:0] lane_delay_rx;
+    logic [11:0]     test_pattern_rx;
+    logic            lane_check_rx;
+
+    // The word is sent again after every acknowledge, so a capture reset
+    // picks up the host's taps as soon as it ends.
+    /* verilator lint_off PINCONNECTEMPTY */
+    cdc_bus #(
+        .WIDTH (48),
+        .RESET (CONTROL_RESET)
+    ) control_cross (
+        .src_clk    (clk_host),
+        .src_rst    (rst_host),
+        .src_data   ({lane_check, test_pattern, lane_delay}),
+        .src_load   (1'b1),
+        .src_busy   (),
+        .dst_clk    (clk_rx),
+        .dst_rst    (rst_capture),
+        .dst_data   ({lane_check_rx, test_pattern_rx, lane_delay_rx}),
+        .dst_update ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------------
+    // Tap stepping
+    // ------------------------------------------------------------------------
+
+    // Index 0 is the frame clock, 1 to 4 the data lanes, as in gen_lane
+    logic [4:0][6:0] tap_target;
+    logic [4:0][6:0] tap_now;
+    logic [4:0]      tap_pending;
+    logic [4:0]      tap_down;
+    logic [4:0]      tap_move;
+    logic [1:0]      tap_phase;
+
+    assign tap_target = {lane_delay_rx[3:0], lane_delay_rx[4]};
+
+    // LOADN holds every DELAYF at its default during reset, so tap_now
+    // starts from the cell's own value. One step takes four cycles, with
+    // DIRECTION settled a cycle before MOVE rises and held until it falls.
+    always_ff @(posedge clk_rx) begin
+        if (rst_capture) begin
+            tap_phase   <= '0;
+            tap_pending <= '0;
+            tap_down    <= '0;
+            tap_move    <= '0;
+            tap_now     <= {5{TAP_DEFAULT}};
+        end else begin
+            tap_phase <= tap_phase + 2'd1;
+            for (int index = 0; index < 5; index++) begin
+                case (tap_phase)
+                    2'd0: begin
+                        tap_pending[index] <= (tap_target[index] != tap_now[index]);
+                        tap_down[index]    <= (tap_target[index] < tap_now[index]);
+                    end
+                    2'd1: tap_move[index] <= tap_pending[index];
+                    2'd3: begin
+                        tap_move[index] <= 1'b0;
+                        if (tap_move[index])
+                            tap_now[index] <= tap_down[index] ? tap_now[index] - 7'd1
+                                                              : tap_now[index] + 7'd1;
+                    end
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Input delay, 4:1 gearing and 4-bit to 6-bit gearbox
     // ------------------------------------------------------------------------
 
@@ -134,12 +216,12 @@ module capture #(
 
         DELAYF #(
             .DEL_MODE  ("USER_DEFINED"),
-            .DEL_VALUE (DELAY_TAPS)
+            .DEL_VALUE (int'(TAP_DEFAULT))
         ) delay (
             .A         (pins[index]),
-            .LOADN     (1'b1),
-            .MOVE      (1'b0),
-            .DIRECTION (1'b0),
+            .LOADN     (!rst_capture),
+            .MOVE      (tap_move[index]),
+            .DIRECTION (tap_down[index]),
             .Z         (delayed),
             /* verilator lint_off PINCONNECTEMPTY */
             .CFLAG     ()
@@ -262,6 +344,72 @@ module capture #(
                 default: align_state <= SEARCH;
             endcase
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame and lane error counts
+    // ------------------------------------------------------------------------
+
+    // Lane 0 carries the odd bits of the pattern and lane 1 the even bits,
+    // and the Q lanes repeat them
+    logic [1:0][5:0] pattern_word;
+
+    always_comb
+        for (int bit_index = 0; bit_index < 6; bit_index++) begin
+            pattern_word[0][bit_index] = test_pattern_rx[2 * bit_index + 1];
+            pattern_word[1][bit_index] = test_pattern_rx[2 * bit_index];
+        end
+
+    // The settle words after a slip are not judged, and lane words count
+    // only while the word boundary is known
+    logic       frame_judged;
+    logic       lane_judged;
+    logic [4:0] error_event;
+
+    assign frame_judged = word_valid && !(align_state == SEARCH && settle != 0);
+    assign lane_judged  = word_valid && lane_check_rx && align_state != SEARCH;
+
+    always_ff @(posedge clk_rx) begin
+        error_event[0] <= frame_judged && !frame_good;
+        for (int index = 1; index < 5; index++)
+            error_event[index] <= lane_judged &&
+                                  word[index] != pattern_word[(index - 1) % 2];
+    end
+
+    // The counts carry no reset, so a capture reset never disturbs the
+    // host's difference of two reads. They start from zero at configuration.
+    /* verilator lint_off PROCASSINIT */
+    logic [4:0][15:0] error_count = '0;
+    logic [4:0][15:0] error_gray  = '0;
+
+    always_ff @(posedge clk_rx)
+        for (int index = 0; index < 5; index++) begin
+            if (error_event[index])
+                error_count[index] <= error_count[index] + 16'd1;
+            error_gray[index] <= error_count[index] ^ (error_count[index] >> 1);
+        end
+    /* verilator lint_on PROCASSINIT */
+
+    logic [4:0][15:0] error_gray_host;
+
+    cdc_sync #(.WIDTH(80)) error_sync (
+        .clk (clk_host),
+        .d   (error_gray),
+        .q   (error_gray_host)
+    );
+
+    function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
+        logic [15:0] binary;
+        binary[15] = gray[15];
+        for (int bit_index = 14; bit_index >= 0; bit_index--)
+            binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+        return binary;
+    endfunction
+
+    always_ff @(posedge clk_host) begin
+        frame_errors <= gray_to_binary(error_gray_host[0]);
+        for (int index = 0; index < 4; index++)
+            lane_errors[index] <= gray_to_binary(error_gray_host[index + 1]);
     end
 
     // ------------------------------------------------------------------------

@@ -44,7 +44,21 @@ module DELAYF #(
 
     assign CFLAG = (DIRECTION == 1'b0) ? (taps == LAST_TAP) : (taps == 0);
 
+    // Every edge of A travels on its own, so an edge is never lost while an
+    // earlier one is in flight. Verilator suspends the process for the delay
+    // of an intra-assignment delay, which above 69 taps dropped edges at
+    // 576 Mb/s.
+    task automatic launch(input logic level, input realtime wait_time);
+        fork
+            begin
+                #(wait_time) Z = level;
+            end
+        join_none
+    endtask
+
+    initial Z = A;
+
     always @(A)
-        Z <= #(taps * TAP) A;
+        launch(A, taps * TAP);
 
 endmodule

@@ -236,7 +236,7 @@ module top (
     for (genvar index = 0; index < 4; index++) begin : gen_branch
         capture #(
             .BRANCH      (index),
-            .EDGE_BRIDGE (index == 2)
+            .EDGE_BRIDGE (index == capture_pkg::BRIDGE_ADC)
         ) capture (
             .dco        (adc_dco[index]),
             .fco        (adc_fco[index]),
@@ -254,7 +254,16 @@ module top (
             .smp_q      (smp_q[index]),
             .fill_level (fill_level[index]),
             .fill_alarm (fill_alarm[index]),
-            .loss       (capture_loss[index])
+            .loss       (capture_loss[index]),
+            .clk_host     (clk_host),
+            .rst_host     (rst_host),
+            .lane_delay   ({5{capture_pkg::tap_default(index == capture_pkg::BRIDGE_ADC)}}),
+            .test_pattern (12'd0),
+            .lane_check   (1'b0),
+            /* verilator lint_off PINCONNECTEMPTY */
+            .frame_errors (),
+            .lane_errors  ()
+            /* verilator lint_on PINCONNECTEMPTY */
         );
 
         branch #(

@@ -24,7 +24,11 @@ module adc_driver #(
     real   pause_end   [MAX_WINDOWS];
     real   error_start [MAX_WINDOWS];
     real   error_end   [MAX_WINDOWS];
-    int    pauses, lane_errors;
+    real   pattern_start [MAX_WINDOWS];
+    real   pattern_end   [MAX_WINDOWS];
+    logic [11:0] pattern_code [MAX_WINDOWS];
+    real   clock_path_ps;
+    int    pauses, lane_errors, patterns;
     int    errors;
     longint emitted;
 
@@ -64,6 +68,14 @@ module adc_driver #(
                 error_end[lane_errors]   = value[1] + value[2];
                 lane_errors++;
             end
+            else if (key == "clock_path" && int'(value[0]) == BRANCH)
+                clock_path_ps = value[1];
+            else if (key == "pattern" && int'(value[0]) == BRANCH && patterns < MAX_WINDOWS) begin
+                pattern_start[patterns] = value[1];
+                pattern_end[patterns]   = value[1] + value[2];
+                pattern_code[patterns]  = 12'(int'(value[3]));
+                patterns++;
+            end
         end
         $fclose(fd);
     endtask
@@ -94,9 +106,37 @@ module adc_driver #(
         return 1'b0;
     endfunction
 
+    // The ADC's own test pattern replaces its conversions inside a window
+    function automatic bit in_pattern(input real t, output logic [11:0] code);
+        for (int k = 0; k < patterns; k++)
+            if (t >= pattern_start[k] && t < pattern_end[k]) begin
+                code = pattern_code[k];
+                return 1'b1;
+            end
+        code = '0;
+        return 1'b0;
+    endfunction
+
     task automatic wait_until(input real t);
         if (t > $realtime) #(t - $realtime);
     endtask
+
+    // The primitive models have no clock insertion delay, so the DCO
+    // carries the clock path that the default taps match. Each edge is
+    // launched on its own, because Verilator suspends a process for an
+    // intra-assignment delay.
+    logic dco_pin;
+
+    task automatic launch_dco(input logic level, input real delay);
+        fork
+            begin
+                #(delay) dco = level;
+            end
+        join_none
+    endtask
+
+    always @(dco_pin)
+        launch_dco(dco_pin, clock_path_ps);
 
     // ------------------------------------------------------------------------
     // Sample stream
@@ -111,14 +151,18 @@ module adc_driver #(
         longint lead_samples, sample, index;
         real    start;
         bit     have_stimulus, stimulus_sample, paused, corrupt;
+        logic [11:0] code_pattern;
 
         dco = 1'b0;
+        dco_pin = 1'b0;
         fco = 1'b0;
         lane = '0;
         errors = 0;
         emitted = 0;
         pauses = 0;
         lane_errors = 0;
+        patterns = 0;
+        clock_path_ps = 0.0;
         ppm = 0.0;
         phase_ps = 0.0;
         wander_ps = 0.0;
@@ -170,6 +214,10 @@ module adc_driver #(
             start   = edge_time(real'(sample * 6));
             paused  = in_pause(start);
             corrupt = in_lane_error(start);
+            if (in_pattern(start, code_pattern)) begin
+                code_i = code_pattern;
+                code_q = code_pattern;
+            end
 
             // Six bits per sample
             for (int j = 0; j < 6; j++) begin
@@ -182,7 +230,7 @@ module adc_driver #(
                     fco     = (j < 3) ^ corrupt;
                 end
                 wait_until(edge_time(real'(sample * 6 + longint'(j)) + 0.5));
-                if (!paused) dco = (j % 2 == 0);
+                if (!paused) dco_pin = (j % 2 == 0);
             end
 
             // A paused sample never left the pins, so it gets no time

@@ -80,6 +80,23 @@ def read_registers(path):
     return reads
 
 
+def read_eye(path, adc, lane):
+    """Scanned (tap, count) pairs and the centre that the host wrote."""
+    points, centre = [], None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) == 5 and fields[0] == "SCAN":
+                if (int(fields[1]), int(fields[2])) == (adc, lane):
+                    points.append((int(fields[3]), int(fields[4])))
+            elif len(fields) == 4 and fields[0] == "CENTRE":
+                if (int(fields[1]), int(fields[2])) == (adc, lane):
+                    centre = int(fields[3])
+            else:
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
+    return points, centre
+
+
 def last_read(reads, address):
     values = [value for _, where, value in reads if where == address]
     return values[-1] if values else None
@@ -320,6 +337,27 @@ def check(expected, run_dir, lead_ps, link_path):
                 problems.append(f"ALARM {alarm:04x} lacks bits {expect['alarm_set']:04x}")
             if alarm & expect.get("alarm_clear", 0):
                 problems.append(f"ALARM {alarm:04x} has bits of {expect['alarm_clear']:04x} set")
+
+    # Eye scans: a bounded eye, its centre in range and written back
+    for scan in expect.get("eye", []):
+        adc, lane = scan["adc"], scan["lane"]
+        points, centre = read_eye(f"{run_dir}/eye.txt", adc, lane)
+        if not points:
+            problems.append(f"no eye scan of ADC {adc} lane {lane}")
+            continue
+        if not any(count for _, count in points):
+            problems.append(f"eye scan of ADC {adc} lane {lane} found no error at any tap")
+        low, high = scan["centre"]
+        if centre is None or not low <= centre <= high:
+            problems.append(f"eye centre of ADC {adc} lane {lane} is {centre}, expected {low} to {high}")
+            continue
+        address = 0x20 + 8 * adc + (2 if lane == 4 else lane // 2)
+        field = 0 if lane == 4 else 8 * (lane % 2)
+        kept = last_read(reads, address)
+        if kept is None or (kept >> field) & 0x7F != centre:
+            problems.append(f"tap register {address:02x} does not hold the eye centre {centre}")
+        edges = [tap for tap, count in points if count]
+        notes.append(f"eye ADC {adc} lane {lane} errors at taps {edges}, centre {centre}")
 
     if expect.get("report_fill"):
         fill = [last_read(reads, 0x10 + b) for b in range(4)]

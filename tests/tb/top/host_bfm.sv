@@ -29,6 +29,7 @@ module host_bfm (
     localparam int    OP_RESET       = 1;
     localparam int    OP_FORCE       = 2;
     localparam int    OP_FINAL       = 3;
+    localparam int    OP_EYE         = 4;
 
     int     errors;
     int     registers_fd;
@@ -172,6 +173,8 @@ module host_bfm (
     real   op_time [MAX_OPS];
     real   op_a    [MAX_OPS];
     real   op_b    [MAX_OPS];
+    real   op_c    [MAX_OPS];
+    real   op_d    [MAX_OPS];
     int    ops;
 
     real         boot_ps;
@@ -203,17 +206,19 @@ module host_bfm (
             if (key == "boot") boot_ps = value[0];
             else if (key == "control") config_control = 16'(int'(value[0]));
             else if (key == "gain" && value[0] >= 0.0 && value[0] < 4.0) config_gain[int'(value[0])] = 16'(int'(value[1]));
-            else if (key == "write" || key == "reset" || key == "force" || key == "final") begin
+            else if (key == "write" || key == "reset" || key == "force" || key == "final" || key == "eye") begin
                 if (ops == MAX_OPS) begin
                     $display("TB ERROR host: more than %0d operations", MAX_OPS);
                     errors++;
                     break;
                 end
                 op_code[ops] = key == "write" ? OP_WRITE : key == "reset" ? OP_RESET
-                             : key == "force" ? OP_FORCE : OP_FINAL;
+                             : key == "force" ? OP_FORCE : key == "eye" ? OP_EYE : OP_FINAL;
                 op_time[ops] = value[0];
                 op_a[ops]    = value[1];
                 op_b[ops]    = value[2];
+                op_c[ops]    = value[3];
+                op_d[ops]    = value[4];
                 ops++;
             end
         end
@@ -222,6 +227,79 @@ module host_bfm (
 
     task automatic wait_until(input real t);
         if (t > $realtime) #(t - $realtime);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Eye scan
+    // ------------------------------------------------------------------------
+
+    localparam [6:0] ADDR_LANE_BLOCK = 7'h20;
+    localparam int   TAP_COUNT       = 128;
+    localparam real  SETTLE_PS       = 2.0e6;
+
+    int eye_fd;
+
+    // Lane 4 is the frame clock. Each tap is written, held for the dwell,
+    // and its count read, so a move across a bit edge counts at the tap it
+    // reaches. The centre is the middle of the two error taps that bound the
+    // longest error-free run.
+    task automatic eye_scan(input int adc, input int lane, input int step, input real dwell_ps);
+        logic [6:0]  tap_address, count_address;
+        int          field;
+        logic [15:0] kept;
+        int          taps [TAP_COUNT];
+        int          counts [TAP_COUNT];
+        int          points, best_first, best_last, run_first, centre;
+
+        tap_address   = ADDR_LANE_BLOCK + 7'(8 * adc) + (lane == 4 ? 7'd2 : 7'(lane / 2));
+        count_address = ADDR_LANE_BLOCK + 7'(8 * adc) + (lane == 4 ? 7'd3 : 7'(4 + lane));
+        field         = (lane == 4) ? 0 : 8 * (lane % 2);
+
+        spi_read(tap_address, 1);
+        kept = read_words[0] & ~(16'h007F << field);
+
+        write_one(tap_address, kept);
+        #(dwell_ps > SETTLE_PS ? dwell_ps : SETTLE_PS);
+        spi_read(count_address, 1);
+
+        points = 0;
+        for (int tap = 0; tap < TAP_COUNT; tap += step) begin
+            write_one(tap_address, kept | (16'(tap) << field));
+            #(dwell_ps);
+            spi_read(count_address, 1);
+            taps[points]   = tap;
+            counts[points] = int'(read_words[0]);
+            if (eye_fd != 0)
+                $fwrite(eye_fd, "SCAN %0d %0d %0d %0d\n", adc, lane, tap, counts[points]);
+            points++;
+        end
+
+        best_first = -1;
+        best_last  = -1;
+        run_first  = -1;
+        for (int k = 1; k < points; k++) begin
+            if (counts[k] == 0 && counts[k - 1] != 0)
+                run_first = k;
+            if (counts[k] != 0 && counts[k - 1] == 0 && run_first > 0 &&
+                (best_first < 0 || k - 1 - run_first > best_last - best_first)) begin
+                best_first = run_first;
+                best_last  = k - 1;
+            end
+        end
+
+        if (best_first < 0) begin
+            $display("TB ERROR eye: ADC %0d lane %0d shows no bounded eye", adc, lane);
+            errors++;
+            centre = -1;
+        end else
+            centre = (taps[best_first - 1] + taps[best_last + 1]) / 2;
+
+        if (eye_fd != 0)
+            $fwrite(eye_fd, "CENTRE %0d %0d %0d\n", adc, lane, centre);
+        if (centre >= 0) begin
+            write_one(tap_address, kept | (16'(centre) << field));
+            spi_read(tap_address, 1);
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -246,6 +324,7 @@ module host_bfm (
         if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
         if (!$value$plusargs("cfg=%s", config_path)) config_path = "tb.cfg";
         registers_fd = $fopen($sformatf("%s/registers.txt", out_dir), "w");
+        eye_fd = $fopen($sformatf("%s/eye.txt", out_dir), "w");
         if (registers_fd == 0) begin
             $display("TB ERROR host: cannot write %s/registers.txt", out_dir);
             errors++;
@@ -298,6 +377,8 @@ module host_bfm (
                     if (int'(op_a[n]) >= 4) apply_config();
                 end
 
+                OP_EYE: eye_scan(int'(op_a[n]), int'(op_b[n]), int'(op_c[n]), op_d[n]);
+
                 OP_FINAL: begin
                     spi_read(7'h00, 7);
                     if (read_words[0] !== ID_VALUE) begin
@@ -330,6 +411,7 @@ module host_bfm (
 
     final begin
         if (registers_fd != 0) $fclose(registers_fd);
+        if (eye_fd != 0) $fclose(eye_fd);
     end
 
 endmodule

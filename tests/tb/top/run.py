@@ -36,6 +36,11 @@ KNOWN_MISSES = TB / "known_misses.txt"
 # An SPI write takes 24 SCLK periods, so a shorter reset has to be forced
 SHORTEST_REGISTER_RESET_NS = 2500
 
+# DCO clock path that the default DELAYF taps match (input timing budget)
+CLOCK_PATH_PS = 1000.0
+BRIDGE_PS = 250.0
+BRIDGE_ADC = 2
+
 
 # ----------------------------------------------------------------------------
 # Build
@@ -158,6 +163,8 @@ def write_config(expected, path, forced_resets=True):
     for b, adc in enumerate(expected["adc"]):
         lines.append(f"adc {b} {adc['adc_ppm']} {adc['phase_ps']} {adc['wander_ps']} "
                      f"{adc['wander_period_us'] * 1e6}")
+        clock_path = CLOCK_PATH_PS + (BRIDGE_PS if b == BRIDGE_ADC else 0.0)
+        lines.append(f"clock_path {b} {clock_path} 0 0 0")
 
     for event in expected["events"]:
         at_ps = lead_ps + event["at_us"] * 1e6
@@ -166,11 +173,17 @@ def write_config(expected, path, forced_resets=True):
             lines.append(f"pause {event['branch']} {at_ps:.3f} {length_ps:.3f} 0 0")
         elif event["kind"] == "lane_error":
             lines.append(f"lane_error {event['branch']} {at_ps:.3f} {length_ps:.3f} 0 0")
+        elif event["kind"] == "test_pattern":
+            lines.append(f"pattern {event['branch']} {at_ps:.3f} {length_ps:.3f} "
+                         f"{expected['test_pattern']} 0")
 
     operations = []
     for write in expected["writes"]:
         operations.append((lead_ps + write["at_us"] * 1e6,
                            f"write {{:.3f}} {write['address']} {write['data']} 0 0"))
+    for scan in expected.get("eye_scans", []):
+        operations.append((lead_ps + scan["at_us"] * 1e6,
+                           f"eye {{:.3f}} {scan['adc']} {scan['lane']} {scan['step']} {scan['dwell_ns'] * 1e3}"))
     for reset in expected["resets"]:
         at_ps = lead_ps + reset["at_us"] * 1e6
         domain, length_ns = reset["domain"], reset["length_ns"]
