@@ -44,21 +44,36 @@ module DELAYF #(
 
     assign CFLAG = (DIRECTION == 1'b0) ? (taps == LAST_TAP) : (taps == 0);
 
-    // Every edge of A travels on its own, so an edge is never lost while an
-    // earlier one is in flight. Verilator suspends the process for the delay
-    // of an intra-assignment delay, which above 69 taps dropped edges at
-    // 576 Mb/s.
-    task automatic launch(input logic level, input realtime wait_time);
-        fork
-            begin
-                #(wait_time) Z = level;
+    // Edges in flight, each with the time it leaves on Z. One process
+    // delivers them in order, because Verilator suspends a process for an
+    // intra-assignment delay (which dropped edges above 69 taps at 576 Mb/s)
+    // and Icarus shares the variables of forked threads in one task.
+    realtime due   [$];
+    logic    level [$];
+    realtime latest = 0.0;
+    event    arrived;
+
+    // A reload to a shorter delay could let an edge overtake the one before
+    // it, so an edge never leaves before its predecessor.
+    always @(A) begin
+        latest = ($realtime + taps * TAP > latest) ? $realtime + taps * TAP : latest;
+        due.push_back(latest);
+        level.push_back(A);
+        -> arrived;
+    end
+
+    initial begin
+        Z = 1'b0;
+        forever begin
+            if (due.size() == 0)
+                @(arrived);
+            else begin
+                if (due[0] > $realtime)
+                    #(due[0] - $realtime);
+                Z = level.pop_front();
+                void'(due.pop_front());
             end
-        join_none
-    endtask
-
-    initial Z = A;
-
-    always @(A)
-        launch(A, taps * TAP);
+        end
+    end
 
 endmodule

@@ -293,6 +293,8 @@ module capture_tb #(
     // longest error-free run.
     int scan_count [128];
 
+    int eye_first, eye_last;
+
     task automatic scan_eye(input int index, output int centre, output int edges);
         logic [15:0] count_start;
         int run_first, best_first, best_last;
@@ -321,7 +323,9 @@ module capture_tb #(
                 best_last  = tap - 1;
             end
         end
-        centre = best_first < 0 ? -1 : (best_first + best_last) / 2;
+        centre    = best_first < 0 ? -1 : (best_first + best_last) / 2;
+        eye_first = best_first;
+        eye_last  = best_last;
     endtask
 
     int before_disc;
@@ -507,7 +511,8 @@ module capture_tb #(
         scan_eye(4, centre, edges);
         move_tap(4, centre);
         check(centre >= TAP_DEFAULT - 1 && centre <= TAP_DEFAULT + 1 && edges == 2,
-              $sformatf("FCO eye: %0d edges, centre at tap %0d", edges, centre));
+              $sformatf("FCO eye: %0d edges, taps %0d to %0d clean, centre at tap %0d",
+                        edges, eye_first, eye_last, centre));
         rst_rx = 1'b1;
         wait_dp(24);
         scan_hold = 1'b0;
@@ -540,7 +545,8 @@ module capture_tb #(
         move_tap(1, centre);
         check(centre >= TAP_DEFAULT - 1 && centre <= TAP_DEFAULT + 1 && edges == 1 &&
               scan_count[0] != 0 && scan_count[127] != 0,
-              $sformatf("lane 1 eye: centre at tap %0d", centre));
+              $sformatf("lane 1 eye: taps %0d to %0d clean, centre at tap %0d",
+                        eye_first, eye_last, centre));
         lane_check = 1'b0;
         pattern_on = 1'b0;
         rst_rx = 1'b1;
