@@ -19,6 +19,13 @@ module branch #(
     input  logic [2:0]  cfg_early,
     input  logic        cfg_enable,
     input  logic [5:0]  cfg_gain,
+    // Taken by the AGC and the I/Q correction, which are not built yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        cfg_agc_auto,
+    input  logic [7:0]  cfg_agc_target,
+    input  logic        cfg_iq_freeze,
+    input  logic        cfg_iq_zero,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic        rec_valid,
     output logic [71:0] rec_data,
@@ -28,10 +35,44 @@ module branch #(
     output logic        gain_strobe,
     output logic [1:0]  lock_state,
     output logic [23:0] freq_word,
-    output logic        loss_event
+    output logic        loss_event,
+    output logic [15:0] restart_count,
+    output logic [15:0] slip_count,
+    output logic [9:0]  pilot_snr,
+    output logic [15:0] iq_gain,
+    output logic [15:0] iq_phase,
+    output logic [15:0] dc_i,
+    output logic [15:0] dc_q
 );
 
     localparam int DEPTH = 4;
+
+    // -----------------------------------------------------------------------
+    // Branch status for the host
+    // -----------------------------------------------------------------------
+
+    logic restart_event;
+    logic slip_event;
+
+    always_ff @(posedge clk_dp) begin
+        if (rst_branch) begin
+            restart_count <= '0;
+            slip_count    <= '0;
+        end else begin
+            if (restart_event)
+                restart_count <= restart_count + 1'b1;
+            if (slip_event)
+                slip_count <= slip_count + 1'b1;
+        end
+    end
+
+    // Held at zero until the I/Q correction and the pilot SNR estimate are
+    // built
+    assign pilot_snr       = '0;
+    assign iq_gain         = '0;
+    assign iq_phase        = '0;
+    assign dc_i            = '0;
+    assign dc_q            = '0;
 
     // -----------------------------------------------------------------------
     // Front end
@@ -122,7 +163,9 @@ module branch #(
         .gain_word           (gain_word),
         .gain_strobe         (gain_strobe),
         .lock_state          (lock_state),
-        .loss_event          (loss_event)
+        .loss_event          (loss_event),
+        .restart_event       (restart_event),
+        .slip_event          (slip_event)
     );
 
     // -----------------------------------------------------------------------

@@ -13,4 +13,13 @@ package capture_pkg;
         return bridge ? TAP_INSERTION + TAP_BRIDGE : TAP_INSERTION;
     endfunction
 
+    // Register reset of all four ADCs, ADC a lane l (FCO as 4) at 35a + 7l
+    function automatic logic [139:0] tap_reset();
+        logic [139:0] taps;
+        for (int adc = 0; adc < 4; adc++)
+            for (int lane = 0; lane < 5; lane++)
+                taps[35 * adc + 7 * lane +: 7] = tap_default(adc == BRIDGE_ADC);
+        return taps;
+    endfunction
+
 endpackage
