@@ -99,4 +99,23 @@ R16  A branch that stops in mid-symbol stalls  major     A member whose head is 
      one.                                                dropped for a stall. The admission  testbench's stall, missing and restart
                                                          reference lapses when every member  scenarios.
                                                          has been reset.
+R38  The plan takes the DCO as centred at the  major     Default taps of 40 and 50 match     Capture unit testbench, FCO and lane
+     IDDRX2F, with every DELAYF at tap 0. The            the assumed clock path. Every tap   eyes centred at the default tap with and
+     DCO reaches the IDDRX2F through                     is set from a register through the  without the bridge on both simulators,
+     ECLKSYNCB and the edge clock tree                   DELAYF's dynamic interface, and     and top-level scenario eye_fco_scan
+     (assumed 1.0 ns, 1.25 ns behind the                 the host finds each eye's centre    (centre 52 against the default 50). The
+     bridge of ADC 2), while the data pass no            by a scan.                          clock path itself is assumed, not
+     delay, so the sampling point lies 0.13                                                  measured.
+     ns past a bit edge against 0.32 ns of
+     setup and hold. Any clock path above
+     0.248 ns uses up the margin.
+R39  The crossing bound of section 12.4 is     minor     Gray values that cross from clk_rx  One capture placed alone, at most 1.42
+     one destination period. The capture                 (the FIFO pointer and the eye-scan  ns on two seeds (runs/capture-ooc.md).
+     FIFO's write pointer can step on                    counts) are bounded by one clk_rx   The whole design's routed delays of
+     consecutive clk_rx cycles, 6.94 ns                  period, 6.94 ns.                    crossings C1 and C11 are not yet
+     apart, so a routed skew of 8 ns between                                                 compared with 6.94 ns.
+     two of its bits, still below the clk_dp
+     period of 10.42 ns, lets the reader see
+     the second step without the first and
+     take a pointer ahead of the writes.
 ===  ========================================  ========  ==================================  ========================================

@@ -166,5 +166,8 @@ set_false_path has no effect, so each crossing of section 2.3 is bounded by
 the maximum routed delay that nextpnr reports for its clock pair. A Gray
 pointer or a handshake word is read correctly when that delay is below one
 period of the destination clock, because then every bit has settled before
-the second synchroniser stage samples it. The routed figures are recorded
+the second synchroniser stage samples it. A Gray value that can step on
+consecutive source cycles needs its bits within one source period of each
+other as well, which is 6.94 ns for the crossings out of clk_rx (section
+2.3). The routed figures are recorded
 with each place and route run.

@@ -375,8 +375,10 @@ ODDRX2F       D0 to D3 are latched at the SCLK rising edge and sent from the
 The unit testbenches run on Verilator 5.046 and Icarus 13 with
 ``tests/tb/capture/run.sh``, and every result below passed on both. The
 capture testbench drives the DCO, FCO and four lanes bit by bit from an ADC
-model with an adjustable clock offset. Its checks are listed in the
-following table.
+model with an adjustable clock offset. Its DCO carries the clock path of
+section 12.3, so the default taps sit at the centre of the simulated eye.
+It runs once as capture 0 and once with EDGE_BRIDGE set. Its checks are
+listed in the following table.
 
 =======================================  =====================================
 Check                                    Result
@@ -384,14 +386,28 @@ Check                                    Result
 alignment from each of 12 bit phases     aligned, one flagged sample each
 fill level in steady state               9 samples, no alarm
 latency, pins to smp_valid               at most 16 samples (167 ns)
-5 bad frame words                        no realignment, no flag
+5 bad frame words                        no realignment, no flag, 5 frame
+                                         errors counted
 16 bad frame words and a 2-bit slip      loss, realigned, one flag
 1-bit slip while aligned                 loss after 145.8 ns, realigned
-capture reset in mid-traffic             loss, one flagged sample after gap
+capture reset in mid-traffic, taps at    loss, one flagged sample after gap,
+default plus and minus 3                 taps at default during the reset
+                                         and at the register values after it,
+                                         frame count not cleared
 DCO stopped for 30 clk_dp cycles         loss, one flagged sample after it
 ADC clock 2 % slow                       alarm, bubbles, no loss
-ADC clock 2 % fast                       alarm, then 9 losses in 3,000 cycles
+ADC clock 2 % fast                       alarm, then 10 losses in 3,000
+                                         cycles
 nominal clock again                      2,000 cycles clean
+every tap moved 10 either way on live    no frame error, no loss, no flag
+lanes
+FCO eye, taps 0 to 127 one at a time     2 edges, taps 7 to 74 clean, centre
+                                         40 (17 to 84 and 50 with the bridge)
+test pattern with the lane check on      no lane error
+7 words of lane 2 inverted               7 lane errors on lane 2, none on
+                                         the others
+lane 1 eye, taps 0 to 127                errors outside taps 7 to 74, centre
+                                         40 (50 with the bridge)
 =======================================  =====================================
 
 The primitive testbench checks every PLL A and PLL B output against its
@@ -404,6 +420,16 @@ sequence order, DCO loss and recovery, PLL B loss and the board reset.
 
 Each check was seen to fail once. Swapping the two I lanes failed every
 alignment case, disabling the 8-word loss rule failed the frame fault case,
-and a 24-cycle DCO window failed the 1 µs DCO check (1167 ns). The capture
-testbench has not been run with EDGE_BRIDGE set in CI, although a manual run
-with the bridge passed on Icarus.
+and a 24-cycle DCO window failed the 1 µs DCO check (1167 ns). With
+DIRECTION tied to 0 the capture reset and tap move checks failed and the
+testbench ran into its time-out. The earlier DELAYF model, which used an
+intra-assignment delay, put the lane 1 eye centre at tap 38 on Icarus, and
+a DCO delayed the same way slowed the ADC model until every alignment check
+failed on Verilator.
+
+The top-level scenario eye_fco_scan takes branch 2 out of the combiner,
+scans its FCO taps from 0 to 124 in steps of 4 through DELAY_FCO 2 and
+FRAME_ERRORS 2, writes the centre found, resets the capture and enables the
+branch again, while branches 0, 1 and 3 must stay combined. It found frame
+errors at taps 16 and 88 and set the centre to 52, against the default 50.
+The lane check has no top-level scenario.

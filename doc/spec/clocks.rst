@@ -122,9 +122,17 @@ C7    clk_rx[b]            clk_ref              cdc_sync, DCO activity
 C8    clk_ref              every domain         reset_sync, domain resets
 C9    clk_tx               clk_tx_edge          inside ODDRX2F, related
                                                 clocks of PLL A
+C10   clk_host             clk_rx[b]            cdc_bus, DELAYF taps, test
+                                                pattern and lane check
+C11   clk_rx[b]            clk_host             cdc_sync, Gray-coded frame
+                                                and lane error counts
 ====  ===================  ===================  ===========================
 
-The Gray pointers of C1 to C3 change one bit per write or read, so a
-synchroniser can never see a pointer that was not once valid. The words of
-C4 and C5 are held stable from the request toggle until its acknowledge
-returns, so the destination samples them without a synchroniser.
+The Gray pointers of C1 to C3 and the counts of C11 change one bit per
+step, so a synchroniser never sees a value that was not once valid,
+provided the routed delays of one pointer's bits differ by less than the
+shortest time between two steps. That is one source period for C1 and C11,
+whose values can step on consecutive clk_rx cycles (6.94 ns), which is
+shorter than a clk_dp or clk_host period. The words of C4, C5 and C10 are
+held stable from the request toggle until its acknowledge returns, so the
+destination samples them without a synchroniser.

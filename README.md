@@ -69,7 +69,9 @@ Parts not built yet:
 2. AGC and blind I/Q gain and phase correction in the front end. Both are
    specified in section 4.2.5. The gain words carry the host's manual gain
    code, and the estimator's gain rescale uses that code.
-3. DELAYF tap control from a register. The taps are a static parameter.
+3. Top-level lane check. The capture counts test-pattern errors per data
+   lane and its unit testbench scans a data lane's eye, but no top-level
+   scenario drives the ADC test pattern through the registers.
 4. 256-QAM. It is specified and modelled, and the combiner has it behind a
    parameter that is off in the release build (its unit testbench runs the
    256-QAM build bit-exact). The 64-sample guard is built and passes its
@@ -133,8 +135,10 @@ Weaknesses found by reasoning or by the runs:
     side only because the transmitter takes bank 2's index 0 first, which
     depends on the packer's cell order. A change fails the pack in CI.
 17. The ADC input and output link budgets (section 12.3) rest on assumed
-    ADC, board and decoder figures, and the bridge delay of ADC 2 is not in
-    the input budget.
+    ADC, board and decoder figures. The default DELAYF taps rest on an
+    assumed clock path of 1.000 ns, 0.250 ns more behind the bridge of ADC
+    2, and a 25 ps tap, none of which has a public figure. An eye scan on
+    the board replaces them.
 18. The capture FIFO is 16 deep, so ADC phase wander must stay within plus
     or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
     clock that drains it leaves the wander margin one-sided.

@@ -92,7 +92,10 @@ Its parts are listed below.
 
 Each ADC driver reads its samples from adc<b>.hex and runs its own clock
 with the scenario's ppm offset, phase and sinusoidal wander applied to every
-edge. The DCO edges sit in the middle of each bit. Idle codes (zero) are sent
+edge. The DCO edges sit in the middle of each bit at the pins and are then
+delayed by the clock path that the default DELAYF taps match (1.000 ns, and
+1.250 ns for ADC 2, the input timing budget of the specification), because
+the primitive models have no clock-path delay. Idle codes (zero) are sent
 for a lead-in before the first stimulus sample and after the last, so every
 DCO runs from the start of the simulation unless an event stops it. The
 lead-in is 6 µs, plus the time of the setup writes when the configuration
@@ -103,6 +106,14 @@ The pin events are applied as follows. A dco_pause holds the DCO, FCO and
 lanes for the samples that start inside the pause, and those samples never
 leave the pins. A lane_error inverts the four lanes and the FCO of the
 samples that start inside it, which moves the frame pattern by three bits.
+A test_pattern event makes the ADC send the scenario's test_pattern code on
+both channels, in place of its samples, for the samples that start inside
+it.
+
+An eye scan (the scenario's eye_scans) is run by the host as the interface
+document's eye-scan procedure describes, from tap 0 to 127 in the given
+step with the given dwell. The host writes every tap's count and the centre
+it found into eye.txt and then writes the centre into the tap register.
 
 The host first polls ID until it reads CF05 hex, then writes CONTROL and the
 GAIN registers where they differ from their reset values, and reads CONTROL
@@ -127,6 +138,7 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | capture<b>.txt | `T D III QQQ` | every sample at the capture taps, T the timestamp in hex |
 | adc<b>_times.txt | `INDEX TIME_PS` | the end of the last bit of every stimulus sample that left the pins |
 | registers.txt | `TIME_PS AA DDDD` | every register read, with the end time of its transaction |
+| eye.txt | `SCAN A L TAP COUNT`, `CENTRE A L TAP` | the count of every tap of an eye scan of ADC A, lane L (4 is FCO), and the centre found (-1 for none) |
 | sim.log | | testbench errors, the final levels of gain_word, gain_strobe and irq_n, and the closing `TB DONE errors=N` line |
 
 The link decoder samples every bit half a bit time after the tx_clk edge
@@ -157,6 +169,7 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
+| eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). Every frame that names a transmitted symbol is also
@@ -190,6 +203,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | undisturbed | branch 2, the paused one, named undisturbed in dco_pause |
 | outage | an outage asked of dco_pause |
 | frames_after | 100 frames asked after 110 µs in dco_pause |
+| eye | a centre of 40 to 44, and lane 0, which was not scanned, asked of eye_fco_scan (on the design's run) |
 | continuous_from_us | continuity asked across the restart of camera_restart |
 | alarm_set, alarm_clear | bit 7 asked set, and bit 6 asked clear, in dco_pause |
 | ber_max | no hard-decision error asked of noise_offsets |
@@ -235,6 +249,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
+| eye_fco_scan | yes | branch 2 out, its FCO taps scanned in steps of 4 (errors at taps 16 and 88, centre 52), capture reset, branch back in, branches 0, 1 and 3 undisturbed |
 
 ## 5. Checks not yet possible
 
