@@ -343,7 +343,9 @@ For data lane l the ADC must send its test pattern on both channels (set up
 through the ADC's own interface), with the same 12-bit word in TEST_PATTERN
 and bit a of LANE_CHECK set. The tap register is DELAY_01 a or DELAY_23 a,
 whose other field keeps its value, and the count register LANE_ERRORS a l.
-A data lane counts errors at every tap outside its eye.
+A data lane counts errors at every tap outside its eye. The pattern must
+put both ones and zeros on every lane, or a lane shifted by one bit still
+matches it.
 
 Afterwards the host clears LANE_CHECK bit a, returns the ADC to conversions,
 resets the capture (RESET bit a) so that the words realign with every lane

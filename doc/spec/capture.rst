@@ -432,4 +432,9 @@ scans its FCO taps from 0 to 124 in steps of 4 through DELAY_FCO 2 and
 FRAME_ERRORS 2, writes the centre found, resets the capture and enables the
 branch again, while branches 0, 1 and 3 must stay combined. It found frame
 errors at taps 16 and 88 and set the centre to 52, against the default 50.
-The lane check has no top-level scenario.
+The scenario eye_lane_check does the same for lane 0 of ADC 1 with the ADC
+sending its test pattern and the lane check on. It found lane errors at
+every tap outside taps 12 to 72 and set the centre to 42, against the
+default 40, and lanes 1 to 3 counted no error. It is a listed miss, because
+after the stimulus ends branch 1 alone is combined again on the idle codes,
+which is outside the capture.

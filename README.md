@@ -69,9 +69,10 @@ Parts not built yet:
 2. AGC and blind I/Q gain and phase correction in the front end. Both are
    specified in section 4.2.5. The gain words carry the host's manual gain
    code, and the estimator's gain rescale uses that code.
-3. Top-level lane check. The capture counts test-pattern errors per data
-   lane and its unit testbench scans a data lane's eye, but no top-level
-   scenario drives the ADC test pattern through the registers.
+3. Top-level lane check. The scenario eye_lane_check finds the eye of a
+   data lane through the registers, but is a listed miss, because branch 1
+   alone is combined again on the idle codes after its stimulus ends
+   (tests/tb/top/known_misses.txt). The cause was not established.
 4. 256-QAM. It is specified and modelled, and the combiner has it behind a
    parameter that is off in the release build (its unit testbench runs the
    256-QAM build bit-exact). The 64-sample guard is built and passes its

@@ -250,6 +250,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
 | eye_fco_scan | yes | branch 2 out, its FCO taps scanned in steps of 4 (errors at taps 16 and 88, centre 52), capture reset, branch back in, branches 0, 1 and 3 undisturbed |
+| eye_lane_check | yes | branch 1 out, ADC 1 sending its test pattern (002 hex) with the lane check on, lane 0 taps scanned in steps of 4 (centre 42), capture reset, branch back in; a listed miss |
 
 ## 5. Checks not yet possible
 
