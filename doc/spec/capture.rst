@@ -165,7 +165,10 @@ Cycle  Action
 
 One tap therefore takes 27.8 ns, and a move across the whole range of 127
 taps 3.5 µs. DIRECTION is settled a cycle before MOVE rises and held until it
-falls, which satisfies the cell whichever edge of MOVE it acts on.
+falls, which satisfies the cell whichever edge of MOVE it acts on. The
+cell's dynamic behaviour (one tap per MOVE pulse, DIRECTION 1 removing
+delay, LOADN reloading DEL_VALUE, no glitch wider than one tap when a live
+lane moves) is assumed, because no public description of it was found.
 
 A tap move is not a loss and sets no discontinuity flag, because a move
 inside the eye changes no bit and would otherwise cost a reacquisition.
