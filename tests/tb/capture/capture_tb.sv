@@ -52,7 +52,8 @@ module capture_tb #(
     endfunction
 
     // Each DCO edge is launched on its own, because Verilator suspends a
-    // process for an intra-assignment delay
+    // process for an intra-assignment delay. The path stays below one bit
+    // time, since Icarus shares the variables of threads forked in one task.
     task automatic launch_dco(input logic level);
         fork
             begin

@@ -124,7 +124,8 @@ module adc_driver #(
     // The primitive models have no clock insertion delay, so the DCO
     // carries the clock path that the default taps match. Each edge is
     // launched on its own, because Verilator suspends a process for an
-    // intra-assignment delay.
+    // intra-assignment delay. The path must stay below one bit time, since
+    // Icarus shares the variables of threads forked in one task.
     logic dco_pin;
 
     task automatic launch_dco(input logic level, input real delay);
