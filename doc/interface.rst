@@ -334,6 +334,10 @@ follows.
    count above zero at each end. The centre is halfway between those two
    taps, accurate to within one step s. Write it into the tap register.
 
+The count read at a tap also holds the words taken at the previous tap
+before the move landed, so an edge shows at the first tap past it in the
+direction of the scan.
+
 For FCO the tap register is DELAY_FCO a and the count register FRAME_ERRORS
 a. A move of FCO across a bit edge gives at least eight frame errors at the
 tap it reaches, after which the capture realigns on FCO, so the counts mark

@@ -147,7 +147,7 @@ a time, through LOADN, MOVE and DIRECTION, to the tap in its host register.
 The five taps, TEST_PATTERN and the lane check bit cross from clk_host to
 clk_rx as one 48-bit word by toggle handshake. The word is sent again after
 every acknowledge, so a register write reaches the capture within about
-0.1 µs. The tap in force is counted in fabric and CFLAG is not used. LOADN is
+0.2 µs. The tap in force is counted in fabric and CFLAG is not used. LOADN is
 held low while the capture is in reset, which reloads every cell with its
 default and the count with it, so the two agree after any capture reset.
 After the reset the cells move to the register values again. A sequencer
