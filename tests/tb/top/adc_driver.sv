@@ -107,14 +107,10 @@ module adc_driver #(
     endfunction
 
     // The ADC's own test pattern replaces its conversions inside a window
-    function automatic bit in_pattern(input real t, output logic [11:0] code);
+    function automatic int pattern_window(input real t);
         for (int k = 0; k < patterns; k++)
-            if (t >= pattern_start[k] && t < pattern_end[k]) begin
-                code = pattern_code[k];
-                return 1'b1;
-            end
-        code = '0;
-        return 1'b0;
+            if (t >= pattern_start[k] && t < pattern_end[k]) return k;
+        return -1;
     endfunction
 
     task automatic wait_until(input real t);
@@ -152,7 +148,7 @@ module adc_driver #(
         longint lead_samples, sample, index;
         real    start;
         bit     have_stimulus, stimulus_sample, paused, corrupt;
-        logic [11:0] code_pattern;
+        int     window;
 
         dco = 1'b0;
         dco_pin = 1'b0;
@@ -215,9 +211,10 @@ module adc_driver #(
             start   = edge_time(real'(sample * 6));
             paused  = in_pause(start);
             corrupt = in_lane_error(start);
-            if (in_pattern(start, code_pattern)) begin
-                code_i = code_pattern;
-                code_q = code_pattern;
+            window  = pattern_window(start);
+            if (window >= 0) begin
+                code_i = pattern_code[window];
+                code_q = pattern_code[window];
             end
 
             // Six bits per sample
