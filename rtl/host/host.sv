@@ -649,10 +649,12 @@ module host #(
     end
 
     always_ff @(posedge clk_host) begin
+        // The capture counts carry no reset, so the bases follow them
+        // during a host reset and the first read counts from its end
         if (rst_host) begin
             for (int a = 0; a < 4; a++)
                 for (int e = 0; e < 5; e++)
-                    eye_base[a][e] <= '0;
+                    eye_base[a][e] <= eye_count[a][e];
             eye_fetched <= '0;
         end else begin
             if (bus_fetch)

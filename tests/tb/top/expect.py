@@ -420,6 +420,13 @@ def check(expected, run_dir, lead_ps, link_path):
 
     problems += check_counts(expected, fetch_times(reads), words, frames)
 
+    # Frame errors read at the end, after a host reset cleared them
+    if "frame_errors_max" in expect:
+        for adc in range(4):
+            value = last_read(reads, 0x23 + 8 * adc)
+            if value is None or value > expect["frame_errors_max"]:
+                problems.append(f"final FRAME_ERRORS {adc} read {value}, expected at most {expect['frame_errors_max']}")
+
     # Eye scans: a bounded eye, its centre in range and written back
     for scan in expect.get("eye", []):
         adc, lane = scan["adc"], scan["lane"]

@@ -170,6 +170,7 @@ scenario leaves out is not checked.
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
 | eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
+| frame_errors_max | the final read of FRAME_ERRORS of every ADC is at most this |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). The counts of the final register dump are compared
@@ -214,6 +215,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | outage | an outage asked of dco_pause |
 | frames_after | 100 frames asked after 110 µs in dco_pause |
 | eye | a centre of 40 to 44, and lane 0, which was not scanned, asked of eye_fco_scan (on the design's run) |
+| frame_errors_max | reset_host on the design with the host's eye-count bases cleared to zero by the host reset, which read 3 per ADC |
 | continuous_from_us | continuity asked across the restart of camera_restart |
 | alarm_set, alarm_clear | bit 7 asked set, and bit 6 asked clear, in dco_pause |
 | ber_max | no hard-decision error asked of noise_offsets |
