@@ -218,7 +218,7 @@ DELAY_FCO      LANE_DELAY_RESET, sent to the captures on lane_delay
 FRAME_ERRORS,  the input count less a base. The base takes the count that
 LANE_ERRORS    was fetched when the word is taken, so an error that lands
                between the fetch and the taken edge is read next time. The
-               bases are cleared by rst_host.
+               bases follow the counts while rst_host is asserted.
 SNAP_CONTROL   addresses 10 to 17 hex are read from snap_read_data and
 to SNAP_DATA   written through snap_write, and SNAP_DATA steps its own
                address with snap_taken
@@ -285,7 +285,8 @@ Reset      Effect
 rst_host   Registers return to their reset values, which then reach clk_dp,
            clk_cmb and clk_ref as a normal change. The SPI slave ignores the
            transaction in progress and MISO is released. The eye-scan bases
-           and the loss counts are cleared.
+           take the capture counts, so those registers read zero, and the
+           loss counts are cleared.
 rst_dp     dp_guard64, dp_early, dp_enable, dp_gain and the AGC and I/Q
            settings show their reset values while it lasts, and the current
            settings within 0.17 µs after it. Status registers keep their
