@@ -17,10 +17,12 @@ The test command is
 
     make ci
 
-It lints the RTL, checks the pin plan and the documents, runs the model's
-unit tests, the unit testbenches and the short top-level testbench scenarios
-on Verilator, synthesises the whole design with Yosys, packs it for the
-LFE5U-85F CABGA381 with nextpnr and runs the planted-fault check.
+It lints the RTL, checks the pin plan and the documents, tests the place
+and route checks on small designs (tests/flow), runs the model's unit
+tests, the unit testbenches and the short top-level testbench scenarios on
+Verilator, synthesises the whole design with Yosys, packs it for the
+LFE5U-85F CABGA381 with nextpnr, checks every clock constraint and edge
+clock site in the pack, and runs the planted-fault check.
 `.ci/run` installs what it needs and calls it. A scenario or planted fault
 that fails today is listed with its reason in tests/tb/top/known_misses.txt
 or tests/faults/known_misses.txt. CI reports it as a miss, and fails if a
@@ -29,7 +31,8 @@ listed one starts to pass or an unlisted one fails.
 Full-size runs are outside CI:
 
     make pnr SEED=1     # place and route of the whole design, one seed
-    make seeds          # the committed seed and three others, side by side
+    make seeds          # the committed seed and three others, side by side;
+                        # passes when seed 1 and one other meet every clock
     make figures        # model figures (combined MER)
     python3 tests/tb/top/run.py --all        # every scenario, long ones too
     python3 tests/tb/top/run.py --coverage --build build/tbcov
@@ -41,21 +44,23 @@ made it and the commit it came from.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.37 dB | `make figures`, runs/model-figures.md | 7297f1d | met |
-| MER against the transmitted symbols, clean, E = 4 / E = 0 / reference two-path | reported | 53.07 / 36.36 / 38.75 dB | `make figures`, runs/model-figures.md | 7297f1d | reported |
+| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.23 dB | `make figures`, runs/frontend-iq.md | a8f0fa8 | met |
+| MER against the transmitted symbols, clean, E = 4 / E = 0 / reference two-path | reported | 39.14 / 38.72 / 37.42 dB, lower than the 53.07 / 36.36 / 38.75 dB of 7297f1d at E = 4 because the blind I/Q terms are young in these 24-symbol runs | `make figures`, runs/frontend-iq.md | a8f0fa8 | reported |
 | Pilot interpolator (review finding R6) | chosen from the model | four-tap: 38.1 dB against 25.4 dB linear on the two-path channel at E = 4 | scripts/interpolator_study.py, runs/estimator-interpolator.md | 8e74ba7 | met |
 | FFT SQNR, OFDM at -12 dBFS | reported | 79.7 dB, 18-bit stages, halving in stages 3, 5, 7, 8, 9 | `python3 -m cofdm.fft --search`, runs/fft-sqnr.md | 2ff138f | reported |
 | Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | 15.60 to 16.32 us (guard 128), 14.95 us (guard 64), worst per scenario | `make ci` (top-level scenarios) on a clean clone | 287b17b | met |
 | Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 26 of 26 pass, no listed miss | `make ci` on a clean clone | 287b17b | met |
 | Model unit tests | pass | 105 passed | `make ci` on a clean clone | 287b17b | met |
 | Unit testbenches, bit-exact against the model where the unit has one | pass | 8 of 8 | `make ci` on a clean clone | 287b17b | met |
-| Planted faults caught | every live row | 3 caught, 1 listed miss (F03), 1 equivalent | `make ci` on a clean clone | 287b17b | open |
+| Planted faults caught | every live row | 6 caught (F01 to F03, F05 to F07), 1 equivalent | `make faults`, tests/faults/README.md | b8ec240 | met |
 | Whole CI on a clean clone, empty HOME | about 20 minutes | 6 min 44 s | `bash .ci/run` | 287b17b | met |
 | Line coverage of the RTL by the top-level scenarios | 90 % | 95.4 % | `tests/tb/top/run.py --coverage`, tests/README.md | 873e1d5 | met |
 | Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check`, in `make ci` | 287b17b | met |
-| Clocks met after place and route, seed 1 | every clock, hold too | all met: clk_dp 96.13 MHz (target 96), clk_rx[0..3] 203.7, 164.4, 161.8, 175.8 (144), clk_cmb 103.8 (84), clk_tx 160.2 (144), clk_host 202.0 (48), clk_ref 199.1 (24); no hold violation listed | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met, clk_dp with 0.1 % margin |
-| Device use | fits | 63,358 of 83,640 LUTs (75.8 %), 46,487 FF, 67 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met |
-| Bitstream packs | ecppack accepts the routed design | 5 s, not committed | `make pnr SEED=1` (ecppack), runs/pnr-10.md | 47ac2df | met |
+| Clocks met after place and route, committed seed and three others | every clock, hold too, on seed 1 and one other | all met on seeds 1 to 4: clk_dp 112.82, 109.43, 103.56, 109.21 MHz (target 96), clk_rx 178.1 or more (144), clk_cmb 109.1 or more (84), clk_tx 151.4 or more (144), clk_host 124.9 or more (48); 0 hold violations in each post-route report | `make seeds`, runs/pnr-11.md | a7a2d18 | met |
+| Device use | fits | 65,063 of 83,640 LUTs (77.8 %), 48,371 FF, 67 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks | `make seeds` (seed 1), runs/pnr-11.md | a7a2d18 | met |
+| Bitstream packs | ecppack accepts the routed design | exit status 0 on all four seeds, not committed | `make seeds` (ecppack), runs/pnr-11.md | a7a2d18 | met |
+| Image rejection of the blind I/Q correction after convergence, 1 dB and 3 degrees, DC of 64 and -64 LSB on every branch | 40 dB or better | 41.9 to 45.3 dB on the four branches from their registers after 80 symbols; 59.1 to 72.9 dB in the model after 300 symbols | `tests/tb/top/run.py iq_imbalance`, runs/frontend-iq.md | a1c5b64 | met |
+| 64-QAM MER against the transmitted symbols with that imbalance, against the balanced channel | within 0.5 dB | 0.41 dB at most at 30 dB SNR; 1.1 to 3.6 dB on a clean channel at 12 dB back-off, where the ideal terms do no better | `scripts/iq_figures.py`, runs/frontend-iq.md | a1c5b64 | met at 30 dB SNR, missed on a clean channel |
 | Out-of-context timing, a third above each clock | FFT 128 MHz, combiner 112 MHz | FFT 165.6 MHz, combiner 151.2 and 146.8 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/combiner-stall.md | 2ff138f, d992c6d | met |
 
 ## Known issues
@@ -66,9 +71,9 @@ Parts not built yet:
 
 1. Snapshot buffer (4,096 raw samples per branch for the host). It has no
    registers in the map and no RTL.
-2. AGC and blind I/Q gain and phase correction in the front end. Both are
-   specified in section 4.2.5. The gain words carry the host's manual gain
-   code, and the estimator's gain rescale uses that code.
+2. AGC in the front end. It is specified in section 4.2.5. The gain words
+   carry the host's manual gain code, and the estimator's gain rescale uses
+   that code.
 3. Top-level lane check. The scenario eye_lane_check finds the eye of a
    data lane through the registers, but is a listed miss, because branch 1
    alone is combined again on the idle codes after its stimulus ends
@@ -77,27 +82,29 @@ Parts not built yet:
    parameter that is off in the release build (its unit testbench runs the
    256-QAM build bit-exact). The 64-sample guard is built and passes its
    scenario (guard64).
-5. Release runs on the final netlist: the committed seed and three others
-   (run 8's netlist was placed with all four, runs/pnr-8.md). The
+5. Release runs on the final netlist. The committed seed and three others
+   met every clock on the netlist of a7a2d18 (run 11, `make seeds`,
+   runs/pnr-11.md), which lacks the units still being written. The
    gate-level smoke test passed once on the netlist of commit c23acf3
    (clean_64qam, 12 of 12 frames bit-exact, 16 minutes, `make gate`,
-   runs/gate-smoke.md), and the short four-state run on Icarus once
-   (clean_64qam, no unknown value in any dump or at the pins,
-   `tests/tb/top/run.py --simulator icarus`, commit 1be7846). Neither was
-   repeated on the final RTL.
+   runs/gate-smoke.md). The short four-state run on Icarus passed on
+   clean_64qam at 6218386 (no unknown value in any dump or at the pins,
+   `tests/tb/top/run.py --simulator icarus`). Neither was repeated on the
+   final RTL.
 
 Missed targets and listed misses:
 
-6. Timing closure margin. Run 10 (seed 1, 47ac2df) meets every clock, but
-   clk_dp only by 0.1 % (96.13 MHz, worst path 10.40 ns from a branch's
-   reset copy through the estimator's record logic). Only seed 1 was run on
-   that netlist, so the release requirement of the committed seed and one
-   of three others is not shown. Seeds 2 to 4 of the earlier run 8 netlist
-   each missed one or two clocks by up to 6 % on reset paths that run 10's
-   fixes address (runs/pnr-8.md).
-7. Planted fault F03 (estimator result deadline one sample later) is not
-   caught, because the branch testbench never delivers a result exactly at
-   the deadline. It is listed in tests/faults/known_misses.txt.
+6. Timing closure margin. Run 11 meets every clock on all four seeds, with
+   clk_dp at 103.56 to 112.82 MHz (7.9 % margin on the worst seed). Its
+   worst paths are the estimator's feed compares and enables of the timing
+   unit fanning out over their registers, no longer resets. The margin on
+   the final netlist is not known yet.
+7. The branch misses 128 MHz out of context, a third above clk_dp: 125.55,
+   125.42 and 122.38 MHz on seeds 1 to 3 (`rtl/branch/ooc.sh`, commit
+   6218386, runs/pnr-11.md). Every seed's worst path is the estimator's
+   feed logic, from est_first or est_abort through the queue position to
+   the queue_ready and queue_inject compares, which is also the worst
+   clk_dp path of run 11's seed 1. It has not been pipelined.
 8. Three unit testbench checks are listed misses. In the register map test
    (capture_reset_count) a capture reset clears the capture's FCO error
    count, and FRAME_ERRORS then reads 65,519 for 8 errors, because the host
@@ -131,16 +138,23 @@ Weaknesses found by reasoning or by the runs:
     41.5 dB, so soft values are under-confident there. The 16-bit scale
     field saturates at 35.7 dB at the nominal level.
 13. Acquisition takes about 84 us (seven symbols) after a restart.
-14. Hold is taken from nextpnr's own timing report, which lists hold
-    violations only when there are some. No independent hold analysis was
-    run.
+14. Hold is taken from nextpnr's post-route timing report, and the summary
+    fails a log without it. nextpnr 0.11.1 checks hold with no clock
+    network skew inside a clock and none between unrelated clocks, and
+    between clocks related through logic it applies the skew with the sign
+    of a late launch, so a race onto a late capture clock is not reported
+    (runs/pnr-hold.md, tests/flow). No independent hold analysis was run.
 15. nextpnr does not time the clk_tx to clk_tx_edge transfer inside
     ODDRX2F. It is carried as arithmetic with assumed clock-tree figures
     (section 8.7, 0.42 ns of margin) until measured.
-16. nextpnr gives every bank's first edge clock index 0. The left side packs
-    only because capture 2 goes through an edge clock bridge, and the right
-    side only because the transmitter takes bank 2's index 0 first, which
-    depends on the packer's cell order. A change fails the pack in CI.
+16. nextpnr gives every bank's first edge clock index 0 and replaces a BEL
+    attribute on an ECLKSYNCB or CLKDIVF with its own choice, so the edge
+    clock sites cannot be constrained. The left side packs only because
+    capture 2 goes through an edge clock bridge, and the right side only
+    because the transmitter takes bank 2's index 0 first, which held in
+    eight packs with the netlist's cells and ports reordered. Every pack
+    and place checks the sites against the pin specification (section
+    11.8) and fails on any difference.
 17. The ADC input and output link budgets (section 12.3) rest on assumed
     ADC, board and decoder figures. The default DELAYF taps rest on an
     assumed clock path of 1.000 ns, 0.250 ns more behind the bridge of ADC
@@ -165,6 +179,21 @@ Weaknesses found by reasoning or by the runs:
 22. The timing error filter rounds down, so a late window slip waits for a
     guard peak two samples late while an early slip needs one. At -100 ppm
     the first late slip came 13 to 16 symbols into track.
+23. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
+    I/Q imbalance on every branch, is missed on a clean channel at 12 dB
+    back-off by 1.1 to 3.6 dB (runs/frontend-iq.md). The imbalance makes
+    the I axis clip more, and terms that remove the imbalance exactly do no
+    better. It is met at 30 dB SNR and at 18 dB back-off.
+24. The blind I/Q terms take their error from the data, which the four
+    branches share, so on a clean channel it does not average out in the
+    combiner. Over symbols 8 to 30 they give 10 dB less MER than ideal
+    terms, and over symbols 90 to 120 2 dB less. In the 14-symbol scenarios
+    the worst hard-decision error ratio of a frame rose in noise_offsets and
+    two_path. A DC step moves the terms during the 128 samples in which the
+    differences carry it.
+25. The front end takes 2,930 LUT4 and one DP16KD without the AGC, against
+    1,800 LUTs and no RAM estimated for the whole front end, because the
+    two I/Q correction products are built in LUTs (section 4.2.6).
 
 ## Repository
 
