@@ -69,8 +69,12 @@ Each entry gives the reason and, for a missed target, the best figure.
 
 Parts not built yet:
 
-1. Snapshot buffer (4,096 raw samples per branch for the host). It has no
-   registers in the map and no RTL.
+1. Snapshot buffer (section 4.4). It is built and read back bit for bit
+   in the CI scenario snapshot_fill, and one whole branch in
+   snapshot_branch (runs/snapshot-branch.md), and its unit testbench
+   passes 13 of 13 checks. An arm while a fill is under way is not
+   exercised by any test, and it was placed and routed only once, on seed
+   1 before the reset changes of commit 6218386 (runs/snapshot-pnr.md).
 2. AGC in the front end. It is specified in section 4.2.5. The gain words
    carry the host's manual gain code, and the estimator's gain rescale uses
    that code.
@@ -105,17 +109,14 @@ Missed targets and listed misses:
    feed logic, from est_first or est_abort through the queue position to
    the queue_ready and queue_inject compares, which is also the worst
    clk_dp path of run 11's seed 1. It has not been pipelined.
-8. Three unit testbench checks are listed misses. In the register map test
+8. Two unit testbench checks are listed misses. In the register map test
    (capture_reset_count) a capture reset clears the capture's FCO error
    count, and FRAME_ERRORS then reads 65,519 for 8 errors, because the host
    takes the drop of the count for a wrap. In the same test
    (cmb_reset_read) DROPS, EMPTY_FRAMES and OVERFLOWS read zero during a
    combiner reset, where the interface document says that a read during
-   the reset returns the last value sent before it. In the snapshot testbench
-   (arm_in_dp_reset) an arm written while rst_dp lasts is lost, where
-   section 4.4.6 says that it is applied after the reset. They are listed
-   in tests/tb/host/registers_known_misses.txt and
-   tests/tb/snapshot/known_misses.txt.
+   the reset returns the last value sent before it. They are listed in
+   tests/tb/host/registers_known_misses.txt.
 9. LUT use above the architecture's estimates, which are neither padded nor
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800

@@ -140,8 +140,9 @@ forced reset CS_N falls in the same instant as the release, so the access
 arrives in the first host cycle after the reset. A scenario with snapshot
 expectations can make a SNAP_DATA burst the first access after a reset
 instead, ahead of the CONTROL read, and its snapshot reads poll SNAP_STATUS
-until it reads full, then write SNAP_ADDRESS and read each range of entries
-in one SNAP_DATA burst per branch. At the end the host reads
+until it reads full, read IRQ_STATUS and clear its bit 10, then write
+SNAP_ADDRESS and read each range of entries in one SNAP_DATA burst per
+branch. At the end the host reads
 the whole register map (00 to 0E, the four branch blocks, 10 to 15 and 20 to
 3F) into registers.txt, and checks ID, CONTROL and every GAIN.
 
@@ -194,7 +195,7 @@ scenario leaves out is not checked.
 | eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
 | frame_errors_max | the final read of FRAME_ERRORS of every ADC is at most this |
 | slips | each listed branch slipped its window at least min times net in the given direction (+1 late, -1 early) between tracked windows that lie inside the camera stream, and its final SLIPS b read holds every slip between tracked windows of the whole run and at most one more, decided after the last window |
-| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
+| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, IRQ_STATUS bit 10 set in the first read after the full status, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
 | iq_rejection | image rejection of every branch from its final IQ_GAIN and IQ_PHASE reads, on the given gain and phase imbalance, at least the given figure in dB |
 | iq_zero | the final IQ_GAIN and IQ_PHASE reads are zero for the listed branches and not both zero for the others |
 
@@ -249,7 +250,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
-| snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
+| snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 
 The I/Q keys were seen to fail on the design's own link and registers
@@ -546,4 +547,9 @@ minute and 0.3 s of simulation, and passed again in
 `python3 tests/tb/run_units.py` at commit 745522b. The miss is arm_in_dp_reset: an arm written
 1 µs into a 2 µs datapath reset left SNAP_STATUS and SNAP_CONTROL at 0000
 and started no fill, where section 4.4.6 says that it is applied after the
-reset. Every check failed with its `--break` on the same build.
+reset. Every check failed with its `--break` on the same build. The miss
+was cleared at commit 15a8c4e, where clk_dp leaves reset with the last
+sequence that clk_host saw returned instead of adopting the first command
+word, which the crossing had already loaded with the new arm. Run again
+at commit ba43081 by `python3 tests/tb/snapshot/run.py`, the testbench
+printed "13 passed, 0 failed, 0 known misses".
