@@ -128,9 +128,17 @@ C9    clk_tx               clk_tx_edge          inside ODDRX2F, related
                                                 clocks of PLL A
 C10   clk_dp               clk_host             snapshot block RAMs,
                                                 entries (section 4.4.5)
+C11   clk_host             clk_rx[b]            cdc_bus, DELAYF taps, test
+                                                pattern and lane check
+C12   clk_rx[b]            clk_host             cdc_sync, Gray-coded frame
+                                                and lane error counts
 ====  ===================  ===================  ===========================
 
-The Gray pointers of C1 to C3 change one bit per write or read, so a
-synchroniser can never see a pointer that was not once valid. The words of
-C4 and C5 are held stable from the request toggle until its acknowledge
-returns, so the destination samples them without a synchroniser.
+The Gray pointers of C1 to C3 and the counts of C12 change one bit per
+step, so a synchroniser never sees a value that was not once valid,
+provided the routed delays of one pointer's bits differ by less than the
+shortest time between two steps. That is one source period for C1 and C12,
+whose values can step on consecutive clk_rx cycles (6.94 ns), which is
+shorter than a clk_dp or clk_host period. The words of C4, C5 and C11 are
+held stable from the request toggle until its acknowledge returns, so the
+destination samples them without a synchroniser.

@@ -78,7 +78,10 @@ Parts not built yet:
 2. AGC in the front end. It is specified in section 4.2.5. The gain words
    carry the host's manual gain code, and the estimator's gain rescale uses
    that code.
-3. DELAYF tap control from a register. The taps are a static parameter.
+3. Top-level lane check. The scenario eye_lane_check finds the eye of a
+   data lane through the registers, but is a listed miss, because branch 1
+   alone is combined again on the idle codes after its stimulus ends
+   (tests/tb/top/known_misses.txt). The cause was not established.
 4. 256-QAM. It is specified and modelled, and the combiner has it behind a
    parameter that is off in the release build (its unit testbench runs the
    256-QAM build bit-exact). The 64-sample guard is built and passes its
@@ -150,8 +153,10 @@ Weaknesses found by reasoning or by the runs:
     and place checks the sites against the pin specification (section
     11.8) and fails on any difference.
 17. The ADC input and output link budgets (section 12.3) rest on assumed
-    ADC, board and decoder figures, and the bridge delay of ADC 2 is not in
-    the input budget.
+    ADC, board and decoder figures. The default DELAYF taps rest on an
+    assumed clock path of 1.000 ns, 0.250 ns more behind the bridge of ADC
+    2, and a 25 ps tap, none of which has a public figure. An eye scan on
+    the board replaces them.
 18. The capture FIFO is 16 deep, so ADC phase wander must stay within plus
     or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
     clock that drains it leaves the wander margin one-sided.

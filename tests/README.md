@@ -107,7 +107,10 @@ Its parts are listed below.
 
 Each ADC driver reads its samples from adc<b>.hex and runs its own clock
 with the scenario's ppm offset, phase and sinusoidal wander applied to every
-edge. The DCO edges sit in the middle of each bit. Idle codes (zero) are sent
+edge. The DCO edges sit in the middle of each bit at the pins and are then
+delayed by the clock path that the default DELAYF taps match (1.000 ns, and
+1.250 ns for ADC 2, the input timing budget of the specification), because
+the primitive models have no clock-path delay. Idle codes (zero) are sent
 for a lead-in before the first stimulus sample and after the last, so every
 DCO runs from the start of the simulation unless an event stops it. The
 lead-in is 6 µs, plus the time of the setup writes when the configuration
@@ -118,6 +121,14 @@ The pin events are applied as follows. A dco_pause holds the DCO, FCO and
 lanes for the samples that start inside the pause, and those samples never
 leave the pins. A lane_error inverts the four lanes and the FCO of the
 samples that start inside it, which moves the frame pattern by three bits.
+A test_pattern event makes the ADC send the scenario's test_pattern code on
+both channels, in place of its samples, for the samples that start inside
+it.
+
+An eye scan (the scenario's eye_scans) is run by the host as the interface
+document's eye-scan procedure describes, from tap 0 to 127 in the given
+step with the given dwell. The host writes every tap's count and the centre
+it found into eye.txt and then writes the centre into the tap register.
 
 The host first polls ID until it reads CF05 hex, then writes CONTROL and the
 GAIN registers where they differ from their reset values, and reads CONTROL
@@ -147,6 +158,7 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | capture<b>.txt | `T D III QQQ` | every sample at the capture taps, T the timestamp in hex |
 | adc<b>_times.txt | `INDEX TIME_PS` | the end of the last bit of every stimulus sample that left the pins |
 | registers.txt | `TIME_PS AA DDDD` | every register read, with the end time of its transaction |
+| eye.txt | `SCAN A L TAP COUNT`, `CENTRE A L TAP` | the count of every tap of an eye scan of ADC A, lane L (4 is FCO), and the centre found (-1 for none) |
 | windows<b>.txt | `TIME_PS T K` | every window start of timing unit b (desc_push), T its timestamp in hex, K its track flag |
 | snapshot.txt | `TIME_PS AAAA DDDD TAG` | every SNAP_DATA word, AAAA the SNAP_ADDRESS it was read from, TAG the reset it is the first access after, or - |
 | loss.txt | `T B` | every loss_event pulse of branch B, T the timestamp in hex |
@@ -182,6 +194,8 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
+| eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
+| frame_errors_max | the final read of FRAME_ERRORS of every ADC is at most this |
 | slips | each listed branch slipped its window at least min times net in the given direction (+1 late, -1 early) between tracked windows that lie inside the camera stream, and its final SLIPS b read holds every slip between tracked windows of the whole run and at most one more, decided after the last window |
 | snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, IRQ_STATUS bit 10 set in the first read after the full status, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
 | iq_rejection | image rejection of every branch from its final IQ_GAIN and IQ_PHASE reads, on the given gain and phase imbalance, at least the given figure in dB |
@@ -231,6 +245,8 @@ when the scenario asked for the wrong outcome, as listed below.
 | undisturbed | branch 2, the paused one, named undisturbed in dco_pause |
 | outage | an outage asked of dco_pause |
 | frames_after | 100 frames asked after 110 µs in dco_pause |
+| eye | a centre of 40 to 44, and lane 0, which was not scanned, asked of eye_fco_scan (on the design's run) |
+| frame_errors_max | reset_host on the design with the host's eye-count bases cleared to zero by the host reset, which read 3 per ADC |
 | continuous_from_us | continuity asked across the restart of camera_restart |
 | alarm_set, alarm_clear | bit 7 asked set, and bit 6 asked clear, in dco_pause |
 | ber_max | no hard-decision error asked of noise_offsets |
@@ -289,6 +305,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
+| eye_fco_scan | yes | branch 2 out, its FCO taps scanned in steps of 4 (errors at taps 16 and 88, centre 52), capture reset, branch back in, branches 0, 1 and 3 undisturbed |
+| eye_lane_check | yes | branch 1 out, ADC 1 sending its test pattern (002 hex) with the lane check on, lane 0 taps scanned in steps of 4 (centre 42), capture reset, branch back in; a listed miss |
 | sco_plus_100ppm_long | no | camera clock 100 ppm fast for 1,300 symbols with the carrier offset drifting from +0.3 bin at 0.04 bin per ms downwards, at least 140 early slips on every branch |
 | snapshot_fill | yes | a snapshot armed to trigger on a loss of branch 2 and its last 16 entries of every branch, a snapshot filled at once in mid-traffic with its first and last 64 entries of every branch, then a host reset and a datapath reset, each followed by a SNAP_DATA burst as the first access; about 1.7 ms of simulated time, most of it SPI reads |
 | snapshot_branch | no | every ADC and the camera 0.5 % slow, so every branch has bubbles, and all 4,096 entries of branch 1 with the first and last 64 of the others |
