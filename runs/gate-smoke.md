@@ -218,6 +218,24 @@ The simulation is longer than in the first runs (571 µs against about 280
 µs of simulated time), because the final register dump now reads the whole
 map and writes every writable register back.
 
+### 3.2 Netlist of commit a3a088a
+
+The branch with the host fixes and the I/Q correction was synthesised at
+commit a3a088a (`make synth`, 68,160 LUT4), and the smoke test was run as
+committed by `python3 tests/tb/gate/run.py smoke`. It passed in 24.8
+minutes, of which 7.2 minutes were simulation.
+
+```
+netlist .../build/gate/netlist/top_netlist.v in 15 s
+PASS clean_64qam            frames 12, worst hard-decision error ratio 0.00e+00, latency 15.84 us, 433 s
+1 passed, 0 failed
+smoke: testbench build and clean_64qam in 1472 s, 1487 s in all, passed
+```
+
+The link, register, capture, settings, I/Q settings, window, loss, epoch and
+snapshot dumps are identical, byte for byte, to those of the RTL run of the
+same commit (`python3 tests/tb/top/run.py clean_64qam`).
+
 ## 4. Failure on bad input
 
 The smoke test was given the bad inputs below.
