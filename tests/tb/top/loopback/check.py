@@ -196,7 +196,7 @@ def final_values():
     for address in range(128):
         kind = register_kind(address)
         values[address] = {"RO": 0x5A00 | address, "RC": 0x0C00 | address}.get(kind, 0)
-    values.update({0x00: 0xCF05, 0x01: CONTROL, 0x04: 0x0C30, 0x11: 0x0003})
+    values.update({0x00: 0xCF05, 0x01: CONTROL, 0x04: 0x0830, 0x11: 0x0003})
     for a in range(4):
         values[0x20 + 8 * a] = 0x1010 + 0x0101 * a
         values[0x21 + 8 * a] = 0x1212 + 0x0101 * a
