@@ -42,6 +42,8 @@ class Branch:
         self.results.append(result)
         self.unit.result(**result)
         words = list(self.decider.words)
+        fail = not self.decider.pilot_pass
+        self.pilot_snr = self.decider.snr_register
 
         if not self.fixed:
             start = window["start"]
@@ -52,7 +54,8 @@ class Branch:
         if words:
             self.symbols.append({"time": window["time"], "gain": window["gain"],
                                  "sequence": window["sequence"], "records": records,
-                                 "abort": abort_at is not None, "words": words})
+                                 "abort": abort_at is not None, "words": words,
+                                 "fail": fail})
 
     def window_done(self, window):
         if self.waiting is not None:

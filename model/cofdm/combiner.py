@@ -94,10 +94,13 @@ def admit(branches, config):
     """Branch sets of every combined symbol, from timestamps alone.
 
     Returns (members, symbols, mod, guard) for every combined symbol, where
-    members is the ascending list of branch numbers and symbols maps each
-    member to its branch symbol. A member dropped in mid-symbol leaves the
-    reference for the next symbol. A branch symbol with "reset" set is the
-    first after a reset of the branch's FIFO write side.
+    members is the ascending list of the combined branch numbers and symbols
+    maps every admitted branch to its branch symbol. A branch symbol with "fail" set
+    (its start record failed the pilot quality test) takes part in the
+    decision and stays in the reference, but is not combined. A member
+    dropped in mid-symbol leaves the reference for the next symbol. A branch
+    symbol with "reset" set is the first after a reset of the branch's FIFO
+    write side.
     """
     enable = int(config.get("enable", 0xF))
     queues = [list(branches[b]) if (enable >> b) & 1 else []
@@ -163,19 +166,20 @@ def admit(branches, config):
                 chosen.append(b)
                 low, high = min(low, t), max(high, t)
 
-        symbols = {b: queues[b][heads[b]] for b in chosen}
+        admitted = {b: queues[b][heads[b]] for b in chosen}
         for b in candidates:
             heads[b] += 1
+        symbols = {b: s for b, s in admitted.items() if not s.get("fail")}
 
         count = len(slots)
         guard = int(config.get("guard", 128))
         anchor = (base + low) & TIME_MASK
         expected = (anchor + plan.symbol_length(guard)) & TIME_MASK
         reference = sum(1 << b for b in chosen
-                        if drop_index(symbols[b]) is None)
+                        if b not in symbols or drop_index(symbols[b]) is None)
         if reference == 0:
             anchor = None
-        slots.append((sorted(chosen), symbols, modulation_of(config, count),
+        slots.append((sorted(symbols), admitted, modulation_of(config, count),
                       guard))
     return slots
 
@@ -345,6 +349,8 @@ def combine_symbol(members, symbols, mod, guard, count, fixed, qam256):
                       0)
 
     mask = sum(1 << b for b in members)
+    if not mask:
+        scale = 0
     return {"count": count & 0xFFFF, "mod": mod, "guard": guard, "mask": mask,
             "scale": int(scale) if fixed else scale, "soft": soft,
             "eq": eq.astype(np.complex128), "drop": drop, "first": first,

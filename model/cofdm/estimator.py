@@ -31,6 +31,14 @@ EDGE_LOWER = 78             # interval -400..-392, no pilot at -408
 OWN_PILOTS = (1, 127, 49, 79, 50, 78)   # +-8, +-392, +-400
 SEARCH_OFFSETS = (0, 2, -2, 1, -1)
 
+# pilot SNR in 0.25 dB from the pilot records, log2 in 1/64 steps
+SNR_MANTISSA_BITS = 5
+SNR_LOG_TABLE = np.array([int(np.floor(64 * np.log2(1 + f / 32) + 0.5))
+                          for f in range(1 << SNR_MANTISSA_BITS)], dtype=np.int64)
+SNR_SLOPE = 385             # 80 log10(2) / 64 in 2^-10
+SNR_OFFSET = 8704           # 2.0 dB of the error statistic, in 2^-10 of 0.25 dB
+SNR_MAX = (1 << 10) - 1
+
 KIND_CARRIER, KIND_START, KIND_END, KIND_ABORT = 0, 1, 2, 3
 
 RECORD_FIXED = np.dtype([("kind", np.int64), ("pilot", np.int64),
@@ -116,9 +124,27 @@ def record_word(record):
             | ((int(record["w"]) & mask) << 5))
 
 
-def start_word(time, gain, sequence):
+def start_word(time, gain, sequence, fail=False):
     return ((KIND_START << 70) | ((int(time) & 0xFFFFFF) << 46)
-            | ((int(gain) & 0x3F) << 40) | ((int(sequence) & 0xFF) << 32))
+            | ((int(gain) & 0x3F) << 40) | ((int(sequence) & 0xFF) << 32)
+            | (int(bool(fail)) << 31))
+
+
+def log_code(value):
+    """log2 of a positive sum in 1/64 steps, leading one and a 5-bit mantissa."""
+    value = max(int(value), 1)
+    lead = value.bit_length() - 1
+    if lead >= SNR_MANTISSA_BITS:
+        fraction = (value >> (lead - SNR_MANTISSA_BITS)) & 31
+    else:
+        fraction = (value << (SNR_MANTISSA_BITS - lead)) & 31
+    return 64 * lead + int(SNR_LOG_TABLE[fraction])
+
+
+def snr_code(weight_sum, error_sum):
+    """Pilot SNR in 0.25 dB from sum(W) and sum(mag(e)) over the pilot records."""
+    difference = log_code(weight_sum) - log_code(error_sum)
+    return int(min(max((SNR_SLOPE * difference + SNR_OFFSET) >> 10, 0), SNR_MAX))
 
 
 # -----------------------------------------------------------------------------
@@ -134,6 +160,9 @@ class Estimator:
         self.drops = 0
         self.words = []
         self.pilot_good = False
+        self.pilot_pass = False
+        self.pilot_snr = 0
+        self.snr_register = 0
         self.shift_valid = False
         self.shift = 0
         self.correlation = {}
@@ -290,7 +319,9 @@ class Estimator:
             return records[:0]
         if aborted:
             records = records[ACTIVE_POSITIONS < abort_at]
-        self.words.append(start_word(time, gain_code, sequence))
+        self.words.append(start_word(time, gain_code, sequence,
+                                     fail=not self.pilot_pass))
+        self.snr_register = self.pilot_snr
         if self.fixed:
             self.words.extend(record_word(r) for r in records)
         self.words.append((KIND_ABORT if aborted else KIND_END) << 70)
@@ -312,6 +343,7 @@ class Estimator:
         records["w"][pilots] = self.weight(scaled, h)
         records["z_re"][pilots] = np.real(z)
         records["z_im"][pilots] = np.imag(z)
+        self.measure_snr(records[pilots])
 
         # data
         h = self.interpolate(table, data_bins)
@@ -324,16 +356,37 @@ class Estimator:
         records["z_im"][data] = np.imag(z)
         return records
 
+    def measure_snr(self, pilots):
+        """pilot_snr from the error c Z - W of every pilot record."""
+        sign = PILOT_SIGN[pilots["bin"] >> 3]
+        error_re = sign * pilots["z_re"] - pilots["w"]
+        error_im = pilots["z_im"]
+        self.snr_weight = np.sum(pilots["w"])
+        if not self.fixed:
+            error = np.abs(error_re + 1j * error_im)
+            self.snr_error = np.sum(error)
+            return
+        low = np.minimum(np.abs(error_re), np.abs(error_im)).astype(np.int64)
+        high = np.maximum(np.abs(error_re), np.abs(error_im)).astype(np.int64)
+        self.snr_error = int(np.sum(high + (low >> 1)))
+        self.snr_weight = int(self.snr_weight)
+        self.pilot_snr = snr_code(self.snr_weight, self.snr_error)
+
     # -------------------------------------------------------------------------
     # Pilot correlation and integer search
     # -------------------------------------------------------------------------
 
     def goodness(self, table, gain_code, search):
-        """pilot_good: |sum conj(H_a) H'_b| above half of sum W_b."""
+        """pilot_good: |sum conj(H_a) H'_b| above half of sum W_b.
+
+        pilot_pass, the quality test of the start record, takes the real
+        part of the same sum instead of its magnitude.
+        """
         self.pilot_sum = 0
         self.pilot_power = 0
         if search:
             self.pilot_good = False
+            self.pilot_pass = False
             return
         later = table[GOOD_PAIRS]
         earlier = table[GOOD_PAIRS - 1]
@@ -345,6 +398,7 @@ class Estimator:
         self.pilot_power = power
         self.pilot_good = bool(2 * magnitude(np.real(total), np.imag(total),
                                              self.fixed) > power)
+        self.pilot_pass = bool(2 * np.real(total) > power)
 
     def integer_search(self, y, table, search, aborted):
         """M(d) between this symbol and the last, d = -2 .. 2."""

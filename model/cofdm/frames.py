@@ -315,17 +315,29 @@ def trimmed(symbol, first, pilots=plan.PILOT_CARRIERS):
     return out
 
 
+def failing(group):
+    """Mask of the group's branch symbols whose pilots failed the quality test."""
+    return sum(1 << b for b, symbol in group["members"].items()
+               if symbol.get("fail"))
+
+
 def model_words(unit, frame, group, config, pilots=plan.PILOT_CARRIERS):
+    """Frame words of the model for a frame's branches and the group's failing ones.
+
+    A branch whose pilots failed takes part in the admission without being
+    combined, so it is given to the model beside the frame's own branches.
+    """
     branches = []
+    enable = frame.mask | failing(group)
     for b in range(receiver.BRANCHES):
-        if not (frame.mask >> b) & 1:
+        if not (enable >> b) & 1:
             branches.append([])
             continue
         symbol = group["members"][b]
         if (frame.drop >> b) & 1:
             symbol = trimmed(symbol, frame.first[b], pilots)
         branches.append([symbol])
-    local = dict(config, mod=frame.mod, guard=frame.guard, enable=frame.mask)
+    local = dict(config, mod=frame.mod, guard=frame.guard, enable=enable)
     combined = unit.combine(branches, local, qam256=frame.mod == 3)
     if len(combined) != 1:
         raise CheckError(f"combiner model gave {len(combined)} symbols for "
@@ -613,6 +625,7 @@ def run_check(case_dir, capture_dir, link_path, out=sys.stdout):
                       if all(b in groups[g]["members"]
                              for b in range(receiver.BRANCHES)
                              if (frame.mask >> b) & 1)
+                      and (frame.mask or failing(groups[g]))
                       and not early(groups[g], anchor)]
         if matched:
             candidates = candidates[:SEARCH_AHEAD]

@@ -28,7 +28,8 @@ module branch #(
     output logic        gain_strobe,
     output logic [1:0]  lock_state,
     output logic [23:0] freq_word,
-    output logic        loss_event
+    output logic        loss_event,
+    output logic [9:0]  pilot_snr
 );
 
     localparam int DEPTH = 4;
@@ -326,6 +327,7 @@ module branch #(
         .search          (est_search),
         .sym_done        (sym_done),
         .pilot_good      (pilot_good),
+        .pilot_snr       (pilot_snr),
         .shift_valid     (shift_valid),
         .shift           (shift)
     );

@@ -160,7 +160,7 @@ module combiner #(
     logic [3:0]        take;
     logic              room;
     logic              commit;
-    logic [3:0]        commit_set;
+    logic [3:0]        commit_mask;
     logic [3:0]        drop;
     logic [9:0]        drop_first;
     logic              run_done;
@@ -211,7 +211,7 @@ module combiner #(
         .room         (room),
         .slot_free    (outstanding != 2'd2),
         .commit       (commit),
-        .commit_set   (commit_set),
+        .commit_mask  (commit_mask),
         .drop         (drop),
         .drop_first   (drop_first),
         .run_done     (run_done),
@@ -282,7 +282,7 @@ module combiner #(
                 desc_count[write_slot] <= symbol_count;
                 desc_mod[write_slot]   <= (cfg_mod == 2'd3 && !QAM256) ? 2'd2 : cfg_mod;
                 desc_guard[write_slot] <= cfg_guard64;
-                desc_mask[write_slot]  <= commit_set;
+                desc_mask[write_slot]  <= commit_mask;
                 desc_drop[write_slot]  <= 4'd0;
                 for (int b = 0; b < 4; b++)
                     desc_first[write_slot][b] <= 10'd1023;

@@ -16,7 +16,7 @@ module combiner_align (
     input  logic               slot_free,
 
     output logic               commit,
-    output logic [3:0]         commit_set,
+    output logic [3:0]         commit_mask,
     output logic [3:0]         drop,
     output logic [9:0]         drop_first,
     output logic               run_done,
@@ -72,6 +72,7 @@ module combiner_align (
     logic [3:0]  is_start;
     logic [3:0]  is_carrier;
     logic [3:0]  is_close;
+    logic [3:0]  is_failing;
 
     logic [17:0] head_re   [4];
     logic [17:0] head_im   [4];
@@ -86,6 +87,8 @@ module combiner_align (
         assign is_carrier[b] = head_kind[b][0];
         assign is_start[b]   = head_kind[b][1];
         assign is_close[b]   = head_kind[b][2];
+        // bit 31 of a start record, the pilot quality failure
+        assign is_failing[b] = head_data[b][26];
     end
 
     // ------------------------------------------------------------------------
@@ -186,6 +189,8 @@ module combiner_align (
     // ------------------------------------------------------------------------
     logic [3:0]         order_set;
     logic [3:0]         order_member;
+    logic [3:0]         order_failing;
+    logic [3:0]         commit_set;
     logic [23:0]        order_time [4];
     logic [3:0]         precedes   [4];
     logic [2:0]         pair;
@@ -310,7 +315,9 @@ module combiner_align (
             carrier         <= '0;
             carriers_left   <= 1'b0;
             commit_set      <= 4'd0;
+            commit_mask     <= 4'd0;
             order_set       <= 4'd0;
+            order_failing   <= 4'd0;
             order_member    <= 4'd0;
             pair            <= '0;
             admit_rank      <= '0;
@@ -370,8 +377,9 @@ module combiner_align (
             case (phase)
                 SEEK:
                     if (decide) begin
-                        order_set    <= candidate;
-                        order_member <= member_held;
+                        order_set     <= candidate;
+                        order_member  <= member_held;
+                        order_failing <= is_failing;
                         order_count  <= 3'(candidate[0]) + 3'(candidate[1])
                                       + 3'(candidate[2]) + 3'(candidate[3]);
                         for (int b = 0; b < 4; b++)
@@ -468,10 +476,12 @@ module combiner_align (
                         phase <= SELECT;
                 end
 
+                // An admitted branch whose pilots failed stays in the
+                // reference but is discarded like a branch left out.
                 COMMIT: begin
                     for (int b = 0; b < 4; b++)
                         if (order_set[b])
-                            state[b] <= commit_set[b] ? MEMBER : DISCARD;
+                            state[b] <= commit_set[b] && !order_failing[b] ? MEMBER : DISCARD;
                     stall_count     <= '0;
                     hold_count      <= '0;
                     stalled         <= 4'd0;
@@ -481,7 +491,8 @@ module combiner_align (
                     stale_count     <= '0;
                     expected        <= base_time + 24'(span_low)
                                      + (cfg_guard64 ? 24'd1088 : 24'd1152);
-                    active          <= commit_set;
+                    active          <= commit_set & ~order_failing;
+                    commit_mask     <= commit_set & ~order_failing;
                     carrier         <= '0;
                     carriers_left   <= 1'b1;
                     commit          <= 1'b1;

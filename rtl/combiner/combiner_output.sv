@@ -155,7 +155,7 @@ module combiner_output #(
                     hdr_mod   <= mod;
                     hdr_guard <= guard;
                     hdr_mask  <= mask;
-                    hdr_scale <= scale;
+                    hdr_scale <= mask == 4'd0 ? 16'd0 : scale;
                     issued    <= '0;
                     pass      <= DATA_PASS;
                 end

@@ -29,6 +29,7 @@ module estimator (
     input  logic               search,
     output logic               sym_done,
     output logic               pilot_good,
+    output logic [9:0]         pilot_snr,
     output logic               shift_valid,
     output logic signed [2:0]  shift
 );
@@ -933,6 +934,22 @@ module estimator (
     end
 
     // ------------------------------------------------------------------------
+    // Pilot quality test
+    // ------------------------------------------------------------------------
+    // quality holds 2 Re(C) - P - 1, so its sign bit is the failure flag of
+    // the start record. The last pair leaves stage 13 one cycle ahead of the
+    // start slot, so the flag is complete when the start record is loaded.
+    logic signed [27:0] quality;
+
+    always_ff @(posedge clk) begin
+        if (done_tag.first)
+            quality <= -28'sd1 + (done_tag.valid && done_tag.good_pair
+                                  ? (28'(z13_re) <<< 1) - 28'($signed({1'b0, w13})) : 28'sd0);
+        else if (done_tag.valid && done_tag.good_pair)
+            quality <= quality + (28'(z13_re) <<< 1) - 28'($signed({1'b0, w13}));
+    end
+
+    // ------------------------------------------------------------------------
     // Magnitude, max + min / 2, and the search decision
     // ------------------------------------------------------------------------
 
@@ -1133,7 +1150,8 @@ module estimator (
     logic [69:0] start_fields;
     logic [69:0] carrier_fields;
 
-    assign start_fields   = {descriptor_time, descriptor_gain, descriptor_sequence, 32'd0};
+    assign start_fields   = {descriptor_time, descriptor_gain, descriptor_sequence,
+                             quality[27], 31'd0};
     assign carrier_fields = {done_tag.pilot, done_tag.bin, z13_re, z13_im, w13, 5'd0};
     assign load_word      = {load_kind,
                              (load && load_kind == KIND_START ? start_fields : 70'd0)
@@ -1158,5 +1176,151 @@ module estimator (
             drop_event    <= drop_next;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Pilot SNR
+    // ------------------------------------------------------------------------
+    // sum(W) and sum(mag(c Z - W)) over the pilot records, then
+    // 80 log10 of their ratio plus 2 dB, in 0.25 dB. Each sum is normalised
+    // one bit a cycle, which takes at most 27 cycles once the last pilot
+    // record has gone out.
+
+    function automatic logic [5:0] log_fraction(input logic [4:0] fraction);
+        case (fraction)
+            5'd0 : log_fraction = 6'd0;  5'd1 : log_fraction = 6'd3;
+            5'd2 : log_fraction = 6'd6;  5'd3 : log_fraction = 6'd8;
+            5'd4 : log_fraction = 6'd11; 5'd5 : log_fraction = 6'd13;
+            5'd6 : log_fraction = 6'd16; 5'd7 : log_fraction = 6'd18;
+            5'd8 : log_fraction = 6'd21; 5'd9 : log_fraction = 6'd23;
+            5'd10: log_fraction = 6'd25; 5'd11: log_fraction = 6'd27;
+            5'd12: log_fraction = 6'd29; 5'd13: log_fraction = 6'd31;
+            5'd14: log_fraction = 6'd34; 5'd15: log_fraction = 6'd35;
+            5'd16: log_fraction = 6'd37; 5'd17: log_fraction = 6'd39;
+            5'd18: log_fraction = 6'd41; 5'd19: log_fraction = 6'd43;
+            5'd20: log_fraction = 6'd45; 5'd21: log_fraction = 6'd47;
+            5'd22: log_fraction = 6'd48; 5'd23: log_fraction = 6'd50;
+            5'd24: log_fraction = 6'd52; 5'd25: log_fraction = 6'd53;
+            5'd26: log_fraction = 6'd55; 5'd27: log_fraction = 6'd56;
+            5'd28: log_fraction = 6'd58; 5'd29: log_fraction = 6'd60;
+            5'd30: log_fraction = 6'd61; default: log_fraction = 6'd63;
+        endcase
+    endfunction
+
+    logic               error_valid, error_start, error_last;
+    logic signed [19:0] error_re;
+    logic signed [17:0] error_im;
+    logic [17:0]        error_w;
+    logic               folded_valid, folded_start, folded_last;
+    logic [19:0]        folded_re, folded_im;
+    logic [17:0]        folded_w;
+    logic               order_valid, order_start, order_last;
+    logic [19:0]        error_high, error_low;
+    logic [17:0]        order_w;
+    logic               term_valid, term_start, term_last;
+    logic [20:0]        error_term;
+    logic [17:0]        term_w;
+    logic [27:0]        error_total;
+    logic [27:0]        weight_total;
+    logic               snr_run;
+    logic [27:0]        weight_norm, error_norm;
+    logic [4:0]         weight_lead, error_lead;
+    logic               snr_scale;
+    logic signed [11:0] log_difference;
+    logic signed [21:0] snr_product;
+
+    // error c Z - W of each pilot record as it is loaded, then its
+    // magnitude max + min / 2
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            error_valid    <= 1'b0;
+            folded_valid <= 1'b0;
+            order_valid    <= 1'b0;
+            term_valid     <= 1'b0;
+        end else begin
+            error_valid    <= load && load_kind == KIND_CARRIER && done_tag.replay;
+            folded_valid <= error_valid;
+            order_valid    <= folded_valid;
+            term_valid     <= order_valid;
+        end
+        error_start <= load && load_kind == KIND_START;
+        error_last  <= done_tag.bin[9:3] == 7'd127;
+        error_re    <= (PILOT_NEGATIVE[done_tag.bin[9:3]] ? -20'(z13_re) : 20'(z13_re))
+                     - 20'($signed({1'b0, w13}));
+        error_im    <= z13_im;
+        error_w     <= w13;
+
+        folded_start    <= error_start;
+        folded_last     <= error_last;
+        folded_w        <= error_w;
+        folded_re       <= error_re < 0 ? 20'(-error_re) : 20'(error_re);
+        folded_im <= error_im < 0 ? 20'(-20'(error_im)) : 20'(error_im);
+
+        order_start <= folded_start;
+        order_last  <= folded_last;
+        order_w     <= folded_w;
+        error_high  <= folded_re >= folded_im ? folded_re : folded_im;
+        error_low   <= folded_re >= folded_im ? folded_im : folded_re;
+
+        term_start <= order_start;
+        term_last  <= order_last;
+        term_w     <= order_w;
+        error_term <= 21'(error_high) + 21'(error_low >> 1);
+    end
+
+    // sums, cleared by the start record
+    always_ff @(posedge clk) begin
+        if (term_start) begin
+            error_total  <= '0;
+            weight_total <= '0;
+        end else if (term_valid) begin
+            error_total  <= error_total + 28'(error_term);
+            weight_total <= weight_total + 28'(term_w);
+        end
+    end
+
+    // both sums normalised, then 385 (log W - log E) + 8704
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            snr_run   <= 1'b0;
+            snr_scale <= 1'b0;
+            pilot_snr <= '0;
+        end else begin
+            snr_scale <= 1'b0;
+            if (term_valid && term_last) begin
+                snr_run     <= 1'b1;
+                weight_norm <= weight_total + 28'(term_w);
+                error_norm  <= error_total + 28'(error_term);
+                weight_lead <= 5'd27;
+                error_lead  <= 5'd27;
+            end else if (snr_run) begin
+                if (!weight_norm[27] && weight_lead != 5'd0) begin
+                    weight_norm <= weight_norm << 1;
+                    weight_lead <= weight_lead - 5'd1;
+                end
+                if (!error_norm[27] && error_lead != 5'd0) begin
+                    error_norm <= error_norm << 1;
+                    error_lead <= error_lead - 5'd1;
+                end
+                if ((weight_norm[27] || weight_lead == 5'd0)
+                    && (error_norm[27] || error_lead == 5'd0)) begin
+                    snr_run        <= 1'b0;
+                    snr_scale      <= 1'b1;
+                    log_difference <= $signed({1'b0, weight_lead, log_fraction(weight_norm[26:22])})
+                                    - $signed({1'b0, error_lead, log_fraction(error_norm[26:22])});
+                end
+            end
+            if (snr_scale) begin
+                if (snr_product < 0)
+                    pilot_snr <= '0;
+                else if (|snr_product[21:20])
+                    pilot_snr <= 10'd1023;
+                else
+                    pilot_snr <= snr_product[19:10];
+            end
+        end
+    end
+
+    assign snr_product = (22'(log_difference) <<< 8) + (22'(log_difference) <<< 7)
+                       + 22'(log_difference) + 22'sd8704;
 
 endmodule

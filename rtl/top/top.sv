@@ -211,6 +211,10 @@ module top (
     logic [3:0][1:0]   lock_state;
     logic [3:0][23:0]  freq_word;
     logic [3:0]        loss_event;
+    // PILOT_SNR b, not yet read by the register file
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0][9:0]   pilot_snr;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Local reset copies
     // The capture's datapath side, the branch and the combiner's record FIFO
@@ -279,7 +283,8 @@ module top (
             .gain_strobe  (branch_gain_strobe[index]),
             .lock_state   (lock_state[index]),
             .freq_word    (freq_word[index]),
-            .loss_event   (loss_event[index])
+            .loss_event   (loss_event[index]),
+            .pilot_snr    (pilot_snr[index])
         );
     end
 

@@ -174,6 +174,17 @@ def scenario(name):
         mods = [2] * 6
         timing = [[(o, 800, False)] * 6 for o in (0, 2, 1, 1)]
         return dict(mods=mods, timing=timing, snr=18.0, restart=3)
+    if name == "quality":
+        # a fourth field marks a start record whose pilots failed
+        mods = [2] * 8
+        timing = [[(o, 800, False)] * 8 for o in (0, 1, 2, 1)]
+        timing[1][2] = (1, 800, False, True)
+        for b in range(4):
+            timing[b][4] = timing[b][4] + (True,)
+        timing[0][5] = (0, 800, False, True)
+        timing[0][6] = (0, 500, True, True)
+        timing[3][6] = None
+        return dict(mods=mods, timing=timing, snr=18.0)
     raise ValueError(f"unknown scenario {name}")
 
 
@@ -183,16 +194,16 @@ PEAK_LIMIT = 101
 
 
 CASES = ("offsets", "abort", "dead", "rejoin", "modes", "guard64", "lonely", "weak",
-         "faint", "stall", "missing", "restart")
+         "faint", "stall", "missing", "restart", "quality")
 
 # Reset of every branch before the restart symbol, in clk_dp cycles
 RESET_LEAD = 80
 RESET_CYCLES = 16
 
 
-def start_word(time, gain, sequence):
+def start_word(time, gain, sequence, fail=False):
     return (1 << 70) | ((time & 0xFFFFFF) << 46) | ((gain & 0x3F) << 40) \
-        | ((sequence & 0xFF) << 32)
+        | ((sequence & 0xFF) << 32) | (int(fail) << 31)
 
 
 def carrier_word(record):
@@ -229,13 +240,14 @@ def build(name, seed, qam256):
         for s, entry in enumerate(spec["timing"][b]):
             if entry is None:
                 continue
-            offset, cut, abort = entry
+            offset, cut, abort = entry[:3]
+            fail = len(entry) > 3 and entry[3]
             jitter = int(rng.integers(0, 2))
             write = FIRST_START + s * length + offset + jitter + LATENCY
             after_reset = restart is not None and s >= restart
             stamp_symbol = s - restart if after_reset else s
             time = FIRST_START + stamp_symbol * length + offset + jitter
-            streams[b].append((write, start_word(time, 0x20, s)))
+            streams[b].append((write, start_word(time, 0x20, s, fail)))
             for j in range(cut):
                 position = int(ACTIVE_POSITIONS[j])
                 streams[b].append((write + 1 + position, carrier_word(fixed[b][s][j])))
@@ -248,7 +260,7 @@ def build(name, seed, qam256):
                 target[b].append({"time": time, "gain": 0x20, "sequence": s,
                                   "records": source[b][s][:cut], "abort": abort,
                                   "reset": after_reset and s == restart,
-                                  "write": write})
+                                  "write": write, "fail": fail})
     config = {"mod": mods, "guard": guard, "enable": 0xF}
     return dict(config=config, streams=streams, fixed=symbols_fixed,
                 floats=symbols_float, length=length, resets=resets)

@@ -45,14 +45,17 @@ class Failure(Exception):
 # FFT outputs from the transmitter, channel and bit-exact FFT model
 # -----------------------------------------------------------------------------
 
-def fft_windows(symbols, paths, cfo_bins, seed):
+def fft_windows(symbols, paths, cfo_bins, seed, snr_db=None, silent=False,
+                late=0):
     sent = tx.transmit(symbols, mod=2, guard=128, seed=seed)
-    link = channel.Channel(paths=paths, cfo_bins=cfo_bins, seed=seed + 1)
-    count = sent.samples.size + 256
-    codes_i, codes_q = link.run(sent.samples, count)[0]
+    link = channel.Channel(paths=paths, cfo_bins=cfo_bins, snr_db=snr_db,
+                           seed=seed + 1)
+    count = sent.samples.size + 256 + late
+    samples = sent.samples * (0.0 if silent else 1.0)
+    codes_i, codes_q = link.run(samples, count)[0]
     windows = []
     for s in range(symbols):
-        camera = sent.starts[s] + sent.guards[s] - EARLY + link.paths[0][0]
+        camera = sent.starts[s] + sent.guards[s] - EARLY + link.paths[0][0] + late
         first = int(np.floor(link.adc_index(0, camera, count) + 0.5))
         window = slice(first, first + plan.N)
         re, im = fft.fft_fixed(16 * codes_i[window], 16 * codes_q[window])
@@ -113,6 +116,15 @@ def scenario(seed):
                                      track=0 if n == 0 else 1,
                                      segment=f"search {delta:+d}",
                                      delta=delta, gap=60))
+
+    # pilot quality: noise alone, windows 300 samples late, and healthy
+    # symbols at the lowest 64-QAM carrier SNR
+    for options in ({"snr_db": 10.0, "silent": True},
+                    {"snr_db": 30.0, "late": 300},
+                    {"snr_db": 10.0}):
+        windows = fft_windows(3, CLEAN, 0.0, seed + 60, **options)
+        for window in windows:
+            specs.append(symbol_spec(window, segment="pilot quality", gap=20))
 
     # every gain code, back to back
     windows = fft_windows(64, CLEAN, 0.0, seed + 20)
@@ -194,6 +206,8 @@ def expect(specs):
                               full=spec["full_at_start"])
         result.append({"words": list(unit.words), "count": len(records),
                        "good": unit.pilot_good,
+                       "fail": unit.words[0] >> 31 & 1 if unit.words else None,
+                       "snr": unit.snr_register,
                        "shift_valid": unit.shift_valid,
                        "shift": unit.shift if unit.shift_valid else None})
         if spec["reset_at"] is not None:
@@ -246,9 +260,9 @@ def read_events(path):
                     records.append((int(part[1]), int(part[2], 16), int(part[3])))
                 elif part[0] == "X" and len(part) == 2:
                     drops.append(int(part[1]))
-                elif part[0] == "D" and len(part) == 5:
+                elif part[0] == "D" and len(part) == 6:
                     dones.append((int(part[1]), int(part[2]), int(part[3]),
-                                  int(part[4])))
+                                  int(part[4]), int(part[5])))
                 elif part[0] == "E" and len(part) == 3:
                     end = (int(part[1]), int(part[2]))
                 else:
@@ -369,12 +383,17 @@ def compare(specs, marks, expected, drops_expected, events, corrupt):
                         f"complete symbols")
     latency = []
     decisions = 0
+    quality = []
     for n, done in zip(done_specs, dones):
         spec, rows, result = specs[n], marks[n], expected[n]
-        cycle, good, valid, shift = done
+        cycle, good, valid, shift, snr = done
         latency.append(cycle - rows[plan.N - 1])
         if good != int(result["good"]):
             failures.append(f"symbol {n}: pilot_good {good}, model {int(result['good'])}")
+        if snr != result["snr"]:
+            failures.append(f"symbol {n}: pilot_snr {snr}, model {result['snr']}")
+        if spec["segment"] == "pilot quality":
+            quality.append((result["fail"], result["snr"]))
         if valid != int(result["shift_valid"]):
             failures.append(f"symbol {n}: shift_valid {valid}, model {int(result['shift_valid'])}")
         elif valid and shift != result["shift"]:
@@ -397,6 +416,11 @@ def compare(specs, marks, expected, drops_expected, events, corrupt):
     figures["drop events"] = len(drops)
     figures["sym_done latency, cycles"] = f"{min(latency)} to {max(latency)}" if latency else "none"
     figures["search decisions checked"] = decisions
+    figures["pilot quality, fail flag and pilot_snr"] = \
+        " ".join(f"{fail}/{snr}" for fail, snr in quality)
+    if [fail for fail, _ in quality] != [1, 1, 1, 1, 1, 1, 0, 0, 0]:
+        failures.append("pilot quality flags differ from noise, late and "
+                        "healthy windows")
     return failures, figures
 
 
