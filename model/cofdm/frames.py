@@ -563,13 +563,15 @@ def check_expect(expect, matched):
     problems = []
     unchecked = []
     masks = [f.mask for f in matched]
+    # empty frames of the idle codes after the stimulus
+    combined = masks[:max([n + 1 for n, m in enumerate(masks) if m], default=0)]
     for key, value in expect.items():
         if key == "frames_min":
             if len(matched) < value:
                 problems.append(f"{len(matched)} frames matched, "
                                 f"{value} expected")
         elif key == "final_mask":
-            last = masks[-1] if masks else None
+            last = combined[-1] if combined else None
             if last != value:
                 problems.append(f"last frame mask {last}, {value} expected")
         elif key == "exclusive":

@@ -226,8 +226,10 @@ def check(expected, run_dir, lead_ps, link_path):
     if "frames_min" in expect and len(good) < expect["frames_min"]:
         problems.append(f"{len(good)} good frames, expected at least {expect['frames_min']}")
 
-    if "final_mask" in expect and good[-1]["mask"] != expect["final_mask"]:
-        problems.append(f"last frame mask {good[-1]['mask']:x}, expected {expect['final_mask']:x}")
+    # The idle codes after the stimulus give empty frames, so the final mask
+    # and the undisturbed branches are judged up to the last named frame.
+    if "final_mask" in expect and due[-1]["mask"] != expect["final_mask"]:
+        problems.append(f"last frame mask {due[-1]['mask']:x}, expected {expect['final_mask']:x}")
 
     for first, second in expect.get("exclusive", []):
         both = [f for f in good if has(f, first) and has(f, second)]
@@ -264,16 +266,16 @@ def check(expected, run_dir, lead_ps, link_path):
 
     if "undisturbed" in expect:
         mask = sum(1 << b for b in expect["undisturbed"])
-        first = next((n for n, f in enumerate(good) if f["mask"] & mask == mask), None)
+        first = next((n for n, f in enumerate(due) if f["mask"] & mask == mask), None)
         if first is None:
             problems.append(f"branches {expect['undisturbed']} never combined together")
         else:
-            broken = [f for f in good[first:] if f["mask"] & mask != mask]
-            counts = [f["count"] for f in good[first:]]
+            broken = [f for f in due[first:] if f["mask"] & mask != mask]
+            counts = [f["count"] for f in due[first:]]
             gaps = [(a, b) for a, b in zip(counts, counts[1:]) if (b - a) % 65536 != 1]
             if broken:
                 problems.append(f"undisturbed branches missing from {len(broken)} frames")
-            dropped = [f["count"] for f in good[first:]
+            dropped = [f["count"] for f in due[first:]
                        if f["words"][6 + f["words"][5]] & mask]
             if dropped:
                 problems.append(f"undisturbed branches dropped in mid-symbol in frames {dropped[:4]}")
@@ -288,6 +290,29 @@ def check(expected, run_dir, lead_ps, link_path):
         latest = max(seen) if seen else -1
         if all(s in seen for s in range(max(hit - 2, 0), latest + 1) if expected["starts"][s] >= 0):
             problems.append(f"every symbol from {hit - 2} on has a frame")
+
+    # Empty frames after a fade or a camera stop. The frame of the event's
+    # own symbol, and the last frame before the first transmitted symbol
+    # after it, may hold a partly received symbol, so they may combine.
+    if "empty_after" in expect:
+        hit = event_symbol(expected, expect["empty_after"]["at_us"])
+        before = next((n for n, f in enumerate(good) if f["symbol"] == hit - 1), None)
+        if before is None:
+            problems.append(f"no frame carries symbol {hit - 1}, before the event")
+        else:
+            following = next((n for n in range(before + 2, len(good))
+                              if good[n]["symbol"] is not None and good[n]["symbol"] > hit),
+                             len(good))
+            inside = good[before + 2:following - 1]
+            combined = [f["count"] for f in inside if f["mask"]]
+            if combined:
+                problems.append(f"frames {combined[:4]} combine branches after the event")
+            if not any(f["mask"] == 0 for f in good[before + 1:following]):
+                problems.append("no empty frame after the event")
+            for f in good[before:following + 1]:
+                soft = np.abs(soft_values(f))
+                notes.append(f"edge frame {f['count']} mask {f['mask']:x} scale {f['scale']} "
+                             f"mean soft {soft.mean():.2f}")
 
     if "frames_after" in expect:
         count = sum(1 for f in good if f["start"] > after(expect["frames_after"]["at_us"]))
