@@ -167,6 +167,10 @@ then 5     trailer: drop mask in bits 3:0, then first data carrier without
 then 2     CRC-32, bits 31:16 then 15:0
 =========  ===============================================================
 
+A frame with branch mask 0 is an empty frame. It is sent for a symbol
+in which every tracking branch failed the pilot quality test, for example
+during a fade, and carries scale 0 and zero soft values.
+
 The CRC is CRC-32 as used by IEEE 802.3 (polynomial 04C11DB7 hex, reflected,
 initial value and final XOR FFFFFFFF hex) over the frame words from the first
 sync word to the last trailer word, each word taken as two bytes, high byte

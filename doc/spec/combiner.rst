@@ -118,6 +118,16 @@ write side with ``reset`` and lapses the reference when the head symbol of
 every reference member carries it. A start record that was classified as
 early before a lapse stays discarded, which the model does not follow.
 
+An admitted branch whose start record carries the pilot failure flag
+(section 3.7) is not combined. Its symbol is discarded like that of a
+branch left out, so it is neither in hdr_mask nor in the trailer, but it
+keeps its place in the admission and stays in the reference for the next
+symbol. Its timestamp is still that of a tracking window, so the set's
+timing holds through a fade. A symbol whose admitted branches all fail
+becomes an empty symbol (section 7.9). The flag is a function of the
+branch's own FFT outputs, so the combined set stays the same in the model
+and the RTL.
+
 Start records of enabled branches left out of the set are discarded with
 their whole symbol, and every record of a disabled branch is discarded. A
 start record that reaches the head while a symbol runs is held for the next
@@ -303,6 +313,15 @@ hdr_count counts combined symbols from 0 after rst_cmb. The descriptors of
 two symbols are kept, so the run of one symbol overlaps the output of the
 one before.
 
+An empty symbol has hdr_mask 0 and hdr_scale 0, and its 700 carriers are
+combined from no branch, so every soft value is 0 and the trailer shows no
+drop. It keeps its place in the count, so the decoder board sees a frame
+for every symbol that a tracking branch started and can tell an erased
+symbol from a lost one. The link carries only fill words while no branch
+sends start records. The framer sends an empty symbol as any other frame,
+and the host counts it in EMPTY_FRAMES and raises IRQ bit 11 (Interface
+document, section 3.2).
+
 7.10 Latency and hold
 ---------------------
 
@@ -437,6 +456,9 @@ stall      branches at 0, 20, 40 and 47 samples, the      7        79
            symbol, then stops at carrier 650
 missing    the same offsets, the latest and later the     7        73
            earliest send no start record
+quality    the pilot failure flag on one branch, on all   8        70
+           four (an empty symbol), on the earliest
+           branch twice, the second time with an abort
 restart    every branch reset between symbols, then       6        34
            timestamps that start again from 400
 modes      the same, built with QAM256 = 1                8        35

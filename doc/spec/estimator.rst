@@ -46,6 +46,8 @@ rec_full         1      in   the record FIFO cannot take a record this cycle
 drop_event       1      out  one cycle per symbol dropped or cut on rec_full
 sym_done         1      out  the symbol's last output has been processed
 pilot_good       1      out  pilot check result, valid with sym_done
+pilot_snr        10     out  pilot SNR of the last symbol that sent its
+                             pilot records, 0.25 dB (section 6.14)
 shift_valid      1      out  integer search result valid, with sym_done
 shift            3      out  integer offset d, signed, -2 to +2
 ===============  =====  ===  =================================================
@@ -161,7 +163,8 @@ quantisation near 47 dB.
 
 A symbol whose descriptor shows track = 1 and that is not a search symbol
 sends a start record, the 800 carrier records in output order (100 pilots,
-then 700 data carriers, nulls dropped) and an end record. Other symbols
+then 700 data carriers, nulls dropped) and an end record. The start record
+carries the result of the pilot quality test (section 6.13) in bit 31. Other symbols
 send nothing. Once position 127 has arrived, the start record goes out,
 then the pilot records from the replay and the data records from the queue
 (section 6.9), and the end record goes out in the cycle after the last
@@ -386,3 +389,141 @@ channel (second path -6 dB at 16 samples) at E = 4 it sets a floor of
 interpolated across 8 carriers, reach 41.5 dB. The scale is therefore
 pessimistic on such a channel above about 20 dB SNR and close to right
 below it.
+
+6.13 Pilot Quality Test
+-----------------------
+
+Every tracking symbol's pilots are tested before its data carriers reach
+the combiner, and a symbol that fails is not combined (section 7.3). The
+test uses the pair sum C and the pair power P of section 6.6 and passes
+when
+
+    2 Re(C) > P
+
+that is when the pilot pairs, projected on the real axis, correlate to more
+than half of their power. Bit 31 of the start record is set when the test
+fails. The sums are complete when the last pair at position 127 leaves the
+pipeline, one cycle ahead of the start record, so the flag costs no
+latency. The unit keeps 2 Re(C) - P - 1 in one accumulator and takes its
+sign bit.
+
+The real part is used instead of the magnitude of section 6.6 because the
+pilot waveform repeats every 128 samples. After a camera restart or any
+jump of the symbol phase the pilots still correlate, but with a phase step
+of 2 pi 8 D / 1024 between neighbours for a window D samples off its place,
+and the interpolated estimates of the data carriers are wrong. A healthy
+window lies E plus the channel's delay from the body start, which turns C
+by 0.2 rad at E = 4 and by about 0.34 rad on the reference two-path
+channel.
+
+The threshold follows from the statistics of 2 Re(C) - P over the N = 49
+pairs. With the pilot H = h + n, noise of variance s2 per pilot, pilot
+power A = abs(h)^2 and a phase step phi between neighbours, each pair
+contributes a mean of A (2 cos phi - 1) - s2 and a variance of
+2 A s2 (3 - 2 cos phi) + 3 s2^2. The sum is close to Gaussian, so with
+the pilot SNR S = A / s2 the test fails with probability Q(z), where
+
+    z = N (S (2 cos phi - 1) - 1) / sqrt(N (2 S (3 - 2 cos phi) + 3))
+
+On noise alone z = -sqrt(N / 3) = -4.04, so a symbol of noise passes with
+probability 2.7 x 10^-5. The specification takes 12 dB as the lowest
+carrier SNR of a branch at which 64-QAM is meant to work (four such
+branches combine to 18 dB). This is an assumed figure of the decoder board.
+The pilots are 1.55 dB above the mean carrier power, so S = 13.55 dB there.
+The probabilities of excluding a healthy branch are given in the following
+table, with cos phi for E = 4.
+
+==================================  =========  ========  ==================
+Channel at 12 dB carrier SNR        cos phi    z         Exclusion
+==================================  =========  ========  ==================
+flat                                0.981      20.5      below 10^-90
+reference two-path                  0.94       18.5      below 10^-75
+==================================  =========  ========  ==================
+
+The test excludes a healthy branch with a probability above 10^-6 only
+below about 4 dB carrier SNR. The measured rates are in the run record
+"Pilot quality test and pilot SNR". A symbol's exclusion does not change
+the lock state, which keeps its own rule of section 4.3.7, and a branch
+whose pilots fail stays in the admission reference.
+
+6.14 Pilot SNR
+--------------
+
+pilot_snr estimates the pilot SNR of a branch from the error of its pilot
+records. For each pilot record e = c Z - W + j c Z_im (section 6.4), and
+over the 100 pilot records
+
+    pilot_snr = clamp((385 (L(sum W) - L(sum mag(e))) + 8704) >> 10, 0, 1023)
+
+in 0.25 dB, where mag is the estimate of section 6.6. L(x) is log2(x) in
+steps of 1/64, formed as 64 n + T(f) from the position n of the leading
+one and the five bits f below it, with T(f) = round(64 log2(1 + f / 32)).
+L(0) is 0. 385 / 1024 stands for 80 log10(2) / 64. The constant of 8704
+(2.0 dB) comes from the pilot error statistics. The error holds the
+pilot's noise and 0.937 of it from the estimate, mag reads a complex
+Gaussian error at 0.963 of its rms, and the six pilots of section 6.3 that
+keep their own value add no error. The ratio sum W / sum mag(e) is then
+sqrt(S) times 100 / (94 x 0.963 x sqrt(1.937)), which is 2.0 dB below
+sqrt(S).
+
+The sums are formed as the pilot records leave and are normalised one bit
+a cycle after the last of them, so pilot_snr changes about 35 cycles after
+the last pilot record. It holds its value through symbols that send no
+pilot records and reads 0 after a reset. The estimate reads high at low
+SNR and is floored by the interpolation error on a frequency-selective
+channel. The run record "Pilot quality test and pilot SNR" gives its mean
+and spread against the true pilot SNR.
+
+6.15 Strong Interferer
+----------------------
+
+A continuous-wave tone on one data carrier of one branch passes the front
+end, the FFT, the estimator and the combiner. Every stage saturates and
+none wraps, as listed in the following table.
+
+=========================  =================================================
+Stage                      Arithmetic at the tone
+=========================  =================================================
+FFT, full-weight stages    exact sum, saturated to 18 bits (section 5.3)
+FFT, halving stages        (a + b + 1) >> 1 of 18-bit operands, which fits
+FFT, twiddle products      rounded, saturated to 18 bits
+estimator, Z and W         sat and satu of section 6.4
+combiner, branch sum       four 18-bit fields in 20 bits, which fits
+combiner, rotation         sat18 of section 7.6
+combiner, demapper         metrics of at most 2^17 in 20 bits
+=========================  =================================================
+
+The FFT output format carries a tone up to -18 dBFS (section 5.4). Above
+that a full-weight stage clips the partial sums of the tone, and the
+clipping error reaches every output bin of that stage's sub-transform,
+that is every bin congruent to the tone's bin modulo 2^(s + 1) after stage
+s. A tone on a data carrier never shares that residue with a pilot once
+s is 2 or more, so the pilots and the quality test are not disturbed by an
+on-bin tone. The carriers that the scenario interferer_tone (tone at
++203, 30 dB SNR, four branches) showed with hard-decision errors in the
+bit-exact model are listed in the following table.
+
+=================  =========================================================
+Tone level         Data carriers with errors
+=================  =========================================================
+-10 dBFS           19 carriers, all at +203 modulo 32 (for example +11,
+                   -53, +331, -309)
+-14 dBFS           +203, +331, -53, -181, -309
+-16 dBFS           +203, -181, -309
+-18 dBFS           +203 alone
+=================  =========================================================
+
+At the tone carrier itself the branch's Z saturates, so the combined value
+is dominated by it and its soft values are wrong with full confidence.
+The other branches keep the carriers of the residue class, which is why
+only some of them fail at 30 dB.
+
+The AGC is not part of this unit, and its rule in section 4.2.5 is taken
+as stated there. It is assumed to measure the power of the signal and the
+tone together and to hold the sum at its target of 15 dB below full scale.
+A tone that dominates the input is then held between -15 and -18 dBFS at
+the FFT input, which leaves the errors of the -14 to -16 dBFS rows. The
+pilot quality test passes on such a branch, because the pilots are
+undisturbed, so the branch stays combined. An off-bin tone leaks into the
+neighbouring pilots and lowers the branch's pilot SNR and the soft-value
+scale of the whole symbol, which was not measured.

@@ -177,7 +177,9 @@ Bits        Start record (kind = 1)
 69:46       time, timestamp of the window's first sample
 45:40       gain code
 39:32       sequence
-31:0        zero
+31          pilot failure, the symbol's pilots failed the quality test of
+            the estimator's specification (section 6.13)
+30:0        zero
 ==========  ================================================================
 
 End and abort records carry only their kind, all other bits zero.
@@ -194,8 +196,10 @@ hdr_valid       1      start of a symbol, with the fields below
 hdr_count       16     combined symbol counter
 hdr_mod         2      modulation (0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM)
 hdr_guard       1      guard in force (0 for 128 samples, 1 for 64)
-hdr_mask        4      branch set of the symbol
-hdr_scale       16     soft-value scale of the symbol
+hdr_mask        4      branches combined in the symbol, 0 for an empty
+                       symbol
+hdr_scale       16     soft-value scale of the symbol, 0 for an empty
+                       symbol
 soft_valid      1      one data carrier's soft values
 soft_data       32     2m soft values, b(0) in bits 31:28, then downwards
 tlr_valid       1      end of a symbol, with the fields below

@@ -281,3 +281,15 @@ Each check was seen to fail on a spoiled input (``--break data``,
 altered copies of the RTL given with ``--rtl``. Two strobes in one cycle
 and a full event queue are not exercised, because a combiner that keeps to
 section 3.8 cannot produce them.
+
+8.10 Empty Frames
+-----------------
+
+A symbol that the combiner sends with hdr_mask 0 (section 7.9) becomes an
+empty frame. It has the full length of its modulation, scale 0, a payload
+of zero soft values and a trailer without drops, and the framer treats it
+as any other frame. Because every tracking branch keeps sending start
+records through a fade, the link carries one empty frame per symbol until
+the branches leave track. The frame checker (``cofdm.frames``) matches an
+empty frame against the model symbol of a group that holds a branch whose
+pilots failed.

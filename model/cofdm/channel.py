@@ -34,6 +34,8 @@ class BranchChannel:
     wander_ps: float = 0.0
     wander_period_us: float = 0.0
     fades: list = field(default_factory=list)
+    # continuous-wave interferer, (level in dBFS, frequency in bins) or None
+    tone: tuple = None
 
 
 # -----------------------------------------------------------------------------
@@ -219,6 +221,15 @@ class Channel:
             self.clean.append(signal)
             noise = rng.standard_normal((2, count)) * (sigma / np.sqrt(2))
             value = signal + noise[0] + 1j * noise[1]
+
+            # Interferer. Its level is the peak of each axis relative to full
+            # scale, which is the rms of the complex tone that the FFT
+            # specification uses.
+            if branch.tone is not None:
+                level_dbfs, frequency = branch.tone
+                amplitude = FULL_SCALE * 10 ** (level_dbfs / 20) / self.code_scale
+                t = self.sample_times(b, count)
+                value = value + amplitude * np.exp(2j * np.pi * frequency * t / plan.N)
 
             # I/Q imbalance split evenly between the two axes
             gain_db, phase_deg = branch.iq

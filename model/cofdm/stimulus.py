@@ -57,6 +57,7 @@ BRANCH_DEFAULTS = {
     "wander_period_us": 0.0,
     "gain_code":        0x20,
     "events":           [],
+    "tone":             None,
 }
 
 EVENT_KEYS = {"kind", "at_us", "length_ns"}
@@ -120,6 +121,9 @@ def check_scenario(raw):
                   for key, value in BRANCH_DEFAULTS.items()}
         if not 0 <= merged["gain_code"] <= 63:
             raise ScenarioError(f"branch {b}: gain_code must be 0 to 63")
+        tone = merged["tone"]
+        if tone is not None and (len(tone) != 2 or tone[0] > 0):
+            raise ScenarioError(f"branch {b}: tone is [level_dbfs <= 0, frequency_bins]")
         for event in merged["events"]:
             only_keys(event, EVENT_KEYS, f"branch {b} event")
             need_keys(event, EVENT_KEYS, f"branch {b} event")
@@ -182,7 +186,8 @@ def build(case):
             dc=tuple(item["dc"]), iq=tuple(item["iq"]),
             adc_ppm=item["adc_ppm"], phase_ps=item["phase_ps"],
             wander_ps=item["wander_ps"],
-            wander_period_us=item["wander_period_us"], fades=fades))
+            wander_period_us=item["wander_period_us"], fades=fades,
+            tone=tuple(item["tone"]) if item["tone"] is not None else None))
     radio = channel.Channel(branches, paths=case["paths"],
                             snr_db=case["snr_db"], cfo_bins=case["cfo_bins"],
                             sco_ppm=case["sco_ppm"],

@@ -129,6 +129,17 @@ def identify(frames, expected):
             frame["symbol"], frame["errors"] = int(symbols[best]), errors[best] / len(soft)
 
 
+def data_frequencies():
+    """Frequency of every data carrier d, in the order of the soft values."""
+    positions = np.arange(1024)
+    bins = np.zeros(1024, dtype=np.int64)
+    for bit in range(10):
+        bins |= ((positions >> bit) & 1) << (9 - bit)
+    frequencies = np.where(bins >= 512, bins - 1024, bins)
+    data = (frequencies != 0) & (np.abs(frequencies) <= 400) & (frequencies % 8 != 0)
+    return frequencies[data]
+
+
 def event_symbol(expected, at_us):
     sample = at_us * 96.0
     symbol = 0
@@ -313,6 +324,24 @@ def check(expected, run_dir, lead_ps, link_path):
                 soft = np.abs(soft_values(f))
                 notes.append(f"edge frame {f['count']} mask {f['mask']:x} scale {f['scale']} "
                              f"mean soft {soft.mean():.2f}")
+
+    # Interferer: hard-decision errors only on data carriers near the tone
+    if "tone" in expect:
+        tone = expect["tone"]
+        frequencies = data_frequencies()
+        hits = {}
+        for frame in named:
+            m = frame["mod"] + 1
+            soft = soft_values(frame).reshape(-1, 2 * m)
+            bits = transmitted_bits(expected["bits"][frame["symbol"]], soft.size).reshape(-1, 2 * m)
+            wrong = np.any((soft < 0) != bits.astype(bool), axis=1)
+            for d in np.nonzero(wrong)[0]:
+                hits[int(frequencies[d])] = hits.get(int(frequencies[d]), 0) + 1
+        far = sorted(f for f in hits if abs(f - tone["frequency"]) > tone["span"])
+        notes.append("carriers with errors " + (", ".join(f"{f}:{hits[f]}" for f in sorted(hits)) or "none"))
+        if far:
+            problems.append(f"{len(far)} carriers more than {tone['span']} bins from the tone "
+                            f"have errors, {far[:6]}")
 
     if "frames_after" in expect:
         count = sum(1 for f in good if f["start"] > after(expect["frames_after"]["at_us"]))

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# =============================================================================
+# interferer_study.py : carriers hit by a strong tone on one branch
+# =============================================================================
+"""Usage: PYTHONPATH=model scripts/interferer_study.py [--levels L ...]
+
+Runs the scenario tests/cases/interferer_tone.json through the bit-exact
+receiver model with the tone of branch 1 at each level (dBFS), and prints
+one markdown table: the largest FFT value before saturation on the tone's
+branch, the combined symbols, and every data carrier with a hard-decision
+error, with its count.
+"""
+
+import argparse
+import os
+import sys
+from pathlib import Path
+
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
+
+from cofdm import branch, fft, plan, receiver, stimulus  # noqa: E402
+
+CASE = Path(__file__).resolve().parents[1] / "tests" / "cases" / "interferer_tone.json"
+TONE_BRANCH = 1
+
+
+def run(level_dbfs):
+    case = stimulus.load_scenario(CASE)
+    tone = case["branches"][TONE_BRANCH]["tone"]
+    case["branches"][TONE_BRANCH]["tone"] = [level_dbfs, tone[1]]
+    sent, _, _, codes = stimulus.build(case)
+
+    peaks = []
+    plain = fft.fft_fixed
+
+    def watched(re, im):
+        found = []
+        out = fft.transform(np.asarray(re), np.asarray(im), True, peaks=found)
+        peaks.append(max(found))
+        return out
+
+    branch.fft.fft_fixed = watched
+    try:
+        unit = receiver.Receiver(stimulus.receiver_config(case), fixed=True)
+        streams = receiver.streams_from_channel(codes)
+        symbols = []
+        for b in range(receiver.BRANCHES):
+            parts = [receiver.empty_stream()] * receiver.BRANCHES
+            parts[b] = streams[b]
+            start = len(peaks)
+            symbols.append(unit.run_branches(parts)[b])
+            if b == TONE_BRANCH:
+                tone_peak = max(peaks[start:]) / ((1 << 17) - 1)
+    finally:
+        branch.fft.fft_fixed = plain
+    combined = unit.combine(symbols)
+
+    frequencies = plan.freq_of_bin(plan.POSITION_BINS[plan.DATA_POSITIONS])
+    hits = {}
+    named = 0
+    for symbol in combined:
+        m = 2 * ((symbol["mod"] if symbol["mod"] < 3 else 2) + 1)
+        soft = np.asarray(symbol["soft"]).reshape(-1, m)
+        best = None
+        for bits in sent.bits:
+            bits = np.asarray(bits).reshape(-1, m)
+            if bits.shape != soft.shape:
+                continue
+            wrong = np.any((soft < 0) != (bits == 1), axis=1)
+            if best is None or wrong.sum() < best.sum():
+                best = wrong
+        if best is None or best.sum() > 0.1 * len(best):
+            continue
+        named += 1
+        for d in np.nonzero(best)[0]:
+            hits[int(frequencies[d])] = hits.get(int(frequencies[d]), 0) + 1
+    return tone_peak, named, hits, tone[1]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--levels", type=float, nargs="+",
+                        default=[-10.0, -14.0, -16.0, -18.0, -21.0])
+    args = parser.parse_args()
+    print("| Tone (dBFS) | FFT peak / (2^17 - 1) | Symbols | Carriers with errors (frequency: count) |")
+    print("|---|---|---|---|")
+    for level in args.levels:
+        peak, named, hits, frequency = run(level)
+        listed = ", ".join(f"{f:+d}: {hits[f]}" for f in sorted(hits)) or "none"
+        print(f"| {level:.0f} | {peak:.2f} | {named} | {listed} |")
+        residue = sorted({(f - frequency) % 32 for f in hits})
+        print(f"|  |  |  | offsets from the tone modulo 32: {residue} |")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

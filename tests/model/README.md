@@ -26,6 +26,8 @@ section's assumed figure. The other bounds are set by these tests.
 | Gain code step (power gain relative to code 20 hex) | 1 dB | test_estimator.py, test_combiner.py |
 | Combined equalised value against the level u on a flat channel | within 0.05 of 2^m | test_combiner.py |
 | Soft values with different gain codes (bit-exact), differing by one | at most 1 % | test_combiner.py |
+| Mean pilot_snr against the pilot SNR (carrier SNR plus 1.55 dB), 8 symbols at 12 and 24 dB | within 1 dB | test_quality.py |
+| log_code against log2 | within 0.03 | test_quality.py |
 
 ## Failure on bad input
 
@@ -90,3 +92,8 @@ bad input that each test was given.
 | test_combiner::test_flat_channel_recovers_levels_and_bits | soft value 5 negated |
 | test_combiner::test_counter_and_trailer | counter forced to 0, and first carrier of branch 0 set to 0 |
 | test_combiner::test_gain_codes_give_the_same_result | every 50th soft value zeroed when branch 1 has another gain code |
+| test_quality::test_quality_fails_a_misplaced_window | quality test taken from the magnitude check (pilot_good) |
+| test_quality::test_pilot_snr_tracks_the_noise | SNR_OFFSET set to 0 |
+| test_quality::test_empty_symbol | flagged branches combined like the others (mask F hex) |
+| test_quality::test_interferer_saturates_fft_output | FFT saturation replaced by an 18-bit wrap |
+| test_quality::test_saturation_check_sees_a_wrap | its own wrapped input, kept in the test |
