@@ -118,3 +118,28 @@ replayed pilots (455 LUTs). For four branches that is about 9,120 LUTs and
 line for pilot channel estimation needs these figures.
 
 nextpnr reports setup slack only. Hold was not checked in this run.
+
+## Pilot quality test and pilot SNR
+
+The quality flag of the start record and the pilot_snr output were added
+later (specification sections 6.13 and 6.14), and the unit was run again
+with `scripts/estimator_ooc.sh 1` and `2`. Both seeds meet 128 MHz after
+routing. The critical path on both is the existing one from the position
+counter through the bin decode and the pilot sign to the h1 register, not
+the new logic.
+
+```
+Info: Max frequency for clock 'clk': 136.61 MHz (PASS at 128.00 MHz)
+Info: Max frequency for clock 'clk': 143.88 MHz (PASS at 128.00 MHz)
+```
+
+| Build | LUTs counted | FF | EBR | MULT18 | Fmax after routing |
+|---|---|---|---|---|---|
+| before (above) | 3,880 | 2,950 | 5 | 8 | 149.25 / 149.01 / 137.80 MHz |
+| quality flag and pilot_snr | 4,578 | 3,359 | 5 | 8 | 136.61 / 143.88 MHz, seed 3 not run |
+
+The 698 LUTs are the quality accumulator, the error magnitude pipeline of
+the pilot records, the two 28-bit sums, their one-bit-a-cycle
+normalisation and the scaling of the log difference. Four branches take
+about 2,800 LUTs more than before. Hold was not checked.
+
