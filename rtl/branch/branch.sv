@@ -51,10 +51,22 @@ module branch #(
     // Branch status for the host
     // -----------------------------------------------------------------------
 
-    // Held at zero until the I/Q correction and the restart and slip counts
-    // are built
-    assign restart_count   = '0;
-    assign slip_count      = '0;
+    logic restart_event;
+    logic slip_event;
+
+    always_ff @(posedge clk_dp) begin
+        if (rst_branch) begin
+            restart_count <= '0;
+            slip_count    <= '0;
+        end else begin
+            if (restart_event)
+                restart_count <= restart_count + 1'b1;
+            if (slip_event)
+                slip_count <= slip_count + 1'b1;
+        end
+    end
+
+    // Held at zero until the I/Q correction is built
     assign iq_gain         = '0;
     assign iq_phase        = '0;
     assign dc_i            = '0;
@@ -149,7 +161,9 @@ module branch #(
         .gain_word           (gain_word),
         .gain_strobe         (gain_strobe),
         .lock_state          (lock_state),
-        .loss_event          (loss_event)
+        .loss_event          (loss_event),
+        .restart_event       (restart_event),
+        .slip_event          (slip_event)
     );
 
     // -----------------------------------------------------------------------
