@@ -10,7 +10,9 @@ The plan was reviewed before design work by working concrete cases through
 it. Every finding below was shown with a failing case, and the plan was
 corrected. Rows R1 to R10 come from the review of the architecture, rows R11
 to R15 from a second reading of the plan against the requirements, and row
-R16 from the top-level testbench. The last column names the test or run
+R16 from the top-level testbench. Later rows are numbered by the part of the
+design that found them, and R41 to R44 come from the pilot quality and
+interferer work. The last column names the test or run
 that shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
@@ -23,10 +25,10 @@ No.  Failing case                              Severity  Fix                    
 ===  ========================================  ========  ==================================  ========================================
 R1   After a camera restart or a 100 ms fade   critical  Lock state per branch. Three bad    Top-level scenarios camera_restart,
      the symbol phase is random and the                  symbols or a discontinuity flag     fade_all and guard_change (pass, every
-     timing loop moves one sample a symbol,              return the branch to acquisition    frame bit-exact to the model). About
-     so hundreds of wrong symbols leave with             and out of the combiner. A guard    four frames of noise still leave after a
-     a good CRC and every branch marked                  change forces acquisition.          fade before the branch is out (README,
-     active.                                                                                 known issues).
+     timing loop moves one sample a symbol,              return the branch to acquisition    frame bit-exact to the model). The
+     so hundreds of wrong symbols leave with             and out of the combiner. A guard    frames of noise that left before the
+     a good CRC and every branch marked                  change forces acquisition.          branch was out are now empty frames
+     active.                                                                                 (R41).
 R2   A healthy branch 40 samples late is       major     Admission at the symbol start from  Top-level scenario branch_offsets
      dropped and readmitted every symbol                 timestamps alone, within 48         (offsets 0, 40, 47 combined and 60
      under a 32-cycle drop rule, and the                 samples. Drop after 96 cycles (now  excluded, bit-exact, combiner FIFO peaks
@@ -99,4 +101,31 @@ R16  A branch that stops in mid-symbol stalls  major     A member whose head is 
      one.                                                dropped for a stall. The admission  testbench's stall, missing and restart
                                                          reference lapses when every member  scenarios.
                                                          has been reset.
+R41  After a fade or a camera stop a branch    major     Per-symbol pilot quality test, 2    Top-level scenarios fade_all and
+     leaves only when its third bad symbol is            Re(C) > P over the pilot pairs,     camera_restart (no branch combined
+     judged, so three to four frames of noise            flagged in the start record. A      between the event's symbol and the last
+     leave with a good CRC and every branch              flagged branch is not combined but  partly received one), pilot_low_snr (no
+     in the mask (fade_all, camera_restart).             stays admitted. No branch left      exclusion at 12 dB), estimator and
+                                                         gives an empty frame (mask 0,       combiner unit testbenches (quality
+                                                         scale 0).                           cases, bit-exact).
+R42  A quality test on the magnitude of the    major     The test takes the real part of C,  Model test
+     pilot correlation, as in the lock rule,             which a misplaced window turns      test_quality_fails_a_misplaced_window,
+     passes after a camera restart. The pilot            away (Re(C) / P -0.16 to -0.06 in   the estimator unit testbench's windows
+     waveform repeats every 128 samples, so              camera_restart).                    300 samples late, top-level scenario
+     the pilots still correlate (abs(C) / P                                                  camera_restart.
+     0.84 to 0.89), while the data carriers
+     are lost.
+R43  A tone at -10 dBFS on one data carrier    major     None yet. Every stage saturates     Top-level scenario interferer_tone (bit-
+     of one branch clips a full-weight FFT               and none wraps. The FFT needs more  exact, listed as a known miss),
+     stage, and the clipping error reaches               headroom in its early stages, or    scripts/interferer_study.py, model tests
+     every carrier at the tone's bin modulo              the AGC must hold a dominant tone   of saturation in test_quality.py.
+     32 (21 carriers with errors, not only               below -18 dBFS.
+     those near the tone).
+R44  A camera restart that moves the symbol    minor     None. Found by reasoning, the       None, no scenario makes such a jump.
+     phase by a multiple of 128 samples                  guard test of the lock rule still
+     leaves every pilot in place, so neither             ends it.
+     pilot test sees it, and the data
+     carriers are combined with wrong
+     estimates until the guard test has
+     failed three times.
 ===  ========================================  ========  ==================================  ========================================

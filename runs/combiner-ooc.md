@@ -59,3 +59,36 @@ ERROR: Max frequency for clock 'clk_cmb': 138.68 MHz (FAIL at 160.00 MHz)
 ## Not checked
 
 Only the release build was placed and routed. The 256-QAM build was synthesised, not routed. These are out-of-context figures with free placement, so the top-level run, with the combiner in columns 49 to 77 and its record buses arriving from both sides, can still show other paths. nextpnr does not time the crossings, so their bound comes from the routed delays above and the two-flop synchronisers.
+
+## Pilot failure flag and empty symbols
+
+The combiner was run again after it learnt to discard the symbol of a
+branch whose start record carries the pilot failure flag and to send an
+empty symbol with scale 0 (`scripts/combiner_ooc.sh build/ooc_cmb 1 2` at
+3645a21). Both seeds meet both clocks.
+
+```
+seed 1:
+Info: Max frequency for clock  'clk_dp': 277.01 MHz (PASS at 128.01 MHz)
+Info: Max frequency for clock 'clk_cmb': 136.11 MHz (PASS at 112.01 MHz)
+seed 2:
+Info: Max frequency for clock  'clk_dp': 243.31 MHz (PASS at 128.01 MHz)
+Info: Max frequency for clock 'clk_cmb': 138.33 MHz (PASS at 112.01 MHz)
+```
+
+The critical path on seed 1 runs from the admission phase register
+through the take logic to the clock enable of a head buffer (7.35 ns),
+which the change did not touch.
+
+| Build | LUT4 | FF | EBR | MULT18 |
+|---|---|---|---|---|
+| release, after the change | 5,396 | 4,227 | 10 | 9 |
+| QAM256 = 1, before the change (main at 2796d7d, synthesis only) | 5,591 | 4,386 | 10 | 9 |
+| QAM256 = 1, after the change | 5,603 | 4,394 | 10 | 9 |
+| Budget | 5,500 | | 12 | 12 |
+
+The change costs 12 LUT4. The 256-QAM build was already above the budget
+of 5,500 before it, at 5,591 LUT4, because the record FIFOs grew from 91 to
+115 LUT4 each with the full look-ahead change of 47ac2df. The 256-QAM build
+was not placed and routed.
+
