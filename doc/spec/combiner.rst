@@ -385,25 +385,27 @@ as two.
 =====================================  =====  =====  ===  ======
 Block                                  LUT4   FF     EBR  MULT18
 =====================================  =====  =====  ===  ======
-Record FIFOs and pulse crossings (4)   364    584    8    0
+Record FIFOs and pulse crossings (4)   460    620    8    0
 Head buffers (4)                       312    556    0    0
-Admission and run (combiner_align)     1,135  780    0    0
+Admission and run (combiner_align)     1,146  788    0    0
 Branch sum, pilot sums, descriptors,   984    457    0    0
 reset crossing and top level
-CORDIC                                 589    223    0    0
+CORDIC                                 591    223    0    0
 Delay memory                           72     132    2    0
-Output stage                           1,305  1,144  0    9
+Output stage                           1,306  1,144  0    9
 Demapper                               525    307    0    0
-Total, release build                   5,286  4,183  10   9
-Total, 256-QAM build                   5,496  4,350  10   9
+Total, release build                   5,396  4,227  10   9
+Total, 256-QAM build                   5,603  4,394  10   9
 Budget (Architecture, section 2)       5,500         12   12
 =====================================  =====  =====  ===  ======
 
-The 256-QAM build is 4.0 % larger, within the tenth allowed for the field
-update. Out-of-context place and route (nextpnr-ecp5, static placer) meets
-112 MHz for clk_cmb and 128 MHz for clk_dp, a third above their rates, with
-clk_cmb at 151.2 and 146.8 MHz on seeds 1 and 2 (``scripts/combiner_ooc.sh``).
-Its run record gives the paths that were fixed on the way.
+The 256-QAM build is 3.8 % larger, within the tenth allowed for the field
+update, but 103 LUT4 above the budget line, which it already passed when the
+record FIFOs grew. Out-of-context place and route (nextpnr-ecp5, static
+placer) meets 112 MHz for clk_cmb and 128 MHz for clk_dp, a third above
+their rates, with clk_cmb at 136.1 and 138.3 MHz on seeds 1 and 2
+(``scripts/combiner_ooc.sh``). Its run record gives the paths that were
+fixed on the way.
 
 7.12 Resets
 -----------

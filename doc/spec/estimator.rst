@@ -325,16 +325,20 @@ without multipliers, for example from reduced-width samples in LUTs.
 6.11 Verification
 -----------------
 
-The unit testbench drives the RTL with 101 symbols of bit-exact FFT outputs
+The unit testbench drives the RTL with 115 symbols of bit-exact FFT outputs
 (transmitter, channel and FFT models), with bubbles, back-to-back symbols,
 all 64 gain codes, aborts at positions 1, 127, 128, 200 (during the
 replay), 333, 500, 650 (while the queue is behind) and 1023, a drop on
 rec_full at the start record and one in mid-symbol, search runs at integer
-offsets -2 to +2, and a reset in mid-symbol followed by a search pair whose
-first output arrives in the first cycle after the reset. It checks every record bit for bit against the
-model, the record order and count of every symbol, every sym_done with its
-latency, pilot_good, each search decision against the offset applied, and
-that no control output is unknown after the first reset.
+offsets -2 to +2, a reset in mid-symbol followed by a search pair whose
+first output arrives in the first cycle after the reset, and nine pilot
+quality windows (three of noise alone, three 300 samples late and three
+healthy at 10 dB carrier SNR). It checks every record bit for bit against
+the model, the start record's failure flag included, the record order and
+count of every symbol, every sym_done with its latency, pilot_good and
+pilot_snr, each search decision against the offset applied, that the
+quality windows give the flags 1, 1, 1, 1, 1, 1, 0, 0, 0, and that no
+control output is unknown after the first reset.
 It runs with ``PYTHONPATH=model tests/tb/estimator/run.py --build
 build/tb_estimator`` on Verilator or, with ``--simulator icarus``, on
 Icarus, and ``--corrupt`` flips one expected bit and passes only if the

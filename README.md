@@ -56,7 +56,7 @@ made it and the commit it came from.
 | Clocks met after place and route, seed 1 | every clock, hold too | all met: clk_dp 96.13 MHz (target 96), clk_rx[0..3] 203.7, 164.4, 161.8, 175.8 (144), clk_cmb 103.8 (84), clk_tx 160.2 (144), clk_host 202.0 (48), clk_ref 199.1 (24); no hold violation listed | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met, clk_dp with 0.1 % margin |
 | Device use | fits | 63,358 of 83,640 LUTs (75.8 %), 46,487 FF, 67 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met |
 | Bitstream packs | ecppack accepts the routed design | 5 s, not committed | `make pnr SEED=1` (ecppack), runs/pnr-10.md | 47ac2df | met |
-| Out-of-context timing, a third above each clock | FFT 128 MHz, combiner 112 MHz | FFT 165.6 MHz, combiner 151.2 and 146.8 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/combiner-stall.md | 2ff138f, d992c6d | met |
+| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, combiner 112 MHz | FFT 165.6 MHz, estimator 136.6 and 143.9 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md | 2ff138f, 3645a21 | met |
 
 ## Known issues
 
@@ -104,18 +104,24 @@ Missed targets and listed misses:
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800
    (synthesis at f6d699c). The estimator's leave-one-out pilot replay costs
-   one EBR and about 1.3 us of latency.
-10. The 256-QAM build of the combiner takes 5,496 LUT4, 4 below its budget
-    of 5,500, so the field update has almost no room left in that unit.
+   one EBR and about 1.3 us of latency. The pilot quality flag and the
+   pilot SNR output took the estimator to 4,578 LUTs out of context
+   (runs/estimator-ooc.md), about 2,800 more for four branches.
+10. The 256-QAM build of the combiner takes 5,603 LUT4 against its budget
+    of 5,500 (release build 5,396). It passed the budget at 5,591 when the
+    record FIFOs grew with the look-ahead change of 47ac2df, and the pilot
+    failure flag added 12 (runs/combiner-ooc.md).
 
 Weaknesses found by reasoning or by the runs:
 
-11. After a fade or a camera stop, a branch leaves only when its third bad
-    symbol has been judged, at the third boundary after it, so about four
-    to five frames of noise leave with a good CRC and the branch marked
-    active (camera_restart and fade_all show four such frames). The
-    soft-value scale follows the pilot error, so their soft values should be
-    small, but that was not measured.
+11. A camera restart that moves the symbol phase by a multiple of 128
+    samples leaves every pilot in place, so the per-symbol pilot quality
+    test cannot see it and such symbols are combined until the lock rule's
+    guard test ends them (review row R44). After a fade, the symbol that
+    ends inside the fade passes the quality test on its partial signal and
+    is combined, with soft values of mean magnitude 0.00 in fade_all
+    (runs/estimator-pilot-quality.md). The frames of noise that left before
+    a branch was out are now empty frames.
 12. The soft-value scale comes from leave-one-out pilot estimates, whose
     interpolation error over 16 carriers floors the measured SNR at about
     25.9 dB on the reference two-path channel while the data carriers reach
@@ -139,7 +145,12 @@ Weaknesses found by reasoning or by the runs:
     or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
     clock that drains it leaves the wander margin one-sided.
 19. A -3 dBFS tone saturates the FFT output format under any scaling
-    schedule. The largest tone that fits is at -18 dBFS.
+    schedule. The largest tone that fits is at -18 dBFS. At -10 dBFS on one
+    data carrier of one branch (scenario interferer_tone, a listed miss) a
+    full-weight stage clips, and every carrier at the tone's bin modulo 32
+    shows hard-decision errors, not only those near the tone. Every stage
+    saturates and none wraps (runs/estimator-interferer.md, review row
+    R43).
 20. The combiner drops a stalled member after another has held a record
     for 16 cycles, which assumes that a healthy branch leaves only a few
     cycles between its records. That held in every scenario, but the

@@ -157,6 +157,8 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
+| empty_after | after a fade or camera stop at at_us, no frame between the one of the event's symbol and the last one before the next transmitted symbol combines a branch, at least one is empty, and the soft-value magnitudes of these edge frames are reported |
+| tone | no data carrier farther than span bins from the tone's frequency has a hard-decision error in a named frame, and the carriers with errors are reported |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). Every frame that names a transmitted symbol is also
@@ -195,6 +197,8 @@ when the scenario asked for the wrong outcome, as listed below.
 | ber_max | no hard-decision error asked of noise_offsets |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
+| empty_after | the empty frames of a fade_all run read back with mask F, as the design sent them before the pilot quality test |
+| tone | interferer_tone on the design, which clips the FFT (a listed miss) |
 
 ## 4. Scenarios
 
@@ -217,8 +221,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | branch_offsets | yes | branch offsets 0, 40 and 47 samples combined, 60 excluded, combiner fill levels reported |
 | cfo_minus_1p6 | yes | carrier offset -1.6 bins |
 | cfo_plus_2p4 | yes | carrier offset +2.4 bins |
-| camera_restart | yes | symbol phase jump on every branch, leave and reacquire |
-| fade_all | yes | 40 µs fade on every branch, leave and reacquire |
+| camera_restart | yes | symbol phase jump on every branch, empty frames, leave and reacquire |
+| fade_all | yes | 40 µs fade on every branch, empty frames, leave and reacquire |
 | guard_change | yes | guard 128 to 64 at symbol 6, with the CONTROL write |
 | capture_reset_short | yes | 250 ns forced reset of capture 1, shorter than the DCO timeout |
 | dco_pause | yes | 100 ns DCO pause on branch 2 |
@@ -235,6 +239,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
+| pilot_low_snr | yes | every branch at 12 dB carrier SNR, the lowest at which 64-QAM is meant to work, 24 symbols, no healthy branch excluded from a frame |
+| interferer_tone | yes | a tone at -10 dBFS on data carrier +203 of branch 1, errors only near the tone (a listed miss) |
 
 ## 5. Checks not yet possible
 
