@@ -7,8 +7,9 @@
 Runs the scenario tests/cases/interferer_tone.json through the bit-exact
 receiver model with the tone of branch 1 at each level (dBFS), and prints
 one markdown table: the largest FFT value before saturation on the tone's
-branch, the combined symbols, and every data carrier with a hard-decision
-error, with its count.
+branch, the combined symbols, every data carrier with a hard-decision
+error, with its count, and the offsets of those carriers from the tone
+modulo 32.
 """
 
 import argparse
@@ -85,14 +86,14 @@ def main():
     parser.add_argument("--levels", type=float, nargs="+",
                         default=[-10.0, -14.0, -16.0, -18.0, -21.0])
     args = parser.parse_args()
-    print("| Tone (dBFS) | FFT peak / (2^17 - 1) | Symbols | Carriers with errors (frequency: count) |")
-    print("|---|---|---|---|")
+    print("| Tone (dBFS) | FFT peak / (2^17 - 1) | Symbols | Carriers with errors (frequency: count) "
+          "| Offsets from the tone modulo 32 |")
+    print("|---|---|---|---|---|")
     for level in args.levels:
         peak, named, hits, frequency = run(level)
         listed = ", ".join(f"{f:+d}: {hits[f]}" for f in sorted(hits)) or "none"
-        print(f"| {level:.0f} | {peak:.2f} | {named} | {listed} |")
-        residue = sorted({(f - frequency) % 32 for f in hits})
-        print(f"|  |  |  | offsets from the tone modulo 32: {residue} |")
+        residue = ", ".join(str(r) for r in sorted({(f - frequency) % 32 for f in hits})) or "none"
+        print(f"| {level:.0f} | {peak:.2f} | {named} | {listed} | {residue} |")
 
 
 if __name__ == "__main__":

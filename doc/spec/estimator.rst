@@ -497,6 +497,16 @@ combiner, rotation         sat18 of section 7.6
 combiner, demapper         metrics of at most 2^17 in 20 bits
 =========================  =================================================
 
+A data carrier of a tracking symbol whose FFT output has a part outside
+-2^15 to 2^15 - 1 is erased, that is its record carries Z = 0 and W = 0,
+so the combiner sums that carrier from the other branches alone. The limit
+lies 11.6 dB above the largest part of a 64-QAM corner at the nominal level
+(8,574), beyond the range in which the record fields of section 6.4 are
+exact, so no carrier of a wanted signal that the records can carry is
+erased. A tone on a data carrier is erased from -27 dBFS at any phase,
+and from -30 dBFS at the most favourable one. Pilots are never erased.
+The test reads three bits of each part, one stage before the products.
+
 The FFT output format carries a tone up to -18 dBFS (section 5.4). Above
 that a full-weight stage clips the partial sums of the tone, and the
 clipping error reaches every output bin of that stage's sub-transform,
@@ -505,28 +515,30 @@ s. A tone on a data carrier never shares that residue with a pilot once
 s is 2 or more, so the pilots and the quality test are not disturbed by an
 on-bin tone. The carriers that the scenario interferer_tone (tone at
 +203, 30 dB SNR, four branches) showed with hard-decision errors in the
-bit-exact model are listed in the following table.
+bit-exact model (``PYTHONPATH=model scripts/interferer_study.py``) are
+listed in the following table.
 
 =================  =========================================================
 Tone level         Data carriers with errors
 =================  =========================================================
--10 dBFS           19 carriers, all at +203 modulo 32 (for example +11,
-                   -53, +331, -309)
--14 dBFS           +203, +331, -53, -181, -309
--16 dBFS           +203, -181, -309
--18 dBFS           +203 alone
+-10 dBFS           18 carriers, all at +203 modulo 32 (for example +11,
+                   -53, +331, -309), not +203 itself
+-14 dBFS           +331, -53, -181, -309
+-16 dBFS           -181, -309
+-18 to -24 dBFS    none
 =================  =========================================================
 
-At the tone carrier itself the branch's Z saturates, so the combined value
-is dominated by it and its soft values are wrong with full confidence.
-The other branches keep the carriers of the residue class, which is why
-only some of them fail at 30 dB.
+The tone carrier itself is erased on the tone's branch and decoded from the
+other three, so it shows no error in these runs. Without the erasure its Z
+saturated, outweighed the other branches and gave soft values that were
+wrong with full confidence. The other branches keep the carriers of the
+residue class, which is why only some of them fail at 30 dB.
 
 The AGC is not part of this unit, and its rule in section 4.2.5 is taken
 as stated there. It is assumed to measure the power of the signal and the
 tone together and to hold the sum at its target of 15 dB below full scale.
 A tone that dominates the input is then held between -15 and -18 dBFS at
-the FFT input, which leaves the errors of the -14 to -16 dBFS rows. The
+the FFT input, which can leave the errors of the -16 dBFS row. The
 pilot quality test passes on such a branch, because the pilots are
 undisturbed, so the branch stays combined. An off-bin tone leaks into the
 neighbouring pilots and lowers the branch's pilot SNR and the soft-value

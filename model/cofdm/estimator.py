@@ -25,6 +25,7 @@ GAIN_REFERENCE = 32
 GAIN_DB_PER_CODE = 1.0      # assumed figure of the external gain stage
 GAIN_MAX = (1 << 17) - 1
 PRODUCT_SHIFT = 12
+ERASE_LIMIT = 1 << 15       # FFT part that marks a data carrier as a tone
 
 EDGE_UPPER = 49             # interval 392..400, no pilot at 408
 EDGE_LOWER = 78             # interval -400..-392, no pilot at -408
@@ -350,8 +351,19 @@ class Estimator:
         scaled = self.rescale(h, gain_code)
         z = self.conj_product(scaled, y[DATA_POSITIONS])
         data = slice(plan.PILOT_CARRIERS, plan.ACTIVE_CARRIERS)
+        w = self.weight(scaled, h)
+
+        # A data carrier whose FFT output sits at the format's limit carries
+        # an interferer, so it is erased rather than combined at full weight.
+        if self.fixed:
+            values = y[DATA_POSITIONS]
+            erased = np.zeros(values.size, dtype=bool)
+            for part in (np.real(values), np.imag(values)):
+                erased |= (part < -ERASE_LIMIT) | (part >= ERASE_LIMIT)
+            z = np.where(erased, 0, z)
+            w = np.where(erased, 0, w)
         records["bin"][data] = data_bins
-        records["w"][data] = self.weight(scaled, h)
+        records["w"][data] = w
         records["z_re"][data] = np.real(z)
         records["z_im"][data] = np.imag(z)
         return records

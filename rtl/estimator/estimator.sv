@@ -850,6 +850,17 @@ module estimator (
 
     // Z multiplies conj(left) by right: conj(H') Y for data, conj(H_a) H'_b
     // for the pilot check, conj(previous) current for the search
+    // A data carrier with an FFT part outside -2^15 to 2^15 - 1 holds an
+    // interferer, and its record carries Z = W = 0.
+    logic erase10, erase11, erase12;
+
+    always_ff @(posedge clk) begin
+        erase10 <= tag[9].data && tag[9].records
+                && (!(&y9_re[17:15] || !(|y9_re[17:15])) || !(&y9_im[17:15] || !(|y9_im[17:15])));
+        erase11 <= erase10;
+        erase12 <= erase11;
+    end
+
     always_ff @(posedge clk) begin
         prime10_re <= prime_re;
         prime10_im <= prime_im;
@@ -889,9 +900,9 @@ module estimator (
         z_sum_im    <= 37'(real_imag) - 37'(imag_real);
         w_sum       <= 37'(weight_real) + 37'(weight_imag);
 
-        z13_re      <= clip(40'(halve(26'(z_sum_re >>> 11))));
-        z13_im      <= clip(40'(halve(26'(z_sum_im >>> 11))));
-        w13         <= clip_weight(40'(halve(26'(w_sum >>> 11))));
+        z13_re      <= erase12 ? 18'sd0 : clip(40'(halve(26'(z_sum_re >>> 11))));
+        z13_im      <= erase12 ? 18'sd0 : clip(40'(halve(26'(z_sum_im >>> 11))));
+        w13         <= erase12 ? 18'd0 : clip_weight(40'(halve(26'(w_sum >>> 11))));
     end
 
     always_ff @(posedge clk) begin

@@ -120,15 +120,30 @@ def test_saturation_check_sees_a_wrap(cofdm):
 
 
 def test_interferer_saturates_records(cofdm):
+    # just below the erasure limit, with the gain rescale at its ceiling
     estimator, plan = cofdm("estimator"), cofdm("plan")
     re, im = outputs(cofdm, snr_db=30.0)
     position = int(np.nonzero(plan.POSITION_BINS == TONE_BIN)[0][0])
-    re[position], im[position] = (1 << 17) - 1, -(1 << 17)
+    part = estimator.ERASE_LIMIT - 1
+    re[position], im[position] = part, -part
+    unit = estimator.Estimator(fixed=True)
+    records = unit.symbol(re, im, 0)
+    twin = estimator.Estimator(fixed=False).symbol(re.astype(float), im.astype(float), 0)
+    at = int(np.nonzero(records["bin"] == TONE_BIN)[0][0])
+    exact = twin["z_re"][at] + 1j * twin["z_im"][at]
+    fixed = records["z_re"][at] + 1j * records["z_im"][at]
+    assert max(abs(exact.real), abs(exact.imag)) > 1 << 17
+    assert saturation_problems(np.array([fixed]), np.array([exact]), (1 << 17) - 1) == 0
+
+
+def test_interferer_carrier_is_erased(cofdm):
+    estimator, plan = cofdm("estimator"), cofdm("plan")
+    re, im = outputs(cofdm, snr_db=30.0)
+    position = int(np.nonzero(plan.POSITION_BINS == TONE_BIN)[0][0])
+    re[position], im[position] = estimator.ERASE_LIMIT, -(1 << 17)
     unit = estimator.Estimator(fixed=True)
     records = unit.symbol(re, im, 0x20)
-    twin = estimator.Estimator(fixed=False).symbol(re.astype(float), im.astype(float), 0x20)
     at = int(np.nonzero(records["bin"] == TONE_BIN)[0][0])
-    exact = (twin["z_re"][at] + 1j * twin["z_im"][at])
-    fixed = records["z_re"][at] + 1j * records["z_im"][at]
-    assert saturation_problems(np.array([fixed]), np.array([exact]), (1 << 17) - 1) == 0
+    assert records["z_re"][at] == 0 and records["z_im"][at] == 0 and records["w"][at] == 0
+    assert np.count_nonzero(records["w"] == 0) == 1
     assert unit.pilot_pass

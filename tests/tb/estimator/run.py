@@ -126,6 +126,16 @@ def scenario(seed):
         for window in windows:
             specs.append(symbol_spec(window, segment="pilot quality", gap=20))
 
+    # interferer: data carriers at and around the erasure limit of 2^15
+    windows = fft_windows(2, CLEAN, 0.0, seed + 70)
+    for n, window in enumerate(windows):
+        re, im = window[0].copy(), window[1].copy()
+        for frequency, value in (((203, 99000 - 77000j), (-101, 32767 - 32768j))
+                                 if n == 0 else ((203, -32769 + 0j), (13, 5 + 32768j))):
+            p = int(np.nonzero(plan.POSITION_BINS == frequency % plan.N)[0][0])
+            re[p], im[p] = int(value.real), int(value.imag)
+        specs.append(symbol_spec((re, im), segment="interferer", gap=20))
+
     # every gain code, back to back
     windows = fft_windows(64, CLEAN, 0.0, seed + 20)
     rng = np.random.default_rng(seed)
@@ -416,6 +426,12 @@ def compare(specs, marks, expected, drops_expected, events, corrupt):
     figures["drop events"] = len(drops)
     figures["sym_done latency, cycles"] = f"{min(latency)} to {max(latency)}" if latency else "none"
     figures["search decisions checked"] = decisions
+    erased = [sum(1 for w in result["words"] if w >> 70 == 0 and (w >> 69) & 1 == 0
+                  and (w >> 5) & 0x3FFFF == 0 and (w >> 23) & ((1 << 36) - 1) == 0)
+              for spec, result in zip(specs, expected) if spec["segment"] == "interferer"]
+    figures["interferer, erased records per symbol"] = " ".join(str(e) for e in erased)
+    if erased != [1, 2]:
+        failures.append(f"erased records {erased}, expected 1 and 2")
     figures["pilot quality, fail flag and pilot_snr"] = \
         " ".join(f"{fail}/{snr}" for fail, snr in quality)
     if [fail for fail, _ in quality] != [1, 1, 1, 1, 1, 1, 0, 0, 0]:
