@@ -147,10 +147,11 @@ Weaknesses found by reasoning or by the runs:
 19. A -3 dBFS tone saturates the FFT output format under any scaling
     schedule. The largest tone that fits is at -18 dBFS. At -10 dBFS on one
     data carrier of one branch (scenario interferer_tone, a listed miss) a
-    full-weight stage clips, and every carrier at the tone's bin modulo 32
-    shows hard-decision errors, not only those near the tone. Every stage
-    saturates and none wraps (runs/estimator-interferer.md, review row
-    R43).
+    full-weight stage clips, and 20 carriers at the tone's bin modulo 32
+    show hard-decision errors, not only those near the tone. The tone's own
+    carrier is erased on its branch and decodes from the others. Every
+    stage saturates and none wraps (runs/estimator-interferer.md, review
+    row R43).
 20. The combiner drops a stalled member after another has held a record
     for 16 cycles, which assumes that a healthy branch leaves only a few
     cycles between its records. That held in every scenario, but the

@@ -6,7 +6,7 @@ The tone's level is the peak of each axis relative to full scale, which is
 the rms of the complex tone in the FFT specification's terms, so it is 8
 dB above the largest tone that the FFT output format carries (-18 dBFS).
 
-## Result on the RTL
+## First run
 
 `python3 tests/tb/top/run.py --no-build interferer_tone` at 9a0c39c:
 
@@ -17,49 +17,73 @@ FAIL interferer_tone        20 carriers more than 4 bins from the tone have erro
 
 Every frame matched the bit-exact model, whose FFT, estimator and
 combiner saturate at every stage (specification section 6.15), so the RTL
-saturates where the model does and wraps nowhere. The expectation failed.
-The carriers with hard-decision errors over the 7 named frames, with their
-counts, were:
+saturates where the model does and wraps nowhere. The carriers with
+hard-decision errors over the 7 named frames, with their counts, were:
 
 ```
 -373:1, -309:5, -277:1, -245:3, -213:1, -181:2, -149:1, -117:1, -85:2, -53:8, -21:2,
 11:2, 43:1, 75:1, 107:1, 139:1, 203:8, 267:3, 331:6, 363:1, 395:4
 ```
 
-All 21 lie at +203 modulo 32. The tone clips the partial sums of a
-full-weight FFT stage, and the clipping error goes to every bin of that
+## Cause
+
+All 21 carriers lie at +203 modulo 32. The tone clips the partial sums of
+a full-weight FFT stage, and the clipping error goes to every bin of that
 stage's sub-transform, which is the set of bins with the tone's residue
 modulo 32. The pilots are at multiples of 8 and never share that residue,
-so the pilot quality test passed and branch 1 stayed in every frame.
+so the pilot quality test passed and branch 1 stayed in every frame. The
+tone's own carrier failed in every frame, because branch 1's Z saturated
+there and outweighed the other three branches.
+
+## Fix
+
+The estimator now erases a data carrier whose FFT output has a part
+outside -2^15 to 2^15 - 1 (Z = W = 0 in its record), so that carrier is
+combined from the other branches. The residue class is left to the FFT.
+
+The same run after the change (`python3 tests/tb/top/run.py interferer_tone`
+at da07650), again with all 12 frames equal to the model:
+
+```
+carriers with errors -373:1, -309:5, -277:1, -245:3, -213:1, -181:2, -149:1, -117:1, -85:2, -53:8, -21:2,
+11:2, 43:1, 75:1, 107:1, 139:1, 267:3, 331:6, 363:1, 395:4
+```
+
+| Run | Tone carrier +203 | Other carriers with errors |
+|---|---|---|
+| 9a0c39c, before | 8 errors in 7 frames | 20, all at +203 modulo 32 |
+| da07650, erasure | none | 20, all at +203 modulo 32 |
 
 ## Level sweep in the model
 
-`PYTHONPATH=model scripts/interferer_study.py` runs the same scenario
-through the bit-exact receiver model with the tone at five levels.
+`PYTHONPATH=model scripts/interferer_study.py --levels -10 -14 -16 -18 -21 -24 -30`
+runs the same scenario through the bit-exact receiver model with the
+tone at each level, after the change. The FFT peak is the largest value
+before saturation on the tone's branch.
 
-| Tone (dBFS) | FFT peak / (2^17 - 1) | Symbols | Carriers with errors (frequency: count) |
-|---|---|---|---|
-| -10 | 2.00 | 7 | -373: 1, -309: 5, -277: 1, -245: 2, -213: 1, -181: 2, -149: 1, -85: 2, -53: 7, -21: 2, +11: 2, +43: 1, +75: 1, +107: 1, +139: 1, +203: 7, +267: 2, +331: 4, +395: 3 |
-| -14 | 1.86 | 7 | -309: 6, -181: 2, -53: 3, +203: 7, +331: 3 |
-| -16 | 1.53 | 7 | -309: 4, -181: 1, +203: 7 |
-| -18 | 1.25 | 7 | +203: 7 |
-| -21 | 0.96 | 7 | +203: 7 |
+| Tone (dBFS) | FFT peak / (2^17 - 1) | Symbols | Carriers with errors (frequency: count) | Offsets from the tone modulo 32 |
+|---|---|---|---|---|
+| -10 | 2.00 | 7 | -373: 1, -309: 5, -277: 1, -245: 2, -213: 1, -181: 2, -149: 1, -85: 2, -53: 7, -21: 2, +11: 2, +43: 1, +75: 1, +107: 1, +139: 1, +267: 2, +331: 4, +395: 3 | 0 |
+| -14 | 1.86 | 7 | -309: 6, -181: 2, -53: 3, +331: 3 | 0 |
+| -16 | 1.53 | 7 | -309: 4, -181: 1 | 0 |
+| -18 | 1.25 | 7 | none | none |
+| -21 | 0.96 | 7 | none | none |
+| -24 | 0.81 | 7 | none | none |
+| -30 | 0.69 | 7 | +203: 4 | 0 |
 
-The FFT peak is the largest value before saturation on the tone's branch.
-At -18 dBFS only the output bin saturates, and only the tone's carrier
-fails. Its soft values are wrong with full confidence, because the
-branch's saturated Z outweighs the other three branches. The model's list
-at -10 dBFS differs slightly from the RTL run's because the model run
-takes the streams straight from the channel, without the testbench's
-capture and lead-in.
+From -18 to -24 dBFS no carrier fails. At -30 dBFS the tone is below the
+erasure limit at some phases and hits its own carrier alone, as any
+interferer of that size would. The model's list at -10 dBFS differs
+slightly from the RTL run's because the model run takes the streams
+straight from the channel, without the testbench's capture and lead-in.
 
 ## Not met and not checked
 
 The requirement that only carriers near the tone suffer is not met above
 -18 dBFS, and interferer_tone is listed in tests/tb/top/known_misses.txt.
-A fix needs either a scaling schedule with more headroom in the early
+A fix needs a scaling schedule with more headroom in the early
 full-weight stages or a block exponent per window in the FFT, at a cost in
-SQNR, or an AGC that holds a dominant tone below -18 dBFS. None was made
+SQNR, or an AGC that holds a dominant tone below -18 dBFS. Neither was made
 here. The AGC was not in the design, so its interaction is specified from
-its rule and not run. An off-bin tone, which leaks into neighbouring pilots,
-was not run.
+its rule and not run. An off-bin tone, which leaks into neighbouring
+pilots, was not run.
