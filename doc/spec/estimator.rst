@@ -137,7 +137,8 @@ where every shift here and in sections 6.3, 6.6 and 6.7 rounds half up
 estimate of section 6.3 and Y the FFT output at the carrier. Z and W
 therefore share one input-referred scale on every branch, and Z / W is the
 transmitted value relative to the pilot. At a pilot, c_i Z - W is the
-estimation error on the record scale.
+estimation error on the record scale. A data carrier that holds an
+interferer is erased instead (section 6.15).
 
 The shift of 12 is fixed by the nominal level. At an FFT output rms of 2^13
 over the active carriers of a 64-QAM symbol, the pilot magnitude is 2^13 /

@@ -848,8 +848,6 @@ module estimator (
     assign prime_re = clip(40'(halve(26'(rescaled9_re >>> 12))));
     assign prime_im = clip(40'(halve(26'(rescaled9_im >>> 12))));
 
-    // Z multiplies conj(left) by right: conj(H') Y for data, conj(H_a) H'_b
-    // for the pilot check, conj(previous) current for the search
     // A data carrier with an FFT part outside -2^15 to 2^15 - 1 holds an
     // interferer, and its record carries Z = W = 0.
     logic erase10, erase11, erase12;
@@ -861,6 +859,8 @@ module estimator (
         erase12 <= erase11;
     end
 
+    // Z multiplies conj(left) by right: conj(H') Y for data, conj(H_a) H'_b
+    // for the pilot check, conj(previous) current for the search
     always_ff @(posedge clk) begin
         prime10_re <= prime_re;
         prime10_im <= prime_im;
@@ -954,8 +954,7 @@ module estimator (
 
     always_ff @(posedge clk) begin
         if (done_tag.first)
-            quality <= -28'sd1 + (done_tag.valid && done_tag.good_pair
-                                  ? (28'(z13_re) <<< 1) - 28'($signed({1'b0, w13})) : 28'sd0);
+            quality <= -28'sd1;
         else if (done_tag.valid && done_tag.good_pair)
             quality <= quality + (28'(z13_re) <<< 1) - 28'($signed({1'b0, w13}));
     end
@@ -1243,15 +1242,15 @@ module estimator (
     // magnitude max + min / 2
     always_ff @(posedge clk) begin
         if (rst) begin
-            error_valid    <= 1'b0;
+            error_valid  <= 1'b0;
             folded_valid <= 1'b0;
-            order_valid    <= 1'b0;
-            term_valid     <= 1'b0;
+            order_valid  <= 1'b0;
+            term_valid   <= 1'b0;
         end else begin
-            error_valid    <= load && load_kind == KIND_CARRIER && done_tag.replay;
+            error_valid  <= load && load_kind == KIND_CARRIER && done_tag.replay;
             folded_valid <= error_valid;
-            order_valid    <= folded_valid;
-            term_valid     <= order_valid;
+            order_valid  <= folded_valid;
+            term_valid   <= order_valid;
         end
         error_start <= load && load_kind == KIND_START;
         error_last  <= done_tag.bin[9:3] == 7'd127;
@@ -1260,11 +1259,11 @@ module estimator (
         error_im    <= z13_im;
         error_w     <= w13;
 
-        folded_start    <= error_start;
-        folded_last     <= error_last;
-        folded_w        <= error_w;
-        folded_re       <= error_re < 0 ? 20'(-error_re) : 20'(error_re);
-        folded_im <= error_im < 0 ? 20'(-20'(error_im)) : 20'(error_im);
+        folded_start <= error_start;
+        folded_last  <= error_last;
+        folded_w     <= error_w;
+        folded_re    <= error_re < 0 ? 20'(-error_re) : 20'(error_re);
+        folded_im    <= error_im < 0 ? 20'(-20'(error_im)) : 20'(error_im);
 
         order_start <= folded_start;
         order_last  <= folded_last;

@@ -364,6 +364,7 @@ def check(expected, run_dir, lead_ps, link_path):
             broken = [f for f in due[first:] if f["mask"] & mask != mask]
             counts = [f["count"] for f in due[first:]]
             gaps = [(a, b) for a, b in zip(counts, counts[1:]) if (b - a) % 65536 != 1]
+            notes.append(f"undisturbed branches missing from {len(broken)} of {len(due) - first} frames")
             if broken:
                 problems.append(f"undisturbed branches missing from {len(broken)} frames")
             dropped = [f["count"] for f in due[first:]

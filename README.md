@@ -56,7 +56,7 @@ made it and the commit it came from.
 | Clocks met after place and route, seed 1 | every clock, hold too | all met: clk_dp 96.13 MHz (target 96), clk_rx[0..3] 203.7, 164.4, 161.8, 175.8 (144), clk_cmb 103.8 (84), clk_tx 160.2 (144), clk_host 202.0 (48), clk_ref 199.1 (24); no hold violation listed | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met, clk_dp with 0.1 % margin |
 | Device use | fits | 63,358 of 83,640 LUTs (75.8 %), 46,487 FF, 67 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks | `make pnr SEED=1`, runs/pnr-10.md | 47ac2df | met |
 | Bitstream packs | ecppack accepts the routed design | 5 s, not committed | `make pnr SEED=1` (ecppack), runs/pnr-10.md | 47ac2df | met |
-| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, combiner 112 MHz | FFT 165.6 MHz, estimator 136.6 and 143.9 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md | 2ff138f, 3645a21 | met |
+| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, combiner 112 MHz | FFT 165.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md | 2ff138f, da07650, 3645a21 | met |
 
 ## Known issues
 

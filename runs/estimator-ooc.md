@@ -137,6 +137,15 @@ Info: Max frequency for clock 'clk': 143.88 MHz (PASS at 128.00 MHz)
 |---|---|---|---|---|---|
 | before (above) | 3,880 | 2,950 | 5 | 8 | 149.25 / 149.01 / 137.80 MHz |
 | quality flag and pilot_snr | 4,578 | 3,359 | 5 | 8 | 136.61 / 143.88 MHz, seed 3 not run |
+| erasure of interferer carriers (da07650) | 4,563 | 3,362 | 5 | 8 | 147.65 / 143.00 MHz, seed 3 not run |
+
+The erasure run's critical path on both seeds ends at the right operand
+register of the Z products, from the gain rescale (6.77 and 6.99 ns).
+
+```
+Info: Max frequency for clock 'clk': 147.65 MHz (PASS at 128.00 MHz)
+Info: Max frequency for clock 'clk': 143.00 MHz (PASS at 128.00 MHz)
+```
 
 The 698 LUTs are the quality accumulator, the error magnitude pipeline of
 the pilot records, the two 28-bit sums, their one-bit-a-cycle
