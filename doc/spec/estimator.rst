@@ -455,8 +455,9 @@ whose pilots fail stays in the admission reference.
 --------------
 
 pilot_snr estimates the pilot SNR of a branch from the error of its pilot
-records. For each pilot record e = c Z - W + j c Z_im (section 6.4), and
-over the 100 pilot records
+records. For each pilot record e = (c z_re - W) + j z_im (section 6.4,
+the sign of the imaginary part does not matter to mag), and over the 100
+pilot records
 
     pilot_snr = clamp((385 (L(sum W) - L(sum mag(e))) + 8704) >> 10, 0, 1023)
 
@@ -472,8 +473,8 @@ sqrt(S) times 100 / (94 x 0.963 x sqrt(1.937)), which is 2.0 dB below
 sqrt(S).
 
 The sums are formed as the pilot records leave and are normalised one bit
-a cycle after the last of them, so pilot_snr changes about 35 cycles after
-the last pilot record. It holds its value through symbols that send no
+a cycle after the last of them, so pilot_snr changes at most 34 cycles
+after the last pilot record. It holds its value through symbols that send no
 pilot records and reads 0 after a reset. The estimate reads high at low
 SNR and is floored by the interpolation error on a frequency-selective
 channel. The run record "Pilot quality test and pilot SNR" gives its mean

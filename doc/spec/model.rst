@@ -146,7 +146,10 @@ all branches and the rest for each branch.
 5. The branch gain and phase are applied, and a fade zeroes the signal but
    keeps the noise.
 6. Complex white Gaussian noise of variance (1024 / 800) / SNR is added, so
-   that snr_db is the SNR per active carrier of a branch at 0 dB gain.
+   that snr_db is the SNR per active carrier of a branch at 0 dB gain. A
+   branch tone [level_dbfs, frequency] adds a continuous wave of frequency
+   bins at the ADC sample times, whose peak on each axis is level_dbfs
+   below full scale (the rms of the complex tone in the FFT's terms).
 7. An I/Q imbalance of gain g dB and phase phi gives
    I' = 10^(g/40) (cos(phi/2) I - sin(phi/2) Q) and
    Q' = 10^(-g/40) (cos(phi/2) Q - sin(phi/2) I).
@@ -264,6 +267,7 @@ wander_ps         0         amplitude of the sinusoidal phase wander
 wander_period_us  0         period of the wander, 0 for none
 gain_code         20 hex    gain code reported to the receiver
 events            []        {kind, at_us, length_ns}
+tone              null      [level_dbfs, frequency_bins] of an interferer
 ================  ========  ==============================================
 
 The event kinds are fade, restart, dco_pause and lane_error. A fade zeroes

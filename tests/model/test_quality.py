@@ -147,3 +147,14 @@ def test_interferer_carrier_is_erased(cofdm):
     assert records["z_re"][at] == 0 and records["z_im"][at] == 0 and records["w"][at] == 0
     assert np.count_nonzero(records["w"] == 0) == 1
     assert unit.pilot_pass
+
+
+def test_channel_tone_level_and_bin(cofdm):
+    channel = cofdm("channel")
+    branches = [channel.BranchChannel() for _ in range(4)]
+    branches[1] = channel.BranchChannel(tone=(-20.0, TONE_BIN))
+    radio = channel.Channel(branches, seed=3)
+    codes_i, codes_q = radio.run(np.zeros(2048, dtype=np.complex128), 1024)[1]
+    spectrum = np.fft.fft(codes_i + 1j * codes_q) / 1024
+    assert int(np.argmax(np.abs(spectrum))) == TONE_BIN
+    assert abs(20 * np.log10(np.abs(spectrum[TONE_BIN]) / 2048) + 20.0) < 0.1
