@@ -80,3 +80,29 @@ def test_checker_fails_on_missing_files(tmp_path):
                              "--capture", str(tmp_path), "--link", str(tmp_path / "link.txt")],
                             cwd=ROOT, env=environment, capture_output=True, text=True, timeout=120)
     assert result.returncode != 0
+
+
+def test_empty_frame_matches_a_failing_group(cofdm):
+    frames, estimator, receiver = cofdm("frames"), cofdm("estimator"), cofdm("receiver")
+    rng = np.random.default_rng(4)
+    members = {}
+    for b in range(4):
+        unit = estimator.Estimator(fixed=True)
+        noise = rng.normal(0, 3000, (2, 1024)).round().astype(np.int64)
+        records = unit.symbol(noise[0], noise[1], 0x20, time=500 + b)
+        members[b] = {"time": 500 + b, "records": records, "fail": not unit.pilot_pass}
+    group = {"time": 500, "members": members}
+    assert frames.failing(group) == 0xF
+
+    config = {"mod": 2, "guard": 128}
+    words = cofdm("framer").frame_words({"count": 3, "mod": 2, "guard": 128, "mask": 0, "scale": 0,
+                                         "soft": np.zeros(4200, dtype=np.int64), "drop": 0,
+                                         "first": [1023] * 4})
+    sent = frames.Frame(line=1, words=np.array(words, dtype=np.uint16))
+    model, _ = frames.model_words(receiver.Receiver(config), sent, group, config)
+    assert frames.compare(sent, model) is None
+
+    # a trailing empty frame leaves the final mask to the last combined one
+    combined = frames.Frame(line=2, words=np.array(frame(cofdm), dtype=np.uint16))
+    problems, _ = frames.check_expect({"final_mask": 7}, [combined, sent])
+    assert not problems

@@ -98,3 +98,4 @@ bad input that each test was given.
 | test_quality::test_interferer_saturates_fft_output | FFT saturation replaced by an 18-bit wrap |
 | test_quality::test_saturation_check_sees_a_wrap | its own wrapped input, kept in the test |
 | test_quality::test_channel_tone_level_and_bin | tone placed one bin higher |
+| test_frames::test_empty_frame_matches_a_failing_group | failing branches left out of the model's admission, and the final mask taken from a trailing empty frame |
