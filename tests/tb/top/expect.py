@@ -364,7 +364,11 @@ def check(expected, run_dir, lead_ps, link_path):
             broken = [f for f in due[first:] if f["mask"] & mask != mask]
             counts = [f["count"] for f in due[first:]]
             gaps = [(a, b) for a, b in zip(counts, counts[1:]) if (b - a) % 65536 != 1]
-            notes.append(f"undisturbed branches missing from {len(broken)} of {len(due) - first} frames")
+            combined = [f for f in good[first:] if f["mask"]]
+            notes.append(f"undisturbed branches missing from {len(broken)} of {len(due) - first} frames "
+                         f"up to the last named one, and from "
+                         f"{sum(1 for f in combined if f['mask'] & mask != mask)} of {len(combined)} "
+                         f"frames that combine a branch")
             if broken:
                 problems.append(f"undisturbed branches missing from {len(broken)} frames")
             dropped = [f["count"] for f in due[first:]

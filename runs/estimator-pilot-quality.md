@@ -78,11 +78,22 @@ either channel, and the predicted rates are below 10^-75. A pass of noise
 alone (2.7 x 10^-5 predicted) is too rare to be measured with 2,000
 symbols.
 
-The top-level scenario pilot_low_snr runs four branches at 12 dB and
-passed with every frame from the first full set to the last transmitted
-symbol combining all four branches (expectation undisturbed), that is no
-exclusion in 15 frames. The count is far too small to measure the rate,
-and it shows only that nothing systematic excludes a healthy branch.
+The top-level scenario pilot_low_snr runs four branches at 12 dB. On the
+merged design (`python3 tests/tb/top/run.py --ci --allow-known --jobs 2`
+at a1e6627, with the note that expect.py prints since) every one of the 18
+frames that combine a branch, from the first full set on, holds all four
+branches, 72 branch symbols without an exclusion:
+
+```
+PASS pilot_low_snr  frames 22, 7 frames match no transmitted symbol, worst hard-decision error ratio 9.79e-02,
+                    latency 15.81 us, undisturbed branches missing from 0 of 9 frames up to the last named
+                    one, and from 0 of 18 frames that combine a branch
+```
+
+Only 9 of the 18 frames are named by their hard decisions, because 64-QAM
+at 18 dB combined leaves up to 9.8 % of hard decisions wrong, close to the
+testbench's naming limit of 10 %. The count is far too small to measure the
+rate, and it shows only that nothing systematic excludes a healthy branch.
 
 pilot_snr reads within 1 dB of the pilot SNR from 6 dB up (0.9, 0.2 and
 0.0 dB high at 6, 12 and 24 dB on the flat channel, 0.7 and 0.4 dB on the
