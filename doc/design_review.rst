@@ -136,11 +136,12 @@ R42  A quality test on the magnitude of the    major     The test takes the real
      are lost.
 R43  A tone at -10 dBFS on one data carrier    major     A data carrier whose FFT part lies  Top-level scenario interferer_tone (bit-
      of one branch clips a full-weight FFT               outside 2^15 is erased on its       exact, 20 carriers still fail, a listed
-     stage, and the clipping error reaches               branch, which clears the tone's     miss), scripts/interferer_study.py, the
-     every carrier at the tone's bin modulo              carrier. The residue class needs    estimator unit testbench's erasure
-     32 (21 carriers with errors, not only               more headroom in the FFT or an AGC  cases, model tests in test_quality.py.
-     those near the tone). The tone's own                that holds the tone below -18
-     carrier is wrong with full confidence.              dBFS, and is open.
+     stage, and the clipping error reaches               branch, which clears the tone's     miss), scripts/interferer_study.py with
+     every carrier at the tone's bin modulo              carrier. The residue class is       and without --schedules, the estimator
+     32 (21 carriers with errors, not only               open. Halving in FFT stages 3 to 7  unit testbench's erasure cases, model
+     those near the tone). The tone's own                would leave only the carrier 512    tests in test_quality.py.
+     carrier is wrong with full confidence.              bins away, at 5.6 dB less SQNR
+                                                         (model), and was not made.
 R44  A camera restart that moves the symbol    minor     None. Found by reasoning, the       None, no scenario makes such a jump.
      phase by a multiple of 128 samples                  guard test of the lock rule still
      leaves every pilot in place, so neither             ends it.

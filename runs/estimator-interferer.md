@@ -77,13 +77,35 @@ interferer of that size would. The model's list at -10 dBFS differs
 slightly from the RTL run's because the model run takes the streams
 straight from the channel, without the testbench's capture and lead-in.
 
+## FFT schedules
+
+`PYTHONPATH=model scripts/interferer_study.py --schedules` compares the
+FFT's halving schedule with three others on the FFT model alone (8
+windows of OFDM at -12 dBFS plus the tone at +203, 16 windows for the
+SQNR). A carrier counts as hit when its bit-exact output is off the twin
+by more than a tenth of the carrier rms.
+
+| Halving stages | SQNR, OFDM at -12 dBFS | Other carriers hit, tone at -10 dBFS | at -14 dBFS |
+|---|---|---|---|
+| 3, 5, 7, 8, 9 | 79.6 dB | 24 [-373, -341, -309, -277] | 5 [-309, -181, -53, 75] |
+| 3, 4, 5, 6, 7 | 74.0 dB | 1 [-309] | 0 [] |
+| 2, 3, 4, 5, 6 | 70.9 dB | 1 [-309] | 0 [] |
+| 0, 1, 2, 3, 4 | 64.5 dB | 1 [-309] | 0 [] |
+
+Halving in stages 3 to 7 keeps the last two stages at full weight, so the
+tone clips only there, and the error reaches only the bins at the tone's
+residue modulo 512, which in the active band is the tone and the carrier
+512 bins away (-309). It costs 5.6 dB of SQNR against the present schedule,
+far above the 33 dB limit of the combined MER. The FFT was not changed
+here, because the unit is shared and the change would also move its
+saturation logic to stages 8 and 9, whose timing was not run.
+
 ## Not met and not checked
 
 The requirement that only carriers near the tone suffer is not met above
 -18 dBFS, and interferer_tone is listed in tests/tb/top/known_misses.txt.
-A fix needs a scaling schedule with more headroom in the early
-full-weight stages or a block exponent per window in the FFT, at a cost in
-SQNR, or an AGC that holds a dominant tone below -18 dBFS. Neither was made
+A fix needs the halving schedule above, a block exponent per window in
+the FFT, or an AGC that holds a dominant tone below -18 dBFS. None was made
 here. The AGC was not in the design, so its interaction is specified from
 its rule and not run. An off-bin tone, which leaks into neighbouring
 pilots, was not run.
