@@ -258,10 +258,11 @@ listed in the following table.
 ==============  ===================================  =========================
 Scenario        Content                              Result
 ==============  ===================================  =========================
-nominal         64-QAM, 16-QAM with drops in the     5 frames equal to the
+nominal         64-QAM, 16-QAM with drops in the     6 frames equal to the
                 trailer, QPSK at one carrier per     model, QPSK frame 4,623
                 four cycles, 256-QAM at the full     fill words inside, FIFO
-                rate, 64-QAM                         peak 101 entries
+                rate, 64-QAM, an empty 64-QAM        peak 102 entries
+                frame (mask 0, scale 0)
 back_to_back    four 256-QAM symbols, the first      frames 0, 1 and 3 equal,
                 three with no gap at all             frame 2 cut, 1 overflow
 tx_reset        rst_tx for 80 clk_cmb cycles in      frames 0 and 2 equal,

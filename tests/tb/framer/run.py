@@ -106,16 +106,19 @@ def pad_to(stimulus, start, cycles):
 # -----------------------------------------------------------------------------
 
 def scenario_nominal(rng):
-    """All modulations, a starved QPSK frame, drops in a trailer."""
+    """All modulations, a starved QPSK frame, drops in a trailer, an empty frame."""
     stim = Stimulus(rng)
     stim.idle(40, rst_cmb=1, rst_tx=1)
     stim.idle(20)
+    empty = dict(make_symbol(rng, 15, 2), mask=0, scale=0, drop=0,
+                 soft=np.zeros(plan.DATA_CARRIERS * 6, dtype=np.int64))
     symbols = [make_symbol(rng, 10, 2),
                make_symbol(rng, 11, 1, drop=0b0101, first=[17, 1023, 699, 1023]),
                make_symbol(rng, 12, 0),
                make_symbol(rng, 13, 3),
-               make_symbol(rng, 14, 2)]
-    paces = ["full", "paced", "slow", "full", "paced"]
+               make_symbol(rng, 14, 2),
+               empty]
+    paces = ["full", "paced", "slow", "full", "paced", "full"]
     for index, (symbol, pace) in enumerate(zip(symbols, paces)):
         start = len(stim.lines)
         stim.symbol(symbol, pace=pace)
