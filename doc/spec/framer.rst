@@ -105,8 +105,8 @@ rate, so no backlog builds.
 
 The FIFO is sized at 256 entries of 32 data bits, 8,192 bits, which is 2.5
 times the worst backlog and fits one EBR in its 512 x 36 mode. The testbench
-scenario with a 256-QAM symbol at the full combiner rate peaked at 101
-entries (3,232 bits), from ``python3 tests/tb/framer/run.py nominal``. A
+scenario with a 256-QAM symbol at the full combiner rate peaked at 102
+entries (3,264 bits), from ``python3 tests/tb/framer/run.py nominal``. A
 256-QAM frame occupies 1,415 link words (1,413 frame words and two fill
 words before the CRC), 9.83 µs of link time, against a symbol period of
 11.33 µs with the 64-sample guard.
