@@ -3,6 +3,7 @@
 # pilot_quality_study.py : pilot quality test and pilot SNR statistics
 # =============================================================================
 """Usage: PYTHONPATH=model scripts/pilot_quality_study.py [--symbols N] [--seed S]
+       PYTHONPATH=model scripts/pilot_quality_study.py --frames SCENARIO
 
 Draws FFT outputs of 64-QAM symbols at the nominal level straight in the
 frequency domain (flat or reference two-path channel, early window E = 4,
@@ -11,6 +12,11 @@ and prints one markdown table: the fraction of symbols whose start record
 fails the pilot quality test (passes it, for noise alone), the Gaussian
 prediction of the specification,
 and the mean and spread of pilot_snr against the true pilot SNR.
+
+--frames runs a scenario file through the bit-exact receiver model instead
+and prints the count, mask, scale and mean soft-value magnitude of every
+combined symbol. With PYTHONPATH at another checkout's model it shows that
+model's frames.
 """
 
 import argparse
@@ -23,7 +29,7 @@ for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
 
 import numpy as np  # noqa: E402
 
-from cofdm import estimator, plan, qam  # noqa: E402
+from cofdm import estimator, plan, qam, receiver, stimulus  # noqa: E402
 
 NOMINAL_RMS = 2.0 ** 13
 EARLY = 4
@@ -92,11 +98,27 @@ def predicted_fail(snr_db, kind):
     return 0.5 * math.erfc(mean / spread / math.sqrt(2))
 
 
+def frames(path):
+    case = stimulus.load_scenario(path)
+    _, _, _, codes = stimulus.build(case)
+    unit = receiver.Receiver(stimulus.receiver_config(case), fixed=True)
+    combined = unit.combine(unit.run_branches(receiver.streams_from_channel(codes)))
+    print("| Count | Mask | Scale | Mean abs(soft) |")
+    print("|---|---|---|---|")
+    for symbol in combined:
+        print(f"| {symbol['count']} | {symbol['mask']:X} | {symbol['scale']} "
+              f"| {np.mean(np.abs(symbol['soft'])):.2f} |")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--symbols", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--frames")
     args = parser.parse_args()
+    if args.frames:
+        frames(args.frames)
+        return
     rng = np.random.default_rng(args.seed)
 
     print("| Channel | Carrier SNR (dB) | Pilot SNR (dB) | Fail (pass), measured | Fail (pass), predicted "

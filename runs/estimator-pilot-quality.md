@@ -7,7 +7,9 @@ at the third symbol boundary after it, so the symbols of a fade or a camera
 stop were combined as noise and sent with a good CRC and every branch in
 the mask. The bit-exact model at ecf7d0d (main before this change) gave the
 frames below for the scenarios fade_all and camera_restart, with the mean
-soft-value magnitude of each frame.
+soft-value magnitude of each frame (`PYTHONPATH=<checkout of
+ecf7d0d>/model scripts/pilot_quality_study.py --frames
+tests/cases/fade_all.json`, and the same for camera_restart).
 
 | Scenario | Frame counts | Mask | Scale | Mean abs(soft) |
 |---|---|---|---|---|
