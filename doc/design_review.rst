@@ -11,10 +11,11 @@ it. Every finding below was shown with a failing case, and the plan was
 corrected. Rows R1 to R10 come from the review of the architecture, rows R11
 to R15 from a second reading of the plan against the requirements, row R16
 from the top-level testbench, rows R17 to R19 from the checks of the
-implementation flow, rows R25 to R27 from the layout of the full register
-map and rows R41 to R44 from the pilot quality and interferer work. The
-last column names the test or run that shows the fix, or says plainly that
-it does not exist yet.
+implementation flow, rows R21 to R24 from the camera clock scenarios and the
+long runs, rows R25 to R27 from the layout of the full register map, rows
+R28 to R30 from the snapshot buffer, rows R35 to R37 from the I/Q
+correction and rows R41 to R44 from the pilot quality and interferer work. The last column names the test or run that
+shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
 -----------
@@ -121,6 +122,34 @@ R19  No testbench gives an estimator result    minor     The branch testbench pl
      read at b(k+2) + 96, so reading one                 96. The first must match the        (F03 caught).
      sample later (planted fault F03) passes             model, the second must stop at the
      every check.                                        deadline assertion.
+R21  A camera clock 100 ppm slow makes the     minor     None. The window stays inside the   Top-level scenarios sco_plus_100ppm and
+     window late by 0.115 samples a symbol.              guard at E = 4 up to 100 ppm        sco_minus_100ppm (CI, two slips or more
+     The error filter e + ((16 delta - e) >>             either way (timing section sweep),  per branch, bit-exact, latency limit)
+     4) rounds down, so with the peak one                and every frame is bit-exact        and sco_plus_100ppm_long with the
+     sample late it settles at e = 1 and                 through the slips. A rounding term  carrier drifting (148 or 149 slips per
+     never slips. A late slip waits for a                in the filter would make it         branch, runs/long-runs.md).
+     peak two samples late, and the first one            symmetric.
+     came 13 to 16 symbols into track against
+     4 to 6 for an early slip at +100 ppm.
+R22  No scenario ran the camera clock far      minor     The testbench dumps every window    Expectation key slips, seen to fail with
+     enough off to slip the window more than             start of each timing unit, and the  the direction reversed, with three slips
+     once, and SLIPS b read zero, so a                   slips expectation counts slips      asked and with SLIPS 0 moved by two.
+     missing slip would not show.                        from it in the drift's direction.
+                                                         The branch now counts its slips,
+                                                         and the final SLIPS b read must
+                                                         agree with the dump.
+R23  adc_fast_200ppm_long matched 1,287 of     major     run.py stores a digest of the RTL   The refusal seen with one RTL line
+     1,298 frames once and every frame in                and testbench sources with each     changed, repeated runs at six ADC phases
+     three later runs, one of them the                   build and refuses a reused build    with identical dumps, and the long runs
+     unchanged tree of the same commit. The              that differs. Each run prints its   of runs/long-runs.md.
+     first run reused a build with                       commit, marked dirty for a tree
+     --no-build, and nothing tied that build             with edits.
+     to the sources.
+R24  The capture taps and the settings dump    minor     The count is updated nonblocking,   Top-level scenarios reset_branch and
+     both ran at each clk_dp edge and shared             so the release line always counts   reset_datapath, whose settings dumps are
+     a blocking line count, so a sample at a             the lines before the edge.          unchanged by the fix.
+     release edge would land in either
+     segment by process order.
 R25  A burst read from SNAP_DATA steps the     major     The slave holds the address at      Host unit testbench, check
      bus address like any other, so a burst              SNAP_DATA (15 hex), and             snapshot_window: a four-word burst from
      of 4,096 words returns one buffer word              snap_taken steps the snapshot       13 hex reads 13, 14 and two buffer
@@ -138,6 +167,50 @@ R27  A burst of two words from 3C hex          minor     The base takes the fetc
      fetch, a host that stops after two                  fetched but unsent word clears      between fetch and taken edge) and 4
      words would lose the 4 errors of                    nothing and an error between        (the register after the burst).
      LANE_ERRORS 3 2.                                    fetch and taken edge is kept.
+R28  A 0.5 % slow ADC clock gives a bubble     major     One entry per clk_dp cycle, with    Top-level scenario snapshot_branch
+     about every 200 cycles, at a different              a valid bit in the spare 27th bit   (outside CI, runs/snapshot-branch.md):
+     cycle in each branch. A buffer that                 of the 2,048 x 9 block RAMs, and    bubbles in every branch, every entry
+     stores each branch's next 4,096                     one write address for all four      read matches the capture taps at
+     samples then holds sample n of one                  buffers, so entry n of every        SNAP_TIME + n. snapshot_fill in CI
+     branch some cycles after sample n of                branch is the cycle SNAP_TIME + n.  checks the same with clean clocks.
+     another, and the one SNAP_TIME of the
+     register map cannot describe all four.
+R29  A loss-triggered ring that stops at the   minor     A loss before the ring has been     Snapshot unit testbench, check
+     loss keeps, when the loss comes within              written once ends the fill at its   early_loss (tests/tb/snapshot).
+     4,096 cycles of the arm, entries of an              4,096th write, so the buffers
+     earlier fill beside the new ones, and               always hold cycles of this fill
+     SNAP_TIME cannot say where they begin.              only.
+R30  The loss trigger follows loss_event,      minor     None. The trigger is the loss of    Section 4.4.3 states it. snapshot_fill
+     which a branch raises only when it                  IRQ_STATUS bits 7:4, so both name   triggers on a loss of a tracking
+     leaves the track state. A branch that               the same event. A capture fault of  branch.
+     cannot lock, for example one with an                an unlocked branch is seen by
+     intermittent lane fault, never                      filling at once and reading the
+     triggers a snapshot armed on its loss.              entries without a sample.
+R35  The pilots are the same BPSK values in    minor     Once the step is 2^-14 or finer     scripts/iq_figures.py --plan-rule (60 to
+     every symbol, so at zero carrier offset             the signs are taken on differences  73 dB with the chosen rule), the front-
+     the signal is improper (mean of z^2 0.7             of samples 128 apart, over which    end unit testbench and the top-level
+     % of the power), and the planned blind              the pilot waveform repeats, so the  scenario iq_imbalance, in the run record
+     I/Q rule, on the sample itself, settles             pilots and the DC residual cancel.  of the I/Q correction.
+     with an error that holds the image
+     rejection at 48 to 52 dB (model, last 30
+     of 300 symbols), short of the 60 dB or
+     so that a clean 64-QAM link needs to
+     lose no more than 0.5 dB of MER.
+R36  The planned fixed step of 2^-16 per       major     The step starts at 2^-8 and halves  The same model run (2 to 13 symbols with
+     sample gives a time constant of about               each time the update count          the chosen rule) and the top-level
+     103,000 samples (89 symbols): at 1 dB               doubles, down to 2^-20, which       scenario iq_imbalance (80 symbols, terms
+     and 3 degrees the image rejection stays             follows the running mean of the     read from the registers).
+     above 40 dB only from symbol 160 to 225             signs.
+     on (model), so no CI scenario can show
+     convergence.
+R37  With no signal (a fade, a stopped camera  major     No update is made while both        Model unit test
+     or the idle codes after the stimulus)               values of a pair are below 16 ADC   test_no_update_without_signal, which
+     the settling DC loop leaves small values            LSB.                                fails with the floor set to 0.
+     of fixed sign, and the sign rule walks
+     the terms away: in the model the image
+     rejection fell from about 48 dB to 26 to
+     31 dB over the idle samples after the
+     last symbol.
 R41  After a fade or a camera stop a branch    major     Per-symbol pilot quality test, 2    Top-level scenarios fade_all and
      leaves only when its third bad symbol is            Re(C) > P over the pilot pairs,     camera_restart (no branch combined
      judged, so three to four frames of noise            flagged in the start record. A      between the event's symbol and the last

@@ -26,6 +26,8 @@ def benches(build):
          ["bash", "tests/tb/capture/run.sh", f"{build}/capture"], 600),
         ("fft", "tests/tb/fft/Makefile",
          ["make", "-C", "tests/tb/fft", "all"], 900),
+        ("front end", "tests/tb/frontend/run.py",
+         [sys.executable, "tests/tb/frontend/run.py", "--build", f"{build}/frontend"], 600),
         ("front end and timing", "tests/tb/branch/run.py",
          [sys.executable, "tests/tb/branch/run.py"], 900),
         ("estimator", "tests/tb/estimator/run.py",
@@ -36,6 +38,10 @@ def benches(build):
          [sys.executable, "tests/tb/framer/run.py"], 600),
         ("host", "tests/tb/host/run.py",
          [sys.executable, "tests/tb/host/run.py"], 600),
+        ("host registers", "tests/tb/host/registers.py",
+         [sys.executable, "tests/tb/host/registers.py", "--build", f"{build}/host_registers"], 900),
+        ("snapshot", "tests/tb/snapshot/run.py",
+         [sys.executable, "tests/tb/snapshot/run.py", "--build", f"{build}/snapshot"], 900),
     ]
 
 

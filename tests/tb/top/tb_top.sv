@@ -160,13 +160,42 @@ module tb_top;
         end
     end
 
+    // The count is updated nonblocking, so the settings block reads the count
+    // before this edge whichever of the two processes runs first.
     always @(posedge dut.clk_dp) begin
         for (int b = 0; b < 4; b++)
             if (dut.smp_valid[b] && capture_fd[b] != 0) begin
                 $fwrite(capture_fd[b], "%06h %1h %03h %03h\n",
                         dut.time_now, dut.smp_disc[b], dut.smp_i[b], dut.smp_q[b]);
-                captured[b]++;
+                captured[b] <= captured[b] + 1;
             end
+    end
+
+    // ------------------------------------------------------------------------
+    // Loss events and timestamp restarts, for the snapshot checks
+    // ------------------------------------------------------------------------
+
+    // A datapath reset restarts the timestamps, so each release is logged
+    // with its time, which tells the epochs of the capture taps apart
+    int   loss_fd;
+    int   epoch_fd;
+    logic rst_dp_seen;
+
+    initial begin
+        string out_dir;
+        if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        loss_fd  = $fopen($sformatf("%s/loss.txt", out_dir), "w");
+        epoch_fd = $fopen($sformatf("%s/epochs.txt", out_dir), "w");
+        rst_dp_seen = 1'b0;
+    end
+
+    always @(posedge dut.clk_dp) begin
+        for (int b = 0; b < 4; b++)
+            if (dut.loss_event[b] && loss_fd != 0)
+                $fwrite(loss_fd, "%06h %0d\n", dut.time_now, b);
+        if (rst_dp_seen && !dut.rst_dp && epoch_fd != 0)
+            $fwrite(epoch_fd, "%0d\n", longint'($realtime));
+        rst_dp_seen = dut.rst_dp;
     end
 
     // ------------------------------------------------------------------------
@@ -241,6 +270,73 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // Window starts of each timing unit
+    // ------------------------------------------------------------------------
+
+    int windows_fd [4];
+
+    initial begin
+        string out_dir;
+        if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        for (int b = 0; b < 4; b++)
+            windows_fd[b] = $fopen($sformatf("%s/windows%0d.txt", out_dir, b), "w");
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_windows
+        always @(posedge dut.clk_dp)
+            if (dut.gen_branch[b].datapath.unit.desc_push && windows_fd[b] != 0)
+                $fwrite(windows_fd[b], "%0d %06h %1d\n", longint'($realtime),
+                        dut.gen_branch[b].datapath.unit.desc_time,
+                        dut.gen_branch[b].datapath.unit.desc_track);
+    end
+
+    // ------------------------------------------------------------------------
+    // I/Q settings seen by each front end
+    // ------------------------------------------------------------------------
+
+    // A front end takes cfg_iq_freeze and cfg_iq_zero for the sample that
+    // enters in the same cycle, so each change names the number of samples
+    // accepted since the release from reset before that cycle.
+    int iq_fd [4];
+
+    initial begin
+        string out_dir;
+        if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        for (int b = 0; b < 4; b++)
+            iq_fd[b] = $fopen($sformatf("%s/iq%0d.txt", out_dir, b), "w");
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_iq_settings
+        wire       in_reset = dut.rst_datapath[b];
+        wire [1:0] setting  = {dut.cfg_iq_freeze[b], dut.cfg_iq_zero[b]};
+
+        logic       started, was_reset;
+        logic [1:0] held;
+        longint     accepted;
+
+        initial begin
+            started   = 1'b0;
+            was_reset = 1'b0;
+            accepted  = 0;
+        end
+
+        always @(posedge dut.clk_dp) begin
+            if (was_reset && !in_reset) begin
+                started = 1'b1;
+                $fwrite(iq_fd[b], "R %1d %1d\n", setting[1], setting[0]);
+            end else if (started && !in_reset && setting != held) begin
+                $fwrite(iq_fd[b], "C %0d %1d %1d\n", accepted, setting[1], setting[0]);
+            end
+            if (in_reset)
+                accepted = 0;
+            else if (dut.smp_valid[b])
+                accepted++;
+            was_reset = in_reset;
+            held = setting;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
 
@@ -261,6 +357,24 @@ module tb_top;
                 errors++;
             end
             else $fclose(settings_fd[b]);
+            if (windows_fd[b] == 0) begin
+                $display("TB ERROR windows%0d.txt could not be written", b);
+                errors++;
+            end
+            else $fclose(windows_fd[b]);
+            if (iq_fd[b] == 0) begin
+                $display("TB ERROR iq%0d.txt could not be written", b);
+                errors++;
+            end
+            else $fclose(iq_fd[b]);
+        end
+        if (loss_fd == 0 || epoch_fd == 0) begin
+            $display("TB ERROR loss.txt or epochs.txt could not be written");
+            errors++;
+        end
+        else begin
+            $fclose(loss_fd);
+            $fclose(epoch_fd);
         end
         $display("TB SUMMARY words=%0d captured=%0d,%0d,%0d,%0d emitted=%0d,%0d,%0d,%0d",
                  u_link.words, captured[0], captured[1], captured[2], captured[3],

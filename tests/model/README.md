@@ -26,6 +26,9 @@ section's assumed figure. The other bounds are set by these tests.
 | Gain code step (power gain relative to code 20 hex) | 1 dB | test_estimator.py, test_combiner.py |
 | Combined equalised value against the level u on a flat channel | within 0.05 of 2^m | test_combiner.py |
 | Soft values with different gain codes (bit-exact), differing by one | at most 1 % | test_combiner.py |
+| Image rejection over the last 5 of 40 symbols, 1 dB and 3 degrees, DC of 64 and -64 LSB | above 40 dB | test_frontend.py |
+| DC estimate after 40 symbols against 64 and -64 LSB | within 4 LSB (64 in 1/16 LSB) | test_frontend.py |
+| Front end against its twin, unsaturated samples, largest and rms difference | below 12 and 2 LSB | test_frontend.py |
 | Mean pilot_snr against the pilot SNR (carrier SNR plus 1.55 dB), 8 symbols at 12 and 24 dB | within 1 dB | test_quality.py |
 | log_code against log2 | within 0.03 | test_quality.py |
 
@@ -65,6 +68,8 @@ bad input that each test was given.
 | test_channel::test_dc_offset | branch 1 I raised by one more LSB |
 | test_channel::test_whole_bin_offset_moves_the_spectrum | offset run rotated by one more bin |
 | test_channel::test_noise_is_seeded | branch 0 I replaced by a constant |
+| test_channel::test_carrier_drift_is_a_quadratic_phase | drift phase of the opposite sign |
+| test_channel::test_zero_drift_adds_nothing | drift term applied at 0.01 bin per ms when cfo_drift is 0 |
 | test_fft::test_float_twin_scale_and_order | twin scaled by 1.001 |
 | test_fft::test_tone_lands_at_its_position | output order reversed |
 | test_fft::test_fixed_outputs_fit_18_bits | outputs multiplied by 4 |
@@ -92,6 +97,13 @@ bad input that each test was given.
 | test_combiner::test_flat_channel_recovers_levels_and_bits | soft value 5 negated |
 | test_combiner::test_counter_and_trailer | counter forced to 0, and first carrier of branch 0 set to 0 |
 | test_combiner::test_gain_codes_give_the_same_result | every 50th soft value zeroed when branch 1 has another gain code |
+| test_frontend::test_correction_arithmetic | rounding constant 2^10 instead of 2^11 |
+| test_frontend::test_gear_steps | first gear held for 1,024 updates |
+| test_frontend::test_image_rejection_of_ideal_terms | sign of the phase imbalance inverted |
+| test_frontend::test_terms_converge_on_imbalance_and_dc | every term step negated |
+| test_frontend::test_no_update_without_signal | difference floor set to 0 |
+| test_frontend::test_freeze_and_zero | settings ignored |
+| test_frontend::test_twin_follows_the_terms | twin given zero terms |
 | test_quality::test_quality_fails_a_misplaced_window | quality test taken from the magnitude check (pilot_good) |
 | test_quality::test_pilot_snr_tracks_the_noise | SNR_OFFSET set to 0 |
 | test_quality::test_empty_symbol | flagged branches combined like the others (mask F hex) |
