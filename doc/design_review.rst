@@ -12,9 +12,10 @@ corrected. Rows R1 to R10 come from the review of the architecture, rows R11
 to R15 from a second reading of the plan against the requirements, row R16
 from the top-level testbench, rows R17 to R19 from the checks of the
 implementation flow, rows R21 to R24 from the camera clock scenarios and the
-long runs, rows R25 to R27 from the layout of the full register map, and
-rows R28 to R30 from the snapshot buffer. The last column names the test or
-run that shows the fix, or says plainly that it does not exist yet.
+long runs, rows R25 to R27 from the layout of the full register map, rows
+R28 to R30 from the snapshot buffer, rows R35 to R37 from the I/Q
+correction and rows R41 to R44 from the pilot quality and interferer work. The last column names the test or run that
+shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
 -----------
@@ -26,10 +27,10 @@ No.  Failing case                              Severity  Fix                    
 ===  ========================================  ========  ==================================  ========================================
 R1   After a camera restart or a 100 ms fade   critical  Lock state per branch. Three bad    Top-level scenarios camera_restart,
      the symbol phase is random and the                  symbols or a discontinuity flag     fade_all and guard_change (pass, every
-     timing loop moves one sample a symbol,              return the branch to acquisition    frame bit-exact to the model). About
-     so hundreds of wrong symbols leave with             and out of the combiner. A guard    four frames of noise still leave after a
-     a good CRC and every branch marked                  change forces acquisition.          fade before the branch is out (README,
-     active.                                                                                 known issues).
+     timing loop moves one sample a symbol,              return the branch to acquisition    frame bit-exact to the model). The
+     so hundreds of wrong symbols leave with             and out of the combiner. A guard    frames of noise that left before the
+     a good CRC and every branch marked                  change forces acquisition.          branch was out are now empty frames
+     active.                                                                                 (R41).
 R2   A healthy branch 40 samples late is       major     Admission at the symbol start from  Top-level scenario branch_offsets
      dropped and readmitted every symbol                 timestamps alone, within 48         (offsets 0, 40, 47 combined and 60
      under a 32-cycle drop rule, and the                 samples. Drop after 96 cycles (now  excluded, bit-exact, combiner FIFO peaks
@@ -229,6 +230,35 @@ R39  The crossing bound of section 12.4 is     minor     Gray values that cross 
      period of 10.42 ns, lets the reader see
      the second step without the first and
      take a pointer ahead of the writes.
+R41  After a fade or a camera stop a branch    major     Per-symbol pilot quality test, 2    Top-level scenarios fade_all and
+     leaves only when its third bad symbol is            Re(C) > P over the pilot pairs,     camera_restart (no branch combined
+     judged, so three to four frames of noise            flagged in the start record. A      between the event's symbol and the last
+     leave with a good CRC and every branch              flagged branch is not combined but  partly received one), pilot_low_snr (no
+     in the mask (fade_all, camera_restart).             stays admitted. No branch left      exclusion at 12 dB), estimator and
+                                                         gives an empty frame (mask 0,       combiner unit testbenches (quality
+                                                         scale 0).                           cases, bit-exact).
+R42  A quality test on the magnitude of the    major     The test takes the real part of C,  Model test
+     pilot correlation, as in the lock rule,             which a misplaced window turns      test_quality_fails_a_misplaced_window,
+     passes after a camera restart. The pilot            away (Re(C) / P -0.16 to -0.06 in   the estimator unit testbench's windows
+     waveform repeats every 128 samples, so              camera_restart).                    300 samples late, top-level scenario
+     the pilots still correlate (abs(C) / P                                                  camera_restart.
+     0.84 to 0.89), while the data carriers
+     are lost.
+R43  A tone at -10 dBFS on one data carrier    major     A data carrier whose FFT part lies  Top-level scenario interferer_tone (bit-
+     of one branch clips a full-weight FFT               outside 2^15 is erased on its       exact, 20 carriers still fail, a listed
+     stage, and the clipping error reaches               branch, which clears the tone's     miss), scripts/interferer_study.py with
+     every carrier at the tone's bin modulo              carrier. The residue class is       and without --schedules, the estimator
+     32 (21 carriers with errors, not only               open. Halving in FFT stages 3 to 7  unit testbench's erasure cases, model
+     those near the tone). The tone's own                would leave only the carrier 512    tests in test_quality.py.
+     carrier is wrong with full confidence.              bins away, at 5.6 dB less SQNR
+                                                         (model), and was not made.
+R44  A camera restart that moves the symbol    minor     None. Found by reasoning, the       None, no scenario makes such a jump.
+     phase by a multiple of 128 samples                  guard test of the lock rule still
+     leaves every pilot in place, so neither             ends it.
+     pilot test sees it, and the data
+     carriers are combined with wrong
+     estimates until the guard test has
+     failed three times.
 R45  A combiner reset during a read of DROPS:  minor     The branch, combiner and            Host unit testbench, checks
      the status crossing resets its request              transmitter status crossings keep   cmb_reset_read (DROPS, EMPTY_FRAMES and
      toggle with its source, so the reset                their held word and request toggle  OVERFLOWS read 9, 4 and 6 during the

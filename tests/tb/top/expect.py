@@ -226,6 +226,17 @@ def identify(frames, expected):
             frame["symbol"], frame["errors"] = int(symbols[best]), errors[best] / len(soft)
 
 
+def data_frequencies():
+    """Frequency of every data carrier d, in the order of the soft values."""
+    positions = np.arange(1024)
+    bins = np.zeros(1024, dtype=np.int64)
+    for bit in range(10):
+        bins |= ((positions >> bit) & 1) << (9 - bit)
+    frequencies = np.where(bins >= 512, bins - 1024, bins)
+    data = (frequencies != 0) & (np.abs(frequencies) <= 400) & (frequencies % 8 != 0)
+    return frequencies[data]
+
+
 def event_symbol(expected, at_us):
     sample = at_us * 96.0
     symbol = 0
@@ -511,8 +522,10 @@ def check(expected, run_dir, lead_ps, link_path):
     if "frames_min" in expect and len(good) < expect["frames_min"]:
         problems.append(f"{len(good)} good frames, expected at least {expect['frames_min']}")
 
-    if "final_mask" in expect and good[-1]["mask"] != expect["final_mask"]:
-        problems.append(f"last frame mask {good[-1]['mask']:x}, expected {expect['final_mask']:x}")
+    # The idle codes after the stimulus give empty frames, so the final mask
+    # and the undisturbed branches are judged up to the last named frame.
+    if "final_mask" in expect and due[-1]["mask"] != expect["final_mask"]:
+        problems.append(f"last frame mask {due[-1]['mask']:x}, expected {expect['final_mask']:x}")
 
     for first, second in expect.get("exclusive", []):
         both = [f for f in good if has(f, first) and has(f, second)]
@@ -549,16 +562,21 @@ def check(expected, run_dir, lead_ps, link_path):
 
     if "undisturbed" in expect:
         mask = sum(1 << b for b in expect["undisturbed"])
-        first = next((n for n, f in enumerate(good) if f["mask"] & mask == mask), None)
+        first = next((n for n, f in enumerate(due) if f["mask"] & mask == mask), None)
         if first is None:
             problems.append(f"branches {expect['undisturbed']} never combined together")
         else:
-            broken = [f for f in good[first:] if f["mask"] & mask != mask]
-            counts = [f["count"] for f in good[first:]]
+            broken = [f for f in due[first:] if f["mask"] & mask != mask]
+            counts = [f["count"] for f in due[first:]]
             gaps = [(a, b) for a, b in zip(counts, counts[1:]) if (b - a) % 65536 != 1]
+            combined = [f for f in good[first:] if f["mask"]]
+            notes.append(f"undisturbed branches missing from {len(broken)} of {len(due) - first} frames "
+                         f"up to the last named one, and from "
+                         f"{sum(1 for f in combined if f['mask'] & mask != mask)} of {len(combined)} "
+                         f"frames that combine a branch")
             if broken:
                 problems.append(f"undisturbed branches missing from {len(broken)} frames")
-            dropped = [f["count"] for f in good[first:]
+            dropped = [f["count"] for f in due[first:]
                        if f["words"][6 + f["words"][5]] & mask]
             if dropped:
                 problems.append(f"undisturbed branches dropped in mid-symbol in frames {dropped[:4]}")
@@ -573,6 +591,47 @@ def check(expected, run_dir, lead_ps, link_path):
         latest = max(seen) if seen else -1
         if all(s in seen for s in range(max(hit - 2, 0), latest + 1) if expected["starts"][s] >= 0):
             problems.append(f"every symbol from {hit - 2} on has a frame")
+
+    # Empty frames after a fade or a camera stop. The frame of the event's
+    # own symbol, and the last frame before the first transmitted symbol
+    # after it, may hold a partly received symbol, so they may combine.
+    if "empty_after" in expect:
+        hit = event_symbol(expected, expect["empty_after"]["at_us"])
+        before = next((n for n, f in enumerate(good) if f["symbol"] == hit - 1), None)
+        if before is None:
+            problems.append(f"no frame carries symbol {hit - 1}, before the event")
+        else:
+            following = next((n for n in range(before + 2, len(good))
+                              if good[n]["symbol"] is not None and good[n]["symbol"] > hit),
+                             len(good))
+            inside = good[before + 2:following - 1]
+            combined = [f["count"] for f in inside if f["mask"]]
+            if combined:
+                problems.append(f"frames {combined[:4]} combine branches after the event")
+            if not any(f["mask"] == 0 for f in good[before + 1:following]):
+                problems.append("no empty frame after the event")
+            for f in good[before:following + 1]:
+                soft = np.abs(soft_values(f))
+                notes.append(f"edge frame {f['count']} mask {f['mask']:x} scale {f['scale']} "
+                             f"mean soft {soft.mean():.2f}")
+
+    # Interferer: hard-decision errors only on data carriers near the tone
+    if "tone" in expect:
+        tone = expect["tone"]
+        frequencies = data_frequencies()
+        hits = {}
+        for frame in named:
+            m = frame["mod"] + 1
+            soft = soft_values(frame).reshape(-1, 2 * m)
+            bits = transmitted_bits(expected["bits"][frame["symbol"]], soft.size).reshape(-1, 2 * m)
+            wrong = np.any((soft < 0) != bits.astype(bool), axis=1)
+            for d in np.nonzero(wrong)[0]:
+                hits[int(frequencies[d])] = hits.get(int(frequencies[d]), 0) + 1
+        far = sorted(f for f in hits if abs(f - tone["frequency"]) > tone["span"])
+        notes.append("carriers with errors " + (", ".join(f"{f}:{hits[f]}" for f in sorted(hits)) or "none"))
+        if far:
+            problems.append(f"{len(far)} carriers more than {tone['span']} bins from the tone "
+                            f"have errors, {far[:6]}")
 
     if "frames_after" in expect:
         count = sum(1 for f in good if f["start"] > after(expect["frames_after"]["at_us"]))

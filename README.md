@@ -61,7 +61,7 @@ made it and the commit it came from.
 | Bitstream packs | ecppack accepts the routed design | exit status 0 on all four seeds, not committed | `make seeds` (ecppack), runs/pnr-11.md | a7a2d18 | met |
 | Image rejection of the blind I/Q correction after convergence, 1 dB and 3 degrees, DC of 64 and -64 LSB on every branch | 40 dB or better | 41.9 to 45.3 dB on the four branches from their registers after 80 symbols; 59.1 to 72.9 dB in the model after 300 symbols | `tests/tb/top/run.py iq_imbalance`, runs/frontend-iq.md | a1c5b64 | met |
 | 64-QAM MER against the transmitted symbols with that imbalance, against the balanced channel | within 0.5 dB | 0.41 dB at most at 30 dB SNR; 1.1 to 3.6 dB on a clean channel at 12 dB back-off, where the ideal terms do no better | `scripts/iq_figures.py`, runs/frontend-iq.md | a1c5b64 | met at 30 dB SNR, missed on a clean channel |
-| Out-of-context timing, a third above each clock | FFT 128 MHz, combiner 112 MHz | FFT 165.6 MHz, combiner 151.2 and 146.8 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/combiner-stall.md | 2ff138f, d992c6d | met |
+| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, combiner 112 MHz | FFT 165.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md | 2ff138f, da07650, 3645a21 | met |
 
 ## Known issues
 
@@ -117,18 +117,24 @@ Missed targets and listed misses:
    one EBR and about 1.3 us of latency. The register bus and the clock and
    reset control take 3,702 LUT4 against 2,500 (synthesis at a3a088a),
    about 1,300 of them for the eye-scan restart rule and bases (section
-   10.6).
-10. The 256-QAM build of the combiner takes 5,496 LUT4, 4 below its budget
-    of 5,500, so the field update has almost no room left in that unit.
+   10.6). The pilot quality flag and the
+   pilot SNR output took the estimator to 4,578 LUTs out of context
+   (runs/estimator-ooc.md), about 2,800 more for four branches.
+10. The 256-QAM build of the combiner takes 5,603 LUT4 against its budget
+    of 5,500 (release build 5,396). It passed the budget at 5,591 when the
+    record FIFOs grew with the look-ahead change of 47ac2df, and the pilot
+    failure flag added 12 (runs/combiner-ooc.md).
 
 Weaknesses found by reasoning or by the runs:
 
-11. After a fade or a camera stop, a branch leaves only when its third bad
-    symbol has been judged, at the third boundary after it, so about four
-    to five frames of noise leave with a good CRC and the branch marked
-    active (camera_restart and fade_all show four such frames). The
-    soft-value scale follows the pilot error, so their soft values should be
-    small, but that was not measured.
+11. A camera restart that moves the symbol phase by a multiple of 128
+    samples leaves every pilot in place, so the per-symbol pilot quality
+    test cannot see it and such symbols are combined until the lock rule's
+    guard test ends them (review row R44). After a fade, the symbol that
+    ends inside the fade passes the quality test on its partial signal and
+    is combined, with soft values of mean magnitude 0.00 in fade_all
+    (runs/estimator-pilot-quality.md). The frames of noise that left before
+    a branch was out are now empty frames.
 12. The soft-value scale comes from leave-one-out pilot estimates, whose
     interpolation error over 16 carriers floors the measured SNR at about
     25.9 dB on the reference two-path channel while the data carriers reach
@@ -161,7 +167,13 @@ Weaknesses found by reasoning or by the runs:
     or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
     clock that drains it leaves the wander margin one-sided.
 19. A -3 dBFS tone saturates the FFT output format under any scaling
-    schedule. The largest tone that fits is at -18 dBFS.
+    schedule. The largest tone that fits is at -18 dBFS. At -10 dBFS on one
+    data carrier of one branch (scenario interferer_tone, a listed miss) a
+    full-weight stage clips, and 20 carriers at the tone's bin modulo 32
+    show hard-decision errors, not only those near the tone. The tone's own
+    carrier is erased on its branch and decodes from the others. Every
+    stage saturates and none wraps (runs/estimator-interferer.md, review
+    row R43).
 20. The combiner drops a stalled member after another has held a record
     for 16 cycles, which assumes that a healthy branch leaves only a few
     cycles between its records. That held in every scenario, but the

@@ -200,6 +200,8 @@ scenario leaves out is not checked.
 | snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, IRQ_STATUS bit 10 set in the first read after the full status, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
 | iq_rejection | image rejection of every branch from its final IQ_GAIN and IQ_PHASE reads, on the given gain and phase imbalance, at least the given figure in dB |
 | iq_zero | the final IQ_GAIN and IQ_PHASE reads are zero for the listed branches and not both zero for the others |
+| empty_after | after a fade or camera stop at at_us, no frame between the one of the event's symbol and the last one before the next transmitted symbol combines a branch, at least one is empty, and the soft-value magnitudes of these edge frames are reported |
+| tone | no data carrier farther than span bins from the tone's frequency has a hard-decision error in a named frame, and the carriers with errors are reported |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). The counts of the final register dump are compared
@@ -255,6 +257,8 @@ when the scenario asked for the wrong outcome, as listed below.
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
 | snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
+| empty_after | the empty frames of a fade_all run read back with mask F, as the design sent them before the pilot quality test |
+| tone | interferer_tone on the design, which clips the FFT (a listed miss) |
 
 The I/Q keys were seen to fail on the design's own link and registers
 instead: iq_rejection when 50 dB was asked of iq_imbalance, and iq_zero
@@ -283,8 +287,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | branch_offsets | yes | branch offsets 0, 40 and 47 samples combined, 60 excluded, combiner fill levels reported |
 | cfo_minus_1p6 | yes | carrier offset -1.6 bins |
 | cfo_plus_2p4 | yes | carrier offset +2.4 bins |
-| camera_restart | yes | symbol phase jump on every branch, leave and reacquire |
-| fade_all | yes | 40 µs fade on every branch, leave and reacquire |
+| camera_restart | yes | symbol phase jump on every branch, empty frames, leave and reacquire |
+| fade_all | yes | 40 µs fade on every branch, empty frames, leave and reacquire |
 | guard_change | yes | guard 128 to 64 at symbol 6, with the CONTROL write |
 | capture_reset_short | yes | 250 ns forced reset of capture 1, shorter than the DCO timeout |
 | dco_pause | yes | 100 ns DCO pause on branch 2 |
@@ -312,6 +316,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | snapshot_branch | no | every ADC and the camera 0.5 % slow, so every branch has bubbles, and all 4,096 entries of branch 1 with the first and last 64 of the others |
 | iq_imbalance | yes | 1 dB and 3 degrees of I/Q imbalance and DC offsets of 64 and -64 LSB on every branch, 80 symbols, so that the blind correction converges, with the image rejection of every branch checked from its registers |
 | iq_control | yes | the same channel, with IQ_CONTROL writes in mid-traffic: branch 0 held at zero for 100 us, branch 1 frozen and branch 2 frozen and held at zero to the end |
+| pilot_low_snr | yes | every branch at 12 dB carrier SNR, the lowest at which 64-QAM is meant to work, 24 symbols, no healthy branch excluded from a frame |
+| interferer_tone | yes | a tone at -10 dBFS on data carrier +203 of branch 1, errors only near the tone (a listed miss) |
 
 ## 5. Checks not yet possible
 

@@ -29,6 +29,8 @@ section's assumed figure. The other bounds are set by these tests.
 | Image rejection over the last 5 of 40 symbols, 1 dB and 3 degrees, DC of 64 and -64 LSB | above 40 dB | test_frontend.py |
 | DC estimate after 40 symbols against 64 and -64 LSB | within 4 LSB (64 in 1/16 LSB) | test_frontend.py |
 | Front end against its twin, unsaturated samples, largest and rms difference | below 12 and 2 LSB | test_frontend.py |
+| Mean pilot_snr against the pilot SNR (carrier SNR plus 1.55 dB), 8 symbols at 12 and 24 dB | within 1 dB | test_quality.py |
+| log_code against log2 | within 0.03 | test_quality.py |
 
 ## Failure on bad input
 
@@ -102,3 +104,10 @@ bad input that each test was given.
 | test_frontend::test_no_update_without_signal | difference floor set to 0 |
 | test_frontend::test_freeze_and_zero | settings ignored |
 | test_frontend::test_twin_follows_the_terms | twin given zero terms |
+| test_quality::test_quality_fails_a_misplaced_window | quality test taken from the magnitude check (pilot_good) |
+| test_quality::test_pilot_snr_tracks_the_noise | SNR_OFFSET set to 0 |
+| test_quality::test_empty_symbol | flagged branches combined like the others (mask F hex) |
+| test_quality::test_interferer_saturates_fft_output | FFT saturation replaced by an 18-bit wrap |
+| test_quality::test_saturation_check_sees_a_wrap | its own wrapped input, kept in the test |
+| test_quality::test_channel_tone_level_and_bin | tone placed one bin higher |
+| test_frames::test_empty_frame_matches_a_failing_group | failing branches left out of the model's admission, and the final mask taken from a trailing empty frame |
