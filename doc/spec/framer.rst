@@ -109,8 +109,8 @@ rate, so no backlog builds.
 
 The FIFO is sized at 256 entries of 32 data bits, 8,192 bits, which is 2.5
 times the worst backlog and fits one EBR in its 512 x 36 mode. The testbench
-scenario with a 256-QAM symbol at the full combiner rate peaked at 101
-entries (3,232 bits), from ``python3 tests/tb/framer/run.py nominal``. A
+scenario with a 256-QAM symbol at the full combiner rate peaked at 102
+entries (3,264 bits), from ``python3 tests/tb/framer/run.py nominal``. A
 256-QAM frame occupies 1,415 link words (1,413 frame words and two fill
 words before the CRC), 9.83 µs of link time, against a symbol period of
 11.33 µs with the 64-sample guard.
@@ -264,10 +264,11 @@ listed in the following table.
 ==============  ===================================  =========================
 Scenario        Content                              Result
 ==============  ===================================  =========================
-nominal         64-QAM, 16-QAM with drops in the     5 frames equal to the
+nominal         64-QAM, 16-QAM with drops in the     6 frames equal to the
                 trailer, QPSK at one carrier per     model, QPSK frame 4,623
                 four cycles, 256-QAM at the full     fill words inside, FIFO
-                rate, 64-QAM                         peak 101 entries
+                rate, 64-QAM, an empty 64-QAM        peak 102 entries
+                frame (mask 0, scale 0)
 back_to_back    four 256-QAM symbols, the first      frames 0, 1 and 3 equal,
                 three with no gap at all             frame 2 cut, 1 overflow
 tx_reset        rst_tx for 80 clk_cmb cycles in      frames 0 and 2 equal,
@@ -287,3 +288,15 @@ Each check was seen to fail on a spoiled input (``--break data``,
 altered copies of the RTL given with ``--rtl``. Two strobes in one cycle
 and a full event queue are not exercised, because a combiner that keeps to
 section 3.8 cannot produce them.
+
+8.10 Empty Frames
+-----------------
+
+A symbol that the combiner sends with hdr_mask 0 (section 7.9) becomes an
+empty frame. It has the full length of its modulation, scale 0, a payload
+of zero soft values and a trailer without drops, and the framer treats it
+as any other frame. Because every tracking branch keeps sending start
+records through a fade, the link carries one empty frame per symbol until
+the branches leave track. The frame checker (``cofdm.frames``) matches an
+empty frame against the model symbol of a group that holds a branch whose
+pilots failed.
