@@ -66,9 +66,14 @@ class Branch:
 
     # ---- stream ------------------------------------------------------------
 
-    def run(self, i, q, disc, time):
-        i = np.asarray(i, dtype=np.int64)
-        q = np.asarray(q, dtype=np.int64)
+    def run(self, i, q, disc, time, plant=None):
+        """Symbols of a captured stream.
+
+        With a plant, the codes of every sample come from plant(n, agc), the
+        ADC behind the branch's own gain word, and i and q are overwritten.
+        """
+        i = np.array(i, dtype=np.int64)
+        q = np.array(q, dtype=np.int64)
         disc = np.asarray(disc, dtype=bool)
         time = np.asarray(time, dtype=np.int64)
         count = i.size
@@ -92,6 +97,8 @@ class Branch:
         self.twin_samples = np.zeros(count if not self.fixed else 0,
                                      dtype=np.complex128)
         for n in range(count):
+            if plant is not None:
+                i[n], q[n] = plant(n, self.unit.agc)
             a, b, word = self.nco.step(n, i[n], q[n])
             fe_i[n], fe_q[n], words[n] = a, b, word
             if twin_front is not None:
@@ -100,6 +107,7 @@ class Branch:
                 self.twin_samples[n] = complex(x, y)
             self.unit.step(n, a, b, bool(disc[n]), int(time[n]))
 
+        self.codes = (i, q)
         self.frontend_samples = (fe_i, fe_q)
         self.words = words
         self.windows = self.unit.windows

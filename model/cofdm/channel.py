@@ -34,6 +34,7 @@ class BranchChannel:
     wander_ps: float = 0.0
     wander_period_us: float = 0.0
     fades: list = field(default_factory=list)
+    levels: list = field(default_factory=list)
 
 
 # -----------------------------------------------------------------------------
@@ -206,6 +207,7 @@ class Channel:
             start = at_us * 1e-6 * SAMPLE_RATE
             end = start + length_ns * 1e-9 * SAMPLE_RATE
             signal[(t >= start) & (t < end)] = 0.0
+        signal *= 10 ** (level_db(branch.levels, t) / 20)
         return signal
 
     def run(self, samples, count):
@@ -213,6 +215,7 @@ class Channel:
         rng = np.random.default_rng(self.seed)
         sigma = self.noise_sigma()
         self.clean = []
+        self.analogue = []
         out = []
         for b, branch in enumerate(self.branches):
             signal = self.received(b, samples, count)
@@ -228,10 +231,28 @@ class Channel:
             real = gain_i * (np.cos(half) * value.real - np.sin(half) * value.imag)
             imag = gain_q * (np.cos(half) * value.imag - np.sin(half) * value.real)
 
+            self.analogue.append((real * self.code_scale, imag * self.code_scale))
             codes_i = adc(real * self.code_scale + branch.dc[0])
             codes_q = adc(imag * self.code_scale + branch.dc[1])
             out.append((codes_i, codes_q))
         return out
+
+
+def level_db(levels, t):
+    """Level change in dB at sample times t from (at_us, ramp_ns, db) steps.
+
+    Each step moves the level by db, linearly in dB over its ramp, and the
+    steps add.
+    """
+    total = np.zeros(np.shape(t))
+    for at_us, ramp_ns, db in levels:
+        start = at_us * 1e-6 * SAMPLE_RATE
+        ramp = ramp_ns * 1e-9 * SAMPLE_RATE
+        if ramp > 0:
+            total += db * np.clip((t - start) / ramp, 0.0, 1.0)
+        else:
+            total += np.where(t >= start, db, 0.0)
+    return total
 
 
 def adc(value):

@@ -12,7 +12,8 @@ from . import plan
 
 BRANCHES       = 4
 DEFAULT_CONFIG = {"mod": 2, "guard": 128, "early": 4, "enable": 0xF,
-                  "gains": [0x20] * BRANCHES}
+                  "gains": [0x20] * BRANCHES, "agc_auto": [0] * BRANCHES,
+                  "agc_target": [30] * BRANCHES}
 CHAIN = ("frontend", "timing", "fft", "estimator", "branch", "combiner",
          "framer")
 
@@ -55,6 +56,14 @@ def check_config(config):
     if len(gains) != BRANCHES or any(not 0 <= g <= 63 for g in gains):
         raise ValueError(f"gains {gains} are not four 6-bit codes")
     merged["gains"] = gains
+    auto = [int(bool(a)) for a in merged["agc_auto"]]
+    target = list(merged["agc_target"])
+    if len(auto) != BRANCHES or len(target) != BRANCHES or \
+            any(not 0 <= t <= 255 for t in target):
+        raise ValueError(f"agc_auto {auto} and agc_target {target} are not "
+                         f"four flags and four 8-bit targets")
+    merged["agc_auto"] = auto
+    merged["agc_target"] = target
     return merged
 
 
@@ -143,7 +152,8 @@ class Settings:
     """One branch's settings at its start, their changes and the segment end.
 
     values hold guard (128 or 64), early (register value), enable, gain (the
-    branch's code) and loss (capture loss).
+    branch's manual code), loss (capture loss), and auto and target (the
+    branch's AGC register).
     """
     start: dict
     changes: list = field(default_factory=list)
@@ -170,7 +180,6 @@ def settled_classes():
             self.settings = dict(settings.start)
             self.changes = deque(settings.changes)
             self.flags = flags
-            self.boundary_gain = self.settings["gain"]
             self.hold_through = -1
             self.ahead = None
             self.deferred = None
@@ -187,12 +196,10 @@ def settled_classes():
         def early_setting(self):
             return min(int(self.settings["early"]), 4)
 
-        def gain_setting(self):
-            return self.boundary_gain
-
-        def cross_boundary(self, n):
-            self.boundary_gain = int(self.settings["gain"])
-            super().cross_boundary(n)
+        def agc_settings(self):
+            return {"gain": int(self.settings["gain"]),
+                    "auto": bool(self.settings.get("auto", False)),
+                    "target": int(self.settings.get("target", 30))}
 
         def settle(self, change):
             was_held = self.held()

@@ -4,7 +4,7 @@
 
 from collections import deque
 
-from . import frontend
+from . import agc, frontend
 
 # -----------------------------------------------------------------------------
 # Sizes, thresholds and decision offsets (samples)
@@ -104,6 +104,7 @@ class Timing:
         self.store = [(0, 0, 0)] * 128
         self.result_register = None
         self.window = None
+        self.agc = agc.Agc(self.agc_settings)
         self.restart(-RESTART_HOLD, initial=True)
 
     # ---- configuration -----------------------------------------------------
@@ -115,8 +116,13 @@ class Timing:
         return min(int(self.config["early"]), 4)
 
     def gain_setting(self):
-        gains = self.config["gains"]
-        return int(gains[getattr(self, "index", 0)])
+        return self.agc.code
+
+    def agc_settings(self):
+        b = getattr(self, "index", 0)
+        return {"gain": int(self.config["gains"][b]),
+                "auto": bool(self.config.get("agc_auto", [0] * 4)[b]),
+                "target": int(self.config.get("agc_target", [30] * 4)[b])}
 
     # ---- restart -----------------------------------------------------------
 
@@ -125,6 +131,7 @@ class Timing:
         if not initial and self.locked():
             self.lose(n)
         self.epoch = n + RESTART_HOLD
+        self.agc.restart(self.epoch)
         self.guard = self.guard_setting()
         self.length = N + self.guard
         self.set_state(n, ACQUIRE)
@@ -229,6 +236,7 @@ class Timing:
     # ---- one sample --------------------------------------------------------
 
     def step(self, n, fe_i, fe_q, disc, time):
+        self.agc.step(n, fe_i, fe_q, self.locked(), self.next_boundary, self.guard)
         self.window_step(n, fe_i, fe_q, time)
         value = self.correlate(n, fe_i, fe_q)
         if disc:
