@@ -7,6 +7,7 @@ rtl/common/async_fifo.sv
 rtl/capture/capture.sv
 -Irtl/frontend
 rtl/frontend/frontend.sv
+rtl/frontend/agc.sv
 rtl/timing/guard_angle.sv
 rtl/timing/guard_correlator.sv
 rtl/timing/timing.sv

@@ -35,11 +35,13 @@ LINK_LINE     = re.compile(
     r"^(?:(\d+)\s+)?([0-9A-Fa-f])\s+([0-9A-Fa-f]{4})$")
 CAPTURE_LINE  = re.compile(
     r"^([0-9A-Fa-f]{1,6})\s+([01])\s+([0-9A-Fa-f]{3})\s+([0-9A-Fa-f]{3})$")
-SETTING_VALUES = r"([01])\s+([0-7])\s+([01])\s+([0-9A-Fa-f]{2})\s+([01])$"
+SETTING_VALUES = (r"([01])\s+([0-7])\s+([01])\s+([0-9A-Fa-f]{2})\s+([01])"
+                  r"\s+([01])\s+([0-9A-Fa-f]{2})$")
 RELEASE_LINE  = re.compile(r"^R\s+(\d+)\s+" + SETTING_VALUES)
 CHANGE_LINE   = re.compile(
     r"^S\s+([0-9A-Fa-f]{6}|------)\s+([01])\s+([01])\s+" + SETTING_VALUES)
 TIMES_LINE    = re.compile(r"^(\d+)\s+(\d+)$")
+GAIN_LINE     = re.compile(r"^([RG])\s+(\d+)\s+([0-9A-Fa-f]{6}|------|0)\s+([0-9A-Fa-f]{2})$")
 
 
 class CheckError(Exception):
@@ -384,9 +386,10 @@ def read_settings(path):
 
 
 def setting_values(fields):
-    guard64, early, enable, gain, loss = fields
+    guard64, early, enable, gain, loss, auto, target = fields
     return {"guard": 64 if guard64 == "1" else 128, "early": int(early),
-            "enable": enable == "1", "gain": int(gain, 16), "loss": loss == "1"}
+            "enable": enable == "1", "gain": int(gain, 16), "loss": loss == "1",
+            "auto": auto == "1", "target": int(target, 16)}
 
 
 def segments(stream, entries, resets, b):
@@ -439,11 +442,16 @@ def segments(stream, entries, resets, b):
     return result
 
 
-def run_segments(config, streams, entries, resets):
-    """Branch symbols, each branch restarted at its releases from reset."""
+def run_segments(config, streams, entries, resets, codes=None):
+    """Branch symbols, each branch restarted at its releases from reset.
+
+    With a codes list, the gain codes that each segment's model loaded are
+    appended to it, one list per branch holding one list per segment.
+    """
     result = []
     for b, stream in enumerate(streams):
         symbols = []
+        loaded = []
         for segment, (first, last, settings) in enumerate(segments(stream, entries[b], resets, b)):
             unit = receiver.Receiver(config, fixed=True)
             part = {key: value[first:last] for key, value in stream.items()}
@@ -454,8 +462,60 @@ def run_segments(config, streams, entries, resets):
             for symbol in unit.run_branches(parts, plan)[b]:
                 symbol["segment"] = segment
                 symbols.append(symbol)
+            loaded.append([code for _, code in unit.branches[b].unit.agc.codes])
         result.append(symbols)
+        if codes is not None:
+            codes.append(loaded)
     return result
+
+
+# -----------------------------------------------------------------------------
+# Gain codes
+# -----------------------------------------------------------------------------
+
+def read_gains(path):
+    """Gain codes of one branch as loaded, one list per release from reset."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"gain file {path} missing")
+    runs = []
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        match = GAIN_LINE.match(text.strip())
+        if not match:
+            raise CheckError(f"{path}:{number}: unparsed line {text!r}")
+        if match.group(1) == "R":
+            runs.append([int(match.group(4), 16)])
+        elif not runs:
+            raise CheckError(f"{path}:{number}: gain change before the release from reset")
+        else:
+            runs[-1].append(int(match.group(4), 16))
+    if not runs:
+        raise CheckError(f"{path}: no release from reset")
+    return runs
+
+
+def check_gains(design, model):
+    """Every segment's codes against the model's, in order.
+
+    The model may load one code more at the end of a segment, decided at one
+    of the last samples captured, which the design had not yet put on its
+    pins when the run stopped.
+    """
+    problems = []
+    for b, (runs, segments_codes) in enumerate(zip(design, model)):
+        if len(runs) != len(segments_codes):
+            problems.append(f"branch {b}: {len(runs)} releases in the gain file, "
+                            f"{len(segments_codes)} model segments")
+            continue
+        for segment, (seen, wanted) in enumerate(zip(runs, segments_codes)):
+            if seen == wanted or seen == wanted[:-1]:
+                continue
+            differ = next((k for k, (a, c) in enumerate(zip(seen, wanted)) if a != c),
+                          min(len(seen), len(wanted)))
+            problems.append(f"branch {b} segment {segment}: gain codes differ at "
+                            f"change {differ}, design {seen[differ:differ + 3]}, "
+                            f"model {wanted[differ:differ + 3]}")
+    return problems
 
 
 def read_times(path):
@@ -600,7 +660,11 @@ def run_check(case_dir, capture_dir, link_path, out=sys.stdout):
     problems.extend(check_counts(frames, cuts, resets, windows))
 
     unit = receiver.Receiver(config, fixed=True)
-    groups = group_symbols(run_segments(config, streams, entries, resets))
+    codes = []
+    groups = group_symbols(run_segments(config, streams, entries, resets, codes))
+    gains = [read_gains(Path(capture_dir) / f"gain{b}.txt")
+             for b in range(receiver.BRANCHES)]
+    problems.extend(check_gains(gains, codes))
 
     matched = []
     notes = []
@@ -654,6 +718,9 @@ def run_check(case_dir, capture_dir, link_path, out=sys.stdout):
 
     print(f"frames: {len(frames)} decoded, {len(matched)} matched the model, "
           f"{len(groups)} model symbols", file=out)
+    print("frames: gain codes " + ", ".join(
+        f"branch {b} {sum(len(run) - 1 for run in runs)} changes"
+        for b, runs in enumerate(gains)), file=out)
     if unchecked:
         print(f"frames: expect keys left to the testbench: "
               f"{', '.join(sorted(unchecked))}", file=out)

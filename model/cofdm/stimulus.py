@@ -10,10 +10,10 @@ from pathlib import Path
 
 import numpy as np
 
-from . import channel, plan, qam, tx
+from . import agc, channel, plan, qam, tx
 
 SAMPLES_PER_US = channel.SAMPLE_RATE * 1e-6
-EVENT_KINDS    = ("dco_pause", "lane_error", "fade", "restart")
+EVENT_KINDS    = ("dco_pause", "lane_error", "fade", "restart", "level")
 RESET_DOMAINS  = ("capture0", "capture1", "capture2", "capture3",
                  "branch0", "branch1", "branch2", "branch3",
                  "datapath", "combiner", "transmitter", "host")
@@ -43,6 +43,8 @@ TOP_DEFAULTS = {
     "expect":       {},
     "lead_samples": 0,
     "backoff_db":   channel.BACKOFF_DB,
+    "analogue":     False,
+    "gain_stage":   {"settling_ns": agc.SETTLING_NS, "pipeline": agc.ADC_PIPELINE},
 }
 
 BRANCH_DEFAULTS = {
@@ -60,6 +62,8 @@ BRANCH_DEFAULTS = {
 }
 
 EVENT_KEYS = {"kind", "at_us", "length_ns"}
+LEVEL_KEYS = EVENT_KEYS | {"db"}
+GAIN_STAGE_KEYS = {"settling_ns", "pipeline"}
 RESET_KEYS = {"domain", "at_us", "length_ns"}
 WRITE_KEYS = {"at_us", "address", "data"}
 
@@ -121,8 +125,9 @@ def check_scenario(raw):
         if not 0 <= merged["gain_code"] <= 63:
             raise ScenarioError(f"branch {b}: gain_code must be 0 to 63")
         for event in merged["events"]:
-            only_keys(event, EVENT_KEYS, f"branch {b} event")
-            need_keys(event, EVENT_KEYS, f"branch {b} event")
+            level = event.get("kind") == "level"
+            only_keys(event, LEVEL_KEYS if level else EVENT_KEYS, f"branch {b} event")
+            need_keys(event, LEVEL_KEYS if level else EVENT_KEYS, f"branch {b} event")
             if event["kind"] not in EVENT_KINDS:
                 raise ScenarioError(f"branch {b}: unknown event {event['kind']}")
         case["branches"].append(merged)
@@ -139,6 +144,13 @@ def check_scenario(raw):
             raise ScenarioError("write address is 7 bits and data 16 bits")
     if not isinstance(case["expect"], dict):
         raise ScenarioError("expect must be an object")
+    only_keys(case["gain_stage"], GAIN_STAGE_KEYS, "gain_stage")
+    case["gain_stage"] = dict(TOP_DEFAULTS["gain_stage"], **case["gain_stage"])
+    if not isinstance(case["analogue"], bool):
+        raise ScenarioError("analogue must be true or false")
+    levels = [e for item in case["branches"] for e in item["events"] if e["kind"] == "level"]
+    if levels and not case["analogue"]:
+        raise ScenarioError("level events need the analogue path")
     return case
 
 
@@ -176,13 +188,16 @@ def build(case):
     for item in case["branches"]:
         fades = [(e["at_us"], e["length_ns"]) for e in item["events"]
                  if e["kind"] == "fade"]
+        levels = [(e["at_us"], e["length_ns"], e["db"]) for e in item["events"]
+                  if e["kind"] == "level"]
         branches.append(channel.BranchChannel(
             gain_db=item["gain_db"], phase_deg=item["phase_deg"],
             delay_samples=item["delay_samples"] + lead,
             dc=tuple(item["dc"]), iq=tuple(item["iq"]),
             adc_ppm=item["adc_ppm"], phase_ps=item["phase_ps"],
             wander_ps=item["wander_ps"],
-            wander_period_us=item["wander_period_us"], fades=fades))
+            wander_period_us=item["wander_period_us"], fades=fades,
+            levels=levels))
     radio = channel.Channel(branches, paths=case["paths"],
                             snr_db=case["snr_db"], cfo_bins=case["cfo_bins"],
                             sco_ppm=case["sco_ppm"],
@@ -223,8 +238,11 @@ def expected(case, sent, starts, count):
                       "wander_ps":        item["wander_ps"],
                       "wander_period_us": item["wander_period_us"],
                       "gain_code":        item["gain_code"],
-                      "delay_samples":    item["delay_samples"]}
+                      "delay_samples":    item["delay_samples"],
+                      "dc":               list(item["dc"])}
                      for item in case["branches"]],
+        "analogue": case["analogue"],
+        "gain_stage": case["gain_stage"],
         "events":   events,
         "resets":   sorted(case["resets"], key=lambda r: r["at_us"]),
         "writes":   sorted(case["writes"], key=lambda w: w["at_us"]),
@@ -241,13 +259,34 @@ def write_adc(path, codes_i, codes_q):
     Path(path).write_text("".join(lines))
 
 
+def write_analogue(path, analogue_i, analogue_q):
+    lines = [f"{i:.4f} {q:.4f}\n" for i, q in zip(analogue_i, analogue_q)]
+    Path(path).write_text("".join(lines))
+
+
+def symbol_starts(case, radio, starts, count, b):
+    """ADC sample index of the first guard sample of every symbol sent."""
+    lines = []
+    for start, guard in zip(starts, case["guards"]):
+        if start < 0:
+            continue
+        index = radio.adc_index(b, float(start), count)
+        lines.append(f"{int(round(float(index)))} {guard}\n")
+    return "".join(lines)
+
+
 def generate(scenario_path, out_dir):
     case = load_scenario(scenario_path)
     sent, starts, radio, codes = build(case)
     out = Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
     for b, (codes_i, codes_q) in enumerate(codes):
-        write_adc(out / f"adc{b}.hex", codes_i, codes_q)
+        if case["analogue"]:
+            write_analogue(out / f"adc{b}.ana", *radio.analogue[b])
+            (out / f"adc{b}_symbols.txt").write_text(
+                symbol_starts(case, radio, starts, codes_i.size, b))
+        else:
+            write_adc(out / f"adc{b}.hex", codes_i, codes_q)
     record = expected(case, sent, starts, codes[0][0].size)
     (out / "expected.json").write_text(json.dumps(record, indent=1) + "\n")
     return record

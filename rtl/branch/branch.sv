@@ -19,6 +19,8 @@ module branch #(
     input  logic [2:0]  cfg_early,
     input  logic        cfg_enable,
     input  logic [5:0]  cfg_gain,
+    input  logic        cfg_agc_auto,
+    input  logic [7:0]  cfg_agc_target,
 
     output logic        rec_valid,
     output logic [71:0] rec_data,
@@ -81,6 +83,9 @@ module branch #(
     logic [7:0]         result_sequence;
     logic               sym_done, pilot_good, shift_valid;
     logic signed [2:0]  shift;
+    logic               smp_valid_t, restart_pulse, locked, guard_short, boundary_valid;
+    logic [15:0]        smp_index, restart_at, boundary;
+    logic [14:0]        smp_power;
 
     timing unit (
         .clk                 (clk_dp),
@@ -96,7 +101,7 @@ module branch #(
         .cfg_guard64         (cfg_guard64),
         .cfg_early           (cfg_early),
         .cfg_enable          (cfg_enable),
-        .cfg_gain            (cfg_gain),
+        .gain_code           (gain_word),
         .freq_load           (freq_load),
         .freq_next           (freq_next),
         .freq_at             (freq_at),
@@ -119,10 +124,40 @@ module branch #(
         .result_pilot_good   (pilot_good),
         .result_shift_valid  (shift_valid),
         .result_shift        (shift),
-        .gain_word           (gain_word),
-        .gain_strobe         (gain_strobe),
+        .smp_valid           (smp_valid_t),
+        .smp_index           (smp_index),
+        .smp_power           (smp_power),
+        .restart_pulse       (restart_pulse),
+        .restart_at          (restart_at),
+        .locked              (locked),
+        .guard_short         (guard_short),
+        .upcoming_valid      (boundary_valid),
+        .upcoming_boundary   (boundary),
         .lock_state          (lock_state),
         .loss_event          (loss_event)
+    );
+
+    // -----------------------------------------------------------------------
+    // Gain word
+    // -----------------------------------------------------------------------
+
+    agc gain (
+        .clk            (clk_dp),
+        .rst            (rst_branch),
+        .smp_valid      (smp_valid_t),
+        .smp_index      (smp_index),
+        .smp_power      (smp_power),
+        .restart        (restart_pulse),
+        .restart_epoch  (restart_at),
+        .locked         (locked),
+        .guard64        (guard_short),
+        .boundary_valid (boundary_valid),
+        .boundary       (boundary),
+        .cfg_gain       (cfg_gain),
+        .cfg_auto       (cfg_agc_auto),
+        .cfg_target     (cfg_agc_target),
+        .gain_word      (gain_word),
+        .gain_strobe    (gain_strobe)
     );
 
     // -----------------------------------------------------------------------

@@ -11,7 +11,7 @@ seed=${2:-1}
 top=${3:-branch}
 mkdir -p "$out"
 
-sources="rtl/frontend/frontend.sv
+sources="rtl/frontend/frontend.sv rtl/frontend/agc.sv
          rtl/timing/guard_correlator.sv rtl/timing/guard_angle.sv rtl/timing/timing.sv
          rtl/fft/fft_pkg.sv rtl/fft/fft_adder.sv rtl/fft/fft_butterfly.sv
          rtl/fft/fft_rotator.sv rtl/fft/fft_twiddle.sv rtl/fft/fft1024.sv

@@ -27,7 +27,8 @@ module guard_correlator (
     output logic signed [20:0] out_metric,
     output logic               out_good,
     output logic signed [18:0] out_re,
-    output logic signed [18:0] out_im
+    output logic signed [18:0] out_im,
+    output logic [14:0]        out_power
 );
 
     localparam int STAGES = 11;
@@ -200,6 +201,17 @@ module guard_correlator (
         first5    <= first4;
         store_ok5 <= store_ok4;
     end
+
+    // Unrounded sample power for the AGC, carried to the output stage
+    logic [14:0] power_pipe [6:STAGES];
+
+    always_ff @(posedge clk) begin
+        power_pipe[6] <= 15'(q_rr) + 15'(q_ii);
+        for (int s = 7; s <= STAGES; s++)
+            power_pipe[s] <= power_pipe[s-1];
+    end
+
+    assign out_power = power_pipe[STAGES];
 
     // -----------------------------------------------------------------------
     // Stage 6: rounded products and the guard-length delay

@@ -18,7 +18,7 @@ module timing (
     input  logic               cfg_guard64,
     input  logic [2:0]         cfg_early,
     input  logic               cfg_enable,
-    input  logic [5:0]         cfg_gain,
+    input  logic [5:0]         gain_code,
 
     output logic               freq_load,
     output logic [23:0]        freq_next,
@@ -47,8 +47,16 @@ module timing (
     input  logic               result_shift_valid,
     input  logic signed [2:0]  result_shift,
 
-    output logic [5:0]         gain_word,
-    output logic               gain_strobe,
+    output logic               smp_valid,
+    output logic [15:0]        smp_index,
+    output logic [14:0]        smp_power,
+    output logic               restart_pulse,
+    output logic [15:0]        restart_at,
+    output logic               locked,
+    output logic               guard_short,
+    output logic               upcoming_valid,
+    output logic [15:0]        upcoming_boundary,
+
     output logic [1:0]         lock_state,
     output logic               loss_event
 );
@@ -78,6 +86,7 @@ module timing (
     logic signed [20:0] s_metric;
     logic               s_good;
     logic signed [18:0] s_re, s_im;
+    logic [14:0]        s_power;
 
     guard_correlator correlator (
         .clk           (clk),
@@ -101,7 +110,8 @@ module timing (
         .out_metric    (s_metric),
         .out_good      (s_good),
         .out_re        (s_re),
-        .out_im        (s_im)
+        .out_im        (s_im),
+        .out_power     (s_power)
     );
 
     // -----------------------------------------------------------------------
@@ -155,8 +165,6 @@ module timing (
     logic               last_valid, last_track, prev_valid, prev_track;
     logic [7:0]         last_sequence, prev_sequence;
 
-    logic               gain_announce;
-    logic               locked;
     assign locked     = (state != ACQUIRE) || waiting;
     assign lock_state = waiting ? ACQUIRE : state;
 
@@ -330,7 +338,6 @@ module timing (
         desc_push   <= 1'b0;
         win_valid   <= 1'b0;
         win_first   <= 1'b0;
-        gain_strobe <= 1'b0;
         search_done <= 1'b0;
 
         if (s_valid)
@@ -359,7 +366,7 @@ module timing (
             win_pending   <= 1'b0;
             desc_push     <= 1'b1;
             desc_time     <= s_time;
-            desc_gain     <= gain_word;
+            desc_gain     <= gain_code;
             desc_sequence <= symbol_count;
             desc_track    <= win_track;
             desc_search   <= win_search;
@@ -371,16 +378,6 @@ module timing (
             prev_valid    <= last_valid;
             prev_track    <= last_track;
             prev_sequence <= last_sequence;
-        end
-
-        // ---- gain word ----
-        if (!locked && gain_word != cfg_gain) begin
-            gain_word   <= cfg_gain;
-            gain_strobe <= 1'b1;
-        end
-        if (gain_announce) begin
-            gain_strobe   <= 1'b1;
-            gain_announce <= 1'b0;
         end
 
         // ---- next boundary and its peak window ----
@@ -575,11 +572,6 @@ module timing (
                 win_start       <= n + guard_length - 16'(early);
                 win_track       <= (state_now == TRACK);
                 win_search      <= search_flag;
-
-                if (gain_word != cfg_gain) begin
-                    gain_word   <= cfg_gain;
-                    gain_strobe <= 1'b1;
-                end
             end
 
             // ---- estimator result ----
@@ -631,9 +623,6 @@ module timing (
             last_valid     <= 1'b0;
             prev_valid     <= 1'b0;
             last_index     <= '0;
-            gain_word      <= 6'h20;
-            gain_strobe    <= 1'b0;
-            gain_announce  <= 1'b1;
             freq_load      <= 1'b0;
             angle_start    <= 1'b0;
             desc_push      <= 1'b0;
@@ -646,6 +635,19 @@ module timing (
             search_done    <= 1'b0;
         end
     end
+
+    // -----------------------------------------------------------------------
+    // Sample stream and boundary for the AGC
+    // -----------------------------------------------------------------------
+
+    assign smp_valid         = s_valid;
+    assign smp_index         = n;
+    assign smp_power         = s_power;
+    assign restart_pulse     = restart;
+    assign restart_at        = restart_epoch;
+    assign guard_short       = guard64;
+    assign upcoming_valid    = next_valid;
+    assign upcoming_boundary = next_boundary;
 
 `ifndef SYNTHESIS
     // -----------------------------------------------------------------------

@@ -272,6 +272,8 @@ module top (
             .cfg_early    (cfg_early),
             .cfg_enable   (cfg_enable[index]),
             .cfg_gain     (cfg_gain[index]),
+            .cfg_agc_auto   (1'b0),
+            .cfg_agc_target (8'd30),
             .rec_valid    (rec_valid[index]),
             .rec_data     (rec_data[index]),
             .rec_full     (rec_full[index]),

@@ -17,6 +17,7 @@ from cofdm import branch, channel, plan, tx  # noqa: E402
 
 BUILD = ROOT / "build" / "tb_branch"
 UNIT = [ROOT / "rtl/frontend/frontend.sv",
+        ROOT / "rtl/frontend/agc.sv",
         ROOT / "rtl/timing/guard_correlator.sv",
         ROOT / "rtl/timing/guard_angle.sv",
         ROOT / "rtl/timing/timing.sv"]

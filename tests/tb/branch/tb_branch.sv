@@ -64,6 +64,8 @@ module tb_branch;
         .cfg_early    (early[2:0]),
         .cfg_enable   (1'b1),
         .cfg_gain     (gain[5:0]),
+        .cfg_agc_auto   (1'b0),
+        .cfg_agc_target (8'd30),
         .rec_valid    (rec_valid),
         .rec_data     (rec_data),
         .rec_full     (1'b0),

@@ -72,6 +72,9 @@ module tb_timing;
     logic [5:0]         gain_word;
     logic               gain_strobe, loss_event;
     logic [1:0]         lock_state;
+    logic               smp_valid_t, restart_pulse, locked, guard_short, upcoming_valid;
+    logic [15:0]        smp_index, restart_at, upcoming_boundary;
+    logic [14:0]        smp_power;
 
     frontend front (
         .clk        (clk),
@@ -108,7 +111,7 @@ module tb_timing;
         .cfg_guard64         (guard64[0]),
         .cfg_early           (early[2:0]),
         .cfg_enable          (1'b1),
-        .cfg_gain            (gain[5:0]),
+        .gain_code           (gain_word),
         .freq_load           (freq_load),
         .freq_next           (freq_next),
         .freq_at             (freq_at),
@@ -131,10 +134,36 @@ module tb_timing;
         .result_pilot_good   (result_pilot_good),
         .result_shift_valid  (result_shift_valid),
         .result_shift        (result_shift),
-        .gain_word           (gain_word),
-        .gain_strobe         (gain_strobe),
+        .smp_valid           (smp_valid_t),
+        .smp_index           (smp_index),
+        .smp_power           (smp_power),
+        .restart_pulse       (restart_pulse),
+        .restart_at          (restart_at),
+        .locked              (locked),
+        .guard_short         (guard_short),
+        .upcoming_valid      (upcoming_valid),
+        .upcoming_boundary   (upcoming_boundary),
         .lock_state          (lock_state),
         .loss_event          (loss_event)
+    );
+
+    agc gain_control (
+        .clk            (clk),
+        .rst            (rst),
+        .smp_valid      (smp_valid_t),
+        .smp_index      (smp_index),
+        .smp_power      (smp_power),
+        .restart        (restart_pulse),
+        .restart_epoch  (restart_at),
+        .locked         (locked),
+        .guard64        (guard_short),
+        .boundary_valid (upcoming_valid),
+        .boundary       (upcoming_boundary),
+        .cfg_gain       (gain[5:0]),
+        .cfg_auto       (1'b0),
+        .cfg_target     (8'd30),
+        .gain_word      (gain_word),
+        .gain_strobe    (gain_strobe)
     );
 
     // -----------------------------------------------------------------------

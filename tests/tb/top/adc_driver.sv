@@ -9,7 +9,10 @@ module adc_driver #(
 ) (
     output logic       dco,
     output logic       fco,
-    output logic [3:0] lane
+    output logic [3:0] lane,
+    input  wire  [5:0] gain_word,
+    input  wire        gain_strobe,
+    input  wire        locked
 );
 
     localparam real NOMINAL_BIT_PS = 1.0e12 / 576.0e6;
@@ -64,9 +67,111 @@ module adc_driver #(
                 error_end[lane_errors]   = value[1] + value[2];
                 lane_errors++;
             end
+            else if (key == "analogue" && int'(value[0]) == BRANCH) begin
+                analogue    = 1'b1;
+                dc_i        = value[1];
+                dc_q        = value[2];
+                settling_ps = value[3];
+                pipeline    = value[4];
+            end
+            else if (key == "early") early = int'(value[0]);
         end
         $fclose(fd);
     endtask
+
+    // ------------------------------------------------------------------------
+    // Gain loop
+    // ------------------------------------------------------------------------
+
+    // The gain stage takes the word with its strobe and moves linearly in dB
+    // over the settling time. A sample is taken by the ADC a pipeline delay
+    // before its word ends at the pins. The stage and ADC figures are the
+    // specification's assumed board figures, given in tb.cfg.
+    localparam int HISTORY = 16;
+    localparam int SYMBOLS = 4096;
+
+    bit     analogue;
+    real    dc_i, dc_q, settling_ps, pipeline;
+    int     early;
+    real    change_time   [HISTORY];
+    int     change_code   [HISTORY];
+    int     change_before [HISTORY];
+    bit     change_locked [HISTORY];
+    int     changes;
+    longint symbol_start  [SYMBOLS];
+    int     symbol_guard  [SYMBOLS];
+    int     symbols;
+
+    always @(posedge gain_strobe) begin
+        #1;
+        change_time[changes % HISTORY]   = $realtime;
+        change_code[changes % HISTORY]   = int'(gain_word);
+        change_before[changes % HISTORY] = changes > 0 ? change_code[(changes - 1) % HISTORY] : 32;
+        change_locked[changes % HISTORY] = locked;
+        changes++;
+    end
+
+    task automatic read_symbols(input string path);
+        int fd, fields;
+        longint start;
+        int guard;
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            $display("TB ERROR adc%0d: cannot open %s", BRANCH, path);
+            errors++;
+            return;
+        end
+        while (!$feof(fd) && symbols < SYMBOLS) begin
+            fields = $fscanf(fd, "%d %d\n", start, guard);
+            if (fields != 2) break;
+            symbol_start[symbols] = start;
+            symbol_guard[symbols] = guard;
+            symbols++;
+        end
+        $fclose(fd);
+    endtask
+
+    // Gain in dB against code 32 at an ADC sampling instant
+    function automatic real gain_db(input real instant, input longint index);
+        real level;
+        level = 0.0;
+        for (int k = (changes > HISTORY ? changes - HISTORY : 0); k < changes; k++) begin
+            real since;
+            since = instant - change_time[k % HISTORY];
+            if (since < 0.0) break;
+            if (since >= settling_ps)
+                level = real'(change_code[k % HISTORY] - 32);
+            else begin
+                level = real'(change_before[k % HISTORY] - 32) +
+                        real'(change_code[k % HISTORY] - change_before[k % HISTORY]) * since / settling_ps;
+                if (change_locked[k % HISTORY] && !in_guard(index)) begin
+                    $display("TB ERROR adc%0d: gain step to %0d issued while locked reaches sample %0d inside a window",
+                             BRANCH, change_code[k % HISTORY], index);
+                    errors++;
+                end
+            end
+        end
+        return level;
+    endfunction
+
+    // A step may reach a sample from E - 1 before a symbol's first guard
+    // sample to E + 2 before its window, so one sample of timing error is
+    // allowed on either side.
+    function automatic bit in_guard(input longint index);
+        for (int k = 0; k < symbols; k++)
+            if (index >= symbol_start[k] - early + 1 &&
+                index <= symbol_start[k] + symbol_guard[k] - early - 2)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic logic [11:0] quantise(input real value);
+        real rounded;
+        rounded = $floor(value + 0.5);
+        if (rounded > 2047.0) rounded = 2047.0;
+        if (rounded < -2048.0) rounded = -2048.0;
+        return 12'(int'(rounded));
+    endfunction
 
     // ------------------------------------------------------------------------
     // Edge timing
@@ -108,6 +213,7 @@ module adc_driver #(
         string  case_dir, out_dir, config_path;
         int     fields;
         logic [11:0] code_i, code_q;
+        real    value_i, value_q, scale;
         longint lead_samples, sample, index;
         real    start;
         bit     have_stimulus, stimulus_sample, paused, corrupt;
@@ -124,15 +230,25 @@ module adc_driver #(
         wander_ps = 0.0;
         wander_period_ps = 0.0;
         lead_ps = 0.0;
+        analogue = 1'b0;
+        changes = 0;
+        symbols = 0;
+        early = 4;
+        settling_ps = 0.0;
+        pipeline = 0.0;
 
         if (!$value$plusargs("case=%s", case_dir)) case_dir = ".";
         if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
         if (!$value$plusargs("cfg=%s", config_path)) config_path = "tb.cfg";
         read_config(config_path);
 
-        hex_fd = $fopen($sformatf("%s/adc%0d.hex", case_dir, BRANCH), "r");
+        if (analogue) begin
+            hex_fd = $fopen($sformatf("%s/adc%0d.ana", case_dir, BRANCH), "r");
+            read_symbols($sformatf("%s/adc%0d_symbols.txt", case_dir, BRANCH));
+        end else
+            hex_fd = $fopen($sformatf("%s/adc%0d.hex", case_dir, BRANCH), "r");
         if (hex_fd == 0) begin
-            $display("TB ERROR adc%0d: cannot open %s/adc%0d.hex", BRANCH, case_dir, BRANCH);
+            $display("TB ERROR adc%0d: cannot open the samples of adc%0d in %s", BRANCH, BRANCH, case_dir);
             errors++;
         end
         times_fd = $fopen($sformatf("%s/adc%0d_times.txt", out_dir, BRANCH), "w");
@@ -154,7 +270,16 @@ module adc_driver #(
             code_q = '0;
             stimulus_sample = 1'b0;
             if (sample >= lead_samples && have_stimulus) begin
-                fields = $fscanf(hex_fd, "%h %h\n", code_i, code_q);
+                if (analogue) begin
+                    fields = $fscanf(hex_fd, "%f %f\n", value_i, value_q);
+                    if (fields == 2) begin
+                        scale  = 10.0 ** (gain_db(edge_time(real'(sample * 6)) - (pipeline - 1.0) * 6.0 * bit_ps,
+                                                  index) / 20.0);
+                        code_i = quantise(value_i * scale + dc_i);
+                        code_q = quantise(value_q * scale + dc_q);
+                    end
+                end else
+                    fields = $fscanf(hex_fd, "%h %h\n", code_i, code_q);
                 if (fields == 2) stimulus_sample = 1'b1;
                 else begin
                     if (!$feof(hex_fd)) begin

@@ -159,6 +159,14 @@ def write_config(expected, path, forced_resets=True):
         lines.append(f"adc {b} {adc['adc_ppm']} {adc['phase_ps']} {adc['wander_ps']} "
                      f"{adc['wander_period_us'] * 1e6}")
 
+    # Analogue samples, scaled by the gain pins behind the assumed gain stage
+    if expected.get("analogue"):
+        stage = expected["gain_stage"]
+        lines.append(f"early {config['early']} 0 0 0 0")
+        for b, adc in enumerate(expected["adc"]):
+            lines.append(f"analogue {b} {adc['dc'][0]} {adc['dc'][1]} "
+                         f"{stage['settling_ns'] * 1e3} {stage['pipeline']}")
+
     for event in expected["events"]:
         at_ps = lead_ps + event["at_us"] * 1e6
         length_ps = event["length_ns"] * 1e3

@@ -85,9 +85,12 @@ module tb_top;
     for (genvar b = 0; b < 4; b++) begin : g_adc
         logic [3:0] lanes;
         adc_driver #(.BRANCH(b)) u_adc (
-            .dco  (adc_dco[b]),
-            .fco  (adc_fco[b]),
-            .lane (lanes)
+            .dco         (adc_dco[b]),
+            .fco         (adc_fco[b]),
+            .lane        (lanes),
+            .gain_word   (gain_word[6 * b +: 6]),
+            .gain_strobe (gain_strobe[b]),
+            .locked      (dut.gen_branch[b].datapath.unit.locked)
         );
         assign adc_data[4 * b +: 4] = lanes;
     end
@@ -190,7 +193,9 @@ module tb_top;
         wire        in_reset = dut.rst_datapath[b];
         wire        handled  = dut.gen_branch[b].datapath.unit.s_valid;
         wire [23:0] sample   = dut.gen_branch[b].datapath.unit.s_time;
-        wire [11:0] setting  = {dut.cfg_guard64, dut.cfg_early, dut.cfg_enable[b],
+        wire [20:0] setting  = {dut.gen_branch[b].datapath.cfg_agc_auto,
+                                dut.gen_branch[b].datapath.cfg_agc_target,
+                                dut.cfg_guard64, dut.cfg_early, dut.cfg_enable[b],
                                 dut.cfg_gain[b], dut.capture_loss[b]};
 
         logic        started;
@@ -198,12 +203,12 @@ module tb_top;
         logic        seen;
         logic        pending;
         logic [23:0] last;
-        logic [11:0] held;
+        logic [20:0] held;
         string       head, tail, last_text;
 
-        function automatic string fields(input logic [11:0] value);
-            return $sformatf("%1d %1d %1d %02h %1d", value[11], value[10:8], value[7],
-                             value[6:1], value[0]);
+        function automatic string fields(input logic [20:0] value);
+            return $sformatf("%1d %1d %1d %02h %1d %1d %02h", value[11], value[10:8], value[7],
+                             value[6:1], value[0], value[20], value[19:12]);
         endfunction
 
         initial begin
@@ -241,6 +246,52 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // Gain code of each branch
+    // ------------------------------------------------------------------------
+
+    // Every change of a branch's gain word, with the last sample its timing
+    // unit had handled, and every release from reset.
+    int gain_fd [4];
+
+    initial begin
+        string out_dir;
+        if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        for (int b = 0; b < 4; b++)
+            gain_fd[b] = $fopen($sformatf("%s/gain%0d.txt", out_dir, b), "w");
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_gain
+        wire        in_reset = dut.rst_datapath[b];
+        wire        handled  = dut.gen_branch[b].datapath.unit.s_valid;
+        wire [23:0] sample   = dut.gen_branch[b].datapath.unit.s_time;
+        wire [5:0]  code     = dut.gen_branch[b].datapath.gain_word;
+        logic       seen, was_reset;
+        logic [23:0] last;
+        logic [5:0] held;
+
+        initial begin
+            seen      = 1'b0;
+            was_reset = 1'b0;
+        end
+
+        always @(posedge dut.clk_dp) begin
+            if (was_reset && !in_reset)
+                $fwrite(gain_fd[b], "R %0d 0 %02h\n", longint'($realtime), code);
+            else if (!in_reset && code != held)
+                $fwrite(gain_fd[b], "G %0d %s %02h\n", longint'($realtime),
+                        seen ? $sformatf("%06h", last) : "------", code);
+            if (in_reset)
+                seen = 1'b0;
+            else if (handled) begin
+                seen = 1'b1;
+                last = sample;
+            end
+            was_reset = in_reset;
+            held = code;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
 
@@ -261,6 +312,11 @@ module tb_top;
                 errors++;
             end
             else $fclose(settings_fd[b]);
+            if (gain_fd[b] == 0) begin
+                $display("TB ERROR gain%0d.txt could not be written", b);
+                errors++;
+            end
+            else $fclose(gain_fd[b]);
         end
         $display("TB SUMMARY words=%0d captured=%0d,%0d,%0d,%0d emitted=%0d,%0d,%0d,%0d",
                  u_link.words, captured[0], captured[1], captured[2], captured[3],

@@ -1,0 +1,302 @@
+// ===========================================================================
+// agc.sv : gain word of one branch, manual and automatic
+// ===========================================================================
+
+module agc (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        smp_valid,
+    input  logic [15:0] smp_index,
+    input  logic [14:0] smp_power,
+
+    input  logic        restart,
+    input  logic [15:0] restart_epoch,
+    input  logic        locked,
+    input  logic        guard64,
+    input  logic        boundary_valid,
+    input  logic [15:0] boundary,
+
+    input  logic [5:0]  cfg_gain,
+    input  logic        cfg_auto,
+    input  logic [7:0]  cfg_target,
+
+    output logic [5:0]  gain_word,
+    output logic        gain_strobe
+);
+
+    localparam logic [15:0] LEAD        = 16'd32;
+    localparam logic [8:0]  BLOCK_LAST  = 9'd511;
+    localparam logic [5:0]  CODE_MIN    = 6'd20;
+    localparam logic [5:0]  CODE_MAX    = 6'd63;
+    localparam logic [4:0]  FLOOR       = 5'd6;
+    localparam int          FLOOR_STEP  = 6;
+
+    logic [15:0] guard_length;
+    assign guard_length = guard64 ? 16'd64 : 16'd128;
+
+    // -----------------------------------------------------------------------
+    // Load sample of the next boundary
+    // -----------------------------------------------------------------------
+
+    // The boundary is stable for hundreds of samples before its load sample,
+    // so it is registered once here. A restart disarms the load in the same
+    // cycle, before next_valid has fallen in the timing unit.
+    logic        load_armed;
+    logic [15:0] load_at;
+    logic        load_now;
+
+    always_ff @(posedge clk) begin
+        load_armed <= !rst && !restart && boundary_valid;
+        load_at    <= boundary - LEAD;
+    end
+
+    assign load_now = smp_valid && !restart && load_armed && (smp_index == load_at);
+
+    // -----------------------------------------------------------------------
+    // Level blocks
+    // -----------------------------------------------------------------------
+
+    logic        block_armed, block_active, block_track;
+    logic [15:0] block_start;
+    logic [8:0]  block_count;
+    logic [23:0] block_sum;
+    logic [15:0] acquire_start;
+    logic        acquire_first;
+
+    logic        track_begin, acquire_begin, take, block_done;
+    logic [8:0]  count_now;
+    logic [23:0] sum_next;
+
+    assign track_begin   = smp_valid && !restart && block_armed && (smp_index == block_start);
+    assign acquire_begin = smp_valid && !restart && !locked && !load_now &&
+                           (smp_index == acquire_start);
+    assign take          = smp_valid && !restart && !load_now &&
+                           (block_active || track_begin || acquire_begin);
+    assign count_now     = (track_begin || acquire_begin) ? 9'd0 : block_count;
+    assign sum_next      = ((track_begin || acquire_begin) ? 24'd0 : block_sum) + 24'(smp_power);
+    assign block_done    = take && (count_now == BLOCK_LAST);
+
+    always_ff @(posedge clk) begin
+        if (rst || restart) begin
+            block_armed   <= 1'b0;
+            block_active  <= 1'b0;
+            acquire_start <= rst ? 16'd0 : restart_epoch;
+            acquire_first <= 1'b1;
+        end else begin
+            if (load_now) begin
+                block_armed  <= 1'b1;
+                block_active <= 1'b0;
+                block_track  <= 1'b1;
+                block_start  <= load_at + LEAD + guard_length;
+            end
+            if (acquire_begin) begin
+                block_track   <= 1'b0;
+                acquire_start <= acquire_start + 16'd1023 + guard_length +
+                                 (acquire_first ? 16'd0 : 16'd1);
+                acquire_first <= 1'b0;
+            end
+            if (track_begin)
+                block_armed <= 1'b0;
+            if (take) begin
+                block_active <= !block_done;
+                block_count  <= count_now + 9'd1;
+                block_sum    <= sum_next;
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Reading to code
+    // -----------------------------------------------------------------------
+
+    (* rom_style = "logic" *) logic [10:0] octave_table [0:23];
+    (* rom_style = "logic" *) logic [5:0]  fraction_table [0:31];
+    initial begin
+        `include "agc_table.svh"
+    end
+
+    // Stage 1: the block's sum and what it is measured against
+    logic        s1_valid, s1_apply;
+    logic [23:0] s1_sum;
+    logic [5:0]  s1_code;
+    logic [7:0]  s1_target;
+
+    always_ff @(posedge clk) begin
+        s1_valid  <= !rst && block_done;
+        s1_apply  <= !block_track && !locked && cfg_auto;
+        s1_sum    <= sum_next;
+        s1_code   <= gain_word;
+        s1_target <= cfg_target;
+    end
+
+    // Stage 2: leading one
+    logic [4:0]  leading;
+    logic        s2_valid, s2_apply, s2_floor;
+    logic [23:0] s2_sum;
+    logic [4:0]  s2_octave;
+    logic [5:0]  s2_code;
+    logic [7:0]  s2_target;
+
+    always_comb begin
+        leading = 5'd0;
+        for (int bit_index = 0; bit_index < 24; bit_index++)
+            if (s1_sum[bit_index])
+                leading = 5'(bit_index);
+    end
+
+    always_ff @(posedge clk) begin
+        s2_valid  <= !rst && s1_valid;
+        s2_apply  <= s1_apply;
+        s2_floor  <= (leading < FLOOR);
+        s2_sum    <= s1_sum;
+        s2_octave <= leading;
+        s2_code   <= s1_code;
+        s2_target <= s1_target;
+    end
+
+    // Stage 3: five bits below the leading one
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [23:0] normal;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        s3_valid, s3_apply, s3_floor;
+    logic [4:0]  s3_octave, s3_fraction;
+    logic [5:0]  s3_code;
+    logic [7:0]  s3_target;
+
+    assign normal = s2_sum << (5'd23 - s2_octave);
+
+    always_ff @(posedge clk) begin
+        s3_valid    <= !rst && s2_valid;
+        s3_apply    <= s2_apply;
+        s3_floor    <= s2_floor;
+        s3_octave   <= s2_octave;
+        s3_fraction <= normal[22:18];
+        s3_code     <= s2_code;
+        s3_target   <= s2_target;
+    end
+
+    // Stage 4: level in 1/16 dB below full scale
+    logic               s4_valid, s4_apply, s4_floor;
+    logic [10:0]        s4_level;
+    logic [5:0]         s4_code;
+    logic [7:0]         s4_target;
+
+    always_ff @(posedge clk) begin
+        s4_valid  <= !rst && s3_valid;
+        s4_apply  <= s3_apply;
+        s4_floor  <= s3_floor;
+        s4_level  <= octave_table[s3_octave] - 11'(fraction_table[s3_fraction]);
+        s4_code   <= s3_code;
+        s4_target <= s3_target;
+    end
+
+    // Stage 5: error against the target
+    logic               s5_valid, s5_apply, s5_floor;
+    logic signed [12:0] s5_error;
+    logic [5:0]         s5_code;
+
+    always_ff @(posedge clk) begin
+        s5_valid <= !rst && s4_valid;
+        s5_apply <= s4_apply;
+        s5_floor <= s4_floor;
+        s5_error <= $signed({2'b00, s4_target, 3'b000}) - $signed({2'b00, s4_level});
+        s5_code  <= s4_code;
+    end
+
+    // Stage 6: step and range
+    logic signed [8:0] step;
+    logic signed [9:0] stepped;
+    logic              s6_valid, s6_apply;
+    logic [5:0]        s6_code;
+
+    always_comb begin
+        if (s5_floor)
+            step = -9'(FLOOR_STEP);
+        else if (s5_error > -13'sd16 && s5_error < 13'sd16)
+            step = 9'sd0;
+        else
+            step = 9'((s5_error + 13'sd8) >>> 4);
+        stepped = $signed({4'b0000, s5_code}) - 10'(step);
+    end
+
+    always_ff @(posedge clk) begin
+        s6_valid <= !rst && s5_valid;
+        s6_apply <= s5_apply;
+        if (stepped < $signed({4'b0000, CODE_MIN}))
+            s6_code <= CODE_MIN;
+        else if (stepped > $signed({4'b0000, CODE_MAX}))
+            s6_code <= CODE_MAX;
+        else
+            s6_code <= stepped[5:0];
+    end
+
+    // -----------------------------------------------------------------------
+    // Gain word
+    // -----------------------------------------------------------------------
+
+    // A track result is discarded by a restart while it is in the pipeline,
+    // because the model discards it at the restart's sample. An acquisition
+    // step was decided at its block's last sample and is always loaded.
+    logic       in_flight, have_result, announce;
+    logic [5:0] result;
+    logic       load;
+    logic [5:0] load_code;
+
+    always_comb begin
+        load      = 1'b0;
+        load_code = gain_word;
+        if (load_now) begin
+            if (!cfg_auto) begin
+                load      = 1'b1;
+                load_code = cfg_gain;
+            end else if (have_result) begin
+                load      = 1'b1;
+                load_code = result;
+            end
+        end
+        if (s6_valid && s6_apply) begin
+            load      = 1'b1;
+            load_code = s6_code;
+        end
+        if (!locked && !cfg_auto) begin
+            load      = 1'b1;
+            load_code = cfg_gain;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        gain_strobe <= 1'b0;
+        if (load && load_code != gain_word) begin
+            gain_word   <= load_code;
+            gain_strobe <= 1'b1;
+        end
+        if (announce) begin
+            gain_strobe <= 1'b1;
+            announce    <= 1'b0;
+        end
+
+        if (block_done)
+            in_flight <= block_track;
+        if (s6_valid && in_flight) begin
+            have_result <= 1'b1;
+            result      <= s6_code;
+            in_flight   <= 1'b0;
+        end
+        if (load_now)
+            have_result <= 1'b0;
+        if (restart) begin
+            in_flight   <= 1'b0;
+            have_result <= 1'b0;
+        end
+
+        if (rst) begin
+            gain_word   <= 6'h20;
+            gain_strobe <= 1'b0;
+            announce    <= 1'b1;
+            in_flight   <= 1'b0;
+            have_result <= 1'b0;
+        end
+    end
+
+endmodule
