@@ -156,8 +156,11 @@ module adc_driver #(
 
     // A step may reach a sample from E - 1 before a symbol's first guard
     // sample to E + 2 before its window, so one sample of timing error is
-    // allowed on either side.
+    // allowed on either side. Outside the symbols sent there is no window.
     function automatic bit in_guard(input longint index);
+        if (symbols == 0 || index < symbol_start[0] ||
+            index >= symbol_start[symbols - 1] + 1024 + symbol_guard[symbols - 1])
+            return 1'b1;
         for (int k = 0; k < symbols; k++)
             if (index >= symbol_start[k] - early + 1 &&
                 index <= symbol_start[k] + symbol_guard[k] - early - 2)

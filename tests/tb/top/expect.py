@@ -304,6 +304,27 @@ def check(expected, run_dir, lead_ps, link_path):
         if len(tail) < 2:
             problems.append("too few frames to show continuity")
 
+    # Gain settling: every branch's last code change while symbols arrive
+    # comes within this many symbol periods of the first stimulus sample
+    if "agc_settled" in expect:
+        last = max(s + 1024 + g for s, g in zip(expected["starts"], guards) if s >= 0)
+        end_ps = after((last + 64) / 96.0)
+        settled = []
+        for branch in range(4):
+            changes = []
+            with open(f"{run_dir}/gain{branch}.txt") as handle:
+                for number, line in enumerate(handle, 1):
+                    fields = line.split()
+                    if len(fields) != 4 or fields[0] not in "RG":
+                        raise ValueError(f"gain{branch}.txt:{number}: unparsed line {line.strip()!r}")
+                    if fields[0] == "G" and lead_ps <= int(fields[1]) <= end_ps:
+                        changes.append(int(fields[1]))
+            settled.append((max(changes) - lead_ps) / period_ps if changes else 0.0)
+        notes.append("gain settled after " + ", ".join(f"{value:.1f}" for value in settled) + " symbols")
+        late = [b for b, value in enumerate(settled) if value > expect["agc_settled"]]
+        if late:
+            problems.append(f"gain of branches {late} still moving after {expect['agc_settled']} symbols")
+
     # Both PLLs locked and every DCO active at the end of every scenario
     status = last_read(reads, 0x03)
     if status is None:
