@@ -90,44 +90,244 @@ following, with rounding half up and saturation to 16 bits.
 
 The four products use four MULT18X18D.
 
-4.2.4 Gain word
----------------
+4.2.4 Gain word and AGC
+-----------------------
 
-The AGC is not built in this release, so the gain word output is the manual
-gain code cfg_gain (register GAIN b). A new code is loaded at the first
-sample of a guard interval while the branch has a symbol boundary (search
-and track states of section 4.3), and at once in the acquire state, because
-a branch without lock has no boundary to wait for. gain_strobe pulses for
-one cycle with every change of gain_word and in the first cycle after reset,
-and the reset value of gain_word is 20 hex. The descriptor of every window (section 3.5)
-carries the code in force when the window started, which is the code loaded
-at the boundary before it.
+Each branch sets its external gain stage with a 6-bit code on gain_word,
+strobed by gain_strobe. The stage is assumed to move 1 dB per code, higher
+codes giving more gain, which is the figure that the estimator's rescale
+(section 6.4) also assumes. In manual mode the code is the register GAIN b.
+In automatic mode the AGC measures the level of the branch's samples and
+moves the code so that the level sits at the target of AGC b. The code in
+force is read as GAIN_CODE b, and the descriptor of every window (section
+3.5) carries the code in force when the window started, so the estimator
+rescales every symbol by its own code and the combiner stays true maximum
+ratio through every step. The module is agc (rtl/frontend/agc.sv) and the
+model is cofdm.agc.
 
-The step reaches the samples only after the external gain stage, the ADC
-and the capture FIFO. The step lands inside the guard if that external
-delay plus the front-end and timing pipeline (16 cycles) stays below
-G - E samples, which is 60 samples in the worst case (64-sample guard,
-E = 4). This delay is an assumed external figure.
+The AGC sees every sample at the timing unit's decision stage (section
+4.3.8) and takes every decision at a sample index, from the samples, the
+timing unit's state and the settings in force at that sample, so a stall or
+a bubble never changes a code. While the branch has a boundary (search and
+track, and the wait for the first boundary) a code reaches the ADC inside a
+guard interval. In the acquire state the AGC steps at once.
 
-4.2.5 I/Q correction and AGC
-----------------------------
+4.2.4.1 Ports
+^^^^^^^^^^^^^
 
-Neither the blind I/Q correction nor the AGC is built in this release. Both
-are specified here so that they can be added without changing any other
-unit.
+The ports of the AGC are listed in the following table. Every port is in
+the clk_dp domain. The inputs from smp_valid to boundary come from the
+timing unit.
+
+==============  =====  ===  ================================================
+Port            Width  Dir  Function
+==============  =====  ===  ================================================
+smp_valid       1      in   a sample at the timing unit's decision stage
+smp_index       16     in   its sample index n
+smp_power       15     in   its power q(n), unrounded (section 4.2.4.2)
+restart         1      in   the timing unit applies a restart this cycle
+restart_epoch   16     in   first sample of the new epoch
+locked          1      in   search, track, or waiting for the first boundary
+guard64         1      in   guard length of the current epoch is 64
+boundary_valid  1      in   the next boundary is known
+boundary        16     in   the next boundary b(k)
+cfg_gain        6      in   GAIN b
+cfg_auto        1      in   AGC b bit 0
+cfg_target      8      in   AGC b bits 15:8, T in 0.5 dB below full scale
+gain_word       6      out  code in force (GAIN_CODE b), reset value 20 hex
+gain_strobe     1      out  one cycle with every change of gain_word, and
+                            in the first cycle after reset
+==============  =====  ===  ================================================
+
+4.2.4.2 Level reading
+^^^^^^^^^^^^^^^^^^^^^
+
+The AGC reads the level of a block of 512 consecutive samples. For each
+sample it takes q(n) = r_i^2 + r_q^2, where r is the 8-bit correlator
+sample of section 4.3.2, and sums it over the block into S (24 bits). Full
+scale is a signal whose I and Q each have an rms of 2,048 ADC codes, which
+gives S = 2^24. The reading is the level below full scale in 1/16 dB,
+
+.. code-block:: text
+
+   m = position of the leading one of S
+   j = the five bits of S below the leading one
+   L = D[m] - F[j]
+   D[m] = round(160 log10(2) (24 - m))
+   F[j] = round(160 log10(2) log2(1 + (2 j + 1) / 64))
+
+which is within 0.1 dB of 10 log10(2^24 / S). A sum with m below 6 (S below
+64, 54.2 dB below full scale) is below the floor and has no reading, because
+an axis of r then has an rms below 0.25 LSB and the reading falls away from
+the level. The tables D and F are generated from the model by
+rtl/frontend/agc_table.py into rtl/frontend/agc_table.svh.
+
+4.2.4.3 Step rule
+^^^^^^^^^^^^^^^^^
+
+With c the code in force during the block and T the target, the next code
+is c - s, limited to codes 20 to 63, where s follows the rules below.
+
+.. code-block:: text
+
+   below the floor          s = -6
+   e = 8 T - L
+   -16 < e < 16             s = 0
+   otherwise                s = (e + 8) >> 4
+
+A positive error e means that the branch is stronger than the target, and
+>> is an arithmetic shift. The dead band of 1 dB holds the code still on a
+steady level, and a step moves the whole error rounded to whole codes. The
+codes stop at 20 because the estimator's rescale table holds its ceiling
+below code 20 (section 6.4), so a code below 20 would no longer give the
+input-referred scale.
+
+4.2.4.4 Blocks and loading
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When and from which block a code is loaded depends on the lock state, as
+listed in the following table. G is the guard length, L the symbol length
+and n0 the epoch of section 4.3.3.
+
+=============  =================================  ============================
+State          Blocks                             Code loaded
+=============  =================================  ============================
+acquire        n0 to n0 + 511, then the first     automatic: at once after the
+               512 samples of every search        block's last sample. Manual:
+               period, from n0 + 1,023 + G        GAIN b at once
+               every L samples
+search, track  b(k) + G to b(k) + G + 511, in     for window k, when the timing
+and waiting    symbol k                           unit handles sample b(k) - 32.
+                                                  Automatic: the result of the
+                                                  block of symbol k - 1, if it
+                                                  was completed, else no change.
+                                                  Manual: GAIN b
+=============  =================================  ============================
+
+An acquisition block is read only if the branch is still in the acquire
+state at its last sample. That sample is at least 512 samples away from
+every end of a search period, so the lock state there is the same in the
+model and in the RTL. The mode and GAIN b are taken at the sample that
+loads a code, and the target at the last sample of the block. A restart
+abandons the block in progress and a result not yet loaded, and the
+acquisition blocks start again from the new epoch. A code decided in the
+acquire state is loaded within seven cycles of its block's last sample even
+if a restart follows.
+
+4.2.4.5 Timing of a step at the ADC
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A code loaded at sample b - 32 reaches the ADC samples through the delays
+listed in the following table. The figures of the gain stage and the ADC
+are assumed board figures.
+
+======================================  ==============  =====================
+Delay                                   Samples         Source
+======================================  ==============  =====================
+end of a word at the ADC pins to the    30              measured in
+timing unit's decision stage                            clean_64qam (14 in
+                                                        capture, 16 in front
+                                                        end and correlator)
+capture FIFO fill about its start       -8 to +8        section 4.1.4
+gain_word to the pins                   2               agc and pin registers
+gain stage settling after the strobe,   4.8 (50 ns)     assumed
+any step
+ADC sampling instant to the end of its  16              assumed
+word at the pins
+======================================  ==============  =====================
+
+When the strobe reaches the pins the ADC is finishing sample b, so the
+first sample taken while the stage moves is b + 16 and the first settled
+sample is b + 21. With the FIFO wander the step covers samples b + 8 to
+b + 29. Window k - 1 ends at b - E - 1 and window k starts at b + G - E,
+which gives the margins in the following table, in samples.
+
+=====  =====================  =====================  =====================
+E      Margin before the      Margin after the       Margin after the
+       step                   step, G = 128          step, G = 64
+=====  =====================  =====================  =====================
+0      8                      98                     34
+1      9                      97                     33
+2      10                     96                     32
+3      11                     95                     31
+4      12                     94                     30
+=====  =====================  =====================  =====================
+
+The margin before the step is also the margin to the timing measurement of
+symbol k - 1, whose peak at b - 1 sums samples up to b - 1 only. The load
+sample is fixed at b - 32 for both guard lengths and every E. Loading at
+the boundary itself would put the step at b + 40 to b + 61, into window k
+for the 64-sample guard at E = 4.
+
+4.2.4.6 Size of one step
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A step of any size lands as above, because the gain stage is assumed to
+settle in 50 ns for any step. The symbol whose guard the step crosses still
+passes the guard test of section 4.3.2. At most 29 of its 64 guard samples
+(0.45) are taken before the stage has settled, so after a step up of any
+size A / P is at least 0.55 less the magnitude error of 2.8 %, above one
+half, and a step down only raises A. After a large step up the old guard
+samples add almost nothing to C, so M falls by little over the first
+samples after the true peak and that symbol's timing error can read up to 8
+samples late. That moves the timing filter by at most half a sample, which
+can slip the window once.
+
+The size of a step is therefore set by the reading alone. A clipped signal
+reads low, because the correlator sample saturates at 127 and the highest
+reading is 0.07 dB below full scale, so a step down never overshoots, and a
+level far above the target is taken in two or three steps. Down to the
+floor a reading is within 1.5 dB of the level, so a step up may move the
+whole error. Below the floor the level is unknown, and the code rises by 6
+a reading, a search rather than a correction. One step therefore moves the
+whole measured error rounded to whole codes, and a level step of 20 dB
+settles in one symbol downwards and in two upwards (section 4.2.4.8).
+
+The useful range of the input level is set by the estimator, not by the
+AGC. Its record fields are input-referred to code 32, and at the level of
+the top-level scenarios (12 dB below full scale at code 32) the pilot field
+z saturates 3.4 dB above that level, whatever the code. Codes 20 to 28 hold
+the ADC at the target for inputs up to 9 dB stronger, but such a branch
+gives saturated records (design review, row R31).
+
+4.2.4.7 Resources
+^^^^^^^^^^^^^^^^^
+
+The resources of one AGC are listed in the following table, from the
+whole-branch run rtl/branch/ooc.sh. The AGC uses no multiplier, because
+q(n) is taken unrounded from the correlator's two squares.
+
+RESOURCES
+
+4.2.4.8 Verification
+^^^^^^^^^^^^^^^^^^^^
+
+The top-level testbench closes the loop through the gain pins. For the
+scenarios with "analogue": true the stimulus writes the samples before the
+ADC quantiser, and the ADC driver scales each sample by the gain on its
+branch's pins, after the strobe, the settling ramp and the pipeline of
+section 4.2.4.5, adds the DC offset and quantises it to 12 bits. The frame
+checker runs the model on the captured samples, so every frame and every
+code on the pins (gain<b>.txt against the model's codes) is checked bit for
+bit. The driver also knows each symbol's first guard sample at its ADC from
+the stimulus, and fails the run when a step issued while the branch was
+locked reaches a sample outside b - E + 1 to b + G - E - 2 of every symbol.
+
+The AGC scenarios are listed in the following table, with their results.
+
+RESULTS
+
+4.2.5 I/Q correction
+--------------------
+
+The blind I/Q correction is not built in this release. It is specified
+here so that it can be added without changing any other unit.
 
 The I/Q correction acts between DC removal and the NCO. It keeps a gain
 term a and a phase term p and forms i' = i and q' = (1 + a) q - p i. Both
 terms follow sign-error updates once per sample with a step of 2^-16: a
 moves by the sign of (i'^2 - q'^2) and p by the sign of (i' q'). On an
 OFDM signal both expectations are zero only when the imbalance is removed.
-
-The AGC acts on the gain word. It compares the power sum of the guard
-correlator at each symbol's peak (section 4.3.2) with a target 15 dB below
-full scale and steps the code by one when the error exceeds 1.5 dB, at
-most once per symbol and at the symbol boundary of section 4.2.4. Because
-each descriptor carries the code in force, the estimator's rescale keeps the
-branches on a common input-referred scale through every step.
 
 4.2.6 Latency and resources
 ---------------------------
@@ -148,5 +348,6 @@ MULT18X18D      4           complex product
 DP16KD          0
 ==============  ==========  =================================================
 
-The AGC and the I/Q correction are not built, so the 1,800 LUTs of the
-front-end line are not yet a measure of the full unit.
+The I/Q correction is not built, so the 1,800 LUTs of the front-end line
+are not yet a measure of the full unit. The AGC's own resources are given
+in section 4.2.4.7.
