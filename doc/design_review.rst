@@ -99,4 +99,31 @@ R16  A branch that stops in mid-symbol stalls  major     A member whose head is 
      one.                                                dropped for a stall. The admission  testbench's stall, missing and restart
                                                          reference lapses when every member  scenarios.
                                                          has been reset.
+R31  At the level of the top-level scenarios   major     None in the AGC, whose codes stay   Not covered. Found on the first draft of
+     the estimator's pilot field z saturates             at 20 to 63. The estimator's        agc_startup (frames matched the model,
+     3.4 dB above that level, because the                reference code or field widths      every soft value near zero). Listed in
+     record fields are input-referred to gain            must move to cover strong inputs.   the README known issues.
+     code 32. A branch 6 dB stronger, held at            Scenarios keep every branch within
+     the AGC target with code 23, gives                  2 dB above that level.
+     saturated pilots, and the combined soft
+     values fall to zero (soft-value scale 85
+     where 65,535 is usual).
+R32  The plan loads a new gain code at the     major     The code for window k is loaded at  The ADC driver's landing assertion in
+     first guard sample as the timing unit               sample b(k) - 32, so the step       every agc scenario (agc_step_down at the
+     sees it. The capture path (14 samples),             covers b + 8 to b + 29 for both     64-sample guard), seen to fail on a copy
+     front end and correlator (16), pin                  guard lengths and E = 0 to 4, with  of agc_step_down with the assumed ADC
+     registers (2), an assumed ADC pipeline              8 to 12 samples before and at       pipeline raised from 16 to 56 samples
+     of 16 samples and 50 ns of gain-stage               least 30 after.                     (tests/README.md).
+     settling put the step at b + 40 to b +
+     61, inside window k for the 64-sample
+     guard at E = 4.
+R33  The plan steps the code by one a symbol,  major     A reading of 512 unrounded sample   Top-level scenarios agc_step_up (2
+     from the correlator's power at the peak,            powers early in each window,        symbols), agc_step_down (1 symbol),
+     at the next boundary. A 20 dB level step            loaded for the next window, and a   agc_startup (gain settled within 1.4
+     then takes 20 symbols with the ADC                  step of the whole error in whole    symbols), agc_fade and agc_switch, every
+     clipped, and a decision from the peak at            codes, with a floor below which     frame and code bit-exact to the model.
+     b(k+1) + 7 reaches window k + 2 at the              the code rises by 6.
+     earliest. The rounded products (v + 8)
+     >> 4 read a level 30 dB below the target
+     about 20 dB too low.
 ===  ========================================  ========  ==================================  ========================================

@@ -43,10 +43,12 @@ irq_n             1      out  interrupt, active low
 ================  =====  ===  ================================================
 
 Every LVDS input has 100 ohm differential termination on the die. The ADC
-lane format is given in the specification, section 3.3. Each gain word
-changes only at the start of a guard interval while its branch is tracking,
-and at once otherwise, and gain_strobe is high for one clk_dp cycle with the
-new word.
+lane format is given in the specification, section 3.3. While its branch
+has a symbol boundary, a gain word changes 32 samples before the boundary,
+so that the step reaches the ADC inside the guard interval under the assumed
+board figures of the specification, section 4.2.4.5. In the acquire state
+it changes at once. gain_strobe is high for one clk_dp cycle with every new
+word.
 
 1.2 Pins
 ^^^^^^^^

@@ -156,7 +156,7 @@ gives S = 2^24. The reading is the level below full scale in 1/16 dB,
    D[m] = round(160 log10(2) (24 - m))
    F[j] = round(160 log10(2) log2(1 + (2 j + 1) / 64))
 
-which is within 0.1 dB of 10 log10(2^24 / S). A sum with m below 6 (S below
+which is within 0.11 dB of 10 log10(2^24 / S). A sum with m below 6 (S below
 64, 54.2 dB below full scale) is below the floor and has no reading, because
 an axis of r then has an rms below 0.25 LSB and the reading falls away from
 the level. The tables D and F are generated from the model by
@@ -313,9 +313,40 @@ bit. The driver also knows each symbol's first guard sample at its ADC from
 the stimulus, and fails the run when a step issued while the branch was
 locked reaches a sample outside b - E + 1 to b + G - E - 2 of every symbol.
 
-The AGC scenarios are listed in the following table, with their results.
+The AGC scenarios are listed in the following table, with their guard
+length G, their E and their results from ``tests/tb/top/run.py agc_step_up
+agc_step_down agc_startup agc_fade agc_switch``, run on the working tree of
+commit 4dc494c with the guards and E of this table. Every frame matched the
+model, every code on the pins matched the model's, and no step landed
+outside a guard. Symbol times are counted from the first stimulus sample,
+and the other branches kept their codes and stayed in every frame.
 
-RESULTS
+=============  ===  ==  ======  ======================  ========================
+Scenario       G    E   Frames  Event                   Codes of the branch
+=============  ===  ==  ======  ======================  ========================
+agc_step_up    128  4   22      branch 1 up 20 dB at    47, then 34 and 27 at
+                                symbol 9.5              symbols 10 and 11
+agc_step_down  64   4   22      branch 2 down 20 dB at  29, then 48 at symbol
+                                symbol 9.7              11
+agc_startup    128  4   14      automatic from the      58, 54, 27 and 29 by
+                                start, branches 25, 22  symbol 0.4, and 57, 54,
+                                dB below and 5 dB       27 and 29 from symbol
+                                above the target        1.4
+agc_fade       128  0   22      branch 3 down 30 dB     29, then 33, 55, 51, 37
+                                and back                and 29 at symbols 10 to
+                                                        15
+agc_switch     128  2   22      branch 0 to automatic   32, then 37 at symbol
+                                and back to manual      10.0 and 32 at 14.0
+=============  ===  ==  ======  ======================  ========================
+
+A level step thus settles within two symbols, one when the step falls
+before a block and two when it falls inside one, and the start-up settled
+within 1.4 symbols. The symbol whose window the level step itself crosses
+is corrupted on that branch, which is the channel's doing and not the
+AGC's (a hard-decision error ratio of 5.7 % in the combined frame of
+agc_step_down). The readings of the steady branches in agc_step_down had a
+standard deviation of 0.22 to 0.24 dB and stayed within a span of 0.94 dB,
+inside the dead band.
 
 4.2.5 I/Q correction
 --------------------

@@ -44,7 +44,7 @@ capture_loss         1      in   any capture loss condition
 cfg_guard64          1      in   guard of 64 samples when 1, 128 when 0
 cfg_early            3      in   early window E, values above 4 are taken as 4
 cfg_enable           1      in   branch enable
-cfg_gain             6      in   manual gain code
+gain_code            6      in   gain code in force, from the AGC (4.2.4)
 freq_load            1      out  NCO request strobe
 freq_next            24     out  requested NCO word
 freq_at              16     out  sample index from which the word applies
@@ -66,8 +66,15 @@ result_sequence      8      in   symbol counter of the result
 result_pilot_good    1      in   pilot correlation above threshold
 result_shift_valid   1      in   integer search decision present
 result_shift         3      in   bins to add to the NCO, -2 to 2
-gain_word            6      out  gain word to the pins
-gain_strobe          1      out  gain word strobe
+smp_valid            1      out  a sample at the decision stage, to the AGC
+smp_index            16     out  its sample index n
+smp_power            15     out  its unrounded power r_i^2 + r_q^2
+restart_pulse        1      out  restart applied this cycle
+restart_at           16     out  epoch of that restart
+locked               1      out  search, track, or waiting for b(1)
+guard_short          1      out  guard length of the epoch is 64
+upcoming_valid       1      out  the next boundary is known
+upcoming_boundary    16     out  the next boundary b(k)
 lock_state           2      out  0 acquire, 1 search, 2 track
 loss_event           1      out  pulse when the branch leaves track
 ===================  =====  ===  ==============================================
@@ -210,7 +217,8 @@ Decision                   Inputs complete at            Takes effect at
 restart                    sample n                      n + 32 (epoch, NCO
                                                          word 0)
 acquisition                end e of a search period      b(1), at least e + 129
-E, gain code, guard check  b(k)                          window k
+gain code for window k     block of symbol k - 1         b(k) - 32 (4.2.4)
+E, guard check             b(k)                          window k
 slip and fractional word   b(k+1) + 7                    b(k+2)
 estimator result of k      b(k+2) + 96 (read)            b(k+3)
 bad count, track entry     b(k+3)                        b(k+3)

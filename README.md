@@ -66,9 +66,8 @@ Parts not built yet:
 
 1. Snapshot buffer (4,096 raw samples per branch for the host). It has no
    registers in the map and no RTL.
-2. AGC and blind I/Q gain and phase correction in the front end. Both are
-   specified in section 4.2.5. The gain words carry the host's manual gain
-   code, and the estimator's gain rescale uses that code.
+2. Blind I/Q gain and phase correction in the front end, specified in
+   section 4.2.5.
 3. DELAYF tap control from a register. The taps are a static parameter.
 4. 256-QAM. It is specified and modelled, and the combiner has it behind a
    parameter that is off in the release build (its unit testbench runs the
@@ -145,6 +144,16 @@ Weaknesses found by reasoning or by the runs:
     cycles between its records. That held in every scenario, but the
     estimator's output gaps were not measured directly. Its branch_tracking
     input is unused.
+21. The estimator's record fields are input-referred to gain code 32, and
+    at the level of the top-level scenarios its pilot field saturates 3.4 dB
+    above that level whatever the code, so the AGC's codes 20 to 28 keep the
+    ADC at its target for inputs that the estimator cannot take (design
+    review R31). The AGC scenarios keep every branch within 2 dB above that
+    level.
+22. The gain loop's landing budget (section 4.2.4.5) rests on an assumed
+    gain-stage settling time of 50 ns and an assumed ADC pipeline of 16
+    samples. The top-level testbench models the same figures, so it shows
+    the design against the budget and not against a board.
 
 ## Repository
 

@@ -66,7 +66,8 @@ reset_transmitter cannot pass in this mode.
 
 The model unit tests cover the carrier plan and pilot sequence, the Gray
 mapping, the transmitter, the channel, the FFT, the framer, the link checker,
-the estimator and the combiner. They use only the model's documented calls.
+the estimator, the combiner and the AGC. They use only the model's
+documented calls.
 tests/model/README.md lists their bounds and the bad input that made each
 test fail once.
 
@@ -99,6 +100,20 @@ lead-in is 6 µs, plus the time of the setup writes when the configuration
 differs from the reset values. Every scenario time (at_us) is measured from
 the first stimulus sample.
 
+A scenario with "analogue": true closes the gain loop through the pins. Its
+driver reads the samples before the ADC quantiser from adc<b>.ana and takes
+each gain word with its strobe. The gain then moves linearly in dB over the
+assumed settling time (50 ns), and a sample is scaled by the gain at its
+sampling instant, an assumed 16 sample periods before its word ends at the
+pins, before the DC offset is added and it is quantised to 12 bits. The
+driver also reads the first guard sample of every symbol at its ADC from
+adc<b>_symbols.txt, and reports a testbench error when a step issued while
+the branch was locked reaches a sample outside b - E + 1 to b + G - E - 2
+of every symbol, one sample of timing error allowed on each side of the
+guard. Samples before the first symbol and after the last are not checked.
+The other scenarios read 12-bit codes from adc<b>.hex, and the gain pins
+then change nothing.
+
 The pin events are applied as follows. A dco_pause holds the DCO, FCO and
 lanes for the samples that start inside the pause, and those samples never
 leave the pins. A lane_error inverts the four lanes and the FCO of the
@@ -127,6 +142,8 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | capture<b>.txt | `T D III QQQ` | every sample at the capture taps, T the timestamp in hex |
 | adc<b>_times.txt | `INDEX TIME_PS` | the end of the last bit of every stimulus sample that left the pins |
 | registers.txt | `TIME_PS AA DDDD` | every register read, with the end time of its transaction |
+| settings<b>.txt | `R N G E EN CC L A TT`, `S T H H G E EN CC L A TT` | the settings that branch b's timing unit and AGC see (guard 64, E, enable, GAIN code, capture loss, AGC mode and target) at each release from reset and each change, with the last sample handled |
+| gain<b>.txt | `R TIME_PS 0 CC`, `G TIME_PS T CC` | the code of branch b's gain word at each release from reset and each change, with the last sample handled (T) |
 | sim.log | | testbench errors, the final levels of gain_word, gain_strobe and irq_n, and the closing `TB DONE errors=N` line |
 
 The link decoder samples every bit half a bit time after the tx_clk edge
@@ -157,6 +174,7 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
+| agc_settled | every branch's last gain code change before the last symbol has been sent comes within this many symbol periods of the first stimulus sample |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). Every frame that names a transmitted symbol is also
@@ -195,6 +213,16 @@ when the scenario asked for the wrong outcome, as listed below.
 | ber_max | no hard-decision error asked of noise_offsets |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
+| agc_settled | settling within one symbol asked of agc_startup (it took 1.4) |
+
+The gain loop's checks failed as follows. The landing assertion failed on a
+copy of agc_step_down with the 64-sample guard and the assumed ADC pipeline
+raised from 16 to 56 samples ("TB ERROR adc2: gain step to 48 issued while
+locked reaches sample 12027 inside a window"). With the pipeline at 48
+samples, the step lands at b + 48 to b + 53 and the same copy passed. The
+frame checker's comparison of gain codes failed on the dump of agc_step_up
+with one code of branch 1 in gain1.txt raised from 22 to 23 hex ("branch 1
+segment 0: gain codes differ at change 2").
 
 ## 4. Scenarios
 
@@ -235,6 +263,11 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
+| agc_step_up | yes | automatic gain on every branch, branch 1 18 dB below the nominal level steps up by 20 dB while tracking |
+| agc_step_down | yes | automatic gain on every branch, branch 2 steps down by 20 dB while tracking |
+| agc_startup | yes | automatic gain from the start, branches 0 and 1 25 and 22 dB below the target at the reset code, branch 2 above it, settling within 4 symbols |
+| agc_fade | yes | automatic gain on every branch, branch 3 fades by 30 dB over 12 µs and returns 24 µs later |
+| agc_switch | yes | branch 0 8 dB below the nominal level switched from manual to automatic gain and back in mid-traffic |
 
 ## 5. Checks not yet possible
 

@@ -26,6 +26,8 @@ section's assumed figure. The other bounds are set by these tests.
 | Gain code step (power gain relative to code 20 hex) | 1 dB | test_estimator.py, test_combiner.py |
 | Combined equalised value against the level u on a flat channel | within 0.05 of 2^m | test_combiner.py |
 | Soft values with different gain codes (bit-exact), differing by one | at most 1 % | test_combiner.py |
+| AGC reading against 10 log10(2^24 / S), above the floor | within 0.11 dB | test_agc.py |
+| AGC closed loop, code after a level step of plus or minus 20 dB | within one code of the step, within three symbols | test_agc.py |
 
 ## Failure on bad input
 
@@ -90,3 +92,10 @@ bad input that each test was given.
 | test_combiner::test_flat_channel_recovers_levels_and_bits | soft value 5 negated |
 | test_combiner::test_counter_and_trailer | counter forced to 0, and first carrier of branch 0 set to 0 |
 | test_combiner::test_gain_codes_give_the_same_result | every 50th soft value zeroed when branch 1 has another gain code |
+| test_agc::test_level_follows_power | F[7] raised by 2 |
+| test_agc::test_floor | floor at 2^5 instead of 2^6 |
+| test_agc::test_step_rule | dead band of 1.5 dB |
+| test_agc::test_code_range | lowest code 19 |
+| test_agc::test_generated_tables_match_the_model | D[10] raised by one in the model |
+| test_agc::test_level_steps_settle_in_two_symbols | every step limited to one code |
+| test_agc::test_codes_load_before_each_boundary_and_land_in_the_guard | codes loaded 80 samples before the boundary |
