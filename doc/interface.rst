@@ -345,6 +345,12 @@ a CONTROL write of guard or E   a tracking branch takes it at its next symbol
                                 takes it at once, because it has no boundary
                                 to wait for
 a guard-length change           every branch returns to acquisition
+a write of GAIN b or AGC b      the branch takes the target at the end of
+during traffic                  its next level reading. With a symbol
+                                boundary it takes the mode and GAIN b at the
+                                sample 32 before that boundary, and in the
+                                acquire state at once (section 4.2.4.4 of
+                                the specification)
 a RESET bit and a host reset    the host reset clears the RESET register, so
                                 the domain leaves reset with the host
 start records of two branches   the order is free, because the branch set is

@@ -211,7 +211,7 @@ model and in the RTL. The mode and GAIN b are taken at the sample that
 loads a code, and the target at the last sample of the block. A restart
 abandons the block in progress and a result not yet loaded, and the
 acquisition blocks start again from the new epoch. A code decided in the
-acquire state is loaded within seven cycles of its block's last sample even
+acquire state is loaded within eight cycles of its block's last sample even
 if a restart follows.
 
 4.2.4.5 Timing of a step at the ADC
@@ -294,10 +294,26 @@ gives saturated records (design review, row R31).
 ^^^^^^^^^^^^^^^^^
 
 The resources of one AGC are listed in the following table, from the
-whole-branch run rtl/branch/ooc.sh. The AGC uses no multiplier, because
-q(n) is taken unrounded from the correlator's two squares.
+whole-branch run rtl/branch/ooc.sh agc2 1 (run record "Branch with the AGC
+out of context at 128 MHz", with a CCU2C counted as two LUT4), which met
+128 MHz out of context at 128.85 MHz. The AGC uses no multiplier, because
+q(n) is taken unrounded from the correlator's two squares, which adds 82
+registers to the timing unit.
 
-RESOURCES
+==============  ==========  =================================================
+Resource        Count       Use
+==============  ==========  =================================================
+LUT4            524         block compares and counts, block sum, leading
+                            one, tables, error and step arithmetic
+TRELLIS_FF      307         block state, sum, reading pipeline,
+                            gain word
+MULT18X18D      0
+DP16KD          0
+==============  ==========  =================================================
+
+The front end (1,309 LUT4) and the AGC together take 1,833 LUT4 against the
+1,800 of the front-end line of the architecture, before the I/Q correction
+is built.
 
 4.2.4.8 Verification
 ^^^^^^^^^^^^^^^^^^^^

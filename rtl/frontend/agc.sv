@@ -66,7 +66,6 @@ module agc (
 
     logic        track_begin, acquire_begin, take, block_done;
     logic [8:0]  count_now;
-    logic [23:0] sum_next;
 
     assign track_begin   = smp_valid && !restart && block_armed && (smp_index == block_start);
     assign acquire_begin = smp_valid && !restart && !locked && !load_now &&
@@ -74,7 +73,6 @@ module agc (
     assign take          = smp_valid && !restart && !load_now &&
                            (block_active || track_begin || acquire_begin);
     assign count_now     = (track_begin || acquire_begin) ? 9'd0 : block_count;
-    assign sum_next      = ((track_begin || acquire_begin) ? 24'd0 : block_sum) + 24'(smp_power);
     assign block_done    = take && (count_now == BLOCK_LAST);
 
     always_ff @(posedge clk) begin
@@ -101,10 +99,36 @@ module agc (
             if (take) begin
                 block_active <= !block_done;
                 block_count  <= count_now + 9'd1;
-                block_sum    <= sum_next;
             end
         end
     end
+
+    // The sum is formed one cycle after the sample, to keep the block
+    // decisions off the adder. What the reading is measured against is
+    // taken in the sample's own cycle.
+    logic        add_take, add_begin, add_done, add_apply;
+    logic [14:0] add_power;
+    logic [5:0]  add_code;
+    logic [7:0]  add_target;
+    logic [23:0] sum_next;
+
+    always_ff @(posedge clk) begin
+        add_take   <= !rst && take;
+        add_begin  <= track_begin || acquire_begin;
+        add_done   <= !rst && block_done;
+        add_power  <= smp_power;
+        if (block_done) begin
+            add_apply  <= !block_track && !locked && cfg_auto;
+            add_code   <= gain_word;
+            add_target <= cfg_target;
+        end
+    end
+
+    assign sum_next = (add_begin ? 24'd0 : block_sum) + 24'(add_power);
+
+    always_ff @(posedge clk)
+        if (add_take)
+            block_sum <= sum_next;
 
     // -----------------------------------------------------------------------
     // Reading to code
@@ -123,11 +147,11 @@ module agc (
     logic [7:0]  s1_target;
 
     always_ff @(posedge clk) begin
-        s1_valid  <= !rst && block_done;
-        s1_apply  <= !block_track && !locked && cfg_auto;
+        s1_valid  <= !rst && add_done;
+        s1_apply  <= add_apply;
         s1_sum    <= sum_next;
-        s1_code   <= gain_word;
-        s1_target <= cfg_target;
+        s1_code   <= add_code;
+        s1_target <= add_target;
     end
 
     // Stage 2: leading one
@@ -156,22 +180,27 @@ module agc (
     end
 
     // Stage 3: five bits below the leading one
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [23:0] normal;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Only octaves from the floor up are read, so a 5-bit window selected
+    // by the octave replaces a full normalising shift.
+    logic [4:0]  fraction;
     logic        s3_valid, s3_apply, s3_floor;
     logic [4:0]  s3_octave, s3_fraction;
     logic [5:0]  s3_code;
     logic [7:0]  s3_target;
 
-    assign normal = s2_sum << (5'd23 - s2_octave);
+    always_comb begin
+        fraction = 5'd0;
+        for (int octave = 6; octave < 24; octave++)
+            if (s2_octave == 5'(octave))
+                fraction = s2_sum[octave - 1 -: 5];
+    end
 
     always_ff @(posedge clk) begin
         s3_valid    <= !rst && s2_valid;
         s3_apply    <= s2_apply;
         s3_floor    <= s2_floor;
         s3_octave   <= s2_octave;
-        s3_fraction <= normal[22:18];
+        s3_fraction <= fraction;
         s3_code     <= s2_code;
         s3_target   <= s2_target;
     end

@@ -103,7 +103,9 @@ Missed targets and listed misses:
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800
    (synthesis at f6d699c). The estimator's leave-one-out pilot replay costs
-   one EBR and about 1.3 us of latency.
+   one EBR and about 1.3 us of latency. The front end and the AGC take
+   1,833 LUT4 against the 1,800 of their line before the I/Q correction is
+   built (runs/agc-ooc.md).
 10. The 256-QAM build of the combiner takes 5,496 LUT4, 4 below its budget
     of 5,500, so the field update has almost no room left in that unit.
 
