@@ -211,7 +211,7 @@ model and in the RTL. The mode and GAIN b are taken at the sample that
 loads a code, and the target at the last sample of the block. A restart
 abandons the block in progress and a result not yet loaded, and the
 acquisition blocks start again from the new epoch. A code decided in the
-acquire state is loaded within eight cycles of its block's last sample even
+acquire state is loaded within nine cycles of its block's last sample even
 if a restart follows.
 
 4.2.4.5 Timing of a step at the ADC

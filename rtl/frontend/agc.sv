@@ -233,11 +233,11 @@ module agc (
         s5_code  <= s4_code;
     end
 
-    // Stage 6: step and range
+    // Stage 6: step
     logic signed [8:0] step;
-    logic signed [9:0] stepped;
     logic              s6_valid, s6_apply;
-    logic [5:0]        s6_code;
+    logic signed [8:0] s6_step;
+    logic [5:0]        s6_base;
 
     always_comb begin
         if (s5_floor)
@@ -246,18 +246,31 @@ module agc (
             step = 9'sd0;
         else
             step = 9'((s5_error + 13'sd8) >>> 4);
-        stepped = $signed({4'b0000, s5_code}) - 10'(step);
     end
 
     always_ff @(posedge clk) begin
         s6_valid <= !rst && s5_valid;
         s6_apply <= s5_apply;
+        s6_step  <= step;
+        s6_base  <= s5_code;
+    end
+
+    // Stage 7: new code within its range
+    logic signed [9:0] stepped;
+    logic              s7_valid, s7_apply;
+    logic [5:0]        s7_code;
+
+    assign stepped = $signed({4'b0000, s6_base}) - 10'(s6_step);
+
+    always_ff @(posedge clk) begin
+        s7_valid <= !rst && s6_valid;
+        s7_apply <= s6_apply;
         if (stepped < $signed({4'b0000, CODE_MIN}))
-            s6_code <= CODE_MIN;
+            s7_code <= CODE_MIN;
         else if (stepped > $signed({4'b0000, CODE_MAX}))
-            s6_code <= CODE_MAX;
+            s7_code <= CODE_MAX;
         else
-            s6_code <= stepped[5:0];
+            s7_code <= stepped[5:0];
     end
 
     // -----------------------------------------------------------------------
@@ -284,9 +297,9 @@ module agc (
                 load_code = result;
             end
         end
-        if (s6_valid && s6_apply) begin
+        if (s7_valid && s7_apply) begin
             load      = 1'b1;
-            load_code = s6_code;
+            load_code = s7_code;
         end
         if (!locked && !cfg_auto) begin
             load      = 1'b1;
@@ -307,9 +320,9 @@ module agc (
 
         if (block_done)
             in_flight <= block_track;
-        if (s6_valid && in_flight) begin
+        if (s7_valid && in_flight) begin
             have_result <= 1'b1;
-            result      <= s6_code;
+            result      <= s7_code;
             in_flight   <= 1'b0;
         end
         if (load_now)

@@ -25,27 +25,45 @@ block start decided, in the same cycle, whether the 24-bit block sum began
 from zero, and the sum's carry chain followed. The fix forms the sum one
 cycle after its sample, with the decision registered beside the sample's
 power, and takes the code and target that the reading is measured against
-in the sample's own cycle, so no decision moves. An acquisition step now
-reaches gain_word eight cycles after its block's last sample instead of
-seven. The same change replaced the 24-bit normalising shift of the
-reading by a 5-bit window selected by the leading one's position.
+in the sample's own cycle, so no decision moves. The same change replaced
+the 24-bit normalising shift of the reading by a 5-bit window selected by
+the leading one's position.
+
+## Second run
+
+With that fix seed 1 met 128 MHz (agc2), but seed 3 (agc3s3) missed it in
+the last stage of the reading, which rounded the error, chose the step,
+subtracted it from the code and limited the result in one cycle.
+
+```
+ERROR: Max frequency for clock 'clk_dp': 118.74 MHz (FAIL at 128.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source gain.s5_error_TRELLIS_FF_Q_6.Q
+Info:      logic  0.29  7.10 Source gain.stepped_CCU2C_S0_S1_..._CCU2C_CIN$CCU2_COMB1.F
+Info:      setup  0.29  8.42 Source gain.s6_code_TRELLIS_FF_Q_5.LSR
+Info: 3.42 ns logic, 5.00 ns routing
+```
+
+The step and the new code now take a stage each. The reading is needed
+hundreds of samples later, except in the acquire state, where a step now
+reaches gain_word nine cycles after its block's last sample instead of
+seven. Seed 2 of the second design (agc2s2) missed at 123.96 MHz on a path
+inside the estimator (queue position to queue inject), which the AGC does
+not touch.
 
 ## Result
 
-The runs are compared in the following table.
+The runs are compared in the following table. Runs agc1 to agc2s2 were made
+before main's estimator and FIFO changes were merged, agc3s3 and the final
+runs after.
 
-| Run | Seed | Fmax after routing | Worst path | AGC LUT4 | AGC FF |
-|---|---|---|---|---|---|
-| agc1 | 1 | 117.90 MHz | timing lock state into the AGC block sum | 491 | 276 |
-| agc2 | 1 | 128.85 MHz | estimator queue position (not the AGC) | 524 | 307 |
-| agc2s2 | 2 | SEED2 | SEED2PATH | 524 | 307 |
+| Run | Seed | AGC | Fmax after routing | Worst path | AGC LUT4 | AGC FF |
+|---|---|---|---|---|---|---|
+| agc1 | 1 | first | 117.90 MHz | timing lock state into the AGC block sum | 491 | 276 |
+| agc2 | 1 | sum a cycle later | 128.85 MHz | estimator queue position | 524 | 307 |
+| agc2s2 | 2 | sum a cycle later | 123.96 MHz | estimator queue position to queue inject | 524 | 307 |
+| agc3s3 | 3 | sum a cycle later | 118.74 MHz | AGC error to new code | 524 | 307 |
+FINAL
 
-The whole branch of agc2 takes 12,850 LUT4, 10,312 FF, 14 EBR and 30
-MULT18. The timing unit grew by 1 LUT4 and 82 FF (2,914 and 2,824 against
-the 2,884 and 2,742 of the last run before the AGC), for the unrounded
-sample power carried to its decision stage. The AGC uses no EBR and no
-MULT18.
-
-Every top-level AGC scenario and the branch unit testbench were rerun on
-the changed AGC and stayed bit-exact to the model. Seeds 3 and 4 were not
-run.
+The timing unit grew by 1 LUT4 and 82 FF (2,914 and 2,824 against the 2,884
+and 2,742 of the last run before the AGC), for the unrounded sample power
+carried to its decision stage. The AGC uses no EBR and no MULT18.
