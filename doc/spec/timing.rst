@@ -77,6 +77,9 @@ upcoming_valid       1      out  the next boundary is known
 upcoming_boundary    16     out  the next boundary b(k)
 lock_state           2      out  0 acquire, 1 search, 2 track
 loss_event           1      out  pulse when the branch leaves track
+restart_event        1      out  pulse when a restart leaves search, track or
+                                 an acquisition that has found its peak
+slip_event           1      out  pulse when a slip of one sample is applied
 ===================  =====  ===  ==============================================
 
 4.3.2 Guard correlator
