@@ -211,8 +211,8 @@ model and in the RTL. The mode and GAIN b are taken at the sample that
 loads a code, and the target at the last sample of the block. A restart
 abandons the block in progress and a result not yet loaded, and the
 acquisition blocks start again from the new epoch. A code decided in the
-acquire state is loaded within nine cycles of its block's last sample even
-if a restart follows.
+acquire state is loaded within ten cycles of the timing unit's handling of
+its block's last sample, even if a restart follows.
 
 4.2.4.5 Timing of a step at the ADC
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -229,34 +229,35 @@ timing unit's decision stage                            clean_64qam (14 in
                                                         capture, 16 in front
                                                         end and correlator)
 capture FIFO fill about its start       -8 to +8        section 4.1.4
-gain_word to the pins                   2               agc and pin registers
+timing unit's decision stage to the     3               agc input, gain_word
+pins                                                    and pin registers
 gain stage settling after the strobe,   4.8 (50 ns)     assumed
 any step
 ADC sampling instant to the end of its  16              assumed
 word at the pins
 ======================================  ==============  =====================
 
-When the strobe reaches the pins the ADC is finishing sample b, so the
-first sample taken while the stage moves is b + 16 and the first settled
-sample is b + 21. With the FIFO wander the step covers samples b + 8 to
-b + 29. Window k - 1 ends at b - E - 1 and window k starts at b + G - E,
+When the strobe reaches the pins the ADC is finishing sample b + 1, so the
+first sample taken while the stage moves is b + 17 and the first settled
+sample is b + 22. With the FIFO wander the step covers samples b + 9 to
+b + 30. Window k - 1 ends at b - E - 1 and window k starts at b + G - E,
 which gives the margins in the following table, in samples.
 
 =====  =====================  =====================  =====================
 E      Margin before the      Margin after the       Margin after the
        step                   step, G = 128          step, G = 64
 =====  =====================  =====================  =====================
-0      8                      98                     34
-1      9                      97                     33
-2      10                     96                     32
-3      11                     95                     31
-4      12                     94                     30
+0      9                      97                     33
+1      10                     96                     32
+2      11                     95                     31
+3      12                     94                     30
+4      13                     93                     29
 =====  =====================  =====================  =====================
 
 The margin before the step is also the margin to the timing measurement of
 symbol k - 1, whose peak at b - 1 sums samples up to b - 1 only. The load
 sample is fixed at b - 32 for both guard lengths and every E. Loading at
-the boundary itself would put the step at b + 40 to b + 61, into window k
+the boundary itself would put the step at b + 41 to b + 62, into window k
 for the 64-sample guard at E = 4.
 
 4.2.4.6 Size of one step
@@ -264,9 +265,9 @@ for the 64-sample guard at E = 4.
 
 A step of any size lands as above, because the gain stage is assumed to
 settle in 50 ns for any step. The symbol whose guard the step crosses still
-passes the guard test of section 4.3.2. At most 29 of its 64 guard samples
-(0.45) are taken before the stage has settled, so after a step up of any
-size A / P is at least 0.55 less the magnitude error of 2.8 %, above one
+passes the guard test of section 4.3.2. At most 30 of its 64 guard samples
+(0.47) are taken before the stage has settled, so after a step up of any
+size A / P is at least 0.53 less the magnitude error of 2.8 %, above one
 half, and a step down only raises A. After a large step up the old guard
 samples add almost nothing to C, so M falls by little over the first
 samples after the true peak and that symbol's timing error can read up to 8

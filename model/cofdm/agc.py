@@ -27,7 +27,7 @@ PER_OCTAVE     = 10 * UNIT_PER_DB * math.log10(2)   # 1/16 dB per factor of 2
 SETTLING_NS    = 50.0     # external gain stage, any step
 ADC_PIPELINE   = 16       # ADC sampling instant to the end of its word
 PIN_TO_TIMING  = 30       # end of a word at the pins to the timing unit
-WORD_TO_PIN    = 2        # gain_word register and pin register
+WORD_TO_PIN    = 3        # AGC input, gain_word and pin registers
 
 
 def octave_table():

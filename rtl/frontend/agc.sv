@@ -32,26 +32,55 @@ module agc (
     localparam logic [4:0]  FLOOR       = 5'd6;
     localparam int          FLOOR_STEP  = 6;
 
+    // -----------------------------------------------------------------------
+    // Inputs, one cycle after the timing unit
+    // -----------------------------------------------------------------------
+
+    // Every input is registered together, so each sample meets the timing
+    // unit's state and the settings of its own cycle there. This keeps the
+    // compares below off the timing unit's sample index.
+    logic        in_valid, in_restart, in_locked, in_guard64, in_boundary_valid;
+    logic [15:0] in_index, in_epoch, in_boundary;
+    logic [14:0] in_power;
+    logic [5:0]  in_gain;
+    logic        in_auto;
+    logic [7:0]  in_target;
+
+    always_ff @(posedge clk) begin
+        in_valid          <= !rst && smp_valid;
+        in_index          <= smp_index;
+        in_power          <= smp_power;
+        in_restart        <= !rst && restart;
+        in_epoch          <= restart_epoch;
+        in_locked         <= locked;
+        in_guard64        <= guard64;
+        in_boundary_valid <= !rst && boundary_valid;
+        in_boundary       <= boundary;
+        in_gain           <= cfg_gain;
+        in_auto           <= cfg_auto;
+        in_target         <= cfg_target;
+    end
+
     logic [15:0] guard_length;
-    assign guard_length = guard64 ? 16'd64 : 16'd128;
+    assign guard_length = in_guard64 ? 16'd64 : 16'd128;
 
     // -----------------------------------------------------------------------
     // Load sample of the next boundary
     // -----------------------------------------------------------------------
 
     // The boundary is stable for hundreds of samples before its load sample,
-    // so it is registered once here. A restart disarms the load in the same
-    // cycle, before next_valid has fallen in the timing unit.
+    // so it is registered once more here. A restart disarms the load in its
+    // own cycle, before the boundary's valid has fallen in this copy.
     logic        load_armed;
     logic [15:0] load_at;
     logic        load_now;
 
     always_ff @(posedge clk) begin
-        load_armed <= !rst && !restart && boundary_valid;
-        load_at    <= boundary - LEAD;
+        load_armed <= !rst && !in_restart && in_boundary_valid;
+        load_at    <= in_boundary - LEAD;
     end
 
-    assign load_now = smp_valid && !restart && load_armed && (smp_index == load_at);
+    assign load_now = in_valid && !in_restart && load_armed && (in_index == load_at);
 
     // -----------------------------------------------------------------------
     // Level blocks
@@ -67,19 +96,19 @@ module agc (
     logic        track_begin, acquire_begin, take, block_done;
     logic [8:0]  count_now;
 
-    assign track_begin   = smp_valid && !restart && block_armed && (smp_index == block_start);
-    assign acquire_begin = smp_valid && !restart && !locked && !load_now &&
-                           (smp_index == acquire_start);
-    assign take          = smp_valid && !restart && !load_now &&
+    assign track_begin   = in_valid && !in_restart && block_armed && (in_index == block_start);
+    assign acquire_begin = in_valid && !in_restart && !in_locked && !load_now &&
+                           (in_index == acquire_start);
+    assign take          = in_valid && !in_restart && !load_now &&
                            (block_active || track_begin || acquire_begin);
     assign count_now     = (track_begin || acquire_begin) ? 9'd0 : block_count;
     assign block_done    = take && (count_now == BLOCK_LAST);
 
     always_ff @(posedge clk) begin
-        if (rst || restart) begin
+        if (rst || in_restart) begin
             block_armed   <= 1'b0;
             block_active  <= 1'b0;
-            acquire_start <= rst ? 16'd0 : restart_epoch;
+            acquire_start <= rst ? 16'd0 : in_epoch;
             acquire_first <= 1'b1;
         end else begin
             if (load_now) begin
@@ -116,11 +145,11 @@ module agc (
         add_take   <= !rst && take;
         add_begin  <= track_begin || acquire_begin;
         add_done   <= !rst && block_done;
-        add_power  <= smp_power;
+        add_power  <= in_power;
         if (block_done) begin
-            add_apply  <= !block_track && !locked && cfg_auto;
+            add_apply  <= !block_track && !in_locked && in_auto;
             add_code   <= gain_word;
-            add_target <= cfg_target;
+            add_target <= in_target;
         end
     end
 
@@ -289,9 +318,9 @@ module agc (
         load      = 1'b0;
         load_code = gain_word;
         if (load_now) begin
-            if (!cfg_auto) begin
+            if (!in_auto) begin
                 load      = 1'b1;
-                load_code = cfg_gain;
+                load_code = in_gain;
             end else if (have_result) begin
                 load      = 1'b1;
                 load_code = result;
@@ -301,9 +330,9 @@ module agc (
             load      = 1'b1;
             load_code = s7_code;
         end
-        if (!locked && !cfg_auto) begin
+        if (!in_locked && !in_auto) begin
             load      = 1'b1;
-            load_code = cfg_gain;
+            load_code = in_gain;
         end
     end
 
@@ -327,7 +356,7 @@ module agc (
         end
         if (load_now)
             have_result <= 1'b0;
-        if (restart) begin
+        if (in_restart) begin
             in_flight   <= 1'b0;
             have_result <= 1'b0;
         end

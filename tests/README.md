@@ -230,7 +230,7 @@ The gain loop's checks failed as follows. The landing assertion failed on a
 copy of agc_step_down with the 64-sample guard and the assumed ADC pipeline
 raised from 16 to 56 samples ("TB ERROR adc2: gain step to 48 issued while
 locked reaches sample 12027 inside a window"). With the pipeline at 48
-samples, the step lands at b + 48 to b + 53 and the same copy passed. The
+samples, the step lands at b + 49 to b + 54 and the same copy passed. The
 frame checker's comparison of gain codes failed on the dump of agc_step_up
 with one code of branch 1 in gain1.txt raised from 22 to 23 hex ("branch 1
 segment 0: gain codes differ at change 2").
