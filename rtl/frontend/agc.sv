@@ -102,7 +102,11 @@ module agc (
     assign take          = in_valid && !in_restart && !load_now &&
                            (block_active || track_begin || acquire_begin);
     assign count_now     = (track_begin || acquire_begin) ? 9'd0 : block_count;
-    assign block_done    = take && (count_now == BLOCK_LAST);
+
+    // A block ends only while active, never on its first sample, so its end
+    // is decided without the start compares. An acquisition block that is
+    // still active at a load has no effect, because the branch is locked.
+    assign block_done    = in_valid && !in_restart && block_active && (block_count == BLOCK_LAST);
 
     always_ff @(posedge clk) begin
         if (rst || in_restart) begin
