@@ -127,7 +127,9 @@ smp_index       16     in   its sample index n
 smp_power       15     in   its power q(n), unrounded (section 4.2.4.2)
 restart         1      in   the timing unit applies a restart this cycle
 restart_epoch   16     in   first sample of the new epoch
-locked          1      in   search, track, or waiting for the first boundary
+locked          1      in   search, track, or waiting for the first boundary,
+                            formed in the branch from lock_code and
+                            lock_waiting
 guard64         1      in   guard length of the current epoch is 64
 boundary_valid  1      in   the next boundary is known
 boundary        16     in   the next boundary b(k)
@@ -295,24 +297,26 @@ gives saturated records (design review, row R31).
 ^^^^^^^^^^^^^^^^^
 
 The resources of one AGC are listed in the following table, from the
-whole-branch run rtl/branch/ooc.sh agc2 1 (run record "Branch with the AGC
-out of context at 128 MHz", with a CCU2C counted as two LUT4), which met
-128 MHz out of context at 128.85 MHz. The AGC uses no multiplier, because
-q(n) is taken unrounded from the correlator's two squares, which adds 82
-registers to the timing unit.
+whole-branch run rtl/branch/ooc.sh agc6s1 1 (run record "Branch with the
+AGC out of context at 128 MHz", with a CCU2C counted as two LUT4). The AGC
+uses no multiplier, because q(n) is taken unrounded from the correlator's
+two squares. The branch did not meet 128 MHz out of context in that run
+(119.83 MHz on seed 1, 117.88 MHz on seed 2), on paths in the estimator and
+the timing unit, and the branch without the AGC missed on the same
+estimator path at seed 1 (125.16 MHz).
 
 ==============  ==========  =================================================
 Resource        Count       Use
 ==============  ==========  =================================================
-LUT4            524         block compares and counts, block sum, leading
+LUT4            501         block compares and counts, block sum, leading
                             one, tables, error and step arithmetic
-TRELLIS_FF      307         block state, sum, reading pipeline,
-                            gain word
+TRELLIS_FF      407         input registers, block state, sum, reading
+                            pipeline, gain word
 MULT18X18D      0
 DP16KD          0
 ==============  ==========  =================================================
 
-The front end (1,309 LUT4) and the AGC together take 1,833 LUT4 against the
+The front end (1,310 LUT4) and the AGC together take 1,811 LUT4 against the
 1,800 of the front-end line of the architecture, before the I/Q correction
 is built.
 

@@ -71,7 +71,9 @@ smp_index            16     out  its sample index n
 smp_power            15     out  its unrounded power r_i^2 + r_q^2
 restart_pulse        1      out  restart applied this cycle
 restart_at           16     out  epoch of that restart
-locked               1      out  search, track, or waiting for b(1)
+lock_code            2      out  lock state register (0 acquire, 1 search,
+                                 2 track)
+lock_waiting         1      out  acquisition done, waiting for b(1)
 guard_short          1      out  guard length of the epoch is 64
 upcoming_valid       1      out  the next boundary is known
 upcoming_boundary    16     out  the next boundary b(k)

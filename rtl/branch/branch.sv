@@ -122,7 +122,8 @@ module branch #(
     logic [7:0]         result_sequence;
     logic               sym_done, pilot_good, shift_valid;
     logic signed [2:0]  shift;
-    logic               smp_valid_t, restart_pulse, locked, guard_short, boundary_valid;
+    logic               smp_valid_t, restart_pulse, lock_waiting, guard_short, boundary_valid;
+    logic [1:0]         lock_code;
     logic [15:0]        smp_index, restart_at, boundary;
     logic [14:0]        smp_power;
 
@@ -168,7 +169,8 @@ module branch #(
         .smp_power           (smp_power),
         .restart_pulse       (restart_pulse),
         .restart_at          (restart_at),
-        .locked              (locked),
+        .lock_code           (lock_code),
+        .lock_waiting        (lock_waiting),
         .guard_short         (guard_short),
         .upcoming_valid      (boundary_valid),
         .upcoming_boundary   (boundary),
@@ -190,7 +192,9 @@ module branch #(
         .smp_power      (smp_power),
         .restart        (restart_pulse),
         .restart_epoch  (restart_at),
-        .locked         (locked),
+        // Formed here from the timing unit's registers, so that the unit's
+        // own lock decode carries no load outside it
+        .locked         (lock_code != 2'd0 || lock_waiting),
         .guard64        (guard_short),
         .boundary_valid (boundary_valid),
         .boundary       (boundary),

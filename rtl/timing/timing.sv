@@ -52,7 +52,8 @@ module timing (
     output logic [14:0]        smp_power,
     output logic               restart_pulse,
     output logic [15:0]        restart_at,
-    output logic               locked,
+    output logic [1:0]         lock_code,
+    output logic               lock_waiting,
     output logic               guard_short,
     output logic               upcoming_valid,
     output logic [15:0]        upcoming_boundary,
@@ -167,6 +168,7 @@ module timing (
     logic               last_valid, last_track, prev_valid, prev_track;
     logic [7:0]         last_sequence, prev_sequence;
 
+    logic locked;
     assign locked     = (state != ACQUIRE) || waiting;
     assign lock_state = waiting ? ACQUIRE : state;
 
@@ -653,6 +655,8 @@ module timing (
     assign smp_power         = s_power;
     assign restart_pulse     = restart;
     assign restart_at        = restart_epoch;
+    assign lock_code         = state;
+    assign lock_waiting      = waiting;
     assign guard_short       = guard64;
     assign upcoming_valid    = next_valid;
     assign upcoming_boundary = next_boundary;

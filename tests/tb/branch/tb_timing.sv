@@ -75,7 +75,8 @@ module tb_timing;
     logic [5:0]         gain_word;
     logic               gain_strobe, loss_event;
     logic [1:0]         lock_state;
-    logic               smp_valid_t, restart_pulse, locked, guard_short, upcoming_valid;
+    logic               smp_valid_t, restart_pulse, lock_waiting, guard_short, upcoming_valid;
+    logic [1:0]         lock_code;
     logic [15:0]        smp_index, restart_at, upcoming_boundary;
     logic [14:0]        smp_power;
 
@@ -142,7 +143,8 @@ module tb_timing;
         .smp_power           (smp_power),
         .restart_pulse       (restart_pulse),
         .restart_at          (restart_at),
-        .locked              (locked),
+        .lock_code           (lock_code),
+        .lock_waiting        (lock_waiting),
         .guard_short         (guard_short),
         .upcoming_valid      (upcoming_valid),
         .upcoming_boundary   (upcoming_boundary),
@@ -158,7 +160,7 @@ module tb_timing;
         .smp_power      (smp_power),
         .restart        (restart_pulse),
         .restart_epoch  (restart_at),
-        .locked         (locked),
+        .locked         (lock_code != 2'd0 || lock_waiting),
         .guard64        (guard_short),
         .boundary_valid (upcoming_valid),
         .boundary       (upcoming_boundary),

@@ -4,12 +4,14 @@ The whole branch, now with the AGC beside the timing unit, was synthesised
 with Yosys and placed and routed by nextpnr out of context at 128 MHz, a
 third above the 96 MHz datapath clock, by `rtl/branch/ooc.sh NAME SEED`.
 Resources come from `scripts/utilisation.py build/ooc/NAME/branch.json
---top branch --depth 1`, which counts a CCU2C as two LUT4.
+--top branch --depth 1`, which counts a CCU2C as two LUT4. The target is
+not met: after four changes to the AGC the worst paths lie in the estimator
+and the timing unit, and the branch without the AGC misses on the same
+estimator path at the same seed.
 
-## First run
+## Runs and fixes
 
-The first run (agc1, seed 1) missed 128 MHz, and its worst path was in the
-AGC.
+The first run (agc1, seed 1) missed 128 MHz on a path through the AGC.
 
 ```
 ERROR: Max frequency for clock 'clk_dp': 117.90 MHz (FAIL at 128.00 MHz)
@@ -20,50 +22,55 @@ Info:      logic  0.29  7.99 Source gain.sum_next_CCU2C_S1_10$CCU2_COMB1.F
 Info: 2.36 ns logic, 6.12 ns routing
 ```
 
-The timing unit's lock state and the 16-bit compare of the acquisition
-block start decided, in the same cycle, whether the 24-bit block sum began
-from zero, and the sum's carry chain followed. The fix forms the sum one
-cycle after its sample, with the decision registered beside the sample's
-power, and takes the code and target that the reading is measured against
-in the sample's own cycle, so no decision moves. The same change replaced
-the 24-bit normalising shift of the reading by a 5-bit window selected by
-the leading one's position.
-
-## Second run
-
-With that fix seed 1 met 128 MHz (agc2), but seed 3 (agc3s3) missed it in
-the last stage of the reading, which rounded the error, chose the step,
-subtracted it from the code and limited the result in one cycle.
-
-```
-ERROR: Max frequency for clock 'clk_dp': 118.74 MHz (FAIL at 128.00 MHz)
-Info:   clk-to-q  0.40  0.40 Source gain.s5_error_TRELLIS_FF_Q_6.Q
-Info:      logic  0.29  7.10 Source gain.stepped_CCU2C_S0_S1_..._CCU2C_CIN$CCU2_COMB1.F
-Info:      setup  0.29  8.42 Source gain.s6_code_TRELLIS_FF_Q_5.LSR
-Info: 3.42 ns logic, 5.00 ns routing
-```
-
-The step and the new code now take a stage each. The reading is needed
-hundreds of samples later, except in the acquire state, where a step now
-reaches gain_word nine cycles after its block's last sample instead of
-seven. Seed 2 of the second design (agc2s2) missed at 123.96 MHz on a path
-inside the estimator (queue position to queue inject), which the AGC does
-not touch.
+The lock state and the compare of the acquisition block start decided in
+the same cycle whether the 24-bit block sum began from zero. The sum is now
+formed one cycle after its sample, and the 24-bit normalising shift of the
+reading became a 5-bit window selected by the leading one. Seed 3 then
+missed on the last reading stage, which rounded the error, chose the step,
+subtracted it and limited the code in one cycle
+(`Source gain.s5_error_TRELLIS_FF_Q_6.Q` to `gain.s6_code`, 118.74 MHz), so
+the step and the new code now take a stage each. The AGC's compares also
+loaded the timing unit's sample index, so every AGC input is now registered
+once, which moves the step one sample later (b + 9 to b + 30). Seed 2 then
+missed on the end of a block, decided from the start compares and the
+count in one cycle (`Source gain.in_restart_TRELLIS_FF_Q.Q` to
+`gain.add_target`, 117.90 MHz), and the end is now decided from the count
+alone. Every change kept the AGC scenarios, the top-level CI scenarios and
+the branch unit testbench bit-exact.
 
 ## Result
 
-The runs are compared in the following table. Runs agc1 to agc2s2 were made
-before main's estimator and FIFO changes were merged, agc3s3 and the final
-runs after.
+The runs are compared in the following table. The runs from agc3s3 on were
+made after main's estimator and FIFO changes were merged. The baseline is
+the branch of main at 179e636, without the AGC, from a copy of its rtl/
+folder.
 
-| Run | Seed | AGC | Fmax after routing | Worst path | AGC LUT4 | AGC FF |
-|---|---|---|---|---|---|---|
-| agc1 | 1 | first | 117.90 MHz | timing lock state into the AGC block sum | 491 | 276 |
-| agc2 | 1 | sum a cycle later | 128.85 MHz | estimator queue position | 524 | 307 |
-| agc2s2 | 2 | sum a cycle later | 123.96 MHz | estimator queue position to queue inject | 524 | 307 |
-| agc3s3 | 3 | sum a cycle later | 118.74 MHz | AGC error to new code | 524 | 307 |
-FINAL
+| Run | Seed | Design | Fmax after routing | Worst path |
+|---|---|---|---|---|
+| agc1 | 1 | first AGC | 117.90 MHz | timing lock state into the AGC block sum |
+| agc2 | 1 | sum a cycle later | 128.85 MHz | estimator queue position |
+| agc2s2 | 2 | sum a cycle later | 123.96 MHz | estimator queue position to queue inject |
+| agc3s3 | 3 | sum a cycle later | 118.74 MHz | AGC error to new code |
+| agc4s1 | 1 | step in its own stage | 127.24 MHz | timing search end to candidate index |
+| agc4s2 | 2 | step in its own stage | 123.35 MHz | estimator count to queue |
+| agc5s1 | 1 | inputs registered | 122.44 MHz | estimator queue position to queue inject |
+| agc5s2 | 2 | inputs registered | 117.90 MHz | AGC block end |
+| agc6s1 | 1 | block end from the count | 119.83 MHz | estimator count to queue inject |
+| agc6s2 | 2 | block end from the count | 117.88 MHz | timing lock state to search start |
+| base1 | 1 | main, no AGC | 125.16 MHz | estimator queue position to queue inject |
+| base2 | 2 | main, no AGC | BASE2 | BASE2PATH |
 
-The timing unit grew by 1 LUT4 and 82 FF (2,914 and 2,824 against the 2,884
-and 2,742 of the last run before the AGC), for the unrounded sample power
-carried to its decision stage. The AGC uses no EBR and no MULT18.
+The final AGC (agc6s1) takes 501 LUT4 and 407 FF, with no EBR and no
+MULT18, and the whole branch 12,917 LUT4, 10,446 FF, 14 EBR and 30 MULT18.
+The timing unit takes 2,919 LUT4 and 2,826 FF, 35 and 84 more than the
+2,884 and 2,742 of the last run before the AGC, mostly for the unrounded
+sample power carried to its decision stage and the restart and slip pulses
+merged from main.
+
+The branch met 128 MHz on seeds 1 to 4 (133.07 to 142.51 MHz) in the run
+record "Branch out of context at 128 MHz", before the estimator and FIFO
+changes now on main. With those changes the branch without the AGC misses
+on seed 1, and with the AGC it misses on seeds 1 and 2 by 6 to 8 % on
+paths outside the AGC. Whether the AGC's area or its loads on the timing
+unit's lock state lengthen those paths was not separated. Seeds 3 and 4 of
+the final design were not run.
