@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
 import pathlib
@@ -134,6 +135,38 @@ def build_icarus(build_dir, log, lists):
 
 
 # ----------------------------------------------------------------------------
+# Build stamp
+# ----------------------------------------------------------------------------
+
+# A reused build must be of the sources in the tree, or a run checks one
+# design against the model of another. The stamp covers every RTL and
+# testbench source and the netlist, if any.
+def source_digest(netlist=None):
+    digest = hashlib.sha256()
+    files = sorted(p for p in (ROOT / "rtl").rglob("*") if p.is_file() and p.suffix in (".sv", ".svh", ".v", ".f"))
+    files += [TB / name for name in TB_SOURCES]
+    if netlist is not None:
+        files += [pathlib.Path(netlist), ROOT / "tests" / "tb" / "gate" / "netlist.f"]
+    for path in files:
+        digest.update(shown(path).encode() + b"\0" + path.read_bytes() + b"\0")
+    return digest.hexdigest()
+
+
+def stamp_path(binary):
+    return binary.parent / "sources.sha256"
+
+
+def check_stamp(binary, netlist=None):
+    """None when the build is of the present sources, else the reason it is not."""
+    path = stamp_path(binary)
+    if not path.exists():
+        return f"{shown(path)} missing, so the build cannot be matched to the sources"
+    if path.read_text().strip() != source_digest(netlist):
+        return "the RTL or testbench sources changed since the build"
+    return None
+
+
+# ----------------------------------------------------------------------------
 # Testbench configuration
 # ----------------------------------------------------------------------------
 
@@ -179,19 +212,33 @@ def write_config(expected, path, forced_resets=True):
     for write in expected["writes"]:
         operations.append((lead_ps + write["at_us"] * 1e6,
                            f"write {{:.3f}} {write['address']} {write['data']} 0 0"))
+
+    # Snapshot reads, and snapshot reads as the first access after a reset
+    first_reads = {}
+    for snapshot in expected["expect"].get("snapshot", []):
+        for first, count, *branches in snapshot["entries"]:
+            mask = sum(1 << b for b in (branches[0] if branches else range(4)))
+            operations.append((lead_ps + snapshot["read_us"] * 1e6, f"snap {{:.3f}} {first} {count} {mask} 0"))
+        for item in snapshot.get("after_reset", []):
+            address = item.get("branch", 0) << 13 | item.get("entry", 0) << 1
+            first_reads[item["domain"]] = f"{item['samples']} {address}"
+
     for reset in expected["resets"]:
         at_ps = lead_ps + reset["at_us"] * 1e6
         domain, length_ns = reset["domain"], reset["length_ns"]
+        first = first_reads.pop(domain, "0 0")
         if not forced_resets and (domain == "host" or length_ns < SHORTEST_REGISTER_RESET_NS):
             raise ValueError(f"reset of {domain} for {length_ns} ns needs a forced reset, which this build lacks")
         if domain == "host":
-            operations.append((at_ps, f"force {{:.3f}} {HOST_FORCE_TARGET} {length_ns * 1e3} 0 0"))
+            operations.append((at_ps, f"force {{:.3f}} {HOST_FORCE_TARGET} {length_ns * 1e3} {first}"))
         elif domain.startswith("capture") and length_ns < SHORTEST_REGISTER_RESET_NS:
-            operations.append((at_ps, f"force {{:.3f}} {RESET_BITS[domain]} {length_ns * 1e3} 0 0"))
+            operations.append((at_ps, f"force {{:.3f}} {RESET_BITS[domain]} {length_ns * 1e3} {first}"))
         elif domain in RESET_BITS and length_ns >= SHORTEST_REGISTER_RESET_NS:
-            operations.append((at_ps, f"reset {{:.3f}} {RESET_BITS[domain]} {length_ns * 1e3} 0 0"))
+            operations.append((at_ps, f"reset {{:.3f}} {RESET_BITS[domain]} {length_ns * 1e3} {first}"))
         else:
             raise ValueError(f"reset of {domain} for {length_ns} ns cannot be applied")
+    if first_reads:
+        raise ValueError(f"snapshot read after a reset of {', '.join(first_reads)}, which the scenario lacks")
 
     stimulus_ps = expected["samples"] * SAMPLE_PS
     final_ps = lead_ps + stimulus_ps + 2 * (1024 + max(expected["guards"])) * SAMPLE_PS + 2e6
@@ -349,6 +396,11 @@ def main():
     build_dir = pathlib.Path(args.build).resolve()
     build_dir.mkdir(parents=True, exist_ok=True)
 
+    # The run record needs the tree the sources came from, edits included
+    described = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT,
+                               capture_output=True, text=True)
+    print(f"sources: {described.stdout.strip() if described.returncode == 0 else 'no git checkout'}", flush=True)
+
     known = {}
     if args.allow_known:
         for line in KNOWN_MISSES.read_text().splitlines():
@@ -374,11 +426,15 @@ def main():
     if not args.no_build:
         with open(build_dir / "build.log", "w") as log:
             binary, error = build(build_dir, log, args.coverage, args.simulator, netlist)
+        if not error:
+            stamp_path(binary).write_text(source_digest(netlist) + "\n")
     elif not binary.exists():
         error = "no earlier build"
+    else:
+        error = check_stamp(binary, netlist)
 
     if error:
-        print(f"build: {error}, see {build_dir / 'build.log'}")
+        print(f"build: {error}" + ("" if args.no_build else f", see {build_dir / 'build.log'}"))
         results.update({n: (False, "testbench did not build") for n in names})
     else:
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -26,6 +26,8 @@ The commands are listed below.
 | `python3 tests/tb/top/run.py --model-link` | the checks alone, on the link that the bit-exact model sends for the captured streams |
 | `python3 tests/tb/top/run.py --allow-known` | the CI scenarios, with the known misses reported apart |
 | `make tb` | the CI scenarios, as CI runs them |
+| `python3 tests/tb/top/variants.py NAME --phases P0,P1,P2,P3 ... --repeat 2` | one scenario at other ADC phases, each run twice and compared dump by dump |
+| `python3 tests/tb/host/registers.py` | the register map test of the host unit (section 7) |
 
 run.py builds the testbench once with Verilator, then for each scenario makes
 the stimulus (`python3 -m cofdm.stimulus`), runs the simulation under a
@@ -34,6 +36,17 @@ the scenario's own expectations. It prints one line per scenario and ends
 with "N passed, M failed". It exits non-zero on any failure, including a
 missing source list, a build error, a missing or empty dump, a crash and a
 time-out. Two scenarios run side by side unless `--jobs` says otherwise.
+Its first line names the commit of the tree, marked dirty when the tree
+holds edits. Each build stores a digest of every RTL and testbench source
+(obj/sources.sha256), and `--no-build` refuses a build whose digest differs
+from the tree or is missing, because a reused build of other sources once
+gave a long-run result that its commit did not reproduce
+(runs/long-runs.md).
+
+variants.py writes copies of one scenario with the ADC phases given, runs
+each through run.py's steps in its own build folder, and with `--repeat`
+compares the link, register, capture, settings and window dumps of the
+repeats byte for byte. A repeat that differs fails the run.
 
 With `--allow-known` a failing scenario that is listed in
 tests/tb/top/known_misses.txt prints MISS with its reason and does not fail
@@ -128,7 +141,11 @@ domain's reset net (rst_host, rst_rx[b]) instead, because the host domain
 has no register bit and an SPI write lasts 2 µs. Every reset is followed at
 once by a read of CONTROL, which must return the value in force. After a
 forced reset CS_N falls in the same instant as the release, so the access
-arrives in the first host cycle after the reset. At the end the host reads
+arrives in the first host cycle after the reset. A scenario with snapshot
+expectations can make a SNAP_DATA burst the first access after a reset
+instead, ahead of the CONTROL read, and its snapshot reads poll SNAP_STATUS
+until it reads full, then write SNAP_ADDRESS and read each range of entries
+in one SNAP_DATA burst per branch. At the end the host reads
 the whole register map (00 to 0E, the four branch blocks, 10 to 15 and 20 to
 3F) into registers.txt, and checks ID, CONTROL and every GAIN.
 
@@ -142,6 +159,10 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | capture<b>.txt | `T D III QQQ` | every sample at the capture taps, T the timestamp in hex |
 | adc<b>_times.txt | `INDEX TIME_PS` | the end of the last bit of every stimulus sample that left the pins |
 | registers.txt | `TIME_PS AA DDDD` | every register read, with the end time of its transaction |
+| windows<b>.txt | `TIME_PS T K` | every window start of timing unit b (desc_push), T its timestamp in hex, K its track flag |
+| snapshot.txt | `TIME_PS AAAA DDDD TAG` | every SNAP_DATA word, AAAA the SNAP_ADDRESS it was read from, TAG the reset it is the first access after, or - |
+| loss.txt | `T B` | every loss_event pulse of branch B, T the timestamp in hex |
+| epochs.txt | `TIME_PS` | every release of the datapath reset, which restarts the timestamps |
 | settings<b>.txt | `R N G E EN CC L A TT`, `S T H H G E EN CC L A TT` | the settings that branch b's timing unit and AGC see (guard 64, E, enable, GAIN code, capture loss, AGC mode and target) at each release from reset and each change, with the last sample handled |
 | gain<b>.txt | `R TIME_PS 0 CC`, `G TIME_PS T CC` | the code of branch b's gain word at each release from reset and each change, with the last sample handled (T) |
 | sim.log | | testbench errors, the final levels of gain_word, gain_strobe and irq_n, and the closing `TB DONE errors=N` line |
@@ -174,6 +195,8 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
+| slips | each listed branch slipped its window at least min times net in the given direction (+1 late, -1 early) between tracked windows that lie inside the camera stream, and its final SLIPS b read holds every slip between tracked windows of the whole run and at most one more, decided after the last window |
+| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
 | agc_settled | every branch's last gain code change before the last symbol has been sent comes within this many symbol periods of the first stimulus sample |
 
 Every scenario must also end with both PLLs locked and every DCO active
@@ -201,8 +224,9 @@ flipped, with the link decoder's bit order reversed, with the SPI command
 sent least significant bit first and with a forced reset held for half its
 length. run.py failed on a missing source list, on a build error (an include
 file not found), on a simulation cut by its time-out, on an unknown scenario
-and on a checker failure. The MISO check failed against a loop-back SPI
-target that drove 0 while CS_N was high, and the Icarus run of clean_64qam
+and on a checker failure, and refused `--no-build` after a line was added
+to rtl/top/top.sv and when the digest was missing. The MISO check failed
+against a loop-back SPI target that drove 0 while CS_N was high, and the Icarus run of clean_64qam
 failed with "unknown value in capture0.txt" when bit 0 of the branch 0 I tap
 was forced to x from 100 µs on. Each expectation key failed on the model link
 when the scenario asked for the wrong outcome, as listed below.
@@ -223,6 +247,8 @@ when the scenario asked for the wrong outcome, as listed below.
 | ber_max | no hard-decision error asked of noise_offsets |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
+| slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
+| snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 | agc_settled | settling within one symbol asked of agc_startup (it took 1.4) |
 
@@ -265,6 +291,10 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | early_rejoin | yes | branch 0 lost and rejoining 40 to 47 samples ahead of the others |
 | adc_wander | yes | ADC phase wander up to 8 ns and one ADC 100 ppm slow, no loss and no alarm |
 | mode_changes | yes | 64-QAM, QPSK, 16-QAM and 64-QAM again by CONTROL writes |
+| mode_step_down | yes | 64-QAM, 16-QAM, QPSK and 64-QAM again by CONTROL writes, every branch undisturbed |
+| mode_branch_enable | yes | branch 2 disabled by a CONTROL write at 110 µs and enabled again at 146 µs, leaving and rejoining with the others undisturbed |
+| sco_plus_100ppm | yes | camera clock 100 ppm fast, 30 symbols, at least two early window slips on every branch |
+| sco_minus_100ppm | yes | camera clock 100 ppm slow, 38 symbols, at least two late window slips on every branch |
 | reset_capture | yes | capture 2 reset by register in mid-traffic |
 | reset_branch | yes | datapath branch 1 reset by register |
 | reset_datapath | yes | whole datapath reset by register |
@@ -274,6 +304,9 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
+| sco_plus_100ppm_long | no | camera clock 100 ppm fast for 1,300 symbols with the carrier offset drifting from +0.3 bin at 0.04 bin per ms downwards, at least 140 early slips on every branch |
+| snapshot_fill | yes | a snapshot armed to trigger on a loss of branch 2 and its last 16 entries of every branch, a snapshot filled at once in mid-traffic with its first and last 64 entries of every branch, then a host reset and a datapath reset, each followed by a SNAP_DATA burst as the first access; about 1.7 ms of simulated time, most of it SPI reads |
+| snapshot_branch | no | every ADC and the camera 0.5 % slow, so every branch has bubbles, and all 4,096 entries of branch 1 with the first and last 64 of the others |
 | agc_step_up | yes | automatic gain on every branch, branch 1 18 dB below the nominal level steps up by 20 dB while tracking |
 | agc_step_down | yes | automatic gain on every branch, branch 2 steps down by 20 dB while tracking |
 | agc_startup | yes | automatic gain from the start, branches 0 and 1 25 and 22 dB below the target at the reset code, branch 2 above it, settling within 4 symbols |
@@ -381,7 +414,10 @@ frames of counts 546 and 1145 differed in 986 and 979 words, those of counts
 609, 864, 889, 921, 952, 973, 1182 and 1224 in 3 words each, and that of
 count 1295 in 4 words. The scenario then also asked for a final mask of F
 hex, which the run did not meet because branch 3 was out at the end. The
-present expectations, written after the run, pass on its dumps.
+present expectations, written after the run, pass on its dumps. The
+eleven differing frames did not come back in later runs of the same
+sources, and the run is taken to have used a reused build of other
+sources (runs/long-runs.md).
 
 At that run four scenarios were known misses, with the causes below. All
 four were cleared later by a frame checker that follows settings changes
@@ -399,3 +435,119 @@ known_misses.txt lists none.
 | reset_branch | The design flags a discontinuity on the first sample after the reset of datapath branch 1, and the frame checker counts only gaps without a flag, so it finds no gap for the listed reset. |
 | reset_datapath | The third frame after the whole datapath reset differs from the model, in 3 words starting with the soft-value scale (D354 hex against the model's BE57 hex). |
 | reset_transmitter | The frame in the transmitter when its reset arrives is lost, so the symbol counter on the link steps from 1 to 3, and the frame checker allows a step only at a combiner reset. |
+
+## 7. Register map test
+
+tests/tb/host/registers_tb.sv checks the host unit against the register map,
+the bursts and the concurrent-request outcomes of the interface document
+(sections 3 and 4), and against the port contract of the host unit. It was
+written from those documents and the unit's port list only. Every port of
+the unit is driven in its own clock at its nominal rate (clk_host 48 MHz,
+clk_dp 96 MHz, clk_cmb 84 MHz, clk_tx 144 MHz, clk_ref 24 MHz), the SPI host
+runs mode 0 at 12 MHz, and a stand-in for the snapshot unit answers the
+snapshot bus. Inputs change on the falling edge of their clock, so an event
+given with a reset release is sampled in the first cycle out of reset.
+`python3 tests/tb/host/registers.py` builds it with Icarus and prints one
+verdict per check. It fails on a build error, a missing verdict, a
+simulation that ends early and a time-out, and with `--break NAME` it spoils
+one expected value of the named check. A check listed in
+tests/tb/host/registers_known_misses.txt prints MISS, and fails the run if
+it passes.
+
+The checks are listed in the following table.
+
+| Check | Rule |
+|---|---|
+| reset_values | every address from 00 to 7F hex, less the snapshot window 10 to 17 hex, reads its reset value, the lane taps those of the unit's parameter |
+| access_types | FFFF and 0000 hex written to every address without a read or write side effect, RW fields take the value and nothing else changes |
+| early_limit | E written as 0 to 7 reads 0, 1, 2, 3, 4, 4, 4 and 4 |
+| config_outputs | CONTROL, GAIN, AGC, IQ_CONTROL, TEST_PATTERN, LANE_CHECK and the three DELAY registers reach their outputs in their own domains |
+| reset_request | RESET bits reach ref_reset_request |
+| unlisted | 0F and 18 to 1F hex read zero after a write of FFFF |
+| burst | a burst write and read over eight branch registers, RO ones among them, a read across the lane and branch blocks, and a read from 7F hex that wraps to 00 hex |
+| snapshot_window | a burst from SNAP_ADDRESS stays at SNAP_DATA, every word taken steps the stand-in's pointer once, and SNAP_ADDRESS is then 8 on |
+| irq_status_w1c | the six event sources set their bits, a write of 0 keeps them and a write of 1 clears only its bits |
+| irq_mask | the interrupt follows IRQ_STATUS and IRQ_MASK, set, masked and cleared |
+| event_in_clear | snapshot-full events swept over 25 cycles around the clearing write: once one stays set, every later one does |
+| status | STATUS, SYMBOLS, SCALE and every branch register from its input |
+| carrier_split | CARRIER_BINS and CARRIER_FRAC of the NCO words +2.5, -2.5, +2.44 and -0.55 bins, ties rounded up |
+| loss_count | 260 losses read as 255, kept through a datapath reset |
+| counts | DROPS counts one per dropped branch of a trailer, EMPTY_FRAMES, FRAMES, FILL_WORDS and OVERFLOWS one per event |
+| count_wrap | FRAMES wraps after 65,536 |
+| rc_peak | COMBINER_FILL returns the peak once, then the level |
+| rc_peak_in_read | a new peak at 32 places in a read of COMBINER_FILL is returned by that read or the next |
+| rc_neighbour | a burst that ends next to COMBINER_FILL or FRAME_ERRORS leaves it |
+| eye_rc | FRAME_ERRORS and LANE_ERRORS return the errors since the last read, across the 16-bit wrap of the capture's count |
+| capture_reset_count | after a capture reset clears the capture's count, FRAME_ERRORS returns the errors before and after the reset since the last read |
+| status_latency | a read fetched 0.27 µs after an event of clk_tx, clk_cmb or clk_dp holds it (FRAMES, SYMBOLS, CAPTURE_FILL) |
+| eye_rc_in_read | three new lane errors at 32 places in a read of LANE_ERRORS are returned by that read or the next, once |
+| rc_burst | a burst over FRAME_ERRORS and the four LANE_ERRORS of one ADC returns each count, and a second burst reads zeros |
+| cmb_reset_read | a read during a combiner reset returns the counts sent before it, the counts restart after it, and FRAMES and IRQ_STATUS keep their values |
+| first_cycle_dp | a loss during rst_dp is not taken and one in the first cycle after it is, and the settings return |
+| first_cycle_cmb | a header during rst_cmb is not taken and one in the first cycle after it is, and the combiner counts restart |
+| first_cycle_tx | a sent frame during rst_tx is not counted and one in the first cycle after it is |
+| host_reset_in_transaction | a host reset in the first word of a burst write drops the write, MISO is released and the next transactions are served |
+| first_cycle_host | CS_N falls with the release of rst_host, and ID, CONTROL and RESET read their reset values in that access, the reset requests fall and the loss counts clear |
+| miso_released | the MISO enable is low while CS_N is high |
+
+The checks at the capture side take a capture reset as the drop of the
+capture's count to zero, because the host unit has no capture reset port.
+
+The test was run at commit 745522b by `python3 tests/tb/host/registers.py`,
+which took 68 s and printed "29 passed, 0 failed, 2 known misses", and
+passed in `python3 tests/tb/run_units.py` at the same commit. Every check failed with its `--break`.
+The two misses are findings against the register bus. capture_reset_count
+read FFEF hex for 8 errors, because the host takes the drop of the
+capture's count at its reset for a wrap, so the next read returns 65,519.
+cmb_reset_read read 0000 for DROPS, EMPTY_FRAMES and OVERFLOWS while the
+combiner was in reset, where section 4 of the interface document says that
+a read during the reset returns the last value sent before it (9, 4 and 6).
+
+The outcomes below are not checked, for the reasons given.
+
+| Outcome | Reason |
+|---|---|
+| an IRQ_STATUS event wins over a clear in the same cycle | the cycle in which a write takes effect is not visible at the ports, so the sweep shows only that no event after the clear is lost |
+| irq_n one clk_host cycle after an IRQ_MASK write | the cycle in which the write takes effect is not visible at the ports |
+| reads of 16 and 17 hex | the register bus forwards them, so their value is the snapshot unit's |
+
+## 8. Snapshot unit testbench
+
+tests/tb/snapshot/snapshot_tb.sv checks the fill controller and the four
+buffers against the snapshot buffer section of the specification (section
+4.4), written from that section and the two port lists only. It drives the
+snapshot bus as the register bus does, takes each SNAP_DATA word in the
+fourth clk_host cycle after SNAP_ADDRESS changed, and records every clk_dp
+cycle of every branch by its timestamp, so each entry read is compared with
+the cycle SNAP_TIME + n. Branches 1 and 2 have a bubble in about one cycle
+of four, and every branch has occasional discontinuity flags.
+`python3 tests/tb/snapshot/run.py` builds it with Verilator and prints one
+verdict per check, with the same failure rules, `--break NAME` and
+known-miss list (tests/tb/snapshot/known_misses.txt) as the register map
+test.
+
+The checks are listed in the following table.
+
+| Check | Rule |
+|---|---|
+| reset_state | every register reads zero after reset and nothing is written |
+| fill_at_once | one run of exactly 4,096 writes on all four buffers alike, the address stepping by one, SNAP_TIME at the first write, the arm bit read 1 at once and 0 when full, one full event |
+| entries | the first and last 64 entries of every branch match their cycles, flags and codes, or show no sample |
+| whole_branch | all 4,096 entries of branch 2 |
+| offsets_6_7 | offsets 6 and 7 read zero |
+| address_steps | SNAP_ADDRESS steps from 7FFE hex through 7FFF to 0000 and 0001, a word not taken leaves it, bit 15 is not stored |
+| loss_trigger | a loss outside the mask is ignored, a loss of branches 2 and 3 with mask 1010 shows branch 3, the last write comes two cycles after the loss, losses after it are ignored |
+| early_loss | a loss before the 4,096th write shows filling and ends the fill at the 4,096th write |
+| loss_ignored | losses of every branch during a fill at once change nothing |
+| cancel | a write with bit 0 clear stops the fill and the state reads idle |
+| dp_reset | a full snapshot survives rst_dp word for word, a fill under way is abandoned, nothing is written in reset, and the last command is not replayed |
+| arm_in_dp_reset | an arm written while rst_dp lasts is applied after it |
+| host_reset | SNAP_ADDRESS and SNAP_CONTROL read zero after rst_host, the full status and SNAP_TIME are taken back within 0.25 µs, no full event for the old fill and one for the next |
+
+The testbench was run at commit ae5d646 by `python3 tests/tb/snapshot/run.py`,
+which printed "12 passed, 0 failed, 1 known misses" after a build of about a
+minute and 0.3 s of simulation, and passed again in
+`python3 tests/tb/run_units.py` at commit 745522b. The miss is arm_in_dp_reset: an arm written
+1 µs into a 2 µs datapath reset left SNAP_STATUS and SNAP_CONTROL at 0000
+and started no fill, where section 4.4.6 says that it is applied after the
+reset. Every check failed with its `--break` on the same build.
