@@ -297,18 +297,16 @@ gives saturated records (design review, row R31).
 ^^^^^^^^^^^^^^^^^
 
 The resources of one AGC are listed in the following table, from the
-whole-branch run rtl/branch/ooc.sh agc6s1 1 (run record "Branch with the
-AGC out of context at 128 MHz", with a CCU2C counted as two LUT4). The AGC
-uses no multiplier, because q(n) is taken unrounded from the correlator's
-two squares. The branch did not meet 128 MHz out of context in that run
-(119.83 MHz on seed 1, 117.88 MHz on seed 2), on paths in the estimator and
-the timing unit, and the branch without the AGC missed on the same
-estimator path at seed 1 (125.16 MHz).
+whole-branch run rtl/branch/ooc.sh agc7s1 1 (run record "Branch with the
+AGC out of context at 128 MHz", with a CCU2C counted as two LUT4), which
+met 128 MHz at 133.71 MHz. Seed 2 missed at 122.94 MHz on a path inside the
+estimator. The AGC uses no multiplier, because q(n) is taken unrounded from
+the correlator's two squares.
 
 ==============  ==========  =================================================
 Resource        Count       Use
 ==============  ==========  =================================================
-LUT4            501         block compares and counts, block sum, leading
+LUT4            508         block compares and counts, block sum, leading
                             one, tables, error and step arithmetic
 TRELLIS_FF      407         input registers, block state, sum, reading
                             pipeline, gain word
@@ -316,7 +314,7 @@ MULT18X18D      0
 DP16KD          0
 ==============  ==========  =================================================
 
-The front end (1,310 LUT4) and the AGC together take 1,811 LUT4 against the
+The front end (1,310 LUT4) and the AGC together take 1,818 LUT4 against the
 1,800 of the front-end line of the architecture, before the I/Q correction
 is built.
 

@@ -110,7 +110,7 @@ Missed targets and listed misses:
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800
    (synthesis at f6d699c). The estimator's leave-one-out pilot replay costs
    one EBR and about 1.3 us of latency. The front end and the AGC take
-   1,811 LUT4 against the 1,800 of their line before the I/Q correction is
+   1,818 LUT4 against the 1,800 of their line before the I/Q correction is
    built (runs/agc-ooc.md).
 10. The 256-QAM build of the combiner takes 5,496 LUT4, 4 below its budget
     of 5,500, so the field update has almost no room left in that unit.
@@ -171,10 +171,10 @@ Weaknesses found by reasoning or by the runs:
     gain-stage settling time of 50 ns and an assumed ADC pipeline of 16
     samples. The top-level testbench models the same figures, so it shows
     the design against the budget and not against a board.
-25. The branch with the AGC misses 128 MHz out of context (119.83 MHz on
-    seed 1 and 117.88 MHz on seed 2, runs/agc-ooc.md) on estimator and
-    timing-unit paths, and the branch of main without the AGC already missed
-    on the same estimator path at seed 1 (125.16 MHz). Both met 96 MHz.
+25. The branch with the AGC meets 128 MHz out of context on seed 1
+    (133.71 MHz) and misses it on seed 2 (122.94 MHz) on the estimator's
+    queue path, on which the branch of main without the AGC misses on seed
+    1 (125.16 MHz, runs/agc-ooc.md). Seeds 3 and 4 were not run.
 
 ## Repository
 

@@ -4,10 +4,10 @@ The whole branch, now with the AGC beside the timing unit, was synthesised
 with Yosys and placed and routed by nextpnr out of context at 128 MHz, a
 third above the 96 MHz datapath clock, by `rtl/branch/ooc.sh NAME SEED`.
 Resources come from `scripts/utilisation.py build/ooc/NAME/branch.json
---top branch --depth 1`, which counts a CCU2C as two LUT4. The target is
-not met: after four changes to the AGC the worst paths lie in the estimator
-and the timing unit, and the branch without the AGC misses on the same
-estimator path at the same seed.
+--top branch --depth 1`, which counts a CCU2C as two LUT4. After five
+changes to the AGC the final design meets 128 MHz on seed 1 (133.71 MHz)
+and misses it on seed 2 (122.94 MHz) on a path inside the estimator, the
+same path on which the branch of main without the AGC misses on seed 1.
 
 ## Runs and fixes
 
@@ -35,8 +35,12 @@ once, which moves the step one sample later (b + 9 to b + 30). Seed 2 then
 missed on the end of a block, decided from the start compares and the
 count in one cycle (`Source gain.in_restart_TRELLIS_FF_Q.Q` to
 `gain.add_target`, 117.90 MHz), and the end is now decided from the count
-alone. Every change kept the AGC scenarios, the top-level CI scenarios and
-the branch unit testbench bit-exact.
+alone. Seed 2 then missed inside the timing unit, from its lock state to
+the search logic, and the AGC had been loading the unit's lock decode as an
+output. The AGC now forms its lock flag in the branch from the unit's state
+registers, so the decode has no load outside the unit. Every change kept
+the AGC scenarios, the top-level CI scenarios and the branch unit testbench
+bit-exact.
 
 ## Result
 
@@ -57,20 +61,21 @@ folder.
 | agc5s2 | 2 | inputs registered | 117.90 MHz | AGC block end |
 | agc6s1 | 1 | block end from the count | 119.83 MHz | estimator count to queue inject |
 | agc6s2 | 2 | block end from the count | 117.88 MHz | timing lock state to search start |
+| agc7s1 | 1 | lock flag from the state registers | 133.71 MHz | met |
+| agc7s2 | 2 | lock flag from the state registers | 122.94 MHz | estimator count to queue inject |
 | base1 | 1 | main, no AGC | 125.16 MHz | estimator queue position to queue inject |
-| base2 | 2 | main, no AGC | BASE2 | BASE2PATH |
+| base2 | 2 | main, no AGC | 132.07 MHz | met |
 
-The final AGC (agc6s1) takes 501 LUT4 and 407 FF, with no EBR and no
+The final AGC (agc7s1) takes 508 LUT4 and 407 FF, with no EBR and no
 MULT18, and the whole branch 12,917 LUT4, 10,446 FF, 14 EBR and 30 MULT18.
-The timing unit takes 2,919 LUT4 and 2,826 FF, 35 and 84 more than the
+The timing unit takes 2,908 LUT4 and 2,826 FF, 24 and 84 more than the
 2,884 and 2,742 of the last run before the AGC, mostly for the unrounded
 sample power carried to its decision stage and the restart and slip pulses
 merged from main.
 
 The branch met 128 MHz on seeds 1 to 4 (133.07 to 142.51 MHz) in the run
 record "Branch out of context at 128 MHz", before the estimator and FIFO
-changes now on main. With those changes the branch without the AGC misses
-on seed 1, and with the AGC it misses on seeds 1 and 2 by 6 to 8 % on
-paths outside the AGC. Whether the AGC's area or its loads on the timing
-unit's lock state lengthen those paths was not separated. Seeds 3 and 4 of
-the final design were not run.
+changes now on main. With those changes the estimator's queue path misses
+on one seed of two both with and without the AGC (seed 1 without it, seed 2
+with it), and the AGC's own paths were not the worst in the last four runs.
+Seeds 3 and 4 of the final design were not run.
