@@ -42,6 +42,8 @@ CHANGE_LINE   = re.compile(
     r"^S\s+([0-9A-Fa-f]{6}|------)\s+([01])\s+([01])\s+" + SETTING_VALUES)
 TIMES_LINE    = re.compile(r"^(\d+)\s+(\d+)$")
 GAIN_LINE     = re.compile(r"^([RG])\s+(\d+)\s+([0-9A-Fa-f]{6}|------|0)\s+([0-9A-Fa-f]{2})$")
+IQ_RELEASE    = re.compile(r"^R\s+([01])\s+([01])$")
+IQ_CHANGE     = re.compile(r"^C\s+(\d+)\s+([01])\s+([01])$")
 
 
 class CheckError(Exception):
@@ -442,7 +444,27 @@ def segments(stream, entries, resets, b):
     return result
 
 
-def run_segments(config, streams, entries, resets, codes=None):
+def read_iq_settings(path):
+    """I/Q settings of one front end: per release, (sample, freeze, zero)."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"I/Q settings file {path} missing")
+    releases = []
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        text = text.strip()
+        release = IQ_RELEASE.match(text)
+        change = IQ_CHANGE.match(text)
+        if release:
+            releases.append([(0, release.group(1) == "1", release.group(2) == "1")])
+        elif change and releases:
+            releases[-1].append((int(change.group(1)), change.group(2) == "1",
+                                 change.group(3) == "1"))
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line {text!r}")
+    return releases
+
+
+def run_segments(config, streams, entries, resets, iq=None, codes=None):
     """Branch symbols, each branch restarted at its releases from reset.
 
     With a codes list, the gain codes that each segment's model loaded are
@@ -452,7 +474,13 @@ def run_segments(config, streams, entries, resets, codes=None):
     for b, stream in enumerate(streams):
         symbols = []
         loaded = []
-        for segment, (first, last, settings) in enumerate(segments(stream, entries[b], resets, b)):
+        parts_of_b = list(segments(stream, entries[b], resets, b))
+        if iq is not None and len(iq[b]) != len(parts_of_b):
+            raise CheckError(f"branch {b}: {len(iq[b])} I/Q releases against "
+                             f"{len(parts_of_b)} releases from reset")
+        for segment, (first, last, settings) in enumerate(parts_of_b):
+            if iq is not None:
+                settings.iq = iq[b][segment]
             unit = receiver.Receiver(config, fixed=True)
             part = {key: value[first:last] for key, value in stream.items()}
             parts = [receiver.empty_stream()] * receiver.BRANCHES
@@ -651,6 +679,8 @@ def run_check(case_dir, capture_dir, link_path, out=sys.stdout):
                for b in range(receiver.BRANCHES)]
     entries = [read_settings(Path(capture_dir) / f"settings{b}.txt")
                for b in range(receiver.BRANCHES)]
+    iq = [read_iq_settings(Path(capture_dir) / f"iq{b}.txt")
+          for b in range(receiver.BRANCHES)]
     cuts = []
     frames, problems = decode_link(read_link(link_path), cuts)
     for frame in frames:
@@ -661,7 +691,7 @@ def run_check(case_dir, capture_dir, link_path, out=sys.stdout):
 
     unit = receiver.Receiver(config, fixed=True)
     codes = []
-    groups = group_symbols(run_segments(config, streams, entries, resets, codes))
+    groups = group_symbols(run_segments(config, streams, entries, resets, iq, codes))
     gains = [read_gains(Path(capture_dir) / f"gain{b}.txt")
              for b in range(receiver.BRANCHES)]
     problems.extend(check_gains(gains, codes))

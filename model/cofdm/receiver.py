@@ -153,11 +153,14 @@ class Settings:
 
     values hold guard (128 or 64), early (register value), enable, gain (the
     branch's manual code), loss (capture loss), and auto and target (the
-    branch's AGC register).
+    branch's AGC register). iq holds the front end's I/Q settings as
+    (sample, freeze, zero), each in force from that sample of the segment
+    on.
     """
     start: dict
     changes: list = field(default_factory=list)
     flush: bool = False
+    iq: list = field(default_factory=list)
 
 
 SETTLED = {}
@@ -254,6 +257,8 @@ def settled_classes():
             self.fft_outputs = []
             self.waiting = None
             self.nco = frontend.FrontEnd(fixed=True)
+            for at, freeze, zero in self.settings.iq:
+                self.nco.control(at, freeze, zero)
             self.unit = SettledTiming(self.config, self.nco, self.settings,
                                       np.nonzero(disc)[0],
                                       on_window=self.window_done,
@@ -273,7 +278,7 @@ def settled_classes():
                 a, b, word = self.nco.step(n, i[n], q[n])
                 fe_i[n], fe_q[n], words[n] = a, b, word
                 if twin_front is not None:
-                    twin_front.word = word
+                    twin_front.follow(self.nco)
                     x, y, _ = twin_front.step(n, i[n], q[n])
                     self.twin_samples[n] = complex(x, y)
                 self.unit.step(n, a, b, bool(disc[n]), int(time[n]))

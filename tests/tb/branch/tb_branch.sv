@@ -66,6 +66,8 @@ module tb_branch;
         .cfg_gain     (gain[5:0]),
         .cfg_agc_auto   (1'b0),
         .cfg_agc_target (8'd30),
+        .cfg_iq_freeze (1'b0),
+        .cfg_iq_zero   (1'b0),
         .rec_valid    (rec_valid),
         .rec_data     (rec_data),
         .rec_full     (1'b0),
@@ -73,7 +75,13 @@ module tb_branch;
         .gain_strobe  (gain_strobe),
         .lock_state   (lock_state),
         .freq_word    (freq_word),
-        .loss_event   (loss_event)
+        .loss_event   (loss_event),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .iq_gain      (),
+        .iq_phase     (),
+        .dc_i         (),
+        .dc_q         ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     // -----------------------------------------------------------------------
