@@ -196,13 +196,13 @@ R31  At the level of the top-level scenarios   major     None in the AGC, whose 
      values fall to zero (soft-value scale 85
      where 65,535 is usual).
 R32  The plan loads a new gain code at the     major     The code for window k is loaded at  The ADC driver's landing assertion in
-     first guard sample as the timing unit               sample b(k) - 32, so the step       every agc scenario (agc_step_down at the
+     first guard sample as the timing unit               sample b(k) - 34, so the step       every agc scenario (agc_step_down at the
      sees it. The capture path (14 samples),             covers b + 9 to b + 30 for both     64-sample guard), seen to fail on a copy
-     front end and correlator (16), registers            guard lengths and E = 0 to 4, with  of agc_step_down with the assumed ADC
+     front end and correlator (18), registers            guard lengths and E = 0 to 4, with  of agc_step_down with the assumed ADC
      to the pins (3), an assumed ADC pipeline            9 to 13 samples before and at       pipeline raised from 16 to 56 samples
      of 16 samples and 50 ns of gain-stage               least 29 after.                     (tests/README.md).
-     settling put the step at b + 41 to b +
-     62, inside window k for the 64-sample
+     settling put the step at b + 43 to b +
+     64, inside window k for the 64-sample
      guard at E = 4.
 R33  The plan steps the code by one a symbol,  major     A reading of 512 unrounded sample   Top-level scenarios agc_step_up (2
      from the correlator's power at the peak,            powers early in each window,        symbols), agc_step_down (1 symbol),

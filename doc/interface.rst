@@ -44,7 +44,7 @@ irq_n             1      out  interrupt, active low
 
 Every LVDS input has 100 ohm differential termination on the die. The ADC
 lane format is given in the specification, section 3.3. While its branch
-has a symbol boundary, a gain word changes 32 samples before the boundary,
+has a symbol boundary, a gain word changes 34 samples before the boundary,
 so that the step reaches the ADC inside the guard interval under the assumed
 board figures of the specification, section 4.2.4.5. In the acquire state
 it changes at once. gain_strobe is high for one clk_dp cycle with every new
@@ -426,7 +426,7 @@ a guard-length change           every branch returns to acquisition
 a write of GAIN b or AGC b      the branch takes the target at the end of
 during traffic                  its next level reading. With a symbol
                                 boundary it takes the mode and GAIN b at the
-                                sample 32 before that boundary, and in the
+                                sample 34 before that boundary, and in the
                                 acquire state at once (section 4.2.4.4 of
                                 the specification)
 a RESET bit and a host reset    the host reset clears the RESET register, so

@@ -211,7 +211,7 @@ acquire        n0 to n0 + 511, then the first     automatic: at once after the
                period, from n0 + 1,023 + G        GAIN b at once
                every L samples
 search, track  b(k) + G to b(k) + G + 511, in     for window k, when the timing
-and waiting    symbol k                           unit handles sample b(k) - 32.
+and waiting    symbol k                           unit handles sample b(k) - 34.
                                                   Automatic: the result of the
                                                   block of symbol k - 1, if it
                                                   was completed, else no change.
@@ -231,16 +231,16 @@ its block's last sample, even if a restart follows.
 4.2.4.5 Timing of a step at the ADC
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A code loaded at sample b - 32 reaches the ADC samples through the delays
+A code loaded at sample b - 34 reaches the ADC samples through the delays
 listed in the following table. The figures of the gain stage and the ADC
 are assumed board figures.
 
 ======================================  ==============  =====================
 Delay                                   Samples         Source
 ======================================  ==============  =====================
-end of a word at the ADC pins to the    30              measured in
+end of a word at the ADC pins to the    32              measured in
 timing unit's decision stage                            clean_64qam (14 in
-                                                        capture, 16 in front
+                                                        capture, 18 in front
                                                         end and correlator)
 capture FIFO fill about its start       -8 to +8        section 4.1.4
 timing unit's decision stage to the     3               agc input, gain_word
@@ -270,8 +270,8 @@ E      Margin before the      Margin after the       Margin after the
 
 The margin before the step is also the margin to the timing measurement of
 symbol k - 1, whose peak at b - 1 sums samples up to b - 1 only. The load
-sample is fixed at b - 32 for both guard lengths and every E. Loading at
-the boundary itself would put the step at b + 41 to b + 62, into window k
+sample is fixed at b - 34 for both guard lengths and every E. Loading at
+the boundary itself would put the step at b + 43 to b + 64, into window k
 for the 64-sample guard at E = 4.
 
 4.2.4.6 Size of one step

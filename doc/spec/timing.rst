@@ -222,7 +222,7 @@ Decision                   Inputs complete at            Takes effect at
 restart                    sample n                      n + 32 (epoch, NCO
                                                          word 0)
 acquisition                end e of a search period      b(1), at least e + 129
-gain code for window k     block of symbol k - 1         b(k) - 32 (4.2.4)
+gain code for window k     block of symbol k - 1         b(k) - 34 (4.2.4)
 E, guard check             b(k)                          window k
 slip and fractional word   b(k+1) + 7                    b(k+2)
 estimator result of k      b(k+2) + 96 (read)            b(k+3)

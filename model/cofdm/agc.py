@@ -14,7 +14,7 @@ RESET_CODE     = 0x20
 CODE_MIN       = 20       # the estimator's rescale table is exact from here
 CODE_MAX       = 63
 BLOCK          = 512      # samples summed per level reading
-LEAD           = 32       # code for window k is loaded at sample b(k) - LEAD
+LEAD           = 34       # code for window k is loaded at sample b(k) - LEAD
 DEAD_BAND      = 16       # 1 dB in 1/16 dB, no step inside it
 FLOOR_OCTAVE   = 6        # readings below 2^6 are below the floor
 FLOOR_STEP     = 6        # codes added per reading below the floor
@@ -26,7 +26,7 @@ PER_OCTAVE     = 10 * UNIT_PER_DB * math.log10(2)   # 1/16 dB per factor of 2
 # assumed board figures of the closed loop, in samples at 96 Msps
 SETTLING_NS    = 50.0     # external gain stage, any step
 ADC_PIPELINE   = 16       # ADC sampling instant to the end of its word
-PIN_TO_TIMING  = 30       # end of a word at the pins to the timing unit
+PIN_TO_TIMING  = 32       # end of a word at the pins to the timing unit
 WORD_TO_PIN    = 3        # AGC input, gain_word and pin registers
 
 

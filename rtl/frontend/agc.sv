@@ -25,7 +25,7 @@ module agc (
     output logic        gain_strobe
 );
 
-    localparam logic [15:0] LEAD        = 16'd32;
+    localparam logic [15:0] LEAD        = 16'd34;
     localparam logic [8:0]  BLOCK_LAST  = 9'd511;
     localparam logic [5:0]  CODE_MIN    = 6'd20;
     localparam logic [5:0]  CODE_MAX    = 6'd63;
