@@ -252,7 +252,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
 | snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
-| agc_settled | settling within one symbol asked of agc_startup (it took 1.4) |
+| agc_settled | settling within one symbol asked of agc_startup (it took 1.3 to 1.4 at that run) |
 
 The gain loop's checks failed as follows. The landing assertion failed on a
 copy of agc_step_down with the 64-sample guard and the assumed ADC pipeline
