@@ -296,7 +296,7 @@ floor a reading is within 1.5 dB of the level, so a step up may move the
 whole error. Below the floor the level is unknown, and the code rises by 6
 a reading, a search rather than a correction. One step therefore moves the
 whole measured error rounded to whole codes, and a level step of 20 dB
-settles in one symbol downwards and in two upwards (section 4.2.4.8).
+settles within two symbols (section 4.2.4.8).
 
 The useful range of the input level is set by the estimator, not by the
 AGC. Its record fields are input-referred to code 32, and at the level of
@@ -309,16 +309,17 @@ gives saturated records (design review, row R31).
 ^^^^^^^^^^^^^^^^^
 
 The resources of one AGC are listed in the following table, from the
-whole-branch run rtl/branch/ooc.sh agc7s1 1 (run record "Branch with the
+whole-branch run rtl/branch/ooc.sh agc8s1 1 (run record "Branch with the
 AGC out of context at 128 MHz", with a CCU2C counted as two LUT4), which
-met 128 MHz at 133.71 MHz. Seed 2 missed at 122.94 MHz on a path inside the
-estimator. The AGC uses no multiplier, because q(n) is taken unrounded from
+missed 128 MHz by 0.2 % (127.76 MHz) on a path inside the estimator. Before
+the I/Q correction was merged the branch met 128 MHz on seed 1 (133.71 MHz)
+and missed on seed 2 (122.94 MHz) on the same estimator path. The AGC uses no multiplier, because q(n) is taken unrounded from
 the correlator's two squares.
 
 ==============  ==========  =================================================
 Resource        Count       Use
 ==============  ==========  =================================================
-LUT4            508         block compares and counts, block sum, leading
+LUT4            516         block compares and counts, block sum, leading
                             one, tables, error and step arithmetic
 TRELLIS_FF      407         input registers, block state, sum, reading
                             pipeline, gain word
@@ -326,10 +327,8 @@ MULT18X18D      0
 DP16KD          0
 ==============  ==========  =================================================
 
-The front end took 1,310 LUT4 in the same run, before the I/Q correction
-was added, so the two already took 1,818 LUT4 against the 1,800 of the
-front-end line of the architecture. Section 4.2.6 gives the front end with
-the correction.
+With the I/Q correction the front end took 2,944 LUT4 in the same run, so
+the front-end line holds 3,460 LUT4 against the 1,800 of the architecture.
 
 4.2.4.8 Verification
 ^^^^^^^^^^^^^^^^^^^^
@@ -516,7 +515,7 @@ flip-flops, of which the two Booth products and their sums take most.
 The architecture's estimate for the whole front end, AGC included, is
 1,800 LUTs and no RAM. Without the AGC the front end already exceeds it by
 about 1,130 LUT4 and one DP16KD, mostly because the two correction products
-are built in LUTs, and the AGC adds the 508 LUT4 of section 4.2.4.7.
+are built in LUTs, and the AGC adds the 516 LUT4 of section 4.2.4.7.
 
 4.2.7 Verification
 ------------------

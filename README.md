@@ -114,9 +114,9 @@ Missed targets and listed misses:
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800
    (synthesis at f6d699c). The estimator's leave-one-out pilot replay costs
-   one EBR and about 1.3 us of latency. The front end and the AGC take
-   1,818 LUT4 against the 1,800 of their line before the I/Q correction is
-   built (runs/agc-ooc.md).
+   one EBR and about 1.3 us of latency. The front end with the I/Q
+   correction and the AGC take 3,460 LUT4 against the 1,800 of their line
+   (runs/agc-ooc.md).
 10. The 256-QAM build of the combiner takes 5,496 LUT4, 4 below its budget
     of 5,500, so the field update has almost no room left in that unit.
 
@@ -198,10 +198,12 @@ Weaknesses found by reasoning or by the runs:
     gain-stage settling time of 50 ns and an assumed ADC pipeline of 16
     samples. The top-level testbench models the same figures, so it shows
     the design against the budget and not against a board.
-28. The branch with the AGC meets 128 MHz out of context on seed 1
-    (133.71 MHz) and misses it on seed 2 (122.94 MHz) on the estimator's
-    queue path, on which the branch of main without the AGC misses on seed
-    1 (125.16 MHz, runs/agc-ooc.md). Seeds 3 and 4 were not run.
+28. The branch with the AGC and the I/Q correction misses 128 MHz out of
+    context by 0.2 % on seed 1 (127.76 MHz) on the estimator's queue path,
+    on which the branch of main without either misses on seed 1 (125.16
+    MHz). Before the I/Q correction the branch with the AGC met seed 1
+    (133.71 MHz) and missed seed 2 (122.94 MHz) on the same path
+    (runs/agc-ooc.md). Seeds 2 to 4 of the final branch were not run.
 
 ## Repository
 

@@ -5,9 +5,11 @@ with Yosys and placed and routed by nextpnr out of context at 128 MHz, a
 third above the 96 MHz datapath clock, by `rtl/branch/ooc.sh NAME SEED`.
 Resources come from `scripts/utilisation.py build/ooc/NAME/branch.json
 --top branch --depth 1`, which counts a CCU2C as two LUT4. After five
-changes to the AGC the final design meets 128 MHz on seed 1 (133.71 MHz)
-and misses it on seed 2 (122.94 MHz) on a path inside the estimator, the
-same path on which the branch of main without the AGC misses on seed 1.
+changes to the AGC the design met 128 MHz on seed 1 (133.71 MHz) and missed
+it on seed 2 (122.94 MHz) on a path inside the estimator, the same path on
+which the branch of main without the AGC misses on seed 1. With the I/Q
+correction merged into the front end, the final branch misses on seed 1 by
+0.2 % (127.76 MHz), again on that estimator path.
 
 ## Runs and fixes
 
@@ -45,7 +47,8 @@ bit-exact.
 ## Result
 
 The runs are compared in the following table. The runs from agc3s3 on were
-made after main's estimator and FIFO changes were merged. The baseline is
+made after main's estimator and FIFO changes were merged, and agc8s1 after
+the I/Q correction was merged. The baseline is
 the branch of main at 179e636, without the AGC, from a copy of its rtl/
 folder.
 
@@ -63,19 +66,20 @@ folder.
 | agc6s2 | 2 | block end from the count | 117.88 MHz | timing lock state to search start |
 | agc7s1 | 1 | lock flag from the state registers | 133.71 MHz | met |
 | agc7s2 | 2 | lock flag from the state registers | 122.94 MHz | estimator count to queue inject |
+| agc8s1 | 1 | with the I/Q correction, load at b - 34 | 127.76 MHz | estimator count to queue inject |
 | base1 | 1 | main, no AGC | 125.16 MHz | estimator queue position to queue inject |
 | base2 | 2 | main, no AGC | 132.07 MHz | met |
 
-The final AGC (agc7s1) takes 508 LUT4 and 407 FF, with no EBR and no
-MULT18, and the whole branch 12,917 LUT4, 10,446 FF, 14 EBR and 30 MULT18.
-The timing unit takes 2,908 LUT4 and 2,826 FF, 24 and 84 more than the
-2,884 and 2,742 of the last run before the AGC, mostly for the unrounded
-sample power carried to its decision stage and the restart and slip pulses
-merged from main.
+The final AGC (agc8s1) takes 516 LUT4 and 407 FF, with no EBR and no
+MULT18, and the whole branch with the I/Q correction 14,588 LUT4, 11,231
+FF, 15 EBR and 30 MULT18. The timing unit takes 2,927 LUT4 and 2,826 FF,
+43 and 84 more than the 2,884 and 2,742 of the last run before the AGC,
+mostly for the unrounded sample power carried to its decision stage and the
+restart and slip pulses merged from main.
 
 The branch met 128 MHz on seeds 1 to 4 (133.07 to 142.51 MHz) in the run
 record "Branch out of context at 128 MHz", before the estimator and FIFO
 changes now on main. With those changes the estimator's queue path misses
 on one seed of two both with and without the AGC (seed 1 without it, seed 2
-with it), and the AGC's own paths were not the worst in the last four runs.
-Seeds 3 and 4 of the final design were not run.
+with it), and the AGC's own paths were not the worst in the last five runs.
+Seeds 2 to 4 of the final design were not run.
