@@ -175,9 +175,9 @@ R28  A 0.5 % slow ADC clock gives a bubble     major     One entry per clk_dp cy
      branch some cycles after sample n of                branch is the cycle SNAP_TIME + n.  checks the same with clean clocks.
      another, and the one SNAP_TIME of the
      register map cannot describe all four.
-R29  A loss-triggered ring that stops at the   minor     A loss before the ring has been     No test of the project shows it yet.
-     loss keeps, when the loss comes within              written once ends the fill at its   The rule is specified in section
-     4,096 cycles of the arm, entries of an              4,096th write, so the buffers       4.4.3.
+R29  A loss-triggered ring that stops at the   minor     A loss before the ring has been     Snapshot unit testbench, check
+     loss keeps, when the loss comes within              written once ends the fill at its   early_loss (tests/tb/snapshot).
+     4,096 cycles of the arm, entries of an              4,096th write, so the buffers
      earlier fill beside the new ones, and               always hold cycles of this fill
      SNAP_TIME cannot say where they begin.              only.
 R30  The loss trigger follows loss_event,      minor     None. The trigger is the loss of    Section 4.4.3 states it. snapshot_fill
@@ -238,4 +238,44 @@ R37  With no signal (a fade, a stopped camera  major     No update is made while
      rejection fell from about 48 dB to 26 to
      31 dB over the idle samples after the
      last symbol.
+R38  The plan takes the DCO as centred at the  major     Default taps of 40 and 50 match     Capture unit testbench, FCO and lane
+     IDDRX2F, with every DELAYF at tap 0. The            the assumed clock path. Every tap   eyes centred at the default tap with and
+     DCO reaches the IDDRX2F through                     is set from a register through the  without the bridge on both simulators,
+     ECLKSYNCB and the edge clock tree                   DELAYF's dynamic interface, and     and top-level scenario eye_fco_scan
+     (assumed 1.0 ns, 1.25 ns behind the                 the host finds each eye's centre    (centre 52 against the default 50). The
+     bridge of ADC 2), while the data pass no            by a scan.                          clock path itself is assumed, not
+     delay, so the sampling point lies 0.13                                                  measured.
+     ns past a bit edge against 0.32 ns of
+     setup and hold. Any clock path above
+     0.248 ns uses up the margin.
+R39  The crossing bound of section 12.4 is     minor     Gray values that cross from clk_rx  One capture placed alone, at most 1.42
+     one destination period. The capture                 (the FIFO pointer and the eye-scan  ns on two seeds (runs/capture-ooc.md).
+     FIFO's write pointer can step on                    counts) are bounded by one clk_rx   The whole design's routed delays of
+     consecutive clk_rx cycles, 6.94 ns                  period, 6.94 ns.                    crossings C1 and C12 are not yet
+     apart, so a routed skew of 8 ns between                                                 compared with 6.94 ns.
+     two of its bits, still below the clk_dp
+     period of 10.42 ns, lets the reader see
+     the second step without the first and
+     take a pointer ahead of the writes.
+R45  A combiner reset during a read of DROPS:  minor     The branch, combiner and            Host unit testbench, checks
+     the status crossing resets its request              transmitter status crossings keep   cmb_reset_read (DROPS, EMPTY_FRAMES and
+     toggle with its source, so the reset                their held word and request toggle  OVERFLOWS read 9, 4 and 6 during the
+     word crosses as a new word and DROPS,               through a source reset (cdc_bus     reset, zero after it) and
+     EMPTY_FRAMES and OVERFLOWS read 0000                KEEP_LAST), so nothing crosses      branch_reset_read (RESTARTS 1 and SLIPS
+     while it lasts, where the interface says            until the first word after it. The  1 read 3 and 5 during the reset).
+     they keep their last values. A reset of             host takes each branch's reset and
+     one branch's datapath zeroed RESTARTS b             loads no word of a branch in
+     and SLIPS b in the same way.                        reset.
+R46  A capture that clears its error count     minor     A count that steps back within one  Host unit testbench, check
+     (25 to 0, then 3) makes FRAME_ERRORS                clk_host cycle is taken as          capture_reset_count (reads 8). A drop
+     read FFEF hex for 8 errors, because the             restarted from zero, and an offset  from 32,768 or more still reads as a
+     host takes the drop for a wrap.                     carries it on from its last value.  wrap. A capture that keeps its counts
+                                                                                             through its own reset, as section 10.1
+                                                                                             asks, never brings the rule into use.
+R47  After the camera stream ends, every       minor     None. The filter takes every        The window dump of clean_64qam at commit
+     tracking branch counts window slips on              measured symbol, so a branch slips  908fddb (early slips in the third and
+     idle codes (SLIPS b reads 2 on a clean              on a lost signal until its third    fifth windows after the stream), and the
+     channel), because the metric is equal               bad symbol restarts it. Section     slips key, which asks the final SLIPS b
+     over the span and the first sample wins,            4.3.4 states it.                    to hold every slip between tracked
+     so the error filter reads -8.                                                           windows.
 ===  ========================================  ========  ==================================  ========================================

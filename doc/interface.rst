@@ -360,6 +360,51 @@ full and IRQ_STATUS bit 10 is set when the fill ends, and only then are
 SNAP_TIME and the buffers a snapshot. The fill is specified in the
 specification, section 4.4.
 
+3.4 Eye scan
+^^^^^^^^^^^^
+
+The host finds the centre of every lane's eye by moving its DELAYF tap
+across the range and counting the words that break at each tap. A tap moved
+across a bit edge shifts that lane by one bit, so the branch must be out of
+the combiner while its taps are scanned. The scan of one ADC a runs as
+follows.
+
+1. Clear the branch enable bit of a in CONTROL.
+2. Write tap 0 into the tap register, wait at least 2 µs and read the count
+   register once, to discard the words broken by that first move.
+3. For each tap t from 0 to 127 in steps of s, write t, wait a dwell time of
+   at least 1 µs, and read the count register, whose value is the count of
+   tap t.
+4. Take the longest run of taps with a count of zero that has a tap with a
+   count above zero at each end. The centre is halfway between those two
+   taps, accurate to within one step s. Write it into the tap register.
+
+The count read at a tap also holds the words taken at the previous tap
+before the move landed, so an edge shows at the first tap past it in the
+direction of the scan.
+
+For FCO the tap register is DELAY_FCO a and the count register FRAME_ERRORS
+a. A move of FCO across a bit edge gives at least eight frame errors at the
+tap it reaches, after which the capture realigns on FCO, so the counts mark
+the edges while the taps in between count zero.
+
+For data lane l the ADC must send its test pattern on both channels (set up
+through the ADC's own interface), with the same 12-bit word in TEST_PATTERN
+and bit a of LANE_CHECK set. The tap register is DELAY_01 a or DELAY_23 a,
+whose other field keeps its value, and the count register LANE_ERRORS a l.
+A data lane counts errors at every tap outside its eye. The pattern must
+put both ones and zeros on every lane, or a lane shifted by one bit still
+matches it.
+
+Afterwards the host clears LANE_CHECK bit a, returns the ADC to conversions,
+resets the capture (RESET bit a) so that the words realign with every lane
+at its centre, and sets the branch enable bit again. The branch rejoins after
+acquisition. The procedure assumes that the lanes of one ADC are skewed by
+well under half a unit interval (35 taps) against each other, so that every
+centre lies in the same bit. A lane whose eye shows only one edge has its
+centre 35 taps from that edge, on the side that lies within 35 taps of the
+FCO centre.
+
 4. Concurrent requests
 ----------------------
 
@@ -455,6 +500,9 @@ a datapath reset during a fill  the fill is abandoned and SNAP_STATUS reads
 a datapath reset while a        SNAP_STATUS reads idle, and the snapshot still
 snapshot is full or being read  reads word for word from the first access
                                 after the reset
+a SNAP_CONTROL write during a   the command is applied when the reset ends,
+datapath reset                  and one applied less than 0.25 µs before the
+                                reset can be applied again after it
 a host reset during a fill      the fill goes on, SNAP_CONTROL bits 1 and 7:4
                                 and SNAP_ADDRESS read zero, and the end of the
                                 fill sets IRQ_STATUS bit 10
@@ -476,4 +524,11 @@ a read of IQ_GAIN b, IQ_PHASE   the read returns the value held in one clk_dp
 b, DC_I b or DC_Q b while the   cycle, carried with the branch's other status
 term moves                      by one crossing, so it can be that crossing's
                                 period old
+a write of a DELAY register     the cell steps on from the tap it has reached
+while its lane is still moving  towards the newest value
+a capture reset and the eye     FRAME_ERRORS and LANE_ERRORS are not cleared,
+counts                          and the words broken by the reset and the
+                                search after it are counted
+a write of a DELAY register     the cell is held at its default tap until the
+during a capture reset          reset ends, then moves to the register value
 ==============================  ==============================================

@@ -53,7 +53,8 @@ read_data        26     out  clk_host  entry at read_address, two cycles
 The entry formed from the sample inputs of a cycle in which write_enable is
 high is stored at write_address. The value of read_address in clk_host cycle
 n selects the entry that read_data holds in cycle n + 2. The buffer has no
-reset and no other state than its RAM and pipeline registers.
+reset and no other state than its RAM and pipeline registers. The RAM holds
+zero after configuration, so a read before the first fill returns zero.
 
 The ports of ``snapshot`` are listed in the following table. The host-side
 inputs form the snapshot bus of the register bus (section 10), which
@@ -213,7 +214,8 @@ its own.
 ====  ================  ===============  =====================================
 No.   From, to          Cell             Content and bound
 ====  ================  ===============  =====================================
-S1    clk_host, clk_dp  cdc_bus, 9 bits  command (valid, sequence, arm,
+S1    clk_host, clk_dp  cdc_bus,         command (valid, sequence, last
+                        11 bits          acknowledged sequence, arm,
                                          trigger on loss, branch mask),
                                          within 0.2 µs
 S2    clk_dp, clk_host  cdc_bus,         status (synchronised, sequence,
@@ -230,7 +232,9 @@ applied, and returns that sequence with its status. Until the status
 carries the sequence of the last write, clk_host shows the state as armed
 for an arm and idle for a cancel, so the arm bit reads 1 from the first
 read after the write. A full status is reported, and snap_full_event
-raised, only for the last command written.
+raised, only for the last command written. The command word also carries
+the last sequence that clk_host has seen returned, which clk_dp takes as
+the one it applied when it leaves reset (section 4.4.6).
 
 S3 needs no synchroniser, because a word belongs to a snapshot only once
 the full status of S2 has arrived, and the host learns of that through a
@@ -253,11 +257,13 @@ rst_dp          The fill in progress is abandoned and the state reads idle
                 The read mapping and SNAP_TIME keep the last full snapshot,
                 so a snapshot that was full before the reset can still be
                 read word for word, although the timestamp counter has
-                restarted. After the reset clk_dp adopts the sequence of
-                the first command word it receives without acting on it, so
-                the last command is never replayed. An arm that reached
-                clk_dp before the reset is lost, and one written while the
-                reset lasts is applied after it.
+                restarted. After the reset clk_dp takes the last sequence
+                that clk_host saw returned as the one it applied, so a
+                command written while the reset lasts, or shortly before
+                it, is applied after it, and one that clk_host saw applied
+                is not replayed. An arm that was applied less than 0.25 µs
+                before the reset, before its status could return, is
+                applied again after it.
 rst_branch[b]   The fill goes on. While capture b's reader is in reset its
                 entries read without a sample, and its first sample after
                 the reset carries the discontinuity flag.
@@ -265,19 +271,21 @@ rst_rx[b]       The fill goes on, with the entries of branch b that the
                 capture loss leaves without a sample.
 rst_host        SNAP_CONTROL, SNAP_ADDRESS and the read mapping return to
                 zero, and a transaction in progress is dropped by the SPI
-                slave. The fill in clk_dp goes on. clk_host adopts the
-                sequence of the first status it receives without acting on
-                it, and takes the mapping and SNAP_TIME from it if the fill
+                slave. The fill in clk_dp goes on. Until the first
+                SNAP_CONTROL write after the reset, clk_host follows the
+                sequence of the status and sends no command that differs
+                from it, so the reset never cancels or replays a fill. It
+                takes the mapping and SNAP_TIME from the status if the fill
                 is full, within 0.25 µs, well before the first SPI fetch
                 after the reset can happen. A fill that was already full
                 gives no snap_full_event, and a fill that ends after the
                 reset gives one.
 ==============  ==============================================================
 
-Before clk_host has adopted a sequence it sends commands marked invalid,
-which clk_dp ignores. A SNAP_CONTROL write cannot fall in that window,
-because the first data bit of a write needs at least 24 SCLK periods (2 µs
-at 12 MHz).
+Before clk_host has received its first status after a reset it sends
+commands marked invalid, which clk_dp ignores. A SNAP_CONTROL write cannot
+fall in that window, because the first data bit of a write needs at least
+24 SCLK periods (2 µs at 12 MHz).
 
 4.4.7 Resources
 ---------------
@@ -302,36 +310,68 @@ and one read port
 
 The 2,048 x 9 configuration reaches the bound of six with one spare bit in
 27, which the valid bit of the entry takes, so storing it costs no RAM.
-Yosys infers this configuration from the buffer's memory, and each buffer
-uses six block RAMs, 24 in all, against the eight per branch (32 in all)
-of the unit estimate. The estimate is not used as a target. Besides the
-block RAMs, each buffer needs a 2:1 multiplexer of 26 bits after the two
-halves in depth, and the controller needs the command and status
-crossings, the fill state and the read path.
+Yosys infers this configuration from the buffer's memory. Besides the block
+RAMs, each buffer needs a 2:1 multiplexer of 26 bits after the two halves
+in depth, and the controller needs the command and status crossings, the
+fill state and the read path.
+
+The whole-design synthesis (``make synth`` at commit 21e2e9f) gives the
+figures of the following table, against the unit estimate of 300 LUTs and
+eight block RAMs per branch, which is not used as a target.
+
+=======================  =====  ====  ====  ================================
+Instance                 LUT4   FF    EBR   Note
+=======================  =====  ====  ====  ================================
+snapshot_buffer, each    29     66    6     four instances, in the branches
+snapshot                 304    331   0     crossings included
+Unit, four branches      420    595   24    estimate 1,200 LUTs, 32 RAMs
+=======================  =====  ====  ====  ================================
+
+The design with the snapshot buffer was placed and routed once, on seed 1
+(runs/snapshot-pnr.md). Every clock was met, clk_dp at 101.69 MHz, and no
+snapshot path was the worst path of its clock.
 
 4.4.8 Verification
 ------------------
 
-The top-level scenarios named snapshot_* arm the snapshot in mid-traffic
-through the register bus and read the entries back over SPI. Every entry
-read is compared with the sample that the testbench recorded at the capture
-taps for the same branch and timestamp, and an entry without a sample must
-match a cycle in which the tap recorded none. The checks are listed in the
-following table.
+The top-level scenario snapshot_fill, in CI, arms the snapshot through the
+register bus in mid-traffic and reads the entries back over SPI at 12 MHz.
+snapshot_branch, outside CI, reads one whole branch. Every entry read is
+compared with the sample that the testbench recorded at the capture taps
+for the same branch and timestamp, and an entry without a sample must fall
+on a cycle in which the tap recorded none. The checks and their results
+are listed in the following table.
 
-===============================  =============================================
-Check                            Rule
-===============================  =============================================
-fill at once                     first and last 64 entries of every branch
-                                 match the taps at SNAP_TIME + n
-alignment                        the four branches share SNAP_TIME, and entry
-                                 n of each holds the same cycle
-loss trigger                     SNAP_STATUS shows the lost branch, and the
-                                 last entries of that branch are the cycles
-                                 around its loss
-read after a host reset          a full snapshot reads correctly in the first
-                                 access after the reset
-read after a datapath reset      a full snapshot reads correctly in the first
-                                 access after the reset, with the state idle
-whole branch (outside CI)        all 4,096 entries of one branch match
-===============================  =============================================
+===============================  ============================================
+Check                            Result
+===============================  ============================================
+loss trigger (snapshot_fill)     armed on branch 2, which a 100 ns DCO pause
+                                 takes out of track. SNAP_STATUS 0043 hex,
+                                 last entry two cycles after the loss_event,
+                                 last 16 entries of every branch match, three
+                                 of branch 2 without a sample
+fill at once (snapshot_fill)     first and last 64 entries of every branch
+                                 match, one SNAP_TIME for all four, and
+                                 IRQ_STATUS bit 10 set after each fill
+read after a host reset          16 entries of branch 0 read as the first
+(snapshot_fill)                  access after a 1 µs forced reset match, and
+                                 IRQ_STATUS bit 10 stays clear
+read after a datapath reset      16 entries of branch 3 read as the first
+(snapshot_fill)                  access after the reset match, and
+                                 SNAP_STATUS then reads idle
+whole branch (snapshot_branch)   all 4,096 entries of branch 1 match, 21 of
+                                 them bubbles of a 0.5 % slow ADC clock, and
+                                 the other branches' bubbles fall on other
+                                 entries
+===============================  ============================================
+
+The expectation was seen to fail on bad input, as listed in the tests
+README, and on a design that set SNAP_TIME one cycle early, which failed
+318 entries.
+
+The snapshot unit testbench (tests/tb/snapshot) drives the two modules
+from their ports and checks the rules of this section, among them the
+early loss of section 4.4.3, the cancel write, a loss during a fill at
+once and an arm written during a datapath reset. Run by
+``python3 tests/tb/snapshot/run.py`` at commit ba43081, it passed all 13
+checks. An arm while a fill is under way is not exercised by any test.

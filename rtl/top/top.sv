@@ -198,6 +198,13 @@ module top (
     logic [3:0]        fill_alarm;
     logic [3:0]        capture_loss;
 
+    // Capture taps and eye-scan counts, clk_host
+    logic [3:0][4:0][6:0]  lane_delay;
+    logic [11:0]           test_pattern;
+    logic [3:0]            lane_check;
+    logic [3:0][15:0]      frame_errors;
+    logic [3:0][3:0][15:0] lane_errors;
+
     logic              cfg_guard64;
     logic [2:0]        cfg_early;
     logic [3:0]        cfg_enable;
@@ -252,7 +259,7 @@ module top (
     for (genvar index = 0; index < 4; index++) begin : gen_branch
         capture #(
             .BRANCH      (index),
-            .EDGE_BRIDGE (index == 2)
+            .EDGE_BRIDGE (index == capture_pkg::BRIDGE_ADC)
         ) capture (
             .dco        (adc_dco[index]),
             .fco        (adc_fco[index]),
@@ -270,7 +277,14 @@ module top (
             .smp_q      (smp_q[index]),
             .fill_level (fill_level[index]),
             .fill_alarm (fill_alarm[index]),
-            .loss       (capture_loss[index])
+            .loss       (capture_loss[index]),
+            .clk_host     (clk_host),
+            .rst_host     (rst_host),
+            .lane_delay   (lane_delay[index]),
+            .test_pattern (test_pattern),
+            .lane_check   (lane_check[index]),
+            .frame_errors (frame_errors[index]),
+            .lane_errors  (lane_errors[index])
         );
 
         branch #(
@@ -442,19 +456,6 @@ module top (
     logic spi_miso_oe;
     logic irq;
 
-    // Capture taps and eye-scan counts, held at their defaults until the
-    // captures take them
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [3:0][4:0][6:0]  lane_delay;
-    logic [11:0]           test_pattern;
-    logic [3:0]            lane_check;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [3:0][15:0]      frame_errors;
-    logic [3:0][3:0][15:0] lane_errors;
-
-    assign frame_errors = '0;
-    assign lane_errors  = '0;
-
     logic        snap_select;
     logic [2:0]  snap_address;
     logic        snap_write;
@@ -463,7 +464,9 @@ module top (
     logic [15:0] snap_read_data;
     logic        snap_full_event;
 
-    host host (
+    host #(
+        .LANE_DELAY_RESET (capture_pkg::tap_reset())
+    ) host (
         .clk_host            (clk_host),
         .rst_host            (rst_host),
         .spi_sclk            (spi_sclk),
@@ -495,6 +498,7 @@ module top (
         .dp_iq_phase         (iq_phase),
         .dp_dc_i             (dc_i),
         .dp_dc_q             (dc_q),
+        .dp_branch_reset     (rst_datapath),
         .clk_cmb             (clk_cmb),
         .rst_cmb             (rst_cmb),
         .cmb_mod             (cfg_mod),

@@ -81,6 +81,23 @@ def read_registers(path):
     return reads
 
 
+def read_eye(path, adc, lane):
+    """Scanned (tap, count) pairs and the centre that the host wrote."""
+    points, centre = [], None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) == 5 and fields[0] == "SCAN":
+                if (int(fields[1]), int(fields[2])) == (adc, lane):
+                    points.append((int(fields[3]), int(fields[4])))
+            elif len(fields) == 4 and fields[0] == "CENTRE":
+                if (int(fields[1]), int(fields[2])) == (adc, lane):
+                    centre = int(fields[3])
+            else:
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
+    return points, centre
+
+
 def last_read(reads, address):
     values = [value for _, where, value in reads if where == address]
     return values[-1] if values else None
@@ -404,6 +421,10 @@ def check_snapshot(items, run_dir, reads):
             if not without[branch]:
                 problems.append(f"snapshot {n}: branch {branch} has a sample in every entry read")
 
+        irq = next((v for t, a, v in reads if a == 0x04 and t > fills[n][0]), None)
+        if irq is None or not irq >> 10 & 1:
+            problems.append(f"snapshot {n}: IRQ_STATUS read after the full status lacks bit 10 ({irq})")
+
         if status >> 4 & 0xF != item.get("trigger", 0):
             problems.append(f"snapshot {n}: SNAP_STATUS {status:04x}, trigger expected {item.get('trigger', 0):x}")
 
@@ -639,6 +660,34 @@ def check(expected, run_dir, lead_ps, link_path):
     if "snapshot" in expect:
         problems += check_snapshot(expect["snapshot"], run_dir, reads)
     problems += check_counts(expected, fetch_times(reads), words, frames)
+
+    # Frame errors read at the end, after a host reset cleared them
+    if "frame_errors_max" in expect:
+        for adc in range(4):
+            value = last_read(reads, 0x23 + 8 * adc)
+            if value is None or value > expect["frame_errors_max"]:
+                problems.append(f"final FRAME_ERRORS {adc} read {value}, expected at most {expect['frame_errors_max']}")
+
+    # Eye scans: a bounded eye, its centre in range and written back
+    for scan in expect.get("eye", []):
+        adc, lane = scan["adc"], scan["lane"]
+        points, centre = read_eye(f"{run_dir}/eye.txt", adc, lane)
+        if not points:
+            problems.append(f"no eye scan of ADC {adc} lane {lane}")
+            continue
+        if not any(count for _, count in points):
+            problems.append(f"eye scan of ADC {adc} lane {lane} found no error at any tap")
+        low, high = scan["centre"]
+        if centre is None or not low <= centre <= high:
+            problems.append(f"eye centre of ADC {adc} lane {lane} is {centre}, expected {low} to {high}")
+            continue
+        address = 0x20 + 8 * adc + (2 if lane == 4 else lane // 2)
+        field = 0 if lane == 4 else 8 * (lane % 2)
+        kept = last_read(reads, address)
+        if kept is None or (kept >> field) & 0x7F != centre:
+            problems.append(f"tap register {address:02x} does not hold the eye centre {centre}")
+        edges = [tap for tap, count in points if count]
+        notes.append(f"eye ADC {adc} lane {lane} errors at taps {edges}, centre {centre}")
 
     if expect.get("report_fill"):
         fill = [last_read(reads, 0x43 + 16 * b) for b in range(4)]

@@ -69,9 +69,20 @@ Each entry gives the reason and, for a missed target, the best figure.
 
 Parts not built yet:
 
-1. Snapshot buffer (4,096 raw samples per branch for the host). It has no
-   registers in the map and no RTL.
-3. DELAYF tap control from a register. The taps are a static parameter.
+1. Snapshot buffer (section 4.4). It is built and read back bit for bit
+   in the CI scenario snapshot_fill, and one whole branch in
+   snapshot_branch (runs/snapshot-branch.md), and its unit testbench
+   passes 13 of 13 checks. An arm while a fill is under way is not
+   exercised by any test, and it was placed and routed only once, on seed
+   1 before the reset changes of commit 6218386 (runs/snapshot-pnr.md).
+2. AGC (section 4.2.4). It is built and closes the loop through the gain
+   pins in the five agc scenarios of CI. Its landing budget rests on assumed
+   board figures, and the estimator's input range limits it (items 28 and
+   29).
+3. Top-level lane check. The scenario eye_lane_check finds the eye of a
+   data lane through the registers, but is a listed miss, because branch 1
+   alone is combined again on the idle codes after its stimulus ends
+   (tests/tb/top/known_misses.txt). The cause was not established.
 4. 256-QAM. It is specified and modelled, and the combiner has it behind a
    parameter that is off in the release build (its unit testbench runs the
    256-QAM build bit-exact). The 64-sample guard is built and passes its
@@ -99,24 +110,16 @@ Missed targets and listed misses:
    feed logic, from est_first or est_abort through the queue position to
    the queue_ready and queue_inject compares, which is also the worst
    clk_dp path of run 11's seed 1. It has not been pipelined.
-8. Three unit testbench checks are listed misses. In the register map test
-   (capture_reset_count) a capture reset clears the capture's FCO error
-   count, and FRAME_ERRORS then reads 65,519 for 8 errors, because the host
-   takes the drop of the count for a wrap. In the same test
-   (cmb_reset_read) DROPS, EMPTY_FRAMES and OVERFLOWS read zero during a
-   combiner reset, where the interface document says that a read during
-   the reset returns the last value sent before it. In the snapshot testbench
-   (arm_in_dp_reset) an arm written while rst_dp lasts is lost, where
-   section 4.4.6 says that it is applied after the reset. They are listed
-   in tests/tb/host/registers_known_misses.txt and
-   tests/tb/snapshot/known_misses.txt.
+8. No unit testbench check is a listed miss today.
 9. LUT use above the architecture's estimates, which are neither padded nor
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800
    (synthesis at f6d699c). The estimator's leave-one-out pilot replay costs
    one EBR and about 1.3 us of latency. The front end with the I/Q
    correction and the AGC take 3,460 LUT4 against the 1,800 of their line
-   (runs/agc-ooc.md).
+   (runs/agc-ooc.md). The register bus and the clock and reset control
+   take 3,702 LUT4 against 2,500 (synthesis at a3a088a), about 1,300 of
+   them for the eye-scan restart rule and bases (section 10.6).
 10. The 256-QAM build of the combiner takes 5,496 LUT4, 4 below its budget
     of 5,500, so the field update has almost no room left in that unit.
 
@@ -152,8 +155,10 @@ Weaknesses found by reasoning or by the runs:
     and place checks the sites against the pin specification (section
     11.8) and fails on any difference.
 17. The ADC input and output link budgets (section 12.3) rest on assumed
-    ADC, board and decoder figures, and the bridge delay of ADC 2 is not in
-    the input budget.
+    ADC, board and decoder figures. The default DELAYF taps rest on an
+    assumed clock path of 1.000 ns, 0.250 ns more behind the bridge of ADC
+    2, and a 25 ps tap, none of which has a public figure. An eye scan on
+    the board replaces them.
 18. The capture FIFO is 16 deep, so ADC phase wander must stay within plus
     or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
     clock that drains it leaves the wander margin one-sided.
@@ -173,32 +178,41 @@ Weaknesses found by reasoning or by the runs:
 22. The timing error filter rounds down, so a late window slip waits for a
     guard peak two samples late while an early slip needs one. At -100 ppm
     the first late slip came 13 to 16 symbols into track.
-23. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
+23. The host takes an eye-scan count that steps back as restarted from
+    zero. A capture that cleared a count of 32,768 or more would still be
+    read as a wrap. A capture that keeps its counts through its own reset,
+    as section 10.1 asks, never brings the rule into use.
+24. During a reset of a branch datapath, the whole datapath, the combiner
+    or the transmitter, every register that the domain feeds keeps its
+    last value, the lock state in BRANCH b and STATUS bits 3:0 included.
+    A branch in reset therefore reads as tracking until the first status
+    word after the reset.
+25. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
     I/Q imbalance on every branch, is missed on a clean channel at 12 dB
     back-off by 1.1 to 3.6 dB (runs/frontend-iq.md). The imbalance makes
     the I axis clip more, and terms that remove the imbalance exactly do no
     better. It is met at 30 dB SNR and at 18 dB back-off.
-24. The blind I/Q terms take their error from the data, which the four
+26. The blind I/Q terms take their error from the data, which the four
     branches share, so on a clean channel it does not average out in the
     combiner. Over symbols 8 to 30 they give 10 dB less MER than ideal
     terms, and over symbols 90 to 120 2 dB less. In the 14-symbol scenarios
     the worst hard-decision error ratio of a frame rose in noise_offsets and
     two_path. A DC step moves the terms during the 128 samples in which the
     differences carry it.
-25. The front end takes 2,930 LUT4 and one DP16KD without the AGC, against
+27. The front end takes 2,930 LUT4 and one DP16KD without the AGC, against
     1,800 LUTs and no RAM estimated for the whole front end, because the
     two I/Q correction products are built in LUTs (section 4.2.6).
-26. The estimator's record fields are input-referred to gain code 32, and
+28. The estimator's record fields are input-referred to gain code 32, and
     at the level of the top-level scenarios its pilot field saturates 3.4 dB
     above that level whatever the code, so the AGC's codes 20 to 28 keep the
     ADC at its target for inputs that the estimator cannot take (design
     review R31). The AGC scenarios keep every branch within 2 dB above that
     level.
-27. The gain loop's landing budget (section 4.2.4.5) rests on an assumed
+29. The gain loop's landing budget (section 4.2.4.5) rests on an assumed
     gain-stage settling time of 50 ns and an assumed ADC pipeline of 16
     samples. The top-level testbench models the same figures, so it shows
     the design against the budget and not against a board.
-28. The branch with the AGC and the I/Q correction misses 128 MHz out of
+30. The branch with the AGC and the I/Q correction misses 128 MHz out of
     context by 0.2 % on seed 1 (127.76 MHz) on the estimator's queue path,
     on which the branch of main without either misses on seed 1 (125.16
     MHz). Before the I/Q correction the branch with the AGC met seed 1

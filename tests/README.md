@@ -23,6 +23,8 @@ The commands are listed below.
 | `python3 tests/tb/top/run.py NAME ...` | the named scenarios |
 | `python3 tests/tb/top/run.py --coverage --build build/tbcov` | the CI scenarios with line coverage, merged and summed per RTL folder |
 | `python3 tests/tb/top/run.py --simulator icarus --build build/tb_icarus NAME` | one scenario, four-state on Icarus |
+| `make icarus` | clean_64qam four-state on Icarus, the release's check for unknown values after reset |
+| `make gate` | synthesis, the cell model tests and clean_64qam on the synthesised netlist (runs/gate-smoke.md) |
 | `python3 tests/tb/top/run.py --model-link` | the checks alone, on the link that the bit-exact model sends for the captured streams |
 | `python3 tests/tb/top/run.py --allow-known` | the CI scenarios, with the known misses reported apart |
 | `make tb` | the CI scenarios, as CI runs them |
@@ -105,7 +107,10 @@ Its parts are listed below.
 
 Each ADC driver reads its samples from adc<b>.hex and runs its own clock
 with the scenario's ppm offset, phase and sinusoidal wander applied to every
-edge. The DCO edges sit in the middle of each bit. Idle codes (zero) are sent
+edge. The DCO edges sit in the middle of each bit at the pins and are then
+delayed by the clock path that the default DELAYF taps match (1.000 ns, and
+1.250 ns for ADC 2, the input timing budget of the specification), because
+the primitive models have no clock-path delay. Idle codes (zero) are sent
 for a lead-in before the first stimulus sample and after the last, so every
 DCO runs from the start of the simulation unless an event stops it. The
 lead-in is 6 µs, plus the time of the setup writes when the configuration
@@ -130,6 +135,14 @@ The pin events are applied as follows. A dco_pause holds the DCO, FCO and
 lanes for the samples that start inside the pause, and those samples never
 leave the pins. A lane_error inverts the four lanes and the FCO of the
 samples that start inside it, which moves the frame pattern by three bits.
+A test_pattern event makes the ADC send the scenario's test_pattern code on
+both channels, in place of its samples, for the samples that start inside
+it.
+
+An eye scan (the scenario's eye_scans) is run by the host as the interface
+document's eye-scan procedure describes, from tap 0 to 127 in the given
+step with the given dwell. The host writes every tap's count and the centre
+it found into eye.txt and then writes the centre into the tap register.
 
 The host first polls ID until it reads CF05 hex, then writes CONTROL and the
 GAIN registers where they differ from their reset values, and reads CONTROL
@@ -143,8 +156,9 @@ forced reset CS_N falls in the same instant as the release, so the access
 arrives in the first host cycle after the reset. A scenario with snapshot
 expectations can make a SNAP_DATA burst the first access after a reset
 instead, ahead of the CONTROL read, and its snapshot reads poll SNAP_STATUS
-until it reads full, then write SNAP_ADDRESS and read each range of entries
-in one SNAP_DATA burst per branch. At the end the host reads
+until it reads full, read IRQ_STATUS and clear its bit 10, then write
+SNAP_ADDRESS and read each range of entries in one SNAP_DATA burst per
+branch. At the end the host reads
 the whole register map (00 to 0E, the four branch blocks, 10 to 15 and 20 to
 3F) into registers.txt, and checks ID, CONTROL and every GAIN.
 
@@ -158,6 +172,7 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | capture<b>.txt | `T D III QQQ` | every sample at the capture taps, T the timestamp in hex |
 | adc<b>_times.txt | `INDEX TIME_PS` | the end of the last bit of every stimulus sample that left the pins |
 | registers.txt | `TIME_PS AA DDDD` | every register read, with the end time of its transaction |
+| eye.txt | `SCAN A L TAP COUNT`, `CENTRE A L TAP` | the count of every tap of an eye scan of ADC A, lane L (4 is FCO), and the centre found (-1 for none) |
 | windows<b>.txt | `TIME_PS T K` | every window start of timing unit b (desc_push), T its timestamp in hex, K its track flag |
 | snapshot.txt | `TIME_PS AAAA DDDD TAG` | every SNAP_DATA word, AAAA the SNAP_ADDRESS it was read from, TAG the reset it is the first access after, or - |
 | loss.txt | `T B` | every loss_event pulse of branch B, T the timestamp in hex |
@@ -195,8 +210,10 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
 | report_fill | report the final COMBINER_FILL reads |
+| eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
+| frame_errors_max | the final read of FRAME_ERRORS of every ADC is at most this |
 | slips | each listed branch slipped its window at least min times net in the given direction (+1 late, -1 early) between tracked windows that lie inside the camera stream, and its final SLIPS b read holds every slip between tracked windows of the whole run and at most one more, decided after the last window |
-| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
+| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, IRQ_STATUS bit 10 set in the first read after the full status, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
 | iq_rejection | image rejection of every branch from its final IQ_GAIN and IQ_PHASE reads, on the given gain and phase imbalance, at least the given figure in dB |
 | iq_zero | the final IQ_GAIN and IQ_PHASE reads are zero for the listed branches and not both zero for the others |
 | agc_settled | every branch's last gain code change before the last symbol has been sent comes within this many symbol periods of the first stimulus sample |
@@ -223,8 +240,9 @@ word.
 Each check of the testbench was seen to fail once. The loop-back self-test
 failed with the lanes' bit order changed, with the sign of the ppm offset
 flipped, with the link decoder's bit order reversed, with the SPI command
-sent least significant bit first and with a forced reset held for half its
-length. run.py failed on a missing source list, on a build error (an include
+sent least significant bit first, with a forced reset held for half its
+length, with the fixture's ID at the old value CF04 hex (spi) and with the
+host model's snapshot pointer held still in a SNAP_DATA burst (snapshot). run.py failed on a missing source list, on a build error (an include
 file not found), on a simulation cut by its time-out, on an unknown scenario
 and on a checker failure, and refused `--no-build` after a line was added
 to rtl/top/top.sv and when the digest was missing. The MISO check failed
@@ -244,13 +262,15 @@ when the scenario asked for the wrong outcome, as listed below.
 | undisturbed | branch 2, the paused one, named undisturbed in dco_pause |
 | outage | an outage asked of dco_pause |
 | frames_after | 100 frames asked after 110 µs in dco_pause |
+| eye | a centre of 40 to 44, and lane 0, which was not scanned, asked of eye_fco_scan (on the design's run) |
+| frame_errors_max | reset_host on the design with the host's eye-count bases cleared to zero by the host reset, which read 3 per ADC |
 | continuous_from_us | continuity asked across the restart of camera_restart |
 | alarm_set, alarm_clear | bit 7 asked set, and bit 6 asked clear, in dco_pause |
 | ber_max | no hard-decision error asked of noise_offsets |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
-| snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
+| snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 | agc_settled | settling within one symbol asked of agc_startup (it took 1.3 to 1.4 at that run) |
 
@@ -312,6 +332,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
+| eye_fco_scan | yes | branch 2 out, its FCO taps scanned in steps of 4 (errors at taps 16 and 88, centre 52), capture reset, branch back in, branches 0, 1 and 3 undisturbed |
+| eye_lane_check | yes | branch 1 out, ADC 1 sending its test pattern (002 hex) with the lane check on, lane 0 taps scanned in steps of 4 (centre 42), capture reset, branch back in; a listed miss |
 | sco_plus_100ppm_long | no | camera clock 100 ppm fast for 1,300 symbols with the carrier offset drifting from +0.3 bin at 0.04 bin per ms downwards, at least 140 early slips on every branch |
 | snapshot_fill | yes | a snapshot armed to trigger on a loss of branch 2 and its last 16 entries of every branch, a snapshot filled at once in mid-traffic with its first and last 64 entries of every branch, then a host reset and a datapath reset, each followed by a SNAP_DATA burst as the first access; about 1.7 ms of simulated time, most of it SPI reads |
 | snapshot_branch | no | every ADC and the camera 0.5 % slow, so every branch has bubbles, and all 4,096 entries of branch 1 with the first and last 64 of the others |
@@ -331,7 +353,8 @@ The checks below are not made, for the reasons given.
 |---|---|
 | spi_miso high impedance while CS_N is high, on Verilator | Verilator has two states, so the testbench sees only the level of a pull-up there. On Icarus the check asks for z and rejects any driven level. |
 | Register access in the first cycle after a register-driven reset | The reset ends in its own domain some cycles after the clearing SPI write lands, and the next SPI command takes 2 µs, so the first access is the traffic that crosses the domain's ports, not a register read. |
-| Smoke test on the synthesised netlist in CI | It runs (`python3 tests/tb/gate/run.py smoke`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step (`make gate`). |
+| Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds. |
+| Four-state run in CI | `make icarus` takes about 6 minutes on one core, so it is a release step. |
 | Forced resets on Icarus | Icarus cannot force a bit of a variable that a port drives, so reset_host and capture_reset_short run on Verilator only. |
 | qam256_guard64 in CI | The combiner demaps 256-QAM only when built with its 256-QAM option (the field update), so the scenario stays out of CI until the top level is built that way for it. |
 
@@ -493,6 +516,7 @@ The checks are listed in the following table.
 | eye_rc_in_read | three new lane errors at 32 places in a read of LANE_ERRORS are returned by that read or the next, once |
 | rc_burst | a burst over FRAME_ERRORS and the four LANE_ERRORS of one ADC returns each count, and a second burst reads zeros |
 | cmb_reset_read | a read during a combiner reset returns the counts sent before it, the counts restart after it, and FRAMES and IRQ_STATUS keep their values |
+| branch_reset_read | RESTARTS 1 and SLIPS 1 read 3 and 5 while dp_branch_reset 1 is asserted and the branch's counts are zero, and 0 after it |
 | first_cycle_dp | a loss during rst_dp is not taken and one in the first cycle after it is, and the settings return |
 | first_cycle_cmb | a header during rst_cmb is not taken and one in the first cycle after it is, and the combiner counts restart |
 | first_cycle_tx | a sent frame during rst_tx is not counted and one in the first cycle after it is |
@@ -503,15 +527,26 @@ The checks are listed in the following table.
 The checks at the capture side take a capture reset as the drop of the
 capture's count to zero, because the host unit has no capture reset port.
 
-The test was run at commit 745522b by `python3 tests/tb/host/registers.py`,
+The test was first run at commit 745522b by `python3 tests/tb/host/registers.py`,
 which took 68 s and printed "29 passed, 0 failed, 2 known misses", and
 passed in `python3 tests/tb/run_units.py` at the same commit. Every check failed with its `--break`.
-The two misses are findings against the register bus. capture_reset_count
-read FFEF hex for 8 errors, because the host takes the drop of the
-capture's count at its reset for a wrap, so the next read returns 65,519.
+The two misses were findings against the register bus. capture_reset_count
+read FFEF hex for 8 errors, because the host took the drop of the
+capture's count at its reset for a wrap, so the next read returned 65,519.
 cmb_reset_read read 0000 for DROPS, EMPTY_FRAMES and OVERFLOWS while the
 combiner was in reset, where section 4 of the interface document says that
-a read during the reset returns the last value sent before it (9, 4 and 6).
+a read during the reset returns the last value sent before it (9, 4 and 6),
+because the status crossing passed its reset word across as a new word.
+Both were fixed in the host unit at commit 1bfcb9a (section 10 of the
+specification), and the test then printed "31 passed, 0 failed, 0 known
+misses" in 70 s. capture_reset_count and cmb_reset_read each failed again
+with its `--break`. The same reasoning showed that a reset of one branch's
+datapath zeroed RESTARTS b and SLIPS b while it lasted, because the host
+unit saw only the whole datapath reset. The unit now takes the reset of each
+branch (dp_branch_reset), and the check branch_reset_read was added. It
+failed with the word still loaded during the branch reset (RESTARTS 1 read
+0000 for 3) and with its `--break`, and the test then printed "32 passed,
+0 failed, 0 known misses".
 
 The outcomes below are not checked, for the reasons given.
 
@@ -560,4 +595,9 @@ minute and 0.3 s of simulation, and passed again in
 `python3 tests/tb/run_units.py` at commit 745522b. The miss is arm_in_dp_reset: an arm written
 1 µs into a 2 µs datapath reset left SNAP_STATUS and SNAP_CONTROL at 0000
 and started no fill, where section 4.4.6 says that it is applied after the
-reset. Every check failed with its `--break` on the same build.
+reset. Every check failed with its `--break` on the same build. The miss
+was cleared at commit 15a8c4e, where clk_dp leaves reset with the last
+sequence that clk_host saw returned instead of adopting the first command
+word, which the crossing had already loaded with the new arm. Run again
+at commit ba43081 by `python3 tests/tb/snapshot/run.py`, the testbench
+printed "13 passed, 0 failed, 0 known misses".
