@@ -206,10 +206,10 @@ R32  The plan loads a new gain code at the     major     The code for window k i
      guard at E = 4.
 R33  The plan steps the code by one a symbol,  major     A reading of 512 unrounded sample   Top-level scenarios agc_step_up (2
      from the correlator's power at the peak,            powers early in each window,        symbols), agc_step_down (1 symbol),
-     at the next boundary. A 20 dB level step            loaded for the next window, and a   agc_startup (gain settled within 2.4
-     then takes 20 symbols with the ADC                  step of the whole error in whole    symbols), agc_fade and agc_switch, every
-     clipped, and a decision from the peak at            codes, with a floor below which     frame and code bit-exact to the model.
-     b(k+1) + 7 reaches window k + 2 at the              the code rises by 6.
+     at the next boundary. A 20 dB level step            loaded for the next window, and a   agc_startup (gain settled within 1.3 to
+     then takes 20 symbols with the ADC                  step of the whole error in whole    2.4 symbols), agc_fade and agc_switch,
+     clipped, and a decision from the peak at            codes, with a floor below which     every frame and code bit-exact to the
+     b(k+1) + 7 reaches window k + 2 at the              the code rises by 6.                model.
      earliest. The rounded products (v + 8)
      >> 4 read a level 30 dB below the target
      about 20 dB too low.

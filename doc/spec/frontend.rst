@@ -346,7 +346,8 @@ locked reaches a sample outside b - E + 1 to b + G - E - 2 of every symbol.
 
 The AGC scenarios are listed in the following table, with their guard
 length G, their E and their results from ``tests/tb/top/run.py --ci``
-(with the I/Q correction in the front end) at commit 216d6cb. Every frame
+(with the I/Q correction in the front end and the eye package's ADC clock
+path) at commit 48fab1f. Every frame
 matched the model, every code on the pins matched the model's, and no step
 landed outside a guard. Symbol times are counted from the first stimulus
 sample, and the other branches kept their codes and stayed in every frame.
@@ -358,10 +359,10 @@ agc_step_up    128  4   22      branch 1 up 20 dB at    47, then 34 and 27 at
                                 symbol 9.5              symbols 10 and 11
 agc_step_down  64   4   22      branch 2 down 20 dB at  29, then 48 at symbol
                                 symbol 9.7              11
-agc_startup    128  4   14      automatic from the      58, 54, 27 and 29 by
-                                start, branches 25, 22  symbol 1.4, then 57 on
-                                dB below and 5 dB       branch 0 at symbol 2.4
-                                above the target
+agc_startup    128  4   14      automatic from the      59 on branch 0 at
+                                start, branches 25, 22  symbol 0.3, then 57, 54,
+                                dB below and 5 dB       27 and 29 from symbol
+                                above the target        1.3
 agc_fade       128  0   22      branch 3 down 30 dB     29, then 33, 55, 51, 37
                                 and back                and 29 at symbols 10 to
                                                         15
@@ -371,10 +372,11 @@ agc_switch     128  2   22      branch 0 to automatic   32, then 37 at symbol
 
 A level step thus settles within two symbols, one when the step falls
 before a block and two when it falls inside one, and the start-up settled
-within 2.4 symbols, the last step being one code. The symbol whose window
-the level step itself crosses is corrupted on that branch, which is the
-channel's doing and not the AGC's (a hard-decision error ratio of 5.9 % in
-the combined frame of agc_step_down). The readings of the steady branches
+within 1.3 symbols (within 2.4 at commit 216d6cb, whose ADC timing put a
+last step of one code into tracking). The symbol whose window the level
+step itself crosses is corrupted on that branch, which is the channel's
+doing and not the AGC's (a hard-decision error ratio of 6.0 % in the
+combined frame of agc_step_down). The readings of the steady branches
 in agc_step_down had a standard deviation of 0.21 to 0.24 dB and stayed
 within a span of 1.0 dB, inside the dead band.
 
