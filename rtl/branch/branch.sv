@@ -63,9 +63,6 @@ module branch #(
         end
     end
 
-    // Held at zero until the pilot SNR estimate is built
-    assign pilot_snr       = '0;
-
     // -----------------------------------------------------------------------
     // Front end
     // -----------------------------------------------------------------------
@@ -404,6 +401,7 @@ module branch #(
         .search          (est_search),
         .sym_done        (sym_done),
         .pilot_good      (pilot_good),
+        .pilot_snr       (pilot_snr),
         .shift_valid     (shift_valid),
         .shift           (shift)
     );
