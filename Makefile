@@ -58,9 +58,13 @@ unit-test:
 # ----------------------------------------------------------------------------
 # Top-level testbench scenarios
 # ----------------------------------------------------------------------------
+# Six scenarios run at once, because the CI set holds about a thousand
+# symbols and synthesis and the unit testbenches take only three cores
+TB_JOBS ?= 6
+
 tb:
 	$(PYTHON) tests/tb/top/loopback/check.py
-	$(PYTHON) tests/tb/top/run.py --build $(BUILD)/tb --ci --allow-known
+	$(PYTHON) tests/tb/top/run.py --build $(BUILD)/tb --ci --allow-known --jobs $(TB_JOBS)
 
 # Line coverage of the RTL by the CI scenarios (outside CI, slower build)
 coverage:
