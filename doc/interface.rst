@@ -43,10 +43,12 @@ irq_n             1      out  interrupt, active low
 ================  =====  ===  ================================================
 
 Every LVDS input has 100 ohm differential termination on the die. The ADC
-lane format is given in the specification, section 3.3. Each gain word
-changes only at the start of a guard interval while its branch is tracking,
-and at once otherwise, and gain_strobe is high for one clk_dp cycle with the
-new word.
+lane format is given in the specification, section 3.3. While its branch
+has a symbol boundary, a gain word changes 34 samples before the boundary,
+so that the step reaches the ADC inside the guard interval under the assumed
+board figures of the specification, section 4.2.4.5. In the acquire state
+it changes at once. gain_strobe is high for one clk_dp cycle with every new
+word.
 
 1.2 Pins
 ^^^^^^^^
@@ -470,6 +472,12 @@ a CONTROL write of guard or E   a tracking branch takes it at its next symbol
                                 takes it at once, because it has no boundary
                                 to wait for
 a guard-length change           every branch returns to acquisition
+a write of GAIN b or AGC b      the branch takes the target at the end of
+during traffic                  its next level reading. With a symbol
+                                boundary it takes the mode and GAIN b at the
+                                sample 34 before that boundary, and in the
+                                acquire state at once (section 4.2.4.4 of
+                                the specification)
 a RESET bit and a host reset    the host reset clears the RESET register, so
                                 the domain leaves reset with the host
 start records of two branches   the order is free, because the branch set is

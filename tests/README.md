@@ -81,9 +81,9 @@ reset_transmitter cannot pass in this mode.
 
 The model unit tests cover the carrier plan and pilot sequence, the Gray
 mapping, the transmitter, the channel, the front end, the FFT, the framer,
-the link checker, the estimator and the combiner. They use only the model's
-documented calls. tests/model/README.md lists their bounds and the bad input
-that made each test fail once.
+the link checker, the estimator, the combiner and the AGC. They use only
+the model's documented calls. tests/model/README.md lists their bounds
+and the bad input that made each test fail once.
 
 ## 3. Top-level testbench
 
@@ -116,6 +116,20 @@ DCO runs from the start of the simulation unless an event stops it. The
 lead-in is 6 µs, plus the time of the setup writes when the configuration
 differs from the reset values. Every scenario time (at_us) is measured from
 the first stimulus sample.
+
+A scenario with "analogue": true closes the gain loop through the pins. Its
+driver reads the samples before the ADC quantiser from adc<b>.ana and takes
+each gain word with its strobe. The gain then moves linearly in dB over the
+assumed settling time (50 ns), and a sample is scaled by the gain at its
+sampling instant, an assumed 16 sample periods before its word ends at the
+pins, before the DC offset is added and it is quantised to 12 bits. The
+driver also reads the first guard sample of every symbol at its ADC from
+adc<b>_symbols.txt, and reports a testbench error when a step issued while
+the branch was locked reaches a sample outside b - E + 1 to b + G - E - 2
+of every symbol, one sample of timing error allowed on each side of the
+guard. Samples before the first symbol and after the last are not checked.
+The other scenarios read 12-bit codes from adc<b>.hex, and the gain pins
+then change nothing.
 
 The pin events are applied as follows. A dco_pause holds the DCO, FCO and
 lanes for the samples that start inside the pause, and those samples never
@@ -164,6 +178,8 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | loss.txt | `T B` | every loss_event pulse of branch B, T the timestamp in hex |
 | epochs.txt | `TIME_PS` | every release of the datapath reset, which restarts the timestamps |
 | iq<b>.txt | `R F Z`, `C N F Z` | the freeze (F) and zero (Z) settings of front end b at each release from reset, and each change with the number N of samples it had taken since the release |
+| settings<b>.txt | `R N G E EN CC L A TT`, `S T H H G E EN CC L A TT` | the settings that branch b's timing unit and AGC see (guard 64, E, enable, GAIN code, capture loss, AGC mode and target) at each release from reset and each change, with the last sample handled |
+| gain<b>.txt | `R TIME_PS 0 CC`, `G TIME_PS T CC` | the code of branch b's gain word at each release from reset and each change, with the last sample handled (T) |
 | sim.log | | testbench errors, the final levels of gain_word, gain_strobe and irq_n, and the closing `TB DONE errors=N` line |
 
 The link decoder samples every bit half a bit time after the tx_clk edge
@@ -202,6 +218,7 @@ scenario leaves out is not checked.
 | iq_zero | the final IQ_GAIN and IQ_PHASE reads are zero for the listed branches and not both zero for the others |
 | empty_after | after a fade or camera stop at at_us, no frame between the one of the event's symbol and the last one before the next transmitted symbol combines a branch, at least one is empty, and the soft-value magnitudes of these edge frames are reported |
 | tone | no data carrier farther than span bins from the tone's frequency has a hard-decision error in a named frame, and the carriers with errors are reported |
+| agc_settled | every branch's last gain code change before the last symbol has been sent comes within this many symbol periods of the first stimulus sample |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). The counts of the final register dump are compared
@@ -259,6 +276,16 @@ when the scenario asked for the wrong outcome, as listed below.
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 | empty_after | the empty frames of a fade_all run read back with mask F, as the design sent them before the pilot quality test |
 | tone | interferer_tone on the design, which clips the FFT (a listed miss) |
+| agc_settled | settling within one symbol asked of agc_startup (it took 1.3 to 1.4 at that run) |
+
+The gain loop's checks failed as follows. The landing assertion failed on a
+copy of agc_step_down with the 64-sample guard and the assumed ADC pipeline
+raised from 16 to 56 samples ("TB ERROR adc2: gain step to 48 issued while
+locked reaches sample 12027 inside a window"). With the pipeline at 48
+samples, the step lands at b + 49 to b + 54 and the same copy passed. The
+frame checker's comparison of gain codes failed on the dump of agc_step_up
+with one code of branch 1 in gain1.txt raised from 22 to 23 hex ("branch 1
+segment 0: gain codes differ at change 2").
 
 The I/Q keys were seen to fail on the design's own link and registers
 instead: iq_rejection when 50 dB was asked of iq_imbalance, and iq_zero
@@ -318,6 +345,11 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | iq_control | yes | the same channel, with IQ_CONTROL writes in mid-traffic: branch 0 held at zero for 100 us, branch 1 frozen and branch 2 frozen and held at zero to the end |
 | pilot_low_snr | yes | every branch at 12 dB carrier SNR, the lowest at which 64-QAM is meant to work, 24 symbols, no healthy branch excluded from a frame |
 | interferer_tone | yes | a tone at -10 dBFS on data carrier +203 of branch 1, errors only near the tone (a listed miss) |
+| agc_step_up | yes | automatic gain on every branch, branch 1 18 dB below the nominal level steps up by 20 dB while tracking |
+| agc_step_down | yes | automatic gain on every branch, branch 2 steps down by 20 dB while tracking |
+| agc_startup | yes | automatic gain from the start, branches 0 and 1 25 and 22 dB below the target at the reset code, branch 2 above it, settling within 4 symbols |
+| agc_fade | yes | automatic gain on every branch, branch 3 fades by 30 dB over 12 µs and returns 24 µs later |
+| agc_switch | yes | branch 0 8 dB below the nominal level switched from manual to automatic gain and back in mid-traffic |
 
 ## 5. Checks not yet possible
 
