@@ -93,30 +93,35 @@ module top (
     logic [3:0]       unit_desc_push;
     logic [3:0][23:0] unit_desc_time;
     logic [3:0]       unit_desc_track;
+    logic [3:0]       unit_locked;
 
     assign unit_s_valid[0]    = netlist.\gen_branch[0].datapath .unit.s_valid ;
     assign unit_s_time[0]     = netlist.\gen_branch[0].datapath .unit.s_time ;
     assign unit_desc_push[0]  = netlist.\gen_branch[0].datapath .unit.desc_push ;
     assign unit_desc_time[0]  = netlist.\gen_branch[0].datapath .unit.desc_time ;
     assign unit_desc_track[0] = netlist.\gen_branch[0].datapath .unit.desc_track ;
+    assign unit_locked[0]     = netlist.\gen_branch[0].datapath .unit.locked ;
 
     assign unit_s_valid[1]    = netlist.\gen_branch[1].datapath .unit.s_valid ;
     assign unit_s_time[1]     = netlist.\gen_branch[1].datapath .unit.s_time ;
     assign unit_desc_push[1]  = netlist.\gen_branch[1].datapath .unit.desc_push ;
     assign unit_desc_time[1]  = netlist.\gen_branch[1].datapath .unit.desc_time ;
     assign unit_desc_track[1] = netlist.\gen_branch[1].datapath .unit.desc_track ;
+    assign unit_locked[1]     = netlist.\gen_branch[1].datapath .unit.locked ;
 
     assign unit_s_valid[2]    = netlist.\gen_branch[2].datapath .unit.s_valid ;
     assign unit_s_time[2]     = netlist.\gen_branch[2].datapath .unit.s_time ;
     assign unit_desc_push[2]  = netlist.\gen_branch[2].datapath .unit.desc_push ;
     assign unit_desc_time[2]  = netlist.\gen_branch[2].datapath .unit.desc_time ;
     assign unit_desc_track[2] = netlist.\gen_branch[2].datapath .unit.desc_track ;
+    assign unit_locked[2]     = netlist.\gen_branch[2].datapath .unit.locked ;
 
     assign unit_s_valid[3]    = netlist.\gen_branch[3].datapath .unit.s_valid ;
     assign unit_s_time[3]     = netlist.\gen_branch[3].datapath .unit.s_time ;
     assign unit_desc_push[3]  = netlist.\gen_branch[3].datapath .unit.desc_push ;
     assign unit_desc_time[3]  = netlist.\gen_branch[3].datapath .unit.desc_time ;
     assign unit_desc_track[3] = netlist.\gen_branch[3].datapath .unit.desc_track ;
+    assign unit_locked[3]     = netlist.\gen_branch[3].datapath .unit.locked ;
 
     for (genvar b = 0; b < 4; b++) begin : gen_branch
         if (1) begin : datapath
@@ -126,6 +131,7 @@ module top (
                 wire        desc_push  = unit_desc_push[b];
                 wire [23:0] desc_time  = unit_desc_time[b];
                 wire        desc_track = unit_desc_track[b];
+                wire        locked     = unit_locked[b];
             end
         end
     end
