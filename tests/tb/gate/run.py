@@ -18,6 +18,7 @@ TAPS = ["clk_dp", "time_now", "smp_valid", "smp_disc", "smp_i", "smp_q", "rst_rx
         "rst_datapath", "loss_event", "capture_loss", "cfg_guard64", "cfg_early", "cfg_enable", "cfg_gain",
         "cfg_iq_freeze", "cfg_iq_zero"]
 UNIT_TAPS = ["s_valid", "s_time", "desc_push", "desc_time", "desc_track", "locked"]
+BRANCH_TAPS = ["gain_word", "cfg_agc_auto", "cfg_agc_target"]
 
 # Cell models, their testbenches, and planted faults that each testbench
 # must catch
@@ -133,6 +134,9 @@ def missing_taps(netlist):
             continue
         missing += [f"{tap} of timing unit {b}" for tap in UNIT_TAPS
                     if not re.search(rf"^\s*wire (\[\d+:0\] )?{tap};", unit, re.M)]
+        branch = module_body(text, f"\\branch$top.gen_branch[{b}].datapath (")
+        missing += [f"{tap} of branch {b}" for tap in BRANCH_TAPS
+                    if branch is None or not re.search(rf"^\s*(input|output) (\[\d+:0\] )?{tap};", branch, re.M)]
     return missing
 
 
@@ -141,9 +145,11 @@ def wrapper_gaps():
     bench = (ROOT / "tests" / "tb" / "top" / "tb_top.sv").read_text()
     wrapper = (GATE / "top_wrapper.sv").read_text()
     names = set(re.findall(r"\bdut\.(\w+)", bench)) - {"gen_branch"}
+    names |= set(re.findall(r"\bdut\.gen_branch\[b\]\.datapath\.(\w+)", bench)) - {"unit"}
     names |= set(re.findall(r"\bdut\.gen_branch\[b\]\.datapath\.unit\.(\w+)", bench))
-    return sorted(n for n in names
-                  if not re.search(rf"^\s*(wire|logic)\b[^;=]*\b{n}\s*[;=]", wrapper, re.M))
+    other = set(re.findall(r"\bdut\.gen_branch\[b\]\.(?!datapath\.)(\w+)", bench))
+    gaps = [n for n in names if not re.search(rf"^\s*(wire|logic)\b[^;=]*\b{n}\s*[;=]", wrapper, re.M)]
+    return sorted(gaps + [f"gen_branch[b].{n}" for n in other])
 
 
 def smoke(args):

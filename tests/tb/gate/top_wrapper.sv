@@ -85,15 +85,18 @@ module top (
 
     assign cfg_gain = netlist.cfg_gain;
 
-    // The timing units sit below escaped instance names, which a generate
-    // index cannot form, so each is named once here and the testbench finds
-    // it under the same path as in the RTL
+    // The branches and their timing units sit below escaped instance names,
+    // which a generate index cannot form, so each is named once here and the
+    // testbench finds it under the same path as in the RTL
     logic [3:0]       unit_s_valid;
     logic [3:0][23:0] unit_s_time;
     logic [3:0]       unit_desc_push;
     logic [3:0][23:0] unit_desc_time;
     logic [3:0]       unit_desc_track;
     logic [3:0]       unit_locked;
+    logic [3:0][5:0]  branch_gain_word;
+    logic [3:0]       branch_agc_auto;
+    logic [3:0][7:0]  branch_agc_target;
 
     assign unit_s_valid[0]    = netlist.\gen_branch[0].datapath .unit.s_valid ;
     assign unit_s_time[0]     = netlist.\gen_branch[0].datapath .unit.s_time ;
@@ -101,6 +104,9 @@ module top (
     assign unit_desc_time[0]  = netlist.\gen_branch[0].datapath .unit.desc_time ;
     assign unit_desc_track[0] = netlist.\gen_branch[0].datapath .unit.desc_track ;
     assign unit_locked[0]     = netlist.\gen_branch[0].datapath .unit.locked ;
+    assign branch_gain_word[0]  = netlist.\gen_branch[0].datapath .gain_word ;
+    assign branch_agc_auto[0]   = netlist.\gen_branch[0].datapath .cfg_agc_auto ;
+    assign branch_agc_target[0] = netlist.\gen_branch[0].datapath .cfg_agc_target ;
 
     assign unit_s_valid[1]    = netlist.\gen_branch[1].datapath .unit.s_valid ;
     assign unit_s_time[1]     = netlist.\gen_branch[1].datapath .unit.s_time ;
@@ -108,6 +114,9 @@ module top (
     assign unit_desc_time[1]  = netlist.\gen_branch[1].datapath .unit.desc_time ;
     assign unit_desc_track[1] = netlist.\gen_branch[1].datapath .unit.desc_track ;
     assign unit_locked[1]     = netlist.\gen_branch[1].datapath .unit.locked ;
+    assign branch_gain_word[1]  = netlist.\gen_branch[1].datapath .gain_word ;
+    assign branch_agc_auto[1]   = netlist.\gen_branch[1].datapath .cfg_agc_auto ;
+    assign branch_agc_target[1] = netlist.\gen_branch[1].datapath .cfg_agc_target ;
 
     assign unit_s_valid[2]    = netlist.\gen_branch[2].datapath .unit.s_valid ;
     assign unit_s_time[2]     = netlist.\gen_branch[2].datapath .unit.s_time ;
@@ -115,6 +124,9 @@ module top (
     assign unit_desc_time[2]  = netlist.\gen_branch[2].datapath .unit.desc_time ;
     assign unit_desc_track[2] = netlist.\gen_branch[2].datapath .unit.desc_track ;
     assign unit_locked[2]     = netlist.\gen_branch[2].datapath .unit.locked ;
+    assign branch_gain_word[2]  = netlist.\gen_branch[2].datapath .gain_word ;
+    assign branch_agc_auto[2]   = netlist.\gen_branch[2].datapath .cfg_agc_auto ;
+    assign branch_agc_target[2] = netlist.\gen_branch[2].datapath .cfg_agc_target ;
 
     assign unit_s_valid[3]    = netlist.\gen_branch[3].datapath .unit.s_valid ;
     assign unit_s_time[3]     = netlist.\gen_branch[3].datapath .unit.s_time ;
@@ -122,9 +134,16 @@ module top (
     assign unit_desc_time[3]  = netlist.\gen_branch[3].datapath .unit.desc_time ;
     assign unit_desc_track[3] = netlist.\gen_branch[3].datapath .unit.desc_track ;
     assign unit_locked[3]     = netlist.\gen_branch[3].datapath .unit.locked ;
+    assign branch_gain_word[3]  = netlist.\gen_branch[3].datapath .gain_word ;
+    assign branch_agc_auto[3]   = netlist.\gen_branch[3].datapath .cfg_agc_auto ;
+    assign branch_agc_target[3] = netlist.\gen_branch[3].datapath .cfg_agc_target ;
 
     for (genvar b = 0; b < 4; b++) begin : gen_branch
         if (1) begin : datapath
+            wire [5:0] gain_word      = branch_gain_word[b];
+            wire       cfg_agc_auto   = branch_agc_auto[b];
+            wire [7:0] cfg_agc_target = branch_agc_target[b];
+
             if (1) begin : unit
                 wire        s_valid    = unit_s_valid[b];
                 wire [23:0] s_time     = unit_s_time[b];

@@ -35,6 +35,12 @@ module adc_driver #(
     int    errors;
     longint emitted;
 
+    // Gain stage and ADC figures of the gain loop, declared ahead of their
+    // use because Icarus looks names up in order
+    bit    analogue;
+    real   dc_i, dc_q, settling_ps, pipeline;
+    int    early;
+
     task automatic read_config(input string path);
         int    fd, fields;
         string key;
@@ -102,9 +108,6 @@ module adc_driver #(
     localparam int HISTORY = 16;
     localparam int SYMBOLS = 4096;
 
-    bit     analogue;
-    real    dc_i, dc_q, settling_ps, pipeline;
-    int     early;
     real    change_time   [HISTORY];
     int     change_code   [HISTORY];
     int     change_before [HISTORY];

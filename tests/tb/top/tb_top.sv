@@ -297,6 +297,7 @@ module tb_top;
         logic       seen, was_reset;
         logic [23:0] last;
         logic [5:0] held;
+        string      last_text;
 
         initial begin
             seen      = 1'b0;
@@ -306,9 +307,11 @@ module tb_top;
         always @(posedge dut.clk_dp) begin
             if (was_reset && !in_reset)
                 $fwrite(gain_fd[b], "R %0d 0 %02h\n", longint'($realtime), code);
-            else if (!in_reset && code != held)
-                $fwrite(gain_fd[b], "G %0d %s %02h\n", longint'($realtime),
-                        seen ? $sformatf("%06h", last) : "------", code);
+            else if (!in_reset && code != held) begin
+                if (seen) last_text = $sformatf("%06h", last);
+                else last_text = "------";
+                $fwrite(gain_fd[b], "G %0d %s %02h\n", longint'($realtime), last_text, code);
+            end
             if (in_reset)
                 seen = 1'b0;
             else if (handled) begin
