@@ -412,28 +412,36 @@ removed about ten samples, fewer than the 16-cycle write-pointer stall that
 then counted as a capture loss. The capture unit now takes a stall of six
 clk_dp cycles as a loss, and the scenario passes.
 
-The same scenarios were run with line coverage at the earlier commit
-f2b8208, by `python3 tests/tb/top/run.py --coverage --allow-known --build
-build/tbcov`, which ended with 21 passed and 5 known misses (dco_pause among
-them). The merged line
-coverage, counted in Verilator's line coverage points, is given below. The
-release target is 90 % of the RTL's lines.
+The CI scenarios were last run with line coverage at commit a5c5a33 (every
+package but the AGC merged) by `make coverage`, which took 17 minutes with
+two scenarios side by side. The merged line coverage, counted in
+Verilator's line coverage points, is given below. The release target is
+90 % of the RTL's lines.
 
 | Folder | Covered | Points | Coverage |
 |---|---|---|---|
-| rtl/branch | 54 | 62 | 87.1 % |
-| rtl/capture | 107 | 108 | 99.1 % |
-| rtl/combiner | 717 | 761 | 94.2 % |
-| rtl/common | 84 | 84 | 100.0 % |
-| rtl/estimator | 502 | 558 | 90.0 % |
-| rtl/fft | 1466 | 1468 | 99.9 % |
-| rtl/framer | 270 | 317 | 85.2 % |
-| rtl/frontend | 100 | 104 | 96.2 % |
-| rtl/host | 188 | 189 | 99.5 % |
-| rtl/timing | 476 | 496 | 96.0 % |
+| rtl/branch | 74 | 82 | 90.2 % |
+| rtl/capture | 153 | 154 | 99.4 % |
+| rtl/combiner | 734 | 779 | 94.2 % |
+| rtl/common | 93 | 93 | 100.0 % |
+| rtl/estimator | 602 | 659 | 91.4 % |
+| rtl/fft | 1467 | 1468 | 99.9 % |
+| rtl/framer | 274 | 321 | 85.4 % |
+| rtl/frontend | 236 | 251 | 94.0 % |
+| rtl/host | 338 | 346 | 97.7 % |
+| rtl/snapshot | 132 | 134 | 98.5 % |
+| rtl/timing | 482 | 502 | 96.0 % |
 | rtl/top | 65 | 69 | 94.2 % |
-| design (rtl less rtl/sim) | 4029 | 4216 | 95.6 % |
-| rtl/sim (primitive models) | 158 | 184 | 85.9 % |
+| design (rtl less rtl/sim) | 4650 | 4858 | 95.7 % |
+| rtl/sim (primitive models) | 177 | 198 | 89.4 % |
+
+That run ended with "33 passed, 3 failed" and one known miss
+(interferer_tone). eye_lane_check passed while it was still listed as a
+miss, and was then taken off the list. snapshot_fill and two_path
+simulated to the end, but their checker stopped at the first line of
+settings0.txt, because the AGC merge changed the checker's settings format
+in the tree while the run was under way. Their coverage data is counted. The
+AGC unit (rtl/frontend/agc.sv) is not in these figures.
 
 clean_64qam was also run four-state on Icarus, at commit 1be7846, by `python3
 tests/tb/top/run.py --simulator icarus --build build/tb_icarus --timeout 1800
