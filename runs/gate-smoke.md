@@ -75,16 +75,18 @@ from the netlist's nets, and the forced resets are pointed at
 macros. run.py checks that every tap is declared in top_netlist before it
 builds.
 
-The settings, I/Q settings, loss and window dumps that the frame checker and
-the slips key need were added to tb_top.sv later. They read rst_dp,
-rst_datapath, loss_event, capture_loss, the cfg_* nets of top, and s_valid,
-s_time, desc_push, desc_time and desc_track of each timing unit
+The settings, I/Q settings, gain, loss and window dumps that the frame
+checker and the slips key need, and the gain loop of the ADC driver, were
+added to tb_top.sv later. They read rst_dp, rst_datapath, loss_event,
+capture_loss and the cfg_* nets of top, gain_word, cfg_agc_auto and
+cfg_agc_target of each branch (`dut.gen_branch[b].datapath`), and s_valid,
+s_time, desc_push, desc_time, desc_track and locked of each timing unit
 (`dut.gen_branch[b].datapath.unit`). The netlist keeps the hierarchy
-(`synth_ecp5 -noflatten`), and every one of these nets kept its name in top
-or in the timing module. The timing units sit below escaped instance names
-(`\gen_branch[0].datapath `), which a generate index cannot form, so the
-wrapper names each of the four once and offers them again in a generate
-block with the RTL's path. The dumps of a netlist run therefore come from
+(`synth_ecp5 -noflatten`), and every one of these nets kept its name in top,
+as a port of the branch module or in the timing module. The branches sit
+below escaped instance names (`\gen_branch[0].datapath `), which a
+generate index cannot form, so the wrapper names each of the four once and
+offers them again in a generate block with the RTL's path. The dumps of a netlist run therefore come from
 the synthesised nets themselves. Before it builds, the smoke test compares
 every name that tb_top.sv reads below dut with the wrapper's declarations,
 and checks that top_netlist and each timing module declare the nets the
