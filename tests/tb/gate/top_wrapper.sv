@@ -88,6 +88,9 @@ module top (
     // The branches and their timing units sit below escaped instance names,
     // which a generate index cannot form, so each is named once here and the
     // testbench finds it under the same path as in the RTL
+    //
+    // Synthesis folds the timing unit's locked into its users, so it is
+    // formed again from state and waiting as timing.sv defines it.
     logic [3:0]       unit_s_valid;
     logic [3:0][23:0] unit_s_time;
     logic [3:0]       unit_desc_push;
@@ -103,7 +106,8 @@ module top (
     assign unit_desc_push[0]  = netlist.\gen_branch[0].datapath .unit.desc_push ;
     assign unit_desc_time[0]  = netlist.\gen_branch[0].datapath .unit.desc_time ;
     assign unit_desc_track[0] = netlist.\gen_branch[0].datapath .unit.desc_track ;
-    assign unit_locked[0]     = netlist.\gen_branch[0].datapath .unit.locked ;
+    assign unit_locked[0]     = netlist.\gen_branch[0].datapath .unit.state  != 2'd0 ||
+                                netlist.\gen_branch[0].datapath .unit.waiting ;
     assign branch_gain_word[0]  = netlist.\gen_branch[0].datapath .gain_word ;
     assign branch_agc_auto[0]   = netlist.\gen_branch[0].datapath .cfg_agc_auto ;
     assign branch_agc_target[0] = netlist.\gen_branch[0].datapath .cfg_agc_target ;
@@ -113,7 +117,8 @@ module top (
     assign unit_desc_push[1]  = netlist.\gen_branch[1].datapath .unit.desc_push ;
     assign unit_desc_time[1]  = netlist.\gen_branch[1].datapath .unit.desc_time ;
     assign unit_desc_track[1] = netlist.\gen_branch[1].datapath .unit.desc_track ;
-    assign unit_locked[1]     = netlist.\gen_branch[1].datapath .unit.locked ;
+    assign unit_locked[1]     = netlist.\gen_branch[1].datapath .unit.state  != 2'd0 ||
+                                netlist.\gen_branch[1].datapath .unit.waiting ;
     assign branch_gain_word[1]  = netlist.\gen_branch[1].datapath .gain_word ;
     assign branch_agc_auto[1]   = netlist.\gen_branch[1].datapath .cfg_agc_auto ;
     assign branch_agc_target[1] = netlist.\gen_branch[1].datapath .cfg_agc_target ;
@@ -123,7 +128,8 @@ module top (
     assign unit_desc_push[2]  = netlist.\gen_branch[2].datapath .unit.desc_push ;
     assign unit_desc_time[2]  = netlist.\gen_branch[2].datapath .unit.desc_time ;
     assign unit_desc_track[2] = netlist.\gen_branch[2].datapath .unit.desc_track ;
-    assign unit_locked[2]     = netlist.\gen_branch[2].datapath .unit.locked ;
+    assign unit_locked[2]     = netlist.\gen_branch[2].datapath .unit.state  != 2'd0 ||
+                                netlist.\gen_branch[2].datapath .unit.waiting ;
     assign branch_gain_word[2]  = netlist.\gen_branch[2].datapath .gain_word ;
     assign branch_agc_auto[2]   = netlist.\gen_branch[2].datapath .cfg_agc_auto ;
     assign branch_agc_target[2] = netlist.\gen_branch[2].datapath .cfg_agc_target ;
@@ -133,7 +139,8 @@ module top (
     assign unit_desc_push[3]  = netlist.\gen_branch[3].datapath .unit.desc_push ;
     assign unit_desc_time[3]  = netlist.\gen_branch[3].datapath .unit.desc_time ;
     assign unit_desc_track[3] = netlist.\gen_branch[3].datapath .unit.desc_track ;
-    assign unit_locked[3]     = netlist.\gen_branch[3].datapath .unit.locked ;
+    assign unit_locked[3]     = netlist.\gen_branch[3].datapath .unit.state  != 2'd0 ||
+                                netlist.\gen_branch[3].datapath .unit.waiting ;
     assign branch_gain_word[3]  = netlist.\gen_branch[3].datapath .gain_word ;
     assign branch_agc_auto[3]   = netlist.\gen_branch[3].datapath .cfg_agc_auto ;
     assign branch_agc_target[3] = netlist.\gen_branch[3].datapath .cfg_agc_target ;
