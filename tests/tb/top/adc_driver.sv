@@ -78,7 +78,7 @@ module adc_driver #(
                 settling_ps = value[3];
                 pipeline    = value[4];
             end
-            else if (key == "early") early = int'(value[0]);
+            else if (key == "early") early = longint'(value[0]);
             else if (key == "clock_path" && int'(value[0]) == BRANCH)
                 clock_path_ps = value[1];
             else if (key == "pattern" && int'(value[0]) == BRANCH && patterns < MAX_WINDOWS) begin
@@ -104,14 +104,14 @@ module adc_driver #(
 
     bit     analogue;
     real    dc_i, dc_q, settling_ps, pipeline;
-    int     early;
+    longint early;
     real    change_time   [HISTORY];
     int     change_code   [HISTORY];
     int     change_before [HISTORY];
     bit     change_locked [HISTORY];
     int     changes;
     longint symbol_start  [SYMBOLS];
-    int     symbol_guard  [SYMBOLS];
+    longint symbol_guard  [SYMBOLS];
     int     symbols;
 
     always @(posedge gain_strobe) begin
@@ -126,7 +126,7 @@ module adc_driver #(
     task automatic read_symbols(input string path);
         int fd, fields;
         longint start;
-        int guard;
+        longint guard;
         fd = $fopen(path, "r");
         if (fd == 0) begin
             $display("TB ERROR adc%0d: cannot open %s", BRANCH, path);

@@ -292,9 +292,12 @@ module tb_loopback;
     for (genvar b = 0; b < 4; b++) begin : g_adc
         logic [3:0] lanes;
         adc_driver #(.BRANCH(b)) u_adc (
-            .dco  (adc_dco[b]),
-            .fco  (adc_fco[b]),
-            .lane (lanes)
+            .dco         (adc_dco[b]),
+            .fco         (adc_fco[b]),
+            .lane        (lanes),
+            .gain_word   (6'h20),
+            .gain_strobe (1'b0),
+            .locked      (1'b0)
         );
         assign adc_data[4 * b +: 4] = lanes;
 
