@@ -37,9 +37,9 @@ module adc_driver #(
 
     // Gain stage and ADC figures of the gain loop, declared ahead of their
     // use because Icarus looks names up in order
-    bit    analogue;
-    real   dc_i, dc_q, settling_ps, pipeline;
-    int    early;
+    bit     analogue;
+    real    dc_i, dc_q, settling_ps, pipeline;
+    longint early;
 
     task automatic read_config(input string path);
         int    fd, fields;
@@ -84,7 +84,7 @@ module adc_driver #(
                 settling_ps = value[3];
                 pipeline    = value[4];
             end
-            else if (key == "early") early = int'(value[0]);
+            else if (key == "early") early = longint'(value[0]);
             else if (key == "clock_path" && int'(value[0]) == BRANCH)
                 clock_path_ps = value[1];
             else if (key == "pattern" && int'(value[0]) == BRANCH && patterns < MAX_WINDOWS) begin
@@ -114,7 +114,7 @@ module adc_driver #(
     bit     change_locked [HISTORY];
     int     changes;
     longint symbol_start  [SYMBOLS];
-    int     symbol_guard  [SYMBOLS];
+    longint symbol_guard  [SYMBOLS];
     int     symbols;
 
     always @(posedge gain_strobe) begin
@@ -129,7 +129,7 @@ module adc_driver #(
     task automatic read_symbols(input string path);
         int fd, fields;
         longint start;
-        int guard;
+        longint guard;
         fd = $fopen(path, "r");
         if (fd == 0) begin
             $display("TB ERROR adc%0d: cannot open %s", BRANCH, path);
