@@ -69,12 +69,10 @@ module top (
     wire              rst_host  = netlist.rst_host;
 
     // ------------------------------------------------------------------------
-    // Settings, loss and window taps
+    // Settings and window taps
     // ------------------------------------------------------------------------
 
-    wire              rst_dp       = netlist.rst_dp;
     wire  [3:0]       rst_datapath = netlist.rst_datapath;
-    wire  [3:0]       loss_event   = netlist.loss_event;
     wire  [3:0]       capture_loss = netlist.capture_loss;
     wire              cfg_guard64  = netlist.cfg_guard64;
     wire  [2:0]       cfg_early    = netlist.cfg_early;
