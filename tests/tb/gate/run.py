@@ -149,13 +149,16 @@ def wrapper_gaps():
     names |= set(re.findall(r"\bdut\.gen_branch\[b\]\.datapath\.unit\.(\w+)", bench))
     other = set(re.findall(r"\bdut\.gen_branch\[b\]\.(?!datapath\.)(\w+)", bench))
     gaps = [n for n in names if not re.search(rf"^\s*(wire|logic)\b[^;=]*\b{n}\s*[;=]", wrapper, re.M)]
-    return sorted(gaps + [f"gen_branch[b].{n}" for n in other])
+    declared = re.findall(r"^    (?:wire|logic)\b[^;=]*?\b(\w+)\s*[;=]", wrapper, re.M)
+    twice = sorted({f"{n} declared twice" for n in declared if declared.count(n) > 1})
+    return sorted(f"{n} missing" for n in gaps + [f"gen_branch[b].{n}" for n in other]) + twice
 
 
 def smoke(args):
     gaps = wrapper_gaps()
     if gaps:
-        print(f"FAIL wrapper: tb_top.sv reads {', '.join(gaps)}, which top_wrapper.sv lacks")
+        print(f"FAIL wrapper: {', '.join(gaps)}, where every name that tb_top.sv reads below dut must be "
+              f"declared once in top_wrapper.sv")
         return 1
 
     build = pathlib.Path(args.build).resolve()
