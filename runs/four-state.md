@@ -53,7 +53,31 @@ The three runs are compared below.
 Both fixes belong to the snapshot unit and come with it from its own branch,
 so this branch does not carry them.
 
-## 2. Not checked
+## 2. Run on the merged design
+
+Once every package had landed, the four-state build failed again, this time
+in the testbench.
+
+```
+tests/tb/top/adc_driver.sv:75: error: Could not find variable ``analogue'' in ``tb_top.g_adc[0].u_adc.read_config''
+tests/tb/top/tb_top.sv:311: error: Data types string and bool of ternary do not match.
+```
+
+Icarus looks names up in order, and the gain loop's figures were declared
+after the task that sets them. It also rejects a ternary between a string
+and a string literal. The declarations were moved ahead of the task and the
+gain dump's sample field is written through a string variable, as the
+settings dump already was. `make icarus` then passed at commit 46afbe0, whose
+RTL is that of the merged design.
+
+```
+PASS clean_64qam            frames 12, worst hard-decision error ratio 0.00e+00, latency 15.84 us, 551 s
+1 passed, 0 failed
+```
+
+The run took 9.3 minutes on one core.
+
+## 3. Not checked
 
 Only clean_64qam is run. Icarus cannot force a bit of a variable that a port
 drives, so the scenarios with forced resets (reset_host,
