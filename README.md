@@ -54,7 +54,7 @@ made it and the commit it came from.
 | Unit testbenches, bit-exact against the model where the unit has one | pass | 8 of 8 | `make ci` on a clean clone | 287b17b | met |
 | Planted faults caught | every live row | 6 caught (F01 to F03, F05 to F07), 1 equivalent | `make faults`, tests/faults/README.md | b8ec240 | met |
 | Whole CI on a clean clone, empty HOME | about 20 minutes | 6 min 44 s | `bash .ci/run` | 287b17b | met |
-| Line coverage of the RTL by the top-level scenarios | 90 % | 95.4 % | `tests/tb/top/run.py --coverage`, tests/README.md | 873e1d5 | met |
+| Line coverage of the RTL by the top-level scenarios | 90 % | 95.7 % (AGC unit not yet merged) | `make coverage`, tests/README.md | a5c5a33 | met |
 | Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check`, in `make ci` | 287b17b | met |
 | Clocks met after place and route, committed seed and three others | every clock, hold too, on seed 1 and one other | all met on seeds 1 to 4: clk_dp 112.82, 109.43, 103.56, 109.21 MHz (target 96), clk_rx 178.1 or more (144), clk_cmb 109.1 or more (84), clk_tx 151.4 or more (144), clk_host 124.9 or more (48); 0 hold violations in each post-route report | `make seeds`, runs/pnr-11.md | a7a2d18 | met |
 | Device use | fits | 65,063 of 83,640 LUTs (77.8 %), 48,371 FF, 67 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks | `make seeds` (seed 1), runs/pnr-11.md | a7a2d18 | met |
