@@ -75,7 +75,9 @@ PASS clean_64qam            frames 12, worst hard-decision error ratio 0.00e+00,
 1 passed, 0 failed
 ```
 
-The run took 9.3 minutes on one core.
+The run took 9.3 minutes on one core. After the last merge of the
+testbench's own changes it was repeated at commit 5f2e6b4, the same RTL, and
+passed again (12 frames, 587 s of simulation).
 
 ## 3. Not checked
 
