@@ -90,13 +90,13 @@ Parts not built yet:
    scenario (guard64).
 5. Release runs on the final netlist. The committed seed and three others
    met every clock on the netlist of a7a2d18 (run 11, `make seeds`,
-   runs/pnr-11.md), which lacks the units still being written. The
-   gate-level smoke test passed once on the netlist of commit c23acf3
-   (clean_64qam, 12 of 12 frames bit-exact, 16 minutes, `make gate`,
-   runs/gate-smoke.md). The short four-state run on Icarus passed on
-   clean_64qam at 6218386 (no unknown value in any dump or at the pins,
-   `tests/tb/top/run.py --simulator icarus`). Neither was repeated on the
-   final RTL.
+   runs/pnr-11.md), which lacks the units still being written. On the RTL
+   of the merged design the four-state run on Icarus passed (`make icarus`,
+   5f2e6b4, runs/four-state.md). The gate-level smoke test (`make gate`)
+   failed there: every link, register, capture, settings and window dump is
+   identical to the RTL run, but the gain dump records two gain changes
+   before the netlist's first reset, which the checker refuses
+   (runs/gate-smoke.md, section 3.3). It passed on the netlist of a3a088a.
 
 Missed targets and listed misses:
 

@@ -238,6 +238,34 @@ The link, register, capture, settings, I/Q settings, window, loss, epoch and
 snapshot dumps are identical, byte for byte, to those of the RTL run of the
 same commit (`python3 tests/tb/top/run.py clean_64qam`).
 
+### 3.3 Netlist of the merged design
+
+Once every package had landed, the design was synthesised with the RTL of
+commit 935b316 (`make synth`, 74,641 LUT4), which is unchanged up to
+5f2e6b4. Three gaps in the wrapper came up first. The timing unit's locked,
+which the ADC driver's gain loop reads, is folded away by synthesis and is
+now formed from state and waiting. The branch-level taps gain_word,
+cfg_agc_auto and cfg_agc_target were missing, and the name check had not
+looked at that level. A merge gave rst_dp and loss_event twice, which
+Verilator refused. The check now catches all three before the build.
+
+`make gate` ran the cell model tests (all passed) and the smoke test then
+failed, in 29.7 minutes.
+
+```
+FAIL clean_64qam            checker exit 1: frames: FAIL .../gain0.txt:1: gain change before the release from r
+smoke: testbench build and clean_64qam in 1768 s, 1781 s in all, failed
+```
+
+The link, register, capture, settings and window dumps are identical, byte
+for byte, to those of the RTL run of the same sources, which passed. Only
+the gain dump differs. It holds two lines before the first release from
+reset (`G 62500 ------ 20` and `G 72917 ------ 00`), because the netlist's
+reset nets are still low in the first clk_dp cycles after time zero, and the
+gain dump, unlike the settings dump, records changes before its first
+release. The fix (record gain changes only after the first release) is not
+made or run, so the smoke test on the final RTL stands as failed.
+
 ## 4. Failure on bad input
 
 The smoke test was given the bad inputs below.
