@@ -291,7 +291,6 @@ module estimator (
     logic [9:0]  queue_after_next;
     logic        abort_held_next;
     logic [9:0]  abort_position_next;
-    logic [10:0] count_next;
 
     function automatic logic [9:0] next_data(input logic [9:0] current);
         return is_data_position(current + 10'd1) ? current + 10'd1
@@ -327,7 +326,6 @@ module estimator (
         queue_after_next    = queue_after;
         abort_held_next     = abort_held;
         abort_position_next = abort_position;
-        count_next          = take ? {1'b0, position} + 11'd1 : count;
         case (feed)
             FEED_LIVE: begin
                 abort_held_next = 1'b0;
@@ -357,6 +355,34 @@ module estimator (
         end
     end
 
+    // Ready and inject compares, per candidate
+    // Each candidate of the next queue position is compared from registers
+    // alone and the feed decode only selects the result, because fft_first
+    // and abort reach these registers through the whole decode.
+    logic [2:0][9:0] candidate;
+    logic [2:0]      ready_keep, ready_step, ready_first;
+    logic [2:0]      inject_held, inject_here;
+    logic [1:0]      pick;
+    logic            ready_next, inject_next;
+
+    assign candidate = {10'd128, queue_after, queue_position};
+
+    always_comb begin
+        for (int c = 0; c < 3; c++) begin
+            ready_keep[c]  = {1'b0, candidate[c]} < count;
+            ready_step[c]  = candidate[c] <= count[9:0];
+            ready_first[c] = candidate[c] == 10'd0;
+            inject_held[c] = candidate[c] >= abort_position;
+            inject_here[c] = candidate[c] >= count[9:0];
+        end
+    end
+
+    assign pick        = feed == FEED_REPLAY ? 2'd2 : queue_step ? 2'd1 : 2'd0;
+    assign ready_next  = starting ? ready_first[pick]
+                       : take     ? ready_step[pick] : ready_keep[pick];
+    assign inject_next = abort_held_next
+                         && (hold_abort ? inject_here[pick] : inject_held[pick]);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             feed            <= FEED_LIVE;
@@ -376,9 +402,8 @@ module estimator (
             queue_after     <= queue_after_next;
             abort_held      <= abort_held_next;
             abort_position  <= abort_position_next;
-            queue_ready     <= {1'b0, queue_position_next} < count_next;
-            queue_inject    <= abort_held_next
-                               && queue_position_next >= abort_position_next;
+            queue_ready     <= ready_next;
+            queue_inject    <= inject_next;
         end
     end
 
