@@ -437,23 +437,51 @@ module estimator (
     logic [6:0] replay_index;
     logic [9:0] queue_bin;
 
+    logic [9:0] count_bin;
+    logic [6:0] count_index;
+    logic [2:0] count_offset;
+    logic [6:0] count_search_index;
+    logic       count_pilot;
+    logic [2:0] count_boundary;
+
     always_comb begin
         for (int b = 0; b < 10; b++) begin
             bin[b]       = position[9 - b];
+            count_bin[b] = count[9 - b];
             queue_bin[b] = queue_position[9 - b];
         end
         for (int b = 0; b < 7; b++)
             replay_index[b] = replay_position[6 - b];
     end
 
-    assign index         = bin[9:3];
-    assign offset        = bin[2:0];
-    assign search_index  = offset[2] ? index + 7'd1 : index;
-    assign is_pilot      = offset == 3'd0 && is_pilot_index(index);
-    assign is_data       = offset != 3'd0 && (bin <= 10'd400 || bin >= 10'd624);
-    assign is_search_bin = (offset == 3'd1 || offset == 3'd2 || offset == 3'd6
-                            || offset == 3'd7) && is_pilot_index(search_index);
-    assign is_good_pair  = is_pilot && index[0] && is_pilot_index(index - 7'd1);
+    assign index  = bin[9:3];
+    assign offset = bin[2:0];
+
+    // Flags decoded from count
+    // Position 0 is the DC bin, which is neither a pilot, a data carrier nor
+    // a search bin, so the flags come from count and are cleared on
+    // fft_first. This keeps the late fft_first out of the adder and compares.
+    assign count_index        = count_bin[9:3];
+    assign count_offset       = count_bin[2:0];
+    assign count_search_index = count_offset[2] ? count_index + 7'd1 : count_index;
+    assign count_pilot        = count_offset == 3'd0 && is_pilot_index(count_index);
+    assign count_boundary     = count[9:0] == 10'd128  ? BOUNDARY_PILOTS
+                              : count[9:0] == 10'd384  ? BOUNDARY_PLUS_2
+                              : count[9:0] == 10'd512  ? BOUNDARY_MINUS_2
+                              : count[9:0] == 10'd640  ? BOUNDARY_PLUS_1
+                              : count[9:0] == 10'd1022 ? BOUNDARY_MINUS_1
+                              : BOUNDARY_NONE;
+
+    assign search_index  = fft_first ? 7'd0 : count_search_index;
+    assign is_pilot      = !fft_first && count_pilot;
+    assign is_data       = !fft_first && count_offset != 3'd0
+                           && (count_bin <= 10'd400 || count_bin >= 10'd624);
+    assign is_search_bin = !fft_first
+                           && (count_offset == 3'd1 || count_offset == 3'd2
+                               || count_offset == 3'd6 || count_offset == 3'd7)
+                           && is_pilot_index(count_search_index);
+    assign is_good_pair  = is_pilot && count_index[0]
+                           && is_pilot_index(count_index - 7'd1);
 
     logic signed [17:0] live1_re, live1_im;
     logic signed [17:0] y1_re, y1_im;
@@ -497,13 +525,8 @@ module estimator (
             entry.search_pilot  = is_pilot && item_search;
             entry.search_bin    = is_search_bin && item_search;
             entry.good_pair     = is_good_pair && !item_search;
-            entry.boundary      = !take                  ? BOUNDARY_NONE
-                                : position == 10'd128  ? BOUNDARY_PILOTS
-                                : position == 10'd384  ? BOUNDARY_PLUS_2
-                                : position == 10'd512  ? BOUNDARY_MINUS_2
-                                : position == 10'd640  ? BOUNDARY_PLUS_1
-                                : position == 10'd1022 ? BOUNDARY_MINUS_1
-                                : BOUNDARY_NONE;
+            entry.boundary      = take && !fft_first ? count_boundary
+                                                     : BOUNDARY_NONE;
             entry.search_symbol = item_search;
             entry.offset        = offset;
             entry.bin           = bin;
@@ -514,8 +537,10 @@ module estimator (
         live1_re      <= fft_re;
         live1_im      <= fft_im;
         buffered1     <= use_replay || use_buffer;
-        h1_re         <= PILOT_NEGATIVE[index] ? negate(fft_re) : fft_re;
-        h1_im         <= PILOT_NEGATIVE[index] ? negate(fft_im) : fft_im;
+        h1_re         <= !fft_first && PILOT_NEGATIVE[count_index] ? negate(fft_re)
+                                                                   : fft_re;
+        h1_im         <= !fft_first && PILOT_NEGATIVE[count_index] ? negate(fft_im)
+                                                                   : fft_im;
         index1        <= use_replay ? replay_index
                        : use_buffer ? queue_bin[9:3] : index;
         search_index1 <= search_index;
