@@ -215,7 +215,16 @@ module timing (
     logic               peak_good;
     logic signed [18:0] peak_re, peak_im;
 
-    assign first_search = (n == search_start);
+    // The search start is compared one stage early, as the window start is.
+    // A search end moves it by one symbol in that cycle, so the moved value
+    // is compared beside it, and a restart names a start far ahead.
+    logic        search_here, search_moved, search_was_end, search_blocked;
+    logic [15:0] search_start_moved;
+
+    assign search_start_moved = search_start + symbol_length;
+
+    assign first_search = !search_blocked
+                          && (search_was_end ? search_moved : search_here);
     assign first_peak   = (n == peak_low);
     assign in_search    = !locked && (search_active || first_search);
     assign in_peak      = locked && peak_valid && (peak_active || first_peak);
@@ -254,6 +263,14 @@ module timing (
     logic               search_flag;
 
     assign search_end   = s_valid && in_search && (n == search_last);
+
+    always_ff @(posedge clk) begin
+        search_here    <= (ahead_index == search_start);
+        search_moved   <= (ahead_index == search_start_moved);
+        search_was_end <= search_end;
+        search_blocked <= rst || restart;
+    end
+
     assign measure_now  = s_valid && in_peak && (n == peak_high);
     assign boundary_now = s_valid && locked && next_valid && (n == next_boundary);
     assign result_now   = s_valid && locked && boundary_valid && (n == result_at);
