@@ -687,6 +687,8 @@ module timing (
                        h_sequence[2], n);
             if (angle_done && 16'(next_boundary - fe_next_index) >= 16'h8000)
                 $error("timing: NCO word for boundary %0d is late", next_boundary);
+            if (s_valid && first_search != (n == search_start))
+                $error("timing: early search start compare differs at sample %0d", n);
         end
     end
 `endif
