@@ -13,8 +13,9 @@ to R15 from a second reading of the plan against the requirements, row R16
 from the top-level testbench, rows R17 to R19 from the checks of the
 implementation flow, rows R21 to R24 from the camera clock scenarios and the
 long runs, rows R25 to R27 from the layout of the full register map, rows
-R28 to R30 from the snapshot buffer, rows R35 to R37 from the I/Q
-correction and rows R41 to R44 from the pilot quality and interferer work. The last column names the test or run that
+R28 to R30 from the snapshot buffer, rows R31 to R33 from the gain loop,
+rows R35 to R37 from the I/Q correction and rows R41 to R44 from the pilot
+quality and interferer work. The last column names the test or run that
 shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
@@ -186,6 +187,33 @@ R30  The loss trigger follows loss_event,      minor     None. The trigger is th
      cannot lock, for example one with an                an unlocked branch is seen by
      intermittent lane fault, never                      filling at once and reading the
      triggers a snapshot armed on its loss.              entries without a sample.
+R31  At the level of the top-level scenarios   major     None in the AGC, whose codes stay   Not covered. Found on the first draft of
+     the estimator's pilot field z saturates             at 20 to 63. The estimator's        agc_startup (frames matched the model,
+     3.4 dB above that level, because the                reference code or field widths      every soft value near zero). Listed in
+     record fields are input-referred to gain            must move to cover strong inputs.   the README known issues.
+     code 32. A branch 6 dB stronger, held at            Scenarios keep every branch within
+     the AGC target with code 23, gives                  2 dB above that level.
+     saturated pilots, and the combined soft
+     values fall to zero (soft-value scale 85
+     where 65,535 is usual).
+R32  The plan loads a new gain code at the     major     The code for window k is loaded at  The ADC driver's landing assertion in
+     first guard sample as the timing unit               sample b(k) - 34, so the step       every agc scenario (agc_step_down at the
+     sees it. The capture path (14 samples),             covers b + 9 to b + 30 for both     64-sample guard), seen to fail on a copy
+     front end and correlator (18), registers            guard lengths and E = 0 to 4, with  of agc_step_down with the assumed ADC
+     to the pins (3), an assumed ADC pipeline            9 to 13 samples before and at       pipeline raised from 16 to 56 samples
+     of 16 samples and 50 ns of gain-stage               least 29 after.                     (tests/README.md).
+     settling put the step at b + 43 to b +
+     64, inside window k for the 64-sample
+     guard at E = 4.
+R33  The plan steps the code by one a symbol,  major     A reading of 512 unrounded sample   Top-level scenarios agc_step_up (2
+     from the correlator's power at the peak,            powers early in each window,        symbols), agc_step_down (1 symbol),
+     at the next boundary. A 20 dB level step            loaded for the next window, and a   agc_startup (gain settled within 1.3 to
+     then takes 20 symbols with the ADC                  step of the whole error in whole    2.4 symbols), agc_fade and agc_switch,
+     clipped, and a decision from the peak at            codes, with a floor below which     every frame and code bit-exact to the
+     b(k+1) + 7 reaches window k + 2 at the              the code rises by 6.                model.
+     earliest. The rounded products (v + 8)
+     >> 4 read a level 30 dB below the target
+     about 20 dB too low.
 R35  The pilots are the same BPSK values in    minor     Once the step is 2^-14 or finer     scripts/iq_figures.py --plan-rule (60 to
      every symbol, so at zero carrier offset             the signs are taken on differences  73 dB with the chosen rule), the front-
      the signal is improper (mean of z^2 0.7             of samples 128 apart, over which    end unit testbench and the top-level

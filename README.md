@@ -75,9 +75,10 @@ Parts not built yet:
    passes 13 of 13 checks. An arm while a fill is under way is not
    exercised by any test, and it was placed and routed only once, on seed
    1 before the reset changes of commit 6218386 (runs/snapshot-pnr.md).
-2. AGC in the front end. It is specified in section 4.2.5. The gain words
-   carry the host's manual gain code, and the estimator's gain rescale uses
-   that code.
+2. AGC (section 4.2.4). It is built and closes the loop through the gain
+   pins in the five agc scenarios of CI. Its landing budget rests on assumed
+   board figures, and the estimator's input range limits it (items 28 and
+   29).
 3. Top-level lane check. The scenario eye_lane_check finds the eye of a
    data lane through the registers, but is a listed miss, because branch 1
    alone is combined again on the idle codes after its stimulus ends
@@ -114,7 +115,9 @@ Missed targets and listed misses:
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
    5 EBR against 4), whole design 58,152 LUT4 against about 48,800
    (synthesis at f6d699c). The estimator's leave-one-out pilot replay costs
-   one EBR and about 1.3 us of latency. The register bus and the clock and
+   one EBR and about 1.3 us of latency. The front end with the I/Q
+   correction and the AGC take 3,460 LUT4 against the 1,800 of their line
+   (runs/agc-ooc.md). The register bus and the clock and
    reset control take 3,702 LUT4 against 2,500 (synthesis at a3a088a),
    about 1,300 of them for the eye-scan restart rule and bases (section
    10.6). The pilot quality flag and the
@@ -197,21 +200,37 @@ Weaknesses found by reasoning or by the runs:
     last value, the lock state in BRANCH b and STATUS bits 3:0 included.
     A branch in reset therefore reads as tracking until the first status
     word after the reset.
-23. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
+25. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
     I/Q imbalance on every branch, is missed on a clean channel at 12 dB
     back-off by 1.1 to 3.6 dB (runs/frontend-iq.md). The imbalance makes
     the I axis clip more, and terms that remove the imbalance exactly do no
     better. It is met at 30 dB SNR and at 18 dB back-off.
-24. The blind I/Q terms take their error from the data, which the four
+26. The blind I/Q terms take their error from the data, which the four
     branches share, so on a clean channel it does not average out in the
     combiner. Over symbols 8 to 30 they give 10 dB less MER than ideal
     terms, and over symbols 90 to 120 2 dB less. In the 14-symbol scenarios
     the worst hard-decision error ratio of a frame rose in noise_offsets and
     two_path. A DC step moves the terms during the 128 samples in which the
     differences carry it.
-25. The front end takes 2,930 LUT4 and one DP16KD without the AGC, against
+27. The front end takes 2,930 LUT4 and one DP16KD without the AGC, against
     1,800 LUTs and no RAM estimated for the whole front end, because the
     two I/Q correction products are built in LUTs (section 4.2.6).
+28. The estimator's record fields are input-referred to gain code 32, and
+    at the level of the top-level scenarios its pilot field saturates 3.4 dB
+    above that level whatever the code, so the AGC's codes 20 to 28 keep the
+    ADC at its target for inputs that the estimator cannot take (design
+    review R31). The AGC scenarios keep every branch within 2 dB above that
+    level.
+29. The gain loop's landing budget (section 4.2.4.5) rests on an assumed
+    gain-stage settling time of 50 ns and an assumed ADC pipeline of 16
+    samples. The top-level testbench models the same figures, so it shows
+    the design against the budget and not against a board.
+30. The branch with the AGC and the I/Q correction misses 128 MHz out of
+    context by 0.2 % on seed 1 (127.76 MHz) on the estimator's queue path,
+    on which the branch of main without either misses on seed 1 (125.16
+    MHz). Before the I/Q correction the branch with the AGC met seed 1
+    (133.71 MHz) and missed seed 2 (122.94 MHz) on the same path
+    (runs/agc-ooc.md). Seeds 2 to 4 of the final branch were not run.
 
 ## Repository
 
