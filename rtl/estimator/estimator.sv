@@ -273,6 +273,7 @@ module estimator (
     logic [9:0]  abort_position;
     logic        queue_ready;
     logic        queue_inject;
+    logic        queue_meets;
     logic [2:0]  pace;
     logic        pause;
 
@@ -309,7 +310,7 @@ module estimator (
     assign pause        = &pace && queue_position < 10'd720;
     assign use_buffer   = feed == FEED_QUEUE && !leave_queue && queue_ready && !pause;
     assign queue_bypass = feed == FEED_QUEUE && !leave_queue && !queue_ready
-                       && take && position == queue_position;
+                       && take && queue_meets;
     assign queue_wait   = feed == FEED_QUEUE && !leave_queue && !use_buffer
                        && !queue_bypass;
     assign queue_step   = use_buffer || queue_bypass;
@@ -355,15 +356,16 @@ module estimator (
         end
     end
 
-    // Ready and inject compares, per candidate
+    // Ready, inject and meet compares, per candidate
     // Each candidate of the next queue position is compared from registers
     // alone and the feed decode only selects the result, because fft_first
     // and abort reach these registers through the whole decode.
     logic [2:0][9:0] candidate;
     logic [2:0]      ready_keep, ready_step, ready_first;
     logic [2:0]      inject_held, inject_here;
+    logic [2:0]      same_keep, same_step, same_first;
     logic [1:0]      pick;
-    logic            ready_next, inject_next;
+    logic            ready_next, inject_next, meets_next;
 
     assign candidate = {10'd128, queue_after, queue_position};
 
@@ -374,6 +376,9 @@ module estimator (
             ready_first[c] = candidate[c] == 10'd0;
             inject_held[c] = candidate[c] >= abort_position;
             inject_here[c] = candidate[c] >= count[9:0];
+            same_keep[c]   = candidate[c] == count[9:0];
+            same_step[c]   = candidate[c] == count[9:0] + 10'd1;
+            same_first[c]  = candidate[c] == 10'd1;
         end
     end
 
@@ -382,6 +387,8 @@ module estimator (
                        : take     ? ready_step[pick] : ready_keep[pick];
     assign inject_next = abort_held_next
                          && (hold_abort ? inject_here[pick] : inject_held[pick]);
+    assign meets_next  = starting ? same_first[pick]
+                       : take     ? same_step[pick] : same_keep[pick];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -393,6 +400,7 @@ module estimator (
             abort_position  <= 10'd0;
             queue_ready     <= 1'b0;
             queue_inject    <= 1'b0;
+            queue_meets     <= 1'b1;
             pace            <= 3'd0;
         end else begin
             pace            <= pace + 3'd1;
@@ -404,8 +412,15 @@ module estimator (
             abort_position  <= abort_position_next;
             queue_ready     <= ready_next;
             queue_inject    <= inject_next;
+            queue_meets     <= meets_next;
         end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (!rst && queue_meets != (count[9:0] == queue_position))
+            $error("estimator: queue_meets differs from the queue compare");
+`endif
 
     // Every live output is written at its position, so the replay finds the
     // pilots at 0 to 127 and the queue finds the data carriers. The replay
