@@ -417,9 +417,18 @@ module estimator (
     end
 
 `ifndef SYNTHESIS
-    always_ff @(posedge clk)
-        if (!rst && queue_meets != (count[9:0] == queue_position))
+    // checked only after the first reset, because the top-level testbench
+    // clocks the unit before its reset arrives
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+        if (reset_seen && !rst && queue_meets != (count[9:0] == queue_position))
             $error("estimator: queue_meets differs from the queue compare");
+    end
 `endif
 
     // Every live output is written at its position, so the replay finds the

@@ -683,6 +683,14 @@ module timing (
     // Decision deadlines
     // -----------------------------------------------------------------------
 
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     always_ff @(posedge clk) begin
         if (!rst) begin
             if (boundary_now && angle_busy)
@@ -693,7 +701,7 @@ module timing (
                        h_sequence[2], n);
             if (angle_done && 16'(next_boundary - fe_next_index) >= 16'h8000)
                 $error("timing: NCO word for boundary %0d is late", next_boundary);
-            if (s_valid && first_search != (n == search_start))
+            if (reset_seen && s_valid && first_search != (n == search_start))
                 $error("timing: early search start compare differs at sample %0d", n);
         end
     end
