@@ -61,7 +61,7 @@ made it and the commit it came from.
 | Bitstream packs | ecppack accepts the routed design | exit status 0 on all four seeds, not committed | `make seeds` (ecppack), runs/pnr-11.md | a7a2d18 | met |
 | Image rejection of the blind I/Q correction after convergence, 1 dB and 3 degrees, DC of 64 and -64 LSB on every branch | 40 dB or better | 41.9 to 45.3 dB on the four branches from their registers after 80 symbols; 59.1 to 72.9 dB in the model after 300 symbols | `tests/tb/top/run.py iq_imbalance`, runs/frontend-iq.md | a1c5b64 | met |
 | 64-QAM MER against the transmitted symbols with that imbalance, against the balanced channel | within 0.5 dB | 0.41 dB at most at 30 dB SNR; 1.1 to 3.6 dB on a clean channel at 12 dB back-off, where the ideal terms do no better | `scripts/iq_figures.py`, runs/frontend-iq.md | a1c5b64 | met at 30 dB SNR, missed on a clean channel |
-| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, combiner 112 MHz | FFT 165.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md | 2ff138f, da07650, 3645a21 | met |
+| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, branch 128 MHz, combiner 112 MHz | FFT 165.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2), branch 132.43, 132.14 and 137.01 MHz (seeds 1 to 3) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md, runs/branch-ooc.md | 2ff138f, da07650, 3645a21, d86c8e2 | met |
 
 ## Known issues
 
@@ -102,14 +102,17 @@ Missed targets and listed misses:
 6. Timing closure margin. Run 11 meets every clock on all four seeds, with
    clk_dp at 103.56 to 112.82 MHz (7.9 % margin on the worst seed). Its
    worst paths are the estimator's feed compares and enables of the timing
-   unit fanning out over their registers, no longer resets. The margin on
-   the final netlist is not known yet.
-7. The branch misses 128 MHz out of context, a third above clk_dp: 125.55,
-   125.42 and 122.38 MHz on seeds 1 to 3 (`rtl/branch/ooc.sh`, commit
-   6218386, runs/pnr-11.md). Every seed's worst path is the estimator's
-   feed logic, from est_first or est_abort through the queue position to
-   the queue_ready and queue_inject compares, which is also the worst
-   clk_dp path of run 11's seed 1. It has not been pipelined.
+   unit fanning out over their registers, no longer resets. The feed
+   compares and the search start compare have since been registered (item
+   7). The margin on the final netlist is not known yet.
+7. The branch meets 128 MHz out of context, a third above clk_dp, with
+   3.2 % margin on its worst seed: 132.43, 132.14 and 137.01 MHz on seeds
+   1 to 3 at commit d86c8e2 with the AGC and the I/Q correction
+   (`rtl/branch/ooc.sh`, runs/branch-ooc.md), against 116.78, 122.97 and
+   125.60 MHz at 5d18b3a. The estimator's feed compares, stage 1 decode
+   and queue bypass compare and the timing unit's search start compare
+   are now formed a cycle ahead from registers. Seed 4 was not run, and
+   the whole design has not been placed again with these changes.
 8. No unit testbench check is a listed miss today.
 9. LUT use above the architecture's estimates, which are neither padded nor
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
@@ -225,12 +228,10 @@ Weaknesses found by reasoning or by the runs:
     gain-stage settling time of 50 ns and an assumed ADC pipeline of 16
     samples. The top-level testbench models the same figures, so it shows
     the design against the budget and not against a board.
-30. The branch with the AGC and the I/Q correction misses 128 MHz out of
-    context by 0.2 % on seed 1 (127.76 MHz) on the estimator's queue path,
-    on which the branch of main without either misses on seed 1 (125.16
-    MHz). Before the I/Q correction the branch with the AGC met seed 1
-    (133.71 MHz) and missed seed 2 (122.94 MHz) on the same path
-    (runs/agc-ooc.md). Seeds 2 to 4 of the final branch were not run.
+30. The branch with the AGC and the I/Q correction missed 128 MHz out of
+    context on the estimator's queue path (127.76 MHz on seed 1,
+    runs/agc-ooc.md). Item 7 gives the branch after that path was
+    registered.
 
 ## Repository
 

@@ -136,3 +136,118 @@ next-state compares take five LUT levels and a carry chain after the
 registered FFT outputs and miss it. The same logic sets the worst clk_dp path of the
 whole design after the fix (runs/pnr-11.md). It was not pipelined, so the
 out-of-context margin is a listed miss.
+
+## Estimator feed and stage 1 decode
+
+The branch was timed again at 5d18b3a, which adds the pilot quality flag
+and the pilot SNR to the estimator, with `rtl/branch/ooc.sh base 1` and
+nextpnr on the same netlist with seeds 2 and 3. It missed 128 MHz by more
+than before, and every seed's worst path still ended at queue_inject.
+
+```
+ERROR: Max frequency for clock 'clk_dp': 116.78 MHz (FAIL at 128.00 MHz)
+ERROR: Max frequency for clock 'clk_dp': 122.97 MHz (FAIL at 128.00 MHz)
+ERROR: Max frequency for clock 'clk_dp': 125.60 MHz (FAIL at 128.00 MHz)
+```
+
+The cause was the order of the feed logic. The next queue position, count
+and abort position were formed behind the feed decode, which takes
+est_first, est_abort and est_valid, and the ready and inject compares with
+their carry chains came after them. Seed 1 ran from count through take,
+the decode and abort_position_next into the queue_inject carry chain, 8.56
+ns with 5.82 ns of routing. The fix (d8244a8) compares each candidate of
+the next queue position (held, queue_after or 128) with each candidate of
+the next count and abort position, all from registers, and the decode only
+selects the result. The next state is unchanged.
+
+Seed 1 then met 128 MHz at 128.24 MHz, with the worst path from est_first
+through position and the search index adder into the pilot index compare
+of the stage 1 tag (7.80 ns). Position 0 is the DC bin, which is neither a
+pilot, a data carrier nor a search bin, so the second fix (8920119)
+decodes the stage 1 flags, search index, pilot sign and block boundaries
+from count and clears them on fft_first. This also removes the path from
+the position counter to the h1 pilot sign that limited the estimator's own
+runs (runs/estimator-ooc.md).
+
+With both estimator changes, seeds 1 and 2 met 128 MHz (131.29 and
+137.61 MHz) and seed 3 missed it at 119.25 MHz on the timing unit. Its
+worst path ran from search_start through the 16-bit first_search compare,
+search_active and search_end to the clock enables of cand_index, 8.39 ns
+with 6.55 ns of routing. The fix (281b5b4) compares ahead_index, which is
+the next sample's index, with the search start one stage early, as the
+window start already was. A search end moves the start by one symbol in
+the same cycle, so the moved start is compared beside the held one and the
+registered search_end picks the result. A restart or reset blocks the
+result for one cycle, because the new start lies at least a guard and a
+window ahead. A simulation check (2e4c83c) compares first_search with n ==
+search_start on every valid sample. With the moved compare removed it
+failed all 9 branch cases at sample 2303, the start of the second search
+period, which the results alone did not show.
+
+The runs are compared in the following table (Fmax after routing, 128 MHz
+target, LUT4 by `scripts/utilisation.py`).
+
+| Build | Seed 1 | Seed 2 | Seed 3 | Estimator LUT4 | Timing LUT4 |
+|---|---|---|---|---|---|
+| 5d18b3a, before | 116.78 MHz | 122.97 MHz | 125.60 MHz | 4,531 | 2,901 |
+| d8244a8, feed compares | 128.24 MHz | 131.29 MHz | stopped | 4,571 | 2,901 |
+| 8920119, stage 1 decode | 131.29 MHz | 137.61 MHz | 119.25 MHz | 4,570 | 2,901 |
+| 281b5b4, search start | 132.82 MHz | 133.28 MHz | 132.71 MHz | 4,570 | 2,894 |
+| 81cc5ba, merged with the AGC and I/Q correction | 120.18 MHz | 135.74 MHz | 135.15 MHz | 4,572 | 2,933 |
+| d86c8e2, queue bypass compare | 132.43 MHz | 132.14 MHz | 137.01 MHz | 4,595 | 2,926 |
+
+At 281b5b4 the branch met 128 MHz on all three seeds, with the worst
+paths listed below.
+
+| Seed | Fmax | Worst path |
+|---|---|---|
+| 1 | 132.82 MHz | estimator count into the set-reset of a stage 1 tag bit, 7.53 ns |
+| 2 | 133.28 MHz | the same, 7.50 ns |
+| 3 | 132.71 MHz | estimator magnitude_boundary into the search shift, 7.53 ns |
+
+The branch was then merged with main, which brought the AGC and the I/Q
+correction into the front end (81cc5ba). Seed 1 missed at 120.18 MHz, on a
+path from queue_position through the 10-bit compare of count with the
+queue position, which decides whether the queue meets the live stream,
+into the set-reset of a stage 1 tag bit (8.32 ns, 6.02 ns of routing),
+while seeds 2 and 3 met it. The fix (d86c8e2) registers that compare from the same candidates as
+queue_ready, and a simulation check compares the register with count and
+queue_position on every cycle out of reset. With the step candidate
+removed, the check failed the estimator testbench at 2.9 us. The check
+and the timing unit's are held until the unit's first reset (ad4a2e8),
+because the top-level testbench clocks clk_dp before the datapath reset
+arrives, and every CI scenario had stopped on it at 62 us. Both checks
+are left out of synthesis, so the figures of d86c8e2 hold for ad4a2e8.
+
+At d86c8e2 the branch with the AGC and the I/Q correction meets 128 MHz
+on all three seeds, with 3.2 % margin on the worst, and its worst paths
+are listed below. The whole branch takes 15,267 LUT4, 11,649 FF, 15 EBR
+and 30 MULT18 (`scripts/utilisation.py`).
+
+```
+Info: Max frequency for clock 'clk_dp': 132.43 MHz (PASS at 128.00 MHz)
+Info: Max frequency for clock 'clk_dp': 132.14 MHz (PASS at 128.00 MHz)
+Info: Max frequency for clock 'clk_dp': 137.01 MHz (PASS at 128.00 MHz)
+```
+
+| Seed | Fmax | Worst path |
+|---|---|---|
+| 1 | 132.43 MHz | AGC load_at into block_count, 7.55 ns |
+| 2 | 132.14 MHz | timing unit res_sequence into freq_at, 7.57 ns |
+| 3 | 137.01 MHz | estimator count into queue_ready, 7.30 ns |
+
+The third seed of d8244a8 was stopped during placement to free a slot for
+the next build. Each change keeps the next state of every register, so no
+record, window or sym_done moves by a cycle. Every change kept the
+estimator testbench bit-exact (PASS) and the branch testbench at 9 of 9
+cases, deadline_95 and deadline_96 included.
+
+A formal equivalence check of the estimator of d8244a8 against that of
+5d18b3a with Yosys (equiv_make, equiv_simple, equiv_induct) was stopped
+after about ten minutes, still in the induction over the mapped memories,
+so the equivalence rests on the testbenches and the two simulation
+checks. The search start compare also set seed 2 of the whole design in
+run 11. The metric compare into the enables of best_metric, which set
+seed 4 there, did not set the worst path of any seed here and was not
+changed. Seed 4 of the branch was not run, and the whole design was not
+placed again.
