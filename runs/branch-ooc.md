@@ -240,7 +240,11 @@ The third seed of d8244a8 was stopped during placement to free a slot for
 the next build. Each change keeps the next state of every register, so no
 record, window or sym_done moves by a cycle. Every change kept the
 estimator testbench bit-exact (PASS) and the branch testbench at 9 of 9
-cases, deadline_95 and deadline_96 included.
+cases, deadline_95 and deadline_96 included. The top-level CI scenarios
+at ad4a2e8 gave 40 passed and 1 failed, with interferer_tone a listed
+miss. The failure is eye_lane_check, which passes but is listed in
+known_misses.txt, and it does the same on main at b28ca67 without these
+changes.
 
 A formal equivalence check of the estimator of d8244a8 against that of
 5d18b3a with Yosys (equiv_make, equiv_simple, equiv_induct) was stopped
