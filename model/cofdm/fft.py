@@ -19,7 +19,12 @@ TWIDDLE_FRAC = 16
 
 # One entry per radix-2 stage, 1 where the butterfly result is halved with
 # rounding and 0 where it is kept at full weight and saturated.
-SHIFTS = (0, 0, 0, 1, 0, 1, 0, 1, 1, 1)
+SHIFTS = (0, 0, 0, 1, 1, 1, 1, 1, 0, 0)
+
+# Result width of each stage. Stage 8 keeps its exact sum one bit wider and
+# stage 9 saturates it, so a tone too large for the output clips only in the
+# last stage, where every output is one bin.
+WIDTHS = (18, 18, 18, 18, 18, 18, 18, 18, 19, 18)
 
 DATA_MAX = (1 << (DATA_BITS - 1)) - 1
 DATA_MIN = -(1 << (DATA_BITS - 1))
@@ -40,20 +45,20 @@ def span(stage):
     return N >> (stage + 1)
 
 
-def saturate(x):
-    return np.clip(x, DATA_MIN, DATA_MAX)
+def saturate(x, bits=DATA_BITS):
+    return np.clip(x, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
 
 
-def combine(a, b, subtract, fixed, shift):
+def combine(a, b, subtract, fixed, shift, bits=DATA_BITS):
     """a + b or a - b as the butterfly adder forms it. A halving stage feeds
     the adder a carry of 1, so a sum rounds half up and a difference rounds
-    down. Other stages keep the exact result and saturate it."""
+    down. Other stages keep the exact result and saturate it to bits."""
     if not fixed:
         y = np.where(subtract, a - b, a + b)
         return y * 0.5 if shift else y
     if shift:
         return np.where(subtract, (a - b) >> 1, (a + b + 1) >> 1)
-    return saturate(np.where(subtract, a - b, a + b))
+    return saturate(np.where(subtract, a - b, a + b), bits)
 
 
 # -----------------------------------------------------------------------------
@@ -88,7 +93,7 @@ def twiddle_exact(group):
 # Pipeline stages
 # -----------------------------------------------------------------------------
 
-def butterfly(re, im, stage, fixed, shift):
+def butterfly(re, im, stage, fixed, shift, bits=DATA_BITS):
     """One radix-2 stage in SDF emission order (sums of a block, then differences)."""
     length = span(stage)
     shape = re.shape[:-1] + (N // (2 * length), 2, length)
@@ -105,10 +110,10 @@ def butterfly(re, im, stage, fixed, shift):
     b_for_re = np.where(rotate, b_im, b_re)
     b_for_im = np.where(rotate, b_re, b_im)
 
-    sum_re = combine(a_re, b_for_re, False, fixed, shift)
-    diff_re = combine(a_re, b_for_re, True, fixed, shift)
-    sum_im = combine(a_im, b_for_im, rotate, fixed, shift)
-    diff_im = combine(a_im, b_for_im, ~rotate, fixed, shift)
+    sum_re = combine(a_re, b_for_re, False, fixed, shift, bits)
+    diff_re = combine(a_re, b_for_re, True, fixed, shift, bits)
+    sum_im = combine(a_im, b_for_im, rotate, fixed, shift, bits)
+    diff_im = combine(a_im, b_for_im, ~rotate, fixed, shift, bits)
 
     out_re = np.stack((sum_re, diff_re), axis=-2)
     out_im = np.stack((sum_im, diff_im), axis=-2)
@@ -135,10 +140,12 @@ def rotate_float(x, group):
     return (x.reshape(shape) * twiddle_exact(group)).reshape(x.shape)
 
 
-def transform(re, im=None, fixed=True, shifts=SHIFTS, frac=TWIDDLE_FRAC, peaks=None):
+def transform(re, im=None, fixed=True, shifts=SHIFTS, frac=TWIDDLE_FRAC, peaks=None,
+              widths=WIDTHS):
     """Run the ten stages. In the fixed mode re, im are integer arrays, otherwise
     re is complex and im is unused. peaks, if a list, gets the largest
-    magnitude before saturation after every butterfly and twiddle product."""
+    magnitude before saturation after every butterfly and twiddle product,
+    scaled to the 18-bit range where a stage is wider."""
     if fixed:
         re = np.asarray(re, dtype=np.int64)
         im = np.asarray(im, dtype=np.int64)
@@ -153,9 +160,9 @@ def transform(re, im=None, fixed=True, shifts=SHIFTS, frac=TWIDDLE_FRAC, peaks=N
         if fixed:
             if peaks is not None:
                 wide_re, wide_im = butterfly(re, im, stage, False, False)
-                scale = 2 if shifts[stage] else 1
+                scale = (2 if shifts[stage] else 1) << (widths[stage] - DATA_BITS)
                 peaks.append(max(np.abs(wide_re).max(), np.abs(wide_im).max()) / scale)
-            re, im = butterfly(re, im, stage, True, shifts[stage])
+            re, im = butterfly(re, im, stage, True, shifts[stage], widths[stage])
         else:
             x_re, x_im = butterfly(x.real, x.imag, stage, False, shifts[stage])
             x = x_re + 1j * x_im
@@ -217,9 +224,9 @@ def quantise(x):
     return re, im
 
 
-def sqnr_db(re, im, shifts=SHIFTS, frac=TWIDDLE_FRAC):
+def sqnr_db(re, im, shifts=SHIFTS, frac=TWIDDLE_FRAC, widths=WIDTHS):
     peaks = []
-    y_re, y_im = transform(re, im, True, shifts, frac, peaks)
+    y_re, y_im = transform(re, im, True, shifts, frac, peaks, widths)
     y = fft_float(re + 1j * im)
     error = (y_re - y.real) ** 2 + (y_im - y.imag) ** 2
     ratio = np.sum(np.abs(y) ** 2) / np.sum(error)
@@ -237,37 +244,75 @@ def relative_db(peak):
     return 20 * np.log10(peak / DATA_MAX)
 
 
-def report(shifts, frac):
+def report(shifts, frac, widths=WIDTHS):
     """Print SQNR and peak for every test signal, return the OFDM step peaks."""
-    print(f"shifts {''.join(map(str, shifts))}, twiddle scale 2^{frac}")
+    print(f"shifts {''.join(map(str, shifts))}, widths {widths[8]}/{widths[9]} "
+          f"in stages 8/9, twiddle scale 2^{frac}")
     steps = None
     for name, make in SIGNALS:
         re, im = make()
-        figure, peaks = sqnr_db(re, im, shifts, frac)
+        figure, peaks = sqnr_db(re, im, shifts, frac, widths)
         steps = steps or peaks
         print(f"  {name:40s} SQNR {figure:6.1f} dB   "
               f"peak {relative_db(max(peaks)):6.1f} dB of 18-bit range")
     return steps
 
 
+# -----------------------------------------------------------------------------
+# Strong tone
+# -----------------------------------------------------------------------------
+
+TONE_LEVEL_DB = -10.0
+TONE_FREQ     = 203
+TONE_SPAN     = 4
+
+
+def tone_hits(shifts, widths=WIDTHS, count=8, seed=6):
+    """Active carriers more than TONE_SPAN bins from a tone at TONE_LEVEL_DB on
+    top of OFDM at -12 dBFS whose bit-exact output is off the twin by more
+    than a tenth of the carrier rms."""
+    re, im = ofdm_windows(count, -12.0, seed)
+    tone_re, tone_im = tone_windows(count, TONE_LEVEL_DB, TONE_FREQ, seed + 1)
+    re = np.clip(re + tone_re, -(1 << (INPUT_BITS - 1)), (1 << (INPUT_BITS - 1)) - 1)
+    im = np.clip(im + tone_im, -(1 << (INPUT_BITS - 1)), (1 << (INPUT_BITS - 1)) - 1)
+    y_re, y_im = transform(re, im, True, shifts, widths=widths)
+    exact = fft_float(re + 1j * im)
+    freqs = np.where(POSITION_BINS < N // 2, POSITION_BINS, POSITION_BINS - N)
+    active = np.isin(freqs, ACTIVE_FREQS)
+    rms = np.sqrt(np.mean(np.abs(exact[:, active]) ** 2))
+    wrong = np.abs(y_re + 1j * y_im - exact) > 0.1 * rms
+    far = active & (np.abs(freqs - TONE_FREQ) > TONE_SPAN)
+    return sorted({int(f) for f in freqs[np.any(wrong, axis=0) & far]})
+
+
 def search():
     """Best SQNR at -12 dBFS among the schedules of five halvings whose
-    butterflies and products stay 1 dB below the range on OFDM at -9 dBFS."""
+    butterflies and products stay 1 dB below the range on OFDM at -9 dBFS and
+    whose errors from a strong tone stay near the tone. Where stages 8 and 9
+    both keep full weight, stage 8 is also tried at 19 bits."""
     import itertools
 
     test = ofdm_windows(32, -12.0, 1)
     loud = ofdm_windows(32, -9.0, 4)
+    narrow = (DATA_BITS,) * LOG2_N
     rows = []
     for places in itertools.combinations(range(LOG2_N), 5):
         shifts = tuple(int(stage in places) for stage in range(LOG2_N))
-        figure, _ = sqnr_db(*test, shifts)
-        _, peaks = sqnr_db(*loud, shifts)
-        rows.append((figure, relative_db(max(peaks)), shifts))
+        options = [narrow]
+        if not shifts[8] and not shifts[9]:
+            options.append(narrow[:8] + (DATA_BITS + 1, DATA_BITS))
+        for widths in options:
+            figure, _ = sqnr_db(*test, shifts, widths=widths)
+            _, peaks = sqnr_db(*loud, shifts, widths=widths)
+            hits = tone_hits(shifts, widths)
+            rows.append((figure, relative_db(max(peaks)), len(hits), shifts, widths))
     rows.sort(reverse=True)
-    print("schedule     SQNR -12 dBFS   peak at -9 dBFS")
-    for figure, peak, shifts in rows[:12]:
-        print(f"{''.join(map(str, shifts))}   {figure:8.1f} dB   {peak:8.1f} dB")
-    return next(shifts for figure, peak, shifts in rows if peak < -1.0)
+    chosen = [row for row in rows if row[1] < -1.0 and row[2] == 0]
+    print("schedule   stage 8   SQNR -12 dBFS   peak at -9 dBFS   carriers hit")
+    for figure, peak, hits, shifts, widths in rows[:8] + chosen[:4]:
+        print(f"{''.join(map(str, shifts))}   {widths[8]:2d} bit   {figure:8.1f} dB   "
+              f"{peak:8.1f} dB   {hits:6d}")
+    return chosen[0][3], chosen[0][4]
 
 
 def main():
@@ -282,6 +327,8 @@ def main():
 
     peaks = report(SHIFTS, TWIDDLE_FRAC)
     report(SHIFTS, TWIDDLE_FRAC + 1)
+    print(f"tone at {TONE_LEVEL_DB:.0f} dBFS on carrier {TONE_FREQ}, "
+          f"carriers hit beyond {TONE_SPAN} bins: {tone_hits(SHIFTS)}")
 
     names = []
     for stage in range(LOG2_N):
@@ -293,10 +340,10 @@ def main():
         print(f"  {name:10s} {relative_db(peak):6.1f}")
 
     if args.search:
-        best = search()
-        print(f"search picks {''.join(map(str, best))}")
-        if best != SHIFTS:
-            raise SystemExit("SHIFTS is not the schedule that the search picks")
+        shifts, widths = search()
+        print(f"search picks {''.join(map(str, shifts))}, stage 8 at {widths[8]} bits")
+        if shifts != SHIFTS or widths != WIDTHS:
+            raise SystemExit("SHIFTS and WIDTHS are not what the search picks")
 
 
 if __name__ == "__main__":

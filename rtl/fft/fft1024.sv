@@ -64,25 +64,31 @@ module fft1024
   // --------------------------------------------------------------------------
 
   // Element i feeds butterfly i. Element 10 is the last butterfly output.
+  // Elements are one bit wider than the data, for the output of stage 8.
+  localparam int CHAIN_BITS = DATA_BITS + 1;
+
   logic [10:0]                 chain_valid;
   logic [10:0]                 chain_live;
   logic [10:0][9:0]            chain_index;
-  logic [10:0][DATA_BITS-1:0]  chain_re;
-  logic [10:0][DATA_BITS-1:0]  chain_im;
+  logic [10:0][CHAIN_BITS-1:0] chain_re;
+  logic [10:0][CHAIN_BITS-1:0] chain_im;
 
   always_ff @(posedge clk) begin
     chain_valid[0] <= in_valid && !rst;
     chain_live[0]  <= live;
     chain_index[0] <= index;
-    chain_re[0]    <= DATA_BITS'(in_re);
-    chain_im[0]    <= DATA_BITS'(in_im);
+    chain_re[0]    <= CHAIN_BITS'(in_re);
+    chain_im[0]    <= CHAIN_BITS'(in_im);
   end
 
   for (genvar stage = 0; stage < 10; stage++) begin : stages
+    localparam int IN_BITS  = input_bits(stage);
+    localparam int OUT_BITS = stage_bits(stage);
+
     logic                        bf_valid;
     logic                        bf_live;
     logic [9:0]                  bf_index;
-    logic signed [DATA_BITS-1:0] bf_re, bf_im;
+    logic signed [OUT_BITS-1:0]  bf_re, bf_im;
 
     fft_butterfly #(.STAGE(stage)) butterfly (
       .clk       (clk),
@@ -90,8 +96,8 @@ module fft1024
       .in_valid  (chain_valid[stage]),
       .in_live   (chain_live[stage]),
       .in_index  (chain_index[stage]),
-      .in_re     (chain_re[stage]),
-      .in_im     (chain_im[stage]),
+      .in_re     (chain_re[stage][IN_BITS-1:0]),
+      .in_im     (chain_im[stage][IN_BITS-1:0]),
       .out_valid (bf_valid),
       .out_live  (bf_live),
       .out_index (bf_index),
@@ -100,6 +106,8 @@ module fft1024
     );
 
     if (stage % 2 == 1 && stage < 9) begin : twiddle
+      logic signed [DATA_BITS-1:0] rotated_re, rotated_im;
+
       fft_rotator #(
         .GROUP (stage / 2),
         .LEAD  (butterfly_latency(stage))
@@ -110,20 +118,22 @@ module fft1024
         .in_valid    (bf_valid),
         .in_live     (bf_live),
         .in_index    (bf_index),
-        .in_re       (bf_re),
-        .in_im       (bf_im),
+        .in_re       (DATA_BITS'(bf_re)),
+        .in_im       (DATA_BITS'(bf_im)),
         .out_valid   (chain_valid[stage+1]),
         .out_live    (chain_live[stage+1]),
         .out_index   (chain_index[stage+1]),
-        .out_re      (chain_re[stage+1]),
-        .out_im      (chain_im[stage+1])
+        .out_re      (rotated_re),
+        .out_im      (rotated_im)
       );
+      assign chain_re[stage+1] = CHAIN_BITS'(rotated_re);
+      assign chain_im[stage+1] = CHAIN_BITS'(rotated_im);
     end else begin : through
       assign chain_valid[stage+1] = bf_valid;
       assign chain_live[stage+1]  = bf_live;
       assign chain_index[stage+1] = bf_index;
-      assign chain_re[stage+1]    = bf_re;
-      assign chain_im[stage+1]    = bf_im;
+      assign chain_re[stage+1]    = CHAIN_BITS'(bf_re);
+      assign chain_im[stage+1]    = CHAIN_BITS'(bf_im);
     end
   end
 
@@ -133,7 +143,7 @@ module fft1024
 
   assign out_valid = chain_valid[10] && chain_live[10] && !rst;
   assign out_first = out_valid && (chain_index[10] == 10'd1023);
-  assign out_re    = chain_re[10];
-  assign out_im    = chain_im[10];
+  assign out_re    = chain_re[10][DATA_BITS-1:0];
+  assign out_im    = chain_im[10][DATA_BITS-1:0];
 
 endmodule

@@ -5,7 +5,9 @@
 module fft_butterfly
   import fft_pkg::*;
 #(
-  parameter int STAGE = 0
+  parameter int STAGE    = 0,
+  parameter int IN_BITS  = input_bits(STAGE),
+  parameter int OUT_BITS = stage_bits(STAGE)
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -13,20 +15,21 @@ module fft_butterfly
   input  logic                        in_valid,
   input  logic                        in_live,
   input  logic [9:0]                  in_index,
-  input  logic signed [DATA_BITS-1:0] in_re,
-  input  logic signed [DATA_BITS-1:0] in_im,
+  input  logic signed [IN_BITS-1:0]   in_re,
+  input  logic signed [IN_BITS-1:0]   in_im,
 
   output logic                        out_valid,
   output logic                        out_live,
   output logic [9:0]                  out_index,
-  output logic signed [DATA_BITS-1:0] out_re,
-  output logic signed [DATA_BITS-1:0] out_im
+  output logic signed [OUT_BITS-1:0]  out_re,
+  output logic signed [OUT_BITS-1:0]  out_im
 );
 
   localparam int  SPAN    = span(STAGE);
   localparam int  LATENCY = butterfly_latency(STAGE);
   localparam int  ABITS   = (SPAN > 1) ? $clog2(SPAN) : 1;
-  localparam int  WORD    = 2 * DATA_BITS;
+  localparam int  LINE    = (IN_BITS > OUT_BITS) ? IN_BITS : OUT_BITS;
+  localparam int  WORD    = 2 * LINE;
   localparam bit  HALVE   = SHIFTS[STAGE];
   localparam bit  BF2II   = (STAGE % 2) == 1;
 
@@ -39,7 +42,7 @@ module fft_butterfly
   logic                        work_valid;
   logic                        work_live;
   logic [9:0]                  work_index;
-  logic signed [DATA_BITS-1:0] work_re, work_im;
+  logic signed [IN_BITS-1:0]   work_re, work_im;
   logic [WORD-1:0]             stored;
   logic [WORD-1:0]             feedback;
 
@@ -54,7 +57,7 @@ module fft_butterfly
     logic [DEPTH-1:0]           valid_pipe;
     logic [DEPTH-1:0]           live_pipe;
     logic [DEPTH-1:0][9:0]      index_pipe;
-    logic [DEPTH-1:0][WORD-1:0] data_pipe;
+    logic [DEPTH-1:0][2*IN_BITS-1:0] data_pipe;
 
     always_ff @(posedge clk) begin
       valid_pipe[0] <= in_valid && !rst;
@@ -135,14 +138,15 @@ module fft_butterfly
   // --------------------------------------------------------------------------
 
   // Stages 0 and 1 cannot overflow. Stage 0 outputs lie in -2^16 to 2^16 - 1
-  // and stage 1 outputs in -2^17 to 2^17 - 1, so their saturation is left out.
-  localparam bit SATURATE = STAGE >= 2;
+  // and stage 1 outputs in -2^17 to 2^17 - 1, so their saturation is left out,
+  // as it is where the result is one bit wider than its operands.
+  localparam bit SATURATE = STAGE >= 2 && OUT_BITS <= IN_BITS;
 
   logic                        second;
   logic                        rotate;
-  logic signed [DATA_BITS-1:0] first_re, first_im;
-  logic signed [DATA_BITS-1:0] operand_re, operand_im;
-  logic signed [DATA_BITS-1:0] sum_re, sum_im, diff_re, diff_im;
+  logic signed [LINE-1:0]      first_re, first_im;
+  logic signed [IN_BITS-1:0]   operand_re, operand_im;
+  logic signed [OUT_BITS-1:0]  sum_re, sum_im, diff_re, diff_im;
 
   assign second = work_index[9-STAGE];
   assign {first_re, first_im} = stored;
@@ -158,16 +162,17 @@ module fft_butterfly
   assign operand_re = rotate ? work_im : work_re;
   assign operand_im = rotate ? work_re : work_im;
 
-  fft_adder #(.HALVE(HALVE), .SATURATE(SATURATE)) add_sum_re (
-    .a (first_re), .b (operand_re), .subtract (1'b0), .y (sum_re));
-  fft_adder #(.HALVE(HALVE), .SATURATE(SATURATE)) add_diff_re (
-    .a (first_re), .b (operand_re), .subtract (1'b1), .y (diff_re));
-  fft_adder #(.HALVE(HALVE), .SATURATE(SATURATE)) add_sum_im (
-    .a (first_im), .b (operand_im), .subtract (rotate), .y (sum_im));
-  fft_adder #(.HALVE(HALVE), .SATURATE(SATURATE)) add_diff_im (
-    .a (first_im), .b (operand_im), .subtract (!rotate), .y (diff_im));
+  fft_adder #(.IN_BITS(IN_BITS), .OUT_BITS(OUT_BITS), .HALVE(HALVE), .SATURATE(SATURATE))
+    add_sum_re (.a (IN_BITS'(first_re)), .b (operand_re), .subtract (1'b0), .y (sum_re));
+  fft_adder #(.IN_BITS(IN_BITS), .OUT_BITS(OUT_BITS), .HALVE(HALVE), .SATURATE(SATURATE))
+    add_diff_re (.a (IN_BITS'(first_re)), .b (operand_re), .subtract (1'b1), .y (diff_re));
+  fft_adder #(.IN_BITS(IN_BITS), .OUT_BITS(OUT_BITS), .HALVE(HALVE), .SATURATE(SATURATE))
+    add_sum_im (.a (IN_BITS'(first_im)), .b (operand_im), .subtract (rotate), .y (sum_im));
+  fft_adder #(.IN_BITS(IN_BITS), .OUT_BITS(OUT_BITS), .HALVE(HALVE), .SATURATE(SATURATE))
+    add_diff_im (.a (IN_BITS'(first_im)), .b (operand_im), .subtract (!rotate), .y (diff_im));
 
-  assign feedback = second ? {diff_re, diff_im} : {work_re, work_im};
+  assign feedback = second ? {LINE'(diff_re), LINE'(diff_im)}
+                           : {LINE'(work_re), LINE'(work_im)};
 
   // --------------------------------------------------------------------------
   // Output register
@@ -181,8 +186,8 @@ module fft_butterfly
       out_re <= sum_re;
       out_im <= sum_im;
     end else begin
-      out_re <= first_re;
-      out_im <= first_im;
+      out_re <= OUT_BITS'(first_re);
+      out_im <= OUT_BITS'(first_im);
     end
   end
 

@@ -32,6 +32,11 @@ def window(kind, rng):
     if kind == "tone_quiet":
         re, im = fft.tone_windows(1, -21.0, 100.3, int(rng.integers(1 << 30)))
         return re[0], im[0]
+    if kind == "tone_strong":
+        re, im = fft.ofdm_windows(1, -12.0, int(rng.integers(1 << 30)))
+        tone_re, tone_im = fft.tone_windows(1, fft.TONE_LEVEL_DB, fft.TONE_FREQ,
+                                            int(rng.integers(1 << 30)))
+        return np.clip(re[0] + tone_re[0], -32768, 32767), np.clip(im[0] + tone_im[0], -32768, 32767)
     if kind == "plus":
         return np.full(N, 32767), np.full(N, 32767)
     if kind == "minus":
@@ -53,6 +58,7 @@ SCHEDULE = (
     ("corners",    N,   True,  True,  GUARD),
     ("tone_loud",  N,   True,  True,  GUARD),
     ("tone_quiet", N,   True,  True,  GUARD),
+    ("tone_strong", N,  True,  True,  GUARD),
     ("plus",       N,   True,  True,  GUARD),
     ("minus",      N,   True,  True,  GUARD),
     ("zero",       N,   True,  True,  GUARD),
@@ -71,6 +77,52 @@ SCHEDULE = (
     ("ofdm",       N,   True,  True,  GUARD),
     ("random",     N,   True,  True,  GUARD),
 )
+
+
+# -----------------------------------------------------------------------------
+# Saturation points
+# -----------------------------------------------------------------------------
+
+def step_names():
+    names = []
+    for stage in range(fft.LOG2_N):
+        names.append(f"stage {stage}")
+        if stage % 2 == 1 and stage < fft.LOG2_N - 1:
+            names.append(f"twiddle {stage // 2}")
+    return names
+
+
+def saturating_steps():
+    """Butterflies that keep full weight at the data width from stage 2 on,
+    and every twiddle product."""
+    steps = []
+    for name in step_names():
+        kind, number = name.split()
+        stage = int(number)
+        if kind == "twiddle" or (stage >= 2 and not fft.SHIFTS[stage]
+                                 and fft.WIDTHS[stage] == fft.DATA_BITS):
+            steps.append(name)
+    return steps
+
+
+def check_saturation(contents):
+    """Fail unless the stimulus drives every saturation point past its range,
+    so that the bit-exact comparison covers each one."""
+    largest = dict.fromkeys(step_names(), 0.0)
+    for entry in contents:
+        if entry is None:
+            continue
+        peaks = []
+        fft.transform(*entry, peaks=peaks)
+        for name, peak in zip(step_names(), peaks):
+            largest[name] = max(largest[name], peak)
+    missed = []
+    for name in saturating_steps():
+        print(f"{name:10s} largest {largest[name] / fft.DATA_MAX:5.2f} of range")
+        if largest[name] <= fft.DATA_MAX + 1:
+            missed.append(name)
+    if missed:
+        raise SystemExit(f"stimulus never saturates {', '.join(missed)}")
 
 
 # -----------------------------------------------------------------------------
@@ -106,6 +158,7 @@ def main():
     rng = np.random.default_rng(args.seed)
 
     contents = [None if entry[0] == "reset" else window(entry[0], rng) for entry in SCHEDULE]
+    check_saturation(contents)
     results = [None if entry is None else fft.fft_fixed(*entry) for entry in contents]
 
     # stimulus: rst, valid, first, latency mark, re, im per cycle

@@ -12,16 +12,17 @@ makes its own tests fail and leaves the others running.
 ## Stated bounds
 
 The bounds are listed below. The two SQNR bounds are the FFT section's
-figures (79.7 dB and 70.7 dB, made on its own windows) less 0.2 dB, because
+figures (74.0 dB and 65.0 dB, made on its own windows) less 0.2 dB, because
 the windows here are drawn from other seeds. The gain step is the estimator
 section's assumed figure. The other bounds are set by these tests.
 
 | Bound | Value | Test |
 |---|---|---|
-| FFT bit-exact model against its twin, 64 QPSK OFDM windows at -12 dBFS | at least 79.5 dB | test_fft.py |
-| FFT bit-exact model against its twin, 16 tones at -21 dBFS, frequency 100.3 | at least 70.5 dB | test_fft.py |
-| FFT bit-exact model against numpy.fft / 32, 64-QAM OFDM windows at -18 dBFS | at least 70 dB | test_fft.py |
-| FFT bit-exact model against its twin, largest difference at -12 dBFS | at most 8 LSB | test_fft.py |
+| FFT bit-exact model against its twin, 64 QPSK OFDM windows at -12 dBFS | at least 73.8 dB | test_fft.py |
+| FFT bit-exact model against its twin, 16 tones at -21 dBFS, frequency 100.3 | at least 64.8 dB | test_fft.py |
+| FFT bit-exact model against numpy.fft / 32, 64-QAM OFDM windows at -18 dBFS | at least 67.5 dB | test_fft.py |
+| FFT bit-exact model against its twin, largest difference at -12 dBFS | at most 10 LSB | test_fft.py |
+| FFT bit-exact model against its twin, OFDM at -12 dBFS with a tone at -10 dBFS on carrier +203, carriers more than 4 bins from the tone off by a tenth of the carrier rms | none | test_fft.py |
 | Estimator Z / W against the transmitted value on a flat channel | within 0.01 | test_estimator.py |
 | Gain code step (power gain relative to code 20 hex) | 1 dB | test_estimator.py, test_combiner.py |
 | Combined equalised value against the level u on a flat channel | within 0.05 of 2^m | test_combiner.py |
@@ -77,6 +78,8 @@ bad input that each test was given.
 | test_fft::test_sqnr_with_a_small_tone | same as above |
 | test_fft::test_fixed_close_to_numpy | same as above |
 | test_fft::test_fixed_stays_near_its_twin | output 77 raised by 20 LSB |
+| test_fft::test_strong_tone_hits_only_its_own_carriers | stage 8 at 18 bits, which hits carrier -309 |
+| test_fft::test_tone_check_catches_an_18_bit_stage_8 | stage 8 at 19 bits, which hits no carrier |
 | test_framer::test_header_and_length | length word raised by one |
 | test_framer::test_payload_packs_four_soft_values_per_word | one payload bit flipped |
 | test_framer::test_guard_bit | guard bit inverted |
