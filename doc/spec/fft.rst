@@ -44,13 +44,13 @@ in_valid is high and rst is low.
 5.2 Stages and widths
 ---------------------
 
-Every value from the input register onward is 18-bit two's complement. The
-16-bit input is sign-extended, so the input LSB keeps its weight. A stage
-either halves its result, which doubles the LSB weight, or keeps it at full
-weight and saturates it to 18 bits. Five of the ten stages halve, so the
-output LSB is 32 input LSBs and the output equals DFT(x) / 32. The stages
-are listed in pipeline order in the following table, where rows t0 to t3
-are the twiddle multipliers.
+Every value from the input register onward is 18-bit two's complement,
+except the result of stage 8, which is 19-bit. The 16-bit input is
+sign-extended, so the input LSB keeps its weight. A stage either halves its
+result, which doubles the LSB weight, or keeps it at full weight. Five of
+the ten stages halve, so the output LSB is 32 input LSBs and the output
+equals DFT(x) / 32. The stages are listed in pipeline order in the
+following table, where rows t0 to t3 are the twiddle multipliers.
 
 =====  ==========  ====  ==============  ============================
 Stage  Butterfly   Span  Delay line      Result
@@ -61,20 +61,23 @@ t0     twiddle 0         1,024-word ROM
 2      BF2I        128   EBR             full weight, saturated
 3      BF2II       64    LUT RAM         halved
 t1     twiddle 1         256-word ROM
-4      BF2I        32    LUT RAM         full weight, saturated
+4      BF2I        32    LUT RAM         halved
 5      BF2II       16    LUT RAM         halved
 t2     twiddle 2         64-word ROM
-6      BF2I        8     LUT RAM         full weight, saturated
+6      BF2I        8     LUT RAM         halved
 7      BF2II       4     flops           halved
 t3     twiddle 3         16-word ROM
-8      BF2I        2     flops           halved
-9      BF2II       1     flops           halved
+8      BF2I        2     flops           full weight, 19-bit, exact
+9      BF2II       1     flops           full weight, saturated to 18 bits
 =====  ==========  ====  ==============  ============================
 
 Stages 0 and 1 carry no saturation logic. Stage 0 outputs lie in -2\ :sup:`16`
 to 2\ :sup:`16` - 1, and stage 1 outputs in -2\ :sup:`17` to 2\ :sup:`17` - 1,
 because the input is 16 bits wide. The model saturates them anyway, which
-never changes a value.
+never changes a value. Stage 8 keeps the exact sum of two 18-bit words in 19
+bits, and its delay line holds 19-bit words, as does that of stage 9. The
+saturation points are therefore stage 2, stage 9 and the four twiddle
+products.
 
 5.3 Rounding and saturation
 ---------------------------
@@ -90,7 +93,8 @@ apply to what each adder actually computes.
   a + b therefore becomes (a + b + 1) >> 1 and rounds half up. A difference
   becomes (a - b) >> 1 and rounds down. Neither can leave the 18-bit range.
 - A full-weight stage keeps a + b or a - b exactly and saturates it to
-  -2\ :sup:`17` to 2\ :sup:`17` - 1.
+  -2\ :sup:`17` to 2\ :sup:`17` - 1. Stage 8 keeps it in 19 bits, where it
+  cannot overflow, and stage 9 saturates its 20-bit sum to 18 bits.
 - Shifts are arithmetic (floor).
 
 The carry of 1 is both the rounding constant of a sum and the two's
@@ -109,13 +113,34 @@ result is saturated to 18 bits.
 5.4 Scaling schedule and quantisation
 -------------------------------------
 
-The halving stages (3, 5, 7, 8 and 9) were chosen by a search over all 252
-schedules with five halving stages. The rule is the best SQNR with OFDM at
--12 dBFS, among the schedules whose butterflies and twiddle products stay at
-least 1 dB below the 18-bit range with OFDM at -9 dBFS. At -9 dBFS the 16-bit
-input itself already clips. The search and the figures below come from
+The halving stages (3 to 7) and the 19-bit stage 8 were chosen by a search
+over all 252 schedules with five halving stages. Where stages 8 and 9 both
+keep full weight, the search also tries stage 8 at 19 bits. A schedule
+qualifies if two conditions hold:
+
+- Its butterflies and twiddle products stay at least 1 dB below the 18-bit
+  range with OFDM at -9 dBFS, where the 16-bit input itself already clips.
+- With OFDM at -12 dBFS and a tone at -10 dBFS on carrier +203, no active
+  carrier more than 4 bins from the tone is off the floating-point twin by
+  more than a tenth of the carrier rms (8 windows).
+
+The qualifying schedule with the best SQNR on OFDM at -12 dBFS is kept. The
+search and the figures below come from
 ``PYTHONPATH=model python3 -m cofdm.fft --search``, which also fails if the
 model's schedule is not the one that the search picks.
+
+The tone rule follows from the decimation in frequency. A value that clips
+after stage s carries its error to every bin with the same residue modulo
+2\ :sup:`s+1`, so only a clip in stage 9 stays in the tone's own bin. A
+tone of rms A (in input LSBs) reaches 8A after stage 2 and keeps that
+magnitude through the halving stages, then 16A after stage 8 and 32A at
+the output. The output format carries at most 131,071, so a tone above
+-18 dBFS must clip somewhere. Stage 8 at 19 bits holds 16A up to -6 dBFS,
+and the clip falls in stage 9 alone. With the 18-bit stage 8 of the same
+schedule, the carrier 512 bins from the tone (-309 for a tone at +203) is
+hit as well, and with the earlier schedule (halving in stages 3, 5, 7, 8
+and 9) a full-weight stage 4 or 6 clips and 24 carriers at the tone's bin
+modulo 32 are hit.
 
 SQNR is the power of the floating-point twin's output over the power of the
 difference between the bit-exact model and the twin, summed over all 1,024
@@ -125,22 +150,30 @@ to 2\ :sup:`15`. The results are given in the following table.
 =======================================  =====  ====  ============
 Input                                    Count  SQNR  Largest step
 =======================================  =====  ====  ============
-OFDM, QPSK on the 800 active carriers,   64     79.7  -5.0 dB
+OFDM, QPSK on the 800 active carriers,   64     74.0  -5.0 dB
 -12 dBFS
-Tone at -3 dBFS, frequency 100.3         16     3.1   +6.0 dB
-Tone at -21 dBFS, frequency 100.3        16     70.7  -4.3 dB
+Tone at -3 dBFS, frequency 100.3         16     3.5   +12.0 dB
+Tone at -21 dBFS, frequency 100.3        16     65.0  -4.3 dB
 =======================================  =====  ====  ============
 
 The count is the number of windows and SQNR is in dB. The last column is the
 largest magnitude before saturation after any butterfly or twiddle product,
-relative to 2\ :sup:`17` - 1.
+relative to 2\ :sup:`17` - 1 (2\ :sup:`18` - 1 for stage 8).
 
-The tone at -3 dBFS saturates. Its bin would be 1024 x 23,198 / 32 = 742,336
-at the output, far above 131,071, so no schedule can carry it in the format
-that section 3.6 fixes. A tone fits at the output up to -18 dBFS,
-which is why the table also gives a tone at -21 dBFS. A twiddle scale of
-2\ :sup:`17` (with 1 held at 2\ :sup:`17` - 1) gives the same SQNR within
-0.1 dB, so the exact 2\ :sup:`16` scale is kept.
+The SQNR on OFDM is 74.0 dB, 5.7 dB below the earlier schedule, because the
+rounding noise of the halving stages now passes two full-weight stages. It
+lies 41 dB above the combined 64-QAM MER target of 33 dB against the twin
+(section 9.2). The specification sets no separate MER target for 256-QAM.
+The FFT error does not depend on the modulation, so the same 41 dB of
+margin holds there.
+
+With OFDM at -12 dBFS under it, a tone stays local up to -8 dBFS. At -7
+dBFS and above, stage 2 clips and the error reaches the carriers at the
+tone's bin modulo 8 (87 of them in 16 windows at -7 dBFS). A tone at -3
+dBFS saturates under any schedule. Its bin would be 1024 x 23,198 / 32 =
+742,336 at the output, far above 131,071. A twiddle scale of 2\ :sup:`17`
+(with 1 held at 2\ :sup:`17` - 1) gives the same SQNR within 0.1 dB, so
+the exact 2\ :sup:`16` scale is kept.
 
 5.5 Pipeline and bubbles
 ------------------------
@@ -229,7 +262,8 @@ Delay, stage 0         512       36     1 DP16KD
 Delay, stage 1         256       36     1 DP16KD
 Delay, stage 2         128       36     1 DP16KD
 Delay, stages 3 to 6   64 to 8   36     72 DPR16X4
-Delay, stages 7 to 9   4 to 1    36     flops
+Delay, stage 7         4         36     flops
+Delay, stages 8 and 9  2 and 1   38     flops
 Twiddle 0              1,024     36     2 DP16KD
 Twiddle 1              256       36     1 DP16KD
 Twiddle 2              64        36     1 DP16KD
@@ -252,18 +286,19 @@ against the specification's per-branch budget and the Fmax target.
 ==============================  ======  ======
 Item                            Result  Target
 ==============================  ======  ======
-Fmax, default seed              165.6   128
-Fmax, seed 2                    165.7   128
-LUT4 (logic, carry, RAM, RAMW)  3,698   4,000
-TRELLIS_COMB after packing      3,928
-Flip-flops                      3,159
+Fmax, default seed              158.1   128
+Fmax, seed 2                    168.6   128
+LUT4 (logic, carry, RAM, RAMW)  3,645   4,000
+TRELLIS_COMB after packing      3,875
+Flip-flops                      3,167
 DP16KD                          7       10
 MULT18X18D                      16      16
 ==============================  ======  ======
 
-Fmax is in MHz. The worst path runs from a twiddle register through a
-MULT18X18D to its product register (6.04 ns). Hold was not reported by this
-run and is unchecked out of context.
+Fmax is in MHz, from commit 3114d83. On both seeds the worst path runs from
+a twiddle register through a MULT18X18D to its product register (6.32 ns
+and 5.93 ns). Hold was not reported by this run and is unchecked out of
+context.
 
 5.9 Verification
 ----------------
@@ -274,8 +309,13 @@ with ``verilator --lint-only -Wall``, checks the twiddle file against the
 model, and runs the testbench on Verilator and on Icarus. Its stimulus and
 expected outputs are written by ``tests/tb/fft/make_vectors.py`` from the
 model. The windows hold OFDM, uniform random samples, random full-scale
-corners, a tone at -3 dBFS, a tone at -21 dBFS, constant +32,767 and
--32,768, and zeros. Random bubbles (probability 0.25 before each sample)
+corners, a tone at -3 dBFS, a tone at -21 dBFS, OFDM at -12 dBFS with a
+tone at -10 dBFS on carrier +203, constant +32,767 and -32,768, and zeros.
+The script fails unless the stimulus drives every saturation point of
+section 5.2 past its range, so the bit-exact comparison covers each one.
+Its largest values, relative to 2\ :sup:`17` - 1, are 1.41 (twiddle 0),
+2.00 (stage 2), 1.39 (twiddle 1), 1.12 (twiddle 2), 1.06 (twiddle 3) and
+4.00 (stage 9). Random bubbles (probability 0.25 before each sample)
 and 128-cycle gaps separate the samples, and some windows are sent back to
 back or without bubbles. The stream also holds a window without in_first, a
 window cut after 600 samples by the next in_first, and a reset of 20 cycles
@@ -284,11 +324,11 @@ output is compared bit for bit with the model, and the testbench fails on
 any mismatch, on an unknown out_valid or out_first after reset, on
 out_valid during reset, and on a latency above 40 cycles. The target
 ``corrupt`` flips one bit of the expected file and passes only if the
-testbench fails. The results are listed below.
+testbench fails. The results at commit 3114d83 are listed below.
 
 ==========  ===============  ==========  ================  ======
 Simulator   Outputs checked  Mismatches  Latency           Result
 ==========  ===============  ==========  ================  ======
-Verilator   17,661           0           30 to 31 cycles   pass
-Icarus      17,661           0           30 to 31 cycles   pass
+Verilator   18,683           0           30 to 31 cycles   pass
+Icarus      18,683           0           30 to 31 cycles   pass
 ==========  ===============  ==========  ================  ======

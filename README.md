@@ -47,7 +47,8 @@ made it and the commit it came from.
 | Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.23 dB | `make figures`, runs/frontend-iq.md | a8f0fa8 | met |
 | MER against the transmitted symbols, clean, E = 4 / E = 0 / reference two-path | reported | 39.14 / 38.72 / 37.42 dB, lower than the 53.07 / 36.36 / 38.75 dB of 7297f1d at E = 4 because the blind I/Q terms are young in these 24-symbol runs | `make figures`, runs/frontend-iq.md | a8f0fa8 | reported |
 | Pilot interpolator (review finding R6) | chosen from the model | four-tap: 38.1 dB against 25.4 dB linear on the two-path channel at E = 4 | scripts/interpolator_study.py, runs/estimator-interpolator.md | 8e74ba7 | met |
-| FFT SQNR, OFDM at -12 dBFS | reported | 79.7 dB, 18-bit stages, halving in stages 3, 5, 7, 8, 9 | `python3 -m cofdm.fft --search`, runs/fft-sqnr.md | 2ff138f | reported |
+| FFT SQNR, OFDM at -12 dBFS | reported | 74.0 dB, 41 dB above the 33 dB MER target, halving in stages 3 to 7, 18-bit stages with a 19-bit stage 8 | `python3 -m cofdm.fft --search`, runs/fft-sqnr.md | 3114d83 | reported |
+| Strong tone on one data carrier of one branch, -10 dBFS | only carriers near the tone suffer | no carrier with errors in interferer_tone; no far carrier off the twin in the FFT model up to -8 dBFS | `tests/tb/top/run.py interferer_tone`, runs/fft-sqnr.md | 3114d83 | met |
 | Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | 15.60 to 16.32 us (guard 128), 14.95 us (guard 64), worst per scenario | `make ci` (top-level scenarios) on a clean clone | 287b17b | met |
 | Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 26 of 26 pass, no listed miss | `make ci` on a clean clone | 287b17b | met |
 | Model unit tests | pass | 105 passed | `make ci` on a clean clone | 287b17b | met |
@@ -166,14 +167,15 @@ Weaknesses found by reasoning or by the runs:
 18. The capture FIFO is 16 deep, so ADC phase wander must stay within plus
     or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
     clock that drains it leaves the wander margin one-sided.
-19. A -3 dBFS tone saturates the FFT output format under any scaling
-    schedule. The largest tone that fits is at -18 dBFS. At -10 dBFS on one
-    data carrier of one branch (scenario interferer_tone, a listed miss) a
-    full-weight stage clips, and 20 carriers at the tone's bin modulo 32
-    show hard-decision errors, not only those near the tone. The tone's own
-    carrier is erased on its branch and decodes from the others. Every
-    stage saturates and none wraps (runs/estimator-interferer.md, review
-    row R43).
+19. A tone above -8 dBFS on one data carrier of one branch, with OFDM at
+    -12 dBFS under it, clips FFT stage 2, and the error reaches the
+    carriers at the tone's bin modulo 8 (87 of them at -7 dBFS in the FFT
+    model). Up to -8 dBFS only stage 9 clips, so only the tone's own carrier
+    is hit, and interferer_tone (-10 dBFS) passes with no carrier in error.
+    The schedule that does this costs 5.7 dB of FFT SQNR, which stands at
+    74.0 dB (runs/fft-sqnr.md, review row R48). A -3 dBFS tone saturates
+    the FFT output format under any schedule. An off-bin tone and a tone on
+    a pilot were not run.
 20. The combiner drops a stalled member after another has held a record
     for 16 cycles, which assumes that a healthy branch leaves only a few
     cycles between its records. That held in every scenario, but the

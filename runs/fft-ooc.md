@@ -51,3 +51,26 @@ The worst path is now the multiplier itself, from a twiddle register through a M
 | MULT18X18D | 16 | 16 | 16 | 16 | 16 | 16 |
 
 Commit 2ff138f differs from f832f4c only by the reset gate on out_valid, and the later commits change only comments in the RTL. Hold was not reported by these runs and is unchecked out of context. The placement inside a full device, beside the branch's other units and its DSP columns, is not covered by these runs.
+
+## Scaling schedule change, commit 3114d83
+
+The schedule change of runs/fft-sqnr.md moved the saturation from stages 4 and 6 to stage 9, made stages 4 and 6 halving, and widened stage 8 and the flop delay lines of stages 8 and 9 to 19 bits. The same command was run again, and nextpnr was run a second time on the same netlist with `--seed 2`.
+
+```
+Info: Max frequency for clock 'clk': 158.10 MHz (PASS at 128.00 MHz)
+Info:     Total LUT4s:      3645/83640     4%
+Info:      Total DFFs:      3167/83640     3%
+Info: 3.46 ns logic, 2.86 ns routing
+```
+
+| Item | 2ff138f | 3114d83 | 3114d83, seed 2 | Budget |
+|---|---|---|---|---|
+| Fmax (MHz) | 165.56 | 158.10 | 168.55 | 128 |
+| LUT4 | 3,698 | 3,645 | 3,645 | 4,000 |
+| TRELLIS_COMB | 3,928 | 3,875 | 3,875 | |
+| Flip-flops | 3,159 | 3,167 | 3,167 | |
+| DP16KD | 7 | 7 | 7 | 10 |
+| MULT18X18D | 16 | 16 | 16 | 16 |
+
+The worst path on both seeds is still a twiddle register through a MULT18X18D of twiddle 2 to its product register (6.32 ns on the default seed, 3.07 ns inside the multiplier), so the lower default-seed figure is placement, not the new stage 9 saturation. The two halving stages that replaced saturating ones save 53 LUT4, and the eight extra flip-flops hold the wider words of stages 8 and 9. Hold stays unchecked out of context.
+

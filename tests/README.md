@@ -258,7 +258,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 | empty_after | the empty frames of a fade_all run read back with mask F, as the design sent them before the pilot quality test |
-| tone | interferer_tone on the design, which clips the FFT (a listed miss) |
+| tone | interferer_tone on the design before commit 3114d83, whose FFT clipped a full-weight stage (20 carriers with errors) |
 
 The I/Q keys were seen to fail on the design's own link and registers
 instead: iq_rejection when 50 dB was asked of iq_imbalance, and iq_zero
@@ -317,7 +317,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | iq_imbalance | yes | 1 dB and 3 degrees of I/Q imbalance and DC offsets of 64 and -64 LSB on every branch, 80 symbols, so that the blind correction converges, with the image rejection of every branch checked from its registers |
 | iq_control | yes | the same channel, with IQ_CONTROL writes in mid-traffic: branch 0 held at zero for 100 us, branch 1 frozen and branch 2 frozen and held at zero to the end |
 | pilot_low_snr | yes | every branch at 12 dB carrier SNR, the lowest at which 64-QAM is meant to work, 24 symbols, no healthy branch excluded from a frame |
-| interferer_tone | yes | a tone at -10 dBFS on data carrier +203 of branch 1, errors only near the tone (a listed miss) |
+| interferer_tone | yes | a tone at -10 dBFS on data carrier +203 of branch 1, errors only near the tone |
 
 ## 5. Checks not yet possible
 
