@@ -281,13 +281,13 @@ R47  After the camera stream ends, every       minor     None. The filter takes 
      channel), because the metric is equal               bad symbol restarts it. Section     slips key, which asks the final SLIPS b
      over the span and the first sample wins,            4.3.4 states it.                    to hold every slip between tracked
      so the error filter reads -8.                                                           windows.
-R48  A tone at -10 dBFS on one data carrier    major     Halving in FFT stages 3 to 7, and   Model tests
-     of one branch, with erasure of its own              stage 8 kept exact in 19 bits, so   test_strong_tone_hits_only_its_own_
-     carrier (R43), still leaves 20 carriers             only stage 9 clips (section 5.4).   carriers and test_tone_check_catches_
-     at its bin modulo 32 in error, because              A tone stays local up to -8 dBFS.   an_18_bit_stage_8, the schedule search
-     full-weight FFT stage 4 or 6 clips. With            The SQNR on OFDM falls from 79.7    (make -C tests/tb/fft model), the FFT
-     halving in stages 3 to 7 alone, the                 to 74.0 dB, 41 dB above the MER     unit testbench with every saturation
-     18-bit stage 8 still clips and hits                 target.                             point driven, top-level scenario
+R48  A tone at -10 dBFS on one data carrier    major     Halving in FFT stages 3 to 7, and   Two strong-tone model tests in
+     of one branch, with erasure of its own              stage 8 kept exact in 19 bits, so   test_fft.py, one of them with stage 8
+     carrier (R43), still leaves 20 carriers             only stage 9 clips (section 5.4).   at 18 bits, which must hit carrier
+     at its bin modulo 32 in error, because              A tone stays local up to -8 dBFS.   -309, the schedule search (make -C
+     full-weight FFT stage 4 or 6 clips. With            The SQNR on OFDM falls from 79.7    tests/tb/fft model), the FFT unit
+     halving in stages 3 to 7 alone, the                 to 74.0 dB, 41 dB above the MER     testbench with every saturation point
+     18-bit stage 8 still clips and hits                 target.                             driven, top-level scenario
      carrier -309, 512 bins away.                                                            interferer_tone (pass, no carrier in
                                                                                              error).
 ===  ========================================  ========  ==================================  ========================================
