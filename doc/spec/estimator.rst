@@ -511,38 +511,36 @@ erased. A tone on a data carrier is erased from -27 dBFS at any phase,
 and from -30 dBFS at the most favourable one. Pilots are never erased.
 The test reads three bits of each part, one stage before the products.
 
-The FFT output format carries a tone up to -18 dBFS (section 5.4). Above
-that a full-weight stage clips the partial sums of the tone, and the
-clipping error reaches every output bin of that stage's sub-transform,
-that is every bin congruent to the tone's bin modulo 2^(s + 1) after stage
-s. A tone on a data carrier never shares that residue with a pilot once
-s is 2 or more, so the pilots and the quality test are not disturbed by an
-on-bin tone. The carriers that the scenario interferer_tone (tone at
-+203, 30 dB SNR, four branches) showed with hard-decision errors in the
-bit-exact model (``PYTHONPATH=model scripts/interferer_study.py``) are
-listed in the following table.
+The FFT output format carries a tone up to -18 dBFS. Above that the tone
+must clip, and the FFT places the clip in its last stage, where each
+output is one bin, up to -8 dBFS (section 5.4). Above -8 dBFS stage 2
+clips, and the error reaches every bin congruent to the tone's bin modulo
+8. A tone on a data carrier never shares that residue with a pilot, so the
+pilots and the quality test are not disturbed by an on-bin tone. The
+carriers that the scenario interferer_tone (tone at +203, 30 dB SNR, four
+branches) showed with hard-decision errors in the bit-exact model
+(``PYTHONPATH=model scripts/interferer_study.py``) are listed in the
+following table.
 
 =================  =========================================================
 Tone level         Data carriers with errors
 =================  =========================================================
--10 dBFS           18 carriers, all at +203 modulo 32 (for example +11,
-                   -53, +331, -309), not +203 itself
--14 dBFS           +331, -53, -181, -309
--16 dBFS           -181, -309
--18 to -24 dBFS    none
+-10 to -24 dBFS    none
+-30 dBFS           +203 (4 of 7 symbols)
 =================  =========================================================
 
-The tone carrier itself is erased on the tone's branch and decoded from the
-other three, so it shows no error in these runs. Without the erasure its Z
-saturated, outweighed the other branches and gave soft values that were
-wrong with full confidence. The other branches keep the carriers of the
-residue class, which is why only some of them fail at 30 dB.
+The tone carrier itself is erased on the tone's branch from -27 dBFS and
+decoded from the other three, so it shows no error from -10 to -24 dBFS.
+Without the erasure its Z saturated, outweighed the other branches and
+gave soft values that were wrong with full confidence. At -30 dBFS the
+tone lies below the erasure limit at some phases and spoils its own
+carrier, as any interferer of that size would.
 
 The AGC is not part of this unit, and its rule in section 4.2.5 is taken
 as stated there. It is assumed to measure the power of the signal and the
 tone together and to hold the sum at its target of 15 dB below full scale.
 A tone that dominates the input is then held between -15 and -18 dBFS at
-the FFT input, which can leave the errors of the -16 dBFS row. The
+the FFT input, where it hits no other carrier. The
 pilot quality test passes on such a branch, because the pilots are
 undisturbed, so the branch stays combined. An off-bin tone leaks into the
 neighbouring pilots and lowers the branch's pilot SNR and the soft-value

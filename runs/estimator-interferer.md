@@ -109,3 +109,30 @@ the FFT, or an AGC that holds a dominant tone below -18 dBFS. None was made
 here. The AGC was not in the design, so its interaction is specified from
 its rule and not run. An off-bin tone, which leaks into neighbouring
 pilots, was not run.
+
+## After the FFT schedule change
+
+The FFT now halves in stages 3 to 7 and keeps stage 8 exact in 19 bits,
+so the tone clips only in the last stage (runs/fft-sqnr.md, commit
+3114d83). The scenario passed on the design
+(`python3 tests/tb/top/run.py --build build/tb interferer_tone`):
+
+```
+PASS interferer_tone        frames 12, worst hard-decision error ratio 0.00e+00, latency 15.84 us, carriers with errors none, 26 s
+```
+
+The level sweep of the model was run again on the same commit
+(`PYTHONPATH=model scripts/interferer_study.py --levels -10 -14 -16 -18 -21 -24 -30`).
+
+| Tone (dBFS) | FFT peak / (2^17 - 1) | Symbols | Carriers with errors | Before the change |
+|---|---|---|---|---|
+| -10 | 2.56 | 7 | none | 18 carriers at +203 modulo 32 |
+| -14 | 1.64 | 7 | none | 4 |
+| -16 | 1.33 | 7 | none | 2 |
+| -18 to -24 | 1.08 to 0.62 | 7 | none | none |
+| -30 | 0.62 | 7 | +203: 4 | +203: 4 |
+
+The tone is no longer a listed miss. The `--schedules` table above was
+not run again, because the schedule search in the FFT model now applies
+the same tone rule.
+
