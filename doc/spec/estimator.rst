@@ -526,7 +526,7 @@ following table.
 Tone level         Data carriers with errors
 =================  =========================================================
 -10 to -24 dBFS    none
--30 dBFS           +203 (4 of 7 symbols)
+-30 dBFS           +203 (4 errors in 7 symbols)
 =================  =========================================================
 
 The tone carrier itself is erased on the tone's branch from -27 dBFS and
