@@ -37,6 +37,17 @@ The top-level scenario interferer_tone passed afterwards (`python3 tests/tb/top/
 PASS interferer_tone        frames 12, worst hard-decision error ratio 0.00e+00, latency 15.84 us, carriers with errors none, 26 s
 ```
 
+The model figures (`make figures` at 90824ae, whose model is that of 3114d83) moved the combined MER by 0.01 dB:
+
+```
+combined 64-QAM, clean, four branches: 62.22 dB against the twin (worst symbol 55.99 dB), limit 33.0 dB met
+```
+
+| Figure | a8f0fa8 | 90824ae |
+|---|---|---|
+| Combined 64-QAM MER against the twin, clean, E = 4 | 62.23 dB | 62.22 dB |
+| MER against the sent symbols, clean E = 4 / E = 0 / two-path | 39.14 / 38.72 / 37.42 dB | 39.14 / 38.72 / 37.42 dB |
+
 Three bounds of the model tests were set again from the new figures, because they had been set from the old schedule: the SQNR bounds (73.8 and 64.8 dB, the figures less 0.2 dB), the bound against numpy.fft at -18 dBFS (67.5 dB, measured 68.0 dB, was 70 dB) and the largest difference from the twin at -12 dBFS (10 LSB, measured 8.7 LSB, was 8 LSB). Each was seen to fail on its bad input again.
 
 Not checked here: an off-bin tone, which leaks into its neighbours, and a tone on a pilot carrier.
