@@ -8,6 +8,7 @@ rtl/capture/capture_pkg.sv
 rtl/capture/capture.sv
 -Irtl/frontend
 rtl/frontend/frontend.sv
+rtl/frontend/agc.sv
 rtl/timing/guard_angle.sv
 rtl/timing/guard_correlator.sv
 rtl/timing/timing.sv

@@ -199,6 +199,14 @@ def write_config(expected, path, forced_resets=True):
         clock_path = CLOCK_PATH_PS + (BRIDGE_PS if b == BRIDGE_ADC else 0.0)
         lines.append(f"clock_path {b} {clock_path} 0 0 0")
 
+    # Analogue samples, scaled by the gain pins behind the assumed gain stage
+    if expected.get("analogue"):
+        stage = expected["gain_stage"]
+        lines.append(f"early {config['early']} 0 0 0 0")
+        for b, adc in enumerate(expected["adc"]):
+            lines.append(f"analogue {b} {adc['dc'][0]} {adc['dc'][1]} "
+                         f"{stage['settling_ns'] * 1e3} {stage['pipeline']}")
+
     for event in expected["events"]:
         at_ps = lead_ps + event["at_us"] * 1e6
         length_ps = event["length_ns"] * 1e3

@@ -32,6 +32,8 @@ section's assumed figure. The other bounds are set by these tests.
 | Front end against its twin, unsaturated samples, largest and rms difference | below 12 and 2 LSB | test_frontend.py |
 | Mean pilot_snr against the pilot SNR (carrier SNR plus 1.55 dB), 8 symbols at 12 and 24 dB | within 1 dB | test_quality.py |
 | log_code against log2 | within 0.03 | test_quality.py |
+| AGC reading against 10 log10(2^24 / S), above the floor | within 0.11 dB | test_agc.py |
+| AGC closed loop, code after a level step of plus or minus 20 dB | within one code of the step, within three symbols | test_agc.py |
 
 ## Failure on bad input
 
@@ -114,3 +116,10 @@ bad input that each test was given.
 | test_quality::test_saturation_check_sees_a_wrap | its own wrapped input, kept in the test |
 | test_quality::test_channel_tone_level_and_bin | tone placed one bin higher |
 | test_frames::test_empty_frame_matches_a_failing_group | failing branches left out of the model's admission, and the final mask taken from a trailing empty frame |
+| test_agc::test_level_follows_power | F[7] raised by 2 |
+| test_agc::test_floor | floor at 2^5 instead of 2^6 |
+| test_agc::test_step_rule | dead band of 1.5 dB |
+| test_agc::test_code_range | lowest code 19 |
+| test_agc::test_generated_tables_match_the_model | D[10] raised by one in the model |
+| test_agc::test_level_steps_settle_in_two_symbols | every step limited to one code |
+| test_agc::test_codes_load_before_each_boundary_and_land_in_the_guard | codes loaded 80 samples before the boundary |
