@@ -50,7 +50,7 @@ made it and the commit it came from.
 | FFT SQNR, OFDM at -12 dBFS | reported | 74.0 dB, 41 dB above the 33 dB MER target, halving in stages 3 to 7, 18-bit stages with a 19-bit stage 8 | `python3 -m cofdm.fft --search`, runs/fft-sqnr.md | 3114d83 | reported |
 | Strong tone on one data carrier of one branch, -10 dBFS | only carriers near the tone suffer | no carrier with errors in interferer_tone; no far carrier off the twin in the FFT model up to -8 dBFS | `tests/tb/top/run.py interferer_tone`, runs/fft-sqnr.md | 3114d83 | met |
 | Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | 15.60 to 16.32 us (guard 128), 14.95 us (guard 64), worst per scenario | `make ci` (top-level scenarios) on a clean clone | 287b17b | met |
-| Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 42 of 42 CI scenarios pass, no listed miss (eye_lane_check passed while still listed, and was taken off the list after the run) | `tests/tb/top/run.py --ci --allow-known --jobs 3` in a worktree, not `make ci` on a clean clone | 81a2dd1 | met |
+| Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 42 of 42 CI scenarios pass, no listed miss | `tests/tb/top/run.py --ci --allow-known --jobs 3` in a worktree, not `make ci` on a clean clone | 182b7ca | met |
 | Model unit tests | pass | 134 passed | `python3 -m pytest -q tests/model` in a worktree | 81a2dd1 | met |
 | Unit testbenches, bit-exact against the model where the unit has one | pass | 8 of 8 | `make ci` on a clean clone | 287b17b | met |
 | Planted faults caught | every live row | 6 caught (F01 to F03, F05 to F07), 1 equivalent | `make faults`, tests/faults/README.md | b8ec240 | met |
