@@ -14,8 +14,9 @@ from the top-level testbench, rows R17 to R19 from the checks of the
 implementation flow, rows R21 to R24 from the camera clock scenarios and the
 long runs, rows R25 to R27 from the layout of the full register map, rows
 R28 to R30 from the snapshot buffer, rows R31 to R33 from the gain loop,
-rows R35 to R37 from the I/Q correction and rows R41 to R44 from the pilot
-quality and interferer work. The last column names the test or run that
+rows R35 to R37 from the I/Q correction, rows R41 to R44 from the pilot
+quality and interferer work and row R48 from the FFT scaling schedule. The
+last column names the test or run that
 shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
@@ -308,4 +309,13 @@ R47  After the camera stream ends, every       minor     None. The filter takes 
      channel), because the metric is equal               bad symbol restarts it. Section     slips key, which asks the final SLIPS b
      over the span and the first sample wins,            4.3.4 states it.                    to hold every slip between tracked
      so the error filter reads -8.                                                           windows.
+R48  A tone at -10 dBFS on one data carrier    major     Halving in FFT stages 3 to 7, and   Two strong-tone model tests in
+     of one branch, with erasure of its own              stage 8 kept exact in 19 bits, so   test_fft.py, one of them with stage 8
+     carrier (R43), still leaves 20 carriers             only stage 9 clips (section 5.4).   at 18 bits, which must hit carrier
+     at its bin modulo 32 in error, because              A tone stays local up to -8 dBFS.   -309, the schedule search (make -C
+     full-weight FFT stage 4 or 6 clips. With            The SQNR on OFDM falls from 79.7    tests/tb/fft model), the FFT unit
+     halving in stages 3 to 7 alone, the                 to 74.0 dB, 41 dB above the MER     testbench with every saturation point
+     18-bit stage 8 still clips and hits                 target.                             driven, top-level scenario
+     carrier -309, 512 bins away.                                                            interferer_tone (pass, no carrier in
+                                                                                             error).
 ===  ========================================  ========  ==================================  ========================================

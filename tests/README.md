@@ -275,7 +275,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 | empty_after | the empty frames of a fade_all run read back with mask F, as the design sent them before the pilot quality test |
-| tone | interferer_tone on the design, which clips the FFT (a listed miss) |
+| tone | interferer_tone on the design before commit 3114d83, whose FFT clipped a full-weight stage (20 carriers with errors) |
 | agc_settled | settling within one symbol asked of agc_startup (it took 1.3 to 1.4 at that run) |
 
 The gain loop's checks failed as follows. The landing assertion failed on a
@@ -337,14 +337,14 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
 | adc_fast_200ppm_long | no | the same for 1,300 symbols (15.6 ms), a long run of the whole chain |
 | eye_fco_scan | yes | branch 2 out, its FCO taps scanned in steps of 4 (errors at taps 16 and 88, centre 52), capture reset, branch back in, branches 0, 1 and 3 undisturbed |
-| eye_lane_check | yes | branch 1 out, ADC 1 sending its test pattern (002 hex) with the lane check on, lane 0 taps scanned in steps of 4 (centre 42), capture reset, branch back in; a listed miss |
+| eye_lane_check | yes | branch 1 out, ADC 1 sending its test pattern (002 hex) with the lane check on, lane 0 taps scanned in steps of 4 (centre 42), capture reset, branch back in |
 | sco_plus_100ppm_long | no | camera clock 100 ppm fast for 1,300 symbols with the carrier offset drifting from +0.3 bin at 0.04 bin per ms downwards, at least 140 early slips on every branch |
 | snapshot_fill | yes | a snapshot armed to trigger on a loss of branch 2 and its last 16 entries of every branch, a snapshot filled at once in mid-traffic with its first and last 64 entries of every branch, then a host reset and a datapath reset, each followed by a SNAP_DATA burst as the first access; about 1.7 ms of simulated time, most of it SPI reads |
 | snapshot_branch | no | every ADC and the camera 0.5 % slow, so every branch has bubbles, and all 4,096 entries of branch 1 with the first and last 64 of the others |
 | iq_imbalance | yes | 1 dB and 3 degrees of I/Q imbalance and DC offsets of 64 and -64 LSB on every branch, 80 symbols, so that the blind correction converges, with the image rejection of every branch checked from its registers |
 | iq_control | yes | the same channel, with IQ_CONTROL writes in mid-traffic: branch 0 held at zero for 100 us, branch 1 frozen and branch 2 frozen and held at zero to the end |
 | pilot_low_snr | yes | every branch at 12 dB carrier SNR, the lowest at which 64-QAM is meant to work, 24 symbols, no healthy branch excluded from a frame |
-| interferer_tone | yes | a tone at -10 dBFS on data carrier +203 of branch 1, errors only near the tone (a listed miss) |
+| interferer_tone | yes | a tone at -10 dBFS on data carrier +203 of branch 1, errors only near the tone |
 | agc_step_up | yes | automatic gain on every branch, branch 1 18 dB below the nominal level steps up by 20 dB while tracking |
 | agc_step_down | yes | automatic gain on every branch, branch 2 steps down by 20 dB while tracking |
 | agc_startup | yes | automatic gain from the start, branches 0 and 1 25 and 22 dB below the target at the reset code, branch 2 above it, settling within 4 symbols |
