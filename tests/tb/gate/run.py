@@ -17,7 +17,8 @@ SMOKE_SCENARIO = "clean_64qam"
 TAPS = ["clk_dp", "time_now", "smp_valid", "smp_disc", "smp_i", "smp_q", "rst_rx", "rst_host", "rst_dp",
         "rst_datapath", "loss_event", "capture_loss", "cfg_guard64", "cfg_early", "cfg_enable", "cfg_gain",
         "cfg_iq_freeze", "cfg_iq_zero"]
-UNIT_TAPS = ["s_valid", "s_time", "desc_push", "desc_time", "desc_track"]
+UNIT_TAPS = ["s_valid", "s_time", "desc_push", "desc_time", "desc_track", "state", "waiting"]
+BRANCH_TAPS = ["gain_word", "cfg_agc_auto", "cfg_agc_target"]
 
 # Cell models, their testbenches, and planted faults that each testbench
 # must catch
@@ -133,6 +134,9 @@ def missing_taps(netlist):
             continue
         missing += [f"{tap} of timing unit {b}" for tap in UNIT_TAPS
                     if not re.search(rf"^\s*wire (\[\d+:0\] )?{tap};", unit, re.M)]
+        branch = module_body(text, f"\\branch$top.gen_branch[{b}].datapath (")
+        missing += [f"{tap} of branch {b}" for tap in BRANCH_TAPS
+                    if branch is None or not re.search(rf"^\s*(input|output) (\[\d+:0\] )?{tap};", branch, re.M)]
     return missing
 
 
@@ -141,15 +145,20 @@ def wrapper_gaps():
     bench = (ROOT / "tests" / "tb" / "top" / "tb_top.sv").read_text()
     wrapper = (GATE / "top_wrapper.sv").read_text()
     names = set(re.findall(r"\bdut\.(\w+)", bench)) - {"gen_branch"}
+    names |= set(re.findall(r"\bdut\.gen_branch\[b\]\.datapath\.(\w+)", bench)) - {"unit"}
     names |= set(re.findall(r"\bdut\.gen_branch\[b\]\.datapath\.unit\.(\w+)", bench))
-    return sorted(n for n in names
-                  if not re.search(rf"^\s*(wire|logic)\b[^;=]*\b{n}\s*[;=]", wrapper, re.M))
+    other = set(re.findall(r"\bdut\.gen_branch\[b\]\.(?!datapath\.)(\w+)", bench))
+    gaps = [n for n in names if not re.search(rf"^\s*(wire|logic)\b[^;=]*\b{n}\s*[;=]", wrapper, re.M)]
+    declared = re.findall(r"^    (?:wire|logic)\b[^;=]*?\b(\w+)\s*[;=]", wrapper, re.M)
+    twice = sorted({f"{n} declared twice" for n in declared if declared.count(n) > 1})
+    return sorted(f"{n} missing" for n in gaps + [f"gen_branch[b].{n}" for n in other]) + twice
 
 
 def smoke(args):
     gaps = wrapper_gaps()
     if gaps:
-        print(f"FAIL wrapper: tb_top.sv reads {', '.join(gaps)}, which top_wrapper.sv lacks")
+        print(f"FAIL wrapper: {', '.join(gaps)}, where every name that tb_top.sv reads below dut must be "
+              f"declared once in top_wrapper.sv")
         return 1
 
     build = pathlib.Path(args.build).resolve()

@@ -75,16 +75,18 @@ from the netlist's nets, and the forced resets are pointed at
 macros. run.py checks that every tap is declared in top_netlist before it
 builds.
 
-The settings, I/Q settings, loss and window dumps that the frame checker and
-the slips key need were added to tb_top.sv later. They read rst_dp,
-rst_datapath, loss_event, capture_loss, the cfg_* nets of top, and s_valid,
-s_time, desc_push, desc_time and desc_track of each timing unit
+The settings, I/Q settings, gain, loss and window dumps that the frame
+checker and the slips key need, and the gain loop of the ADC driver, were
+added to tb_top.sv later. They read rst_dp, rst_datapath, loss_event,
+capture_loss and the cfg_* nets of top, gain_word, cfg_agc_auto and
+cfg_agc_target of each branch (`dut.gen_branch[b].datapath`), and s_valid,
+s_time, desc_push, desc_time, desc_track and locked of each timing unit
 (`dut.gen_branch[b].datapath.unit`). The netlist keeps the hierarchy
-(`synth_ecp5 -noflatten`), and every one of these nets kept its name in top
-or in the timing module. The timing units sit below escaped instance names
-(`\gen_branch[0].datapath `), which a generate index cannot form, so the
-wrapper names each of the four once and offers them again in a generate
-block with the RTL's path. The dumps of a netlist run therefore come from
+(`synth_ecp5 -noflatten`), and every one of these nets kept its name in top,
+as a port of the branch module or in the timing module. The branches sit
+below escaped instance names (`\gen_branch[0].datapath `), which a
+generate index cannot form, so the wrapper names each of the four once and
+offers them again in a generate block with the RTL's path. The dumps of a netlist run therefore come from
 the synthesised nets themselves. Before it builds, the smoke test compares
 every name that tb_top.sv reads below dut with the wrapper's declarations,
 and checks that top_netlist and each timing module declare the nets the
@@ -217,6 +219,24 @@ compared below.
 The simulation is longer than in the first runs (571 µs against about 280
 µs of simulated time), because the final register dump now reads the whole
 map and writes every writable register back.
+
+### 3.2 Netlist of commit a3a088a
+
+The branch with the host fixes and the I/Q correction was synthesised at
+commit a3a088a (`make synth`, 68,160 LUT4), and the smoke test was run as
+committed by `python3 tests/tb/gate/run.py smoke`. It passed in 24.8
+minutes, of which 7.2 minutes were simulation.
+
+```
+netlist .../build/gate/netlist/top_netlist.v in 15 s
+PASS clean_64qam            frames 12, worst hard-decision error ratio 0.00e+00, latency 15.84 us, 433 s
+1 passed, 0 failed
+smoke: testbench build and clean_64qam in 1472 s, 1487 s in all, passed
+```
+
+The link, register, capture, settings, I/Q settings, window, loss, epoch and
+snapshot dumps are identical, byte for byte, to those of the RTL run of the
+same commit (`python3 tests/tb/top/run.py clean_64qam`).
 
 ## 4. Failure on bad input
 
