@@ -217,12 +217,14 @@ module snapshot (
     logic [23:0] read_time;
     logic [1:0]  shown_state;
     logic [3:0]  shown_trigger;
+    logic        stale;
 
     logic        command_valid;
     logic        pending;
     logic [1:0]  state_next;
     logic        control_written;
     logic        address_written;
+    logic [1:0]  serial_step;
 
     assign control_written = snap_select && snap_write && snap_address == OFFSET_CONTROL;
     assign address_written = snap_select && snap_write && snap_address == OFFSET_ADDRESS;
@@ -236,6 +238,11 @@ module snapshot (
     // Until the status carries the serial number of the last write, the
     // state is shown from the command on its way
     assign pending = host_synced && status_host.serial != serial;
+
+    // A write skips the serial number last acknowledged, which clk_dp takes
+    // as applied when it leaves reset, so no run of writes during a datapath
+    // reset can come back to it and be lost
+    assign serial_step = (serial + 2'd1 == acknowledged) ? serial + 2'd2 : serial + 2'd1;
 
     always_comb begin
         if (!status_host.synced)
@@ -260,6 +267,7 @@ module snapshot (
             read_time       <= '0;
             shown_state     <= STATE_IDLE;
             shown_trigger   <= '0;
+            stale           <= 1'b1;
             snap_full_event <= 1'b0;
         end else begin
             if (status_update && !host_synced) begin
@@ -275,7 +283,7 @@ module snapshot (
 
             if (control_written) begin
                 written         <= 1'b1;
-                serial          <= serial + 2'd1;
+                serial          <= serial_step;
                 control_arm     <= snap_write_data[0];
                 control_on_loss <= snap_write_data[1];
                 control_mask    <= snap_write_data[7:4];
@@ -289,7 +297,15 @@ module snapshot (
             if (status_update && status_host.synced && status_host.state == STATE_FULL) begin
                 read_base <= status_host.first_address;
                 read_time <= status_host.first_time;
+                if (!written || status_host.serial == serial)
+                    stale <= 1'b0;
             end
+
+            // Marked stale by every arm, because its fill can write the
+            // buffers from then on, whatever happens to the fill later. The
+            // status repeats, so only a full status of the last write clears it.
+            if (control_written && snap_write_data[0])
+                stale <= 1'b1;
 
             shown_state     <= state_next;
             shown_trigger   <= (status_host.synced && !pending) ? status_host.trigger : 4'd0;
@@ -329,7 +345,7 @@ module snapshot (
         case (snap_address)
             OFFSET_CONTROL:   snap_read_data = {8'd0, control_mask, 2'd0, control_on_loss,
                                                 shown_state == STATE_ARMED || shown_state == STATE_FILLING};
-            OFFSET_STATUS:    snap_read_data = {8'd0, shown_trigger, 2'd0, shown_state};
+            OFFSET_STATUS:    snap_read_data = {8'd0, shown_trigger, 1'b0, stale && host_synced, shown_state};
             OFFSET_TIME_LOW:  snap_read_data = read_time[15:0];
             OFFSET_TIME_HIGH: snap_read_data = {8'd0, read_time[23:16]};
             OFFSET_ADDRESS:   snap_read_data = {1'b0, sample_address};

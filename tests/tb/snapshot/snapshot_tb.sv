@@ -285,7 +285,8 @@ module snapshot_tb;
         begin_check("reset_state");
         for (int a = 0; a < 8; a++) begin
             bus_read(3'(a), value);
-            if (a != SNAP_DATA) expect_word($sformatf("offset %0d", a), value, 16'h0000);
+            if (a == SNAP_STATUS) expect_word("SNAP_STATUS idle with no snapshot", value, 16'h0004);
+            else if (a != SNAP_DATA) expect_word($sformatf("offset %0d", a), value, 16'h0000);
         end
         expect_true("nothing written after reset", write_runs == 0);
         end_check();
@@ -354,12 +355,12 @@ module snapshot_tb;
         expect_word("SNAP_CONTROL reads its bits and the arm", value, 16'h00A3);
         #(60.0e6);
         bus_read(SNAP_STATUS, value);
-        expect_word("armed while the ring runs", value, 16'h0001);
+        expect_word("armed and stale while the ring runs", value, 16'h0005);
         @(negedge clk_dp) loss_event = 4'b0001;
         @(negedge clk_dp) loss_event = 4'b0000;
         #(1.0e6);
         bus_read(SNAP_STATUS, value);
-        expect_word("a branch outside the mask does not trigger", value, 16'h0001);
+        expect_word("a branch outside the mask does not trigger", value, 16'h0005);
         @(negedge clk_dp) loss_event = 4'b1100;
         @(posedge clk_dp) kept_time = time_now;
         @(negedge clk_dp) loss_event = 4'b0000;
@@ -386,7 +387,7 @@ module snapshot_tb;
         @(negedge clk_dp) loss_event = 4'b0000;
         #(1.0e6);
         bus_read(SNAP_STATUS, value);
-        expect_word("filling after an early loss", value, 16'h0012);
+        expect_word("filling and stale after an early loss", value, 16'h0016);
         wait_state(STATE_FULL, 100.0);
         #(1.0e6);
         expect_true("exactly 4,096 writes", writes == ENTRIES);
@@ -415,7 +416,7 @@ module snapshot_tb;
         bus_write(SNAP_CONTROL, 16'h0000);
         #(1.0e6);
         bus_read(SNAP_STATUS, value);
-        expect_word("idle after a cancel", value, 16'h0000);
+        expect_word("idle and stale after a cancel", value, 16'h0004);
         expect_true("writing stopped", buffer_write_enable == 4'h0 && writes < ENTRIES);
         end_check();
 
@@ -429,6 +430,8 @@ module snapshot_tb;
         #(1.0e6);
         @(negedge clk_dp) rst_dp = 1'b0;
         #(1.0e6);
+        bus_read(SNAP_STATUS, value);
+        expect_word("idle, not stale, after a reset with no fill", value, 16'h0000);
         check_entries(3, 0, 8, kept_time);
         runs_before = write_runs;
         bus_write(SNAP_CONTROL, 16'h0001);
@@ -437,11 +440,11 @@ module snapshot_tb;
         #(1.0e6);
         expect_true("nothing written in reset", buffer_write_enable == 4'h0);
         bus_read(SNAP_STATUS, value);
-        expect_word("idle within 0.25 us of the reset", value, 16'h0000);
+        expect_word("idle and stale within 0.25 us of the reset", value, 16'h0004);
         @(negedge clk_dp) rst_dp = 1'b0;
         #(2.0e6);
         bus_read(SNAP_STATUS, value);
-        expect_word("still idle after the reset", value, 16'h0000);
+        expect_word("still idle and stale after the reset", value, 16'h0004);
         expect_true("the last command not replayed", write_runs == runs_before + 1);
         read_time(snap_time);
         expect_true("SNAP_TIME of the last full snapshot kept", snap_time == kept_time);
@@ -462,6 +465,56 @@ module snapshot_tb;
         expect_true($sformatf("an arm written in reset applied after it (SNAP_STATUS %04h, SNAP_CONTROL %04h, %0d runs, %0d writes)",
                               value, status, write_runs - runs_before, writes),
                     write_runs == runs_before + 1 && writes == ENTRIES);
+        end_check();
+
+        // Four writes while the reset lasts come back to the acknowledged
+        // serial number of a plain 2-bit count, so the last arm would be lost
+        begin_check("four_writes_in_dp_reset");
+        runs_before = write_runs;
+        @(negedge clk_dp) rst_dp = 1'b1;
+        #(1.0e6);
+        bus_write(SNAP_CONTROL, 16'h0001);
+        bus_write(SNAP_CONTROL, 16'h0000);
+        bus_write(SNAP_CONTROL, 16'h0001);
+        bus_write(SNAP_CONTROL, 16'h0001);
+        #(1.0e6);
+        bus_read(SNAP_STATUS, value);
+        expect_word("armed and stale while the reset lasts", value, 16'h0005);
+        @(negedge clk_dp) rst_dp = 1'b0;
+        #(2.0e6);
+        bus_read(SNAP_CONTROL, status);
+        expect_word("arm bit after the reset", status, 16'h0001);
+        wait_state(STATE_FULL, 100.0);
+        #(1.0e6);
+        expect_true($sformatf("the last arm applied once after the reset (%0d runs, %0d writes)",
+                              write_runs - runs_before, writes),
+                    write_runs == runs_before + 1 && writes == ENTRIES);
+        bus_read(SNAP_STATUS, value);
+        expect_word("full and not stale", value, 16'h0003);
+        end_check();
+
+        // An arm marks the full snapshot stale, and a datapath reset that
+        // abandons the fill leaves it so
+        begin_check("stale_after_dp_reset");
+        read_time(kept_time);
+        bus_write(SNAP_CONTROL, 16'h0003);
+        #(1.0e6);
+        bus_read(SNAP_STATUS, value);
+        expect_word("armed and stale", value, 16'h0005);
+        #(50.0e6);
+        @(negedge clk_dp) rst_dp = 1'b1;
+        #(1.0e6);
+        @(negedge clk_dp) rst_dp = 1'b0;
+        #(2.0e6);
+        bus_read(SNAP_STATUS, value);
+        expect_word("idle and stale after the reset", value, 16'h0004);
+        read_time(snap_time);
+        expect_true("SNAP_TIME still that of the old snapshot", snap_time == kept_time);
+        bus_write(SNAP_CONTROL, 16'h0001);
+        wait_state(STATE_FULL, 100.0);
+        #(1.0e6);
+        bus_read(SNAP_STATUS, value);
+        expect_word("full again and not stale", value, 16'h0003);
         end_check();
 
         // ---- host reset after a full fill ----
