@@ -340,9 +340,16 @@ module top (
     end
 
     // Gain pins, registered once in clk_dp
+    logic [3:0] gain_strobe_early;
+    logic [3:0] gain_strobe_late;
+
+    // The strobe follows its word by one cycle and lasts two, so the slow
+    // LVCMOS33 pins give the gain stage a cycle of setup on either edge
     always_ff @(posedge clk_dp) begin
-        gain_word   <= branch_gain;
-        gain_strobe <= branch_gain_strobe;
+        gain_word         <= branch_gain;
+        gain_strobe_early <= branch_gain_strobe;
+        gain_strobe_late  <= gain_strobe_early;
+        gain_strobe       <= gain_strobe_early | gain_strobe_late;
     end
 
     // ------------------------------------------------------------------------

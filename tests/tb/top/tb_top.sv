@@ -388,6 +388,44 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // Gain pin timing
+    // ------------------------------------------------------------------------
+
+    // The word must settle a cycle before its strobe rises and hold until a
+    // cycle after it falls, and the strobe must last two cycles
+    int gain_pin_errors = 0;
+
+    for (genvar b = 0; b < 4; b++) begin : g_gain_pins
+        wire [5:0] word   = gain_word[6 * b +: 6];
+        wire       strobe = gain_strobe[b];
+        logic [5:0] last_word;
+        logic       last_strobe = 1'b0;
+        int         high_cycles = 0;
+
+        always @(posedge dut.clk_dp) begin
+            if (word != last_word && (strobe || last_strobe)) begin
+                if (gain_pin_errors < 8)
+                    $display("TB ERROR gain pins %0d: word %02h changed beside its strobe at %0t", b, word, $time);
+                gain_pin_errors++;
+            end
+
+            if (strobe)
+                high_cycles++;
+            else begin
+                if (last_strobe && high_cycles < 2) begin
+                    if (gain_pin_errors < 8)
+                        $display("TB ERROR gain pins %0d: strobe of %0d cycle at %0t", b, high_cycles, $time);
+                    gain_pin_errors++;
+                end
+                high_cycles = 0;
+            end
+
+            last_word   = word;
+            last_strobe = strobe;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
 
@@ -396,7 +434,8 @@ module tb_top;
         wait (host_done);
         errors = u_host.errors + u_link.errors
                + g_adc[0].u_adc.errors + g_adc[1].u_adc.errors
-               + g_adc[2].u_adc.errors + g_adc[3].u_adc.errors;
+               + g_adc[2].u_adc.errors + g_adc[3].u_adc.errors
+               + gain_pin_errors;
         for (int b = 0; b < 4; b++) begin
             if (capture_fd[b] == 0) begin
                 $display("TB ERROR capture%0d.txt could not be written", b);
