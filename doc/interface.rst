@@ -47,8 +47,11 @@ lane format is given in the specification, section 3.3. While its branch
 has a symbol boundary, a gain word changes 34 samples before the boundary,
 so that the step reaches the ADC inside the guard interval under the assumed
 board figures of the specification, section 4.2.4.5. In the acquire state
-it changes at once. gain_strobe is high for one clk_dp cycle with every new
-word.
+it changes at once. gain_strobe rises one clk_dp cycle after its word has
+changed, stays high for two cycles, and the word holds until at least one
+cycle after the strobe has fallen. The strobe also pulses once after a reset
+of the branch with the word unchanged. The timing at the external gain
+stage is budgeted in the specification, section 12.3.
 
 1.2 Pins
 ^^^^^^^^
@@ -170,8 +173,10 @@ then 2     CRC-32, bits 31:16 then 15:0
 =========  ===============================================================
 
 A frame with branch mask 0 is an empty frame. It is sent for a symbol
-in which every tracking branch failed the pilot quality test, for example
-during a fade, and carries scale 0 and zero soft values.
+in which every admitted branch failed the pilot quality test, for example
+during a fade, and carries scale 0 and zero soft values. A branch that
+passes but lies outside the admitted set (more than 48 samples from it, as
+the specification's section 7.3 rules) does not prevent an empty frame.
 
 The CRC is CRC-32 as used by IEEE 802.3 (polynomial 04C11DB7 hex, reflected,
 initial value and final XOR FFFFFFFF hex) over the frame words from the first
@@ -261,8 +266,11 @@ Address  Name              Type  Reset    Bits
                                           filling), 1 trigger on branch loss,
                                           7:4 branches whose loss triggers
 11       SNAP_STATUS       RO    0000     1:0 state (0 idle, 1 armed, 2
-                                          filling, 3 full), 7:4 branches
-                                          whose loss triggered the fill
+                                          filling, 3 full), 2 stale (the
+                                          buffers may differ from the
+                                          snapshot of SNAP_TIME), 7:4
+                                          branches whose loss triggered
+                                          the fill
 12       SNAP_TIME_LOW     RO    0000     timestamp of the first sample, 15:0
 13       SNAP_TIME_HIGH    RO    0000     timestamp of the first sample,
                                           7:0 holding bits 23:16
@@ -360,9 +368,12 @@ fill takes the next 4,096 cycles. With bit 1 set the buffers run as a ring
 until a branch named in bits 7:4 leaves the track state, and then hold the
 4,096 cycles that end two cycles after that loss. All four branches stop in
 the same cycle. A write with bit 0 clear cancels the fill. SNAP_STATUS reads
-full and IRQ_STATUS bit 10 is set when the fill ends, and only then are
-SNAP_TIME and the buffers a snapshot. The fill is specified in the
-specification, section 4.4.
+full and IRQ_STATUS bit 10 is set when the fill ends. SNAP_TIME and the
+buffers are a snapshot while SNAP_STATUS bit 2 (stale) reads 0. Every arm
+sets the bit and the next full status clears it, so a snapshot stays
+readable through a cancel or a datapath reset only if no arm was written
+after it. The bit also reads 1 after reset until the first snapshot is
+full. The fill is specified in the specification, section 4.4.
 
 3.4 Eye scan
 ^^^^^^^^^^^^
@@ -374,18 +385,23 @@ the combiner while its taps are scanned. The scan of one ADC a runs as
 follows.
 
 1. Clear the branch enable bit of a in CONTROL.
-2. Write tap 0 into the tap register, wait at least 2 µs and read the count
+2. Write tap 0 into the tap register, wait at least 4 µs and read the count
    register once, to discard the words broken by that first move.
 3. For each tap t from 0 to 127 in steps of s, write t, wait a dwell time of
-   at least 1 µs, and read the count register, whose value is the count of
-   tap t.
+   at least 1 µs and at most 0.6 ms, and read the count register, whose
+   value is the count of tap t.
 4. Take the longest run of taps with a count of zero that has a tap with a
    count above zero at each end. The centre is halfway between those two
    taps, accurate to within one step s. Write it into the tap register.
 
-The count read at a tap also holds the words taken at the previous tap
-before the move landed, so an edge shows at the first tap past it in the
-direction of the scan.
+A move takes 0.2 µs to reach the capture and 27.8 ns per tap, so a wait
+of 0.2 µs + 27.8 ns x (tap distance) is enough for any move, and 4 µs from
+any tap. The count read at a tap also holds the words taken at the previous
+tap before the move landed, so an edge shows at the first tap past it in the
+direction of the scan. A count register is the difference of two 16-bit
+counts and reads 0 after exactly 65,536 broken words, which a lane outside
+its eye reaches in 0.683 ms at 96 M words/s. The dwell limit of 0.6 ms
+keeps every count below that.
 
 For FCO the tap register is DELAY_FCO a and the count register FRAME_ERRORS
 a. A move of FCO across a bit edge gives at least eight frame errors at the
@@ -467,10 +483,10 @@ two CONTROL writes in a row     an SPI write lasts 2 µs, longer than the
 a CONTROL write of the          the combiner takes the modulation at its next
 modulation during a symbol      symbol start, and that frame's header shows
                                 the modulation used
-a CONTROL write of guard or E   a tracking branch takes it at its next symbol
-                                boundary, and a branch that is not tracking
-                                takes it at once, because it has no boundary
-                                to wait for
+a CONTROL write of guard or E   a branch in search or track takes it at its
+                                next symbol boundary, and a branch in the
+                                acquire state takes it at once, because it
+                                has no boundary to wait for
 a guard-length change           every branch returns to acquisition
 a write of GAIN b or AGC b      the branch takes the target at the end of
 during traffic                  its next level reading. With a symbol
@@ -486,9 +502,9 @@ a SNAP_DATA read while the      the word as it stands, from the new fill or an
 snapshot is armed or filling    earlier one, and undefined if its entry is
                                 written in the same cycle
 an arm between two bursts that  the new fill starts at once, later words come
-read a full snapshot            from either fill, and SNAP_TIME and the
-                                sample order keep the old snapshot until the
-                                new one is full
+read a full snapshot            from either fill, SNAP_TIME and the sample
+                                order keep the old snapshot, and SNAP_STATUS
+                                bit 2 reads 1 until the new one is full
 an arm while armed or filling   the fill starts again under the new settings,
                                 and the abandoned fill sets no IRQ_STATUS
                                 bit 10
@@ -498,22 +514,28 @@ losses of two branches of the   both bits are set in SNAP_STATUS 7:4
 mask in one cycle
 a loss during a fill armed      the loss is ignored
 with bit 1 clear
-a datapath reset during a fill  the fill is abandoned and SNAP_STATUS reads
-                                idle, and SNAP_TIME and the sample order keep
-                                the last full snapshot
-a datapath reset while a        SNAP_STATUS reads idle, and the snapshot still
-snapshot is full or being read  reads word for word from the first access
-                                after the reset
-a SNAP_CONTROL write during a   the command is applied when the reset ends,
-datapath reset                  and one applied less than 0.25 µs before the
-                                reset can be applied again after it
-a host reset during a fill      the fill goes on, SNAP_CONTROL bits 1 and 7:4
-                                and SNAP_ADDRESS read zero, and the end of the
-                                fill sets IRQ_STATUS bit 10
-a host reset while a snapshot   the burst is dropped, SNAP_ADDRESS reads zero,
-is full or being read           and the snapshot reads word for word from the
-                                first access after the reset, with no new
-                                IRQ_STATUS bit 10
+a datapath reset during a fill  the fill is abandoned, SNAP_STATUS reads idle
+                                with bit 2 (stale) set, and SNAP_TIME keeps
+                                the last full snapshot, which the buffers no
+                                longer hold
+a datapath reset while a        SNAP_STATUS reads idle with bit 2 clear, and
+snapshot is full or being       the snapshot still reads word for word from
+read, with no arm written       the first access after the reset
+since it became full
+SNAP_CONTROL writes during a    the last command is applied when the reset
+datapath reset                  ends, however many were written. An arm whose
+                                status had not reached the host domain when
+                                the reset began may be applied again after it,
+                                which only an arm applied within 0.25 µs of
+                                the reset can be, and either outcome is
+                                allowed
+a board reset or a loss of      every domain is reset together, the fill ends
+lock of PLL A during a fill or  with no IRQ_STATUS bit 10, the buffers keep
+a read                          what was written, and SNAP_STATUS reads idle
+                                with bit 2 set. The host domain has no reset
+                                of its own at the pins, so the snapshot rows
+                                for a host reset alone (specification, section
+                                4.4.6) are seen only in the unit testbench
 a burst from SNAP_DATA that     the word fetched after the last one is not
 ends                            taken, so SNAP_ADDRESS does not step for it
 an IQ_CONTROL b write while     the front end applies the new bits from the

@@ -143,6 +143,12 @@ Code   State    Meaning
 3      full     the fill has ended and the buffers hold a snapshot
 =====  =======  ==============================================================
 
+SNAP_STATUS bit 2 (stale) is set by every write of SNAP_CONTROL with bit 0
+set and cleared when the full status of the last write arrives, so it reads
+1 whenever the buffers may hold entries that SNAP_TIME does not describe
+(section 4.4.4). It also reads 1 after reset until the first snapshot is
+full.
+
 With bit 1 clear the fill starts at once. buffer_write_enable rises in the
 second clk_dp cycle after the command arrives, stays high for exactly 4,096
 cycles and falls, and the state is filling until the last write and full
@@ -162,6 +168,15 @@ cycles after the loss, or the first 4,096 cycles of the fill if the loss
 came earlier. SNAP_STATUS bits 7:4 show every branch of the mask whose
 loss_event was high in the triggering cycle. Losses after the trigger, and
 every loss during a fill with bit 1 clear, are ignored.
+
+The trigger position is fixed, so the snapshot holds the cause of a loss
+only when the loss follows it within 4,094 cycles. A discontinuity flag, a
+capture loss or a disabled branch restarts the branch at once, and the
+event lies in the buffers. A restart after three bad symbols is raised at
+b(k+5) for a first bad symbol k (section 4.3.7), whose window starts
+5 x 1,152 - 128 + E = 5,632 + E samples earlier with the 128-sample guard.
+The buffers then start 514 samples into symbol k + 1 and hold the whole of
+symbol k + 2, so the first bad symbol is never in the snapshot.
 
 All four buffers take part in every fill and stop in the same cycle,
 whichever branch triggered it, so the other branches hold the same cycles
@@ -195,11 +210,15 @@ buffer_read_address is the ring position plus n, modulo 4,096, registered
 once, and the controller selects the branch and the word from
 buffer_read_data two cycles later and registers the word. The mapping and
 SNAP_TIME keep their values until the next full status arrives or the host
-domain is reset, so a snapshot can be read at any time, but it is complete
-only while SNAP_STATUS reads full. During a fill a read returns the word as
-it stands, from the new fill or an earlier one. A word read in the same
-cycle as its entry is written returns undefined data, as the block RAM
-gives for an address that both ports access at once.
+domain is reset. The buffers hold the snapshot that SNAP_TIME describes
+exactly while the stale bit (SNAP_STATUS bit 2) reads 0, which is always
+the case while the state reads full. A snapshot can therefore be read
+after a cancel or a datapath reset if no arm was written since it became
+full. Once an arm has been written, a read returns the word as it stands,
+from the new fill or an earlier one, and the stale bit stays set until the
+new fill is full, even if the fill is cancelled or abandoned by a reset. A
+word read in the same cycle as its entry is written returns undefined data,
+as the block RAM gives for an address that both ports access at once.
 
 SNAP_CONTROL reads back bits 1 and 7:4 as last written. Its bit 0 reads 1
 while the state is armed or filling.
@@ -226,15 +245,20 @@ S3    clk_dp, clk_host  block RAM of     entries, written in clk_dp and read
                         each buffer      in clk_host
 ====  ================  ===============  =====================================
 
-Each SNAP_CONTROL write advances a 2-bit command sequence number in clk_host.
-clk_dp acts on a command word whose sequence differs from the last one it
-applied, and returns that sequence with its status. Until the status
+Each SNAP_CONTROL write advances a 2-bit command sequence number in clk_host,
+and skips the value that clk_host last saw returned (the acknowledged
+sequence). clk_dp acts on a command word whose sequence differs from the
+last one it applied, and returns that sequence with its status. Until the status
 carries the sequence of the last write, clk_host shows the state as armed
 for an arm and idle for a cancel, so the arm bit reads 1 from the first
 read after the write. A full status is reported, and snap_full_event
 raised, only for the last command written. The command word also carries
-the last sequence that clk_host has seen returned, which clk_dp takes as
-the one it applied when it leaves reset (section 4.4.6).
+the acknowledged sequence, which clk_dp takes as the one it applied when it
+leaves reset (section 4.4.6). Because no write can return to that value,
+any number of writes while the datapath is in reset leaves a command that
+clk_dp applies when the reset ends. A plain count of two bits came back to
+the acknowledged value after four writes (arm, cancel, arm, arm) and the
+arm was lost.
 
 S3 needs no synchroniser, because a word belongs to a snapshot only once
 the full status of S2 has arrived, and the host learns of that through a
@@ -254,23 +278,28 @@ Reset           Effect
 ==============  ==============================================================
 rst_dp          The fill in progress is abandoned and the state reads idle
                 within 0.25 µs. Nothing is written while the reset lasts.
-                The read mapping and SNAP_TIME keep the last full snapshot,
-                so a snapshot that was full before the reset can still be
-                read word for word, although the timestamp counter has
-                restarted. After the reset clk_dp takes the last sequence
-                that clk_host saw returned as the one it applied, so a
-                command written while the reset lasts, or shortly before
-                it, is applied after it, and one that clk_host saw applied
-                is not replayed. An arm that was applied less than 0.25 µs
-                before the reset, before its status could return, is
-                applied again after it.
+                The read mapping and SNAP_TIME keep the last full snapshot.
+                If no arm was written since it became full, the stale bit
+                reads 0 and the snapshot can still be read word for word,
+                although the timestamp counter has restarted. Otherwise
+                the stale bit reads 1 and the buffers hold entries of the
+                abandoned fill. After the reset clk_dp takes the
+                acknowledged sequence as the one it applied, so a command
+                written while the reset lasts, or shortly before it, is
+                applied after it, and one that clk_host saw applied is not
+                replayed. An arm whose status had not reached clk_host
+                when the reset began may be applied again after it, and
+                one whose status had arrived is not. The status takes at
+                most 0.25 µs, so only an arm applied within 0.25 µs of the
+                reset can be replayed, and then either outcome is
+                allowed.
 rst_branch[b]   The fill goes on. While capture b's reader is in reset its
                 entries read without a sample, and its first sample after
                 the reset carries the discontinuity flag.
 rst_rx[b]       The fill goes on, with the entries of branch b that the
                 capture loss leaves without a sample.
 rst_host        SNAP_CONTROL, SNAP_ADDRESS and the read mapping return to
-                zero, and a transaction in progress is dropped by the SPI
+                zero and the stale bit to 1, and a transaction in progress is dropped by the SPI
                 slave. The fill in clk_dp goes on. Until the first
                 SNAP_CONTROL write after the reset, clk_host follows the
                 sequence of the status and sends no command that differs
@@ -281,6 +310,13 @@ rst_host        SNAP_CONTROL, SNAP_ADDRESS and the read mapping return to
                 gives no snap_full_event, and a fill that ends after the
                 reset gives one.
 ==============  ==============================================================
+
+At the device ports rst_host is asserted only together with rst_dp, by the
+board reset or a loss of lock of PLL A (section 4.1.7), so the rst_host row
+above is seen only in the unit testbench. At the ports both resets end any
+fill without snap_full_event, SNAP_STATUS reads idle with the stale bit set
+once the first status has arrived, and the buffers keep whatever was
+written, which no register then describes.
 
 Before clk_host has received its first status after a reset it sends
 commands marked invalid, which clk_dp ignores. A SNAP_CONTROL write cannot
@@ -308,8 +344,8 @@ Configuration         Entries per RAM   RAMs for 26 bits         Block RAMs
 and one read port
 ====================  ================  =======================  ==========
 
-The 2,048 x 9 configuration reaches the bound of six with one spare bit in
-27, which the valid bit of the entry takes, so storing it costs no RAM.
+The 2,048 x 9 configuration reaches the bound of six with 27 bits for the
+26 of an entry, so one bit of each depth half is unused.
 Yosys infers this configuration from the buffer's memory. Besides the block
 RAMs, each buffer needs a 2:1 multiplexer of 26 bits after the two halves
 in depth, and the controller needs the command and status crossings, the
@@ -372,6 +408,10 @@ README, and on a design that set SNAP_TIME one cycle early, which failed
 The snapshot unit testbench (tests/tb/snapshot) drives the two modules
 from their ports and checks the rules of this section, among them the
 early loss of section 4.4.3, the cancel write, a loss during a fill at
-once and an arm written during a datapath reset. Run by
-``python3 tests/tb/snapshot/run.py`` at commit ba43081, it passed all 13
-checks. An arm while a fill is under way is not exercised by any test.
+once, an arm written during a datapath reset, four SNAP_CONTROL writes
+(arm, cancel, arm, arm) during a datapath reset, and the stale bit through
+every fill, cancel and reset. Run by ``python3 tests/tb/snapshot/run.py``,
+it passed all 15 checks. The same testbench on the controller without the
+stale bit and the skipped sequence failed 7 of them, and the four-write
+check found the arm lost (no fill after the reset, SNAP_CONTROL bit 0
+reading 0). An arm while a fill is under way is not exercised by any test.
