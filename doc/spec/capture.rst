@@ -246,10 +246,21 @@ frame pattern fails for 8      writer leaves the aligned state, seen in
 consecutive words              clk_dp through a synchroniser
 FIFO overflow                  writer finds the FIFO full and drains
 write pointer stall            a 4-bit Gray count of writes, synchronised to
-                               clk_dp, unchanged for 16 cycles
+                               clk_dp, unchanged for STALL_CYCLES (6)
+                               cycles
 capture reset or DCO loss      write pointer stall, then the flagged first
                                sample after the sync sequence
 =============================  ==============================================
+
+In normal running the write count seen in clk_dp changes at least every
+second cycle, so a DCO pause adds its length to a gap of at most two
+cycles. A pause of 6 clk_dp cycles (62.5 ns) or longer therefore always
+raises a loss, and one of 3 cycles (31 ns) or shorter never does. loss
+rises 7 clk_dp cycles after the last change of the count in clk_dp, which
+is at most 10 cycles (104 ns) after the last word before the pause was
+written.
+The top-level scenarios dco_pause and snapshot_fill check that a 100 ns
+pause takes the branch out of track.
 
 A slower ADC clock drains the FIFO and raises the fill alarm, and the reader
 then meets an empty FIFO now and then. Each such cycle is a bubble, which

@@ -150,7 +150,8 @@ cfg_auto        1      in   AGC b bit 0
 cfg_target      8      in   AGC b bits 15:8, T in 0.5 dB below full scale
 gain_word       6      out  code in force (GAIN_CODE b), reset value 20 hex
 gain_strobe     1      out  one cycle with every change of gain_word, and
-                            in the first cycle after reset
+                            in the first cycle after reset (two cycles, a
+                            cycle behind the word, at the pins)
 ==============  =====  ===  ================================================
 
 4.2.4.2 Level reading
@@ -238,40 +239,47 @@ are assumed board figures.
 ======================================  ==============  =====================
 Delay                                   Samples         Source
 ======================================  ==============  =====================
-end of a word at the ADC pins to the    32              measured in
-timing unit's decision stage                            clean_64qam (14 in
-                                                        capture, 18 in front
-                                                        end and correlator)
-capture FIFO fill about its start       -8 to +8        section 4.1.4
-timing unit's decision stage to the     3               agc input, gain_word
-pins                                                    and pin registers
+end of a word at the ADC pins to the    32 to 34        capture 14 in
+timing unit's decision stage                            clean_64qam and up to
+                                                        16 in its testbench
+                                                        (section 4.1.10), 18
+                                                        in front end and
+                                                        correlator
+capture FIFO fill about its start       -8 to +8        section 4.1.5
+timing unit's decision stage to the     3 for the       agc input, gain_word
+pins                                    word, 4 for     and pin registers,
+                                        the strobe      strobe delay
 gain stage settling after the strobe,   4.8 (50 ns)     assumed
 any step
 ADC sampling instant to the end of its  16              assumed
 word at the pins
 ======================================  ==============  =====================
 
-When the strobe reaches the pins the ADC is finishing sample b + 1, so the
-first sample taken while the stage moves is b + 17 and the first settled
-sample is b + 22. With the FIFO wander the step covers samples b + 9 to
-b + 30. Window k - 1 ends at b - E - 1 and window k starts at b + G - E,
-which gives the margins in the following table, in samples.
+The top level registers each gain word once on its way to the pins and
+delays the strobe by one more cycle, stretched to two cycles, so the word
+is settled a cycle before the strobe rises and holds for a cycle after it
+falls (section 12.3). When the strobe reaches the pins the ADC is finishing
+sample b + 2 to b + 4, so the first sample taken while the stage moves is
+b + 18 to b + 20 and the first settled sample is b + 23 to b + 25. With the
+FIFO wander the step covers samples b + 10 to b + 33. Window k - 1 ends at
+b - E - 1 and window k starts at b + G - E, which gives the margins in the
+following table, in samples.
 
 =====  =====================  =====================  =====================
 E      Margin before the      Margin after the       Margin after the
        step                   step, G = 128          step, G = 64
 =====  =====================  =====================  =====================
-0      9                      97                     33
-1      10                     96                     32
-2      11                     95                     31
-3      12                     94                     30
-4      13                     93                     29
+0      10                     94                     30
+1      11                     93                     29
+2      12                     92                     28
+3      13                     91                     27
+4      14                     90                     26
 =====  =====================  =====================  =====================
 
 The margin before the step is also the margin to the timing measurement of
 symbol k - 1, whose peak at b - 1 sums samples up to b - 1 only. The load
 sample is fixed at b - 34 for both guard lengths and every E. Loading at
-the boundary itself would put the step at b + 43 to b + 64, into window k
+the boundary itself would put the step at b + 44 to b + 67, into window k
 for the 64-sample guard at E = 4.
 
 4.2.4.6 Size of one step

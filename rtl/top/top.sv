@@ -339,17 +339,18 @@ module top (
         );
     end
 
-    // Gain pins, registered once in clk_dp
-    logic [3:0] gain_strobe_early;
+    // Gain pins
     logic [3:0] gain_strobe_late;
 
-    // The strobe follows its word by one cycle and lasts two, so the slow
-    // LVCMOS33 pins give the gain stage a cycle of setup on either edge
+    // The word leaves straight from the AGC's register and the strobe one
+    // register later, stretched to two cycles, so the slow LVCMOS33 pins
+    // give the gain stage a cycle of setup and of hold. The strobe keeps
+    // the timing on which the step landing budget rests.
+    assign gain_word = branch_gain;
+
     always_ff @(posedge clk_dp) begin
-        gain_word         <= branch_gain;
-        gain_strobe_early <= branch_gain_strobe;
-        gain_strobe_late  <= gain_strobe_early;
-        gain_strobe       <= gain_strobe_early | gain_strobe_late;
+        gain_strobe_late <= branch_gain_strobe;
+        gain_strobe      <= branch_gain_strobe | gain_strobe_late;
     end
 
     // ------------------------------------------------------------------------
