@@ -155,8 +155,39 @@ nextpnr does not time, is carried as arithmetic in section 8.7 with 0.42 ns
 of margin on assumed clock-tree figures.
 
 The SPI budget at 12 MHz is derived in section 10.3 (2.83 ns of margin on
-assumed pad and board figures). The gain words and the interrupt are static
-between changes and have no timing budget beyond their 3.3 V levels.
+assumed pad and board figures). The interrupt is a level that the host
+polls or takes as an edge, and has no timing budget beyond its 3.3 V level.
+
+The gain port of each branch is a 6-bit word and a strobe on LVCMOS33 pins
+with SLEWRATE=SLOW on the top edge, spread over up to 22 columns (R0C83 to
+R0C105 for branch 0). The
+word changes in one clk_dp cycle, the strobe rises one cycle (10.42 ns)
+later and stays high for two, and the word holds for at least one cycle
+after the strobe falls. The word leaves from the AGC's register in the
+branch and the strobe from a register in the top level, and neither path is
+constrained, so the skew between the pins of one port is an assumed figure.
+The budget for the setup of the word before the strobe's rising edge, and
+equally for its hold after the falling edge, is given in the following
+table.
+
+============================================  =========  ====================
+Item                                          Value      Source
+============================================  =========  ====================
+Word to strobe edge at the register outputs   10.42 ns   one clk_dp cycle
+Skew between pins of one port, routing and    3.00 ns    assumed, the routed
+output buffers                                           delays are not
+                                                         reported
+Board skew between word and strobe traces     0.20 ns    assumed board figure
+Gain stage setup (and hold) at its latch      5.00 ns    assumed figure of
+                                                         the gain stage
+Margin                                        2.22 ns
+============================================  =========  ====================
+
+The strobe lasts 20.83 ns at the pins against an assumed minimum pulse
+width of 10 ns for the gain stage. The top-level testbench fails a run in
+which a word changes while its strobe is high or in the cycle after it, or
+a strobe lasts less than two cycles. The landing of a step inside the guard
+interval is budgeted in section 4.2.4.5.
 
 12.4 Crossings
 --------------

@@ -150,8 +150,8 @@ cfg_auto        1      in   AGC b bit 0
 cfg_target      8      in   AGC b bits 15:8, T in 0.5 dB below full scale
 gain_word       6      out  code in force (GAIN_CODE b), reset value 20 hex
 gain_strobe     1      out  one cycle with every change of gain_word, and
-                            in the first cycle after reset (two cycles, a
-                            cycle behind the word, at the pins)
+                            in the first cycle after reset (two cycles at
+                            the pins, a cycle behind the word)
 ==============  =====  ===  ================================================
 
 4.2.4.2 Level reading
@@ -246,22 +246,22 @@ timing unit's decision stage                            clean_64qam and up to
                                                         in front end and
                                                         correlator
 capture FIFO fill about its start       -8 to +8        section 4.1.5
-timing unit's decision stage to the     3 for the       agc input, gain_word
-pins                                    word, 4 for     and pin registers,
-                                        the strobe      strobe delay
+timing unit's decision stage to the     3 for the       agc input, gain word
+pins                                    strobe, 2 for   and strobe registers
+                                        the word
 gain stage settling after the strobe,   4.8 (50 ns)     assumed
 any step
 ADC sampling instant to the end of its  16              assumed
 word at the pins
 ======================================  ==============  =====================
 
-The top level registers each gain word once on its way to the pins and
-delays the strobe by one more cycle, stretched to two cycles, so the word
-is settled a cycle before the strobe rises and holds for a cycle after it
-falls (section 12.3). When the strobe reaches the pins the ADC is finishing
-sample b + 2 to b + 4, so the first sample taken while the stage moves is
-b + 18 to b + 20 and the first settled sample is b + 23 to b + 25. With the
-FIFO wander the step covers samples b + 10 to b + 33. Window k - 1 ends at
+The word goes to the pins straight from the AGC's register, and the strobe
+one register later, stretched to two cycles, so the word is settled a
+cycle before the strobe rises and holds for a cycle after it falls (section
+12.3). When the strobe reaches the pins the ADC is finishing sample b + 1
+to b + 3, so the first sample taken while the stage moves is b + 17 to
+b + 19 and the first settled sample is b + 22 to b + 24. With the FIFO
+wander the step covers samples b + 9 to b + 32. Window k - 1 ends at
 b - E - 1 and window k starts at b + G - E, which gives the margins in the
 following table, in samples.
 
@@ -269,17 +269,17 @@ following table, in samples.
 E      Margin before the      Margin after the       Margin after the
        step                   step, G = 128          step, G = 64
 =====  =====================  =====================  =====================
-0      10                     94                     30
-1      11                     93                     29
-2      12                     92                     28
-3      13                     91                     27
-4      14                     90                     26
+0      9                      95                     31
+1      10                     94                     30
+2      11                     93                     29
+3      12                     92                     28
+4      13                     91                     27
 =====  =====================  =====================  =====================
 
 The margin before the step is also the margin to the timing measurement of
 symbol k - 1, whose peak at b - 1 sums samples up to b - 1 only. The load
 sample is fixed at b - 34 for both guard lengths and every E. Loading at
-the boundary itself would put the step at b + 44 to b + 67, into window k
+the boundary itself would put the step at b + 43 to b + 66, into window k
 for the 64-sample guard at E = 4.
 
 4.2.4.6 Size of one step
@@ -287,10 +287,13 @@ for the 64-sample guard at E = 4.
 
 A step of any size lands as above, because the gain stage is assumed to
 settle in 50 ns for any step. The symbol whose guard the step crosses still
-passes the guard test of section 4.3.2. At most 30 of its 64 guard samples
-(0.47) are taken before the stage has settled, so after a step up of any
-size A / P is at least 0.53 less the magnitude error of 2.8 %, above one
-half, and a step down only raises A. After a large step up the old guard
+passes the guard test of section 4.3.2 in nearly every case. At most 32 of
+its 64 guard samples (0.50) are taken before the stage has settled, so
+after a step up of any size A / P is at least 0.50 less the magnitude
+error of 2.8 %. Only at the worst capture latency and FIFO wander together
+can that fall below one half, and the symbol then counts as one bad symbol
+of the lock rule, which alone never restarts the branch. With the 128-sample
+guard the settled share is at least 0.75. A step down only raises A. After a large step up the old guard
 samples add almost nothing to C, so M falls by little over the first
 samples after the true peak and that symbol's timing error can read up to 8
 samples late. That moves the timing filter by at most half a sample, which
