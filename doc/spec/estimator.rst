@@ -209,9 +209,16 @@ the first cycle after the reset ends.
 ---------------
 
 For every tracking symbol the unit forms, over the 49 pairs of neighbouring
-pilots (a, b) = (i - 1, i) with i odd,
+pilots (a, b) = (i - 1, i) with i = 3, 5, ..., 49 and i = 79, 81, ..., 127,
 
     C = sum of sat(conj(H_a) H'_b >> 12),    P = sum of W_b
+
+Pilot index i is the pilot at bin 8i, so index 0 is the DC entry and pair
+(0, 1) is left out, as is pilot 50, which has no partner. H'_b is pilot b's
+own table value after the gain rescale of section 6.4, and W_b is the
+weight of section 6.4 formed from that value, satu(Re(conj(H'_b) H_b)
+>> 12), not the record field W, which takes the neighbour estimate
+(section 6.3).
 
 and asserts pilot_good when 2 mag(C) > P, that is when the pilots correlate
 to more than half of their power. mag(x) is max(abs(re), abs(im)) plus half
@@ -299,31 +306,40 @@ reference two-path channel. The pilot check and the search reuse the Z
 multipliers, because their symbols or positions make no Z product of their
 own.
 
-The real products that each unit of the Architecture's table needs per
-item, at one item per cycle, are derived below from the function the
-Architecture gives it. Each real product of 18-bit operands takes one
+The customer's estimate for pilot channel estimation is 4 multipliers per
+branch. Eight real products per carrier at one carrier per cycle cannot be
+done with 4, because 800 carriers of 8 products take 6,400 products a
+symbol against 4 x 1,152 = 4,608 multiplier cycles. The unit therefore uses
+8 MULT18, 4 over the customer's figure on each branch and 16 over it on
+the device. The Architecture's line of 6 to 8 rests on the same
+arithmetic, but the overrun is counted against the customer's figure. The
+budget of each side of the device is given in section 12.5.
+
+The real products that each unit needs per item, at one item per cycle,
+are derived below from the function the Architecture gives it. Each real product of 18-bit operands takes one
 MULT18X18D, and a product done by shifts and adds or by a CORDIC takes
 none, which is where the lower figures come from. The synthesis report per
 unit must show a figure inside the range.
 
 ================  =================================  =======  ============
-Unit              Real products per item             MULT18   Architecture
+Unit              Real products per item             MULT18   Customer
 ================  =================================  =======  ============
 front end         derotation 4 (0 with a CORDIC),    4 to 8   4
                   I/Q gain and phase 2, AGC power
                   2 (0 with abs sums)
-timing            guard product 4, power 2 (0 with   4 to 6   2
-                  abs sums)
+timing            guard product 4 (0 from reduced-   2 to 6   2
+                  width samples in LUTs), power 2
+                  (0 with abs sums)
 FFT               four complex twiddle products,     16       16
                   4 real each
-estimator         section 6.10 above                 8        6 to 8
+estimator         section 6.10 above                 8        4
 combiner          phase correction 4, soft scaling   4 to 12  12
                   2m (8 at 256-QAM, 0 when only
                   the thresholds are scaled by W)
 ================  =================================  =======  ============
 
-The timing unit's figure of 2 holds only if its guard product is formed
-without multipliers, for example from reduced-width samples in LUTs.
+The timing unit's figure of 2 holds because its guard product is formed
+without multipliers, from reduced-width samples in LUTs (section 4.3.10).
 
 6.11 Verification
 -----------------
@@ -415,10 +431,10 @@ latency. The unit keeps 2 Re(C) - P - 1 in one accumulator and takes its
 sign bit.
 
 The real part is used instead of the magnitude of section 6.6 because the
-pilot waveform repeats every 128 samples. After a camera restart or any
-jump of the symbol phase the pilots still correlate, but with a phase step
-of 2 pi 8 D / 1024 between neighbours for a window D samples off its place,
-and the interpolated estimates of the data carriers are wrong. A healthy
+pilot waveform repeats every 128 samples. After a camera restart or a jump
+of the symbol phase the pilots still correlate, but with a phase step
+phi = 2 pi 8 D / 1024 between neighbours for a window D samples off its
+place, and the interpolated estimates of the data carriers are wrong. A healthy
 window lies E plus the channel's delay from the body start, which turns C
 by 0.2 rad at E = 4 and by about 0.34 rad on the reference two-path
 channel.
@@ -448,7 +464,24 @@ reference two-path                  0.94       18.5      below 10^-75
 ==================================  =========  ========  ==================
 
 The test excludes a healthy branch with a probability above 10^-6 only
-below about 4 dB carrier SNR. The measured rates are in the run record
+below about 4 dB carrier SNR.
+
+Known weakness. The same statistics show that the test is blind to a jump
+near a multiple of 128 samples. A symbol passes on average when
+2 cos phi - 1 > 1 / S, which at S = 13.55 dB (22.65) needs cos phi above
+0.522, so every jump with abs(D mod 128) of 20 samples or less passes. These
+are 41 of the 128 residues of D. At D = 128 or -128 the phase step is
+2 pi, every pilot is unchanged, z = 21.8 and the symbol passes with
+certainty, while the window holds 128 samples of the next symbol (D = 128)
+or is shifted cyclically, which turns data carrier 8i + j by 45 degrees
+times j (D = -128). The pilots read clean, so the soft-value scale reads
+high as well, and the branch's data enter the combiner wrong at full
+confidence until the guard test of section 4.3.7 restarts the branch at
+b(k + 5), up to five symbols later. No test on the pilots alone can see a
+jump of 128 samples, because every pilot lies on a multiple of 8 bins and
+turns by a multiple of 2 pi, whichever pilots are paired. A second test
+must use the data carriers, for example their decision error against the
+pilot error, or take the symbol's own guard correlation. Neither is built. The measured rates are in the run record
 "Pilot quality test and pilot SNR". A symbol's exclusion does not change
 the lock state, which keeps its own rule of section 4.3.7, and a branch
 whose pilots fail stays in the admission reference.
@@ -538,12 +571,16 @@ saturated, outweighed the other branches and gave soft values that were
 wrong with full confidence. The other branches keep the carriers of the
 residue class, which is why only some of them fail at 30 dB.
 
-The AGC is not part of this unit, and its rule in section 4.2.5 is taken
-as stated there. It is assumed to measure the power of the signal and the
-tone together and to hold the sum at its target of 15 dB below full scale.
-A tone that dominates the input is then held between -15 and -18 dBFS at
-the FFT input, which can leave the errors of the -16 dBFS row. The
-pilot quality test passes on such a branch, because the pilots are
-undisturbed, so the branch stays combined. An off-bin tone leaks into the
+The AGC of section 4.2.4 reads the power of the signal and the tone
+together. Its full scale is a per-axis rms of 2^15 in front-end units
+(S = 2^24, section 4.2.4.2), which is a complex rms of 2^15 sqrt(2) and so
+3.0 dB above the FFT's full scale. Its default target of 15 dB below its
+own full scale (AGC b reset value 1E00 hex) is therefore -12 dBFS at the
+FFT input, and the dead band of section 4.2.4.3 (1 dB either way) holds a
+tone that dominates the input between -11 and -13 dBFS. That lies between
+the -10 and -14 dBFS rows, 5 to 7 dB above the largest tone that the FFT
+output format carries. The pilot quality test passes on such a branch,
+because the pilots are undisturbed, so the branch stays combined with the
+errors of those rows on every symbol. An off-bin tone leaks into the
 neighbouring pilots and lowers the branch's pilot SNR and the soft-value
 scale of the whole symbol, which was not measured.
