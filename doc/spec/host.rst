@@ -202,8 +202,8 @@ STATUS         bits 3:0 from the lock states, bits 7:4 from hdr_mask of the
                last header, bits 13:8 from clk_ref
 IRQ_STATUS     a bit is set by its event and cleared by writing 1, and an
                event in the same cycle as the clearing write wins
-IRQ_MASK       irq is the registered OR of IRQ_STATUS and IRQ_MASK bit by
-               bit, so it follows either register one cycle later
+IRQ_MASK       irq is the registered OR over all bits of IRQ_STATUS AND
+               IRQ_MASK, so it follows either register one cycle later
 SYMBOLS,       hdr_count and hdr_scale of the last header
 SCALE
 DROPS          adds the number of set bits of tlr_drop at every trailer
@@ -325,8 +325,7 @@ words on both sides of their crossings. In the whole-design synthesis
 flip-flops and ``clock_reset`` 309 LUT4, 2,419 together against the 2,500
 LUTs budgeted for the register bus and the clock and reset control. The
 capture counts and the snapshot bus were still tied to zero in that build,
-so the eye-scan subtraction was partly removed, and with live counts the
-two units come close to the budget. Placed in its harness (rtl/host/ooc.sh) with every
+so the eye-scan subtraction was partly removed. Placed in its harness (rtl/host/ooc.sh) with every
 clock a third above its rate, it met clk_host at 126.7 and 120.1 MHz on
 seeds 1 and 2 against 64 MHz, and every other clock with at least 45 %
 to spare (run record "Framer, transmitter and register bus out-of-context
