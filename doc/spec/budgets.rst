@@ -202,3 +202,86 @@ consecutive source cycles needs its bits within one source period of each
 other as well, which is 6.94 ns for the crossings out of clk_rx (section
 2.3). The routed figures are recorded
 with each place and route run.
+
+12.5 Resources
+--------------
+
+The LFE5U-85F holds 83,640 LUT4, 208 EBR and 156 MULT18X18D. Each side of
+the device holds two branches in the regions of the floorplan
+(``scripts/floorplan.py``), and the middle columns hold the combiner. Counted
+from the device's tile grid, the regions hold the resources of the
+following table. The side regions overlap the middle region by 8 columns
+on each side, so the columns that a side holds alone are given apart.
+
+======================  ===========  =======  ======  ======
+Region                  Columns      LUT4     EBR     MULT18
+======================  ===========  =======  ======  ======
+left, branches 2, 3     0 to 56      37,400   96      72
+left, alone             0 to 48      31,960   80      60
+middle, combiner        49 to 77     19,720   48      36
+right, branches 0, 1    70 to 126    37,400   92      69
+right, alone            78 to 126    31,960   80      60
+======================  ===========  =======  ======  ======
+
+The whole-design synthesis (``make synth`` and ``scripts/utilisation.py``
+at commit 91ca4db, a CCU2C counted as two LUT4 and a LUT RAM as four) gives
+the use per unit in the following table, against the customer's line for
+the same unit. The customer's figures are estimates and are neither padded
+nor cut to.
+
+==============================  =====  ================  ================
+Unit                            Count  Design, branch 1  Customer, each
+                                       LUT4/EBR/MULT18   LUTs/RAMs/mult.
+==============================  =====  ================  ================
+capture                         4      790 / 0 / 0       600 / 1 / 0
+front end with AGC              4      3,486 / 1 / 4     1,800 / 0 / 4
+timing                          4      2,922 / 2 / 2     1,400 / 4 / 2
+FFT                             4      3,923 / 7 / 16    4,000 / 10 / 16
+estimator                       4      4,523 / 5 / 8     1,600 / 4 / 4
+branch glue                     4      358 / 0 / 0       none
+snapshot, buffer and a quarter  4      106 / 6 / 0       300 / 8 / 0
+of the controller
+combiner                        1      5,390 / 10 / 9    5,500 / 8 / 12
+framer and transmitter          1      1,101 / 1 / 0     2,000 / 4 / 0
+register bus, clock and reset   1      3,686 / 0 / 0     2,500 / 2 / 0
+==============================  =====  ================  ================
+
+The budget of each side and of the device follows in the next table. A side
+is its two branches (capture, datapath and snapshot buffer), which the
+floorplan places in the side region. The controller of the snapshot, the
+framer and the register bus are not constrained and can sit anywhere.
+
+===================  ==================  ==========  ==========  ==========
+Budget               Item                LUT4        EBR         MULT18
+===================  ==================  ==========  ==========  ==========
+right side           branches 0 and 1    32,068      42          60
+                     customer lines      19,400      54          52
+                     region, alone       37,400,     92, 80      69, 60
+                                         31,960
+left side            branches 2 and 3    32,057      42          60
+                     customer lines      19,400      54          52
+                     region, alone       37,400,     96, 80      72, 60
+                                         31,960
+middle               combiner            5,390       10          9
+                     region              19,720      48          36
+device               design              74,641      95          129
+                     customer lines      48,800      122         116
+                     LFE5U-85F           83,640      208         156
+                     share used          89.2 %      45.7 %      82.7 %
+===================  ==================  ==========  ==========  ==========
+
+The two branches of a side need 60 MULT18, all that the columns of the side
+hold alone, so the multipliers of a side have no margin of their own and
+any further product spills into the DSP blocks that the side shares with
+the middle (12 on the left, 9 on the right). The estimator's 8 MULT18
+against the customer's 4 (section 6.10) cause the whole excess of 8 per
+side. Each side's LUT4 exceed the 31,960 of the columns that it holds alone
+by about 100, so a few cells of every branch are placed in the columns that
+it shares with the middle region, which then holds the combiner and the
+unconstrained units in 19,720 LUT4 less that spill. The LUT4 excess over the
+customer's lines is 25,841 on the device, of which the front end, timing
+unit and estimator of the four branches take 24,524 (sections 4.2.6,
+4.3.10 and 6.10). The captures of the four branches differ by up to 19
+LUT4. The device is 89.2 % full in LUT4 after synthesis, which
+leaves little room for placement.
+
