@@ -14,9 +14,11 @@ from the top-level testbench, rows R17 to R19 from the checks of the
 implementation flow, rows R21 to R24 from the camera clock scenarios and the
 long runs, rows R25 to R27 from the layout of the full register map, rows
 R28 to R30 from the snapshot buffer, rows R31 to R33 from the gain loop,
-rows R35 to R37 from the I/Q correction and rows R41 to R44 from the pilot
-quality and interferer work. The last column names the test or run that
-shows the fix, or says plainly that it does not exist yet.
+rows R35 to R37 from the I/Q correction, rows R41 to R44 from the pilot
+quality and interferer work, and rows R50 to R67 from a review of the
+changed specification, done from the requirements and the documents alone,
+where a row without a fix says so. The last column names the test or run
+that shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
 -----------
@@ -308,4 +310,111 @@ R47  After the camera stream ends, every       minor     None. The filter takes 
      channel), because the metric is equal               bad symbol restarts it. Section     slips key, which asks the final SLIPS b
      over the span and the first sample wins,            4.3.4 states it.                    to hold every slip between tracked
      so the error filter reads -8.                                                           windows.
+R50  An AGC holding a dominant tone at its     major     Hold level derived in FFT terms in  None yet. scripts/interferer_study.py
+     target of 15 dB below its own full scale            sections 6.15 and 13.5. No erasure  was not run at -11, -12 and -13 dBFS.
+     puts it at -11 to -13 dBFS in the FFT,              of the residue class and no AGC
+     not -15 to -18, because the AGC's full              back-off were made.
+     scale is a per-axis rms of 2^15, 3.0 dB
+     above the FFT's. That lies between the
+     -10 and -14 dBFS rows of section 6.15 (4
+     to 18 carriers in error), and the pilots
+     pass, so the errors are combined on
+     every symbol.
+R51  The pilot quality test passes a window    major     None. Section 6.13 states the       None, no scenario makes such a jump.
+     jump with abs(D mod 128) of 20 samples              blind range. No pilot test can see
+     or less at 13.55 dB pilot SNR, 41 of                D = 128, because every pilot turns
+     every 128 values. At D = 128 every pilot            by a multiple of 2 pi, so a second
+     is unchanged and the symbol passes with             test must use the data carriers or
+     certainty, so the data are combined                 the guard. Extends R44.
+     wrong at full confidence for up to five
+     symbols.
+R52  A full snapshot A, then an arm of B that  major     SNAP_STATUS bit 2 (stale) is set    Snapshot unit testbench, checks
+     writes the ring, then a datapath reset.             by every arm and cleared by the     stale_after_dp_reset, dp_reset and
+     The state reads idle, SNAP_TIME still               full status of the last write. The  cancel (15 of 15 pass, the old
+     describes A, and the buffers hold B's               datapath reset row holds only with  controller fails 7).
+     samples, while section 4.4.6 promised A             the bit clear.
+     word for word.
+R53  The stall limit was 6 cycles in the       major     Section 4.1.6 gives the RTL's 6     Top-level scenarios dco_pause and
+     parameter table and 16 in the loss table            cycles, a pause of 6 cycles or      snapshot_fill (100 ns pause, loss). The
+     of section 4.1.6. At 16 a DCO pause of              more always raising a loss and one  3-cycle bound is not tested.
+     100 ns raises no loss and the branch                of 3 or less never, and loss
+     stays combined with its windows 10                  within 104 ns of the last word.
+     samples late, while snapshot_fill
+     expects a loss.
+R54  gain_strobe was a one-cycle pulse that    major     The word leaves straight from the   Gain pin check of the top-level
+     could change with its word on slow                  AGC register and the strobe one     testbench in every scenario, run in the
+     LVCMOS33 pins spread over up to 22                  register later, two cycles wide,    five agc scenarios, snapshot_fill,
+     columns, so the gain stage had no setup             so the step does not move. Section  reset_branch and clean_64qam.
+     time and the port had no timing budget.             12.3 budgets setup and hold (2.22
+                                                         ns margin on assumed figures).
+R55  The estimator takes 8 MULT18 against the  major     Section 6.10 counts the overrun     make synth at 91ca4db,
+     customer's 4, and two branches of a side            against the customer's 4 (16 on     scripts/utilisation.py (section 12.5).
+     take 60, all the multipliers that the               the device, with the arithmetic).
+     side's own columns hold. The timing                 Timing range 2 to 6. Section 12.5
+     unit's figure of 2 lay outside its                  gives the side budget, with 12 and
+     stated range of 4 to 6.                             9 MULT18 shared with the middle.
+R56  Section 12 had no resource budget, the    minor     Section 12.5 added per side and     make synth at 91ca4db (74,641 LUT4, 95
+     unit lines were exceeded with no device             for the device. The stale sentence  EBR, 129 MULT18).
+     total, and section 10.6 still said that             of 10.6 deleted.
+     the register bus comes close to its
+     budget at 3,702 LUT4 against 2,500.
+R57  Four SNAP_CONTROL writes during a         minor     A write skips the acknowledged      Snapshot unit testbench, check
+     datapath reset (arm, cancel, arm, arm)              sequence, so no run of writes       four_writes_in_dp_reset (the old
+     bring the 2-bit sequence back to the                comes back to it.                   controller lost the arm).
+     acknowledged value, so the arm is lost
+     after the reset and SNAP_CONTROL bit 0
+     reads 0.
+R58  An arm applied less than 0.25 us before   minor     Both outcomes allowed, only for an  None yet. No test places an arm in that
+     a datapath reset was "applied again" in             arm whose status had not reached    window.
+     section 4.4.6 and "can be applied again"            clk_host when the reset began.
+     in the interface, and the outcome
+     depends on clock phase.
+R59  rst_host is asserted only with the other  minor     The interface says those rows hold  Snapshot unit testbench (host reset
+     domain resets, by the board reset or a              only in the unit testbench and      alone). A board reset during a fill is
+     PLL A unlock, so the interface rows for             gives the outcome of a board reset  not tested.
+     a host reset alone during a fill cannot             or a PLL A unlock.
+     occur at the ports.
+R60  A loss after three bad symbols is raised  minor     None in the RTL. Sections 4.4.3     None.
+     at b(k+5), at least 5,632 samples after             and 13.7 state what the buffers
+     the first bad window started, while the             then hold.
+     buffers keep the 4,096 cycles that end 2
+     after the loss, so the first bad symbol
+     is never in the snapshot.
+R61  The interface defined an empty frame by   minor     The interface uses the combiner's   None yet. No scenario combines a failing
+     every tracking branch failing, the                  rule and names this case.           branch with a passing one outside the
+     combiner by every admitted branch. A                                                    span.
+     passing branch 60 samples late is not
+     admitted, so the combiner sends an empty
+     frame that the interface forbade.
+R62  The pilot pairs and the weights of P      minor     Section 6.6 lists the 49 pairs (i   Estimator unit testbench (pilot_good and
+     were undefined, and with the record                 = 3 to 49 and 79 to 127, odd) and   the failure flag bit-exact against the
+     field W the z of section 6.13 would be              defines W_b from the pilot's own    model).
+     about 16.5, not 20.5.                               value, which the model and RTL
+                                                         use, so z stands as stated.
+R63  The eye scan waited 2 us after writing    minor     Wait 0.2 us plus 27.8 ns a tap, 4   None yet. eye_fco_scan starts 50 taps
+     tap 0, but a move from tap 127 takes                us from any tap, and dwell at most  from tap 0.
+     3.73 us, so the tap-0 count held the                0.6 ms.
+     edge crossed on the way. A 16-bit count
+     difference reads 0 after 65,536 errors
+     (0.683 ms).
+R64  The interface let a branch that is not    minor     The interface says "in the acquire  guard_change scenario for the guard. An
+     tracking take a guard or E change at                state".                             E change in search is not tested.
+     once, but a branch in search has
+     boundaries and takes it at the next one
+     (section 4.3.7).
+R65  Section 10.4 said that irq is the OR of   minor     Wording corrected to the OR over    Host unit testbench, check irq_mask.
+     IRQ_STATUS and IRQ_MASK bit by bit,                 the bits of IRQ_STATUS AND
+     which would assert irq_n for a mask bit             IRQ_MASK, which is what the RTL
+     alone.                                              does.
+R66  The step landing table took 14 samples    minor     Table, margins and the guard-test   The five agc scenarios (every step
+     of capture latency, but the capture                 share of section 4.2.4 redone with  issued while locked lands inside its
+     testbench measured up to 16. With 16 the            32 to 34 samples. The worst case    guard). The worst latency and wander
+     step covers b + 9 to b + 32, the margin             can fail one guard test, which      together are not simulated.
+     at G = 64 and E = 4 is 27, and up to 32             alone never restarts a branch.
+     of 64 guard samples are unsettled. The
+     fill was cited in the wrong section.
+R67  Section 4.4.7 gave the spare bit of 27    minor     Sentence corrected and section 13   make lint (documents parse).
+     to the valid bit, which the 26-bit entry            written.
+     already holds, and the index listed an
+     operation section that did not exist.
 ===  ========================================  ========  ==================================  ========================================
