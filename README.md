@@ -231,6 +231,32 @@ Weaknesses found by reasoning or by the runs:
     MHz). Before the I/Q correction the branch with the AGC met seed 1
     (133.71 MHz) and missed seed 2 (122.94 MHz) on the same path
     (runs/agc-ooc.md). Seeds 2 to 4 of the final branch were not run.
+31. A dominant tone on one branch is held by the AGC at -11 to -13 dBFS in
+    the FFT (section 6.15), above the -18 dBFS that the FFT output format
+    carries, and its errors are combined because the pilots pass. Neither an
+    erasure of the tone's residue class nor an AGC back-off is built, and
+    the bit-exact study was not run at those levels (review row R50).
+32. The pilot quality test passes a jump of the symbol phase with
+    abs(D mod 128) of 20 samples or less at 12 dB carrier SNR, and every
+    jump of exactly 128 samples, so such symbols are combined wrong at full
+    confidence for up to five symbols (section 6.13, review row R51). No
+    pilot test can see a 128-sample jump. A test on the data carriers' error
+    or the guard is needed and is not built (item 11 is the same weakness).
+33. The two branches of each side take 60 MULT18, all that the columns of
+    the side hold alone, because the estimator uses 8 against the customer's
+    4 (section 12.5, make synth at 91ca4db). Synthesis fills 89.2 % of the
+    LUT4, and each side's branches exceed the columns they hold alone by
+    about 100 LUT4.
+34. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
+    so a loss after three bad symbols never shows the first of them (section
+    4.4.3, review row R60). There is no trigger position setting.
+35. At the worst capture latency and FIFO wander together, a gain step can
+    leave just under half of a 64-sample guard settled, and that symbol can
+    fail one guard test (section 4.2.4.6).
+36. Not tested: an arm within 0.25 us of a datapath reset, a board reset
+    during a snapshot fill, an empty frame beside a passing branch outside
+    the 48-sample span, an eye scan that starts far from tap 0, and an E
+    change while a branch is in search (review rows R58 to R64).
 
 ## Repository
 
