@@ -457,6 +457,10 @@ def check_snapshot(items, run_dir, reads):
         status = last_read(reads, 0x11)
         if status is None or status & 3 != items[-1]["final_state"]:
             problems.append(f"last SNAP_STATUS read {status}, expected state {items[-1]['final_state']}")
+    if items and "final_stale" in items[-1]:
+        status = last_read(reads, 0x11)
+        if status is None or status >> 2 & 1 != items[-1]["final_stale"]:
+            problems.append(f"last SNAP_STATUS read {status}, expected stale bit {items[-1]['final_stale']}")
     return problems
 
 

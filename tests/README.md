@@ -129,7 +129,10 @@ the branch was locked reaches a sample outside b - E + 1 to b + G - E - 2
 of every symbol, one sample of timing error allowed on each side of the
 guard. Samples before the first symbol and after the last are not checked.
 The other scenarios read 12-bit codes from adc<b>.hex, and the gain pins
-then change nothing.
+then change nothing. In every scenario the testbench also watches each
+branch's gain pins on clk_dp and reports a testbench error when a word
+changes while its strobe is high or in the cycle after it falls, or when a
+strobe lasts less than two cycles.
 
 The pin events are applied as follows. A dco_pause holds the DCO, FCO and
 lanes for the samples that start inside the pause, and those samples never
@@ -213,7 +216,7 @@ scenario leaves out is not checked.
 | eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
 | frame_errors_max | the final read of FRAME_ERRORS of every ADC is at most this |
 | slips | each listed branch slipped its window at least min times net in the given direction (+1 late, -1 early) between tracked windows that lie inside the camera stream, and its final SLIPS b read holds every slip between tracked windows of the whole run and at most one more, decided after the last window |
-| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, IRQ_STATUS bit 10 set in the first read after the full status, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state |
+| snapshot | one entry per full snapshot, in order: every entry read matches the capture tap of its branch at SNAP_TIME + n in the timestamp epoch of its full status (the sample with flag and codes, or no sample), every range asked was read, SNAP_STATUS bits 7:4, IRQ_STATUS bit 10 set in the first read after the full status, and optionally the loss branch (last entry two cycles after its loss_event, and an entry without a sample among those read), branches with a sample in every entry read or without one in some, the samples read after each reset, and the last SNAP_STATUS state and stale bit |
 | iq_rejection | image rejection of every branch from its final IQ_GAIN and IQ_PHASE reads, on the given gain and phase imbalance, at least the given figure in dB |
 | iq_zero | the final IQ_GAIN and IQ_PHASE reads are zero for the listed branches and not both zero for the others |
 | empty_after | after a fade or camera stop at at_us, no frame between the one of the event's symbol and the last one before the next transmitted symbol combines a branch, at least one is empty, and the soft-value magnitudes of these edge frames are reported |
@@ -272,7 +275,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
-| snapshot | in snapshot_fill, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
+| snapshot | in snapshot_fill, stale bit 1 asked at the end, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
 | empty_after | the empty frames of a fade_all run read back with mask F, as the design sent them before the pilot quality test |
 | tone | interferer_tone on the design, which clips the FFT (a listed miss) |
@@ -581,7 +584,7 @@ The checks are listed in the following table.
 
 | Check | Rule |
 |---|---|
-| reset_state | every register reads zero after reset and nothing is written |
+| reset_state | every register reads zero after reset, except SNAP_STATUS, which reads 0004 hex (stale, no snapshot yet), and nothing is written |
 | fill_at_once | one run of exactly 4,096 writes on all four buffers alike, the address stepping by one, SNAP_TIME at the first write, the arm bit read 1 at once and 0 when full, one full event |
 | entries | the first and last 64 entries of every branch match their cycles, flags and codes, or show no sample |
 | whole_branch | all 4,096 entries of branch 2 |
@@ -590,9 +593,11 @@ The checks are listed in the following table.
 | loss_trigger | a loss outside the mask is ignored, a loss of branches 2 and 3 with mask 1010 shows branch 3, the last write comes two cycles after the loss, losses after it are ignored |
 | early_loss | a loss before the 4,096th write shows filling and ends the fill at the 4,096th write |
 | loss_ignored | losses of every branch during a fill at once change nothing |
-| cancel | a write with bit 0 clear stops the fill and the state reads idle |
-| dp_reset | a full snapshot survives rst_dp word for word, a fill under way is abandoned, nothing is written in reset, and the last command is not replayed |
+| cancel | a write with bit 0 clear stops the fill and the state reads idle with the stale bit set |
+| dp_reset | a full snapshot survives rst_dp word for word with the stale bit clear, a fill under way is abandoned and leaves the bit set, nothing is written in reset, and the last command is not replayed |
 | arm_in_dp_reset | an arm written while rst_dp lasts is applied after it |
+| four_writes_in_dp_reset | four SNAP_CONTROL writes while rst_dp lasts (arm, cancel, arm, arm) leave the arm, which is applied once after the reset and ends full with the stale bit clear |
+| stale_after_dp_reset | an arm sets the stale bit, a datapath reset that abandons its fill leaves it set with SNAP_TIME unchanged, and the next full snapshot clears it |
 | host_reset | SNAP_ADDRESS and SNAP_CONTROL read zero after rst_host, the full status and SNAP_TIME are taken back within 0.25 µs, no full event for the old fill and one for the next |
 
 The testbench was run at commit ae5d646 by `python3 tests/tb/snapshot/run.py`,
@@ -607,3 +612,12 @@ sequence that clk_host saw returned instead of adopting the first command
 word, which the crossing had already loaded with the new arm. Run again
 at commit ba43081 by `python3 tests/tb/snapshot/run.py`, the testbench
 printed "13 passed, 0 failed, 0 known misses".
+
+The stale bit (SNAP_STATUS bit 2) and the sequence that skips the
+acknowledged value were added with four_writes_in_dp_reset and
+stale_after_dp_reset, and the expected SNAP_STATUS words of loss_trigger,
+early_loss, cancel and dp_reset were changed to carry the stale bit. The
+testbench then printed "15 passed, 0 failed, 0 known misses". Run on the
+controller without the two changes it printed "8 passed, 7 failed", and
+four_writes_in_dp_reset showed the arm lost (SNAP_CONTROL 0000 after the
+reset, no fill).
