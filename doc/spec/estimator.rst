@@ -560,6 +560,9 @@ Tone level         Data carriers with errors
 =================  =========================================================
 -10 dBFS           18 carriers, all at +203 modulo 32 (for example +11,
                    -53, +331, -309), not +203 itself
+-11 dBFS           10 carriers, all at +203 modulo 32
+-12 dBFS           -309, -181, -53, +331
+-13 dBFS           -309, -181, -53, +75, +331
 -14 dBFS           +331, -53, -181, -309
 -16 dBFS           -181, -309
 -18 to -24 dBFS    none
@@ -577,10 +580,12 @@ together. Its full scale is a per-axis rms of 2^15 in front-end units
 3.0 dB above the FFT's full scale. Its default target of 15 dB below its
 own full scale (AGC b reset value 1E00 hex) is therefore -12 dBFS at the
 FFT input, and the dead band of section 4.2.4.3 (1 dB either way) holds a
-tone that dominates the input between -11 and -13 dBFS. That lies between
-the -10 and -14 dBFS rows, 5 to 7 dB above the largest tone that the FFT
-output format carries. The pilot quality test passes on such a branch,
-because the pilots are undisturbed, so the branch stays combined with the
-errors of those rows on every symbol. An off-bin tone leaks into the
+tone that dominates the input between -11 and -13 dBFS, 5 to 7 dB above
+the largest tone that the FFT output format carries. The rows for -11 to
+-13 dBFS were run for this case (``PYTHONPATH=model
+scripts/interferer_study.py --levels -11 -12 -13``) and show 4 to 10
+carriers with errors over 7 symbols. The pilot quality test passes on such
+a branch, because the pilots are undisturbed, so the branch stays combined
+with those errors on every symbol. An off-bin tone leaks into the
 neighbouring pilots and lowers the branch's pilot SNR and the soft-value
 scale of the whole symbol, which was not measured.
