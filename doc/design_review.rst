@@ -310,10 +310,10 @@ R47  After the camera stream ends, every       minor     None. The filter takes 
      channel), because the metric is equal               bad symbol restarts it. Section     slips key, which asks the final SLIPS b
      over the span and the first sample wins,            4.3.4 states it.                    to hold every slip between tracked
      so the error filter reads -8.                                                           windows.
-R50  An AGC holding a dominant tone at its     major     Hold level derived in FFT terms in  None yet. scripts/interferer_study.py
-     target of 15 dB below its own full scale            sections 6.15 and 13.5. No erasure  was not run at -11, -12 and -13 dBFS.
-     puts it at -11 to -13 dBFS in the FFT,              of the residue class and no AGC
-     not -15 to -18, because the AGC's full              back-off were made.
+R50  An AGC holding a dominant tone at its     major     Hold level derived in FFT terms in  scripts/interferer_study.py --levels -11
+     target of 15 dB below its own full scale            sections 6.15 and 13.5. No erasure  -12 -13 on the model of 9ec3684: 10, 4
+     puts it at -11 to -13 dBFS in the FFT,              of the residue class and no AGC     and 5 carriers with errors over 7
+     not -15 to -18, because the AGC's full              back-off were made.                 symbols, so the errors remain.
      scale is a per-axis rms of 2^15, 3.0 dB
      above the FFT's. That lies between the
      -10 and -14 dBFS rows of section 6.15 (4

@@ -234,8 +234,9 @@ Weaknesses found by reasoning or by the runs:
 31. A dominant tone on one branch is held by the AGC at -11 to -13 dBFS in
     the FFT (section 6.15), above the -18 dBFS that the FFT output format
     carries, and its errors are combined because the pilots pass. Neither an
-    erasure of the tone's residue class nor an AGC back-off is built, and
-    the bit-exact study was not run at those levels (review row R50).
+    erasure of the tone's residue class nor an AGC back-off is built. The
+    bit-exact model shows 4 to 10 carriers with errors at those levels
+    (scripts/interferer_study.py, review row R50).
 32. The pilot quality test passes a jump of the symbol phase with
     abs(D mod 128) of 20 samples or less at 12 dB carrier SNR, and every
     jump of exactly 128 samples, so such symbols are combined wrong at full
