@@ -42,16 +42,16 @@ spi_miso          1      out  host SPI data out, high impedance while
 irq_n             1      out  interrupt, active low
 ================  =====  ===  ================================================
 
-Every LVDS input has 100 ohm differential termination on the die. The ADC
-lane format is given in the specification, section 3.3. While its branch
-has a symbol boundary, a gain word changes 34 samples before the boundary,
-so that the step reaches the ADC inside the guard interval under the assumed
-board figures of the specification, section 4.2.4.5. In the acquire state
-it changes at once. gain_strobe rises one clk_dp cycle after its word has
-changed, stays high for two cycles, and the word holds until at least one
-cycle after the strobe has fallen. The strobe also pulses once after a reset
-of the branch with the word unchanged. The timing at the external gain
-stage is budgeted in the specification, section 12.3.
+Every LVDS input has 100 ohm differential termination on the die. The ADC lane
+format is given in the specification, section 3.3. While its branch has a
+symbol boundary, a gain word changes 34 samples before the boundary, so that
+the step reaches the ADC inside the guard interval under the assumed board
+figures of the specification, section 4.2.4.5. In the acquire state it changes
+at once. gain_strobe rises one clk_dp cycle after its word has changed, stays
+high for two cycles, and the word holds until at least one cycle after the
+strobe has fallen, except when a reset of the branch loads 20 hex. The strobe
+also rises once when the branch leaves reset, for that word. The timing at the
+external gain stage is budgeted in the specification, section 12.3.
 
 1.2 Pins
 ^^^^^^^^

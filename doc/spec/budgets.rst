@@ -163,7 +163,7 @@ with SLEWRATE=SLOW on the top edge, spread over up to 22 columns (R0C83 to
 R0C105 for branch 0). The
 word changes in one clk_dp cycle, the strobe rises one cycle (10.42 ns)
 later and stays high for two, and the word holds for at least one cycle
-after the strobe falls. The word leaves from the AGC's register in the
+after the strobe falls, except when a branch reset loads code 20 hex. The word leaves from the AGC's register in the
 branch and the strobe from a register in the top level, and neither path is
 constrained, so the skew between the pins of one port is an assumed figure.
 The budget for the setup of the word before the strobe's rising edge, and
