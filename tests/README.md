@@ -288,7 +288,12 @@ locked reaches sample 12027 inside a window"). With the pipeline at 48
 samples, the step lands at b + 49 to b + 54 and the same copy passed. The
 frame checker's comparison of gain codes failed on the dump of agc_step_up
 with one code of branch 1 in gain1.txt raised from 22 to 23 hex ("branch 1
-segment 0: gain codes differ at change 2").
+segment 0: gain codes differ at change 2"). The gain pin check failed on
+agc_step_up built with the earlier pin registers, which sent each word with
+a one-cycle strobe in the same cycle ("testbench: 36 errors, first: TB
+ERROR gain pins 0: strobe of 1 cycle"). The stale bit key failed on
+snapshot_fill with stale bit 1 asked at the end ("last SNAP_STATUS read 0,
+expected stale bit 1").
 
 The I/Q keys were seen to fail on the design's own link and registers
 instead: iq_rejection when 50 dB was asked of iq_imbalance, and iq_zero
