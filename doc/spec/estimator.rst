@@ -315,11 +315,11 @@ the device. The Architecture's line of 6 to 8 rests on the same
 arithmetic, but the overrun is counted against the customer's figure. The
 budget of each side of the device is given in section 12.5.
 
-The real products that each unit needs per item, at one item per cycle,
-are derived below from the function the Architecture gives it. Each real product of 18-bit operands takes one
-MULT18X18D, and a product done by shifts and adds or by a CORDIC takes
-none, which is where the lower figures come from. The synthesis report per
-unit must show a figure inside the range.
+The real products that each unit needs per item, at one item per cycle, are
+derived below from the function the Architecture gives it. Each real product
+of 18-bit operands takes one MULT18X18D, and a product done by shifts and
+adds or by a CORDIC takes none, which is where the lower figures come from.
+The synthesis report per unit must show a figure inside the range.
 
 ================  =================================  =======  ============
 Unit              Real products per item             MULT18   Customer

@@ -248,8 +248,8 @@ S3    clk_dp, clk_host  block RAM of     entries, written in clk_dp and read
 Each SNAP_CONTROL write advances a 2-bit command sequence number in clk_host,
 and skips the value that clk_host last saw returned (the acknowledged
 sequence). clk_dp acts on a command word whose sequence differs from the
-last one it applied, and returns that sequence with its status. Until the status
-carries the sequence of the last write, clk_host shows the state as armed
+last one it applied, and returns that sequence with its status. Until the
+status carries the sequence of the last write, clk_host shows the state as armed
 for an arm and idle for a cancel, so the arm bit reads 1 from the first
 read after the write. A full status is reported, and snap_full_event
 raised, only for the last command written. The command word also carries
@@ -298,17 +298,17 @@ rst_branch[b]   The fill goes on. While capture b's reader is in reset its
                 the reset carries the discontinuity flag.
 rst_rx[b]       The fill goes on, with the entries of branch b that the
                 capture loss leaves without a sample.
-rst_host        SNAP_CONTROL, SNAP_ADDRESS and the read mapping return to
-                zero and the stale bit to 1, and a transaction in progress is dropped by the SPI
-                slave. The fill in clk_dp goes on. Until the first
-                SNAP_CONTROL write after the reset, clk_host follows the
-                sequence of the status and sends no command that differs
+rst_host        SNAP_CONTROL, SNAP_ADDRESS and the read mapping return to zero
+                and the stale bit to 1, and a transaction in progress is
+                dropped by the SPI slave. The fill in clk_dp goes on. Until
+                the first SNAP_CONTROL write after the reset, clk_host follows
+                the sequence of the status and sends no command that differs
                 from it, so the reset never cancels or replays a fill. It
-                takes the mapping and SNAP_TIME from the status if the fill
-                is full, within 0.25 µs, well before the first SPI fetch
-                after the reset can happen. A fill that was already full
-                gives no snap_full_event, and a fill that ends after the
-                reset gives one.
+                takes the mapping and SNAP_TIME from the status if the fill is
+                full, within 0.25 µs, well before the first SPI fetch after
+                the reset can happen. A fill that was already full gives no
+                snap_full_event, and a fill that ends after the reset gives
+                one.
 ==============  ==============================================================
 
 At the device ports rst_host is asserted only together with rst_dp, by the
@@ -410,8 +410,8 @@ from their ports and checks the rules of this section, among them the
 early loss of section 4.4.3, the cancel write, a loss during a fill at
 once, an arm written during a datapath reset, four SNAP_CONTROL writes
 (arm, cancel, arm, arm) during a datapath reset, and the stale bit through
-every fill, cancel and reset. Run by ``python3 tests/tb/snapshot/run.py``,
-it passed all 15 checks. The same testbench on the controller without the
+every fill, cancel and reset. Run by ``python3 tests/tb/snapshot/run.py``
+at commit ccae26c, it passed all 15 checks. The same testbench on the controller without the
 stale bit and the skipped sequence failed 7 of them, and the four-write
 check found the arm lost (no fill after the reset, SNAP_CONTROL bit 0
 reading 0). An arm while a fill is under way is not exercised by any test.
