@@ -111,8 +111,9 @@ snapshot, or hold the I/Q terms at zero with bit 1.
 13.6 Mode Changes
 -----------------
 
-Every register write reaches its domain within 0.2 µs and is taken at the
-point listed in the following table.
+Every register write reaches its domain before the next SPI write can
+(Interface document, section 4), and is taken at the point listed in the
+following table.
 
 ======================  =================================================
 Write                   Effect
