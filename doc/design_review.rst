@@ -15,10 +15,11 @@ implementation flow, rows R21 to R24 from the camera clock scenarios and the
 long runs, rows R25 to R27 from the layout of the full register map, rows
 R28 to R30 from the snapshot buffer, rows R31 to R33 from the gain loop,
 rows R35 to R37 from the I/Q correction, rows R41 to R44 from the pilot
-quality and interferer work, and rows R50 to R67 from a review of the
-changed specification, done from the requirements and the documents alone,
-where a row without a fix says so. The last column names the test or run
-that shows the fix, or says plainly that it does not exist yet.
+quality and interferer work, row R48 from the FFT scaling schedule, and rows
+R50 to R67 from a review of the changed specification, done from the
+requirements and the documents alone, where a row without a fix says so. The
+last column names the test or run that shows the fix, or says plainly that
+it does not exist yet.
 
 1. Findings
 -----------
@@ -310,16 +311,26 @@ R47  After the camera stream ends, every       minor     None. The filter takes 
      channel), because the metric is equal               bad symbol restarts it. Section     slips key, which asks the final SLIPS b
      over the span and the first sample wins,            4.3.4 states it.                    to hold every slip between tracked
      so the error filter reads -8.                                                           windows.
+R48  A tone at -10 dBFS on one data carrier    major     Halving in FFT stages 3 to 7, and   Two strong-tone model tests in
+     of one branch, with erasure of its own              stage 8 kept exact in 19 bits, so   test_fft.py, one of them with stage 8
+     carrier (R43), still leaves 20 carriers             only stage 9 clips (section 5.4).   at 18 bits, which must hit carrier
+     at its bin modulo 32 in error, because              A tone stays local up to -8 dBFS.   -309, the schedule search (make -C
+     full-weight FFT stage 4 or 6 clips. With            The SQNR on OFDM falls from 79.7    tests/tb/fft model), the FFT unit
+     halving in stages 3 to 7 alone, the                 to 74.0 dB, 41 dB above the MER     testbench with every saturation point
+     18-bit stage 8 still clips and hits                 target.                             driven, top-level scenario
+     carrier -309, 512 bins away.                                                            interferer_tone (pass, no carrier in
+                                                                                             error).
 R50  An AGC holding a dominant tone at its     major     Hold level derived in FFT terms in  scripts/interferer_study.py --levels -11
-     target of 15 dB below its own full scale            sections 6.15 and 13.5. No erasure  -12 -13 on the model of 9ec3684: 10, 4
-     puts it at -11 to -13 dBFS in the FFT,              of the residue class and no AGC     and 5 carriers with errors over 7
-     not -15 to -18, because the AGC's full              back-off were made.                 symbols, so the errors remain.
-     scale is a per-axis rms of 2^15, 3.0 dB
-     above the FFT's. That lies between the
-     -10 and -14 dBFS rows of section 6.15 (4
-     to 18 carriers in error), and the pilots
-     pass, so the errors are combined on
-     every symbol.
+     target of 15 dB below its own full scale            sections 6.15 and 13.5. The FFT     -12 -13: 10, 4 and 5 carriers with
+     puts it at -11 to -13 dBFS in the FFT,              schedule of R48 keeps a tone local  errors on the model of 9ec3684, none on
+     not -15 to -18, because the AGC's full              up to -8 dBFS, 3 dB above the hold  the model with the schedule of R48.
+     scale is a per-axis rms of 2^15, 3.0 dB             range. No AGC back-off was made.
+     above the FFT's. With the earlier FFT
+     schedule that lay between the -10 and
+     -14 dBFS rows of section 6.15 (4 to 18
+     carriers in error), and the pilots pass,
+     so the errors were combined on every
+     symbol.
 R51  The pilot quality test passes a window    major     None. Section 6.13 states the       None, no scenario makes such a jump.
      jump with abs(D mod 128) of 20 samples              blind range. No pilot test can see
      or less at 13.55 dB pilot SNR, 41 of                D = 128, because every pilot turns

@@ -544,35 +544,30 @@ erased. A tone on a data carrier is erased from -27 dBFS at any phase,
 and from -30 dBFS at the most favourable one. Pilots are never erased.
 The test reads three bits of each part, one stage before the products.
 
-The FFT output format carries a tone up to -18 dBFS (section 5.4). Above
-that a full-weight stage clips the partial sums of the tone, and the
-clipping error reaches every output bin of that stage's sub-transform,
-that is every bin congruent to the tone's bin modulo 2^(s + 1) after stage
-s. A tone on a data carrier never shares that residue with a pilot once
-s is 2 or more, so the pilots and the quality test are not disturbed by an
-on-bin tone. The carriers that the scenario interferer_tone (tone at
-+203, 30 dB SNR, four branches) showed with hard-decision errors in the
-bit-exact model (``PYTHONPATH=model scripts/interferer_study.py``) are
-listed in the following table.
+The FFT output format carries a tone up to -18 dBFS. Above that the tone
+must clip, and the FFT places the clip in its last stage, where each
+output is one bin, up to -8 dBFS (section 5.4). Above -8 dBFS stage 2
+clips, and the error reaches every bin congruent to the tone's bin modulo
+8. A tone on a data carrier never shares that residue with a pilot, so the
+pilots and the quality test are not disturbed by an on-bin tone. The
+carriers that the scenario interferer_tone (tone at +203, 30 dB SNR, four
+branches) showed with hard-decision errors in the bit-exact model
+(``PYTHONPATH=model scripts/interferer_study.py``) are listed in the
+following table.
 
 =================  =========================================================
 Tone level         Data carriers with errors
 =================  =========================================================
--10 dBFS           18 carriers, all at +203 modulo 32 (for example +11,
-                   -53, +331, -309), not +203 itself
--11 dBFS           10 carriers, all at +203 modulo 32
--12 dBFS           -309, -181, -53, +331
--13 dBFS           -309, -181, -53, +75, +331
--14 dBFS           +331, -53, -181, -309
--16 dBFS           -181, -309
--18 to -24 dBFS    none
+-10 to -24 dBFS    none
+-30 dBFS           +203 (4 errors in 7 symbols)
 =================  =========================================================
 
-The tone carrier itself is erased on the tone's branch and decoded from the
-other three, so it shows no error in these runs. Without the erasure its Z
-saturated, outweighed the other branches and gave soft values that were
-wrong with full confidence. The other branches keep the carriers of the
-residue class, which is why only some of them fail at 30 dB.
+The tone carrier itself is erased on the tone's branch from -27 dBFS and
+decoded from the other three, so it shows no error from -10 to -24 dBFS.
+Without the erasure its Z saturated, outweighed the other branches and
+gave soft values that were wrong with full confidence. At -30 dBFS the
+tone lies below the erasure limit at some phases and spoils its own
+carrier, as any interferer of that size would.
 
 The AGC of section 4.2.4 reads the power of the signal and the tone
 together. Its full scale is a per-axis rms of 2^15 in front-end units
@@ -581,11 +576,13 @@ together. Its full scale is a per-axis rms of 2^15 in front-end units
 own full scale (AGC b reset value 1E00 hex) is therefore -12 dBFS at the
 FFT input, and the dead band of section 4.2.4.3 (1 dB either way) holds a
 tone that dominates the input between -11 and -13 dBFS, 5 to 7 dB above
-the largest tone that the FFT output format carries. The rows for -11 to
--13 dBFS were run for this case (``PYTHONPATH=model
-scripts/interferer_study.py --levels -11 -12 -13``) and show 4 to 10
-carriers with errors over 7 symbols. The pilot quality test passes on such
-a branch, because the pilots are undisturbed, so the branch stays combined
-with those errors on every symbol. An off-bin tone leaks into the
+the largest tone that the FFT output format carries. The FFT keeps such a
+tone's clip in its last stage up to -8 dBFS, 3 dB above the top of that
+range, so it hits no other carrier. The bit-exact model showed no carrier with
+errors at -11, -12 and -13 dBFS over 7 symbols each (``PYTHONPATH=model
+scripts/interferer_study.py --levels -11 -12 -13``). The pilot quality test
+passes on such a branch, because the pilots are undisturbed, so the branch
+stays combined, and the tone's own carrier is erased. An off-bin tone
+leaks into the
 neighbouring pilots and lowers the branch's pilot SNR and the soft-value
 scale of the whole symbol, which was not measured.

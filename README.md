@@ -44,13 +44,14 @@ made it and the commit it came from.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.23 dB | `make figures`, runs/frontend-iq.md | a8f0fa8 | met |
+| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.22 dB | `make figures`, runs/fft-sqnr.md | 90824ae | met |
 | MER against the transmitted symbols, clean, E = 4 / E = 0 / reference two-path | reported | 39.14 / 38.72 / 37.42 dB, lower than the 53.07 / 36.36 / 38.75 dB of 7297f1d at E = 4 because the blind I/Q terms are young in these 24-symbol runs | `make figures`, runs/frontend-iq.md | a8f0fa8 | reported |
 | Pilot interpolator (review finding R6) | chosen from the model | four-tap: 38.1 dB against 25.4 dB linear on the two-path channel at E = 4 | scripts/interpolator_study.py, runs/estimator-interpolator.md | 8e74ba7 | met |
-| FFT SQNR, OFDM at -12 dBFS | reported | 79.7 dB, 18-bit stages, halving in stages 3, 5, 7, 8, 9 | `python3 -m cofdm.fft --search`, runs/fft-sqnr.md | 2ff138f | reported |
+| FFT SQNR, OFDM at -12 dBFS | reported | 74.0 dB, 41 dB above the 33 dB MER target, halving in stages 3 to 7, 18-bit stages with a 19-bit stage 8 | `python3 -m cofdm.fft --search`, runs/fft-sqnr.md | 3114d83 | reported |
+| Strong tone on one data carrier of one branch, -10 dBFS | only carriers near the tone suffer | no carrier with errors in interferer_tone; no far carrier off the twin in the FFT model up to -8 dBFS | `tests/tb/top/run.py interferer_tone`, runs/fft-sqnr.md | 3114d83 | met |
 | Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | 15.60 to 16.32 us (guard 128), 14.95 us (guard 64), worst per scenario | `make ci` (top-level scenarios) on a clean clone | 287b17b | met |
-| Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 26 of 26 pass, no listed miss | `make ci` on a clean clone | 287b17b | met |
-| Model unit tests | pass | 105 passed | `make ci` on a clean clone | 287b17b | met |
+| Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 42 of 42 CI scenarios pass, no listed miss | `tests/tb/top/run.py --ci --allow-known --jobs 3` in a worktree, not `make ci` on a clean clone | 182b7ca | met |
+| Model unit tests | pass | 134 passed | `python3 -m pytest -q tests/model` in a worktree | 81a2dd1 | met |
 | Unit testbenches, bit-exact against the model where the unit has one | pass | 8 of 8 | `make ci` on a clean clone | 287b17b | met |
 | Planted faults caught | every live row | 6 caught (F01 to F03, F05 to F07), 1 equivalent | `make faults`, tests/faults/README.md | b8ec240 | met |
 | Whole CI on a clean clone, empty HOME | about 20 minutes | 6 min 44 s | `bash .ci/run` | 287b17b | met |
@@ -61,7 +62,7 @@ made it and the commit it came from.
 | Bitstream packs | ecppack accepts the routed design | exit status 0 on all four seeds, not committed | `make seeds` (ecppack), runs/pnr-11.md | a7a2d18 | met |
 | Image rejection of the blind I/Q correction after convergence, 1 dB and 3 degrees, DC of 64 and -64 LSB on every branch | 40 dB or better | 41.9 to 45.3 dB on the four branches from their registers after 80 symbols; 59.1 to 72.9 dB in the model after 300 symbols | `tests/tb/top/run.py iq_imbalance`, runs/frontend-iq.md | a1c5b64 | met |
 | 64-QAM MER against the transmitted symbols with that imbalance, against the balanced channel | within 0.5 dB | 0.41 dB at most at 30 dB SNR; 1.1 to 3.6 dB on a clean channel at 12 dB back-off, where the ideal terms do no better | `scripts/iq_figures.py`, runs/frontend-iq.md | a1c5b64 | met at 30 dB SNR, missed on a clean channel |
-| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, combiner 112 MHz | FFT 165.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md | 2ff138f, da07650, 3645a21 | met |
+| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, combiner 112 MHz | FFT 158.1 and 168.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md | 3114d83, da07650, 3645a21 | met |
 
 ## Known issues
 
@@ -80,9 +81,10 @@ Parts not built yet:
    board figures, and the estimator's input range limits it (items 28 and
    29).
 3. Top-level lane check. The scenario eye_lane_check finds the eye of a
-   data lane through the registers, but is a listed miss, because branch 1
-   alone is combined again on the idle codes after its stimulus ends
-   (tests/tb/top/known_misses.txt). The cause was not established.
+   data lane through the registers. It was a listed miss, because branch 1
+   alone was combined again on the idle codes after its stimulus ended. It
+   passes at 81a2dd1 and on 91ca4db, which lacks the FFT change, so it is
+   no longer listed. What changed it was not established.
 4. 256-QAM. It is specified and modelled, and the combiner has it behind a
    parameter that is off in the release build (its unit testbench runs the
    256-QAM build bit-exact). The 64-sample guard is built and passes its
@@ -169,14 +171,15 @@ Weaknesses found by reasoning or by the runs:
 18. The capture FIFO is 16 deep, so ADC phase wander must stay within plus
     or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
     clock that drains it leaves the wander margin one-sided.
-19. A -3 dBFS tone saturates the FFT output format under any scaling
-    schedule. The largest tone that fits is at -18 dBFS. At -10 dBFS on one
-    data carrier of one branch (scenario interferer_tone, a listed miss) a
-    full-weight stage clips, and 20 carriers at the tone's bin modulo 32
-    show hard-decision errors, not only those near the tone. The tone's own
-    carrier is erased on its branch and decodes from the others. Every
-    stage saturates and none wraps (runs/estimator-interferer.md, review
-    row R43).
+19. A tone above -8 dBFS on one data carrier of one branch, with OFDM at
+    -12 dBFS under it, clips FFT stage 2, and the error reaches the
+    carriers at the tone's bin modulo 8 (87 of them at -7 dBFS in the FFT
+    model). Up to -8 dBFS only stage 9 clips, so only the tone's own carrier
+    is hit, and interferer_tone (-10 dBFS) passes with no carrier in error.
+    The schedule that does this costs 5.7 dB of FFT SQNR, which stands at
+    74.0 dB (runs/fft-sqnr.md, review row R48). A -3 dBFS tone saturates
+    the FFT output format under any schedule. An off-bin tone and a tone on
+    a pilot were not run.
 20. The combiner drops a stalled member after another has held a record
     for 16 cycles, which assumes that a healthy branch leaves only a few
     cycles between its records. That held in every scenario, but the
@@ -232,11 +235,12 @@ Weaknesses found by reasoning or by the runs:
     (133.71 MHz) and missed seed 2 (122.94 MHz) on the same path
     (runs/agc-ooc.md). Seeds 2 to 4 of the final branch were not run.
 31. A dominant tone on one branch is held by the AGC at -11 to -13 dBFS in
-    the FFT (section 6.15), above the -18 dBFS that the FFT output format
-    carries, and its errors are combined because the pilots pass. Neither an
-    erasure of the tone's residue class nor an AGC back-off is built. The
-    bit-exact model shows 4 to 10 carriers with errors at those levels
-    (scripts/interferer_study.py, review row R50).
+    the FFT (section 6.15), 3 dB below the -8 dBFS above which FFT stage 2
+    clips (item 19). The bit-exact model shows no carrier with errors at
+    those levels (scripts/interferer_study.py, review row R50). The AGC has
+    no back-off of its own, so with a target more than 3 dB above the
+    default (AGC b bits 15:8 below 18 hex) a dominant tone is held above
+    -8 dBFS and clips stage 2.
 32. The pilot quality test passes a jump of the symbol phase with
     abs(D mod 128) of 20 samples or less at 12 dB carrier SNR, and every
     jump of exactly 128 samples, so such symbols are combined wrong at full
