@@ -226,8 +226,8 @@ right, alone            78 to 126    31,960   80      60
 The whole-design synthesis (``make synth`` and ``scripts/utilisation.py``
 at commit 91ca4db, a CCU2C counted as two LUT4 and a LUT RAM as four) gives
 the use per unit in the following table, against the customer's line for
-the same unit. The customer's figures are estimates and are neither padded
-nor cut to.
+the same unit. The customer's figures are estimates, and the design is
+neither padded nor cut to meet them.
 
 ==============================  =====  ================  ================
 Unit                            Count  Design, branch 1  Customer, each
@@ -282,6 +282,6 @@ unconstrained units in 19,720 LUT4 less that spill. The LUT4 excess over the
 customer's lines is 25,841 on the device, of which the front end, timing
 unit and estimator of the four branches take 24,524 (sections 4.2.6,
 4.3.10 and 6.10). The captures of the four branches differ by up to 19
-LUT4. The device is 89.2 % full in LUT4 after synthesis, which
-leaves little room for placement.
+LUT4. The device is 89.2 % full in LUT4 after synthesis, which leaves
+little room for placement.
 
