@@ -235,6 +235,34 @@ Weaknesses found by reasoning or by the runs:
     context on the estimator's queue path (127.76 MHz on seed 1,
     runs/agc-ooc.md). Item 7 gives the branch after that path was
     registered.
+31. A dominant tone on one branch is held by the AGC at -11 to -13 dBFS in
+    the FFT (section 6.15), 3 dB below the -8 dBFS above which FFT stage 2
+    clips (item 19). The bit-exact model shows no carrier with errors at
+    those levels (scripts/interferer_study.py, review row R50). The AGC has
+    no back-off of its own, so with a target more than 3 dB above the
+    default (AGC b bits 15:8 below 18 hex) a dominant tone is held above
+    -8 dBFS and clips stage 2.
+32. The pilot quality test passes a jump of the symbol phase with
+    abs(D mod 128) of 20 samples or less at 12 dB carrier SNR, and every
+    jump of exactly 128 samples, so such symbols are combined wrong at full
+    confidence for up to five symbols (section 6.13, review row R51). No
+    pilot test can see a 128-sample jump. A test on the data carriers' error
+    or the guard is needed and is not built (item 11 is the same weakness).
+33. The two branches of each side take 60 MULT18, all that the columns of
+    the side hold alone, because the estimator uses 8 against the customer's
+    4 (section 12.5, make synth at 91ca4db). Synthesis fills 89.2 % of the
+    LUT4, and each side's branches exceed the columns they hold alone by
+    about 100 LUT4.
+34. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
+    so a loss after three bad symbols never shows the first of them (section
+    4.4.3, review row R60). There is no trigger position setting.
+35. At the worst capture latency and FIFO wander together, a gain step can
+    leave just under half of a 64-sample guard settled, and that symbol can
+    fail one guard test (section 4.2.4.6).
+36. Not tested: an arm within 0.25 us of a datapath reset, a board reset
+    during a snapshot fill, an empty frame beside a passing branch outside
+    the 48-sample span, an eye scan that starts far from tap 0, and an E
+    change while a branch is in search (review rows R58 to R64).
 
 ## Repository
 
