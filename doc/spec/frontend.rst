@@ -357,8 +357,8 @@ locked reaches a sample outside b - E + 1 to b + G - E - 2 of every symbol.
 
 The AGC scenarios are listed in the following table, with their guard
 length G, their E and their results from ``tests/tb/top/run.py --ci``
-(with the I/Q correction in the front end and the eye package's ADC clock
-path) at commit 48fab1f. Every frame
+(with the I/Q correction in the front end and the assumed ADC clock path
+of section 12.3) at commit 48fab1f. Every frame
 matched the model, every code on the pins matched the model's, and no step
 landed outside a guard. Symbol times are counted from the first stimulus
 sample, and the other branches kept their codes and stayed in every frame.

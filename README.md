@@ -83,7 +83,7 @@ Parts not built yet:
 3. Top-level lane check. The scenario eye_lane_check finds the eye of a
    data lane through the registers. It was a listed miss, because branch 1
    alone was combined again on the idle codes after its stimulus ended. It
-   passes at 568b128, after the pilot package's changes landed, and is off
+   passes at 568b128, after the pilot quality test and empty frames were merged, and is off
    the list of misses. Neither the first cause nor the change was traced.
 4. 256-QAM. It is specified and modelled, and the combiner has it behind a
    parameter that is off in the release build (its unit testbench runs the

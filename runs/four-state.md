@@ -55,7 +55,7 @@ so this branch does not carry them.
 
 ## 2. Run on the merged design
 
-Once every package had landed, the four-state build failed again, this time
+Once every new unit had been merged, the four-state build failed again, this time
 in the testbench.
 
 ```

@@ -420,8 +420,8 @@ removed about ten samples, fewer than the 16-cycle write-pointer stall that
 then counted as a capture loss. The capture unit now takes a stall of six
 clk_dp cycles as a loss, and the scenario passes.
 
-The CI scenarios were last run with line coverage at commit a5c5a33 (every
-package but the AGC merged) by `make coverage`, which took 17 minutes with
+The CI scenarios were last run with line coverage at commit a5c5a33 (every new
+unit but the AGC merged) by `make coverage`, which took 17 minutes with
 two scenarios side by side. The merged line coverage, counted in
 Verilator's line coverage points, is given below. The release target is
 90 % of the RTL's lines.
