@@ -273,6 +273,7 @@ module estimator (
     logic [9:0]  abort_position;
     logic        queue_ready;
     logic        queue_inject;
+    logic        queue_meets;
     logic [2:0]  pace;
     logic        pause;
 
@@ -291,7 +292,6 @@ module estimator (
     logic [9:0]  queue_after_next;
     logic        abort_held_next;
     logic [9:0]  abort_position_next;
-    logic [10:0] count_next;
 
     function automatic logic [9:0] next_data(input logic [9:0] current);
         return is_data_position(current + 10'd1) ? current + 10'd1
@@ -310,7 +310,7 @@ module estimator (
     assign pause        = &pace && queue_position < 10'd720;
     assign use_buffer   = feed == FEED_QUEUE && !leave_queue && queue_ready && !pause;
     assign queue_bypass = feed == FEED_QUEUE && !leave_queue && !queue_ready
-                       && take && position == queue_position;
+                       && take && queue_meets;
     assign queue_wait   = feed == FEED_QUEUE && !leave_queue && !use_buffer
                        && !queue_bypass;
     assign queue_step   = use_buffer || queue_bypass;
@@ -327,7 +327,6 @@ module estimator (
         queue_after_next    = queue_after;
         abort_held_next     = abort_held;
         abort_position_next = abort_position;
-        count_next          = take ? {1'b0, position} + 11'd1 : count;
         case (feed)
             FEED_LIVE: begin
                 abort_held_next = 1'b0;
@@ -357,6 +356,40 @@ module estimator (
         end
     end
 
+    // Ready, inject and meet compares, per candidate
+    // Each candidate of the next queue position is compared from registers
+    // alone and the feed decode only selects the result, because fft_first
+    // and abort reach these registers through the whole decode.
+    logic [2:0][9:0] candidate;
+    logic [2:0]      ready_keep, ready_step, ready_first;
+    logic [2:0]      inject_held, inject_here;
+    logic [2:0]      same_keep, same_step, same_first;
+    logic [1:0]      pick;
+    logic            ready_next, inject_next, meets_next;
+
+    assign candidate = {10'd128, queue_after, queue_position};
+
+    always_comb begin
+        for (int c = 0; c < 3; c++) begin
+            ready_keep[c]  = {1'b0, candidate[c]} < count;
+            ready_step[c]  = candidate[c] <= count[9:0];
+            ready_first[c] = candidate[c] == 10'd0;
+            inject_held[c] = candidate[c] >= abort_position;
+            inject_here[c] = candidate[c] >= count[9:0];
+            same_keep[c]   = candidate[c] == count[9:0];
+            same_step[c]   = candidate[c] == count[9:0] + 10'd1;
+            same_first[c]  = candidate[c] == 10'd1;
+        end
+    end
+
+    assign pick        = feed == FEED_REPLAY ? 2'd2 : queue_step ? 2'd1 : 2'd0;
+    assign ready_next  = starting ? ready_first[pick]
+                       : take     ? ready_step[pick] : ready_keep[pick];
+    assign inject_next = abort_held_next
+                         && (hold_abort ? inject_here[pick] : inject_held[pick]);
+    assign meets_next  = starting ? same_first[pick]
+                       : take     ? same_step[pick] : same_keep[pick];
+
     always_ff @(posedge clk) begin
         if (rst) begin
             feed            <= FEED_LIVE;
@@ -367,6 +400,7 @@ module estimator (
             abort_position  <= 10'd0;
             queue_ready     <= 1'b0;
             queue_inject    <= 1'b0;
+            queue_meets     <= 1'b1;
             pace            <= 3'd0;
         end else begin
             pace            <= pace + 3'd1;
@@ -376,11 +410,26 @@ module estimator (
             queue_after     <= queue_after_next;
             abort_held      <= abort_held_next;
             abort_position  <= abort_position_next;
-            queue_ready     <= {1'b0, queue_position_next} < count_next;
-            queue_inject    <= abort_held_next
-                               && queue_position_next >= abort_position_next;
+            queue_ready     <= ready_next;
+            queue_inject    <= inject_next;
+            queue_meets     <= meets_next;
         end
     end
+
+`ifndef SYNTHESIS
+    // checked only after the first reset, because the top-level testbench
+    // clocks the unit before its reset arrives
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+        if (reset_seen && !rst && queue_meets != (count[9:0] == queue_position))
+            $error("estimator: queue_meets differs from the queue compare");
+    end
+`endif
 
     // Every live output is written at its position, so the replay finds the
     // pilots at 0 to 127 and the queue finds the data carriers. The replay
@@ -412,23 +461,51 @@ module estimator (
     logic [6:0] replay_index;
     logic [9:0] queue_bin;
 
+    logic [9:0] count_bin;
+    logic [6:0] count_index;
+    logic [2:0] count_offset;
+    logic [6:0] count_search_index;
+    logic       count_pilot;
+    logic [2:0] count_boundary;
+
     always_comb begin
         for (int b = 0; b < 10; b++) begin
             bin[b]       = position[9 - b];
+            count_bin[b] = count[9 - b];
             queue_bin[b] = queue_position[9 - b];
         end
         for (int b = 0; b < 7; b++)
             replay_index[b] = replay_position[6 - b];
     end
 
-    assign index         = bin[9:3];
-    assign offset        = bin[2:0];
-    assign search_index  = offset[2] ? index + 7'd1 : index;
-    assign is_pilot      = offset == 3'd0 && is_pilot_index(index);
-    assign is_data       = offset != 3'd0 && (bin <= 10'd400 || bin >= 10'd624);
-    assign is_search_bin = (offset == 3'd1 || offset == 3'd2 || offset == 3'd6
-                            || offset == 3'd7) && is_pilot_index(search_index);
-    assign is_good_pair  = is_pilot && index[0] && is_pilot_index(index - 7'd1);
+    assign index  = bin[9:3];
+    assign offset = bin[2:0];
+
+    // Flags decoded from count
+    // Position 0 is the DC bin, which is neither a pilot, a data carrier nor
+    // a search bin, so the flags come from count and are cleared on
+    // fft_first. This keeps the late fft_first out of the adder and compares.
+    assign count_index        = count_bin[9:3];
+    assign count_offset       = count_bin[2:0];
+    assign count_search_index = count_offset[2] ? count_index + 7'd1 : count_index;
+    assign count_pilot        = count_offset == 3'd0 && is_pilot_index(count_index);
+    assign count_boundary     = count[9:0] == 10'd128  ? BOUNDARY_PILOTS
+                              : count[9:0] == 10'd384  ? BOUNDARY_PLUS_2
+                              : count[9:0] == 10'd512  ? BOUNDARY_MINUS_2
+                              : count[9:0] == 10'd640  ? BOUNDARY_PLUS_1
+                              : count[9:0] == 10'd1022 ? BOUNDARY_MINUS_1
+                              : BOUNDARY_NONE;
+
+    assign search_index  = fft_first ? 7'd0 : count_search_index;
+    assign is_pilot      = !fft_first && count_pilot;
+    assign is_data       = !fft_first && count_offset != 3'd0
+                           && (count_bin <= 10'd400 || count_bin >= 10'd624);
+    assign is_search_bin = !fft_first
+                           && (count_offset == 3'd1 || count_offset == 3'd2
+                               || count_offset == 3'd6 || count_offset == 3'd7)
+                           && is_pilot_index(count_search_index);
+    assign is_good_pair  = is_pilot && count_index[0]
+                           && is_pilot_index(count_index - 7'd1);
 
     logic signed [17:0] live1_re, live1_im;
     logic signed [17:0] y1_re, y1_im;
@@ -472,13 +549,8 @@ module estimator (
             entry.search_pilot  = is_pilot && item_search;
             entry.search_bin    = is_search_bin && item_search;
             entry.good_pair     = is_good_pair && !item_search;
-            entry.boundary      = !take                  ? BOUNDARY_NONE
-                                : position == 10'd128  ? BOUNDARY_PILOTS
-                                : position == 10'd384  ? BOUNDARY_PLUS_2
-                                : position == 10'd512  ? BOUNDARY_MINUS_2
-                                : position == 10'd640  ? BOUNDARY_PLUS_1
-                                : position == 10'd1022 ? BOUNDARY_MINUS_1
-                                : BOUNDARY_NONE;
+            entry.boundary      = take && !fft_first ? count_boundary
+                                                     : BOUNDARY_NONE;
             entry.search_symbol = item_search;
             entry.offset        = offset;
             entry.bin           = bin;
@@ -489,8 +561,10 @@ module estimator (
         live1_re      <= fft_re;
         live1_im      <= fft_im;
         buffered1     <= use_replay || use_buffer;
-        h1_re         <= PILOT_NEGATIVE[index] ? negate(fft_re) : fft_re;
-        h1_im         <= PILOT_NEGATIVE[index] ? negate(fft_im) : fft_im;
+        h1_re         <= !fft_first && PILOT_NEGATIVE[count_index] ? negate(fft_re)
+                                                                   : fft_re;
+        h1_im         <= !fft_first && PILOT_NEGATIVE[count_index] ? negate(fft_im)
+                                                                   : fft_im;
         index1        <= use_replay ? replay_index
                        : use_buffer ? queue_bin[9:3] : index;
         search_index1 <= search_index;

@@ -225,7 +225,16 @@ module timing (
     logic               peak_good;
     logic signed [18:0] peak_re, peak_im;
 
-    assign first_search = (n == search_start);
+    // The search start is compared one stage early, as the window start is.
+    // A search end moves it by one symbol in that cycle, so the moved value
+    // is compared beside it, and a restart names a start far ahead.
+    logic        search_here, search_moved, search_was_end, search_blocked;
+    logic [15:0] search_start_moved;
+
+    assign search_start_moved = search_start + symbol_length;
+
+    assign first_search = !search_blocked
+                          && (search_was_end ? search_moved : search_here);
     assign first_peak   = (n == peak_low);
     assign in_search    = !locked && (search_active || first_search);
     assign in_peak      = locked && peak_valid && (peak_active || first_peak);
@@ -264,6 +273,14 @@ module timing (
     logic               search_flag;
 
     assign search_end   = s_valid && in_search && (n == search_last);
+
+    always_ff @(posedge clk) begin
+        search_here    <= (ahead_index == search_start);
+        search_moved   <= (ahead_index == search_start_moved);
+        search_was_end <= search_end;
+        search_blocked <= rst || restart;
+    end
+
     assign measure_now  = s_valid && in_peak && (n == peak_high);
     assign boundary_now = s_valid && locked && next_valid && (n == next_boundary);
     assign result_now   = s_valid && locked && boundary_valid && (n == result_at);
@@ -666,6 +683,14 @@ module timing (
     // Decision deadlines
     // -----------------------------------------------------------------------
 
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     always_ff @(posedge clk) begin
         if (!rst) begin
             if (boundary_now && angle_busy)
@@ -676,6 +701,8 @@ module timing (
                        h_sequence[2], n);
             if (angle_done && 16'(next_boundary - fe_next_index) >= 16'h8000)
                 $error("timing: NCO word for boundary %0d is late", next_boundary);
+            if (reset_seen && s_valid && first_search != (n == search_start))
+                $error("timing: early search start compare differs at sample %0d", n);
         end
     end
 `endif

@@ -44,13 +44,14 @@ made it and the commit it came from.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.23 dB | `make figures`, runs/frontend-iq.md | a8f0fa8 | met |
+| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.22 dB | `make figures`, runs/fft-sqnr.md | 90824ae | met |
 | MER against the transmitted symbols, clean, E = 4 / E = 0 / reference two-path | reported | 39.14 / 38.72 / 37.42 dB, lower than the 53.07 / 36.36 / 38.75 dB of 7297f1d at E = 4 because the blind I/Q terms are young in these 24-symbol runs | `make figures`, runs/frontend-iq.md | a8f0fa8 | reported |
 | Pilot interpolator (review finding R6) | chosen from the model | four-tap: 38.1 dB against 25.4 dB linear on the two-path channel at E = 4 | scripts/interpolator_study.py, runs/estimator-interpolator.md | 8e74ba7 | met |
-| FFT SQNR, OFDM at -12 dBFS | reported | 79.7 dB, 18-bit stages, halving in stages 3, 5, 7, 8, 9 | `python3 -m cofdm.fft --search`, runs/fft-sqnr.md | 2ff138f | reported |
+| FFT SQNR, OFDM at -12 dBFS | reported | 74.0 dB, 41 dB above the 33 dB MER target, halving in stages 3 to 7, 18-bit stages with a 19-bit stage 8 | `python3 -m cofdm.fft --search`, runs/fft-sqnr.md | 3114d83 | reported |
+| Strong tone on one data carrier of one branch, -10 dBFS | only carriers near the tone suffer | no carrier with errors in interferer_tone; no far carrier off the twin in the FFT model up to -8 dBFS | `tests/tb/top/run.py interferer_tone`, runs/fft-sqnr.md | 3114d83 | met |
 | Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | 15.60 to 16.32 us (guard 128), 14.95 us (guard 64), worst per scenario | `make ci` (top-level scenarios) on a clean clone | 287b17b | met |
-| Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 26 of 26 pass, no listed miss | `make ci` on a clean clone | 287b17b | met |
-| Model unit tests | pass | 105 passed | `make ci` on a clean clone | 287b17b | met |
+| Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 42 of 42 CI scenarios pass, no listed miss | `tests/tb/top/run.py --ci --allow-known --jobs 3` in a worktree, not `make ci` on a clean clone | 182b7ca | met |
+| Model unit tests | pass | 134 passed | `python3 -m pytest -q tests/model` in a worktree | 81a2dd1 | met |
 | Unit testbenches, bit-exact against the model where the unit has one | pass | 8 of 8 | `make ci` on a clean clone | 287b17b | met |
 | Planted faults caught | every live row | 6 caught (F01 to F03, F05 to F07), 1 equivalent | `make faults`, tests/faults/README.md | b8ec240 | met |
 | Whole CI on a clean clone, empty HOME | about 20 minutes | 6 min 44 s | `bash .ci/run` | 287b17b | met |
@@ -61,7 +62,7 @@ made it and the commit it came from.
 | Bitstream packs | ecppack accepts the routed design | exit status 0 on all four seeds, not committed | `make seeds` (ecppack), runs/pnr-11.md | a7a2d18 | met |
 | Image rejection of the blind I/Q correction after convergence, 1 dB and 3 degrees, DC of 64 and -64 LSB on every branch | 40 dB or better | 41.9 to 45.3 dB on the four branches from their registers after 80 symbols; 59.1 to 72.9 dB in the model after 300 symbols | `tests/tb/top/run.py iq_imbalance`, runs/frontend-iq.md | a1c5b64 | met |
 | 64-QAM MER against the transmitted symbols with that imbalance, against the balanced channel | within 0.5 dB | 0.41 dB at most at 30 dB SNR; 1.1 to 3.6 dB on a clean channel at 12 dB back-off, where the ideal terms do no better | `scripts/iq_figures.py`, runs/frontend-iq.md | a1c5b64 | met at 30 dB SNR, missed on a clean channel |
-| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, combiner 112 MHz | FFT 165.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md | 2ff138f, da07650, 3645a21 | met |
+| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, branch 128 MHz, combiner 112 MHz | FFT 158.1 and 168.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz (seeds 1, 2), branch 132.43, 132.14 and 137.01 MHz (seeds 1 to 3) | runs/fft-ooc.md, runs/estimator-ooc.md, runs/combiner-ooc.md, runs/branch-ooc.md | 3114d83, da07650, 3645a21, d86c8e2 | met |
 
 ## Known issues
 
@@ -82,7 +83,7 @@ Parts not built yet:
 3. Top-level lane check. The scenario eye_lane_check finds the eye of a
    data lane through the registers. It was a listed miss, because branch 1
    alone was combined again on the idle codes after its stimulus ended. It
-   passes at 568b128, after the pilot package's changes landed, and is off
+   passes at 568b128, after the pilot quality test and empty frames were merged, and is off
    the list of misses. Neither the first cause nor the change was traced.
 4. 256-QAM. It is specified and modelled, and the combiner has it behind a
    parameter that is off in the release build (its unit testbench runs the
@@ -103,14 +104,17 @@ Missed targets and listed misses:
 6. Timing closure margin. Run 11 meets every clock on all four seeds, with
    clk_dp at 103.56 to 112.82 MHz (7.9 % margin on the worst seed). Its
    worst paths are the estimator's feed compares and enables of the timing
-   unit fanning out over their registers, no longer resets. The margin on
-   the final netlist is not known yet.
-7. The branch misses 128 MHz out of context, a third above clk_dp: 125.55,
-   125.42 and 122.38 MHz on seeds 1 to 3 (`rtl/branch/ooc.sh`, commit
-   6218386, runs/pnr-11.md). Every seed's worst path is the estimator's
-   feed logic, from est_first or est_abort through the queue position to
-   the queue_ready and queue_inject compares, which is also the worst
-   clk_dp path of run 11's seed 1. It has not been pipelined.
+   unit fanning out over their registers, no longer resets. The feed
+   compares and the search start compare have since been registered (item
+   7). The margin on the final netlist is not known yet.
+7. The branch meets 128 MHz out of context, a third above clk_dp, with
+   3.2 % margin on its worst seed: 132.43, 132.14 and 137.01 MHz on seeds
+   1 to 3 at commit d86c8e2 with the AGC and the I/Q correction
+   (`rtl/branch/ooc.sh`, runs/branch-ooc.md), against 116.78, 122.97 and
+   125.60 MHz at 5d18b3a. The estimator's feed compares, stage 1 decode
+   and queue bypass compare and the timing unit's search start compare
+   are now formed a cycle ahead from registers. Seed 4 was not run, and
+   the whole design has not been placed again with these changes.
 8. No unit testbench check is a listed miss today.
 9. LUT use above the architecture's estimates, which are neither padded nor
    cut: timing unit 2,913 against 1,400, estimator 3,846 against 1,600 (and
@@ -170,14 +174,15 @@ Weaknesses found by reasoning or by the runs:
 18. The capture FIFO is 16 deep, so ADC phase wander must stay within plus
     or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
     clock that drains it leaves the wander margin one-sided.
-19. A -3 dBFS tone saturates the FFT output format under any scaling
-    schedule. The largest tone that fits is at -18 dBFS. At -10 dBFS on one
-    data carrier of one branch (scenario interferer_tone, a listed miss) a
-    full-weight stage clips, and 20 carriers at the tone's bin modulo 32
-    show hard-decision errors, not only those near the tone. The tone's own
-    carrier is erased on its branch and decodes from the others. Every
-    stage saturates and none wraps (runs/estimator-interferer.md, review
-    row R43).
+19. A tone above -8 dBFS on one data carrier of one branch, with OFDM at
+    -12 dBFS under it, clips FFT stage 2, and the error reaches the
+    carriers at the tone's bin modulo 8 (87 of them at -7 dBFS in the FFT
+    model). Up to -8 dBFS only stage 9 clips, so only the tone's own carrier
+    is hit, and interferer_tone (-10 dBFS) passes with no carrier in error.
+    The schedule that does this costs 5.7 dB of FFT SQNR, which stands at
+    74.0 dB (runs/fft-sqnr.md, review row R48). A -3 dBFS tone saturates
+    the FFT output format under any schedule. An off-bin tone and a tone on
+    a pilot were not run.
 20. The combiner drops a stalled member after another has held a record
     for 16 cycles, which assumes that a healthy branch leaves only a few
     cycles between its records. That held in every scenario, but the
@@ -226,12 +231,38 @@ Weaknesses found by reasoning or by the runs:
     gain-stage settling time of 50 ns and an assumed ADC pipeline of 16
     samples. The top-level testbench models the same figures, so it shows
     the design against the budget and not against a board.
-30. The branch with the AGC and the I/Q correction misses 128 MHz out of
-    context by 0.2 % on seed 1 (127.76 MHz) on the estimator's queue path,
-    on which the branch of main without either misses on seed 1 (125.16
-    MHz). Before the I/Q correction the branch with the AGC met seed 1
-    (133.71 MHz) and missed seed 2 (122.94 MHz) on the same path
-    (runs/agc-ooc.md). Seeds 2 to 4 of the final branch were not run.
+30. The branch with the AGC and the I/Q correction missed 128 MHz out of
+    context on the estimator's queue path (127.76 MHz on seed 1,
+    runs/agc-ooc.md). Item 7 gives the branch after that path was
+    registered.
+31. A dominant tone on one branch is held by the AGC at -11 to -13 dBFS in
+    the FFT (section 6.15), 3 dB below the -8 dBFS above which FFT stage 2
+    clips (item 19). The bit-exact model shows no carrier with errors at
+    those levels (scripts/interferer_study.py, review row R50). The AGC has
+    no back-off of its own, so with a target more than 3 dB above the
+    default (AGC b bits 15:8 below 18 hex) a dominant tone is held above
+    -8 dBFS and clips stage 2.
+32. The pilot quality test passes a jump of the symbol phase with
+    abs(D mod 128) of 20 samples or less at 12 dB carrier SNR, and every
+    jump of exactly 128 samples, so such symbols are combined wrong at full
+    confidence for up to five symbols (section 6.13, review row R51). No
+    pilot test can see a 128-sample jump. A test on the data carriers' error
+    or the guard is needed and is not built (item 11 is the same weakness).
+33. The two branches of each side take 60 MULT18, all that the columns of
+    the side hold alone, because the estimator uses 8 against the customer's
+    4 (section 12.5, make synth at 91ca4db). Synthesis fills 89.2 % of the
+    LUT4, and each side's branches exceed the columns they hold alone by
+    about 100 LUT4.
+34. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
+    so a loss after three bad symbols never shows the first of them (section
+    4.4.3, review row R60). There is no trigger position setting.
+35. At the worst capture latency and FIFO wander together, a gain step can
+    leave just under half of a 64-sample guard settled, and that symbol can
+    fail one guard test (section 4.2.4.6).
+36. Not tested: an arm within 0.25 us of a datapath reset, a board reset
+    during a snapshot fill, an empty frame beside a passing branch outside
+    the 48-sample span, an eye scan that starts far from tap 0, and an E
+    change while a branch is in search (review rows R58 to R64).
 
 ## Repository
 
