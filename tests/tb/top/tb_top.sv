@@ -294,20 +294,25 @@ module tb_top;
         wire        handled  = dut.gen_branch[b].datapath.unit.s_valid;
         wire [23:0] sample   = dut.gen_branch[b].datapath.unit.s_time;
         wire [5:0]  code     = dut.gen_branch[b].datapath.gain_word;
-        logic       seen, was_reset;
+        logic       seen, was_reset, started;
         logic [23:0] last;
         logic [5:0] held;
         string      last_text;
 
+        // A netlist's reset nets start low for a few cycles before the
+        // board reset reaches them, so changes count from the first release
         initial begin
             seen      = 1'b0;
             was_reset = 1'b0;
+            started   = 1'b0;
         end
 
         always @(posedge dut.clk_dp) begin
-            if (was_reset && !in_reset)
+            if (was_reset && !in_reset) begin
+                started = 1'b1;
                 $fwrite(gain_fd[b], "R %0d 0 %02h\n", longint'($realtime), code);
-            else if (!in_reset && code != held) begin
+            end
+            else if (started && !in_reset && code != held) begin
                 if (seen) last_text = $sformatf("%06h", last);
                 else last_text = "------";
                 $fwrite(gain_fd[b], "G %0d %s %02h\n", longint'($realtime), last_text, code);
