@@ -364,7 +364,7 @@ R55  The estimator takes 8 MULT18 against the  major     Section 6.10 counts the
      side's own columns hold. The timing                 Timing range 2 to 6. Section 12.5
      unit's figure of 2 lay outside its                  gives the side budget, with 12 and
      stated range of 4 to 6.                             9 MULT18 shared with the middle.
-R56  Section 12 had no resource budget, the    minor     Section 12.5 added per side and     make synth at 91ca4db (74,641 LUT4, 95
+R56  Section 12 had no resource budget, the    minor     Section 12.5 added per side and     make synth at a299a76 (74,631 LUT4, 95
      unit lines were exceeded with no device             for the device. The stale sentence  EBR, 129 MULT18).
      total, and section 10.6 still said that             of 10.6 deleted.
      the register bus comes close to its

@@ -224,7 +224,7 @@ right, alone            78 to 126    31,960   80      60
 ======================  ===========  =======  ======  ======
 
 The whole-design synthesis (``make synth`` and ``scripts/utilisation.py``
-at commit 91ca4db, a CCU2C counted as two LUT4 and a LUT RAM as four) gives
+at commit a299a76, a CCU2C counted as two LUT4 and a LUT RAM as four) gives
 the use per unit in the following table, against the customer's line for
 the same unit. The customer's figures are estimates, and the design is
 neither padded nor cut to meet them.
@@ -235,13 +235,13 @@ Unit                            Count  Design, branch 1  Customer, each
 ==============================  =====  ================  ================
 capture                         4      790 / 0 / 0       600 / 1 / 0
 front end with AGC              4      3,486 / 1 / 4     1,800 / 0 / 4
-timing                          4      2,922 / 2 / 2     1,400 / 4 / 2
-FFT                             4      3,923 / 7 / 16    4,000 / 10 / 16
-estimator                       4      4,523 / 5 / 8     1,600 / 4 / 4
+timing                          4      2,906 / 2 / 2     1,400 / 4 / 2
+FFT                             4      3,867 / 7 / 16    4,000 / 10 / 16
+estimator                       4      4,592 / 5 / 8     1,600 / 4 / 4
 branch glue                     4      358 / 0 / 0       none
 snapshot, buffer and a quarter  4      106 / 6 / 0       300 / 8 / 0
 of the controller
-combiner                        1      5,390 / 10 / 9    5,500 / 8 / 12
+combiner                        1      5,388 / 10 / 9    5,500 / 8 / 12
 framer and transmitter          1      1,101 / 1 / 0     2,000 / 4 / 0
 register bus, clock and reset   1      3,686 / 0 / 0     2,500 / 2 / 0
 ==============================  =====  ================  ================
@@ -254,17 +254,17 @@ framer and the register bus are not constrained and can sit anywhere.
 ===================  ==================  ==========  ==========  ==========
 Budget               Item                LUT4        EBR         MULT18
 ===================  ==================  ==========  ==========  ==========
-right side           branches 0 and 1    32,068      42          60
+right side           branches 0 and 1    32,062      42          60
                      customer lines      19,400      54          52
                      region, alone       37,400,     92, 80      69, 60
                                          31,960
-left side            branches 2 and 3    32,057      42          60
+left side            branches 2 and 3    32,051      42          60
                      customer lines      19,400      54          52
                      region, alone       37,400,     96, 80      72, 60
                                          31,960
-middle               combiner            5,390       10          9
+middle               combiner            5,388       10          9
                      region              19,720      48          36
-device               design              74,641      95          129
+device               design              74,631      95          129
                      customer lines      48,800      122         116
                      LFE5U-85F           83,640      208         156
                      share used          89.2 %      45.7 %      82.7 %
@@ -279,8 +279,8 @@ side. Each side's LUT4 exceed the 31,960 of the columns that it holds alone
 by about 100, so a few cells of every branch are placed in the columns that
 it shares with the middle region, which then holds the combiner and the
 unconstrained units in 19,720 LUT4 less that spill. The LUT4 excess over the
-customer's lines is 25,841 on the device, of which the front end, timing
-unit and estimator of the four branches take 24,524 (sections 4.2.6,
+customer's lines is 25,831 on the device, of which the front end, timing
+unit and estimator of the four branches take 24,736 (sections 4.2.6,
 4.3.10 and 6.10). The captures of the four branches differ by up to 19
 LUT4. The device is 89.2 % full in LUT4 after synthesis, which leaves
 little room for placement.

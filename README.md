@@ -250,7 +250,7 @@ Weaknesses found by reasoning or by the runs:
     or the guard is needed and is not built (item 11 is the same weakness).
 33. The two branches of each side take 60 MULT18, all that the columns of
     the side hold alone, because the estimator uses 8 against the customer's
-    4 (section 12.5, make synth at 91ca4db). Synthesis fills 89.2 % of the
+    4 (section 12.5, make synth at a299a76). Synthesis fills 89.2 % of the
     LUT4, and each side's branches exceed the columns they hold alone by
     about 100 LUT4.
 34. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
