@@ -358,7 +358,7 @@ R54  gain_strobe was a one-cycle pulse that    major     The word leaves straigh
      columns, so the gain stage had no setup             so the step does not move. Section  reset_branch and clean_64qam.
      time and the port had no timing budget.             12.3 budgets setup and hold (2.22
                                                          ns margin on assumed figures).
-R55  The estimator takes 8 MULT18 against the  major     Section 6.10 counts the overrun     make synth at 91ca4db,
+R55  The estimator takes 8 MULT18 against the  major     Section 6.10 counts the overrun     make synth at a299a76,
      customer's 4, and two branches of a side            against the customer's 4 (16 on     scripts/utilisation.py (section 12.5).
      take 60, all the multipliers that the               the device, with the arithmetic).
      side's own columns hold. The timing                 Timing range 2 to 6. Section 12.5
