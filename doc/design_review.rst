@@ -14,8 +14,10 @@ from the top-level testbench, rows R17 to R19 from the checks of the
 implementation flow, rows R21 to R24 from the camera clock scenarios and the
 long runs, rows R25 to R27 from the layout of the full register map, rows
 R28 to R30 from the snapshot buffer, rows R31 to R33 from the gain loop,
-rows R35 to R37 from the I/Q correction, rows R41 to R44 from the pilot
-quality and interferer work, row R48 from the FFT scaling schedule, and rows
+rows R35 to R37 from the I/Q correction, rows R38 and R39 from the lane
+delays and eye scan, rows R41 to R44 from the pilot quality and interferer
+work, rows R45 to R47 from the register test, row R48 from the FFT scaling
+schedule, and rows
 R50 to R67 from a review of the changed specification, done from the
 requirements and the documents alone, where a row without a fix says so. The
 last column names the test or run that shows the fix, or says plainly that
