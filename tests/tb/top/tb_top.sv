@@ -403,15 +403,26 @@ module tb_top;
     // cycle after it falls, and the strobe must last two cycles
     int gain_pin_errors = 0;
 
+    // A branch reset loads code 20 hex without regard to the strobe, which
+    // interface section 1.1 allows, so that change is not counted while the
+    // reset lasts or in the three cycles after it
     for (genvar b = 0; b < 4; b++) begin : g_gain_pins
-        wire [5:0] word   = gain_word[6 * b +: 6];
-        wire       strobe = gain_strobe[b];
+        wire [5:0] word     = gain_word[6 * b +: 6];
+        wire       strobe   = gain_strobe[b];
+        wire       in_reset = dut.rst_datapath[b];
         logic [5:0] last_word;
         logic       last_strobe = 1'b0;
         int         high_cycles = 0;
+        int         since_reset = 0;
 
         always @(posedge dut.clk_dp) begin
-            if (word != last_word && (strobe || last_strobe)) begin
+            if (in_reset)
+                since_reset = 0;
+            else if (since_reset < 4)
+                since_reset++;
+
+            if (word != last_word && (strobe || last_strobe) &&
+                !(word == 6'h20 && since_reset < 4)) begin
                 if (gain_pin_errors < 8)
                     $display("TB ERROR gain pins %0d: word %02h changed beside its strobe at %0t", b, word, $time);
                 gain_pin_errors++;
