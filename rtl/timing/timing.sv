@@ -138,7 +138,7 @@ module timing (
     logic [15:0]        next_boundary, boundary_plus, result_at;
     logic [15:0]        peak, peak_low, peak_high;
     logic               next_valid, boundary_valid, peak_valid, peak_active;
-    logic [1:0]         measure_step;
+    logic [2:0]         measure_step;
     logic [15:0]        slip_word;
     logic [1:0]         place_step;
     logic [15:0]        acquire_base, end_index;
@@ -219,11 +219,19 @@ module timing (
     // -----------------------------------------------------------------------
 
     logic               in_search, in_peak, first_search, first_peak;
-    logic               take_peak;
-    logic signed [20:0] peak_metric;
-    logic [15:0]        peak_index;
-    logic               peak_good;
-    logic signed [18:0] peak_re, peak_im;
+    logic               peak_write, peak_first, pending_taken, peak_good;
+
+    // The running maximum takes each sample one cycle late, so both metric
+    // compares run from registers into registers. A sample is compared with
+    // the held best and with the pending sample, and the pending decision of
+    // the next cycle picks between the two results. Every bit of the choice
+    // is gated by the write, to keep the enable of the best to one LUT.
+    logic               pending_write, pending_first, pending_after_take;
+    logic               above_best, above_pending;
+    logic signed [20:0] pending_metric;
+    logic [15:0]        pending_index;
+    logic               pending_good;
+    logic signed [18:0] pending_re, pending_im;
 
     // The search start is compared one stage early, as the window start is.
     // A search end moves it by one symbol in that cycle, so the moved value
@@ -239,22 +247,30 @@ module timing (
     assign in_search    = !locked && (search_active || first_search);
     assign in_peak      = locked && peak_valid && (peak_active || first_peak);
 
-    assign take_peak = (in_search && first_search) || (in_peak && first_peak) ||
-                       (s_metric > best_metric);
+    assign peak_write    = s_valid && !restart && (in_search || in_peak);
+    assign peak_first    = (in_search && first_search) || (in_peak && first_peak);
+    assign pending_taken = pending_first ||
+                           (pending_after_take ? above_pending : above_best);
+    assign peak_good     = pending_taken ? pending_good : best_good;
 
-    always_comb begin
-        if (take_peak) begin
-            peak_metric = s_metric;
-            peak_index  = n;
-            peak_good   = s_good;
-            peak_re     = s_re;
-            peak_im     = s_im;
-        end else begin
-            peak_metric = best_metric;
-            peak_index  = best_index;
-            peak_good   = best_good;
-            peak_re     = best_re;
-            peak_im     = best_im;
+    always_ff @(posedge clk) begin
+        pending_write      <= peak_write;
+        pending_first      <= peak_write && peak_first;
+        pending_after_take <= pending_taken;
+        above_best         <= peak_write && (s_metric > best_metric);
+        above_pending      <= peak_write && (s_metric > pending_metric);
+        pending_metric     <= s_metric;
+        pending_index      <= n;
+        pending_good       <= s_good;
+        pending_re         <= s_re;
+        pending_im         <= s_im;
+
+        if (pending_taken) begin
+            best_metric <= pending_metric;
+            best_index  <= pending_index;
+            best_good   <= pending_good;
+            best_re     <= pending_re;
+            best_im     <= pending_im;
         end
     end
 
@@ -406,6 +422,11 @@ module timing (
         // ---- next boundary and its peak window ----
         case (place_step)
             2'd1: begin
+                acquire_base <= cand_index + 16'd1 + symbol_length;
+                acquire_far  <= 16'(end_index - cand_index) > near_limit;
+                place_step   <= 2'd3;
+            end
+            2'd3: begin
                 next_boundary <= acquire_base + (acquire_far ? symbol_length : 16'd0);
                 place_step  <= 2'd2;
             end
@@ -421,25 +442,34 @@ module timing (
         endcase
 
         // ---- measurement pipeline ----
+        if (search_done || measure_step == 3'd1) begin
+            cand_index <= pending_taken ? pending_index : best_index;
+            cand_good  <= peak_good;
+            cand_re    <= pending_taken ? pending_re : best_re;
+            cand_im    <= pending_taken ? pending_im : best_im;
+        end
+
         case (measure_step)
-            2'd1: begin
+            3'd1:
+                measure_step <= 3'd2;
+            3'd2: begin
                 error_filtered <= timing_error +
                                   (10'((delta <<< 4) - timing_error) >>> 4);
                 angle_start    <= 1'b1;
                 angle_acquire  <= 1'b0;
                 if (h_valid[1])
                     h_guard_good[1] <= cand_good;
-                measure_step   <= 2'd2;
+                measure_step   <= 3'd3;
             end
-            2'd2: begin
+            3'd3: begin
                 timing_error  <= error_next;
                 slip_word     <= 16'(slip);
-                measure_step  <= 2'd3;
+                measure_step  <= 3'd4;
             end
-            2'd3: begin
+            3'd4: begin
                 next_boundary <= boundary_plus + slip_word;
                 slip_event    <= slip_word != 16'd0;
-                measure_step  <= 2'd0;
+                measure_step  <= 3'd0;
                 place_step  <= 2'd2;
             end
             default: ;
@@ -471,11 +501,9 @@ module timing (
             default: ;
         endcase
 
-        if (search_done && cand_good) begin
+        if (search_done && peak_good) begin
             waiting       <= 1'b1;
             place_step  <= 2'd1;
-            acquire_base  <= cand_index + 16'd1 + symbol_length;
-            acquire_far   <= 16'(end_index - cand_index) > near_limit;
             angle_start   <= 1'b1;
             angle_acquire <= 1'b1;
         end
@@ -512,7 +540,7 @@ module timing (
             search_done     <= 1'b0;
             angle_start     <= 1'b0;
             place_step      <= 2'd0;
-            measure_step    <= 2'd0;
+            measure_step    <= '0;
             angle_step      <= 2'd0;
             next_valid      <= 1'b0;
             boundary_valid  <= 1'b0;
@@ -533,13 +561,6 @@ module timing (
             freq_at         <= restart_epoch;
             freq_load       <= 1'b1;
         end else if (s_valid) begin
-            if (in_search || in_peak) begin
-                best_metric <= peak_metric;
-                best_index  <= peak_index;
-                best_good   <= peak_good;
-                best_re     <= peak_re;
-                best_im     <= peak_im;
-            end
             if (in_search)
                 search_active <= 1'b1;
             if (in_peak)
@@ -547,10 +568,6 @@ module timing (
 
             // ---- acquisition: decided one cycle later from the candidate ----
             if (search_end) begin
-                cand_index   <= peak_index;
-                cand_good    <= peak_good;
-                cand_re      <= peak_re;
-                cand_im      <= peak_im;
                 search_done  <= 1'b1;
                 end_index    <= n;
                 search_start <= search_start + symbol_length;
@@ -558,13 +575,8 @@ module timing (
             end
 
             // ---- measurement at the end of each symbol ----
-            if (measure_now) begin
-                cand_index   <= peak_index;
-                cand_good    <= peak_good;
-                cand_re      <= peak_re;
-                cand_im      <= peak_im;
-                measure_step <= 2'd1;
-            end
+            if (measure_now)
+                measure_step <= 3'd1;
 
             // ---- symbol boundary ----
             if (boundary_now) begin
@@ -626,7 +638,7 @@ module timing (
             search_last    <= last_offset;
             search_active  <= 1'b0;
             place_step   <= 2'd0;
-            measure_step   <= 2'd0;
+            measure_step   <= '0;
             angle_step     <= 2'd0;
             next_valid     <= 1'b0;
             boundary_valid <= 1'b0;
@@ -704,6 +716,36 @@ module timing (
             if (reset_seen && s_valid && first_search != (n == search_start))
                 $error("timing: early search start compare differs at sample %0d", n);
         end
+    end
+
+    // -----------------------------------------------------------------------
+    // Running maximum against the direct compare
+    // -----------------------------------------------------------------------
+
+    logic               shadow_valid;
+    logic signed [20:0] shadow_metric;
+    logic [15:0]        shadow_index;
+    logic               shadow_good;
+    logic signed [18:0] shadow_re, shadow_im;
+
+    initial shadow_valid = 1'b0;
+
+    always @(posedge clk) begin
+        if (peak_write && (peak_first || (shadow_valid && s_metric > shadow_metric))) begin
+            shadow_valid  <= 1'b1;
+            shadow_metric <= s_metric;
+            shadow_index  <= n;
+            shadow_good   <= s_good;
+            shadow_re     <= s_re;
+            shadow_im     <= s_im;
+        end
+
+        if (reset_seen && !rst && pending_write && shadow_valid &&
+            (pending_taken ? {pending_metric, pending_index, pending_good, pending_re, pending_im}
+                           : {best_metric, best_index, best_good, best_re, best_im})
+            !== {shadow_metric, shadow_index, shadow_good, shadow_re, shadow_im})
+            $error("timing: running maximum differs from the direct compare after sample %0d",
+                   pending_index);
     end
 `endif
 
