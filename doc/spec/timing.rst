@@ -249,6 +249,12 @@ measurement. The margin is at least 1,000 samples in track, and 129 samples
 at acquisition, of which the pipeline from the front-end input to the state
 machine takes 16.
 
+The running maximum of the peak search takes each sample one cycle after the
+state machine sees it, so that both metric compares run from registers into
+registers. The candidate of a search period or peak window is therefore read
+in the cycle after its last sample. This adds one cycle to the acquisition
+and measurement steps and moves no decision to another sample.
+
 4.3.9 Descriptors, loss and records
 -----------------------------------
 
