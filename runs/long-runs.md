@@ -65,6 +65,25 @@ Every frame held all four branches with consecutive counters. The window slipped
 
 The timing error filter, e = e + ((16 delta - e) >> 4), rounds down. With a measured peak one sample late (delta = 1) it settles at e = 1 and never passes 8, so a late slip needs a peak two samples late, while an early slip needs only one. In the CI scenarios the first early slip at +100 ppm came 4 to 6 windows after track began, and the first late slip at -100 ppm 13 to 16 windows after it, by which time the drift had reached 1.5 to 1.8 samples. The window stays inside the guard at E = 4, as the timing section's sweep shows, so nothing was changed.
 
-## 5. Not run or not checked
+## 5. Long runs on the whole design
 
-The first record's build and dumps no longer exist, so its eleven frames could not be compared word by word. The SLIPS registers read zero in the runs above, which were made before the branch counted its slips, so their slip counts come from the testbench's window dump alone. The long runs were run once each, outside CI.
+Both long scenarios were run again on the design with every unit (commit
+42fb336, whose RTL equals that of 37d5146), each at two sets of ADC phases,
+by `python3 tests/tb/top/variants.py adc_fast_200ppm_long --phases
+0,450,880,1290 --phases 868,1318,12,422 --jobs 2` and `python3
+tests/tb/top/variants.py sco_plus_100ppm_long --phases 0,420,910,1370
+--phases 700,130,1200,300 --jobs 2`. All four runs matched every frame.
+
+| Scenario | ADC phases (ps) | Frames matched | Worst latency | Simulation |
+|---|---|---|---|---|
+| adc_fast_200ppm_long | 0, 450, 880, 1290 | 1,298 of 1,298 | 16.34 us | 1,010 s |
+| adc_fast_200ppm_long | 868, 1318, 12, 422 | 1,298 of 1,298 | 16.34 us | 1,002 s |
+| sco_plus_100ppm_long | 0, 420, 910, 1370 | 1,298 of 1,298 | 15.84 us | 1,093 s |
+| sco_plus_100ppm_long | 700, 130, 1200, 300 | 1,298 of 1,298 | 15.84 us | 1,105 s |
+
+At +100 ppm every branch slipped early 148 or 149 times, with 1 to 6 late
+slips each undone on the next symbols, as in section 4.
+
+## 6. Not run or not checked
+
+The first record's build and dumps no longer exist, so its eleven frames could not be compared word by word. The SLIPS registers read zero in the runs of sections 1 and 4, which were made before the branch counted its slips, so their slip counts come from the testbench's window dump alone. The long runs run outside CI, and the runs of section 5 compare each run with the model, not the two phase sets with each other.
