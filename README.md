@@ -227,6 +227,12 @@ Weaknesses found by reasoning or by the runs:
     beside a passing branch outside the 48-sample span, an eye scan that
     starts far from tap 0, and an E change while a branch is in search
     (review rows R58 to R64).
+27. Repeated code: model/cofdm/receiver.py carries subclasses of the timing
+    and branch models that follow settings changes and resets and repeat
+    parts of branch.py, and tests/tb/top/tb_top.sv has four recorder
+    blocks (settings, gain, I/Q settings, windows) of the same form. Folding
+    them is a change to the bit-exact model and the testbench that needs
+    the full scenario set again, so it was left.
 
 ## Repository
 
