@@ -333,7 +333,8 @@ the whole-branch run rtl/branch/ooc.sh last1 1 (runs/branch-ooc.md), with a
 CCU2C counted as two LUT4. The branch met 128 MHz out of context on seeds 1
 to 4 at that build, at 133.07 MHz on the worst. With the AGC and the I/Q
 correction it meets 128 MHz on seeds 1 to 3 at commit d86c8e2, at 132.14
-MHz on the worst.
+MHz on the worst, and with the registered peak compare at a861215, at
+133.60 MHz on the worst.
 
 ==============  =========  ==================================================
 Resource        Count      Use

@@ -255,3 +255,87 @@ run 11. The metric compare into the enables of best_metric, which set
 seed 4 there, did not set the worst path of any seed here and was not
 changed. Seed 4 of the branch was not run, and the whole design was not
 placed again.
+
+## Peak compare registered
+
+Place and route 12 of the whole design (runs/pnr-12.md, commit 37d5146)
+missed clk_dp on seeds 1 and 4. On every seed the worst path ran from the
+correlator's metric through the 21-bit compare with best_metric and two
+LUT levels of take logic into the clock enable of best_metric. The placer
+put one of those LUTs 44 columns away, so 9.86 of the 11.34 ns were
+routing. The branch run alone had never shown this path, because out of
+context the branch is not spread over a 56-column region.
+
+The fix (a861215) takes each sample into the running maximum one cycle
+late. The sample waits in pending registers while it is compared with
+best_metric and with the pending sample before it. Each result is ANDed
+with the write condition and registered. In the next cycle the previous
+sample's own decision picks one of the two results, so the enable of the
+best registers is a single LUT of four registers. The candidate of a
+search period or peak window is read from the same selection in the cycle
+after its last sample, and the acquisition boundary takes one more place
+step. The order of the samples into the maximum is unchanged, so every
+decision stays at its sample and the model is not touched. In the
+elaborated netlist (Yosys `proc; opt; wreduce`, timing unit alone) each
+metric compare now drives one AND into a flip-flop D input, where before
+it drove the take OR into the peak multiplexer select and the enable.
+
+A simulation check keeps a second running maximum by the direct compare
+and stops if the pending selection differs from it in any field after a
+written sample. With the two compare results swapped in the selection, it
+failed clean_p074 of the branch testbench at sample 1152, the second
+sample of the first search period.
+
+The branch was timed at 0529a3b, whose RTL equals that of 37d5146, and at
+a861215, each by `rtl/branch/ooc.sh NAME 1` and nextpnr on the same
+netlist with seeds 2 and 3. The results are compared in the following
+table (Fmax after routing, 128 MHz target, LUT4 and FF by
+`scripts/utilisation.py`).
+
+| Build | Seed 1 | Seed 2 | Seed 3 | Timing LUT4 | Timing FF |
+|---|---|---|---|---|---|
+| 0529a3b, before | 139.28 MHz | 128.32 MHz | 129.02 MHz | 2,926 | 2,830 |
+| a861215, registered compare | 134.50 MHz | 133.60 MHz | 136.24 MHz | 2,957 | 2,912 |
+
+```
+build/ooc/peak/nextpnr.log:Info: Max frequency for clock 'clk_dp': 134.50 MHz (PASS at 128.00 MHz)
+build/ooc/peak2/nextpnr.log:Info: Max frequency for clock 'clk_dp': 133.60 MHz (PASS at 128.00 MHz)
+build/ooc/peak3/nextpnr.log:Info: Max frequency for clock 'clk_dp': 136.24 MHz (PASS at 128.00 MHz)
+```
+
+The worst paths of the six runs are listed below.
+
+| Build | Seed | Fmax | Worst path |
+|---|---|---|---|
+| before | 1 | 139.28 MHz | estimator index3 into the taps and minus4_re, 7.18 ns |
+| before | 2 | 128.32 MHz | AGC load_armed into the gain_word enables, 7.79 ns |
+| before | 3 | 129.02 MHz | timing unit sample index through the peak window logic and search_end into the cand_index enables, 7.75 ns |
+| after | 1 | 134.50 MHz | estimator count into a stage 1 tag bit, 7.43 ns |
+| after | 2 | 133.60 MHz | the same, 7.49 ns |
+| after | 3 | 136.24 MHz | the same, 7.34 ns |
+
+The path of seed 3 before is of the same kind. Its sample index compares
+set in_search and in_peak, and search_end then enabled the candidate
+registers directly. The candidate is now enabled by search_done and the
+first measurement step, which are registers, so this path is gone as well.
+No timing unit path is the worst of any seed after the change. The timing
+unit gains 31 LUT4 for the second compare and 82 FF for the pending sample.
+
+The timing unit alone was also synthesised with `read_slang --top timing`
+and placed by nextpnr out of context on seed 1, at 0529a3b and at
+a861215, because `rtl/branch/ooc.sh NAME SEED timing` stops in Yosys with
+``ERROR: Module `timing' not found!``. Before the change its worst path ran from
+peak through the peak window logic and search_end into the cand_re
+enables (151.13 MHz). After it, the worst path is the correlator's block
+RAM read into store_read6 (164.53 MHz), with 4.44 ns of the 6.07 ns in
+the RAM output.
+
+The branch testbench passed 9 of 9 cases and 7 of 7 with `--wrapper`.
+The top-level CI scenarios (`tests/tb/top/run.py --ci --allow-known --jobs
+2`, merged with main at 9901fe8) gave 42 passed and 0 failed in 18 min 42
+s. Two cases of the branch testbench also passed in Icarus.
+
+The whole design was not placed again here, so the effect on run 12's
+seeds is not yet measured. The remaining index compares of the state
+machine (search_end, measure_now and boundary_now) still reach clock
+enables through two or three LUT levels, and they were not changed.
