@@ -49,7 +49,7 @@ testbenches and documents, so their RTL is the same.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | about 20 minutes | 16 min 53 s, with four place-and-route runs and other simulations sharing the machine | `make ci` in a fresh clone | 37d5146 | met |
+| Whole CI on a clean clone, empty HOME | about 20 minutes | 16 min 0 s, with other simulations sharing the machine | `bash .ci/run` in a fresh clone | 4221de4 | met |
 | Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 42 of 42 CI scenarios pass, no listed miss | `make ci` in a fresh clone | 37d5146 | met |
 | Long scenarios outside CI, two sets of ADC phases each | every frame bit-exact | adc_fast_200ppm_long and sco_plus_100ppm_long (1,300 symbols each) at two sets of ADC phases: 1,298 of 1,298 frames in all four runs | `tests/tb/top/variants.py`, runs/long-runs.md | 42fb336 | met |
 | Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | 15.61 to 16.33 us (guard 128), 14.96 and 15.16 us (guard 64), worst per scenario | `make ci` (top-level scenarios) | 37d5146 | met |
@@ -57,7 +57,7 @@ testbenches and documents, so their RTL is the same.
 | Unit testbenches, bit-exact against the model where the unit has one | pass | 11 of 11, the register map test and the snapshot test among them | `make ci` | 37d5146 | met |
 | Planted faults caught | every live row | 6 caught (F01 to F03, F05 to F07, F06 in the constraints), 1 equivalent | `make faults` in `make ci` | 37d5146 | met |
 | Line coverage of the RTL by the CI scenarios | 90 % | 96.2 % (4,855 of 5,049 lines), lowest folder rtl/framer at 85.4 % | `tests/tb/top/run.py --coverage --ci --jobs 5` | a299a76 | met |
-| Gate-level smoke test on the synthesized netlist | passes | not yet passed on this netlist: the first run failed on a testbench check that counted the netlist gain registers' first load at reset (fixed in 0529a3b), the rerun is not recorded here; it passed on the netlists of 908fddb and a3a088a | `make gate`, runs/gate-smoke.md | a299a76 | open |
+| Gate-level smoke test on the synthesized netlist | passes | clean_64qam passes, 12 of 12 frames bit-exact, every dump the checker reads matched (the first run failed on a testbench check that counted the netlist gain registers' first load at reset, fixed in 0529a3b) | `make gate`, then `tests/tb/gate/run.py smoke`, runs/gate-smoke.md | 37d5146 netlist, 0529a3b testbench | met |
 | Four-state run on Icarus, no unknown control output after reset | passes | clean_64qam passes, no unknown value in any dump or at the pins, 835 s | `make icarus`, runs/four-state.md | 37d5146 | met |
 | Clocks met after place and route, committed seed and three others | every clock, hold too, on seed 1 and one other | seeds 2 and 3 meet every clock (clk_dp 104.88 and 97.53 MHz); seeds 1 and 4 miss clk_dp at 88.20 and 87.89 MHz (target 96) on the timing unit's peak compare path; every other clock met on all four, 0 hold violations in each post-route report | `make seeds`, runs/pnr-12.md | 37d5146 | missed: the committed seed fails |
 | Device use | fits | TRELLIS_COMB 81,412 of 83,640 (97 %), 58,785 FF, 95 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks; synthesis 74,631 LUT4 (89.2 %) | `make seeds` (seed 1), runs/pnr-12.md | 37d5146 | met |

@@ -240,7 +240,7 @@ same commit (`python3 tests/tb/top/run.py clean_64qam`).
 
 ### 3.3 Netlist of the merged design
 
-Once every package had landed, the design was synthesised with the RTL of
+Once every new unit had been merged, the design was synthesised with the RTL of
 commit 935b316 (`make synth`, 74,641 LUT4), which is unchanged up to
 5f2e6b4. Three gaps in the wrapper came up first. The timing unit's locked,
 which the ADC driver's gain loop reads, is folded away by synthesis and is
@@ -265,6 +265,22 @@ reset nets are still low in the first clk_dp cycles after time zero, and the
 gain dump, unlike the settings dump, records changes before its first
 release. The fix (record gain changes only after the first release) is not
 made or run, so the smoke test on the final RTL stands as failed.
+
+The netlist of the final RTL (commit 37d5146, the same RTL as a299a76) was
+then run with the testbench of 0529a3b, which records gain changes from the
+first release of the branch reset and leaves the reset load of code 20 hex
+out of the gain pin check for three cycles after a branch reset, as
+interface section 1.1 allows. A first run with only the gain dump fixed had
+failed on that check (`TB ERROR gain pins 1: word 20 changed beside its
+strobe at 83333000`), because the netlist's gain registers start at zero
+and take code 20 at the reset. The rerun, `python3 tests/tb/gate/run.py
+smoke --build build/gate` on the netlist that `make gate` had written,
+passed:
+
+```
+PASS clean_64qam            frames 12, worst hard-decision error ratio 0.00e+00, latency 15.84 us, 686 s
+smoke: testbench build and clean_64qam in 1754 s, 1768 s in all, passed
+```
 
 ## 4. Failure on bad input
 
