@@ -43,14 +43,16 @@ Full-size runs are outside CI:
 ## Status
 
 The status table lists each target with its latest figure, the run that
-made it and the commit it came from. Commits 37d5146, a299a76 and the
-commits after them up to the one that carries this table differ only in
-testbenches and documents, so their RTL is the same.
+made it and the commit it came from. The RTL of 37d5146 is that of every
+commit up to cd543a2, which differ only in testbenches and documents.
+Commit a861215 (merged as 2eae312) then changed the timing unit's peak
+compare, on which run 13 and the last CI run were made; the figures of
+37d5146 and a299a76 are of the RTL before that change.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | about 20 minutes | 16 min 0 s, with other simulations sharing the machine | `bash .ci/run` in a fresh clone | 4221de4 | met |
-| Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 42 of 42 CI scenarios pass, no listed miss | `make ci` in a fresh clone | 37d5146 | met |
+| Whole CI on a clean clone, empty HOME | about 20 minutes | 16 min 12 s, with other simulations sharing the machine | `bash .ci/run` in a fresh clone | 2eae312 | met |
+| Top-level scenarios, every frame bit-exact against the model, with their expectations | every scenario | 42 of 42 CI scenarios pass, no listed miss | `bash .ci/run` in a fresh clone | 2eae312 | met |
 | Long scenarios outside CI, two sets of ADC phases each | every frame bit-exact | adc_fast_200ppm_long and sco_plus_100ppm_long (1,300 symbols each) at two sets of ADC phases: 1,298 of 1,298 frames in all four runs | `tests/tb/top/variants.py`, runs/long-runs.md | 42fb336 | met |
 | Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | 15.61 to 16.33 us (guard 128), 14.96 and 15.16 us (guard 64), worst per scenario | `make ci` (top-level scenarios) | 37d5146 | met |
 | Model unit tests | pass | 134 passed | `make ci` | 37d5146 | met |
@@ -59,9 +61,9 @@ testbenches and documents, so their RTL is the same.
 | Line coverage of the RTL by the CI scenarios | 90 % | 96.2 % (4,855 of 5,049 lines), lowest folder rtl/framer at 85.4 % | `tests/tb/top/run.py --coverage --ci --jobs 5` | a299a76 | met |
 | Gate-level smoke test on the synthesized netlist | passes | clean_64qam passes, 12 of 12 frames bit-exact, every dump the checker reads matched (the first run failed on a testbench check that counted the netlist gain registers' first load at reset, fixed in 0529a3b) | `make gate`, then `tests/tb/gate/run.py smoke`, runs/gate-smoke.md | 37d5146 netlist, 0529a3b testbench | met |
 | Four-state run on Icarus, no unknown control output after reset | passes | clean_64qam passes, no unknown value in any dump or at the pins, 835 s | `make icarus`, runs/four-state.md | 37d5146 | met |
-| Clocks met after place and route, committed seed and three others | every clock, hold too, on seed 1 and one other | seeds 2 and 3 meet every clock (clk_dp 104.88 and 97.53 MHz); seeds 1 and 4 miss clk_dp at 88.20 and 87.89 MHz (target 96) on the timing unit's peak compare path; every other clock met on all four, 0 hold violations in each post-route report | `make seeds`, runs/pnr-12.md | 37d5146 | missed: the committed seed fails |
-| Device use | fits | TRELLIS_COMB 81,412 of 83,640 (97 %), 58,785 FF, 95 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks; synthesis 74,631 LUT4 (89.2 %) | `make seeds` (seed 1), runs/pnr-12.md | 37d5146 | met |
-| Bitstream packs | ecppack accepts the routed design | ecppack exit status 0 on all four seeds, not committed | `make seeds` (ecppack), runs/pnr-12.md | 37d5146 | met |
+| Clocks met after place and route, committed seed and three others | every clock, hold too, on seed 1 and one other | all met on seeds 1 to 4: clk_dp 112.42, 110.27, 111.56, 120.21 MHz (target 96), clk_rx 167.59 or more (144), clk_cmb 89.61 or more (84), clk_tx 148.43 or more (144), clk_host 87.82 or more (48); 0 hold violations in each post-route report | `make seeds`, runs/pnr-13.md | 9901fe8 (RTL of 2eae312) | met |
+| Device use | fits | TRELLIS_COMB 81,664 of 83,640 (97 %), 59,113 FF, 95 of 208 EBR, 129 of 156 MULT18, 65 I/O, 2 of 4 PLL, 4 of 4 CLKDIVF, 9 of 56 global clocks; synthesis 74,631 LUT4 (89.2 %) at 37d5146 | `make seeds` (seed 1), runs/pnr-13.md | 9901fe8 | met |
+| Bitstream packs | ecppack accepts the routed design | exit status 0 on all four seeds, not committed | `make seeds` (ecppack), runs/pnr-13.md | 9901fe8 | met |
 | Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check`, in `make ci` | 37d5146 | met |
 | Edge clocks and dividers on their planned sites | checked on every pack and place | 5 edge clocks and 10 clock cells on their planned sites; the check failed once on swapped indices | `scripts/edge_clocks.py` in `make pack` | 37d5146 | met |
 | Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB or better | 62.22 dB | `make figures`, runs/fft-sqnr.md | 90824ae | met |
@@ -75,7 +77,7 @@ testbenches and documents, so their RTL is the same.
 | Snapshot: first and last 64 entries of every branch after an arm in mid-traffic, reads after a host and a datapath reset, one whole branch | bit for bit against the samples at the ADC pins | every entry read matches, timestamps aligned across branches (snapshot_fill); 4,096 of 4,096 entries of one branch (snapshot_branch) | `make ci`, runs/snapshot-branch.md | 37d5146, c015f67 | met |
 | Eye scan of one ADC's FCO taps while the other branches carry traffic | eye found, branch rejoins, others undisturbed | frame errors at taps 16 and 88, centre 52 against the default 50, others in every frame (eye_fco_scan); lane 0 of ADC 1 centred at 42 (eye_lane_check) | `make ci` | 37d5146 | met |
 | Camera clock offset of +100 and -100 ppm | two slips or more, bit-exact, latency kept | every branch slips at least twice, every frame bit-exact, worst latency 15.84 us | `make ci` (sco_plus_100ppm, sco_minus_100ppm), runs/long-runs.md | 37d5146 | met |
-| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, branch 128 MHz, combiner 112 MHz, capture 192 MHz, register bus 64 MHz | FFT 158.1 and 168.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz, capture 194.70 and 212.77 MHz, register bus 126.7 and 120.1 MHz (seeds 1, 2), branch 132.43, 132.14 and 137.01 MHz (seeds 1 to 3) | runs/fft-ooc.md, estimator-ooc.md, combiner-ooc.md, capture-ooc.md, host-ooc.md, branch-ooc.md | 3114d83, da07650, 3645a21, 47f1c1e, b5a050e, d86c8e2 | met |
+| Out-of-context timing, a third above each clock | FFT 128 MHz, estimator 128 MHz, branch 128 MHz, combiner 112 MHz, capture 192 MHz, register bus 64 MHz | FFT 158.1 and 168.6 MHz, estimator 147.7 and 143.0 MHz, combiner 136.1 and 138.3 MHz, capture 194.70 and 212.77 MHz, register bus 126.7 and 120.1 MHz (seeds 1, 2), branch 134.50, 133.60 and 136.24 MHz (seeds 1 to 3) | runs/fft-ooc.md, estimator-ooc.md, combiner-ooc.md, capture-ooc.md, host-ooc.md, branch-ooc.md | 3114d83, da07650, 3645a21, 47f1c1e, b5a050e, a861215 | met |
 | Pilot interpolator (review finding R6) | chosen from the model | four-tap: 38.1 dB against 25.4 dB linear on the two-path channel at E = 4 | scripts/interpolator_study.py, runs/estimator-interpolator.md | 8e74ba7 | met |
 
 ## Known issues
@@ -84,19 +86,15 @@ Each entry gives the reason and, for a missed target, the best figure.
 
 Missed targets and listed misses:
 
-1. Timing closure of the whole design. Run 12 (`make seeds` at 37d5146,
-   runs/pnr-12.md) meets every clock on seeds 2 and 3 (clk_dp 104.88 and
-   97.53 MHz) but misses clk_dp on the committed seed 1 (88.20 MHz) and on
-   seed 4 (87.89 MHz), so the release requirement is not met. On every
-   seed the worst clk_dp path is the timing unit's compare of the
-   correlator metric with the best metric so far, in branch 2, whose result
-   reaches a LUT about 45 columns away and returns (87 % routing). The new
-   units took TRELLIS_COMB to 97 % of the device, so the placer spreads
-   each branch over its whole region. Earlier attempts on clk_dp, each
-   from a read cause: the reset paths of run 10 (run 11, 7.9 % margin on
-   its worst seed before the new units) and the estimator and timing unit
-   compares that set the branch out of context (runs/branch-ooc.md). The
-   next step, making that compare feed registers only, is not in this run.
+1. Timing margin of the whole design. Run 13 (`make seeds` at 9901fe8,
+   runs/pnr-13.md) meets every clock on all four seeds, but clk_cmb keeps
+   only 6.7 % on its worst seed (89.61 MHz) and clk_tx 3.1 % (148.43 MHz),
+   and TRELLIS_COMB stands at 97 % of the device, so a later change of any
+   unit can take a seed below its clock. Run 12, on the RTL before the
+   timing unit's peak compare was registered, missed clk_dp on seeds 1 and
+   4 (88.20 and 87.89 MHz, runs/pnr-12.md). The netlist smoke test, the
+   four-state run and line coverage were made on that earlier RTL, not on
+   the RTL of run 13.
 2. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of
    I/Q imbalance on every branch, is missed on a clean channel at 12 dB
    back-off by 1.1 to 3.6 dB (runs/frontend-iq.md). The imbalance makes

@@ -52,5 +52,5 @@ TRELLIS_COMB 63,358 of 83,640 (75.8 %), TRELLIS_FF 46,487 (55.6 %), DP16KD
 67 of 208, MULT18X18D 129 of 156, TRELLIS_IO 65, EHXPLLL 2 of 4, CLKDIVF 4
 of 4, ECLKSYNCB 5 of 10, ECLKBRIDGECS 1 of 2, DCCA 9 of 56.
 
-The placement picture of this run was replaced by that of run 12
-(runs/pnr-12.md), so that one picture is kept.
+The placement picture of this run was replaced by that of run 13
+(runs/pnr-13.md), so that one picture is kept.

@@ -148,8 +148,8 @@ the merge, with 2,950 flip-flops in each. The fix changed nothing else in
 it, so the difference is the record field multiplexer and the output clear
 that replaced the reset of rec_data.
 
-The placement picture of this run was replaced by that of run 12
-(runs/pnr-12.md), so that one picture is kept.
+The placement picture of this run was replaced by that of run 13
+(runs/pnr-13.md), so that one picture is kept.
 
 ## Not met or not checked
 

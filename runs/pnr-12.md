@@ -82,7 +82,8 @@ ECLKBRIDGECS 1 of 2, DCCA 9 of 56. Synthesis gave 74,631 LUT4 (89.2 %),
 with the units as listed in section 12.5 of the specification and in
 `make synth`.
 
-![placement of seed 1](pictures/pnr-12.png)
+The placement picture of this run was replaced by that of run 13
+(runs/pnr-13.md), so that one picture is kept.
 
 ## Not met or not checked
 
