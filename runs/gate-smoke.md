@@ -282,6 +282,15 @@ PASS clean_64qam            frames 12, worst hard-decision error ratio 0.00e+00,
 smoke: testbench build and clean_64qam in 1754 s, 1768 s in all, passed
 ```
 
+On the final RTL (commit 8b00e96, with the timing unit's peak compare
+registered), `make gate` passed as well: every cell model test, then the
+smoke test.
+
+```
+PASS clean_64qam            frames 12, worst hard-decision error ratio 0.00e+00, latency 15.84 us, 656 s
+smoke: testbench build and clean_64qam in 1730 s, 1747 s in all, passed
+```
+
 ## 4. Failure on bad input
 
 The smoke test was given the bad inputs below.

@@ -89,5 +89,5 @@ clk_cmb and clk_tx keep less than a tenth of margin on their worst seeds,
 and the device is full, so a later change of any unit can take a seed
 back below its clock. The crossings are reported as cross-domain maximum
 delays in each seed's summary.txt. Hold is taken from nextpnr's report,
-with the limits given in runs/pnr-hold.md. The netlist smoke test was
-not run on this RTL (it passed on the RTL of 37d5146, runs/gate-smoke.md).
+with the limits given in runs/pnr-hold.md. The netlist smoke test passed
+on this RTL (runs/gate-smoke.md).
