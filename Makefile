@@ -119,6 +119,8 @@ seeds: synth
 	-$(MAKE) -j4 -k $(addprefix pnr-seed-,$(SEEDS))
 	$(PYTHON) scripts/pnr_summary.py --seeds $(addprefix $(BUILD)/pnr/seed,$(SEEDS)) \
 	    | tee $(BUILD)/pnr/seeds.txt
+	for seed in $(SEEDS); do test -s $(BUILD)/pnr/seed$$seed/placement.png \
+	    || { echo "seeds: seed$$seed has no placement picture"; exit 1; }; done
 
 pnr-seed-%:
 	$(MAKE) pnr-run SEED=$*
@@ -133,8 +135,8 @@ pnr-run:
 	    || status=$$?; echo $$status > $(RUN)/nextpnr.exit
 	status=0; ecppack $(RUN)/top.config $(RUN)/top.bit > $(RUN)/ecppack.txt 2>&1 \
 	    || status=$$?; echo $$status > $(RUN)/ecppack.exit
-	$(PYTHON) scripts/placement.py $(RUN)/routed.json $(RUN)/placement.png
 	$(PYTHON) scripts/pnr_summary.py --no-fail $(RUN) > $(RUN)/summary.txt
+	$(PYTHON) scripts/placement.py $(RUN)/routed.json $(RUN)/placement.png
 
 # Field-update probe: the 256-QAM combiner in the whole design, on the
 # release pins, clocks and floorplan, two seeds

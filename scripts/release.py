@@ -4,7 +4,8 @@
 # ============================================================================
 """Usage: release.py [--build build]
 
-Runs make ci first, then three lanes side by side: the four place-and-route
+Installs the Python packages of scripts/python-packages.txt and runs make ci
+first, then three lanes side by side: the four place-and-route
 seeds; coverage, the netlist smoke test and the four-state run; every
 top-level scenario (long ones too) and the model figures. Each step's output
 goes to build/release/STEP.log, and build/release/verdicts.txt gives each
@@ -59,7 +60,11 @@ def main():
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
                            capture_output=True, text=True).stdout.strip()
 
-    results = [run_step(folder, "ci", ["make", "ci"])]
+    # The Python packages that the flow imports, as .ci/run installs them
+    results = [run_step(folder, "packages", [PYTHON, "-m", "pip", "install", "--quiet",
+                                             "--disable-pip-version-check", "-r",
+                                             "scripts/python-packages.txt"])]
+    results.append(run_step(folder, "ci", ["make", "ci"]))
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
         for lane_results in pool.map(lambda steps: run_lane(folder, steps), lanes(args.build)):
             results += lane_results
