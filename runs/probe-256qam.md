@@ -42,3 +42,34 @@ region. Two seeds are too few to say that the build closes as often as the
 release build does. The combiner's 256-QAM build stays above the unit's
 5,500 LUT budget (README known issues). The SDF was not written in this
 probe, so its hold slack was not derived.
+
+## Probe 2, on the RTL of the findings work
+
+Run by `make probe` in the main build of 2ae2809, whose synthesis keeps each
+unit as hierarchy and cuts the carry outs that nothing reads. Both seeds
+meet every clock with no hold violation in the post-route report.
+
+```
+  clock                 target       seed1       seed2
+  clk_tx                 144.0      166.78      169.69
+  clk_host                48.0      113.82      119.02
+  clk_rx[3]              144.0      179.92      190.88
+  clk_rx[2]              144.0      191.57      201.57
+  clk_rx[1]              144.0      173.88      184.88
+  clk_rx[0]              144.0      201.17      193.69
+  clk_dp                  96.0      112.46      109.24
+  clk_cmb                 84.0      110.96      104.33
+  clk_ref_24              24.0      194.14      190.01
+  hold violations                        0           0
+```
+
+| Item | Probe 1 (d186e8a) | Probe 2 (2ae2809) |
+|---|---|---|
+| clk_cmb, worst of two seeds | 100.61 MHz | 104.33 MHz |
+| clk_dp, worst of two seeds | 112.71 MHz | 109.24 MHz |
+| clk_tx, worst of two seeds | 166.44 MHz | 166.78 MHz |
+
+The 256-QAM demapper keeps clk_cmb 24 % above its clock on the worse seed.
+The probe's use after packing and its placement picture were not kept from
+this run, and its hold slack against the assumed allowance of the Hold
+section of the specification was not compared.
