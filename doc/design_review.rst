@@ -206,10 +206,11 @@ R31  At the level of the top-level scenarios   major     Each code has a record 
      saturated pilots, and the combined soft             less its own before the sums        case exponents. Model tests and
      values fall to zero (soft-value scale 85            (sections 6.4 and 7.5). Every       scripts/record_scale.py (MER 53.7 to
      where 65,535 is usual).                             field keeps 4.7 dB or more at       62.1 dB against the twin at codes 20 to
-                                                         every code on the reference two-    63, at 10903f7).
-                                                         path channel with the ADC within 1
-                                                         dB of the default target, for
-                                                         QPSK, 16-QAM and 64-QAM (row R73).
+                                                         every code on the reference         63, at 10903f7).
+                                                         two-path channel with the ADC
+                                                         within 1 dB of the default target,
+                                                         for QPSK, 16-QAM and 64-QAM (row
+                                                         R79).
 R32  The plan loads a new gain code at the     major     The code for window k is loaded at  The ADC driver's landing assertion in
      first guard sample as the timing unit               sample b(k) - 34, so the step       every agc scenario (agc_step_down at the
      sees it. The capture path (14 samples),             covers b + 9 to b + 30 for both     64-sample guard), seen to fail on a copy
@@ -561,9 +562,9 @@ R77  A level step of 20 dB on one branch       minor     None. The saturation la
      gives one or two symbols of saturated               the step lands, within two symbols  (TB FIELDS line of each scenario).
      records before the AGC's new code lands,            (section 4.2.4.8). The field check  agc_step_up and agc_fade pass bit-exact
      because the AGC reads the first 512                 leaves out every symbol followed    with hard-decision error ratios of 0 and
-     samples of a window and loads the code              by a gain change within two         0.005. With the record shift of 13
-     for the next one. agc_step_up has 237               symbols and counts them.            (row R73) the excused records fell to
-     such records and agc_fade 542. Those                                                    18 and 4 (CI scenario set at a02d8ac).
+     samples of a window and loads the code              by a gain change within two         0.005. With the record shift of 13 (row
+     for the next one. agc_step_up has 237               symbols and counts them.            R79) the excused records fell to 18 and
+     such records and agc_fade 542. Those                                                    4 (CI scenario set at a02d8ac).
      symbols are combined unless their pilots
      fail.
 R78  Manual codes 0 to 19 took the exponent    minor     Both tables hold every code, with   Combiner testbench case low_codes
