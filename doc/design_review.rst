@@ -58,10 +58,11 @@ R4   A 250 ns capture reset loses about 24     major     Discontinuity flag on t
                                                          is a loss (16 in the plan).         dropped. The plan's 16-cycle stall let
                                                                                              the 100 ns pause through.
 R5   An ADC clock 20 ppm fast overflows a      major     Frequency-locked ADC clocks are an  Top-level scenarios adc_wander (no
-     512-sample FIFO from half full in 0.13              assumed interface figure. FIFO      loss), adc_slow_bubbles (bubbles only)
-     s, and the branch is lost over and over.            starts half full with a fill        and adc_fast_200ppm (alarm, loss and
-                                                         alarm. A fast clock is a specified  rejoin, outside CI), and the capture
-                                                         loss, a slow one gives bubbles.     unit testbench at 2 % slow and fast.
+     512-sample FIFO from half full in 0.13              assumed interface figure. FIFO      loss), adc_slow_bubbles (bubbles only),
+     s, and the branch is lost over and over.            starts half full with a fill        adc_fast_200ppm (alarm, loss and rejoin,
+                                                         alarm. A fast clock is a specified  in CI) and adc_fast_200ppm_long (1,298
+                                                         loss, a slow one gives bubbles.     frames, outside CI), and the capture
+                                                                                             unit testbench at 2 % slow and fast.
 R6   At E = 16 linear interpolation keeps      major     E limited to 0 to 4. Interpolator   Run records estimator-interpolator
      0.924 of the channel at the mid-points              chosen on the reference two-path    (four-tap chosen, 38.1 dB against 25.4
      (23.6 dB floor), and the twin shares the            channel. MER against the            dB for linear on the two-path channel at
@@ -290,11 +291,12 @@ R42  A quality test on the magnitude of the    major     The test takes the real
 R43  A tone at -10 dBFS on one data carrier    major     A data carrier whose FFT part lies  Top-level scenario interferer_tone
      of one branch clips a full-weight FFT               outside 2^15 is erased on its       (pass, bit-exact, no carrier with errors
      stage, and the clipping error reaches               branch, which clears the tone's     at 27adf7e), scripts/interferer_study.py
-     every carrier at the tone's bin modulo              carrier. The residue class is       with and without --schedules, the
-     32 (21 carriers with errors, not only               open. Halving in FFT stages 3 to 7  estimator unit testbench's erasure
-     those near the tone). The tone's own                would leave only the carrier 512    cases, model tests in test_quality.py.
-     carrier is wrong with full confidence.              bins away, at 5.6 dB less SQNR
-                                                         (model), and was not made.
+     every carrier at the tone's bin modulo              carrier. The errors in the tone's   with and without --schedules, the
+     32 (21 carriers with errors, not only               residue class are removed by the    estimator unit testbench's erasure
+     those near the tone). The tone's own                FFT schedule of row R48 (commit     cases, model tests in test_quality.py.
+     carrier is wrong with full confidence.              3114d83), since halving in stages
+                                                         3 to 7 alone still clipped stage
+                                                         8.
 R44  A camera restart that moves the symbol    minor     The window part of the guard test   Top-level scenario jump_p128 (no branch
      phase by a multiple of 128 samples                  (section 4.3.12) compares the last  symbol after the jump combined from a
      leaves every pilot in place, so neither             guard samples before the expected   window off its symbol, every frame
@@ -309,18 +311,24 @@ R44  A camera restart that moves the symbol    minor     The window part of the 
 R45  A combiner reset during a read of DROPS:  minor     The branch, combiner and            Host unit testbench, checks
      the status crossing resets its request              transmitter status crossings keep   cmb_reset_read (DROPS, EMPTY_FRAMES and
      toggle with its source, so the reset                their held word and request toggle  OVERFLOWS read 9, 4 and 6 during the
-     word crosses as a new word and DROPS,               through a source reset (cdc_bus     reset, zero after it) and
-     EMPTY_FRAMES and OVERFLOWS read 0000                KEEP_LAST), so nothing crosses      branch_reset_read (RESTARTS 1 and SLIPS
-     while it lasts, where the interface says            until the first word after it. The  1 read 3 and 5 during the reset), and
-     they keep their last values. A reset of             host takes each branch's reset and  branch_reset_status and
-     one branch's datapath zeroed RESTARTS b             loads no word of a branch in        datapath_reset_status (lock state and
-     and SLIPS b in the same way. Once the               reset. BRANCH b bits 1:0 read 3     STATUS against the rule in every
-     branch word was held, BRANCH b and                  and STATUS bit b 0 from the second  clk_host cycle, all 16 registers of the
-     STATUS showed a branch in reset as                  clk_host cycle after RESET bit 4 +  branch during and after the reset). The
-     tracking.                                           b or 8 is set until the first word  top-level scenarios reset_branch and
-                                                         sent after the reset lands, which   reset_datapath do not check the lock
-                                                         an epoch bit in the word marks      state.
-                                                         (interface section 3.5).
+     word crosses as a new word and DROPS,               through a source reset (cdc_bus     reset, zero after it), branch_reset_read
+     EMPTY_FRAMES and OVERFLOWS read 0000                KEEP_LAST), so nothing crosses      (RESTARTS 1 and SLIPS 1 read 3 and 5
+     while it lasts, where the interface says            until the first word after it. The  during the reset), branch_reset_status
+     they keep their last values. A reset of             host takes each branch's reset and  and datapath_reset_status (lock state
+     one branch's datapath zeroed RESTARTS b             loads no word of a branch in        and STATUS against the rule in every
+     and SLIPS b in the same way. Once the               reset. BRANCH b bits 1:0 read 3     clk_host cycle, all 16 registers of the
+     branch word was held, BRANCH b and                  and STATUS bit b 0 from the second  branch during and after the reset).
+     STATUS showed a branch in reset as                  clk_host cycle after RESET bit 4 +  Top-level scenarios reset_branch and
+     tracking.                                           b or 8 is set until the first word  reset_datapath with the key
+                                                         sent after the reset lands, which   reset_status: reads from 0.25 us after
+                                                         an epoch bit in the word marks      the setting write to the clearing write
+                                                         (interface section 3.5).            must give lock state 3, STATUS bit b
+                                                                                             clear and the last RESTARTS b and SLIPS
+                                                                                             b, and the first reads after the clear
+                                                                                             lock state 0. Both failed on the design
+                                                                                             of 27adf7e (lock state 2, STATUS bit b
+                                                                                             set) and pass at 95c82ba and in the run
+                                                                                             of every scenario at 2ae2809.
 R46  A capture that clears its error count     minor     None needed. The captures keep      Register test check capture_reset_count,
      (25 to 0, then 3) makes FRAME_ERRORS                their counts through their own      which now expects FFEF hex for that
      read FFEF hex for 8 errors, because the             reset (section 4.1.4), so a count   input, and top-level scenarios
@@ -419,15 +427,19 @@ R59  rst_host is asserted only with the other  minor     The interface says thos
      occur at the ports.                                                                     event, idle and stale, and keep the
                                                                                              buffers). A board reset at the pins is
                                                                                              not simulated.
-R60  A loss after three bad symbols is raised  minor     None in the RTL. Sections 4.4.3     Top-level scenario snapshot_three_bad, a
-     at b(k+5), at least 5,632 samples after             and 13.7 state what the buffers     listed miss. At 27adf7e the loss comes
-     the first bad window started, while the             then hold.                          5,654 samples after the first bad window
-     buffers keep the 4,096 cycles that end 2                                                and the snapshot starts 533 samples into
-     after the loss, so the first bad symbol                                                 symbol k + 1, against 5,636 and 514 in
-     is never in the snapshot.                                                               section 4.4.3, which leaves out the 18
-                                                                                             cycles from the capture output to the
-                                                                                             timing unit. Symbol k is outside the
-                                                                                             buffers and k + 2 inside, as stated.
+R60  A loss after three bad symbols is raised  minor     None in the RTL. Sections 4.4.3     Top-level scenario snapshot_three_bad
+     at b(k+5), at least 5,632 samples after             and 13.7 state what the buffers     (CI), which asks for the loss 5,650 + E
+     the first bad window started, while the             then hold.                          cycles after the first bad window starts
+     buffers keep the 4,096 cycles that end 2                                                and a snapshot from 533 samples into
+     after the loss, so the first bad symbol                                                 symbol k + 1, with symbol k outside the
+     is never in the snapshot.                                                               buffers and k + 2 inside. It failed at
+                                                                                             27adf7e against the earlier figures of
+                                                                                             section 4.4.3 (5,636 and 514), which
+                                                                                             left out the 18 cycles from the capture
+                                                                                             output to the timing unit. With the
+                                                                                             section corrected it passes at 9cdfd8c
+                                                                                             and in the run of every scenario at
+                                                                                             2ae2809.
 R61  The interface defined an empty frame by   minor     The interface uses the combiner's   Top-level scenario empty_outside_span
      every tracking branch failing, the                  rule and names this case.           (branches 0 to 2 fade while branch 3
      combiner by every admitted branch. A                                                    tracks 60 samples late, four empty
