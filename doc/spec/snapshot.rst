@@ -425,9 +425,13 @@ passed all 18 checks. The arm was applied again after resets that came 26 to
 109 ns after it, and abandoned after resets from 130 ns on.
 
 The top-level scenario snapshot_three_bad arms a ring on a branch that is
-lost after three bad symbols. Symbol k lies before the buffers and symbol
-k + 2 inside them, as section 4.4.3 states, but the loss came 5,654 samples
-after the window of symbol k and the buffers started 533 samples into
-symbol k + 1 (commit 27adf7e). Section 4.4.3 counts from the sample at which
-the timing unit decides and leaves out the 18 cycles between the capture
-output and that decision, so the scenario is a listed miss.
+lost after three bad symbols. Its expectation asks for the loss
+5,650 + E cycles after the window of the first bad symbol k starts and for
+buffers that start 533 samples into symbol k + 1, as section 4.4.3 gives
+them, so symbol k lies before the buffers and symbol k + 2 inside them. On
+the design of commit 27adf7e the loss came 5,654 samples after the window
+(E = 4) and the buffers started 533 samples into symbol k + 1. That failed
+only against the section's earlier figures (5,636 and 514), which left out
+the 18 cycles between the capture output and the timing unit's decision.
+With the section corrected the scenario passes at commit 9cdfd8c, and it
+passed in the run of every scenario at commit 2ae2809.
