@@ -55,12 +55,33 @@ alignment (section 7.5). The FFT figure for the 64-sample guard is
 
 The total is measured per symbol by the top-level testbench, from the last
 bit of the symbol's last sample at the ADC pins to the last soft bit at the
-output pins. The CI scenarios gave 15.60 to 16.32 us with the 128-sample
-guard and 14.95 us with the 64-sample guard at 64-QAM (worst symbol of each
-scenario, `make ci` at commit 99f2681), so the margin to the limit is at
-least 7.6 us. The 256-QAM demapper is not in the release build, so the
-256-QAM row rests on the framer testbench's link figures (section 8.3) and
-has not been measured end to end.
+output pins, and a scenario fails on any symbol above the limit. The worst
+symbols measured are given in the following table, with the margin to the
+limit of their guard.
+
+==========================  =======  =====================  ========  ========
+Run                         Commit   Scenario               Worst     Margin
+==========================  =======  =====================  ========  ========
+every scenario, guard 128   f7173a6  adc_fast_200ppm_long   16.34 us  7.66 us
+CI set, guard 64            1cc3b0a  jump_m20_guard64       15.17 us  7.50 us
+CI set, record exponents    a02d8ac  not named              16.36 us  7.64 us
+256-QAM build, guard 64     71213d0  qam256_guard64         16.36 us  6.31 us
+==========================  =======  =====================  ========  ========
+
+The first two rows come from the run record of the guard test of the
+expected window, whose CI set at 1cc3b0a also gave 16.34 us with the
+128-sample guard. The third comes from the run record of the exponent
+alignment on multipliers, where the worst symbol per scenario lay from
+14.98 to 16.36 us, and the record does not name the scenario of the
+largest. Its margin is taken against the 128-sample guard, because the
+scenarios with the 64-sample guard lay more than 1 us lower in the other
+runs. Only that run has the three clk_cmb cycles of the exponent alignment
+(section 7.5), which the others predate. The 256-QAM figure is
+that of qam256_guard64 on the field update's build, given with commit
+71213d0, against the budget of 16.58 us. The run of every scenario at
+commit 2ae2809, 56 of 56 passed, shows that no symbol exceeded its limit
+there, but its worst latency was not recorded. The smallest margin
+measured is therefore 6.31 us, at 256-QAM with the 64-sample guard.
 
 12.2 Output link
 ----------------
