@@ -261,27 +261,43 @@ right, branches 0, 1    70 to 126    37,400   92      69
 right, alone            78 to 126    31,960   80      60
 ======================  ===========  =======  ======  ======
 
-The whole-design synthesis (``make synth`` and ``scripts/utilisation.py``
-at commit a299a76, a CCU2C counted as two LUT4 and a LUT RAM as four) gives
-the use per unit in the following table, against the customer's line for
-the same unit. The customer's figures are estimates, and the design is
-neither padded nor cut to meet them.
+The figures below come from the whole-design synthesis of commit e6cb0f3
+(``make synth``, counted per instance by ``scripts/utilisation.py``, a CCU2C
+as two LUT4 and a LUT RAM as four). Its RTL differs from that of commit
+2ae2809 only in how the combiner's rounding is written (commit 9ebf152), and
+the device totals of the two are the same.
+
+Synthesis keeps each unit and each crossing cell as a module of its own
+(``scripts/keep_units.ys``) and flattens the blocks inside them. nextpnr
+0.11.1 ends every carry chain whose last carry out has a net with a
+feed-out CCU2C, whether the net is read or not, so ``scripts/carry_ends.py``
+cuts the carry outs that nothing reads before packing. In the synthesis of
+e6cb0f3 it cut 1,332 of 12,742 connected carry outs. The whole design packs
+into 79,801 TRELLIS_COMB (95 %) at commit 2ae2809, against 84,277 (101 %) at
+commit e6cc3c1, which did not place.
+
+The use per unit is given in the following table for branch 1, against the
+customer's line for the same unit. Each unit includes its crossing cells.
+The front end includes the AGC, the branch glue is the branch datapath less
+its units, and the snapshot row holds one buffer and a quarter of the
+controller. The customer's figures are estimates, and the design is neither
+padded nor cut to meet them.
 
 ==============================  =====  ================  ================
 Unit                            Count  Design, branch 1  Customer, each
                                        LUT4/EBR/MULT18   LUTs/RAMs/mult.
 ==============================  =====  ================  ================
 capture                         4      790 / 0 / 0       600 / 1 / 0
-front end with AGC              4      3,486 / 1 / 4     1,800 / 0 / 4
-timing                          4      2,906 / 2 / 2     1,400 / 4 / 2
-FFT                             4      3,867 / 7 / 16    4,000 / 10 / 16
-estimator                       4      4,592 / 5 / 8     1,600 / 4 / 4
-branch glue                     4      358 / 0 / 0       none
-snapshot, buffer and a quarter  4      106 / 6 / 0       300 / 8 / 0
+front end with AGC              4      3,464 / 1 / 4     1,800 / 0 / 4
+timing                          4      3,525 / 2 / 2     1,400 / 4 / 2
+FFT                             4      3,498 / 7 / 16    4,000 / 10 / 16
+estimator                       4      4,601 / 5 / 8     1,600 / 4 / 4
+branch glue                     4      371 / 0 / 0       none
+snapshot, buffer and a quarter  4      107 / 6 / 0       300 / 8 / 0
 of the controller
-combiner                        1      5,388 / 10 / 9    5,500 / 8 / 12
-framer and transmitter          1      1,101 / 1 / 0     2,000 / 4 / 0
-register bus, clock and reset   1      3,686 / 0 / 0     2,500 / 2 / 0
+combiner with its FIFOs         1      6,068 / 10 / 21   5,500 / 8 / 12
+framer and transmitter          1      1,109 / 1 / 0     2,000 / 4 / 0
+register bus, clock and reset   1      2,787 / 0 / 0     2,500 / 2 / 0
 ==============================  =====  ================  ================
 
 The budget of each side and of the device follows in the next table. A side
@@ -292,20 +308,21 @@ framer and the register bus are not constrained and can sit anywhere.
 ===================  ==================  ==========  ==========  ==========
 Budget               Item                LUT4        EBR         MULT18
 ===================  ==================  ==========  ==========  ==========
-right side           branches 0 and 1    32,062      42          60
+right side           branches 0 and 1    32,553      42          60
                      customer lines      19,400      54          52
                      region, alone       37,400,     92, 80      69, 60
                                          31,960
-left side            branches 2 and 3    32,051      42          60
+left side            branches 2 and 3    32,551      42          60
                      customer lines      19,400      54          52
                      region, alone       37,400,     96, 80      72, 60
                                          31,960
-middle               combiner            5,388       10          9
+middle               combiner            6,068       10          21
+                     customer line       5,500       8           12
                      region              19,720      48          36
-device               design              74,631      95          129
+device               design              75,408      95          141
                      customer lines      48,800      122         116
                      LFE5U-85F           83,640      208         156
-                     share used          89.2 %      45.7 %      82.7 %
+                     share used          90.2 %      45.7 %      90.4 %
 ===================  ==================  ==========  ==========  ==========
 
 The two branches of a side need 60 MULT18, all that the columns of the side
@@ -313,15 +330,24 @@ hold alone, so the multipliers of a side have no margin of their own and
 any further product spills into the DSP blocks that the side shares with
 the middle (12 on the left, 9 on the right). The estimator's 8 MULT18
 against the customer's 4 (section 6.10) cause the whole excess of 8 per
-side. Each side's LUT4 exceed the 31,960 of the columns that it holds alone
-by about 100, so a few cells of every branch are placed in the columns that
-it shares with the middle region, which then holds the combiner and the
-unconstrained units in 19,720 LUT4 less that spill. The LUT4 excess over the
-customer's lines is 25,831 on the device, of which the front end, timing
-unit and estimator of the four branches take 24,736 (sections 4.2.6,
-4.3.10 and 6.10). The captures of the four branches differ by up to 19
-LUT4. The device is 89.2 % full in LUT4 after synthesis, which leaves
-little room for placement.
+side. The combiner takes 21 MULT18 against the customer's 12, because the
+exponent alignment (section 7.5) uses 12 and the output stage 9, and leaves
+15 of the middle region's 36 free. The device's excess of 25 MULT18 over
+the customer's lines is thus 16 in the estimators and 9 in the combiner,
+and 15 of the 156 remain.
+
+Each side's LUT4 exceed the 31,960 of the columns that it holds alone by
+about 590, so some cells of every branch are placed in the columns that it
+shares with the middle region, which then holds the combiner and the
+unconstrained units in 19,720 LUT4 less that spill. The LUT4 excess over
+the customer's lines is 26,608 on the device. The front end, timing unit
+and estimator of the four branches exceed their lines by 27,145 together
+(sections 4.2.6, 4.3.10 and 6.10), which is more than the whole, because
+the four FFTs lie 2,010 below their lines and the framer 891 below its
+own. The combiner exceeds its line by 568 and the register bus by 287. The
+captures of the four branches differ by up to 19 LUT4. The device is
+90.2 % full in LUT4 after synthesis and 95 % in TRELLIS_COMB after
+packing, which leaves little room for placement.
 
 12.6 Hold
 ---------
