@@ -397,14 +397,14 @@ R54  gain_strobe was a one-cycle pulse that    major     The word leaves straigh
      columns, so the gain stage had no setup             so the step does not move. Section  reset_branch and clean_64qam.
      time and the port had no timing budget.             12.3 budgets setup and hold (2.22
                                                          ns margin on assumed figures).
-R55  The estimator takes 8 MULT18 against the  major     Section 6.10 counts the overrun     make synth at a299a76,
-     customer's 4, and two branches of a side            against the customer's 4 (16 on     scripts/utilisation.py (section 12.5).
-     take 60, all the multipliers that the               the device, with the arithmetic).
-     side's own columns hold. The timing                 Timing range 2 to 6. Section 12.5
+R55  The estimator takes 8 MULT18 against the  major     Section 6.10 counts the overrun     make synth at e6cb0f3 (8 MULT18 in each
+     customer's 4, and two branches of a side            against the customer's 4 (16 on     estimator, 60 in the two branches of
+     take 60, all the multipliers that the               the device, with the arithmetic).   each side), scripts/utilisation.py
+     side's own columns hold. The timing                 Timing range 2 to 6. Section 12.5   (section 12.5).
      unit's figure of 2 lay outside its                  gives the side budget, with 12 and
      stated range of 4 to 6.                             9 MULT18 shared with the middle.
-R56  Section 12 had no resource budget, the    minor     Section 12.5 added per side and     make synth at a299a76 (74,631 LUT4, 95
-     unit lines were exceeded with no device             for the device. The stale sentence  EBR, 129 MULT18).
+R56  Section 12 had no resource budget, the    minor     Section 12.5 added per side and     make synth at e6cb0f3 (75,408 LUT4, 95
+     unit lines were exceeded with no device             for the device. The stale sentence  EBR, 141 MULT18), section 12.5.
      total, and section 10.6 still said that             of 10.6 deleted.
      the register bus comes close to its
      budget at 3,702 LUT4 against 2,500.
