@@ -380,10 +380,10 @@ R51  The pilot quality test passes a window    major     Guard test of R44, with
                                                          the window inside the guard (R68).
 R52  A full snapshot A, then an arm of B that  major     SNAP_STATUS bit 2 (stale) is set    Snapshot unit testbench, checks
      writes the ring, then a datapath reset.             by every arm and cleared by the     stale_after_dp_reset, dp_reset and
-     The state reads idle, SNAP_TIME still               full status of the last write. The  cancel (15 of 15 pass, the old
-     describes A, and the buffers hold B's               datapath reset row holds only with  controller fails 7).
-     samples, while section 4.4.6 promised A             the bit clear.
-     word for word.
+     The state reads idle, SNAP_TIME still               full status of the last write. The  cancel (15 of 15 passed at ccae26c,
+     describes A, and the buffers hold B's               datapath reset row holds only with  where the old controller failed 7, and
+     samples, while section 4.4.6 promised A             the bit clear.                      18 of 18 with the three checks added at
+     word for word.                                                                          9109672).
 R53  The stall limit was 6 cycles in the       major     Section 4.1.6 gives the RTL's 6     Top-level scenarios dco_pause and
      parameter table and 16 in the loss table            cycles, a pause of 6 cycles or      snapshot_fill (100 ns pause, loss). The
      of section 4.1.6. At 16 a DCO pause of              more always raising a loss and one  3-cycle bound is not tested.
