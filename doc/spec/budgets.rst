@@ -72,16 +72,16 @@ The first two rows come from the run record of the guard test of the
 expected window, whose CI set at 1cc3b0a also gave 16.34 us with the
 128-sample guard. The third comes from the run record of the exponent
 alignment on multipliers, where the worst symbol per scenario lay from
-14.98 to 16.36 us, and the record does not name the scenario of the
-largest. Its margin is taken against the 128-sample guard, because the
+14.98 to 16.36 us. That record does not name the scenario of the largest,
+and its margin is taken against the 128-sample guard, because the
 scenarios with the 64-sample guard lay more than 1 us lower in the other
-runs. Only that run has the three clk_cmb cycles of the exponent alignment
-(section 7.5), which the others predate. The 256-QAM figure is
-that of qam256_guard64 on the field update's build, given with commit
-71213d0, against the budget of 16.58 us. The run of every scenario at
-commit 2ae2809, 56 of 56 passed, shows that no symbol exceeded its limit
-there, but its worst latency was not recorded. The smallest margin
-measured is therefore 6.31 us, at 256-QAM with the 64-sample guard.
+runs. Only the run at a02d8ac includes the three clk_cmb cycles of the
+exponent alignment (section 7.5). The 256-QAM figure is that of
+qam256_guard64 on the field update's build, given with commit 71213d0,
+against the budget of 16.58 us. The run of every scenario at commit
+2ae2809 passed 56 of 56, so no symbol there exceeded its limit, but its
+worst latency was not recorded. The smallest margin measured is 6.31 us,
+at 256-QAM with the 64-sample guard.
 
 12.2 Output link
 ----------------
