@@ -58,10 +58,11 @@ R4   A 250 ns capture reset loses about 24     major     Discontinuity flag on t
                                                          is a loss (16 in the plan).         dropped. The plan's 16-cycle stall let
                                                                                              the 100 ns pause through.
 R5   An ADC clock 20 ppm fast overflows a      major     Frequency-locked ADC clocks are an  Top-level scenarios adc_wander (no
-     512-sample FIFO from half full in 0.13              assumed interface figure. FIFO      loss), adc_slow_bubbles (bubbles only)
-     s, and the branch is lost over and over.            starts half full with a fill        and adc_fast_200ppm (alarm, loss and
-                                                         alarm. A fast clock is a specified  rejoin, outside CI), and the capture
-                                                         loss, a slow one gives bubbles.     unit testbench at 2 % slow and fast.
+     512-sample FIFO from half full in 0.13              assumed interface figure. FIFO      loss), adc_slow_bubbles (bubbles only),
+     s, and the branch is lost over and over.            starts half full with a fill        adc_fast_200ppm (alarm, loss and rejoin,
+                                                         alarm. A fast clock is a specified  in CI) and adc_fast_200ppm_long (1,298
+                                                         loss, a slow one gives bubbles.     frames, outside CI), and the capture
+                                                                                             unit testbench at 2 % slow and fast.
 R6   At E = 16 linear interpolation keeps      major     E limited to 0 to 4. Interpolator   Run records estimator-interpolator
      0.924 of the channel at the mid-points              chosen on the reference two-path    (four-tap chosen, 38.1 dB against 25.4
      (23.6 dB floor), and the twin shares the            channel. MER against the            dB for linear on the two-path channel at
@@ -206,10 +207,11 @@ R31  At the level of the top-level scenarios   major     Each code has a record 
      saturated pilots, and the combined soft             less its own before the sums        case exponents. Model tests and
      values fall to zero (soft-value scale 85            (sections 6.4 and 7.5). Every       scripts/record_scale.py (MER 53.7 to
      where 65,535 is usual).                             field keeps 4.7 dB or more at       62.1 dB against the twin at codes 20 to
-                                                         every code on the reference two-    63, at 10903f7).
-                                                         path channel with the ADC within 1
-                                                         dB of the default target, for
-                                                         QPSK, 16-QAM and 64-QAM (row R73).
+                                                         every code on the reference         63, at 10903f7).
+                                                         two-path channel with the ADC
+                                                         within 1 dB of the default target,
+                                                         for QPSK, 16-QAM and 64-QAM (row
+                                                         R79).
 R32  The plan loads a new gain code at the     major     The code for window k is loaded at  The ADC driver's landing assertion in
      first guard sample as the timing unit               sample b(k) - 34, so the step       every agc scenario (agc_step_down at the
      sees it. The capture path (14 samples),             covers b + 9 to b + 30 for both     64-sample guard), seen to fail on a copy
@@ -289,11 +291,12 @@ R42  A quality test on the magnitude of the    major     The test takes the real
 R43  A tone at -10 dBFS on one data carrier    major     A data carrier whose FFT part lies  Top-level scenario interferer_tone
      of one branch clips a full-weight FFT               outside 2^15 is erased on its       (pass, bit-exact, no carrier with errors
      stage, and the clipping error reaches               branch, which clears the tone's     at 27adf7e), scripts/interferer_study.py
-     every carrier at the tone's bin modulo              carrier. The residue class is       with and without --schedules, the
-     32 (21 carriers with errors, not only               open. Halving in FFT stages 3 to 7  estimator unit testbench's erasure
-     those near the tone). The tone's own                would leave only the carrier 512    cases, model tests in test_quality.py.
-     carrier is wrong with full confidence.              bins away, at 5.6 dB less SQNR
-                                                         (model), and was not made.
+     every carrier at the tone's bin modulo              carrier. The errors in the tone's   with and without --schedules, the
+     32 (21 carriers with errors, not only               residue class are removed by the    estimator unit testbench's erasure
+     those near the tone). The tone's own                FFT schedule of row R48 (commit     cases, model tests in test_quality.py.
+     carrier is wrong with full confidence.              3114d83), since halving in stages
+                                                         3 to 7 alone still clipped stage
+                                                         8.
 R44  A camera restart that moves the symbol    minor     The window part of the guard test   Top-level scenario jump_p128 (no branch
      phase by a multiple of 128 samples                  (section 4.3.12) compares the last  symbol after the jump combined from a
      leaves every pilot in place, so neither             guard samples before the expected   window off its symbol, every frame
@@ -308,18 +311,24 @@ R44  A camera restart that moves the symbol    minor     The window part of the 
 R45  A combiner reset during a read of DROPS:  minor     The branch, combiner and            Host unit testbench, checks
      the status crossing resets its request              transmitter status crossings keep   cmb_reset_read (DROPS, EMPTY_FRAMES and
      toggle with its source, so the reset                their held word and request toggle  OVERFLOWS read 9, 4 and 6 during the
-     word crosses as a new word and DROPS,               through a source reset (cdc_bus     reset, zero after it) and
-     EMPTY_FRAMES and OVERFLOWS read 0000                KEEP_LAST), so nothing crosses      branch_reset_read (RESTARTS 1 and SLIPS
-     while it lasts, where the interface says            until the first word after it. The  1 read 3 and 5 during the reset), and
-     they keep their last values. A reset of             host takes each branch's reset and  branch_reset_status and
-     one branch's datapath zeroed RESTARTS b             loads no word of a branch in        datapath_reset_status (lock state and
-     and SLIPS b in the same way. Once the               reset. BRANCH b bits 1:0 read 3     STATUS against the rule in every
-     branch word was held, BRANCH b and                  and STATUS bit b 0 from the second  clk_host cycle, all 16 registers of the
-     STATUS showed a branch in reset as                  clk_host cycle after RESET bit 4 +  branch during and after the reset). The
-     tracking.                                           b or 8 is set until the first word  top-level scenarios reset_branch and
-                                                         sent after the reset lands, which   reset_datapath do not check the lock
-                                                         an epoch bit in the word marks      state.
-                                                         (interface section 3.5).
+     word crosses as a new word and DROPS,               through a source reset (cdc_bus     reset, zero after it), branch_reset_read
+     EMPTY_FRAMES and OVERFLOWS read 0000                KEEP_LAST), so nothing crosses      (RESTARTS 1 and SLIPS 1 read 3 and 5
+     while it lasts, where the interface says            until the first word after it. The  during the reset), branch_reset_status
+     they keep their last values. A reset of             host takes each branch's reset and  and datapath_reset_status (lock state
+     one branch's datapath zeroed RESTARTS b             loads no word of a branch in        and STATUS against the rule in every
+     and SLIPS b in the same way. Once the               reset. BRANCH b bits 1:0 read 3     clk_host cycle, all 16 registers of the
+     branch word was held, BRANCH b and                  and STATUS bit b 0 from the second  branch during and after the reset).
+     STATUS showed a branch in reset as                  clk_host cycle after RESET bit 4 +  Top-level scenarios reset_branch and
+     tracking.                                           b or 8 is set until the first word  reset_datapath with the key
+                                                         sent after the reset lands, which   reset_status: reads from 0.25 us after
+                                                         an epoch bit in the word marks      the setting write to the clearing write
+                                                         (interface section 3.5).            must give lock state 3, STATUS bit b
+                                                                                             clear and the last RESTARTS b and SLIPS
+                                                                                             b, and the first reads after the clear
+                                                                                             lock state 0. Both failed on the design
+                                                                                             of 27adf7e (lock state 2, STATUS bit b
+                                                                                             set) and pass at 95c82ba and in the run
+                                                                                             of every scenario at 2ae2809.
 R46  A capture that clears its error count     minor     None needed. The captures keep      Register test check capture_reset_count,
      (25 to 0, then 3) makes FRAME_ERRORS                their counts through their own      which now expects FFEF hex for that
      read FFEF hex for 8 errors, because the             reset (section 4.1.4), so a count   input, and top-level scenarios
@@ -371,10 +380,10 @@ R51  The pilot quality test passes a window    major     Guard test of R44, with
                                                          the window inside the guard (R68).
 R52  A full snapshot A, then an arm of B that  major     SNAP_STATUS bit 2 (stale) is set    Snapshot unit testbench, checks
      writes the ring, then a datapath reset.             by every arm and cleared by the     stale_after_dp_reset, dp_reset and
-     The state reads idle, SNAP_TIME still               full status of the last write. The  cancel (15 of 15 pass, the old
-     describes A, and the buffers hold B's               datapath reset row holds only with  controller fails 7).
-     samples, while section 4.4.6 promised A             the bit clear.
-     word for word.
+     The state reads idle, SNAP_TIME still               full status of the last write. The  cancel (15 of 15 passed at ccae26c,
+     describes A, and the buffers hold B's               datapath reset row holds only with  where the old controller failed 7, and
+     samples, while section 4.4.6 promised A             the bit clear.                      18 of 18 with the three checks added at
+     word for word.                                                                          9109672).
 R53  The stall limit was 6 cycles in the       major     Section 4.1.6 gives the RTL's 6     Top-level scenarios dco_pause and
      parameter table and 16 in the loss table            cycles, a pause of 6 cycles or      snapshot_fill (100 ns pause, loss). The
      of section 4.1.6. At 16 a DCO pause of              more always raising a loss and one  3-cycle bound is not tested.
@@ -388,14 +397,14 @@ R54  gain_strobe was a one-cycle pulse that    major     The word leaves straigh
      columns, so the gain stage had no setup             so the step does not move. Section  reset_branch and clean_64qam.
      time and the port had no timing budget.             12.3 budgets setup and hold (2.22
                                                          ns margin on assumed figures).
-R55  The estimator takes 8 MULT18 against the  major     Section 6.10 counts the overrun     make synth at a299a76,
-     customer's 4, and two branches of a side            against the customer's 4 (16 on     scripts/utilisation.py (section 12.5).
-     take 60, all the multipliers that the               the device, with the arithmetic).
-     side's own columns hold. The timing                 Timing range 2 to 6. Section 12.5
+R55  The estimator takes 8 MULT18 against the  major     Section 6.10 counts the overrun     make synth at e6cb0f3 (8 MULT18 in each
+     customer's 4, and two branches of a side            against the customer's 4 (16 on     estimator, 60 in the two branches of
+     take 60, all the multipliers that the               the device, with the arithmetic).   each side), scripts/utilisation.py
+     side's own columns hold. The timing                 Timing range 2 to 6. Section 12.5   (section 12.5).
      unit's figure of 2 lay outside its                  gives the side budget, with 12 and
      stated range of 4 to 6.                             9 MULT18 shared with the middle.
-R56  Section 12 had no resource budget, the    minor     Section 12.5 added per side and     make synth at a299a76 (74,631 LUT4, 95
-     unit lines were exceeded with no device             for the device. The stale sentence  EBR, 129 MULT18).
+R56  Section 12 had no resource budget, the    minor     Section 12.5 added per side and     make synth at e6cb0f3 (75,408 LUT4, 95
+     unit lines were exceeded with no device             for the device. The stale sentence  EBR, 141 MULT18), section 12.5.
      total, and section 10.6 still said that             of 10.6 deleted.
      the register bus comes close to its
      budget at 3,702 LUT4 against 2,500.
@@ -418,15 +427,19 @@ R59  rst_host is asserted only with the other  minor     The interface says thos
      occur at the ports.                                                                     event, idle and stale, and keep the
                                                                                              buffers). A board reset at the pins is
                                                                                              not simulated.
-R60  A loss after three bad symbols is raised  minor     None in the RTL. Sections 4.4.3     Top-level scenario snapshot_three_bad, a
-     at b(k+5), at least 5,632 samples after             and 13.7 state what the buffers     listed miss. At 27adf7e the loss comes
-     the first bad window started, while the             then hold.                          5,654 samples after the first bad window
-     buffers keep the 4,096 cycles that end 2                                                and the snapshot starts 533 samples into
-     after the loss, so the first bad symbol                                                 symbol k + 1, against 5,636 and 514 in
-     is never in the snapshot.                                                               section 4.4.3, which leaves out the 18
-                                                                                             cycles from the capture output to the
-                                                                                             timing unit. Symbol k is outside the
-                                                                                             buffers and k + 2 inside, as stated.
+R60  A loss after three bad symbols is raised  minor     None in the RTL. Sections 4.4.3     Top-level scenario snapshot_three_bad
+     at b(k+5), at least 5,632 samples after             and 13.7 state what the buffers     (CI), which asks for the loss 5,650 + E
+     the first bad window started, while the             then hold.                          cycles after the first bad window starts
+     buffers keep the 4,096 cycles that end 2                                                and a snapshot from 533 samples into
+     after the loss, so the first bad symbol                                                 symbol k + 1, with symbol k outside the
+     is never in the snapshot.                                                               buffers and k + 2 inside. It failed at
+                                                                                             27adf7e against the earlier figures of
+                                                                                             section 4.4.3 (5,636 and 514), which
+                                                                                             left out the 18 cycles from the capture
+                                                                                             output to the timing unit. With the
+                                                                                             section corrected it passes at 9cdfd8c
+                                                                                             and in the run of every scenario at
+                                                                                             2ae2809.
 R61  The interface defined an empty frame by   minor     The interface uses the combiner's   Top-level scenario empty_outside_span
      every tracking branch failing, the                  rule and names this case.           (branches 0 to 2 fade while branch 3
      combiner by every admitted branch. A                                                    tracks 60 samples late, four empty
@@ -561,9 +574,9 @@ R77  A level step of 20 dB on one branch       minor     None. The saturation la
      gives one or two symbols of saturated               the step lands, within two symbols  (TB FIELDS line of each scenario).
      records before the AGC's new code lands,            (section 4.2.4.8). The field check  agc_step_up and agc_fade pass bit-exact
      because the AGC reads the first 512                 leaves out every symbol followed    with hard-decision error ratios of 0 and
-     samples of a window and loads the code              by a gain change within two         0.005. With the record shift of 13
-     for the next one. agc_step_up has 237               symbols and counts them.            (row R73) the excused records fell to
-     such records and agc_fade 542. Those                                                    18 and 4 (CI scenario set at a02d8ac).
+     samples of a window and loads the code              by a gain change within two         0.005. With the record shift of 13 (row
+     for the next one. agc_step_up has 237               symbols and counts them.            R79) the excused records fell to 18 and
+     such records and agc_fade 542. Those                                                    4 (CI scenario set at a02d8ac).
      symbols are combined unless their pilots
      fail.
 R78  Manual codes 0 to 19 took the exponent    minor     Both tables hold every code, with   Combiner testbench case low_codes
