@@ -449,6 +449,5 @@ errors at taps 16 and 88 and set the centre to 52, against the default 50.
 The scenario eye_lane_check does the same for lane 0 of ADC 1 with the ADC
 sending its test pattern and the lane check on. It found lane errors at
 every tap outside taps 12 to 72 and set the centre to 42, against the
-default 40, and lanes 1 to 3 counted no error. It is a listed miss, because
-after the stimulus ends branch 1 alone is combined again on the idle codes,
-which is outside the capture.
+default 40, and lanes 1 to 3 counted no error. Both scenarios pass in the
+run of every scenario at 2ae2809.

@@ -463,13 +463,16 @@ timing            guard product 4 (0 from reduced-   2 to 6   2
 FFT               four complex twiddle products,     16       16
                   4 real each
 estimator         section 6.10 above                 8        4
-combiner          phase correction 4, soft scaling   4 to 12  12
-                  2m (8 at 256-QAM, 0 when only
-                  the thresholds are scaled by W)
+combiner          rotation 4, error power 2, soft    4 to 21  12
+                  scale 3, exponent alignment 12
+                  (0 with barrel shifters)
 ================  =================================  =======  ============
 
 The timing unit's figure of 2 holds because its guard product is formed
 without multipliers, from reduced-width samples in LUTs (section 4.3.10).
+The combiner takes 21 in synthesis at e6cb0f3, because its exponent
+alignment shifts through twelve MULT18 instead of barrel shifters, which
+saved 745 LUT4 in the middle region (section 7.11).
 
 6.11 Verification
 -----------------
