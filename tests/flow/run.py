@@ -7,13 +7,17 @@
 Places and routes the designs of hold_demo.sv and cdc_demo.sv and runs
 pnr_summary.py, cdc_check.py and edge_clocks.py on their results, on cut
 copies of their logs, on edited crossing tables and on small logs and
-netlists written here, and runs carry_ends.py on carry_demo.sv. Every case
-states whether the check must pass or fail, and the run ends with
-"N passed, M failed".
+netlists written here, and runs carry_ends.py on carry_demo.sv and
+carry_hier.sv. Every case states whether the check must pass or fail, and
+the run ends with "N passed, M failed".
 
-run.py --carry-pack BEFORE.json AFTER.json packs both netlists and passes
-when AFTER takes fewer TRELLIS_COMB and keeps every carry out that BEFORE
-reads.
+The carry checks run alone on a netlist before and after the cut:
+
+  run.py --carry-pack BEFORE.json AFTER.json
+      AFTER packs into fewer TRELLIS_COMB and keeps every carry out that
+      BEFORE reads
+  run.py --carry-equal BEFORE.json AFTER.json
+      Yosys proves the two netlists equivalent
 """
 
 import argparse
@@ -119,11 +123,126 @@ def carry_pack(before, after):
     return 0 if count_after < count_before and not lost else 1
 
 
-def run_check(command, expect_pass, expect_text):
-    result = subprocess.run(command, capture_output=True, text=True)
+# ----------------------------------------------------------------------------
+# Carry chain ends of a hierarchical netlist
+# ----------------------------------------------------------------------------
+
+TOOL_TIMEOUT = 300
+
+
+def tool(command, log=None, cwd=None):
+    """Exit status and output of a tool, or None and the reason it did not run."""
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, cwd=cwd,
+                                timeout=TOOL_TIMEOUT)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, f"{command[0]} did not run: {error}"
     output = result.stdout + result.stderr
-    passed = result.returncode == 0
-    good = passed == expect_pass and expect_text in output
+    if log is not None and Path(log).exists():
+        output += Path(log).read_text()
+    return result.returncode, output
+
+
+def load_netlist(path):
+    netlist = json.loads(Path(path).read_text())
+    if not isinstance(netlist, dict) or not isinstance(netlist.get("modules"), dict):
+        raise ValueError(f"{path} is not a Yosys JSON netlist")
+    return netlist
+
+
+def is_library(module):
+    return any(key in module.get("attributes", {}) for key in ("blackbox", "whitebox"))
+
+
+def carry_outs(module):
+    """{COUT bit: cell name} of the module's CCU2C cells."""
+    return {cell["connections"]["COUT"][0]: cell_name
+            for cell_name, cell in module.get("cells", {}).items()
+            if cell["type"] == "CCU2C" and isinstance(cell["connections"]["COUT"][0], int)}
+
+
+def open_outputs(source, target):
+    """Design modules of a netlist, every constant on a cell output made a net of its own."""
+    netlist = load_netlist(source)
+    netlist["modules"] = {name: module for name, module in netlist["modules"].items()
+                          if not is_library(module)}
+    for module in netlist["modules"].values():
+        bits = [bit for entry in module.get("netnames", {}).values() for bit in entry["bits"]]
+        bits += [bit for entry in module.get("ports", {}).values() for bit in entry["bits"]]
+        bits += [bit for cell in module.get("cells", {}).values()
+                 for connection in cell["connections"].values() for bit in connection]
+        fresh = max((bit for bit in bits if isinstance(bit, int)), default=1) + 1
+        for cell in module.get("cells", {}).values():
+            directions = cell.get("port_directions", {})
+            for port, connection in cell["connections"].items():
+                if directions.get(port) != "output":
+                    continue
+                for index, bit in enumerate(connection):
+                    if not isinstance(bit, int):
+                        connection[index] = fresh
+                        fresh += 1
+    Path(target).write_text(json.dumps(netlist))
+    tops = [name for name, module in netlist["modules"].items()
+            if "top" in module.get("attributes", {})]
+    if len(tops) != 1:
+        raise ValueError(f"{source}: {len(tops)} modules marked top")
+    return tops[0]
+
+
+def carry_equal(before_path, after_path):
+    work = Path(str(after_path) + ".equal")
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Yosys hierarchy refuses a cell output tied to a constant, so each x that
+    # the cut leaves on a COUT is given an unread net of its own first. A read
+    # carry out that was cut still leaves its readers on an undriven net. The
+    # netlist's own library modules are black boxes and are left out, so that
+    # the cell models are flattened in.
+    top = open_outputs(before_path, work / "gold.json")
+    if open_outputs(after_path, work / "gate.json") != top:
+        print("the two netlists have different tops")
+        return 1
+
+    sides = ""
+    for side in ("gold", "gate"):
+        sides += (f"read_json {side}.json; "
+                  f"read_verilog +/ecp5/common_sim.vh +/ecp5/ccu2c_sim.vh; "
+                  f"hierarchy -top {top}; setattr -mod -unset keep_hierarchy; flatten; proc; "
+                  f"opt_clean; select -assert-none c:* t:$* %d t:$paramod* %u; "
+                  f"rename {top} {side}; design -stash {side}; ")
+    script = (sides + "design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; "
+              "equiv_make gold gate equiv; hierarchy -top equiv; async2sync; "
+              "equiv_struct; equiv_simple; equiv_induct; equiv_status -assert")
+    code, output = tool(["yosys", "-q", "-l", "equal.log", "-p", script], work / "equal.log", work)
+    status = [line.strip() for line in output.splitlines()
+              if "$equiv cells" in line or "are proven" in line or "ERROR" in line]
+    print("\n".join(status[-4:]) if status else output.strip()[-2000:])
+    proven = code == 0 and "Equivalence successfully proven!" in output \
+        and "Found 0 $equiv" not in output
+    print("equivalence proven" if proven else f"not proven equivalent (yosys exit {code})")
+    return 0 if proven else 1
+
+
+def cut_one(source, target, module_prefix, pick, port="COUT"):
+    """Copy of a cut netlist with one more output of the picked cell set to x."""
+    target.unlink(missing_ok=True)
+    if not source.exists():
+        return
+    netlist = load_netlist(source)
+    for name, module in netlist["modules"].items():
+        if not name.startswith(module_prefix) or is_library(module):
+            continue
+        cell = pick(module, name)
+        if cell is not None:
+            module["cells"][cell]["connections"][port] = ["x"]
+            target.write_text(json.dumps(netlist))
+            return
+
+
+def run_check(command, expect_pass, expect_text):
+    code, output = tool(command)
+    passed = code == 0
+    good = code is not None and passed == expect_pass and expect_text in output
     return good, passed, output
 
 
@@ -131,9 +250,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/flow")
     parser.add_argument("--carry-pack", nargs=2, metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--carry-equal", nargs=2, metavar=("BEFORE", "AFTER"))
     args = parser.parse_args()
     if args.carry_pack:
         return carry_pack(*args.carry_pack)
+    checks = [(carry_equal, args.carry_equal)]
+    for check, netlists in checks:
+        if netlists:
+            try:
+                return check(*netlists)
+            except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+                print(f"cannot check: {type(error).__name__}: {error}")
+                return 1
     build = (ROOT / args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
 
@@ -223,10 +351,45 @@ def main():
     (carry / "no_cout.json").write_text(json.dumps(no_cout))
 
     # ------------------------------------------------------------------------
+    # Carry chain ends across hierarchy
+    # ------------------------------------------------------------------------
+
+    # Synthesized as scripts/synth.ys does the whole design, with the slice
+    # kept as a module of its own
+    hier = build / "carry_hier"
+    if hier.exists():
+        shutil.rmtree(hier)
+    hier.mkdir(parents=True)
+    uncut, cut_hier = hier / "synth.json", hier / "cut.json"
+    source = HERE / "carry_hier.sv"
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_slang --best-effort-hierarchy {source} --top carry_hier; "
+                    f"hierarchy -top carry_hier; setattr -mod -set keep_hierarchy 1 carry_slice*; "
+                    f"synth_ecp5 -nowidelut -top carry_hier; delete t:$scopeinfo; "
+                    f"write_json {uncut}"], check=True)
+    subprocess.run([sys.executable, str(CARRY), str(uncut), str(cut_hier)])
+
+    def leaving(module, name):
+        return carry_outs(module).get(module["ports"]["flags"]["bits"][1])
+
+    def into_adder(module, name):
+        couts = carry_outs(module)
+        for cell in module["cells"].values():
+            if cell["type"] == "CCU2C":
+                for port in ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1"):
+                    if cell["connections"][port][0] in couts:
+                        return couts[cell["connections"][port][0]]
+        return None
+
+    cut_one(cut_hier, hier / "leaving_cut.json", "carry_slice", leaving)
+    cut_one(cut_hier, hier / "adder_cut.json", "carry_hier", into_adder)
+
+    # ------------------------------------------------------------------------
     # Cases
     # ------------------------------------------------------------------------
 
     summary = [sys.executable, str(SUMMARY), "--no-edge-clocks"]
+    this = [sys.executable, __file__]
     edge = [sys.executable, str(EDGE)]
     cdc = [sys.executable, str(CDC), "--clocks", str(table)]
     crossings = summary + ["--crossings"]
@@ -295,6 +458,18 @@ def main():
          "gives no port direction for"),
         ("carry ends, CCU2C without COUT", [sys.executable, str(CARRY), str(carry / "no_cout.json"),
                                             str(carry / "bad.json")], False, "has no one-bit COUT"),
+        ("carry ends of carry_hier cut", [sys.executable, str(CARRY), str(uncut), str(cut_hier)],
+         True, ""),
+        ("carry_hier cut, equivalent", this + ["--carry-equal", str(uncut), str(cut_hier)], True,
+         "equivalence proven"),
+        ("carry_hier, slice carry out cut", this + ["--carry-equal", str(uncut),
+                                                    str(hier / "leaving_cut.json")], False,
+         "unproven $equiv cells in 'equiv_status -assert'"),
+        ("carry_hier, adder's carry in cut", this + ["--carry-equal", str(uncut),
+                                                     str(hier / "adder_cut.json")], False,
+         "unproven $equiv cells in 'equiv_status -assert'"),
+        ("carry_hier, no yosys on the path", ["env", "PATH=/nonexistent"] + this
+         + ["--carry-equal", str(uncut), str(cut_hier)], False, "yosys did not run"),
     ]
 
     failures = 0

@@ -7,12 +7,15 @@ check (scripts/cdc_check.py), the edge clock check (scripts/edge_clocks.py)
 and the clock constraint check (scripts/clock_constraints.py) decide
 whether a pack or a run of the whole design passes, so they are themselves
 tested on inputs whose verdict is known.
+The carry-end cut (scripts/carry_ends.py) changes the netlist that every
+later stage reads, so its result is proven equivalent to the netlist before it.
 `python3 tests/flow/run.py` (or `make flow-test`, part of `make ci`)
 synthesizes and routes the small designs of hold_demo.sv and cdc_demo.sv,
-writes edited crossing tables, small logs and netlists of its own under
-build/flow, runs the checks on them and ends with "N passed, M failed". A
-missing tool, a crash or an unexpected verdict fails the run. It takes
-about 20 s.
+synthesizes carry_demo.sv and carry_hier.sv, writes edited crossing tables,
+small logs and netlists of its own under build/flow, runs the checks on
+them and ends with "N passed, M failed". A missing tool, a parse error, a
+tool that runs past 300 s, a crash or an unexpected verdict fails the run.
+It takes about 25 s.
 
 ## 2. Cases
 
@@ -48,6 +51,11 @@ The cases and the verdict that each must give are listed below.
 | carry ends not cut, not smaller | the uncut netlist given as the cut one | fail, "no fewer TRELLIS_COMB" |
 | carry ends, no port directions | a CCU2C whose port directions are removed | fail, "gives no port direction" |
 | carry ends, CCU2C without COUT | a CCU2C whose COUT connection is removed | fail, "has no one-bit COUT" |
+| carry ends of carry_hier cut | carry_hier's netlist through carry_ends.py | pass |
+| carry_hier cut, equivalent | carry_hier's netlist before and after the cut | pass, "equivalence proven" |
+| carry_hier, slice carry out cut | the cut netlist with the carry out on carry_slice's flags[1] also set to x | fail, 17 unproven $equiv cells |
+| carry_hier, adder's carry in cut | the cut netlist with the carry out on A0 of the chained adder also set to x | fail, 2 unproven $equiv cells |
+| carry_hier, no yosys on the path | the equivalence run with an empty PATH | fail, "yosys did not run" |
 
 The summary runs with `--no-edge-clocks` on the small designs, because
 they have neither the clocks nor the edge clocks of the device top level.
@@ -96,3 +104,34 @@ register without a synchroniser is reported as a crossing from `<async>` as
 well. nextpnr gives both clocks fabric routing in these designs, and the
 hold slack ignores the clock routing delays that the SDF then holds, as it
 does for the global clocks of the whole design, which have none.
+
+## 5. Carry chain ends
+
+carry_hier (carry_hier.sv) is synthesized as scripts/synth.ys synthesizes
+the whole design, with `synth_ecp5 -nowidelut` and its submodule
+carry_slice kept as a module of its own. Its carry outs and their readers
+are listed in the following table. The cases take them from the netlist by
+structure, not by cell name.
+
+| Carry out | Module | Read by | After the cut |
+|---|---|---|---|
+| a >= b | carry_hier | the module output order[1] only | kept |
+| b >= c | carry_hier | input steps[1] of the slice instance only | kept |
+| c >= a | carry_hier | A0 of a CCU2C of the chained adder | kept |
+| a >= b | carry_slice | the module output flags[1], read in carry_hier | kept |
+| every inner carry out | both | CIN of the next CCU2C | kept |
+| last of chained and of both chains of scaled | carry_hier | nothing | cut |
+| last of count and of total | carry_slice | nothing | cut |
+
+The cases are written from the behaviour that carry_ends.py states, not
+from its code. A carry out is read when a cell input, an instance input or
+an output port of its own module takes it, and every unread one must be cut.
+The equivalence check (`--carry-equal`) flattens both netlists with the
+cell models of the installed Yosys (`ecp5/common_sim.vh` and
+`ecp5/ccu2c_sim.vh`) and proves them equal with `equiv_make`,
+`equiv_struct`, `equiv_simple`, `equiv_induct` and `equiv_status -assert`.
+
+Note that Yosys `hierarchy` refuses a cell output tied to a constant, so
+the equivalence check first gives each x on a cell output a net of its own
+that nothing reads. A read carry out that was cut still leaves its readers
+on an undriven net, which the proof then finds.
