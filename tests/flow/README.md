@@ -8,14 +8,14 @@ and the clock constraint check (scripts/clock_constraints.py) decide
 whether a pack or a run of the whole design passes, so they are themselves
 tested on inputs whose verdict is known.
 The carry-end cut (scripts/carry_ends.py) changes the netlist that every
-later stage reads, so its result is proven equivalent to the netlist before it.
+later stage reads, so its result is checked for function and structure.
 `python3 tests/flow/run.py` (or `make flow-test`, part of `make ci`)
 synthesizes and routes the small designs of hold_demo.sv and cdc_demo.sv,
 synthesizes carry_demo.sv and carry_hier.sv, writes edited crossing tables,
 small logs and netlists of its own under build/flow, runs the checks on
 them and ends with "N passed, M failed". A missing tool, a parse error, a
 tool that runs past 300 s, a crash or an unexpected verdict fails the run.
-It takes about 25 s.
+It takes about 30 s.
 
 ## 2. Cases
 
@@ -56,6 +56,14 @@ The cases and the verdict that each must give are listed below.
 | carry_hier, slice carry out cut | the cut netlist with the carry out on carry_slice's flags[1] also set to x | fail, 17 unproven $equiv cells |
 | carry_hier, adder's carry in cut | the cut netlist with the carry out on A0 of the chained adder also set to x | fail, 2 unproven $equiv cells |
 | carry_hier, no yosys on the path | the equivalence run with an empty PATH | fail, "yosys did not run" |
+| carry_hier cut, only unread ends | carry_hier's netlist before and after the cut | pass, 5 carry outs cut, 33 kept |
+| carry_hier, read carry out cut | the flags[1] copy | fail, "read carry out cut: carry_slice" |
+| carry_hier, sum output cut | the cut netlist with S0 of one CCU2C set to x | fail, "changed outside a CCU2C COUT" |
+| carry_hier, nothing cut | the uncut netlist given as the cut one | fail, "unread carry out left connected" |
+| carry_hier, truncated netlist | the first 4,096 characters of the uncut netlist | fail, "cannot check: JSONDecodeError" |
+| carry_hier cut, boundaries kept | carry_hier's netlist before and after the cut | pass, 2 of 2 carry outs read across a boundary kept |
+| carry_hier, slice output lost | the flags[1] copy | fail, "flags[1] read in carry_hier: lost" |
+| carry_hier, slice input lost | the cut netlist with the carry out into steps[1] of the slice set to x | fail, "into slice.steps[1]: lost" |
 
 The summary runs with `--no-edge-clocks` on the small designs, because
 they have neither the clocks nor the edge clocks of the device top level.
@@ -126,10 +134,15 @@ structure, not by cell name.
 The cases are written from the behaviour that carry_ends.py states, not
 from its code. A carry out is read when a cell input, an instance input or
 an output port of its own module takes it, and every unread one must be cut.
-The equivalence check (`--carry-equal`) flattens both netlists with the
-cell models of the installed Yosys (`ecp5/common_sim.vh` and
-`ecp5/ccu2c_sim.vh`) and proves them equal with `equiv_make`,
-`equiv_struct`, `equiv_simple`, `equiv_induct` and `equiv_status -assert`.
+Three checks follow from that. The equivalence check (`--carry-equal`)
+flattens both netlists with the cell models of the installed Yosys
+(`ecp5/common_sim.vh` and `ecp5/ccu2c_sim.vh`) and proves them equal with
+`equiv_make`, `equiv_struct`, `equiv_simple`, `equiv_induct` and
+`equiv_status -assert`. The structural check (`--carry-diff`) restores each
+cut COUT and requires the result to be the input netlist unchanged. The
+hierarchy check (`--carry-hierarchy`) follows every carry out that leaves
+its module through an output port and is read in the parent, or enters an
+instance and is read inside it, and requires each to be kept.
 
 Note that Yosys `hierarchy` refuses a cell output tied to a constant, so
 the equivalence check first gives each x on a cell output a net of its own
