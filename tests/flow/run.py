@@ -23,6 +23,8 @@ The carry checks run alone on a netlist before and after the cut:
       are cut
   run.py --carry-hierarchy BEFORE.json AFTER.json
       every carry out read across a module boundary is kept
+  run.py --carry-packs NETLIST.json
+      nextpnr packs the netlist with no warning
 """
 
 import argparse
@@ -359,6 +361,23 @@ def carry_equal(before_path, after_path):
     return 0 if proven else 1
 
 
+def carry_packs(netlist):
+    log = Path(str(netlist) + ".packs.log")
+    log.unlink(missing_ok=True)
+    code, output = tool(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
+                         "--pack-only", "--json", str(netlist), "--log", str(log)])
+    text = log.read_text() if log.exists() else ""
+    warnings = [line for line in text.splitlines() if "Warning" in line]
+    if warnings or code != 0:
+        print("\n".join(warnings) or output.strip()[-2000:])
+    for line in text.splitlines():
+        if "TRELLIS_COMB:" in line:
+            print(line.split("Info:")[-1].strip())
+    packed = code == 0 and not warnings and "Program finished normally" in text
+    print("packed with no warning" if packed else f"not packed cleanly (nextpnr exit {code})")
+    return 0 if packed else 1
+
+
 def cut_one(source, target, module_prefix, pick, port="COUT"):
     """Copy of a cut netlist with one more output of the picked cell set to x."""
     target.unlink(missing_ok=True)
@@ -389,15 +408,16 @@ def main():
     parser.add_argument("--carry-equal", nargs=2, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--carry-diff", nargs=2, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--carry-hierarchy", nargs=2, metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--carry-packs", metavar="NETLIST")
     args = parser.parse_args()
     if args.carry_pack:
         return carry_pack(*args.carry_pack)
     checks = [(carry_equal, args.carry_equal), (carry_diff, args.carry_diff),
-              (carry_hierarchy, args.carry_hierarchy)]
+              (carry_hierarchy, args.carry_hierarchy), (carry_packs, args.carry_packs)]
     for check, netlists in checks:
         if netlists:
             try:
-                return check(*netlists)
+                return check(*netlists) if isinstance(netlists, list) else check(netlists)
             except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
                 print(f"cannot check: {type(error).__name__}: {error}")
                 return 1
@@ -505,7 +525,7 @@ def main():
                     f"read_slang --best-effort-hierarchy {source} --top carry_hier; "
                     f"hierarchy -top carry_hier; setattr -mod -set keep_hierarchy 1 carry_slice*; "
                     f"synth_ecp5 -nowidelut -top carry_hier; delete t:$scopeinfo; "
-                    f"write_json {uncut}"], check=True)
+                    f"write_json {uncut}; write_verilog -noattr {hier / 'synth.v'}"], check=True)
     subprocess.run([sys.executable, str(CARRY), str(uncut), str(cut_hier)])
 
     def leaving(module, name):
@@ -539,6 +559,14 @@ def main():
 
     summary = [sys.executable, str(SUMMARY), "--no-edge-clocks"]
     this = [sys.executable, __file__]
+    cut_verilog = hier / "cut.v"
+    cells = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                check=True).stdout.strip()) / "ecp5"
+    models = [str(cells / "common_sim.vh"), str(cells / "ccu2c_sim.vh")]
+    verilator = ["verilator", "--lint-only", "-Wno-fatal", "--top-module", "carry_hier",
+                 f"-I{cells}"] + models
+    icarus = ["iverilog", "-g2012", "-s", "carry_hier", f"-I{cells}",
+              "-o", str(hier / "cut.vvp")] + models
     edge = [sys.executable, str(EDGE)]
     cdc = [sys.executable, str(CDC), "--clocks", str(table)]
     crossings = summary + ["--crossings"]
@@ -640,6 +668,24 @@ def main():
         ("carry_hier, slice input lost", this + ["--carry-hierarchy", str(uncut),
                                                  str(hier / "entering_cut.json")], False,
          "into slice.steps[1]: lost"),
+        ("carry_hier cut, packed", this + ["--carry-packs", str(cut_hier)], True,
+         "packed with no warning"),
+        ("carry_hier, truncated, packed", this + ["--carry-packs", str(hier / "truncated.json")],
+         False, "Failed to parse JSON file"),
+        # nextpnr leaves a reader of a cut carry out on an undriven net without a word
+        ("carry_hier, slice carry out packed", this + ["--carry-packs",
+                                                     str(hier / "leaving_cut.json")], True,
+         "packed with no warning"),
+        ("carry_hier cut, written as Verilog",
+         ["yosys", "-q", "-p", f"read_json {cut_hier}; write_verilog -noattr {cut_verilog}; "
+                               f"design -reset; read_verilog {cut_verilog}"], True, ""),
+        ("carry_hier cut, Yosys hierarchy",
+         ["yosys", "-q", "-p", f"read_json {cut_hier}; hierarchy -top carry_hier"], False,
+         "is connected to constants: 1'x"),
+        ("carry_hier cut, in Verilator", verilator + [str(cut_verilog)], False, "%Error-PORTSHORT"),
+        ("carry_hier cut, in Icarus", icarus + [str(cut_verilog)], False,
+         "Output port expression must support a continuous assignment"),
+        ("carry_hier uncut, in Verilator", verilator + [str(hier / "synth.v")], True, ""),
     ]
 
     failures = 0

@@ -8,14 +8,15 @@ and the clock constraint check (scripts/clock_constraints.py) decide
 whether a pack or a run of the whole design passes, so they are themselves
 tested on inputs whose verdict is known.
 The carry-end cut (scripts/carry_ends.py) changes the netlist that every
-later stage reads, so its result is checked for function and structure.
+later stage reads, so its result is checked for function and structure,
+and for being read by the tools downstream.
 `python3 tests/flow/run.py` (or `make flow-test`, part of `make ci`)
 synthesizes and routes the small designs of hold_demo.sv and cdc_demo.sv,
 synthesizes carry_demo.sv and carry_hier.sv, writes edited crossing tables,
 small logs and netlists of its own under build/flow, runs the checks on
 them and ends with "N passed, M failed". A missing tool, a parse error, a
 tool that runs past 300 s, a crash or an unexpected verdict fails the run.
-It takes about 30 s.
+It takes about 35 s.
 
 ## 2. Cases
 
@@ -64,6 +65,14 @@ The cases and the verdict that each must give are listed below.
 | carry_hier cut, boundaries kept | carry_hier's netlist before and after the cut | pass, 2 of 2 carry outs read across a boundary kept |
 | carry_hier, slice output lost | the flags[1] copy | fail, "flags[1] read in carry_hier: lost" |
 | carry_hier, slice input lost | the cut netlist with the carry out into steps[1] of the slice set to x | fail, "into slice.steps[1]: lost" |
+| carry_hier cut, packed | the cut netlist, nextpnr `--pack-only` | pass, no warning, TRELLIS_COMB 132 |
+| carry_hier, truncated, packed | the truncated netlist | fail, "Failed to parse JSON file" |
+| carry_hier, slice carry out packed | the flags[1] copy | pass, no warning |
+| carry_hier cut, written as Verilog | the cut netlist, written and read back by Yosys | pass |
+| carry_hier cut, Yosys hierarchy | the cut netlist through `hierarchy -top carry_hier` | fail, "is connected to constants: 1'x" |
+| carry_hier cut, in Verilator | the written cut netlist, linted with the cell models | fail, "%Error-PORTSHORT" |
+| carry_hier cut, in Icarus | the written cut netlist, compiled with the cell models | fail, "Output port expression must support a continuous assignment" |
+| carry_hier uncut, in Verilator | the written netlist before the cut | pass |
 
 The summary runs with `--no-edge-clocks` on the small designs, because
 they have neither the clocks nor the edge clocks of the device top level.
@@ -147,4 +156,27 @@ instance and is read inside it, and requires each to be kept.
 Note that Yosys `hierarchy` refuses a cell output tied to a constant, so
 the equivalence check first gives each x on a cell output a net of its own
 that nothing reads. A read carry out that was cut still leaves its readers
-on an undriven net, which the proof then finds.
+on an undriven net, which the proof then finds. nextpnr 0.11.1 packs such a
+netlist with no warning (case "slice carry out packed"), so the pack case
+shows only that the cut netlist is read, and function rests on the
+equivalence.
+
+The cut netlist holds a constant `1'hx` on every cut COUT. How the tools of
+the flow take it is given in the following table, and each row is pinned by
+a case, so that a change of tool version shows up here.
+
+| Tool | Reading of the cut netlist | Result |
+|---|---|---|
+| nextpnr-ecp5 0.11.1 | JSON, `--pack-only` | packs with no warning |
+| Yosys 0.69 | JSON, `write_verilog` | writes it, and `read_verilog` reads it back |
+| Yosys 0.69 | JSON, `hierarchy` | refused, "Output port ... is connected to constants: 1'x" |
+| Verilator 5.046 | written Verilog | refused, PORTSHORT |
+| Icarus Verilog 13 | written Verilog | refused, "Output port expression must support a continuous assignment" |
+
+Because of this the netlist smoke test (`tests/tb/gate/run.py smoke`, part
+of `make gate`) reads build/synth/synth.json, the Yosys netlist before the
+cut. Every other stage that reads a netlist (the utilisation report of make
+synth, make pack, make cdc, make pnr, make seeds and make probe) reads the
+cut netlist, build/synth/top.json or build/probe/top.json. The case
+"carry_hier uncut, in Verilator" shows that the netlist before the cut
+lints.
