@@ -7,16 +7,28 @@
 Places and routes the designs of hold_demo.sv and cdc_demo.sv and runs
 pnr_summary.py, cdc_check.py and edge_clocks.py on their results, on cut
 copies of their logs, on edited crossing tables and on small logs and
-netlists written here, and runs carry_ends.py on carry_demo.sv. Every case
-states whether the check must pass or fail, and the run ends with
-"N passed, M failed".
+netlists written here, and runs carry_ends.py on carry_demo.sv and
+carry_hier.sv. Every case states whether the check must pass or fail, and
+the run ends with "N passed, M failed".
 
-run.py --carry-pack BEFORE.json AFTER.json packs both netlists and passes
-when AFTER takes fewer TRELLIS_COMB and keeps every carry out that BEFORE
-reads.
+The carry checks run alone on a netlist before and after the cut:
+
+  run.py --carry-pack BEFORE.json AFTER.json
+      AFTER packs into fewer TRELLIS_COMB and keeps every carry out that
+      BEFORE reads
+  run.py --carry-equal BEFORE.json AFTER.json
+      Yosys proves the two netlists equivalent
+  run.py --carry-diff BEFORE.json AFTER.json
+      AFTER differs only in CCU2C carry outs, and exactly the unread ones
+      are cut
+  run.py --carry-hierarchy BEFORE.json AFTER.json
+      every carry out read across a module boundary is kept
+  run.py --carry-packs NETLIST.json
+      nextpnr packs the netlist with no warning
 """
 
 import argparse
+import copy
 import json
 import shutil
 import subprocess
@@ -119,11 +131,273 @@ def carry_pack(before, after):
     return 0 if count_after < count_before and not lost else 1
 
 
-def run_check(command, expect_pass, expect_text):
-    result = subprocess.run(command, capture_output=True, text=True)
+# ----------------------------------------------------------------------------
+# Carry chain ends of a hierarchical netlist
+# ----------------------------------------------------------------------------
+
+TOOL_TIMEOUT = 300
+
+
+def tool(command, log=None, cwd=None):
+    """Exit status and output of a tool, or None and the reason it did not run."""
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, cwd=cwd,
+                                timeout=TOOL_TIMEOUT)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, f"{command[0]} did not run: {error}"
     output = result.stdout + result.stderr
-    passed = result.returncode == 0
-    good = passed == expect_pass and expect_text in output
+    if log is not None and Path(log).exists():
+        output += Path(log).read_text()
+    return result.returncode, output
+
+
+def load_netlist(path):
+    netlist = json.loads(Path(path).read_text())
+    if not isinstance(netlist, dict) or not isinstance(netlist.get("modules"), dict):
+        raise ValueError(f"{path} is not a Yosys JSON netlist")
+    return netlist
+
+
+def is_library(module):
+    return any(key in module.get("attributes", {}) for key in ("blackbox", "whitebox"))
+
+
+def read_bits(module, name):
+    """Bits that a cell input, an instance input or a module output reads."""
+    bits = set()
+    for port, entry in module.get("ports", {}).items():
+        if entry["direction"] != "input":
+            bits.update(bit for bit in entry["bits"] if isinstance(bit, int))
+    for cell_name, cell in module.get("cells", {}).items():
+        directions = cell.get("port_directions", {})
+        for port, connection in cell["connections"].items():
+            if port not in directions:
+                raise ValueError(f"{name}: cell {cell_name} gives no direction for {port}")
+            if directions[port] != "output":
+                bits.update(bit for bit in connection if isinstance(bit, int))
+    return bits
+
+
+def carry_outs(module):
+    """{COUT bit: cell name} of the module's CCU2C cells."""
+    return {cell["connections"]["COUT"][0]: cell_name
+            for cell_name, cell in module.get("cells", {}).items()
+            if cell["type"] == "CCU2C" and isinstance(cell["connections"]["COUT"][0], int)}
+
+
+def first_difference(before, after, path=""):
+    if type(before) is not type(after):
+        return path or "/"
+    if isinstance(before, dict):
+        for key in sorted(set(before) | set(after)):
+            if key not in before or key not in after:
+                return f"{path}/{key}"
+            found = first_difference(before[key], after[key], f"{path}/{key}")
+            if found:
+                return found
+        return None
+    if isinstance(before, list):
+        if len(before) != len(after):
+            return path
+        for index, (left, right) in enumerate(zip(before, after)):
+            found = first_difference(left, right, f"{path}[{index}]")
+            if found:
+                return found
+        return None
+    return None if before == after else path
+
+
+def carry_diff(before_path, after_path):
+    before, after = load_netlist(before_path), load_netlist(after_path)
+    restored = copy.deepcopy(after)
+    problems = []
+    cut = kept = 0
+    for name, module in before["modules"].items():
+        couts = carry_outs(module)
+        if not couts:
+            continue
+        readers = read_bits(module, name)
+        other = restored["modules"].get(name, {}).get("cells", {})
+        for bit, cell_name in couts.items():
+            now = other.get(cell_name, {}).get("connections", {}).get("COUT")
+            if now == ["x"]:
+                cut += 1
+                other[cell_name]["connections"]["COUT"] = [bit]
+                if bit in readers:
+                    problems.append(f"read carry out cut: {name} {cell_name}")
+            elif now == [bit]:
+                kept += 1
+                if bit not in readers:
+                    problems.append(f"unread carry out left connected: {name} {cell_name}")
+    changed = first_difference(before, restored)
+    if changed:
+        problems.append(f"changed outside a CCU2C COUT: {changed}")
+    print(f"{cut} carry outs cut, {kept} kept")
+    for problem in problems:
+        print(problem)
+    if not problems:
+        print("only the unread carry outs are cut")
+    return 1 if problems else 0
+
+
+def boundary_carry_outs(netlist):
+    """(description, module, cell) of every carry out read in another module."""
+    modules = netlist["modules"]
+    found = []
+    for name, module in modules.items():
+        couts = carry_outs(module)
+        if not couts:
+            continue
+
+        # out through an output port, read in the parent
+        for port, entry in module.get("ports", {}).items():
+            if entry["direction"] != "output":
+                continue
+            for index, bit in enumerate(entry["bits"]):
+                if bit not in couts:
+                    continue
+                for parent_name, parent in modules.items():
+                    for instance_name, instance in parent.get("cells", {}).items():
+                        if instance["type"] != name:
+                            continue
+                        outer = instance["connections"][port][index]
+                        if outer in read_bits(parent, parent_name):
+                            found.append((f"{name}.{port}[{index}] read in {parent_name}",
+                                          name, couts[bit]))
+
+        # into an instance input, read inside it
+        for instance_name, instance in module.get("cells", {}).items():
+            child = modules.get(instance["type"])
+            if child is None or is_library(child):
+                continue
+            for port, connection in instance["connections"].items():
+                if child["ports"][port]["direction"] != "input":
+                    continue
+                for index, bit in enumerate(connection):
+                    inner = child["ports"][port]["bits"][index]
+                    if bit in couts and inner in read_bits(child, instance["type"]):
+                        found.append((f"{name} into {instance_name}.{port}[{index}]",
+                                      name, couts[bit]))
+    return found
+
+
+def carry_hierarchy(before_path, after_path):
+    before, after = load_netlist(before_path), load_netlist(after_path)
+    crossings = boundary_carry_outs(before)
+    if not crossings:
+        print("no carry out is read across a module boundary")
+        return 1
+    lost = 0
+    for description, module, cell in crossings:
+        was = before["modules"][module]["cells"][cell]["connections"]["COUT"]
+        now = after["modules"].get(module, {}).get("cells", {}).get(cell, {}) \
+            .get("connections", {}).get("COUT")
+        verdict = "kept" if now == was else f"lost ({now})"
+        lost += now != was
+        print(f"{description}: {verdict}")
+    print(f"{len(crossings) - lost} of {len(crossings)} carry outs read across a boundary kept")
+    return 1 if lost else 0
+
+
+def open_outputs(source, target):
+    """Design modules of a netlist, every constant on a cell output made a net of its own."""
+    netlist = load_netlist(source)
+    netlist["modules"] = {name: module for name, module in netlist["modules"].items()
+                          if not is_library(module)}
+    for module in netlist["modules"].values():
+        bits = [bit for entry in module.get("netnames", {}).values() for bit in entry["bits"]]
+        bits += [bit for entry in module.get("ports", {}).values() for bit in entry["bits"]]
+        bits += [bit for cell in module.get("cells", {}).values()
+                 for connection in cell["connections"].values() for bit in connection]
+        fresh = max((bit for bit in bits if isinstance(bit, int)), default=1) + 1
+        for cell in module.get("cells", {}).values():
+            directions = cell.get("port_directions", {})
+            for port, connection in cell["connections"].items():
+                if directions.get(port) != "output":
+                    continue
+                for index, bit in enumerate(connection):
+                    if not isinstance(bit, int):
+                        connection[index] = fresh
+                        fresh += 1
+    Path(target).write_text(json.dumps(netlist))
+    tops = [name for name, module in netlist["modules"].items()
+            if "top" in module.get("attributes", {})]
+    if len(tops) != 1:
+        raise ValueError(f"{source}: {len(tops)} modules marked top")
+    return tops[0]
+
+
+def carry_equal(before_path, after_path):
+    work = Path(str(after_path) + ".equal")
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Yosys hierarchy refuses a cell output tied to a constant, so each x that
+    # the cut leaves on a COUT is given an unread net of its own first. A read
+    # carry out that was cut still leaves its readers on an undriven net. The
+    # netlist's own library modules are black boxes and are left out, so that
+    # the cell models are flattened in.
+    top = open_outputs(before_path, work / "gold.json")
+    if open_outputs(after_path, work / "gate.json") != top:
+        print("the two netlists have different tops")
+        return 1
+
+    sides = ""
+    for side in ("gold", "gate"):
+        sides += (f"read_json {side}.json; "
+                  f"read_verilog +/ecp5/common_sim.vh +/ecp5/ccu2c_sim.vh; "
+                  f"hierarchy -top {top}; setattr -mod -unset keep_hierarchy; flatten; proc; "
+                  f"opt_clean; select -assert-none c:* t:$* %d t:$paramod* %u; "
+                  f"rename {top} {side}; design -stash {side}; ")
+    script = (sides + "design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; "
+              "equiv_make gold gate equiv; hierarchy -top equiv; async2sync; "
+              "equiv_struct; equiv_simple; equiv_induct; equiv_status -assert")
+    code, output = tool(["yosys", "-q", "-l", "equal.log", "-p", script], work / "equal.log", work)
+    status = [line.strip() for line in output.splitlines()
+              if "$equiv cells" in line or "are proven" in line or "ERROR" in line]
+    print("\n".join(status[-4:]) if status else output.strip()[-2000:])
+    proven = code == 0 and "Equivalence successfully proven!" in output \
+        and "Found 0 $equiv" not in output
+    print("equivalence proven" if proven else f"not proven equivalent (yosys exit {code})")
+    return 0 if proven else 1
+
+
+def carry_packs(netlist):
+    log = Path(str(netlist) + ".packs.log")
+    log.unlink(missing_ok=True)
+    code, output = tool(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
+                         "--pack-only", "--json", str(netlist), "--log", str(log)])
+    text = log.read_text() if log.exists() else ""
+    warnings = [line for line in text.splitlines() if "Warning" in line]
+    if warnings or code != 0:
+        print("\n".join(warnings) or output.strip()[-2000:])
+    for line in text.splitlines():
+        if "TRELLIS_COMB:" in line:
+            print(line.split("Info:")[-1].strip())
+    packed = code == 0 and not warnings and "Program finished normally" in text
+    print("packed with no warning" if packed else f"not packed cleanly (nextpnr exit {code})")
+    return 0 if packed else 1
+
+
+def cut_one(source, target, module_prefix, pick, port="COUT"):
+    """Copy of a cut netlist with one more output of the picked cell set to x."""
+    target.unlink(missing_ok=True)
+    if not source.exists():
+        return
+    netlist = load_netlist(source)
+    for name, module in netlist["modules"].items():
+        if not name.startswith(module_prefix) or is_library(module):
+            continue
+        cell = pick(module, name)
+        if cell is not None:
+            module["cells"][cell]["connections"][port] = ["x"]
+            target.write_text(json.dumps(netlist))
+            return
+
+
+def run_check(command, expect_pass, expect_text):
+    code, output = tool(command)
+    passed = code == 0
+    good = code is not None and passed == expect_pass and expect_text in output
     return good, passed, output
 
 
@@ -131,9 +405,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/flow")
     parser.add_argument("--carry-pack", nargs=2, metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--carry-equal", nargs=2, metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--carry-diff", nargs=2, metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--carry-hierarchy", nargs=2, metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--carry-packs", metavar="NETLIST")
     args = parser.parse_args()
     if args.carry_pack:
         return carry_pack(*args.carry_pack)
+    checks = [(carry_equal, args.carry_equal), (carry_diff, args.carry_diff),
+              (carry_hierarchy, args.carry_hierarchy), (carry_packs, args.carry_packs)]
+    for check, netlists in checks:
+        if netlists:
+            try:
+                return check(*netlists) if isinstance(netlists, list) else check(netlists)
+            except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+                print(f"cannot check: {type(error).__name__}: {error}")
+                return 1
     build = (ROOT / args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
 
@@ -223,10 +510,63 @@ def main():
     (carry / "no_cout.json").write_text(json.dumps(no_cout))
 
     # ------------------------------------------------------------------------
+    # Carry chain ends across hierarchy
+    # ------------------------------------------------------------------------
+
+    # Synthesized as scripts/synth.ys does the whole design, with the slice
+    # kept as a module of its own
+    hier = build / "carry_hier"
+    if hier.exists():
+        shutil.rmtree(hier)
+    hier.mkdir(parents=True)
+    uncut, cut_hier = hier / "synth.json", hier / "cut.json"
+    source = HERE / "carry_hier.sv"
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_slang --best-effort-hierarchy {source} --top carry_hier; "
+                    f"hierarchy -top carry_hier; setattr -mod -set keep_hierarchy 1 carry_slice*; "
+                    f"synth_ecp5 -nowidelut -top carry_hier; delete t:$scopeinfo; "
+                    f"write_json {uncut}; write_verilog -noattr {hier / 'synth.v'}"], check=True)
+    subprocess.run([sys.executable, str(CARRY), str(uncut), str(cut_hier)])
+
+    def leaving(module, name):
+        return carry_outs(module).get(module["ports"]["flags"]["bits"][1])
+
+    def entering(module, name):
+        return carry_outs(module).get(module["cells"]["slice"]["connections"]["steps"][1])
+
+    def into_adder(module, name):
+        couts = carry_outs(module)
+        for cell in module["cells"].values():
+            if cell["type"] == "CCU2C":
+                for port in ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1"):
+                    if cell["connections"][port][0] in couts:
+                        return couts[cell["connections"][port][0]]
+        return None
+
+    def first_adder(module, name):
+        return next(cell_name for cell_name, cell in module["cells"].items()
+                    if cell["type"] == "CCU2C")
+
+    cut_one(cut_hier, hier / "leaving_cut.json", "carry_slice", leaving)
+    cut_one(cut_hier, hier / "entering_cut.json", "carry_hier", entering)
+    cut_one(cut_hier, hier / "adder_cut.json", "carry_hier", into_adder)
+    cut_one(cut_hier, hier / "sum_cut.json", "carry_hier", first_adder, "S0")
+    (hier / "truncated.json").write_text(uncut.read_text()[:4096])
+
+    # ------------------------------------------------------------------------
     # Cases
     # ------------------------------------------------------------------------
 
     summary = [sys.executable, str(SUMMARY), "--no-edge-clocks"]
+    this = [sys.executable, __file__]
+    cut_verilog = hier / "cut.v"
+    cells = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                check=True).stdout.strip()) / "ecp5"
+    models = [str(cells / "common_sim.vh"), str(cells / "ccu2c_sim.vh")]
+    verilator = ["verilator", "--lint-only", "-Wno-fatal", "--top-module", "carry_hier",
+                 f"-I{cells}"] + models
+    icarus = ["iverilog", "-g2012", "-s", "carry_hier", f"-I{cells}",
+              "-o", str(hier / "cut.vvp")] + models
     edge = [sys.executable, str(EDGE)]
     cdc = [sys.executable, str(CDC), "--clocks", str(table)]
     crossings = summary + ["--crossings"]
@@ -295,6 +635,57 @@ def main():
          "gives no port direction for"),
         ("carry ends, CCU2C without COUT", [sys.executable, str(CARRY), str(carry / "no_cout.json"),
                                             str(carry / "bad.json")], False, "has no one-bit COUT"),
+        ("carry ends of carry_hier cut", [sys.executable, str(CARRY), str(uncut), str(cut_hier)],
+         True, ""),
+        ("carry_hier cut, equivalent", this + ["--carry-equal", str(uncut), str(cut_hier)], True,
+         "equivalence proven"),
+        ("carry_hier, slice carry out cut", this + ["--carry-equal", str(uncut),
+                                                    str(hier / "leaving_cut.json")], False,
+         "unproven $equiv cells in 'equiv_status -assert'"),
+        ("carry_hier, adder's carry in cut", this + ["--carry-equal", str(uncut),
+                                                     str(hier / "adder_cut.json")], False,
+         "unproven $equiv cells in 'equiv_status -assert'"),
+        ("carry_hier, no yosys on the path", ["env", "PATH=/nonexistent"] + this
+         + ["--carry-equal", str(uncut), str(cut_hier)], False, "yosys did not run"),
+        ("carry_hier cut, only unread ends", this + ["--carry-diff", str(uncut), str(cut_hier)],
+         True, "only the unread carry outs are cut"),
+        ("carry_hier, read carry out cut", this + ["--carry-diff", str(uncut),
+                                                   str(hier / "leaving_cut.json")], False,
+         "read carry out cut: carry_slice"),
+        ("carry_hier, sum output cut", this + ["--carry-diff", str(uncut),
+                                               str(hier / "sum_cut.json")], False,
+         "changed outside a CCU2C COUT: /modules/carry_hier/cells/"),
+        ("carry_hier, nothing cut", this + ["--carry-diff", str(uncut), str(uncut)], False,
+         "unread carry out left connected"),
+        ("carry_hier, truncated netlist", this + ["--carry-diff", str(uncut),
+                                                  str(hier / "truncated.json")], False,
+         "cannot check: JSONDecodeError"),
+        ("carry_hier cut, boundaries kept", this + ["--carry-hierarchy", str(uncut), str(cut_hier)],
+         True, "2 of 2 carry outs read across a boundary kept"),
+        ("carry_hier, slice output lost", this + ["--carry-hierarchy", str(uncut),
+                                                  str(hier / "leaving_cut.json")], False,
+         ".flags[1] read in carry_hier: lost"),
+        ("carry_hier, slice input lost", this + ["--carry-hierarchy", str(uncut),
+                                                 str(hier / "entering_cut.json")], False,
+         "into slice.steps[1]: lost"),
+        ("carry_hier cut, packed", this + ["--carry-packs", str(cut_hier)], True,
+         "packed with no warning"),
+        ("carry_hier, truncated, packed", this + ["--carry-packs", str(hier / "truncated.json")],
+         False, "Failed to parse JSON file"),
+        # nextpnr leaves a reader of a cut carry out on an undriven net without a word
+        ("carry_hier, slice carry out packed", this + ["--carry-packs",
+                                                     str(hier / "leaving_cut.json")], True,
+         "packed with no warning"),
+        ("carry_hier cut, written as Verilog",
+         ["yosys", "-q", "-p", f"read_json {cut_hier}; write_verilog -noattr {cut_verilog}; "
+                               f"design -reset; read_verilog {cut_verilog}"], True, ""),
+        ("carry_hier cut, Yosys hierarchy",
+         ["yosys", "-q", "-p", f"read_json {cut_hier}; hierarchy -top carry_hier"], False,
+         "is connected to constants: 1'x"),
+        ("carry_hier cut, in Verilator", verilator + [str(cut_verilog)], False, "%Error-PORTSHORT"),
+        ("carry_hier cut, in Icarus", icarus + [str(cut_verilog)], False,
+         "Output port expression must support a continuous assignment"),
+        ("carry_hier uncut, in Verilator", verilator + [str(hier / "synth.v")], True, ""),
     ]
 
     failures = 0
