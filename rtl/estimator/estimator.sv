@@ -211,7 +211,6 @@ module estimator (
     logic       item_aborted;
     logic       token;
 
-    assign in_progress  = count != IDLE;
     assign starting     = fft_valid && fft_first;
     assign take         = fft_valid && (fft_first || in_progress);
     assign position     = fft_first ? 10'd0 : count[9:0];
@@ -224,16 +223,21 @@ module estimator (
     assign token = (starting && in_progress)
                 || (abort && in_progress && !symbol_aborted && !starting);
 
+    // in_progress is kept as a register beside count (count != IDLE), to
+    // take the 11-bit compare off the feed decode
     always_ff @(posedge clk) begin
         if (rst) begin
             count          <= IDLE;
+            in_progress    <= 1'b0;
             page           <= 1'b0;
             symbol_search  <= 1'b0;
             symbol_sent    <= 1'b0;
             symbol_aborted <= 1'b0;
         end else begin
-            if (take)
-                count <= {1'b0, position} + 11'd1;
+            if (take) begin
+                count       <= {1'b0, position} + 11'd1;
+                in_progress <= position != 10'd1023;
+            end
             if (starting) begin
                 page          <= !page;
                 symbol_search <= search;
@@ -276,6 +280,7 @@ module estimator (
     logic        queue_inject;
     logic        queue_meets;
     logic [2:0]  pace;
+    logic        queue_low;
     logic        pause;
 
     logic        replay_start;
@@ -283,6 +288,7 @@ module estimator (
     logic        use_replay;
     logic        use_buffer;
     logic        queue_bypass;
+    logic        queue_hold;
     logic        queue_wait;
     logic        queue_step;
     logic        force_token;
@@ -308,12 +314,17 @@ module estimator (
     // its early records near the combiner's 84 MHz and still meets the FFT
     // before position 1023. At the full rate the combiner FIFO reached 127 of
     // 128 words with branches 47 samples apart.
-    assign pause        = &pace && queue_position < 10'd720;
-    assign use_buffer   = feed == FEED_QUEUE && !leave_queue && queue_ready && !pause;
+    assign pause        = &pace && queue_low;
     assign queue_bypass = feed == FEED_QUEUE && !leave_queue && !queue_ready
                        && take && queue_meets;
-    assign queue_wait   = feed == FEED_QUEUE && !leave_queue && !use_buffer
-                       && !queue_bypass;
+
+    // The entry selects are written out per queue_ready rather than through
+    // leave_queue and token, which sat ahead of every field of stage 1. They
+    // are the same functions.
+    assign queue_hold   = feed == FEED_QUEUE && !starting && !queue_inject;
+    assign use_buffer   = queue_hold && queue_ready && !pause;
+    assign queue_wait   = queue_hold && (queue_ready ? pause
+                                                     : !token && !(take && queue_meets));
     assign queue_step   = use_buffer || queue_bypass;
     assign force_token  = (feed != FEED_LIVE && starting)
                        || (feed == FEED_QUEUE && queue_inject && !starting);
@@ -365,6 +376,7 @@ module estimator (
     logic [2:0]      ready_keep, ready_step, ready_first;
     logic [2:0]      inject_held, inject_here;
     logic [2:0]      same_keep, same_step, same_first;
+    logic [2:0]      low;
     logic [1:0]      pick;
     logic            ready_next, inject_next, meets_next;
 
@@ -380,6 +392,7 @@ module estimator (
             same_keep[c]   = candidate[c] == count[9:0];
             same_step[c]   = candidate[c] == count[9:0] + 10'd1;
             same_first[c]  = candidate[c] == 10'd1;
+            low[c]         = candidate[c] < 10'd720;
         end
     end
 
@@ -402,6 +415,7 @@ module estimator (
             queue_ready     <= 1'b0;
             queue_inject    <= 1'b0;
             queue_meets     <= 1'b1;
+            queue_low       <= 1'b1;
             pace            <= 3'd0;
         end else begin
             pace            <= pace + 3'd1;
@@ -414,6 +428,7 @@ module estimator (
             queue_ready     <= ready_next;
             queue_inject    <= inject_next;
             queue_meets     <= meets_next;
+            queue_low       <= low[pick];
         end
     end
 
@@ -429,6 +444,10 @@ module estimator (
             reset_seen <= 1'b1;
         if (reset_seen && !rst && queue_meets != (count[9:0] == queue_position))
             $error("estimator: queue_meets differs from the queue compare");
+        if (reset_seen && !rst && queue_low != (queue_position < 10'd720))
+            $error("estimator: queue_low differs from the queue compare");
+        if (reset_seen && !rst && in_progress != (count != IDLE))
+            $error("estimator: in_progress differs from count");
     end
 `endif
 

@@ -307,7 +307,23 @@ module timing (
 
     assign measure_now  = s_valid && in_peak && (n == peak_high);
     assign boundary_now = s_valid && locked && next_valid && (n == next_boundary);
-    assign result_now   = s_valid && locked && boundary_valid && (n == result_at);
+
+    // The result sample and the result's sequence are compared a cycle early,
+    // from the next values, so that freq_at and the lock history are loaded
+    // from registers. A boundary moves result_at in the cycle before, which
+    // blocks that compare, and the sample after a boundary is never the
+    // result sample.
+    logic result_here, result_blocked, result_match;
+
+    always_ff @(posedge clk) begin
+        result_here    <= (ahead_index == result_at);
+        result_blocked <= boundary_now;
+        result_match   <= (result_valid ? result_sequence : res_sequence) ==
+                          ((boundary_now && !restart) ? h_sequence[1] : h_sequence[2]);
+    end
+
+    assign result_now   = s_valid && locked && boundary_valid && result_here &&
+                          !result_blocked;
 
     assign delta = 10'(cand_index - peak);
 
@@ -730,7 +746,7 @@ module timing (
 
             // ---- estimator result ----
             if (result_now && h_valid[2]) begin
-                if (res_valid && res_sequence == h_sequence[2]) begin
+                if (res_valid && result_match) begin
                     h_pilot_good[2]  <= res_pilot_good;
                     h_shift_valid[2] <= res_shift_valid;
                     res_valid        <= result_valid;
@@ -834,6 +850,11 @@ module timing (
                 $error("timing: NCO word for boundary %0d is late", next_boundary);
             if (reset_seen && s_valid && first_search != (n == search_start))
                 $error("timing: early search start compare differs at sample %0d", n);
+            if (reset_seen && s_valid && locked && boundary_valid &&
+                result_now != (n == result_at))
+                $error("timing: early result compare differs at sample %0d", n);
+            if (reset_seen && result_match != (res_sequence == h_sequence[2]))
+                $error("timing: early result sequence compare differs at sample %0d", n);
         end
     end
 
