@@ -70,17 +70,21 @@ module agc (
 
     // The boundary is stable for hundreds of samples before its load sample,
     // so it is registered once more here. A restart disarms the load in its
-    // own cycle, before the boundary's valid has fallen in this copy.
+    // own cycle, before the boundary's valid has fallen in this copy. The
+    // load sample is compared a cycle early, from the inputs that become
+    // in_index and load_at, to keep the compare off the gain word enable.
     logic        load_armed;
     logic [15:0] load_at;
+    logic        load_here;
     logic        load_now;
 
     always_ff @(posedge clk) begin
         load_armed <= !rst && !in_restart && in_boundary_valid;
         load_at    <= in_boundary - LEAD;
+        load_here  <= smp_index == in_boundary - LEAD;
     end
 
-    assign load_now = in_valid && !in_restart && load_armed && (in_index == load_at);
+    assign load_now = in_valid && !in_restart && load_armed && load_here;
 
     // -----------------------------------------------------------------------
     // Level blocks
@@ -373,5 +377,22 @@ module agc (
             have_result <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // -----------------------------------------------------------------------
+    // Early load compare against the direct one
+    // -----------------------------------------------------------------------
+
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+        if (reset_seen && !rst && load_here != (in_index == load_at))
+            $error("agc: early load compare differs at sample %0d", in_index);
+    end
+`endif
 
 endmodule

@@ -162,6 +162,8 @@ module timing (
     logic               res_valid, res_pilot_good, res_shift_valid;
     logic [7:0]         res_sequence;
     logic signed [2:0]  res_shift;
+    logic               result_load;
+    logic signed [23:0] result_word;
 
     logic signed [2:0]  integer_next;
     logic signed [23:0] fraction, fraction_next, fraction_symbol, fraction_step;
@@ -503,6 +505,7 @@ module timing (
         win_first   <= 1'b0;
         search_done <= 1'b0;
         guard_valid <= 1'b0;
+        result_load <= 1'b0;
 
         if (s_valid)
             last_index <= n;
@@ -640,6 +643,16 @@ module timing (
             angle_acquire <= 1'b1;
         end
 
+        // The integer word of the search is requested a cycle after the
+        // result sample, so that the request registers, which sit by the
+        // front end, are enabled from one register. It applies at the next
+        // boundary, hundreds of samples later, and a restart still wins.
+        if (result_load) begin
+            freq_next <= result_word;
+            freq_at   <= next_boundary;
+            freq_load <= 1'b1;
+        end
+
         // ---- loss of lock, at the deciding sample ----
         if (restart_now && !restart && locked) begin
             if (progress_after) begin
@@ -752,9 +765,8 @@ module timing (
                     res_valid        <= result_valid;
                     if (h_second[2] && res_shift_valid) begin
                         integer_next <= res_shift;
-                        freq_next    <= (24'(res_shift) <<< 14) + fraction_next;
-                        freq_at      <= next_boundary;
-                        freq_load    <= 1'b1;
+                        result_load  <= 1'b1;
+                        result_word  <= (24'(res_shift) <<< 14) + fraction_next;
                     end
                 end
             end
@@ -807,6 +819,7 @@ module timing (
             slip_event     <= 1'b0;
             search_done    <= 1'b0;
             guard_valid    <= 1'b0;
+            result_load    <= 1'b0;
         end
     end
 
