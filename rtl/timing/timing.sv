@@ -308,7 +308,19 @@ module timing (
     end
 
     assign measure_now  = s_valid && in_peak && (n == peak_high);
-    assign boundary_now = s_valid && locked && next_valid && (n == next_boundary);
+
+    // The boundary is compared a cycle early too. next_boundary is written
+    // only while next_valid is low, and the cycle after a write blocks the
+    // compare, so that no stale result can start a boundary.
+    logic boundary_here, boundary_blocked;
+
+    always_ff @(posedge clk) begin
+        boundary_here    <= (ahead_index == next_boundary);
+        boundary_blocked <= (place_step == 2'd3) || (measure_step == 3'd4);
+    end
+
+    assign boundary_now = s_valid && locked && next_valid && boundary_here &&
+                          !boundary_blocked;
 
     // The result sample and the result's sequence are compared a cycle early,
     // from the next values, so that freq_at and the lock history are loaded
@@ -863,6 +875,9 @@ module timing (
                 $error("timing: NCO word for boundary %0d is late", next_boundary);
             if (reset_seen && s_valid && first_search != (n == search_start))
                 $error("timing: early search start compare differs at sample %0d", n);
+            if (reset_seen && s_valid && locked && next_valid &&
+                boundary_now != (n == next_boundary))
+                $error("timing: early boundary compare differs at sample %0d", n);
             if (reset_seen && s_valid && locked && boundary_valid &&
                 result_now != (n == result_at))
                 $error("timing: early result compare differs at sample %0d", n);
