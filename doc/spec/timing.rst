@@ -267,6 +267,15 @@ registers. The candidate of a search period or peak window is therefore read
 in the cycle after its last sample. This adds one cycle to the acquisition
 and measurement steps and moves no decision to another sample.
 
+The boundary sample, the result sample and the symbol counter of a held
+result are compared one cycle ahead of the state machine, from the index
+of the next sample and the next values of the registers, so that the
+decisions at those samples start from registers. The cycle after a write
+of next_boundary or result_at blocks its compare. No boundary or result
+falls on the sample after such a write, so the block never changes a
+decision. The integer word of the search is requested one cycle after the
+result sample that sets I, and it applies at b(5) as before.
+
 4.3.9 Descriptors, loss and records
 -----------------------------------
 
@@ -361,13 +370,14 @@ correction it meets 128 MHz on seeds 1 to 3 at commit d86c8e2, at 132.14
 MHz on the worst, and with the registered peak compare at a861215, at
 133.60 MHz on the worst. The window part of the guard test (section
 4.3.12) adds 249 LUT4 and 194 FF to the timing unit at f7173a6, where
-seeds 1 and 3 meet 128 MHz (130.34 and 128.01 MHz) and seed 2 misses it
-at 127.73 MHz on an estimator path. This is a known miss. The reference
+seeds 1 and 3 met 128 MHz (130.34 and 128.01 MHz) and seed 2 missed it
+at 127.73 MHz on an estimator path. The reference
 pairs of commit 1cc3b0a add 347 LUT4 and 47 FF more (3,553 LUT4 and 3,153
-FF in the timing unit, with the correlator and the CORDIC). Seeds 1 and 2
-meet 128 MHz (128.93 and 132.05 MHz), and seed 3 misses it at 119.08 MHz
-on the timing unit's result path into freq_at, which does not run through
-the window part. This is a known miss.
+FF in the timing unit, with the correlator and the CORDIC). With the
+early result and boundary compares of section 4.3.8 (commit 86593c6) the
+branch meets 128 MHz on seeds 1 to 3 at 138.48, 133.55 and 137.49 MHz, no
+timing unit path is the worst of any seed, and the timing unit takes 3,474
+LUT4 and 3,183 FF (run record "Branch out of context at 128 MHz").
 
 ==============  =========  ==================================================
 Resource        Count      Use

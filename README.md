@@ -59,7 +59,7 @@ fresh clone with an empty HOME but did not finish its other steps.
 | Line coverage | 90 % | 95.9 % | `make coverage` | 2ae2809 | met |
 | Combined 64-QAM MER against the twin | 33 dB | 62.17 dB | `make figures` | 2ae2809 | met |
 | Field-update probe, 256-QAM combiner, two seeds | recorded | both seeds meet every clock | `make probe` | 2ae2809 | met |
-| Branch out of context | 128 MHz | 121.11, 118.55, 119.03 MHz | `rtl/branch/ooc.sh` | 2ae2809 | missed |
+| Branch out of context | 128 MHz | 138.48, 133.55, 137.49 MHz on seeds 1 to 3 (121.11, 118.55, 119.03 at 2ae2809); whole design not placed again | `rtl/branch/ooc.sh`, runs/branch-ooc.md | 86593c6 | met |
 | Netlist smoke test and four-state run | pass | failed at 2ae2809, fixed in 9ebf152, not rerun | release run | 2ae2809 | open |
 
 The table below holds the earlier figures with their runs and commits; where

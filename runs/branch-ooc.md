@@ -409,3 +409,121 @@ miss. The result path was not changed here, and no attempt was made to
 shorten it. The reference sums add 347 LUT4 and 47 FF to the timing unit,
 more than the window part against P took, because the three compares of
 up to 26 bits and the two offset compares are built from carry chains.
+
+## Feed decode, result and boundary compares
+
+The release-candidate run timed the branch at 2ae2809 by `rtl/branch/ooc.sh
+branch_sN N` for seeds 1 to 3 and missed 128 MHz on all three (121.11,
+118.55 and 119.03 MHz), but kept no worst path. The branch RTL of e6cb0f3
+equals that of 2ae2809, and the same three runs there gave the same
+figures. On every seed the worst path ran from the estimator's count
+through take, the abort terms and the feed decode into a bit of the stage 1
+tag, ten LUT levels in all.
+
+```
+Info:   clk-to-q  0.40  0.40 Source estimate.count_TRELLIS_FF_Q_3.Q
+Info:      logic  0.18  1.35 Source estimate.take_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1.F
+Info:      logic  0.18  4.07 Source estimate.abort_LUT4_A.F
+Info:      logic  0.18  4.41 Source estimate.feed_TRELLIS_FF_Q_CE_LUT4_Z_B_LUT4_Z.F
+Info:      logic  0.18  8.14 Source estimate.entry_LUT4_Z_2.F
+Info:      setup  0.00  8.26 Source estimate.tag_TRELLIS_FF_Q_352.DI
+Info: 2.19 ns logic, 6.06 ns routing
+```
+
+The chain had two causes. in_progress was the 11-bit compare of count with
+IDLE, and take, the token and leave_queue all started from it. The entry
+selects use_buffer and queue_wait were then formed through leave_queue,
+which carries the token and its abort terms even where queue_ready makes
+them irrelevant. The first fix (6fd1ae7) keeps in_progress as a register
+beside count, writes the two selects per queue_ready from registers and the
+registered inputs, and registers the queue's compare with position 720 from
+the same candidates as queue_ready. The new selects equal the old ones for
+every value of their eleven inputs, checked by enumeration. The same
+commit compares the timing unit's result sample and the result's symbol
+counter a cycle early, from the next values, because that path set seed 3
+at 1cc3b0a.
+
+The second round took the new worst paths of seeds 1 and 2. Seed 1 ran from
+result_here through the result decision into freq_at (7.54 ns, 5.89 ns of
+it routing), with one hop of 1.93 ns from column 64 to column 25, where the
+request registers sit beside the front end. Seed 2 ran from the AGC's
+in_valid through load_now and load_code into the enable of gain_word. The
+fix (5590ade) requests the search's integer word a cycle after its result
+sample, from a registered strobe, and the AGC compares its load sample a
+cycle early from the inputs that become in_index and load_at. The word
+still applies at b(5), hundreds of samples later. Both paths were gone,
+but seeds 1 and 2 fell to about 130.5 MHz on the boundary compare, which
+ran through boundary_now and the restart decision into the loss registers.
+The third fix (86593c6) compares the boundary sample a cycle early as well,
+blocked in the cycle after a write of next_boundary.
+
+Each change keeps the next state of every register, except that the
+integer word's request to the front end leaves one cycle later for the
+same sample, so the model was not changed. A simulation check compares
+each early compare and each new register with its direct form on every
+cycle after the first reset (timing unit, estimator and AGC).
+
+Every round ran `rtl/branch/ooc.sh NAME N` for seeds 1 to 3 side by side,
+with NAME base_sN, fix1_sN, fix2_sN and fix3_sN. The runs are compared in
+the following table (Fmax after routing, 128 MHz target, LUT4 and FF of
+the whole branch by `scripts/utilisation.py`, seed 1).
+
+| Build | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF |
+|---|---|---|---|---|---|
+| e6cb0f3, before | 121.11 MHz | 118.55 MHz | 119.03 MHz | 15,440 | 11,945 |
+| 6fd1ae7, feed selects, result compares | 132.57 MHz | 132.00 MHz | 135.28 MHz | 15,452 | 11,950 |
+| 5590ade, request and AGC load | 130.53 MHz | 130.58 MHz | 137.19 MHz | 15,425 | 11,976 |
+| 86593c6, boundary compare | 138.48 MHz | 133.55 MHz | 137.49 MHz | 15,405 | 11,978 |
+
+```
+build/ooc/fix3_s1/nextpnr.log:Info: Max frequency for clock 'clk_dp': 138.48 MHz (PASS at 128.00 MHz)
+build/ooc/fix3_s2/nextpnr.log:Info: Max frequency for clock 'clk_dp': 133.55 MHz (PASS at 128.00 MHz)
+build/ooc/fix3_s3/nextpnr.log:Info: Max frequency for clock 'clk_dp': 137.49 MHz (PASS at 128.00 MHz)
+```
+
+The worst path of each run is listed below, with its LUT levels and its
+share of routing.
+
+| Build | Seed | Fmax | Worst path |
+|---|---|---|---|
+| e6cb0f3 | 1 | 121.11 MHz | estimator count through take, abort and the feed decode into a stage 1 tag bit, 8.26 ns, 10 LUT, 6.06 ns routing |
+| e6cb0f3 | 2 | 118.55 MHz | the same into the set-reset of a tag bit, 8.44 ns, 10 LUT, 5.95 ns routing |
+| e6cb0f3 | 3 | 119.03 MHz | the same, 8.40 ns, 10 LUT, 6.21 ns routing |
+| 6fd1ae7 | 1 | 132.57 MHz | timing unit result_here through the result decision into freq_at, 7.54 ns, 7 LUT, 5.89 ns routing |
+| 6fd1ae7 | 2 | 132.00 MHz | AGC in_valid through load_now and load_code into the gain_word enable, 7.58 ns, 8 LUT, 5.74 ns routing |
+| 6fd1ae7 | 3 | 135.28 MHz | timing unit next_boundary through the copy and segment offset adders into segment_match, 7.39 ns, carry chains, 4.29 ns routing |
+| 5590ade | 1 | 130.53 MHz | timing unit waiting through locked and boundary_now into the loss_clear set-reset, 7.66 ns, 7 LUT, 5.72 ns routing |
+| 5590ade | 2 | 130.58 MHz | timing unit next_boundary through the boundary compare into the loss_abort_sequence enable, 7.66 ns, 7 LUT, 6.00 ns routing |
+| 5590ade | 3 | 137.19 MHz | as 6fd1ae7 seed 3, 7.29 ns, 4.18 ns routing |
+| 86593c6 | 1 | 138.48 MHz | estimator magnitude_boundary through final_magnitude into shift, 7.22 ns, 4.57 ns routing |
+| 86593c6 | 2 | 133.55 MHz | estimator count through the search index adder into a stage 1 tag bit, 7.49 ns, 4.86 ns routing |
+| 86593c6 | 3 | 137.49 MHz | front end s7_delta_q through filled into signs, 7.27 ns, 5.13 ns routing |
+
+At 86593c6 no timing unit path is the worst of any seed, and the branch
+keeps 4.3 % above 128 MHz on its worst seed. Routing still takes 63 % to
+71 % of each worst path.
+
+The unit testbenches (`tests/tb/run_units.py --build build/units`) passed
+11 of 11 at 6fd1ae7 and again at 86593c6, and the branch testbench passed
+11 of 11 and 9 of 9 with `--wrapper` at each of the three commits. The front-end
+testbench passed 3 of 3 at 5590ade. The top-level CI scenarios
+(`tests/tb/top/run.py --build build/tb --ci --allow-known --jobs 3`) gave
+52 passed and 0 failed on the RTL of 5590ade and again on that of 86593c6,
+with no listed miss, in 17 min each. `make flow-test` passed 28 of 28.
+
+Each new simulation check was seen to fail once, on clean_p074 of the
+branch testbench or on the estimator testbench, with one mutation each.
+
+| Mutation | Check that stopped the run |
+|---|---|
+| result sequence compared with h_sequence[2] instead of its next value | early result sequence compare, sample 6,913 |
+| boundary compared from n instead of ahead_index | early boundary compare, sample 3,456 |
+| AGC load sample compared from in_index and load_at | early load compare, sample 3,422 |
+| queue_low taken from the held position instead of the picked candidate | queue_low against the queue compare |
+
+The whole design was not placed again, so the effect on clk_dp of the
+release-candidate run (104.92 MHz on seed 1, against the 105.6 MHz of a
+10 % margin) is not measured. Seed 4 of the branch, the Icarus runs of the
+branch testbench, the unit testbenches at 5590ade other than the branch and
+front-end ones, the long scenarios and a formal equivalence check of the
+changed units were not run.
