@@ -162,6 +162,8 @@ module timing (
     logic               res_valid, res_pilot_good, res_shift_valid;
     logic [7:0]         res_sequence;
     logic signed [2:0]  res_shift;
+    logic               result_load;
+    logic signed [23:0] result_word;
 
     logic signed [2:0]  integer_next;
     logic signed [23:0] fraction, fraction_next, fraction_symbol, fraction_step;
@@ -306,8 +308,36 @@ module timing (
     end
 
     assign measure_now  = s_valid && in_peak && (n == peak_high);
-    assign boundary_now = s_valid && locked && next_valid && (n == next_boundary);
-    assign result_now   = s_valid && locked && boundary_valid && (n == result_at);
+
+    // The boundary is compared a cycle early too. next_boundary is written
+    // only while next_valid is low, and the cycle after a write blocks the
+    // compare, so that no stale result can start a boundary.
+    logic boundary_here, boundary_blocked;
+
+    always_ff @(posedge clk) begin
+        boundary_here    <= (ahead_index == next_boundary);
+        boundary_blocked <= (place_step == 2'd3) || (measure_step == 3'd4);
+    end
+
+    assign boundary_now = s_valid && locked && next_valid && boundary_here &&
+                          !boundary_blocked;
+
+    // The result sample and the result's sequence are compared a cycle early,
+    // from the next values, so that freq_at and the lock history are loaded
+    // from registers. A boundary moves result_at in the cycle before, which
+    // blocks that compare, and the sample after a boundary is never the
+    // result sample.
+    logic result_here, result_blocked, result_match;
+
+    always_ff @(posedge clk) begin
+        result_here    <= (ahead_index == result_at);
+        result_blocked <= boundary_now;
+        result_match   <= (result_valid ? result_sequence : res_sequence) ==
+                          ((boundary_now && !restart) ? h_sequence[1] : h_sequence[2]);
+    end
+
+    assign result_now   = s_valid && locked && boundary_valid && result_here &&
+                          !result_blocked;
 
     assign delta = 10'(cand_index - peak);
 
@@ -487,6 +517,7 @@ module timing (
         win_first   <= 1'b0;
         search_done <= 1'b0;
         guard_valid <= 1'b0;
+        result_load <= 1'b0;
 
         if (s_valid)
             last_index <= n;
@@ -624,6 +655,16 @@ module timing (
             angle_acquire <= 1'b1;
         end
 
+        // The integer word of the search is requested a cycle after the
+        // result sample, so that the request registers, which sit by the
+        // front end, are enabled from one register. It applies at the next
+        // boundary, hundreds of samples later, and a restart still wins.
+        if (result_load) begin
+            freq_next <= result_word;
+            freq_at   <= next_boundary;
+            freq_load <= 1'b1;
+        end
+
         // ---- loss of lock, at the deciding sample ----
         if (restart_now && !restart && locked) begin
             if (progress_after) begin
@@ -730,15 +771,14 @@ module timing (
 
             // ---- estimator result ----
             if (result_now && h_valid[2]) begin
-                if (res_valid && res_sequence == h_sequence[2]) begin
+                if (res_valid && result_match) begin
                     h_pilot_good[2]  <= res_pilot_good;
                     h_shift_valid[2] <= res_shift_valid;
                     res_valid        <= result_valid;
                     if (h_second[2] && res_shift_valid) begin
                         integer_next <= res_shift;
-                        freq_next    <= (24'(res_shift) <<< 14) + fraction_next;
-                        freq_at      <= next_boundary;
-                        freq_load    <= 1'b1;
+                        result_load  <= 1'b1;
+                        result_word  <= (24'(res_shift) <<< 14) + fraction_next;
                     end
                 end
             end
@@ -791,6 +831,7 @@ module timing (
             slip_event     <= 1'b0;
             search_done    <= 1'b0;
             guard_valid    <= 1'b0;
+            result_load    <= 1'b0;
         end
     end
 
@@ -834,6 +875,14 @@ module timing (
                 $error("timing: NCO word for boundary %0d is late", next_boundary);
             if (reset_seen && s_valid && first_search != (n == search_start))
                 $error("timing: early search start compare differs at sample %0d", n);
+            if (reset_seen && s_valid && locked && next_valid &&
+                boundary_now != (n == next_boundary))
+                $error("timing: early boundary compare differs at sample %0d", n);
+            if (reset_seen && s_valid && locked && boundary_valid &&
+                result_now != (n == result_at))
+                $error("timing: early result compare differs at sample %0d", n);
+            if (reset_seen && result_match != (res_sequence == h_sequence[2]))
+                $error("timing: early result sequence compare differs at sample %0d", n);
         end
     end
 
