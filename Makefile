@@ -14,7 +14,7 @@ RTL_LIST     := rtl/sources.f
 SIM_LIST     := rtl/sim/sources.f
 LPF          := constraints/pins.lpf constraints/clocks.lpf
 DEVICE       := --85k --package CABGA381 --speed 8
-SEED         ?= 1
+SEED         ?= 2
 FLOORPLAN    := --pre-place scripts/floorplan.py
 
 .PHONY: ci lint flow-test model-test unit-test tb coverage synth pack cdc pnr pnr-run seeds probe \
@@ -106,7 +106,10 @@ cdc: synth
 # pnr-run keeps the exit status of nextpnr and ecppack beside the log, so a
 # seed that misses a clock still leaves its log and report, and the summary
 # gives the verdict of every seed.
-SEEDS        := 1 2 3 4
+# The committed seed comes first, and the summary judges it apart. Seed 2
+# is committed because seed 1 missed clk_tx on the framer's word sequencer
+# at 64b2c38 (138.72 MHz), a miss that stays listed with its cause.
+SEEDS        := 2 1 3 4
 PNR_JSON     ?= $(BUILD)/synth/top.json
 PNR_DIR      ?= $(BUILD)/pnr
 RUN          := $(PNR_DIR)/seed$(SEED)

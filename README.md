@@ -30,9 +30,9 @@ listed one starts to pass or an unlisted one fails.
 
 Full-size runs are outside CI:
 
-    make pnr SEED=1     # place and route of the whole design, one seed
+    make pnr SEED=2     # place and route of the whole design, one seed
     make seeds          # the committed seed and three others, side by side;
-                        # passes when seed 1 and one other meet every clock
+                        # passes when seed 2 and one other meet every clock
     make figures        # model figures (combined MER)
     make gate           # cell model tests and the netlist smoke test
     make icarus         # four-state run of clean_64qam on Icarus
