@@ -73,3 +73,37 @@ The 256-QAM demapper keeps clk_cmb 24 % above its clock on the worse seed.
 The probe's use after packing and its placement picture were not kept from
 this run, and its hold slack against the assumed allowance of the Hold
 section of the specification was not compared.
+
+## Probe 3, on the release RTL
+
+Run by `make probe` in the main build of 64b2c38, the RTL of release 1.0
+(the branch timing fixes merged). Both seeds meet every clock with no hold
+violation in the post-route report and every crossing within its bound.
+The 256-QAM build takes 75,535 LUT4 in synthesis (combiner 6,268 LUT4,
+10 EBR, 21 MULT18) and 79,972 of 83,640 TRELLIS_COMB (95 %) after packing.
+
+```
+  clock                 target       seed1       seed2
+  clk_tx                 144.0      177.59      159.82
+  clk_host                48.0      121.07      105.02
+  clk_rx[3]              144.0      169.87      197.47
+  clk_rx[2]              144.0      191.46      203.71
+  clk_rx[1]              144.0      195.89      203.87
+  clk_rx[0]              144.0      191.39      195.35
+  clk_dp                  96.0      104.56      117.12
+  clk_cmb                 84.0      110.90       95.08
+  clk_ref_24              24.0      197.43      183.42
+  hold violations                        0           0
+```
+
+| Item | Probe 2 (2ae2809) | Probe 3 (64b2c38) |
+|---|---|---|
+| clk_cmb, worse of two seeds | 104.33 MHz | 95.08 MHz (13.2 %) |
+| clk_dp, worse of two seeds | 109.24 MHz | 104.56 MHz (8.9 %) |
+| clk_tx, worse of two seeds | 166.78 MHz | 159.82 MHz (11.0 %) |
+
+The field update closes on the release pins, clocks and floorplan on both
+seeds. clk_dp keeps 8.9 % on seed 1, below the 10 % aim, so the field
+update inherits the release's margin limit (README known issues). The hold
+slack of both seeds stands below the assumed clock skew allowance, as in
+the release run.
