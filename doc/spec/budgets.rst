@@ -235,11 +235,10 @@ table of section 2.3. The transfers inside ODDRX2F (C9), IDDRX2F (C13) and
 the snapshot block RAMs (C10) have no routed path, and are shown with the
 arithmetic or the rule that bounds them.
 
-On the four seeds of place and route 13 every timed row is within its
-bound, and the smallest margin is 4.09 ns, on C12 (2.85 ns against 6.94 ns,
-`pnr_summary.py --seeds` with the scripts of b15062c on the routed designs
-of 9901fe8). The figures of every row are kept in the run record of the
-crossings and hold of place and route 13.
+On seeds 1 to 3 of the release run at 64b2c38 every timed row is within its
+bound, and the smallest margin is 3.74 ns, on C8 (the clk_tx reset, 3.20 ns
+against 6.94 ns, `pnr_summary.py --seeds`). The figures of every row are
+kept in the release record.
 
 12.5 Resources
 --------------
@@ -385,12 +384,11 @@ each. The edge clocks drive only IDDRX2F and ODDRX2F, so no timed path uses
 the edge allowance yet.
 
 ``make pnr`` and ``make seeds`` write the SDF (routed.sdf) beside each
-run's log, and the summary fails a run without it. On the four seeds of
-place and route 13 (SDF written from the routed designs of 9901fe8, summary
-with the scripts of b15062c) the worst hold slack is 0.358 to 0.361 ns on
-every clock, and 0.263 ns on clk_dp of seed 2, into the write address of a
-distributed RAM. Every clock of every seed is therefore below the 0.40 ns
-allowance, and hold is not shown against clock skew.
+run's log, and the summary fails a run without it. On seeds 1 to 3 of the
+release run at 64b2c38 the worst hold slack is 0.358 to 0.361 ns on every
+clock, and 0.263 ns on clk_dp of seed 1. Every clock of every seed is
+therefore below the 0.40 ns allowance, and hold is not shown against clock
+skew.
 
 The allowance is applied to every path of a clock, also between neighbouring
 registers that share a clock branch and see far less skew, so the check is
