@@ -388,126 +388,105 @@ The checks below are not made, for the reasons given.
 | Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds. |
 | Four-state run in CI | `make icarus` takes about 6 minutes on one core, so it is a release step. |
 | Forced resets on Icarus | Icarus cannot force a bit of a variable that a port drives, so reset_host and capture_reset_short run on Verilator only. |
-| qam256_guard64 in CI | The combiner demaps 256-QAM only when built with its 256-QAM option (the field update), so the scenario stays out of CI until the top level is built that way for it. |
+| qam256_guard64 in CI | The combiner demaps 256-QAM only when built with its 256-QAM option (the field update), so the scenario runs on a second Verilator build of the top level, which `--all` makes and CI does not. |
 
 ## 6. Results
 
-The CI scenarios were run on the integrated top level by
-`python3 tests/tb/top/run.py --ci --allow-known` at commit be9c0df, with two
-scenarios side by side. The build and the 26 scenarios took 4.4 minutes, and
-the run ended with "22 passed, 0 failed" and 4 known misses. The results are
-listed below, with the number of good frames and the worst latency of a
-frame that carries a transmitted symbol (the limit is 24 µs at the
-128-sample guard and 22.67 µs at the 64-sample guard).
+Every scenario, the long ones too, was run in the release run of commit
+64b2c38 by `python3 tests/tb/top/run.py --build build/tb_all --all
+--allow-known --jobs 4`, which ended with "56 passed, 0 failed" and no
+known miss. The results are listed below, with the number of frames and
+the worst latency of a frame that carries a transmitted symbol (the limit is
+24 µs at the 128-sample guard and 22.67 µs at the 64-sample guard). The
+longest record gap of a branch that stays combined was 3 clk_cmb cycles
+(adc_slow_bubbles) against the limit of 16.
 
-| Scenario | Result | Frames | Worst latency (µs) |
+| Scenario | In CI | Frames | Worst latency (µs) |
 |---|---|---|---|
-| adc_fast_200ppm | pass | 38 | 16.26 |
-| adc_slow_bubbles | pass | 14 | 15.77 |
-| adc_wander | pass | 14 | 15.79 |
-| branch_offsets | pass | 12 | 15.66 |
-| camera_restart | pass | 14 | 15.80 |
-| capture_reset_short | pass | 22 | 16.28 |
-| cfo_minus_1p6 | pass | 12 | 15.79 |
-| cfo_plus_2p4 | pass | 12 | 15.79 |
-| clean_64qam | pass | 12 | 15.59 |
-| dco_pause | pass | 22 | 16.28 |
-| early_rejoin | pass | 22 | 16.26 |
-| fade_all | pass | 14 | 15.81 |
-| guard64 | pass | 12 | 14.95 |
-| guard_change | known miss |  |  |
-| lane_error | pass | 22 | 16.28 |
-| mode_changes | pass | 14 | 15.79 |
-| noise_offsets | pass | 12 | 15.79 |
-| qam16 | pass | 12 | 15.87 |
-| qpsk | pass | 12 | 15.60 |
-| reset_branch | known miss |  |  |
-| reset_capture | pass | 22 | 16.25 |
-| reset_combiner | pass | 15 | 15.83 |
-| reset_datapath | known miss |  |  |
-| reset_host | pass | 14 | 15.81 |
-| reset_transmitter | known miss |  |  |
-| two_path | pass | 12 | 15.81 |
+| adc_fast_200ppm | yes | 38 | 16.32 |
+| adc_fast_200ppm_long | no | 1298 | 16.30 |
+| adc_slow_bubbles | yes | 14 | 15.63 |
+| adc_wander | yes | 14 | 15.86 |
+| agc_fade | yes | 22 | 15.88 |
+| agc_startup | yes | 14 | 16.14 |
+| agc_step_down | yes | 22 | 15.18 |
+| agc_step_up | yes | 22 | 15.85 |
+| agc_switch | yes | 22 | 15.68 |
+| branch_offsets | yes | 12 | 15.93 |
+| camera_restart | yes | 14 | 15.66 |
+| capture_reset_short | yes | 22 | 16.31 |
+| cfo_minus_1p6 | yes | 12 | 15.66 |
+| cfo_plus_2p4 | yes | 12 | 15.86 |
+| clean_64qam | yes | 12 | 15.66 |
+| dco_pause | yes | 22 | 16.35 |
+| early_change_search | yes | 12 | 15.71 |
+| early_rejoin | yes | 22 | 16.12 |
+| empty_outside_span | yes | 16 | 16.36 |
+| eye_fco_far_start | yes | 10 | 15.81 |
+| eye_fco_scan | yes | 42 | 16.09 |
+| eye_lane_check | yes | 43 | 16.10 |
+| fade_all | yes | 14 | 15.66 |
+| guard64 | yes | 12 | 14.98 |
+| guard_change | yes | 14 | 15.86 |
+| interferer_tone | yes | 12 | 15.86 |
+| iq_control | yes | 23 | 15.86 |
+| iq_imbalance | yes | 75 | 15.66 |
+| jump_m16 | yes | 16 | 15.86 |
+| jump_m20_guard64 | yes | 16 | 15.18 |
+| jump_p128 | yes | 16 | 15.66 |
+| jump_p16 | yes | 24 | 15.77 |
+| lane_error | yes | 22 | 16.31 |
+| mode_branch_enable | yes | 24 | 16.10 |
+| mode_changes | yes | 14 | 15.86 |
+| mode_step_down | yes | 14 | 15.66 |
+| noise_offsets | yes | 12 | 15.89 |
+| pilot_low_snr | yes | 22 | 15.85 |
+| qam16 | yes | 12 | 15.92 |
+| qam256_guard64 | no | 12 | 16.38 |
+| qpsk | yes | 12 | 15.64 |
+| qpsk_two_path | yes | 12 | 15.86 |
+| reset_branch | yes | 22 | 16.10 |
+| reset_capture | yes | 22 | 16.10 |
+| reset_combiner | yes | 15 | 15.86 |
+| reset_datapath | yes | 13 | 15.86 |
+| reset_host | yes | 14 | 15.65 |
+| reset_transmitter | yes | 15 | 15.86 |
+| sco_minus_100ppm | yes | 36 | 15.86 |
+| sco_plus_100ppm | yes | 28 | 15.86 |
+| sco_plus_100ppm_long | no | 1298 | 15.86 |
+| snapshot_branch | no | 12 | 15.63 |
+| snapshot_fill | yes | 22 | 16.35 |
+| snapshot_three_bad | yes | 14 | 16.35 |
+| strong_branches | yes | 14 | 15.61 |
+| two_path | yes | 12 | 15.84 |
 
-The combiner FIFO peaks read at the end of branch_offsets were 98, 63, 57
-and 53 records for branches 0 to 3.
-
-dco_pause failed in the runs before this one. Every frame matched the model,
-but branch 2 stayed combined after the 100 ns pause, because the pause
-removed about ten samples, fewer than the 16-cycle write-pointer stall that
-then counted as a capture loss. The capture unit now takes a stall of six
-clk_dp cycles as a loss, and the scenario passes.
-
-The CI scenarios were last run with line coverage at commit a5c5a33 (every new
-unit but the AGC merged) by `make coverage`, which took 17 minutes with
-two scenarios side by side. The merged line coverage, counted in
-Verilator's line coverage points, is given below. The release target is
-90 % of the RTL's lines.
+The CI scenarios were run with line coverage in the same release run by
+`make coverage`, which ended with "52 passed, 0 failed". The merged line
+coverage, counted in Verilator's line coverage points, is given below. The
+release target is 90 % of the RTL's lines.
 
 | Folder | Covered | Points | Coverage |
 |---|---|---|---|
-| rtl/branch | 74 | 82 | 90.2 % |
+| rtl/branch | 82 | 90 | 91.1 % |
 | rtl/capture | 153 | 154 | 99.4 % |
-| rtl/combiner | 734 | 779 | 94.2 % |
+| rtl/combiner | 787 | 854 | 92.2 % |
 | rtl/common | 93 | 93 | 100.0 % |
-| rtl/estimator | 602 | 659 | 91.4 % |
-| rtl/fft | 1467 | 1468 | 99.9 % |
+| rtl/estimator | 648 | 691 | 93.8 % |
+| rtl/fft | 1468 | 1469 | 99.9 % |
 | rtl/framer | 274 | 321 | 85.4 % |
-| rtl/frontend | 236 | 251 | 94.0 % |
-| rtl/host | 338 | 346 | 97.7 % |
-| rtl/snapshot | 132 | 134 | 98.5 % |
-| rtl/timing | 482 | 502 | 96.0 % |
-| rtl/top | 65 | 69 | 94.2 % |
-| design (rtl less rtl/sim) | 4650 | 4858 | 95.7 % |
+| rtl/frontend | 400 | 415 | 96.4 % |
+| rtl/host | 355 | 362 | 98.1 % |
 | rtl/sim (primitive models) | 177 | 198 | 89.4 % |
+| rtl/snapshot | 138 | 140 | 98.6 % |
+| rtl/timing | 579 | 597 | 97.0 % |
+| rtl/top | 62 | 66 | 93.9 % |
+| design (rtl less rtl/sim) | 5039 | 5252 | 95.9 % |
 
-That run ended with "33 passed, 3 failed" and one known miss
-(interferer_tone). eye_lane_check passed while it was still listed as a
-miss, and was then taken off the list. snapshot_fill and two_path
-simulated to the end, but their checker stopped at the first line of
-settings0.txt, because the AGC merge changed the checker's settings format
-in the tree while the run was under way. Their coverage data is counted. The
-AGC unit (rtl/frontend/agc.sv) is not in these figures.
-
-clean_64qam was also run four-state on Icarus, at commit 1be7846, by `python3
-tests/tb/top/run.py --simulator icarus --build build/tb_icarus --timeout 1800
-clean_64qam`. It passed with the same 12 frames matching the model and no
-unknown or floating bit in any dump or at the final pins. The simulation
-took 305 s, against 9 s on Verilator.
-
-One long run was made on the earlier build of commit 2fa59f4, of the
-scenario now named adc_fast_200ppm_long (it was then called adc_fast_200ppm), by
-`python3 tests/tb/top/run.py --no-build --jobs 1 adc_fast_200ppm`. The
-simulation of 16 ms took 509 s (31 µs of simulated time per second). Branch
-3 was lost and rejoined 50 times (BRANCH 3 loss count 32 hex), once every
-0.31 ms, with ALARM at 0088 hex. That follows from the capture
-specification's 16-word FIFO, whose 8-sample margin a 200 ppm fast ADC uses
-up in about 0.4 ms. Of 1,298 frames, 1,287 matched the bit-exact model. The
-frames of counts 546 and 1145 differed in 986 and 979 words, those of counts
-609, 864, 889, 921, 952, 973, 1182 and 1224 in 3 words each, and that of
-count 1295 in 4 words. The scenario then also asked for a final mask of F
-hex, which the run did not meet because branch 3 was out at the end. The
-present expectations, written after the run, pass on its dumps. The
-eleven differing frames did not come back in later runs of the same
-sources, and the run is taken to have used a reused build of other
-sources (runs/long-runs.md).
-
-At that run four scenarios were known misses, with the causes below. All
-four were cleared later by a frame checker that follows settings changes
-and resets (runs/frame-checker.md). The undisturbed expectation then also
-learnt to fail on a mid-symbol drop of a healthy branch in a frame's
-trailer, which showed five more misses (dco_pause, lane_error,
-capture_reset_short, reset_branch, early_rejoin), cleared by the combiner's
-stall rules (runs/combiner-stall.md). The clean-clone CI run at commit
-47ac2df ended with "26 passed, 0 failed" and no known miss, and
-known_misses.txt lists none.
-
-| Scenario | Finding |
-|---|---|
-| guard_change | The frame checker refuses a write that changes the guard, because its branch model takes one configuration for the run. |
-| reset_branch | The design flags a discontinuity on the first sample after the reset of datapath branch 1, and the frame checker counts only gaps without a flag, so it finds no gap for the listed reset. |
-| reset_datapath | The third frame after the whole datapath reset differs from the model, in 3 words starting with the soft-value scale (D354 hex against the model's BE57 hex). |
-| reset_transmitter | The frame in the transmitter when its reset arrives is lost, so the symbol counter on the link steps from 1 to 3, and the frame checker allows a step only at a combiner reset. |
+clean_64qam passed four-state on Icarus (`make icarus`) and on the
+synthesised netlist (`make gate`) in the same run. The earlier results,
+with the misses that the frame checker, the combiner's stall rules and
+the branch reset status later cleared, are kept in runs/frame-checker.md,
+runs/combiner-stall.md and runs/long-runs.md.
 
 ## 7. Register map test
 
