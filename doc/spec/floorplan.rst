@@ -83,3 +83,9 @@ regions of this section, and must keep the following rules.
    floorplan script checks.
 5. The edge clock and divider sites of section 11.8 are checked on every
    pack and place, and a change that moves them fails the flow.
+6. The framer has no region, so its word sequencer lands wherever the
+   placer leaves room. In the release run its clk_tx path from the skid
+   registers into link_data ranged from 138.72 MHz (seed 1, a miss) to
+   180.80 MHz (seed 2). A change to the framer or to the units around the
+   top of the middle columns must be placed on all four seeds before it is
+   taken.
