@@ -19,17 +19,17 @@ documents, run records and this file. The release bitstream is to be that
 of seed 2, the committed seed (`make pnr` writes it to
 build/pnr/seed2/top.bit); no bitstream is committed.
 
-The hand-off is in the specification (doc/spec, start at doc/spec/index.rst)
-and the interface document:
+The hand-off is in the Four-Antenna COFDM Demodulator Specification (doc/spec,
+starting at its index) and the Demodulator Interface:
 
 | Item | Where |
 |---|---|
-| Ports, pins, I/O standards, registers, output link, concurrent requests | doc/interface.rst |
-| Pin and bank plan, edge clock sites | Specification, section 11 (doc/spec/pins.rst) |
-| Clocks, resets and every clock crossing | Specification, section 2 (doc/spec/clocks.rst) |
-| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14 (doc/spec/floorplan.rst), picture runs/pictures/release-1.0.png |
-| Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, hold | Specification, section 12 (doc/spec/budgets.rst) |
-| Review findings and their cover | doc/design_review.rst |
+| Ports, pins, I/O standards, registers, output link, concurrent requests | Demodulator Interface (doc/) |
+| Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
+| Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
+| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/release-1.0.png |
+| Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, hold | Specification, section 12, Budgets |
+| Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
 
 ## Testing
@@ -148,7 +148,7 @@ Missed targets:
    6,068 LUT4 against 5,500 and 21 MULT18 against 12 (twelve of them in the
    exponent alignment, which saved 745 LUT4), register bus with clock and
    reset 2,787 against 2,500. The whole design takes 75,269 LUT4 (90.0 %)
-   and 141 of 156 MULT18 at d893fce against about 48,800 and 116. The two
+   and 141 of 156 MULT18 at 64b2c38 against about 48,800 and 116. The two
    branches of a side take 60 MULT18, all that the side's own columns hold.
    The combiner's 256-QAM build takes 6,090 LUT4 out of context (a02d8ac).
 
@@ -227,9 +227,9 @@ Weaknesses found by reasoning or by the runs:
     reset from the second clk_host cycle after the RESET write until the
     first status word after the reset, so a read fetched in the first cycle
     can still return the live state. The other registers keep their last
-    values as doc/interface.rst section 3.5 lists, and the combiner and
-    transmitter resets keep their counts. A board reset at the pins is not
-    simulated (R59).
+    values as the Demodulator Interface, section 3.5, lists, and the
+    combiner and transmitter resets keep their counts. A board reset at the
+    pins is not simulated (R59).
 22. The first result of adc_fast_200ppm_long (1,287 of 1,298 frames at
     2fa59f4) came back in no later run, and the build it was made on no
     longer exists, so its cause is not proven (runs/long-runs.md).
