@@ -11,7 +11,9 @@ framer, which sends them to the decoder board over LVDS.
 
 Release 1.0 is to be commit d893fce and is not yet made. Its release run
 (`make release` in a fresh clone with build/ empty and an empty HOME) had
-passed its ci step and was placing its seeds when this file was written.
+passed every step but make seeds when this file was written, and seed 4 was
+still routing. Its seeds 1 to 3 routed to the same designs, byte for byte,
+as those of 64b2c38.
 The status table below comes from the release run of 64b2c38, whose RTL,
 constraints and flow are those of d893fce with seed 1 committed, and
 runs/release-1.0.md records both. Commits after d893fce change only
@@ -74,7 +76,7 @@ Every figure below comes from the release run of 64b2c38
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Release run from a clean checkout | every step passes | ci, coverage, gate, icarus, every scenario and the figures passed; make seeds failed on seed 1 and was stopped before seed 4 finished; the run of d893fce, with seed 2 committed, had passed its ci step | `make release` in a fresh clone, empty HOME | 64b2c38 | open |
+| Release run from a clean checkout | every step passes | ci, coverage, gate, icarus, every scenario and the figures passed; make seeds failed on seed 1 and was stopped before seed 4 finished; the run of d893fce, with seed 2 committed, had passed every other step, and seed 4 was still routing | `make release` in a fresh clone, empty HOME | 64b2c38 | open |
 | Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 18.3 min (16.0 min in the run of d893fce) | `make release` (ci step) | 64b2c38 | met |
 | Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 16.36 us at guard 128 (empty_outside_span) and 16.38 us at guard 64 (qam256_guard64, the 256-QAM build); 15.18 us for the 64-QAM scenarios at guard 64 | every scenario, `run.py --all` | 64b2c38 | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario | 56 of 56 pass, 52 of them in CI; no listed miss; jump_p128 and jump_m16 combine no window off its symbol; pilot_low_snr excludes 0 of 72 healthy branch symbols by either test (2.0e-5 expected); strong_branches settles at codes 20, 26, 32 and 52 with no record at a field limit | `run.py --all` | 64b2c38 | met |

@@ -9,9 +9,11 @@ ones, and the model figures.
 
 ## 1. Verdicts
 
-The run on d893fce had passed its packages and ci steps (`make ci`, 16.0
-minutes) and was still placing its seeds when this record was written, so
-release 1.0 is not yet made. The run on 64b2c38, whose RTL, constraints and
+The run on d893fce had passed every step but make seeds when this record
+was written (ci in 16.0 minutes, and coverage, gate, icarus, scenarios and
+figures with the figures of section 6), and its seed 4 was still routing,
+so release 1.0 is not yet made. Its seeds 1 to 3 routed to the same designs
+as those of 64b2c38, byte for byte. The run on 64b2c38, whose RTL, constraints and
 flow are those of d893fce with seed 1 committed, gave the verdicts below,
 read from its step logs, because it was stopped before it wrote
 verdicts.txt.
