@@ -12,7 +12,9 @@ ones, and the model figures.
 The run on d893fce had passed every step but make seeds when this record
 was written (ci in 16.0 minutes, and coverage, gate, icarus, scenarios and
 figures with the figures of section 6), and its seed 4 was still routing,
-so release 1.0 is not yet made. Its seeds 1 to 3 routed to the same designs
+so release 1.0 is not yet made. Seed 4 had routed for 114 minutes, and its
+last router report listed 817 overused wires, against 84,692 after 41
+minutes, with each router iteration taking over five minutes at the end. Its seeds 1 to 3 routed to the same designs
 as those of 64b2c38, byte for byte. The run on 64b2c38, whose RTL, constraints and
 flow are those of d893fce with seed 1 committed, gave the verdicts below,
 read from its step logs, because it was stopped before it wrote
