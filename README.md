@@ -124,11 +124,13 @@ Missed targets:
 2. Timing margin. The aim of 10 % above each clock on every seed is met on
    every clock of seeds 2 and 3 (least 13.1 %, clk_tx of seed 3) and missed
    on seed 1 by clk_tx. The device is 95 % full in TRELLIS_COMB, so a later
-   change of any unit can take a seed below its clock. The branch timing
-   fixes of 86593c6 took clk_dp from 100.32 MHz (seed 1 at e6cb0f3, on the
-   timing unit's path from smp_valid into the loss registers) to 118.57 MHz
-   on the same seed, and the 256-QAM probe on the release RTL keeps 8.9 % on
-   clk_dp (runs/probe-256qam.md).
+   change of any unit can take a seed below its clock. Seed 4 of the d893fce
+   run had not finished routing after 114 minutes (817 overused wires at its
+   last report), so routing congestion is near its limit on some seeds. The
+   branch timing fixes of 86593c6 took clk_dp from 100.32 MHz (seed 1 at
+   e6cb0f3, on the timing unit's path from smp_valid into the loss
+   registers) to 118.57 MHz on the same seed, and the 256-QAM probe on the
+   release RTL keeps 8.9 % on clk_dp (runs/probe-256qam.md).
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew, and every clock meets hold in its own analysis on
    every seed. The worst hold slack derived from the routed SDF is 0.358 to
