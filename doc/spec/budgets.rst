@@ -235,8 +235,8 @@ table of section 2.3. The transfers inside ODDRX2F (C9), IDDRX2F (C13) and
 the snapshot block RAMs (C10) have no routed path, and are shown with the
 arithmetic or the rule that bounds them.
 
-On seeds 1 to 3 of the release run at 64b2c38 every timed row is within its
-bound, and the smallest margin is 3.74 ns, on C8 (the clk_tx reset, 3.20 ns
+On the four seeds of the release run at d893fce every timed row is within
+its bound, and the smallest margin is 3.74 ns, on C8 (the clk_tx reset, 3.20 ns
 against 6.94 ns, `pnr_summary.py --seeds`). The figures of every row are
 kept in the release record.
 
@@ -384,8 +384,8 @@ each. The edge clocks drive only IDDRX2F and ODDRX2F, so no timed path uses
 the edge allowance yet.
 
 ``make pnr`` and ``make seeds`` write the SDF (routed.sdf) beside each
-run's log, and the summary fails a run without it. On seeds 1 to 3 of the
-release run at 64b2c38 the worst hold slack is 0.358 to 0.361 ns on every
+run's log, and the summary fails a run without it. On the four seeds of the
+release run at d893fce the worst hold slack is 0.358 to 0.361 ns on every
 clock, and 0.263 ns on clk_dp of seed 1. Every clock of every seed is
 therefore below the 0.40 ns allowance, and hold is not shown against clock
 skew.

@@ -9,17 +9,12 @@ framer, which sends them to the decoder board over LVDS.
 
 ## Release 1.0
 
-Release 1.0 is to be commit d893fce and is not yet made. Its release run
-(`make release` in a fresh clone with build/ empty and an empty HOME) had
-passed every step but make seeds when this file was written, and seed 4 was
-still routing. Its seeds 1 to 3 routed to the same designs, byte for byte,
-as those of 64b2c38.
-The status table below comes from the release run of 64b2c38, whose RTL,
-constraints and flow are those of d893fce with seed 1 committed, and
-runs/release-1.0.md records both. Commits after d893fce change only
-documents, run records and this file. The release bitstream is to be that
-of seed 2, the committed seed (`make pnr` writes it to
-build/pnr/seed2/top.bit); no bitstream is committed.
+Release 1.0 is commit d893fce. Its release run (`make release` in a fresh
+clone with build/ empty and an empty HOME) passed every step and is
+recorded in runs/release-1.0.md, and the status table below comes from it.
+Commits after it change only documents, run records and this file. The
+release bitstream is that of seed 2, the committed seed (`make pnr` writes
+it to build/pnr/seed2/top.bit); no bitstream is committed.
 
 The hand-off is in the Four-Antenna COFDM Demodulator Specification (doc/spec,
 starting at its index) and the Demodulator Interface:
@@ -71,36 +66,37 @@ files. It writes build/release/verdicts.txt and fails if any step fails.
 
 ## Status
 
-Every figure below comes from the release run of 64b2c38
-(runs/release-1.0.md) unless its row names another run and commit.
+Every figure below comes from the release run of d893fce
+(runs/release-1.0.md) unless its row names another run and commit. Its RTL,
+constraints and flow are those of 64b2c38.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Release run from a clean checkout | every step passes | ci, coverage, gate, icarus, every scenario and the figures passed; make seeds failed on seed 1 and was stopped before seed 4 finished; the run of d893fce, with seed 2 committed, had passed every other step, and seed 4 was still routing | `make release` in a fresh clone, empty HOME | 64b2c38 | open |
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 18.3 min (16.0 min in the run of d893fce) | `make release` (ci step) | 64b2c38 | met |
-| Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 16.36 us at guard 128 (empty_outside_span) and 16.38 us at guard 64 (qam256_guard64, the 256-QAM build); 15.18 us for the 64-QAM scenarios at guard 64 | every scenario, `run.py --all` | 64b2c38 | met |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario | 56 of 56 pass, 52 of them in CI; no listed miss; jump_p128 and jump_m16 combine no window off its symbol; pilot_low_snr excludes 0 of 72 healthy branch symbols by either test (2.0e-5 expected); strong_branches settles at codes 20, 26, 32 and 52 with no record at a field limit | `run.py --all` | 64b2c38 | met |
-| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB | 62.17 dB (worst symbol 56.00 dB) | `make figures` | 64b2c38 | met |
+| Release run from a clean checkout | every step passes | release: every step passed (ci, seeds, coverage, gate, icarus, every scenario, figures); the run of 64b2c38 with seed 1 committed failed make seeds | `make release` in a fresh clone, empty HOME | d893fce | met |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 16.0 min | `make release` (ci step) | d893fce | met |
+| Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 16.36 us at guard 128 (empty_outside_span) and 16.38 us at guard 64 (qam256_guard64, the 256-QAM build); 15.18 us for the 64-QAM scenarios at guard 64 | every scenario, `run.py --all` | d893fce | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario | 56 of 56 pass, 52 of them in CI; no listed miss; jump_p128 and jump_m16 combine no window off its symbol; pilot_low_snr excludes 0 of 72 healthy branch symbols by either test (2.0e-5 expected); strong_branches settles at codes 20, 26, 32 and 52 with no record at a field limit | `run.py --all` | d893fce | met |
+| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB | 62.17 dB (worst symbol 56.00 dB) | `make figures` | d893fce | met |
 | Record scale over the AGC's codes, model, all four branches at +12, +6, 0, -10, -20, -31 dB and a mix | 33 dB against the twin, no saturated record | 62.12 to 62.15 dB for equal levels, 53.66 dB for the mix, 0 saturated records | scripts/record_scale.py, runs/record-scale.md | bac4e32 | met |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seed 2 (committed) and seed 3 meet every clock with 0 hold violations; seed 1 misses clk_tx at 138.72 MHz; worst of seeds 2 and 3: clk_dp 111.06 MHz (96), clk_rx 167.87 (144), clk_cmb 99.51 (84), clk_tx 162.84 (144), clk_host 121.49 (48) | `make seeds` | 64b2c38 | met on seeds 2 and 3, seed 4 not finished |
-| Timing margin on every clock and seed | 10 % | met on every clock of seeds 2 and 3 (least 13.1 %, clk_tx of seed 3) and missed on seed 1 by clk_tx | `make seeds` | 64b2c38 | missed on seed 1 |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.358 to 0.361 ns on every clock of seeds 2 and 3, and 0.263 ns on clk_dp of seed 1 | `make seeds` (routed SDF) | 64b2c38 | not shown |
-| Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check` in `make ci` | 64b2c38 | met |
-| Every clock crossing listed and synchronised | netlist crossings equal section 2.3 | 57 crossings by clock pair and cell, every one synchronised and listed; the check failed on a planted bare crossing (tests/flow) | `scripts/cdc_check.py` in `make ci` | 64b2c38 | met |
-| Every crossing bounded in the routed design | within its bound on every seed | every listed crossing within its bound on seeds 1 to 3, least margin 3.74 ns (C8, clk_tx reset) | `make seeds` | 64b2c38 | met |
-| I/O timing budgets with assumed figures marked | every external interface | ADC input, gain port, output link, host port; assumed figures marked in section 12.3 | specification section 12.3 | 64b2c38 | met on assumed figures |
-| Line coverage of the RTL by the CI scenarios | 90 % | 95.9 % (5,039 of 5,252 lines) | `make coverage` | 64b2c38 | met |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | clean_64qam passes on the netlist of Yosys | `make gate` | 64b2c38 | met |
-| Four-state run | no unknown control output after reset | clean_64qam passes with no x or z in any dump or at the pins | `make icarus` | 64b2c38 | met |
-| Bitstream packs | ecppack accepts every routed seed | exit status 0 on seeds 1 to 3 | `make seeds` (ecppack) | 64b2c38 | met |
-| Branch loss and rejoin | leaves within two symbols, rejoins after realignment, others undisturbed | nine scenarios pass the loss expectation (dco_pause, lane_error, capture_reset_short, reset_capture, reset_branch, early_rejoin, mode_branch_enable, snapshot_fill, adc_fast_200ppm), longest record gap of a staying branch 3 clk_cmb cycles against 16 | `run.py --all` | 64b2c38 | met |
-| Planted faults caught | every live row | 6 of 6 live rows caught (F01 and F06 in the constraints), F04 equivalent | `make faults` in `make ci` | 64b2c38 | met |
-| Device use | fits | synthesis 75,269 LUT4 (90.0 %), 60,230 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 79,678 of 83,640 TRELLIS_COMB (95 %) | `make synth pack`, `make seeds` | 64b2c38 | met |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seed 2 (committed), seed 3 and seed 4 meet every clock with 0 hold violations; seed 1 misses clk_tx at 138.72 MHz; worst of seeds 2 to 4: clk_dp 111.06 MHz (96), clk_rx 154.63 (144), clk_cmb 99.51 (84), clk_tx 162.84 (144), clk_host 121.49 (48) | `make seeds` | d893fce | met on seeds 2 and 3, seed 4 not finished |
+| Timing margin on every clock and seed | 10 % | met on every clock of seeds 2 and 3 (least 13.1 %, clk_tx of seed 3), missed on seed 4 by clk_rx[3] (154.63 MHz, 7.4 %) and on seed 1 by clk_tx | `make seeds` | d893fce | missed on seeds 1 and 4 |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.358 to 0.361 ns on every clock of seeds 2 to 4, and 0.263 ns on clk_dp of seed 1 | `make seeds` (routed SDF) | d893fce | not shown |
+| Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check` in `make ci` | d893fce | met |
+| Every clock crossing listed and synchronised | netlist crossings equal section 2.3 | 57 crossings by clock pair and cell, every one synchronised and listed; the check failed on a planted bare crossing (tests/flow) | `scripts/cdc_check.py` in `make ci` | d893fce | met |
+| Every crossing bounded in the routed design | within its bound on every seed | every listed crossing within its bound on seeds 1 to 4, least margin 3.74 ns (C8, clk_tx reset) | `make seeds` | d893fce | met |
+| I/O timing budgets with assumed figures marked | every external interface | ADC input, gain port, output link, host port; assumed figures marked in section 12.3 | specification section 12.3 | d893fce | met on assumed figures |
+| Line coverage of the RTL by the CI scenarios | 90 % | 95.9 % (5,039 of 5,252 lines) | `make coverage` | d893fce | met |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | clean_64qam passes on the netlist of Yosys | `make gate` | d893fce | met |
+| Four-state run | no unknown control output after reset | clean_64qam passes with no x or z in any dump or at the pins | `make icarus` | d893fce | met |
+| Bitstream packs | ecppack accepts every routed seed | exit status 0 on seeds 1 to 4 | `make seeds` (ecppack) | d893fce | met |
+| Branch loss and rejoin | leaves within two symbols, rejoins after realignment, others undisturbed | nine scenarios pass the loss expectation (dco_pause, lane_error, capture_reset_short, reset_capture, reset_branch, early_rejoin, mode_branch_enable, snapshot_fill, adc_fast_200ppm), longest record gap of a staying branch 3 clk_cmb cycles against 16 | `run.py --all` | d893fce | met |
+| Planted faults caught | every live row | 6 of 6 live rows caught (F01 and F06 in the constraints), F04 equivalent | `make faults` in `make ci` | d893fce | met |
+| Device use | fits | synthesis 75,269 LUT4 (90.0 %), 60,230 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 79,678 of 83,640 TRELLIS_COMB (95 %) | `make synth pack`, `make seeds` | d893fce | met |
 | Branch out of context, a third above clk_dp | 128 MHz | 138.48, 133.55 and 137.49 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/branch-ooc.md | 86593c6 | met |
 | Combiner out of context, a third above clk_cmb | 112 MHz | 136.41 and 130.77 MHz on seeds 1 and 2 | `scripts/combiner_ooc.sh` | 2ae2809 | met |
 | Framer out of context, a third above clk_tx | 192 MHz | 172.71, 183.82 and 174.19 MHz on seeds 1 to 3 | runs/host-ooc.md | f4d841f | missed |
 | Field-update probe, 256-QAM combiner on the release floorplan, two seeds | recorded | both seeds meet every clock: clk_cmb 110.90 and 95.08 MHz, clk_dp 104.56 and 117.12 MHz, 79,972 TRELLIS_COMB (95 %) | `make probe`, runs/probe-256qam.md | 64b2c38 (RTL of d893fce) | recorded |
-| Model unit tests, unit testbenches, flow tests | pass | 191 passed; 11 of 11; 49 of 49 | `make ci` | 64b2c38 | met |
+| Model unit tests, unit testbenches, flow tests | pass | 191 passed; 11 of 11; 49 of 49 | `make ci` | d893fce | met |
 
 ## Known issues
 
@@ -114,7 +110,7 @@ Missed targets:
    register (skid_high, placed 21 rows from the decode) through the entry
    flags, the state decode and the send_data multiplexer into link_data,
    with 5.55 of its 7.21 ns in routing. The framer has no placement region,
-   and clk_tx ranged from 138.72 to 180.80 MHz over seeds 1 to 3, against
+   and clk_tx ranged from 138.72 to 180.80 MHz over the four seeds, against
    159.21 to 171.20 MHz on the four seeds of e6cb0f3. Seed 2 is therefore
    the committed seed. The framer harness placed alone misses its
    out-of-context aim of 192 MHz by 4 % to 10 % on the EBR output path of
@@ -122,11 +118,12 @@ Missed targets:
    together with a combiner region, and the static placer's legaliser did
    not finish (runs/pnr-14.md).
 2. Timing margin. The aim of 10 % above each clock on every seed is met on
-   every clock of seeds 2 and 3 (least 13.1 %, clk_tx of seed 3) and missed
+   every clock of seeds 2 and 3 (least 13.1 %, clk_tx of seed 3), and
+   missed on seed 4 by clk_rx[3] (154.63 MHz, 7.4 %, the capture reset of
+   branch 3 into a DELAYF load at the pins, 5.79 of 6.47 ns in routing) and
    on seed 1 by clk_tx. The device is 95 % full in TRELLIS_COMB, so a later
-   change of any unit can take a seed below its clock. Seed 4 of the d893fce
-   run had not finished routing after 114 minutes (817 overused wires at its
-   last report), so routing congestion is near its limit on some seeds. The
+   change of any unit can take a seed below its clock. Seed 4 took about
+   140 minutes to route, against about 60 for the others. The
    branch timing fixes of 86593c6 took clk_dp from 100.32 MHz (seed 1 at
    e6cb0f3, on the timing unit's path from smp_valid into the loss
    registers) to 118.57 MHz on the same seed, and the 256-QAM probe on the
@@ -134,7 +131,7 @@ Missed targets:
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew, and every clock meets hold in its own analysis on
    every seed. The worst hold slack derived from the routed SDF is 0.358 to
-   0.361 ns on every clock of seeds 2 and 3, and 0.263 ns on clk_dp of seed
+   0.361 ns on every clock of seeds 2 to 4, and 0.263 ns on clk_dp of seed
    1, below the clock skew allowance of 0.40 ns that section 12.6 assumes
    for want of a data sheet figure, so hold is reported as not shown, not as
    met. Skew between unrelated clocks, on-chip variation beyond nextpnr's

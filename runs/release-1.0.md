@@ -1,24 +1,35 @@
 # Release 1.0
 
-Release 1.0 is to be commit d893fce. `make release` is run in a fresh clone
-of it, with build/ empty and HOME an empty folder. The run installs the
-Python packages of scripts/python-packages.txt, runs `make ci`, and then
-three lanes side by side: the four place and route seeds; coverage, the
-netlist smoke test and the four-state run; every scenario with the long
-ones, and the model figures.
+Release 1.0 is commit d893fce. `make release` was run in a fresh clone of
+it, with build/ empty and HOME an empty folder. The run installs the Python
+packages of scripts/python-packages.txt, runs `make ci`, and then three
+lanes side by side: the four place and route seeds; coverage, the netlist
+smoke test and the four-state run; every scenario with the long ones, and
+the model figures.
 
 ## 1. Verdicts
 
-The run on d893fce had passed every step but make seeds when this record
-was written (ci in 16.0 minutes, and coverage, gate, icarus, scenarios and
-figures with the figures of section 6), and its seed 4 was still routing,
-so release 1.0 is not yet made. Seed 4 had routed for 114 minutes, and its
-last router report listed 817 overused wires, against 84,692 after 41
-minutes, with each router iteration taking over five minutes at the end. Its seeds 1 to 3 routed to the same designs
-as those of 64b2c38, byte for byte. The run on 64b2c38, whose RTL, constraints and
-flow are those of d893fce with seed 1 committed, gave the verdicts below,
-read from its step logs, because it was stopped before it wrote
-verdicts.txt.
+Every step passed, so release 1.0 is made (build/release/verdicts.txt).
+
+```
+commit d893fce9df95126b28d8ada0b02dbe37e522cd75
+
+step          status   minutes  command
+packages        pass       0.0  python3 -m pip install --quiet --disable-pip-version-check -r scripts/python-packages.txt
+ci              pass      16.0  make ci
+seeds           pass     192.0  make seeds
+coverage        pass      27.0  make coverage
+gate            pass      42.3  make gate
+icarus          pass      10.5  make icarus
+scenarios       pass      38.8  python3 tests/tb/top/run.py --build build/tb_all --all --allow-known --jobs 4
+figures         pass       0.5  make figures
+
+release: every step passed
+```
+
+The run before it, on 64b2c38, has the same RTL, constraints and flow with
+seed 1 committed. Its verdicts were read from its step logs, because it was
+stopped before it wrote verdicts.txt, and are given below.
 
 | Step | Verdict at 64b2c38 | Figure |
 |---|---|---|
@@ -62,112 +73,114 @@ committed one. No RTL or constraint changed, so each seed of d893fce places
 and routes the netlist of 64b2c38 again. Seed 1's miss stays in the
 README's known issues with this cause.
 
-## 3. Place and route, 64b2c38
+## 3. Place and route, four seeds
 
-`make seeds` (nextpnr 0.11.1, `--placer static`, scripts/floorplan.py);
-the table is scripts/pnr_summary.py --seeds on the three routed seeds, seed
-2 first. An S marks a hold slack below the assumed clock skew allowance
-(section 12.6).
+`make seeds` of d893fce (nextpnr 0.11.1, `--placer static`,
+scripts/floorplan.py), summary of scripts/pnr_summary.py with the
+committed seed 2 first. An S marks a hold slack below the assumed clock
+skew allowance (section 12.6). Seeds 1 to 3 routed to the same designs as
+in the run of 64b2c38 (the routed netlist of seed 3 is identical byte for
+byte, and the clock figures of seeds 1 and 2 are the same).
 
 ```
-  clock                 target       seed2       seed1       seed3
-  clk_tx                 144.0      180.80    138.72 F      162.84
-  clk_host                48.0      123.98      118.60      121.49
-  clk_rx[3]              144.0      179.57      201.78      167.87
-  clk_rx[2]              144.0      200.72      197.55      192.94
-  clk_rx[1]              144.0      181.00      188.15      175.01
-  clk_rx[0]              144.0      198.85      195.12      177.68
-  clk_dp                  96.0      114.86      118.57      111.06
-  clk_cmb                 84.0       99.51      104.56      110.41
-  clk_ref_24              24.0      191.20      167.73      214.36
-  hold violations                        0           0           0
+  clock                 target       seed2       seed1       seed3       seed4
+  clk_tx                 144.0      180.80    138.72 F      162.84      172.80
+  clk_host                48.0      123.98      118.60      121.49      122.43
+  clk_rx[3]              144.0      179.57      201.78      167.87      154.63
+  clk_rx[2]              144.0      200.72      197.55      192.94      179.08
+  clk_rx[1]              144.0      181.00      188.15      175.01      168.61
+  clk_rx[0]              144.0      198.85      195.12      177.68      195.85
+  clk_dp                  96.0      114.86      118.57      111.06      111.30
+  clk_cmb                 84.0       99.51      104.56      110.41      106.01
+  clk_ref_24              24.0      191.20      167.73      214.36      185.19
+  hold violations                        0           0           0           0
 
-  hold slack, ns         allow       seed2       seed1       seed3
-  clk_tx                  0.40     0.359 S     0.361 S     0.359 S
-  clk_host                0.40     0.359 S     0.359 S     0.359 S
-  clk_rx[3]               0.40     0.361 S     0.359 S     0.361 S
-  clk_rx[2]               0.40     0.359 S     0.359 S     0.359 S
-  clk_rx[1]               0.40     0.359 S     0.359 S     0.359 S
-  clk_rx[0]               0.40     0.359 S     0.361 S     0.359 S
-  clk_dp                  0.40     0.358 S     0.263 S     0.359 S
-  clk_cmb                 0.40     0.359 S     0.359 S     0.359 S
-  clk_ref_24              0.40     0.359 S     0.361 S     0.359 S
+  hold slack, ns         allow       seed2       seed1       seed3       seed4
+  clk_tx                  0.40     0.359 S     0.361 S     0.359 S     0.359 S
+  clk_host                0.40     0.359 S     0.359 S     0.359 S     0.359 S
+  clk_rx[3]               0.40     0.361 S     0.359 S     0.361 S     0.359 S
+  clk_rx[2]               0.40     0.359 S     0.359 S     0.359 S     0.359 S
+  clk_rx[1]               0.40     0.359 S     0.359 S     0.359 S     0.361 S
+  clk_rx[0]               0.40     0.359 S     0.361 S     0.359 S     0.359 S
+  clk_dp                  0.40     0.358 S     0.263 S     0.359 S     0.359 S
+  clk_cmb                 0.40     0.359 S     0.359 S     0.359 S     0.359 S
+  clk_ref_24              0.40     0.359 S     0.361 S     0.359 S     0.359 S
 
-  crossing, ns                                   bound       seed2       seed1       seed3   margin
-  C1  clk_rx[0] -> clk_dp async_fifo              6.94        1.13        1.12        0.96     5.81
-  C1  clk_rx[1] -> clk_dp async_fifo              6.94        1.29        1.15        1.44     5.50
-  C1  clk_rx[2] -> clk_dp async_fifo              6.94        1.12        1.41        1.38     5.53
-  C1  clk_rx[3] -> clk_dp async_fifo              6.94        1.12        1.59        1.20     5.35
-  C1  clk_dp -> clk_rx[0] async_fifo              6.94        1.34        1.11        1.94     5.00
-  C1  clk_dp -> clk_rx[1] async_fifo              6.94        0.92        1.45        0.95     5.49
-  C1  clk_dp -> clk_rx[2] async_fifo              6.94        1.41        1.12        1.16     5.53
-  C1  clk_dp -> clk_rx[3] async_fifo              6.94        1.02        1.23        1.13     5.71
-  C1  clk_rx[0] -> clk_dp cdc_sync                6.94        1.13        1.12        0.96     5.81
-  C1  clk_rx[1] -> clk_dp cdc_sync                6.94        1.29        1.15        1.44     5.50
-  C1  clk_rx[2] -> clk_dp cdc_sync                6.94        1.12        1.41        1.38     5.53
-  C1  clk_rx[3] -> clk_dp cdc_sync                6.94        1.12        1.59        1.20     5.35
-  C2  clk_dp -> clk_cmb async_fifo               10.42        1.63        1.65        2.46     7.96
-  C2  clk_cmb -> clk_dp async_fifo               10.42        3.42        3.85        3.81     6.57
-  C3  clk_cmb -> clk_tx async_fifo                6.94        1.84        1.39        1.40     5.10
-  C3  clk_tx -> clk_cmb async_fifo                6.94        1.64        2.03        1.39     4.91
-  C3  clk_tx -> clk_cmb cdc_sync                 11.90        1.64        2.03        1.39     9.87
-  C4  clk_host -> clk_dp cdc_bus                 10.42        2.35        1.88        2.14     8.07
-  C4  clk_dp -> clk_host cdc_bus                 20.83        2.45        4.12        4.46    16.37
-  C4  clk_host -> clk_cmb cdc_bus                11.90        1.42        2.27        1.42     9.63
-  C4  clk_cmb -> clk_host cdc_bus                20.83        1.58        2.11        2.87    17.96
-  C4  clk_host -> clk_ref_24 cdc_sync            41.67        1.39        1.45        1.26    40.22
-  C5  clk_dp -> clk_host cdc_bus                 20.83        2.45        4.12        4.46    16.37
-  C5  clk_host -> clk_dp cdc_bus                 10.42        2.35        1.88        2.14     8.07
-  C5  clk_cmb -> clk_host cdc_bus                20.83        1.58        2.11        2.87    17.96
-  C5  clk_host -> clk_cmb cdc_bus                11.90        1.42        2.27        1.42     9.63
-  C5  clk_tx -> clk_host cdc_bus                 20.83        1.37        1.57        1.39    19.26
-  C5  clk_host -> clk_tx cdc_bus                  6.94        1.16        1.88        1.17     5.06
-  C5  clk_ref_24 -> clk_host cdc_sync            20.83        1.41        2.07        1.36    18.76
-  C6  clk_dp -> clk_cmb cdc_sync                 11.90        1.63        1.65        2.46     9.44
-  C6  clk_dp -> clk_cmb cdc_pulse                11.90        1.63        1.65        2.46     9.44
-  C7  clk_rx[0] -> clk_ref_24 cdc_sync           41.67        0.94        0.94        0.91    40.73
-  C7  clk_rx[1] -> clk_ref_24 cdc_sync           41.67        1.11        1.45        0.76    40.22
-  C7  clk_rx[2] -> clk_ref_24 cdc_sync           41.67        0.91        1.41        0.91    40.26
-  C7  clk_rx[3] -> clk_ref_24 cdc_sync           41.67        0.77        2.32        1.20    39.35
-  C8  clk_ref_24 -> clk_dp reset_sync            10.42        2.33        2.54        2.76     7.66
-  C8  clk_ref_24 -> clk_cmb reset_sync           11.90        1.59        2.60        2.58     9.30
-  C8  clk_ref_24 -> clk_tx reset_sync             6.94        2.78        3.20        1.62     3.74
-  C8  clk_ref_24 -> clk_host reset_sync          20.83        1.41        2.07        1.36    18.76
-  C8  clk_ref_24 -> clk_rx[0] reset_sync          6.94        2.54        2.36        1.41     4.40
-  C8  clk_ref_24 -> clk_rx[1] reset_sync          6.94        1.87        1.34        1.85     5.07
-  C8  clk_ref_24 -> clk_rx[2] reset_sync          6.94        1.56        1.61        1.37     5.33
-  C8  clk_ref_24 -> clk_rx[3] reset_sync          6.94        1.39        1.32        1.39     5.55
+  crossing, ns                                   bound       seed2       seed1       seed3       seed4   margin
+  C1  clk_rx[0] -> clk_dp async_fifo              6.94        1.13        1.12        0.96        1.00     5.81
+  C1  clk_rx[1] -> clk_dp async_fifo              6.94        1.29        1.15        1.44        1.11     5.50
+  C1  clk_rx[2] -> clk_dp async_fifo              6.94        1.12        1.41        1.38        1.35     5.53
+  C1  clk_rx[3] -> clk_dp async_fifo              6.94        1.12        1.59        1.20        1.43     5.35
+  C1  clk_dp -> clk_rx[0] async_fifo              6.94        1.34        1.11        1.94        2.60     4.34
+  C1  clk_dp -> clk_rx[1] async_fifo              6.94        0.92        1.45        0.95        1.25     5.49
+  C1  clk_dp -> clk_rx[2] async_fifo              6.94        1.41        1.12        1.16        1.45     5.49
+  C1  clk_dp -> clk_rx[3] async_fifo              6.94        1.02        1.23        1.13        1.13     5.71
+  C1  clk_rx[0] -> clk_dp cdc_sync                6.94        1.13        1.12        0.96        1.00     5.81
+  C1  clk_rx[1] -> clk_dp cdc_sync                6.94        1.29        1.15        1.44        1.11     5.50
+  C1  clk_rx[2] -> clk_dp cdc_sync                6.94        1.12        1.41        1.38        1.35     5.53
+  C1  clk_rx[3] -> clk_dp cdc_sync                6.94        1.12        1.59        1.20        1.43     5.35
+  C2  clk_dp -> clk_cmb async_fifo               10.42        1.63        1.65        2.46        2.62     7.80
+  C2  clk_cmb -> clk_dp async_fifo               10.42        3.42        3.85        3.81        3.44     6.57
+  C3  clk_cmb -> clk_tx async_fifo                6.94        1.84        1.39        1.40        1.18     5.10
+  C3  clk_tx -> clk_cmb async_fifo                6.94        1.64        2.03        1.39        1.42     4.91
+  C3  clk_tx -> clk_cmb cdc_sync                 11.90        1.64        2.03        1.39        1.42     9.87
+  C4  clk_host -> clk_dp cdc_bus                 10.42        2.35        1.88        2.14        1.91     8.07
+  C4  clk_dp -> clk_host cdc_bus                 20.83        2.45        4.12        4.46        3.49    16.37
+  C4  clk_host -> clk_cmb cdc_bus                11.90        1.42        2.27        1.42        1.65     9.63
+  C4  clk_cmb -> clk_host cdc_bus                20.83        1.58        2.11        2.87        1.60    17.96
+  C4  clk_host -> clk_ref_24 cdc_sync            41.67        1.39        1.45        1.26        1.33    40.22
+  C5  clk_dp -> clk_host cdc_bus                 20.83        2.45        4.12        4.46        3.49    16.37
+  C5  clk_host -> clk_dp cdc_bus                 10.42        2.35        1.88        2.14        1.91     8.07
+  C5  clk_cmb -> clk_host cdc_bus                20.83        1.58        2.11        2.87        1.60    17.96
+  C5  clk_host -> clk_cmb cdc_bus                11.90        1.42        2.27        1.42        1.65     9.63
+  C5  clk_tx -> clk_host cdc_bus                 20.83        1.37        1.57        1.39        1.38    19.26
+  C5  clk_host -> clk_tx cdc_bus                  6.94        1.16        1.88        1.17        1.90     5.04
+  C5  clk_ref_24 -> clk_host cdc_sync            20.83        1.41        2.07        1.36        1.47    18.76
+  C6  clk_dp -> clk_cmb cdc_sync                 11.90        1.63        1.65        2.46        2.62     9.28
+  C6  clk_dp -> clk_cmb cdc_pulse                11.90        1.63        1.65        2.46        2.62     9.28
+  C7  clk_rx[0] -> clk_ref_24 cdc_sync           41.67        0.94        0.94        0.91        1.01    40.66
+  C7  clk_rx[1] -> clk_ref_24 cdc_sync           41.67        1.11        1.45        0.76        0.91    40.22
+  C7  clk_rx[2] -> clk_ref_24 cdc_sync           41.67        0.91        1.41        0.91        0.78    40.26
+  C7  clk_rx[3] -> clk_ref_24 cdc_sync           41.67        0.77        2.32        1.20        1.05    39.35
+  C8  clk_ref_24 -> clk_dp reset_sync            10.42        2.33        2.54        2.76        2.60     7.66
+  C8  clk_ref_24 -> clk_cmb reset_sync           11.90        1.59        2.60        2.58        1.58     9.30
+  C8  clk_ref_24 -> clk_tx reset_sync             6.94        2.78        3.20        1.62        1.16     3.74
+  C8  clk_ref_24 -> clk_host reset_sync          20.83        1.41        2.07        1.36        1.47    18.76
+  C8  clk_ref_24 -> clk_rx[0] reset_sync          6.94        2.54        2.36        1.41        1.37     4.40
+  C8  clk_ref_24 -> clk_rx[1] reset_sync          6.94        1.87        1.34        1.85        1.66     5.07
+  C8  clk_ref_24 -> clk_rx[2] reset_sync          6.94        1.56        1.61        1.37        1.17     5.33
+  C8  clk_ref_24 -> clk_rx[3] reset_sync          6.94        1.39        1.32        1.39        1.38     5.55
   C9  clk_tx -> clk_tx_edge ODDRX2F              not timed by nextpnr, 0.42 ns margin on assumed figures (section 8.7)
   C10 clk_dp -> clk_host DP16KD                  not timed by nextpnr (section 4.4.5)
-  C11 clk_host -> clk_rx[0] cdc_bus               6.94        1.99        1.71        1.84     4.95
-  C11 clk_host -> clk_rx[1] cdc_bus               6.94        1.41        1.18        1.64     5.30
-  C11 clk_host -> clk_rx[2] cdc_bus               6.94        1.69        1.90        1.64     5.04
-  C11 clk_host -> clk_rx[3] cdc_bus               6.94        1.87        1.63        1.50     5.07
-  C11 clk_rx[0] -> clk_host cdc_bus              20.83        1.95        3.12        2.23    17.71
-  C11 clk_rx[1] -> clk_host cdc_bus              20.83        2.42        2.24        1.84    18.41
-  C11 clk_rx[2] -> clk_host cdc_bus              20.83        1.66        1.64        1.67    19.16
-  C11 clk_rx[3] -> clk_host cdc_bus              20.83        2.00        1.44        2.14    18.69
-  C12 clk_rx[0] -> clk_host cdc_sync              6.94        1.95        3.12        2.23     3.82
-  C12 clk_rx[1] -> clk_host cdc_sync              6.94        2.42        2.24        1.84     4.52
-  C12 clk_rx[2] -> clk_host cdc_sync              6.94        1.66        1.64        1.67     5.27
-  C12 clk_rx[3] -> clk_host cdc_sync              6.94        2.00        1.44        2.14     4.80
+  C11 clk_host -> clk_rx[0] cdc_bus               6.94        1.99        1.71        1.84        1.67     4.95
+  C11 clk_host -> clk_rx[1] cdc_bus               6.94        1.41        1.18        1.64        1.84     5.10
+  C11 clk_host -> clk_rx[2] cdc_bus               6.94        1.69        1.90        1.64        1.97     4.97
+  C11 clk_host -> clk_rx[3] cdc_bus               6.94        1.87        1.63        1.50        1.44     5.07
+  C11 clk_rx[0] -> clk_host cdc_bus              20.83        1.95        3.12        2.23        1.77    17.71
+  C11 clk_rx[1] -> clk_host cdc_bus              20.83        2.42        2.24        1.84        2.88    17.95
+  C11 clk_rx[2] -> clk_host cdc_bus              20.83        1.66        1.64        1.67        2.08    18.75
+  C11 clk_rx[3] -> clk_host cdc_bus              20.83        2.00        1.44        2.14        1.94    18.69
+  C12 clk_rx[0] -> clk_host cdc_sync              6.94        1.95        3.12        2.23        1.77     3.82
+  C12 clk_rx[1] -> clk_host cdc_sync              6.94        2.42        2.24        1.84        2.88     4.06
+  C12 clk_rx[2] -> clk_host cdc_sync              6.94        1.66        1.64        1.67        2.08     4.86
+  C12 clk_rx[3] -> clk_host cdc_sync              6.94        2.00        1.44        2.14        1.94     4.80
   C13 clk_rx_edge[0] -> clk_rx[0] IDDRX2F        not timed by nextpnr (section 4.1.2)
   C13 clk_rx_edge[1] -> clk_rx[1] IDDRX2F        not timed by nextpnr (section 4.1.2)
   C13 clk_rx_edge[2] -> clk_rx[2] IDDRX2F        not timed by nextpnr (section 4.1.2)
   C13 clk_rx_edge[3] -> clk_rx[3] IDDRX2F        not timed by nextpnr (section 4.1.2)
-  verdict                             PASS        FAIL        PASS
+  verdict                             PASS        FAIL        PASS        PASS
 
 seed1: nextpnr exited with status 1
 seed1: clock clk_tx fails: 138.72 MHz against 144.01 MHz
 
-NOT SHOWN: hold slack against the assumed clock skew allowance on seed2, seed1, seed3 (S above); the verdict takes hold from nextpnr's own analysis
+NOT SHOWN: hold slack against the assumed clock skew allowance on seed2, seed1, seed3, seed4 (S above); the verdict takes hold from nextpnr's own analysis
 
-PASS: the committed seed (seed2) and 1 of 2 others meet every clock with no hold violation and every crossing within its bound
+PASS: the committed seed (seed2) and 2 of 3 others meet every clock with no hold violation and every crossing within its bound
 ```
 
-Every listed crossing is within its bound on the three seeds, the least
+Every listed crossing is within its bound on the four seeds, the least
 margin 3.74 ns on C8 (the clk_tx reset, 3.20 ns on seed 1 against 6.94 ns).
-ecppack packed each routed seed with exit status 0. After packing the
+ecppack packed each of the four routed seeds with exit status 0. After packing the
 design takes 79,678 of 83,640 TRELLIS_COMB (95 %), 95 of 208 DP16KD and 141
 of 156 MULT18X18D. The placement of seed 2 is shown below, each cell
 coloured by its unit.
@@ -176,7 +189,7 @@ coloured by its unit.
 
 ## 4. Worst paths
 
-The worst path of each clock below 20 % above its target is listed below.
+The worst path of each clock below 20 % above its target on seeds 1 to 4 is listed below.
 
 | Seed | Clock | MHz | Path | Routing |
 |---|---|---|---|---|
@@ -186,6 +199,7 @@ The worst path of each clock below 20 % above its target is listed below.
 | 3 | clk_tx | 162.84 | framer word sequencer, skid_high into link_data | 4.49 of 6.14 ns |
 | 3 | clk_dp | 111.06 | timing unit of branch 0, restart into the loss_clear_sequence enable | 7.35 of 9.00 ns |
 | 3 | clk_rx[3] | 167.87 | capture reset of branch 3 into a DELAYF LOADN at the pins | 5.28 of 5.96 ns |
+| 4 | clk_rx[3] | 154.63 | capture reset of branch 3 into the FCO DELAYF LOADN at the pins | 5.79 of 6.47 ns |
 
 Routing takes 60 % to 89 % of every path in the table.
 
@@ -200,7 +214,7 @@ skew of either network was found. The primary figure stands for the spread
 from the centre multiplexers through a quadrant spine and a row branch to
 the leaves, taken as a few hundred picoseconds at most, and an edge clock
 spans half as far. The worst slack is 0.358 to 0.361 ns on every clock of
-seeds 2 and 3, and 0.263 ns on clk_dp of seed 1, so every clock stands
+seeds 2, 3 and 4, and 0.263 ns on clk_dp of seed 1, so every clock stands
 below the primary allowance. The worst paths are mostly a synchroniser's
 or a reset pipe's first stage into its second, neighbours that share a
 clock branch and see far less skew, so the comparison is pessimistic for
@@ -209,8 +223,10 @@ unrelated clocks (every such path is a crossing of section 2.3 with no hold
 requirement), on-chip variation beyond nextpnr's delay spread, and the
 transfers inside IDDRX2F and ODDRX2F.
 
-## 6. Other steps at 64b2c38
+## 6. Other steps
 
+- Each step below passed at d893fce as at 64b2c38, with the figures given
+  (the RTL and tests are the same).
 - ci: lint, pin and document checks, 49 of 49 flow cases, 191 model tests,
   11 of 11 unit testbenches, the loop-back self-test, 52 of 52 CI
   scenarios, synthesis (75,269 LUT4, 60,230 FF, 95 EBR, 141 MULT18),
@@ -273,10 +289,9 @@ again on 64b2c38 and d893fce.
 
 ## 9. Not run or not met
 
-- Release 1.0 is not made until the run on d893fce passes every step.
-- Seed 1 misses clk_tx (section 2). Seed 4 of 64b2c38 was not finished.
+- Seed 1 misses clk_tx (section 2), so the committed seed is 2.
 - The 10 % margin aim is met on every clock of seeds 2 and 3, and missed
-  on seed 1 by clk_tx.
+  on seed 4 by clk_rx[3] (154.63 MHz, 7.4 %) and on seed 1 by clk_tx.
 - Hold is not shown against the assumed clock skew (section 5).
 - The transfers inside ODDRX2F (C9) and IDDRX2F (C13) and the snapshot
   block RAM read (C10) have no routed figure. C9 rests on the arithmetic of
