@@ -180,16 +180,17 @@ PASS: the committed seed (seed2) and 2 of 3 others meet every clock with no hold
 
 Every listed crossing is within its bound on the four seeds, the least
 margin 3.74 ns on C8 (the clk_tx reset, 3.20 ns on seed 1 against 6.94 ns).
-ecppack packed each of the four routed seeds with exit status 0. After packing the
-design takes 79,678 of 83,640 TRELLIS_COMB (95 %), 95 of 208 DP16KD and 141
-of 156 MULT18X18D. The placement of seed 2 is shown below, each cell
+ecppack packed each of the four routed seeds with exit status 0. After
+packing the design takes 79,678 of 83,640 TRELLIS_COMB (95 %), 95 of 208
+DP16KD and 141 of 156 MULT18X18D. The placement of seed 2 is shown below, each cell
 coloured by its unit.
 
 ![placement of seed 2](pictures/release-1.0.png)
 
 ## 4. Worst paths
 
-The worst path of each clock below 20 % above its target on seeds 1 to 4 is listed below.
+The worst path of each clock below 20 % above its target on seeds 1 to 4
+is listed below.
 
 | Seed | Clock | MHz | Path | Routing |
 |---|---|---|---|---|
