@@ -3,7 +3,7 @@
 // ============================================================================
 
 module top #(
-    parameter bit QAM256 = 1'b0
+    parameter bit QAM256 = 1'b1
 ) (
     input  logic        clk_ref_24,
     input  logic        board_reset_n,

@@ -74,7 +74,7 @@ def netlist_list(build_dir, netlist):
 
 
 # Builds other than the release build, named by a scenario's "build" key
-VARIANTS = {"qam256": ["+define+QAM256_BUILD"]}
+VARIANTS = {}
 
 
 def build(build_dir, log, coverage=False, simulator="verilator", netlist=None, defines=()):

@@ -42,12 +42,7 @@ module tb_top;
     pullup (spi_miso);
 `endif
 
-    // The field update's build, for the scenarios that name it
-`ifdef QAM256_BUILD
-    top #(.QAM256(1'b1)) dut (
-`else
     top dut (
-`endif
         .clk_ref_24    (clk_ref_24),
         .board_reset_n (board_reset_n),
         .adc_dco       (adc_dco),
