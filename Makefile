@@ -18,7 +18,7 @@ SEED         ?= 2
 FLOORPLAN    := --pre-place scripts/floorplan.py
 
 .PHONY: ci lint flow-test model-test unit-test tb coverage synth pack cdc pnr pnr-run seeds probe \
-        figures release clean
+        carry-check figures release clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -26,7 +26,7 @@ FLOORPLAN    := --pre-place scripts/floorplan.py
 # Synthesis runs beside the simulations, because it takes the longest
 ci: lint flow-test model-test
 	$(MAKE) -j3 --output-sync=target unit-test tb synth
-	$(MAKE) pack cdc faults
+	$(MAKE) pack cdc carry-check faults
 	@echo "ci: every stage passed"
 
 # ----------------------------------------------------------------------------
@@ -99,6 +99,11 @@ pack: synth
 # stage, and the crossings found must be those of section 2.3
 cdc: synth
 	$(PYTHON) scripts/cdc_check.py $(BUILD)/synth/top.json
+
+# The cut netlist must equal the netlist before the cut but for unread carry
+# outs, and the check must catch the faults that it plants in copies of it
+carry-check: synth
+	$(PYTHON) scripts/carry_check.py --self-test $(BUILD)/synth/synth.json $(BUILD)/synth/top.json
 
 # ----------------------------------------------------------------------------
 # Place and route (outside CI)

@@ -7,8 +7,8 @@
 Places and routes the designs of hold_demo.sv and cdc_demo.sv and runs
 pnr_summary.py, cdc_check.py and edge_clocks.py on their results, on cut
 copies of their logs, on edited crossing tables and on small logs and
-netlists written here, and runs carry_ends.py on carry_demo.sv and
-carry_hier.sv. Every case states whether the check must pass or fail, and
+netlists written here, and runs carry_ends.py and carry_check.py on
+carry_demo.sv and carry_hier.sv. Every case states whether the check must pass or fail, and
 the run ends with "N passed, M failed".
 
 The carry checks run alone on a netlist before and after the cut:
@@ -18,17 +18,11 @@ The carry checks run alone on a netlist before and after the cut:
       BEFORE reads
   run.py --carry-equal BEFORE.json AFTER.json
       Yosys proves the two netlists equivalent
-  run.py --carry-diff BEFORE.json AFTER.json
-      AFTER differs only in CCU2C carry outs, and exactly the unread ones
-      are cut
-  run.py --carry-hierarchy BEFORE.json AFTER.json
-      every carry out read across a module boundary is kept
   run.py --carry-packs NETLIST.json
       nextpnr packs the netlist with no warning
 """
 
 import argparse
-import copy
 import json
 import shutil
 import subprocess
@@ -42,6 +36,7 @@ EDGE = ROOT / "scripts" / "edge_clocks.py"
 CONSTRAINTS = ROOT / "scripts" / "clock_constraints.py"
 CDC = ROOT / "scripts" / "cdc_check.py"
 CARRY = ROOT / "scripts" / "carry_ends.py"
+CARRY_CHECK = ROOT / "scripts" / "carry_check.py"
 
 sys.path.insert(0, str(ROOT / "scripts"))
 import clock_constraints  # noqa: E402
@@ -162,141 +157,11 @@ def is_library(module):
     return any(key in module.get("attributes", {}) for key in ("blackbox", "whitebox"))
 
 
-def read_bits(module, name):
-    """Bits that a cell input, an instance input or a module output reads."""
-    bits = set()
-    for port, entry in module.get("ports", {}).items():
-        if entry["direction"] != "input":
-            bits.update(bit for bit in entry["bits"] if isinstance(bit, int))
-    for cell_name, cell in module.get("cells", {}).items():
-        directions = cell.get("port_directions", {})
-        for port, connection in cell["connections"].items():
-            if port not in directions:
-                raise ValueError(f"{name}: cell {cell_name} gives no direction for {port}")
-            if directions[port] != "output":
-                bits.update(bit for bit in connection if isinstance(bit, int))
-    return bits
-
-
 def carry_outs(module):
     """{COUT bit: cell name} of the module's CCU2C cells."""
     return {cell["connections"]["COUT"][0]: cell_name
             for cell_name, cell in module.get("cells", {}).items()
             if cell["type"] == "CCU2C" and isinstance(cell["connections"]["COUT"][0], int)}
-
-
-def first_difference(before, after, path=""):
-    if type(before) is not type(after):
-        return path or "/"
-    if isinstance(before, dict):
-        for key in sorted(set(before) | set(after)):
-            if key not in before or key not in after:
-                return f"{path}/{key}"
-            found = first_difference(before[key], after[key], f"{path}/{key}")
-            if found:
-                return found
-        return None
-    if isinstance(before, list):
-        if len(before) != len(after):
-            return path
-        for index, (left, right) in enumerate(zip(before, after)):
-            found = first_difference(left, right, f"{path}[{index}]")
-            if found:
-                return found
-        return None
-    return None if before == after else path
-
-
-def carry_diff(before_path, after_path):
-    before, after = load_netlist(before_path), load_netlist(after_path)
-    restored = copy.deepcopy(after)
-    problems = []
-    cut = kept = 0
-    for name, module in before["modules"].items():
-        couts = carry_outs(module)
-        if not couts:
-            continue
-        readers = read_bits(module, name)
-        other = restored["modules"].get(name, {}).get("cells", {})
-        for bit, cell_name in couts.items():
-            now = other.get(cell_name, {}).get("connections", {}).get("COUT")
-            if now == ["x"]:
-                cut += 1
-                other[cell_name]["connections"]["COUT"] = [bit]
-                if bit in readers:
-                    problems.append(f"read carry out cut: {name} {cell_name}")
-            elif now == [bit]:
-                kept += 1
-                if bit not in readers:
-                    problems.append(f"unread carry out left connected: {name} {cell_name}")
-    changed = first_difference(before, restored)
-    if changed:
-        problems.append(f"changed outside a CCU2C COUT: {changed}")
-    print(f"{cut} carry outs cut, {kept} kept")
-    for problem in problems:
-        print(problem)
-    if not problems:
-        print("only the unread carry outs are cut")
-    return 1 if problems else 0
-
-
-def boundary_carry_outs(netlist):
-    """(description, module, cell) of every carry out read in another module."""
-    modules = netlist["modules"]
-    found = []
-    for name, module in modules.items():
-        couts = carry_outs(module)
-        if not couts:
-            continue
-
-        # out through an output port, read in the parent
-        for port, entry in module.get("ports", {}).items():
-            if entry["direction"] != "output":
-                continue
-            for index, bit in enumerate(entry["bits"]):
-                if bit not in couts:
-                    continue
-                for parent_name, parent in modules.items():
-                    for instance_name, instance in parent.get("cells", {}).items():
-                        if instance["type"] != name:
-                            continue
-                        outer = instance["connections"][port][index]
-                        if outer in read_bits(parent, parent_name):
-                            found.append((f"{name}.{port}[{index}] read in {parent_name}",
-                                          name, couts[bit]))
-
-        # into an instance input, read inside it
-        for instance_name, instance in module.get("cells", {}).items():
-            child = modules.get(instance["type"])
-            if child is None or is_library(child):
-                continue
-            for port, connection in instance["connections"].items():
-                if child["ports"][port]["direction"] != "input":
-                    continue
-                for index, bit in enumerate(connection):
-                    inner = child["ports"][port]["bits"][index]
-                    if bit in couts and inner in read_bits(child, instance["type"]):
-                        found.append((f"{name} into {instance_name}.{port}[{index}]",
-                                      name, couts[bit]))
-    return found
-
-
-def carry_hierarchy(before_path, after_path):
-    before, after = load_netlist(before_path), load_netlist(after_path)
-    crossings = boundary_carry_outs(before)
-    if not crossings:
-        print("no carry out is read across a module boundary")
-        return 1
-    lost = 0
-    for description, module, cell in crossings:
-        was = before["modules"][module]["cells"][cell]["connections"]["COUT"]
-        now = after["modules"].get(module, {}).get("cells", {}).get(cell, {}) \
-            .get("connections", {}).get("COUT")
-        verdict = "kept" if now == was else f"lost ({now})"
-        lost += now != was
-        print(f"{description}: {verdict}")
-    print(f"{len(crossings) - lost} of {len(crossings)} carry outs read across a boundary kept")
-    return 1 if lost else 0
 
 
 def open_outputs(source, target):
@@ -406,14 +271,11 @@ def main():
     parser.add_argument("--build", default="build/flow")
     parser.add_argument("--carry-pack", nargs=2, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--carry-equal", nargs=2, metavar=("BEFORE", "AFTER"))
-    parser.add_argument("--carry-diff", nargs=2, metavar=("BEFORE", "AFTER"))
-    parser.add_argument("--carry-hierarchy", nargs=2, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--carry-packs", metavar="NETLIST")
     args = parser.parse_args()
     if args.carry_pack:
         return carry_pack(*args.carry_pack)
-    checks = [(carry_equal, args.carry_equal), (carry_diff, args.carry_diff),
-              (carry_hierarchy, args.carry_hierarchy), (carry_packs, args.carry_packs)]
+    checks = [(carry_equal, args.carry_equal), (carry_packs, args.carry_packs)]
     for check, netlists in checks:
         if netlists:
             try:
@@ -552,6 +414,12 @@ def main():
     cut_one(cut_hier, hier / "adder_cut.json", "carry_hier", into_adder)
     cut_one(cut_hier, hier / "sum_cut.json", "carry_hier", first_adder, "S0")
     (hier / "truncated.json").write_text(uncut.read_text()[:4096])
+    undirected_hier = load_netlist(cut_hier)
+    for cell in undirected_hier["modules"]["carry_hier"]["cells"].values():
+        if cell["type"] == "CCU2C":
+            del cell["port_directions"]
+            break
+    (hier / "undirected.json").write_text(json.dumps(undirected_hier))
 
     # ------------------------------------------------------------------------
     # Cases
@@ -559,6 +427,7 @@ def main():
 
     summary = [sys.executable, str(SUMMARY), "--no-edge-clocks"]
     this = [sys.executable, __file__]
+    structure = [sys.executable, str(CARRY_CHECK)]
     cut_verilog = hier / "cut.v"
     cells = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
                                 check=True).stdout.strip()) / "ecp5"
@@ -647,27 +516,29 @@ def main():
          "unproven $equiv cells in 'equiv_status -assert'"),
         ("carry_hier, no yosys on the path", ["env", "PATH=/nonexistent"] + this
          + ["--carry-equal", str(uncut), str(cut_hier)], False, "yosys did not run"),
-        ("carry_hier cut, only unread ends", this + ["--carry-diff", str(uncut), str(cut_hier)],
-         True, "only the unread carry outs are cut"),
-        ("carry_hier, read carry out cut", this + ["--carry-diff", str(uncut),
-                                                   str(hier / "leaving_cut.json")], False,
-         "read carry out cut: carry_slice"),
-        ("carry_hier, sum output cut", this + ["--carry-diff", str(uncut),
-                                               str(hier / "sum_cut.json")], False,
+        ("carry_hier cut, only unread ends", structure + [str(uncut), str(cut_hier)], True,
+         "only the unread carry outs are cut"),
+        ("carry_hier, read carry out cut", structure + [str(uncut), str(hier / "leaving_cut.json")],
+         False, "read carry out cut: carry_slice"),
+        ("carry_hier, sum output cut", structure + [str(uncut), str(hier / "sum_cut.json")], False,
          "changed outside a CCU2C COUT: /modules/carry_hier/cells/"),
-        ("carry_hier, nothing cut", this + ["--carry-diff", str(uncut), str(uncut)], False,
+        ("carry_hier, nothing cut", structure + [str(uncut), str(uncut)], False,
          "unread carry out left connected"),
-        ("carry_hier, truncated netlist", this + ["--carry-diff", str(uncut),
-                                                  str(hier / "truncated.json")], False,
-         "cannot check: JSONDecodeError"),
-        ("carry_hier cut, boundaries kept", this + ["--carry-hierarchy", str(uncut), str(cut_hier)],
-         True, "2 of 2 carry outs read across a boundary kept"),
-        ("carry_hier, slice output lost", this + ["--carry-hierarchy", str(uncut),
-                                                  str(hier / "leaving_cut.json")], False,
-         ".flags[1] read in carry_hier: lost"),
-        ("carry_hier, slice input lost", this + ["--carry-hierarchy", str(uncut),
-                                                 str(hier / "entering_cut.json")], False,
-         "into slice.steps[1]: lost"),
+        ("carry_hier, truncated netlist", structure + [str(uncut), str(hier / "truncated.json")],
+         False, "cannot check: " + str(hier / "truncated.json") + ": JSONDecodeError"),
+        ("carry_hier, cut netlist missing", structure + [str(uncut), str(hier / "no_such.json")],
+         False, "cannot check: " + str(hier / "no_such.json") + ": No such file"),
+        ("carry_hier, no port directions", structure + [str(uncut), str(hier / "undirected.json")],
+         False, "no port directions"),
+        ("carry_hier cut, boundaries kept", structure + [str(uncut), str(cut_hier)], True,
+         "2 of 2 carry outs read across a boundary kept"),
+        ("carry_hier, slice output lost", structure + [str(uncut), str(hier / "leaving_cut.json")],
+         False, ".flags[1] read in carry_hier (instance slice): lost"),
+        ("carry_hier, slice input lost", structure + [str(uncut), str(hier / "entering_cut.json")],
+         False, "into slice.steps[1]: lost"),
+        ("carry_hier cut, self-test", structure + ["--self-test", "--work", str(hier / "self_test"),
+                                                   str(uncut), str(cut_hier)], True,
+         "6 of 6 planted faults caught"),
         ("carry_hier cut, packed", this + ["--carry-packs", str(cut_hier)], True,
          "packed with no warning"),
         ("carry_hier, truncated, packed", this + ["--carry-packs", str(hier / "truncated.json")],

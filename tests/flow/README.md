@@ -9,7 +9,9 @@ whether a pack or a run of the whole design passes, so they are themselves
 tested on inputs whose verdict is known.
 The carry-end cut (scripts/carry_ends.py) changes the netlist that every
 later stage reads, so its result is checked for function and structure,
-and for being read by the tools downstream.
+and for being read by the tools downstream. The structural check
+(scripts/carry_check.py) is the one that `make carry-check` runs on the
+whole design in CI, and the cases here show each of its verdicts.
 `python3 tests/flow/run.py` (or `make flow-test`, part of `make ci`)
 synthesizes and routes the small designs of hold_demo.sv and cdc_demo.sv,
 synthesizes carry_demo.sv and carry_hier.sv, writes edited crossing tables,
@@ -61,10 +63,13 @@ The cases and the verdict that each must give are listed below.
 | carry_hier, read carry out cut | the flags[1] copy | fail, "read carry out cut: carry_slice" |
 | carry_hier, sum output cut | the cut netlist with S0 of one CCU2C set to x | fail, "changed outside a CCU2C COUT" |
 | carry_hier, nothing cut | the uncut netlist given as the cut one | fail, "unread carry out left connected" |
-| carry_hier, truncated netlist | the first 4,096 characters of the uncut netlist | fail, "cannot check: JSONDecodeError" |
+| carry_hier, truncated netlist | the first 4,096 characters of the uncut netlist | fail, "cannot check: ...: JSONDecodeError" |
+| carry_hier, cut netlist missing | a path that does not exist as the cut netlist | fail, "cannot check: ...: No such file" |
+| carry_hier, no port directions | the cut netlist with the port directions of one CCU2C removed | fail, "no port directions" |
 | carry_hier cut, boundaries kept | carry_hier's netlist before and after the cut | pass, 2 of 2 carry outs read across a boundary kept |
-| carry_hier, slice output lost | the flags[1] copy | fail, "flags[1] read in carry_hier: lost" |
+| carry_hier, slice output lost | the flags[1] copy | fail, "flags[1] read in carry_hier (instance slice): lost" |
 | carry_hier, slice input lost | the cut netlist with the carry out into steps[1] of the slice set to x | fail, "into slice.steps[1]: lost" |
+| carry_hier cut, self-test | `carry_check.py --self-test` on the netlists before and after the cut | pass, "6 of 6 planted faults caught" |
 | carry_hier cut, packed | the cut netlist, nextpnr `--pack-only` | pass, no warning, TRELLIS_COMB 132 |
 | carry_hier, truncated, packed | the truncated netlist | fail, "Failed to parse JSON file" |
 | carry_hier, slice carry out packed | the flags[1] copy | pass, no warning |
@@ -147,11 +152,15 @@ Three checks follow from that. The equivalence check (`--carry-equal`)
 flattens both netlists with the cell models of the installed Yosys
 (`ecp5/common_sim.vh` and `ecp5/ccu2c_sim.vh`) and proves them equal with
 `equiv_make`, `equiv_struct`, `equiv_simple`, `equiv_induct` and
-`equiv_status -assert`. The structural check (`--carry-diff`) restores each
-cut COUT and requires the result to be the input netlist unchanged. The
-hierarchy check (`--carry-hierarchy`) follows every carry out that leaves
-its module through an output port and is read in the parent, or enters an
-instance and is read inside it, and requires each to be kept.
+`equiv_status -assert`. The structural check (scripts/carry_check.py)
+restores each cut COUT and requires the result to be the input netlist
+unchanged, every cut COUT to be unread and every unread one to be cut. It
+also follows every carry out that leaves its module through an output port
+and is read in the parent, or enters an instance and is read inside it, and
+requires each to be kept. Its self-test plants six faults in copies of the
+cut netlist (a carry out read across a boundary cut, one read inside its
+module cut, an unread one left connected, a CCU2C S0 set to x, a CCU2C
+without port directions and a truncated file) and requires each to fail.
 
 Note that Yosys `hierarchy` refuses a cell output tied to a constant, so
 the equivalence check first gives each x on a cell output a net of its own
