@@ -406,8 +406,8 @@ def self_test(before, before_path, after, after_path, work):
     work.mkdir(parents=True, exist_ok=True)
     start = time.time()
     inside, unread, probe = pick(before)
-    first = next(cell_name for cell_name, cell in sorted(before["modules"][unread[0]]["cells"].items())
-                 if cell["type"] == "CCU2C")
+    cells = before["modules"][unread[0]]["cells"]
+    first = next(name for name, cell in sorted(cells.items()) if cell["type"] == "CCU2C")
     copy_path = work / "read_cut.json"
     truncated = work / "truncated.json"
     missed = total = 0
