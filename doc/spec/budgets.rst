@@ -400,3 +400,116 @@ and maximum delays; the transfers inside ODDRX2F and IDDRX2F (section 8.7
 and section 4.1.2); and the hold of the ports, which the budgets of section
 12.3 cover.
 
+
+12.7 Netlists of the Flow
+-------------------------
+
+Synthesis (``make synth``) writes the Yosys netlist of the whole design to
+build/synth/synth.json. Each unit and crossing cell of
+``scripts/keep_units.ys`` is a module of its own there, and Yosys gives each
+kept instance a module of its own, so every module of the netlist is placed
+once. ``scripts/carry_ends.py`` then writes the cut netlist,
+build/synth/top.json, in which the COUT of every CCU2C that nothing reads is
+tied to a constant x (section 12.5). The field-update probe (``make probe``)
+writes build/probe/synth.json and build/probe/top.json in the same two
+steps.
+
+The netlist that each stage reads is given in the following table.
+
+============================  ======================  ===========================
+Stage                         Command                 Netlist read
+============================  ======================  ===========================
+Resource report               make synth              cut
+Pack, clock constraint and    make pack (CI)          cut, and the packed netlist
+edge clock checks                                     for the edge clock sites
+Netlist crossing check        make cdc (CI)           cut
+Carry-out cut check           make carry-check (CI)   before the cut and cut
+Planted-fault check, pack     make faults (CI)        cut, of each planted copy
+rows
+Place and route               make pnr, make seeds    cut
+Run summary (timing, routed   make pnr, make seeds    nextpnr's log, report, SDF
+crossings, hold, edge                                 and routed netlist
+clock sites)
+Field-update probe            make probe              cut, build/probe/top.json
+Netlist smoke test            make gate               before the cut
+============================  ======================  ===========================
+
+The smoke test reads the netlist before the cut, because Verilator, Icarus
+Verilog and the hierarchy pass of Yosys refuse a cell output tied to a
+constant. Every other stage reads the cut netlist, which is the one that is
+placed.
+
+The carry-out cut check (``scripts/carry_check.py``) reads both netlists and
+fails unless each of the following rules holds.
+
+1. The cut netlist, with the net of every cut COUT given back, equals the
+   netlist before the cut. Every module, port, cell, cell type, parameter,
+   attribute, port direction, connection and net name is compared, objects
+   by key and bit lists in order.
+2. Every cut COUT is read by nothing in its module before the cut (no cell
+   input, no instance input and no output port), and every connected COUT
+   that nothing reads is cut.
+3. Every COUT that is read across a module boundary is kept.
+
+A module boundary is a port of a kept module at its instance. Synthesis
+flattens every other module of the RTL, so the boundaries inside a unit
+become nets of one module, where rule 2 sees every reader.
+``scripts/carry_ends.py`` takes an output port of the module or an input of
+an instance as a reader without looking across the boundary, and the check
+looks across it. A COUT crosses a boundary when it leaves through an output
+port and the net that the instance connects there is read in the parent, or
+when it drives an input of an instance and the port's net is read inside.
+The modules of the cell library (CCU2C, TRELLIS_FF, DP16KD and the rest) are
+not boundaries.
+
+A missing or unreadable file, a file that is not a Yosys JSON netlist, a
+cell without a type, connections or port directions, a CCU2C without a
+one-bit COUT and an instance whose ports do not match its module each fail
+the check with a message that names the entry.
+
+``make carry-check`` runs the check with ``--self-test``, which then plants
+each fault of the following table in the cut netlist and requires a failure
+with that fault's message. The first fault is written as a copy under
+build/synth/carry_check and checked from there. The others are made in
+memory and taken out again, after which the cut netlist must pass once more.
+
+=============================================  ====  ===========================
+Fault                                          Rule  Message
+=============================================  ====  ===========================
+COUT read in its own module by a cell other    2     read carry out cut
+than the next CCU2C (a LUT4 at 9003bd9) cut
+Kept COUT taken through a new output port of   3     read in top ...: lost
+its module to a new top-level output, then
+cut
+Unread COUT connected again                    2     unread carry out left
+                                                     connected
+S0 of a CCU2C tied to x                        1     changed outside a CCU2C
+                                                     COUT
+Port directions of a CCU2C removed             none  no port directions
+File cut after 4,096 characters                none  cannot check, JSONDecodeError
+=============================================  ====  ===========================
+
+The check of the netlists of commit 9003bd9 (``make carry-check``) gave the
+figures of the following table, on a machine that other jobs were loading.
+
+======================================  ==========
+Item                                    Value
+======================================  ==========
+Design modules                          206
+CCU2C cells                             12,747
+Connected carry outs                    12,747
+Cut                                     1,329
+Kept                                    11,418
+Read across a module boundary           0
+Planted faults caught                   6 of 6
+Time of the check and self-test         26.6 s
+Time of ``make carry-check``            30.0 s
+======================================  ==========
+
+No carry out of the whole design reaches a port of a kept module at
+9003bd9, so rule 3 has nothing to hold there. It guards a later change that
+takes a unit's output straight from a compare, and the planted crossing
+shows that such a carry out is found. The check is structural. Equivalence
+of the two netlists is proven only on the small designs of the flow tests,
+and the TRELLIS_COMB that the cut saves are counted there and not on the
+whole design.

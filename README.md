@@ -40,8 +40,9 @@ and route checks and the carry-out cut on small designs (tests/flow), runs
 the model's unit tests, the unit testbenches and the CI scenarios of the
 top-level testbench on Verilator, synthesises the whole design with Yosys,
 packs it for the LFE5U-85F CABGA381 with nextpnr, checks every clock
-constraint, edge clock site and clock crossing in the netlist, and runs the
-planted-fault check. `.ci/run` installs what it needs and calls it. A
+constraint, edge clock site and clock crossing in the netlist, checks the
+carry-out cut of the netlist by structure, and runs the planted-fault
+check. `.ci/run` installs what it needs and calls it. A
 scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
@@ -241,7 +242,8 @@ Weaknesses found by reasoning or by the runs:
 24. Verilator, Icarus and Yosys's hierarchy pass refuse the 1'hx connections
     of the carry-out cut, so the netlist smoke test simulates the netlist
     before the cut. The cut itself is proven equivalent on the small designs
-    of tests/flow, not on the whole design.
+    of tests/flow, not on the whole design, where `make carry-check` checks
+    it by structure only.
 
 ## Repository
 

@@ -186,6 +186,7 @@ Because of this the netlist smoke test (`tests/tb/gate/run.py smoke`, part
 of `make gate`) reads build/synth/synth.json, the Yosys netlist before the
 cut. Every other stage that reads a netlist (the utilisation report of make
 synth, make pack, make cdc, make pnr, make seeds and make probe) reads the
-cut netlist, build/synth/top.json or build/probe/top.json. The case
+cut netlist, build/synth/top.json or build/probe/top.json, and make
+carry-check reads both build/synth/synth.json and build/synth/top.json. The case
 "carry_hier uncut, in Verilator" shows that the netlist before the cut
 lints.
