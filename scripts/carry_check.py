@@ -78,16 +78,19 @@ def check_structure(netlist, path):
         for key in ("ports", "cells", "netnames", "attributes"):
             require(isinstance(module.get(key, {}), dict), f"{path}: module {name}",
                     f"{key} is not an object")
-        if not is_library(module):
-            design.add(name)
-    for name in design:
-        module = modules[name]
-        where = f"{path}: module {name}"
+        for net, entry in module.get("netnames", {}).items():
+            require(isinstance(entry, dict) and type(entry.get("bits")) is list,
+                    f"{path}: module {name} net {net}", "no bits")
+        if is_library(module):
+            continue
+        design.add(name)
         for port, entry in module.get("ports", {}).items():
             require(isinstance(entry, dict) and entry.get("direction") in DIRECTIONS,
-                    f"{where} port {port}", "no direction")
-            check_bits(entry.get("bits"), f"{where} port {port}")
-        for cell_name, cell in module.get("cells", {}).items():
+                    f"{path}: module {name} port {port}", "no direction")
+            check_bits(entry.get("bits"), f"{path}: module {name} port {port}")
+    for name in design:
+        where = f"{path}: module {name}"
+        for cell_name, cell in modules[name].get("cells", {}).items():
             at = f"{where} cell {cell_name}"
             require(isinstance(cell, dict) and isinstance(cell.get("type"), str), at, "no type")
             connections = cell.get("connections")
@@ -487,14 +490,20 @@ def main():
     except NetlistError as error:
         print(f"FAIL: cannot check: {error}")
         return 1
-    failures, after = run(before, args.before, args.after)
+    # A structure that check_structure let through and the check cannot read
+    # still fails, with the error in place of a traceback.
+    try:
+        failures, after = run(before, args.before, args.after)
+    except (KeyError, IndexError, TypeError, AttributeError) as error:
+        print(f"FAIL: cannot check: {type(error).__name__}: {error}")
+        return 1
     if not args.self_test or after is None:
         return 1 if failures else 0
     work = Path(args.work) if args.work else Path(args.after).parent / "carry_check"
     try:
         missed = self_test(before, args.before, after, args.after, work)
-    except (OSError, NetlistError) as error:
-        print(f"FAIL: self-test cannot run: {error}")
+    except (OSError, NetlistError, KeyError, IndexError, TypeError, AttributeError) as error:
+        print(f"FAIL: self-test cannot run: {type(error).__name__}: {error}")
         return 1
     return 1 if failures or missed else 0
 
