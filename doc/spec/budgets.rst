@@ -477,7 +477,7 @@ memory and taken out again, after which the cut netlist must pass once more.
 Fault                                          Rule  Message
 =============================================  ====  ===========================
 COUT read in its own module by a cell other    2     read carry out cut
-than the next CCU2C (a LUT4 at 9003bd9) cut
+than the next CCU2C (a LUT4 at 3f4a5ed) cut
 Kept COUT taken through a new output port of   3     read in top ...: lost
 its module to a new top-level output, then
 cut
@@ -489,7 +489,7 @@ Port directions of a CCU2C removed             none  no port directions
 File cut after 4,096 characters                none  cannot check, JSONDecodeError
 =============================================  ====  ===========================
 
-The check of the netlists of commit 9003bd9 (``make carry-check``) gave the
+The check of the netlists of commit 3f4a5ed (``make carry-check``) gave the
 figures of the following table, on a machine that other jobs were loading.
 
 ======================================  ==========
@@ -502,12 +502,12 @@ Cut                                     1,329
 Kept                                    11,418
 Read across a module boundary           0
 Planted faults caught                   6 of 6
-Time of the check and self-test         26.6 s
-Time of ``make carry-check``            30.0 s
+Time of the check and self-test         23.7 s
+Time of ``make carry-check``            31.5 s
 ======================================  ==========
 
 No carry out of the whole design reaches a port of a kept module at
-9003bd9, so rule 3 has nothing to hold there. It guards a later change that
+3f4a5ed, so rule 3 has nothing to hold there. It guards a later change that
 takes a unit's output straight from a compare, and the planted crossing
 shows that such a carry out is found. The check is structural. Equivalence
 of the two netlists is proven only on the small designs of the flow tests,

@@ -17,11 +17,12 @@ of the specification.
 ## 1. Whole design
 
 `make synth` at 80c1128 (Yosys 0.69, 10 minutes) wrote the netlists, and
-`make carry-check` at 9003bd9 checked them. Neither the RTL nor
+`make carry-check` at 3f4a5ed checked them. Neither the RTL nor
 scripts/synth.ys nor scripts/carry_ends.py differs between the two commits,
 so the synthesis stage was kept. The same figures and verdicts came from
-3ba823c, whose self-test differs only in how it finds a cell. The check
-printed the following.
+3ba823c and 9003bd9, which differ from 3f4a5ed only in the self-test's
+search for a cell and in the messages of a netlist that cannot be read. The
+check printed the following.
 
 ```
 carry_check: build/synth/synth.json before the cut, build/synth/top.json after it
@@ -45,9 +46,9 @@ rule holds with nothing to check on this design.
 
 ## 2. Seen failing
 
-The self-test planted six faults, one at a time, in the cut netlist of
-the same run. The first was written to
-build/synth/carry_check/read_cut.json and checked from there, and the check was also run on that copy alone.
+The self-test planted six faults, one at a time, in the cut netlist of the
+same run. The first was written to build/synth/carry_check/read_cut.json
+and checked from there, and the check was also run on that copy alone.
 
 ```
 $ python3 scripts/carry_check.py build/synth/synth.json build/synth/carry_check/read_cut.json
@@ -69,12 +70,17 @@ Every fault was caught, as the following table shows.
 | file cut after 4,096 characters | | cannot check: ...: JSONDecodeError |
 
 A missing cut netlist gave "FAIL: cannot check: build/synth/no_such.json:
-No such file or directory" with exit status 1.
+No such file or directory" with exit status 1. Eight copies of carry_hier's
+cut netlist edited by hand (no modules, a cell without a type, an instance
+port of the wrong width, a two-bit COUT, port bits that are not a list, a
+module removed, a net name without bits, a bit "q") each failed with exit
+status 1 and a message naming the entry. These copies were made under /tmp
+and are not flow cases.
 
 ## 3. Flow cases
 
 `python3 tests/flow/run.py --build build/flow` gave 49 passed at 80c1128
-and 52 passed, 0 failed at 9003bd9. The eight cases of the structural
+and 52 passed, 0 failed at 3f4a5ed. The eight cases of the structural
 and hierarchy checks on carry_hier run scripts/carry_check.py with the same
 verdicts (the message of a carry out lost through an output port now names
 the instance). Three cases are new: a cut netlist that does not exist, a
@@ -85,15 +91,16 @@ catches 6 of 6 faults there.
 
 | Run | Before | After |
 |---|---|---|
-| `make carry-check` (with the synthesis stage kept and the resource report) | not in CI | 30.0 s, 1.34 GB |
-| `scripts/carry_check.py --self-test` alone | not in CI | 26.6 s |
-| `scripts/carry_check.py` without the self-test | not in CI | 14.3 s, 0.86 GB |
-| `tests/flow/run.py` | 49 cases | 52 cases, 47.6 s |
+| `make carry-check` (with the synthesis stage kept and the resource report) | not in CI | 31.5 s, 1.35 GB |
+| `scripts/carry_check.py --self-test` alone | not in CI | 23.7 s |
+| `scripts/carry_check.py` without the self-test | not in CI | 13.4 s, 0.86 GB |
+| `tests/flow/run.py` | 49 cases | 52 cases, 44.5 s |
 
-The figures are those of 9003bd9. At 3ba823c the same runs took 39.5 s,
-30.8 s and 46 s, so the spread comes from the load of other jobs on the
-machine (load average 12 to 20 on 15 cores).
-Reading the two JSON files takes about 12 s of the plain check.
+The figures are those of 3f4a5ed. At 3ba823c the first three runs took
+39.5 s, 30.8 s and 14.3 s, a spread that comes from the load of other jobs
+on the machine (load average 12 to 20 on 15 cores). Reading the two JSON
+files takes most of the plain check (7.6 s for build/synth/synth.json and
+5.1 s for build/synth/top.json in one timed read).
 
 ## 5. Not checked
 
