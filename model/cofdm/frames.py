@@ -4,6 +4,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 import zlib
@@ -768,10 +769,63 @@ def check_windows(expected, streams, case_dir, matched_groups, branch_symbols):
                      f"{limit['pilot_rate']:.1e} and {limit['guard_rate']:.1e} per "
                      f"symbol, {healthy * limit['pilot_rate']:.1e} and "
                      f"{healthy * limit['guard_rate']:.1e} expected here")
-        if pilot > limit["max"] or guard > limit["max"]:
+        if "max" in limit and (pilot > limit["max"] or guard > limit["max"]):
             problems.append(f"{pilot} pilot and {guard} guard exclusions of healthy "
                             f"branch symbols, at most {limit['max']} allowed")
+
+        # Measured rates against the derived ones, 95 % Clopper-Pearson
+        if "interval" in limit:
+            if healthy == 0:
+                problems.append("no healthy branch symbol, so no exclusion rate")
+            for name, count, derived in (("pilot", pilot, limit["pilot_rate"]),
+                                         ("guard", guard, limit["guard_rate"])):
+                if healthy == 0:
+                    break
+                low, high = clopper_pearson(count, healthy, limit["interval"])
+                notes.append(f"windows: {name} test rate {count / healthy:.3e}, "
+                             f"{100 * limit['interval']:.0f} % interval {low:.3e} to {high:.3e}, "
+                             f"derived {derived:.1e}")
+                if not low <= derived <= high:
+                    problems.append(f"{name} test excludes {count} of {healthy} healthy branch "
+                                    f"symbols, interval {low:.3e} to {high:.3e} leaves out the "
+                                    f"derived {derived:.1e}")
     return problems, notes
+
+
+def binomial_tail(count, trials, rate):
+    """P(X >= count) for X binomial(trials, rate)."""
+    if count <= 0:
+        return 1.0
+    if rate <= 0.0:
+        return 0.0
+    if rate >= 1.0:
+        return 1.0
+    k = np.arange(count, trials + 1)
+    terms = (np.vectorize(math.lgamma)(trials + 1.0) - np.vectorize(math.lgamma)(k + 1.0)
+             - np.vectorize(math.lgamma)(trials - k + 1.0)
+             + k * math.log(rate) + (trials - k) * math.log1p(-rate))
+    top = terms.max()
+    return float(min(1.0, math.exp(top) * np.exp(terms - top).sum()))
+
+
+def clopper_pearson(count, trials, confidence):
+    """Exact two-sided interval of a binomial rate."""
+    tail = (1.0 - confidence) / 2
+
+    def solve(target, rising):
+        low, high = 0.0, 1.0
+        for _ in range(80):
+            middle = (low + high) / 2
+            value = binomial_tail(count if rising else count + 1, trials, middle)
+            if (value < target) if rising else (value < 1.0 - target):
+                low = middle
+            else:
+                high = middle
+        return (low + high) / 2
+
+    lower = 0.0 if count == 0 else solve(tail, True)
+    upper = 1.0 if count == trials else solve(tail, False)
+    return lower, upper
 
 
 def check_expect(expect, matched):
