@@ -773,6 +773,37 @@ def check(expected, run_dir, lead_ps, link_path):
         edges = [tap for tap, count in points if count]
         notes.append(f"eye ADC {adc} lane {lane} errors at taps {edges}, centre {centre}")
 
+    # Restarts of every branch at the first RESTARTS b read, which the
+    # scenario places before the idle codes after the stimulus restart it
+    if "restarts_max" in expect or expect.get("report_restarts"):
+        counts = [next((value for _, where, value in reads if where == 0x41 + 16 * b), None)
+                  for b in range(4)]
+        notes.append("restarts " + ",".join("?" if c is None else str(c) for c in counts))
+        if None in counts:
+            problems.append("RESTARTS b was never read")
+        elif max(counts) > expect.get("restarts_max", max(counts)):
+            problems.append(f"restarts {counts}, at most {expect['restarts_max']} expected")
+
+    # Share of the frames that combine a branch in which branch b is one
+    for branch, (low, high) in expect.get("branch_share", {}).items():
+        combined = [f for f in due if f["mask"]]
+        share = sum(1 for f in combined if has(f, int(branch))) / len(combined) if combined else 0.0
+        notes.append(f"branch {branch} in {share:.2f} of {len(combined)} frames that combine a branch")
+        if not low <= share <= high:
+            problems.append(f"branch {branch} in {share:.2f} of the frames, expected {low} to {high}")
+
+    # Capture FIFO fill at its highest read, per branch
+    if "capture_fill_min" in expect:
+        peaks = []
+        for b in range(4):
+            values = [value for _, where, value in reads if where == 0x42 + 16 * b]
+            peaks.append(max(values) if values else None)
+        notes.append("capture fill peaks " + ",".join("?" if v is None else str(v) for v in peaks))
+        low = [b for b, v in enumerate(peaks) if v is None or v < expect["capture_fill_min"]]
+        if low:
+            problems.append(f"capture fill of branches {low} never read at "
+                            f"{expect['capture_fill_min']} or above")
+
     if expect.get("report_fill"):
         fill = [last_read(reads, 0x43 + 16 * b) for b in range(4)]
         notes.append("combiner fill " + ",".join("?" if v is None else str(v) for v in fill))
