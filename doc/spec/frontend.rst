@@ -301,6 +301,18 @@ samples after the true peak and that symbol's timing error can read up to 8
 samples late. That moves the timing filter by at most half a sample, which
 can slip the window once.
 
+The scenario step_at_fifo_high runs that case at the top level with the
+64-sample guard, E = 4 and a 30 dB fall of the input on two branches, so
+that their codes step up by 30 to a carrier SNR of 12 dB. A sinusoidal ADC
+phase wander of 33 ns holds the capture FIFO fill at 12 and 13 when the
+step lands. The step landed inside its guard, no branch was restarted
+between 300 and 1,900 us, the two steady branches were in every frame, and
+every frame matched the model (``python3 tests/tb/top/run.py
+step_at_fifo_high``, RTL of 832958d). A wander of 70 ns, inside the margin
+of section 4.1.5, took the capture of every branch out once the ADC edges
+had moved 37 to 44 ns early (step_at_fifo_top), so a fill above 13 was not
+reached.
+
 The size of a step is therefore set by the reading alone. A clipped signal
 reads low, because the correlator sample saturates at 127 and the highest
 reading is 0.07 dB below full scale, so a step down never overshoots, and a

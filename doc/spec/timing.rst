@@ -137,6 +137,20 @@ The margin leaves time for the angle and the NCO request. The fractional
 frequency of section 4.3.5 is set from the correlation at p and applies
 from b(1), where the branch enters the search state.
 
+The peak of one period can lie several samples away from the symbol's last
+sample. Past the true peak M falls on average by about one sample's power
+per sample, as a matched pair leaves the sums and an unrelated one enters,
+and the spread of M from one sample to the next is of the same size. In
+jump_p128_seed181 (30 dB, after the restart that follows a jump of +128)
+the peak of branch 0 came 7 samples late, with M at 5,880 against 5,697 at
+the true end, and in low_snr_5db (5 dB) one came 5 samples late. With E =
+4 such a window starts up to 3 samples past its body. Neither part of the
+guard test nor the pilot test sees that, so the first windows are combined
+while the timing loop walks them back by one sample per symbol
+(``python3 tests/tb/top/run.py jump_p128_seed181``, the model's metric
+read at each sample, 469c3f0). How often a peak lands more than E samples
+late was not derived.
+
 4.3.4 Window and tracking
 -------------------------
 
@@ -557,6 +571,53 @@ symbols, by a factor that was not derived. Below about 4 dB a healthy
 branch can be restarted through the window part. The peak part excludes
 nothing.
 
+The exclusion rates of healthy symbols were measured at the top level with
+four branches at equal level, QPSK (64-QAM at 12 dB), the 128-sample guard
+unless the scenario name says otherwise, E = 4, a flat channel and a
+carrier offset of 0.2 bin. The input of every
+branch, signal and noise together, lies at the AGC target. A healthy symbol
+is a tracking symbol whose window starts inside its own guard and ends
+inside the stimulus. Every frame matched the bit-exact model, so the counts
+of the model are those of the RTL. The derived guard figures for QPSK come
+from the same study script, run at 832958d, and the pilot figures from
+section 6.13 with the pilots 1.55 dB above the mean carrier. The interval
+is the two-sided 95 % Clopper-Pearson interval. The runs (``python3
+tests/tb/top/run.py NAME``, on the RTL of 832958d, which 32d3460 leaves
+unchanged) are listed in the following table.
+
+===================  =====  =====  ===========  ================  ==================  =======  =======
+Scenario             SNR    Test   Derived      Measured          95 % interval       Symbols  Commit
+===================  =====  =====  ===========  ================  ==================  =======  =======
+low_snr_8db          8 dB   guard  5.6 x 10^-2  7.5 x 10^-2 (88)  6.0 to 9.1 x 10^-2  1,176    32d3460
+low_snr_8db          8 dB   pilot  5 x 10^-31   0                 0 to 3.1 x 10^-3    1,176    32d3460
+low_snr_5db          5 dB   guard  0.60         0.64 (394)        0.60 to 0.68        615      32d3460
+low_snr_5db          5 dB   pilot  1 x 10^-11   0                 0 to 6.0 x 10^-3    615      32d3460
+low_snr_5db_guard64  5 dB   guard  0.36         0.43 (266)        0.39 to 0.47        616      469c3f0
+low_snr_5db_guard64  5 dB   pilot  1 x 10^-11   0                 0 to 6.0 x 10^-3    616      469c3f0
+low_snr_3db          3 dB   guard  0.89         0.89 (386)        0.86 to 0.92        433      469c3f0
+low_snr_3db          3 dB   pilot  2 x 10^-5    0                 0 to 8.5 x 10^-3    433      469c3f0
+low_snr_5db_short    5 dB   guard  0.60         0.66 (21)         0.47 to 0.81        32       32d3460
+pilot_low_snr        12 dB  guard  2.8 x 10^-7  0                 0 to 5.0 x 10^-2    72       832958d
+===================  =====  =====  ===========  ================  ==================  =======  =======
+
+Between 5 and 8 dB the guard test excludes more healthy symbols than
+derived, 1.34 times as many at 8 dB, 1.07 times at 5 dB and 1.20 times at
+5 dB with the 64-sample guard, and each of these intervals leaves out the
+derived figure, at 5 dB with the 128-sample guard only just. At 3 dB the
+measured and derived rates agree. The derivation treats the 16 segment
+pairs as independent. The signal fills 800 of the 1,024 bins, so
+neighbouring pairs are correlated and U spreads more than the sum of 16
+independent pairs, which matters most near the threshold. The measured
+figures are the ones to hold the design to, and the derived ones are low by
+up to a third at 8 dB. No branch was restarted in any of these runs before
+the stimulus ended, 3 dB included (RESTARTS b read 0 on every branch after
+120 symbols), so the restart below about 4 dB was not seen. In low_snr_5db
+the first combined window of branch 3 started one sample after its body,
+and in low_snr_3db a tracking window of branch 3 started two samples after
+its body, five and six samples later than E = 4 places them, and both were
+combined. The first comes from the acquisition (section 4.3.3), the second
+from the tracking loop, whose measured errors are wide at 3 dB.
+
 4.3.12.2 Jumps of the symbol phase
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -681,12 +742,37 @@ Tone against the OFDM  Offset  Exclusion    Lock count
 -4 dB                  0.3     0.98         0.64
 =====================  ======  ===========  ============
 
-An off-bin tone of -6 dB or more against the OFDM (about -18 dBFS with the
-OFDM at -12 dBFS) therefore still excludes most symbols of every branch
-that it reaches, and at half a bin it restarts them within a few symbols.
-This is a known weakness. The lock count applies only while A >= 3 P / 4,
-which a tone that strong also tends to hold, so the column is an upper
-bound.
+An off-bin tone of -6 dB or more against the OFDM (-15 dBFS with the OFDM
+at the scenarios' level, each axis 12 dB below full scale) therefore
+excludes most symbols of every branch that it reaches, but it does not
+restart the branch. A lock count also needs A >= 3 P / 4 at the peak, and
+the tone adds p to P but only p cos(2 pi f) to the guard correlation, so A
+/ P falls to about abs(1 + p exp(j 2 pi f)) / (1 + p). Wherever the tone
+lifts u of a healthy symbol to 3/8, it also holds A / P below 3/4, even
+with A 6.2 % high, unless it lies above about -3.5 dB against the OFDM
+(at 0.27 bin, and nearer the grid at higher levels). At half a bin and -6
+dB, A / P is about 0.6. The branch stays in track and only its symbols are
+left out. The lock count column above assumes the gate open, so it is an
+upper bound.
+
+The scenario tone_offbin_m6 (-6 dB, half a bin, on branch 1 of four at 30
+dB SNR, 16 symbols) shows this at the top level. Branch 1 was combined in
+none of 10 frames, RESTARTS read 0 on every branch near the end of the
+stimulus, the other three branches were in every frame, and every frame
+matched the model (``python3 tests/tb/top/run.py tone_offbin_m6``,
+469c3f0). A 24-symbol run of the same setup combined branch 1 in 1 of 18
+frames.
+A user can live with this. The tone's branch leaves the combination while
+the tone lasts, as in a deep fade, and the other branches are not touched.
+Three equal branches give up 1.25 dB of combining gain against four.
+Because the branch stays in track, its symbols are combined again from the
+first one that passes once the tone has gone, with no reacquisition (not
+run, the stimulus tone is continuous). Combining the symbols instead would
+bring the tone's leakage into the neighbouring carriers, which section 6.15
+leaves unmeasured. No small change keeps such a branch combined, because
+the tone adds the same term to U and Q, and a looser pass threshold would
+pass more of the early jumps of section 4.3.12.2. Above about -3.5 dB the
+gate can open and the branch can be restarted, which was not run.
 
 A deep fade (agc_fade, 30 dB for 24 us on one branch) fails the window
 part while the signal is near the noise, but the peak metric is then

@@ -773,11 +773,17 @@ def check(expected, run_dir, lead_ps, link_path):
         edges = [tap for tap, count in points if count]
         notes.append(f"eye ADC {adc} lane {lane} errors at taps {edges}, centre {centre}")
 
-    # Restarts of every branch at the first RESTARTS b read, which the
-    # scenario places before the idle codes after the stimulus restart it
+    # Restarts of every branch between the first two RESTARTS b reads, or
+    # up to the first when there is one. The scenario places them before
+    # the idle codes after the stimulus, which restart every branch.
     if "restarts_max" in expect or expect.get("report_restarts"):
-        counts = [next((value for _, where, value in reads if where == 0x41 + 16 * b), None)
-                  for b in range(4)]
+        counts = []
+        for b in range(4):
+            values = [value for _, where, value in reads if where == 0x41 + 16 * b]
+            if len(values) >= 3:
+                counts.append((values[1] - values[0]) % 65536)
+            else:
+                counts.append(values[0] if len(values) == 2 else None)
         notes.append("restarts " + ",".join("?" if c is None else str(c) for c in counts))
         if None in counts:
             problems.append("RESTARTS b was never read")

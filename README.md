@@ -45,7 +45,8 @@ planted-fault check. `.ci/run` installs what it needs and calls it. A
 scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
-fails. Both lists are empty.
+fails. The scenario list holds manual_code_20 in CI and seven scenarios
+outside it, and the fault list is empty.
 
 Full-size runs are outside CI:
 
@@ -167,7 +168,8 @@ Parts not built:
 Weaknesses found by reasoning or by the runs:
 
 8. The record exponent follows the gain code (review row R80). A branch held
-   at a manual code of 20 to 29 beside three at code 63 is never combined,
+   at a manual code of 20 to 29 beside three at code 63 is never combined
+   (manual_code_20, a listed miss in CI),
    and at code 32 or 35 the combined MER falls to 38.6 or 39.1 dB
    (runs/record-margins.md). With every branch on the AGC the codes stay
    within its range and the records unsaturated (strong_branches).
@@ -180,12 +182,17 @@ Weaknesses found by reasoning or by the runs:
     R71 to R75). Jumps of -5 to -15 samples pass both per-symbol tests at 12
     dB carrier SNR (1.0 % of restart phases), and a late jump that keeps the
     window inside its guard (jump_p16) is combined with a lower soft scale.
-    Below about 8 dB carrier SNR the test excludes many healthy symbols (55
-    % at 5 dB), and below about 4 dB it can restart a healthy branch. An
-    off-bin tone of -6 dB against the OFDM restarts the branch. No top-level
-    scenario runs below 12 dB, with a tone and a jump, or with the worst
-    capture latency and FIFO wander together, and the exclusion rates are
-    derived, not measured by simulation.
+    Below about 8 dB carrier SNR the test excludes many healthy symbols,
+    more than derived: 7.5 % at 8 dB and 64 % at 5 dB against 5.6 % and 60
+    %, 43 % at 5 dB with the 64-sample guard against 36 %, and 89 % at 3 dB
+    as derived (QPSK, runs/low-snr.md, 469c3f0). low_snr_8db, low_snr_5db
+    and low_snr_5db_guard64 are listed misses for it. No branch restarted
+    at 3 dB in 120 symbols. An off-bin tone of -6 dB against the OFDM at
+    half a bin keeps its branch in track and out of nearly every symbol
+    (tone_offbin_m6), and only a tone above about -3.5 dB can restart it
+    (not run). An acquisition peak can land up to 7 samples late at 30 dB,
+    so the first windows after it start past their body and are combined
+    (jump_p128_seed181, tone_jump_p128, low_snr_5db, listed misses).
 11. nextpnr does not time the clk_tx to clk_tx_edge transfer inside ODDRX2F.
     It is carried as arithmetic with assumed clock-tree figures (section
     8.7, 0.42 ns of margin) until measured.
@@ -202,7 +209,12 @@ Weaknesses found by reasoning or by the runs:
     shows the design against the budgets and not against a board.
 14. The capture FIFO is 16 deep, so ADC phase wander must stay within plus
     or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
-    clock that drains it leaves the wander margin one-sided.
+    clock that drains it leaves the wander margin one-sided. A wander of 70
+    ns took the capture of every branch out once the edges had moved 37 to
+    44 ns early, so the upward margin is about 4 samples (step_at_fifo_top,
+    listed, cause not traced). The same scenario took a one-code AGC step
+    into a window at 12 dB, with or without the wander. At 33 ns a 30 dB
+    gain step lands in its guard at a fill of 12 to 13 (step_at_fifo_high).
 15. The soft-value scale comes from leave-one-out pilot estimates, whose
     interpolation error floors the measured SNR at about 25.9 dB on the
     reference two-path channel while the data carriers reach 41.5 dB, so

@@ -231,6 +231,11 @@ scenario leaves out is not checked.
 | eye_counts | the listed taps of the scan count zero, and the taps with errors are exactly those given |
 | empty_beside | an empty frame after the event, the named branch more than 48 samples after every admitted branch, tracking with a window every symbol through the empty frames, and alone in the first frame that combines after them |
 | three_bad | the loss of the branch comes 5,632 + E samples after the window of the named first bad symbol k, the snapshot ends two cycles after it and starts 514 samples into symbol k + 1, window k lies before it and symbol k + 2 inside it (section 4.4.3) |
+| restarts_max | RESTARTS b grows by at most this between the first two scheduled reads of every branch, or reads at most this at the first when only one is scheduled (the reads go in the reads key, before the idle codes restart every branch) |
+| report_restarts | report the same counts without a limit |
+| branch_share | per named branch, the share of the frames that combine a branch in which it is one lies in the given range |
+| capture_fill_min | the highest CAPTURE_FILL b read of every branch is at least this |
+| healthy_exclusions, interval | the frame checker's counts of healthy branch symbols that the pilot and guard tests exclude, with the two-sided Clopper-Pearson interval at this confidence, which must hold the scenario's pilot_rate and guard_rate |
 
 Every scenario must also end with both PLLs locked and every DCO active
 (STATUS bits 13 to 8). The counts of the final register dump are compared
@@ -376,6 +381,13 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | eye_fco_far_start | yes | branch 2 disabled, its FCO tap set to 127, then scanned in steps of 8 from tap 0 after the 4 µs wait (review row R63) |
 | early_change_search | yes | E changed from 4 to 0 while every branch is in search, between its second and third windows (review row R64) |
 | snapshot_three_bad | yes | a ring snapshot armed on branch 2, which fades from the start of symbol 9 and is lost after three bad symbols (review row R60) |
+| low_snr_5db_short | yes | QPSK at 5 dB carrier SNR with the input at the AGC target, 14 symbols, guard-test exclusion rate of healthy symbols within its interval of the derived 0.60 |
+| low_snr_8db, low_snr_5db, low_snr_5db_guard64, low_snr_3db | no | the same at 8, 5 and 3 dB for 120 to 300 symbols, measured exclusion rates against the derived ones, no window combined off its symbol (runs/low-snr.md) |
+| tone_offbin_m6 | yes | tone 6 dB below the OFDM half a bin off the grid on branch 1: branch 1 in at most a quarter of the frames, no restart, the other branches undisturbed |
+| tone_jump_m16, tone_jump_p128 | no | tone 10 dB below the OFDM on branch 1 with a jump of -16 or +128 on every branch, no window combined off its symbol |
+| jump_p128_seed181 | no | jump_p128 with seed 181, whose reacquisition lands 7 samples late |
+| step_at_fifo_high, step_at_fifo_top | no | 64-sample guard, a 30 dB gain step up on two branches at the top of a phase wander of 33 or 70 ns, no restart, the steady branches undisturbed |
+| manual_code_20 | yes | branch 0 at manual gain code 20 beside three branches at code 63 on the AGC, same input, all four combined (review row R80) |
 
 ## 5. Checks not yet possible
 
