@@ -592,10 +592,10 @@ low_snr_8db          8 dB   guard  5.6 x 10^-2  7.5 x 10^-2 (88)  6.0 to 9.1 x 1
 low_snr_8db          8 dB   pilot  5 x 10^-31   0                 0 to 3.1 x 10^-3    1,176    32d3460
 low_snr_5db          5 dB   guard  0.60         0.64 (394)        0.60 to 0.68        615      32d3460
 low_snr_5db          5 dB   pilot  1 x 10^-11   0                 0 to 6.0 x 10^-3    615      32d3460
-low_snr_5db_guard64  5 dB   guard  0.36         0.43 (266)        0.39 to 0.47        616      469c3f0
-low_snr_5db_guard64  5 dB   pilot  1 x 10^-11   0                 0 to 6.0 x 10^-3    616      469c3f0
-low_snr_3db          3 dB   guard  0.89         0.89 (386)        0.86 to 0.92        433      469c3f0
-low_snr_3db          3 dB   pilot  2 x 10^-5    0                 0 to 8.5 x 10^-3    433      469c3f0
+low_snr_5db_guard64  5 dB   guard  0.36         0.43 (266)        0.39 to 0.47        616      ef84740
+low_snr_5db_guard64  5 dB   pilot  1 x 10^-11   0                 0 to 6.0 x 10^-3    616      ef84740
+low_snr_3db          3 dB   guard  0.89         0.89 (386)        0.86 to 0.92        433      ef84740
+low_snr_3db          3 dB   pilot  2 x 10^-5    0                 0 to 8.5 x 10^-3    433      ef84740
 low_snr_5db_short    5 dB   guard  0.60         0.66 (21)         0.47 to 0.81        32       32d3460
 pilot_low_snr        12 dB  guard  2.8 x 10^-7  0                 0 to 5.0 x 10^-2    72       832958d
 ===================  =====  =====  ===========  ================  ==================  =======  =======
