@@ -21,8 +21,9 @@ schedule, rows
 R50 to R67 from a review of the changed specification, done from the
 requirements and the documents alone, where a row without a fix says so,
 rows R68 to R70 from the guard test's scenarios, rows R71 to R76 from a
-review of the changed guard test, row R77 from the record exponents and rows
-R78 to R80 from a review of their specification. The
+review of the changed guard test, row R77 from the record exponents, rows
+R78 to R80 from a review of their specification and rows R81 onwards from a
+review of the 256-QAM field update, whose fixes are proposals only. The
 last column names the test or run that shows the fix, or says plainly that
 it does not exist yet.
 
@@ -606,4 +607,38 @@ R80  The record exponent follows the gain      major     None. Section 6.4 state
      below 1 LSB. An interferer that holds a             chosen from the pilot power, sent
      branch's AGC does the same.                         in spare start-record bits, was
                                                          not built.
+R81  256-QAM with the 64-sample guard on a     major     None. Proposed: state the camera    Top-level scenario
+     clean channel, with the camera clock 100            clock tolerance for 256-QAM in the  qam256_sco_plus_100ppm (not in CI,
+     ppm fast and the 0.3-bin carrier offset             specification with the MER it       ber_max 0), which fails at 832958d with
+     of sco_plus_100ppm. The window follows              leaves (about 20 ppm from the       an error ratio of 3.3e-2 and is listed
+     the clock by whole-sample slips, so the             model), or add a fractional         as a miss. scripts/scenario_mer.py gives
+     sampling drifts by 0.1 sample within                resampler to each front end,        the model figures.
+     each symbol and leaves intercarrier                 steered by the timing loop, so
+     interference that rises with carrier                that the sampling no longer drifts
+     frequency. The model's MER is 24.9 dB               within a symbol.
+     (21.2 dB on carriers -400 to -301), the
+     same in the float twin, and 3.3e-2 of
+     the hard decisions are wrong or zero,
+     every frame bit-exact. The same case at
+     20 ppm gives 33.8 dB and no wrong
+     decision in 9 symbols, at 40 ppm 8 wrong
+     bits. The specification gives 256-QAM no
+     MER target and no clock offset limit.
+R82  A carrier offset of +2.4 bins places      minor     None. Proposed: slow the DC loop    Top-level scenario qam256_cfo_plus_2p4
+     data carriers -2 and -3 within 0.6 bin              once the branch tracks. With a      (not in CI, ber_max 0), which fails at
+     of the ADC's DC. The DC loop of section             shift of 17 the same model run      832958d with an error ratio of 1.1e-3
+     4.2.2 (8,192 samples) follows their                 gives 31.4 and 32.3 dB on the two   and is listed as a miss.
+     energy, and its wander returns at DC, so            carriers and no wrong decision.     scripts/scenario_mer.py with and without
+     on a clean channel the two carriers fall            The shift of 13 can stay for        --dc-shift 17 gives the model figures.
+     to 12.0 and 15.0 dB MER in the model. At            acquisition.
+     256-QAM with the 64-sample guard 1.1e-3
+     of the hard decisions are wrong or zero,
+     every frame bit-exact. -1.6 bins hits
+     carriers +1 and +2 in the same way, and
+     64-QAM loses 2 bits in 7 symbols at +2.4
+     bins. Section 4.2.2 places the loop's
+     corner well below the first carrier,
+     which holds only without a carrier
+     offset.
+
 ===  ========================================  ========  ==================================  ========================================
