@@ -617,13 +617,16 @@ R81  256-QAM with the 64-sample guard on a     major     None. Proposed: state t
      interference that rises with carrier                that the sampling no longer drifts
      frequency. The model's MER is 24.9 dB               within a symbol.
      (21.2 dB on carriers -400 to -301), the
-     same in the float twin, and 3.3e-2 of
-     the hard decisions are wrong or zero,
-     every frame bit-exact. The same case at
-     20 ppm gives 33.8 dB and no wrong
-     decision in 9 symbols, at 40 ppm 8 wrong
-     bits. The specification gives 256-QAM no
-     MER target and no clock offset limit.
+     same in the float twin. Of 50,400 soft
+     values 483 have the wrong sign and 824
+     are zero, and on the design 3.3e-2 of a
+     frame's hard decisions are wrong or
+     zero, every frame bit-exact. The same
+     case at 20 ppm gives 33.8 dB and no
+     wrong decision in 9 symbols, at 40 ppm 8
+     wrong bits. The specification gives
+     256-QAM no MER target and no clock
+     offset limit.
 R82  A carrier offset of +2.4 bins places      minor     None. Proposed: slow the DC loop    Top-level scenario qam256_cfo_plus_2p4
      data carriers -2 and -3 within 0.6 bin              once the branch tracks. With a      (not in CI, ber_max 0), which fails at
      of the ADC's DC. The DC loop of section             shift of 17 the same model run      832958d with an error ratio of 1.1e-3
@@ -631,14 +634,31 @@ R82  A carrier offset of +2.4 bins places      minor     None. Proposed: slow th
      energy, and its wander returns at DC, so            carriers and no wrong decision.     scripts/scenario_mer.py with and without
      on a clean channel the two carriers fall            The shift of 13 can stay for        --dc-shift 17 gives the model figures.
      to 12.0 and 15.0 dB MER in the model. At            acquisition.
-     256-QAM with the 64-sample guard 1.1e-3
-     of the hard decisions are wrong or zero,
-     every frame bit-exact. -1.6 bins hits
-     carriers +1 and +2 in the same way, and
-     64-QAM loses 2 bits in 7 symbols at +2.4
-     bins. Section 4.2.2 places the loop's
-     corner well below the first carrier,
-     which holds only without a carrier
-     offset.
-
+     256-QAM with the 64-sample guard 25 of
+     39,200 soft values have the wrong sign,
+     and on the design 1.1e-3 of a frame's
+     hard decisions are wrong or zero, every
+     frame bit-exact. -1.6 bins hits carriers
+     +1 and +2 in the same way, and 64-QAM
+     loses 2 bits in 7 symbols at +2.4 bins.
+     Section 4.2.2 places the loop's corner
+     well below the first carrier, which
+     holds only without a carrier offset.
+R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take the noise for  Top-level scenario qam256_two_path (not
+     reference two-path channel without                  the soft scale from the data        in CI, ber_max 0), which fails at
+     noise, E = 4, gain codes of two_path.               carriers' distance to their         832958d with an error ratio of 4.4e-2
+     The soft scale reads the pilot SNR as               decided levels instead of the       and is listed as a miss.
+     24.0 dB, the floor that section 6.12                leave-one-out pilots, or at least   scripts/scenario_mer.py gives the model
+     gives for the cubic across 16 carriers,             drop one bit fewer at 256-QAM, and  figures.
+     while the data carriers reach 31.7 dB               state the soft values against the
+     MER, so every soft value is about 7.7 dB            true log-likelihood ratio for
+     low. For one scale the smallest metric              256-QAM in section 7.8.
+     at 256-QAM is a quarter of that at
+     64-QAM, so 4.5 % of the soft values
+     (1,756 of 39,200) and 10 % of b(3) and
+     b(7) are zero, with no wrong sign in the
+     model. On the design 4.4e-2 of a frame's
+     hard decisions are zero or wrong, every
+     frame bit-exact. 64-QAM on the same
+     channel has no zero.
 ===  ========================================  ========  ==================================  ========================================

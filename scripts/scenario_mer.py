@@ -2,7 +2,12 @@
 # =============================================================================
 # scenario_mer.py : scenario MER and decisions through the bit-exact chain
 # =============================================================================
-"""Usage: scenario_mer.py SCENARIO [--float] [--dc-shift N] [--worst K]"""
+"""Usage: scenario_mer.py SCENARIO [--float] [--dc-shift N] [--worst K]
+
+A soft value of 0 counts as bit 0, as the link's sign rule gives, so wrong
+holds the zeros of sent ones, and sign counts only nonzero values of the
+wrong sign.
+"""
 
 import argparse
 import os
@@ -71,13 +76,14 @@ def main(argv=None):
         line = f"symbol {symbol['count']:3d} sent {index:3d} mod {symbol['mod']} " \
                f"mask {symbol['mask']:x} scale {int(symbol['scale']):5d} " \
                f"MER {-10 * np.log10(np.mean(relative)):5.1f} dB"
-        if args.fixed:
-            soft = np.asarray(symbol["soft"]).reshape(700, 2 * m)
-            flags = bits.reshape(700, 2 * m).astype(bool)
-            wrong += np.count_nonzero((soft < 0) != flags, axis=1)
-            zero += np.count_nonzero(soft == 0, axis=1)
-            line += f" wrong {np.count_nonzero((soft < 0) != flags):4d}" \
-                    f" zero {np.count_nonzero(soft == 0):4d} of {soft.size}"
+        soft = np.asarray(symbol["soft"]).reshape(700, 2 * m)
+        flags = bits.reshape(700, 2 * m).astype(bool)
+        wrong += np.count_nonzero((soft < 0) != flags, axis=1)
+        zero += np.count_nonzero(soft == 0, axis=1)
+        line += f" wrong {np.count_nonzero((soft < 0) != flags):4d}" \
+                f" zero {np.count_nonzero(soft == 0):4d}" \
+                f" sign {np.count_nonzero(((soft < 0) != flags) & (soft != 0)):4d}" \
+                f" of {soft.size}"
         print(line)
     if not count:
         print("no combined symbol")
