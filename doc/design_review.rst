@@ -661,4 +661,22 @@ R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take th
      hard decisions are zero or wrong, every
      frame bit-exact. 64-QAM on the same
      channel has no zero.
+R84  reset_combiner and reset_transmitter at   minor     None. Proposed: accept one frame    Top-level scenarios
+     256-QAM with the 64-sample guard, where             cut within each reset window, with  qam256_reset_combiner and
+     frames fill 87 % of the link, so the                the complemented CRC for rst_cmb    qam256_reset_transmitter (not in CI),
+     reset at 110 us lands inside a frame.               and without a CRC for rst_tx,       which fail at 832958d with every decoded
+     The link follows section 8.6 (after                 count FRAMES and FILL_WORDS as the  frame bit-exact and are listed as
+     rst_cmb the frame is closed with the                interface defines them, and place   misses.
+     complemented CRC when the next frame                one CI reset of each domain inside
+     starts, 2,764 fill words later, after               a frame.
+     rst_tx it stops without a CRC), but the
+     testbench rejects both. cofdm.frames
+     takes a cut frame only inside a
+     transmitter reset, expect.py takes none,
+     and the count check wants FRAMES and
+     FILL_WORDS of good frames (15 and 3,086
+     read against 14 and 302). At 64-QAM the
+     same resets fall between frames, so no
+     top-level run checks a reset in mid-
+     frame.
 ===  ========================================  ========  ==================================  ========================================
