@@ -677,6 +677,6 @@ R84  reset_combiner and reset_transmitter at   minor     None. Proposed: accept 
      FILL_WORDS of good frames (15 and 3,086
      read against 14 and 302). At 64-QAM the
      same resets fall between frames, so no
-     top-level run checks a reset in mid-
-     frame.
+     top-level run checks a reset in
+     mid-frame.
 ===  ========================================  ========  ==================================  ========================================
