@@ -679,4 +679,25 @@ R84  reset_combiner and reset_transmitter at   minor     None. Proposed: accept 
      same resets fall between frames, so no
      top-level run checks a reset in
      mid-frame.
+R85  A carrier offset of +0.5 bin (46.9 kHz),  major     None. Proposed: wrap the loop       Model test
+     inside the capture range of section                 error F(k) + theta - F(k+1) into    test_half_bin_offset_keeps_lock
+     4.3.10. The fractional loop of section              plus or minus half a bin before     (expected failure, 2 losses, track
+     4.3.5 does not wrap its error at half a             the gain of 1/4, and let the        entered at +0.606 bin) beside
+     bin, so its first estimates average the             fractional word carry into the      test_offset_beside_a_half_bin_keeps_lock
+     two aliases of the offset (-0.498, then             integer shift, so that the aliases  (+0.49 bin, passes). Top-level scenario
+     -0.249 bin) and the branch enters track             of a half-bin offset no longer      qam256_cfo_plus_0p5 (not in CI, ber_max
+     with its NCO word at +0.606 bin. In the             average.                            0), which fails at 832958d and is listed
+     branch model at 20 dB SNR the branch                                                    as a miss.
+     then loses lock twice in 20 symbols, and
+     tests/tb/branch/sweep.py gives 2 losses
+     in 60 symbols at +0.5 and +2.5 bins and
+     1 at -1.5. Every branch sees the same
+     offset. On a clean channel at 256-QAM
+     with the 64-sample guard the first seven
+     combined symbols have 12.2 to 27.0 dB
+     MER, because the loop closes a quarter
+     of the error per symbol, and 3 frames
+     match no sent symbol, every frame
+     bit-exact. +0.49 and +1.505 bins are
+     clean.
 ===  ========================================  ========  ==================================  ========================================

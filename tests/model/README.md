@@ -126,3 +126,5 @@ bad input that each test was given.
 | test_guard::test_low_snr_branch_is_not_restarted | the timing model of fff72fb (window part normalised by P, every failure a bad symbol) |
 | test_guard::test_off_bin_tone_keeps_the_branch | same as above |
 | test_guard::test_jump_of_128_under_a_whole_bin_tone | same as above |
+| test_review_update::test_offset_beside_a_half_bin_keeps_lock | the branch run at +0.5 bin in place of +0.49 (2 losses, track entered at +0.606 bin) |
+| test_review_update::test_half_bin_offset_keeps_lock | the model as it stands, so the test is marked as an expected failure (review row R85) |
