@@ -700,4 +700,24 @@ R85  A carrier offset of +0.5 bin (46.9 kHz),  major     None. Proposed: wrap th
      match no sent symbol, every frame
      bit-exact. +0.49 and +1.505 bins are
      clean.
+R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find why the        Top-level scenario qam256_agc_fade (not
+     and back at 146 us, E = 0) with the                 recovery steps of the gain loop     in CI), which fails at 832958d with
+     64-sample guard. Section 4.3.12 says the            cost three symbols at the           final mask 7 and is listed as a miss.
+     branch stays in track through this fade             64-sample guard (step landing       The copies at 64-QAM with the 64-sample
+     and is combined again after it. With the            against the shorter guard, section  guard and at 256-QAM with the 128-sample
+     64-sample guard it loses lock at sample             4.2.4.5), keep the branch in track  guard pass.
+     17,003, 52 samples after the AGC's fifth            through them as at the 128-sample
+     code step on the way back (22 hex at                guard, and reject a reacquired
+     sample 16,951). At 256-QAM it reacquires            window that lies more than the
+     with its windows 34 samples later than              timing loop's 8-sample reach from
+     the other branches' and is left out of              the combined set instead of
+     every frame to the end of the run (masks            tracking it there.
+     ffff then 7 from the fifth frame on),
+     every frame bit-exact. At 64-QAM with
+     the 64-sample guard it reacquires in
+     line and is out for 13 frames, and at
+     256-QAM with the 128-sample guard it
+     stays in. A 40-symbol copy of the
+     256-QAM case reacquired in line, so the
+     late landing depends on the data.
 ===  ========================================  ========  ==================================  ========================================
