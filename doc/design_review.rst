@@ -706,18 +706,18 @@ R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find wh
      branch stays in track through this fade             64-sample guard (step landing       The copies at 64-QAM with the 64-sample
      and is combined again after it. With the            against the shorter guard, section  guard and at 256-QAM with the 128-sample
      64-sample guard it loses lock at sample             4.2.4.5), keep the branch in track  guard pass.
-     17,003, 52 samples after the AGC's fifth            through them as at the 128-sample
-     code step on the way back (22 hex at                guard, and reject a reacquired
-     sample 16,951). At 256-QAM it reacquires            window that lies more than the
-     with its windows 34 samples later than              timing loop's 8-sample reach from
-     the other branches' and is left out of              the combined set instead of
-     every frame to the end of the run (masks            tracking it there.
-     ffff then 7 from the fifth frame on),
-     every frame bit-exact. At 64-QAM with
-     the 64-sample guard it reacquires in
-     line and is out for 13 frames, and at
-     256-QAM with the 128-sample guard it
-     stays in. A 40-symbol copy of the
-     256-QAM case reacquired in line, so the
-     late landing depends on the data.
+     17,003, 52 samples after the AGC's step             through them as at the 128-sample
+     to code 22 hex on the way back (sample              guard, and reject a reacquired
+     16,951). At 256-QAM it reacquires with              window that lies more than the
+     its windows 34 samples later than the               timing loop's 8-sample reach from
+     other branches' and is left out of every            the combined set instead of
+     frame to the end of the run (masks ffff             tracking it there.
+     then 7 from the fifth frame on), every
+     frame bit-exact. At 64-QAM with the
+     64-sample guard it reacquires in line
+     and is out for 13 frames, and at 256-QAM
+     with the 128-sample guard it stays in. A
+     40-symbol copy of the 256-QAM case
+     reacquired in line, so the late landing
+     depends on the data.
 ===  ========================================  ========  ==================================  ========================================
