@@ -648,19 +648,19 @@ R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take th
      reference two-path channel without                  the soft scale from the data        in CI, ber_max 0), which fails at
      noise, E = 4, gain codes of two_path.               carriers' distance to their         832958d with an error ratio of 4.4e-2
      The soft scale reads the pilot SNR as               decided levels instead of the       and is listed as a miss.
-     24.0 dB, the floor that section 6.12                leave-one-out pilots, or at least   scripts/scenario_mer.py gives the model
-     gives for the cubic across 16 carriers,             drop one bit fewer at 256-QAM, and  figures.
-     while the data carriers reach 31.7 dB               state the soft values against the
-     MER, so every soft value is about 7.7 dB            true log-likelihood ratio for
-     low. For one scale the smallest metric              256-QAM in section 7.8.
-     at 256-QAM is a quarter of that at
-     64-QAM, so 4.5 % of the soft values
-     (1,756 of 39,200) and 10 % of b(3) and
-     b(7) are zero, with no wrong sign in the
-     model. On the design 4.4e-2 of a frame's
-     hard decisions are zero or wrong, every
-     frame bit-exact. 64-QAM on the same
-     channel has no zero.
+     24.0 dB, near the 25.9 dB floor that                leave-one-out pilots, or at least   scripts/scenario_mer.py gives the model
+     section 6.12 gives for the cubic across             drop one bit fewer at 256-QAM, and  figures.
+     16 carriers, while the data carriers                state the soft values against the
+     reach 31.7 dB MER, so every soft value              true log-likelihood ratio for
+     is about 7.7 dB low. For one scale the              256-QAM in section 7.8.
+     smallest metric at 256-QAM is a quarter
+     of that at 64-QAM, so 4.5 % of the soft
+     values (1,756 of 39,200) and 10 % of
+     b(3) and b(7) are zero, with no wrong
+     sign in the model. On the design 4.4e-2
+     of a frame's hard decisions are zero or
+     wrong, every frame bit-exact. 64-QAM on
+     the same channel has no zero.
 R84  reset_combiner and reset_transmitter at   minor     None. Proposed: accept one frame    Top-level scenarios
      256-QAM with the 64-sample guard, where             cut within each reset window, with  qam256_reset_combiner and
      frames fill 87 % of the link, so the                the complemented CRC for rst_cmb    qam256_reset_transmitter (not in CI),
