@@ -376,6 +376,13 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | eye_fco_far_start | yes | branch 2 disabled, its FCO tap set to 127, then scanned in steps of 8 from tap 0 after the 4 µs wait (review row R63) |
 | early_change_search | yes | E changed from 4 to 0 while every branch is in search, between its second and third windows (review row R64) |
 | snapshot_three_bad | yes | a ring snapshot armed on branch 2, which fades from the start of symbol 9 and is lost after three bad symbols (review row R60) |
+| qam256_sco_plus_100ppm | no | 256-QAM, 64-sample guard, clean, camera clock 100 ppm fast and +0.3 bin, no hard-decision error asked (review row R81, a listed miss) |
+| qam256_cfo_plus_2p4 | no | 256-QAM, 64-sample guard, clean, +2.4 bins, no hard-decision error asked (review row R82, a listed miss) |
+| qam256_two_path | no | 256-QAM, 64-sample guard, the reference two-path channel without noise, no hard-decision error asked (review row R83, a listed miss) |
+| qam256_reset_combiner | no | reset_combiner at 256-QAM with the 64-sample guard, the reset inside a frame (review row R84, a listed miss) |
+| qam256_reset_transmitter | no | reset_transmitter at 256-QAM with the 64-sample guard, the reset inside a frame (review row R84, a listed miss) |
+| qam256_cfo_plus_0p5 | no | 256-QAM, 64-sample guard, clean, +0.5 bin, no hard-decision error asked (review row R85, a listed miss) |
+| qam256_agc_fade | no | agc_fade at 256-QAM with the 64-sample guard, every branch combined at the end (review row R86, a listed miss) |
 
 ## 5. Checks not yet possible
 
