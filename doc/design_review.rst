@@ -21,8 +21,9 @@ schedule, rows
 R50 to R67 from a review of the changed specification, done from the
 requirements and the documents alone, where a row without a fix says so,
 rows R68 to R70 from the guard test's scenarios, rows R71 to R76 from a
-review of the changed guard test, row R77 from the record exponents and rows
-R78 to R80 from a review of their specification. The
+review of the changed guard test, row R77 from the record exponents, rows
+R78 to R80 from a review of their specification and rows R81 onwards from a
+review of the 256-QAM field update, whose fixes are proposals only. The
 last column names the test or run that shows the fix, or says plainly that
 it does not exist yet.
 
@@ -606,4 +607,117 @@ R80  The record exponent follows the gain      major     None. Section 6.4 state
      below 1 LSB. An interferer that holds a             chosen from the pilot power, sent
      branch's AGC does the same.                         in spare start-record bits, was
                                                          not built.
+R81  256-QAM with the 64-sample guard on a     major     None. Proposed: state the camera    Top-level scenario
+     clean channel, with the camera clock 100            clock tolerance for 256-QAM in the  qam256_sco_plus_100ppm (not in CI,
+     ppm fast and the 0.3-bin carrier offset             specification with the MER it       ber_max 0), which fails at 832958d with
+     of sco_plus_100ppm. The window follows              leaves (about 20 ppm from the       an error ratio of 3.3e-2 and is listed
+     the clock by whole-sample slips, so the             model), or add a fractional         as a miss. scripts/scenario_mer.py gives
+     sampling drifts by 0.1 sample within                resampler to each front end,        the model figures.
+     each symbol and leaves intercarrier                 steered by the timing loop, so
+     interference that rises with carrier                that the sampling no longer drifts
+     frequency. The model's MER is 24.9 dB               within a symbol.
+     (21.2 dB on carriers -400 to -301), the
+     same in the float twin. Of 50,400 soft
+     values 483 have the wrong sign and 824
+     are zero, and on the design 3.3e-2 of a
+     frame's hard decisions are wrong or
+     zero, every frame bit-exact. The same
+     case at 20 ppm gives 33.8 dB and no
+     wrong decision in 9 symbols, at 40 ppm 8
+     wrong bits. The specification gives
+     256-QAM no MER target and no clock
+     offset limit.
+R82  A carrier offset of +2.4 bins places      minor     None. Proposed: slow the DC loop    Top-level scenario qam256_cfo_plus_2p4
+     data carriers -2 and -3 within 0.6 bin              once the branch tracks. With a      (not in CI, ber_max 0), which fails at
+     of the ADC's DC. The DC loop of section             shift of 17 the same model run      832958d with an error ratio of 1.1e-3
+     4.2.2 (8,192 samples) follows their                 gives 31.4 and 32.3 dB on the two   and is listed as a miss.
+     energy, and its wander returns at DC, so            carriers and no wrong decision.     scripts/scenario_mer.py with and without
+     on a clean channel the two carriers fall            The shift of 13 can stay for        --dc-shift 17 gives the model figures.
+     to 12.0 and 15.0 dB MER in the model. At            acquisition.
+     256-QAM with the 64-sample guard 25 of
+     39,200 soft values have the wrong sign,
+     and on the design 1.1e-3 of a frame's
+     hard decisions are wrong or zero, every
+     frame bit-exact. -1.6 bins hits carriers
+     +1 and +2 in the same way, and 64-QAM
+     loses 2 bits in 7 symbols at +2.4 bins.
+     Section 4.2.2 places the loop's corner
+     well below the first carrier, which
+     holds only without a carrier offset.
+R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take the noise for  Top-level scenario qam256_two_path (not
+     reference two-path channel without                  the soft scale from the data        in CI, ber_max 0), which fails at
+     noise, E = 4, gain codes of two_path.               carriers' distance to their         832958d with an error ratio of 4.4e-2
+     The soft scale reads the pilot SNR as               decided levels instead of the       and is listed as a miss.
+     24.0 dB, near the 25.9 dB floor that                leave-one-out pilots, or at least   scripts/scenario_mer.py gives the model
+     section 6.12 gives for the cubic across             drop one bit fewer at 256-QAM, and  figures.
+     16 carriers, while the data carriers                state the soft values against the
+     reach 31.7 dB MER, so every soft value              true log-likelihood ratio for
+     is about 7.7 dB low. For one scale the              256-QAM in section 7.8.
+     smallest metric at 256-QAM is a quarter
+     of that at 64-QAM, so 4.5 % of the soft
+     values (1,756 of 39,200) and 10 % of
+     b(3) and b(7) are zero, with no wrong
+     sign in the model. On the design 4.4e-2
+     of a frame's hard decisions are zero or
+     wrong, every frame bit-exact. 64-QAM on
+     the same channel has no zero.
+R84  reset_combiner and reset_transmitter at   minor     None. Proposed: accept one frame    Top-level scenarios
+     256-QAM with the 64-sample guard, where             cut within each reset window, with  qam256_reset_combiner and
+     frames fill 87 % of the link, so the                the complemented CRC for rst_cmb    qam256_reset_transmitter (not in CI),
+     reset at 110 us lands inside a frame.               and without a CRC for rst_tx,       which fail at 832958d with every decoded
+     The link follows section 8.6 (after                 count FRAMES and FILL_WORDS as the  frame bit-exact and are listed as
+     rst_cmb the frame is closed with the                interface defines them, and place   misses.
+     complemented CRC when the next frame                one CI reset of each domain inside
+     starts, 2,764 fill words later, after               a frame.
+     rst_tx it stops without a CRC), but the
+     testbench rejects both. cofdm.frames
+     takes a cut frame only inside a
+     transmitter reset, expect.py takes none,
+     and the count check wants FRAMES and
+     FILL_WORDS of good frames (15 and 3,086
+     read against 14 and 302). At 64-QAM the
+     same resets fall between frames, so no
+     top-level run checks a reset in
+     mid-frame.
+R85  A carrier offset of +0.5 bin (46.9 kHz),  major     None. Proposed: wrap the loop       Model test
+     inside the capture range of section                 error F(k) + theta - F(k+1) into    test_half_bin_offset_keeps_lock
+     4.3.10. The fractional loop of section              plus or minus half a bin before     (expected failure, 2 losses, track
+     4.3.5 does not wrap its error at half a             the gain of 1/4, and let the        entered at +0.606 bin) beside
+     bin, so its first estimates average the             fractional word carry into the      test_offset_beside_a_half_bin_keeps_lock
+     two aliases of the offset (-0.498, then             integer shift, so that the aliases  (+0.49 bin, passes). Top-level scenario
+     -0.249 bin) and the branch enters track             of a half-bin offset no longer      qam256_cfo_plus_0p5 (not in CI, ber_max
+     with its NCO word at +0.606 bin. In the             average.                            0), which fails at 832958d and is listed
+     branch model at 20 dB SNR the branch                                                    as a miss.
+     then loses lock twice in 20 symbols, and
+     tests/tb/branch/sweep.py gives 2 losses
+     in 60 symbols at +0.5 and +2.5 bins and
+     1 at -1.5. Every branch sees the same
+     offset. On a clean channel at 256-QAM
+     with the 64-sample guard the first seven
+     combined symbols have 12.2 to 27.0 dB
+     MER, because the loop closes a quarter
+     of the error per symbol, and 3 frames
+     match no sent symbol, every frame
+     bit-exact. +0.49 and +1.505 bins are
+     clean.
+R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find why the        Top-level scenario qam256_agc_fade (not
+     and back at 146 us, E = 0) with the                 recovery steps of the gain loop     in CI), which fails at 832958d with
+     64-sample guard. Section 4.3.12 says the            cost three symbols at the           final mask 7 and is listed as a miss.
+     branch stays in track through this fade             64-sample guard (step landing       The copies at 64-QAM with the 64-sample
+     and is combined again after it. With the            against the shorter guard, section  guard and at 256-QAM with the 128-sample
+     64-sample guard it loses lock at sample             4.2.4.5), keep the branch in track  guard pass.
+     17,003, 52 samples after the AGC's step             through them as at the 128-sample
+     to code 22 hex on the way back (sample              guard, and reject a reacquired
+     16,951). At 256-QAM it reacquires with              window that lies more than the
+     its windows 34 samples later than the               timing loop's 8-sample reach from
+     other branches' and is left out of every            the combined set instead of
+     frame to the end of the run (masks ffff             tracking it there.
+     then 7 from the fifth frame on), every
+     frame bit-exact. At 64-QAM with the
+     64-sample guard it reacquires in line
+     and is out for 13 frames, and at 256-QAM
+     with the 128-sample guard it stays in. A
+     40-symbol copy of the 256-QAM case
+     reacquired in line, so the late landing
+     depends on the data.
 ===  ========================================  ========  ==================================  ========================================

@@ -388,6 +388,13 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | jump_p128_seed181 | no | jump_p128 with seed 181, whose reacquisition lands 7 samples late |
 | step_at_fifo_high, step_at_fifo_top | no | 64-sample guard, a 30 dB gain step up on two branches at the top of a phase wander of 33 or 70 ns, no restart, the steady branches undisturbed |
 | manual_code_20 | yes | branch 0 at manual gain code 20 beside three branches at code 63 on the AGC, same input, all four combined (review row R80) |
+| qam256_sco_plus_100ppm | no | 256-QAM, 64-sample guard, clean, camera clock 100 ppm fast and +0.3 bin, no hard-decision error asked (review row R81, a listed miss) |
+| qam256_cfo_plus_2p4 | no | 256-QAM, 64-sample guard, clean, +2.4 bins, no hard-decision error asked (review row R82, a listed miss) |
+| qam256_two_path | no | 256-QAM, 64-sample guard, the reference two-path channel without noise, no hard-decision error asked (review row R83, a listed miss) |
+| qam256_reset_combiner | no | reset_combiner at 256-QAM with the 64-sample guard, the reset inside a frame (review row R84, a listed miss) |
+| qam256_reset_transmitter | no | reset_transmitter at 256-QAM with the 64-sample guard, the reset inside a frame (review row R84, a listed miss) |
+| qam256_cfo_plus_0p5 | no | 256-QAM, 64-sample guard, clean, +0.5 bin, no hard-decision error asked (review row R85, a listed miss) |
+| qam256_agc_fade | no | agc_fade at 256-QAM with the 64-sample guard, every branch combined at the end (review row R86, a listed miss) |
 
 ## 5. Checks not yet possible
 
