@@ -144,6 +144,9 @@ def wrapper_gaps():
     """Names that tb_top.sv reads below dut and top_wrapper.sv does not declare."""
     bench = (ROOT / "tests" / "tb" / "top" / "tb_top.sv").read_text()
     wrapper = (GATE / "top_wrapper.sv").read_text()
+
+    # A netlist build defines NO_FRAMER_MONITOR, so the monitor needs no names
+    bench = re.sub(r"^`ifndef NO_FRAMER_MONITOR\n.*?^`endif\n", "", bench, flags=re.M | re.S)
     names = set(re.findall(r"\bdut\.(\w+)", bench)) - {"gen_branch"}
     names |= set(re.findall(r"\bdut\.gen_branch\[b\]\.datapath\.(\w+)", bench)) - {"unit"}
     names |= set(re.findall(r"\bdut\.gen_branch\[b\]\.datapath\.unit\.(\w+)", bench))

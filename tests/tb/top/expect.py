@@ -645,6 +645,15 @@ def check(expected, run_dir, lead_ps, link_path):
             problems.append(f"{count} frames after {expect['frames_after']['at_us']} us, "
                             f"expected {expect['frames_after']['count']}")
 
+    # Frames that name a transmitted symbol starting inside each interval and
+    # combine the given branches, so frames of the idle tail cannot stand in
+    for rule in expect.get("combined_in", []):
+        low, high = rule["from_us"] * 96.0, rule["to_us"] * 96.0
+        count = sum(1 for f in named if low <= expected["starts"][f["symbol"]] < high and f["mask"] == rule["mask"])
+        if count < rule["count"]:
+            problems.append(f"{count} frames of symbols from {rule['from_us']} to {rule['to_us']} us with mask "
+                            f"{rule['mask']:x}, expected at least {rule['count']}")
+
     if "continuous_from_us" in expect:
         tail = [f for f in good if f["start"] > after(expect["continuous_from_us"])]
         for a, b in zip(tail, tail[1:]):

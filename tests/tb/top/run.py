@@ -37,6 +37,9 @@ KNOWN_MISSES = TB / "known_misses.txt"
 # Longest record gap and its limit in clk_cmb cycles, from each TB GAPS line
 GAPS = {}
 
+# Framer FIFO high-water mark and depth in entries, from each fifo.txt
+FIFO_PEAKS = {}
+
 # An SPI write takes 24 SCLK periods, so a shorter reset has to be forced
 SHORTEST_REGISTER_RESET_NS = 2500
 
@@ -103,7 +106,7 @@ def build(build_dir, log, coverage=False, simulator="verilator", netlist=None, d
     # netlist's C++ is compiled at -O0, because at -Os the unit that holds
     # the cells' evaluation code takes more than an hour to compile.
     if netlist is not None:
-        command += ["--timescale", "1ns/1ps", "+define+CAPTURE_RESET=dut.netlist.rst_rx",
+        command += ["--timescale", "1ns/1ps", "+define+CAPTURE_RESET=dut.netlist.rst_rx", "+define+NO_FRAMER_MONITOR",
                     "+define+HOST_RESET=dut.netlist.rst_host",
                     "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0"]
     for path in lists:
@@ -284,10 +287,33 @@ def write_config(expected, path, forced_resets=True):
 
 
 # ----------------------------------------------------------------------------
+# Framer FIFO
+# ----------------------------------------------------------------------------
+
+def read_fifo(path):
+    """(peak, depth, time in ps of the peak) from the testbench's fifo.txt."""
+    if not path.exists():
+        raise ValueError(f"{path.name} missing, so the framer FIFO was not measured")
+    depth, peak, at_ps = None, 0, None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == "depth":
+            depth = int(fields[1])
+        elif len(fields) == 3 and fields[0] == "peak":
+            at_ps, peak = int(fields[1]), int(fields[2])
+        else:
+            raise ValueError(f"{path.name}:{number}: unparsed line {line.strip()!r}")
+    if depth is None:
+        raise ValueError(f"{path.name} has no depth line")
+    return peak, depth, at_ps
+
+
+# ----------------------------------------------------------------------------
 # One scenario
 # ----------------------------------------------------------------------------
 
-def run_case(name, binary, build_dir, timeout_s, model_link=False, coverage=False, simulator="verilator"):
+def run_case(name, binary, build_dir, timeout_s, model_link=False, coverage=False, simulator="verilator",
+             netlist=False, fifo_limit=None):
     case_dir = build_dir / "cases" / name
     run_dir = build_dir / "runs" / name
     run_dir.mkdir(parents=True, exist_ok=True)
@@ -342,6 +368,20 @@ def run_case(name, binary, build_dir, timeout_s, model_link=False, coverage=Fals
         unknown = re.search(r"^.*[xXzZ].*$", path.read_text(), re.M)
         if unknown:
             return False, f"unknown value in {required}: {unknown.group(0)[:60]}"
+    # Framer FIFO against its depth, or a lower limit given for a check of the check
+    fifo_note = "framer FIFO not monitored on the netlist"
+    if not netlist:
+        try:
+            peak, depth, at_ps = read_fifo(run_dir / "fifo.txt")
+        except (OSError, ValueError) as error:
+            return False, f"testbench: {error}"
+        FIFO_PEAKS[name] = (peak, depth)
+        limit = depth if fifo_limit is None else fifo_limit
+        fifo_note = f"framer FIFO peak {peak} of {depth}"
+        if peak >= limit:
+            at_us = (at_ps - lead_ps) / 1e6
+            return False, f"framer FIFO reached {peak} entries at {at_us:.2f} us, limit {limit}"
+
     # The estimator field check must have run
     if not re.search(r"^TB FIELDS records=\d+ excused=\d+$", log, re.M):
         return False, "testbench: no TB FIELDS line, so the estimator field check did not run"
@@ -378,7 +418,7 @@ def run_case(name, binary, build_dir, timeout_s, model_link=False, coverage=Fals
               if line.startswith("frames: note windows: ")]
     if problems:
         return False, "; ".join(problems[:4])
-    return True, f"{', '.join(notes)}, longest record gap {gaps.group(1)} cycles, {sim_s:.0f} s"
+    return True, f"{', '.join(notes)}, longest record gap {gaps.group(1)} cycles, {fifo_note}, {sim_s:.0f} s"
 
 
 # ----------------------------------------------------------------------------
@@ -431,6 +471,8 @@ def main():
                         help="build with line coverage and report it per RTL folder")
     parser.add_argument("--model-link", action="store_true",
                         help="check the bit-exact model's link on the captured streams instead of the design's")
+    parser.add_argument("--fifo-limit", type=int,
+                        help="fail at this framer FIFO level instead of the depth (a check of the check)")
     parser.add_argument("--netlist", type=pathlib.Path,
                         help="Verilog netlist of top, simulated with the cell models in place of rtl/sources.f")
     args = parser.parse_args()
@@ -500,7 +542,8 @@ def main():
     if runnable:
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = {n: pool.submit(run_case, n, binaries[variant_of[n]], build_dir, args.timeout,
-                                      args.model_link, args.coverage, args.simulator)
+                                      args.model_link, args.coverage, args.simulator,
+                                      netlist is not None, args.fifo_limit)
                        for n in runnable}
             for name in runnable:
                 try:
@@ -539,6 +582,10 @@ def main():
         widest = max(GAPS, key=lambda n: GAPS[n][0])
         print(f"longest record gap {GAPS[widest][0]} clk_cmb cycles ({widest}), limit {GAPS[widest][1]}, "
               f"over the {len(GAPS)} scenarios that ran to their end")
+    if FIFO_PEAKS:
+        fullest = max(FIFO_PEAKS, key=lambda n: FIFO_PEAKS[n][0])
+        print(f"framer FIFO high-water mark {FIFO_PEAKS[fullest][0]} of {FIFO_PEAKS[fullest][1]} entries "
+              f"({fullest}), over the {len(FIFO_PEAKS)} scenarios that ran to their end")
     if misses:
         print(f"{len(misses)} known misses, listed in {KNOWN_MISSES.relative_to(ROOT)}")
     if args.model_link:

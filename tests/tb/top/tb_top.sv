@@ -577,6 +577,37 @@ module tb_top;
     end
 
     // ------------------------------------------------------------------------
+    // Framer FIFO high-water mark
+    // ------------------------------------------------------------------------
+
+    // The write-side level is sampled on clk_cmb and each new peak is logged
+    // with its time. The level is skipped while either FIFO reset holds the
+    // pointers, because the read pointer then jumps to zero ahead of the
+    // write pointer. The synthesised netlist keeps no such names, so a
+    // netlist build defines NO_FRAMER_MONITOR and writes no fifo.txt.
+`ifndef NO_FRAMER_MONITOR
+    int fifo_fd;
+    int fifo_peak;
+
+    initial begin
+        string out_dir;
+        if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        fifo_fd   = $fopen($sformatf("%s/fifo.txt", out_dir), "w");
+        fifo_peak = 0;
+        if (fifo_fd != 0)
+            $fwrite(fifo_fd, "depth %0d\n", 1 << ($bits(dut.framer.u_fifo.wlevel) - 1));
+    end
+
+    always @(posedge dut.clk_cmb) begin
+        if (!dut.framer.u_fifo.whold && int'(dut.framer.u_fifo.wlevel) > fifo_peak) begin
+            fifo_peak <= int'(dut.framer.u_fifo.wlevel);
+            if (fifo_fd != 0)
+                $fwrite(fifo_fd, "peak %0d %0d\n", longint'($realtime), dut.framer.u_fifo.wlevel);
+        end
+    end
+`endif
+
+    // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
 
@@ -632,6 +663,13 @@ module tb_top;
             end
             else $fclose(iq_fd[b]);
         end
+`ifndef NO_FRAMER_MONITOR
+        if (fifo_fd == 0) begin
+            $display("TB ERROR fifo.txt could not be written");
+            errors++;
+        end
+        else $fclose(fifo_fd);
+`endif
         if (loss_fd == 0 || epoch_fd == 0) begin
             $display("TB ERROR loss.txt or epochs.txt could not be written");
             errors++;
