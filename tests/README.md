@@ -187,6 +187,7 @@ The testbench writes the files below into build/tb/runs/<scenario>/.
 | iq<b>.txt | `R F Z`, `C N F Z` | the freeze (F) and zero (Z) settings of front end b at each release from reset, and each change with the number N of samples it had taken since the release |
 | settings<b>.txt | `R N G E EN CC L A TT`, `S T H H G E EN CC L A TT` | the settings that branch b's timing unit and AGC see (guard 64, E, enable, GAIN code, capture loss, AGC mode and target) at each release from reset and each change, with the last sample handled |
 | gain<b>.txt | `R TIME_PS 0 CC`, `G TIME_PS T CC` | the code of branch b's gain word at each release from reset and each change, with the last sample handled (T) |
+| fifo.txt | `depth D`, `peak TIME_PS N` | the depth of the framer FIFO, and each new high-water mark of its write-side level with its time, skipped while either of its resets holds the pointers (not written on the netlist) |
 | sim.log | | testbench errors, the final levels of gain_word, gain_strobe and irq_n, and the closing `TB DONE errors=N` line |
 
 The link decoder samples every bit half a bit time after the tx_clk edge
@@ -213,6 +214,7 @@ scenario leaves out is not checked.
 | undisturbed | once all of these branches are combined, every later frame holds them and the symbol counter has no gap |
 | outage | some transmitted symbol, from two before the event's symbol on, has no frame |
 | frames_after | at least this many frames start after this time |
+| combined_in | for each interval, at least count frames that name a transmitted symbol starting inside it and carry the given branch mask |
 | continuous_from_us | from this time, frames follow one a symbol with consecutive counters |
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
@@ -248,6 +250,13 @@ held to the latency
 limit of two symbol periods, measured from the symbol's last sample at the
 ADC pins of the latest branch in its mask to the end of its last payload
 word.
+
+The framer FIFO's high-water mark is read from fifo.txt in every scenario
+and printed with its depth (256 entries). A scenario fails when the level
+reaches the depth, or the lower limit given by `--fifo-limit`, and when
+fifo.txt is missing or holds an unparsed line. run.py ends with the highest
+mark of the run. The netlist build has no such signal names, so it defines
+NO_FRAMER_MONITOR and its scenarios report the FIFO as not monitored.
 
 ### 3.4 Failure on bad input
 
@@ -330,7 +339,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qpsk | yes | QPSK |
 | qam16 | yes | 16-QAM |
 | guard64 | yes | 64-QAM with the 64-sample guard |
-| qam256_guard64 | no | 256-QAM with the 64-sample guard, for the design built with its 256-QAM demapper |
+| qam256_guard64 | yes | 256-QAM with the 64-sample guard, clean channel |
+| qam256_guard128 | yes | 256-QAM with the 128-sample guard, clean channel |
 | two_path | yes | reference two-path channel at 28 dB, gain codes 32, 36, 28 and 32 |
 | noise_offsets | yes | 24 dB SNR, carrier offset +0.74 bin, sample-clock offset +20 ppm, DC and I/Q errors, ADC phase wander |
 | branch_offsets | yes | branch offsets 0, 40 and 47 samples combined, 60 excluded, combiner fill levels reported |
@@ -376,6 +386,15 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | eye_fco_far_start | yes | branch 2 disabled, its FCO tap set to 127, then scanned in steps of 8 from tap 0 after the 4 µs wait (review row R63) |
 | early_change_search | yes | E changed from 4 to 0 while every branch is in search, between its second and third windows (review row R64) |
 | snapshot_three_bad | yes | a ring snapshot armed on branch 2, which fades from the start of symbol 9 and is lost after three bad symbols (review row R60) |
+| qam256_snr18 | yes | 256-QAM, guard 64, every branch at 18 dB carrier SNR (12 dB of 64-QAM plus the 6.1 dB that 256-QAM needs for the same symbol error rate), carrier offset +0.3 bin |
+| qam256_sco_plus_100ppm | yes | 256-QAM, guard 64, camera clock 100 ppm fast and carrier offset +2.4 bins, 16 symbols |
+| qam256_sco_minus_100ppm | yes | 256-QAM, guard 64, camera clock 100 ppm slow and carrier offset +2.4 bins, 16 symbols |
+| qam256_two_path | yes | 256-QAM, guard 64, reference two-path channel at 28 dB, gain codes 32, 36, 28 and 32 |
+| qam256_mode_changes | yes | guard 64, 64-QAM, 256-QAM from symbol 9 and 64-QAM from symbol 13 by CONTROL writes, frames continuous |
+| qam256_guard_change | yes | 256-QAM, guard 128 to 64 at symbol 9 and back to 128 at symbol 20 by CONTROL writes, 31 symbols, every branch combined again after each change |
+| qam256_branch_rejoin | yes | 256-QAM, guard 64, branch 0 lost by a lane error at 100 µs and rejoining 40 to 47 samples ahead of the others, which stay undisturbed |
+| qam256_strong_branches | yes | strong_branches at 256-QAM (a listed miss, see known_misses.txt) |
+| qam256_guard64_long | no | 256-QAM with the 64-sample guard for 400 symbols at 30 dB, every frame at the full combiner rate, with the framer FIFO's high-water mark |
 
 ## 5. Checks not yet possible
 
@@ -385,10 +404,9 @@ The checks below are not made, for the reasons given.
 |---|---|
 | spi_miso high impedance while CS_N is high, on Verilator | Verilator has two states, so the testbench sees only the level of a pull-up there. On Icarus the check asks for z and rejects any driven level. |
 | Register access in the first cycle after a register-driven reset | The reset ends in its own domain some cycles after the clearing SPI write lands, and the next SPI command takes 2 µs, so the first access is the traffic that crosses the domain's ports, not a register read. The first BRANCH b read after a branch reset is fetched about 1.2 µs after the clear, after the first status word, so the reset state that the interface gives until that word lands is not read at the pins. |
-| Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds. |
+| Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds, except those of the framer FIFO monitor, which the netlist build leaves out. |
 | Four-state run in CI | `make icarus` takes about 6 minutes on one core, so it is a release step. |
 | Forced resets on Icarus | Icarus cannot force a bit of a variable that a port drives, so reset_host and capture_reset_short run on Verilator only. |
-| qam256_guard64 in CI | The combiner demaps 256-QAM only when built with its 256-QAM option (the field update), so the scenario runs on a second Verilator build of the top level, which `--all` makes and CI does not. |
 
 ## 6. Results
 
