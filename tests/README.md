@@ -303,6 +303,8 @@ when the scenario asked for the wrong outcome, as listed below.
 | eye_counts | eye_fco_far_start with the earlier wait of 2 µs at tap 0 (tap 0 counted 3) |
 | empty_beside | branch 2 named as the passing branch in empty_outside_span |
 | three_bad | snapshot_three_bad on the design of 27adf7e (a listed miss, loss 5,654 and start 533 samples against 5,636 and 514) |
+| combined_in | qam256_guard_change with each guard held for 9 symbols, on the design ("1 frames of symbols from 108.0 to 210.0 us with mask f, expected at least 2") |
+| framer FIFO | qam256_guard64 with `--fifo-limit 100` ("framer FIFO reached 102 entries at 94.26 us, limit 100"), and read_fifo on a fifo.txt with a spoiled line, without its depth line and missing |
 
 The gain loop's checks failed as follows. The landing assertion failed on a
 copy of agc_step_down with the 64-sample guard and the assumed ADC pipeline
@@ -506,6 +508,11 @@ synthesised netlist (`make gate`) in the same run. The earlier results,
 with the misses that the frame checker, the combiner's stall rules and
 the branch reset status later cleared, are kept in runs/frame-checker.md,
 runs/combiner-stall.md and runs/long-runs.md.
+
+The 256-QAM scenarios (named qam256_) were run on the update build at
+commit 593a82c (qam256_camera_restart at b6b6520), and their results, the framer FIFO's high-water mark and the two
+listed misses are recorded in runs/update-scenarios.md. The CI set then
+ended with "61 passed, 0 failed" and one known miss.
 
 ## 7. Register map test
 
