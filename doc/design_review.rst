@@ -608,7 +608,7 @@ R80  The record exponent follows the gain      major     None. Section 6.4 state
      branch's AGC does the same.                         in spare start-record bits, was
                                                          not built.
 R81  256-QAM with the 64-sample guard on a     major     None. Proposed: state the camera    Top-level scenario
-     clean channel, with the camera clock 100            clock tolerance for 256-QAM in the  qam256_sco_plus_100ppm (not in CI,
+     clean channel, with the camera clock 100            clock tolerance for 256-QAM in the  qam256_sco_plus_100ppm_clean (not in CI,
      ppm fast and the 0.3-bin carrier offset             specification with the MER it       ber_max 0), which fails at 832958d with
      of sco_plus_100ppm. The window follows              leaves (about 20 ppm from the       an error ratio of 3.3e-2 and is listed
      the clock by whole-sample slips, so the             model), or add a fractional         as a miss. scripts/scenario_mer.py gives
@@ -644,7 +644,7 @@ R82  A carrier offset of +2.4 bins places      minor     None. Proposed: slow th
      Section 4.2.2 places the loop's corner
      well below the first carrier, which
      holds only without a carrier offset.
-R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take the noise for  Top-level scenario qam256_two_path (not
+R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take the noise for  Top-level scenario qam256_two_path_clean (not
      reference two-path channel without                  the soft scale from the data        in CI, ber_max 0), which fails at
      noise, E = 4, gain codes of two_path.               carriers' distance to their         832958d with an error ratio of 4.4e-2
      The soft scale reads the pilot SNR as               decided levels instead of the       and is listed as a miss.
