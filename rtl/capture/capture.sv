@@ -144,9 +144,12 @@ module capture #(
     // LOADN holds every DELAYF at its default during reset, so tap_now
     // starts from the cell's own value. One step takes four cycles, with
     // DIRECTION settled a cycle before MOVE rises and held until it falls.
+    // The sequencer leaves reset in phase 3, which is then idle, because
+    // LOADN reaches the cells two registers after the reset and MOVE one.
+    // The first MOVE thus comes no earlier than two cycles after LOADN.
     always_ff @(posedge clk_rx) begin
         if (rst_capture) begin
-            tap_phase   <= '0;
+            tap_phase   <= 2'd3;
             tap_pending <= '0;
             tap_down    <= '0;
             tap_move    <= '0;
@@ -171,6 +174,21 @@ module capture #(
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Delay cell controls
+    // ------------------------------------------------------------------------
+
+    // The capture reset fans out across the bank, so LOADN is taken from it
+    // once here and again beside every pin, and MOVE and DIRECTION are
+    // registered beside their pins too. Each cell control thus arrives on a
+    // short route from a flip-flop of its own.
+    /* verilator lint_off PROCASSINIT */
+    logic load_bank = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_rx)
+        load_bank <= !rst_capture;
 
     // ------------------------------------------------------------------------
     // Input delay, 4:1 gearing and 4-bit to 6-bit gearbox
@@ -214,14 +232,28 @@ module capture #(
         logic [5:0] stream;
         logic [9:0] stream_next;
 
+        /* verilator lint_off PROCASSINIT */
+        logic cell_load      = 1'b0;
+        logic cell_move      = 1'b0;
+        logic cell_direction = 1'b0;
+        /* verilator lint_on PROCASSINIT */
+
+        // keep stops Yosys from merging the equal LOADN registers of the
+        // five pins into one
+        (* keep *) always_ff @(posedge clk_rx) begin
+            cell_load      <= load_bank;
+            cell_move      <= tap_move[index];
+            cell_direction <= tap_down[index];
+        end
+
         DELAYF #(
             .DEL_MODE  ("USER_DEFINED"),
             .DEL_VALUE (int'(TAP_DEFAULT))
         ) delay (
             .A         (pins[index]),
-            .LOADN     (!rst_capture),
-            .MOVE      (tap_move[index]),
-            .DIRECTION (tap_down[index]),
+            .LOADN     (cell_load),
+            .MOVE      (cell_move),
+            .DIRECTION (cell_direction),
             .Z         (delayed),
             /* verilator lint_off PINCONNECTEMPTY */
             .CFLAG     ()

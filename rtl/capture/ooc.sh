@@ -67,4 +67,9 @@ LPF
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$out/capture_ooc.json" --lpf "$out/capture_ooc.lpf" --seed "$seed" \
-    --report "$out/report.json" --log "$out/nextpnr.log"
+    --report "$out/report.json" --sdf "$out/routed.sdf" --log "$out/nextpnr.log"
+
+# Paths into the delay cell controls, then their registers in the netlist.
+# The netlist check comes last, so a netlist that fails it is still timed.
+python3 scripts/delay_controls.py paths "$out/routed.sdf" > "$out/delay_paths.txt"
+python3 scripts/delay_controls.py netlist "$out/capture_ooc.json"

@@ -238,6 +238,40 @@ module capture_tb #(
         end
     end
 
+    // Cell controls after a capture reset, in clk_rx cycles counted from the
+    // first cycle out of reset. Each edge reads the cycle that it ends.
+    int load_edges      = 0;
+    int release_cycle   = -1;
+    int load_cycle      = -1;
+    int direction_cycle = -1;
+    int move_cycle      = -1;
+    int reach_cycle     = -1;
+
+    always @(posedge clk_rx) begin
+        if (dut.rst_capture) begin
+            if (release_cycle >= 0) begin
+                load_edges      = 0;
+                load_cycle      = -1;
+                direction_cycle = -1;
+                move_cycle      = -1;
+                reach_cycle     = -1;
+            end
+            release_cycle = -1;
+            if (dut.gen_lane[0].delay.LOADN)
+                load_edges = load_edges + 1;
+        end else begin
+            release_cycle = release_cycle + 1;
+            if (load_cycle < 0 && dut.gen_lane[0].delay.LOADN)
+                load_cycle = release_cycle;
+            if (direction_cycle < 0 && dut.gen_lane[1].delay.DIRECTION)
+                direction_cycle = release_cycle;
+            if (move_cycle < 0 && dut.gen_lane[0].delay.MOVE)
+                move_cycle = release_cycle;
+            if (reach_cycle < 0 && tap_of(0) == lane_delay[4])
+                reach_cycle = release_cycle;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Scenarios
     // ------------------------------------------------------------------------
@@ -444,6 +478,13 @@ module capture_tb #(
               16'(frame_errors - before_frames) < 16'd64,
               $sformatf("capture reset: host taps restored, FRAME_ERRORS kept (+%0d)",
                         16'(frame_errors - before_frames)));
+        check(load_edges == 2 && load_cycle == 2,
+              $sformatf("capture reset: LOADN falls at clk_rx edge %0d, rises in cycle %0d",
+                        load_edges, load_cycle));
+        check(move_cycle >= 4 && move_cycle % 4 == 0 && direction_cycle == move_cycle - 1 &&
+              reach_cycle == move_cycle + 8,
+              $sformatf("capture reset: DIRECTION in cycle %0d, MOVE in %0d, FCO 3 taps up in %0d",
+                        direction_cycle, move_cycle, reach_cycle));
         move_tap(4, TAP_DEFAULT);
         move_tap(0, TAP_DEFAULT);
         wait_dp(100);
