@@ -430,6 +430,25 @@ centre lies in the same bit. A lane whose eye shows only one edge has its
 centre 35 taps from that edge, on the side that lies within 35 taps of the
 FCO centre.
 
+A capture reset loads every DELAYF of ADC a with its default tap, and the
+cell then steps back to its register value. The delay load is timed in the
+following table, in cycles of the ADC's capture clock (clk_rx, half the DCO
+rate, 144 MHz), counting as cycle 0 the first clk_rx cycle in which the
+capture is out of reset. The cycles are derived in the specification,
+section 4.1.4.
+
+==================================  ==========================================
+Event                               clk_rx cycle
+==================================  ==========================================
+default tap loaded (LOADN falls)    second rising edge after the capture
+                                    reset is asserted
+load released (LOADN rises)         2
+tap step towards the register       4k (k = 1, 2, ...), one tap per step,
+value (MOVE rises)                  the first step once the register value
+                                    has crossed into clk_rx again after the
+                                    reset (about 0.2 µs)
+==================================  ==========================================
+
 3.5 Branch datapath reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -617,6 +636,7 @@ while its lane is still moving  towards the newest value
 a capture reset and the eye     FRAME_ERRORS and LANE_ERRORS are not cleared,
 counts                          and the words broken by the reset and the
                                 search after it are counted
-a write of a DELAY register     the cell is held at its default tap until the
-during a capture reset          reset ends, then moves to the register value
+a write of a DELAY register     the cell is held at its default tap until
+during a capture reset          clk_rx cycle 2 after the reset, then moves to
+                                the register value (section 3.4)
 ==============================  ==============================================

@@ -147,26 +147,57 @@ a time, through LOADN, MOVE and DIRECTION, to the tap in its host register.
 The five taps, TEST_PATTERN and the lane check bit cross from clk_host to
 clk_rx as one 48-bit word by toggle handshake. The word is sent again after
 every acknowledge, so a register write reaches the capture within about
-0.2 µs. The tap in force is counted in fabric and CFLAG is not used. LOADN is
-held low while the capture is in reset, which reloads every cell with its
-default and the count with it, so the two agree after any capture reset.
-After the reset the cells move to the register values again. A sequencer
-common to the five cells runs the four-cycle step of the following table
-for every cell whose tap differs from its target.
+0.2 µs. The tap in force is counted in fabric and CFLAG is not used. A
+sequencer common to the five cells runs the four-cycle step of the following
+table for every cell whose tap differs from its target.
+
+=====  ==============================================  ========================
+Cycle  Sequencer                                       At the cell
+=====  ==============================================  ========================
+0      compare tap and target, choose the direction    MOVE of the step before
+                                                       still high
+1      raise MOVE where the tap differs                MOVE low
+2      hold MOVE                                       DIRECTION set (1 to
+                                                       remove delay)
+3      lower MOVE, count the tap one up or down        MOVE high
+=====  ==============================================  ========================
+
+LOADN, MOVE and DIRECTION of every cell leave from flip-flops of their own,
+with no reset and no other load, so that the placer can put them beside the
+cell. Each control therefore reaches the cell one cycle after the sequencer
+sets it. One tap takes 27.8 ns, and
+a move across the whole range of 127 taps 3.5 µs. DIRECTION is settled a
+cycle before MOVE rises and held until it falls, which satisfies the cell
+whichever edge of MOVE it acts on.
+
+LOADN is held low while the capture is in reset, which reloads every cell
+with its default, and the reset returns the count to the default as well,
+so the two agree after any capture reset. The capture reset reaches LOADN
+through one register per capture and the register beside the cell. LOADN
+therefore falls at the second clk_rx rising edge after the capture reset is
+asserted and rises two cycles after the reset ends. The sequencer leaves
+the reset at cycle 3 of a step, with nothing to lower or count, so its
+steps start one cycle later and no MOVE comes earlier than two cycles after
+LOADN rises. The tap crossing is reset with the capture and sends the
+register values again once the reset has ended (about 0.2 µs), and the
+cells step towards them from the next compare. Counting the first clk_rx
+cycle out of reset as cycle 0, the controls at every cell are given in the
+following table.
 
 =====  ==================================================================
-Cycle  Action
+Cycle  At every cell
 =====  ==================================================================
-0      compare tap and target, set DIRECTION (1 to remove delay)
-1      raise MOVE where the tap differs
-2      hold MOVE
-3      lower MOVE, count the tap one up or down
+0, 1   LOADN low, the cell at its default tap
+2      LOADN high
+4k     MOVE rises (k = 1, 2, ...) for each tap step, the first after the
+       register values have crossed, with DIRECTION set in cycle 4k - 1
 =====  ==================================================================
 
-One tap therefore takes 27.8 ns, and a move across the whole range of 127
-taps 3.5 µs. DIRECTION is settled a cycle before MOVE rises and held until it
-falls, which satisfies the cell whichever edge of MOVE it acts on. The
-cell's dynamic behaviour (one tap per MOVE pulse, DIRECTION 1 removing
+A cell whose register value lies d taps from its default reaches it
+4(d - 1) cycles after its first MOVE. The load is taken in clk_rx, so a cell
+whose DCO has stopped is loaded when the DCO returns, in the restart state
+of the sync sequence, while the capture is still in reset (section 4.1.7).
+The cell's dynamic behaviour (one tap per MOVE pulse, DIRECTION 1 removing
 delay, LOADN reloading DEL_VALUE, no glitch wider than one tap when a live
 lane moves) is assumed, because no public description of it was found.
 
@@ -408,6 +439,11 @@ capture reset in mid-traffic, taps at    loss, one flagged sample after gap,
 default plus and minus 3                 taps at default during the reset
                                          and at the register values after it,
                                          frame count not cleared
+cell controls after that reset           LOADN falls at the second clk_rx
+                                         edge of the reset and rises in
+                                         cycle 2, first MOVE in cycle 12
+                                         (a cycle 4k) with DIRECTION a cycle
+                                         before, FCO 3 taps up 8 cycles later
 DCO stopped for 30 clk_dp cycles         loss, one flagged sample after it
 ADC clock 2 % slow                       alarm, bubbles, no loss
 ADC clock 2 % fast                       alarm, then 10 losses in 3,000
@@ -436,7 +472,9 @@ Each check was seen to fail once. Swapping the two I lanes failed every
 alignment case, disabling the 8-word loss rule failed the frame fault case,
 and a 24-cycle DCO window failed the 1 µs DCO check (1167 ns). With
 DIRECTION tied to 0 the capture reset and tap move checks failed and the
-testbench ran into its time-out. The earlier DELAYF model, which used an
+testbench ran into its time-out. On the capture of release 1.0, whose LOADN
+followed the reset without a register, both checks of the cell controls
+failed (LOADN at edge 0 and in cycle 0, first MOVE in cycle 14). The earlier DELAYF model, which used an
 intra-assignment delay, put the lane 1 eye centre at tap 38 on Icarus, and
 a DCO delayed the same way slowed the ADC model until every alignment check
 failed on Verilator.
