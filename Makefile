@@ -96,9 +96,11 @@ pack: synth
 	$(PYTHON) scripts/edge_clocks.py $(BUILD)/synth/pack.log $(BUILD)/synth/packed.json
 
 # Every register fed from another clock must be a crossing cell's first
-# stage, and the crossings found must be those of section 2.3
+# stage, and the crossings found must be those of section 2.3. Every DELAYF
+# control must come from a register of its own.
 cdc: synth
 	$(PYTHON) scripts/cdc_check.py $(BUILD)/synth/top.json
+	$(PYTHON) scripts/delay_controls.py netlist $(BUILD)/synth/top.json
 
 # ----------------------------------------------------------------------------
 # Place and route (outside CI)
