@@ -607,15 +607,15 @@ R80  The record exponent follows the gain      major     None. Section 6.4 state
      below 1 LSB. An interferer that holds a             chosen from the pilot power, sent
      branch's AGC does the same.                         in spare start-record bits, was
                                                          not built.
-R81  256-QAM with the 64-sample guard on a     major     None. Proposed: state the camera    Top-level scenario
-     clean channel, with the camera clock 100            clock tolerance for 256-QAM in the  qam256_sco_plus_100ppm_clean (not in CI,
-     ppm fast and the 0.3-bin carrier offset             specification with the MER it       ber_max 0), which fails at 832958d with
-     of sco_plus_100ppm. The window follows              leaves (about 20 ppm from the       an error ratio of 3.3e-2 and is listed
-     the clock by whole-sample slips, so the             model), or add a fractional         as a miss. scripts/scenario_mer.py gives
-     sampling drifts by 0.1 sample within                resampler to each front end,        the model figures.
-     each symbol and leaves intercarrier                 steered by the timing loop, so
-     interference that rises with carrier                that the sampling no longer drifts
-     frequency. The model's MER is 24.9 dB               within a symbol.
+R81  256-QAM with the 64-sample guard on a     major     Limit stated. Section 4.3.10 gives  Top-level scenario
+     clean channel, with the camera clock 100            256-QAM a camera clock tolerance    qam256_sco_plus_100ppm_clean (not in CI,
+     ppm fast and the 0.3-bin carrier offset             of plus or minus 20 ppm, with the   ber_max 0), which fails at 832958d with
+     of sco_plus_100ppm. The window follows              interference arithmetic, and QPSK   an error ratio of 3.3e-2 and is listed
+     the clock by whole-sample slips, so the             to 64-QAM keep 100 ppm. A           as a miss. scripts/scenario_mer.py gives
+     sampling drifts by 0.1 sample within                fractional resampler in each        the model figures.
+     each symbol and leaves intercarrier                 branch would lift the limit and
+     interference that rises with carrier                was not built (about 32 MULT18
+     frequency. The model's MER is 24.9 dB               against 15 free).
      (21.2 dB on carriers -400 to -301), the
      same in the float twin. Of 50,400 soft
      values 483 have the wrong sign and 824

@@ -371,6 +371,19 @@ first search period finds the peak, b(1) is at most n0 + 1,150 + G + 2L and
 track starts 4L later, which is 8,190 samples (85.3 us) after the epoch with
 the 128-sample guard.
 
+The window follows the camera's clock in whole-sample slips and nothing
+resamples within a symbol, so a clock offset e leaves the sampling to drift
+by 1,024 e samples across the FFT span. The intercarrier interference that
+this leaves at carrier k is about (pi k e)^2 / 3 of the carrier's power,
+-22.8 dB at the band edge (k = 400) at 100 ppm and -36.8 dB at 20 ppm. QPSK
+to 64-QAM keep the full range of plus or minus 100 ppm. 256-QAM on a clean
+channel at 100 ppm gives a model MER of 24.9 dB, 21.2 dB on carriers -400 to
+-301, and wrong decisions, while 20 ppm gives 33.8 dB and none (design
+review row R81). 256-QAM therefore needs the camera's clock within plus or
+minus 20 ppm of the board reference. A fractional resampler in each branch
+would lift this limit. It is not built, because four of them need about 32
+MULT18 against the 15 that release 1.0 leaves free.
+
 The timing unit adds eleven correlator stages and one output register, so a
 sample reaches the FFT 12 cycles after the front end and 19 cycles after
 the capture FIFO, 0.20 us against the 0.25 us of the front-end row of the
