@@ -27,10 +27,12 @@ TOLERANCE           = 48
 TIME_MASK           = (1 << 24) - 1
 SEARCH_AHEAD        = 4
 EARLY_WINDOW        = 52
-SAMPLES_PER_US      = 96
-# A register reset is held from the end of one SPI write to the end of the
-# next, and each write takes 2 us, so its effect can reach 4 us past it.
-REGISTER_WRITES_US  = 4.0
+RESET_BITS          = {"combiner": 9, "transmitter": 10}
+SCLK_PS             = 1e12 / 12e6
+# The controller holds a domain for up to 0.85 us after the clearing write,
+# and the link words of that time reach the decoder later still.
+RESET_TAIL_PS       = 1.0e6
+CUT_DOMAINS         = {"complemented CRC": "combiner", "no CRC": "transmitter"}
 
 LINK_LINE     = re.compile(
     r"^(?:(\d+)\s+)?([0-9A-Fa-f])\s+([0-9A-Fa-f]{4})$")
@@ -41,7 +43,6 @@ SETTING_VALUES = (r"([01])\s+([0-7])\s+([01])\s+([0-9A-Fa-f]{2})\s+([01])"
 RELEASE_LINE  = re.compile(r"^R\s+(\d+)\s+" + SETTING_VALUES)
 CHANGE_LINE   = re.compile(
     r"^S\s+([0-9A-Fa-f]{6}|------)\s+([01])\s+([01])\s+" + SETTING_VALUES)
-TIMES_LINE    = re.compile(r"^(\d+)\s+(\d+)$")
 GAIN_LINE     = re.compile(r"^([RG])\s+(\d+)\s+([0-9A-Fa-f]{6}|------|0)\s+([0-9A-Fa-f]{2})$")
 IQ_RELEASE    = re.compile(r"^R\s+([01])\s+([01])$")
 IQ_CHANGE     = re.compile(r"^C\s+(\d+)\s+([01])\s+([01])$")
@@ -52,12 +53,24 @@ class CheckError(Exception):
 
 
 @dataclass
+class Cut:
+    line: int
+    start: int
+    last: int
+    end: int
+    size: int
+    form: str
+    problems: list = field(default_factory=list)
+
+
+@dataclass
 class Frame:
     line: int
     words: np.ndarray
     problems: list = field(default_factory=list)
     start: int = None
     end: int = None
+    times: list = field(default_factory=list)
 
     @property
     def count(self):
@@ -158,28 +171,60 @@ def check_frame(frame):
             frame.problems.append(f"branch {b} dropped but not in the mask")
 
 
+def cut_frame(frame, gaps, trailing):
+    """A frame that the next first word cut short, with the form of its end.
+
+    After a combiner reset the frame ends with at least two fill words and
+    the complement of the CRC over its words, and the next first word
+    follows at once. After a transmitter reset it ends without a CRC and
+    fill words follow.
+    """
+    words, times = frame.words, frame.times
+    form, last = "no CRC", times[-1]
+    if len(words) >= 3:
+        crc = (words[-2] << 16) | words[-1]
+        body = crc32_words(words[:-2])
+        if crc == body:
+            form = "good CRC"
+        elif crc == body ^ 0xFFFFFFFF and gaps[-2] >= 2 and gaps[-1] == 0 \
+                and trailing == 0:
+            form, last = "complemented CRC", times[-3]
+    cut = Cut(line=frame.line, start=frame.start, last=last, end=times[-1],
+              size=len(words), form=form)
+    if form == "no CRC" and not trailing:
+        cut.problems.append("no fill word after it")
+    if tuple(words[:2]) != SYNC[:len(words[:2])]:
+        cut.problems.append("sync words wrong")
+    return cut
+
+
 def decode_link(words, cuts=None):
     """Frames and framing problems from the link words.
 
     With a cuts list, a frame cut short by the next first word is listed
-    there as (line, time of its first word) instead of as a problem.
+    there as a Cut instead of as a problem.
     """
     frames = []
     problems = []
     current = None
     expected = None
+    gaps = []
+    fills = 0
     for number, pattern, data, time in words:
         if pattern == FILL:
             if data:
                 problems.append(f"line {number}: fill word carries {data:04X}")
+            fills += 1
             continue
         if pattern == FIRST:
             if current is not None and cuts is not None:
-                cuts.append((current.line, current.start))
+                cuts.append(cut_frame(current, gaps, fills))
             elif current is not None:
                 problems.append(f"line {current.line}: frame cut short at "
                                 f"line {number}")
-            current = Frame(line=number, words=[data], start=time)
+            current = Frame(line=number, words=[data], start=time, times=[time])
+            gaps = [fills]
+            fills = 0
             expected = None
             continue
         if pattern != BODY:
@@ -189,6 +234,9 @@ def decode_link(words, cuts=None):
             problems.append(f"line {number}: frame word outside a frame")
             continue
         current.words.append(data)
+        current.times.append(time)
+        gaps.append(fills)
+        fills = 0
         if len(current.words) == HEADER_WORDS:
             expected = HEADER_WORDS + data + TRAILER_WORDS + CRC_WORDS
         if expected is not None and len(current.words) == expected:
@@ -559,35 +607,37 @@ def check_gains(design, model):
     return problems
 
 
-def read_times(path):
-    """Pin time in ps of every stimulus sample of one ADC."""
-    path = Path(path)
-    if not path.is_file():
-        raise CheckError(f"sample times {path} missing")
-    times = {}
-    for number, text in enumerate(path.read_text().splitlines(), 1):
-        match = TIMES_LINE.match(text.strip())
-        if not match:
-            raise CheckError(f"{path}:{number}: unparsed line {text!r}")
-        times[int(match.group(1))] = int(match.group(2))
-    return times
-
-
 def reset_windows(resets, domain, capture_dir):
-    """Link time span in ps in which each listed reset of a domain acts."""
+    """Link time span in ps in which each listed reset of a domain acts.
+
+    A span runs from the last SCLK edge of the RESET write that sets the
+    domain's bit to that of the write that clears it, plus the tail.
+    """
     listed = [r for r in resets if r["domain"] == domain]
     if not listed:
         return []
-    times = read_times(Path(capture_dir) / "adc0_times.txt")
+    path = Path(capture_dir) / "resets.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} missing, {len(listed)} {domain} resets listed")
+    bit = RESET_BITS[domain]
     windows = []
-    for reset in listed:
-        index = round(reset["at_us"] * SAMPLES_PER_US)
-        if index not in times:
-            raise CheckError(f"no pin time for the {domain} reset at "
-                             f"{reset['at_us']} us")
-        begin = times[index]
-        end = begin + round((reset["length_ns"] / 1e3 + REGISTER_WRITES_US) * 1e6)
-        windows.append((begin, end))
+    begin = None
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        fields = text.split()
+        if len(fields) != 2 or not fields[0].isdigit():
+            raise CheckError(f"{path}:{number}: unparsed line {text!r}")
+        edge = int(fields[0]) - 3 * SCLK_PS
+        held = bool(int(fields[1], 16) >> bit & 1)
+        if held and begin is None:
+            begin = edge
+        elif not held and begin is not None:
+            windows.append((begin, edge + RESET_TAIL_PS))
+            begin = None
+    if begin is not None:
+        raise CheckError(f"{path}: {domain} reset never cleared")
+    if len(windows) != len(listed):
+        raise CheckError(f"{path}: {len(windows)} {domain} resets written, "
+                         f"{len(listed)} listed")
     return windows
 
 
@@ -607,16 +657,17 @@ def compare(frame, words):
 
 
 def check_counts(frames, cuts, resets, windows):
-    """The symbol counter rises by one from frame to frame.
+    """The symbol counter rises by one from frame to frame, and frames are
+    cut only where a reset allows it.
 
-    It may restart at 0 once for each combiner reset listed. Across each
-    listed transmitter reset, whose frames in flight are lost, it may step
-    once, and one frame may be cut short there.
+    The counter may restart at 0 once for each combiner reset listed. Across
+    each transmitter reset, whose frames in flight are lost, it may step
+    once.
     """
     allowed = sum(1 for r in resets if r["domain"] == "combiner")
     problems = []
     restarts = 0
-    open_windows = list(windows)
+    open_windows = list(windows.get("transmitter", []))
     for previous, frame in zip(frames, frames[1:]):
         if frame.count == (previous.count + 1) & 0xFFFF:
             continue
@@ -635,15 +686,30 @@ def check_counts(frames, cuts, resets, windows):
             continue
         problems.append(f"line {frame.line}: count {frame.count} after "
                         f"{previous.count}")
-    cut_windows = list(windows)
-    for line, start in cuts:
-        hit = [w for w in cut_windows
-               if start is not None and start < w[1]
-               and any(f.line > line and f.start > w[0] for f in frames)]
-        if hit:
-            cut_windows.remove(hit[0])
+    return problems + check_cuts(cuts, windows)
+
+
+def check_cuts(cuts, windows):
+    """Each reset window of a domain (windows maps domain to spans) takes at
+    most one cut frame of that domain's form whose last word before the cut
+    was sent inside it."""
+    problems = []
+    spare = {domain: list(spans) for domain, spans in windows.items()}
+    for cut in cuts:
+        name = f"line {cut.line}: frame cut short after {cut.size} words with {cut.form}"
+        problems.extend(f"{name}, {p}" for p in cut.problems)
+        domain = CUT_DOMAINS.get(cut.form)
+        if domain is None:
+            problems.append(f"{name}, which no reset gives")
             continue
-        problems.append(f"line {line}: frame cut short")
+        if cut.last is None:
+            problems.append(f"{name}, and the link has no word times")
+            continue
+        hit = [w for w in spare.get(domain, []) if w[0] <= cut.last <= w[1]]
+        if not hit:
+            problems.append(f"{name}, last word outside every {domain} reset")
+            continue
+        spare[domain].remove(hit[0])
     return problems
 
 
@@ -882,7 +948,8 @@ def run_check(case_dir, capture_dir, link_path, out=sys.stdout):
     for frame in frames:
         problems.extend(f"frame at line {frame.line}: {p}"
                         for p in frame.problems)
-    windows = reset_windows(resets, "transmitter", capture_dir)
+    windows = {domain: reset_windows(resets, domain, capture_dir)
+               for domain in CUT_DOMAINS.values()}
     problems.extend(check_counts(frames, cuts, resets, windows))
 
     unit = receiver.Receiver(config, fixed=True)

@@ -3,11 +3,16 @@
 # ============================================================================
 
 import bisect
+import pathlib
+import sys
 import zlib
 
 import numpy as np
 
 import expect_review
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
+from cofdm import frames as link_rules  # noqa: E402
 
 LEAVE_SYMBOLS = 2
 
@@ -50,8 +55,7 @@ def parse_frames(words):
         if pattern == 0x8:
             continue
         if pattern == 0xE:
-            if frame is not None:
-                problems.append(f"frame at {frame['start']} ps cut short after {len(frame['words'])} words")
+            # a cut frame is judged by the reset rules of the frame checker
             frame = {"start": time_ps, "words": [data], "times": [time_ps]}
         elif pattern == 0xC and frame is not None:
             frame["words"].append(data)
@@ -137,34 +141,40 @@ def last_fetch(fetched, address):
     return found[-1] if found else (None, None)
 
 
-def check_counts(expected, fetched, words, frames):
-    """Compare the count registers of the final dump with the link."""
+def check_counts(expected, fetched, words, frames, cuts, windows):
+    """Compare the count registers of the final dump with the link.
+
+    FRAMES and FILL_WORDS include the frames that a combiner reset closed
+    with the complemented CRC, and restart at the last transmitter reset,
+    which windows holds as a link time span."""
     problems = []
     domains = {reset["domain"] for reset in expected["resets"]}
+    closed = frames + [{"start": c.start, "end": c.end} for c in cuts if c.form == "complemented CRC"]
     fills = [time_ps for time_ps, pattern, _ in words if pattern == 0x8]
     fills_inside = []
-    for frame in frames:
+    for frame in closed:
         first = bisect.bisect_right(fills, frame["start"])
         fills_inside += fills[first:bisect.bisect_left(fills, frame["end"])]
+    restart = windows["transmitter"][-1] if windows["transmitter"] else None
 
     def within(name, value, low, high):
         if not low <= value <= high:
             problems.append(f"{name} {value}, link shows {low} to {high}")
 
-    def counted(address, name, times, weights=None):
+    def counted(address, name, times, weights=None, since=None):
         at, value = last_fetch(fetched, address)
         if at is None:
             problems.append(f"{name} was never read")
             return None
         weights = weights or [1] * len(times)
-        low = sum(w for t, w in zip(times, weights) if t <= at - COUNT_SLACK_PS) % 65536
-        high = sum(w for t, w in zip(times, weights) if t <= at) % 65536
+        begin, end = since or (float("-inf"), float("-inf"))
+        low = sum(w for t, w in zip(times, weights) if end < t <= at - COUNT_SLACK_PS) % 65536
+        high = sum(w for t, w in zip(times, weights) if begin < t <= at) % 65536
         within(name, value, low, high)
         return value
 
-    if "transmitter" not in domains:
-        counted(0x0A, "FRAMES", [f["end"] for f in frames])
-        counted(0x0B, "FILL_WORDS", fills_inside)
+    counted(0x0A, "FRAMES", [f["end"] for f in closed], since=restart)
+    counted(0x0B, "FILL_WORDS", fills_inside, since=restart)
     if "combiner" not in domains:
         counted(0x08, "DROPS", [f["start"] for f in frames], [bin(f["drop"]).count("1") for f in frames])
         counted(0x09, "EMPTY_FRAMES", [f["start"] for f in frames], [int(f["mask"] == 0) for f in frames])
@@ -480,6 +490,16 @@ def check(expected, run_dir, lead_ps, link_path):
     words = read_link(str(link_path))
     frames, problems = parse_frames(words)
     good = [f for f in frames if f["crc_ok"] and f["sync_ok"]]
+    cuts = []
+    try:
+        link_rules.decode_link(link_rules.read_link(str(link_path)), cuts)
+        windows = {domain: link_rules.reset_windows(expected["resets"], domain, run_dir)
+                   for domain in link_rules.CUT_DOMAINS.values()}
+    except link_rules.CheckError as error:
+        return problems + [f"cut frames cannot be judged: {error}"], notes
+    problems += link_rules.check_cuts(cuts, windows)
+    if cuts:
+        notes.append(f"cut frames {len(cuts)}")
     reads = read_registers(f"{run_dir}/registers.txt")
     times = [read_times(f"{run_dir}/adc{b}_times.txt") for b in range(4)]
     identify(good, expected)
@@ -743,7 +763,7 @@ def check(expected, run_dir, lead_ps, link_path):
 
     if "snapshot" in expect:
         problems += check_snapshot(expect["snapshot"], run_dir, reads)
-    problems += check_counts(expected, fetch_times(reads), words, frames)
+    problems += check_counts(expected, fetch_times(reads), words, frames, cuts, windows)
 
     # Frame errors read at the end, after a host reset cleared them
     if "frame_errors_max" in expect:

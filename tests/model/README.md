@@ -93,6 +93,14 @@ bad input that each test was given.
 | test_frames::test_nonzero_fill_is_rejected | decoder and frame check that report nothing |
 | test_frames::test_frame_cut_short_is_rejected | same as above |
 | test_frames::test_checker_fails_on_missing_files | checker command replaced by one that exits 0 |
+| test_frames::test_combiner_reset_cut_is_accepted_in_its_window | the complemented CRC never recognised |
+| test_frames::test_transmitter_reset_cut_is_accepted_in_its_window | the form without a CRC taken by no reset |
+| test_frames::test_cut_outside_every_reset_window_is_rejected | the reset window ignored |
+| test_frames::test_cut_of_the_wrong_form_is_rejected | the form ignored, every cut taken by the reset listed |
+| test_frames::test_cut_with_a_good_crc_is_rejected | same as above |
+| test_frames::test_second_cut_in_one_reset_window_is_rejected | a reset window kept open after its first cut |
+| test_frames::test_complemented_crc_must_lead_into_the_next_frame | fill words allowed between the complemented CRC and the next frame |
+| test_frames::test_reset_windows_come_from_the_reset_writes | every RESET bit taken as the domain's |
 | test_estimator::test_record_order | first two records swapped |
 | test_estimator::test_z_over_w_recovers_the_levels | w of record 300 raised by 5 % |
 | test_estimator::test_fields_fit_the_record | w of record 0 set to 2^18 |
