@@ -197,6 +197,17 @@ than 1010 are testbench errors.
 ### 3.3 Expectations
 
 The frame checker decides frames_min, final_mask, exclusive and modulations.
+It also judges every frame that the next first word cuts short, by the rules
+of the specification's section on overflow and resets. A combiner reset
+closes the frame with at least two fill words and the complement of the CRC
+over the words sent, and the next first word follows at once. A transmitter
+reset ends the frame without a CRC, and fill words follow. Each reset takes
+at most one cut of its own domain's form, and the cut's last word before the
+close must have been sent inside the reset's window, which runs from the last
+SCLK edge of the RESET write that sets the domain's bit to that of the write
+that clears it, plus 1 µs (resets.txt). Every other cut fails the scenario,
+a cut with a good CRC included. expect.py uses the same rule.
+
 expect.py decodes the link once more, names the transmitted symbol of every
 frame from its hard decisions, and decides the keys below. A key that the
 scenario leaves out is not checked.
@@ -242,8 +253,10 @@ Every scenario must also end with both PLLs locked and every DCO active
 with the link in every scenario. Each word of a read is given the time of
 its fetch, 14 SCLK edges into the word before it, and a count must lie
 between the link's count of events up to 1 µs before that time and its
-count up to that time. FRAMES counts complete frames and FILL_WORDS the fill
-words inside them, unless the scenario resets the transmitter, and DROPS
+count up to that time. FRAMES counts complete frames and those closed with
+the complemented CRC, and FILL_WORDS the fill words inside them. After a
+transmitter reset both count from the reset on, from the end of its window
+for the lower bound and from its start for the upper one. DROPS
 (set bits of the trailers' drop masks), EMPTY_FRAMES (frames with mask 0)
 and SYMBOLS (the counter of one of the last two frames started by 12 µs after
 the fetch) are checked unless it resets the combiner. OVERFLOWS must be 0
@@ -291,6 +304,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
 | snapshot | in snapshot_fill, stale bit 1 asked at the end, trigger 8 asked, branch 1 named as the lost branch, branch 2 asked to have a sample everywhere in the loss snapshot, 17 samples asked after the host reset, state full asked at the end, one entry more asked than read, one Q bit flipped, one valid bit cleared and one word dropped in snapshot.txt, IRQ_STATUS bit 10 cleared in the read after the second fill; and the design built with SNAP_TIME one cycle early, which failed 318 entries |
 | counts | FRAMES, FILL_WORDS, DROPS, EMPTY_FRAMES, SYMBOLS and OVERFLOWS, each moved by one in the final dump of clean_64qam |
+| cut frames | copies of the qam256_reset_combiner and qam256_reset_transmitter runs, one with the combiner's RESET writes moved 30 µs later ("last word outside every combiner reset") and one with the transmitter cut's last two words replaced by their good CRC ("good CRC, which no reset gives"), in the frame checker and in expect.py alike |
 | empty_after | the empty frames of a fade_all run read back with mask F, as the design sent them before the pilot quality test |
 | tone | interferer_tone on the design before commit 3114d83, whose FFT clipped a full-weight stage (20 carriers with errors) |
 | agc_settled | settling within one symbol asked of agc_startup (it took 1.3 to 1.4 at that run) |
@@ -391,8 +405,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qam256_sco_plus_100ppm | no | 256-QAM, 64-sample guard, clean, camera clock 100 ppm fast and +0.3 bin, no hard-decision error asked (review row R81, a listed miss) |
 | qam256_cfo_plus_2p4 | no | 256-QAM, 64-sample guard, clean, +2.4 bins, no hard-decision error asked (review row R82, a listed miss) |
 | qam256_two_path | no | 256-QAM, 64-sample guard, the reference two-path channel without noise, no hard-decision error asked (review row R83, a listed miss) |
-| qam256_reset_combiner | no | reset_combiner at 256-QAM with the 64-sample guard, the reset inside a frame (review row R84, a listed miss) |
-| qam256_reset_transmitter | no | reset_transmitter at 256-QAM with the 64-sample guard, the reset inside a frame (review row R84, a listed miss) |
+| qam256_reset_combiner | yes | reset_combiner at 256-QAM with the 64-sample guard, the reset inside a frame, which is closed with the complemented CRC (review row R84) |
+| qam256_reset_transmitter | yes | reset_transmitter at 256-QAM with the 64-sample guard, the reset inside a frame, which is cut without a CRC (review row R84) |
 | qam256_cfo_plus_0p5 | no | 256-QAM, 64-sample guard, clean, +0.5 bin, no hard-decision error asked (review row R85, a listed miss) |
 | qam256_agc_fade | no | agc_fade at 256-QAM with the 64-sample guard, every branch combined at the end (review row R86, a listed miss) |
 
