@@ -23,9 +23,9 @@ requirements and the documents alone, where a row without a fix says so,
 rows R68 to R70 from the guard test's scenarios, rows R71 to R76 from a
 review of the changed guard test, row R77 from the record exponents, rows
 R78 to R80 from a review of their specification and rows R81 onwards from a
-review of the 256-QAM field update, whose fixes are proposals only. The
-last column names the test or run that shows the fix, or says plainly that
-it does not exist yet.
+review of the 256-QAM field update, whose fixes are proposals only
+where the row names no commit. The last column names the test or run that
+shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
 -----------
@@ -661,23 +661,23 @@ R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take th
      of a frame's hard decisions are zero or
      wrong, every frame bit-exact. 64-QAM on
      the same channel has no zero.
-R84  reset_combiner and reset_transmitter at   minor     None. Proposed: accept one frame    Top-level scenarios
-     256-QAM with the 64-sample guard, where             cut within each reset window, with  qam256_reset_combiner and
-     frames fill 87 % of the link, so the                the complemented CRC for rst_cmb    qam256_reset_transmitter (not in CI),
-     reset at 110 us lands inside a frame.               and without a CRC for rst_tx,       which fail at 832958d with every decoded
-     The link follows section 8.6 (after                 count FRAMES and FILL_WORDS as the  frame bit-exact and are listed as
-     rst_cmb the frame is closed with the                interface defines them, and place   misses.
-     complemented CRC when the next frame                one CI reset of each domain inside
-     starts, 2,764 fill words later, after               a frame.
-     rst_tx it stops without a CRC), but the
-     testbench rejects both. cofdm.frames
-     takes a cut frame only inside a
-     transmitter reset, expect.py takes none,
-     and the count check wants FRAMES and
-     FILL_WORDS of good frames (15 and 3,086
-     read against 14 and 302). At 64-QAM the
-     same resets fall between frames, so no
-     top-level run checks a reset in
+R84  reset_combiner and reset_transmitter at   minor     The frame checker (commit dc6e7ff)  Top-level scenarios
+     256-QAM with the 64-sample guard, where             accepts at most one frame cut in    qam256_reset_combiner and
+     frames fill 87 % of the link, so the                each reset window, closed with the  qam256_reset_transmitter, now in CI,
+     reset at 110 us lands inside a frame.               complemented CRC after at least     which pass at acd825f with every decoded
+     The link follows section 8.6 (after                 two fill words for a combiner       frame bit-exact (FRAMES 15 and
+     rst_cmb the frame is closed with the                reset and without a CRC for a       FILL_WORDS 3,086 read and counted in the
+     complemented CRC when the next frame                transmitter reset, whose last word  combiner case), and eight model tests in
+     starts, 2,764 fill words later, after               was sent inside the window that     test_frames, among them a cut outside
+     rst_tx it stops without a CRC), but the             the RESET writes give. A cut of     every reset window, a cut with a good
+     testbench rejects both. cofdm.frames                another form, with a good CRC or    CRC and a second cut in one window, each
+     takes a cut frame only inside a                     outside every window fails.         seen to fail once against a broken rule.
+     transmitter reset, expect.py takes none,            expect.py takes the same rule,
+     and the count check wants FRAMES and                counts FRAMES and FILL_WORDS with
+     FILL_WORDS of good frames (15 and 3,086             the frames closed by the
+     read against 14 and 302). At 64-QAM the             complemented CRC, and after a
+     same resets fall between frames, so no              transmitter reset from the reset
+     top-level run checks a reset in                     on.
      mid-frame.
 R85  A carrier offset of +0.5 bin (46.9 kHz),  major     None. Proposed: wrap the loop       Model test
      inside the capture range of section                 error F(k) + theta - F(k+1) into    test_half_bin_offset_keeps_lock
