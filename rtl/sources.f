@@ -3,6 +3,7 @@ rtl/common/cdc_pulse.sv
 rtl/common/cdc_bus.sv
 rtl/common/reset_sync.sv
 rtl/common/reset_pipe.sv
+rtl/common/ecp5_blackbox.sv
 rtl/common/async_fifo.sv
 rtl/capture/capture_pkg.sv
 rtl/capture/capture.sv

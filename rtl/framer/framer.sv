@@ -429,8 +429,9 @@ module framer (
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(
-        .WIDTH     (36),
-        .ADDR_BITS (FIFO_ADDR_BITS)
+        .WIDTH      (36),
+        .ADDR_BITS  (FIFO_ADDR_BITS),
+        .REGISTERED (1'b1)
     ) u_fifo (
         .wclk   (clk_cmb),
         .wrst   (rst_cmb),
@@ -465,81 +466,82 @@ module framer (
     logic        second_word_next;
     logic        bad_crc;
     logic        bad_crc_next;
-    logic [15:0] send_data;
+    logic        send_entry;
     logic [3:0]  send_frame;
     logic        send_counted;
-    logic        counted;
-    logic        term_counted;
     logic [31:0] crc;
     logic [31:0] crc_data_term;
     logic [31:0] crc_sent;
 
     // ------------------------------------------------------------------------
-    // Two-entry skid buffer
+    // FIFO word register and two-entry skid buffer
     // ------------------------------------------------------------------------
-    // The read enable comes from the registered count alone, and the empty
+    // The FIFO's output register sits in the block RAM, and its word is taken
+    // into fifo_word, which has no other source and no enable. The read
+    // enable is a register that counts the word in flight, and the empty
     // flag only decides whether a word was taken, so the FIFO's reset terms
     // stay off its read path. A word read during a reset of either side is
-    // lost with the rest, because the FIFO empties itself the next cycle.
-    logic [35:0] skid_low;
-    logic [35:0] skid_high;
-    logic [1:0]  skid_count;
-    logic [1:0]  skid_count_next;
-    logic        skid_write;
-    logic        skid_read;
-    logic        skid_free;
-    logic        skid_take;
+    // lost with the rest, because the FIFO empties itself the next cycle. The
+    // sequencer always decodes the entry register, and the spare register
+    // refills it on a pop.
+    logic [35:0] fifo_word;
+    logic        fifo_word_valid;
+    logic        fifo_take;
     logic [35:0] entry;
-    logic        entry_empty;
+    logic [35:0] spare;
+    logic        entry_valid;
+    logic        entry_valid_next;
+    logic        spare_valid;
+    logic        spare_valid_next;
     logic        entry_pop;
 
-    assign skid_free       = skid_count != 2'd2;
-    assign fifo_ren        = skid_free;
-    assign skid_take       = skid_free && !fifo_rempty;
-    assign entry           = skid_read ? skid_high : skid_low;
-    assign skid_count_next = skid_count + 2'(skid_take) - 2'(entry_pop);
+    assign fifo_take        = fifo_ren && !fifo_rempty;
+    assign entry_valid_next = entry_pop ? spare_valid || fifo_word_valid
+                                        : entry_valid || fifo_word_valid;
+    assign spare_valid_next = entry_pop ? spare_valid && fifo_word_valid
+                                        : spare_valid || (entry_valid && fifo_word_valid);
 
-    // A free slot is loaded every cycle, and counts only once taken
     always_ff @(posedge clk_tx) begin
-        if (skid_free && skid_write)
-            skid_high <= fifo_rdata;
-        if (skid_free && !skid_write)
-            skid_low <= fifo_rdata;
+        fifo_word <= fifo_rdata;
+        if (entry_pop || !entry_valid)
+            entry <= spare_valid ? spare : fifo_word;
+        if (entry_pop || !spare_valid)
+            spare <= fifo_word;
     end
 
     always_ff @(posedge clk_tx) begin
         if (rst_tx) begin
-            skid_count  <= '0;
-            skid_write  <= 1'b0;
-            skid_read   <= 1'b0;
-            entry_empty <= 1'b1;
+            fifo_word_valid <= 1'b0;
+            entry_valid     <= 1'b0;
+            spare_valid     <= 1'b0;
+            fifo_ren        <= 1'b1;
         end else begin
-            skid_count  <= skid_count_next;
-            skid_write  <= skid_write ^ skid_take;
-            skid_read   <= skid_read ^ entry_pop;
-            entry_empty <= skid_count_next == 2'd0;
+            fifo_word_valid <= fifo_take;
+            entry_valid     <= entry_valid_next;
+            spare_valid     <= spare_valid_next;
+            fifo_ren        <= !spare_valid_next && !(entry_valid_next && fifo_take);
         end
     end
 
     // ------------------------------------------------------------------------
     // Word sequencer
     // ------------------------------------------------------------------------
-    assign crc_sent = bad_crc ? crc : ~crc;
-
+    // Decides the next link word from the entry register. The word itself is
+    // taken from the next-word registers a cycle later.
     always_comb begin
         tx_state_next    = tx_state;
         second_word_next = second_word;
         bad_crc_next     = bad_crc;
-        send_data        = 16'h0000;
+        send_entry       = 1'b0;
         send_frame       = FRAME_FILL;
         send_counted     = 1'b0;
         entry_pop        = 1'b0;
 
         case (tx_state)
             TX_IDLE: begin
-                if (!entry_empty) begin
+                if (entry_valid) begin
                     if (entry[ENTRY_FIRST] && !entry[ENTRY_ABORT]) begin
-                        send_data        = entry[31:16];
+                        send_entry       = 1'b1;
                         send_frame       = FRAME_FIRST;
                         send_counted     = 1'b1;
                         bad_crc_next     = 1'b0;
@@ -558,14 +560,14 @@ module framer (
 
             TX_FRAME: begin
                 if (second_word) begin
-                    send_data        = entry[15:0];
+                    send_entry       = 1'b1;
                     send_frame       = FRAME_WORD;
                     send_counted     = 1'b1;
                     second_word_next = 1'b0;
                     entry_pop        = 1'b1;
                     if (entry[ENTRY_LAST])
                         tx_state_next = TX_CRC_WAIT;
-                end else if (entry_empty) begin
+                end else if (!entry_valid) begin
                     // fill word inside the frame
                 end else if (entry[ENTRY_FIRST] || entry[ENTRY_ABORT]) begin
                     // Close the frame with a CRC that cannot match
@@ -573,7 +575,7 @@ module framer (
                     entry_pop     = entry[ENTRY_ABORT];
                     tx_state_next = TX_CRC_WAIT;
                 end else begin
-                    send_data        = entry[31:16];
+                    send_entry       = 1'b1;
                     send_frame       = FRAME_WORD;
                     send_counted     = 1'b1;
                     second_word_next = !entry[ENTRY_HALF];
@@ -592,17 +594,52 @@ module framer (
             end
 
             TX_CRC_HIGH: begin
-                send_data     = crc_sent[31:16];
                 send_frame    = FRAME_WORD;
                 tx_state_next = TX_CRC_LOW;
             end
 
             default: begin
-                send_data     = crc_sent[15:0];
                 send_frame    = FRAME_WORD;
                 tx_state_next = TX_IDLE;
             end
         endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Next-word registers
+    // ------------------------------------------------------------------------
+    // Word A is sent while second_word is low, so the half is chosen from
+    // registers alone. The selects are one-hot, which leaves two LUT levels
+    // in front of link_data.
+    logic [15:0] next_data;
+    logic [3:0]  next_frame;
+    logic        next_entry;
+    logic        next_crc_high;
+    logic        next_crc_low;
+    logic        next_counted;
+    logic        next_fill;
+    logic        counted;
+    logic        term_counted;
+
+    always_ff @(posedge clk_tx)
+        next_data <= second_word ? entry[15:0] : entry[31:16];
+
+    always_ff @(posedge clk_tx) begin
+        if (rst_tx) begin
+            next_frame    <= FRAME_FILL;
+            next_entry    <= 1'b0;
+            next_crc_high <= 1'b0;
+            next_crc_low  <= 1'b0;
+            next_counted  <= 1'b0;
+            next_fill     <= 1'b0;
+        end else begin
+            next_frame    <= send_frame;
+            next_entry    <= send_entry;
+            next_crc_high <= tx_state == TX_CRC_HIGH;
+            next_crc_low  <= tx_state == TX_CRC_LOW;
+            next_counted  <= send_counted;
+            next_fill     <= tx_state != TX_IDLE && send_frame == FRAME_FILL;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -611,7 +648,11 @@ module framer (
     // The CRC is linear, so the part that depends on a word is computed from
     // the link register and added to the state a cycle later. Two fill words
     // before the CRC words give the last frame word time to be folded in.
-    // The register rests at its initial value between frames.
+    // The register rests at its initial value between frames. bad_crc only
+    // changes on a first word or a cut, so it is steady while the CRC words
+    // are loaded.
+    assign crc_sent = bad_crc ? crc : ~crc;
+
     always_ff @(posedge clk_tx) begin
         if (rst_tx) begin
             tx_state      <= TX_IDLE;
@@ -629,13 +670,15 @@ module framer (
             tx_state      <= tx_state_next;
             second_word   <= second_word_next;
             bad_crc       <= bad_crc_next;
-            counted       <= send_counted;
+            counted       <= next_counted;
             term_counted  <= counted;
             crc_data_term <= crc_step(32'd0, link_data);
-            link_data     <= send_data;
-            link_frame    <= send_frame;
-            frame_sent    <= tx_state == TX_CRC_LOW;
-            fill_sent     <= tx_state != TX_IDLE && send_frame == FRAME_FILL;
+            link_data     <= ({16{next_entry}}    & next_data)
+                           | ({16{next_crc_high}} & crc_sent[31:16])
+                           | ({16{next_crc_low}}  & crc_sent[15:0]);
+            link_frame    <= next_frame;
+            frame_sent    <= next_crc_low;
+            fill_sent     <= next_fill;
 
             if (tx_state == TX_IDLE)
                 crc <= CRC_INIT;
