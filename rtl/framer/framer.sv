@@ -653,6 +653,14 @@ module framer (
     // are loaded.
     assign crc_sent = bad_crc ? crc : ~crc;
 
+    // The CRC terms are kept as nets, so that each maps to one LUT of three
+    // inputs and the word multiplexer stays at two LUT levels.
+    (* keep *) logic [15:0] crc_high_word;
+    (* keep *) logic [15:0] crc_low_word;
+
+    assign crc_high_word = {16{next_crc_high}} & crc_sent[31:16];
+    assign crc_low_word  = {16{next_crc_low}}  & crc_sent[15:0];
+
     always_ff @(posedge clk_tx) begin
         if (rst_tx) begin
             tx_state      <= TX_IDLE;
@@ -673,9 +681,7 @@ module framer (
             counted       <= next_counted;
             term_counted  <= counted;
             crc_data_term <= crc_step(32'd0, link_data);
-            link_data     <= ({16{next_entry}}    & next_data)
-                           | ({16{next_crc_high}} & crc_sent[31:16])
-                           | ({16{next_crc_low}}  & crc_sent[15:0]);
+            link_data     <= ({16{next_entry}} & next_data) | crc_high_word | crc_low_word;
             link_frame    <= next_frame;
             frame_sent    <= next_crc_low;
             fill_sent     <= next_fill;
