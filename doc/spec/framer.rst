@@ -109,8 +109,9 @@ rate, so no backlog builds.
 
 The FIFO is sized at 256 entries of 32 data bits, 8,192 bits, which is 2.5
 times the worst backlog and fits one EBR in its 512 x 36 mode. The testbench
-scenario with a 256-QAM symbol at the full combiner rate peaked at 102
-entries (3,264 bits), from ``python3 tests/tb/framer/run.py nominal``. A
+scenario with a 256-QAM symbol at the full combiner rate peaked at 104
+entries (3,328 bits) at commit c791fb4, from ``python3 tests/tb/framer/run.py
+nominal``. A
 256-QAM frame occupies 1,415 link words (1,413 frame words and two fill
 words before the CRC), 9.83 µs of link time, against a symbol period of
 11.33 µs with the 64-sample guard.
@@ -118,12 +119,39 @@ words before the CRC), 9.83 µs of link time, against a symbol period of
 8.4 Transmit Side and Fill Words
 --------------------------------
 
-A two-entry skid buffer pops the FIFO whenever it has room, so the FIFO's
-read enable depends on a registered count only. A word is counted when the
-FIFO is not empty as well. A pop in a cycle in which the FIFO reports empty
-because one of its sides is in reset takes a word that is never used, because
-the FIFO discards its whole content in the next cycle. The word sequencer sends,
-in every clk_tx cycle, one of the following.
+The link FIFO is built with the registered option of ``async_fifo``. An
+entry is written to the EBR from registers beside it a cycle after the
+write side takes it, and the read side compares the pointers from
+registers, so a new entry is seen one clk_tx cycle later. The FIFO's head
+word is held in the EBR's output register. nextpnr times the EBR outputs
+as unregistered in every mode, so the path from the EBR to its first
+flip-flop still counts 4.10 ns of clock-to-output in its reports.
+
+The transmit side is a chain of registers, listed in the following table.
+
+======================  ======================================================
+Register                Content
+======================  ======================================================
+fifo_word               the FIFO's head word, loaded in every cycle
+entry, spare            two-entry skid buffer, the sequencer decodes entry
+next_data               data half of the next link word, chosen by
+                        second_word alone
+next-word selects       entry word, CRC bits 31:16, CRC bits 15:0, each
+                        one-hot, with the frame pattern and the count flags
+link_data, link_frame   link word, loaded through two LUT levels
+======================  ======================================================
+
+The read enable is a register. It is asserted while the skid buffer has
+room for one more entry beside the word in flight in fifo_word, and a word
+is counted when the FIFO is not empty as well. A stream of two-word entries
+is therefore sent without fill words. A pop in a cycle in which the FIFO
+reports empty because one of its sides is in reset takes a word that is
+never used, because the FIFO discards its whole content in the next cycle.
+The spare register refills entry on a pop.
+
+The sequencer decides each link word a cycle before it is sent, from the
+entry register and its own state, and sends, in every clk_tx cycle, one of
+the following.
 
 ========================  ====================================================
 Link word                 When
@@ -196,7 +224,7 @@ frame is never shorter than 181 entries). After a reset of clk_tx the
 transmit side discards entries until one flagged first arrives. A first
 entry that arrives while a frame is in progress closes that frame as
 above, which covers a reset of the write side in mid-frame. A transmitter
-reset in the three cycles between the last entry leaving the FIFO and the
+reset in the five cycles between the last entry leaving the FIFO and the
 last CRC word cuts a frame that is not counted.
 
 8.7 Transmitter
@@ -268,9 +296,9 @@ listed in the following table.
 Scenario        Content                              Result
 ==============  ===================================  =========================
 nominal         64-QAM, 16-QAM with drops in the     6 frames equal to the
-                trailer, QPSK at one carrier per     model, QPSK frame 4,623
+                trailer, QPSK at one carrier per     model, QPSK frame 4,622
                 four cycles, 256-QAM at the full     fill words inside, FIFO
-                rate, 64-QAM, an empty 64-QAM        peak 102 entries
+                rate, 64-QAM, an empty 64-QAM        peak 104 entries
                 frame (mask 0, scale 0)
 back_to_back    four 256-QAM symbols, the first      frames 0, 1 and 3 equal,
                 three with no gap at all             frame 2 cut, 1 overflow
@@ -285,6 +313,12 @@ lvds_tx         3,000 random words through the       2,978 words decoded from
                 ODDRX2F models after the reset       the pins in order
                 sequence
 ==============  ===================================  =========================
+
+Simulation normally takes the FIFO's behavioural array. With
+``--ram-cell`` the testbench builds the DP16KD instance that synthesis
+uses, with the model of rtl/sim in place of the cell. All six scenarios
+pass that way at commit c791fb4, and nominal fails when DOB0 and DOB1 are
+swapped in the instance.
 
 Each check was seen to fail on a spoiled input (``--break data``,
 ``fill``, ``pattern``, ``overflow``, ``starve`` and ``order``) and on two

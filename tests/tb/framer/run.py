@@ -316,12 +316,13 @@ def apply_break(mode, symbols, expect, patterns, data):
 # Driver
 # -----------------------------------------------------------------------------
 
-def build(folder, sources, name="framer_tb.vvp"):
+def build(folder, sources, name="framer_tb.vvp", defines=()):
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise RuntimeError(f"{tool} is not on PATH")
     image = folder / name
-    command = ["iverilog", "-g2012", "-o", str(image)] + [str(s) for s in sources]
+    command = ["iverilog", "-g2012", *[f"-D{d}" for d in defines], "-o", str(image)]
+    command += [str(s) for s in sources]
     run = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
     errors = [line for line in run.stderr.splitlines() if "sorry" not in line]
     if run.returncode != 0:
@@ -377,6 +378,8 @@ def main():
     parser.add_argument("--rtl", help="framer source to test in place of rtl/framer/framer.sv")
     parser.add_argument("--sim", default=str(ROOT / "rtl" / "sim"),
                         help="folder of the ECP5 primitive models")
+    parser.add_argument("--ram-cell", action="store_true",
+                        help="build the link FIFO's DP16KD instance, as synthesis does, with its model")
     parser.add_argument("scenarios", nargs="*")
     args = parser.parse_args()
     folder = pathlib.Path(args.build)
@@ -388,7 +391,13 @@ def main():
         sources = [ROOT / source for source in SOURCES]
         if args.rtl:
             sources[SOURCES.index("rtl/framer/framer.sv")] = pathlib.Path(args.rtl)
-        image = build(folder, sources)
+        defines = ()
+        if args.ram_cell:
+            # SYNTHESIS selects the DP16KD instance, and the model stands in
+            # for the declaration that synthesis reads
+            sources.insert(0, pathlib.Path(args.sim) / "DP16KD.sv")
+            defines = ("SYNTHESIS",)
+        image = build(folder, sources, defines=defines)
     except (RuntimeError, subprocess.TimeoutExpired) as error:
         print(f"FAIL build: {error}")
         print(f"0 passed, {len(names)} failed")
