@@ -53,6 +53,25 @@ mid-symbol, three clk_cmb cycles (35.7 ns) of each for the exponent
 alignment (section 7.5). The FFT figure for the 64-sample guard is
 1,088 - 4 + 31 samples.
 
+The link FIFO's write register and the registers of the framer's
+transmit side (section 8.4) add one clk_cmb cycle and three clk_tx cycles,
+32.7 ns (11.90 + 3 x 6.94 ns), to every symbol inside the row of the
+demapper and framer. The scenario latencies measured before and after are
+listed in the following table (``python3 tests/tb/top/run.py``, worst
+symbol of each scenario). qam256_guard64 after the change was run at
+19bb303, whose RTL is that of c791fb4.
+
+==================  ==========  ==========  ========
+Scenario            d893fce     c791fb4     Change
+==================  ==========  ==========  ========
+clean_64qam         15.66 us    15.70 us    0.04 us
+guard64             14.98 us    15.02 us    0.04 us
+mode_changes        15.86 us    15.90 us    0.04 us
+reset_transmitter   15.86 us    15.90 us    0.04 us
+qam256_guard64      16.38 us    16.41 us    0.03 us
+lane_error          16.31 us    16.34 us    0.03 us
+==================  ==========  ==========  ========
+
 The total is measured per symbol by the top-level testbench, from the last
 bit of the symbol's last sample at the ADC pins to the last soft bit at the
 output pins, and a scenario fails on any symbol above the limit. The worst
