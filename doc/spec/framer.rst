@@ -276,11 +276,13 @@ This remains a known risk until the phase is measured on the board.
 8.8 Resources
 -------------
 
-The whole-design synthesis (``make synth``) gives ``framer`` 1,067 LUT4,
-361 flip-flops and one EBR, its link FIFO included, and ``lvds_tx`` 11
-LUT4, 28 flip-flops and six ODDRX2F. Together they take 1,078 of the 2,000
-LUTs budgeted for framing and transmission. Their timing out of context is
-kept in the run record on framer, transmitter and register bus timing.
+The whole-design synthesis (``make synth`` at commit 3fb83ee) gives
+``framer`` 1,122 LUT4, 440 flip-flops and one EBR, its link FIFO included
+(148 LUT4 and 137 flip-flops), and ``lvds_tx`` 11 LUT4, 28 flip-flops and
+six ODDRX2F. Together they take 1,133 of the 2,000 LUTs budgeted for
+framing and transmission. Their timing out of context is kept in the run
+record on framer out-of-context timing with next-word registers and a
+registered link FIFO.
 
 8.9 Verification
 ----------------

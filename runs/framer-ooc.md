@@ -69,8 +69,19 @@ nextpnr 0.11.1 times every DP16KD output from its table for REGMODE NOREG, whate
 
 ## Checks
 
-`python3 tests/tb/framer/run.py` passes 6 of 6 at c791fb4, and so does `python3 tests/tb/framer/run.py --ram-cell`, which builds the DP16KD instance with the model of rtl/sim. With DOB0 and DOB1 swapped in the instance, nominal fails at word 2 of the first frame. `bash tests/tb/common/run.sh` passes. `make lint` passes. The whole-design synthesis (`make synth`, at 96c3bef, before the CRC terms were kept) gave `framer` 1,124 LUT4, 440 flip-flops and one EBR, and `scripts/cdc_check.py` on that netlist found every crossing synchronised and listed.
+`python3 tests/tb/framer/run.py` passes 6 of 6 at c791fb4, and so does `python3 tests/tb/framer/run.py --ram-cell`, which builds the DP16KD instance with the model of rtl/sim. With DOB0 and DOB1 swapped in the instance, nominal fails at word 2 of the first frame. `bash tests/tb/common/run.sh` passes. `make lint` passes. The whole-design synthesis (`make synth`) gave `framer` 1,124 LUT4, 440 flip-flops and one EBR at 96c3bef and 1,122 LUT4, 440 flip-flops and one EBR at 3fb83ee, whose RTL is that of c791fb4. `scripts/cdc_check.py` found every crossing synchronised and listed on both netlists, and the packer step of `make pack` on it (nextpnr `--pack-only`, clock and edge clock checks) passed without a warning. The CI set of top-level scenarios (`python3 tests/tb/top/run.py --build build/tb --ci --allow-known --jobs 3`) passed 52 of 52 at c791fb4, and qam256_guard64 passed at 19bb303.
+
+The scenario latencies grew by 0.03 to 0.04 us, against 32.7 ns expected from one clk_cmb and three clk_tx cycles. The figures before were run on a copy of the tree at 80c1128, whose RTL and testbenches are those of d893fce.
+
+| Scenario | d893fce | c791fb4 |
+|---|---|---|
+| clean_64qam | 15.66 us | 15.70 us |
+| guard64 | 14.98 us | 15.02 us |
+| mode_changes | 15.86 us | 15.90 us |
+| reset_transmitter | 15.86 us | 15.90 us |
+| qam256_guard64 | 16.38 us | 16.41 us (19bb303) |
+| lane_error | 16.31 us | 16.34 us |
 
 ## Not run
 
-No whole-design seed was placed. Hold was not reported. The gate-level smoke test was not run.
+No whole-design seed was placed, so the effect on the sequencer path of seed 1 is not measured. Hold was not reported. The gate-level smoke test was not run, and `--ram-cell` is not in the unit list of `tests/tb/run_units.py`. The reset window of section 8.6 was recounted as two clk_tx cycles longer from the added registers, not derived again from the crossing delays.
