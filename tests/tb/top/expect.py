@@ -753,8 +753,8 @@ def check(expected, run_dir, lead_ps, link_path):
             if stream_end_ps is None:
                 problems.append(f"no ADC pin time for the last stream sample of branch {branch}")
                 continue
-            windows = read_windows(run_dir, branch)
-            slips = window_slips(windows, stream_end_ps)
+            branch_windows = read_windows(run_dir, branch)
+            slips = window_slips(branch_windows, stream_end_ps)
             net = sum(slips) * direction
             counts.append(f"{net}/{sum(1 for s in slips if s != direction)}")
             if net < expect["slips"]["min"]:
@@ -762,7 +762,7 @@ def check(expected, run_dir, lead_ps, link_path):
                                 f"expected at least {expect['slips']['min']}")
 
             # SLIPS b also counts a slip decided after the last window
-            every = len(window_slips(windows, float("inf")))
+            every = len(window_slips(branch_windows, float("inf")))
             register = last_read(reads, 0x46 + 16 * branch)
             if register is None:
                 problems.append(f"SLIPS {branch} was never read")
