@@ -11,10 +11,10 @@ shift || true
 seeds=${*:-1 2}
 mkdir -p "$build"
 
-# Synthesis, release build and the 256-QAM build
-for variant in release qam256; do
-    qam=0
-    [ "$variant" = qam256 ] && qam=1
+# Synthesis, the default build and release 1.0's 64-QAM demapper
+for variant in default qam64; do
+    qam=1
+    [ "$variant" = qam64 ] && qam=0
     yosys -q -l "$build/yosys_$variant.log" -p "
         read_slang --best-effort-hierarchy -D SYNTHESIS -G QAM256=$qam \
             rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/async_fifo.sv \
@@ -32,8 +32,8 @@ for variant in release qam256; do
     python3 scripts/utilisation.py "$build/combiner_$variant.json" --top combiner --depth 1 \
         > "$build/utilisation_$variant.txt"
 done
-cat "$build/utilisation_release.txt"
-tail -1 "$build/utilisation_qam256.txt"
+cat "$build/utilisation_default.txt"
+tail -1 "$build/utilisation_qam64.txt"
 
 # Clocks a third above their own rates
 cmb_mhz=${CMB_MHZ:-112}
@@ -46,7 +46,7 @@ CLOCKS
 pids=()
 for seed in $seeds; do
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-        --json "$build/combiner_release.json" --pre-pack "$build/clocks.py" --seed "$seed" \
+        --json "$build/combiner_default.json" --pre-pack "$build/clocks.py" --seed "$seed" \
         --report "$build/report_seed$seed.json" --log "$build/nextpnr_seed$seed.log" \
         > /dev/null 2>&1 &
     pids+=($!)

@@ -385,12 +385,12 @@ def combine_symbol(members, symbols, mod, guard, count, fixed, qam256):
 # Entry point
 # -----------------------------------------------------------------------------
 
-def combine(branches, config, fixed=True, qam256=False):
+def combine(branches, config, fixed=True, qam256=True):
     """Combined symbols of four branches' symbol lists.
 
     config['mod'] is one modulation or a sequence of modulations, one per
-    combined symbol. 256-QAM (mod 3) is demapped only with qam256, as in the
-    RTL built with QAM256 = 1, and as 64-QAM otherwise.
+    combined symbol. Mod 3 is demapped as 256-QAM, or with qam256=False as
+    64-QAM, as release 1.0 (RTL built with QAM256 = 0) did.
     """
     if len(branches) != BRANCHES:
         raise ValueError(f"need {BRANCHES} branch lists, got {len(branches)}")

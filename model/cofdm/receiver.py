@@ -77,7 +77,7 @@ def empty_stream():
 
 class Receiver:
 
-    def __init__(self, config=None, fixed=True, qam256=False):
+    def __init__(self, config=None, fixed=True, qam256=True):
         self.config = check_config(config or {})
         self.fixed = bool(fixed)
         self.qam256 = bool(qam256)

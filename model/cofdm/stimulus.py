@@ -28,7 +28,6 @@ TAIL_SAMPLES = 2 * (plan.N + 128)
 
 TOP_DEFAULTS = {
     "name":         None,
-    "build":        None,
     "symbols":      None,
     "seed":         0,
     "mod":          2,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module combiner #(
-    parameter bit QAM256 = 1'b0
+    parameter bit QAM256 = 1'b1
 ) (
     input  logic                 clk_dp,
     input  logic [3:0]           rst_branch,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module combiner_demap #(
-    parameter bit QAM256 = 1'b0
+    parameter bit QAM256 = 1'b1
 ) (
     input  logic               clk,
     input  logic               rst,

@@ -340,13 +340,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--case", action="append")
     parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--qam256", action="store_true")
+    parser.add_argument("--qam64", action="store_true",
+                        help="release 1.0's demapper, which reads code 3 as 64-QAM")
     parser.add_argument("--bad", action="store_true",
                         help="flip one expected soft value")
     args = parser.parse_args()
     for name in args.case or CASES:
         expected = write_case(os.path.join(args.out, name), name, args.seed,
-                              args.qam256, args.bad)
+                              not args.qam64, args.bad)
         masks = " ".join(f"{s['mask']:x}" for s in expected)
         print(f"{name}: {len(expected)} symbols, masks {masks}")
 

@@ -5,7 +5,7 @@
 `timescale 1ns/1ps
 
 module combiner_tb #(
-    parameter bit QAM256 = 1'b0
+    parameter bit QAM256 = 1'b1
 );
 
     localparam int MAX_SYMBOLS = 32;

@@ -23,8 +23,9 @@ SOURCES = ["rtl/common/cdc_sync.sv", "rtl/common/cdc_pulse.sv",
            "rtl/combiner/combiner_output.sv", "rtl/combiner/combiner.sv",
            "tests/tb/combiner/combiner_tb.sv"]
 
-# (build, scenario): the release build and the 256-QAM build
-RUNS = [("release", name) for name in cases.CASES] + [("qam256", "modes")]
+# (build, scenario): the default build, and release 1.0's demapper, which
+# reads a requested 256-QAM as 64-QAM
+RUNS = [("default", name) for name in cases.CASES] + [("qam64", "modes")]
 
 RESULT = re.compile(r"RESULT case=(\S+) symbols=(\d+) errors=(\d+) refused=(\d+) "
                     r"overflow=(\d+) peak=(\d+),(\d+),(\d+),(\d+) latency_ns=([\d.]+) "
@@ -54,14 +55,14 @@ def main():
         sys.exit(f"no scenario matches {args.case}")
     binaries = {}
     for variant in sorted({v for v, _ in runs}):
-        binaries[variant] = build(os.path.join(args.build, variant), variant == "qam256")
+        binaries[variant] = build(os.path.join(args.build, variant), variant != "qam64")
 
     failures = 0
     print(f"{'build':8} {'scenario':9} {'symbols':>7} {'errors':>6} "
           f"{'FIFO peak':>15} {'latency ns':>10} {'memory':>6} {'hold':>4} {'backlog':>7}  verdict")
     for variant, name in runs:
         folder = os.path.join(args.build, "cases", variant, name)
-        cases.write_case(folder, name, seed=7, qam256=variant == "qam256", bad=args.bad)
+        cases.write_case(folder, name, seed=7, qam256=variant != "qam64", bad=args.bad)
         done = subprocess.run([binaries[variant], f"+case={folder}"],
                               capture_output=True, text=True, timeout=600)
         text = done.stdout + done.stderr

@@ -73,11 +73,7 @@ def netlist_list(build_dir, netlist):
     return path, None
 
 
-# Builds other than the release build, named by a scenario's "build" key
-VARIANTS = {}
-
-
-def build(build_dir, log, coverage=False, simulator="verilator", netlist=None, defines=()):
+def build(build_dir, log, coverage=False, simulator="verilator", netlist=None):
     lists = [ROOT / "rtl" / "sim" / "sources.f", ROOT / "rtl" / "sources.f"]
     if netlist is not None:
         lists = [ROOT / "rtl" / "sim" / "sources.f", ROOT / "tests" / "tb" / "gate" / "netlist.f"]
@@ -97,7 +93,6 @@ def build(build_dir, log, coverage=False, simulator="verilator", netlist=None, d
                "-Wno-fatal", *TB_WARNINGS, "--Mdir", str(build_dir / "obj"), "-o", "tb_top"]
     if coverage:
         command.append("--coverage-line")
-    command += list(defines)
 
     # Forced resets reach the netlist's own nets, below the tap wrapper. The
     # netlist's C++ is compiled at -O0, because at -Os the unit that holds
@@ -465,41 +460,27 @@ def main():
         print("coverage: only the Verilator build records coverage")
         return 1
 
-    # One build per variant that the scenarios name, the release build first
-    variant_of = {n: json.loads((CASES / f"{n}.json").read_text()).get("build") for n in names}
-    binaries = {}
-    for variant in sorted(set(variant_of.values()), key=lambda v: (v is not None, v or "")):
-        if variant is not None and (variant not in VARIANTS or args.simulator != "verilator"
-                                    or netlist is not None):
-            error = f"build {variant} is not available here"
-        else:
-            folder = build_dir if variant is None else build_dir / variant
-            folder.mkdir(parents=True, exist_ok=True)
-            binary = folder / "obj" / ("tb_top.vvp" if args.simulator == "icarus" else "tb_top")
-            error = None
-            if not args.no_build:
-                with open(folder / "build.log", "w") as log:
-                    binary, error = build(folder, log, args.coverage, args.simulator, netlist,
-                                          VARIANTS.get(variant, ()))
-                if not error:
-                    stamp_path(binary).write_text(source_digest(netlist) + "\n")
-            elif not binary.exists():
-                error = "no earlier build"
-            else:
-                error = check_stamp(binary, netlist)
-        if error:
-            print(f"build{'' if variant is None else ' ' + variant}: {error}"
-                  + ("" if args.no_build else f", see {build_dir / 'build.log'}"))
-            for name in names:
-                if variant_of[name] == variant:
-                    results[name] = (False, "testbench did not build")
-        else:
-            binaries[variant] = binary
+    # One build for every scenario
+    binary = build_dir / "obj" / ("tb_top.vvp" if args.simulator == "icarus" else "tb_top")
+    error = None
+    if not args.no_build:
+        with open(build_dir / "build.log", "w") as log:
+            binary, error = build(build_dir, log, args.coverage, args.simulator, netlist)
+        if not error:
+            stamp_path(binary).write_text(source_digest(netlist) + "\n")
+    elif not binary.exists():
+        error = "no earlier build"
+    else:
+        error = check_stamp(binary, netlist)
+    if error:
+        print(f"build: {error}" + ("" if args.no_build else f", see {build_dir / 'build.log'}"))
+        for name in names:
+            results[name] = (False, "testbench did not build")
 
-    runnable = [n for n in names if variant_of[n] in binaries]
+    runnable = [] if error else names
     if runnable:
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = {n: pool.submit(run_case, n, binaries[variant_of[n]], build_dir, args.timeout,
+            futures = {n: pool.submit(run_case, n, binary, build_dir, args.timeout,
                                       args.model_link, args.coverage, args.simulator)
                        for n in runnable}
             for name in runnable:
