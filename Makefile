@@ -17,8 +17,8 @@ DEVICE       := --85k --package CABGA381 --speed 8
 SEED         ?= 2
 FLOORPLAN    := --pre-place scripts/floorplan.py
 
-.PHONY: ci lint flow-test model-test unit-test tb coverage synth pack cdc pnr pnr-run seeds probe \
-        figures release clean
+.PHONY: ci lint flow-test model-test unit-test tb coverage synth pack cdc pnr pnr-run seeds growth \
+        frozen figures release clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -141,25 +141,16 @@ pnr-run:
 	$(PYTHON) scripts/pnr_summary.py --no-fail $(RUN) > $(RUN)/summary.txt
 	$(PYTHON) scripts/placement.py $(RUN)/routed.json $(RUN)/placement.png
 
-# Field-update probe: the 256-QAM combiner in the whole design, on the
-# release pins, clocks and floorplan, two seeds
-PROBE_SEEDS  := 1 2
+# Unit growth of the field update against release 1.0, both synthesised
+# from git by the same flow, about 20 minutes on two cores
+RELEASE_1_0  := d893fce
 
-$(BUILD)/probe/top.json: FORCE
-	@mkdir -p $(BUILD)/probe
-	echo "$$(yosys-config --datdir)/ecp5/cells_bb.v" > $(BUILD)/probe/cells.f
-	$(STAGE) probe rtl $(RTL_LIST) scripts/probe.ys scripts/keep_units.ys scripts/carry_ends.py \
-	    $(BUILD)/probe/cells.f -- $(SHELL) -euc 'yosys -q -l $(BUILD)/probe/yosys.log -s scripts/probe.ys; \
-	    $(PYTHON) scripts/carry_ends.py $(BUILD)/probe/synth.json $(BUILD)/probe/top.json'
+growth:
+	$(PYTHON) scripts/growth.py --base $(RELEASE_1_0) --build $(BUILD)/growth
 
-probe: $(BUILD)/probe/top.json
-	$(PYTHON) scripts/utilisation.py $(BUILD)/probe/top.json > $(BUILD)/probe/utilisation.txt
-	-$(MAKE) -j2 -k $(addprefix probe-seed-,$(PROBE_SEEDS))
-	$(PYTHON) scripts/pnr_summary.py --seeds $(addprefix $(BUILD)/probe/seed,$(PROBE_SEEDS)) \
-	    | tee $(BUILD)/probe/seeds.txt
-
-probe-seed-%:
-	$(MAKE) pnr-run SEED=$* PNR_JSON=$(BUILD)/probe/top.json PNR_DIR=$(BUILD)/probe
+# Pins, clocks and floorplan regions must equal those of release 1.0
+frozen:
+	$(PYTHON) scripts/frozen.py --base $(RELEASE_1_0)
 
 # ----------------------------------------------------------------------------
 # Model figures

@@ -4,10 +4,11 @@
 # ============================================================================
 """Usage: release.py [--build build]
 
-Installs the Python packages of scripts/python-packages.txt and runs make ci
-first, then three lanes side by side: the four place-and-route
-seeds; coverage, the netlist smoke test and the four-state run; every
-top-level scenario (long ones too) and the model figures. Each step's output
+Installs the Python packages of scripts/python-packages.txt, compares the
+pins, clocks and floorplan with release 1.0 and runs make ci first, then
+three lanes side by side: the four place-and-route seeds; coverage, the
+netlist smoke test, the four-state run and the unit growth against release
+1.0; every top-level scenario (long ones too) and the model figures. Each step's output
 goes to build/release/STEP.log, and build/release/verdicts.txt gives each
 step's exit status and time. Any step that fails makes the release fail, and
 a step is never skipped because another failed.
@@ -28,7 +29,8 @@ def lanes(build):
         [("seeds", ["make", "seeds"])],
         [("coverage", ["make", "coverage"]),
          ("gate", ["make", "gate"]),
-         ("icarus", ["make", "icarus"])],
+         ("icarus", ["make", "icarus"]),
+         ("growth", ["make", "growth"])],
         [("scenarios", [PYTHON, "tests/tb/top/run.py", "--build", f"{build}/tb_all", "--all",
                         "--allow-known", "--jobs", "4"]),
          ("figures", ["make", "figures"])],
@@ -64,6 +66,7 @@ def main():
     results = [run_step(folder, "packages", [PYTHON, "-m", "pip", "install", "--quiet",
                                              "--disable-pip-version-check", "-r",
                                              "scripts/python-packages.txt"])]
+    results.append(run_step(folder, "frozen", ["make", "frozen"]))
     results.append(run_step(folder, "ci", ["make", "ci"]))
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
         for lane_results in pool.map(lambda steps: run_lane(folder, steps), lanes(args.build)):
