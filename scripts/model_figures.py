@@ -20,6 +20,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 from cofdm import mer, receiver, stimulus  # noqa: E402
 
 LIMIT_TWIN_DB = 33.0
+
+# 256-QAM needs 10 log10(255 / 63) = 6.07 dB more SNR than 64-QAM for the
+# same distance between levels, so its bar is 39.07 dB
+LIMIT_TWIN_256_DB = LIMIT_TWIN_DB + 10.0 * np.log10(255.0 / 63.0)
 BRANCH_PHASES = (0.0, 70.0, 160.0, 250.0)
 TWO_PATH      = [[0, 0.0, 0.0], [16, -6.0, 0.0]]
 
@@ -28,9 +32,9 @@ TWO_PATH      = [[0, 0.0, 0.0], [16, -6.0, 0.0]]
 IDENTIFY_DB = 15.0
 
 
-def scenario(name, early, paths, symbols, seed):
+def scenario(name, early, paths, symbols, seed, mod=2):
     return stimulus.check_scenario({
-        "name": name, "symbols": symbols, "seed": seed, "mod": 2,
+        "name": name, "symbols": symbols, "seed": seed, "mod": mod,
         "early": early, "paths": paths,
         "branches": [{"phase_deg": p} for p in BRANCH_PHASES]})
 
@@ -94,6 +98,8 @@ def main(argv=None):
                                 args.symbols, args.seed),
         "two_path_e4": scenario("two_path_e4", 4, TWO_PATH,
                                 args.symbols, args.seed),
+        "clean_256":   scenario("clean_256", 4, [[0, 0.0, 0.0]],
+                                args.symbols, args.seed, mod=3),
     }
     figures = {}
     for name, case in cases.items():
@@ -111,17 +117,22 @@ def main(argv=None):
               f"{figure['fixed_vs_sent']['overall_db']:>11.2f} "
               f"{figure['twin_vs_sent']['overall_db']:>10.2f}")
 
-    worst = figures["clean_e4"]["fixed_vs_twin"]["worst_db"]
-    overall = figures["clean_e4"]["fixed_vs_twin"]["overall_db"]
-    if not np.isfinite(overall):
-        print("model_figures: the twin equals the bit-exact model exactly, "
-              "so it is no floating-point twin", file=sys.stderr)
-        return 1
-    verdict = "met" if overall >= LIMIT_TWIN_DB else "MISSED"
-    print(f"combined 64-QAM, clean, four branches: {overall:.2f} dB against "
-          f"the twin (worst symbol {worst:.2f} dB), limit {LIMIT_TWIN_DB} dB "
-          f"{verdict}")
-    return 0 if overall >= LIMIT_TWIN_DB else 1
+    failed = False
+    bars = [("clean_e4", "64-QAM", LIMIT_TWIN_DB), ("clean_256", "256-QAM", LIMIT_TWIN_256_DB)]
+    for name, label, limit in bars:
+        worst = figures[name]["fixed_vs_twin"]["worst_db"]
+        overall = figures[name]["fixed_vs_twin"]["overall_db"]
+        if not np.isfinite(overall):
+            print(f"model_figures: {name}: the twin equals the bit-exact model "
+                  f"exactly, so it is no floating-point twin", file=sys.stderr)
+            failed = True
+            continue
+        verdict = "met" if overall >= limit else "MISSED"
+        failed |= overall < limit
+        print(f"combined {label}, clean, four branches: {overall:.2f} dB against "
+              f"the twin (worst symbol {worst:.2f} dB), limit {limit:.2f} dB "
+              f"{verdict}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
