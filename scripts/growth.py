@@ -174,7 +174,7 @@ def table(base_commit, update_commit, base, update, seconds):
         cells = []
         for column in COLUMNS:
             change = growth(old[column], new[column])
-            cells.append(f"{old[column]:>7} {new[column]:>7} {100 * change:>+7.1f}")
+            cells.append(f"{old[column]:>10} {new[column]:>10} {100 * change:>+7.1f}")
             if judged and change > LIMIT:
                 failed.append(f"{label} {column} {100 * change:+.1f} %")
         rows.append(f"{label:<{width}}" + "  ".join(cells) + ("" if judged else "  (not judged)"))
@@ -185,7 +185,7 @@ def table(base_commit, update_commit, base, update, seconds):
     add("combiner synthesised alone", base["combiner_alone"], update["combiner_alone"], False)
     add("demapper (combiner_demap, kept)", base["demap"], update["demap"], False)
 
-    head = f"{'unit':<{width}}" + "  ".join(f"{c + ' 1.0':>7} {c + ' 1.1':>7} {'%':>7}" for c in COLUMNS)
+    head = f"{'unit':<{width}}" + "  ".join(f"{c + ' 1.0':>10} {c + ' 1.1':>10} {'%':>7}" for c in COLUMNS)
     lines = [f"release 1.0 {base_commit}, update {update_commit}, limit +{100 * LIMIT:.0f} % per column",
              "", head, *rows, "",
              f"growth: {'FAIL, ' + ', '.join(failed) if failed else 'every unit within the limit'}",

@@ -8,10 +8,10 @@ Installs the Python packages of scripts/python-packages.txt, compares the
 pins, clocks and floorplan with release 1.0 and runs make ci first, then
 three lanes side by side: the four place-and-route seeds; coverage, the
 netlist smoke test, the four-state run and the unit growth against release
-1.0; every top-level scenario (long ones too) and the model figures. Each step's output
-goes to build/release/STEP.log, and build/release/verdicts.txt gives each
-step's exit status and time. Any step that fails makes the release fail, and
-a step is never skipped because another failed.
+1.0; every top-level scenario (long ones too) and the model figures. Each
+step's output goes to build/release/STEP.log, and build/release/verdicts.txt
+gives each step's exit status and time. Any step that fails makes the
+release fail, and a step is never skipped because another failed.
 """
 
 import argparse
