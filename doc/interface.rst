@@ -163,7 +163,8 @@ Word       Content
 =========  ===============================================================
 0, 1       sync, 1ACF hex and FC1D hex
 2          combined symbol counter
-3          bits 15:14 modulation, bit 13 guard, bits 3:0 branch mask
+3          bits 15:14 modulation (section 3.2), bit 13 guard, bits 3:0
+           branch mask
 4          soft-value scale
 5          payload length in words, 350 m
 6 ...      payload, four soft values per word, first value in bits 15:12
@@ -280,6 +281,23 @@ Address  Name              Type  Reset    Bits
                                           of the sample
 15       SNAP_DATA         RO             data window, see section 3.3
 =======  ================  ====  =======  ====================================
+
+The modulation field of CONTROL (bits 1:0) selects the modulation of the
+data carriers, and the frame header (word 3, bits 15:14) reports the
+modulation that the combiner used, with the codes in the following table.
+
+====  ===========  ==============================================
+Code  Release 1.1  Release 1.0
+====  ===========  ==============================================
+0     QPSK         QPSK
+1     16-QAM       16-QAM
+2     64-QAM       64-QAM
+3     256-QAM      64-QAM, and the frame header reports code 2
+====  ===========  ==============================================
+
+Release 1.0 was built without the 256-QAM demapper, so it demapped code 3
+as 64-QAM and sent 1,050 payload words. Release 1.1 sends 1,400 payload
+words for code 3, and the other codes behave as in release 1.0.
 
 Each ADC a has eight lane registers at 20 + 8a, listed in the following
 table. The tap defaults are derived in the specification, section 12.3.

@@ -11,9 +11,11 @@
 
 The specification's limit runs from a symbol's last sample at the ADC pins
 to its last soft bit at the output pins, and is two symbol periods: 24.00 us
-with the 128-sample guard and 22.67 us with the 64-sample guard. The last
-data carrier of a symbol is bin 1023, the FFT's last output position, so the
-FFT's own delay of one symbol period sets most of the total.
+with the 128-sample guard and 22.67 us with the 64-sample guard. It holds
+for every modulation, 256-QAM included, and is judged on the worst symbol of
+every scenario. The last data carrier of a symbol is bin 1023, the FFT's
+last output position, so the FFT's own delay of one symbol period sets most
+of the total.
 
 The steps are listed in the following table for 64-QAM with the 128-sample
 guard and for 256-QAM with the 64-sample guard. The budget columns are the
@@ -65,7 +67,9 @@ Run                         Commit   Scenario               Worst     Margin
 every scenario, guard 128   f7173a6  adc_fast_200ppm_long   16.34 us  7.66 us
 CI set, guard 64            1cc3b0a  jump_m20_guard64       15.17 us  7.50 us
 CI set, record exponents    a02d8ac  not named              16.36 us  7.64 us
-256-QAM build, guard 64     71213d0  qam256_guard64         16.36 us  6.31 us
+256-QAM, guard 64           71213d0  qam256_guard64         16.36 us  6.31 us
+64-QAM, guard 128           074cb81  clean_64qam            15.68 us  8.32 us
+256-QAM, guard 64           074cb81  qam256_guard64         16.38 us  6.29 us
 ==========================  =======  =====================  ========  ========
 
 The first two rows come from the run record of the guard test of the
@@ -76,11 +80,14 @@ alignment on multipliers, where the worst symbol per scenario lay from
 and its margin is taken against the 128-sample guard, because the
 scenarios with the 64-sample guard lay more than 1 us lower in the other
 runs. Only the run at a02d8ac includes the three clk_cmb cycles of the
-exponent alignment (section 7.5). The 256-QAM figure is that of
-qam256_guard64 on the field update's build, given with commit 71213d0,
-against the budget of 16.58 us. The run of every scenario at commit
-2ae2809 passed 56 of 56, so no symbol there exceeded its limit, but its
-worst latency was not recorded. The smallest margin measured is 6.31 us,
+exponent alignment (section 7.5). The first 256-QAM figure is that of
+qam256_guard64 at commit 71213d0, where the top level built the 256-QAM
+demapper only on request, against the budget of 16.58 us. The last two rows
+come from ``python3 tests/tb/top/run.py --jobs 2 clean_64qam
+qam256_guard64`` at commit 074cb81, with 256-QAM in the default build. No
+scenario runs 256-QAM with the 128-sample guard. The run of every scenario
+at commit 2ae2809 passed 56 of 56, so no symbol there exceeded its limit,
+but its worst latency was not recorded. The smallest margin measured is 6.29 us,
 at 256-QAM with the 64-sample guard.
 
 12.2 Output link
@@ -91,19 +98,31 @@ in a 12 us symbol and 1,632 words in an 11.33 us symbol. A frame takes the
 payload plus 13 frame words and two fill words before the CRC, which gives
 the occupancy in the following table.
 
-=================  ===========  ============  =============  ==========
-Mode               Payload      Frame words   Words per      Occupancy
-                   words                      symbol
-=================  ===========  ============  =============  ==========
-QPSK, guard 128    350          365           1,728          21 %
-16-QAM, guard 128  700          715           1,728          41 %
-64-QAM, guard 128  1,050        1,065         1,728          62 %
-256-QAM, guard 64  1,400        1,415         1,632          87 %
-=================  ===========  ============  =============  ==========
+==================  ===========  ============  =============  ==========
+Mode                Payload      Frame words   Words per      Occupancy
+                    words                      symbol
+==================  ===========  ============  =============  ==========
+QPSK, guard 128     350          365           1,728          21 %
+16-QAM, guard 128   700          715           1,728          41 %
+64-QAM, guard 128   1,050        1,065         1,728          62 %
+256-QAM, guard 128  1,400        1,415         1,728          82 %
+256-QAM, guard 64   1,400        1,415         1,632          87 %
+==================  ===========  ============  =============  ==========
+
+The peak is 256-QAM with the 64-sample guard. Its 700 data carriers carry
+eight 4-bit soft values each, four to a word, which is 1,400 payload words.
+The header (six words), the trailer (five words) and the CRC (two words) of
+the frame format (Demodulator Interface, section 2) add 13 frame words, and
+the two fill words before the CRC make 1,415 link words. Once per 11.33 us
+symbol that is 1,415 x 16 bits / 11.33 us = 1.998 Gb/s, 86.7 % of the
+link's 2.304 Gb/s, which leaves 217 words (0.306 Gb/s). The payload alone
+is 1.976 Gb/s. At 64-QAM with the 128-sample guard the payload is the
+customer's 1.4 Gb/s (1,050 words in 12 us) and the frame 1.420 Gb/s.
 
 At QPSK the payload arrives slower than the link sends it, so fill words
-appear inside frames (section 8.4). The framer FIFO is sized from the
-256-QAM case in section 8.3.
+appear inside frames (section 8.4). Within a 256-QAM symbol the combiner
+delivers up to 2.688 Gb/s, faster than the link, and the framer FIFO is
+sized for that backlog in section 8.3.
 
 12.3 I/O timing
 ---------------
@@ -347,6 +366,53 @@ own. The combiner exceeds its line by 568 and the register bus by 287. The
 captures of the four branches differ by up to 19 LUT4. The device is
 90.2 % full in LUT4 after synthesis and 95 % in TRELLIS_COMB after
 packing, which leaves little room for placement.
+
+The field update may grow the timing unit and the combiner, phase
+correction and demapper unit by at most a tenth against release 1.0
+(d893fce). Release 1.0 already took the 64-sample guard and built the
+64-QAM demapper only (QAM256 = 0), so the growth is what 256-QAM costs.
+``make growth`` (``scripts/growth.py``) takes both commits from git with
+git archive, synthesises each by the flow of the update commit (the
+synthesis of ``make synth`` with ``scripts/keep_units.ys``, then
+``scripts/carry_ends.py`` and ``scripts/utilisation.py``), and fails when
+either unit grows by more than a tenth in LUT4, FF, EBR or MULT18. The
+synthesis keeps the timing unit of each branch (module ``timing``) and the
+combiner with its FIFOs and sub-blocks (module ``combiner``) as modules,
+and flattens the demapper (``combiner_demap``) into the combiner's output
+stage. The demapper's own figures therefore come from a second synthesis of
+the combiner alone with ``combiner_demap`` kept as well. They are given
+beside the units and not judged, because keeping the demapper stops
+synthesis from sharing logic across its ports. The figures in the
+following table come from ``python3 scripts/growth.py --base d893fce
+--jobs 1`` at commit 074cb81, which took 19.6 minutes on one core. The
+whole-design figures of release 1.0 from this run equal those of its
+release run.
+
+=================================  =======  ======  ======  ===  ======  ======  ======
+Unit                               Release  LUT4    FF      EBR  MULT18  LUT4    FF
+                                                                         growth  growth
+=================================  =======  ======  ======  ===  ======  ======  ======
+Timing unit, branch 0              1.0      3,488   3,183   2    2
+                                   1.1      3,483   3,183   2    2       -0.1 %  0.0 %
+Timing unit, branches 1 to 3       1.0      3,479   3,183   2    2
+(each)                             1.1      3,484   3,183   2    2       +0.1 %  0.0 %
+Combiner, phase correction,        1.0      6,076   5,012   10   21
+demapper                           1.1      6,268   5,178   10   21      +3.2 %  +3.3 %
+Combiner synthesised alone         1.0      6,090   5,018   10   21
+                                   1.1      6,305   5,185   10   21      +3.5 %  +3.3 %
+Demapper alone (not judged)        1.0      525     307     0    0
+                                   1.1      733     474     0    0       +40 %   +54 %
+=================================  =======  ======  ======  ===  ======  ======  ======
+
+No unit changes its EBR or MULT18. In the whole design the combiner grows
+by 192 LUT4 and 166 FF for the fourth metric level of the demapper, and
+kept as a module of its own the demapper grows by 208 LUT4 and 167 FF. The
+timing unit is the same RTL in both releases and moves by 5 LUT4 through
+synthesis alone. The whole design takes 75,535 LUT4 (90.3 %), 60,396 FF,
+95 EBR and 141 MULT18 at commit 074cb81 (``make synth``), against 75,269
+LUT4 and 60,230 FF at d893fce. The combiner and estimator RTL can still
+change before the release, so the table is made again on the release
+commit.
 
 12.6 Hold
 ---------

@@ -58,9 +58,9 @@ cfg_mod and cfg_guard64 are taken when a symbol's set is decided, so a
 change made between a header and the next decision applies from the next
 symbol on. cfg_enable acts at once on the records at the heads.
 
-The parameter QAM256 builds the fourth metric level of the demapper. It is
-0 in the release build, which then demaps a requested 256-QAM (cfg_mod = 3)
-as 64-QAM and reports hdr_mod = 2. The field update builds it with 1.
+The parameter QAM256 builds the fourth metric level of the demapper, and it
+is 1 in the top level. With QAM256 = 0, as in release 1.0, a requested
+256-QAM (cfg_mod = 3) is demapped as 64-QAM and reported as hdr_mod = 2.
 
 7.2 Record FIFOs
 ----------------
@@ -390,8 +390,8 @@ v(0) = X and v(i) = floor(Ws / 2^i) - abs(v(i-1)) for i = 1 to m - 1. Each
 metric is quantised as soft = clamp(floor((v + 16) / 32), -7, +7), so the
 code -8 never occurs and the sign is the hard decision. soft_data carries
 b(0) to b(m-1) from X and b(m) to b(2m-1) from Y, in the order of section
-3.8, with the unused low bits zero. The metrics take 20 bits. The 256-QAM
-build adds the fourth level.
+3.8, with the unused low bits zero. The metrics take 20 bits. The fourth
+level serves 256-QAM only.
 
 7.9 Output sequence
 -------------------
@@ -486,20 +486,21 @@ reset crossing and top level
 CORDIC                                 589    223    0    0
 Delay memory                           72     132    2    0
 Output stage and demapper              1,831  1,451  0    9
-Total, release build                   5,879  5,014  10   21
-Total, 256-QAM build                   6,090  5,181  10   21
+Total, QAM256 = 0 (release 1.0)        5,879  5,014  10   21
+Total, QAM256 = 1                      6,090  5,181  10   21
 Budget (Architecture, section 2)       5,500         12   12
 =====================================  =====  =====  ===  ======
 
-The exponent alignment shifts through twelve MULT18, which took its LUT4
-from 1,232 (twelve barrel shifters at dda90c7) to 487. The combiner still
-stands 379 LUT4 above the budget line in the release build and 590 in the
-256-QAM build, and its 21 MULT18 stand 9 above the budget of 12. The middle
+The block rows are those of QAM256 = 0. The exponent alignment shifts
+through twelve MULT18, which took its LUT4 from 1,232 (twelve barrel
+shifters at dda90c7) to 487. The combiner still stands 590 LUT4 above the
+budget line with QAM256 = 1 (379 with 0), and its 21 MULT18 stand 9 above
+the budget of 12. The middle
 region holds 36 MULT18 (section 14.3), and LUT4 is the scarcer
 resource on this device, so the multipliers were preferred. Both overruns
-are open. The 256-QAM build is 3.6 % larger than the release build, within
-the tenth allowed for the field update. Out-of-context place and route
-(nextpnr-ecp5, static placer) meets 112 MHz for clk_cmb and 128 MHz for
+are open. The 256-QAM demapper adds 3.6 % to the combiner, within the tenth
+allowed for the field update (section 12.5 gives the whole-design figures).
+Out-of-context place and route (nextpnr-ecp5, static placer) meets 112 MHz for clk_cmb and 128 MHz for
 clk_dp, a third above their rates, with clk_cmb at 137.48 and 141.94 MHz on
 seeds 1 and 2 (``scripts/combiner_ooc.sh`` at a02d8ac). The run records
 "Combiner out-of-context timing", "Record exponents for strong and weak
@@ -558,7 +559,7 @@ abort      a member aborts in mid-symbol and misses the   8        67
 dead       a member stops at carrier 500 for good         7        68
 rejoin     a branch rejoins 60 samples early, then 20     10       70
            samples early
-modes      QPSK, 16-QAM, 64-QAM and a requested 256-QAM   8        35
+modes      QPSK, 16-QAM, 64-QAM and 256-QAM               8        35
 guard64    the 64-sample guard                            5        34
 lonely     one branch that aborts, zero fill              5        65
 weak,      records 17 and 33 dB below nominal, block      5 each   35
@@ -576,7 +577,8 @@ restart    every branch reset between symbols, then       6        34
 exponents  records at one level with gain codes 20 to     8        35
            63, member shifts of up to 14, a failing
            branch holding the largest exponent, an abort
-modes      the same, built with QAM256 = 1                8        35
+modes      the same, built with QAM256 = 0, which         8        35
+           demaps the requested 256-QAM as 64-QAM
 =========  =============================================  =======  ========
 
 The peak fill is the largest fifo_peak of the four branches. Every scenario

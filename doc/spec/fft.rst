@@ -163,9 +163,8 @@ relative to 2\ :sup:`17` - 1 (2\ :sup:`18` - 1 for stage 8).
 The SQNR on OFDM is 74.0 dB, 5.7 dB below the earlier schedule, because the
 rounding noise of the halving stages now passes two full-weight stages. It
 lies 41 dB above the combined 64-QAM MER target of 33 dB against the twin
-(section 9.2). The specification sets no separate MER target for 256-QAM.
-The FFT error does not depend on the modulation, so the same 41 dB of
-margin holds there.
+(section 9.2). The FFT error does not depend on the modulation, so against
+the 256-QAM target of 39.07 dB (section 9.2) it leaves 35 dB.
 
 With OFDM at -12 dBFS under it, a tone stays local up to -8 dBFS. At -7
 dBFS and above, stage 2 clips and the error reaches the carriers at the

@@ -64,15 +64,16 @@ same run coloured by its unit, with the DSP and EBR columns shaded.
 14.3 Rules for Later Changes
 ----------------------------
 
-A later change, the field update among them, keeps the pins, clocks and
-regions of this section, and must keep the following rules.
+Every change after release 1.0, the field update of release 1.1 among them,
+keeps the pins, clocks and regions of this section (``make frozen`` compares
+them with d893fce), and must keep the following rules.
 
 1. The two branches of a side need 60 MULT18, all that the side holds in
    the columns it does not share (section 12.5). A unit of a branch may
    not add a multiplier unless another is removed, or the spill into the
    shared DSP columns is accepted and timed.
 2. The combiner's region holds 36 MULT18, 48 EBR and 19,720 LUT4, of which
-   the side regions' overlap takes part. The 256-QAM demapper goes there.
+   the side regions' overlap takes part. The 256-QAM demapper is placed there.
 3. Each record bus leaves its estimator's output registers through one
    level of logic (the kind gates the fields) and is written into the
    combiner's FIFO in the middle region with no further logic, so the path

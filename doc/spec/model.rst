@@ -75,6 +75,15 @@ four branches, which must be 33 dB or better. Because the twin shares the
 channel estimator's interpolation error, the MER against the transmitted
 levels is reported beside it (section 9.6).
 
+The same loss at 256-QAM is judged against a target raised by the SNR that
+256-QAM needs over 64-QAM for the same error rate. At equal mean power the
+distance between neighbouring levels of square M-QAM is proportional to
+1 / sqrt(M - 1), so 256-QAM needs 10 log10(255 / 63) = 6.07 dB more SNR
+than 64-QAM, and its combined MER against the twin on the same channel must
+be 33 + 6.07 = 39.07 dB or better. The soft-value quantisation of section
+7.8 is not part of either figure, because both are taken on the equalised
+values before the demapper's metrics.
+
 9.3 Model interface
 -------------------
 
@@ -109,9 +118,9 @@ first guard sample, and the complex baseband stream of all symbols.
 Receiver.run takes four captured streams, each a dictionary of i, q (12-bit
 codes), disc (discontinuity flags) and time (24-bit timestamps) with one
 entry per sample read from the capture FIFO. It keeps the branch symbols,
-the combined symbols and the frame words of the run. With qam256=True the
-combiner model demaps 256-QAM as the RTL built with the field update does,
-and otherwise it demaps mod 3 as 64-QAM. A unit model that has not been
+the combined symbols and the frame words of the run. The combiner model
+demaps mod 3 as 256-QAM, as the RTL does, and with qam256=False as 64-QAM,
+as release 1.0 did. A unit model that has not been
 added to the package makes every call that needs it fail with the message
 "bit-exact chain not available: <module>.py missing".
 
@@ -208,12 +217,34 @@ clean figures are set by the ADC, including clipping at the 12 dB back-off.
 
 The figures of the bit-exact chain are made by make figures
 (scripts/model_figures.py). It runs the clean channel at E = 4 and E = 0
-and the two-path channel at E = 4, 64-QAM on four branches, and reports the
-bit-exact model against its twin and both against the transmitted levels.
-A combined symbol is measured when all four branches are in it and its
-MER against one of the transmitted symbols is 15 dB or more. The script fails when
-a unit model is missing, when the twin equals the bit-exact model exactly,
-or when the clean E = 4 figure against the twin is below 33 dB.
+and the two-path channel at E = 4 with 64-QAM, and the clean channel at
+E = 4 with 256-QAM, each on four branches, and reports the bit-exact model
+against its twin and both against the transmitted levels. A combined symbol
+is measured when all four branches are in it and its MER against one of the
+transmitted symbols is 15 dB or more. The script fails when a unit model is
+missing, when the twin equals the bit-exact model exactly, or when a clean
+E = 4 figure against the twin is below its target of section 9.2 (33 dB at
+64-QAM, 39.07 dB at 256-QAM).
+
+The figures of ``make figures`` (24 symbols, seed 1, branch phases 0, 70,
+160 and 250 degrees) are given in the following table, as overall MER with
+the worst symbol in parentheses.
+
+================  =======  =======  ==================  ===========  ==========
+Channel           Mod      Symbols  Bit-exact against   Against the  Twin
+                                    the twin            levels       against
+                                                                     levels
+================  =======  =======  ==================  ===========  ==========
+clean, E = 4      64-QAM   17       62.17 dB (56.00)    39.14 dB     39.17 dB
+clean, E = 0      64-QAM   17       62.16 dB            38.72 dB     38.74 dB
+two-path, E = 4   64-QAM   17       56.33 dB            37.42 dB     37.43 dB
+clean, E = 4      256-QAM  17       59.89 dB (55.73)    35.69 dB     35.74 dB
+================  =======  =======  ==================  ===========  ==========
+
+Both targets are met, the 256-QAM one by 20.8 dB. The figures are from
+commit 074cb81. With the demapper scale of 256-QAM coarsened by 2^8
+in a copy of the model, the 256-QAM figure fell to 27.63 dB and the script
+failed.
 
 9.7 Stimulus
 ------------

@@ -29,12 +29,17 @@ its last sample at the ADC pins (section 12.1).
 1.1 Signal
 ----------
 
-A symbol is 1,024 samples plus a guard of 128 samples (12 us at 96 Msps). Of
-its 1,024 carriers, 800 are active. Every eighth active carrier is a pilot,
-and the other 700 carry QPSK, 16-QAM or 64-QAM as the host selects at both
-ends of the link. A later field update adds 256-QAM and a 64-sample guard,
-which this specification already describes. The carrier plan is given in
-section 3.1.
+A symbol is 1,024 samples plus a guard of 128 or 64 samples (12 us or
+11.33 us at 96 Msps). Of its 1,024 carriers, 800 are active. Every eighth
+active carrier is a pilot, and the other 700 carry QPSK, 16-QAM, 64-QAM or
+256-QAM as the host selects at both ends of the link. The carrier plan is
+given in section 3.1.
+
+This specification describes release 1.1, the field update, which adds
+256-QAM to release 1.0 (d893fce). Release 1.0 took the 64-sample guard as
+well, but it had no 256-QAM demapper and demapped a requested 256-QAM as
+64-QAM (Demodulator Interface, section 3.2). Both releases have the same
+pins, clocks and floorplan.
 
 1.2 Units
 ---------
