@@ -330,7 +330,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qpsk | yes | QPSK |
 | qam16 | yes | 16-QAM |
 | guard64 | yes | 64-QAM with the 64-sample guard |
-| qam256_guard64 | no | 256-QAM with the 64-sample guard, for the design built with its 256-QAM demapper |
+| qam256_guard64 | no | 256-QAM with the 64-sample guard |
 | two_path | yes | reference two-path channel at 28 dB, gain codes 32, 36, 28 and 32 |
 | noise_offsets | yes | 24 dB SNR, carrier offset +0.74 bin, sample-clock offset +20 ppm, DC and I/Q errors, ADC phase wander |
 | branch_offsets | yes | branch offsets 0, 40 and 47 samples combined, 60 excluded, combiner fill levels reported |
@@ -388,7 +388,6 @@ The checks below are not made, for the reasons given.
 | Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds. |
 | Four-state run in CI | `make icarus` takes about 6 minutes on one core, so it is a release step. |
 | Forced resets on Icarus | Icarus cannot force a bit of a variable that a port drives, so reset_host and capture_reset_short run on Verilator only. |
-| qam256_guard64 in CI | The combiner demaps 256-QAM only when built with its 256-QAM option (the field update), so the scenario runs on a second Verilator build of the top level, which `--all` makes and CI does not. |
 
 ## 6. Results
 
