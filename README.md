@@ -29,6 +29,39 @@ starting at its index) and the Demodulator Interface:
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
 
+## Moving a receiver from release 1.0 to 1.1
+
+Release 1.1 is the field update. It adds 256-QAM and keeps the pins,
+clocks, floorplan, output link and register map of release 1.0
+(`make frozen` checks the pins, clocks and floorplan against d893fce).
+
+At the registers, the one change is code 3 of the CONTROL modulation field
+(bits 1:0). Release 1.0 demapped it as 64-QAM, and release 1.1 demaps it as
+256-QAM. Codes 0 to 2, every other field, address and reset value are as
+in release 1.0 (Demodulator Interface, section 3.2).
+
+At the output link, the pins, rates, link word, frame pair patterns and
+frame format are unchanged. A frame sent at code 3 reports modulation 3 in
+bits 15:14 of its mode word, where release 1.0 reported 2, and carries
+1,400 payload words (eight soft values per data carrier) in place of 1,050.
+A frame then takes 1,415 link words, which is 87 % of the link with the
+64-sample guard and 82 % with the 128-sample guard (Specification, section
+12.2).
+
+The decoder board must accept modulation 3 in the mode word, a payload
+length word of 1,400, eight soft values per carrier in the bit order of the
+Specification, section 3.2, and frame data at up to 1.998 Gb/s with the
+64-sample guard, so that fewer fill words lie between frames than at
+64-QAM. A board that reads only codes 0 to 2 keeps working while the host
+does not write code 3.
+
+Release 1.0 is rebuilt from its own commit with the tools on PATH:
+
+    git worktree add ../fleece-cofdm-1.0 d893fce
+    cd ../fleece-cofdm-1.0
+    make release        # every step, with the verdicts in build/release
+    make pnr SEED=2     # the release bitstream alone, build/pnr/seed2/top.bit
+
 ## Testing
 
 The test command is
