@@ -37,8 +37,8 @@ clocks, floorplan, output link and register map of release 1.0
 
 At the registers, the one change is code 3 of the CONTROL modulation field
 (bits 1:0). Release 1.0 demapped it as 64-QAM, and release 1.1 demaps it as
-256-QAM. Codes 0 to 2, every other field, address and reset value are as
-in release 1.0 (Demodulator Interface, section 3.2).
+256-QAM. The field update changes no other code, field, address or reset
+value (Demodulator Interface, section 3.2).
 
 At the output link, the pins, rates, link word, frame pair patterns and
 frame format are unchanged. A frame sent at code 3 reports modulation 3 in
