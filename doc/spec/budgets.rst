@@ -384,9 +384,10 @@ the combiner alone with ``combiner_demap`` kept as well. They are given
 beside the units and not judged, because keeping the demapper stops
 synthesis from sharing logic across its ports. The figures in the
 following table come from ``python3 scripts/growth.py --base d893fce
---jobs 1`` at commit 074cb81, which took 19.6 minutes on one core. The
-whole-design figures of release 1.0 from this run equal those of its
-release run.
+--jobs 1`` at commit 074cb81, which took 19.6 minutes on one core.
+``make growth`` (two synthesis runs side by side) gave the same figures at
+commit 52c090d in 7.8 minutes. The whole-design figures of release 1.0
+from these runs equal those of its release run.
 
 =================================  =======  ======  ======  ===  ======  ======  ======
 Unit                               Release  LUT4    FF      EBR  MULT18  LUT4    FF
