@@ -84,16 +84,19 @@ outside it, and the fault list is empty.
 
 Full-size runs are outside CI:
 
-    make pnr SEED=1     # place and route of the whole design, one seed
+    make pnr SEED=2     # place and route of the whole design, one seed
     make seeds          # the committed seed and three others, side by side;
-                        # passes when seed 1 and one other meet every clock
-    make probe          # the 256-QAM build on the release floorplan, two seeds
-    make figures        # model figures (combined MER)
+                        # passes when seed 2 and one other meet every clock
+    make growth         # unit growth of the timing unit and the combiner
+                        # against release 1.0, by the same synthesis flow
+    make frozen         # pins, clocks and floorplan regions against d893fce
+    make figures        # model figures (combined MER, 64-QAM and 256-QAM)
     make gate           # cell model tests and the netlist smoke test
     make icarus         # four-state run of clean_64qam on Icarus
     make coverage       # line coverage of the RTL by the CI scenarios
-    make release        # make ci, then seeds, coverage, gate, icarus,
-                        # every scenario and the figures, with a verdict each
+    make release        # make frozen and make ci, then seeds, coverage,
+                        # gate, icarus, growth, every scenario and the
+                        # figures, with a verdict each
     python3 tests/tb/top/run.py --all        # every scenario, long ones too
 
 `make release` rebuilds every result of the release from the committed
