@@ -29,6 +29,7 @@ BAD_LIMIT      = 3
 ERROR_FRACTION = 4        # timing error filter, fraction bits
 ERROR_SHIFT    = 4        # timing error filter gain 1/16
 FREQ_SHIFT     = 2        # fractional loop gain 1/4
+ERROR_BITS     = 14       # loop error wraps at half a bin
 ANGLE_BITS     = 16
 CORDIC_STEPS   = 16
 INDEX_BITS     = 16
@@ -417,8 +418,11 @@ class Timing:
         self.peak = self.next_boundary - 1
 
         angle = angle_word(cordic_angle(c_re, c_im))
+        # Wrap the error into half a bin, so that the two aliases of a
+        # half-bin offset are never averaged. F carries into the word's integer.
         estimate = self.fraction_symbol + angle
-        self.fraction_next = self.fraction + ((estimate - self.fraction) >> FREQ_SHIFT)
+        error = frontend.signed_word(estimate - self.fraction, ERROR_BITS)
+        self.fraction_next = self.fraction + (error >> FREQ_SHIFT)
         self.request(self.next_boundary, self.integer_next, self.fraction_next)
 
         # A failed window part counts toward the lock rule only under a

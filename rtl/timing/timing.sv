@@ -166,7 +166,8 @@ module timing (
     logic signed [23:0] result_word;
 
     logic signed [2:0]  integer_next;
-    logic signed [23:0] fraction, fraction_next, fraction_symbol, fraction_step;
+    logic signed [23:0] fraction, fraction_next, fraction_symbol;
+    logic signed [13:0] fraction_step;
     logic               angle_acquire;
     logic [1:0]         angle_step;
 
@@ -630,13 +631,15 @@ module timing (
                 freq_at       <= next_boundary;
                 freq_load     <= 1'b1;
             end else begin
-                fraction_step <= fraction_symbol + angle_word - fraction;
+                // Keep the error within half a bin, so that the two aliases
+                // of a half-bin offset are never averaged.
+                fraction_step <= 14'(fraction_symbol + angle_word - fraction);
                 angle_step    <= 2'd1;
             end
         end
         case (angle_step)
             2'd1: begin
-                fraction_next <= fraction + (fraction_step >>> 2);
+                fraction_next <= fraction + 24'(fraction_step >>> 2);
                 angle_step    <= 2'd2;
             end
             2'd2: begin

@@ -31,10 +31,6 @@ def test_offset_beside_a_half_bin_keeps_lock(cofdm):
     assert abs(first - 0.49) < 0.01
 
 
-# The fractional loop does not wrap its error at half a bin, so the first
-# estimates of a half-bin offset average its two aliases.
-@pytest.mark.xfail(strict=True, reason="review row R85: at +0.5 bin the branch "
-                   "enters track 0.1 bin off and loses lock twice in 20 symbols")
 def test_half_bin_offset_keeps_lock(cofdm):
     losses, first = lock_run(cofdm, 0.5)
     assert losses == 0

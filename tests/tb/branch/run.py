@@ -39,6 +39,7 @@ CASES = {
     "noisy_m160":   dict(symbols=14, cfo=-1.6, snr=20.0, sco=40.0,
                          paths=((0, 0.0, 0.0), (16, -6.0, 40.0)), early=2),
     "guard64_p240": dict(symbols=12, cfo=2.4, snr=25.0, guard=64, early=0),
+    "half_p050":    dict(symbols=20, cfo=0.5, snr=20.0),
     "disc_window":  dict(symbols=18, cfo=0.3, snr=30.0, disc_at=12000),
     "fade":         dict(symbols=22, cfo=-0.2, snr=30.0, fade=(100.0, 40000.0)),
     "late_start":   dict(symbols=12, cfo=-0.4, snr=25.0, early=3, lead=700),

@@ -127,4 +127,4 @@ bad input that each test was given.
 | test_guard::test_off_bin_tone_keeps_the_branch | same as above |
 | test_guard::test_jump_of_128_under_a_whole_bin_tone | same as above |
 | test_review_update::test_offset_beside_a_half_bin_keeps_lock | the branch run at +0.5 bin in place of +0.49 (2 losses, track entered at +0.606 bin) |
-| test_review_update::test_half_bin_offset_keeps_lock | the model as it stands, so the test is marked as an expected failure (review row R85) |
+| test_review_update::test_half_bin_offset_keeps_lock | the model of commit 32fbdbb, without the wrap of the fractional loop's error (review row R85) |
