@@ -23,8 +23,8 @@ requirements and the documents alone, where a row without a fix says so,
 rows R68 to R70 from the guard test's scenarios, rows R71 to R76 from a
 review of the changed guard test, row R77 from the record exponents, rows
 R78 to R80 from a review of their specification and rows R81 onwards from a
-review of the 256-QAM field update, whose fixes are proposals only. The
-last column names the test or run that shows the fix, or says plainly that
+review of the 256-QAM field update, whose fixes are proposals except where
+a row names its commit. The last column names the test or run that shows the fix, or says plainly that
 it does not exist yet.
 
 1. Findings
@@ -679,25 +679,25 @@ R84  reset_combiner and reset_transmitter at   minor     None. Proposed: accept 
      same resets fall between frames, so no
      top-level run checks a reset in
      mid-frame.
-R85  A carrier offset of +0.5 bin (46.9 kHz),  major     None. Proposed: wrap the loop       Model test
-     inside the capture range of section                 error F(k) + theta - F(k+1) into    test_half_bin_offset_keeps_lock
-     4.3.10. The fractional loop of section              plus or minus half a bin before     (expected failure, 2 losses, track
-     4.3.5 does not wrap its error at half a             the gain of 1/4, and let the        entered at +0.606 bin) beside
-     bin, so its first estimates average the             fractional word carry into the      test_offset_beside_a_half_bin_keeps_lock
-     two aliases of the offset (-0.498, then             integer shift, so that the aliases  (+0.49 bin, passes). Top-level scenario
-     -0.249 bin) and the branch enters track             of a half-bin offset no longer      qam256_cfo_plus_0p5 (not in CI, ber_max
-     with its NCO word at +0.606 bin. In the             average.                            0), which fails at 832958d and is listed
-     branch model at 20 dB SNR the branch                                                    as a miss.
-     then loses lock twice in 20 symbols, and
-     tests/tb/branch/sweep.py gives 2 losses
-     in 60 symbols at +0.5 and +2.5 bins and
-     1 at -1.5. Every branch sees the same
-     offset. On a clean channel at 256-QAM
-     with the 64-sample guard the first seven
-     combined symbols have 12.2 to 27.0 dB
-     MER, because the loop closes a quarter
-     of the error per symbol, and 3 frames
-     match no sent symbol, every frame
+R85  A carrier offset of +0.5 bin (46.9 kHz),  major     Fixed in commit 4380909. The loop   Model test
+     inside the capture range of section                 error F(k) + theta - F(k+1) is      test_half_bin_offset_keeps_lock, now
+     4.3.10. The fractional loop of section              wrapped into plus or minus half a   without the expected-failure mark
+     4.3.5 does not wrap its error at half a             bin (its low 14 bits) before the    (passes at 4380909, fails at 32fbdbb),
+     bin, so its first estimates average the             gain of 1/4, in the model and the   beside
+     two aliases of the offset (-0.498, then             RTL, and F carries into the         test_offset_beside_a_half_bin_keeps_lock.
+     -0.249 bin) and the branch enters track             integer part of the 24-bit word     Branch testbench case half_p050 (+0.5
+     with its NCO word at +0.606 bin. In the             (section 4.3.5). The acquisition    bin, 20 dB, bit-exact in both modes,
+     branch model at 20 dB SNR the branch                estimate may take either alias of   fails against the unwrapped RTL).
+     then loses lock twice in 20 symbols, and            a half bin, and the integer search  tests/tb/branch/sweep.py --symbols 60
+     tests/tb/branch/sweep.py gives 2 losses             completes it. At +0.5 bin the       gives no loss at -1.5, -0.5, +0.5 and
+     in 60 symbols at +0.5 and +2.5 bins and             branch enters track at +0.5003 bin  +1.5 bins. At +2.5 and -2.5 bins, the
+     1 at -1.5. Every branch sees the same               (model test, 20 dB). The timing     edge of the capture range (section
+     offset. On a clean channel at 256-QAM               unit takes 22 LUT4 and 20 FF        4.3.10), the branch still loses lock 2
+     with the 64-sample guard the first seven            fewer.                              and 4 times. Top-level scenario
+     combined symbols have 12.2 to 27.0 dB                                                   qam256_cfo_plus_0p5 is bit-exact and
+     MER, because the loop closes a quarter                                                  starts at 34.8 dB MER, but still fails
+     of the error per symbol, and 3 frames                                                   on carrier -1 next to the ADC's DC (row
+     match no sent symbol, every frame                                                       R82) and stays listed as a miss.
      bit-exact. +0.49 and +1.505 bins are
      clean.
 R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find why the        Top-level scenario qam256_agc_fade (not

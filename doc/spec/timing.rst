@@ -190,9 +190,24 @@ mode gives the angle of C at the measured peak in 1/65,536 of a turn. Over
 offset in NCO word units, and the loop covers plus or minus 0.5 bin
 (46.9 kHz). At acquisition F = theta. While the branch has a boundary, the
 measurement of symbol k, taken with F(k) in force, sets the word from
-b(k+2) on as F(k+2) = F(k+1) + ((F(k) + theta - F(k+1)) >> 2). The loop
-gain is 1/4, and the estimate F(k) + theta keeps the loop correct although
-F(k+1) was already set before the measurement.
+b(k+2) on as F(k+2) = F(k+1) + (D >> 2), where D is the loop error
+F(k) + theta - F(k+1) wrapped into -8,192 .. 8,191 (its low 14 bits taken
+as a signed number). The loop gain is 1/4, and the estimate F(k) + theta
+keeps the loop correct although F(k+1) was already set before the
+measurement.
+
+The wrap is needed because theta is known only modulo one bin. Near half a
+bin the angle of C falls on either side of half a turn, so successive
+estimates of one offset can differ by a whole bin (16,384). Without the
+wrap the loop averaged the two aliases. At +0.5 bin the first update moved
+F from -0.498 to -0.249 bin, the branch entered track 0.1 bin off and lost
+lock twice in 20 symbols at 20 dB SNR (model test
+test_half_bin_offset_keeps_lock at commit 32fbdbb). With the wrap such a
+pair gives a small D, and F can leave plus or minus half a bin. F is 24
+bits wide and the word I x 2^14 + F is formed with the same 24-bit wrap as
+the NCO phase, so F carries into the integer part of the word. The
+acquisition estimate itself may take either alias of a half-bin offset, and
+the integer search of section 4.3.6 then finds the shift that completes it.
 
 4.3.6 Integer search and estimator results
 ------------------------------------------
@@ -327,27 +342,42 @@ between them.
 -----------------------------------------------
 
 The bit-exact testbench (section 4.3.11) locks at carrier offsets of
-+0.74, -1.6 and +2.4 bins. The model sweep below, run with
-tests/tb/branch/sweep.py --symbols 20 --cfo -2.6 -2.4 -1.6 -0.74 -0.5 0
-0.49 0.74 1.6 2.4 2.6 at 20 dB SNR, shows the capture range.
++0.5, +0.74, -1.6 and +2.4 bins. The model sweep below, run with
+tests/tb/branch/sweep.py --symbols 20 --cfo -2.6 -2.5 -2.4 -1.6 -1.5 -0.74
+-0.5 0 0.49 0.5 0.74 1.5 1.6 2.4 2.5 2.6 at 20 dB SNR (commit 4380909),
+shows the capture range.
 
 ============  =============  ======  ===================================
 Offset, bins  Track reached  Losses  NCO word at the end, bins
 ============  =============  ======  ===================================
 -2.6          8,063          1       +0.4014 (wrong integer, then lost)
+-2.5          8,063          1       +0.4995 (wrong integer, then lost)
 -2.4          8,063          0       -2.3997
--1.6          8,063          0       -1.5986
--0.74         8,063          0       -0.7419
-0.0           8,063          0       +0.0002
-+0.74         8,063          0       +0.7406
-+1.6          8,063          0       +1.5996
-+2.4          8,063          0       +2.3993
-+2.6          8,063          1       -2.4005 (wrong integer, then lost)
+-1.6          8,063          0       -1.5987
+-1.5          8,063          0       -1.4992
+-0.74         8,063          0       -0.7421
+-0.5          8,063          0       -0.5005
+0.0           8,063          0       +0.0001
++0.49         8,063          0       +0.4896
++0.5          8,063          0       +0.5001
++0.74         8,063          0       +0.7405
++1.5          8,063          0       +1.4999
++1.6          8,063          0       +1.5994
++2.4          8,063          0       +2.3992
++2.5          8,063          1       -2.5003 (wrong integer, then lost)
++2.6          8,063          1       -2.4004 (wrong integer, then lost)
 ============  =============  ======  ===================================
 
 The capture range is therefore plus or minus 2.5 bins less the fractional
 estimation error. Beyond it the integer search picks a wrong shift, the
-pilot check fails, and the branch restarts. The sample-clock range comes from
+pilot check fails, and the branch restarts. At exactly plus or minus 2.5
+bins the acquisition estimate takes either alias of the half bin, and the
+one that needs a shift of 3 lies outside the search. Such an offset can
+therefore lose lock again and again, 2 times in 60 symbols at +2.5 bins and
+4 times at -2.5 bins (tests/tb/branch/sweep.py --symbols 60, commit
+4380909). Before the loop error was wrapped (commit 32fbdbb) the 20-symbol
+sweep gave 2 losses at +0.5 bin, and the 60-symbol one 2 at +0.5 bin and 1
+at -1.5 bins. The sample-clock range comes from
 tests/tb/branch/sweep.py --two-path --sco -200 -100 -40 0 40 100 200
 --cfo 0.3 (60 symbols, 20 dB SNR, E = 4), which gives the window start in
 samples before the true body start over all tracked windows.
@@ -391,7 +421,13 @@ FF in the timing unit, with the correlator and the CORDIC). With the
 early result and boundary compares of section 4.3.8 (commit 86593c6) the
 branch meets 128 MHz on seeds 1 to 3 at 138.48, 133.55 and 137.49 MHz, no
 timing unit path is the worst of any seed, and the timing unit takes 3,474
-LUT4 and 3,183 FF (run record "Branch out of context at 128 MHz").
+LUT4 and 3,183 FF (run record "Branch out of context at 128 MHz"). The
+wrap of the loop error in section 4.3.5 narrows the error register to 14
+bits and takes the timing unit to 3,452 LUT4 and 3,163 FF (22 and 20
+fewer, commit 4380909), and the branch meets 128 MHz on seeds 1 to 3 at
+144.07, 138.29 and 136.97 MHz. The worst path of seed 3 runs from the next
+boundary to the window part's segment compare (run record "Acquisition
+fixes").
 
 ==============  =========  ==================================================
 Resource        Count      Use
@@ -429,6 +465,7 @@ Case          Stream
 clean_p074    clean, +0.74 bin, guard 128, E = 4
 noisy_m160    20 dB, -1.6 bins, 40 ppm, two paths, E = 2
 guard64_p240  25 dB, +2.4 bins, guard 64, E = 0
+half_p050     20 dB, +0.5 bin, loop error wrapped (section 4.3.5)
 disc_window   30 dB, +0.3 bin, discontinuity inside a tracked window
 fade          30 dB, -0.2 bin, 40 us fade in track
 late_start    25 dB, -0.4 bin, 700 samples of noise first, E = 3
@@ -460,7 +497,10 @@ on 1,054 words of one frame. With the lock count's threshold raised from
 3/8 to 1/2 in the RTL alone, jump_m16 of the branch testbench failed (loss
 at sample 19,580 against 16,126 in the model). With the tighter compare at
 1/16 instead of 1/8, jump_m16 and clean_p074 still passed, so that
-constant is not covered by the branch testbench. run.py --bad-input flips one ADC bit on the RTL side and
+constant is not covered by the branch testbench. With the loop error of
+section 4.3.5 left unwrapped in the RTL alone, half_p050 failed on the
+first fractional word (3,959 against 8,055 at sample 4,608) and lost lock
+where the model did not. run.py --bad-input flips one ADC bit on the RTL side and
 reports the first differing front-end sample, and run.py --late 300 delays
 every estimator result by 300 cycles and stops the simulation at the
 timing unit's deadline assertion.

@@ -393,7 +393,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qam256_two_path | no | 256-QAM, 64-sample guard, the reference two-path channel without noise, no hard-decision error asked (review row R83, a listed miss) |
 | qam256_reset_combiner | no | reset_combiner at 256-QAM with the 64-sample guard, the reset inside a frame (review row R84, a listed miss) |
 | qam256_reset_transmitter | no | reset_transmitter at 256-QAM with the 64-sample guard, the reset inside a frame (review row R84, a listed miss) |
-| qam256_cfo_plus_0p5 | no | 256-QAM, 64-sample guard, clean, +0.5 bin, no hard-decision error asked (review row R85, a listed miss) |
+| qam256_cfo_plus_0p5 | no | 256-QAM, 64-sample guard, clean, +0.5 bin, no hard-decision error asked (review row R85, fixed, and row R82, open, a listed miss) |
 | qam256_agc_fade | no | agc_fade at 256-QAM with the 64-sample guard, every branch combined at the end (review row R86, a listed miss) |
 
 ## 5. Checks not yet possible
