@@ -16,10 +16,14 @@ channel and on the reference two-path channel. A margin below the AGC's
 dead band of 1 dB on either channel fails the run, because the ADC may sit
 at the edge of the dead band.
 
-Last, branch 0 is held at a manual code c with the same input as three
-automatic branches at code 63, so that its ADC lies 63 - c dB below the
-scenarios' level while its exponent is the largest. The combined MER then
-shows the limit of exponents that follow the gain code.
+Last, branch 0 is held at a manual code c from 20 to 35 with the same
+input as three automatic branches at code 63, so that its ADC lies 63 - c
+dB below the scenarios' level. Each row gives the combined MER, the
+saturated records and the symbols that combined branch 0, with the record
+shift taken from the pilots and with it held at zero (the exponent of the
+gain code alone). A row is met at 33 dB or more, no saturated record and
+branch 0 combined in every combined symbol. The 256-QAM rows run the
+receiver built with 256-QAM.
 """
 
 import argparse
@@ -54,8 +58,9 @@ CHANNELS = {
     "clean": [[0, 0.0, 0.0]],
     "two-path": [[0, 0.0, 0.0], [16, -6.0, 45.0]],
 }
-MODULATIONS = {0: "QPSK", 1: "16-QAM", 2: "64-QAM"}
-MANUAL_CODES = (20, 23, 29, 32, 35)
+MODULATIONS = {0: "QPSK", 1: "16-QAM", 2: "64-QAM", 3: "256-QAM"}
+MANUAL_CODES = tuple(range(20, 36))
+MANUAL_256 = (32, 35)
 DEAD_BAND_DB = 1.0
 FIELD_LIMIT = (1 << 17) - 1
 WEIGHT_LIMIT = (1 << 18) - 1
@@ -140,13 +145,13 @@ def margin_db(value, limit):
     return 10 * np.log10(limit / max(value, 1))
 
 
-def run(codes, symbols, seed, levels=(0.0,) * 4):
-    case = case_for(codes, symbols, seed, levels=levels)
+def run(codes, symbols, seed, levels=(0.0,) * 4, mod=2):
+    case = case_for(codes, symbols, seed, mod=mod, levels=levels)
     sent, _, _, adc = stimulus.build(case)
     streams = receiver.streams_from_channel(adc)
     config = stimulus.receiver_config(case)
-    fixed = receiver.Receiver(config, fixed=True)
-    twin = receiver.Receiver(config, fixed=False)
+    fixed = receiver.Receiver(config, fixed=True, qam256=mod == 3)
+    twin = receiver.Receiver(config, fixed=False, qam256=mod == 3)
     fixed_out = fixed.run(streams)
     twin_out = twin.run(streams)
     # The old scale can leave no symbol with all four branches combined,
@@ -158,7 +163,38 @@ def run(codes, symbols, seed, levels=(0.0,) * 4):
     figure["masks"] = [int(s["mask"]) for s in fixed_out]
     figure["saturated"] = saturated(fixed.branch_symbols)
     figure["largest"] = largest(fixed.branch_symbols)
+    figure["tracked"] = [len(symbols) for symbols in fixed.branch_symbols]
+    figure["shifts"] = sorted({int(s["shift"]) for symbols in fixed.branch_symbols
+                               for s in symbols})
     return figure
+
+
+def without_shift(function, *args, **kwargs):
+    """A run with every record shift held at zero, the former rule."""
+    chosen = estimator.record_shift
+    estimator.record_shift = lambda level: 0
+    try:
+        return function(*args, **kwargs)
+    finally:
+        estimator.record_shift = chosen
+
+
+def manual_row(figure):
+    """Verdict of a manual-code row and the reason for a miss."""
+    masks = figure["masks"]
+    combined = [m for m in masks if m]
+    value = figure["fixed_vs_twin"]["overall_db"]
+    reasons = []
+    if figure["tracked"][0] == 0:
+        reasons.append("branch 0 never reached tracking")
+    elif not combined or any(not m & 1 for m in combined):
+        reasons.append(f"branch 0 in {sum(m & 1 for m in combined)} of "
+                       f"{len(combined)} combined symbols")
+    if not value >= LIMIT_TWIN_DB:
+        reasons.append(f"MER below {LIMIT_TWIN_DB} dB")
+    if figure["saturated"][0]:
+        reasons.append("saturated records")
+    return ("met" if not reasons else "MISSED: " + ", ".join(reasons)), not reasons
 
 
 def main(argv=None):
@@ -226,19 +262,30 @@ def main(argv=None):
                                f"every modulation {DEAD_BAND_DB} dB or more on both channels"))
 
     # manual code beside automatic branches
-    print(f"{'manual code':<12} {'ADC below level':>15} {'MER':>9}  (fixed against twin, dB)")
+    print(f"{'manual code':<12} {'mod':<8} {'ADC below':>9} {'MER':>7} {'sat':>4} "
+          f"{'shifts':<10} {'old MER':>8} {'old sat':>7}  (fixed against twin, dB)")
     limited = False
-    for code in MANUAL_CODES:
+    rows = [(code, 2) for code in MANUAL_CODES] + [(code, 3) for code in MANUAL_256]
+    for code, mod in rows:
         level = -(63.0 - code)
-        figure = run((code, 63, 63, 63), args.symbols, args.seed, levels=(level, 0.0, 0.0, 0.0))
-        figures[f"manual: {code}"] = figure
+        arguments = ((code, 63, 63, 63), args.symbols, args.seed)
+        figure = run(*arguments, levels=(level, 0.0, 0.0, 0.0), mod=mod)
+        old = without_shift(run, *arguments, levels=(level, 0.0, 0.0, 0.0), mod=mod)
+        figures[f"manual: {code}, {MODULATIONS[mod]}"] = figure
+        figures[f"manual, shift zero: {code}, {MODULATIONS[mod]}"] = old
+        verdict, met = manual_row(figure)
+        limited |= not met
         value = figure["fixed_vs_twin"]["overall_db"]
-        limited |= not (value >= LIMIT_TWIN_DB)
-        print(f"{code:<12} {-level:>12.0f} dB {value:>9.2f}  "
-              f"masks {''.join(f'{m:x}' for m in figure['masks'])}", flush=True)
+        old_value = old["fixed_vs_twin"]["overall_db"]
+        print(f"{code:<12} {MODULATIONS[mod]:<8} {-level:>6.0f} dB {value:>7.2f} "
+              f"{figure['saturated'][0]:>4} {','.join(map(str, figure['shifts'])):<10} "
+              f"{old_value:>8.2f} {old['saturated'][0]:>7}  {verdict}", flush=True)
+        print(f"    masks {''.join(f'{m:x}' for m in figure['masks'])}, "
+              f"shift zero {''.join(f'{m:x}' for m in old['masks'])}, "
+              f"branch symbols {figure['tracked']}", flush=True)
     (out / "record_scale.json").write_text(json.dumps(figures, indent=1) + "\n")
-    print("manual codes: " + (f"MISSED, a set below {LIMIT_TWIN_DB} dB" if limited else
-                              f"every set at {LIMIT_TWIN_DB} dB or more"))
+    print("manual codes: " + ("MISSED, a row not met" if limited else
+                              "every row met"))
     return 1 if failed or thin or limited else 0
 
 

@@ -59,6 +59,7 @@ class Branch:
                                        search, abort_at, guard_fail=guard_fail)
         if words:
             self.symbols.append({"time": window["time"], "gain": window["gain"],
+                                 "shift": self.decider.record_shift if self.fixed else 0,
                                  "sequence": window["sequence"], "records": records,
                                  "abort": abort_at is not None, "words": words,
                                  "fail": fail, "guard_fail": guard_fail,

@@ -290,9 +290,14 @@ def align(values, shift, fixed):
     return (values + (1 << (shift - 1))) >> shift
 
 
+def member_exponent(symbol):
+    """Exponent of a branch symbol's records, e(c) less its record shift."""
+    return estimator.exponent(symbol["gain"]) - int(symbol.get("shift", 0))
+
+
 def member_shifts(members, symbols):
     """Right shift of each member that brings it to the largest exponent."""
-    exponents = {b: estimator.exponent(symbols[b]["gain"]) for b in members}
+    exponents = {b: member_exponent(symbols[b]) for b in members}
     if not exponents:
         return {}
     top = max(exponents.values())

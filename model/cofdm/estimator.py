@@ -24,6 +24,8 @@ GAIN_SHIFT = 13
 GAIN_REFERENCE = 32
 GAIN_DB_PER_CODE = 1.0      # assumed figure of the external gain stage
 PRODUCT_SHIFT = 13
+LEVEL_FLOOR = 12            # pilot peak bit from which no record shift is taken
+SHIFT_MAX = 15              # record shift, 4 bits of the start record
 ERASE_LIMIT = 1 << 15       # FFT part that marks a data carrier as a tone
 
 EDGE_UPPER = 49             # interval 392..400, no pilot at 408
@@ -71,6 +73,30 @@ GAIN_TABLE = np.array([int(np.floor(gain_linear(c)
 def exponent(code):
     """Exponent e of a gain code, the records carrying 2^-e of the input."""
     return int(EXPONENT_TABLE[int(code)])
+
+
+def record_shift(level):
+    """Record shift L of a branch symbol from the OR of its pilot parts.
+
+    level is the OR over the symbol's pilots of every part taken as x or
+    -x - 1. With its leading one at bit p the pilot W lies below 2^(2p - 10),
+    so L = 26 - 2p brings it to below 2^16, and a symbol at p of 12 or more
+    keeps the unshifted records.
+    """
+    lead = int(level).bit_length() - 1
+    if lead >= LEVEL_FLOOR:
+        return 0
+    return min(26 - 2 * lead, SHIFT_MAX)
+
+
+def pilot_level(values):
+    """OR of the pilots' real and imaginary parts, each as x or -x - 1."""
+    level = 0
+    for part in (np.real(values), np.imag(values)):
+        part = np.asarray(part, dtype=np.int64)
+        folded = np.where(part < 0, -part - 1, part)
+        level |= int(np.bitwise_or.reduce(folded)) if folded.size else 0
+    return level
 
 
 def mantissa(code):
@@ -144,11 +170,11 @@ def record_word(record):
             | ((int(record["w"]) & mask) << 5))
 
 
-def start_word(time, gain, sequence, fail=False, guard_fail=False):
+def start_word(time, gain, sequence, fail=False, guard_fail=False, shift=0):
     return ((KIND_START << 70) | ((int(time) & 0xFFFFFF) << 46)
             | ((int(gain) & 0x3F) << 40) | ((int(sequence) & 0xFF) << 32)
             | (int(bool(fail) or bool(guard_fail)) << 31)
-            | (int(bool(guard_fail)) << 30))
+            | (int(bool(guard_fail)) << 30) | ((int(shift) & 0xF) << 26))
 
 
 def log_code(value):
@@ -187,6 +213,7 @@ class Estimator:
         self.shift_valid = False
         self.shift = 0
         self.correlation = {}
+        self.record_shift = 0
 
     # -------------------------------------------------------------------------
     # Pilot table
@@ -268,30 +295,34 @@ class Estimator:
     # Products
     # -------------------------------------------------------------------------
 
-    def rescale(self, h, gain_code):
+    # The record shift L is split in two. Its low two bits scale the mantissa
+    # G, and its high two bits take 4, 8 or 12 bits off the product shift.
+    def rescale(self, h, gain_code, shift=0):
         if not self.fixed:
-            return h * mantissa(gain_code)
-        g = int(GAIN_TABLE[gain_code])
+            return h * mantissa(gain_code) * 2.0 ** shift
+        g = int(GAIN_TABLE[gain_code]) << (shift & 3)
         re = saturate(round_shift(np.real(h).astype(np.int64) * g, GAIN_SHIFT))
         im = saturate(round_shift(np.imag(h).astype(np.int64) * g, GAIN_SHIFT))
         return re + 1j * im
 
-    def conj_product(self, a, b):
+    def conj_product(self, a, b, shift=0):
         """conj(a) b on the record scale."""
         if not self.fixed:
             return np.conj(a) * b / (1 << PRODUCT_SHIFT)
+        drop = PRODUCT_SHIFT - (shift & ~3)
         a_re, a_im = np.real(a).astype(np.int64), np.imag(a).astype(np.int64)
         b_re, b_im = np.real(b).astype(np.int64), np.imag(b).astype(np.int64)
-        re = round_shift(a_re * b_re + a_im * b_im, PRODUCT_SHIFT)
-        im = round_shift(a_re * b_im - a_im * b_re, PRODUCT_SHIFT)
+        re = round_shift(a_re * b_re + a_im * b_im, drop)
+        im = round_shift(a_re * b_im - a_im * b_re, drop)
         return saturate(re) + 1j * saturate(im)
 
-    def weight(self, scaled, h):
+    def weight(self, scaled, h, shift=0):
         if not self.fixed:
             return np.real(np.conj(scaled) * h) / (1 << PRODUCT_SHIFT)
+        drop = PRODUCT_SHIFT - (shift & ~3)
         total = (np.real(scaled).astype(np.int64) * np.real(h).astype(np.int64)
                  + np.imag(scaled).astype(np.int64) * np.imag(h).astype(np.int64))
-        return saturate(round_shift(total, PRODUCT_SHIFT), 0, WEIGHT_MAX)
+        return saturate(round_shift(total, drop), 0, WEIGHT_MAX)
 
     # -------------------------------------------------------------------------
     # Symbol
@@ -299,12 +330,14 @@ class Estimator:
 
     def symbol(self, fft_re, fft_im, gain_code, time=0, sequence=0,
                track=True, search=False, abort_at=None, full=False,
-               guard_fail=False):
+               guard_fail=False, shift=None):
         """Records of one symbol's 1,024 FFT outputs in output order.
 
         abort_at is the number of outputs received before an abort request
         (None for none). full is rec_full at the start record. guard_fail is
         the timing unit's guard test result, taken with the start record.
+        shift forces the record shift, which is otherwise taken from the
+        symbol's pilots (fixed) or zero (twin).
         """
         fft_re = np.asarray(fft_re)
         fft_im = np.asarray(fft_im)
@@ -323,7 +356,10 @@ class Estimator:
             y = fft_re.astype(np.float64) + 1j * fft_im.astype(np.float64)
 
         table = self.pilot_table(y)
-        records = self.carrier_records(y, table, gain_code)
+        if shift is None:
+            shift = record_shift(pilot_level(y[PILOT_POSITIONS])) if self.fixed else 0
+        self.record_shift = int(shift)
+        records = self.carrier_records(y, table, gain_code, self.record_shift)
         self.goodness(table, gain_code, search)
         aborted = abort_at is not None and abort_at < plan.N
         self.integer_search(y, table, search, aborted)
@@ -344,14 +380,15 @@ class Estimator:
             records = records[ACTIVE_POSITIONS < abort_at]
         self.words.append(start_word(time, gain_code, sequence,
                                      fail=not self.pilot_pass,
-                                     guard_fail=guard_fail))
+                                     guard_fail=guard_fail,
+                                     shift=self.record_shift))
         self.snr_register = self.pilot_snr
         if self.fixed:
             self.words.extend(record_word(r) for r in records)
         self.words.append((KIND_ABORT if aborted else KIND_END) << 70)
         return records
 
-    def carrier_records(self, y, table, gain_code):
+    def carrier_records(self, y, table, gain_code, shift=0):
         pilot_bins = plan.POSITION_BINS[PILOT_POSITIONS]
         data_bins = plan.POSITION_BINS[DATA_POSITIONS]
         dtype = RECORD_FIXED if self.fixed else RECORD_FLOAT
@@ -359,22 +396,22 @@ class Estimator:
 
         # pilots against the estimate from their neighbours
         h = self.leave_one_out(table, pilot_bins >> 3)
-        scaled = self.rescale(h, gain_code)
-        z = self.conj_product(scaled, y[PILOT_POSITIONS])
+        scaled = self.rescale(h, gain_code, shift)
+        z = self.conj_product(scaled, y[PILOT_POSITIONS], shift)
         pilots = slice(0, plan.PILOT_CARRIERS)
         records["pilot"][pilots] = 1
         records["bin"][pilots] = pilot_bins
-        records["w"][pilots] = self.weight(scaled, h)
+        records["w"][pilots] = self.weight(scaled, h, shift)
         records["z_re"][pilots] = np.real(z)
         records["z_im"][pilots] = np.imag(z)
         self.measure_snr(records[pilots])
 
         # data
         h = self.interpolate(table, data_bins)
-        scaled = self.rescale(h, gain_code)
-        z = self.conj_product(scaled, y[DATA_POSITIONS])
+        scaled = self.rescale(h, gain_code, shift)
+        z = self.conj_product(scaled, y[DATA_POSITIONS], shift)
         data = slice(plan.PILOT_CARRIERS, plan.ACTIVE_CARRIERS)
-        w = self.weight(scaled, h)
+        w = self.weight(scaled, h, shift)
 
         # A data carrier whose FFT output sits at the format's limit carries
         # an interferer, so it is erased rather than combined at full weight.

@@ -62,11 +62,12 @@ def test_fields_fit_the_record(cofdm):
 
 @pytest.mark.parametrize("fixed", [True, False])
 def test_gain_code_rescales_to_the_input(cofdm, fixed):
+    # pilots above 2^12 at every code, so that no record shift is taken
     estimator = cofdm("estimator")
-    base, _ = records(cofdm, 0.6 * np.exp(0.4j), 4096, fixed)
+    base, _ = records(cofdm, 0.6 * np.exp(0.4j), 16384, fixed)
     for code in (REFERENCE_CODE - 6, REFERENCE_CODE + 6):
         gain = 10 ** ((code - REFERENCE_CODE) * GAIN_DB_PER_CODE / 20)
-        scaled, _ = records(cofdm, 0.6 * np.exp(0.4j) * gain, 4096, fixed, gain_code=code)
+        scaled, _ = records(cofdm, 0.6 * np.exp(0.4j) * gain, 16384, fixed, gain_code=code)
         referred = 2.0 ** estimator.exponent(code)
         for field in ("z_re", "z_im", "w"):
             tolerance = 1e-6 * np.max(np.abs(base["w"])) if not fixed else 0.01 * np.max(np.abs(base["w"]))
