@@ -222,16 +222,18 @@ module combiner #(
     // ------------------------------------------------------------------------
     logic [3:0]        start_taken;
     logic [3:0][5:0]   start_gain;
+    logic [3:0][3:0]   start_shift;
     logic              scaled_valid;
     logic [9:0]        scaled_carrier;
     logic [3:0][17:0]  scaled_re;
     logic [3:0][17:0]  scaled_im;
     logic [3:0][17:0]  scaled_w;
 
-    // gain code in force, record bits 45:40
+    // gain code in force, record bits 45:40, and record shift, bits 29:26
     for (genvar b = 0; b < 4; b++) begin : g_start
         assign start_taken[b] = take[b] && head_kind[b][1];
         assign start_gain[b]  = head_data[b][40:35];
+        assign start_shift[b] = head_data[b][24:21];
     end
 
     combiner_scale u_scale (
@@ -239,6 +241,7 @@ module combiner #(
         .rst            (rst_cmb),
         .start_taken    (start_taken),
         .start_gain     (start_gain),
+        .start_shift    (start_shift),
         .commit         (commit),
         .commit_mask    (commit_mask),
         .lane_valid     (lane_valid),

@@ -8,6 +8,7 @@ module combiner_scale (
 
     input  logic [3:0]         start_taken,
     input  logic [3:0][5:0]    start_gain,
+    input  logic [3:0][3:0]    start_shift,
     input  logic               commit,
     input  logic [3:0]         commit_mask,
 
@@ -57,22 +58,23 @@ module combiner_scale (
     // ------------------------------------------------------------------------
     // Member exponents and shifts
     // ------------------------------------------------------------------------
-    logic [4:0]  start_exponent [4];
-    logic [4:0]  top;
+    // A member's exponent is e(c) + 25 less its record shift, 0 to 36.
+    logic [5:0]  start_exponent [4];
+    logic [5:0]  top;
     logic [16:0] member_factor [4];
     logic        commit_late;
 
     // Cleared by the reset so that no unknown shift reaches the sums.
     always_ff @(posedge clk) begin
-        logic [4:0] member [4];
-        logic [4:0] pair   [2];
-        logic [4:0] largest;
-        logic [4:0] shift;
+        logic [5:0] member [4];
+        logic [5:0] pair   [2];
+        logic [5:0] largest;
+        logic [5:0] shift;
 
         // The largest member exponent is found by a tree of two compares,
         // because a chain of four missed clk_cmb at 5 bits.
         for (int b = 0; b < 4; b++)
-            member[b] = commit_mask[b] ? start_exponent[b] : 5'd0;
+            member[b] = commit_mask[b] ? start_exponent[b] : 6'd0;
         for (int k = 0; k < 2; k++)
             pair[k] = member[2*k] > member[2*k+1] ? member[2*k] : member[2*k+1];
         largest = pair[0] > pair[1] ? pair[0] : pair[1];
@@ -87,7 +89,8 @@ module combiner_scale (
         end else begin
             for (int b = 0; b < 4; b++)
                 if (start_taken[b])
-                    start_exponent[b] <= exponent(start_gain[b]);
+                    start_exponent[b] <= {1'b0, exponent(start_gain[b])} + 6'd15
+                                       - {2'b00, start_shift[b]};
 
             // largest member exponent in the commit cycle, shifts in the next
             commit_late <= commit;
@@ -98,7 +101,7 @@ module combiner_scale (
                 for (int b = 0; b < 4; b++) begin
                     shift = top - start_exponent[b];
                     for (int j = 0; j < 17; j++)
-                        member_factor[b][j] <= shift == 5'(16 - j);
+                        member_factor[b][j] <= shift == 6'(16 - j);
                 end
         end
     end

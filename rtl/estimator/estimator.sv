@@ -98,6 +98,50 @@ module estimator (
         return value[17:0];
     endfunction
 
+    // Record field of a product sum, rounded half up after a shift of
+    // 13 - 4 coarse. Only a 20-bit window is rounded, and the bits above it
+    // decide saturation.
+    function automatic logic signed [20:0] window(input logic signed [36:0] sum,
+                                                  input logic [1:0] coarse);
+        logic signed [19:0] part;
+        logic [17:0]        above;
+        logic               fits;
+        case (coarse)
+            2'd0:    begin part = sum[31:12]; above = {{12{sum[36]}}, sum[36:31]}; end
+            2'd1:    begin part = sum[27:8];  above = {{8{sum[36]}}, sum[36:27]};  end
+            2'd2:    begin part = sum[23:4];  above = {{4{sum[36]}}, sum[36:23]};  end
+            default: begin part = sum[19:0];  above = sum[36:19];                  end
+        endcase
+        fits = &above || !(|above);
+        if (!fits)
+            return sum[36] ? -21'sd262144 : 21'sd262143;
+        return 21'((21'(part) + 21'sd1) >>> 1);
+    endfunction
+
+    // OR term of the pilot level, x or -x - 1
+    function automatic logic [16:0] folded(input logic signed [17:0] value);
+        return value[16:0] ^ {17{value[17]}};
+    endfunction
+
+    // Record shift from the leading one p of the pilot level, 26 - 2p below
+    // bit 12 and at most 15
+    function automatic logic [3:0] shift_of(input logic [16:0] level);
+        casez (level)
+            17'b1????????????????,
+            17'b01???????????????,
+            17'b001??????????????,
+            17'b0001?????????????,
+            17'b00001????????????: return 4'd0;
+            17'b000001???????????: return 4'd4;
+            17'b0000001??????????: return 4'd6;
+            17'b00000001?????????: return 4'd8;
+            17'b000000001????????: return 4'd10;
+            17'b0000000001???????: return 4'd12;
+            17'b00000000001??????: return 4'd14;
+            default:               return 4'd15;
+        endcase
+    endfunction
+
     function automatic logic signed [17:0] negate(input logic signed [17:0] value);
         return value == -18'sd131072 ? 18'sd131071 : -value;
     endfunction
@@ -527,6 +571,24 @@ module estimator (
     assign is_good_pair  = is_pilot && count_index[0]
                            && is_pilot_index(count_index - 7'd1);
 
+    // ------------------------------------------------------------------------
+    // Pilot level and record shift
+    // ------------------------------------------------------------------------
+    // The last pilot is at position 127, so the level is complete when the
+    // start slot enters, and the shift holds until the next symbol's start
+    // slot, long after this symbol's records have left.
+    logic [16:0] pilot_level;
+    logic [3:0]  record_shift;
+
+    always_ff @(posedge clk) begin
+        if (starting)
+            pilot_level <= '0;
+        else if (take && is_pilot)
+            pilot_level <= pilot_level | folded(fft_re) | folded(fft_im);
+        if (use_replay && replay_position == 7'd0)
+            record_shift <= shift_of(pilot_level);
+    end
+
     logic signed [17:0] live1_re, live1_im;
     logic signed [17:0] y1_re, y1_im;
     logic signed [17:0] h1_re, h1_im;
@@ -919,10 +981,14 @@ module estimator (
     logic [35:0]        other9;
     logic signed [17:0] y9_re, y9_im;
 
-    // loaded as a symbol's first output reaches stage 8
+    // Loaded as a symbol's first output reaches stage 8, and scaled by the
+    // low bits of the record shift as its start slot does. The pilot check
+    // pairs come before the start slot, so they keep G alone.
     always_ff @(posedge clk) begin
         if (tag[7].first)
             gain_scale <= {1'b0, gain_factor(descriptor_gain)};
+        else if (tag[7].valid && tag[7].start_slot)
+            gain_scale <= gain_scale <<< record_shift[1:0];
     end
 
     always_ff @(posedge clk) begin
@@ -981,6 +1047,7 @@ module estimator (
     logic signed [36:0] z_sum_re, z_sum_im, w_sum;
     logic signed [17:0] z13_re, z13_im;
     logic [17:0]        w13;
+    logic [1:0]         coarse12;
 
     always_ff @(posedge clk) begin
         real_real   <= left10_re * right10_re;
@@ -994,10 +1061,14 @@ module estimator (
         z_sum_im    <= 37'(real_imag) - 37'(imag_real);
         w_sum       <= 37'(weight_real) + 37'(weight_imag);
 
-        z13_re      <= erase12 ? 18'sd0 : clip(40'(halve(26'(z_sum_re >>> 12))));
-        z13_im      <= erase12 ? 18'sd0 : clip(40'(halve(26'(z_sum_im >>> 12))));
-        w13         <= erase12 ? 18'd0 : clip_weight(40'(halve(26'(w_sum >>> 12))));
+        z13_re      <= erase12 ? 18'sd0 : clip(40'(window(z_sum_re, coarse12)));
+        z13_im      <= erase12 ? 18'sd0 : clip(40'(window(z_sum_im, coarse12)));
+        w13         <= erase12 ? 18'd0 : clip_weight(40'(window(w_sum, coarse12)));
     end
+
+    // the high bits of the record shift apply to carrier records alone
+    assign coarse12 = tag[12].records && (tag[12].replay || tag[12].data)
+                    ? record_shift[3:2] : 2'd0;
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -1264,7 +1335,7 @@ module estimator (
     logic [69:0] carrier_fields;
 
     assign start_fields   = {descriptor_time, descriptor_gain, descriptor_sequence,
-                             quality[27] || guard_fail, guard_fail, 30'd0};
+                             quality[27] || guard_fail, guard_fail, record_shift, 26'd0};
     assign carrier_fields = {done_tag.pilot, done_tag.bin, z13_re, z13_im, w13, 5'd0};
 
     always_ff @(posedge clk)

@@ -208,6 +208,23 @@ def scenario(name):
                  [32, 42, 5, 52, 13, 40, 63, 0],
                  [19, 17, 63, 45, 63, 60, 40, 63]]
         return dict(mods=mods, timing=timing, snr=24.0, gains=gains)
+    if name == "record_shifts":
+        # Record shifts of 0 to 15 in the start records, so member exponents
+        # from -25 to +11 and shifts from 0 to 36. Symbol 1 has a manual
+        # code 20 member whose shift of 14 brings it to the exponent of code
+        # 63, and symbol 6 a shifted member that fails.
+        mods = [2] * 8
+        timing = [[(o, 800, False)] * 8 for o in (0, 2, 1, 3)]
+        timing[1][6] = (2, 800, False, True)
+        gains = [[63, 20, 32, 0, 63, 35, 20, 40],
+                 [63, 63, 63, 63, 0, 63, 32, 40],
+                 [63, 63, 32, 63, 20, 63, 63, 40],
+                 [63, 63, 63, 12, 63, 63, 52, 40]]
+        shifts = [[0, 14, 10, 15, 15, 8, 4, 0],
+                  [0, 0, 0, 0, 0, 0, 6, 1],
+                  [0, 0, 0, 0, 12, 0, 0, 2],
+                  [0, 0, 15, 3, 0, 0, 0, 3]]
+        return dict(mods=mods, timing=timing, snr=24.0, gains=gains, shifts=shifts)
     raise ValueError(f"unknown scenario {name}")
 
 
@@ -217,16 +234,17 @@ PEAK_LIMIT = 101
 
 
 CASES = ("offsets", "abort", "dead", "rejoin", "modes", "guard64", "lonely", "weak",
-         "faint", "stall", "missing", "restart", "quality", "exponents", "low_codes")
+         "faint", "stall", "missing", "restart", "quality", "exponents", "low_codes",
+         "record_shifts")
 
 # Reset of every branch before the restart symbol, in clk_dp cycles
 RESET_LEAD = 80
 RESET_CYCLES = 16
 
 
-def start_word(time, gain, sequence, fail=False):
+def start_word(time, gain, sequence, fail=False, shift=0):
     return (1 << 70) | ((time & 0xFFFFFF) << 46) | ((gain & 0x3F) << 40) \
-        | ((sequence & 0xFF) << 32) | (int(fail) << 31)
+        | ((sequence & 0xFF) << 32) | (int(fail) << 31) | ((shift & 0xF) << 26)
 
 
 def carrier_word(record):
@@ -271,7 +289,8 @@ def build(name, seed, qam256):
             stamp_symbol = s - restart if after_reset else s
             time = FIRST_START + stamp_symbol * length + offset + jitter
             gain = spec["gains"][b][s] if "gains" in spec else 0x20
-            streams[b].append((write, start_word(time, gain, s, fail)))
+            shift = spec["shifts"][b][s] if "shifts" in spec else 0
+            streams[b].append((write, start_word(time, gain, s, fail, shift)))
             for j in range(cut):
                 position = int(ACTIVE_POSITIONS[j])
                 streams[b].append((write + 1 + position, carrier_word(fixed[b][s][j])))
@@ -281,7 +300,8 @@ def build(name, seed, qam256):
             elif cut == 800:
                 streams[b].append((write + 1 + 1024, 2 << 70))
             for target, source in ((symbols_fixed, fixed), (symbols_float, floats)):
-                target[b].append({"time": time, "gain": gain, "sequence": s,
+                target[b].append({"time": time, "gain": gain, "shift": shift,
+                                  "sequence": s,
                                   "records": source[b][s][:cut], "abort": abort,
                                   "reset": after_reset and s == restart,
                                   "write": write, "fail": fail})

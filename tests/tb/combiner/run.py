@@ -24,7 +24,7 @@ SOURCES = ["rtl/common/cdc_sync.sv", "rtl/common/cdc_pulse.sv",
            "tests/tb/combiner/combiner_tb.sv"]
 
 # (build, scenario): the release build and the 256-QAM build
-RUNS = [("release", name) for name in cases.CASES] + [("qam256", "modes")]
+RUNS = [("release", name) for name in cases.CASES] + [("qam256", "modes"), ("qam256", "record_shifts")]
 
 RESULT = re.compile(r"RESULT case=(\S+) symbols=(\d+) errors=(\d+) refused=(\d+) "
                     r"overflow=(\d+) peak=(\d+),(\d+),(\d+),(\d+) latency_ns=([\d.]+) "

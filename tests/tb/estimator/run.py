@@ -153,6 +153,23 @@ def scenario(seed):
         specs.append(symbol_spec(window, gain=code, gap=int(rng.integers(0, 4)),
                                  bubbles=0.02, segment="gain sweep"))
 
+    # record shifts: the pilots brought down one bit a symbol through every
+    # leading one that takes a shift, then weak symbols whose data carriers
+    # at 2^15 - 1 saturate the shifted records, one aborted in the queue
+    windows = fft_windows(16, TWO_PATH, 0.0, seed + 90)
+    codes = (32, 20, 63, 0)
+    for n, window in enumerate(windows):
+        divisor = 2 ** min(n + 1, 13)
+        re = np.floor(window[0] / divisor + 0.5).astype(np.int64)
+        im = np.floor(window[1] / divisor + 0.5).astype(np.int64)
+        options = {"gain": codes[n % 4], "gap": 20, "segment": "record shift"}
+        if n >= 13:
+            for frequency in (203, -101, 13):
+                position = int(np.nonzero(plan.POSITION_BINS == frequency % plan.N)[0][0])
+                re[position], im[position] = 32767, -32768
+            options["abort_at"] = 700 if n == 15 else None
+        specs.append(symbol_spec((re, im), **options))
+
     # rec_full in mid-symbol, outside the model
     windows = fft_windows(3, CLEAN, 0.0, seed + 30)
     for n, window in enumerate(windows):
