@@ -98,26 +98,6 @@ module estimator (
         return value[17:0];
     endfunction
 
-    // Record field of a product sum, rounded half up after a shift of
-    // 13 - 4 coarse. Only a 20-bit window is rounded, and the bits above it
-    // decide saturation.
-    function automatic logic signed [20:0] window(input logic signed [36:0] sum,
-                                                  input logic [1:0] coarse);
-        logic signed [19:0] part;
-        logic [17:0]        above;
-        logic               fits;
-        case (coarse)
-            2'd0:    begin part = sum[31:12]; above = {{12{sum[36]}}, sum[36:31]}; end
-            2'd1:    begin part = sum[27:8];  above = {{8{sum[36]}}, sum[36:27]};  end
-            2'd2:    begin part = sum[23:4];  above = {{4{sum[36]}}, sum[36:23]};  end
-            default: begin part = sum[19:0];  above = sum[36:19];                  end
-        endcase
-        fits = &above || !(|above);
-        if (!fits)
-            return sum[36] ? -21'sd262144 : 21'sd262143;
-        return 21'((21'(part) + 21'sd1) >>> 1);
-    endfunction
-
     // OR term of the pilot level, x or -x - 1
     function automatic logic [16:0] folded(input logic signed [17:0] value);
         return value[16:0] ^ {17{value[17]}};
@@ -1048,6 +1028,8 @@ module estimator (
     logic signed [17:0] z13_re, z13_im;
     logic [17:0]        w13;
     logic [1:0]         coarse12;
+    logic signed [17:0] z_field_re, z_field_im;
+    logic [17:0]        w_field;
 
     always_ff @(posedge clk) begin
         real_real   <= left10_re * right10_re;
@@ -1061,14 +1043,68 @@ module estimator (
         z_sum_im    <= 37'(real_imag) - 37'(imag_real);
         w_sum       <= 37'(weight_real) + 37'(weight_imag);
 
-        z13_re      <= erase12 ? 18'sd0 : clip(40'(window(z_sum_re, coarse12)));
-        z13_im      <= erase12 ? 18'sd0 : clip(40'(window(z_sum_im, coarse12)));
-        w13         <= erase12 ? 18'd0 : clip_weight(40'(window(w_sum, coarse12)));
+        z13_re      <= erase12 ? 18'sd0 : z_field_re;
+        z13_im      <= erase12 ? 18'sd0 : z_field_im;
+        w13         <= erase12 ? 18'd0 : w_field;
     end
 
     // the high bits of the record shift apply to carrier records alone
     assign coarse12 = tag[12].records && (tag[12].replay || tag[12].data)
                     ? record_shift[3:2] : 2'd0;
+
+    // Each field rounds a window of its sum, taken 13 - 4 coarse bits down,
+    // and saturates when the bits above the window are not a sign extension
+    // or the rounded window leaves the field. The checks of the bits above
+    // are nested from the top, so the four windows share them.
+    function automatic logic same(input logic [6:0] bits);
+        return &bits || !(|bits);
+    endfunction
+
+    logic [1:0][3:0]         z_fits;
+    logic [1:0][18:0]        z_part;
+    logic signed [1:0][19:0] z_half;
+    logic [3:0]              w_fits;
+    logic [19:0]             w_part;
+    logic [19:0]             w_half;
+    logic signed [36:0]      z_sum [2];
+
+    assign z_sum[0] = z_sum_re;
+    assign z_sum[1] = z_sum_im;
+
+    always_comb begin
+        for (int f = 0; f < 2; f++) begin
+            z_fits[f][0] = same(z_sum[f][36:30]);
+            z_fits[f][1] = z_fits[f][0] && same({{2{z_sum[f][30]}}, z_sum[f][30:26]});
+            z_fits[f][2] = z_fits[f][1] && same({{2{z_sum[f][26]}}, z_sum[f][26:22]});
+            z_fits[f][3] = z_fits[f][2] && same({{2{z_sum[f][22]}}, z_sum[f][22:18]});
+            case (coarse12)
+                2'd0:    z_part[f] = z_sum[f][30:12];
+                2'd1:    z_part[f] = z_sum[f][26:8];
+                2'd2:    z_part[f] = z_sum[f][22:4];
+                default: z_part[f] = z_sum[f][18:0];
+            endcase
+            z_half[f] = (20'($signed(z_part[f])) + 20'sd1) >>> 1;
+        end
+
+        w_fits[0] = !(|w_sum[36:31]);
+        w_fits[1] = w_fits[0] && !(|w_sum[30:27]);
+        w_fits[2] = w_fits[1] && !(|w_sum[26:23]);
+        w_fits[3] = w_fits[2] && !(|w_sum[22:19]);
+        case (coarse12)
+            2'd0:    w_part = w_sum[31:12];
+            2'd1:    w_part = w_sum[27:8];
+            2'd2:    w_part = w_sum[23:4];
+            default: w_part = w_sum[19:0];
+        endcase
+        w_half = 20'((21'(w_part) + 21'd1) >> 1);
+    end
+
+    assign z_field_re = !z_fits[0][coarse12] || z_half[0][18] != z_half[0][17]
+                      ? (z_sum_re[36] ? -18'sd131072 : 18'sd131071) : z_half[0][17:0];
+    assign z_field_im = !z_fits[1][coarse12] || z_half[1][18] != z_half[1][17]
+                      ? (z_sum_im[36] ? -18'sd131072 : 18'sd131071) : z_half[1][17:0];
+    assign w_field    = w_sum[36] ? 18'd0
+                      : !w_fits[coarse12] || |w_half[19:18] ? 18'd262143 : w_half[17:0];
 
     always_ff @(posedge clk) begin
         if (rst)
