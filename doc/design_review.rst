@@ -596,14 +596,20 @@ R79  QPSK pilots lie 0.94 dB above 64-QAM      minor     The product shift is 13
      in the model with the shift of 12). The             scenarios' level and 1.7 dB with
      margins were stated for 64-QAM alone.               the ADC at the edge of the dead
                                                          band.
-R80  The record exponent follows the gain      major     None. Section 6.4 states the limit  scripts/record_scale.py, manual-code
-     code, that is the total input and not               with this case. In the model the    rows (MER 38.6 and 39.1 dB at codes 32
-     the wanted signal. Branches 1 to 3                  weak branch fails its own pilot     and 35, no four-branch symbol at codes
-     automatic at code 63 (e = -10) and                  test at manual codes 20 to 29 and   20, 23 and 29, so the script reports
-     branch 0 at manual code 20 (e = +4) with            is not combined, and at code 32     MISSED). The tone case was not run.
-     the same input shift branches 1 to 3                the combined MER is 38.6 dB
-     right by 14, and their pilot W falls                against the twin. An exponent
-     below 1 LSB. An interferer that holds a             chosen from the pilot power, sent
-     branch's AGC does the same.                         in spare start-record bits, was
-                                                         not built.
+R80  The record exponent follows the gain      major     Each symbol takes a record shift L  tests/model/test_record_shift.py, 28
+     code, that is the total input and not               of 0 to 15 from the leading one of  tests that each fail on the former rule.
+     the wanted signal. Branches 1 to 3                  its pilot parts, sent in bits       scripts/record_scale.py manual rows at
+     automatic at code 63 (e = -10) and                  29:26 of the start record. The      1ba5cc2: 54.77 to 56.47 dB at codes 32,
+     branch 0 at manual code 20 (e = +4) with            record exponent is e(c) - L         34 and 35 against 37.90 to 39.15 dB with
+     the same input shift branches 1 to 3                (section 6.4.1). A weak branch's    L held at 0, no saturated record, and
+     right by 14, and their pilot W falls                records return to the target's      MISSED at codes 20 to 34 for the timing
+     below 1 LSB. An interferer that holds a             range, and a stronger member is     unit. Combiner testbench case
+     branch's AGC does the same.                         shifted right by at most 4. Open:   record_shifts in both builds and the
+                                                         at codes 20 to 34 beside code 63    estimator testbench's record shift
+                                                         branch 0 is not combined in every   segment, bit-exact, which failed with
+                                                         symbol, because its timing unit     the shift bits ignored (2,385 errors)
+                                                         does not place its windows (guard   and with the coarse shift left out. CI
+                                                         correlator samples, section         scenario set at 14815a2, 52 of 52
+                                                         4.3.2). The tone case was not run.  bit-exact, with shifted symbols in every
+                                                                                             branch of the scenarios checked.
 ===  ========================================  ========  ==================================  ========================================

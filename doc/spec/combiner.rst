@@ -288,26 +288,31 @@ the combiner" gives each scenario's figure.
 7.5 Exponent alignment, branch sum and block shift
 --------------------------------------------------
 
-A member's record fields are scaled by 2^-e, with e the exponent of the gain
-code in its start record (section 6.4). When a symbol is committed, the
+A member's record fields are scaled by 2^-e, with e = e(c) - L the record
+exponent of its start record, where e(c) is the exponent of the gain code
+and L the record shift (section 6.4). When a symbol is committed, the
 combiner finds the largest exponent E among its members and shifts every
 field of member b right by s_b = E - e_b, rounding half up, before the sum::
 
     z' = (z + 2^(s-1)) >> s,    w' = (w + 2^(s-1)) >> s    (s > 0)
 
 A shift above 16 gives zero. The codes that the AGC holds have exponents
-from -10 to +4, so s reaches 14 at most between automatic branches. A
-manual code below 20 raises e up to +11 and s up to 21. A member shifted by
-17 or more would add at most 2 LSB to a sum on a scale 2^17 above its own,
-so it is left out. The sums are then maximum-ratio on the scale of the
-member with the largest exponent, which section 6.4 shows need not be the
-strongest, and a symbol whose members all hold one exponent, code 32
-among them, is summed as before. Members dropped in mid-symbol keep their
-place in E, which is fixed at the commit.
+from -10 to +4, so s reaches 14 at most between automatic branches with
+L = 0. A manual code below 20 raises e(c) up to +11, and L lowers e down to
+-25, so s reaches 36. A member shifted by 17 or more would add at most
+2 LSB to a sum on a scale 2^17 above its own, so it is left out. The sums
+are then maximum-ratio on the scale of the member with the largest
+exponent. Because L brings every member's records into the range of the
+AGC's target, that member is the strongest or lies at most 2^4 below it in
+power, so the strongest is shifted right by at most 4 (section 6.4.1). A
+symbol whose members all hold one exponent, code 32 with L = 0 among them,
+is summed as before. Members dropped in mid-symbol keep their place in E,
+which is fixed at the commit.
 
 The shift has registered stages of its own between the lane registers of
 the alignment and the pair sums. The exponents are looked up when the start
-records are taken, E is formed in the cycle of the commit and each member's
+records are taken, as e(c) + 25 - L in 6 bits, E is formed in the cycle
+of the commit and each member's
 factor 2^(16 - s_b) in the next, or zero for s_b above 16. The lanes pass
 one delay register, so that the first carrier meets its factor, then a
 MULT18 that multiplies each field by the factor, then the rounding adder,

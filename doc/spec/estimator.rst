@@ -127,10 +127,13 @@ figure of the external gain stage, 1 dB per code step. The AGC holds codes
 lies from 12 dB above to 31 dB below the level that code 32 gives. A record
 scale that is input-referred to code 32 would then need 43 dB more range
 than the 18-bit fields hold. The records therefore carry a floating scale.
-Each code c has an exponent e(c), and the record fields of a branch at code
-c are the input-referred values times 2^-e(c). The estimator applies only
-the mantissa of the inverse gain, and the combiner aligns the exponents of
-its members (section 7.5).
+Each code c has an exponent e(c), and each symbol has a record shift L
+from 0 to 15, taken from the level of its own pilots (section 6.4.1). The
+record fields of a symbol at code c are the input-referred values times
+2^(L - e(c)), so its record exponent is e(c) - L. The estimator applies the
+mantissa of the inverse gain and the shift, the start record carries L
+(formats, section 3.7), and the combiner aligns the record exponents of its
+members (section 7.5). With the ADC at the AGC's target L is 0.
 
 The exponent rounds up, so that the mantissa never lifts a field above the
 level of code 32::
@@ -170,18 +173,22 @@ Code  e    G      Code  e    G      Code  e    G      Code  e    G
 15    6    6415   31    1    5157   47    -4   4145   63    -10  6663
 ====  ===  =====  ====  ===  =====  ====  ===  =====  ====  ===  =====
 
-Each estimate is rescaled as H' = sat((H G + 4096) >> 13), and the record
-fields are
+Each estimate is rescaled as H' = sat((H G 2^(L mod 4) + 4096) >> 13), and
+the record fields are
 
-    W = satu(Re(conj(H') H) >> 13),    Z = sat(conj(H') Y >> 13)
+    W = satu(Re(conj(H') H) >> D),    Z = sat(conj(H') Y >> D),
+    D = 13 - 4 floor(L / 4)
 
 where every shift here and in sections 6.3, 6.6 and 6.7 rounds half up
 (2^(s-1) is added first) and satu clips to
 0 to 2^18 - 1. Pilot and data records use the same two formulas, with H the
 estimate of section 6.3 and Y the FFT output at the carrier. Z and W
 therefore share one scale within a branch, Z / W is the transmitted value
-relative to the pilot, and Z 2^e(c) and W 2^e(c) are input-referred to
-code 32. At a pilot, c_i Z - W is the estimation error on the record scale.
+relative to the pilot, and Z 2^(e(c) - L) and W 2^(e(c) - L) are
+input-referred to code 32. At a pilot, c_i Z - W is the estimation error on
+the record scale. The pilot check (section 6.6) and the carrier search
+(section 6.7) use the same products with L = 0, because their sums are
+formed before the last pilot arrives.
 A data carrier that holds an interferer is erased instead (section 6.15).
 
 The shift of 13 is fixed by the level of the top-level scenarios, whose
@@ -211,9 +218,13 @@ QPSK        two-path  69,893   35,484   69,893   2.7, 5.7, 5.7
 16-QAM      two-path  57,939   43,313   57,939   3.5, 4.8, 6.6
 64-QAM      clean     30,741   27,420   30,833   6.3, 6.8, 9.3
 64-QAM      two-path  55,437   48,599   55,437   3.7, 4.3, 6.8
+256-QAM     clean     30,926   29,323   31,522   6.3, 6.5, 9.2
+256-QAM     two-path  56,110   52,607   56,110   3.7, 4.0, 6.7
 ==========  ========  =======  =======  =======  ===========================
 
-The limits are 2^17 - 1 for z and 2^18 - 1 for W. 256-QAM was not run.
+The limits are 2^17 - 1 for z and 2^18 - 1 for W. The 256-QAM rows come
+from the same script at commit 1ba5cc2, which gave every other row
+unchanged.
 
 With the ADC held at a target, the FFT output level does not depend on the
 code, so a field at code c lies 10 log10(G(c) / 2^13) from its code-32 value,
@@ -232,6 +243,7 @@ Modulation  Default target   Scenarios'       Default target,   Scenarios'
 QPSK        5.7              2.7              4.7               1.7
 16-QAM      6.5              3.5              5.5               2.5
 64-QAM      6.7              3.7              5.7               2.7
+256-QAM     6.7              3.7              5.7               2.7
 ==========  ===============  ===============  ================  ================
 
 Every other code adds 0.9 to 3.0 dB (G / 2^13 of -0.90 to -3.00 dB), and a
@@ -254,38 +266,94 @@ the 33 dB MER target. A manual code below 20 can widen the difference to 21
 left out of the sums (section 7.5), where its share of W would be below
 2^-16.
 
-The exponent follows the gain code, so it measures a branch's total input
-and not its wanted signal. The argument above holds only while the member
-with the largest exponent also has the strongest signal. A branch held at a
-manual code far below the code that the AGC would choose breaks it, and so
-would an interferer that holds a branch's AGC. In the worked case, branches
-1 to 3 are automatic at code 63 (e = -10) and branch 0 has the same input at
-manual code 20 (e = +4), so its ADC lies 43 dB below its target. The other
-three members are then shifted right by 14 and their pilot W falls below
-1 LSB. The model run of the table above (64-QAM, clean channel) gives the
-combined MER against the twin in the following table, with branch 0 at a
-manual code and its ADC below the scenarios' level by the difference to
-code 63.
+6.4.1 Record Shift
+^^^^^^^^^^^^^^^^^^
 
-===========  =====================  ========================================
-Manual code  Branch 0 ADC below     Result
-             the level (dB)
-===========  =====================  ========================================
-20           43                     branch 0 fails its pilot test in every
-                                    symbol and is never combined
-23           40                     as for code 20
-29           34                     as for code 20
-32           31                     38.6 dB, branch 0 combined in most
-                                    symbols
-35           28                     39.1 dB
-===========  =====================  ========================================
+The exponent e(c) follows the gain code, so it measures a branch's total
+input and not the level of its FFT output. With the AGC holding the ADC at
+its target the two agree, but a branch held at a manual code far below the
+one the AGC would choose has its FFT output far below the target. Its
+records then fall below 1 LSB, and its e(c) is the largest of the members,
+so the combiner shifted the other members' records right by up to 14. In
+the worked case branches 1 to 3 are automatic at code 63 (e = -10) and
+branch 0 has the same input at manual code 32 (e = 0), its ADC 31 dB below
+its target. The combined MER against the twin was 37.9 dB.
 
-Every branch automatic gives 62.1 dB. The weak branch's own pilot test
-therefore keeps the loss above the 33 dB target in this run, but the
-margin is small and the case of a tone that holds the AGC was not run. The
-exponent could be chosen from the pilot power instead, for example from
-the leading one of its pilot sum sent in spare start-record bits, and that
-has not been done.
+Each symbol therefore takes a record shift L from its own pilots, which
+brings its records back to the range of the target. The estimator forms
+the OR of the real and imaginary parts of the symbol's 100 pilots as they
+arrive, each part taken as x or -x - 1 (17 bits), and finds its leading
+one p. The last pilot arrives at position 127, one cycle before the start
+slot, so L is known before the first record is formed and holds until the
+next symbol's start slot. L is chosen as follows.
+
+==============  ===  ==============  ===
+Leading one p   L    Leading one p   L
+==============  ===  ==============  ===
+12 to 16        0    8               10
+11              4    7               12
+10              6    6               14
+9               8    5 or less, 0    15
+==============  ===  ==============  ===
+
+With the largest part below 2^(p+1), the squared magnitude of a pilot lies
+below 2^(2p+3) and G is at most 2^13, so a pilot W whose estimate does not
+exceed the pilots lies below 2^(2p - 10 + L), that is below 2^16 for L = 26
+- 2p. Pilot z is bounded in the same way, and data carriers lie below the
+pilots on every channel and modulation of the margin table above (256-QAM
+included), so a shifted record keeps about 3 dB to its field limit. An
+estimate exceeds its largest pilot by at most about two times (the cubic and
+the four-tap filter of section 6.3), so H' stays below 2^(p + 6) and never
+saturates for p of 11 or less. For p of 6 to 11 the largest pilot W of a
+symbol lies from 2^12 to 2^16 whatever the code, so its own fields keep at
+least 12 bits. A symbol at p of 12 or more keeps L = 0 and the records
+above, which every symbol with the ADC inside the AGC's dead band does,
+since its pilot parts reach about 2^13.5 at the default target.
+
+The record exponent e(c) - L then follows the symbol's input-referred power
+to within the range of its fields, and the largest exponent among the
+members goes to the strongest, up to that range. A member that is weaker but
+whose W sits low in its range can still hold the largest exponent. The
+stronger member is then shifted right by no more than the ratio of the two
+largest pilot W, at most 4 bits, and keeps its largest pilot W at or above
+the weaker member's, that is above 2^12. A level step on a branch that the
+AGC has not yet answered (section 4.2.4.8) changes L in the same symbol,
+because L comes from that symbol's pilots. A step down is shifted back into
+range, and a step up saturates as before, because L never shifts right.
+
+The manual-code case was run on the bit-exact model with branch 0 at every
+manual code from 20 to 35 beside three branches at code 63 with the same
+input (``python3 scripts/record_scale.py --build build/record_scale`` at
+commit 1ba5cc2, 16 symbols, seed 1, 64-QAM unless named). The table gives
+the combined MER against the twin over the four-branch symbols with the
+record shift and with L held at 0, the symbols of branch 0 that were
+combined, and the shifts taken. No record saturated in any row.
+
+============  ==========  ==========  ============  ============  =============
+Manual code   Branch 0    Shifts of   MER, record   MER, L = 0    Branch 0
+              ADC below   branch 0    shift (dB)    (dB)          combined
+              (dB)
+============  ==========  ==========  ============  ============  =============
+20 to 31      43 to 32    none        none          none          never tracks
+32            31          10          54.77         37.90         1 of 9
+33            30          8           none          none          0 of 9
+34            29          8           56.42         39.15         6 of 9
+35            28          8           56.47         39.09         9 of 9
+32, 256-QAM   31          10          none          none          0 of 9
+35, 256-QAM   28          8           56.56         36.48         8 of 9
+============  ==========  ==========  ============  ============  =============
+
+Where branch 0 is not combined the records are not the cause. At codes 20
+to 31 its timing unit never reaches tracking, and at codes 32 to 34 its
+windows fail the guard test or lie so far from the symbol that the pilot
+check fails. The guard correlator works on 8-bit samples round(fe / 256)
+(section 4.3.2), whose axis rms of 32 LSB at the nominal level falls to
+about 1 LSB 30 dB below it. With the divisor set to 16 in the model alone
+(not in the specification), branch 0 was
+combined in every symbol at codes 20, 25 and 33, at 44.29, 48.77 and
+55.75 dB, against 7.98 and 15.97 dB at codes 20 and 25 with L held at 0.
+The timing unit was not changed, and a tone that holds a branch's AGC was
+not run.
 
 6.5 Records
 -----------
@@ -295,8 +363,9 @@ sends a start record, the 800 carrier records in output order (100 pilots,
 then 700 data carriers, nulls dropped) and an end record. The start record
 carries guard_fail in bit 30 and the quality failure in bit 31, which is
 set when the symbol failed the pilot quality test (section 6.13) or the
-guard test of the timing unit (section 4.3.12). Other symbols send
-nothing. Once position 127 has arrived, the start record goes out,
+guard test of the timing unit (section 4.3.12), and the record shift in
+bits 29:26 (section 6.4.1). Other symbols send nothing. Once position 127
+has arrived, the start record goes out,
 then the pilot records from the replay and the data records from the queue
 (section 6.9), and the end record goes out in the cycle after the last
 carrier record. The start record waits with the pilots because the
@@ -477,7 +546,7 @@ saved 745 LUT4 in the middle region (section 7.11).
 6.11 Verification
 -----------------
 
-The unit testbench drives the RTL with 122 symbols of bit-exact FFT outputs
+The unit testbench drives the RTL with 138 symbols of bit-exact FFT outputs
 (transmitter, channel and FFT models), with bubbles, back-to-back symbols,
 all 64 gain codes, aborts at positions 1, 127, 128, 200 (during the
 replay), 333, 500, 650 (while the queue is behind) and 1023, a drop on
@@ -487,8 +556,12 @@ first output arrives in the first cycle after the reset, and nine pilot
 quality windows (three of noise alone, three 300 samples late and three
 healthy at 10 dB carrier SNR), and five guard test symbols, four with
 guard_fail set (two healthy, one aborted at position 400, one of noise
-alone) and one healthy with it clear. It checks every record bit for bit against the model, the start record's
-flags in bits 31 and 30 included, the record order and
+alone) and one healthy with it clear, and 16 record shift symbols whose
+pilots fall one bit a symbol from about 2^13 to 2^1, which take every
+shift of section 6.4.1, three of them with data carriers at 2^15 - 1 that
+saturate the shifted records and one aborted at position 700. It checks
+every record bit for bit against the model, the start record's flags in
+bits 31 and 30 and its record shift included, the record order and
 count of every symbol, every sym_done with its latency, pilot_good and
 pilot_snr, each search decision against the offset applied, that the
 quality windows give the flags 1, 1, 1, 1, 1, 1, 0, 0, 0, and that no

@@ -167,13 +167,15 @@ Bits        Carrier record (kind = 0)
 
 H is the branch's channel estimate at the carrier and H' = H 2^-e / g^2,
 where g is the linear gain of the branch's gain code relative to the
-reference code and e is the code's exponent. Keeping H unscaled in the
+reference code and e = e(c) - L is the symbol's record exponent, from the
+code's exponent e(c) and the record shift L. Keeping H unscaled in the
 product with Y and scaling only through H' puts the records of every branch
 on an input-referred scale divided by 2^e, so that Z / W is the transmitted
-value. The combiner takes e from the gain code of the start record and
-aligns the members' exponents before it sums them, which keeps the sums
-maximum-ratio. The exponent table and the fixed shift between these
-products and the record fields are given by the estimator's specification.
+value. The combiner takes e from the gain code and the record shift of the
+start record and aligns the members' exponents before it sums them, which
+keeps the sums maximum-ratio. The exponent table, the choice of L and the
+shifts between these products and the record fields are given by the
+estimator's specification.
 
 ==========  ================================================================
 Bits        Start record (kind = 1)
@@ -186,7 +188,8 @@ Bits        Start record (kind = 1)
 31          quality failure, the symbol failed the pilot quality test
             (section 6.13) or the guard test (section 4.3.12)
 30          guard failure, the symbol failed the guard test
-29:0        zero
+29:26       record shift L, 0 to 15 (section 6.4.1)
+25:0        zero
 ==========  ================================================================
 
 End and abort records carry only their kind, all other bits zero.
