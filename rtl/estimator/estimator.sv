@@ -1048,9 +1048,12 @@ module estimator (
         w13         <= erase12 ? 18'd0 : w_field;
     end
 
-    // the high bits of the record shift apply to carrier records alone
-    assign coarse12 = tag[12].records && (tag[12].replay || tag[12].data)
-                    ? record_shift[3:2] : 2'd0;
+    // The high bits of the record shift apply to carrier records alone. The
+    // select is registered from the stage 11 tag, because decoding it from
+    // the stage 12 tag ahead of the windows set the estimator's worst path.
+    always_ff @(posedge clk)
+        coarse12 <= tag[11].records && (tag[11].replay || tag[11].data)
+                  ? record_shift[3:2] : 2'd0;
 
     // Each field rounds a window of its sum, taken 13 - 4 coarse bits down,
     // and saturates when the bits above the window are not a sign extension

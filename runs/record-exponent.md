@@ -102,8 +102,8 @@ The estimator testbench passes with a record shift segment of 16 symbols
 estimator testbench (verilator): FAIL
 ```
 
-Top-level scenarios, every frame bit-exact, on d70a1c1 and again on
-14815a2 (`python3
+Top-level scenarios, every frame bit-exact, on d70a1c1, on 14815a2 and
+on the registered window select (`python3
 tests/tb/top/run.py --build build/tb --jobs 4` with the ten named in the
 task): clean_64qam, strong_branches, agc_step_up, agc_step_down, agc_fade,
 qpsk_two_path, two_path, camera_restart, qam256_guard64 and mode_changes
@@ -138,39 +138,43 @@ TB FIELDS records=70400 excused=172
 
 ## Resources and timing
 
-Out-of-context synthesis and place and route, one seed for the estimator
-(`bash scripts/estimator_ooc.sh 1`, 128 MHz) and two for the combiner
-(`bash scripts/combiner_ooc.sh build/ooc_combiner_after 1 2`, clk_cmb at
-112 MHz and clk_dp at 128 MHz). "Before" is an export of 80c1128 run the
-same way. LUT4 counts a carry cell as two.
+Out-of-context synthesis and place and route of the estimator at 128 MHz
+(`bash scripts/estimator_ooc.sh SEED`) and of the combiner with clk_cmb at
+112 MHz and clk_dp at 128 MHz (`bash scripts/combiner_ooc.sh
+build/ooc_combiner_after 1 2`). "Before" is an export of 80c1128 run the
+same way, seed 1 for the estimator. LUT4 counts a carry cell as two.
 
 | Unit | LUT4 before | LUT4 after | FF before | FF after | MULT18 | Fmax before | Fmax after |
 |---|---|---|---|---|---|---|---|
-| estimator | 4,585 | 4,879 | 3,360 | 3,429 | 8, 8 | 143.76 MHz | 138.81 MHz |
+| estimator | 4,585 | 4,877 | 3,360 | 3,431 | 8, 8 | 143.76 MHz (seed 1) | 137.48, 145.41, 145.26 MHz (seeds 1 to 3) |
 | combiner, release build | 6,060 | 6,125 | 5,012 | 5,017 | 21, 21 | 132.75, 140.37 MHz | 131.56, 133.98 MHz |
 | of which combiner_scale | 492 | 554 | 787 | 792 | 12, 12 | | |
 | combiner, 256-QAM build | 6,263 | 6,322 | 5,178 | 5,183 | 21, 21 | not run | not run |
 
 ```
-top  estimator                  4879     3429        5        8
-Info: Max frequency for clock 'clk': 138.81 MHz (PASS at 128.00 MHz)
+top  estimator                  4877     3431        5        8
+Info: Max frequency for clock 'clk': 137.48 MHz (PASS at 128.00 MHz)
 u_scale           combiner_scale$combin       554      792        0       12
 Info: Max frequency for clock 'clk_cmb': 131.56 MHz (PASS at 112.01 MHz)
 Info: Max frequency for clock 'clk_cmb': 133.98 MHz (PASS at 112.01 MHz)
 ```
 
-The first form of the record windows rounded a 20-bit window chosen by a
-case statement and checked the bits above it per window. It took the
-estimator to 5,102 LUT4 (138.79 MHz) at d70a1c1. The windows now share one
-nested check of the bits above, and the z windows are 19 bits wide, which
-saved 223 LUT4 with the same results. The worst estimator path after runs
-from the stage 12 tag through the window select to w13, 7.20 ns (2.24 ns
-logic). The worst combiner path on seed 1 is in the FIFO head buffer, not
-in the exponent alignment.
+The estimator took three steps. The first form rounded a 20-bit window
+picked by a case statement with a saturation check per window, 5,102 LUT4
+and 138.79 MHz on seed 1 (d70a1c1). The windows then shared one nested
+check of the bits above them, with 19-bit z windows, 4,879 LUT4 and 138.81,
+145.22 and 129.94 MHz on seeds 1 to 3 (14815a2). Seed 3 ran from the stage
+12 tag through the window select into w13 (7.70 ns, 2.35 ns logic), so the
+select is now registered from the stage 11 tag. Seeds 1 to 3 then give
+137.48, 145.41 and 145.26 MHz, with the worst paths of seeds 1 and 3 in the
+count decode (into the stage 1 tag on seed 1, into the pilot level's
+enable on seed 3). The worst
+combiner path on seed 1 is in the FIFO head buffer, not in the exponent
+alignment.
 
-Four estimators and the combiner add about 1,240 LUT4 to the whole design,
+Four estimators and the combiner add about 1,230 LUT4 to the whole design,
 whose last packing used 79,678 of 83,640 TRELLIS_COMB (95 %). That leaves
-about 2,700, and whether the design still places and routes on the
+about 2,700 by that count, and whether the design still places and routes on the
 committed seed was not checked.
 
 ## Not run
