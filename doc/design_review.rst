@@ -609,7 +609,7 @@ R80  The record exponent follows the gain      major     Each symbol takes a rec
                                                          branch 0 is not combined in every   segment, bit-exact, which failed with
                                                          symbol, because its timing unit     the shift bits ignored (2,385 errors)
                                                          does not place its windows (guard   and with the coarse shift left out. CI
-                                                         correlator samples, section         scenario set at 14815a2, 52 of 52
+                                                         correlator samples, section         scenario set at 5cfcf97, 52 of 52
                                                          4.3.2). The tone case was not run.  bit-exact, with shifted symbols in every
                                                                                              branch of the scenarios checked.
 ===  ========================================  ========  ==================================  ========================================

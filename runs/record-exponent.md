@@ -120,9 +120,10 @@ agc_step_down    shifted symbols per branch: 2/22 [0, 8, 15]; 3/22 [0, 4, 8, 15]
 manual_local_a   shifted symbols per branch: 14/14 [6, 8, 15]; 3/14 [0, 10, 15]; 3/14 [0, 10, 15]; 3/14 [0, 10, 15]
 ```
 
-The whole CI scenario set passed on 14815a2, 52 of 52 with every frame
+The whole CI scenario set passed on 5cfcf97, 52 of 52 with every frame
 bit-exact and no listed miss (`PYTHONPATH=model python3 tests/tb/top/run.py
---build build/tb --ci --allow-known --jobs 3`), as it had on d70a1c1. The
+--build build/tb --ci --allow-known --jobs 4`), as it had on d70a1c1 and
+14815a2. The
 worst latency per scenario lay from 14.98 to 16.36 us and the longest
 record gap was 3 clk_cmb cycles (adc_slow_bubbles). The field check
 excused records in agc_fade (172) and agc_step_up (18) and in no other
@@ -135,6 +136,9 @@ the release RTL, and this change does not alter it.
 52 passed, 0 failed
 TB FIELDS records=70400 excused=172
 ```
+
+`make lint` (Verilator lint of the whole design, pin plan, documents,
+crossing list) passes on 5cfcf97.
 
 ## Resources and timing
 
