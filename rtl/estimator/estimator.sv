@@ -98,6 +98,30 @@ module estimator (
         return value[17:0];
     endfunction
 
+    // OR term of the pilot level, x or -x - 1
+    function automatic logic [16:0] folded(input logic signed [17:0] value);
+        return value[16:0] ^ {17{value[17]}};
+    endfunction
+
+    // Record shift from the leading one p of the pilot level, 26 - 2p below
+    // bit 12 and at most 15
+    function automatic logic [3:0] shift_of(input logic [16:0] level);
+        casez (level)
+            17'b1????????????????,
+            17'b01???????????????,
+            17'b001??????????????,
+            17'b0001?????????????,
+            17'b00001????????????: return 4'd0;
+            17'b000001???????????: return 4'd4;
+            17'b0000001??????????: return 4'd6;
+            17'b00000001?????????: return 4'd8;
+            17'b000000001????????: return 4'd10;
+            17'b0000000001???????: return 4'd12;
+            17'b00000000001??????: return 4'd14;
+            default:               return 4'd15;
+        endcase
+    endfunction
+
     function automatic logic signed [17:0] negate(input logic signed [17:0] value);
         return value == -18'sd131072 ? 18'sd131071 : -value;
     endfunction
@@ -527,6 +551,24 @@ module estimator (
     assign is_good_pair  = is_pilot && count_index[0]
                            && is_pilot_index(count_index - 7'd1);
 
+    // ------------------------------------------------------------------------
+    // Pilot level and record shift
+    // ------------------------------------------------------------------------
+    // The last pilot is at position 127, so the level is complete when the
+    // start slot enters, and the shift holds until the next symbol's start
+    // slot, long after this symbol's records have left.
+    logic [16:0] pilot_level;
+    logic [3:0]  record_shift;
+
+    always_ff @(posedge clk) begin
+        if (starting)
+            pilot_level <= '0;
+        else if (take && is_pilot)
+            pilot_level <= pilot_level | folded(fft_re) | folded(fft_im);
+        if (use_replay && replay_position == 7'd0)
+            record_shift <= shift_of(pilot_level);
+    end
+
     logic signed [17:0] live1_re, live1_im;
     logic signed [17:0] y1_re, y1_im;
     logic signed [17:0] h1_re, h1_im;
@@ -919,10 +961,14 @@ module estimator (
     logic [35:0]        other9;
     logic signed [17:0] y9_re, y9_im;
 
-    // loaded as a symbol's first output reaches stage 8
+    // Loaded as a symbol's first output reaches stage 8, and scaled by the
+    // low bits of the record shift as its start slot does. The pilot check
+    // pairs come before the start slot, so they keep G alone.
     always_ff @(posedge clk) begin
         if (tag[7].first)
             gain_scale <= {1'b0, gain_factor(descriptor_gain)};
+        else if (tag[7].valid && tag[7].start_slot)
+            gain_scale <= gain_scale <<< record_shift[1:0];
     end
 
     always_ff @(posedge clk) begin
@@ -981,6 +1027,9 @@ module estimator (
     logic signed [36:0] z_sum_re, z_sum_im, w_sum;
     logic signed [17:0] z13_re, z13_im;
     logic [17:0]        w13;
+    logic [1:0]         coarse12;
+    logic signed [17:0] z_field_re, z_field_im;
+    logic [17:0]        w_field;
 
     always_ff @(posedge clk) begin
         real_real   <= left10_re * right10_re;
@@ -994,10 +1043,71 @@ module estimator (
         z_sum_im    <= 37'(real_imag) - 37'(imag_real);
         w_sum       <= 37'(weight_real) + 37'(weight_imag);
 
-        z13_re      <= erase12 ? 18'sd0 : clip(40'(halve(26'(z_sum_re >>> 12))));
-        z13_im      <= erase12 ? 18'sd0 : clip(40'(halve(26'(z_sum_im >>> 12))));
-        w13         <= erase12 ? 18'd0 : clip_weight(40'(halve(26'(w_sum >>> 12))));
+        z13_re      <= erase12 ? 18'sd0 : z_field_re;
+        z13_im      <= erase12 ? 18'sd0 : z_field_im;
+        w13         <= erase12 ? 18'd0 : w_field;
     end
+
+    // The high bits of the record shift apply to carrier records alone. The
+    // select is registered from the stage 11 tag, because decoding it from
+    // the stage 12 tag ahead of the windows set the estimator's worst path.
+    always_ff @(posedge clk)
+        coarse12 <= tag[11].records && (tag[11].replay || tag[11].data)
+                  ? record_shift[3:2] : 2'd0;
+
+    // Each field rounds a window of its sum, taken 13 - 4 coarse bits down,
+    // and saturates when the bits above the window are not a sign extension
+    // or the rounded window leaves the field. The checks of the bits above
+    // are nested from the top, so the four windows share them.
+    function automatic logic same(input logic [6:0] bits);
+        return &bits || !(|bits);
+    endfunction
+
+    logic [1:0][3:0]         z_fits;
+    logic [1:0][18:0]        z_part;
+    logic signed [1:0][19:0] z_half;
+    logic [3:0]              w_fits;
+    logic [19:0]             w_part;
+    logic [19:0]             w_half;
+    logic signed [36:0]      z_sum [2];
+
+    assign z_sum[0] = z_sum_re;
+    assign z_sum[1] = z_sum_im;
+
+    always_comb begin
+        for (int f = 0; f < 2; f++) begin
+            z_fits[f][0] = same(z_sum[f][36:30]);
+            z_fits[f][1] = z_fits[f][0] && same({{2{z_sum[f][30]}}, z_sum[f][30:26]});
+            z_fits[f][2] = z_fits[f][1] && same({{2{z_sum[f][26]}}, z_sum[f][26:22]});
+            z_fits[f][3] = z_fits[f][2] && same({{2{z_sum[f][22]}}, z_sum[f][22:18]});
+            case (coarse12)
+                2'd0:    z_part[f] = z_sum[f][30:12];
+                2'd1:    z_part[f] = z_sum[f][26:8];
+                2'd2:    z_part[f] = z_sum[f][22:4];
+                default: z_part[f] = z_sum[f][18:0];
+            endcase
+            z_half[f] = (20'($signed(z_part[f])) + 20'sd1) >>> 1;
+        end
+
+        w_fits[0] = !(|w_sum[36:31]);
+        w_fits[1] = w_fits[0] && !(|w_sum[30:27]);
+        w_fits[2] = w_fits[1] && !(|w_sum[26:23]);
+        w_fits[3] = w_fits[2] && !(|w_sum[22:19]);
+        case (coarse12)
+            2'd0:    w_part = w_sum[31:12];
+            2'd1:    w_part = w_sum[27:8];
+            2'd2:    w_part = w_sum[23:4];
+            default: w_part = w_sum[19:0];
+        endcase
+        w_half = 20'((21'(w_part) + 21'd1) >> 1);
+    end
+
+    assign z_field_re = !z_fits[0][coarse12] || z_half[0][18] != z_half[0][17]
+                      ? (z_sum_re[36] ? -18'sd131072 : 18'sd131071) : z_half[0][17:0];
+    assign z_field_im = !z_fits[1][coarse12] || z_half[1][18] != z_half[1][17]
+                      ? (z_sum_im[36] ? -18'sd131072 : 18'sd131071) : z_half[1][17:0];
+    assign w_field    = w_sum[36] ? 18'd0
+                      : !w_fits[coarse12] || |w_half[19:18] ? 18'd262143 : w_half[17:0];
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -1264,7 +1374,7 @@ module estimator (
     logic [69:0] carrier_fields;
 
     assign start_fields   = {descriptor_time, descriptor_gain, descriptor_sequence,
-                             quality[27] || guard_fail, guard_fail, 30'd0};
+                             quality[27] || guard_fail, guard_fail, record_shift, 26'd0};
     assign carrier_fields = {done_tag.pilot, done_tag.bin, z13_re, z13_im, w13, 5'd0};
 
     always_ff @(posedge clk)

@@ -25,7 +25,7 @@ SOURCES = ["rtl/common/cdc_sync.sv", "rtl/common/cdc_pulse.sv",
 
 # (build, scenario): the default build, and release 1.0's demapper, which
 # reads a requested 256-QAM as 64-QAM
-RUNS = [("default", name) for name in cases.CASES] + [("qam64", "modes")]
+RUNS = [("default", name) for name in cases.CASES] + [("qam64", "modes"), ("qam64", "record_shifts")]
 
 RESULT = re.compile(r"RESULT case=(\S+) symbols=(\d+) errors=(\d+) refused=(\d+) "
                     r"overflow=(\d+) peak=(\d+),(\d+),(\d+),(\d+) latency_ns=([\d.]+) "
