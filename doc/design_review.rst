@@ -22,9 +22,10 @@ R50 to R67 from a review of the changed specification, done from the
 requirements and the documents alone, where a row without a fix says so,
 rows R68 to R70 from the guard test's scenarios, rows R71 to R76 from a
 review of the changed guard test, row R77 from the record exponents, rows
-R78 to R80 from a review of their specification and rows R81 onwards from a
-review of the 256-QAM field update, whose fixes are proposals only
-where the row names no commit. The last column names the test or run that
+R78 to R80 from a review of their specification, rows R81 to R86 from a
+review of the 256-QAM field update and rows R87 to R92 from the update's
+scenarios and the scenarios below 12 dB carrier SNR. Fixes from R81 on are
+proposals only where the row names no commit. The last column names the test or run that
 shows the fix, or says plainly that it does not exist yet.
 
 1. Findings
@@ -726,4 +727,68 @@ R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find wh
      40-symbol copy of the 256-QAM case
      reacquired in line, so the late landing
      depends on the data.
+R87  256-QAM with the 64-sample guard, a       major     None. Proposed: count a tracked     Top-level scenario qam256_camera_restart
+     camera restart at 100.3 us that puts the            branch's pilot-test failures        (not in CI), which fails at b6b6520 and
+     symbols 29 samples late. The offset lies            toward the restart rule, so that a  is listed as a miss.
+     in the guard test's blind range (section            run of failing symbols restarts it
+     4.3.12.2), so the pilot test rejects                within the three symbols of
+     every symbol but nothing counts toward a            section 4.3.7.
+     restart, and every frame after the
+     restart is empty to the end of the run
+     (15 symbols). At the observed correction
+     rate the branches would realign after
+     about 30 symbols. A 64-QAM copy behaves
+     the same.
+R88  strong_branches at 256-QAM. Branch 0 (+9  minor     None. Proposed: after a clipped     Top-level scenario
+     dB, clipped at first) settles at code               reading, step by the measured       qam256_strong_branches (in CI, a listed
+     21, 0.5 to 1.2 dB above the target                  level once the clip clears instead  miss at 593a82c).
+     inside the AGC's dead band of 1 dB, and             of waiting for the dead band's
+     read noise steps it to code 20 only at              edge.
+     symbol 11, after the 4 symbols that the
+     scenario allows. A 64-QAM copy with a
+     lead-in 2.5 us longer does the same, so
+     the cause is the AGC's step rule after a
+     clip, not 256-QAM.
+R89  A 64-sample guard, ADC phase wander of    major     None. Cause not traced in the RTL   Top-level scenarios step_at_fifo_top
+     70 ns (inside the 83 ns that section                (a FIFO overflow is likely).        (not in CI, fails at 469c3f0, a listed
+     4.1.5 allows) and a 30 dB gain step on              Proposed: trace the fill level at   miss) and step_at_fifo_high (passes at
+     two branches at the top of a wander                 the loss and restate the wander     33 ns wander).
+     phase. The capture of every branch was              margin from it.
+     lost once the ADC edges had moved 37 to
+     44 ns early, so the upward margin of the
+     capture FIFO is about 4 samples and not
+     7. Separately, a one-code AGC step on
+     branch 3 reached samples inside a window
+     at 257 us, with or without the wander.
+R90  Branch 0 at manual gain code 20 to 34     major     None. Proposed: take the            scripts/record_scale.py manual-code rows
+     beside three branches at code 63 on the             correlator samples from a scale     (codes 20 to 34 MISSED at 1ba5cc2, code
+     same input. With the record shift of row            that follows the front end's        35 met) and the CI scenario
+     R80 no record saturates, but branch 0               level. In the model, a divisor of   manual_code_20 (final mask e, a listed
+     never reaches tracking at codes 20 to 31            16 combined branch 0 in every       miss at 0c0dc98).
+     and fails the guard or pilot test in                symbol at codes 20, 25 and 33
+     most symbols at 32 to 34, because the               (44.29, 48.77 and 55.75 dB), not
+     guard correlator's 8-bit samples                    committed.
+     (round(fe/256), section 4.3.2) fall to
+     about 1 LSB that far below the target.
+R91  jump_p128 with seed 181, and a jump of    major     None. Section 4.3.3 states the      Top-level scenarios jump_p128_seed181
+     +128 with a tone 10 dB below the OFDM.              late peak. Proposed: average the    and tone_jump_p128 (not in CI, fail at
+     After the reacquisition the acquisition             acquisition peak over two periods,  469c3f0, listed misses).
+     peak of a single search period lands up             or hold a reacquired branch out
+     to 7 samples late at 30 dB, so branch               until its window has passed the
+     0's first windows start 1 to 3 samples              guard test's window part once.
+     past their body and are combined. The
+     same seed without the tone fails the
+     same way.
+R92  QPSK at 8, 5 and 3 dB carrier SNR with    minor     None. Proposed: derive the rates    Top-level scenarios low_snr_8db,
+     the input at the AGC target. The guard              with the correlation of             low_snr_5db, low_snr_5db_guard64 and
+     test excludes 7.5 % of healthy branch               neighbouring samples, and hold out  low_snr_3db (not in CI, listed misses at
+     symbols at 8 dB and 64 % at 5 dB, where             a window that the window part       469c3f0), low_snr_5db_short in CI.
+     section 4.3.12.1 derives 5.6 % and 60 %,            finds late at low SNR.
+     and 43 % at 5 dB with the 64-sample
+     guard against 36 %. The derivation
+     treats the 16 compared sample pairs as
+     independent, while neighbouring samples
+     are correlated. At 3 dB one window that
+     starts two samples past its body is
+     combined.
 ===  ========================================  ========  ==================================  ========================================
