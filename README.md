@@ -7,14 +7,20 @@ channel estimator. One combiner sums the branches by maximum ratio, removes
 the common phase error, demaps to 4-bit soft values and hands them to the
 framer, which sends them to the decoder board over LVDS.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d893fce. Its release run (`make release` in a fresh
-clone with build/ empty and an empty HOME) passed every step and is
-recorded in runs/release-1.0.md, and the status table below comes from it.
-Commits after it change only documents, run records and this file. The
-release bitstream is that of seed 2, the committed seed (`make pnr` writes
-it to build/pnr/seed2/top.bit); no bitstream is committed.
+Release 1.1 is the field update: 256-QAM and the 64-sample guard in the
+product build, with the fixes of the margin and weakness round, on the
+pins, clocks and floorplan of release 1.0. Its RTL is that of commit
+0c0dc98. The release run of 0c0dc98 (`make release` in a fresh clone with
+build/ empty and an empty HOME) was started on 2026-12-23 and had passed
+make frozen and make ci when this file was written, with place and route,
+coverage, the netlist smoke test, the four-state run, the growth table and
+every scenario still running. Its verdicts go to runs/release-1.1.md. Rows
+of the status table that wait on it say so.
+
+Release 1.0 is commit d893fce, recorded in runs/release-1.0.md. The section
+below says how to move a receiver from 1.0 to 1.1 and how to rebuild 1.0.
 
 The hand-off is in the Four-Antenna COFDM Demodulator Specification (doc/spec,
 starting at its index) and the Demodulator Interface:
@@ -25,7 +31,7 @@ starting at its index) and the Demodulator Interface:
 | Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
 | Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
 | Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/release-1.0.png |
-| Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, hold | Specification, section 12, Budgets |
+| Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, unit growth, hold, netlists of the flow | Specification, section 12, Budgets |
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
 
@@ -79,8 +85,9 @@ check. `.ci/run` installs what it needs and calls it. A
 scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
-fails. The scenario list holds manual_code_20 in CI and seven scenarios
-outside it, and the fault list is empty.
+fails. The scenario list holds two CI scenarios (manual_code_20 and
+qam256_strong_branches) and thirteen outside CI, and the fault list is
+empty.
 
 Full-size runs are outside CI:
 
@@ -104,37 +111,46 @@ files. It writes build/release/verdicts.txt and fails if any step fails.
 
 ## Status
 
-Every figure below comes from the release run of d893fce
-(runs/release-1.0.md) unless its row names another run and commit. Its RTL,
-constraints and flow are those of 64b2c38.
+The figures below for release 1.1 come from the release run of 0c0dc98
+(runs/release-1.1.md) unless a row names another run and commit. Rows whose
+step of that run had not finished say so.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Release run from a clean checkout | every step passes | release: every step passed (ci, seeds, coverage, gate, icarus, every scenario, figures); the run of 64b2c38 with seed 1 committed failed make seeds | `make release` in a fresh clone, empty HOME | d893fce | met |
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 16.0 min | `make release` (ci step) | d893fce | met |
-| Latency, last sample at the ADC pins to last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 16.36 us at guard 128 (empty_outside_span) and 16.38 us at guard 64 (qam256_guard64, the 256-QAM build); 15.18 us for the 64-QAM scenarios at guard 64 | every scenario, `run.py --all` | d893fce | met |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario | 56 of 56 pass, 52 of them in CI; no listed miss; jump_p128 and jump_m16 combine no window off its symbol; pilot_low_snr excludes 0 of 72 healthy branch symbols by either test (2.0e-5 expected); strong_branches settles at codes 20, 26, 32 and 52 with no record at a field limit | `run.py --all` | d893fce | met |
-| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB | 62.17 dB (worst symbol 56.00 dB) | `make figures` | d893fce | met |
-| Record scale over the AGC's codes, model, all four branches at +12, +6, 0, -10, -20, -31 dB and a mix | 33 dB against the twin, no saturated record | 62.12 to 62.15 dB for equal levels, 53.66 dB for the mix, 0 saturated records | scripts/record_scale.py, runs/record-scale.md | bac4e32 | met |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seed 2 (committed), seed 3 and seed 4 meet every clock with 0 hold violations; seed 1 misses clk_tx at 138.72 MHz; worst of seeds 2 to 4: clk_dp 111.06 MHz (96), clk_rx 154.63 (144), clk_cmb 99.51 (84), clk_tx 162.84 (144), clk_host 121.49 (48) | `make seeds` | d893fce | met on seeds 2 and 3, seed 4 not finished |
-| Timing margin on every clock and seed | 10 % | met on every clock of seeds 2 and 3 (least 13.1 %, clk_tx of seed 3), missed on seed 4 by clk_rx[3] (154.63 MHz, 7.4 %) and on seed 1 by clk_tx | `make seeds` | d893fce | missed on seeds 1 and 4 |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.358 to 0.361 ns on every clock of seeds 2 to 4, and 0.263 ns on clk_dp of seed 1 | `make seeds` (routed SDF) | d893fce | not shown |
-| Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check` in `make ci` | d893fce | met |
-| Every clock crossing listed and synchronised | netlist crossings equal section 2.3 | 57 crossings by clock pair and cell, every one synchronised and listed; the check failed on a planted bare crossing (tests/flow) | `scripts/cdc_check.py` in `make ci` | d893fce | met |
-| Every crossing bounded in the routed design | within its bound on every seed | every listed crossing within its bound on seeds 1 to 4, least margin 3.74 ns (C8, clk_tx reset) | `make seeds` | d893fce | met |
-| I/O timing budgets with assumed figures marked | every external interface | ADC input, gain port, output link, host port; assumed figures marked in section 12.3 | specification section 12.3 | d893fce | met on assumed figures |
-| Line coverage of the RTL by the CI scenarios | 90 % | 95.9 % (5,039 of 5,252 lines) | `make coverage` | d893fce | met |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | clean_64qam passes on the netlist of Yosys | `make gate` | d893fce | met |
-| Four-state run | no unknown control output after reset | clean_64qam passes with no x or z in any dump or at the pins | `make icarus` | d893fce | met |
-| Bitstream packs | ecppack accepts every routed seed | exit status 0 on seeds 1 to 4 | `make seeds` (ecppack) | d893fce | met |
-| Branch loss and rejoin | leaves within two symbols, rejoins after realignment, others undisturbed | nine scenarios pass the loss expectation (dco_pause, lane_error, capture_reset_short, reset_capture, reset_branch, early_rejoin, mode_branch_enable, snapshot_fill, adc_fast_200ppm), longest record gap of a staying branch 3 clk_cmb cycles against 16 | `run.py --all` | d893fce | met |
-| Planted faults caught | every live row | 6 of 6 live rows caught (F01 and F06 in the constraints), F04 equivalent | `make faults` in `make ci` | d893fce | met |
-| Device use | fits | synthesis 75,269 LUT4 (90.0 %), 60,230 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 79,678 of 83,640 TRELLIS_COMB (95 %) | `make synth pack`, `make seeds` | d893fce | met |
-| Branch out of context, a third above clk_dp | 128 MHz | 138.48, 133.55 and 137.49 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/branch-ooc.md | 86593c6 | met |
-| Combiner out of context, a third above clk_cmb | 112 MHz | 136.41 and 130.77 MHz on seeds 1 and 2 | `scripts/combiner_ooc.sh` | 2ae2809 | met |
-| Framer out of context, a third above clk_tx | 192 MHz | 172.71, 183.82 and 174.19 MHz on seeds 1 to 3 | runs/host-ooc.md | f4d841f | missed |
-| Field-update probe, 256-QAM combiner on the release floorplan, two seeds | recorded | both seeds meet every clock: clk_cmb 110.90 and 95.08 MHz, clk_dp 104.56 and 117.12 MHz, 79,972 TRELLIS_COMB (95 %) | `make probe`, runs/probe-256qam.md | 64b2c38 (RTL of d893fce) | recorded |
-| Model unit tests, unit testbenches, flow tests | pass | 191 passed; 11 of 11; 49 of 49 | `make ci` | d893fce | met |
+| Release run from a clean checkout | every step passes | make frozen and make ci passed; seeds, coverage, gate, icarus, growth, every scenario and figures running | `make release` in a fresh clone, empty HOME | 0c0dc98 | open, running |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 21 min on a machine shared with other runs; 65 CI scenarios pass and 2 are listed misses (manual_code_20, qam256_strong_branches) | `make release` (ci step) | 0c0dc98 | met |
+| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` (release run) | 0c0dc98 | met |
+| Unit growth against release 1.0, same synthesis flow | timing unit and combiner unit at most +10 % in LUT4, FF, EBR, MULT18 | whole-design synthesis against that of the release 1.0 run: combiner unit 6,076 to 6,343 LUT4 (+4.4 %) and 5,012 to 5,183 FF (+3.4 %), timing unit 3,488 to 3,455 LUT4 (-0.9 %), EBR and MULT18 unchanged; the release run's make growth gives the table of section 12.5 | `make synth` (ci step of both release runs), `make growth` | 0c0dc98 against d893fce | met, growth step running |
+| Latency, last sample at the ADC pins to last soft bit at the output pins, every modulation | 24.00 us (guard 128), 22.67 us (guard 64) | worst 17.04 us at guard 128 (qam256_guard128) and 16.98 us at guard 64 (qam256_branch_rejoin) before the framer's 32.7 ns; release run running | `run.py`, runs/update-scenarios.md | 593a82c | met at 593a82c |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 67 CI scenarios: 65 pass, 2 listed misses; 86 scenarios in all with 15 listed misses, each with its cause in tests/tb/top/known_misses.txt; no frame differed from the model in any run | `make ci`; `run.py --all` in the release run | 0c0dc98 | missed (15 listed) |
+| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB | 62.17 dB (worst symbol 56.00 dB) | `make figures` | 074cb81 | met |
+| Combined 256-QAM MER against the twin, clean channel, four branches | 39.07 dB (section 9.2) | 59.89 dB (worst symbol 55.73 dB) | `make figures` | 074cb81 | met |
+| Output link at the 256-QAM peak, 64-sample guard | below 2.304 Gb/s with framing | 1,415 link words a frame, 1.998 Gb/s (86.7 %) | section 12.2 arithmetic | 5cc25b5 | met |
+| Record scale, model, equal codes and a mix | 33 dB against the twin, no saturated record | 62.05 to 62.09 dB for equal levels, 53.66 dB for the mix, 0 saturated records | scripts/record_scale.py, runs/record-exponent.md | 1ba5cc2 | met |
+| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | code 35 met (56.47 dB); codes 32 and 34 give 54.77 and 56.42 dB with branch 0 in 1 and 6 of 9 symbols; codes 20 to 31 and 33 never combine branch 0 (guard correlator, row R90); 0 saturated records | scripts/record_scale.py, runs/record-exponent.md | 1ba5cc2 | missed |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | release run running | `make seeds` | 0c0dc98 | open, running |
+| Timing margin on every clock and seed | 10 % | release run running | `make seeds` | 0c0dc98 | open, running |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | release run running | `make seeds` (routed SDF) | 0c0dc98 | open, running |
+| Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check` in `make ci` | 0c0dc98 | met |
+| Every clock crossing listed and synchronised | netlist crossings equal section 2.3 | 57 crossings by clock pair and cell, every one synchronised and listed | `scripts/cdc_check.py` in `make ci` | 0c0dc98 | met |
+| DELAYF controls from their own registers | every LOADN, MOVE and DIRECTION | 20 DELAYF, 0 broken rules; the check failed with 45 broken rules on the capture of d893fce | `scripts/delay_controls.py` in `make cdc` | 0c0dc98 | met |
+| Carry-out cut by structure on the whole design | cut netlist equals the netlist before the cut but for unread COUTs | 1,338 of 12,781 COUTs cut, 0 read across a boundary; 6 planted faults caught | `make carry-check` in `make ci` | 0c0dc98 | met |
+| Every crossing bounded in the routed design | within its bound on every seed | release run running | `make seeds` | 0c0dc98 | open, running |
+| I/O timing budgets with assumed figures marked | every external interface | ADC input, gain port, output link, host port; assumed figures marked in section 12.3 | specification section 12.3 | 0c0dc98 | met on assumed figures |
+| Line coverage of the RTL by the CI scenarios | 90 % | release run running | `make coverage` | 0c0dc98 | open, running |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes on the 256-QAM build's netlist | `make gate` | 4332730 | met at 4332730, release step running |
+| Four-state run | no unknown control output after reset | clean_64qam passes | `make icarus` | 4332730 | met at 4332730, release step running |
+| Bitstream packs | ecppack accepts every routed seed | release run running | `make seeds` (ecppack) | 0c0dc98 | open, running |
+| Planted faults caught | every live row | 6 of 6 live rows caught | `make faults` in `make ci` | 0c0dc98 | met |
+| Device use | fits | synthesis 76,692 LUT4 (91.7 %), 60,739 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,139 of 83,640 TRELLIS_COMB (97 %) | `make synth pack` in `make ci` | 0c0dc98 | met |
+| Branch out of context, a third above clk_dp | 128 MHz | 144.07, 138.29 and 136.97 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/acquisition-fixes.md | 4380909 | met |
+| Estimator out of context | 128 MHz | 137.48, 145.41 and 145.26 MHz on seeds 1 to 3 | `scripts/estimator_ooc.sh`, runs/record-exponent.md | 5cfcf97 | met |
+| Combiner out of context, a third above clk_cmb | 112 MHz | 131.56 and 133.98 MHz on seeds 1 and 2 | `scripts/combiner_ooc.sh`, runs/record-exponent.md | 5cfcf97 | met |
+| Capture out of context | 192 MHz | clk_rx 208.20, 209.60 and 216.78 MHz; worst path into LOADN 1.60 ns (3.93 to 4.40 at d893fce) | `rtl/capture/ooc.sh`, runs/capture-delay-control.md | 6bc07bc | met |
+| Framer out of context, a third above clk_tx | 192 MHz on clk_tx, 112 MHz on clk_cmb | clk_tx 170.39, 180.02 and 174.55 MHz; clk_cmb 141.28, 148.50 and 137.08 MHz | `rtl/framer/ooc.sh`, runs/framer-ooc.md | c791fb4 | clk_tx missed |
+| Model unit tests, unit testbenches, flow tests | pass | 229 passed; 11 of 11; 52 of 52 | `make ci` | 0c0dc98 | met |
+
+Release 1.0's figures are in runs/release-1.0.md.
 
 ## Known issues
 
@@ -143,155 +159,164 @@ Figures name their run and commit.
 
 Missed targets:
 
-1. Seed 1 misses clk_tx at 138.72 MHz (144 MHz, 3.7 % short) on the release
-   RTL. The worst path runs in the framer's word sequencer from a skid
-   register (skid_high, placed 21 rows from the decode) through the entry
-   flags, the state decode and the send_data multiplexer into link_data,
-   with 5.55 of its 7.21 ns in routing. The framer has no placement region,
-   and clk_tx ranged from 138.72 to 180.80 MHz over the four seeds, against
-   159.21 to 171.20 MHz on the four seeds of e6cb0f3. Seed 2 is therefore
-   the committed seed. The framer harness placed alone misses its
-   out-of-context aim of 192 MHz by 4 % to 10 % on the EBR output path of
-   its FIFO (runs/host-ooc.md, f4d841f). A framer region was tried once,
-   together with a combiner region, and the static placer's legaliser did
-   not finish (runs/pnr-14.md).
-2. Timing margin. The aim of 10 % above each clock on every seed is met on
-   every clock of seeds 2 and 3 (least 13.1 %, clk_tx of seed 3), and
-   missed on seed 4 by clk_rx[3] (154.63 MHz, 7.4 %, the capture reset of
-   branch 3 into a DELAYF load at the pins, 5.79 of 6.47 ns in routing) and
-   on seed 1 by clk_tx. The device is 95 % full in TRELLIS_COMB, so a later
-   change of any unit can take a seed below its clock. Seed 4 took about
-   140 minutes to route, against about 60 for the others. The
-   branch timing fixes of 86593c6 took clk_dp from 100.32 MHz (seed 1 at
-   e6cb0f3, on the timing unit's path from smp_valid into the loss
-   registers) to 118.57 MHz on the same seed, and the 256-QAM probe on the
-   release RTL keeps 8.9 % on clk_dp (runs/probe-256qam.md).
-3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
-   clock network skew, and every clock meets hold in its own analysis on
-   every seed. The worst hold slack derived from the routed SDF is 0.358 to
-   0.361 ns on every clock of seeds 2 to 4, and 0.263 ns on clk_dp of seed
-   1, below the clock skew allowance of 0.40 ns that section 12.6 assumes
-   for want of a data sheet figure, so hold is reported as not shown, not as
-   met. Skew between unrelated clocks, on-chip variation beyond nextpnr's
-   delay spread and the transfers inside IDDRX2F and ODDRX2F are not checked
-   (runs/pnr-hold.md).
-4. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of I/Q
+1. The framer placed alone misses 192 MHz on clk_tx (170.39, 180.02 and
+   174.55 MHz at c791fb4, runs/framer-ooc.md). The word sequencer now loads
+   link_data through two LUT levels from next-word registers, and the FIFO
+   is read through the DP16KD output register and a register after it, so
+   the sequencer path that cost seed 1 of release 1.0 its clk_tx (138.72
+   MHz) is gone. The worst path is now the RAM output into that register:
+   nextpnr 0.11.1 times every DP16KD output as unregistered (4.10 ns), and
+   the register lands 13 to 18 rows from the RAM. Three other forms of the
+   read path were placed and none reached 192 MHz on three seeds (best
+   180.02, 180.51 and 189.29 MHz). Whether the whole design keeps 10 % on
+   clk_tx on four seeds waits on the release run.
+2. Timing margin of 10 % on every clock and seed, and the capture's reset
+   into the DELAYF loads (seed 4 of release 1.0, clk_rx[3] 154.63 MHz,
+   7.4 %): every DELAYF control now comes from its own flip-flop behind one
+   load register per capture, and the worst path into LOADN fell from 3.93
+   to 4.40 ns to 1.60 ns out of context (6bc07bc). The IDDRX2F reset still
+   comes straight from the capture's reset net, the longest reset path to
+   the pins left (4.79 ns on probe 3, seed 1). The device is now at 97 % of
+   its TRELLIS_COMB (81,139), against 95 % at release 1.0. The figures of
+   the four seeds wait on the release run.
+3. Hold against clock skew was not shown at release 1.0 (slack 0.263 to
+   0.361 ns from the routed SDF against an assumed allowance of 0.40 ns,
+   section 12.6). nextpnr 0.11.1 checks hold with no clock network skew.
+   Skew between unrelated clocks, on-chip variation beyond nextpnr's delay
+   spread and the transfers inside IDDRX2F and ODDRX2F are not checked
+   (runs/pnr-hold.md). The release 1.1 figures wait on the release run.
+4. A branch at a manual gain code of 20 to 34 beside three at code 63 is
+   not combined in most or all symbols (record_scale.py rows missed, CI
+   scenario manual_code_20 listed). Each symbol now takes a record shift
+   from its pilot level (review row R80, section 6.4.1), so no record
+   saturates and codes 32 to 35 give 54.77 to 56.47 dB against 37.90 to
+   39.09 dB before (1ba5cc2). The branch is now kept out by its guard
+   correlator, whose 8-bit samples fall to about 1 LSB 30 dB below the
+   target (row R90). A divisor of 16 in the model alone combined it in
+   every symbol; the RTL change was not made.
+5. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of I/Q
    imbalance on every branch, is missed on a clean channel at 12 dB back-off
    by 1.1 to 3.6 dB (runs/frontend-iq.md, a1c5b64). The imbalance makes the
-   I axis clip more, and terms that remove the imbalance exactly do no
-   better. It is met at 30 dB SNR and at 18 dB back-off.
-5. Resources above the architecture's unit estimates, which are neither
-   padded nor cut (synthesis at e6cb0f3, section 12.5): timing 3,521 LUT4
-   against 1,400, estimator 4,601 against 1,600 and 8 MULT18 against 4,
-   front end with AGC 3,453 against 1,800, capture 804 against 600, combiner
-   6,068 LUT4 against 5,500 and 21 MULT18 against 12 (twelve of them in the
-   exponent alignment, which saved 745 LUT4), register bus with clock and
-   reset 2,787 against 2,500. The whole design takes 75,269 LUT4 (90.0 %)
-   and 141 of 156 MULT18 at 64b2c38 against about 48,800 and 116. The two
-   branches of a side take 60 MULT18, all that the side's own columns hold.
-   The combiner's 256-QAM build takes 6,090 LUT4 out of context (a02d8ac).
+   I axis clip more. It is met at 30 dB SNR and at 18 dB back-off.
+6. Resources above the architecture's unit estimates, which are neither
+   padded nor cut (whole-design synthesis of the ci step at 0c0dc98, per
+   branch): timing 3,455 LUT4 against 1,400, estimator 4,908 against 1,600
+   and 8 MULT18 against 4, front end with AGC 3,473 against 1,800, capture
+   794 against 600, and the combiner 6,343 LUT4 against 5,500 and 21 MULT18
+   against 12. The whole design takes 76,692 LUT4 (91.7 %) and 141 of 156
+   MULT18 against about 48,800 and 116.
+
+Scenarios that fail, each listed in tests/tb/top/known_misses.txt (every
+frame of every run matched the bit-exact model, so these are limits of the
+design and not differences between RTL and model):
+
+7. 256-QAM with the camera clock 100 ppm off leaves intercarrier
+   interference at the band edge (model MER 24.9 dB, 21.2 dB on carriers
+   -400 to -301) and wrong decisions (qam256_sco_plus_100ppm_clean, R81).
+   The specification now gives 256-QAM a camera clock tolerance of plus or
+   minus 20 ppm (section 4.3.10, 33.8 dB in the model); QPSK to 64-QAM keep
+   100 ppm. A fractional resampler per branch was not built (about 32
+   MULT18 against 15 free).
+8. A carrier offset that puts a data carrier within about half a bin of the
+   ADC's DC lets the DC loop follow it: +2.4 bins damages carriers -2 and -3
+   (12.0 and 15.0 dB, qam256_cfo_plus_2p4, R82) and +0.5 bin carrier -1
+   (qam256_cfo_plus_0p5). Slowing the loop once a branch tracks gave 31.4
+   and 32.3 dB in the model; it was not built. The half-bin acquisition
+   fault of the same scenario is fixed (R85, 4380909); at the edge of the
+   capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
+   times in 60 symbols.
+9. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
+   values are zero, because the soft scale reads the pilot SNR at the 24 to
+   26 dB floor of the leave-one-out estimates while the data reach 31.7 dB
+   (qam256_two_path_clean, R83, section 6.12). The same holds as
+   under-confidence at 64-QAM.
+10. With the 64-sample guard a deep fade can knock a branch out in the gain
+    loop's recovery, and at 256-QAM it reacquired 34 samples late and stayed
+    out to the end of the run (qam256_agc_fade, R86, cause not found).
+11. A camera restart that puts the symbols 29 samples late lies in the guard
+    test's blind range, so the branches are not restarted and every frame
+    stays empty for the rest of the run, about 30 symbols by the observed
+    correction rate (qam256_camera_restart, R87).
+12. A clipped strong branch can rest at the AGC dead band's edge and step
+    only after 11 symbols (qam256_strong_branches in CI, R88).
+13. The capture FIFO's upward wander margin is about 4 samples and not the 7
+    that section 4.1.5 allows: 70 ns of wander took every branch's capture
+    out once the edges had moved 37 to 44 ns early (step_at_fifo_top, R89,
+    cause not traced in the RTL).
+14. An acquisition peak can land up to 7 samples late at 30 dB, so the first
+    windows after a reacquisition start past their body and are combined
+    (jump_p128_seed181, tone_jump_p128, R91).
+15. Below 12 dB carrier SNR the guard test excludes more healthy symbols than
+    section 4.3.12.1 derives: 7.5 % at 8 dB and 64 % at 5 dB against 5.6 %
+    and 60 %, 43 % at 5 dB with the 64-sample guard against 36 %, and 89 %
+    at 3 dB as derived (QPSK, runs/low-snr.md). The derivation takes the
+    compared samples as independent (R92). At 3 dB one window two samples
+    late was combined (low_snr_3db). No branch restarted at 3 dB. An off-bin
+    tone 6 dB below the OFDM keeps its branch in track and out of nearly
+    every symbol, which section 4.3.12.3 states (tone_offbin_m6, in CI).
 
 Parts not built:
 
-6. 256-QAM is specified, modelled and built behind the top-level parameter
-   QAM256, which is off in the release build. qam256_guard64 runs the
-   256-QAM build bit-exact outside CI, and the field-update probe places and
-   routes it (runs/probe-256qam.md). The 64-sample guard is in the release
-   build and in CI (guard64, agc_step_down, jump_m20_guard64).
-7. An AGC back-off for a dominant tone (review row R50), a trigger position
-   for the snapshot (R60) and a pilot-power record exponent (R80) are
-   specified as open and not built.
+16. An AGC back-off for a dominant tone (review row R50) and a trigger
+    position for the snapshot (R60) are specified as open and not built.
 
 Weaknesses found by reasoning or by the runs:
 
-8. The record exponent follows the gain code (review row R80). A branch held
-   at a manual code of 20 to 29 beside three at code 63 is never combined
-   (manual_code_20, a listed miss in CI),
-   and at code 32 or 35 the combined MER falls to 38.6 or 39.1 dB
-   (runs/record-margins.md). With every branch on the AGC the codes stay
-   within its range and the records unsaturated (strong_branches).
-9. A level step of 20 dB on one branch saturates the records of one or two
-   symbols, which are combined unless their pilots fail (R77). The field
-   check excuses and counts them (18 in agc_step_up and 4 in agc_fade at
-   a02d8ac). A mix of codes 20, 32, 42 and 63 gives 53.66 dB against the
-   twin, 8.5 dB below equal codes, for a cause not checked.
-10. The guard test's window part has limits (section 4.3.12, rows R68 and
-    R71 to R75). Jumps of -5 to -15 samples pass both per-symbol tests at 12
-    dB carrier SNR (1.0 % of restart phases), and a late jump that keeps the
-    window inside its guard (jump_p16) is combined with a lower soft scale.
-    Below about 8 dB carrier SNR the test excludes many healthy symbols,
-    more than derived: 7.5 % at 8 dB and 64 % at 5 dB against 5.6 % and 60
-    %, 43 % at 5 dB with the 64-sample guard against 36 %, and 89 % at 3 dB
-    as derived (QPSK, runs/low-snr.md, 469c3f0). low_snr_8db, low_snr_5db
-    and low_snr_5db_guard64 are listed misses for it. No branch restarted
-    at 3 dB in 120 symbols. An off-bin tone of -6 dB against the OFDM at
-    half a bin keeps its branch in track and out of nearly every symbol
-    (tone_offbin_m6), and only a tone above about -3.5 dB can restart it
-    (not run). An acquisition peak can land up to 7 samples late at 30 dB,
-    so the first windows after it start past their body and are combined
-    (jump_p128_seed181, tone_jump_p128, low_snr_5db, listed misses).
-11. nextpnr does not time the clk_tx to clk_tx_edge transfer inside ODDRX2F.
+17. A level step of 20 dB on one branch saturates the records of one or two
+    symbols, which are combined unless their pilots fail (R77). The record
+    shift does not shift right, so it does not change this. The field check
+    excuses and counts them (172 in agc_fade and 18 in agc_step_up at
+    5cfcf97, the same 172 at 80c1128).
+18. nextpnr does not time the clk_tx to clk_tx_edge transfer inside ODDRX2F.
     It is carried as arithmetic with assumed clock-tree figures (section
     8.7, 0.42 ns of margin) until measured.
-12. nextpnr gives every bank's first edge clock index 0 and replaces a BEL
+19. nextpnr gives every bank's first edge clock index 0 and replaces a BEL
     attribute on an ECLKSYNCB or CLKDIVF with its own choice, so the edge
     clock sites cannot be constrained. Every pack and place checks them
     against section 11.8 and fails on any difference.
-13. The ADC input, gain port and output link budgets (section 12.3) rest on
+20. The ADC input, gain port and output link budgets (section 12.3) rest on
     assumed ADC, board and decoder figures, marked as assumed there. The
     default DELAYF taps rest on an assumed clock path of 1.000 ns, 0.250 ns
     more behind the bridge of ADC 2, and a 25 ps tap. The gain loop's
     landing rests on an assumed gain-stage settling of 50 ns and an ADC
     pipeline of 16 samples. The testbench models the same figures, so it
     shows the design against the budgets and not against a board.
-14. The capture FIFO is 16 deep, so ADC phase wander must stay within plus
-    or minus 8 samples (83 ns, an assumed board figure), and a slow ADC
-    clock that drains it leaves the wander margin one-sided. A wander of 70
-    ns took the capture of every branch out once the edges had moved 37 to
-    44 ns early, so the upward margin is about 4 samples (step_at_fifo_top,
-    listed, cause not traced). The same scenario took a one-code AGC step
-    into a window at 12 dB, with or without the wander. At 33 ns a 30 dB
-    gain step lands in its guard at a fill of 12 to 13 (step_at_fifo_high).
-15. The soft-value scale comes from leave-one-out pilot estimates, whose
-    interpolation error floors the measured SNR at about 25.9 dB on the
-    reference two-path channel while the data carriers reach 41.5 dB, so
-    soft values are under-confident there (section 6.12).
-16. Acquisition takes about 84 us (seven symbols) after a restart, so a
+21. Acquisition takes about 84 us (seven symbols) after a restart, so a
     branch rejoins that long after its realignment.
-17. The blind I/Q terms take their error from the data, which the four
+22. The blind I/Q terms take their error from the data, which the four
     branches share, so on a clean channel it does not average out in the
     combiner. Over symbols 8 to 30 they give 10 dB less MER than ideal
     terms, and over symbols 90 to 120 2 dB less (runs/frontend-iq.md).
-18. A tone above -8 dBFS on one data carrier, with OFDM at -12 dBFS under
+23. A tone above -8 dBFS on one data carrier, with OFDM at -12 dBFS under
     it, clips FFT stage 2. The AGC holds a dominant tone at -11 to -13 dBFS,
     but with a target more than 3 dB above the default it holds it above -8
-    dBFS (R50). An off-bin tone and a tone on a pilot were not run at the
-    top level.
-19. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
+    dBFS (R50).
+24. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
     so a loss after three bad symbols never shows the first of them (section
     4.4.3, R60). A host reset after a datapath reset loses the read mapping
     and SNAP_TIME of a full snapshot, as specified.
-20. The timing error filter rounds down, so a late window slip waits for a
+25. The timing error filter rounds down, so a late window slip waits for a
     guard peak two samples late while an early slip needs one (R21, R47).
-21. During a branch datapath reset BRANCH b and STATUS read the branch as in
+26. During a branch datapath reset BRANCH b and STATUS read the branch as in
     reset from the second clk_host cycle after the RESET write until the
     first status word after the reset, so a read fetched in the first cycle
-    can still return the live state. The other registers keep their last
-    values as the Demodulator Interface, section 3.5, lists, and the
-    combiner and transmitter resets keep their counts. A board reset at the
-    pins is not simulated (R59).
-22. The first result of adc_fast_200ppm_long (1,287 of 1,298 frames at
+    can still return the live state. A board reset at the pins is not
+    simulated (R59).
+27. The first result of adc_fast_200ppm_long (1,287 of 1,298 frames at
     2fa59f4) came back in no later run, and the build it was made on no
     longer exists, so its cause is not proven (runs/long-runs.md).
-23. The time from a branch loss to its leaving is checked as a bound, not
+28. The time from a branch loss to its leaving is checked as a bound, not
     measured: the loss expectation fails a scenario whose lost branch is
-    still in the frame of the second symbol after the event, and nine
-    scenarios pass it.
-24. Verilator, Icarus and Yosys's hierarchy pass refuse the 1'hx connections
+    still in the frame of the second symbol after the event.
+29. Verilator, Icarus and Yosys's hierarchy pass refuse the 1'hx connections
     of the carry-out cut, so the netlist smoke test simulates the netlist
-    before the cut. The cut itself is proven equivalent on the small designs
-    of tests/flow, not on the whole design, where `make carry-check` checks
-    it by structure only.
+    before the cut. The cut is proven equivalent on the small designs of
+    tests/flow and checked by structure on the whole design in CI (`make
+    carry-check`), not proven equivalent there.
+30. The frame checker accepts one frame cut by each combiner or transmitter
+    reset in the form of section 8.6, but does not compare a cut frame's
+    words with the model's frame, and its reset window's 1 us tail is the
+    testbench's own figure (R84).
 
 ## Repository
 
