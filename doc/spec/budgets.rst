@@ -496,9 +496,9 @@ build/synth/synth.json. Each unit and crossing cell of
 kept instance a module of its own, so every module of the netlist is placed
 once. ``scripts/carry_ends.py`` then writes the cut netlist,
 build/synth/top.json, in which the COUT of every CCU2C that nothing reads is
-tied to a constant x (section 12.5). The field-update probe (``make probe``)
-writes build/probe/synth.json and build/probe/top.json in the same two
-steps.
+tied to a constant x (section 12.5). ``make growth`` writes the netlists of
+release 1.0 and of the tree in the same two steps, each in a folder of its
+own under build/growth.
 
 The netlist that each stage reads is given in the following table.
 
@@ -516,7 +516,6 @@ Place and route               make pnr, make seeds    cut
 Run summary (timing, routed   make pnr, make seeds    nextpnr's log, report, SDF
 crossings, hold, edge                                 and routed netlist
 clock sites)
-Field-update probe            make probe              cut, build/probe/top.json
 Netlist smoke test            make gate               before the cut
 ============================  ======================  ===========================
 
