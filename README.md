@@ -121,8 +121,8 @@ step of that run had not finished say so.
 | Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 21 min on a machine shared with other runs; 65 CI scenarios pass and 2 are listed misses (manual_code_20, qam256_strong_branches) | `make release` (ci step) | 0c0dc98 | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` (release run) | 0c0dc98 | met |
 | Unit growth against release 1.0, same synthesis flow | timing unit and combiner unit at most +10 % in LUT4, FF, EBR, MULT18 | whole-design synthesis against that of the release 1.0 run: combiner unit 6,076 to 6,343 LUT4 (+4.4 %) and 5,012 to 5,183 FF (+3.4 %), timing unit 3,488 to 3,455 LUT4 (-0.9 %), EBR and MULT18 unchanged; the release run's make growth gives the table of section 12.5 | `make synth` (ci step of both release runs), `make growth` | 0c0dc98 against d893fce | met, growth step running |
-| Latency, last sample at the ADC pins to last soft bit at the output pins, every modulation | 24.00 us (guard 128), 22.67 us (guard 64) | worst 17.04 us at guard 128 (qam256_guard128) and 16.98 us at guard 64 (qam256_branch_rejoin) before the framer's 32.7 ns; release run running | `run.py`, runs/update-scenarios.md | 593a82c | met at 593a82c |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 67 CI scenarios: 65 pass, 2 listed misses; 86 scenarios in all with 15 listed misses, each with its cause in tests/tb/top/known_misses.txt; no frame differed from the model in any run | `make ci`; `run.py --all` in the release run | 0c0dc98 | missed (15 listed) |
+| Latency, last sample at the ADC pins to last soft bit at the output pins, every modulation | 24.00 us (guard 128), 22.67 us (guard 64) | worst 17.08 us at guard 128 (qam256_guard128) and 17.01 us at guard 64 (qam256_branch_rejoin) over every scenario that passed; the 15 listed misses print no latency | `run.py --all` (release run) | 0c0dc98 | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 71 of 86 pass and 15 are listed misses, 0 unlisted failures; in CI 65 of 67 pass and 2 are listed; no frame differed from the model in any run; framer FIFO high-water mark 104 of 256 entries | `run.py --all --allow-known` (release run) | 0c0dc98 | missed (15 listed) |
 | Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB | 62.17 dB (worst symbol 56.00 dB) | `make figures` | 074cb81 | met |
 | Combined 256-QAM MER against the twin, clean channel, four branches | 39.07 dB (section 9.2) | 59.89 dB (worst symbol 55.73 dB) | `make figures` | 074cb81 | met |
 | Output link at the 256-QAM peak, 64-sample guard | below 2.304 Gb/s with framing | 1,415 link words a frame, 1.998 Gb/s (86.7 %) | section 12.2 arithmetic | 5cc25b5 | met |
@@ -137,7 +137,7 @@ step of that run had not finished say so.
 | Carry-out cut by structure on the whole design | cut netlist equals the netlist before the cut but for unread COUTs | 1,338 of 12,781 COUTs cut, 0 read across a boundary; 6 planted faults caught | `make carry-check` in `make ci` | 0c0dc98 | met |
 | Every crossing bounded in the routed design | within its bound on every seed | release run running | `make seeds` | 0c0dc98 | open, running |
 | I/O timing budgets with assumed figures marked | every external interface | ADC input, gain port, output link, host port; assumed figures marked in section 12.3 | specification section 12.3 | 0c0dc98 | met on assumed figures |
-| Line coverage of the RTL by the CI scenarios | 90 % | release run running | `make coverage` | 0c0dc98 | open, running |
+| Line coverage of the RTL by the CI scenarios | 90 % | 96.1 % (5,140 of 5,349 lines outside rtl/sim) | `make coverage` (release run) | 0c0dc98 | met |
 | Netlist smoke test | clean_64qam passes on the synthesised netlist | passes on the 256-QAM build's netlist | `make gate` | 4332730 | met at 4332730, release step running |
 | Four-state run | no unknown control output after reset | clean_64qam passes | `make icarus` | 4332730 | met at 4332730, release step running |
 | Bitstream packs | ecppack accepts every routed seed | release run running | `make seeds` (ecppack) | 0c0dc98 | open, running |
