@@ -1074,20 +1074,32 @@ module estimator (
     assign z_sum[0] = z_sum_re;
     assign z_sum[1] = z_sum_im;
 
+    // Written out for each part, because Icarus refuses a loop index in a
+    // part-select of an array word
     always_comb begin
-        for (int f = 0; f < 2; f++) begin
-            z_fits[f][0] = same(z_sum[f][36:30]);
-            z_fits[f][1] = z_fits[f][0] && same({{2{z_sum[f][30]}}, z_sum[f][30:26]});
-            z_fits[f][2] = z_fits[f][1] && same({{2{z_sum[f][26]}}, z_sum[f][26:22]});
-            z_fits[f][3] = z_fits[f][2] && same({{2{z_sum[f][22]}}, z_sum[f][22:18]});
-            case (coarse12)
-                2'd0:    z_part[f] = z_sum[f][30:12];
-                2'd1:    z_part[f] = z_sum[f][26:8];
-                2'd2:    z_part[f] = z_sum[f][22:4];
-                default: z_part[f] = z_sum[f][18:0];
-            endcase
-            z_half[f] = (20'($signed(z_part[f])) + 20'sd1) >>> 1;
-        end
+        z_fits[0][0] = same(z_sum[0][36:30]);
+        z_fits[0][1] = z_fits[0][0] && same({{2{z_sum[0][30]}}, z_sum[0][30:26]});
+        z_fits[0][2] = z_fits[0][1] && same({{2{z_sum[0][26]}}, z_sum[0][26:22]});
+        z_fits[0][3] = z_fits[0][2] && same({{2{z_sum[0][22]}}, z_sum[0][22:18]});
+        case (coarse12)
+            2'd0:    z_part[0] = z_sum[0][30:12];
+            2'd1:    z_part[0] = z_sum[0][26:8];
+            2'd2:    z_part[0] = z_sum[0][22:4];
+            default: z_part[0] = z_sum[0][18:0];
+        endcase
+        z_half[0] = (20'($signed(z_part[0])) + 20'sd1) >>> 1;
+
+        z_fits[1][0] = same(z_sum[1][36:30]);
+        z_fits[1][1] = z_fits[1][0] && same({{2{z_sum[1][30]}}, z_sum[1][30:26]});
+        z_fits[1][2] = z_fits[1][1] && same({{2{z_sum[1][26]}}, z_sum[1][26:22]});
+        z_fits[1][3] = z_fits[1][2] && same({{2{z_sum[1][22]}}, z_sum[1][22:18]});
+        case (coarse12)
+            2'd0:    z_part[1] = z_sum[1][30:12];
+            2'd1:    z_part[1] = z_sum[1][26:8];
+            2'd2:    z_part[1] = z_sum[1][22:4];
+            default: z_part[1] = z_sum[1][18:0];
+        endcase
+        z_half[1] = (20'($signed(z_part[1])) + 20'sd1) >>> 1;
 
         w_fits[0] = !(|w_sum[36:31]);
         w_fits[1] = w_fits[0] && !(|w_sum[30:27]);
