@@ -402,37 +402,33 @@ stage. The demapper's own figures therefore come from a second synthesis of
 the combiner alone with ``combiner_demap`` kept as well. They are given
 beside the units and not judged, because keeping the demapper stops
 synthesis from sharing logic across its ports. The figures in the
-following table come from ``python3 scripts/growth.py --base d893fce
---jobs 1`` at commit 074cb81, which took 19.6 minutes on one core.
-``make growth`` (two synthesis runs side by side) gave the same figures at
-commit 52c090d in 7.8 minutes. The whole-design figures of release 1.0
-from these runs equal those of its release run.
+following table come from the growth step of the release run of 0c0dc98
+(``make growth``, 10.4 minutes), whose whole-design figures of release 1.0
+equal those of its own release run.
 
 =================================  =======  ======  ======  ===  ======  ======  ======
 Unit                               Release  LUT4    FF      EBR  MULT18  LUT4    FF
                                                                          growth  growth
 =================================  =======  ======  ======  ===  ======  ======  ======
 Timing unit, branch 0              1.0      3,488   3,183   2    2
-                                   1.1      3,483   3,183   2    2       -0.1 %  0.0 %
+                                   1.1      3,455   3,163   2    2       -0.9 %  -0.6 %
 Timing unit, branches 1 to 3       1.0      3,479   3,183   2    2
-(each)                             1.1      3,484   3,183   2    2       +0.1 %  0.0 %
+(each)                             1.1      3,443   3,163   2    2       -1.0 %  -0.6 %
 Combiner, phase correction,        1.0      6,076   5,012   10   21
-demapper                           1.1      6,268   5,178   10   21      +3.2 %  +3.3 %
+demapper                           1.1      6,343   5,183   10   21      +4.4 %  +3.4 %
 Combiner synthesised alone         1.0      6,090   5,018   10   21
-                                   1.1      6,305   5,185   10   21      +3.5 %  +3.3 %
+                                   1.1      6,364   5,190   10   21      +4.5 %  +3.4 %
 Demapper alone (not judged)        1.0      525     307     0    0
                                    1.1      733     474     0    0       +40 %   +54 %
 =================================  =======  ======  ======  ===  ======  ======  ======
 
 No unit changes its EBR or MULT18. In the whole design the combiner grows
-by 192 LUT4 and 166 FF for the fourth metric level of the demapper, and
-kept as a module of its own the demapper grows by 208 LUT4 and 167 FF. The
-timing unit is the same RTL in both releases and moves by 5 LUT4 through
-synthesis alone. The whole design takes 75,535 LUT4 (90.3 %), 60,396 FF,
-95 EBR and 141 MULT18 at commit 074cb81 (``make synth``), against 75,269
-LUT4 and 60,230 FF at d893fce. The combiner and estimator RTL can still
-change before the release, so the table is made again on the release
-commit.
+by 267 LUT4 and 171 FF, of which the fourth metric level of the demapper
+takes about 200 LUT4 and 166 FF and the record shift's exponent alignment
+the rest. The timing unit loses 33 to 36 LUT4 and 20 FF with the wrapped
+carrier loop error of section 4.3.5. The whole design takes 76,692 LUT4
+(91.7 %), 60,739 FF, 95 EBR and 141 MULT18 at 0c0dc98 (``make synth`` in
+the ci step), against 75,269 LUT4 and 60,230 FF at d893fce.
 
 12.6 Hold
 ---------

@@ -120,11 +120,11 @@ step of that run had not finished say so.
 | Release run from a clean checkout | every step passes | make frozen and make ci passed; seeds, coverage, gate, icarus, growth, every scenario and figures running | `make release` in a fresh clone, empty HOME | 0c0dc98 | open, running |
 | Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 21 min on a machine shared with other runs; 65 CI scenarios pass and 2 are listed misses (manual_code_20, qam256_strong_branches) | `make release` (ci step) | 0c0dc98 | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` (release run) | 0c0dc98 | met |
-| Unit growth against release 1.0, same synthesis flow | timing unit and combiner unit at most +10 % in LUT4, FF, EBR, MULT18 | whole-design synthesis against that of the release 1.0 run: combiner unit 6,076 to 6,343 LUT4 (+4.4 %) and 5,012 to 5,183 FF (+3.4 %), timing unit 3,488 to 3,455 LUT4 (-0.9 %), EBR and MULT18 unchanged; the release run's make growth gives the table of section 12.5 | `make synth` (ci step of both release runs), `make growth` | 0c0dc98 against d893fce | met, growth step running |
+| Unit growth against release 1.0, same synthesis flow | timing unit and combiner unit at most +10 % in LUT4, FF, EBR, MULT18 | combiner unit 6,076 to 6,343 LUT4 (+4.4 %) and 5,012 to 5,183 FF (+3.4 %), timing unit 3,488 to 3,455 LUT4 (-0.9 %), EBR and MULT18 unchanged; demapper alone 525 to 733 LUT4, not judged | `make growth` (release run) | 0c0dc98 against d893fce | met |
 | Latency, last sample at the ADC pins to last soft bit at the output pins, every modulation | 24.00 us (guard 128), 22.67 us (guard 64) | worst 17.08 us at guard 128 (qam256_guard128) and 17.01 us at guard 64 (qam256_branch_rejoin) over every scenario that passed; the 15 listed misses print no latency | `run.py --all` (release run) | 0c0dc98 | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 71 of 86 pass and 15 are listed misses, 0 unlisted failures; in CI 65 of 67 pass and 2 are listed; no frame differed from the model in any run; framer FIFO high-water mark 104 of 256 entries | `run.py --all --allow-known` (release run) | 0c0dc98 | missed (15 listed) |
-| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB | 62.17 dB (worst symbol 56.00 dB) | `make figures` | 074cb81 | met |
-| Combined 256-QAM MER against the twin, clean channel, four branches | 39.07 dB (section 9.2) | 59.89 dB (worst symbol 55.73 dB) | `make figures` | 074cb81 | met |
+| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB | 62.17 dB (worst symbol 56.00 dB) | `make figures` (release run) | 0c0dc98 | met |
+| Combined 256-QAM MER against the twin, clean channel, four branches | 39.07 dB (section 9.2) | 59.89 dB (worst symbol 55.73 dB) | `make figures` (release run) | 0c0dc98 | met |
 | Output link at the 256-QAM peak, 64-sample guard | below 2.304 Gb/s with framing | 1,415 link words a frame, 1.998 Gb/s (86.7 %) | section 12.2 arithmetic | 5cc25b5 | met |
 | Record scale, model, equal codes and a mix | 33 dB against the twin, no saturated record | 62.05 to 62.09 dB for equal levels, 53.66 dB for the mix, 0 saturated records | scripts/record_scale.py, runs/record-exponent.md | 1ba5cc2 | met |
 | Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | code 35 met (56.47 dB); codes 32 and 34 give 54.77 and 56.42 dB with branch 0 in 1 and 6 of 9 symbols; codes 20 to 31 and 33 never combine branch 0 (guard correlator, row R90); 0 saturated records | scripts/record_scale.py, runs/record-exponent.md | 1ba5cc2 | missed |
@@ -138,8 +138,8 @@ step of that run had not finished say so.
 | Every crossing bounded in the routed design | within its bound on every seed | release run running | `make seeds` | 0c0dc98 | open, running |
 | I/O timing budgets with assumed figures marked | every external interface | ADC input, gain port, output link, host port; assumed figures marked in section 12.3 | specification section 12.3 | 0c0dc98 | met on assumed figures |
 | Line coverage of the RTL by the CI scenarios | 90 % | 96.1 % (5,140 of 5,349 lines outside rtl/sim) | `make coverage` (release run) | 0c0dc98 | met |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes on the 256-QAM build's netlist | `make gate` | 4332730 | met at 4332730, release step running |
-| Four-state run | no unknown control output after reset | clean_64qam passes | `make icarus` | 4332730 | met at 4332730, release step running |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes on the netlist of the 256-QAM build, 2,004 s | `make gate` (release run) | 0c0dc98 | met |
+| Four-state run | no unknown control output after reset | the Icarus build failed at 0c0dc98 (the estimator's record windows used a loop index in a part-select of an array word, which Icarus refuses); at 59562f9, which writes them out and synthesises to the same netlist but for source-line attributes, clean_64qam passes | `make icarus` (release run; by hand at 59562f9) | 0c0dc98, 59562f9 | failed at 0c0dc98, met at 59562f9 |
 | Bitstream packs | ecppack accepts every routed seed | release run running | `make seeds` (ecppack) | 0c0dc98 | open, running |
 | Planted faults caught | every live row | 6 of 6 live rows caught | `make faults` in `make ci` | 0c0dc98 | met |
 | Device use | fits | synthesis 76,692 LUT4 (91.7 %), 60,739 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,139 of 83,640 TRELLIS_COMB (97 %) | `make synth pack` in `make ci` | 0c0dc98 | met |
