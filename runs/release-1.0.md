@@ -182,10 +182,11 @@ Every listed crossing is within its bound on the four seeds, the least
 margin 3.74 ns on C8 (the clk_tx reset, 3.20 ns on seed 1 against 6.94 ns).
 ecppack packed each of the four routed seeds with exit status 0. After
 packing the design takes 79,678 of 83,640 TRELLIS_COMB (95 %), 95 of 208
-DP16KD and 141 of 156 MULT18X18D. The placement of seed 2 is shown below, each cell
-coloured by its unit.
+DP16KD and 141 of 156 MULT18X18D.
 
-![placement of seed 2](pictures/release-1.0.png)
+The picture of this placement was replaced by that of seed 2 of the
+release run of 0c0dc98 (pictures/release-1.1.png), so that one placement
+picture is kept.
 
 ## 4. Worst paths
 
