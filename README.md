@@ -11,13 +11,14 @@ framer, which sends them to the decoder board over LVDS.
 
 Release 1.1 is the field update: 256-QAM and the 64-sample guard in the
 product build, with the fixes of the margin and weakness round, on the
-pins, clocks and floorplan of release 1.0. Its RTL is that of commit
-0c0dc98. The release run of 0c0dc98 (`make release` in a fresh clone with
-build/ empty and an empty HOME) was started on 2026-12-23 and had passed
-make frozen and make ci when this file was written, with place and route,
-coverage, the netlist smoke test, the four-state run, the growth table and
-every scenario still running. Its verdicts go to runs/release-1.1.md. Rows
-of the status table that wait on it say so.
+pins, clocks and floorplan of release 1.0. It is not yet made. The release
+run of 0c0dc98 (`make release` in a fresh clone with build/ empty and an
+empty HOME) passed every step but the four-state run, whose Icarus build
+refused a loop index in the estimator, and its seed 4 had not finished
+routing. Commit 59562f9 fixes the Icarus build and synthesises to the same
+netlist but for source-line attributes. Its own release run had passed
+make frozen and make ci when this file was written. Both runs are recorded
+in runs/release-1.1.md, and the status table below comes from them.
 
 Release 1.0 is commit d893fce, recorded in runs/release-1.0.md. The section
 below says how to move a receiver from 1.0 to 1.1 and how to rebuild 1.0.
@@ -117,8 +118,8 @@ step of that run had not finished say so.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Release run from a clean checkout | every step passes | make frozen and make ci passed; seeds, coverage, gate, icarus, growth, every scenario and figures running | `make release` in a fresh clone, empty HOME | 0c0dc98 | open, running |
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 21 min on a machine shared with other runs; 65 CI scenarios pass and 2 are listed misses (manual_code_20, qam256_strong_branches) | `make release` (ci step) | 0c0dc98 | met |
+| Release run from a clean checkout | every step passes | 0c0dc98: every step passed but icarus (Icarus refused the estimator's record windows), with seed 4 still routing; 59562f9, the fix, gives the same netlist but for source-line attributes, and its release run had passed frozen and ci with the other steps running | `make release` in a fresh clone, empty HOME | 0c0dc98, 59562f9 | open, release 1.1 not yet made |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 21.3 min at 0c0dc98 and 22.3 min at 59562f9, on a machine shared with the other release lanes; 65 CI scenarios pass and 2 are listed misses (manual_code_20, qam256_strong_branches) | `make release` (ci step) | 0c0dc98, 59562f9 | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` (release run) | 0c0dc98 | met |
 | Unit growth against release 1.0, same synthesis flow | timing unit and combiner unit at most +10 % in LUT4, FF, EBR, MULT18 | combiner unit 6,076 to 6,343 LUT4 (+4.4 %) and 5,012 to 5,183 FF (+3.4 %), timing unit 3,488 to 3,455 LUT4 (-0.9 %), EBR and MULT18 unchanged; demapper alone 525 to 733 LUT4, not judged | `make growth` (release run) | 0c0dc98 against d893fce | met |
 | Latency, last sample at the ADC pins to last soft bit at the output pins, every modulation | 24.00 us (guard 128), 22.67 us (guard 64) | worst 17.08 us at guard 128 (qam256_guard128) and 17.01 us at guard 64 (qam256_branch_rejoin) over every scenario that passed; the 15 listed misses print no latency | `run.py --all` (release run) | 0c0dc98 | met |
@@ -128,19 +129,19 @@ step of that run had not finished say so.
 | Output link at the 256-QAM peak, 64-sample guard | below 2.304 Gb/s with framing | 1,415 link words a frame, 1.998 Gb/s (86.7 %) | section 12.2 arithmetic | 5cc25b5 | met |
 | Record scale, model, equal codes and a mix | 33 dB against the twin, no saturated record | 62.05 to 62.09 dB for equal levels, 53.66 dB for the mix, 0 saturated records | scripts/record_scale.py, runs/record-exponent.md | 1ba5cc2 | met |
 | Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | code 35 met (56.47 dB); codes 32 and 34 give 54.77 and 56.42 dB with branch 0 in 1 and 6 of 9 symbols; codes 20 to 31 and 33 never combine branch 0 (guard correlator, row R90); 0 saturated records | scripts/record_scale.py, runs/record-exponent.md | 1ba5cc2 | missed |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | release run running | `make seeds` | 0c0dc98 | open, running |
-| Timing margin on every clock and seed | 10 % | release run running | `make seeds` | 0c0dc98 | open, running |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | release run running | `make seeds` (routed SDF) | 0c0dc98 | open, running |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seed 2 (committed), seed 1 and seed 3 meet every clock with 0 hold violations; worst of the three: clk_dp 109.70 MHz (96), clk_rx 182.25 (144), clk_cmb 109.61 (84), clk_tx 185.98 (144), clk_host 112.68 (48); seed 4 had not finished routing | `make seeds` (release run), summary of the finished seeds | 0c0dc98 | met on seeds 2, 1 and 3, seed 4 not finished |
+| Timing margin on every clock and seed | 10 % | at least 14.3 % on every clock of seeds 2, 1 and 3 (clk_dp of seeds 2 and 3); clk_tx 29.1 to 32.4 % and clk_rx 26.6 % or more; seed 4 not finished | `make seeds` (release run) | 0c0dc98 | met on three seeds, seed 4 open |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.359 to 0.361 ns on every clock of seeds 2, 1 and 3 but clk_dp of seed 2, which has 0.263 ns (FFT distributed RAM write address) | `make seeds` (routed SDF) | 0c0dc98 | not shown |
 | Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check` in `make ci` | 0c0dc98 | met |
 | Every clock crossing listed and synchronised | netlist crossings equal section 2.3 | 57 crossings by clock pair and cell, every one synchronised and listed | `scripts/cdc_check.py` in `make ci` | 0c0dc98 | met |
 | DELAYF controls from their own registers | every LOADN, MOVE and DIRECTION | 20 DELAYF, 0 broken rules; the check failed with 45 broken rules on the capture of d893fce | `scripts/delay_controls.py` in `make cdc` | 0c0dc98 | met |
 | Carry-out cut by structure on the whole design | cut netlist equals the netlist before the cut but for unread COUTs | 1,338 of 12,781 COUTs cut, 0 read across a boundary; 6 planted faults caught | `make carry-check` in `make ci` | 0c0dc98 | met |
-| Every crossing bounded in the routed design | within its bound on every seed | release run running | `make seeds` | 0c0dc98 | open, running |
+| Every crossing bounded in the routed design | within its bound on every seed | every listed crossing with a routed figure within its bound on seeds 2, 1 and 3, least margin 4.18 ns (C12, clk_rx[0] to clk_host) | `make seeds` (release run) | 0c0dc98 | met on three seeds |
 | I/O timing budgets with assumed figures marked | every external interface | ADC input, gain port, output link, host port; assumed figures marked in section 12.3 | specification section 12.3 | 0c0dc98 | met on assumed figures |
 | Line coverage of the RTL by the CI scenarios | 90 % | 96.1 % (5,140 of 5,349 lines outside rtl/sim) | `make coverage` (release run) | 0c0dc98 | met |
 | Netlist smoke test | clean_64qam passes on the synthesised netlist | passes on the netlist of the 256-QAM build, 2,004 s | `make gate` (release run) | 0c0dc98 | met |
 | Four-state run | no unknown control output after reset | the Icarus build failed at 0c0dc98 (the estimator's record windows used a loop index in a part-select of an array word, which Icarus refuses); at 59562f9, which writes them out and synthesises to the same netlist but for source-line attributes, clean_64qam passes | `make icarus` (release run; by hand at 59562f9) | 0c0dc98, 59562f9 | failed at 0c0dc98, met at 59562f9 |
-| Bitstream packs | ecppack accepts every routed seed | release run running | `make seeds` (ecppack) | 0c0dc98 | open, running |
+| Bitstream packs | ecppack accepts every routed seed | exit status 0 on seeds 2, 1 and 3 | `make seeds` (ecppack) | 0c0dc98 | met on three seeds |
 | Planted faults caught | every live row | 6 of 6 live rows caught | `make faults` in `make ci` | 0c0dc98 | met |
 | Device use | fits | synthesis 76,692 LUT4 (91.7 %), 60,739 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,139 of 83,640 TRELLIS_COMB (97 %) | `make synth pack` in `make ci` | 0c0dc98 | met |
 | Branch out of context, a third above clk_dp | 128 MHz | 144.07, 138.29 and 136.97 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/acquisition-fixes.md | 4380909 | met |
@@ -162,29 +163,30 @@ Missed targets:
 1. The framer placed alone misses 192 MHz on clk_tx (170.39, 180.02 and
    174.55 MHz at c791fb4, runs/framer-ooc.md). The word sequencer now loads
    link_data through two LUT levels from next-word registers, and the FIFO
-   is read through the DP16KD output register and a register after it, so
-   the sequencer path that cost seed 1 of release 1.0 its clk_tx (138.72
-   MHz) is gone. The worst path is now the RAM output into that register:
-   nextpnr 0.11.1 times every DP16KD output as unregistered (4.10 ns), and
-   the register lands 13 to 18 rows from the RAM. Three other forms of the
-   read path were placed and none reached 192 MHz on three seeds (best
-   180.02, 180.51 and 189.29 MHz). Whether the whole design keeps 10 % on
-   clk_tx on four seeds waits on the release run.
-2. Timing margin of 10 % on every clock and seed, and the capture's reset
-   into the DELAYF loads (seed 4 of release 1.0, clk_rx[3] 154.63 MHz,
-   7.4 %): every DELAYF control now comes from its own flip-flop behind one
-   load register per capture, and the worst path into LOADN fell from 3.93
-   to 4.40 ns to 1.60 ns out of context (6bc07bc). The IDDRX2F reset still
-   comes straight from the capture's reset net, the longest reset path to
-   the pins left (4.79 ns on probe 3, seed 1). The device is now at 97 % of
-   its TRELLIS_COMB (81,139), against 95 % at release 1.0. The figures of
-   the four seeds wait on the release run.
-3. Hold against clock skew was not shown at release 1.0 (slack 0.263 to
-   0.361 ns from the routed SDF against an assumed allowance of 0.40 ns,
-   section 12.6). nextpnr 0.11.1 checks hold with no clock network skew.
-   Skew between unrelated clocks, on-chip variation beyond nextpnr's delay
-   spread and the transfers inside IDDRX2F and ODDRX2F are not checked
-   (runs/pnr-hold.md). The release 1.1 figures wait on the release run.
+   is read through the DP16KD output register and a register after it. In
+   the whole design clk_tx now reaches 185.98, 190.15 and 190.69 MHz on
+   seeds 2, 1 and 3 of 0c0dc98 (29.1 % or more), where seed 1 of release
+   1.0 missed at 138.72 MHz. The worst clk_tx path is the RAM output into
+   that register: nextpnr 0.11.1 times every DP16KD output as unregistered
+   (4.10 ns), and out of context the register lands 13 to 18 rows from the
+   RAM. Three other forms of the read path were placed alone and none
+   reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
+2. Timing margin of 10 % on every clock and seed is met on seeds 2, 1 and
+   3 of 0c0dc98 (least 14.3 %, clk_dp), and seed 4 had not finished routing
+   after about 105 minutes (62,389 overused wires). Every DELAYF control now
+   comes from its own flip-flop behind one load register per capture, and
+   clk_rx keeps 26.6 % or more on the three seeds, where seed 4 of release
+   1.0 kept 7.4 % on the capture reset into a DELAYF load. The IDDRX2F reset
+   still comes straight from the capture's reset net, the longest reset
+   path to the pins left (4.79 ns on probe 3, seed 1). The device is at 97
+   % of its TRELLIS_COMB (81,139), against 95 % at release 1.0.
+3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
+   clock network skew and finds no violation on seeds 2, 1 and 3. The worst
+   hold slack from the routed SDF is 0.359 to 0.361 ns on every clock but
+   clk_dp of seed 2 (0.263 ns), below the clock skew allowance of 0.40 ns
+   that section 12.6 assumes. Skew between unrelated clocks, on-chip
+   variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
+   and ODDRX2F are not checked (runs/pnr-hold.md).
 4. A branch at a manual gain code of 20 to 34 beside three at code 63 is
    not combined in most or all symbols (record_scale.py rows missed, CI
    scenario manual_code_20 listed). Each symbol now takes a record shift

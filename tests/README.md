@@ -447,105 +447,134 @@ The checks below are not made, for the reasons given.
 ## 6. Results
 
 Every scenario, the long ones too, was run in the release run of commit
-64b2c38 by `python3 tests/tb/top/run.py --build build/tb_all --all
---allow-known --jobs 4`, which ended with "56 passed, 0 failed" and no
-known miss. The results are listed below, with the number of frames and
-the worst latency of a frame that carries a transmitted symbol (the limit is
-24 µs at the 128-sample guard and 22.67 µs at the 64-sample guard). The
-longest record gap of a branch that stays combined was 3 clk_cmb cycles
-(adc_slow_bubbles) against the limit of 16.
+0c0dc98 by `python3 tests/tb/top/run.py --build build/tb_all --all
+--allow-known --jobs 4`, which ended with "71 passed, 0 failed" and 15
+known misses, each failing as listed with every frame bit-exact against the
+model. The results are listed below, with the number of frames and the
+worst latency of a frame that carries a transmitted symbol (the limit is
+24 µs at the 128-sample guard and 22.67 µs at the 64-sample guard); a
+listed miss prints its reason and no figures. The longest record gap of a
+branch that stays combined was 3 clk_cmb cycles (adc_slow_bubbles) against
+the limit of 16, and the framer FIFO's high-water mark 104 of 256 entries
+(qam256_agc_fade).
 
 | Scenario | In CI | Frames | Worst latency (µs) |
 |---|---|---|---|
-| adc_fast_200ppm | yes | 38 | 16.32 |
-| adc_fast_200ppm_long | no | 1298 | 16.30 |
-| adc_slow_bubbles | yes | 14 | 15.63 |
-| adc_wander | yes | 14 | 15.86 |
-| agc_fade | yes | 22 | 15.88 |
-| agc_startup | yes | 14 | 16.14 |
-| agc_step_down | yes | 22 | 15.18 |
-| agc_step_up | yes | 22 | 15.85 |
-| agc_switch | yes | 22 | 15.68 |
-| branch_offsets | yes | 12 | 15.93 |
-| camera_restart | yes | 14 | 15.66 |
-| capture_reset_short | yes | 22 | 16.31 |
-| cfo_minus_1p6 | yes | 12 | 15.66 |
-| cfo_plus_2p4 | yes | 12 | 15.86 |
-| clean_64qam | yes | 12 | 15.66 |
-| dco_pause | yes | 22 | 16.35 |
-| early_change_search | yes | 12 | 15.71 |
-| early_rejoin | yes | 22 | 16.12 |
-| empty_outside_span | yes | 16 | 16.36 |
-| eye_fco_far_start | yes | 10 | 15.81 |
-| eye_fco_scan | yes | 42 | 16.09 |
-| eye_lane_check | yes | 43 | 16.10 |
-| fade_all | yes | 14 | 15.66 |
-| guard64 | yes | 12 | 14.98 |
-| guard_change | yes | 14 | 15.86 |
-| interferer_tone | yes | 12 | 15.86 |
-| iq_control | yes | 23 | 15.86 |
-| iq_imbalance | yes | 75 | 15.66 |
-| jump_m16 | yes | 16 | 15.86 |
-| jump_m20_guard64 | yes | 16 | 15.18 |
-| jump_p128 | yes | 16 | 15.66 |
-| jump_p16 | yes | 24 | 15.77 |
-| lane_error | yes | 22 | 16.31 |
-| mode_branch_enable | yes | 24 | 16.10 |
-| mode_changes | yes | 14 | 15.86 |
-| mode_step_down | yes | 14 | 15.66 |
-| noise_offsets | yes | 12 | 15.89 |
-| pilot_low_snr | yes | 22 | 15.85 |
-| qam16 | yes | 12 | 15.92 |
-| qam256_guard64 | no | 12 | 16.38 |
-| qpsk | yes | 12 | 15.64 |
-| qpsk_two_path | yes | 12 | 15.86 |
-| reset_branch | yes | 22 | 16.10 |
-| reset_capture | yes | 22 | 16.10 |
-| reset_combiner | yes | 15 | 15.86 |
-| reset_datapath | yes | 13 | 15.86 |
-| reset_host | yes | 14 | 15.65 |
-| reset_transmitter | yes | 15 | 15.86 |
-| sco_minus_100ppm | yes | 36 | 15.86 |
-| sco_plus_100ppm | yes | 28 | 15.86 |
-| sco_plus_100ppm_long | no | 1298 | 15.86 |
-| snapshot_branch | no | 12 | 15.63 |
-| snapshot_fill | yes | 22 | 16.35 |
-| snapshot_three_bad | yes | 14 | 16.35 |
-| strong_branches | yes | 14 | 15.61 |
-| two_path | yes | 12 | 15.84 |
+| adc_fast_200ppm | yes | 38 | 16.36 |
+| adc_fast_200ppm_long | no | 1298 | 16.35 |
+| adc_slow_bubbles | yes | 14 | 15.67 |
+| adc_wander | yes | 14 | 15.91 |
+| agc_fade | yes | 22 | 15.92 |
+| agc_startup | yes | 14 | 16.18 |
+| agc_step_down | yes | 22 | 15.22 |
+| agc_step_up | yes | 22 | 15.90 |
+| agc_switch | yes | 22 | 15.72 |
+| branch_offsets | yes | 12 | 15.98 |
+| camera_restart | yes | 14 | 15.70 |
+| capture_reset_short | yes | 22 | 16.35 |
+| cfo_minus_1p6 | yes | 12 | 15.70 |
+| cfo_plus_2p4 | yes | 12 | 15.91 |
+| clean_64qam | yes | 12 | 15.70 |
+| dco_pause | yes | 22 | 16.40 |
+| early_change_search | yes | 12 | 15.75 |
+| early_rejoin | yes | 22 | 16.17 |
+| empty_outside_span | yes | 16 | 16.41 |
+| eye_fco_far_start | yes | 10 | 15.85 |
+| eye_fco_scan | yes | 42 | 16.13 |
+| eye_lane_check | yes | 43 | 16.15 |
+| fade_all | yes | 14 | 15.70 |
+| guard64 | yes | 12 | 15.03 |
+| guard_change | yes | 14 | 15.91 |
+| interferer_tone | yes | 12 | 15.91 |
+| iq_control | yes | 23 | 15.91 |
+| iq_imbalance | yes | 75 | 15.70 |
+| jump_m16 | yes | 16 | 15.91 |
+| jump_m20_guard64 | yes | 16 | 15.23 |
+| jump_p128 | yes | 16 | 15.70 |
+| jump_p128_seed181 | no | listed miss |  |
+| jump_p16 | yes | 24 | 15.81 |
+| lane_error | yes | 22 | 16.35 |
+| low_snr_3db | no | listed miss |  |
+| low_snr_5db | no | listed miss |  |
+| low_snr_5db_guard64 | no | listed miss |  |
+| low_snr_5db_short | yes | 12 | 15.89 |
+| low_snr_8db | no | listed miss |  |
+| manual_code_20 | yes | listed miss |  |
+| mode_branch_enable | yes | 24 | 16.15 |
+| mode_changes | yes | 14 | 15.91 |
+| mode_step_down | yes | 14 | 15.70 |
+| noise_offsets | yes | 12 | 15.93 |
+| pilot_low_snr | yes | 22 | 15.90 |
+| qam16 | yes | 12 | 15.97 |
+| qam256_agc_fade | no | listed miss |  |
+| qam256_branch_rejoin | yes | 18 | 17.01 |
+| qam256_camera_restart | no | listed miss |  |
+| qam256_cfo_plus_0p5 | no | listed miss |  |
+| qam256_cfo_plus_2p4 | no | listed miss |  |
+| qam256_guard128 | yes | 12 | 17.08 |
+| qam256_guard64 | yes | 12 | 16.41 |
+| qam256_guard64_long | no | 398 | 16.61 |
+| qam256_guard_change | yes | 13 | 17.08 |
+| qam256_mode_changes | yes | 14 | 16.41 |
+| qam256_reset_combiner | yes | 1 | 16.63 |
+| qam256_reset_transmitter | yes | 1 | 16.41 |
+| qam256_sco_minus_100ppm | yes | 14 | 16.61 |
+| qam256_sco_plus_100ppm | yes | 14 | 16.61 |
+| qam256_sco_plus_100ppm_clean | no | listed miss |  |
+| qam256_snr18 | yes | 12 | 16.61 |
+| qam256_strong_branches | yes | listed miss |  |
+| qam256_two_path | yes | 12 | 16.59 |
+| qam256_two_path_clean | no | listed miss |  |
+| qpsk | yes | 12 | 15.68 |
+| qpsk_two_path | yes | 12 | 15.90 |
+| reset_branch | yes | 22 | 16.15 |
+| reset_capture | yes | 22 | 16.15 |
+| reset_combiner | yes | 15 | 15.91 |
+| reset_datapath | yes | 13 | 15.91 |
+| reset_host | yes | 14 | 15.69 |
+| reset_transmitter | yes | 15 | 15.91 |
+| sco_minus_100ppm | yes | 36 | 15.91 |
+| sco_plus_100ppm | yes | 28 | 15.91 |
+| sco_plus_100ppm_long | no | 1298 | 15.91 |
+| snapshot_branch | no | 12 | 15.67 |
+| snapshot_fill | yes | 22 | 16.40 |
+| snapshot_three_bad | yes | 14 | 16.40 |
+| step_at_fifo_high | no | 168 | 15.70 |
+| step_at_fifo_top | no | listed miss |  |
+| strong_branches | yes | 14 | 15.66 |
+| tone_jump_m16 | no | 20 | 16.40 |
+| tone_jump_p128 | no | listed miss |  |
+| tone_offbin_m6 | yes | 14 | 15.97 |
+| two_path | yes | 12 | 15.88 |
 
 The CI scenarios were run with line coverage in the same release run by
-`make coverage`, which ended with "52 passed, 0 failed". The merged line
-coverage, counted in Verilator's line coverage points, is given below. The
-release target is 90 % of the RTL's lines.
+`make coverage`. The merged line coverage, counted in Verilator's line
+coverage points, is given below. The release target is 90 % of the RTL's
+lines.
 
 | Folder | Covered | Points | Coverage |
 |---|---|---|---|
 | rtl/branch | 82 | 90 | 91.1 % |
-| rtl/capture | 153 | 154 | 99.4 % |
-| rtl/combiner | 787 | 854 | 92.2 % |
-| rtl/common | 93 | 93 | 100.0 % |
-| rtl/estimator | 648 | 691 | 93.8 % |
+| rtl/capture | 163 | 164 | 99.4 % |
+| rtl/combiner | 790 | 855 | 92.4 % |
+| rtl/common | 108 | 108 | 100.0 % |
+| rtl/estimator | 689 | 743 | 92.7 % |
 | rtl/fft | 1468 | 1469 | 99.9 % |
-| rtl/framer | 274 | 321 | 85.4 % |
+| rtl/framer | 306 | 340 | 90.0 % |
 | rtl/frontend | 400 | 415 | 96.4 % |
 | rtl/host | 355 | 362 | 98.1 % |
 | rtl/sim (primitive models) | 177 | 198 | 89.4 % |
 | rtl/snapshot | 138 | 140 | 98.6 % |
 | rtl/timing | 579 | 597 | 97.0 % |
 | rtl/top | 62 | 66 | 93.9 % |
-| design (rtl less rtl/sim) | 5039 | 5252 | 95.9 % |
+| design (rtl less rtl/sim) | 5140 | 5349 | 96.1 % |
 
-clean_64qam passed four-state on Icarus (`make icarus`) and on the
-synthesised netlist (`make gate`) in the same run. The earlier results,
-with the misses that the frame checker, the combiner's stall rules and
-the branch reset status later cleared, are kept in runs/frame-checker.md,
-runs/combiner-stall.md and runs/long-runs.md.
-
-The 256-QAM scenarios (named qam256_) were run on the update build at
-commit 593a82c (qam256_camera_restart at b6b6520), and their results, the framer FIFO's high-water mark and the two
-listed misses are recorded in runs/update-scenarios.md. The CI set then
-ended with "61 passed, 0 failed" and one known miss.
+clean_64qam passed on the synthesised netlist (`make gate`) in the same
+run. Its four-state run on Icarus (`make icarus`) failed to build there,
+because Icarus refused a loop index in a part-select of the estimator, and
+passes at 59562f9, which writes that logic out. The earlier results are
+kept in runs/release-1.0.md, runs/frame-checker.md, runs/combiner-stall.md,
+runs/long-runs.md, runs/update-scenarios.md and runs/low-snr.md.
 
 ## 7. Register map test
 
