@@ -371,11 +371,11 @@ def run_case(name, binary, build_dir, timeout_s, model_link=False, coverage=Fals
         except (OSError, ValueError) as error:
             return False, f"testbench: {error}"
         FIFO_PEAKS[name] = (peak, depth)
-        limit = depth if fifo_limit is None else fifo_limit
+        fifo_bound = depth if fifo_limit is None else fifo_limit
         fifo_note = f"framer FIFO peak {peak} of {depth}"
-        if peak >= limit:
+        if peak >= fifo_bound:
             at_us = (at_ps - lead_ps) / 1e6
-            return False, f"framer FIFO reached {peak} entries at {at_us:.2f} us, limit {limit}"
+            return False, f"framer FIFO reached {peak} entries at {at_us:.2f} us, limit {fifo_bound}"
 
     # The estimator field check must have run
     if not re.search(r"^TB FIELDS records=\d+ excused=\d+$", log, re.M):
