@@ -16,9 +16,12 @@ run of 0c0dc98 (`make release` in a fresh clone with build/ empty and an
 empty HOME) passed every step but the four-state run, whose Icarus build
 refused a loop index in the estimator, and its seed 4 had not finished
 routing. Commit 59562f9 fixes the Icarus build and synthesises to the same
-netlist but for source-line attributes. Its own release run had passed
-make frozen and make ci when this file was written. Both runs are recorded
-in runs/release-1.1.md, and the status table below comes from them.
+netlist but for source-line attributes. Its own release run passed make
+frozen, make ci and coverage, and its scenario step timed out the frame
+checker of sco_plus_100ppm_long, because the runner's FIFO check had
+shortened the checker's time-out to 256 s, fixed in 75f1ff7. Both runs are
+recorded in runs/release-1.1.md, and the status table below comes from
+them. The next release run is made on 75f1ff7 or later.
 
 Release 1.0 is commit d893fce, recorded in runs/release-1.0.md. The section
 below says how to move a receiver from 1.0 to 1.1 and how to rebuild 1.0.
@@ -118,7 +121,7 @@ step of that run had not finished say so.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Release run from a clean checkout | every step passes | 0c0dc98: every step passed but icarus (Icarus refused the estimator's record windows), with seed 4 still routing; 59562f9, the fix, gives the same netlist but for source-line attributes, and its release run had passed frozen and ci with the other steps running | `make release` in a fresh clone, empty HOME | 0c0dc98, 59562f9 | open, release 1.1 not yet made |
+| Release run from a clean checkout | every step passes | 0c0dc98: every step passed but icarus (Icarus refused the estimator's record windows), with seed 4 still routing; 59562f9, the fix, gives the same netlist but for source-line attributes, and its run passed frozen, ci and coverage and failed scenarios on a checker time-out that the runner's FIFO check had shortened (fixed in 75f1ff7) | `make release` in a fresh clone, empty HOME | 0c0dc98, 59562f9 | open, release 1.1 not yet made |
 | Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 21.3 min at 0c0dc98 and 22.3 min at 59562f9, on a machine shared with the other release lanes; 65 CI scenarios pass and 2 are listed misses (manual_code_20, qam256_strong_branches) | `make release` (ci step) | 0c0dc98, 59562f9 | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` (release run) | 0c0dc98 | met |
 | Unit growth against release 1.0, same synthesis flow | timing unit and combiner unit at most +10 % in LUT4, FF, EBR, MULT18 | combiner unit 6,076 to 6,343 LUT4 (+4.4 %) and 5,012 to 5,183 FF (+3.4 %), timing unit 3,488 to 3,455 LUT4 (-0.9 %), EBR and MULT18 unchanged; demapper alone 525 to 733 LUT4, not judged | `make growth` (release run) | 0c0dc98 against d893fce | met |

@@ -52,9 +52,24 @@ the estimator's unit testbench.
 
 The release run of 59562f9 was started at once. Its make frozen and make
 ci passed (ci: every stage passed, 22.3 minutes, 65 CI scenarios pass and
-2 are listed misses), and its other steps were still running when this
-record was written, so release 1.1 is not yet made. Its cut netlist equals
-the one built by hand at 59562f9 byte for byte.
+2 are listed misses), its coverage is 96.1 % (5,149 of 5,358 lines), and
+its cut netlist equals the one built by hand at 59562f9 byte for byte. Its
+scenario step failed on one scenario:
+
+```
+FAIL sco_plus_100ppm_long   checker exit time-out: no output
+70 passed, 1 failed
+```
+
+The framer FIFO check that the update added to the runner reassigned the
+variable that holds the scenario's time-out, so the frame checker was
+given 256 s, the FIFO's depth, in place of 900 s per 14 symbols. The
+checker of the 1,300-symbol scenario took longer than that on the loaded
+machine of this run and passed within it in the run of 0c0dc98. Commit
+75f1ff7 gives the FIFO bound its own name. The release run of 59562f9 can
+therefore not pass, and its seeds were still placing when this record was
+written, so release 1.1 is not made, and the next release run is made on
+75f1ff7 or later.
 
 ## 2. Place and route, four seeds of 0c0dc98
 
