@@ -176,7 +176,8 @@ Missed targets:
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
 2. Timing margin of 10 % on every clock and seed is met on seeds 2, 1 and
    3 of 0c0dc98 (least 14.3 %, clk_dp), and seed 4 had not finished routing
-   after about 105 minutes (62,389 overused wires). Every DELAYF control now
+   after about 155 minutes, with 43,237 overused wires and no progress over
+   the last 40 minutes, so it may not route at all at this fill. Every DELAYF control now
    comes from its own flip-flop behind one load register per capture, and
    clk_rx keeps 26.6 % or more on the three seeds, where seed 4 of release
    1.0 kept 7.4 % on the capture reset into a DELAYF load. The IDDRX2F reset
