@@ -23,9 +23,13 @@ no DELAYF control pin, and a line it cannot read is a failure.
 """
 
 import json
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from hold_slack import CELL, INSTANCE, split_pin, unescape  # noqa: E402
 
 CONTROLS = ("LOADN", "MOVE", "DIRECTION")
 
@@ -136,24 +140,11 @@ def netlist(path):
 # Routed paths
 # ----------------------------------------------------------------------------
 
-CELL = re.compile(r'\(CELLTYPE "([^"]+)"\)')
-INSTANCE = re.compile(r"\(INSTANCE (.*)\)\s*$")
 WIRE = re.compile(r"\(INTERCONNECT (\S+) (\S+) \((-?\d+):(-?\d+):(-?\d+)\)")
 ARC = re.compile(r"\(IOPATH (\S+) (\S+) \((-?\d+):(-?\d+):(-?\d+)\)")
 CHECK = re.compile(r"\(SETUPHOLD \((?:pos|neg)edge (\S+)\) \((?:pos|neg)edge (\S+)\) "
                    r"\((-?\d+):(-?\d+):(-?\d+)\) \([-\d:]+\)\)")
 ENDPOINTS = CONTROLS + ("LSR",)
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-def split_pin(text):
-    for k in range(len(text) - 1, -1, -1):
-        if text[k] == "/" and (k == 0 or text[k - 1] != "\\"):
-            return unescape(text[:k]), text[k + 1:]
-    raise ValueError(f"no divider in {text}")
 
 
 def read_sdf(path):
