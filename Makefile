@@ -117,6 +117,12 @@ carry-check: synth
 # is committed because seed 1 missed clk_tx on the framer's word sequencer
 # at 64b2c38 (138.72 MHz), a miss that stays listed with its cause.
 SEEDS        := 2 1 3 4
+# Wall-clock limit of one nextpnr run, in minutes. The slowest seed that
+# routed in the release run of 0c0dc98 took about 146 minutes (seed 3), and
+# seed 4 there still had 43,161 arcs to route after about 197 minutes. A run
+# stopped at the limit fails with the router's last line in its summary, and
+# the other seeds go on.
+PNR_LIMIT    ?= 200
 PNR_JSON     ?= $(BUILD)/synth/top.json
 PNR_DIR      ?= $(BUILD)/pnr
 RUN          := $(PNR_DIR)/seed$(SEED)
@@ -129,8 +135,9 @@ seeds: synth
 	-$(MAKE) -j4 -k $(addprefix pnr-seed-,$(SEEDS))
 	$(PYTHON) scripts/pnr_summary.py --seeds $(addprefix $(BUILD)/pnr/seed,$(SEEDS)) \
 	    | tee $(BUILD)/pnr/seeds.txt
-	for seed in $(SEEDS); do test -s $(BUILD)/pnr/seed$$seed/placement.png \
-	    || { echo "seeds: seed$$seed has no placement picture"; exit 1; }; done
+	for seed in $(SEEDS); do test "$$(cat $(BUILD)/pnr/seed$$seed/nextpnr.exit)" != 0 \
+	    || test -s $(BUILD)/pnr/seed$$seed/placement.png \
+	    || { echo "seeds: seed$$seed routed but has no placement picture"; exit 1; }; done
 
 pnr-seed-%:
 	$(MAKE) pnr-run SEED=$*
@@ -138,7 +145,8 @@ pnr-seed-%:
 pnr-run:
 	rm -rf $(RUN)
 	mkdir -p $(RUN)
-	status=0; nextpnr-ecp5 $(DEVICE) --json $(PNR_JSON) $(addprefix --lpf ,$(LPF)) \
+	echo $(PNR_LIMIT) > $(RUN)/nextpnr.limit
+	status=0; timeout $(PNR_LIMIT)m nextpnr-ecp5 $(DEVICE) --json $(PNR_JSON) $(addprefix --lpf ,$(LPF)) \
 	    --placer static --seed $(SEED) $(FLOORPLAN) \
 	    --write $(RUN)/routed.json --report $(RUN)/report.json --sdf $(RUN)/routed.sdf \
 	    --textcfg $(RUN)/top.config --log $(RUN)/nextpnr.log > $(RUN)/stdout.txt 2>&1 \
@@ -146,7 +154,8 @@ pnr-run:
 	status=0; ecppack $(RUN)/top.config $(RUN)/top.bit > $(RUN)/ecppack.txt 2>&1 \
 	    || status=$$?; echo $$status > $(RUN)/ecppack.exit
 	$(PYTHON) scripts/pnr_summary.py --no-fail $(RUN) > $(RUN)/summary.txt
-	$(PYTHON) scripts/placement.py $(RUN)/routed.json $(RUN)/placement.png
+	test "$$(cat $(RUN)/nextpnr.exit)" != 0 \
+	    || $(PYTHON) scripts/placement.py $(RUN)/routed.json $(RUN)/placement.png
 
 # Unit growth of the field update against release 1.0, both synthesised
 # from git by the same flow, about 20 minutes on two cores

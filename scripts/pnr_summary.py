@@ -6,8 +6,10 @@
        pnr_summary.py --seeds RUN_DIR RUN_DIR ... [--no-fail] [--crossings RST]
 
 Reads RUN_DIR/nextpnr.log, RUN_DIR/report.json, RUN_DIR/routed.sdf and,
-when present, RUN_DIR/nextpnr.exit, RUN_DIR/ecppack.exit and
-RUN_DIR/routed.json. Every figure is taken from the timing report that
+when present, RUN_DIR/nextpnr.exit, RUN_DIR/nextpnr.limit, RUN_DIR/ecppack.exit
+and RUN_DIR/routed.json. A run whose nextpnr.exit holds 124 (the exit of
+timeout) was stopped by the flow's time limit, in minutes in nextpnr.limit;
+it fails with that reason and the router's last progress line. Every figure is taken from the timing report that
 nextpnr prints after routing, and the hold slack from the SDF of the routed
 design. A run fails when that report or the SDF is missing or incomplete,
 a clock fails, a hold violation is listed, nextpnr or ecppack exited
@@ -44,6 +46,8 @@ HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 HOLD_PATH = re.compile(r"Hold/min time violation for (clock|path) '([^']+)'(?: -> '([^']+)')?")
 BUDGETS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "spec", "budgets.rst")
 ALLOWANCE = re.compile(r"^(Primary|Edge) clock skew allowance\s+([\d.]+) ns")
+TIMED_OUT = 124
+ROUTER_LINE = re.compile(r"Info:\s+\d+ \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+\d+\|")
 KEEP = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B",
         "TRELLIS_IO", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "IOLOGIC",
         "SIOLOGIC", "DELAYF"]
@@ -155,6 +159,21 @@ def analyse(run, edge_plan=True, crossing_table=None, allowance=None):
     problems = result["problems"]
     log_path = os.path.join(run, "nextpnr.log")
     report_path = os.path.join(run, "report.json")
+    # A run that the flow's time limit stopped (timeout exits 124) says so,
+    # with the router's last progress line, before any file is missed
+    if read_status(os.path.join(run, "nextpnr.exit")) == TIMED_OUT:
+        limit = read_status(os.path.join(run, "nextpnr.limit"))
+        problems.append(f"nextpnr was stopped by the flow's time limit of "
+                        f"{limit if isinstance(limit, int) else 'unknown'} minutes")
+        lines = open(log_path).read().splitlines() if os.path.exists(log_path) else []
+        progress = [line for line in lines if ROUTER_LINE.match(line)]
+        if progress:
+            fields = [field.strip() for field in progress[-1].split("|")]
+            problems.append(f"last router line: {fields[0].removeprefix('Info:').strip()} "
+                            f"iterations, {fields[3]} arcs still to route")
+        else:
+            problems.append("no router progress line in the log, so it stopped before routing")
+        return result
     for path in (log_path, report_path):
         if not os.path.exists(path):
             problems.append(f"{path} is missing")

@@ -520,6 +520,15 @@ Verilog and the hierarchy pass of Yosys refuse a cell output tied to a
 constant. Every other stage reads the cut netlist, which is the one that is
 placed.
 
+Each nextpnr run of ``make pnr`` and ``make seeds`` has a wall-clock limit
+of 200 minutes (``PNR_LIMIT`` in the Makefile). In the release run of
+0c0dc98 the slowest seed that routed took about 146 minutes, and seed 4
+still had 43,161 arcs to route after about 197 minutes, with no progress
+over the last 40 minutes. A run stopped at the limit leaves no routed netlist,
+report or SDF. Its summary fails it with the limit and the router's last
+progress line (iterations and arcs still to route), and ``make seeds``
+counts it as a failed seed beside the others.
+
 The carry-out cut check (``scripts/carry_check.py``) reads both netlists and
 fails unless each of the following rules holds.
 

@@ -84,6 +84,22 @@ def without_routing(lines):
     return [line for line in lines if "Routing complete." not in line]
 
 
+def stopped_in_routing(lines):
+    """The log as the time limit leaves it: up to the first router line."""
+    end = next(k for k, line in enumerate(lines) if "IterCnt" in line)
+    return lines[:end + 2]
+
+
+def time_limited(source, target):
+    """A copy of a run that timeout stopped while routing, as pnr-run leaves it."""
+    folder = cut_copy(source, target, stopped_in_routing)
+    for name in ("report.json", "routed.json", "routed.sdf"):
+        (folder / name).unlink(missing_ok=True)
+    (folder / "nextpnr.exit").write_text("124\n")
+    (folder / "nextpnr.limit").write_text("1\n")
+    return folder
+
+
 def pack_count(netlist):
     log = Path(str(netlist) + ".pack.log")
     subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
@@ -299,6 +315,7 @@ def main():
     cut = cut_copy(clean, build / "hold_cut", until_routed)
     unrouted = cut_copy(clean, build / "hold_unrouted", without_routing)
     cut_sdf = cut_copy(margin, build / "hold_no_sdf", lambda lines: lines)
+    stopped = time_limited(clean, build / "hold_stopped")
     (cut_sdf / "routed.sdf").unlink()
 
     # ------------------------------------------------------------------------
@@ -452,6 +469,11 @@ def main():
          "no critical path report after routing"),
         ("clean log without routing", summary + [str(unrouted)], False,
          "no post-route timing report"),
+        ("run stopped by the time limit", summary + [str(stopped)], False,
+         "FAIL: last router line: 36 iterations, 0 arcs still to route"),
+        ("seeds with one stopped by the time limit",
+         summary + ["--seeds", str(margin), str(stopped), str(margin)], True,
+         "hold_stopped: nextpnr was stopped by the flow's time limit of 1 minutes"),
         ("crossing within its bound", crossings + [str(table), str(crossing)], True, within),
         ("seeds side by side with crossings", crossings + [str(table), "--seeds", str(crossing),
                                                           str(crossing)], True,

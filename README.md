@@ -152,7 +152,7 @@ step of that run had not finished say so.
 | Combiner out of context, a third above clk_cmb | 112 MHz | 131.56 and 133.98 MHz on seeds 1 and 2 | `scripts/combiner_ooc.sh`, runs/record-exponent.md | 5cfcf97 | met |
 | Capture out of context | 192 MHz | clk_rx 208.20, 209.60 and 216.78 MHz; worst path into LOADN 1.60 ns (3.93 to 4.40 at d893fce) | `rtl/capture/ooc.sh`, runs/capture-delay-control.md | 6bc07bc | met |
 | Framer out of context, a third above clk_tx | 192 MHz on clk_tx, 112 MHz on clk_cmb | clk_tx 170.39, 180.02 and 174.55 MHz; clk_cmb 141.28, 148.50 and 137.08 MHz | `rtl/framer/ooc.sh`, runs/framer-ooc.md | c791fb4 | clk_tx missed |
-| Model unit tests, unit testbenches, flow tests | pass | 229 passed; 11 of 11; 52 of 52 | `make ci` | 0c0dc98 | met |
+| Model unit tests, unit testbenches, flow tests | pass | 229 passed; 11 of 11; 52 of 52 (54 after the time-limit cases at HEAD) | `make ci` | 0c0dc98 | met |
 
 Release 1.0's figures are in runs/release-1.0.md.
 
@@ -176,7 +176,7 @@ Missed targets:
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
 2. Timing margin of 10 % on every clock and seed is met on seeds 2, 1 and
    3 of 0c0dc98 (least 14.3 %, clk_dp), and seed 4 had not finished routing
-   after about 155 minutes, with 43,237 overused wires and no progress over
+   after about 155 minutes, with 43,237 arcs still to route and no progress over
    the last 40 minutes, so it may not route at all at this fill. Every DELAYF control now
    comes from its own flip-flop behind one load register per capture, and
    clk_rx keeps 26.6 % or more on the three seeds, where seed 4 of release

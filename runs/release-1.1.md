@@ -119,9 +119,10 @@ Seeds 2, 1 and 3 meet every clock with 0 hold violations and at least
 figure is within its bound (least margin 4.18 ns, C12, clk_rx[0] to
 clk_host on seed 3), and ecppack packed each of them with exit status 0.
 Seed 4 had not finished routing when this record was written. After about
-105 minutes of routing it had 62,389 overused wires, and after about 155
+105 minutes of routing it had 62,389 arcs still to route (the router's
+remaining-arcs column), and after about 155
 minutes 43,237, a figure that had not moved for the last 40 minutes (seed 4
-of release 1.0 took about 140 minutes to route, with 817 overused wires
+of release 1.0 took about 140 minutes to route, with 817 arcs still to route
 after 114). At 97 % of the TRELLIS_COMB this seed may not route at all.
 
 The framer's word sequencer no longer limits clk_tx. Seed 1, which missed

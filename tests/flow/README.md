@@ -32,6 +32,8 @@ The cases and the verdict that each must give are listed below.
 | capture-side race, unseen | hold_unseen routed with hold_demo.lpf | pass, nextpnr lists no violation |
 | clean log cut after routing | hold_clean's log ending at "Routing complete." | fail, no critical path report |
 | clean log without routing | hold_clean's log with "Routing complete." removed | fail, no post-route report |
+| run stopped by the time limit | hold_clean as the make pnr time limit leaves it: log cut after the first router line, no report, routed netlist or SDF, exit 124, limit 1 minute | fail, the limit and the router's last line |
+| seeds with one stopped by the time limit | hold_margin, the stopped copy and hold_margin again, with --seeds | pass, the stopped seed listed as failing with its limit |
 | crossing within its bound | cdc_clean with cdc_demo.rst | pass |
 | seeds side by side with crossings | cdc_clean twice with `--seeds` | pass, crossing row in the table |
 | crossing over its bound | cdc_clean, C1 bound 0.01 ns | fail, "over its bound" |
