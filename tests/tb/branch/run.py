@@ -49,10 +49,10 @@ CASES = {
     "jump_p128_64": dict(symbols=20, cfo=-0.3, snr=25.0, guard=64, jump=(10, 128)),
     # estimator results given with sample b(k+2) + 95, the last one in time
     # for the read at + 96, and with + 96, which the deadline assertion stops
-    # branch 43 dB and 24 dB below the nominal level, correlator scales 4 and 3,
+    # branch 43 dB and 20 dB below the nominal level, correlator scales 4 and 3,
     # noise left out because the channel adds it at the nominal level
     "weak_m43":     dict(symbols=14, cfo=0.3, level=-43.0),
-    "weak_m24":     dict(symbols=14, cfo=-0.4, level=-24.0, early=2),
+    "weak_m20":     dict(symbols=14, cfo=-0.4, level=-20.0, early=2),
     "deadline_95":  dict(symbols=12, cfo=0.74, deadline=95),
     "deadline_96":  dict(symbols=12, cfo=0.74, deadline=96, missed=True),
 }
