@@ -413,7 +413,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | tone_jump_m16, tone_jump_p128 | no | tone 10 dB below the OFDM on branch 1 with a jump of -16 or +128 on every branch, no window combined off its symbol |
 | jump_p128_seed181 | no | jump_p128 with seed 181, whose reacquisition lands 7 samples late |
 | step_at_fifo_high, step_at_fifo_top | no | 64-sample guard, a 30 dB gain step up on two branches at the top of a phase wander of 33 or 70 ns, no restart, the steady branches undisturbed |
-| manual_code_20 | yes | branch 0 at manual gain code 20 beside three branches at code 63 on the AGC, same input, all four combined (review row R80) |
+| manual_code_20 | yes | branch 0 at manual gain code 20 beside three branches at code 63 on the AGC, same input, all four combined (review rows R80 and R90) |
+| manual_code_34 | yes | the same at manual code 34, 14 dB stronger, which also takes correlator scale 4 (section 4.3.2.1, review row R90) |
 | qam256_sco_plus_100ppm_clean | no | 256-QAM, 64-sample guard, clean, camera clock 100 ppm fast and +0.3 bin, no hard-decision error asked (review row R81, a listed miss) |
 | qam256_cfo_plus_2p4 | no | 256-QAM, 64-sample guard, clean, +2.4 bins, no hard-decision error asked (review row R82, a listed miss) |
 | qam256_two_path_clean | no | 256-QAM, 64-sample guard, the reference two-path channel without noise, no hard-decision error asked (review row R83, a listed miss) |
