@@ -236,6 +236,22 @@ that was combined in every symbol at s = 0, has sigma = 1.28 LSB of r and
 run by scripts/record_scale.py (section 6.4), and codes below 20, which
 can be set only by hand, were not run.
 
+In the model every manual code from 20 to 35 beside code 63 takes scale 4,
+gives 44.3 to 57.0 dB of combined MER against the twin and combines branch
+0 in every symbol from its first (section 6.4). A scale restart needs a
+reading of 512 samples and then a new epoch, so branch 0 starts tracking
+one symbol after the branches under the AGC, and the first combined symbol
+leaves it out. Reading the first block of an epoch as well would restart it
+at sample 527 instead of 1,678, and in the model runs at codes 20 and 33
+branch 0 then joined with the others. It would also rescale every branch
+that is weak at reset before the host sets its AGC (agc_startup,
+agc_step_up, strong_branches, step_at_fifo_high), and the change to
+automatic mode would then restart each of them again. At the top level
+manual_code_20 and manual_code_34 combine all four branches from the first
+frame that holds branch 0, every frame bit-exact (``python3
+tests/tb/top/run.py manual_code_20 manual_code_34``, commits b03d671
+and 7783874, whose RTL is that of ecb62bc).
+
 4.3.3 Acquisition
 -----------------
 
@@ -583,8 +599,9 @@ channel streams made by the model, with random bubbles (70 % of cycles
 carry a sample), and compares the RTL with cofdm.branch. With --wrapper it
 drives the whole branch, with the FFT and the estimator. It checks every
 front-end sample, every descriptor, every NCO word and the sample at which
-it applied, every lock state change, every loss and every guard test
-result, and with --wrapper every FFT output and every record. It exits non-zero on any mismatch,
+it applied, every lock state change, every loss, every guard test
+result and every change of the correlator scale with its restart sample,
+and with --wrapper every FFT output and every record. It exits non-zero on any mismatch,
 missing log or simulator error. Without --wrapper the estimator results
 come from the model, each given to the RTL up to 40 random cycles after the
 end of the following window.
@@ -605,6 +622,10 @@ drift_p100    25 dB, +1.2 bins, 100 ppm, 30 symbols
 jump_m16      30 dB, +0.3 bin, camera restart that moves the phase 16
               samples early
 jump_p128_64  25 dB, -0.3 bin, guard 64, restart that moves it 128 late
+weak_m43      clean, +0.3 bin, 43 dB below the nominal level, scale 4 from
+              a reading below the floor (section 4.3.2.1)
+weak_m20      clean, -0.4 bin, 20 dB below the nominal level, E = 2, scale
+              3 from a reading at octave 13
 deadline_95   as clean_p074, every result given with sample b(k+2) + 95
 deadline_96   as clean_p074, every result given with sample b(k+2) + 96
 ============  ==============================================================
