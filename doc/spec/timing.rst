@@ -653,7 +653,12 @@ at sample 19,580 against 16,126 in the model). With the tighter compare at
 constant is not covered by the branch testbench. With the loop error of
 section 4.3.5 left unwrapped in the RTL alone, half_p050 failed on the
 first fractional word (3,959 against 8,055 at sample 4,608) and lost lock
-where the model did not. run.py --bad-input flips one ADC bit on the RTL side and
+where the model did not. With the scale left out of the correlator's
+rounding in the RTL alone, weak_m43 failed, because the RTL found no peak,
+missed the NCO word that the model applied at sample 4,608 and placed no
+window. With the band that keeps the scale ending
+at octave 19 instead of 20 in the RTL alone, clean_p074 and weak_m20 still
+passed, so that bound is not covered by the branch testbench. run.py --bad-input flips one ADC bit on the RTL side and
 reports the first differing front-end sample, and run.py --late 300 delays
 every estimator result by 300 cycles and stops the simulation at the
 timing unit's deadline assertion.
