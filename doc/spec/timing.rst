@@ -577,6 +577,14 @@ fewer, commit 4380909), and the branch meets 128 MHz on seeds 1 to 3 at
 boundary to the window part's segment compare (run record "Acquisition
 fixes").
 
+The correlator scale of section 4.3.2.1 takes the timing unit from 3,452
+to 3,656 LUT4 (+204, 5.9 %) and from 3,163 to 3,190 FF, with the same 2
+DP16KD and 2 MULT18X18D, in the synthesis step of rtl/branch/ooc.sh (RTL
+of f982748 and of ecb62bc). Most of the LUT4 go to the shift and rounding
+of the two correlator samples, the rest to the scale choice, the epoch
+compare and the restart sample. The AGC gains 6 LUT4 and 20 FF. The table
+below is from the earlier run named above.
+
 ==============  =========  ==================================================
 Resource        Count      Use
 ==============  =========  ==================================================
