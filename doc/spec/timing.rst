@@ -580,9 +580,10 @@ fixes").
 The correlator scale of section 4.3.2.1 takes the timing unit from 3,452
 to 3,656 LUT4 (+204, 5.9 %) and from 3,163 to 3,190 FF, with the same 2
 DP16KD and 2 MULT18X18D, in the synthesis step of rtl/branch/ooc.sh (RTL
-of f982748 and of ecb62bc). Most of the LUT4 go to the shift and rounding
-of the two correlator samples, the rest to the scale choice, the epoch
-compare and the restart sample. The AGC gains 6 LUT4 and 20 FF. The table
+of f982748 and of ecb62bc). How the 204 LUT4 divide between the sample
+shift and the scale choice was not measured. A rounding written as
+(fe + 2^(7 - s)) >> (8 - s), which is exact for s of 4 or less, took 88
+LUT4 more and was not kept. The AGC gains 6 LUT4 and 20 FF. The table
 below is from the earlier run named above.
 
 ==============  =========  ==================================================
