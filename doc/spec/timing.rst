@@ -583,7 +583,10 @@ DP16KD and 2 MULT18X18D, in the synthesis step of rtl/branch/ooc.sh (RTL
 of f982748 and of ecb62bc). How the 204 LUT4 divide between the sample
 shift and the scale choice was not measured. A rounding written as
 (fe + 2^(7 - s)) >> (8 - s), which is exact for s of 4 or less, took 88
-LUT4 more and was not kept. The AGC gains 6 LUT4 and 20 FF. The table
+LUT4 more and was not kept. The AGC gains 6 LUT4 and 20 FF. Against
+release 1.0 the timing unit takes 3,643 to 3,647 LUT4 (+4.4 to +4.8 %)
+and 3,190 FF (+0.2 %), EBR and MULT18 unchanged (``make growth``,
+d893fce against 187ce8a). The table
 below is from the earlier run named above.
 
 ==============  =========  ==================================================
