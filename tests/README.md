@@ -431,6 +431,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qam256_strong_branches | yes | strong_branches at 256-QAM (a listed miss, see known_misses.txt) |
 | qam256_camera_restart | no | 256-QAM, guard 64, camera restart at 100.3 µs that puts the symbols 29 samples late, every branch to be combined again (a listed miss, see known_misses.txt) |
 | qam256_guard64_long | no | 256-QAM with the 64-sample guard for 400 symbols at 30 dB, every frame at the full combiner rate, with the framer FIFO's high-water mark |
+| manual_scale_restarts | no | manual_code_20 with RESTARTS b read at 150 µs, so that the scale restart of branch 0 must not be counted (review row R90) |
+| manual_scale_to_auto | no | manual_code_20 for 28 symbols with branch 0 switched to automatic gain at 140 µs, which restarts it from correlator scale 4, and branch 0 rejoining at code 63 with the others undisturbed (review row R90) |
 
 ## 5. Checks not yet possible
 
