@@ -345,6 +345,17 @@ when branch 1 was named in iq_control. The frame checker failed iq_control,
 with 17 of 23 frames differing, when the recorded I/Q settings (iq<b>.txt)
 were left out of its model.
 
+The correlator scale scenarios were run by `python3 tests/tb/top/run.py
+manual_scale_restarts manual_scale_to_auto`. On the RTL of 6426308 both
+passed (10 and 24 frames, every frame bit-exact, restarts 0,0,0,0 at
+150 µs, and RESTARTS 0 read 2 at the end of manual_scale_to_auto, one for the
+change to automatic mode and one for the idle codes). On the RTL of f982748, which has no
+scale, manual_scale_restarts failed with last frame mask e and
+manual_scale_to_auto with "branch 0 was not combined before its loss". The
+restarts_max key of manual_scale_restarts failed ("restarts [1, 0, 0, 0], at
+most 0 expected") on a copy of its registers.txt with RESTARTS 0 at 150 µs
+set to 0001.
+
 ## 4. Scenarios
 
 The scenarios in tests/cases/ are listed below. A scenario without an event
