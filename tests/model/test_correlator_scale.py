@@ -374,12 +374,13 @@ def test_restated_table(cofdm):
         assert next_scale(s, total) == want
 
 
+@pytest.mark.parametrize("guard", [128, 64])
 @pytest.mark.parametrize("start", [0, 1, 2, 3, 4])
-def test_octave_table(cofdm, start):
+def test_octave_table(cofdm, start, guard):
     for total in SUMS:
         want = next_scale(start, total)
         after = [] if want == start and level(total).full else confirm()
-        run = Run(cofdm, reach(start) + [level(total)] + after)
+        run = Run(cofdm, reach(start) + [level(total)] + after, guard=guard)
         assert scales(run) == reach_scales(start) + ([want] if want != start else [])
         run.check_restarts()
         run.check_manual_code()
