@@ -419,9 +419,13 @@ weight of section 6.4 formed from that value, satu(Re(conj(H'_b) H_b)
 >> 13), not the record field W, which takes the neighbour estimate
 (section 6.3).
 
-and asserts pilot_good when 2 mag(C) > P, that is when the pilots correlate
-to more than half of their power. mag(x) is max(abs(re), abs(im)) plus half
-of min(abs(re), abs(im)), rounded down, which reads 0 to 11.8 % high. On the reference two-path channel at
+and asserts pilot_good when 2 Re(C) > P, that is when the pilot pairs,
+projected on the real axis, correlate to more than half of their power.
+This is the pilot quality test of section 6.13, so a tracked symbol
+reports pilot_good = 0 exactly when it fails that test, and the timing
+unit counts it toward a restart (section 4.3.7). The integer search of section 6.7 takes mag(x), which is max(abs(re),
+abs(im)) plus half of min(abs(re), abs(im)), rounded down, and reads 0 to
+11.8 % high. On the reference two-path channel at
 E = 4 the true ratio abs(C) / P is 0.95, and with the carriers one or more bins
 off the pilots hold data and the sum no longer adds coherently. The pairs with i odd are the ones whose second pilot arrives 64
 positions after the first, so the first is already in the table. A search
@@ -652,7 +656,7 @@ pipeline, one cycle ahead of the start record, so the flag costs no
 latency. The unit keeps 2 Re(C) - P - 1 in one accumulator and takes its
 sign bit.
 
-The real part is used instead of the magnitude of section 6.6 because the
+The real part is used instead of the magnitude because the
 pilot waveform repeats every 128 samples. After a camera restart or a jump
 of the symbol phase the pilots still correlate, but with a phase step
 phi = 2 pi 8 D / 1024 between neighbours for a window D samples off its
@@ -704,9 +708,10 @@ whichever pilots are paired. The guard test of the timing unit (section
 expected boundary, and its result sets bit 31 as well, so D = 128 is seen
 before the data are combined. Section 4.3.12 gives the jumps that neither
 test sees. The measured rates of the pilot test are in the run record
-"Pilot quality test and pilot SNR". A symbol's exclusion by the pilot test
-does not change the lock state, which keeps its own rule of section
-4.3.7, and a branch whose symbols fail stays in the admission reference.
+"Pilot quality test and pilot SNR". A tracked symbol that fails the pilot test
+reports pilot_good = 0 as well, and three in a row restart the branch
+(section 4.3.7). Until then a branch whose symbols fail stays in the
+admission reference.
 
 6.14 Pilot SNR
 --------------

@@ -63,7 +63,7 @@ loss_abort           1      out  abort the symbol being sent
 loss_abort_sequence  8      out  its symbol counter
 result_valid         1      in   estimator result (sym_done)
 result_sequence      8      in   symbol counter of the result
-result_pilot_good    1      in   pilot correlation above threshold
+result_pilot_good    1      in   pilot check passed (section 6.6)
 result_shift_valid   1      in   integer search decision present
 result_shift         3      in   bins to add to the NCO, -2 to 2
 guard_valid          1      out  guard test of a symbol decided
@@ -170,8 +170,8 @@ of its place on the reference two-path channel, at the cost of a lag of
 16 times the drift per symbol (0.74 samples at 40 ppm).
 
 The filter takes every measured symbol, also one that fails the guard test,
-so a tracking branch that has lost its signal keeps slipping until its
-third bad symbol restarts it (section 4.3.7). With no signal at all the
+so a tracking branch that has lost its signal keeps slipping until one of
+the counts of section 4.3.7 restarts it. With no signal at all the
 metric is equal over the span, the first sample wins, delta is -8 and the
 window slips one sample early every second symbol. SLIPS b counts these
 slips like any other. Every top-level scenario ends with idle codes after
@@ -236,13 +236,32 @@ search    1      search = 1 on the first two, track = 0      shift, or restart
 track     2      track = 1                                   restart
 ========  =====  ==========================================  ================
 
-At b(k+3) symbol k is counted as bad when it failed the peak part of the
-guard test, when its window part counted toward the lock rule (32 U >=
-3 Q with M >= 0 at its peak, section 4.3.12), or when its window had
-track = 1 and its pilot_good was 0 or missing. Three bad
-symbols in a row restart the branch. Any restart returns the branch to the
-acquire state with I = 0, F = 0 from the new epoch, e = 0 and the bad count
-cleared. The restart conditions are listed in the following table.
+At b(k+3) symbol k is judged by two counts, each of which restarts the
+branch when it reaches 3. The bad count takes the guard test. Symbol k is
+bad when it failed the peak part, or when its window part counted toward
+the lock rule (32 U >= 3 Q with M >= 0 at its peak, section 4.3.12). The
+pilot count takes the estimator's pilot check, which passes when 2 Re(C) >
+P over the pilot pairs (sections 6.6 and 6.13), the same test that leaves a
+symbol out of the combiner. Symbol k fails it when its window had track =
+1 and its pilot_good was 0 or missing. The counts are listed in the
+following table.
+
+===========  ==========================  ==========================  =====
+Count        Steps by one on symbol k    Returns to 0 on symbol k    Limit
+===========  ==========================  ==========================  =====
+bad          peak part failed, or        every other symbol          3
+             window part counted
+pilot        track = 1 and pilot_good 0  every other symbol, also    3
+             or missing                  one with track = 0
+===========  ==========================  ==========================  =====
+
+A symbol that fails only the window part steps neither count, because at
+low SNR the window part fails most healthy symbols (section 4.3.12.4). The
+two counts are kept apart, so that a mix of peak-part and pilot failures
+does not add to the restart chance of a healthy branch. Any restart returns
+the branch to the acquire state with I = 0, F = 0 from the new epoch, e = 0
+and both counts cleared. The restart conditions are listed in the following
+table.
 
 ==============================  ============================================
 Condition                       Restart at
@@ -252,10 +271,15 @@ capture_loss or cfg_enable low  every cycle while it lasts
 guard length change             the next boundary in search or track, at
                                 once in acquire
 three bad symbols in a row      b(k+3) of the third
+three pilot failures in a row   b(k+3) of the third
 no shift from the search        b(5)
 ==============================  ============================================
 
-loss_event pulses when a restart leaves the track state.
+loss_event pulses when a restart leaves the track state. A restart on
+either count is counted like any other. restart_event pulses, so RESTARTS b
+steps by one, and a restart from track also steps the loss count of
+BRANCH b (Demodulator Interface, section 3.2). No register tells the
+restart causes apart.
 
 4.3.8 Decision rules in samples
 -------------------------------
@@ -278,7 +302,8 @@ window part of the guard   b(k+1) - 5                    guard result of k
 slip, fractional word,     b(k+1) + 7                    b(k+2), guard result
 guard result of k                                        at b(k+1) + 8
 estimator result of k      b(k+2) + 96 (read)            b(k+3)
-bad count, track entry     b(k+3)                        b(k+3)
+bad and pilot counts,      b(k+3)                        b(k+3)
+track entry
 =========================  ============================  ======================
 
 The estimator result of window k is ready 57 cycles after the last sample of
@@ -735,7 +760,10 @@ follows.
   symbol only from D = G - 19 on, the peak part from 90 (40 with the
   64-sample guard), and the pilot test of section 6.13 on average from
   E + D of 21 (cos(2 pi 21 / 128) = 0.514 below 0.522), that is from D of
-  17 at E = 4.
+  17 at E = 4. Three pilot failures in a row restart the branch (section
+  4.3.12.4), so only D = 1 to 16 is still combined with no restart. With
+  the 128-sample guard the pilot test passes again from E + D of 108, and
+  those jumps fail the peak part.
 * With the 64-sample guard on the reference two-path channel, D = 45 to 47
   puts up to 3 samples of the previous symbol's echo in the window.
 
@@ -832,3 +860,75 @@ part while the signal is near the noise, but the peak metric is then
 negative, so nothing counts toward the lock rule beyond the peak part, the
 branch stays in track as it did before the window part existed, and it
 is combined again after the fade.
+
+4.3.12.4 Restart on pilot failures
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A jump into the blind range of section 4.3.12.2 (D = 17 to G - E at E = 4)
+leaves every symbol out of the combiner through the pilot test, while the
+bad count of section 4.3.7 sees nothing until the jump reaches 40 (G = 64)
+or 90 (G = 128) samples. Left alone, such a branch is walked back by the
+timing loop at about one sample every second symbol. With the 64-sample
+guard and D = 29 that takes about 30 symbols. The pilot count restarts it
+instead. When symbols k to k + 2 are the first three after the jump, the
+restart comes at b(k+5), and the branch tracks again at most 7,774
+samples (G = 64) or 8,222 samples (G = 128) after it, the 32 samples to
+the epoch and the figures of section 4.3.10. The first tracked window
+after the jump therefore starts within 13,214 samples (12.15 symbols, G =
+64) or 13,982 samples (12.14 symbols, G = 128) of b(k), so it is at most
+the 13th window after the jump. The timing loop moves the window by at
+most 2 samples over the three symbols, so at 12 dB a jump with E + D of 25
+or more fails all three with a chance of at least 0.996 (E + D of 23 fails
+with 0.9986 by the formula of section 6.13) and restarts this way. A jump
+with E + D of 21 to 24 can pass one of the three, which returns the count
+to 0, and the loop walks it on toward the range that the pilot test
+passes.
+
+The limit of 3 is set by the chance that a healthy branch restarts. A
+healthy tracked symbol fails the pilot check with the chance q of section
+6.13, and the noise of successive symbols is independent, so a run of
+three starts with a chance below q^3 per symbol. The chance is held to
+10^-15 per symbol at the lowest carrier SNR at which each modulation is
+used, which is one restart in more than 300 years of one branch. The
+specification takes 12 dB for 64-QAM (section 6.13, an assumed figure of
+the decoder board). The distance rule of section 9.2 places 256-QAM
+6.07 dB higher, at 18.07 dB, and 16-QAM 10 log10(63 / 15) = 6.23 dB lower,
+at 5.77 dB. For QPSK the same rule gives -1.22 dB, where the guard test
+fails most healthy symbols and can restart the branch (section 4.3.12.1),
+so QPSK is held to 5 dB, the lowest SNR at which healthy branches were run
+with their rates stated. The chances from the formula of section 6.13,
+with cos phi of 0.981 (flat) and 0.94 (reference two-path channel) at E =
+4 and the pilots 1.55 dB above the mean carrier as in section 4.3.12.1,
+are given in the following table (``python3
+scripts/pilot_restart_chance.py``, commit 070e012).
+
+==========  =============  ==============  ==============  ===============
+Modulation  Lowest         q, flat         q, two-path     q^3, two-path
+            carrier SNR
+==========  =============  ==============  ==============  ===============
+QPSK        5 dB           1.4 x 10^-11    4.4 x 10^-9     8.6 x 10^-26
+16-QAM      5.77 dB        3.6 x 10^-15    7.3 x 10^-12    4.0 x 10^-34
+64-QAM      12 dB          below 10^-90    below 10^-72    below 10^-216
+256-QAM     18.07 dB       below 10^-300   below 10^-300   below 10^-300
+QPSK        3 dB           2.2 x 10^-5     2.8 x 10^-4     2.3 x 10^-11
+==========  =============  ==============  ==============  ===============
+
+Every operating point lies far below 10^-15. At 3 dB, below the operating
+points, the chance on the two-path channel is 2.3 x 10^-11 per symbol,
+about one restart in 5 days. The measured rates agree but bound q only
+weakly: no healthy symbol failed the pilot test in 1,176 symbols at 8 dB,
+615 at 5 dB, 616 at 5 dB with the 64-sample guard and 433 at 3 dB
+(section 4.3.12.1), so q at 5 dB is below 6.0 x 10^-3 at 95 %. The figures
+therefore rest on the derivation, whose 49 pairs use disjoint pilots with
+independent noise. Because the two counts never add, the bad count keeps
+the figures of section 4.3.12.1 and the pilot count adds at most q^3 per
+symbol to them.
+
+Counting every symbol that the combiner leaves out would take the window
+part's rate p of healthy symbols, measured at 7.5 x 10^-2 at 8 dB and 0.64
+at 5 dB (section 4.3.12.1). A run of K such symbols starts with a chance
+of about (1 - p) p^K per symbol, so with K = 3 a healthy QPSK branch at 5
+dB would restart about once in 11 symbols. Holding that chance to 10^-15
+would need K of 14 at 8 dB and 78 at 5 dB (90 at the top of the interval,
+0.68), longer than the timing loop takes to walk a jump of 29 samples back
+by itself. The window part therefore counts only through its lock count.
