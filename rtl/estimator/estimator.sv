@@ -1140,7 +1140,6 @@ module estimator (
     /* verilator lint_on UNUSEDSIGNAL */
     logic               summed;
     logic signed [25:0] sum_re, sum_im;
-    logic [25:0]        power;
 
     assign done_tag = tag[LAST_STAGE];
     assign summed   = done_tag.valid
@@ -1154,18 +1153,15 @@ module estimator (
             sum_re <= sum_re + 26'(z13_re);
             sum_im <= sum_im + 26'(z13_im);
         end
-        if (done_tag.first)
-            power <= '0;
-        else if (done_tag.valid && done_tag.good_pair)
-            power <= power + 26'(w13);
     end
 
     // ------------------------------------------------------------------------
     // Pilot quality test
     // ------------------------------------------------------------------------
     // quality holds 2 Re(C) - P - 1, so its sign bit is the failure flag of
-    // the start record. The last pair leaves stage 13 one cycle ahead of the
-    // start slot, so the flag is complete when the start record is loaded.
+    // the start record and of pilot_good. The last pair leaves stage 13 one
+    // cycle ahead of the start slot, so the flag is complete when the start
+    // record is loaded.
     logic signed [27:0] quality;
 
     always_ff @(posedge clk) begin
@@ -1213,7 +1209,7 @@ module estimator (
             magnitude_boundary <= absolute_boundary;
 
             if (magnitude_boundary == BOUNDARY_PILOTS) begin
-                good_value     <= !magnitude_search && {magnitude, 1'b0} > 28'(power);
+                good_value     <= !magnitude_search && !quality[27];
                 best_magnitude <= magnitude;
                 best_boundary  <= BOUNDARY_PILOTS;
             end else if (magnitude_boundary != BOUNDARY_NONE

@@ -152,7 +152,7 @@ module timing (
     logic [15:0]        acquire_base, end_index;
     logic               acquire_far;
     logic signed [9:0]  timing_error, error_filtered;
-    logic [1:0]         bad;
+    logic [1:0]         bad, pilot_bad;
     logic [1:0]         searched;
 
     logic [2:0]         h_valid, h_track, h_second;
@@ -293,8 +293,8 @@ module timing (
     logic               restart_cycle, restart_sample, restart_boundary;
     logic signed [9:0]  delta, error_next;
     logic signed [1:0]  slip;
-    logic               oldest_bad;
-    logic [1:0]         bad_next;
+    logic               oldest_bad, oldest_pilot_bad;
+    logic [1:0]         bad_next, pilot_bad_next;
     logic [1:0]         state_now;
     logic [2:0]         early;
     logic               search_flag;
@@ -356,15 +356,21 @@ module timing (
         end
     end
 
-    assign oldest_bad = !h_guard_good[2] || (h_track[2] && !h_pilot_good[2]);
-    assign bad_next   = !h_valid[2] ? bad : oldest_bad ? 2'(bad + 2'd1) : 2'd0;
+    // The pilot count is kept apart from the guard test's, so that a healthy
+    // branch at low SNR is not restarted by a mix of the two.
+    assign oldest_bad       = !h_guard_good[2];
+    assign oldest_pilot_bad = h_track[2] && !h_pilot_good[2];
+    assign bad_next         = !h_valid[2] ? bad
+                            : oldest_bad ? 2'(bad + 2'd1) : 2'd0;
+    assign pilot_bad_next   = !h_valid[2] ? pilot_bad
+                            : oldest_pilot_bad ? 2'(pilot_bad + 2'd1) : 2'd0;
     assign early      = (cfg_early > 3'd4) ? 3'd4 : cfg_early;
 
     always_comb begin
         state_now        = waiting ? SEARCH : state;
         restart_boundary = 1'b0;
         if (h_valid[2]) begin
-            if (oldest_bad && bad == 2'd2)
+            if ((oldest_bad && bad == 2'd2) || (oldest_pilot_bad && pilot_bad == 2'd2))
                 restart_boundary = 1'b1;
             else if (h_second[2]) begin
                 if (h_shift_valid[2])
@@ -709,6 +715,7 @@ module timing (
             timing_error    <= '0;
             window_fault    <= 1'b0;
             bad             <= '0;
+            pilot_bad       <= '0;
             searched        <= '0;
             h_valid         <= '0;
             integer_next    <= '0;
@@ -754,6 +761,7 @@ module timing (
                 else if (search_flag)
                     searched <= searched + 2'd1;
                 bad             <= bad_next;
+                pilot_bad       <= pilot_bad_next;
 
                 h_valid         <= {h_valid[1:0], 1'b1};
                 h_track         <= {h_track[1:0], state_now == TRACK};
@@ -807,6 +815,7 @@ module timing (
             timing_error   <= '0;
             window_fault   <= 1'b0;
             bad            <= '0;
+            pilot_bad      <= '0;
             searched       <= '0;
             h_valid        <= '0;
             res_valid      <= 1'b0;
