@@ -429,7 +429,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qam256_guard_change | yes | 256-QAM, guard 128 to 64 at symbol 9 and back to 128 at symbol 20 by CONTROL writes, 31 symbols, every branch combined again after each change |
 | qam256_branch_rejoin | yes | 256-QAM, guard 64, branch 0 lost by a lane error at 100 µs and rejoining 40 to 47 samples ahead of the others, which stay undisturbed |
 | qam256_strong_branches | yes | strong_branches at 256-QAM (a listed miss, see known_misses.txt) |
-| qam256_camera_restart | no | 256-QAM, guard 64, camera restart at 100.3 µs that puts the symbols 29 samples late, every branch to be combined again (a listed miss, see known_misses.txt) |
+| qam256_camera_restart | no | 256-QAM, guard 64, camera restart at 100.3 µs that puts the symbols 29 samples late, inside the guard, so only the pilot count restarts the branches, every branch to be combined again |
+| camera_restart_guard64 | yes | qam256_camera_restart at 64-QAM |
 | qam256_guard64_long | no | 256-QAM with the 64-sample guard for 400 symbols at 30 dB, every frame at the full combiner rate, with the framer FIFO's high-water mark |
 
 ## 5. Checks not yet possible
