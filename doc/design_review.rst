@@ -727,18 +727,23 @@ R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find wh
      40-symbol copy of the 256-QAM case
      reacquired in line, so the late landing
      depends on the data.
-R87  256-QAM with the 64-sample guard, a       major     None. Proposed: count a tracked     Top-level scenario qam256_camera_restart
-     camera restart at 100.3 us that puts the            branch's pilot-test failures        (not in CI), which fails at b6b6520 and
-     symbols 29 samples late. The offset lies            toward the restart rule, so that a  is listed as a miss.
-     in the guard test's blind range (section            run of failing symbols restarts it
-     4.3.12.2), so the pilot test rejects                within the three symbols of
-     every symbol but nothing counts toward a            section 4.3.7.
-     restart, and every frame after the
-     restart is empty to the end of the run
-     (15 symbols). At the observed correction
-     rate the branches would realign after
-     about 30 symbols. A 64-QAM copy behaves
-     the same.
+R87  256-QAM with the 64-sample guard, a       major     Pilot count (section 4.3.7, commit  Top-level scenarios
+     camera restart at 100.3 us that puts the            61f4161). Three tracked symbols in  qam256_camera_restart (not in CI) and
+     symbols 29 samples late. The offset lies            a row that fail the pilot test      camera_restart_guard64 (64-QAM, in CI),
+     in the guard test's blind range (section            restart the branch, on a count      which pass at 61f4161 with every frame
+     4.3.12.2), so the pilot test rejects                kept apart from the guard test's    bit-exact (tracking again 12.0 symbols
+     every symbol but nothing counted toward             bad count, and pilot_good is now    after the first failing one);
+     a restart, and every frame after the                the quality test 2 Re(C) > P.       camera_restart, fade_all, pilot_low_snr
+     restart was empty to the end of the run             Section 4.3.12.4 derives the limit  and low_snr_5db_short give the same
+     (15 symbols). At the observed correction            of 3: a healthy branch restarts     link, losses and windows as f982748. The
+     rate the branches would realign after               below 10^-25 per symbol at every    model test of a +29 jump in
+     about 30 symbols. A 64-QAM copy behaved             modulation's lowest carrier SNR     tests/model/test_guard.py and the branch
+     the same.                                           (QPSK at 5 dB on the two-path       case jump_p29_64, both seen to fail with
+                                                         channel 8.6 x 10^-26), while        the count off.
+                                                         counting every excluded symbol
+                                                         would need 78 in a row at 5 dB.
+                                                         Such a jump tracks again within
+                                                         12.15 symbols.
 R88  strong_branches at 256-QAM. Branch 0 (+9  minor     None. Proposed: after a clipped     Top-level scenario
      dB, clipped at first) settles at code               reading, step by the measured       qam256_strong_branches (in CI, a listed
      21, 0.5 to 1.2 dB above the target                  level once the clip clears instead  miss at 593a82c).

@@ -511,6 +511,8 @@ drift_p100    25 dB, +1.2 bins, 100 ppm, 30 symbols
 jump_m16      30 dB, +0.3 bin, camera restart that moves the phase 16
               samples early
 jump_p128_64  25 dB, -0.3 bin, guard 64, restart that moves it 128 late
+jump_p29_64   30 dB, +0.3 bin, guard 64, restart that moves it 29 late,
+              inside the guard
 deadline_95   as clean_p074, every result given with sample b(k+2) + 95
 deadline_96   as clean_p074, every result given with sample b(k+2) + 96
 ============  ==============================================================
@@ -527,7 +529,9 @@ Every case passes with Verilator in both modes (run.py and run.py
 --wrapper), and with Icarus in the first (run.py --sim icarus). The disc_window case aborts one tracked symbol, and the fade
 case leaves track after three bad symbols and tracks again. In jump_m16
 the four symbols after the jump fail the guard test and the branch
-reacquires. Each check was seen to fail once. With the window part's
+reacquires. In jump_p29_64 only the pilot count sees the jump, the branch
+restarts at sample 16,321, five symbols after the jump, and tracks again at
+sample 23,965. Each check was seen to fail once. With the window part's
 compare shifted by 2 instead of 4, jump_m16 failed on the guard result of
 symbol 7. With the tighter compare after a lock count in the model and not
 yet in the RTL, the top-level scenario jump_m16 failed the bit-exact check
@@ -538,7 +542,9 @@ at sample 19,580 against 16,126 in the model). With the tighter compare at
 constant is not covered by the branch testbench. With the loop error of
 section 4.3.5 left unwrapped in the RTL alone, half_p050 failed on the
 first fractional word (3,959 against 8,055 at sample 4,608) and lost lock
-where the model did not. run.py --bad-input flips one ADC bit on the RTL side and
+where the model did not. With the pilot count's restart turned off in the
+RTL alone, jump_p29_64 failed (no loss in the RTL against one at sample
+16,321 in the model, commit 61f4161). run.py --bad-input flips one ADC bit on the RTL side and
 reports the first differing front-end sample, and run.py --late 300 delays
 every estimator result by 300 cycles and stops the simulation at the
 timing unit's deadline assertion.
@@ -895,8 +901,8 @@ the decoder board). The distance rule of section 9.2 places 256-QAM
 6.07 dB higher, at 18.07 dB, and 16-QAM 10 log10(63 / 15) = 6.23 dB lower,
 at 5.77 dB. For QPSK the same rule gives -1.22 dB, where the guard test
 fails most healthy symbols and can restart the branch (section 4.3.12.1),
-so QPSK is held to 5 dB, the lowest SNR at which healthy branches were run
-with their rates stated. The chances from the formula of section 6.13,
+so QPSK is held to 5 dB, above the 4 dB below which the window part can
+restart a healthy branch. The chances from the formula of section 6.13,
 with cos phi of 0.981 (flat) and 0.94 (reference two-path channel) at E =
 4 and the pilots 1.55 dB above the mean carrier as in section 4.3.12.1,
 are given in the following table (``python3
@@ -932,3 +938,36 @@ dB would restart about once in 11 symbols. Holding that chance to 10^-15
 would need K of 14 at 8 dB and 78 at 5 dB (90 at the top of the interval,
 0.68), longer than the timing loop takes to walk a jump of 29 samples back
 by itself. The window part therefore counts only through its lock count.
+
+The rule was run at commit 61f4161 (``python3 tests/tb/top/run.py
+--build build/tb --jobs 2 NAME``), with the results listed in the
+following table against f982748, the tree before it. A jump of +29 with
+the 64-sample guard restarts every branch five symbols after the jump and
+tracks again 12.0 symbols after it, as derived above. The other scenarios
+gave the same output link, the same losses and the same windows, word for
+word. Every frame of every run matched the bit-exact model.
+
+=======================  ===========================  ===========================
+Scenario                 f982748                      61f4161
+=======================  ===========================  ===========================
+qam256_camera_restart    every frame after the        passes, frames combine
+                         restart empty (listed miss)  again from edge frame 7
+camera_restart_guard64   no frame of mask f after     passes, edge frame 7 mask f
+                         101 us (fails)
+camera_restart           passes                       the same
+fade_all                 passes                       the same
+pilot_low_snr            passes, 0 of 72 excluded     the same
+low_snr_5db_short        passes, 21 of 32 excluded    the same
+                         by the guard test
+=======================  ===========================  ===========================
+
+In qam256_camera_restart the window of branch 0 that held the restart's
+gap passed the pilot test, and the next three, from the window at sample
+10,516 (b(k) = 10,456), failed it. The loss was logged at sample 15,916,
+18 samples after b(k+5), and the first tracked window started at sample
+23,599, 12.0 symbols after the first failing one. The long runs below 12 dB (``python3 tests/tb/top/run.py
+--build build/tb --no-build --jobs 2 --allow-known low_snr_8db low_snr_5db
+low_snr_5db_guard64 low_snr_3db``, 61f4161) excluded exactly the symbols
+of section 4.3.12.1 (pilot test 0 in each, guard test 88, 394, 266 and 386),
+stayed listed misses for the same reasons, and restarted no branch before
+the stimulus ended. Each branch restarted once on the idle codes after it.
