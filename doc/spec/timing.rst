@@ -876,8 +876,8 @@ bad count of section 4.3.7 sees nothing until the jump reaches 40 (G = 64)
 or 90 (G = 128) samples. Left alone, such a branch is walked back by the
 timing loop at about one sample every second symbol. With the 64-sample
 guard and D = 29 that takes about 30 symbols. The pilot count restarts it
-instead. When symbols k to k + 2 are the first three after the jump, the
-restart comes at b(k+5), and the branch tracks again at most 7,774
+instead. When windows k to k + 2 are the first three that lie wholly
+after the jump, the restart comes at b(k+5), and the branch tracks again at most 7,774
 samples (G = 64) or 8,222 samples (G = 128) after it, the 32 samples to
 the epoch and the figures of section 4.3.10. The first tracked window
 after the jump therefore starts within 13,214 samples (12.15 symbols, G =
@@ -971,3 +971,13 @@ low_snr_5db_guard64 low_snr_3db``, 61f4161) excluded exactly the symbols
 of section 4.3.12.1 (pilot test 0 in each, guard test 88, 394, 266 and 386),
 stayed listed misses for the same reasons, and restarted no branch before
 the stimulus ended. Each branch restarted once on the idle codes after it.
+
+The CI set (``python3 tests/tb/top/run.py --build build/tb --ci
+--allow-known --jobs 3``, 6e43ad3) gave 66 passed, 0 failed and the 2
+listed misses manual_code_20 and qam256_strong_branches. Against the
+release run of 0c0dc98 every scenario kept its frame count and worst
+latency but eye_lane_check, which sent 40 frames against 43, the same 43
+that f982748 sends. The change lies after the stimulus. In f982748 branch
+1 tracked three more windows of the idle codes and left track at sample
+58,039, while with the pilot count it leaves at sample 54,585 together
+with the other branches, so three frames of idle codes are no longer sent.
