@@ -295,6 +295,7 @@ module timing (
     logic signed [1:0]  slip;
     logic               oldest_bad, oldest_pilot_bad;
     logic [1:0]         bad_next, pilot_bad_next;
+    logic               limit_now, limit_due;
     logic [1:0]         state_now;
     logic [2:0]         early;
     logic               search_flag;
@@ -366,11 +367,24 @@ module timing (
                             : oldest_pilot_bad ? 2'(pilot_bad + 2'd1) : 2'd0;
     assign early      = (cfg_early > 3'd4) ? 3'd4 : cfg_early;
 
+    // The oldest symbol's results are complete at the result read, at least
+    // 900 samples before the boundary, so the count limits are taken from a
+    // register to keep them off the boundary decision.
+    assign limit_now = h_valid[2] && ((oldest_bad && bad == 2'd2) ||
+                                      (oldest_pilot_bad && pilot_bad == 2'd2));
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            limit_due <= 1'b0;
+        else
+            limit_due <= limit_now;
+    end
+
     always_comb begin
         state_now        = waiting ? SEARCH : state;
         restart_boundary = 1'b0;
         if (h_valid[2]) begin
-            if ((oldest_bad && bad == 2'd2) || (oldest_pilot_bad && pilot_bad == 2'd2))
+            if (limit_due)
                 restart_boundary = 1'b1;
             else if (h_second[2]) begin
                 if (h_shift_valid[2])
@@ -893,6 +907,8 @@ module timing (
             if (reset_seen && s_valid && locked && boundary_valid &&
                 result_now != (n == result_at))
                 $error("timing: early result compare differs at sample %0d", n);
+            if (reset_seen && boundary_now && limit_due != limit_now)
+                $error("timing: early count limit differs at sample %0d", n);
             if (reset_seen && result_match != (res_sequence == h_sequence[2]))
                 $error("timing: early result sequence compare differs at sample %0d", n);
         end
