@@ -327,7 +327,11 @@ of the next sample and the next values of the registers, so that the
 decisions at those samples start from registers. The cycle after a write
 of next_boundary or result_at blocks its compare. No boundary or result
 falls on the sample after such a write, so the block never changes a
-decision. The integer word of the search is requested one cycle after the
+decision. The limits of the bad and pilot counts (section 4.3.7) are taken
+from a register loaded every cycle. Its inputs change only at a boundary,
+at the result read and at a restart, each at least 900 samples before the
+next boundary, so the register always equals the direct compare there, and
+an assertion checks that at every boundary. The integer word of the search is requested one cycle after the
 result sample that sets I, and it applies at b(5) as before.
 
 4.3.9 Descriptors, loss and records
@@ -465,7 +469,16 @@ bits and takes the timing unit to 3,452 LUT4 and 3,163 FF (22 and 20
 fewer, commit 4380909), and the branch meets 128 MHz on seeds 1 to 3 at
 144.07, 138.29 and 136.97 MHz. The worst path of seed 3 runs from the next
 boundary to the window part's segment compare (run record "Acquisition
-fixes").
+fixes"). The pilot count of section 4.3.7 takes the timing unit from 3,452
+LUT4 and 3,163 FF to 3,452 LUT4 and 3,166 FF, and the estimator gives up 81
+LUT4 and 26 FF, because pilot_good reuses the quality accumulator
+(``rtl/branch/ooc.sh NAME SEED``, stat.txt, commit 7c5025d against
+f982748). Out of context, f982748 met 128 MHz on seeds 1 to 5 at 136.50,
+129.50, 134.43, 128.32 and 134.43 MHz. 7c5025d gives 126.95, 133.51,
+131.96, 123.78 and 127.80 MHz, so seeds 1, 4 and 5 miss 128 MHz, each on
+an estimator path (from est_first into fft_first and the gain scale, and
+from the output counter into queue_meets). This is a known miss (run
+record "Restart on pilot failures").
 
 ==============  =========  ==================================================
 Resource        Count      Use

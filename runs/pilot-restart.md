@@ -50,11 +50,11 @@ archive` of f982748 with the new case file copied in), resources from
 | camera_restart_guard64 (new, in CI) | FAIL, "0 frames of symbols from 101.0 to 400.0 us with mask f" | PASS, edge frame 7 mask f |
 | camera_restart, fade_all, pilot_low_snr, low_snr_5db_short | PASS | PASS, link.txt, loss.txt and windows0-3.txt identical to before |
 | eye_lane_check | PASS, 43 frames, branch 1 leaves track at sample 58,039 after three windows of idle codes | PASS, 40 frames, branch 1 leaves at 54,585 with the others, at the end of the stimulus |
-| CI set, `run.py --ci --allow-known --jobs 3` at 6e43ad3 | 65 passed, 2 listed misses (release run of 0c0dc98) | 66 passed, 0 failed, 2 listed misses (manual_code_20, qam256_strong_branches), 17.4 min; frame counts and worst latencies equal to the release run's but eye_lane_check |
+| CI set, `run.py --ci --allow-known --jobs 3` | 65 passed, 2 listed misses (release run of 0c0dc98) | 66 passed, 0 failed, 2 listed misses (manual_code_20, qam256_strong_branches) at 6e43ad3 (17.4 min) and at 7c5025d (19.5 min), every result line the same in both; frame counts and worst latencies equal to the release run's but eye_lane_check |
 | low_snr_8db, low_snr_5db, low_snr_5db_guard64, low_snr_3db | listed misses (section 4.3.12.1) | the same misses, pilot test 0 and guard test 88, 394, 266 and 386 exclusions, no restart before the stimulus ends |
-| Timing unit, seed 1 synthesis | 3,452 LUT4, 3,163 FF, 2 DP16KD, 2 MULT18 | 3,453 LUT4, 3,165 FF, 2 DP16KD, 2 MULT18 |
+| Timing unit synthesis | 3,452 LUT4, 3,163 FF, 2 DP16KD, 2 MULT18 | 3,453 LUT4, 3,165 FF at 61f4161, 3,452 LUT4, 3,166 FF at 7c5025d, 2 DP16KD, 2 MULT18 |
 | Estimator, seed 1 synthesis | 4,898 LUT4, 3,431 FF | 4,817 LUT4, 3,405 FF |
-| Branch out of context, clk_dp | seed 1 136.50 MHz | seeds 1, 2, 3: 130.74, 134.61, 125.71 MHz |
+| Branch out of context, clk_dp, seeds 1 to 5 | 136.50, 129.50, 134.43, 128.32, 134.43 MHz | 61f4161: 130.74, 134.61, 125.71, 118.29, 128.35 MHz; 7c5025d: 126.95, 133.51, 131.96, 123.78, 127.80 MHz |
 
 ```
 PASS qam256_camera_restart  frames 14, 5 frames match no transmitted symbol, ... edge frame 6 mask 0 scale 0 mean soft 0.00, edge frame 7 mask 5 scale 23352 mean soft 6.78, ...
@@ -66,11 +66,36 @@ PASS camera_restart_guard64 frames 14, 5 frames match no transmitted symbol, ...
 EBR and MULT18 unchanged, and passed ("growth: every unit within the
 limit", 8.8 min).
 
+## Branch timing
+
+At 61f4161 seed 4 missed 128 MHz at 118.29 MHz on a timing unit path from
+the lock state through boundary_now and the restart decision into the
+enable of loss_clear_sequence, which the second count had deepened:
+
+```
+Info:   clk-to-q  0.40  0.40 Source unit.state_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.45 Source unit.loss_clear_sequence_TRELLIS_FF_Q_6.CE
+```
+
+Commit 7c5025d takes the two count limits from a register. Its inputs
+change only at a boundary, at the result read and at a restart, each at
+least 900 samples before the next boundary, and an assertion checks at
+every boundary that the register equals the direct compare. It fired at
+sample 16,321 of the branch case jump_p29_64 with the register held at 0.
+No timing unit path is then the worst of any seed.
+
 ## Failed or not checked
 
-Seed 3 of the branch missed 128 MHz at 125.71 MHz on an estimator path
-from est_first through the gain rescale into gain_scale, which this change
-does not touch. Seed 1 dropped from 136.50 to 130.74 MHz on the
-estimator's search index counter. Both paths lie in estimator logic that
-is unchanged except for the removed power register, so placement is the
-likely cause, but this was not shown.
+At 7c5025d the branch misses 128 MHz out of context on seeds 1, 4 and 5
+(126.95, 123.78 and 127.80 MHz), where f982748 met it on all five seeds.
+The worst paths lie in the estimator, from est_first into fft_first and
+into the gain scale, and from the output counter into queue_meets. The
+estimator logic on those paths is unchanged, and the change there only
+removes the power register and the magnitude compare, so placement is a
+likely cause, but this was not shown. The whole design was not placed and
+routed.
+
+qam256_camera_restart was run again at 7c5025d and passed with the same
+result line. The long low-SNR runs were made at 61f4161 only, which
+differs from 7c5025d by the count register that the assertion and the CI
+set show to be equivalent.
