@@ -92,8 +92,12 @@ The worst paths lie in the estimator, from est_first into fft_first and
 into the gain scale, and from the output counter into queue_meets. The
 estimator logic on those paths is unchanged, and the change there only
 removes the power register and the magnitude compare, so placement is a
-likely cause, but this was not shown. The whole design was not placed and
-routed.
+likely cause, but this was not shown. A copy of 7c5025d with the
+estimator of f982748 (pilot_good on the magnitude, so not a working
+design) gave 133.98, 136.26 and 123.85 MHz on seeds 1, 4 and 5, so the
+estimator edit is implicated on seeds 1 and 4. Keeping the estimator as it
+was and sending the quality result to the timing unit on a port of its own
+was not tried. The whole design was not placed and routed.
 
 qam256_camera_restart was run again at 7c5025d and passed with the same
 result line. The long low-SNR runs were made at 61f4161 only, which
