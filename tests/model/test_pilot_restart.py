@@ -96,6 +96,7 @@ def drive(cofdm, guard, codes_i, codes_q, starts, verdict=passing, late=None,
     nco = frontend.FrontEnd(fixed=True)
     waiting = []
     scheduled = {}
+    verdicts = {}
 
     def describe(window):
         symbol = symbol_of(starts, guard, window)
@@ -116,6 +117,7 @@ def drive(cofdm, guard, codes_i, codes_q, starts, verdict=passing, late=None,
     def deliver(window, described=None):
         described = described or describe(window)
         good = verdict(described)
+        verdicts[window["sequence"]] = good
         if good is not None:
             unit.result(window["sequence"], good, window["search"], 0)
 
@@ -132,12 +134,16 @@ def drive(cofdm, guard, codes_i, codes_q, starts, verdict=passing, late=None,
                          settings=settings, flags=flags)
     disc = np.zeros(codes_i.size, dtype=bool)
     disc[list(flags)] = True
+    fe_i = np.zeros(codes_i.size, dtype=np.int64)
+    fe_q = np.zeros(codes_i.size, dtype=np.int64)
     for n in range(codes_i.size):
         if n in scheduled:
             deliver(scheduled.pop(n))
-        a, b, _ = nco.step(n, codes_i[n], codes_q[n])
-        unit.step(n, a, b, bool(disc[n]), n)
+        fe_i[n], fe_q[n], _ = nco.step(n, codes_i[n], codes_q[n])
+        unit.step(n, fe_i[n], fe_q[n], bool(disc[n]), n)
     unit.starts = starts
+    unit.verdicts = verdicts
+    unit.frontend_samples = (fe_i, fe_q)
     return unit
 
 
@@ -384,11 +390,12 @@ def test_weak_guards_restart_on_the_bad_count(cofdm):
     ((11,), {10, 11, 12}, True),
     ((10, 11, 12), {11}, True),
     ((10, 11), {11, 12}, False),
+    ((10, 11, 12), {10, 11, 12}, True),
 ], ids=["pilot-peak-pilot", "peak-pilot-peak", "peak-peak-pilot", "peak-peak-pilot-peak",
-        "pilot-both-pilot", "peak-both-peak", "peak-both-pilot"])
+        "pilot-both-pilot", "peak-both-peak", "peak-both-pilot", "both-both-both"])
 def test_counts_kept_apart(cofdm, weak, fails, restart):
     # symbols 10 to 13 fail the peak part, the pilot test or both, and only
-    # a run of three of one kind restarts
+    # a run of three of one kind restarts, once when both counts reach 3
     unit = run(cofdm, weak=weak, verdict=failing(fails))
     assert first_track(unit, 128) == FIRST_TRACKED
     if restart:
@@ -469,9 +476,9 @@ def test_healthy_qpsk_branch_at_5_db_keeps_track(cofdm, guard):
     bits = start_bits(unit)
     tracked = [w for w in unit.windows if w["track"] and w["sequence"] in bits]
     excluded = [w for w in tracked if bits[w["sequence"]][1]]
+    assert unit.losses == []
     assert len(tracked) >= 25
     assert len(excluded) >= 3
-    assert unit.losses == []
 
 
 @pytest.mark.parametrize("guard", [64, 128])
