@@ -229,7 +229,8 @@ def test_second_failure_does_not_restart(cofdm, guard):
     unit = run(cofdm, guard, verdict=failing({10, 11}))
     assert first_track(unit, guard) == FIRST_TRACKED
     assert restart_samples(unit) == []
-    assert all(w["track"] for w in unit.windows[FIRST_TRACKED - 3:])
+    first = window_of(unit, FIRST_TRACKED, guard)["start"]
+    assert all(w["track"] for w in unit.windows if w["start"] >= first)
 
 
 def test_failures_split_by_a_pass(cofdm):
@@ -254,7 +255,7 @@ def test_long_run_of_failures_restarts_once_per_three(cofdm):
     entries = track_entries(unit)
     assert len(entries) >= 2
     restarts = restart_samples(unit)
-    assert len(restarts) == len(entries) or len(restarts) == len(entries) - 1
+    assert len(entries) - len(restarts) in (0, 1)
     # three judged, and the two after them started before the restart
     for entry, restart in zip(entries, restarts):
         tracked = sorted(w["start"] for w in unit.windows
@@ -291,8 +292,8 @@ def test_first_three_tracked_failures_restart(cofdm):
 
 
 def test_search_failures_keep_the_search(cofdm):
-    # pilot_good 0 on both search windows with a shift, then every window
-    # fails until track: the branch still enters track at b(5)
+    # pilot_good 0 on every window before track, the search windows with
+    # their shift, and the branch still enters track at b(5)
     def verdict(window):
         return bool(window.track)
     unit = run(cofdm, symbols=14, verdict=verdict)
@@ -343,10 +344,13 @@ def after_restart(fails_before, fails_after):
     return verdict
 
 
-@pytest.mark.parametrize("cause", ["discontinuity", "loss", "enable", "guard", "pilot"])
+@pytest.mark.parametrize("cause", ["discontinuity", "loss", "enable", "bad_count", "pilot"])
 def test_any_restart_clears_the_pilot_count(cofdm, cause):
-    # the pilot count stands at 2 (or 3 for a pilot restart) when the branch
-    # restarts, and the first two tracked windows after it fail again
+    # The pilot count stands at 2 (3 for a pilot restart) when the branch
+    # restarts, and the first two tracked windows after it fail again. Every
+    # restart is followed by four untracked symbols, which return the count
+    # to 0 as well, so this shows the count at 0 when track resumes and not
+    # which of the two rules cleared it.
     length = 1152
     flags, settings, weak = (), None, ()
     fails = {10, 11}
@@ -355,7 +359,7 @@ def test_any_restart_clears_the_pilot_count(cofdm, cause):
         flags = (middle,)
     elif cause in ("loss", "enable"):
         settings = settings_for(cofdm, cause, middle, middle + 200)
-    elif cause == "guard":
+    elif cause == "bad_count":
         weak, fails = (11, 12, 13), {12, 13}
     else:
         fails = {10, 11, 12}
