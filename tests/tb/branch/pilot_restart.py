@@ -94,6 +94,10 @@ def write_jump(bench, harness, name, case):
     guard = case["guard"]
     codes_i, codes_q, _ = harness.camera_stream(cofdm, guard,
                                                 jump=(case["symbol"], case["shift"]))
+
+    # End with the camera's last sample, so that the RTL's last window is as
+    # far from complete as the model's
+    codes_i, codes_q = codes_i[:-600], codes_q[:-600]
     unit = cofdm("branch").Branch({"guard": guard, "early": EARLY}, fixed=True)
     unit.run(codes_i, codes_q, np.zeros(codes_i.size, dtype=bool), np.arange(codes_i.size))
 
@@ -115,7 +119,7 @@ def write_jump(bench, harness, name, case):
                     int(loss["aborted"] is not None),
                     loss["aborted"]["sequence"] if loss["aborted"] else None)
                    for loss in unit.losses],
-        "guards": [(sequence, int(good)) for sequence, good in unit.guards],
+        "guards": [(sequence, int(good)) for sequence, good in unit.unit.guards],
     }
     config = {"guard": guard, "early": EARLY}
     return folder, expected, config, unit
