@@ -36,6 +36,14 @@ freq_next       24     in   requested NCO word
 freq_at         16     in   sample index from which the word applies
 cfg_iq_freeze   1      in   hold the DC and I/Q terms (IQ_CONTROL b bit 0)
 cfg_iq_zero     1      in   hold the I/Q terms at zero (IQ_CONTROL b bit 1)
+lock_valid      1      in   a sample at the timing unit's decision stage
+                            (smp_valid)
+lock_index      16     in   its sample index (smp_index)
+lock_track      1      in   lock state is track (lock_code = 2), formed in
+                            the branch
+restart         1      in   the timing unit applies a restart this cycle
+                            (restart_pulse)
+restart_at      16     in   epoch of that restart (restart_at)
 out_valid       1      out  one corrected sample this cycle
 out_disc        1      out  discontinuity flag, delayed with the sample
 out_i, out_q    16     out  corrected sample (fe_i, fe_q), signed
@@ -55,23 +63,152 @@ term outputs are registered copies and are read through the host crossing.
 4.2.2 DC removal
 ----------------
 
-Each axis has a first-order tracking loop with a shift of 13, which gives a
-time constant of 8,192 samples and a corner at 1.9 kHz, well below the
-first active carrier at 93.75 kHz. For an input code c the loop computes
-the following, where acc is a 31-bit signed accumulator cleared by reset and
->> is an arithmetic shift that rounds towards minus infinity.
+Each axis has a first-order tracking loop with a gain of 2^-k. The shift k
+is 13 while the branch acquires, so that the loop removes the DC offset
+quickly after reset and after every restart, and it rises in steps to 17
+once the branch tracks, so that the loop then follows the data carriers
+next to DC far less. For an input code c the loop computes the following,
+where acc is a 35-bit signed accumulator cleared by reset and >> is an
+arithmetic shift that rounds towards minus infinity.
 
 .. code-block:: text
 
    x   = 16 c
-   y   = x - (acc >> 13)
-   acc = acc + y
+   y   = x - (acc >> 17)
+   acc = acc + (y << (17 - k))
    out = y saturated to -32768 .. 32767
+
+The accumulator holds the DC estimate in 2^-17 LSB of the corrected sample
+at every shift, so a change of k changes only the gain of the updates that
+follow it and the estimate never steps. At k = 13 acc stays a multiple of
+16, and the samples are exactly those of a 31-bit loop with y = x - (a >>
+13) and a = a + y, which was the loop before the shift could change. The
+estimate stays within the range of x, which needs 33 bits of acc, and two
+bits are kept as margin.
 
 The accumulator is updated with the unsaturated y, so saturation never
 biases the DC estimate. While cfg_iq_freeze is set the accumulator is held
-and y is still formed from it. The DC estimate reported in DC_I b and DC_Q b
-is acc >> 13 saturated to 16 bits, in 1/16 ADC LSB.
+and y is still formed from it. The shift schedule below runs whatever the
+settings. The DC estimate reported in DC_I b and DC_Q b is acc >> 17
+saturated to 16 bits, in 1/16 ADC LSB.
+
+4.2.2.1 Shift schedule
+^^^^^^^^^^^^^^^^^^^^^^
+
+The shift follows the lock state of the timing unit (section 4.3.7). A
+change that the timing unit decides at sample m applies from sample m + 32,
+the distance of a restart's epoch (section 4.3.8). The branch enters track
+at the boundary b of section 4.3.8, which gives the entry point e = b + 32,
+and every restart decided at sample m gives the return point m + 32, its
+new epoch. The shift for sample n is listed in the following table.
+
+=====================================================  =====
+Sample n                                               k
+=====================================================  =====
+from reset, and from each return point on              13
+from e on, n - e = 0 to 16,383                         14
+n - e = 16,384 to 49,151                               15
+n - e = 49,152 to 114,687                              16
+n - e = 114,688 or more                                17
+=====================================================  =====
+
+With c = n - e + 2^14 the tracking shift is k = min(17, L(c) - 1), L being
+the bit length of c. Every change of k takes effect from a point, and the
+last point at or before n decides. A restart at the entry boundary itself
+gives e and a return point on the same sample, and the return wins. A
+restart decided up to 31 samples after b gives shift 14 from e to the
+sample before its return point. A gain step of the AGC leaves the shift
+unchanged.
+
+In the RTL the front end keeps the index of the last sample that the
+decision stage handled (lock_valid and lock_index). In the cycle in which
+lock_track is first seen high, that index is the boundary b, and e = b + 32
+is registered. In the cycle of restart, restart_at is registered as the
+return point, unless a return point is still pending, which is kept. Each
+point is applied when the sample with its index enters, the return point
+first when both fall on one sample, and a count of the samples accepted
+from e on gives the steps of the table. The pipeline from the front-end
+input to the decision stage holds at most 16 samples and the inputs take
+two more cycles, so both points lie ahead of next_index when they are
+registered. An assertion in simulation reports a point that has already
+passed.
+
+4.2.2.2 Corner, wander and the tracking shift
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The loop is a first-order high-pass with its corner at 2^-k fs / (2 pi)
+and a time constant of 2^k samples. At shift 13 the corner is 1.9 kHz,
+well below the first active carrier at 93.75 kHz. A carrier offset moves
+the carriers against the ADC's DC, which lies at -f bins in the FFT for an
+offset of f bins, and a fractional offset leaves a data carrier within
+half a bin of it.
+
+A data carrier delta bins from the ADC's DC adds 2^-k a C(delta) to the
+estimate in each symbol of T samples, where a is the carrier's amplitude
+and C(delta) = abs(sin(pi delta T / 1024) / sin(pi delta / 1024)). The
+data of successive symbols are independent, so in the steady state the
+estimate wanders with a variance of a^2 S / (2^(k + 1) T), where S is the
+sum of C^2 over the 700 data carriers. The wander is nearly constant over a
+window, and in the FFT it reaches a carrier delta bins from DC with the
+weight sinc(delta). The ratio of the carrier to the wander is therefore
+
+.. code-block:: text
+
+   W = 2^(k + 1) T / (sinc(delta)^2 S)
+
+With the 64-sample guard (T = 1,088) the square root of S is 994 at +2.4
+bins, where carriers -2 and -3 lie 0.4 and 0.6 bin from DC and give 64 %
+and 25 % of S, and 749 at +0.5 bin, where carrier -1 lies 0.5 bin from DC
+and gives 75 % of S. -1.6 bins gives the figures of +2.4 bins for carriers
++2 and +1. The corner, the time constant and W for each shift are listed
+in the following table (T = 1,088). Each step of the shift halves the
+corner and gains 3 dB of W.
+
+=====  ========  ==========  =========  ===========  ===========  ===========
+k      Corner    Time        Symbols    W at 0.4     W at 0.5     W at 0.6
+                 constant    (G = 64)   bin          bin          bin
+=====  ========  ==========  =========  ===========  ===========  ===========
+13     1,865 Hz  85.3 us     7.5        15.0 dB      18.9 dB      18.5 dB
+14     933 Hz    170.7 us    15.1       18.0 dB      22.0 dB      21.5 dB
+15     466 Hz    341.3 us    30.1       21.0 dB      25.0 dB      24.5 dB
+16     233 Hz    682.7 us    60.2       24.0 dB      28.0 dB      27.5 dB
+17     117 Hz    1.365 ms    120.5      27.0 dB      31.0 dB      30.5 dB
+18     58 Hz     2.731 ms    240.9      30.0 dB      34.0 dB      33.6 dB
+19     29 Hz     5.461 ms    481.9      33.0 dB      37.0 dB      36.6 dB
+=====  ========  ==========  =========  ===========  ===========  ===========
+
+The bit-exact model lies about 3 dB below W at shift 13. On a clean
+channel at +2.4 bins with the 64-sample guard, carriers -2 and -3 reach
+12.0 and 15.0 dB MER against 15.0 and 18.5 dB, and carrier -1 at +0.5 bin
+reaches 23.4 dB (``python3 scripts/scenario_mer.py
+tests/cases/qam256_cfo_plus_2p4.json`` and qam256_cfo_plus_0p5, RTL and
+model of f982748, before the shift could change).
+
+The tracking shift is set by the DC changes that the loop must still
+follow. Neither the specification nor the ADC figures of section 12.3 give
+a DC offset or its drift, and the testbench adds its DC after the gain, so
+no scenario moves the DC. A thermal drift of the ADC's offset is far slower
+than any time constant of the table. The change that matters is a step of
+the DC at the ADC with a gain step of the AGC (section 4.2.4), whose size
+depends on the gain stage. At the tracking shift such a step decays by 1/e
+every 2^k samples, so a step of D LSB falls to the wander in 2^k ln(D /
+sigma) samples, where sigma is the rms wander. For a carrier of a = 25.7
+LSB (a signal 12 dB below full scale) sigma is 1.5 LSB at shift 17, so a
+step of 16 LSB costs about 3.2 ms (285 symbols) on the carriers next to DC,
+where shift 13 takes 0.1 ms. The shift of 17 gives 27.0 to 31.0 dB of W
+within 0.6 bin of DC and keeps the time constant near 1 ms. Each further
+step would gain 3 dB and double that time.
+
+The shift rises in steps, because the estimate at the entry point carries
+the wander of shift 13, which a single step to 17 would keep for about
+120 symbols. Holding shift k for 2^k samples makes the estimate close to
+the running mean of the samples since about 2^14 samples before the entry,
+which lowers the wander as fast as averaging allows, and shift 17 is
+reached 114,688 samples (1.19 ms) after the entry point. The steps also
+leave more of a DC offset that the acquisition has not removed. The branch
+tracks about 8,190 samples after the epoch (section 4.3.10), one time
+constant of shift 13, so 37 % of a DC offset present at reset is still in
+the estimate at the entry point and decays at the rates of the steps.
 
 4.2.3 NCO derotation
 --------------------
@@ -508,6 +645,15 @@ the routed design. The products are therefore built in LUTs as radix-4
 Booth multipliers. The negations of i and q are formed once per sample, so
 every partial product is a single LUT level, and the twelve partial
 products and q are summed over three pipeline stages.
+
+The I/Q terms need no step that follows the lock state. Their step already
+falls as the count of updates grows, to 2^-20 and a time constant of 2^20
+samples, and a restart does not clear it. The terms follow the powers and
+the correlation of the two axes over the whole band, to which one carrier
+next to DC adds about 1/700, and from c = 2^14 on they use the
+differences over 128 samples, in which the DC residual cancels. A slower
+DC loop therefore moves the terms only through the DC left after the
+entry point, and only while the samples themselves are used.
 
 4.2.6 Latency and resources
 ---------------------------
