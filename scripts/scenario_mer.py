@@ -2,7 +2,8 @@
 # =============================================================================
 # scenario_mer.py : scenario MER and decisions through the bit-exact chain
 # =============================================================================
-"""Usage: scenario_mer.py SCENARIO [--float] [--dc-shift N] [--worst K]
+"""Usage: scenario_mer.py SCENARIO [--float] [--dc-shift N] [--symbols N]
+                       [--skip N] [--worst K]
 
 A soft value of 0 counts as bit 0, as the link's sign rule gives, so wrong
 holds the zeros of sent ones, and sign counts only nonzero values of the
@@ -10,6 +11,7 @@ wrong sign.
 """
 
 import argparse
+import json
 import os
 import sys
 
@@ -32,15 +34,30 @@ def main(argv=None):
     parser.add_argument("--float", dest="fixed", action="store_false",
                         help="the floating-point twin instead of the bit-exact model")
     parser.add_argument("--dc-shift", type=int,
-                        help="front-end DC loop shift in place of the model's own")
+                        help="front-end DC loop shift held from reset, in place "
+                             "of the model's schedule")
+    parser.add_argument("--symbols", type=int,
+                        help="stimulus length in symbols in place of the scenario's")
+    parser.add_argument("--skip", type=int, default=0,
+                        help="combined symbols left out of the figures at the start")
     parser.add_argument("--worst", type=int, default=6)
     args = parser.parse_args(argv)
 
-    # A changed shift is a study of a proposed fix, never the design.
+    # A held shift is a study, never the design
     if args.dc_shift is not None:
-        frontend.DC_SHIFT = args.dc_shift
+        held = args.dc_shift
 
-    case = stimulus.load_scenario(args.scenario)
+        class Study(frontend.FrontEnd):
+            def __init__(self, fixed=True):
+                super().__init__(fixed, shift=held)
+
+        frontend.FrontEnd = Study
+
+    with open(args.scenario) as handle:
+        raw = json.load(handle)
+    if args.symbols is not None:
+        raw["symbols"] = args.symbols
+    case = stimulus.check_scenario(raw)
     sent, _, _, codes = stimulus.build(case)
     unit = receiver.Receiver(stimulus.receiver_config(case), fixed=args.fixed,
                              qam256=True)
@@ -52,8 +69,12 @@ def main(argv=None):
     wrong = np.zeros(freqs.size, dtype=np.int64)
     zero = np.zeros(freqs.size, dtype=np.int64)
     count = 0
+    skipped = 0
     for symbol in symbols:
         if not symbol["mask"]:
+            continue
+        if skipped < args.skip:
+            skipped += 1
             continue
         m = qam.bits_per_axis(symbol["mod"])
         eq = np.asarray(symbol["eq"])

@@ -104,6 +104,7 @@ class Branch:
                                   on_loss=self.loss, settings=self.settings,
                                   flags=flags)
         self.unit.index = self.index
+        self.nco.watch(self.unit.states)
         self.decider = estimator.Estimator(fixed=True)
         self.twin = None if self.fixed else estimator.Estimator(fixed=False)
         twin_front = None if self.fixed else frontend.FrontEnd(fixed=False)

@@ -9,7 +9,12 @@ import numpy as np
 # -----------------------------------------------------------------------------
 
 CODE_SHIFT   = 4          # one ADC LSB is 16 LSB of the corrected sample
-DC_SHIFT     = 13         # DC loop time constant, 8192 samples
+DC_SHIFT     = 13         # DC loop shift while the branch acquires
+DC_TRACK     = 17         # last shift of the steps in track
+DC_FRACTION  = 17         # DC accumulator in 2^-17 at every shift
+DC_START     = 1 << 14    # step count at the entry point, shift 14
+LOCK_DELAY   = 32         # decision sample to the sample it governs
+LOCK_TRACK   = 2          # lock code of the track state
 SAMPLE_MAX   = (1 << 15) - 1
 SAMPLE_MIN   = -(1 << 15)
 
@@ -97,6 +102,12 @@ def iq_correct(i, q, gain_term, phase_term):
     return saturate(q + ((a * q - p * i + half) >> COEFF_FRACTION))
 
 
+def tracking_shift(since_entry):
+    """DC loop shift `since_entry` samples after the entry point."""
+    count = since_entry + DC_START
+    return min(DC_TRACK, count.bit_length() - 1)
+
+
 def image_rejection_db(gain_db, phase_deg, gain_term, phase_term):
     """Image rejection of the corrected front end on the channel's imbalance.
 
@@ -127,6 +138,11 @@ def image_rejection_db(gain_db, phase_deg, gain_term, phase_term):
 class FrontEnd:
     """One sample at a time, so the NCO word can change at any sample index.
 
+    The DC loop's shift follows the lock states of the timing unit given to
+    watch(), as a list of (decision sample, state) in the order decided. A
+    change decided at sample m governs from sample m + LOCK_DELAY, and
+    `shift` fixes the shift for a study.
+
     The word in force at sample n advances the phase from n to n + 1, and
     sample n is derotated by the phase reached before it. Sample n is
     corrected with the I/Q terms a(n) and p(n), and the update that forms
@@ -135,13 +151,18 @@ class FrontEnd:
     and the word of the bit-exact front end through follow().
     """
 
-    def __init__(self, fixed=True):
+    def __init__(self, fixed=True, shift=None):
         self.fixed = bool(fixed)
+        self.study_shift = shift
         self.reset()
 
     def reset(self):
         self.dc_i = 0
         self.dc_q = 0
+        self.dc_shift = DC_SHIFT if self.study_shift is None else self.study_shift
+        self.lock_states = []
+        self.lock_next = 0
+        self.entry = None
         self.phase = 0
         self.word = 0
         self.phase_float = 0.0
@@ -161,6 +182,11 @@ class FrontEnd:
         """Load `word` from sample index `at` on. A later request replaces it."""
         self.pending = (int(at), signed_word(int(word)))
 
+    def watch(self, states):
+        """Follow the lock states decided by a timing unit."""
+        self.lock_states = states
+        self.lock_next = 0
+
     def control(self, at, freeze, zero):
         """Freeze and zero settings in force from sample index `at` on."""
         self.controls.append((int(at), bool(freeze), bool(zero)))
@@ -169,6 +195,7 @@ class FrontEnd:
     def follow(self, other):
         """Take the word, the settings and the terms that `other` used last."""
         self.word = other.word
+        self.dc_shift = other.dc_shift
         self.freeze = other.freeze
         self.zero = other.zero
         self.gain_term, self.phase_term = other.used
@@ -181,26 +208,42 @@ class FrontEnd:
     @property
     def dc_estimate(self):
         """DC estimates (I, Q) in 1/16 ADC LSB, saturated to 16 bits."""
-        return (saturate(self.dc_i >> DC_SHIFT), saturate(self.dc_q >> DC_SHIFT))
+        return (saturate(self.dc_i >> DC_FRACTION), saturate(self.dc_q >> DC_FRACTION))
+
+    def lock_step(self, n):
+        """Shift of sample n from the last lock change that governs it."""
+        states = self.lock_states
+        while self.lock_next < len(states) and \
+                states[self.lock_next][0] + LOCK_DELAY <= n:
+            at, state = states[self.lock_next]
+            self.entry = at + LOCK_DELAY if state == LOCK_TRACK else None
+            self.lock_next += 1
+        if self.study_shift is not None:
+            return
+        if self.entry is None:
+            self.dc_shift = DC_SHIFT
+        else:
+            self.dc_shift = tracking_shift(n - self.entry)
 
     def dc_fixed(self, code_i, code_q):
         x_i = int(code_i) << CODE_SHIFT
         x_q = int(code_q) << CODE_SHIFT
-        y_i = x_i - (self.dc_i >> DC_SHIFT)
-        y_q = x_q - (self.dc_q >> DC_SHIFT)
+        y_i = x_i - (self.dc_i >> DC_FRACTION)
+        y_q = x_q - (self.dc_q >> DC_FRACTION)
         if not self.freeze:
-            self.dc_i += y_i
-            self.dc_q += y_q
+            self.dc_i += y_i << (DC_FRACTION - self.dc_shift)
+            self.dc_q += y_q << (DC_FRACTION - self.dc_shift)
         return saturate(y_i), saturate(y_q)
 
     def dc_float(self, code_i, code_q):
         x_i = float(code_i) * (1 << CODE_SHIFT)
         x_q = float(code_q) * (1 << CODE_SHIFT)
-        y_i = x_i - self.dc_i / (1 << DC_SHIFT)
-        y_q = x_q - self.dc_q / (1 << DC_SHIFT)
+        y_i = x_i - self.dc_i / (1 << DC_FRACTION)
+        y_q = x_q - self.dc_q / (1 << DC_FRACTION)
+        gain = float(1 << (DC_FRACTION - self.dc_shift))
         if not self.freeze:
-            self.dc_i += y_i
-            self.dc_q += y_q
+            self.dc_i += y_i * gain
+            self.dc_q += y_q * gain
         return y_i, y_q
 
     def iq_fixed(self, n, i, q):
@@ -250,8 +293,8 @@ class FrontEnd:
             self.applied.append((n, self.word))
         while self.controls and self.controls[0][0] <= n:
             _, self.freeze, self.zero = self.controls.pop(0)
-
         if self.fixed:
+            self.lock_step(n)
             y_i, y_q = self.dc_fixed(code_i, code_q)
             y_q = self.iq_fixed(n, y_i, y_q)
             c, s = cos_sin(self.phase)

@@ -136,3 +136,53 @@ def test_twin_follows_the_terms(cofdm):
     assert errors.size > 0.99 * codes_i.size
     assert 0.0 < errors.max() < 12.0
     assert np.sqrt(np.mean(errors ** 2)) < 2.0
+
+
+def test_dc_shift_steps(cofdm):
+    frontend = cofdm("frontend")
+    steps = {0: 14, 16383: 14, 16384: 15, 49151: 15, 49152: 16,
+             114687: 16, 114688: 17, 10 ** 7: 17}
+    for since, shift in steps.items():
+        assert frontend.tracking_shift(since) == shift
+
+
+def test_dc_shift_follows_the_lock_states(cofdm):
+    frontend = cofdm("frontend")
+    track = frontend.LOCK_TRACK
+    # entry at b = 1000, restart 20 samples later; a second entry at 5000
+    # with a restart decided on the same boundary
+    states = [(0, 0), (700, 1), (1000, track), (1020, 0), (3000, 1),
+              (5000, track), (5000, 0), (8000, 1), (9000, track)]
+    unit = frontend.FrontEnd(fixed=True)
+    unit.watch(states)
+    shifts = []
+    for n in range(9000 + 32 + 16384 + 2):
+        unit.step(n, 0, 0)
+        shifts.append(unit.dc_shift)
+    assert shifts[1031] == 13 and shifts[1032] == 14 and shifts[1051] == 14
+    assert shifts[1052] == 13 and shifts[5031] == 13 and shifts[5032] == 13
+    assert shifts[9031] == 13 and shifts[9032] == 14
+    assert shifts[9032 + 16383] == 14 and shifts[9032 + 16384] == 15
+
+
+def test_dc_estimate_holds_across_a_shift_change(cofdm):
+    frontend = cofdm("frontend")
+    codes_i, codes_q = channel_codes(cofdm, 4)
+    states = [(0, 0), (2000, frontend.LOCK_TRACK)]
+    unit = frontend.FrontEnd(fixed=True)
+    unit.watch(states)
+    estimates = []
+    for n in range(2200):
+        unit.step(n, codes_i[n], codes_q[n])
+        estimates.append(unit.dc_estimate)
+    plain = frontend.FrontEnd(fixed=True)
+    for n in range(2032):
+        plain.step(n, codes_i[n], codes_q[n])
+    # identical to the shift-13 loop up to the entry point, and each
+    # estimate then moves by at most 1/16 of its input step
+    assert estimates[2031] == plain.dc_estimate
+    steps = np.abs(np.diff(np.array(estimates[2031:]), axis=0))
+    assert steps.max() <= (2 * 16 * 2048) >> 14
+    for n in range(2032, 2200):
+        plain.step(n, codes_i[n], codes_q[n])
+    assert estimates[-1] != plain.dc_estimate
