@@ -693,8 +693,8 @@ are built in LUTs, and the AGC adds the 516 LUT4 of section 4.2.4.7.
 
 tests/tb/frontend/run.py drives the front end alone from channel streams
 made by the model, with random bubbles (80 % of cycles carry a sample), and
-compares every corrected sample, the terms used by every sample and the
-final term and DC outputs with cofdm.frontend. It exits non-zero on any
+compares every corrected sample, the terms and the DC shift used by every
+sample and the final term and DC outputs with cofdm.frontend. It exits non-zero on any
 mismatch, missing or unparsed dump or simulator error, and prints the image
 rejection that the RTL's own terms give on the channel's imbalance. The
 cases are listed in the following table.
@@ -707,10 +707,16 @@ controls   the same at +0.3 bin, with freeze, zero and both set and released
            at fixed samples, 12 symbols
 noisy      25 dB, -0.7 dB and -2 degrees, DC -40 and 25 LSB, -1.3 bins,
            20 symbols
+lock       as controls without the settings, 112 symbols, with lock changes
+           decided at fixed samples: track at 8,000 and a restart at 8,010,
+           track and a restart at 9,000, track at 10,000 through every
+           step to 17, restarts at 125,220 and 125,230, track at 126,000
 long       as imbalance, 600 symbols, outside CI (run.py --all)
 =========  ==================================================================
 
-run.py --bad-input flips one bit of one I code on the RTL side only, and
-the run then fails at that sample. The front end also runs inside the
+In the lock case the testbench stands in for the timing unit's decision
+stage with a delay of 16 cycles and shows each change a cycle after its
+sample, as the timing unit does. run.py --bad-input flips one bit of one I
+code on the RTL side only, and the run then fails at that sample. The front end also runs inside the
 branch testbench of section 4.3.11 and the top-level scenarios, where
 iq_imbalance puts the imbalance and DC offsets above on every branch.

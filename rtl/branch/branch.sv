@@ -73,6 +73,9 @@ module branch #(
     logic               fe_valid, fe_disc;
     logic signed [15:0] fe_i, fe_q;
     logic [23:0]        fe_time;
+    logic               smp_valid_t, restart_pulse;
+    logic [1:0]         lock_code;
+    logic [15:0]        smp_index, restart_at;
 
     frontend front (
         .clk        (clk_dp),
@@ -87,6 +90,11 @@ module branch #(
         .freq_at    (freq_at),
         .cfg_iq_freeze (cfg_iq_freeze),
         .cfg_iq_zero   (cfg_iq_zero),
+        .lock_valid (smp_valid_t),
+        .lock_index (smp_index),
+        .lock_track (lock_code == 2'd2),
+        .restart    (restart_pulse),
+        .restart_at (restart_at),
         .out_valid  (fe_valid),
         .out_disc   (fe_disc),
         .out_i      (fe_i),
@@ -119,9 +127,8 @@ module branch #(
     logic [7:0]         guard_sequence;
     logic               sym_done, pilot_good, shift_valid;
     logic signed [2:0]  shift;
-    logic               smp_valid_t, restart_pulse, lock_waiting, guard_short, boundary_valid;
-    logic [1:0]         lock_code;
-    logic [15:0]        smp_index, restart_at, boundary;
+    logic               lock_waiting, guard_short, boundary_valid;
+    logic [15:0]        boundary;
     logic [14:0]        smp_power;
 
     timing unit (

@@ -19,6 +19,12 @@ module frontend (
     input  logic               cfg_iq_freeze,
     input  logic               cfg_iq_zero,
 
+    input  logic               lock_valid,
+    input  logic [15:0]        lock_index,
+    input  logic               lock_track,
+    input  logic               restart,
+    input  logic [15:0]        restart_at,
+
     output logic               out_valid,
     output logic               out_disc,
     output logic signed [15:0] out_i,
@@ -34,8 +40,9 @@ module frontend (
     output logic signed [15:0] dc_q
 );
 
-    localparam int DC_SHIFT   = 13;
-    localparam int ACC_BITS   = 31;
+    localparam int DC_FRACTION = 17;
+    localparam int ACC_BITS   = 35;
+    localparam logic [15:0] LOCK_DELAY = 16'd32;
     localparam int TERM_BITS  = 20;
     localparam int COEFF_BITS = 12;
     localparam int COUNT_BITS = 21;
@@ -96,6 +103,104 @@ module frontend (
 `endif
 
     // -----------------------------------------------------------------------
+    // DC loop shift from the lock state
+    // -----------------------------------------------------------------------
+
+    // gain is 17 - k, the left shift of y into the accumulator. The entry
+    // and return points are registered at least two samples ahead, so their
+    // due flags are formed from the next cycle on, as the NCO's is.
+    logic [15:0] handled_index, entry_at, return_at;
+    logic        track_seen, entry_pending, return_pending;
+    logic        entry_due, return_due, entry_take, return_take;
+    logic        tracking;
+    logic [16:0] since;
+    logic [2:0]  track_gain, gain;
+    logic [16:0] since_next;
+
+    assign return_take = in_valid && return_due;
+    assign entry_take  = in_valid && entry_due && !return_due;
+    assign since_next  = since + 17'd1;
+
+    always_comb begin
+        if (return_due)
+            gain = 3'd4;
+        else if (entry_due)
+            gain = 3'd3;
+        else if (tracking)
+            gain = track_gain;
+        else
+            gain = 3'd4;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            handled_index  <= '0;
+            track_seen     <= 1'b0;
+            entry_pending  <= 1'b0;
+            return_pending <= 1'b0;
+            entry_due      <= 1'b0;
+            return_due     <= 1'b0;
+            tracking       <= 1'b0;
+            since          <= '0;
+            track_gain     <= 3'd3;
+        end else begin
+            if (lock_valid)
+                handled_index <= lock_index;
+            track_seen <= lock_track;
+
+            // points
+            if (lock_track && !track_seen) begin
+                entry_pending <= 1'b1;
+                entry_at      <= handled_index + LOCK_DELAY;
+            end else if (in_valid && entry_due) begin
+                entry_pending <= 1'b0;
+            end
+            if (restart && (!return_pending || return_take)) begin
+                return_pending <= 1'b1;
+                return_at      <= restart_at;
+            end else if (return_take) begin
+                return_pending <= 1'b0;
+            end
+            entry_due  <= entry_pending && !(in_valid && entry_due) &&
+                          entry_at == index_after;
+            return_due <= return_pending && !return_take &&
+                          return_at == index_after;
+
+            // steps of the tracking shift
+            if (return_take) begin
+                tracking <= 1'b0;
+            end else if (entry_take) begin
+                tracking   <= 1'b1;
+                since      <= 17'd1;
+                track_gain <= 3'd3;
+            end else if (in_valid && tracking && track_gain != 3'd0) begin
+                since <= since_next;
+                if (since_next == 17'd16384)
+                    track_gain <= 3'd2;
+                if (since_next == 17'd49152)
+                    track_gain <= 3'd1;
+                if (since_next == 17'd114688)
+                    track_gain <= 3'd0;
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    // A point must name a sample at least two ahead of the next one
+    always_ff @(posedge clk) begin
+        if (!rst && lock_track && !track_seen &&
+            (16'(handled_index + LOCK_DELAY - index) < 16'd2 ||
+             16'(handled_index + LOCK_DELAY - index) >= 16'h8000))
+            $error("frontend: DC entry point %0d registered at sample %0d",
+                   handled_index + LOCK_DELAY, index);
+        if (!rst && restart && (!return_pending || return_take) &&
+            (16'(restart_at - index) < 16'd2 || 16'(restart_at - index) >= 16'h8000))
+            $error("frontend: DC return point %0d registered at sample %0d",
+                   restart_at, index);
+    end
+`endif
+
+    // -----------------------------------------------------------------------
     // Stage 1: DC loop and phase
     // -----------------------------------------------------------------------
 
@@ -111,8 +216,8 @@ module frontend (
 
     assign x_i = {in_i[11], in_i, 4'b0};
     assign x_q = {in_q[11], in_q, 4'b0};
-    assign y_i = x_i - 17'(acc_i >>> DC_SHIFT);
-    assign y_q = x_q - 17'(acc_q >>> DC_SHIFT);
+    assign y_i = x_i - 17'(acc_i >>> DC_FRACTION);
+    assign y_q = x_q - 17'(acc_q >>> DC_FRACTION);
 
     function automatic logic signed [15:0] clip16(input logic signed [16:0] value);
         if (value > 17'sd32767)
@@ -134,8 +239,8 @@ module frontend (
             s1_valid <= in_valid;
             if (in_valid) begin
                 if (!cfg_iq_freeze) begin
-                    acc_i <= acc_i + ACC_BITS'(y_i);
-                    acc_q <= acc_q + ACC_BITS'(y_q);
+                    acc_i <= acc_i + (ACC_BITS'(y_i) <<< gain);
+                    acc_q <= acc_q + (ACC_BITS'(y_q) <<< gain);
                 end
                 phase <= phase + word_now;
             end
@@ -544,8 +649,8 @@ module frontend (
     always_ff @(posedge clk) begin
         iq_gain  <= gain_term[TERM_BITS-1 -: 16];
         iq_phase <= phase_term[TERM_BITS-1 -: 16];
-        dc_i     <= clip_estimate(18'(acc_i >>> DC_SHIFT));
-        dc_q     <= clip_estimate(18'(acc_q >>> DC_SHIFT));
+        dc_i     <= clip_estimate(18'(acc_i >>> DC_FRACTION));
+        dc_q     <= clip_estimate(18'(acc_q >>> DC_FRACTION));
     end
 
 endmodule

@@ -30,6 +30,11 @@ CASES = {
                                 (6001, 0, 0), (7000, 1, 1), (8200, 0, 0)]),
     "noisy":     dict(symbols=20, iq=(-0.7, -2.0), dc=(-40, 25), phase=200.0,
                       cfo=-1.3, snr=25.0),
+    "lock":      dict(symbols=112, iq=(1.0, 3.0), dc=(64, -64), phase=40.0, cfo=0.3,
+                      lock=[(8000, "track"), (8010, "restart"), (9000, "track"),
+                            (9000, "restart"), (10000, "track"),
+                            (125220, "restart"), (125230, "restart"),
+                            (126000, "track")]),
     "long":      dict(symbols=600, iq=(1.0, 3.0), dc=(64, -64), phase=40.0, ci=False),
 }
 
@@ -46,16 +51,20 @@ def codes(case, seed):
 
 def model_run(case, codes_i, codes_q):
     unit = frontend.FrontEnd(fixed=True)
+    unit.watch([(0, 0)] + [(at, frontend.LOCK_TRACK if what == "track" else 0)
+                           for at, what in case.get("lock", [])])
     controls = case.get("controls", [])
     for at, freeze, zero in controls:
         unit.control(at, freeze, zero)
     outputs = []
     terms = []
+    shifts = []
     for n in range(codes_i.size):
         terms.append((n, unit.gain_term, unit.phase_term))
         out_i, out_q, _ = unit.step(n, codes_i[n], codes_q[n])
         outputs.append((n, int(out_i), int(out_q)))
-    return outputs, terms, unit
+        shifts.append((n & 0xffff, unit.dc_shift))
+    return outputs, terms, shifts, unit
 
 
 def settings_per_sample(case, count):
@@ -65,6 +74,14 @@ def settings_per_sample(case, count):
         freeze[at:] = f
         zero[at:] = z
     return freeze, zero
+
+
+def lock_per_sample(case, count):
+    track = np.zeros(count, dtype=np.int64)
+    restart = np.zeros(count, dtype=np.int64)
+    for at, what in case.get("lock", []):
+        (track if what == "track" else restart)[at] = 1
+    return track, restart
 
 
 # -----------------------------------------------------------------------------
@@ -119,15 +136,16 @@ def run_case(name, case, folder, seed, busy, bad_input):
     folder = folder / name
     folder.mkdir(parents=True, exist_ok=True)
     codes_i, codes_q = codes(case, seed)
-    outputs, terms, unit = model_run(case, codes_i, codes_q)
+    outputs, terms, shifts, unit = model_run(case, codes_i, codes_q)
 
     driven_i = codes_i.copy()
     if bad_input:
         driven_i[codes_i.size // 2] ^= 0x20
     freeze, zero = settings_per_sample(case, codes_i.size)
+    track, restart = lock_per_sample(case, codes_i.size)
     with open(folder / "input.txt", "w") as out:
-        for f, z, a, b in zip(freeze, zero, driven_i, codes_q):
-            out.write(f"{f} {z} {int(a) & 0xfff:03x} {int(b) & 0xfff:03x}\n")
+        for f, z, t, r, a, b in zip(freeze, zero, track, restart, driven_i, codes_q):
+            out.write(f"{f} {z} {t} {r} {int(a) & 0xfff:03x} {int(b) & 0xfff:03x}\n")
 
     command = [str(folder.parent / "obj" / "tb_frontend"), f"+dir={folder}",
                f"+busy={busy}", f"+seed={seed}"]
@@ -140,6 +158,7 @@ def run_case(name, case, folder, seed, busy, bad_input):
         rtl_outputs = read_rows(folder / "rtl_fe.txt", 3)
         rtl_terms = read_rows(folder / "rtl_terms.txt", 3)
         rtl_final = read_rows(folder / "rtl_final.txt", 4)
+        rtl_shifts = read_rows(folder / "rtl_shift.txt", 2)
     except RuntimeError as error:
         return False, str(error)
 
@@ -149,13 +168,15 @@ def run_case(name, case, folder, seed, busy, bad_input):
     expected_final = [(*unit.iq_terms, *unit.dc_estimate)]
     problems = [p for p in (first_difference("fe", expected_outputs, rtl_outputs),
                             first_difference("terms", expected_terms, rtl_terms),
-                            first_difference("registers", expected_final, rtl_final))
+                            first_difference("registers", expected_final, rtl_final),
+                            first_difference("dc shift", shifts, rtl_shifts))
                 if p]
     rejection, marks, converged = figures(case, rtl_terms)
     text = " ".join(f"{s}:{rejection[s * SYMBOL]:.1f}" for s in marks)
     summary = (f"{len(rtl_outputs)} samples, image rejection dB at symbol {text}, "
                f"last {rejection[-1]:.1f}, above 40 dB from symbol {converged:.1f}, "
-               f"registers a p dc_i dc_q {rtl_final[0] if rtl_final else None}")
+               f"registers a p dc_i dc_q {rtl_final[0] if rtl_final else None}, "
+               f"dc shifts {sorted(set(k for _, k in rtl_shifts))}")
     if problems:
         return False, "; ".join(problems) + " | " + summary
     return True, summary
