@@ -634,23 +634,27 @@ R81  256-QAM with the 64-sample guard on a     major     Limit stated. Section 4
      wrong bits. The specification gives
      256-QAM no MER target and no clock
      offset limit.
-R82  A carrier offset of +2.4 bins places      minor     None. Proposed: slow the DC loop    Top-level scenario qam256_cfo_plus_2p4
-     data carriers -2 and -3 within 0.6 bin              once the branch tracks. With a      (not in CI, ber_max 0), which fails at
-     of the ADC's DC. The DC loop of section             shift of 17 the same model run      832958d with an error ratio of 1.1e-3
-     4.2.2 (8,192 samples) follows their                 gives 31.4 and 32.3 dB on the two   and is listed as a miss.
-     energy, and its wander returns at DC, so            carriers and no wrong decision.     scripts/scenario_mer.py with and without
-     on a clean channel the two carriers fall            The shift of 13 can stay for        --dc-shift 17 gives the model figures.
-     to 12.0 and 15.0 dB MER in the model. At            acquisition.
-     256-QAM with the 64-sample guard 25 of
-     39,200 soft values have the wrong sign,
-     and on the design 1.1e-3 of a frame's
-     hard decisions are wrong or zero, every
-     frame bit-exact. -1.6 bins hits carriers
-     +1 and +2 in the same way, and 64-QAM
-     loses 2 bits in 7 symbols at +2.4 bins.
-     Section 4.2.2 places the loop's corner
-     well below the first carrier, which
-     holds only without a carrier offset.
+R82  A carrier offset of +2.4 bins places      minor     Fixed in commits e07f363 (model)    Top-level scenario qam256_cfo_plus_0p5
+     data carriers -2 and -3 within 0.6 bin              and a68e499 (RTL), section 4.2.2.   passes at a68e499 (12 frames, ber_max 0,
+     of the ADC's DC. The DC loop of section             The shift stays 13 while the        every frame bit-exact) and leaves the
+     4.2.2 (8,192 samples) follows their                 branch acquires, rises to 14, 15,   misses, with carrier -1 at 24.6 dB and
+     energy, and its wander returns at DC, so            16 and 17 from 32 samples after     one wrong sign in 7 symbols in the
+     on a clean channel the two carriers fall            track entry, each held 2^k          model, so the pass has little margin.
+     to 12.0 and 15.0 dB MER in the model. At            samples, and returns to 13 at the   qam256_cfo_plus_2p4 still fails at
+     256-QAM with the 64-sample guard 25 of              epoch of every restart. The         a68e499 with an error ratio of 7.1e-4
+     39,200 soft values have the wrong sign,             accumulator holds the estimate in   (1.1e-3 at f982748) and stays listed,
+     and on the design 1.1e-3 of a frame's               2^-17 at every shift, so it never   because its 7 combined symbols follow
+     hard decisions are wrong or zero, every             steps. The steady wander on a       track entry closely (12.5 and 15.5 dB on
+     frame bit-exact. -1.6 bins hits carriers            carrier 0.4 bin from DC falls from  carriers -2 and -3 in the model).
+     +1 and +2 in the same way, and 64-QAM               W = 15.0 to 27.0 dB. The            scripts/scenario_mer.py with --symbols
+     loses 2 bits in 7 symbols at +2.4 bins.             proposal's 31.4 and 32.3 dB came    260 --skip 150 gives 33.5 and 36.5 dB on
+     Section 4.2.2 places the loop's corner              from a shift of 17 held from        them over the last 103 symbols (15.9 and
+     well below the first carrier, which                 reset, whose estimate starts at     19.2 at f982748). Front-end testbench
+     holds only without a carrier offset.                the run's true DC, and a single     case lock and the model tests
+                                                         step to 17 at track entry would     test_dc_shift_steps,
+                                                         keep the wander of shift 13 for     test_dc_shift_follows_the_lock_states
+                                                         about 120 symbols. A DC step at a   and
+                                                         gain step now decays with 1.37 ms.  test_dc_estimate_holds_across_a_shift_change.
 R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take the noise for  Top-level scenario qam256_two_path_clean (not
      reference two-path channel without                  the soft scale from the data        in CI, ber_max 0), which fails at
      noise, E = 4, gain codes of two_path.               carriers' distance to their         832958d with an error ratio of 4.4e-2
@@ -702,10 +706,10 @@ R85  A carrier offset of +0.5 bin (46.9 kHz),  major     Fixed in commit 4380909
      offset. On a clean channel at 256-QAM               unit takes 22 LUT4 and 20 FF        4.3.10), the branch still loses lock 2
      with the 64-sample guard the first seven            fewer.                              and 4 times. Top-level scenario
      combined symbols have 12.2 to 27.0 dB                                                   qam256_cfo_plus_0p5 is bit-exact and
-     MER, because the loop closes a quarter                                                  starts at 34.8 dB MER, but still fails
-     of the error per symbol, and 3 frames                                                   on carrier -1 next to the ADC's DC (row
-     match no sent symbol, every frame                                                       R82) and stays listed as a miss.
-     bit-exact. +0.49 and +1.505 bins are
+     MER, because the loop closes a quarter                                                  starts at 34.8 dB MER, failed on carrier
+     of the error per symbol, and 3 frames                                                   -1 next to the ADC's DC until the DC
+     match no sent symbol, every frame                                                       loop of row R82, with which it passes at
+     bit-exact. +0.49 and +1.505 bins are                                                    a68e499 and leaves the misses.
      clean.
 R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find why the        Top-level scenario qam256_agc_fade (not
      and back at 146 us, E = 0) with the                 recovery steps of the gain loop     in CI), which fails at 832958d with

@@ -182,7 +182,15 @@ channel at +2.4 bins with the 64-sample guard, carriers -2 and -3 reach
 12.0 and 15.0 dB MER against 15.0 and 18.5 dB, and carrier -1 at +0.5 bin
 reaches 23.4 dB (``python3 scripts/scenario_mer.py
 tests/cases/qam256_cfo_plus_2p4.json`` and qam256_cfo_plus_0p5, RTL and
-model of f982748, before the shift could change).
+model of f982748, before the shift could change). With the steps of
+section 4.2.2.1 the same runs give 12.5 and 15.5 dB on carriers -2 and -3
+and 24.6 dB on carrier -1, because their seven combined symbols follow the
+entry point closely. Over 260 symbols (the same command with --symbols 260
+--skip 150, which takes the last 103 combined symbols) carriers -2 and -3
+reach 33.5 and 36.5 dB, against 15.9 and 19.2 dB at f982748 (model of
+e07f363). The wander at shift 17 holds its value for about 120 symbols, so
+such a run sees about one independent value of it, and its MER is one draw
+around W rather than a measure of W.
 
 The tracking shift is set by the DC changes that the loop must still
 follow. Neither the specification nor the ADC figures of section 12.3 give
