@@ -655,6 +655,18 @@ R82  A carrier offset of +2.4 bins places      minor     Fixed in commits e07f36
                                                          keep the wander of shift 13 for     test_dc_shift_follows_the_lock_states
                                                          about 120 symbols. A DC step at a   and
                                                          gain step now decays with 1.37 ms.  test_dc_estimate_holds_across_a_shift_change.
+                                                                                             The CI set at a68e499
+                                                                                             (tests/tb/top/run.py --ci --allow-known)
+                                                                                             gave 64 passes, the two listed misses of
+                                                                                             f982748 and one new failure,
+                                                                                             snapshot_three_bad, whose faded branch
+                                                                                             takes one more slip and loses lock one
+                                                                                             sample earlier than its check expects,
+                                                                                             now listed. iq_imbalance, iq_control,
+                                                                                             noise_offsets and the five AGC scenarios
+                                                                                             keep their results, with the image
+                                                                                             rejection of iq_imbalance within 0.6 dB
+                                                                                             of f982748.
 R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take the noise for  Top-level scenario qam256_two_path_clean (not
      reference two-path channel without                  the soft scale from the data        in CI, ber_max 0), which fails at
      noise, E = 4, gain codes of two_path.               carriers' distance to their         832958d with an error ratio of 4.4e-2
