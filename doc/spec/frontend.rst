@@ -672,28 +672,33 @@ sine, two sums to q', NCO products, and sum with rounding. A sample leaves
 seven cycles after it enters. The sign path runs alongside it for two more
 cycles and reads its old samples from a 128-entry RAM. The resources of one
 front end are listed in the following table, from the whole-branch run
-rtl/branch/ooc.sh on seed 1 (with a CCU2C counted as two LUT4). The branch
-met 128 MHz on seed 1 (128.47 MHz) and missed it on seed 2 (127.00 MHz),
-both times on a path in the estimator. The front end placed alone reached
-146.6 and 149.3 MHz on the same seeds.
+rtl/branch/ooc.sh on seed 1 at a68e499 (with a CCU2C counted as two LUT4).
+The branch met 128 MHz at 136.80, 138.10 and 132.57 MHz on seeds 1 to 3,
+against 144.07, 138.29 and 136.97 MHz for the release branch of 0c0dc98,
+with its worst path in the timing unit on seeds 1 and 3 and in the
+estimator on seed 2.
 
 ==============  ==========  =================================================
 Resource        Count       Use
 ==============  ==========  =================================================
-LUT4            2,930       sine table, correction partial products and sums,
-                            saturation, signs, term and DC adders, control
-TRELLIS_FF      1,491       pipeline, terms, sign table and loop registers
+LUT4            3,155       sine table, correction partial products and sums,
+                            saturation, signs, term and DC adders, shift
+                            steps, control
+TRELLIS_FF      1,572       pipeline, terms, sign table, loop registers,
+                            lock points and step count
 MULT18X18D      4           complex product of the NCO
 DP16KD          1           128 corrected samples for the differences
 ==============  ==========  =================================================
 
-Before the I/Q correction the front end took 1,309 LUT4 and 706 flip-flops
-in the same run, so the correction costs about 1,600 LUT4 and 790
-flip-flops, of which the two Booth products and their sums take most.
+The stepped DC loop of section 4.2.2 costs 214 LUT4 and 81 flip-flops, as
+the same synthesis of f982748 gave 2,941 LUT4 and 1,491 flip-flops. Before
+the I/Q correction the front end took 1,309 LUT4 and 706 flip-flops, so the
+correction costs about 1,600 LUT4 and 790 flip-flops, of which the two
+Booth products and their sums take most.
 
 The architecture's estimate for the whole front end, AGC included, is
 1,800 LUTs and no RAM. Without the AGC the front end already exceeds it by
-about 1,130 LUT4 and one DP16KD, mostly because the two correction products
+about 1,360 LUT4 and one DP16KD, mostly because the two correction products
 are built in LUTs, and the AGC adds the 516 LUT4 of section 4.2.4.7.
 
 4.2.7 Verification
