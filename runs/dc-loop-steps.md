@@ -33,7 +33,7 @@ SEED`, counting a CCU2C as two LUT4.
 | qam256_cfo_plus_0p5, design | miss, 1.79e-4 | pass, 0 |
 | iq_imbalance, image rejection of the four branches | 42.7, 41.9, 44.1, 45.3 dB | 42.9, 42.1, 43.9, 44.7 dB |
 | noise_offsets, worst hard-decision error ratio | 4.05e-3 | 4.05e-3 |
-| CI set, run.py --ci --allow-known --jobs 3 | 65 passed, 2 listed misses | 64 passed, 2 listed misses, snapshot_three_bad failed |
+| CI set, run.py --ci --allow-known --jobs 3 | not run here | 64 passed, 2 listed misses (manual_code_20, qam256_strong_branches), snapshot_three_bad failed |
 | front end LUT4 / FF | 2,941 / 1,491 | 3,155 / 1,572 |
 | branch LUT4 / FF / DP16KD / MULT18X18D | 15,390 / 12,029 / 15 / 30 | 15,608 / 12,110 / 15 / 30 |
 | branch Fmax, seeds 1, 2, 3 | 144.07, 138.29, 136.97 MHz (0c0dc98) | 136.80, 138.10, 132.57 MHz |
@@ -57,8 +57,9 @@ come one sample before the check's fixed expectation. The faded symbols
 hold only noise and a DC residual of about 2 LSB that the steps leave about
 0.5 LSB larger, and the branch model on the run's own captured samples gives
 the loss at 16,309 with the steps and at 16,310 with the shift held at 13.
-The scenario is listed as a miss. Every frame of every scenario matched the
-model.
+The scenario is listed as a miss, and it passed on f982748 in a run of it
+alone with the same runner. Every frame of every scenario matched the model.
+The CI set was not run on f982748.
 
 The branch's worst path lies in the timing unit on seeds 1 and 3 and in the
 estimator on seed 2, as before, and the front end's own worst path was not
