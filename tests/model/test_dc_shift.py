@@ -35,17 +35,25 @@ RESPONSE = {13: (1865, 85.3, 7.5),
 # Lock states into the model
 # ----------------------------------------------------------------------------
 
-# The timing unit takes a decision at sample m after the front end has
-# corrected sample m, as in the branch model, so these run after step(m).
-def enter_track(unit, boundary):
-    unit.lock_state(boundary, TRACK)
+class Lock:
+    """Lock states as the timing unit records them, watched by the front end.
 
+    A state is recorded only when it changes, as the timing unit does, so a
+    restart decided in acquisition leaves no entry. The timing unit takes a
+    decision at sample m after the front end has corrected sample m, so the
+    calls below follow step(m).
+    """
 
-def restart(unit, decided):
-    unit.restart(decided + HOLD)
+    def __init__(self, unit):
+        self.states = [(0, ACQUIRE)]
+        unit.watch(self.states)
 
+    def enter(self, n, state):
+        if self.states[-1][1] != state:
+            self.states.append((n, state))
 
-LOCK_CALLS = {"track": enter_track, "restart": restart}
+    def apply(self, n, kind):
+        self.enter(n, TRACK if kind == "track" else ACQUIRE)
 
 
 # ----------------------------------------------------------------------------
@@ -212,6 +220,7 @@ def drive(frontend, codes, decisions=(), controls=((0, False, True),), keep_acc=
     unit = frontend.FrontEnd(fixed=True)
     for at, freeze, zero in controls:
         unit.control(at, freeze, zero)
+    lock = Lock(unit)
     calls = {}
     for m, kind in decisions:
         calls.setdefault(m, []).append(kind)
@@ -227,7 +236,7 @@ def drive(frontend, codes, decisions=(), controls=((0, False, True),), keep_acc=
             acc[n] = unit.dc_i, unit.dc_q
         # entry ahead of restart on one sample, as the timing unit takes them
         for kind in sorted(calls.get(n, ()), key=lambda k: k != "track"):
-            LOCK_CALLS[kind](unit, n)
+            lock.apply(n, kind)
     return unit, out, estimates, acc
 
 
@@ -503,6 +512,8 @@ def test_iq_step_follows_its_count_only(cofdm):
     decisions = [(3000, "track"), (14000, "restart"), (17000, "track")]
     unit = frontend.FrontEnd(fixed=True)
     plain = frontend.FrontEnd(fixed=True)
+    lock = Lock(unit)
+    Lock(plain)
     calls = dict((m, kind) for m, kind in decisions)
     first_entry = decisions[0][0] + HOLD
     for n in range(len(codes)):
@@ -510,7 +521,7 @@ def test_iq_step_follows_its_count_only(cofdm):
         unit.step(n, int(codes[n, 0]), int(codes[n, 1]))
         plain.step(n, int(codes[n, 0]), int(codes[n, 1]))
         if n in calls:
-            LOCK_CALLS[calls[n]](unit, n)
+            lock.apply(n, calls[n])
         assert unit.count == plain.count == min(before[0] + 1, frontend.COUNT_MAX), \
             f"count at sample {n}"
         step = frontend.gear_step(before[0])
