@@ -741,3 +741,49 @@ commit 9109672, where `python3 tests/tb/snapshot/run.py` printed "18 passed,
 0 failed, 0 known misses". The arm was applied again for resets 26 to 109 ns
 after it and abandoned for resets 130 to 422 ns after it. Each of the three
 failed with its `--break`.
+
+## 9. DC shift testbench of the front end
+
+tests/tb/frontend/tb_dc_shift.sv checks the shift schedule of the DC loop
+(specification, section 4.2.2) at the lock-state ports of the front end. A
+stand-in for the timing unit's decision stage repeats every accepted sample
+14 cycles after the input on lock_valid and lock_index, and each event acts
+in the cycle after the decision of its sample, as the timing unit's
+registers would. cfg_iq_zero is held and the NCO word stays at zero, so each
+corrected sample is the DC loop's output turned by the table's half-step
+phase. The codes around every change of shift are chosen so that a change
+taken one sample early or late alters the estimate at once, which the
+model's test case class (tests/model/test_dc_shift.py) also checks.
+`python3 tests/tb/frontend/dc_shift.py` builds it with Verilator (with
+`--assert`), runs every case at 80 % busy cycles and compares every
+corrected sample and the final dc_i and dc_q with the loop of the section.
+It fails on a build error, a missing or unparsed dump, a simulation that
+ends early and any error or assertion line in the log, except in
+late_point, which must report one. `--rtl FILE` takes another front-end
+source, `--bad-input` flips one code after the first change on the RTL side
+only, and `--late-events` drives every event one sample later than the
+expected one.
+
+The cases are listed in the following table, with b = 9,000 and e = b + 32
+unless given.
+
+| Case | Events |
+|---|---|
+| steps | lock_track rises at b in a cycle without lock_valid, steps to shift 17 |
+| steps_joined | as steps, with lock_track rising in the cycle of the lock_valid of b + 1, where the boundary is still b |
+| index_wrap | as steps at b = 65,500, so e and every step lie past the wrap of the 16-bit index |
+| restarts | restarts at e + 60,000 and e + 110,000, track again at e + 80,000 |
+| restart_5, restart_31 | restart decided 5 and 31 samples after b, shift 14 from e to its return point |
+| return_wins | lock_track for one cycle with a restart whose restart_at is b + 32, shift 13 throughout |
+| pending | restarts at e + 20,000 and e + 20,010, the first return point kept |
+| frozen | cfg_iq_freeze from e - 500 to e + 20,000, shift 15 after the release |
+| late_point | a restart whose restart_at is five samples behind next_index, which the design must report |
+
+At commit 4f0d46f, on the front end of commit e07f363 (`python3
+tests/tb/frontend/dc_shift.py --rtl FILE`), every case passed ("10 of 10
+cases pass", 15 s in all). With `--late-events` 8 cases failed at the first
+sample after the entry point or after the frozen step (return_wins and
+late_point do not depend on the event sample), and with `--bad-input` steps
+and restart_5 failed at sample 9,033. On the front end of f982748 the build
+fails, because that module has no lock-state ports. late_point failed with
+the event's restart_at 100 samples ahead of next_index in place of 5 behind.

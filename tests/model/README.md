@@ -30,6 +30,9 @@ section's assumed figure. The other bounds are set by these tests.
 | Image rejection over the last 5 of 40 symbols, 1 dB and 3 degrees, DC of 64 and -64 LSB | above 40 dB | test_frontend.py |
 | DC estimate after 40 symbols against 64 and -64 LSB | within 4 LSB (64 in 1/16 LSB) | test_frontend.py |
 | Front end against its twin, unsaturated samples, largest and rms difference | below 12 and 2 LSB | test_frontend.py |
+| DC loop time constant at each shift, from one hold period of a step input, against 2^k samples | within 0.2 % | test_dc_shift.py |
+| DC loop time constant, corner and symbols (G = 64) against the table of the DC removal section | within half the last digit and 0.1 % | test_dc_shift.py |
+| Samples until a shift change moved by one sample shows in the DC estimate | at most 16 | test_dc_shift.py |
 | Mean pilot_snr against the pilot SNR (carrier SNR plus 1.55 dB), 8 symbols at 12 and 24 dB | within 1 dB | test_quality.py |
 | log_code against log2 | within 0.03 | test_quality.py |
 | AGC reading against 10 log10(2^24 / S), above the floor | within 0.11 dB | test_agc.py |
@@ -117,6 +120,19 @@ bad input that each test was given.
 | test_frontend::test_no_update_without_signal | difference floor set to 0 |
 | test_frontend::test_freeze_and_zero | settings ignored |
 | test_frontend::test_twin_follows_the_terms | twin given zero terms |
+| test_dc_shift::test_table_and_bit_length_rule_agree | tracking shift taken from the bit length of c - 1 |
+| test_dc_shift::test_acquisition_loop_is_the_31_bit_loop | acc >> 17 rounded half up |
+| test_dc_shift::test_accumulator_holds_the_estimate_in_2_to_17 | the model of f982748 (acc in 2^-13), and the entry point at b + 33 |
+| test_dc_shift::test_accumulator_range_at_full_scale | acc wrapped at 32 bits |
+| test_dc_shift::test_shift_steps_at_their_samples | shift 15 from n - e = 16,383, and the entry point at b + 33 |
+| test_dc_shift::test_decision_changes_nothing_before_the_entry_point | the entry point at b + 33 |
+| test_dc_shift::test_return_to_13_at_a_restart | the first return point after an entry ignored, and a pending return point replaced by a later restart's |
+| test_dc_shift::test_restart_near_the_boundary | the entry point winning over a return point on the same sample, and the first return point ignored |
+| test_dc_shift::test_schedule_runs_while_frozen | the count from e paused while cfg_iq_freeze is set |
+| test_dc_shift::test_estimate_never_steps_at_a_change | acc kept in 2^-k without rescaling, so the estimate steps at each change |
+| test_dc_shift::test_time_constant_and_corner_of_each_shift | every tracking shift one higher, and the model of f982748 |
+| test_dc_shift::test_iq_step_follows_its_count_only | the I/Q count cleared at every change of lock state |
+| test_dc_shift::test_branch_takes_its_lock_states | branch model that does not pass the timing unit's states to the front end |
 | test_quality::test_quality_fails_a_misplaced_window | quality test taken from the magnitude check (pilot_good) |
 | test_quality::test_pilot_snr_tracks_the_noise | SNR_OFFSET set to 0 |
 | test_quality::test_empty_symbol | flagged branches combined like the others (mask F hex) |
@@ -136,3 +152,8 @@ bad input that each test was given.
 | test_guard::test_jump_of_128_under_a_whole_bin_tone | same as above |
 | test_review_update::test_offset_beside_a_half_bin_keeps_lock | the branch run at +0.5 bin in place of +0.49 (2 losses, track entered at +0.606 bin) |
 | test_review_update::test_half_bin_offset_keeps_lock | the model of commit 32fbdbb, without the wrap of the fractional loop's error (review row R85) |
+
+The faults of test_dc_shift were put into a stand-in front end written from
+the DC removal section (section 4.2.2), because the model of f982748 has no
+lock-state input. Every test failed on its fault, and the 23 cases pass on
+the stand-in without a fault.
