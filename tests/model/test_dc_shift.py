@@ -537,10 +537,7 @@ def test_iq_step_follows_its_count_only(cofdm):
 # Lock states from the timing unit in the branch model
 # ----------------------------------------------------------------------------
 
-def test_branch_takes_its_lock_states(cofdm):
-    frontend, branch = cofdm("frontend"), cofdm("branch")
-    tx, channel = cofdm("tx"), cofdm("channel")
-
+def recorded(frontend):
     class Recorded(frontend.FrontEnd):
         def __init__(self, fixed=True):
             self.estimates = []
@@ -551,25 +548,67 @@ def test_branch_takes_its_lock_states(cofdm):
             self.estimates.append(self.dc_estimate)
             return result
 
+    return Recorded
+
+
+def branch_decisions(unit):
+    """Track entries and restarts from the states that the timing unit recorded."""
+    decisions = [(n, "track" if state == TRACK else "restart")
+                 for n, state in unit.states[1:] if state in (TRACK, ACQUIRE)]
+    kinds = [kind for _, kind in decisions]
+    assert "track" in kinds, unit.states
+    return decisions, kinds
+
+
+def check_branch(unit):
+    decisions, _ = branch_decisions(unit)
+    codes_i, codes_q = unit.codes
+    case = Case(codes_i.size, decisions=decisions,
+                codes=np.stack([codes_i, codes_q], axis=1))
+    problem = first_difference(case, case.estimates, np.asarray(unit.nco.estimates),
+                               "DC estimate")
+    assert problem is None, problem
+    return case
+
+
+def test_branch_takes_its_lock_states(cofdm):
+    frontend, branch = cofdm("frontend"), cofdm("branch")
+    tx, channel = cofdm("tx"), cofdm("channel")
+
     # signal, then a stretch of weak noise that the branch loses
     sent = tx.transmit(24, mod=2, guard=64, seed=3)
     branches = [channel.BranchChannel(dc=(40, -25)) for _ in range(4)]
     radio = channel.Channel(branches=branches, snr_db=30.0, cfo_bins=2.4, seed=4)
-    tail = 9000
-    stream = np.concatenate([sent.samples, np.zeros(tail, dtype=np.complex128)])
+    stream = np.concatenate([sent.samples, np.zeros(9000, dtype=np.complex128)])
     codes_i, codes_q = radio.run(stream, stream.size)[0]
     count = codes_i.size
     unit = branch.Branch({"guard": 64, "early": 4}, fixed=True)
-    unit.front_end_class = Recorded
+    unit.front_end_class = recorded(frontend)
     unit.run(codes_i, codes_q, np.zeros(count, dtype=bool), np.arange(count))
 
-    decisions = [(n, "track" if state == TRACK else "restart")
-                 for n, state in unit.states[1:] if state in (TRACK, ACQUIRE)]
-    kinds = [kind for _, kind in decisions]
-    assert "track" in kinds and "restart" in kinds[kinds.index("track"):], unit.states
-    case = Case(count, decisions=decisions,
-                codes=np.stack([codes_i, codes_q], axis=1))
+    _, kinds = branch_decisions(unit)
+    assert "restart" in kinds[kinds.index("track"):], unit.states
+    case = check_branch(unit)
     assert len(case.changes) >= 3
-    problem = first_difference(case, case.estimates, np.asarray(unit.nco.estimates),
-                               "DC estimate")
-    assert problem is None, problem
+
+
+def test_gain_step_leaves_the_shift(cofdm):
+    frontend, branch, tx, channel, agc, receiver = (
+        cofdm(n) for n in ("frontend", "branch", "tx", "channel", "agc", "receiver"))
+
+    # branch 0 falls 12 dB at 100 us, after its track entry
+    sent = tx.transmit(24, mod=2, guard=128, seed=3)
+    radio = channel.Channel([channel.BranchChannel(levels=[(100.0, 0, -12.0)], dc=(30, -20))] +
+                            [channel.BranchChannel() for _ in range(3)], snr_db=35.0, seed=5)
+    count = sent.samples.size
+    radio.run(sent.samples, count)
+    config = receiver.check_config({"agc_auto": [1, 0, 0, 0]})
+    unit = branch.Branch(config, fixed=True)
+    unit.front_end_class = recorded(frontend)
+    unit.run(np.zeros(count), np.zeros(count), np.zeros(count, dtype=bool),
+             np.arange(count), plant=agc.Plant(radio.analogue[0]))
+
+    decisions, kinds = branch_decisions(unit)
+    entry = decisions[kinds.index("track")][0] + HOLD
+    assert [n for n, _ in unit.unit.agc.codes if n > entry], unit.unit.agc.codes
+    check_branch(unit)

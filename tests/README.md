@@ -779,11 +779,13 @@ unless given.
 | frozen | cfg_iq_freeze from e - 500 to e + 20,000, shift 15 after the release |
 | late_point | a restart whose restart_at is five samples behind next_index, which the design must report |
 
-At commit 4f0d46f, on the front end of commit e07f363 (`python3
-tests/tb/frontend/dc_shift.py --rtl FILE`), every case passed ("10 of 10
-cases pass", 15 s in all). With `--late-events` 8 cases failed at the first
-sample after the entry point or after the frozen step (return_wins and
-late_point do not depend on the event sample), and with `--bad-input` steps
-and restart_5 failed at sample 9,033. On the front end of f982748 the build
-fails, because that module has no lock-state ports. late_point failed with
-the event's restart_at 100 samples ahead of next_index in place of 5 behind.
+With the testbench of commit 4f0d46f, on the front end of commit a68e499
+(`python3 tests/tb/frontend/dc_shift.py --rtl FILE`), every case passed
+("10 of 10 cases pass", 15 s in all), and again with `--busy 50 --seed 3`.
+With `--late-events` 8 cases failed at the first sample after the entry
+point, or after the 16 step in frozen, whose entry is held. return_wins and
+late_point do not depend on the event sample and passed. With
+`--bad-input` steps and restart_5 failed at sample 9,033. On the front end
+of f982748 the build fails, because that module has no lock-state ports.
+late_point failed once its restart_at was set 100 samples ahead of
+next_index in place of 5 behind.

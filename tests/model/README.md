@@ -133,6 +133,7 @@ bad input that each test was given.
 | test_dc_shift::test_time_constant_and_corner_of_each_shift | every tracking shift one higher, and the model of f982748 |
 | test_dc_shift::test_iq_step_follows_its_count_only | the I/Q count cleared at every change of lock state |
 | test_dc_shift::test_branch_takes_its_lock_states | branch model that does not pass the timing unit's states to the front end |
+| test_dc_shift::test_gain_step_leaves_the_shift | a return to shift 13 at every change of the AGC code |
 | test_quality::test_quality_fails_a_misplaced_window | quality test taken from the magnitude check (pilot_good) |
 | test_quality::test_pilot_snr_tracks_the_noise | SNR_OFFSET set to 0 |
 | test_quality::test_empty_symbol | flagged branches combined like the others (mask F hex) |
@@ -155,5 +156,5 @@ bad input that each test was given.
 
 The faults of test_dc_shift were put into a stand-in front end written from
 the DC removal section (section 4.2.2), because the model of f982748 has no
-lock-state input. Every test failed on its fault, and the 23 cases pass on
+lock-state input. Every test failed on its fault, and the 24 cases pass on
 the stand-in without a fault.
