@@ -30,6 +30,7 @@ The commands are listed below.
 | `make tb` | the CI scenarios, as CI runs them |
 | `python3 tests/tb/top/variants.py NAME --phases P0,P1,P2,P3 ... --repeat 2` | one scenario at other ADC phases, each run twice and compared dump by dump |
 | `python3 tests/tb/host/registers.py` | the register map test of the host unit (section 7) |
+| `python3 tests/tb/frontend/dc_shift.py` | the DC shift testbench of the front end (section 9) |
 
 run.py builds the testbench once with Verilator, then for each scenario makes
 the stimulus (`python3 -m cofdm.stimulus`), runs the simulation under a
