@@ -9,6 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import numpy as np
+
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests/model"))
@@ -23,6 +25,7 @@ TRACK_JOINED = 2
 TRACK_LOST   = 3
 RESTART      = 4
 LATE         = 5
+RESET        = 6
 
 # -----------------------------------------------------------------------------
 # Cases
@@ -51,6 +54,10 @@ CASES = {
                            frozen=[(E - 500, E + 20000)],
                            probes=[(E + 20000, 13), (E + 20000, 14)]),
     "late_point":     dict(count=E + 3000, decisions=[(B, "track")], late=E + 1000),
+    "reset_pending":  dict(count=B + 10 + E + 20000, decisions=[(B, "track")], reset=B + 10,
+                           after=dict(probes=[(E, 14), (E + 1, 14)])),
+    "reset_in_track": dict(count=E + 20000 + 30000, decisions=[(B, "track")],
+                           reset=E + 20000, after=dict(probes=[(0, 15), (1, 15)])),
 }
 
 
@@ -68,6 +75,8 @@ def events(case, lag=0):
             rows.append((TRACK_LOST, m + lag))
     if "late" in case:
         rows.append((LATE, case["late"]))
+    if "reset" in case:
+        rows.append((RESET, case["reset"]))
     return rows
 
 
@@ -107,21 +116,35 @@ def design_reports(log):
             and not line.startswith("TB ")]
 
 
+def parts(spec, seed):
+    """Expected loop of the stream, split at a reset into (first sample, case)."""
+    reset = spec.get("reset", spec["count"])
+    result = [(0, Case(reset, decisions=[d for d in spec["decisions"] if d[0] < reset],
+                       frozen=spec.get("frozen", ()), probes=spec.get("probes", ()),
+                       seed=seed))]
+    if reset < spec["count"]:
+        result.append((reset, Case(spec["count"] - reset, seed=seed + 1,
+                                   **spec.get("after", {}))))
+    return result
+
+
 def run_case(name, spec, folder, seed, busy, bad_input, lag):
     folder = folder / name
     folder.mkdir(parents=True, exist_ok=True)
-    case = Case(spec["count"], decisions=spec["decisions"], frozen=spec.get("frozen", ()),
-                probes=spec.get("probes", ()), seed=seed)
-    separation = case.separation()
-    if separation > 16:
-        return False, f"a shift moved by one sample shows only after {separation} samples"
+    pieces = parts(spec, seed)
+    for _, case in pieces:
+        separation = case.separation()
+        if separation > 16:
+            return False, f"a shift moved by one sample shows only after {separation} samples"
 
-    codes = case.codes.copy()
+    case = pieces[0][1]
+    codes = np.concatenate([piece.codes for _, piece in pieces])
+    frozen = [piece.is_frozen(n) for _, piece in pieces for n in range(piece.count)]
     if bad_input:
-        codes[case.changes[0] + 1, 0] ^= 0x20
+        codes[case.changes[0] + 1 if case.changes else pieces[-1][0] + 1, 0] ^= 0x20
     with open(folder / "input.txt", "w") as out:
-        for n in range(case.count):
-            out.write(f"{int(case.is_frozen(n))} {int(codes[n, 0]) & 0xfff:03x} "
+        for n in range(spec["count"]):
+            out.write(f"{int(frozen[n])} {int(codes[n, 0]) & 0xfff:03x} "
                       f"{int(codes[n, 1]) & 0xfff:03x}\n")
     with open(folder / "events.txt", "w") as out:
         for kind, sample in events(spec, lag):
@@ -148,21 +171,26 @@ def run_case(name, spec, folder, seed, busy, bad_input, lag):
         final = read_rows(folder / "rtl_final.txt", 2)
     except RuntimeError as error:
         return False, str(error)
-    outputs = case.outputs(frontend.cos_sin)
-    expected = [(n & 0xffff, int(outputs[n, 0]), int(outputs[n, 1]))
-                for n in range(case.count)]
-    for n, (want, got) in enumerate(zip(expected, rtl)):
+    expected = []
+    where = []
+    for first, piece in pieces:
+        outputs = piece.outputs(frontend.cos_sin)
+        expected += [(n & 0xffff, int(outputs[n, 0]), int(outputs[n, 1]))
+                     for n in range(piece.count)]
+        where += [(first, n, piece) for n in range(piece.count)]
+    for want, got, (first, n, piece) in zip(expected, rtl, where):
         if want != got:
-            entries = [e for e in case.schedule.entries if e <= n]
+            entries = [e for e in piece.schedule.entries if e <= n]
             since = f", n - e = {n - entries[-1]}" if entries else ""
-            return False, (f"sample {n} (shift {case.shifts[n]}{since}): "
+            return False, (f"sample {first + n} (index {n}, shift {piece.shifts[n]}{since}): "
                            f"expected {want}, rtl {got}")
     if len(rtl) != len(expected):
         return False, f"{len(rtl)} samples out of the RTL, {len(expected)} expected"
-    if tuple(final[0]) != tuple(int(v) for v in case.estimates[-1]):
-        return False, f"dc_i dc_q {final[0]}, expected {tuple(case.estimates[-1])}"
-    return True, (f"{len(rtl)} samples, changes at {case.changes}, "
-                  f"dc_i dc_q {final[0]}")
+    last = pieces[-1][1]
+    if tuple(final[0]) != tuple(int(v) for v in last.estimates[-1]):
+        return False, f"dc_i dc_q {final[0]}, expected {tuple(last.estimates[-1])}"
+    changes = [first + c for first, piece in pieces for c in piece.changes]
+    return True, f"{len(rtl)} samples, changes at {changes}, dc_i dc_q {final[0]}"
 
 
 def main():
@@ -176,7 +204,8 @@ def main():
     parser.add_argument("--rtl", default=str(ROOT / "rtl/frontend/frontend.sv"),
                         help="front-end source to test")
     parser.add_argument("--bad-input", action="store_true",
-                        help="flip bit 5 of one I code after the first change, RTL side only")
+                        help="flip bit 5 of one I code after the first change or the reset, "
+                             "RTL side only")
     parser.add_argument("--late-events", action="store_true",
                         help="drive every lock event one sample after the expected one")
     args = parser.parse_args()

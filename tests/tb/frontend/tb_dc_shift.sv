@@ -71,6 +71,7 @@ module tb_dc_shift;
     localparam int TRACK_LOST   = 3;    // lock_track for one cycle with a restart
     localparam int RESTART      = 4;    // restart, restart_at = SAMPLE + 32
     localparam int LATE         = 5;    // restart_at five samples behind next_index
+    localparam int RESET        = 6;    // rst before SAMPLE, whose index is then 0
 
     int kinds   [MAX_EVENTS];
     int samples [MAX_EVENTS];
@@ -88,6 +89,7 @@ module tb_dc_shift;
     // -----------------------------------------------------------------------
 
     int   in_sample = 0;
+    int   base = 0;               // first sample after the last reset
     logic line_valid  [DECISION_DELAY];
     int   line_sample [DECISION_DELAY];
     logic drop_track = 1'b0;
@@ -95,13 +97,16 @@ module tb_dc_shift;
     initial for (int k = 0; k < DECISION_DELAY; k++) line_valid[k] = 1'b0;
 
     assign lock_valid = line_valid[DECISION_DELAY - 1];
-    assign lock_index = 16'(line_sample[DECISION_DELAY - 1]);
+    assign lock_index = 16'(line_sample[DECISION_DELAY - 1] - base);
 
     always @(posedge clk) begin
         line_valid[0]  <= in_valid && !rst;
+        if (rst)
+            for (int k = 1; k < DECISION_DELAY; k++) line_valid[k] <= 1'b0;
         line_sample[0] <= in_sample;
         for (int k = 1; k < DECISION_DELAY; k++) begin
-            line_valid[k]  <= line_valid[k - 1];
+            if (!rst)
+                line_valid[k] <= line_valid[k - 1];
             line_sample[k] <= line_sample[k - 1];
         end
     end
@@ -109,21 +114,21 @@ module tb_dc_shift;
     always @(posedge clk) begin
         restart    <= 1'b0;
         drop_track <= 1'b0;
-        if (drop_track)
+        if (drop_track || rst)
             lock_track <= 1'b0;
-        if (lock_valid) begin
+        if (lock_valid && !rst) begin
             case (kind_after(line_sample[DECISION_DELAY - 1]))
                 TRACK_GAP, TRACK_JOINED: lock_track <= 1'b1;
                 TRACK_LOST: begin
                     lock_track <= 1'b1;
                     drop_track <= 1'b1;
                     restart    <= 1'b1;
-                    restart_at <= 16'(line_sample[DECISION_DELAY - 1] + 32);
+                    restart_at <= 16'(line_sample[DECISION_DELAY - 1] - base + 32);
                 end
                 RESTART: begin
                     lock_track <= 1'b0;
                     restart    <= 1'b1;
-                    restart_at <= 16'(line_sample[DECISION_DELAY - 1] + 32);
+                    restart_at <= 16'(line_sample[DECISION_DELAY - 1] - base + 32);
                 end
                 LATE: begin
                     lock_track <= 1'b0;
@@ -176,11 +181,22 @@ module tb_dc_shift;
         repeat (4) @(posedge clk);
         rst <= 1'b0;
         count = 0;
+        base = 0;
         gap = 1'b0;
         while (!$feof(input_file)) begin
             fields = $fscanf(input_file, "%d %h %h\n", f, code_i, code_q);
             if (fields != 3)
                 break;
+            // drain the pipeline, then reset the front end mid-stream
+            if (kind_after(count) == RESET) begin
+                in_valid <= 1'b0;
+                repeat (30) @(posedge clk);
+                rst <= 1'b1;
+                repeat (4) @(posedge clk);
+                rst <= 1'b0;
+                base = count;
+            end
+
             // a lock_track rise needs a bubble after its sample, or none
             while (gap || (kind_after(count - 1) != TRACK_JOINED
                            && $urandom(seed) % 100 >= busy)) begin

@@ -760,10 +760,13 @@ model's test case class (tests/model/test_dc_shift.py) also checks.
 corrected sample and the final dc_i and dc_q with the loop of the section.
 It fails on a build error, a missing or unparsed dump, a simulation that
 ends early and any error or assertion line in the log, except in
-late_point, which must report one. `--rtl FILE` takes another front-end
-source, `--bad-input` flips one code after the first change on the RTL side
-only, and `--late-events` drives every event one sample later than the
-expected one.
+late_point, which must report one. A reset case drains the pipeline,
+holds rst for four cycles and starts the index again at 0, and the
+expected samples after it are those of a loop from reset. `--rtl FILE`
+takes another front-end source, `--bad-input` flips one code after the
+first change (or the reset) on the RTL side only, and `--late-events`
+drives every track and restart event one sample later than the expected
+one.
 
 The cases are listed in the following table, with b = 9,000 and e = b + 32
 unless given.
@@ -779,14 +782,20 @@ unless given.
 | pending | restarts at e + 20,000 and e + 20,010, the first return point kept |
 | frozen | cfg_iq_freeze from e - 500 to e + 20,000, shift 15 after the release |
 | late_point | a restart whose restart_at is five samples behind next_index, which the design must report |
+| reset_pending | a reset 10 samples after b, while the entry point is pending, shift 13 after it and at the old entry index |
+| reset_in_track | a reset at e + 20,000 (shift 15), shift 13 from the first sample after it |
 
-With the testbench of commit 4f0d46f, on the front end of commit a68e499
-(`python3 tests/tb/frontend/dc_shift.py --rtl FILE`), every case passed
-("10 of 10 cases pass", 15 s in all), and again with `--busy 50 --seed 3`.
-With `--late-events` 8 cases failed at the first sample after the entry
-point, or after the 16 step in frozen, whose entry is held. return_wins and
-late_point do not depend on the event sample and passed. With
-`--bad-input` steps and restart_5 failed at sample 9,033. On the front end
-of f982748 the build fails, because that module has no lock-state ports.
-late_point failed once its restart_at was set 100 samples ahead of
-next_index in place of 5 behind.
+With the testbench of commit 4f0d46f and its reset cases, on the front end
+of commit a68e499 (`python3 tests/tb/frontend/dc_shift.py --rtl FILE`),
+every case passed ("12 of 12 cases pass", about 20 s in all), and again
+with `--busy 50 --seed 3`. With `--late-events` 9 cases failed at the
+first sample after the entry point, or after the 16 step in frozen, whose
+entry is held. return_wins, late_point and reset_pending do not depend on
+the event sample and passed. With `--bad-input` every case but late_point
+failed at the sample after the flipped code. On the front end of f982748
+the build fails, because that module has no lock-state ports. late_point
+failed once its restart_at was set 100 samples ahead of next_index in
+place of 5 behind. No fault was put into the design for the reset cases,
+and their codes after the reset are chosen so that shift 14 at the old
+entry index, or shift 15 kept through the reset, changes the estimate at
+once.
