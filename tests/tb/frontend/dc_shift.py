@@ -54,6 +54,8 @@ CASES = {
                            frozen=[(E - 500, E + 20000)],
                            probes=[(E + 20000, 13), (E + 20000, 14)]),
     "late_point":     dict(count=E + 3000, decisions=[(B, "track")], late=E + 1000),
+    "deep":           dict(count=E + 60000, decisions=[(B, "track"), (E + 20000, "restart"),
+                                                   (E + 40000, "track")], delay=18, busy=100),
     "reset_pending":  dict(count=B + 10 + E + 20000, decisions=[(B, "track")], reset=B + 10,
                            after=dict(probes=[(E, 14), (E + 1, 14)])),
     "reset_in_track": dict(count=E + 20000 + 30000, decisions=[(B, "track")],
@@ -151,7 +153,8 @@ def run_case(name, spec, folder, seed, busy, bad_input, lag):
             out.write(f"{kind} {sample}\n")
 
     command = [str(folder.parent / "obj" / "tb_dc_shift"), f"+dir={folder}",
-               f"+busy={busy}", f"+seed={seed}"]
+               f"+busy={spec.get('busy', busy)}", f"+seed={seed}",
+               f"+delay={spec.get('delay', 14)}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=1200)
     log = result.stdout + result.stderr
     (folder / "sim.log").write_text(log)

@@ -4,7 +4,7 @@
 
 module tb_dc_shift;
 
-    localparam int DECISION_DELAY = 14;     // front-end input to decision stage
+    localparam int LINE = 24;               // longest input to decision-stage delay
     localparam int MAX_EVENTS     = 16;
 
     logic               clk = 1'b0;
@@ -90,21 +90,28 @@ module tb_dc_shift;
 
     int   in_sample = 0;
     int   base = 0;               // first sample after the last reset
-    logic line_valid  [DECISION_DELAY];
-    int   line_sample [DECISION_DELAY];
+    int   delay = 14;
+    logic line_valid  [LINE];
+    int   line_sample [LINE];
     logic drop_track = 1'b0;
 
-    initial for (int k = 0; k < DECISION_DELAY; k++) line_valid[k] = 1'b0;
+    initial begin
+        for (int k = 0; k < LINE; k++) line_valid[k] = 1'b0;
+        if ($value$plusargs("delay=%d", delay) && (delay < 1 || delay > LINE)) begin
+            $display("TB ERROR delay %0d outside 1 to %0d", delay, LINE);
+            $finish;
+        end
+    end
 
-    assign lock_valid = line_valid[DECISION_DELAY - 1];
-    assign lock_index = 16'(line_sample[DECISION_DELAY - 1] - base);
+    assign lock_valid = line_valid[delay - 1];
+    assign lock_index = 16'(line_sample[delay - 1] - base);
 
     always @(posedge clk) begin
         line_valid[0]  <= in_valid && !rst;
         if (rst)
-            for (int k = 1; k < DECISION_DELAY; k++) line_valid[k] <= 1'b0;
+            for (int k = 1; k < LINE; k++) line_valid[k] <= 1'b0;
         line_sample[0] <= in_sample;
-        for (int k = 1; k < DECISION_DELAY; k++) begin
+        for (int k = 1; k < LINE; k++) begin
             if (!rst)
                 line_valid[k] <= line_valid[k - 1];
             line_sample[k] <= line_sample[k - 1];
@@ -117,18 +124,18 @@ module tb_dc_shift;
         if (drop_track || rst)
             lock_track <= 1'b0;
         if (lock_valid && !rst) begin
-            case (kind_after(line_sample[DECISION_DELAY - 1]))
+            case (kind_after(line_sample[delay - 1]))
                 TRACK_GAP, TRACK_JOINED: lock_track <= 1'b1;
                 TRACK_LOST: begin
                     lock_track <= 1'b1;
                     drop_track <= 1'b1;
                     restart    <= 1'b1;
-                    restart_at <= 16'(line_sample[DECISION_DELAY - 1] - base + 32);
+                    restart_at <= 16'(line_sample[delay - 1] - base + 32);
                 end
                 RESTART: begin
                     lock_track <= 1'b0;
                     restart    <= 1'b1;
-                    restart_at <= 16'(line_sample[DECISION_DELAY - 1] - base + 32);
+                    restart_at <= 16'(line_sample[delay - 1] - base + 32);
                 end
                 LATE: begin
                     lock_track <= 1'b0;

@@ -748,7 +748,8 @@ failed with its `--break`.
 tests/tb/frontend/tb_dc_shift.sv checks the shift schedule of the DC loop
 (specification, section 4.2.2) at the lock-state ports of the front end. A
 stand-in for the timing unit's decision stage repeats every accepted sample
-14 cycles after the input on lock_valid and lock_index, and each event acts
+14 cycles after the input on lock_valid and lock_index (`+delay` sets
+another delay), and each event acts
 in the cycle after the decision of its sample, as the timing unit's
 registers would. cfg_iq_zero is held and the NCO word stays at zero, so each
 corrected sample is the DC loop's output turned by the table's half-step
@@ -782,20 +783,22 @@ unless given.
 | pending | restarts at e + 20,000 and e + 20,010, the first return point kept |
 | frozen | cfg_iq_freeze from e - 500 to e + 20,000, shift 15 after the release |
 | late_point | a restart whose restart_at is five samples behind next_index, which the design must report |
+| deep | decision stage 18 cycles behind the input with a sample every cycle, restart at e + 20,000 and track again at e + 40,000 |
 | reset_pending | a reset 10 samples after b, while the entry point is pending, shift 13 after it and at the old entry index |
 | reset_in_track | a reset at e + 20,000 (shift 15), shift 13 from the first sample after it |
 
-With the testbench of commit 4f0d46f and its reset cases, on the front end
-of commit a68e499 (`python3 tests/tb/frontend/dc_shift.py --rtl FILE`),
-every case passed ("12 of 12 cases pass", about 20 s in all), and again
-with `--busy 50 --seed 3`. With `--late-events` 9 cases failed at the
-first sample after the entry point, or after the 16 step in frozen, whose
-entry is held. return_wins, late_point and reset_pending do not depend on
-the event sample and passed. With `--bad-input` every case but late_point
-failed at the sample after the flipped code. On the front end of f982748
-the build fails, because that module has no lock-state ports. late_point
-failed once its restart_at was set 100 samples ahead of next_index in
-place of 5 behind. No fault was put into the design for the reset cases,
-and their codes after the reset are chosen so that shift 14 at the old
-entry index, or shift 15 kept through the reset, changes the estimate at
-once.
+With the testbench as committed with the deep case, on the front end of
+commit a68e499 (`python3 tests/tb/frontend/dc_shift.py --rtl FILE`), every
+case passed ("13 of 13 cases pass", about 20 s in all). The twelve cases
+before deep also passed with `--busy 50 --seed 3`, and deep fails with
+`--late-events` at sample 9,033. With `--late-events`
+9 of those twelve failed at the first sample after the entry point, or
+after the 16 step in frozen, whose entry is held. return_wins, late_point
+and reset_pending do not depend on the event sample and passed. With
+`--bad-input` every one of the twelve but late_point failed at the sample
+after the flipped code. On the front end of f982748 the build fails,
+because that module has no lock-state ports. late_point failed once its
+restart_at was set 100 samples ahead of next_index in place of 5 behind.
+No fault was put into the design for the reset cases, and their codes
+after the reset are chosen so that shift 14 at the old entry index, or
+shift 15 kept through the reset, changes the estimate at once.
