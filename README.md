@@ -9,19 +9,16 @@ framer, which sends them to the decoder board over LVDS.
 
 ## Release 1.1
 
-Release 1.1 is the field update: 256-QAM and the 64-sample guard in the
-product build, with the fixes of the margin and weakness round, on the
-pins, clocks and floorplan of release 1.0. It is not yet made. The release
-run of 0c0dc98 (`make release` in a fresh clone with build/ empty and an
-empty HOME) passed every step but the four-state run, whose Icarus build
-refused a loop index in the estimator, and its seed 4 had not finished
-routing. Commit 59562f9 fixes the Icarus build and synthesises to the same
-netlist but for source-line attributes. Its own release run passed make
-frozen, make ci and coverage, and its scenario step timed out the frame
-checker of sco_plus_100ppm_long, because the runner's FIFO check had
-shortened the checker's time-out to 256 s, fixed in 75f1ff7. Both runs are
-recorded in runs/release-1.1.md, and the status table below comes from
-them. The next release run is made on 75f1ff7 or later.
+Release 1.1 is commit f982748: the field update, 256-QAM and the 64-sample
+guard in the product build, with the fixes of the margin and weakness
+round, on the pins, clocks and floorplan of release 1.0. `make release` in
+a fresh clone of f982748, with build/ empty and an empty HOME, passed every
+step (runs/release-1.1.md): frozen, ci, seeds, coverage, gate, icarus,
+growth, every scenario with the long ones, and figures. The committed seed
+2 and seeds 1 and 3 meet every clock. Seed 4 did not route within the
+flow's 200-minute limit and is a failed seed. The status table below comes
+from that run. Two earlier release runs, of 0c0dc98 and 59562f9, failed a
+step each and are recorded in the same file.
 
 Release 1.0 is commit d893fce, recorded in runs/release-1.0.md. The section
 below says how to move a receiver from 1.0 to 1.1 and how to rebuild 1.0.
@@ -115,44 +112,43 @@ files. It writes build/release/verdicts.txt and fails if any step fails.
 
 ## Status
 
-The figures below for release 1.1 come from the release run of 0c0dc98
-(runs/release-1.1.md) unless a row names another run and commit. Rows whose
-step of that run had not finished say so.
+The figures below for release 1.1 come from the release run of f982748
+(runs/release-1.1.md) unless a row names another run and commit.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Release run from a clean checkout | every step passes | 0c0dc98: every step passed but icarus (Icarus refused the estimator's record windows), with seed 4 still routing; 59562f9, the fix, gives the same netlist but for source-line attributes, and its run passed frozen, ci and coverage and failed scenarios on a checker time-out that the runner's FIFO check had shortened (fixed in 75f1ff7) | `make release` in a fresh clone, empty HOME | 0c0dc98, 59562f9 | open, release 1.1 not yet made |
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 21.3 min at 0c0dc98 and 22.3 min at 59562f9, on a machine shared with the other release lanes; 65 CI scenarios pass and 2 are listed misses (manual_code_20, qam256_strong_branches) | `make release` (ci step) | 0c0dc98, 59562f9 | met |
-| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` (release run) | 0c0dc98 | met |
-| Unit growth against release 1.0, same synthesis flow | timing unit and combiner unit at most +10 % in LUT4, FF, EBR, MULT18 | combiner unit 6,076 to 6,343 LUT4 (+4.4 %) and 5,012 to 5,183 FF (+3.4 %), timing unit 3,488 to 3,455 LUT4 (-0.9 %), EBR and MULT18 unchanged; demapper alone 525 to 733 LUT4, not judged | `make growth` (release run) | 0c0dc98 against d893fce | met |
-| Latency, last sample at the ADC pins to last soft bit at the output pins, every modulation | 24.00 us (guard 128), 22.67 us (guard 64) | worst 17.08 us at guard 128 (qam256_guard128) and 17.01 us at guard 64 (qam256_branch_rejoin) over every scenario that passed; the 15 listed misses print no latency | `run.py --all` (release run) | 0c0dc98 | met |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 71 of 86 pass and 15 are listed misses, 0 unlisted failures; in CI 65 of 67 pass and 2 are listed; no frame differed from the model in any run; framer FIFO high-water mark 104 of 256 entries | `run.py --all --allow-known` (release run) | 0c0dc98 | missed (15 listed) |
-| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB | 62.17 dB (worst symbol 56.00 dB) | `make figures` (release run) | 0c0dc98 | met |
-| Combined 256-QAM MER against the twin, clean channel, four branches | 39.07 dB (section 9.2) | 59.89 dB (worst symbol 55.73 dB) | `make figures` (release run) | 0c0dc98 | met |
+| Release run from a clean checkout | every step passes | every step passed: frozen, ci, seeds, coverage, gate, icarus, growth, scenarios, figures (earlier runs: 0c0dc98 failed icarus, 59562f9 failed scenarios on a runner time-out) | `make release` in a fresh clone, empty HOME | f982748 | met, release 1.1 |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed, 25.5 min on a machine shared with other simulations (21.3 min at 0c0dc98); 65 CI scenarios pass and 2 are listed misses (manual_code_20, qam256_strong_branches) | `make release` (ci step) | f982748 | met |
+| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` (release run) | f982748 | met |
+| Unit growth against release 1.0, same synthesis flow | timing unit and combiner unit at most +10 % in LUT4, FF, EBR, MULT18 | combiner unit 6,076 to 6,343 LUT4 (+4.4 %) and 5,012 to 5,183 FF (+3.4 %), timing unit 3,488 to 3,455 LUT4 (-0.9 %), EBR and MULT18 unchanged; demapper alone 525 to 733 LUT4, not judged | `make growth` (release run) | f982748 against d893fce | met |
+| Latency, last sample at the ADC pins to last soft bit at the output pins, every modulation | 24.00 us (guard 128), 22.67 us (guard 64) | worst 17.08 us at guard 128 (qam256_guard128) and 17.01 us at guard 64 (qam256_branch_rejoin) over every scenario that passed; the 15 listed misses print no latency | `run.py --all` (release run) | f982748 | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 71 of 86 pass and 15 are listed misses, 0 unlisted failures; in CI 65 of 67 pass and 2 are listed; no frame differed from the model in any run; framer FIFO high-water mark 104 of 256 entries (qam256_branch_rejoin) | `run.py --all --allow-known` (release run) | f982748 | missed (15 listed) |
+| Combined 64-QAM MER, bit-exact model against its floating-point twin, clean channel, four branches | 33 dB | 62.17 dB (worst symbol 56.00 dB) | `make figures` (release run) | f982748 | met |
+| Combined 256-QAM MER against the twin, clean channel, four branches | 39.07 dB (section 9.2) | 59.89 dB (worst symbol 55.73 dB) | `make figures` (release run) | f982748 | met |
 | Output link at the 256-QAM peak, 64-sample guard | below 2.304 Gb/s with framing | 1,415 link words a frame, 1.998 Gb/s (86.7 %) | section 12.2 arithmetic | 5cc25b5 | met |
 | Record scale, model, equal codes and a mix | 33 dB against the twin, no saturated record | 62.05 to 62.09 dB for equal levels, 53.66 dB for the mix, 0 saturated records | scripts/record_scale.py, runs/record-exponent.md | 1ba5cc2 | met |
 | Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | code 35 met (56.47 dB); codes 32 and 34 give 54.77 and 56.42 dB with branch 0 in 1 and 6 of 9 symbols; codes 20 to 31 and 33 never combine branch 0 (guard correlator, row R90); 0 saturated records | scripts/record_scale.py, runs/record-exponent.md | 1ba5cc2 | missed |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seed 2 (committed), seed 1 and seed 3 meet every clock with 0 hold violations; worst of the three: clk_dp 109.70 MHz (96), clk_rx 182.25 (144), clk_cmb 109.61 (84), clk_tx 185.98 (144), clk_host 112.68 (48); seed 4 had not finished routing | `make seeds` (release run), summary of the finished seeds | 0c0dc98 | met on seeds 2, 1 and 3, seed 4 not finished |
-| Timing margin on every clock and seed | 10 % | at least 14.3 % on every clock of seeds 2, 1 and 3 (clk_dp of seeds 2 and 3); clk_tx 29.1 to 32.4 % and clk_rx 26.6 % or more; seed 4 not finished | `make seeds` (release run) | 0c0dc98 | met on three seeds, seed 4 open |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.359 to 0.361 ns on every clock of seeds 2, 1 and 3 but clk_dp of seed 2, which has 0.263 ns (FFT distributed RAM write address) | `make seeds` (routed SDF) | 0c0dc98 | not shown |
-| Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check` in `make ci` | 0c0dc98 | met |
-| Every clock crossing listed and synchronised | netlist crossings equal section 2.3 | 57 crossings by clock pair and cell, every one synchronised and listed | `scripts/cdc_check.py` in `make ci` | 0c0dc98 | met |
-| DELAYF controls from their own registers | every LOADN, MOVE and DIRECTION | 20 DELAYF, 0 broken rules; the check failed with 45 broken rules on the capture of d893fce | `scripts/delay_controls.py` in `make cdc` | 0c0dc98 | met |
-| Carry-out cut by structure on the whole design | cut netlist equals the netlist before the cut but for unread COUTs | 1,338 of 12,781 COUTs cut, 0 read across a boundary; 6 planted faults caught | `make carry-check` in `make ci` | 0c0dc98 | met |
-| Every crossing bounded in the routed design | within its bound on every seed | every listed crossing with a routed figure within its bound on seeds 2, 1 and 3, least margin 4.18 ns (C12, clk_rx[0] to clk_host) | `make seeds` (release run) | 0c0dc98 | met on three seeds |
-| I/O timing budgets with assumed figures marked | every external interface | ADC input, gain port, output link, host port; assumed figures marked in section 12.3 | specification section 12.3 | 0c0dc98 | met on assumed figures |
-| Line coverage of the RTL by the CI scenarios | 90 % | 96.1 % (5,140 of 5,349 lines outside rtl/sim) | `make coverage` (release run) | 0c0dc98 | met |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes on the netlist of the 256-QAM build, 2,004 s | `make gate` (release run) | 0c0dc98 | met |
-| Four-state run | no unknown control output after reset | the Icarus build failed at 0c0dc98 (the estimator's record windows used a loop index in a part-select of an array word, which Icarus refuses); at 59562f9, which writes them out and synthesises to the same netlist but for source-line attributes, clean_64qam passes | `make icarus` (release run; by hand at 59562f9) | 0c0dc98, 59562f9 | failed at 0c0dc98, met at 59562f9 |
-| Bitstream packs | ecppack accepts every routed seed | exit status 0 on seeds 2, 1 and 3 | `make seeds` (ecppack) | 0c0dc98 | met on three seeds |
-| Planted faults caught | every live row | 6 of 6 live rows caught | `make faults` in `make ci` | 0c0dc98 | met |
-| Device use | fits | synthesis 76,692 LUT4 (91.7 %), 60,739 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,139 of 83,640 TRELLIS_COMB (97 %) | `make synth pack` in `make ci` | 0c0dc98 | met |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seed 2 (committed), seed 1 and seed 3 meet every clock with 0 hold violations; worst of the three: clk_dp 109.70 MHz (96), clk_rx 182.25 (144), clk_cmb 109.61 (84), clk_tx 185.98 (144), clk_host 112.68 (48); seed 4 stopped at the 200-minute limit with 6,463 arcs still to route | `make seeds` (release run) | f982748 | met (seed 4 failed) |
+| Timing margin on every clock and seed | 10 % | at least 14.3 % on every clock of seeds 2, 1 and 3 (clk_dp of seeds 2 and 3); clk_tx 29.1 to 32.4 % and clk_rx 26.6 % or more; seed 4 not routed | `make seeds` (release run) | f982748 | met on three seeds, missed on seed 4 |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.359 to 0.361 ns on every clock of seeds 2, 1 and 3 but clk_dp of seed 2, which has 0.263 ns (FFT distributed RAM write address) | `make seeds` (routed SDF) | f982748 | not shown |
+| Every port with pin and I/O standard | all 65 ports | 65 ports, generator self-check | `scripts/pins.py --check` in `make ci` | f982748 | met |
+| Every clock crossing listed and synchronised | netlist crossings equal section 2.3 | 57 crossings by clock pair and cell, every one synchronised and listed | `scripts/cdc_check.py` in `make ci` | f982748 | met |
+| DELAYF controls from their own registers | every LOADN, MOVE and DIRECTION | 20 DELAYF, 0 broken rules; the check failed with 45 broken rules on the capture of d893fce | `scripts/delay_controls.py` in `make cdc` | f982748 | met |
+| Carry-out cut by structure on the whole design | cut netlist equals the netlist before the cut but for unread COUTs | 1,338 of 12,781 COUTs cut, 0 read across a boundary; 6 planted faults caught | `make carry-check` in `make ci` | f982748 | met |
+| Every crossing bounded in the routed design | within its bound on every seed | every listed crossing with a routed figure within its bound on seeds 2, 1 and 3, least margin 4.18 ns (C12, clk_rx[0] to clk_host) | `make seeds` (release run) | f982748 | met on three seeds |
+| I/O timing budgets with assumed figures marked | every external interface | ADC input, gain port, output link, host port; assumed figures marked in section 12.3 | specification section 12.3 | f982748 | met on assumed figures |
+| Line coverage of the RTL by the CI scenarios | 90 % | 96.1 % (5,149 of 5,358 lines outside rtl/sim) | `make coverage` (release run) | f982748 | met |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes on the netlist of the 256-QAM build, 2,901 s | `make gate` (release run) | f982748 | met |
+| Four-state run | no unknown control output after reset | clean_64qam passes four-state on Icarus | `make icarus` (release run) | f982748 | met |
+| Bitstream packs | ecppack accepts every routed seed | exit status 0 on seeds 2, 1 and 3 (seed 4 not routed) | `make seeds` (ecppack) | f982748 | met on three seeds |
+| Planted faults caught | every live row | 6 of 6 live rows caught | `make faults` in `make ci` | f982748 | met |
+| Device use | fits | synthesis 76,692 LUT4 (91.7 %), 60,739 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,139 of 83,640 TRELLIS_COMB (97 %) | `make synth pack` in `make ci` | f982748 | met |
 | Branch out of context, a third above clk_dp | 128 MHz | 144.07, 138.29 and 136.97 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/acquisition-fixes.md | 4380909 | met |
 | Estimator out of context | 128 MHz | 137.48, 145.41 and 145.26 MHz on seeds 1 to 3 | `scripts/estimator_ooc.sh`, runs/record-exponent.md | 5cfcf97 | met |
 | Combiner out of context, a third above clk_cmb | 112 MHz | 131.56 and 133.98 MHz on seeds 1 and 2 | `scripts/combiner_ooc.sh`, runs/record-exponent.md | 5cfcf97 | met |
 | Capture out of context | 192 MHz | clk_rx 208.20, 209.60 and 216.78 MHz; worst path into LOADN 1.60 ns (3.93 to 4.40 at d893fce) | `rtl/capture/ooc.sh`, runs/capture-delay-control.md | 6bc07bc | met |
 | Framer out of context, a third above clk_tx | 192 MHz on clk_tx, 112 MHz on clk_cmb | clk_tx 170.39, 180.02 and 174.55 MHz; clk_cmb 141.28, 148.50 and 137.08 MHz | `rtl/framer/ooc.sh`, runs/framer-ooc.md | c791fb4 | clk_tx missed |
-| Model unit tests, unit testbenches, flow tests | pass | 229 passed; 11 of 11; 52 of 52 (54 after the time-limit cases at HEAD) | `make ci` | 0c0dc98 | met |
+| Model unit tests, unit testbenches, flow tests | pass | 229 passed; 11 of 11; 54 of 54 | `make ci` (release run) | f982748 | met |
 
 Release 1.0's figures are in runs/release-1.0.md.
 
@@ -168,16 +164,19 @@ Missed targets:
    link_data through two LUT levels from next-word registers, and the FIFO
    is read through the DP16KD output register and a register after it. In
    the whole design clk_tx now reaches 185.98, 190.15 and 190.69 MHz on
-   seeds 2, 1 and 3 of 0c0dc98 (29.1 % or more), where seed 1 of release
+   seeds 2, 1 and 3 of f982748 (29.1 % or more), where seed 1 of release
    1.0 missed at 138.72 MHz. The worst clk_tx path is the RAM output into
    that register: nextpnr 0.11.1 times every DP16KD output as unregistered
    (4.10 ns), and out of context the register lands 13 to 18 rows from the
    RAM. Three other forms of the read path were placed alone and none
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
 2. Timing margin of 10 % on every clock and seed is met on seeds 2, 1 and
-   3 of 0c0dc98 (least 14.3 %, clk_dp), and seed 4 had not finished routing
-   after about 155 minutes, with 43,237 arcs still to route and no progress over
-   the last 40 minutes, so it may not route at all at this fill. Every DELAYF control now
+   3 of f982748 (least 14.3 %, clk_dp). Seed 4 did not route within the
+   flow's limit of 200 minutes of nextpnr: 6,463 arcs were still to route
+   after 669,000 router iterations in the release run, and 43,161 after
+   about 197 minutes in the run of 0c0dc98. nextpnr's second router did
+   no better on that seed (51,341 overused wires at its 33rd iteration,
+   runs/release-1.1.md). Every DELAYF control now
    comes from its own flip-flop behind one load register per capture, and
    clk_rx keeps 26.6 % or more on the three seeds, where seed 4 of release
    1.0 kept 7.4 % on the capture reset into a DELAYF load. The IDDRX2F reset
@@ -199,13 +198,16 @@ Missed targets:
    39.09 dB before (1ba5cc2). The branch is now kept out by its guard
    correlator, whose 8-bit samples fall to about 1 LSB 30 dB below the
    target (row R90). A divisor of 16 in the model alone combined it in
-   every symbol; the RTL change was not made.
+   every symbol. A correlator scale from the level in manual mode was
+   built after the release (runs/after-1.1-fixes.md): manual_code_20 then
+   combines all four branches, but branch 0 joins one symbol late, so every
+   record_scale.py row still misses, and it is not in the product yet.
 5. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of I/Q
    imbalance on every branch, is missed on a clean channel at 12 dB back-off
    by 1.1 to 3.6 dB (runs/frontend-iq.md, a1c5b64). The imbalance makes the
    I axis clip more. It is met at 30 dB SNR and at 18 dB back-off.
 6. Resources above the architecture's unit estimates, which are neither
-   padded nor cut (whole-design synthesis of the ci step at 0c0dc98, per
+   padded nor cut (whole-design synthesis of the ci step at f982748, per
    branch): timing 3,455 LUT4 against 1,400, estimator 4,908 against 1,600
    and 8 MULT18 against 4, front end with AGC 3,473 against 1,800, capture
    794 against 600, and the combiner 6,343 LUT4 against 5,500 and 21 MULT18
@@ -227,7 +229,10 @@ design and not differences between RTL and model):
    ADC's DC lets the DC loop follow it: +2.4 bins damages carriers -2 and -3
    (12.0 and 15.0 dB, qam256_cfo_plus_2p4, R82) and +0.5 bin carrier -1
    (qam256_cfo_plus_0p5). Slowing the loop once a branch tracks gave 31.4
-   and 32.3 dB in the model; it was not built. The half-bin acquisition
+   and 32.3 dB in the model from reset. A loop stepped from shift 13 to 17
+   after track entry was built after the release: qam256_cfo_plus_0p5 then
+   passes, +2.4 bins still fails, and it costs about 860 LUT4, so it is not
+   in the product (runs/after-1.1-fixes.md). The half-bin acquisition
    fault of the same scenario is fixed (R85, 4380909); at the edge of the
    capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
    times in 60 symbols.
@@ -242,7 +247,10 @@ design and not differences between RTL and model):
 11. A camera restart that puts the symbols 29 samples late lies in the guard
     test's blind range, so the branches are not restarted and every frame
     stays empty for the rest of the run, about 30 symbols by the observed
-    correction rate (qam256_camera_restart, R87).
+    correction rate (qam256_camera_restart, R87). A restart after three
+    pilot-test failures in track was built after the release and passes
+    this case, but the branch then misses 128 MHz out of context on three
+    of five seeds, so it is not in the product (runs/after-1.1-fixes.md).
 12. A clipped strong branch can rest at the AGC dead band's edge and step
     only after 11 symbols (qam256_strong_branches in CI, R88).
 13. The capture FIFO's upward wander margin is about 4 samples and not the 7
