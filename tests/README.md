@@ -446,17 +446,19 @@ The checks below are not made, for the reasons given.
 
 ## 6. Results
 
-Every scenario, the long ones too, was run in the release run of commit
-0c0dc98 by `python3 tests/tb/top/run.py --build build/tb_all --all
+Every scenario, the long ones too, was run in the release runs of commits
+0c0dc98 and f982748 (release 1.1) by `python3 tests/tb/top/run.py --build build/tb_all --all
 --allow-known --jobs 4`, which ended with "71 passed, 0 failed" and 15
-known misses, each failing as listed with every frame bit-exact against the
+known misses (every result line the same in both runs but for the reason
+text of manual_code_20's listing), each failing as listed with every frame bit-exact against the
 model. The results are listed below, with the number of frames and the
 worst latency of a frame that carries a transmitted symbol (the limit is
 24 µs at the 128-sample guard and 22.67 µs at the 64-sample guard); a
 listed miss prints its reason and no figures. The longest record gap of a
 branch that stays combined was 3 clk_cmb cycles (adc_slow_bubbles) against
 the limit of 16, and the framer FIFO's high-water mark 104 of 256 entries
-(qam256_agc_fade).
+(qam256_agc_fade at 0c0dc98 and qam256_branch_rejoin at f982748, each
+reaching 104).
 
 | Scenario | In CI | Frames | Worst latency (µs) |
 |---|---|---|---|
