@@ -175,8 +175,8 @@ Missed targets:
    flow's limit of 200 minutes of nextpnr: 6,463 arcs were still to route
    after 669,000 router iterations in the release run, and 43,161 after
    about 197 minutes in the run of 0c0dc98. nextpnr's second router did
-   no better on that seed (51,341 overused wires at its 33rd iteration,
-   runs/release-1.1.md). Every DELAYF control now
+   no better on that seed with the netlist of 0c0dc98 (51,341 overused
+   wires at its 33rd iteration, runs/release-1.1.md). Every DELAYF control now
    comes from its own flip-flop behind one load register per capture, and
    clk_rx keeps 26.6 % or more on the three seeds, where seed 4 of release
    1.0 kept 7.4 % on the capture reset into a DELAYF load. The IDDRX2F reset

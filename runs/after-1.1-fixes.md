@@ -2,7 +2,7 @@
 
 Three fixes of open review rows were built on the release 1.1 RTL
 (f982748), each in the bit-exact model and the RTL together, with tests
-written from the specification text by a second engineer. None of them is
+written from the specification text alone, apart from the code. None of them is
 in the tree of main yet. Their commits are joined to main's history by a
 merge that keeps main's tree unchanged, so each can be checked out and
 rebuilt by its commit. The reasons they stay out are given below. Each

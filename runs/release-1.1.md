@@ -68,8 +68,9 @@ routed design).
   hold violations                        0           0           0     missing
 
   hold slack, ns         allow       seed2       seed1       seed3       seed4
+  ...
   clk_dp                  0.40     0.263 S     0.359 S     0.359 S     missing
-  (every other clock 0.359 to 0.361 S on seeds 2, 1 and 3)
+  ...
 
   crossing, ns                                   bound       seed2       seed1       seed3       seed4   margin
   C1  clk_rx[1] -> clk_dp async_fifo              6.94        0.94        1.41        2.29        none     4.65
@@ -96,9 +97,10 @@ for source-line attributes.
 Seed 4 did not route within the flow's limit of 200 minutes of nextpnr
 (section 12.7): its router still had 6,463 arcs to route after 669,000
 iterations. In the run of 0c0dc98 the same seed still had 43,161 arcs to
-route after about 197 minutes, on a machine under heavier load, so the
-router's progress per minute differs between runs and this seed may route
-with more time. It stays a failed seed. A trial of nextpnr's second router
+route after about 197 minutes. In this run the four nextpnr processes ran
+at raised priority (nice -10) on a machine shared with other simulations,
+so the router's progress per minute differs between the runs, and this
+seed may route with more time. It stays a failed seed. A trial of nextpnr's second router
 (`--router router2`) on the netlist of 0c0dc98 and seed 4, placed the same
 way, was stopped at the same limit at its 33rd iteration with 51,341 overused
 wires, rising from 13,275 at the 15th, so it routes this seed no better.
@@ -212,8 +214,8 @@ so the four-seed figures of the margin round have three seeds.
 
 The run of 0c0dc98 passed every step but the four-state run, whose Icarus
 build failed, so release 1.1 was not made on it. Its verdicts were read
-from the step logs (build/release/*.log), because make seeds was still
-running when this record was written.
+from the step logs (build/release/*.log), because its make seeds never
+ended: seed 4 was still routing when the run was stopped.
 
 | Step | Verdict at 0c0dc98 | Minutes | Figure |
 |---|---|---|---|
@@ -263,6 +265,5 @@ given 256 s, the FIFO's depth, in place of 900 s per 14 symbols. The
 checker of the 1,300-symbol scenario took longer than that on the loaded
 machine of this run and passed within it in the run of 0c0dc98. Commit
 75f1ff7 gives the FIFO bound its own name. The release run of 59562f9 can
-therefore not pass, and its seeds were still placing when this record was
-written, so release 1.1 is not made, and the next release run is made on
-75f1ff7 or later.
+therefore not pass, and it was stopped while its seeds were still
+placing. The next release run was made on f982748, after 75f1ff7.
