@@ -760,16 +760,19 @@ R89  A 64-sample guard, ADC phase wander of    major     None. Cause not traced 
      7. Separately, a one-code AGC step on
      branch 3 reached samples inside a window
      at 257 us, with or without the wander.
-R90  Branch 0 at manual gain code 20 to 34     major     None. Proposed: take the            scripts/record_scale.py manual-code rows
-     beside three branches at code 63 on the             correlator samples from a scale     (codes 20 to 34 MISSED at 1ba5cc2, code
-     same input. With the record shift of row            that follows the front end's        35 met) and the CI scenario
-     R80 no record saturates, but branch 0               level. In the model, a divisor of   manual_code_20 (final mask e, a listed
-     never reaches tracking at codes 20 to 31            16 combined branch 0 in every       miss at 0c0dc98).
-     and fails the guard or pilot test in                symbol at codes 20, 25 and 33
-     most symbols at 32 to 34, because the               (44.29, 48.77 and 55.75 dB), not
-     guard correlator's 8-bit samples                    committed.
-     (round(fe/256), section 4.3.2) fall to
-     about 1 LSB that far below the target.
+R90  Branch 0 at manual gain code 20 to 34     major     Fixed in commit ecb62bc. A          scripts/record_scale.py at 6426308:
+     beside three branches at code 63 on the             correlator scale s of 0 to 4        codes 20 to 35 give 44.3 to 57.0 dB, no
+     same input. With the record shift of row            shifts fe left before the rounding  saturated record, branch 0 in every
+     R80 no record saturates, but branch 0               (section 4.3.2.1). The AGC's        symbol from its first, 8 of 9 in all
+     never reaches tracking at codes 20 to 31            search-period readings choose it    (MISSED, the first symbol). CI scenarios
+     and fails the guard or pilot test in                in manual mode by the octave of     manual_code_20 (out of the known misses)
+     most symbols at 32 to 34, because the               the block sum, it changes only      and manual_code_34 pass, every frame
+     guard correlator's 8-bit samples                    with a restart, and it is 0 in      bit-exact. agc_startup's dumps equal
+     (round(fe/256), section 4.3.2) fall to              automatic mode. Every code from 20  those of f982748. Branch testbench cases
+     about 1 LSB that far below the target.              to 35 takes s = 4 (19.0 dB of       weak_m43 (s = 4) and weak_m20 (s = 3),
+                                                         quantisation SNR at code 20).       bit-exact in both modes, weak_m43 failed
+                                                         Open: branch 0 starts tracking one  with the scale left out of the
+                                                         symbol after the others.            correlator.
 R91  jump_p128 with seed 181, and a jump of    major     None. Section 4.3.3 states the      Top-level scenarios jump_p128_seed181
      +128 with a tone 10 dB below the OFDM.              late peak. Proposed: average the    and tone_jump_p128 (not in CI, fail at
      After the reacquisition the acquisition             acquisition peak over two periods,  469c3f0, listed misses).

@@ -23,7 +23,9 @@ saturated records and the symbols that combined branch 0, with the record
 shift taken from the pilots and with it held at zero (the exponent of the
 gain code alone). A row is met at 33 dB or more, no saturated record and
 branch 0 combined in every combined symbol. The 256-QAM rows run the
-receiver built with 256-QAM.
+receiver built with 256-QAM. Each row also gives branch 0's correlator
+scale at the end and the combined symbols from the first that holds
+branch 0, because a scale restart can make it join later than the others.
 """
 
 import argparse
@@ -166,7 +168,16 @@ def run(codes, symbols, seed, levels=(0.0,) * 4, mod=2):
     figure["tracked"] = [len(symbols) for symbols in fixed.branch_symbols]
     figure["shifts"] = sorted({int(s["shift"]) for symbols in fixed.branch_symbols
                                for s in symbols})
+    figure["scales"] = [int(unit.unit.scale) for unit in fixed.branches]
     return figure
+
+
+def joined(masks):
+    """Combined symbols from the first with branch 0, and those with it."""
+    combined = [m for m in masks if m]
+    first = next((k for k, m in enumerate(combined) if m & 1), len(combined))
+    later = combined[first:]
+    return sum(m & 1 for m in later), len(later)
 
 
 def without_shift(function, *args, **kwargs):
@@ -264,6 +275,8 @@ def main(argv=None):
     # manual code beside automatic branches
     print(f"{'manual code':<12} {'mod':<8} {'ADC below':>9} {'MER':>7} {'sat':>4} "
           f"{'shifts':<10} {'old MER':>8} {'old sat':>7}  (fixed against twin, dB)")
+    print("    masks, masks with the record shift held at zero, tracked symbols per "
+          "branch, correlator scale of branch 0")
     limited = False
     rows = [(code, 2) for code in MANUAL_CODES] + [(code, 3) for code in MANUAL_256]
     for code, mod in rows:
@@ -280,9 +293,12 @@ def main(argv=None):
         print(f"{code:<12} {MODULATIONS[mod]:<8} {-level:>6.0f} dB {value:>7.2f} "
               f"{figure['saturated'][0]:>4} {','.join(map(str, figure['shifts'])):<10} "
               f"{old_value:>8.2f} {old['saturated'][0]:>7}  {verdict}", flush=True)
+        with_branch, after = joined(figure["masks"])
         print(f"    masks {''.join(f'{m:x}' for m in figure['masks'])}, "
               f"shift zero {''.join(f'{m:x}' for m in old['masks'])}, "
-              f"branch symbols {figure['tracked']}", flush=True)
+              f"branch symbols {figure['tracked']}, scale {figure['scales'][0]}, "
+              f"branch 0 in {with_branch} of {after} combined symbols from its first",
+              flush=True)
     (out / "record_scale.json").write_text(json.dumps(figures, indent=1) + "\n")
     print("manual codes: " + ("MISSED, a row not met" if limited else
                               "every row met"))

@@ -324,36 +324,44 @@ range, and a step up saturates as before, because L never shifts right.
 The manual-code case was run on the bit-exact model with branch 0 at every
 manual code from 20 to 35 beside three branches at code 63 with the same
 input (``python3 scripts/record_scale.py --build build/record_scale`` at
-commit 1ba5cc2, 16 symbols, seed 1, 64-QAM unless named). The table gives
+commit 6426308, 16 symbols, seed 1, 64-QAM unless named). The table gives
 the combined MER against the twin over the four-branch symbols with the
-record shift and with L held at 0, the symbols of branch 0 that were
-combined, and the shifts taken. No record saturated in any row.
+record shift and with L held at 0, and the combined symbols that held
+branch 0. No record saturated in any row.
 
-============  ==========  ==========  ============  ============  =============
-Manual code   Branch 0    Shifts of   MER, record   MER, L = 0    Branch 0
-              ADC below   branch 0    shift (dB)    (dB)          combined
+============  ==========  ============  ============  ===============
+Manual code   Branch 0    MER, record   MER, L = 0    Branch 0
+              ADC below   shift (dB)    (dB)          combined
               (dB)
-============  ==========  ==========  ============  ============  =============
-20 to 31      43 to 32    none        none          none          never tracks
-32            31          10          54.77         37.90         1 of 9
-33            30          8           none          none          0 of 9
-34            29          8           56.42         39.15         6 of 9
-35            28          8           56.47         39.09         9 of 9
-32, 256-QAM   31          10          none          none          0 of 9
-35, 256-QAM   28          8           56.56         36.48         8 of 9
-============  ==========  ==========  ============  ============  =============
+============  ==========  ============  ============  ===============
+20            43          44.32         8.12          8 of 9
+21            42          45.12         8.10          8 of 9
+22            41          46.20         8.06          8 of 9
+23            40          46.99         16.20         8 of 9
+24            39          47.98         16.06         8 of 9
+25            38          48.76         15.95         8 of 9
+26            37          50.03         22.93         8 of 9
+27            36          50.93         22.90         8 of 9
+28            35          51.75         22.94         8 of 9
+29            34          52.62         27.12         8 of 9
+30            33          53.41         26.96         8 of 9
+31            32          54.00         26.98         8 of 9
+32            31          54.71         38.86         8 of 9
+33            30          55.89         38.98         8 of 9
+34            29          56.56         38.92         8 of 9
+35            28          57.00         39.09         8 of 9
+32, 256-QAM   31          54.87         36.12         8 of 9
+35, 256-QAM   28          57.04         36.25         8 of 9
+============  ==========  ============  ============  ===============
 
-Where branch 0 is not combined the records are not the cause. At codes 20
-to 31 its timing unit never reaches tracking, and at codes 32 to 34 its
-windows fail the guard test or lie so far from the symbol that the pilot
-check fails. The guard correlator works on 8-bit samples round(fe / 256)
-(section 4.3.2), whose axis rms of 32 LSB at the nominal level falls to
-about 1 LSB 30 dB below it. With the divisor set to 16 in the model alone
-(not in the specification), branch 0 was
-combined in every symbol at codes 20, 25 and 33, at 44.29, 48.77 and
-55.75 dB, against 7.98 and 15.97 dB at codes 20 and 25 with L held at 0.
-The timing unit was not changed, and a tone that holds a branch's AGC was
-not run.
+In every row the guard correlator of branch 0 takes scale 4 (section
+4.3.2.1) and branch 0 is combined in every symbol from its first, 8 of 8.
+Its scale restart at sample 1,678 makes it start tracking one symbol after
+the other branches, so the first combined symbol leaves it out and every
+row misses the script's rule that branch 0 be in every combined symbol.
+Before the scale (commit 1ba5cc2) branch 0 never reached tracking at codes
+20 to 31 and was combined in 1, 0, 6 and 9 of 9 symbols at codes 32 to 35.
+A tone that holds a branch's AGC was not run.
 
 6.5 Records
 -----------

@@ -152,6 +152,10 @@ gain_word       6      out  code in force (GAIN_CODE b), reset value 20 hex
 gain_strobe     1      out  one cycle with every change of gain_word, and
                             in the first cycle after reset (two cycles at
                             the pins, a cycle behind the word)
+level_valid     1      out  a scale reading (section 4.3.2.1)
+level_index     16     out  last sample n of its block
+level_octave    5      out  leading one m of its sum S
+level_floor     1      out  S below 64
 ==============  =====  ===  ================================================
 
 4.2.4.2 Level reading
@@ -159,7 +163,8 @@ gain_strobe     1      out  one cycle with every change of gain_word, and
 
 The AGC reads the level of a block of 512 consecutive samples. For each
 sample it takes q(n) = r_i^2 + r_q^2, where r is the 8-bit correlator
-sample of section 4.3.2, and sums it over the block into S (24 bits). Full
+sample of section 4.3.2 at the branch's scale s, and sums it over the
+block into S (24 bits). Full
 scale is a signal whose I and Q each have an rms of 2,048 ADC codes, which
 gives S = 2^24. The reading is the level below full scale in 1/16 dB,
 
@@ -176,6 +181,15 @@ which is within 0.11 dB of 10 log10(2^24 / S). A sum with m below 6 (S below
 an axis of r then has an rms below 0.25 LSB and the reading falls away from
 the level. The tables D and F are generated from the model by
 rtl/frontend/agc_table.py into rtl/frontend/agc_table.svh.
+
+The reading is in these units whenever the AGC acts on it, because s is 0
+in automatic mode (section 4.3.2.1). In manual mode with s above 0, q(n)
+is 4^s times the power of the unscaled sample, so the branch's level below
+full scale is L + 96 s in 1/16 dB (6.02 dB per step). The AGC decides no
+code in manual mode, no register shows L, and the scale rule uses only m
+and the floor, which the AGC sends to the timing unit with the block's
+last sample for every block that qualifies as a scale reading (level_valid,
+one cycle, four cycles after the timing unit handed that sample over).
 
 4.2.4.3 Step rule
 ^^^^^^^^^^^^^^^^^

@@ -45,6 +45,11 @@ cfg_guard64          1      in   guard of 64 samples when 1, 128 when 0
 cfg_early            3      in   early window E, values above 4 are taken as 4
 cfg_enable           1      in   branch enable
 gain_code            6      in   gain code in force, from the AGC (4.2.4)
+cfg_auto             1      in   automatic gain (AGC b bit 0)
+level_valid          1      in   scale reading of the AGC (4.3.2.1)
+level_index          16     in   last sample n of the block read
+level_octave         5      in   leading one m of its sum S
+level_floor          1      in   S below 64
 freq_load            1      out  NCO request strobe
 freq_next            24     out  requested NCO word
 freq_at              16     out  sample index from which the word applies
@@ -71,7 +76,7 @@ guard_sequence       8      out  symbol counter of that symbol's window
 guard_pass           1      out  the symbol passed the window part (4.3.12)
 smp_valid            1      out  a sample at the decision stage, to the AGC
 smp_index            16     out  its sample index n
-smp_power            15     out  its unrounded power r_i^2 + r_q^2
+smp_power            15     out  its unrounded power r_i^2 + r_q^2, at scale s
 restart_pulse        1      out  restart applied this cycle
 restart_at           16     out  epoch of that restart
 lock_code            2      out  lock state register (0 acquire, 1 search,
@@ -90,12 +95,16 @@ slip_event           1      out  pulse when a slip of one sample is applied
 4.3.2 Guard correlator
 ----------------------
 
-The correlator works on 8-bit samples r = round(fe / 256), saturated to
--127 .. 127 so that every product of two of them fits 15 bits. At the
-nominal level of 12 dB below full scale an axis of r has an rms of 32 LSB,
-which gives a quantisation SNR of 10 log10(12 x 32^2) = 40.9 dB, far above
-what the timing and frequency estimates need. The four 8-bit cross
-products are built from LUTs, and only the two squares use MULT18X18D.
+The correlator works on 8-bit samples r = round(fe x 2^s / 256), formed
+as (fe x 2^s + 128) >> 8 and saturated to -127 .. 127 so that every
+product of two of them fits 15 bits. The correlator scale s (0 to 4) is
+set per branch by the rule of section 4.3.2.1, and it is 0 for every
+branch near the nominal level and for every branch under the AGC. At the
+nominal level of 12 dB below full scale an axis of r has an rms of 32 LSB
+at s = 0, which gives a quantisation SNR of 10 log10(12 x 32^2) = 40.9 dB,
+far above what the timing and frequency estimates need. The four 8-bit
+cross products are built from LUTs, and only the two squares use
+MULT18X18D.
 
 For every sample, with d the sample 1,024 earlier, the products below are
 formed, rounded by (v + 8) >> 4 and stored for G samples. The sums run over
@@ -123,6 +132,125 @@ arithmetic shift towards minus infinity. The correlator starts a new epoch
 at each restart (section 4.3.7). Within an epoch, d is taken as 0 for the
 first 1,024 samples and the stored products as 0 for the first G, so the
 sums never mix samples from before a discontinuity.
+
+4.3.2.1 Correlator scale
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A branch that the host holds at a low manual gain code delivers samples
+far below the nominal level. Beside three branches that the AGC holds at
+code 63, a branch at manual code c has its ADC 63 - c dB below them, and
+at s = 0 an axis of r falls to about 1 LSB at code 33 and 0.23 LSB at code
+20, where most samples and stored products round to 0. Each step of s
+raises r by 6.02 dB. One ADC LSB is 16 LSB of fe (section 4.2), so at
+s = 4 the LSB of r is one ADC LSB, and a larger shift would resolve
+nothing but the ADC's own rounding.
+
+The scale holds for a whole epoch. It changes only with a restart of
+section 4.3.7 and applies to every sample of the epoch that the restart
+starts, so the sums, the delay line and the window part never mix two
+scales. After reset s = 0. At a restart at sample n, s takes the value
+below, with the mode in force at n.
+
+=====================================  ===================================
+Restart                                s from the new epoch on
+=====================================  ===================================
+any, in automatic mode                 0
+the scale restart of a scale reading   s' of that reading
+any other, in manual mode              unchanged
+=====================================  ===================================
+
+The scale reading is a level reading of the AGC (section 4.2.4.2) of the
+acquisition block of a search period (section 4.2.4.4), that is every
+acquisition block but the first of an epoch (n0 to n0 + 511), taken while
+the branch is in the acquire state at the block's last sample n and in
+manual mode at n. With S the block's sum of q of the scaled samples and m
+the position of its leading one (m is at most 23, because S is at most
+512 x 2 x 127^2), the new scale s' is given by the following table. The
+shift >> is arithmetic.
+
+=========================  ==============================================
+Sum of the block           s'
+=========================  ==============================================
+S below 64 (the floor)     4
+m = 6 to 16                s + ((19 - m) >> 1), at most 4
+m = 17 to 20               s
+m = 21                     s - 1, at least 0
+m = 22 or 23               0
+=========================  ==============================================
+
+When s' differs from s, the unit restarts at sample n + 16 (the scale
+restart), and the new epoch, from n + 48, works at s'. A reading whose
+block belongs to an earlier epoch is ignored, because any restart at or
+after n abandons it. The first block of an epoch is not read for the scale
+because after reset it ends at sample 511, before the host's writes to AGC
+b reach the branches (at samples 519 to 1,159 in agc_startup), and a
+branch that the AGC is about to take over must not be rescaled.
+A scale restart comes only before a peak is found, so it never pulses
+restart_event and is not counted in RESTARTS b, while a restart from a
+change to automatic mode is counted like any other.
+
+For a steady input a scale change puts m at 18 or 19, which is r at 16 to
+32 LSB rms per axis, 0 to 6 dB below the nominal level. That lies one
+octave (3 dB) inside the band m = 17 to 20 that keeps s, against a
+standard deviation of about 0.2 dB for the reading of 512 samples, so a
+steady input is rescaled once and never moved back. A sum at 2^22 or more
+means that the scaled samples clip, so s goes to 0 at once, and a second
+scale restart may then raise it again. From a branch whose input starts
+after reset without a signal (S below the floor, s = 4), the signal's
+arrival at the nominal level therefore costs one scale restart. The band
+that keeps s at 0 reaches down to S = 2^17, 9 dB below the nominal level
+(agc_switch holds branch 0 at 8 dB below it in manual mode at s = 0).
+
+Under the AGC a branch sits at its target, where m is 19 or 20 and s = 0
+would be kept anyway. In automatic mode s is 0 by the table above, so the
+AGC decides every code from unscaled samples, and the correlator, the AGC
+and every result of a branch in automatic mode are those of a design
+without the scale, bit for bit. A change to automatic mode while s is not
+0 restarts the branch (section 4.3.7), which then continues at s = 0.
+
+Every decision of the correlator is a ratio or a sign of quantities that
+all scale by 4^s together, so none depends on the absolute scale. These
+are A > P/2 and M = A - 3P/4 with its peak (acquisition, timing error and
+peak part), the compares of U against Q in the window part (section
+4.3.12) and the angle of C, from which the carrier loop of section 4.3.5
+takes its estimate. Only the rounding of r and of the stored products and
+the saturation of r depend on the level, and s moves the level to where
+both are small. r keeps its range at every s, so the sum widths of the
+table above hold.
+
+The scale does not follow the level within an epoch. If the input of a
+branch in search or track rises by more than about 12 dB above the band
+that its scale was chosen for (for example when the host raises GAIN b),
+its samples clip until the next restart, where the scale reading chooses
+again. A tracking branch with clipped samples was not run.
+
+The quantisation SNR of the samples at the lowest manual code is derived
+as follows. At the scenarios' level each ADC axis has an rms of 512 codes,
+so at manual code c beside code 63 branch 0 has sigma = 512 x 10^(-(63 -
+c) / 20) codes per axis, 3.62 codes at code 20. Its reading at s = 0
+(S of about 53) is below the floor, so s = 4 and r = round(fe / 16). The
+rounding of the ADC and that of r each add 1/12 LSB^2 per axis, which
+gives 10 log10(sigma^2 / (2 / 12)) = 19.0 dB. Code 35, the lowest code
+that was combined in every symbol at s = 0, has sigma = 1.28 LSB of r and
+10 log10(12 x 1.28^2) = 13.0 dB. Manual codes 20 to 35 beside code 63 are
+run by scripts/record_scale.py (section 6.4), and codes below 20, which
+can be set only by hand, were not run.
+
+In the model every manual code from 20 to 35 beside code 63 takes scale 4,
+gives 44.3 to 57.0 dB of combined MER against the twin and combines branch
+0 in every symbol from its first (section 6.4). A scale restart needs a
+reading of 512 samples and then a new epoch, so branch 0 starts tracking
+one symbol after the branches under the AGC, and the first combined symbol
+leaves it out. Reading the first block of an epoch as well would restart it
+at sample 527 instead of 1,678, and in the model runs at codes 20 and 33
+branch 0 then joined with the others. It would also rescale every branch
+that is weak at reset before the host sets its AGC (agc_startup,
+agc_step_up, strong_branches, step_at_fifo_high), and the change to
+automatic mode would then restart each of them again. At the top level
+manual_code_20 and manual_code_34 combine all four branches from the first
+frame that holds branch 0, every frame bit-exact (``python3
+tests/tb/top/run.py manual_code_20 manual_code_34``, commits b03d671
+and 7783874, whose RTL is that of ecb62bc).
 
 4.3.3 Acquisition
 -----------------
@@ -249,6 +377,8 @@ Condition                       Restart at
 ==============================  ============================================
 discontinuity flag              the flagged sample
 capture_loss or cfg_enable low  every cycle while it lasts
+scale reading with s' not s     n + 16, n the block's last sample (4.3.2.1)
+automatic mode, s not 0         the cycle in which the mode comes into force
 guard length change             the next boundary in search or track, at
                                 once in acquire
 three bad symbols in a row      b(k+3) of the third
@@ -271,6 +401,8 @@ Decision                   Inputs complete at            Takes effect at
 restart                    sample n                      n + 32 (epoch, NCO
                                                          word 0)
 acquisition                end e of a search period      b(1), at least e + 129
+scale restart              last sample n of the block    n + 16, epoch and s'
+                                                         from n + 48
 gain code for window k     block of symbol k - 1         b(k) - 34 (4.2.4)
 E, guard check             b(k)                          window k
 window part reference Q    b(k) + 1,007                  window part of k
@@ -281,6 +413,9 @@ estimator result of k      b(k+2) + 96 (read)            b(k+3)
 bad count, track entry     b(k+3)                        b(k+3)
 =========================  ============================  ======================
 
+The scale reading of sample n reaches the timing unit four cycles after the
+unit hands sample n to the AGC (input register, sum, leading one), so the
+restart at n + 16 leaves at least 12 cycles, and an assertion checks it.
 The estimator result of window k is ready 57 cycles after the last sample of
 window k+1 (40 in the FFT, one register in the wrapper and 16 in the
 estimator), which is b(k+2) - E - 1, so reading it at b(k+2) + 96 leaves at
@@ -442,6 +577,18 @@ fewer, commit 4380909), and the branch meets 128 MHz on seeds 1 to 3 at
 boundary to the window part's segment compare (run record "Acquisition
 fixes").
 
+The correlator scale of section 4.3.2.1 takes the timing unit from 3,452
+to 3,656 LUT4 (+204, 5.9 %) and from 3,163 to 3,190 FF, with the same 2
+DP16KD and 2 MULT18X18D, in the synthesis step of rtl/branch/ooc.sh (RTL
+of f982748 and of ecb62bc). How the 204 LUT4 divide between the sample
+shift and the scale choice was not measured. A rounding written as
+(fe + 2^(7 - s)) >> (8 - s), which is exact for s of 4 or less, took 88
+LUT4 more and was not kept. The AGC gains 6 LUT4 and 20 FF. Against
+release 1.0 the timing unit takes 3,643 to 3,647 LUT4 (+4.4 to +4.8 %)
+and 3,190 FF (+0.2 %), EBR and MULT18 unchanged (``make growth``,
+d893fce against 187ce8a). The table
+below is from the earlier run named above.
+
 ==============  =========  ==================================================
 Resource        Count      Use
 ==============  =========  ==================================================
@@ -464,8 +611,9 @@ channel streams made by the model, with random bubbles (70 % of cycles
 carry a sample), and compares the RTL with cofdm.branch. With --wrapper it
 drives the whole branch, with the FFT and the estimator. It checks every
 front-end sample, every descriptor, every NCO word and the sample at which
-it applied, every lock state change, every loss and every guard test
-result, and with --wrapper every FFT output and every record. It exits non-zero on any mismatch,
+it applied, every lock state change, every loss, every guard test
+result and every change of the correlator scale with its restart sample,
+and with --wrapper every FFT output and every record. It exits non-zero on any mismatch,
 missing log or simulator error. Without --wrapper the estimator results
 come from the model, each given to the RTL up to 40 random cycles after the
 end of the following window.
@@ -486,6 +634,10 @@ drift_p100    25 dB, +1.2 bins, 100 ppm, 30 symbols
 jump_m16      30 dB, +0.3 bin, camera restart that moves the phase 16
               samples early
 jump_p128_64  25 dB, -0.3 bin, guard 64, restart that moves it 128 late
+weak_m43      clean, +0.3 bin, 43 dB below the nominal level, scale 4 from
+              a reading below the floor (section 4.3.2.1)
+weak_m20      clean, -0.4 bin, 20 dB below the nominal level, E = 2, scale
+              3 from a reading at octave 13
 deadline_95   as clean_p074, every result given with sample b(k+2) + 95
 deadline_96   as clean_p074, every result given with sample b(k+2) + 96
 ============  ==============================================================
@@ -513,7 +665,12 @@ at sample 19,580 against 16,126 in the model). With the tighter compare at
 constant is not covered by the branch testbench. With the loop error of
 section 4.3.5 left unwrapped in the RTL alone, half_p050 failed on the
 first fractional word (3,959 against 8,055 at sample 4,608) and lost lock
-where the model did not. run.py --bad-input flips one ADC bit on the RTL side and
+where the model did not. With the scale left out of the correlator's
+rounding in the RTL alone, weak_m43 failed, because the RTL found no peak,
+missed the NCO word that the model applied at sample 4,608 and placed no
+window. With the band that keeps the scale ending
+at octave 19 instead of 20 in the RTL alone, clean_p074 and weak_m20 still
+passed, so that bound is not covered by the branch testbench. run.py --bad-input flips one ADC bit on the RTL side and
 reports the first differing front-end sample, and run.py --late 300 delays
 every estimator result by 300 cycles and stops the simulation at the
 timing unit's deadline assertion.

@@ -47,15 +47,15 @@ OCTAVE   = octave_table()
 FRACTION = fraction_table()
 
 
-def correlator_sample(value):
-    """Correlator sample of section 4.3.2: round(v / 256) within +-127."""
-    value = (int(value) + 128) >> 8
+def correlator_sample(value, scale=0):
+    """Correlator sample of section 4.3.2: round(v 2^s / 256) within +-127."""
+    value = ((int(value) << scale) + 128) >> 8
     return -127 if value < -127 else 127 if value > 127 else value
 
 
-def sample_power(fe_i, fe_q):
-    r_i = correlator_sample(fe_i)
-    r_q = correlator_sample(fe_q)
+def sample_power(fe_i, fe_q, scale=0):
+    r_i = correlator_sample(fe_i, scale)
+    r_q = correlator_sample(fe_q, scale)
     return r_i * r_i + r_q * r_q
 
 
@@ -112,6 +112,7 @@ class Agc:
         self.acquire_first = True
         self.block = None
         self.result = None
+        self.scale_reading = None
 
     def load(self, n, code):
         if code != self.code:
@@ -120,7 +121,7 @@ class Agc:
 
     # ---- one sample --------------------------------------------------------
 
-    def step(self, n, fe_i, fe_q, locked, boundary, guard):
+    def step(self, n, fe_i, fe_q, locked, boundary, guard, scale=0):
         setting = self.settings()
 
         # load at b(k) - LEAD while a boundary is known
@@ -140,14 +141,15 @@ class Agc:
 
         # acquisition blocks from the epoch and each search period
         if not locked and n == self.acquire_start:
-            self.block = {"start": n, "count": 0, "sum": 0, "kind": "acquire"}
+            self.block = {"start": n, "count": 0, "sum": 0, "kind": "acquire",
+                          "first": self.acquire_first}
             self.acquire_start += 1023 + guard + (0 if self.acquire_first else 1)
             self.acquire_first = False
 
         block = self.block
         if block is None or (block["count"] == 0 and n != block["start"]):
             return
-        block["sum"] += sample_power(fe_i, fe_q)
+        block["sum"] += sample_power(fe_i, fe_q, scale)
         block["count"] += 1
         if block["count"] < BLOCK:
             return
@@ -159,6 +161,8 @@ class Agc:
             self.result = code
         elif not locked and setting["auto"]:
             self.load(n, code)
+        elif not locked and not block["first"]:
+            self.scale_reading = (n, block["sum"])
 
 
 # -----------------------------------------------------------------------------

@@ -15,6 +15,8 @@ from . import agc, frontend
 N              = 1024
 CORR_SHIFT     = 8        # corrected sample to correlator sample
 CORR_MAX       = 127
+SCALE_MAX      = 4        # correlator scale, left shift before the rounding
+SCALE_HOLD     = 16       # scale reading's last sample to its restart
 STORE_SHIFT    = 4        # products kept in the guard-length delay
 PEAK_SPAN      = 8        # tracking peak search, samples either side
 WINDOW_SEGMENT = 16       # window part of the guard test
@@ -44,9 +46,24 @@ def round_shift(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
-def correlator_sample(value):
-    value = round_shift(int(value), CORR_SHIFT)
+def correlator_sample(value, scale=0):
+    value = round_shift(int(value) << scale, CORR_SHIFT)
     return -CORR_MAX if value < -CORR_MAX else CORR_MAX if value > CORR_MAX else value
+
+
+def scale_choice(scale, total):
+    """Correlator scale after a scale reading of block sum `total`."""
+    total = int(total)
+    if total < (1 << agc.FLOOR_OCTAVE):
+        return SCALE_MAX
+    m = total.bit_length() - 1
+    if m <= 16:
+        return min(scale + ((19 - m) >> 1), SCALE_MAX)
+    if m <= 20:
+        return scale
+    if m == 21:
+        return max(scale - 1, 0)
+    return 0
 
 
 def magnitude(re, im):
@@ -125,6 +142,10 @@ class Timing:
         self.result_register = None
         self.window = None
         self.agc = agc.Agc(self.agc_settings)
+        self.scale = 0
+        self.scale_at = None
+        self.scale_next = 0
+        self.scales = []
         self.restart(-RESTART_HOLD, initial=True)
         if self.held():
             self.restart(0)
@@ -161,6 +182,9 @@ class Timing:
             return False
         return bool(self.settings["loss"]) or not self.settings["enable"]
 
+    def scale_conflict(self):
+        return self.scale != 0 and self.agc_settings()["auto"]
+
     def settle(self, change):
         """Apply one change. Settings govern every decision from the next sample.
 
@@ -176,6 +200,8 @@ class Timing:
                 self.ahead = int(later[0]) - 1 if later.size else None
             if not change.first:
                 self.restart(base)
+        elif self.scale_conflict() and not change.first:
+            self.restart(base)
         elif not self.held() and not self.locked() \
                 and self.guard_setting() != self.guard:
             if not change.first:
@@ -188,6 +214,12 @@ class Timing:
         """Back to acquisition. The new epoch starts RESTART_HOLD samples later."""
         if not initial and self.locked():
             self.lose(n)
+        scale = 0 if self.agc_settings()["auto"] else \
+            self.scale_next if n == self.scale_at else self.scale
+        if scale != self.scale:
+            self.scales.append((n, scale))
+        self.scale = scale
+        self.scale_at = None
         self.epoch = n + RESTART_HOLD
         self.agc.restart(self.epoch)
         self.guard = self.guard_setting()
@@ -264,8 +296,8 @@ class Timing:
     # ---- correlator --------------------------------------------------------
 
     def correlate(self, n, fe_i, fe_q):
-        r_re = correlator_sample(fe_i)
-        r_im = correlator_sample(fe_q)
+        r_re = correlator_sample(fe_i, self.scale)
+        r_im = correlator_sample(fe_q, self.scale)
         slot = n % N
         d_re, d_im = self.line[slot]
         self.line[slot] = (r_re, r_im)
@@ -319,9 +351,17 @@ class Timing:
             self.ahead = None
         while self.changes and self.changes[0].after < n:
             self.settle(self.changes.popleft())
-        disc = disc or self.held() or n <= self.hold_through
+        disc = disc or self.held() or n <= self.hold_through \
+            or n == self.scale_at or self.scale_conflict()
 
-        self.agc.step(n, fe_i, fe_q, self.locked(), self.next_boundary, self.guard)
+        self.agc.step(n, fe_i, fe_q, self.locked(), self.next_boundary, self.guard,
+                      self.scale)
+        if self.agc.scale_reading is not None:
+            last, total = self.agc.scale_reading
+            self.agc.scale_reading = None
+            chosen = scale_choice(self.scale, total)
+            if chosen != self.scale:
+                self.scale_at, self.scale_next = last + SCALE_HOLD, chosen
         self.window_step(n, fe_i, fe_q, time)
         value = self.correlate(n, fe_i, fe_q)
         if disc:

@@ -123,6 +123,9 @@ module branch #(
     logic [1:0]         lock_code;
     logic [15:0]        smp_index, restart_at, boundary;
     logic [14:0]        smp_power;
+    logic               level_valid, level_floor;
+    logic [15:0]        level_index;
+    logic [4:0]         level_octave;
 
     timing unit (
         .clk                 (clk_dp),
@@ -139,6 +142,11 @@ module branch #(
         .cfg_early           (cfg_early),
         .cfg_enable          (cfg_enable),
         .gain_code           (gain_word),
+        .cfg_auto            (cfg_agc_auto),
+        .level_valid         (level_valid),
+        .level_index         (level_index),
+        .level_octave        (level_octave),
+        .level_floor         (level_floor),
         .freq_load           (freq_load),
         .freq_next           (freq_next),
         .freq_at             (freq_at),
@@ -202,7 +210,11 @@ module branch #(
         .cfg_auto       (cfg_agc_auto),
         .cfg_target     (cfg_agc_target),
         .gain_word      (gain_word),
-        .gain_strobe    (gain_strobe)
+        .gain_strobe    (gain_strobe),
+        .level_valid    (level_valid),
+        .level_index    (level_index),
+        .level_octave   (level_octave),
+        .level_floor    (level_floor)
     );
 
     // -----------------------------------------------------------------------

@@ -22,7 +22,12 @@ module agc (
     input  logic [7:0]  cfg_target,
 
     output logic [5:0]  gain_word,
-    output logic        gain_strobe
+    output logic        gain_strobe,
+
+    output logic        level_valid,
+    output logic [15:0] level_index,
+    output logic [4:0]  level_octave,
+    output logic        level_floor
 );
 
     localparam logic [15:0] LEAD        = 16'd34;
@@ -90,7 +95,7 @@ module agc (
     // Level blocks
     // -----------------------------------------------------------------------
 
-    logic        block_armed, block_active, block_track;
+    logic        block_armed, block_active, block_track, block_first;
     logic [15:0] block_start;
     logic [8:0]  block_count;
     logic [23:0] block_sum;
@@ -127,6 +132,7 @@ module agc (
             end
             if (acquire_begin) begin
                 block_track   <= 1'b0;
+                block_first   <= acquire_first;
                 acquire_start <= acquire_start + 16'd1023 + guard_length +
                                  (acquire_first ? 16'd0 : 16'd1);
                 acquire_first <= 1'b0;
@@ -143,7 +149,7 @@ module agc (
     // The sum is formed one cycle after the sample, to keep the block
     // decisions off the adder. What the reading is measured against is
     // taken in the sample's own cycle.
-    logic        add_take, add_begin, add_done, add_apply;
+    logic        add_take, add_begin, add_done, add_apply, add_scale;
     logic [14:0] add_power;
     logic [5:0]  add_code;
     logic [7:0]  add_target;
@@ -155,9 +161,11 @@ module agc (
         add_done   <= !rst && block_done;
         add_power  <= in_power;
         if (block_done) begin
-            add_apply  <= !block_track && !in_locked && in_auto;
-            add_code   <= gain_word;
-            add_target <= in_target;
+            add_apply   <= !block_track && !in_locked && in_auto;
+            add_scale   <= !block_track && !block_first && !in_locked && !in_auto;
+            add_code    <= gain_word;
+            add_target  <= in_target;
+            level_index <= in_index;
         end
     end
 
@@ -178,7 +186,7 @@ module agc (
     end
 
     // Stage 1: the block's sum and what it is measured against
-    logic        s1_valid, s1_apply;
+    logic        s1_valid, s1_apply, s1_scale;
     logic [23:0] s1_sum;
     logic [5:0]  s1_code;
     logic [7:0]  s1_target;
@@ -186,6 +194,7 @@ module agc (
     always_ff @(posedge clk) begin
         s1_valid  <= !rst && add_done;
         s1_apply  <= add_apply;
+        s1_scale  <= add_scale;
         s1_sum    <= sum_next;
         s1_code   <= add_code;
         s1_target <= add_target;
@@ -193,7 +202,7 @@ module agc (
 
     // Stage 2: leading one
     logic [4:0]  leading;
-    logic        s2_valid, s2_apply, s2_floor;
+    logic        s2_valid, s2_apply, s2_floor, s2_scale;
     logic [23:0] s2_sum;
     logic [4:0]  s2_octave;
     logic [5:0]  s2_code;
@@ -209,12 +218,18 @@ module agc (
     always_ff @(posedge clk) begin
         s2_valid  <= !rst && s1_valid;
         s2_apply  <= s1_apply;
+        s2_scale  <= s1_scale;
         s2_floor  <= (leading < FLOOR);
         s2_sum    <= s1_sum;
         s2_octave <= leading;
         s2_code   <= s1_code;
         s2_target <= s1_target;
     end
+
+    // Scale reading for the timing unit, with the leading one
+    assign level_valid  = s2_valid && s2_scale;
+    assign level_octave = s2_octave;
+    assign level_floor  = s2_floor;
 
     // Stage 3: five bits below the leading one
     // Only octaves from the floor up are read, so a 5-bit window selected

@@ -14,6 +14,7 @@ module guard_correlator (
     input  logic [15:0]        in_index,
 
     input  logic               guard64,
+    input  logic [2:0]         scale,
     input  logic               restart,
     input  logic [15:0]        restart_epoch,
 
@@ -68,12 +69,13 @@ module guard_correlator (
     // Stage 1: correlator sample and 1,024-sample delay line
     // -----------------------------------------------------------------------
 
-    function automatic logic signed [7:0] reduce(input logic signed [15:0] value);
-        logic signed [16:0] rounded;
-        rounded = (17'(value) + 17'sd128) >>> 8;
-        if (rounded > 17'sd127)
+    function automatic logic signed [7:0] reduce(input logic signed [15:0] value,
+                                                 input logic [2:0]         shift);
+        logic signed [20:0] rounded;
+        rounded = ((21'(value) <<< shift) + 21'sd128) >>> 8;
+        if (rounded > 21'sd127)
             return 8'sd127;
-        if (rounded < -17'sd127)
+        if (rounded < -21'sd127)
             return -8'sd127;
         return rounded[7:0];
     endfunction
@@ -83,8 +85,8 @@ module guard_correlator (
     logic [15:0]       line_read;
 
     always_ff @(posedge clk) begin
-        r_re1     <= reduce(in_i);
-        r_im1     <= reduce(in_q);
+        r_re1     <= reduce(in_i, scale);
+        r_im1     <= reduce(in_q, scale);
         line_read <= line[in_index[9:0]];
     end
 

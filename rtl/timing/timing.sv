@@ -19,6 +19,12 @@ module timing (
     input  logic [2:0]         cfg_early,
     input  logic               cfg_enable,
     input  logic [5:0]         gain_code,
+    input  logic               cfg_auto,
+
+    input  logic               level_valid,
+    input  logic [15:0]        level_index,
+    input  logic [4:0]         level_octave,
+    input  logic               level_floor,
 
     output logic               freq_load,
     output logic [23:0]        freq_next,
@@ -85,6 +91,7 @@ module timing (
     logic               restart, restart_now;
     logic [15:0]        restart_epoch;
     logic               guard64;
+    logic [2:0]         scale;
 
     logic               s_valid, s_disc;
     logic signed [15:0] s_i, s_q;
@@ -107,6 +114,7 @@ module timing (
         .in_time       (fe_time),
         .in_index      (fe_index),
         .guard64       (guard64),
+        .scale         (scale),
         .restart       (restart),
         .restart_epoch (restart_epoch),
         .out_valid     (s_valid),
@@ -379,9 +387,61 @@ module timing (
 
     assign search_flag = (state_now == SEARCH) && (searched < 2'd2);
 
-    assign restart_cycle  = capture_loss || !cfg_enable ||
+    // -----------------------------------------------------------------------
+    // Correlator scale
+    // -----------------------------------------------------------------------
+
+    logic        scale_pending, scale_here, scale_now, scale_auto, level_current;
+    logic [2:0]  scale_next, scale_restart;
+    logic [3:0]  scale_chosen;
+    logic [15:0] scale_at, epoch_start;
+
+    always_comb begin
+        if (level_floor)
+            scale_chosen = 4'd4;
+        else if (level_octave <= 5'd16)
+            scale_chosen = 4'(scale) + 4'((5'd19 - level_octave) >> 1);
+        else if (level_octave <= 5'd20)
+            scale_chosen = 4'(scale);
+        else if (level_octave == 5'd21)
+            scale_chosen = (scale == 3'd0) ? 4'd0 : 4'(scale - 3'd1);
+        else
+            scale_chosen = 4'd0;
+        if (scale_chosen > 4'd4)
+            scale_chosen = 4'd4;
+    end
+
+    // A reading from before the last restart belongs to an abandoned epoch
+    assign level_current = !(16'(level_index - epoch_start) >= 16'h8000);
+
+    always_ff @(posedge clk)
+        scale_here <= (ahead_index == scale_at);
+
+    assign scale_now  = s_valid && scale_pending && scale_here && !restart;
+    assign scale_auto = cfg_auto && scale != 3'd0 && !restart;
+
+    always_ff @(posedge clk) begin
+        if (level_valid && level_current && scale_chosen != 4'(scale)) begin
+            scale_pending <= 1'b1;
+            scale_next    <= scale_chosen[2:0];
+            scale_at      <= level_index + 16'd16;
+        end
+        scale_restart <= cfg_auto ? 3'd0 : scale_now ? scale_next : scale;
+        if (restart) begin
+            scale         <= scale_restart;
+            scale_pending <= 1'b0;
+            epoch_start   <= restart_epoch;
+        end
+        if (rst) begin
+            scale         <= 3'd0;
+            scale_pending <= 1'b0;
+            epoch_start   <= '0;
+        end
+    end
+
+    assign restart_cycle  = capture_loss || !cfg_enable || scale_auto ||
                             (!locked && cfg_guard64 != guard64);
-    assign restart_sample = s_valid && s_disc;
+    assign restart_sample = s_valid && (s_disc || scale_now);
     assign restart_now    = restart_cycle || restart_sample ||
                             (boundary_now && restart_boundary);
 
@@ -886,6 +946,9 @@ module timing (
                 $error("timing: early result compare differs at sample %0d", n);
             if (reset_seen && result_match != (res_sequence == h_sequence[2]))
                 $error("timing: early result sequence compare differs at sample %0d", n);
+            if (level_valid && level_current && 16'(last_index - level_index) >= 16'd16 &&
+                16'(last_index - level_index) < 16'h8000)
+                $error("timing: scale reading of sample %0d is late", level_index);
         end
     end
 

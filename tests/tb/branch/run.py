@@ -49,6 +49,10 @@ CASES = {
     "jump_p128_64": dict(symbols=20, cfo=-0.3, snr=25.0, guard=64, jump=(10, 128)),
     # estimator results given with sample b(k+2) + 95, the last one in time
     # for the read at + 96, and with + 96, which the deadline assertion stops
+    # branch 43 dB and 20 dB below the nominal level, correlator scales 4 and 3,
+    # noise left out because the channel adds it at the nominal level
+    "weak_m43":     dict(symbols=14, cfo=0.3, level=-43.0),
+    "weak_m20":     dict(symbols=14, cfo=-0.4, level=-20.0, early=2),
     "deadline_95":  dict(symbols=12, cfo=0.74, deadline=95),
     "deadline_96":  dict(symbols=12, cfo=0.74, deadline=96, missed=True),
 }
@@ -66,7 +70,7 @@ def stream(case, seed):
         samples = np.concatenate([samples[:resume - gap + shift],
                                   np.zeros(gap, dtype=np.complex128), samples[resume:]])
     fades = [case["fade"]] if "fade" in case else []
-    branches = [channel.BranchChannel(fades=fades)] + \
+    branches = [channel.BranchChannel(fades=fades, gain_db=case.get("level", 0.0))] + \
         [channel.BranchChannel() for _ in range(channel.BRANCHES - 1)]
     radio = channel.Channel(branches=branches, paths=case.get("paths", ((0, 0.0, 0.0),)),
                             snr_db=case.get("snr"), cfo_bins=case.get("cfo", 0.0),
@@ -119,6 +123,7 @@ def write_case(name, case, seed, bad_input):
                     loss["aborted"]["sequence"] if loss["aborted"] else None)
                    for loss in unit.losses],
         "guards": [(sequence, int(good)) for sequence, good in unit.unit.guards],
+        "scales": [(n % (1 << 16), scale) for n, scale in unit.unit.scales],
     }
     return folder, expected, config, unit
 
@@ -310,7 +315,7 @@ def main():
             not any(mark in log for mark in ("FAIL", "%Error", "ERROR:"))
         if not ok:
             notes.append("simulator reported an error (see sim.log)")
-        for key in ("fe", "windows", "words", "states", "losses", "guards"):
+        for key in ("fe", "windows", "words", "states", "losses", "guards", "scales"):
             text, good = compare(key, expected[key], folder / f"rtl_{key}.txt")
             notes.append(text)
             ok = ok and good

@@ -93,7 +93,7 @@ module tb_branch;
     logic [24:0] samples [0:MAX_SAMPLES-1];
     int          sample_count;
     int          fe_file, window_file, word_file, state_file, loss_file, record_file;
-    int          guard_file;
+    int          guard_file, scale_file;
     int          fft_file;
 
     initial begin
@@ -122,6 +122,7 @@ module tb_branch;
         state_file  = $fopen({directory, "/rtl_states.txt"}, "w");
         loss_file   = $fopen({directory, "/rtl_losses.txt"}, "w");
         guard_file  = $fopen({directory, "/rtl_guards.txt"}, "w");
+        scale_file  = $fopen({directory, "/rtl_scales.txt"}, "w");
         record_file = $fopen({directory, "/rtl_records.txt"}, "w");
         fft_file    = $fopen({directory, "/rtl_fft.txt"}, "w");
     end
@@ -169,6 +170,7 @@ module tb_branch;
         $fclose(state_file);
         $fclose(loss_file);
         $fclose(guard_file);
+        $fclose(scale_file);
         $fclose(record_file);
         $fclose(fft_file);
         $display("DONE %0d samples", sent);
@@ -207,6 +209,9 @@ module tb_branch;
                         dut.loss_abort_sequence);
             if (dut.guard_valid)
                 $fwrite(guard_file, "%0d %0d\n", dut.guard_sequence, dut.guard_pass);
+            if (dut.unit.restart && dut.unit.scale_restart != dut.unit.scale)
+                $fwrite(scale_file, "%0d %0d\n", 16'(dut.unit.restart_epoch - 16'd32),
+                        dut.unit.scale_restart);
             if (rec_valid)
                 $fwrite(record_file, "%018h\n", rec_data);
             if (dut.fft_valid)

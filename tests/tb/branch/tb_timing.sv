@@ -111,6 +111,10 @@ module tb_timing;
         /* verilator lint_on PINCONNECTEMPTY */
     );
 
+    logic        level_valid, level_floor;
+    logic [15:0] level_index;
+    logic [4:0]  level_octave;
+
     timing unit (
         .clk                 (clk),
         .rst                 (rst),
@@ -126,6 +130,11 @@ module tb_timing;
         .cfg_early           (early[2:0]),
         .cfg_enable          (1'b1),
         .gain_code           (gain_word),
+        .cfg_auto            (1'b0),
+        .level_valid         (level_valid),
+        .level_index         (level_index),
+        .level_octave        (level_octave),
+        .level_floor         (level_floor),
         .freq_load           (freq_load),
         .freq_next           (freq_next),
         .freq_at             (freq_at),
@@ -181,7 +190,11 @@ module tb_timing;
         .cfg_auto       (1'b0),
         .cfg_target     (8'd30),
         .gain_word      (gain_word),
-        .gain_strobe    (gain_strobe)
+        .gain_strobe    (gain_strobe),
+        .level_valid    (level_valid),
+        .level_index    (level_index),
+        .level_octave   (level_octave),
+        .level_floor    (level_floor)
     );
 
     // -----------------------------------------------------------------------
@@ -195,7 +208,7 @@ module tb_timing;
     logic [4:0]  results [0:MAX_WINDOWS-1];
     int          sample_count, result_count;
 
-    int fe_file, window_file, word_file, state_file, loss_file, guard_file;
+    int fe_file, window_file, word_file, state_file, loss_file, guard_file, scale_file;
 
     initial begin
         int    file, code;
@@ -240,6 +253,7 @@ module tb_timing;
         state_file  = $fopen({directory, "/rtl_states.txt"}, "w");
         loss_file   = $fopen({directory, "/rtl_losses.txt"}, "w");
         guard_file  = $fopen({directory, "/rtl_guards.txt"}, "w");
+        scale_file  = $fopen({directory, "/rtl_scales.txt"}, "w");
     end
 
     // -----------------------------------------------------------------------
@@ -285,6 +299,7 @@ module tb_timing;
         $fclose(state_file);
         $fclose(loss_file);
         $fclose(guard_file);
+        $fclose(scale_file);
         $display("DONE %0d samples", sent);
         $finish;
     end
@@ -380,6 +395,9 @@ module tb_timing;
                         loss_clear, loss_clear_sequence, loss_abort, loss_abort_sequence);
             if (guard_valid)
                 $fwrite(guard_file, "%0d %0d\n", guard_sequence, guard_pass);
+            if (unit.restart && unit.scale_restart != unit.scale)
+                $fwrite(scale_file, "%0d %0d\n", 16'(unit.restart_epoch - 16'd32),
+                        unit.scale_restart);
         end
     end
 

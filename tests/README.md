@@ -345,6 +345,17 @@ when branch 1 was named in iq_control. The frame checker failed iq_control,
 with 17 of 23 frames differing, when the recorded I/Q settings (iq<b>.txt)
 were left out of its model.
 
+The correlator scale scenarios were run by `python3 tests/tb/top/run.py
+manual_scale_restarts manual_scale_to_auto`. On the RTL of 6426308 both
+passed (10 and 24 frames, every frame bit-exact, restarts 0,0,0,0 at
+150 µs, and RESTARTS 0 read 2 at the end of manual_scale_to_auto, one for the
+change to automatic mode and one for the idle codes). On the RTL of f982748, which has no
+scale, manual_scale_restarts failed with last frame mask e and
+manual_scale_to_auto with "branch 0 was not combined before its loss". The
+restarts_max key of manual_scale_restarts failed ("restarts [1, 0, 0, 0], at
+most 0 expected") on a copy of its registers.txt with RESTARTS 0 at 150 µs
+set to 0001.
+
 ## 4. Scenarios
 
 The scenarios in tests/cases/ are listed below. A scenario without an event
@@ -413,7 +424,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | tone_jump_m16, tone_jump_p128 | no | tone 10 dB below the OFDM on branch 1 with a jump of -16 or +128 on every branch, no window combined off its symbol |
 | jump_p128_seed181 | no | jump_p128 with seed 181, whose reacquisition lands 7 samples late |
 | step_at_fifo_high, step_at_fifo_top | no | 64-sample guard, a 30 dB gain step up on two branches at the top of a phase wander of 33 or 70 ns, no restart, the steady branches undisturbed |
-| manual_code_20 | yes | branch 0 at manual gain code 20 beside three branches at code 63 on the AGC, same input, all four combined (review row R80) |
+| manual_code_20 | yes | branch 0 at manual gain code 20 beside three branches at code 63 on the AGC, same input, all four combined (review rows R80 and R90) |
+| manual_code_34 | yes | the same at manual code 34, 14 dB stronger, which also takes correlator scale 4 (section 4.3.2.1, review row R90) |
 | qam256_sco_plus_100ppm_clean | no | 256-QAM, 64-sample guard, clean, camera clock 100 ppm fast and +0.3 bin, no hard-decision error asked (review row R81, a listed miss) |
 | qam256_cfo_plus_2p4 | no | 256-QAM, 64-sample guard, clean, +2.4 bins, no hard-decision error asked (review row R82, a listed miss) |
 | qam256_two_path_clean | no | 256-QAM, 64-sample guard, the reference two-path channel without noise, no hard-decision error asked (review row R83, a listed miss) |
@@ -431,6 +443,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qam256_strong_branches | yes | strong_branches at 256-QAM (a listed miss, see known_misses.txt) |
 | qam256_camera_restart | no | 256-QAM, guard 64, camera restart at 100.3 µs that puts the symbols 29 samples late, every branch to be combined again (a listed miss, see known_misses.txt) |
 | qam256_guard64_long | no | 256-QAM with the 64-sample guard for 400 symbols at 30 dB, every frame at the full combiner rate, with the framer FIFO's high-water mark |
+| manual_scale_restarts | no | manual_code_20 with RESTARTS b read at 150 µs, so that the scale restart of branch 0 must not be counted (review row R90) |
+| manual_scale_to_auto | no | manual_code_20 for 28 symbols with branch 0 switched to automatic gain at 140 µs, which restarts it from correlator scale 4, and branch 0 rejoining at code 63 with the others undisturbed (review row R90) |
 
 ## 5. Checks not yet possible
 
