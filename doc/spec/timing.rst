@@ -159,11 +159,11 @@ the scale restart of a scale reading   s' of that reading
 any other, in manual mode              unchanged
 =====================================  ===================================
 
-The scale reading is a level reading of the AGC (section 4.2.4.2) of the
-acquisition block of a search period (section 4.2.4.4), that is every
-acquisition block but the first of an epoch (n0 to n0 + 511), taken while
-the branch is in the acquire state at the block's last sample n and in
-manual mode at n. With S the block's sum of q of the scaled samples and m
+The scale reading is a level reading of the AGC (section 4.2.4.2) of an
+acquisition block (section 4.2.4.4), that is the first block of an epoch
+(n0 to n0 + 511) or the block of a search period, taken while the branch
+is in the acquire state at the block's last sample n and in manual mode
+at n. With S the block's sum of q of the scaled samples and m
 the position of its leading one (m is at most 23, because S is at most
 512 x 2 x 127^2), the new scale s' is given by the following table. The
 shift >> is arithmetic.
@@ -181,10 +181,16 @@ m = 22 or 23               0
 When s' differs from s, the unit restarts at sample n + 16 (the scale
 restart), and the new epoch, from n + 48, works at s'. A reading whose
 block belongs to an earlier epoch is ignored, because any restart at or
-after n abandons it. The first block of an epoch is not read for the scale
-because after reset it ends at sample 511, before the host's writes to AGC
-b reach the branches (at samples 519 to 1,159 in agc_startup), and a
-branch that the AGC is about to take over must not be rescaled.
+after n abandons it. The first block of an epoch is read too, so that a
+branch whose manual code is in force from reset is rescaled at sample 527
+and tracks from the same symbol as the branches beside it. After reset
+that block ends at sample 511, before the host's writes to AGC b reach the
+branches (at samples 519 to 1,159 in agc_startup), so every branch, in
+manual mode by AGC b's reset value, is read there: a branch more than
+about 9 dB below the nominal level at reset is rescaled, and the host's
+later change to automatic mode restarts it again at s = 0 (the table
+above and section 4.3.7). That restart costs the branch the samples from
+its epoch to the change, which the AGC would have spent at the wrong gain.
 A scale restart comes only before a peak is found, so it never pulses
 restart_event and is not counted in RESTARTS b, while a restart from a
 change to automatic mode is counted like any other.
@@ -236,21 +242,12 @@ that was combined in every symbol at s = 0, has sigma = 1.28 LSB of r and
 run by scripts/record_scale.py (section 6.4), and codes below 20, which
 can be set only by hand, were not run.
 
-In the model every manual code from 20 to 35 beside code 63 takes scale 4,
-gives 44.3 to 57.0 dB of combined MER against the twin and combines branch
-0 in every symbol from its first (section 6.4). A scale restart needs a
-reading of 512 samples and then a new epoch, so branch 0 starts tracking
-one symbol after the branches under the AGC, and the first combined symbol
-leaves it out. Reading the first block of an epoch as well would restart it
-at sample 527 instead of 1,678, and in the model runs at codes 20 and 33
-branch 0 then joined with the others. It would also rescale every branch
-that is weak at reset before the host sets its AGC (agc_startup,
-agc_step_up, strong_branches, step_at_fifo_high), and the change to
-automatic mode would then restart each of them again. At the top level
-manual_code_20 and manual_code_34 combine all four branches from the first
-frame that holds branch 0, every frame bit-exact (``python3
-tests/tb/top/run.py manual_code_20 manual_code_34``, commits b03d671
-and 7783874, whose RTL is that of ecb62bc).
+When only the block of a search period was read (RTL of ecb62bc), branch
+0 at a manual code from reset was rescaled at sample 1,678, started
+tracking one symbol after the branches under the AGC, and every manual
+row of scripts/record_scale.py missed the first combined symbol. With the
+first block read, the scale restart comes at sample 527 (section 6.4
+gives the rows).
 
 4.3.3 Acquisition
 -----------------

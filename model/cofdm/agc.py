@@ -141,8 +141,7 @@ class Agc:
 
         # acquisition blocks from the epoch and each search period
         if not locked and n == self.acquire_start:
-            self.block = {"start": n, "count": 0, "sum": 0, "kind": "acquire",
-                          "first": self.acquire_first}
+            self.block = {"start": n, "count": 0, "sum": 0, "kind": "acquire"}
             self.acquire_start += 1023 + guard + (0 if self.acquire_first else 1)
             self.acquire_first = False
 
@@ -161,7 +160,7 @@ class Agc:
             self.result = code
         elif not locked and setting["auto"]:
             self.load(n, code)
-        elif not locked and not block["first"]:
+        elif not locked:
             self.scale_reading = (n, block["sum"])
 
 

@@ -95,7 +95,7 @@ module agc (
     // Level blocks
     // -----------------------------------------------------------------------
 
-    logic        block_armed, block_active, block_track, block_first;
+    logic        block_armed, block_active, block_track;
     logic [15:0] block_start;
     logic [8:0]  block_count;
     logic [23:0] block_sum;
@@ -132,7 +132,6 @@ module agc (
             end
             if (acquire_begin) begin
                 block_track   <= 1'b0;
-                block_first   <= acquire_first;
                 acquire_start <= acquire_start + 16'd1023 + guard_length +
                                  (acquire_first ? 16'd0 : 16'd1);
                 acquire_first <= 1'b0;
@@ -162,7 +161,7 @@ module agc (
         add_power  <= in_power;
         if (block_done) begin
             add_apply   <= !block_track && !in_locked && in_auto;
-            add_scale   <= !block_track && !block_first && !in_locked && !in_auto;
+            add_scale   <= !block_track && !in_locked && !in_auto;
             add_code    <= gain_word;
             add_target  <= in_target;
             level_index <= in_index;
