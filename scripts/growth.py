@@ -110,7 +110,7 @@ def synth_combiner(folder, cells):
         "hierarchy -top combiner",
         "script scripts/keep_units.ys",
         "setattr -mod -set keep_hierarchy 1 combiner_demap*",
-        "synth_ecp5 -nowidelut -top combiner",
+        "synth_ecp5 -nowidelut -cmp2softlogic -top combiner",
         "delete t:$scopeinfo",
         "write_json build/demap/synth.json",
     ]) + "\n"

@@ -9,7 +9,9 @@
 read_slang --best-effort-hierarchy -D SYNTHESIS -f build/synth/cells.f -f rtl/sources.f --top top
 hierarchy -top top
 script scripts/keep_units.ys
-synth_ecp5 -nowidelut -top top
+# Compares against constants go to LUTs, as a carry chain for each of them
+# cost about 950 TRELLIS_COMB more, which the full device cannot spare
+synth_ecp5 -nowidelut -cmp2softlogic -top top
 # Flattening leaves scope records with no ports; no later tool reads them
 delete t:$scopeinfo
 write_json build/synth/synth.json

@@ -324,7 +324,7 @@ range, and a step up saturates as before, because L never shifts right.
 The manual-code case was run on the bit-exact model with branch 0 at every
 manual code from 20 to 35 beside three branches at code 63 with the same
 input (``python3 scripts/record_scale.py --build build/record_scale`` at
-commit 6426308, 16 symbols, seed 1, 64-QAM unless named). The table gives
+commit 9891fa5, 16 symbols, seed 1, 64-QAM unless named). The table gives
 the combined MER against the twin over the four-branch symbols with the
 record shift and with L held at 0, and the combined symbols that held
 branch 0. No record saturated in any row.
@@ -334,33 +334,35 @@ Manual code   Branch 0    MER, record   MER, L = 0    Branch 0
               ADC below   shift (dB)    (dB)          combined
               (dB)
 ============  ==========  ============  ============  ===============
-20            43          44.32         8.12          8 of 9
-21            42          45.12         8.10          8 of 9
-22            41          46.20         8.06          8 of 9
-23            40          46.99         16.20         8 of 9
-24            39          47.98         16.06         8 of 9
-25            38          48.76         15.95         8 of 9
-26            37          50.03         22.93         8 of 9
-27            36          50.93         22.90         8 of 9
-28            35          51.75         22.94         8 of 9
-29            34          52.62         27.12         8 of 9
-30            33          53.41         26.96         8 of 9
-31            32          54.00         26.98         8 of 9
-32            31          54.71         38.86         8 of 9
-33            30          55.89         38.98         8 of 9
-34            29          56.56         38.92         8 of 9
-35            28          57.00         39.09         8 of 9
-32, 256-QAM   31          54.87         36.12         8 of 9
-35, 256-QAM   28          57.04         36.25         8 of 9
+20            43          44.35         7.94          9 of 9
+21            42          45.25         7.99          9 of 9
+22            41          46.12         7.86          9 of 9
+23            40          47.01         16.22         9 of 9
+24            39          47.88         16.08         9 of 9
+25            38          48.76         15.98         9 of 9
+26            37          50.13         22.94         9 of 9
+27            36          50.90         22.90         9 of 9
+28            35          51.75         22.95         9 of 9
+29            34          52.72         27.08         9 of 9
+30            33          53.55         26.93         9 of 9
+31            32          54.16         26.97         9 of 9
+32            31          55.00         38.75         9 of 9
+33            30          56.04         38.92         9 of 9
+34            29          56.35         38.84         9 of 9
+35            28          56.70         39.02         9 of 9
+32, 256-QAM   31          54.93         36.18         9 of 9
+35, 256-QAM   28          56.89         36.29         9 of 9
 ============  ==========  ============  ============  ===============
 
 In every row the guard correlator of branch 0 takes scale 4 (section
-4.3.2.1) and branch 0 is combined in every symbol from its first, 8 of 8.
-Its scale restart at sample 1,678 makes it start tracking one symbol after
-the other branches, so the first combined symbol leaves it out and every
-row misses the script's rule that branch 0 be in every combined symbol.
-Before the scale (commit 1ba5cc2) branch 0 never reached tracking at codes
-20 to 31 and was combined in 1, 0, 6 and 9 of 9 symbols at codes 32 to 35.
+4.3.2.1) from the first acquisition block after reset, restarts at sample
+527 and is combined in every combined symbol, 9 of 9, so every row meets
+the script's rule (33 dB or more, no saturated record, branch 0 in every
+combined symbol). When only the block of a search period was read (commit
+6426308) the scale restart came at sample 1,678 and branch 0 was combined
+in 8 of 9 symbols in every row. Before the scale (commit 1ba5cc2) branch 0
+never reached tracking at codes 20 to 31 and was combined in 1, 0, 6 and 9
+of 9 symbols at codes 32 to 35.
 A tone that holds a branch's AGC was not run.
 
 6.5 Records

@@ -23,7 +23,7 @@ yosys -q -l "$out/yosys.log" -p "
     read_slang --best-effort-hierarchy -D SYNTHESIS -I rtl/frontend -I rtl/fft $files
     hierarchy -top $top
     script scripts/keep_units.ys
-    synth_ecp5 -nowidelut -top $top
+    synth_ecp5 -nowidelut -cmp2softlogic -top $top
     delete t:\$scopeinfo
     write_json $out/synth.json
     tee -q -o $out/stat.txt stat"
