@@ -309,14 +309,14 @@ Synthesis keeps each unit and each crossing cell as a module of its own
 0.11.1 ends every carry chain whose last carry out has a net with a
 feed-out CCU2C, whether the net is read or not, so ``scripts/carry_ends.py``
 cuts the carry outs that nothing reads before packing. In the synthesis of
-e6cb0f3 it cut 1,332 of 12,742 connected carry outs. Since the correlator
+e6cb0f3 it cut 1,332 of 12,742 connected carry outs. The whole design packs
+into 79,801 TRELLIS_COMB (95 %) at commit 2ae2809, against 84,277 (101 %) at
+commit e6cc3c1, which did not place. Since the correlator
 scale of Timing section 4.3.2.1, synthesis maps every compare against a
 constant into LUTs (``synth_ecp5 -cmp2softlogic``) instead of a carry chain
 of its own. On the RTL of commit 9891fa5 that takes the packed design from
 81,947 to 80,990 of the 83,640 TRELLIS_COMB, with 12,569 CCU2C against
-12,863 and 50,275 LUT4 against 50,326 (``nextpnr-ecp5 --pack-only``). The whole design packs
-into 79,801 TRELLIS_COMB (95 %) at commit 2ae2809, against 84,277 (101 %) at
-commit e6cc3c1, which did not place.
+12,863 and 50,275 LUT4 against 50,326 (``nextpnr-ecp5 --pack-only``).
 
 The use per unit is given in the following table for branch 1, against the
 customer's line for the same unit. Each unit includes its crossing cells.

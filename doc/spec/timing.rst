@@ -191,9 +191,13 @@ about 9 dB below the nominal level at reset is rescaled, and the host's
 later change to automatic mode restarts it again at s = 0 (the table
 above and section 4.3.7). That restart costs the branch the samples from
 its epoch to the change, which the AGC would have spent at the wrong gain.
-A scale restart comes only before a peak is found, so it never pulses
-restart_event and is not counted in RESTARTS b, while a restart from a
-change to automatic mode is counted like any other.
+If the change to automatic mode comes into force between the block's last
+sample n and n + 16, the scale restart still takes place at n + 16 and,
+by the table above, at s = 0 (agc_startup, where the write reaches the
+branches at sample 519). A scale restart comes only before a peak is
+found, so it never pulses restart_event and is not counted in RESTARTS b.
+A restart from a change to automatic mode is counted like any other, that
+is only when it comes after a peak.
 
 For a steady input a scale change puts m at 18 or 19, which is r at 16 to
 32 LSB rms per axis, 0 to 6 dB below the nominal level. That lies one
