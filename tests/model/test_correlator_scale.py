@@ -13,6 +13,7 @@ MAX_SUM  = 512 * 2 * 127 * 127
 HOLD     = 32          # restart to epoch
 DELAY    = 16          # block's last sample to the scale restart
 TRACK    = 2
+KEEP     = 1 << 18     # block sum that keeps every scale
 
 
 # ----------------------------------------------------------------------------
@@ -52,7 +53,9 @@ def octave_bounds(m):
 
 # Every sample outside the blocks is zero, and a block fills only positions
 # whose sample 1,024 earlier is zero. C is then 0 throughout, so the search
-# never finds a peak and the branch stays in the acquire state.
+# never finds a peak and the branch stays in the acquire state. The first
+# block of an epoch is a scale reading too, and an empty one is below the
+# floor, so a case that is about the later blocks fills it with held.
 
 def magnitudes(total, slots):
     """Axis magnitudes of at most 127 whose squares sum to total exactly."""
@@ -93,6 +96,13 @@ def level(total):
         return place(r[0::2] << (8 - s), r[1::2] << (8 - s), allowed)
     design.full = total > 255 * 2 * 127 * 127
     return design
+
+
+def held(s, rng, allowed):
+    """Block of sum KEEP in its first few positions, which keeps the scale."""
+    count = KEEP // (2 * 127 * 127) + 3
+    r = signed(magnitudes(KEEP, 2 * count), rng)
+    return place(r[0::2] << (8 - s), r[1::2] << (8 - s), allowed)
 
 
 def probe(total, fe):
@@ -147,10 +157,12 @@ class Run:
     """One branch in the acquire state, fed block by block.
 
     Every block after the first of an epoch takes the next design of
-    `readings`, and the first block of every epoch takes `first`. The
-    expected restarts, scales and block sums follow the rule as restated
-    above. `modes` holds (after, auto) changes, in force from sample
-    after + 1, and `flags` the samples that carry a discontinuity flag.
+    `readings`. The first block of an epoch takes `first`, or held when it
+    is None. A list in `first` gives the first blocks of successive epochs,
+    and held follows it. The expected restarts, scales and block sums
+    follow the rule as restated above. `modes` holds (after, auto) changes,
+    in force from sample after + 1, and `flags` the samples that carry a
+    discontinuity flag.
     """
 
     def __init__(self, cofdm, readings, guard=GUARD, first=None, flags=(),
@@ -159,6 +171,7 @@ class Run:
         self.guard = guard
         self.length = 1024 + guard
         self.readings = list(readings)
+        self.firsts = list(first) if isinstance(first, (list, tuple)) else None
         self.first = first
         self.flags = set(flags)
         self.modes = sorted(modes)
@@ -219,10 +232,13 @@ class Run:
         if n < self.epoch:
             return 0, 0
         if n == self.block_start:
-            design = self.first or background
             if self.index > 0:
                 design = self.readings.pop(0) if self.readings else background
                 self.final = not self.readings
+            elif self.firsts is not None:
+                design = self.firsts.pop(0) if self.firsts else held
+            else:
+                design = self.first or held
             pattern = range(512) if getattr(design, "full", False) else \
                 self.pattern[self.index > 0]
             offset = self.guard - 1 if self.index == 1 else self.guard
@@ -238,7 +254,7 @@ class Run:
     def block_end(self, n):
         total = block_sum(self.block[0], self.block[1], self.s)
         self.blocks.append((n, total, self.s))
-        if self.index > 0 and not self.mode_at(n):
+        if not self.mode_at(n):
             self.scale_readings.append((n, total))
             scale = next_scale(self.s, total)
             if scale != self.s:
@@ -257,7 +273,7 @@ class Run:
             if n in self.flags:
                 self.restart(n, 0 if self.mode_at(n) else self.s)
             elif self.pending is not None and n == self.pending[0]:
-                self.restart(n, self.pending[1])
+                self.restart(n, 0 if self.mode_at(n) else self.pending[1])
             if self.mode_window is None and self.s != 0 \
                     and self.mode_at(n) and not self.mode_at(n - 1):
                 self.mode_window = (n - 1 + HOLD, n + HOLD, n + 1)
@@ -332,7 +348,7 @@ def reach_scales(s):
 def test_first_reading_after_reset_is_unscaled(cofdm):
     run = Run(cofdm, [level(1 << 18), level((1 << 17) | 12345)])
     assert run.expected == []
-    assert [n for n, _ in run.scale_readings] == [1662, 2814]
+    assert [n for n, _ in run.scale_readings] == [511, 1662, 2814]
     run.check_restarts()
     run.check_sums()
 
@@ -343,14 +359,80 @@ def test_scale_restart_at_n_plus_16(cofdm, guard):
     last = 1023 + guard + 511
     epoch = last + DELAY + HOLD
     assert run.expected == [(epoch, 0)]
-    assert [n for n, _ in run.scale_readings] == [last, epoch + last]
+    assert [n for n, _ in run.scale_readings] == [511, last, epoch + 511, epoch + last]
     run.check_restarts()
     run.check_sums()
 
 
-def test_first_block_of_an_epoch_is_not_read(cofdm):
-    run = Run(cofdm, [level(0)] + confirm() + [level(0)], first=level((1 << 22) + 5))
-    assert run.expected == [(1710, 0)]
+# ----------------------------------------------------------------------------
+# First block of an epoch
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("guard", [128, 64])
+def test_first_block_after_reset_is_read_in_manual_mode(cofdm, guard):
+    run = Run(cofdm, confirm(), guard=guard, first=background)
+    assert run.expected == [(559, 0)]
+    assert scales(run) == [4]
+    assert run.scale_readings[0] == (511, 0)
+    run.check_restarts()
+    run.check_sums()
+    run.check_manual_code()
+
+
+def test_first_block_after_reset_is_not_read_in_automatic_mode(cofdm):
+    run = Run(cofdm, [level(0), level(1 << 12)], first=background, auto=True)
+    assert run.expected == [] and run.scale_readings == []
+    run.check_restarts()
+    run.check_sums()
+
+
+@pytest.mark.parametrize("auto, after, want", [(False, 510, []), (True, 510, [(559, 0)]),
+                                               (False, 511, [(559, 0)])])
+def test_mode_at_sample_511_decides_the_first_reading(cofdm, auto, after, want):
+    run = Run(cofdm, confirm(), first=background, auto=auto, modes=[(after, not auto)])
+    assert run.expected == want
+    run.check_restarts()
+    run.check_sums()
+
+
+def test_scale_restart_in_automatic_mode_takes_scale_0(cofdm):
+    # The first reading after reset is taken in manual mode at 511, and the
+    # host's change to automatic mode is in force from 520, before the scale
+    # restart at 527. The restart then takes s = 0 by the restart table.
+    run = Run(cofdm, [level(0), level(1 << 12)], first=background, modes=[(519, 1)])
+    assert run.scale_readings == [(511, 0)]
+    assert run.expected == [(559, 0)]
+    assert scales(run) == [0]
+    run.check_restarts()
+    run.check_sums()
+
+
+def test_first_block_of_a_later_epoch_is_read(cofdm):
+    run = Run(cofdm, [level(0)] + confirm(), first=[held, level(1 << 22)])
+    assert run.expected == [(1710, 0), (2269, 0)]
+    assert scales(run) == [4, 0]
+    assert (2221, 1 << 22) in run.scale_readings
+    run.check_restarts()
+    run.check_sums()
+
+
+def test_first_block_after_a_discontinuity_is_read(cofdm):
+    run = Run(cofdm, confirm(), first=[held, background], flags=[1000])
+    assert run.expected == [(1032, 0), (1591, 0)]
+    assert scales(run) == [0, 4]
+    run.check_restarts()
+    run.check_sums()
+
+
+@pytest.mark.parametrize("change, read", [(600, [511]), (1200, [511, 1070]),
+                                          (2400, [511, 1070, 2221])])
+def test_branch_weak_at_reset_restarts_at_0_in_automatic_mode(cofdm, change, read):
+    run = Run(cofdm, [level(0), level(1 << 12)], first=background, modes=[(change, 1)])
+    assert run.expected[0] == (559, 0)
+    assert scales(run) == [4, 0]
+    epoch = run.scales[-1][0]
+    assert change + HOLD <= epoch <= change + 1 + HOLD
+    assert [n for n, _ in run.scale_readings] == read
     run.check_restarts()
     run.check_sums()
 
@@ -461,7 +543,7 @@ STEADY = {m: round((128 * 2 ** (m + 0.5)) ** 0.5) for m in range(4, 23)}
 
 @pytest.mark.parametrize("m", sorted(STEADY))
 def test_steady_input_is_rescaled_once(cofdm, m):
-    run = Run(cofdm, [noise(STEADY[m]) for _ in range(6)])
+    run = Run(cofdm, [noise(STEADY[m]) for _ in range(6)], first=noise(STEADY[m]))
     run.check_restarts()
     run.check_sums()
     assert len(run.expected) <= 1
@@ -472,7 +554,7 @@ def test_steady_input_is_rescaled_once(cofdm, m):
 
 
 def test_arrival_at_the_nominal_level_costs_one_restart(cofdm):
-    run = Run(cofdm, [level(0)] + [steady(8192)] * 4)
+    run = Run(cofdm, [steady(8192)] * 4, first=[background, background, steady(8192)])
     assert scales(run) == [4, 0]
     run.check_restarts()
     run.check_sums()
@@ -622,9 +704,9 @@ def readings_at(unit, scale_of):
 
 def test_branch_at_code_20_is_rescaled_and_tracks(cofdm):
     unit, requests, end = low_branch(cofdm, 16)
-    readings = readings_at(unit, lambda n: 0 if n < 1710 else 4)
-    assert readings[1][0] == 1662 and readings[1][2] < FLOOR
-    assert requests[0] == (1710, 0)
+    readings = readings_at(unit, lambda n: 0 if n < 559 else 4)
+    assert readings[0][0] == 511 and readings[0][2] < FLOOR
+    assert requests[0] == (559, 0)
     assert [total for _, total, _ in readings] == [want for _, _, want in readings]
     assert unit.losses == []
     assert any(state == TRACK for _, state in unit.states)
@@ -643,10 +725,10 @@ def test_change_to_automatic_mode_while_tracking(cofdm):
     assert len(unit.losses) == 1
     lost = unit.losses[0]["sample"]
     assert change <= lost <= change + 1
-    assert requests[0] == (1710, 0)
+    assert requests[0] == (559, 0)
     assert (lost + HOLD, 0) in requests
     assert [r for r in requests if r[0] > lost + HOLD and r[1] == 0] == []
-    readings = readings_at(unit, lambda n: 0 if n < 1710 or n > lost else 4)
+    readings = readings_at(unit, lambda n: 0 if n < 559 or n > lost else 4)
     assert [total for _, total, _ in readings] == [want for _, _, want in readings]
 
 
