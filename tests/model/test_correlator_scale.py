@@ -781,3 +781,15 @@ def test_automatic_branch_reads_unscaled_samples(cofdm):
     assert next_scale(0, readings[1][1]) == 4
     assert [total for _, total, _ in readings] == [want for _, _, want in readings]
     assert len(unit.unit.agc.codes) > 2
+
+
+def test_branch_at_code_20_switched_to_automatic_mode_after_its_scale_restart(cofdm):
+    change = 1000
+    unit, requests, _ = low_branch(cofdm, 8, changes=[(change, {"auto": True})])
+    assert requests[:1] == [(559, 0)]
+    zero = [at for at, word in requests if word == 0]
+    assert len(zero) > 1 and change + HOLD <= zero[1] <= change + 1 + HOLD
+    assert unit.losses == []
+    readings = readings_at(unit, lambda n: 0 if n < 559 or n > change else 4)
+    assert [total for _, total, _ in readings] == [want for _, _, want in readings]
+    assert readings[0][0] == 511 and readings[0][2] < FLOOR
