@@ -136,27 +136,34 @@ bad input that each test was given.
 | test_guard::test_jump_of_128_under_a_whole_bin_tone | same as above |
 | test_review_update::test_offset_beside_a_half_bin_keeps_lock | the branch run at +0.5 bin in place of +0.49 (2 losses, track entered at +0.606 bin) |
 | test_review_update::test_half_bin_offset_keeps_lock | the model of commit 32fbdbb, without the wrap of the fractional loop's error (review row R85) |
-| test_correlator_scale::test_first_reading_after_reset_is_unscaled | scale 1 after reset, and the first block of an epoch read for the scale |
+| test_correlator_scale::test_first_reading_after_reset_is_unscaled | scale 1 after reset |
 | test_correlator_scale::test_scale_restart_at_n_plus_16 | the model without the scale, and the scale restart at n + 17 |
-| test_correlator_scale::test_first_block_of_an_epoch_is_not_read | the first block of an epoch read for the scale |
+| test_correlator_scale::test_first_block_after_reset_is_read_in_manual_mode | the first block of an epoch left out of the scale reading |
+| test_correlator_scale::test_first_block_after_reset_is_not_read_in_automatic_mode | scale readings taken in automatic mode |
+| test_correlator_scale::test_mode_at_sample_511_decides_the_first_reading | the first block of an epoch left out of the scale reading (cases in manual mode at 511), and scale readings taken in automatic mode (every case) |
+| test_correlator_scale::test_scale_restart_in_automatic_mode_takes_scale_0 | the first block of an epoch left out of the scale reading, and scale readings taken in automatic mode |
+| test_correlator_scale::test_first_block_of_a_later_epoch_is_read | the first block of an epoch left out of the scale reading, and only the first block read |
+| test_correlator_scale::test_first_block_after_a_discontinuity_is_read | the first block of an epoch left out of the scale reading |
+| test_correlator_scale::test_branch_weak_at_reset_restarts_at_0_in_automatic_mode | the first block of an epoch left out of the scale reading, and scale readings taken in automatic mode |
+| test_correlator_scale::test_branch_at_code_20_switched_to_automatic_mode_after_its_scale_restart | the first block of an epoch left out of the scale reading |
 | test_correlator_scale::test_restated_table | the test's own restated rule with the rescaling band up to m = 15 |
 | test_correlator_scale::test_octave_table | the model without the scale, and m = 17 taken into the rescaling band |
 | test_correlator_scale::test_rounding_half_up_and_arithmetic_shift | r taken as (fe x 2^s) >> 8, without the rounding constant |
 | test_correlator_scale::test_saturation_at_127 | r saturated to -128 .. 128 |
 | test_correlator_scale::test_manual_readings_are_at_the_scale | the model without the scale, r without the rounding constant, and r saturated to -128 .. 128 |
 | test_correlator_scale::test_level_below_full_scale_is_l_plus_96_s | the tables D and F made with 10.1 log10(2) per octave |
-| test_correlator_scale::test_steady_input_is_rescaled_once | the model without the scale (octaves 4 to 16), and scale 1 after reset (octaves 17 to 22) |
-| test_correlator_scale::test_arrival_at_the_nominal_level_costs_one_restart | the model without the scale, and r saturated to -128 .. 128 |
+| test_correlator_scale::test_steady_input_is_rescaled_once | the model without the scale (octaves 4 to 16), scale 1 after reset (octaves 17 to 22), and the first block of an epoch left out of the scale reading (octaves 4 to 16) |
+| test_correlator_scale::test_arrival_at_the_nominal_level_costs_one_restart | the model without the scale, r saturated to -128 .. 128, and the first block of an epoch left out of the scale reading |
 | test_correlator_scale::test_clipped_sum_goes_to_0_and_rises_again | the model without the scale, and the scale restart at n + 17 |
 | test_correlator_scale::test_discontinuity_restart_keeps_the_scale | scale 0 after every restart in manual mode that is not a scale restart |
-| test_correlator_scale::test_reading_abandoned_by_a_restart_at_or_after_n | a pending scale restart kept through another restart (flag at n to n + 15), and the first block of an epoch read (flag inside the block) |
+| test_correlator_scale::test_reading_abandoned_by_a_restart_at_or_after_n | a pending scale restart kept through another restart (flag at n to n + 15) |
 | test_correlator_scale::test_automatic_mode_keeps_scale_0 | scale readings taken in automatic mode, and a restart at every change to automatic mode |
 | test_correlator_scale::test_mode_at_the_last_sample_decides_the_reading | the model without the scale, and scale readings taken in automatic mode |
 | test_correlator_scale::test_change_to_automatic_mode_with_s_0_does_not_restart | a restart at every change to automatic mode |
 | test_correlator_scale::test_change_to_automatic_mode_with_s_above_0_restarts | the model without the scale, and the scale kept through a restart in automatic mode |
 | test_correlator_scale::test_change_back_to_manual_keeps_scale_0 | the model without the scale, and the scale kept through a restart in automatic mode |
-| test_correlator_scale::test_branch_at_code_20_is_rescaled_and_tracks | the model without the scale, and r without the rounding constant |
-| test_correlator_scale::test_change_to_automatic_mode_while_tracking | the model without the scale, and scale readings taken in automatic mode |
+| test_correlator_scale::test_branch_at_code_20_is_rescaled_and_tracks | the model without the scale, r without the rounding constant, and the first block of an epoch left out of the scale reading |
+| test_correlator_scale::test_change_to_automatic_mode_while_tracking | the model without the scale, scale readings taken in automatic mode, and the first block of an epoch left out of the scale reading |
 | test_correlator_scale::test_lock_loss_in_manual_mode_keeps_the_scale | the model without the scale, and scale 0 after every restart in manual mode that is not a scale restart |
 | test_correlator_scale::test_scale_does_not_follow_the_level_within_an_epoch | scale readings taken from the blocks of search and track as well |
 | test_correlator_scale::test_automatic_branch_reads_unscaled_samples | scale readings taken in automatic mode |
@@ -168,3 +175,32 @@ faults above at a time. Neither copy is kept. The first section of
 test_correlator_scale.py restates the scale rule from that section, and
 every expected restart and block sum comes from the restatement, not from
 the model.
+
+Commit 9891fa5 amended that section so that the first acquisition block of
+an epoch is read for the scale too. The restatement reads it, and a scale
+restart that falls in automatic mode takes s = 0 by the section's restart
+table. An empty first block is now a reading below the floor, so the cases
+that are about the later blocks fill the first block with a sum of 2^18,
+which keeps every scale, and keep their expected figures. The steady-input
+and arrival cases carry their input into the first block, and the branch
+at code 20 expects its scale restart at sample 527 (epoch 559). The test
+of the first block not being read was replaced by the tests of the first
+block listed above.
+
+The file holds 82 tests. `python3 -m pytest -q
+tests/model/test_correlator_scale.py` gave the counts below. The three
+faulty models were scratch copies of the model of 9891fa5 with one change
+each in the end of Agc.step (model/cofdm/agc.py), and none is kept.
+
+| Model | Failed | Passed |
+|---|---|---|
+| 9891fa5, the file before the amendment (70 tests) | 64 | 6 |
+| 9891fa5 | 0 | 82 |
+| 9891fa5, first block of an epoch left out of the scale reading | 27 | 55 |
+| 9891fa5, scale readings taken in automatic mode | 16 | 66 |
+| 9891fa5, only the first block of an epoch read | 36 | 46 |
+
+With the first block left out, 11 of the 13 new tests failed, and the two
+that passed (automatic mode at sample 511) failed with the readings taken
+in automatic mode. The other faults of the table were applied to the file
+before the amendment and were not run again on the cases changed here.
