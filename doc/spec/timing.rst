@@ -97,7 +97,11 @@ slip_event           1      out  pulse when a slip of one sample is applied
 
 The correlator works on 8-bit samples r = round(fe x 2^s / 256), formed
 as (fe x 2^s + 128) >> 8 and saturated to -127 .. 127 so that every
-product of two of them fits 15 bits. The correlator scale s (0 to 4) is
+product of two of them fits 15 bits. The RTL decides the saturation on fe
+itself, against plus or minus 32,640 / 2^s, beside the rounding adder, to
+keep the scale off the adder's carry path. For every fe and every s of 0
+to 4 (327,680 pairs) this gives the r of the formula
+(tests/tb/branch/reduce_check.sv). The correlator scale s (0 to 4) is
 set per branch by the rule of section 4.3.2.1, and it is 0 for every
 branch near the nominal level and for every branch under the AGC. At the
 nominal level of 12 dB below full scale an axis of r has an rms of 32 LSB
@@ -186,18 +190,23 @@ branch whose manual code is in force from reset is rescaled at sample 527
 and tracks from the same symbol as the branches beside it. After reset
 that block ends at sample 511, before the host's writes to AGC b reach the
 branches (at samples 519 to 1,159 in agc_startup), so every branch, in
-manual mode by AGC b's reset value, is read there: a branch more than
-about 9 dB below the nominal level at reset is rescaled, and the host's
+manual mode by AGC b's reset value, is read there. A branch more than
+about 9 dB below the nominal level at reset is rescaled at sample 527
+unless its change to automatic mode has come into force by then, and a
 later change to automatic mode restarts it again at s = 0 (the table
 above and section 4.3.7). That restart costs the branch the samples from
 its epoch to the change, which the AGC would have spent at the wrong gain.
-If the change to automatic mode comes into force between the block's last
-sample n and n + 16, the scale restart still takes place at n + 16 and,
-by the table above, at s = 0 (agc_startup, where the write reaches the
-branches at sample 519). A scale restart comes only before a peak is
-found, so it never pulses restart_event and is not counted in RESTARTS b.
-A restart from a change to automatic mode is counted like any other, that
-is only when it comes after a peak.
+A scale restart that would fall in automatic mode is dropped, because s is
+0 there and the restart would only cost the branch its epoch. This happens
+when the change to automatic mode comes into force between the block's
+last sample n and n + 16 (agc_startup, where the write reaches the
+branches at sample 519). A change to automatic mode while s is above 0
+restarts the branch at once, which abandons the reading as well.
+
+A scale restart comes only before a peak is found, so it never pulses
+restart_event and is not counted in RESTARTS b. A restart from a change to
+automatic mode is counted like any other, that is only when it comes after
+a peak.
 
 For a steady input a scale change puts m at 18 or 19, which is r at 16 to
 32 LSB rms per axis, 0 to 6 dB below the nominal level. That lies one

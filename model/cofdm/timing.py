@@ -351,6 +351,8 @@ class Timing:
             self.ahead = None
         while self.changes and self.changes[0].after < n:
             self.settle(self.changes.popleft())
+        if self.agc_settings()["auto"]:
+            self.scale_at = None
         disc = disc or self.held() or n <= self.hold_through \
             or n == self.scale_at or self.scale_conflict()
 

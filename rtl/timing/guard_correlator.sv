@@ -69,15 +69,22 @@ module guard_correlator (
     // Stage 1: correlator sample and 1,024-sample delay line
     // -----------------------------------------------------------------------
 
+    // Saturation is decided on the unshifted sample against 32,640 >> s, so
+    // that the rounding adder and the limit compare run side by side. Below
+    // the limit the shifted sample fits 16 bits.
     function automatic logic signed [7:0] reduce(input logic signed [15:0] value,
                                                  input logic [2:0]         shift);
-        logic signed [20:0] rounded;
-        rounded = ((21'(value) <<< shift) + 21'sd128) >>> 8;
-        if (rounded > 21'sd127)
+        logic [15:0]        shifted;
+        logic [8:0]         upper;
+        logic signed [15:0] limit;
+        shifted = value << shift;
+        upper   = shifted[15:7] + 9'd1;
+        limit   = 16'sd32640 >>> shift;
+        if (value >= limit)
             return 8'sd127;
-        if (rounded < -21'sd127)
+        if (value < -limit)
             return -8'sd127;
-        return rounded[7:0];
+        return upper[8:1];
     endfunction
 
     logic signed [7:0] r_re1, r_im1;

@@ -417,7 +417,7 @@ module timing (
     always_ff @(posedge clk)
         scale_here <= (ahead_index == scale_at);
 
-    assign scale_now  = s_valid && scale_pending && scale_here && !restart;
+    assign scale_now  = s_valid && scale_pending && scale_here && !restart && !cfg_auto;
     assign scale_auto = cfg_auto && scale != 3'd0 && !restart;
 
     always_ff @(posedge clk) begin
@@ -427,6 +427,8 @@ module timing (
             scale_at      <= level_index + 16'd16;
         end
         scale_restart <= cfg_auto ? 3'd0 : scale_now ? scale_next : scale;
+        if (cfg_auto)
+            scale_pending <= 1'b0;
         if (restart) begin
             scale         <= scale_restart;
             scale_pending <= 1'b0;
