@@ -196,11 +196,12 @@ unless its change to automatic mode has come into force by then, and a
 later change to automatic mode restarts it again at s = 0 (the table
 above and section 4.3.7). That restart costs the branch the samples from
 its epoch to the change, which the AGC would have spent at the wrong gain.
-A scale restart that would fall in automatic mode is dropped, because s is
-0 there and the restart would only cost the branch its epoch. This happens
-when the change to automatic mode comes into force between the block's
-last sample n and n + 16 (agc_startup, where the write reaches the
-branches at sample 519). A change to automatic mode while s is above 0
+A scale restart is dropped when automatic mode is in force at any sample
+from n + 1 to n + 16, even if manual mode returns before n + 16, because s
+is 0 in automatic mode and the restart would only cost the branch its
+epoch. This happens when the change to automatic mode comes into force
+between the block's last sample n and n + 16 (agc_startup, where the write
+reaches the branches at sample 519). A change to automatic mode while s is above 0
 restarts the branch at once, which abandons the reading as well.
 
 A scale restart comes only before a peak is found, so it never pulses

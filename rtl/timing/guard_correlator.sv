@@ -15,6 +15,8 @@ module guard_correlator (
 
     input  logic               guard64,
     input  logic [2:0]         scale,
+    input  logic signed [15:0] limit_high,
+    input  logic signed [15:0] limit_low,
     input  logic               restart,
     input  logic [15:0]        restart_epoch,
 
@@ -69,22 +71,19 @@ module guard_correlator (
     // Stage 1: correlator sample and 1,024-sample delay line
     // -----------------------------------------------------------------------
 
-    // Saturation is decided on the unshifted sample against 32,640 >> s, so
-    // that the rounding adder and the limit compare run side by side. Below
-    // the limit the shifted sample fits 16 bits.
+    // Saturation is decided on the unshifted sample against limits of
+    // +-32,640 >> s, registered with the scale, so that the rounding adder
+    // and the limit compares run side by side. Between the limits the
+    // shifted sample fits 16 bits.
     function automatic logic signed [7:0] reduce(input logic signed [15:0] value,
-                                                 input logic [2:0]         shift);
-        logic [15:0]        shifted;
-        logic [8:0]         upper;
-        logic signed [15:0] limit;
-        shifted = value << shift;
-        upper   = shifted[15:7] + 9'd1;
-        limit   = 16'sd32640 >>> shift;
-        if (value >= limit)
+                                                 input logic [2:0]         shift,
+                                                 input logic signed [15:0] high,
+                                                 input logic signed [15:0] low);
+        if (value >= high)
             return 8'sd127;
-        if (value < -limit)
+        if (value < low)
             return -8'sd127;
-        return upper[8:1];
+        return 8'((16'(value << shift) + 16'd128) >> 8);
     endfunction
 
     logic signed [7:0] r_re1, r_im1;
@@ -92,8 +91,8 @@ module guard_correlator (
     logic [15:0]       line_read;
 
     always_ff @(posedge clk) begin
-        r_re1     <= reduce(in_i, scale);
-        r_im1     <= reduce(in_q, scale);
+        r_re1     <= reduce(in_i, scale, limit_high, limit_low);
+        r_im1     <= reduce(in_q, scale, limit_high, limit_low);
         line_read <= line[in_index[9:0]];
     end
 

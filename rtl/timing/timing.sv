@@ -92,6 +92,7 @@ module timing (
     logic [15:0]        restart_epoch;
     logic               guard64;
     logic [2:0]         scale;
+    logic signed [15:0] limit_high, limit_low;
 
     logic               s_valid, s_disc;
     logic signed [15:0] s_i, s_q;
@@ -115,6 +116,8 @@ module timing (
         .in_index      (fe_index),
         .guard64       (guard64),
         .scale         (scale),
+        .limit_high    (limit_high),
+        .limit_low     (limit_low),
         .restart       (restart),
         .restart_epoch (restart_epoch),
         .out_valid     (s_valid),
@@ -431,11 +434,15 @@ module timing (
             scale_pending <= 1'b0;
         if (restart) begin
             scale         <= scale_restart;
+            limit_high    <= 16'sd32640 >>> scale_restart;
+            limit_low     <= -(16'sd32640 >>> scale_restart);
             scale_pending <= 1'b0;
             epoch_start   <= restart_epoch;
         end
         if (rst) begin
             scale         <= 3'd0;
+            limit_high    <= 16'sd32640;
+            limit_low     <= -16'sd32640;
             scale_pending <= 1'b0;
             epoch_start   <= '0;
         end

@@ -1,7 +1,8 @@
 // ===========================================================================
 // reduce_check.sv : correlator sample rounding, every input against the formula
 // ===========================================================================
-// reduce_rtl is a copy of reduce() in rtl/timing/guard_correlator.sv;
+// reduce_rtl is a copy of reduce() in rtl/timing/guard_correlator.sv with the
+// limits of rtl/timing/timing.sv;
 // reduce_formula is round(fe x 2^s / 256) saturated to +-127.
 // Run: iverilog -g2012 -o build/reduce_check tests/tb/branch/reduce_check.sv && vvp -n build/reduce_check
 
@@ -13,14 +14,14 @@ module reduce_check;
         if (rounded < -21'sd127) return -8'sd127;
         return rounded[7:0];
     endfunction
+    // limits as timing.sv registers them with the scale
     function automatic logic signed [7:0] reduce_rtl(input logic signed [15:0] value, input logic [2:0] shift);
-        logic [15:0] shifted; logic [8:0] upper; logic signed [15:0] limit;
-        shifted = value << shift;
-        upper   = shifted[15:7] + 9'd1;
-        limit   = 16'sd32640 >>> shift;
-        if (value >= limit) return 8'sd127;
-        if (value < -limit) return -8'sd127;
-        return upper[8:1];
+        logic signed [15:0] high, low;
+        high = 16'sd32640 >>> shift;
+        low  = -(16'sd32640 >>> shift);
+        if (value >= high) return 8'sd127;
+        if (value < low) return -8'sd127;
+        return 8'((16'(value << shift) + 16'd128) >> 8);
     endfunction
     integer v, s, errors, checked;
     logic signed [7:0] a, b;
