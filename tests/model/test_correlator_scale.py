@@ -160,9 +160,10 @@ class Run:
     `readings`. The first block of an epoch takes `first`, or held when it
     is None. A list in `first` gives the first blocks of successive epochs,
     and held follows it. The expected restarts, scales and block sums
-    follow the rule as restated above. `modes` holds (after, auto) changes,
-    in force from sample after + 1, and `flags` the samples that carry a
-    discontinuity flag.
+    follow the rule as restated above, where a scale restart that would fall
+    in automatic mode is dropped and the epoch runs on. `modes` holds
+    (after, auto) changes, in force from sample after + 1, and `flags` the
+    samples that carry a discontinuity flag.
     """
 
     def __init__(self, cofdm, readings, guard=GUARD, first=None, flags=(),
@@ -273,7 +274,10 @@ class Run:
             if n in self.flags:
                 self.restart(n, 0 if self.mode_at(n) else self.s)
             elif self.pending is not None and n == self.pending[0]:
-                self.restart(n, 0 if self.mode_at(n) else self.pending[1])
+                if self.mode_at(n):
+                    self.pending = None
+                else:
+                    self.restart(n, self.pending[1])
             if self.mode_window is None and self.s != 0 \
                     and self.mode_at(n) and not self.mode_at(n - 1):
                 self.mode_window = (n - 1 + HOLD, n + HOLD, n + 1)
@@ -387,7 +391,7 @@ def test_first_block_after_reset_is_not_read_in_automatic_mode(cofdm):
 
 
 @pytest.mark.parametrize("auto, after, want", [(False, 510, []), (True, 510, [(559, 0)]),
-                                               (False, 511, [(559, 0)])])
+                                               (False, 511, [])])
 def test_mode_at_sample_511_decides_the_first_reading(cofdm, auto, after, want):
     run = Run(cofdm, confirm(), first=background, auto=auto, modes=[(after, not auto)])
     assert run.expected == want
@@ -395,14 +399,14 @@ def test_mode_at_sample_511_decides_the_first_reading(cofdm, auto, after, want):
     run.check_sums()
 
 
-def test_scale_restart_in_automatic_mode_takes_scale_0(cofdm):
+def test_scale_restart_in_automatic_mode_is_dropped(cofdm):
     # The first reading after reset is taken in manual mode at 511, and the
     # host's change to automatic mode is in force from 520, before the scale
-    # restart at 527. The restart then takes s = 0 by the restart table.
+    # restart at 527. The restart is dropped and epoch 0 runs on at s = 0.
     run = Run(cofdm, [level(0), level(1 << 12)], first=background, modes=[(519, 1)])
     assert run.scale_readings == [(511, 0)]
-    assert run.expected == [(559, 0)]
-    assert scales(run) == [0]
+    assert run.expected == []
+    assert [n for n, _, _ in run.blocks] == [511, 1662, 2814]
     run.check_restarts()
     run.check_sums()
 
