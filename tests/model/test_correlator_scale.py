@@ -662,6 +662,79 @@ def test_change_back_to_manual_keeps_scale_0(cofdm):
 
 
 # ----------------------------------------------------------------------------
+# Scale restart that would fall in automatic mode
+# ----------------------------------------------------------------------------
+
+# A reading below the floor at s = 0 ends at sample `last`, either the first
+# block after reset or the next block of epoch 0, and asks for s = 4 at
+# last + 16. The readings after it keep the scale in force. A change to
+# automatic mode that is undone before last + 16 is left out, because the
+# section gives two answers for it (manual at the restart, so no drop, and a
+# change to automatic mode in force between n and n + 16, so a drop).
+
+def window_run(cofdm, last, modes):
+    readings = ([] if last == 511 else [level(0)]) + confirm()
+    first = [background] if last == 511 else held
+    return Run(cofdm, readings, first=first,
+               modes=[(last + after, auto) for after, auto in modes])
+
+
+def epoch_0_blocks(last):
+    return [511, 1662, 2814] + ([] if last == 511 else [3966])
+
+
+@pytest.mark.parametrize("last", [511, 1662])
+@pytest.mark.parametrize("modes", [[(0, 1)], [(8, 1)], [(15, 1)], [(15, 1), (16, 0)],
+                                   [(8, 1), (16, 0)]])
+def test_scale_restart_dropped_when_automatic_mode_is_in_force_at_n_plus_16(cofdm, last,
+                                                                           modes):
+    run = window_run(cofdm, last, modes)
+    assert (last, 0) in run.scale_readings
+    assert run.expected == []
+    assert [n for n, _, _ in run.blocks] == epoch_0_blocks(last)
+    run.check_restarts()
+    run.check_sums()
+
+
+@pytest.mark.parametrize("last", [511, 1662])
+def test_change_to_automatic_mode_at_n_plus_17_follows_the_scale_restart(cofdm, last):
+    run = window_run(cofdm, last, [(16, 1)])
+    assert run.expected[0] == (last + DELAY + HOLD, 0)
+    assert scales(run) == [4, 0]
+    epoch = run.scales[-1][0]
+    assert last + 17 + HOLD - 1 <= epoch <= last + 17 + HOLD
+    run.check_restarts()
+    run.check_sums()
+
+
+@pytest.mark.parametrize("back", [600, 1700, 3000, 4500])
+def test_dropped_scale_restart_never_fires_after_a_return_to_manual_mode(cofdm, back):
+    readings = [level(1 << 18)] * 3 + [level(1 << 12)] + confirm()
+    run = Run(cofdm, readings, first=[background], modes=[(519, 1), (back, 0)])
+    assert run.scale_readings[0] == (511, 0)
+    assert (5118, 1 << 12) in run.scale_readings
+    assert run.expected == [(5166, 0)]
+    assert scales(run) == [3]
+    run.check_restarts()
+    run.check_sums()
+
+
+@pytest.mark.parametrize("after", [0, 8, 15])
+def test_change_to_automatic_mode_after_a_reading_at_s_above_0_restarts_at_once(cofdm,
+                                                                                after):
+    change = 3372 + after
+    run = Run(cofdm, reach(1) + [level(0), level(1 << 12), level(1 << 18)],
+              modes=[(change, 1)])
+    assert (3372, 0) in run.scale_readings
+    assert run.expected[0] == (1710, 0)
+    assert scales(run) == [1, 0]
+    epoch = run.scales[-1][0]
+    assert change + HOLD <= epoch <= change + 1 + HOLD
+    run.check_restarts()
+    run.check_sums()
+
+
+# ----------------------------------------------------------------------------
 # Branch at a low manual code
 # ----------------------------------------------------------------------------
 
