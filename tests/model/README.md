@@ -140,8 +140,8 @@ bad input that each test was given.
 | test_correlator_scale::test_scale_restart_at_n_plus_16 | the model without the scale, and the scale restart at n + 17 |
 | test_correlator_scale::test_first_block_after_reset_is_read_in_manual_mode | the first block of an epoch left out of the scale reading |
 | test_correlator_scale::test_first_block_after_reset_is_not_read_in_automatic_mode | scale readings taken in automatic mode |
-| test_correlator_scale::test_mode_at_sample_511_decides_the_first_reading | the first block of an epoch left out of the scale reading (cases in manual mode at 511), and scale readings taken in automatic mode (every case) |
-| test_correlator_scale::test_scale_restart_in_automatic_mode_takes_scale_0 | the first block of an epoch left out of the scale reading, and scale readings taken in automatic mode |
+| test_correlator_scale::test_mode_at_sample_511_decides_the_first_reading | the first block of an epoch left out of the scale reading, and scale readings taken in automatic mode (both on the file before 9f75402), and the scale restart kept in automatic mode (case in automatic mode from 512) |
+| test_correlator_scale::test_scale_restart_in_automatic_mode_is_dropped | the scale restart kept in automatic mode (at s = 0) |
 | test_correlator_scale::test_first_block_of_a_later_epoch_is_read | the first block of an epoch left out of the scale reading, and only the first block read |
 | test_correlator_scale::test_first_block_after_a_discontinuity_is_read | the first block of an epoch left out of the scale reading |
 | test_correlator_scale::test_branch_weak_at_reset_restarts_at_0_in_automatic_mode | the first block of an epoch left out of the scale reading, and scale readings taken in automatic mode |
@@ -162,6 +162,10 @@ bad input that each test was given.
 | test_correlator_scale::test_change_to_automatic_mode_with_s_0_does_not_restart | a restart at every change to automatic mode |
 | test_correlator_scale::test_change_to_automatic_mode_with_s_above_0_restarts | the model without the scale, and the scale kept through a restart in automatic mode |
 | test_correlator_scale::test_change_back_to_manual_keeps_scale_0 | the model without the scale, and the scale kept through a restart in automatic mode |
+| test_correlator_scale::test_scale_restart_dropped_when_automatic_mode_is_in_force_at_n_plus_16 | the scale restart kept in automatic mode (every case), and a dropped scale restart held until manual mode returns (cases undone at n + 17) |
+| test_correlator_scale::test_change_to_automatic_mode_at_n_plus_17_follows_the_scale_restart | no restart on a change to automatic mode with s above 0 |
+| test_correlator_scale::test_dropped_scale_restart_never_fires_after_a_return_to_manual_mode | the scale restart kept in automatic mode, and a dropped scale restart held until manual mode returns |
+| test_correlator_scale::test_change_to_automatic_mode_after_a_reading_at_s_above_0_restarts_at_once | no restart on a change to automatic mode with s above 0 |
 | test_correlator_scale::test_branch_at_code_20_is_rescaled_and_tracks | the model without the scale, r without the rounding constant, and the first block of an epoch left out of the scale reading |
 | test_correlator_scale::test_change_to_automatic_mode_while_tracking | the model without the scale, scale readings taken in automatic mode, and the first block of an epoch left out of the scale reading |
 | test_correlator_scale::test_lock_loss_in_manual_mode_keeps_the_scale | the model without the scale, and scale 0 after every restart in manual mode that is not a scale restart |
@@ -187,7 +191,7 @@ at code 20 expects its scale restart at sample 527 (epoch 559). The test
 of the first block not being read was replaced by the tests of the first
 block listed above.
 
-The file holds 82 tests. `python3 -m pytest -q
+The file then held 82 tests. `python3 -m pytest -q
 tests/model/test_correlator_scale.py` gave the counts below. The three
 faulty models were scratch copies of the model of 9891fa5 with one change
 each in the end of Agc.step (model/cofdm/agc.py), and none is kept.
@@ -204,3 +208,40 @@ With the first block left out, 11 of the 13 new tests failed, and the two
 that passed (automatic mode at sample 511) failed with the readings taken
 in automatic mode. The other faults of the table were applied to the file
 before the amendment and were not run again on the cases changed here.
+
+Commit 9f75402 amended the section again, so that a scale restart that
+would fall in automatic mode is dropped and the epoch runs on at s = 0.
+The restatement drops such a restart, the case in manual mode at 511 with
+automatic mode from 512 expects no restart, and
+test_scale_restart_in_automatic_mode_takes_scale_0 became
+test_scale_restart_in_automatic_mode_is_dropped. The four tests of the
+drop's edges listed above were added. In the case in manual mode at 511
+the reading is still taken, but it is no longer seen, because its restart
+is dropped.
+
+A change to automatic mode that is undone before n + 16 is not tested,
+because the section gives two answers for it. The restart would fall in
+manual mode and so take place at n + 16 at s', while the change to
+automatic mode has come into force between n and n + 16, which the section
+names as the case of the drop. The model of 9f75402 drops the restart. A
+draft of the test with automatic mode in force from n + 1 to n + 1, n + 3
+to n + 9 and n + 5 to n + 15, after the first block and after a later one,
+found no restart at n + 16 in all six cases.
+
+The file holds 101 tests. `python3 -m pytest -q
+tests/model/test_correlator_scale.py` on the tests of commit c4afaf8 gave
+the counts below. The faulty models were scratch copies of the model of
+9f75402 with one change each in model/cofdm/timing.py, and none is kept.
+
+| Model | Failed | Passed |
+|---|---|---|
+| 9f75402, the file before this amendment (82 tests) | 2 | 80 |
+| 9f75402 | 0 | 101 |
+| 9f75402, scale restart kept in automatic mode (at s = 0) | 16 | 85 |
+| 9f75402, dropped scale restart held until manual mode returns | 8 | 93 |
+| 9f75402, no restart on a change to automatic mode with s above 0 | 15 | 86 |
+
+With the restart kept in automatic mode, both changed tests and 14 of the
+19 new ones failed. The other five, the change at n + 17 and the change
+with s above 0, failed without the restart on a change to automatic mode.
+The faults listed for the file before this amendment were not run again.
