@@ -160,9 +160,10 @@ class Run:
     `readings`. The first block of an epoch takes `first`, or held when it
     is None. A list in `first` gives the first blocks of successive epochs,
     and held follows it. The expected restarts, scales and block sums
-    follow the rule as restated above. `modes` holds (after, auto) changes,
-    in force from sample after + 1, and `flags` the samples that carry a
-    discontinuity flag.
+    follow the rule as restated above, where a scale restart that would fall
+    in automatic mode is dropped and the epoch runs on. `modes` holds
+    (after, auto) changes, in force from sample after + 1, and `flags` the
+    samples that carry a discontinuity flag.
     """
 
     def __init__(self, cofdm, readings, guard=GUARD, first=None, flags=(),
@@ -273,7 +274,10 @@ class Run:
             if n in self.flags:
                 self.restart(n, 0 if self.mode_at(n) else self.s)
             elif self.pending is not None and n == self.pending[0]:
-                self.restart(n, 0 if self.mode_at(n) else self.pending[1])
+                if self.mode_at(n):
+                    self.pending = None
+                else:
+                    self.restart(n, self.pending[1])
             if self.mode_window is None and self.s != 0 \
                     and self.mode_at(n) and not self.mode_at(n - 1):
                 self.mode_window = (n - 1 + HOLD, n + HOLD, n + 1)
@@ -387,7 +391,7 @@ def test_first_block_after_reset_is_not_read_in_automatic_mode(cofdm):
 
 
 @pytest.mark.parametrize("auto, after, want", [(False, 510, []), (True, 510, [(559, 0)]),
-                                               (False, 511, [(559, 0)])])
+                                               (False, 511, [])])
 def test_mode_at_sample_511_decides_the_first_reading(cofdm, auto, after, want):
     run = Run(cofdm, confirm(), first=background, auto=auto, modes=[(after, not auto)])
     assert run.expected == want
@@ -395,14 +399,14 @@ def test_mode_at_sample_511_decides_the_first_reading(cofdm, auto, after, want):
     run.check_sums()
 
 
-def test_scale_restart_in_automatic_mode_takes_scale_0(cofdm):
+def test_scale_restart_in_automatic_mode_is_dropped(cofdm):
     # The first reading after reset is taken in manual mode at 511, and the
     # host's change to automatic mode is in force from 520, before the scale
-    # restart at 527. The restart then takes s = 0 by the restart table.
+    # restart at 527. The restart is dropped and epoch 0 runs on at s = 0.
     run = Run(cofdm, [level(0), level(1 << 12)], first=background, modes=[(519, 1)])
     assert run.scale_readings == [(511, 0)]
-    assert run.expected == [(559, 0)]
-    assert scales(run) == [0]
+    assert run.expected == []
+    assert [n for n, _, _ in run.blocks] == [511, 1662, 2814]
     run.check_restarts()
     run.check_sums()
 
@@ -653,6 +657,79 @@ def test_change_back_to_manual_keeps_scale_0(cofdm):
     run = Run(cofdm, [level(0), level(1 << 18), level(1 << 12)] + confirm(),
               modes=[(2500, 1), (4000, 0)])
     assert scales(run) == [4, 0, 3]
+    run.check_restarts()
+    run.check_sums()
+
+
+# ----------------------------------------------------------------------------
+# Scale restart that would fall in automatic mode
+# ----------------------------------------------------------------------------
+
+# A reading below the floor at s = 0 ends at sample `last`, either the first
+# block after reset or the next block of epoch 0, and asks for s = 4 at
+# last + 16. The readings after it keep the scale in force. A change to
+# automatic mode that is undone before last + 16 is left out, because the
+# section gives two answers for it (manual at the restart, so no drop, and a
+# change to automatic mode in force between n and n + 16, so a drop).
+
+def window_run(cofdm, last, modes):
+    readings = ([] if last == 511 else [level(0)]) + confirm()
+    first = [background] if last == 511 else held
+    return Run(cofdm, readings, first=first,
+               modes=[(last + after, auto) for after, auto in modes])
+
+
+def epoch_0_blocks(last):
+    return [511, 1662, 2814] + ([] if last == 511 else [3966])
+
+
+@pytest.mark.parametrize("last", [511, 1662])
+@pytest.mark.parametrize("modes", [[(0, 1)], [(8, 1)], [(15, 1)], [(15, 1), (16, 0)],
+                                   [(8, 1), (16, 0)]])
+def test_scale_restart_dropped_when_automatic_mode_is_in_force_at_n_plus_16(cofdm, last,
+                                                                           modes):
+    run = window_run(cofdm, last, modes)
+    assert (last, 0) in run.scale_readings
+    assert run.expected == []
+    assert [n for n, _, _ in run.blocks] == epoch_0_blocks(last)
+    run.check_restarts()
+    run.check_sums()
+
+
+@pytest.mark.parametrize("last", [511, 1662])
+def test_change_to_automatic_mode_at_n_plus_17_follows_the_scale_restart(cofdm, last):
+    run = window_run(cofdm, last, [(16, 1)])
+    assert run.expected[0] == (last + DELAY + HOLD, 0)
+    assert scales(run) == [4, 0]
+    epoch = run.scales[-1][0]
+    assert last + 17 + HOLD - 1 <= epoch <= last + 17 + HOLD
+    run.check_restarts()
+    run.check_sums()
+
+
+@pytest.mark.parametrize("back", [600, 1700, 3000, 4500])
+def test_dropped_scale_restart_never_fires_after_a_return_to_manual_mode(cofdm, back):
+    readings = [level(1 << 18)] * 3 + [level(1 << 12)] + confirm()
+    run = Run(cofdm, readings, first=[background], modes=[(519, 1), (back, 0)])
+    assert run.scale_readings[0] == (511, 0)
+    assert (5118, 1 << 12) in run.scale_readings
+    assert run.expected == [(5166, 0)]
+    assert scales(run) == [3]
+    run.check_restarts()
+    run.check_sums()
+
+
+@pytest.mark.parametrize("after", [0, 8, 15])
+def test_change_to_automatic_mode_after_a_reading_at_s_above_0_restarts_at_once(cofdm,
+                                                                                after):
+    change = 3372 + after
+    run = Run(cofdm, reach(1) + [level(0), level(1 << 12), level(1 << 18)],
+              modes=[(change, 1)])
+    assert (3372, 0) in run.scale_readings
+    assert run.expected[0] == (1710, 0)
+    assert scales(run) == [1, 0]
+    epoch = run.scales[-1][0]
+    assert change + HOLD <= epoch <= change + 1 + HOLD
     run.check_restarts()
     run.check_sums()
 
