@@ -189,7 +189,7 @@ full scale is L + 96 s in 1/16 dB (6.02 dB per step). The AGC decides no
 code in manual mode, no register shows L, and the scale rule uses only m
 and the floor, which the AGC sends to the timing unit with the block's
 last sample for every block that qualifies as a scale reading (level_valid,
-one cycle, four cycles after the timing unit handed that sample over).
+one cycle, five cycles after the timing unit handed that sample over).
 
 4.2.4.3 Step rule
 ^^^^^^^^^^^^^^^^^

@@ -424,9 +424,10 @@ estimator result of k      b(k+2) + 96 (read)            b(k+3)
 bad count, track entry     b(k+3)                        b(k+3)
 =========================  ============================  ======================
 
-The scale reading of sample n reaches the timing unit four cycles after the
-unit hands sample n to the AGC (input register, sum, leading one), so the
-restart at n + 16 leaves at least 12 cycles, and an assertion checks it.
+The scale reading of sample n reaches the timing unit five cycles after the
+unit hands sample n to the AGC (input register, sum, leading one, output
+register), so the restart at n + 16 leaves at least 11 cycles, and an
+assertion checks it.
 The estimator result of window k is ready 57 cycles after the last sample of
 window k+1 (40 in the FFT, one register in the wrapper and 16 in the
 estimator), which is b(k+2) - E - 1, so reading it at b(k+2) + 96 leaves at

@@ -225,10 +225,13 @@ module agc (
         s2_target <= s1_target;
     end
 
-    // Scale reading for the timing unit, with the leading one
-    assign level_valid  = s2_valid && s2_scale;
-    assign level_octave = s2_octave;
-    assign level_floor  = s2_floor;
+    // Scale reading for the timing unit, registered so that the leading one
+    // does not fan out into the timing unit's scale choice
+    always_ff @(posedge clk) begin
+        level_valid  <= !rst && s2_valid && s2_scale;
+        level_octave <= s2_octave;
+        level_floor  <= s2_floor;
+    end
 
     // Stage 3: five bits below the leading one
     // Only octaves from the floor up are read, so a 5-bit window selected
