@@ -603,17 +603,17 @@ R80  The record exponent follows the gain      major     Each symbol takes a rec
      the wanted signal. Branches 1 to 3                  its pilot parts, sent in bits       scripts/record_scale.py manual rows at
      automatic at code 63 (e = -10) and                  29:26 of the start record. The      1ba5cc2: 54.77 to 56.47 dB at codes 32,
      branch 0 at manual code 20 (e = +4) with            record exponent is e(c) - L         34 and 35 against 37.90 to 39.15 dB with
-     the same input shift branches 1 to 3                (section 6.4.1). A weak branch's    L held at 0, no saturated record, and
-     right by 14, and their pilot W falls                records return to the target's      MISSED at codes 20 to 34 for the timing
-     below 1 LSB. An interferer that holds a             range, and a stronger member is     unit. Combiner testbench case
-     branch's AGC does the same.                         shifted right by at most 4. Open:   record_shifts in both builds and the
-                                                         at codes 20 to 34 beside code 63    estimator testbench's record shift
-                                                         branch 0 is not combined in every   segment, bit-exact, which failed with
-                                                         symbol, because its timing unit     the shift bits ignored (2,385 errors)
-                                                         does not place its windows (guard   and with the coarse shift left out. CI
-                                                         correlator samples, section         scenario set at 5cfcf97, 52 of 52
-                                                         4.3.2). The tone case was not run.  bit-exact, with shifted symbols in every
-                                                                                             branch of the scenarios checked.
+     the same input shift branches 1 to 3                (section 6.4.1). A weak branch's    L held at 0, and MISSED at codes 20 to
+     right by 14, and their pilot W falls                records return to the target's      34 for the timing unit; at 9f75402 every
+     below 1 LSB. An interferer that holds a             range, and a stronger member is     manual row met (row R90). Combiner
+     branch's AGC does the same.                         shifted right by at most 4. The     testbench case record_shifts in both
+                                                         timing unit's part at codes 20 to   builds and the estimator testbench's
+                                                         34 is row R90. The tone case was    record shift segment, bit-exact, which
+                                                         not run.                            failed with the shift bits ignored
+                                                                                             (2,385 errors) and with the coarse shift
+                                                                                             left out. CI scenario set at 5cfcf97, 52
+                                                                                             of 52 bit-exact, with shifted symbols in
+                                                                                             every branch of the scenarios checked.
 R81  256-QAM with the 64-sample guard on a     major     Limit stated. Section 4.3.10 gives  Top-level scenario
      clean channel, with the camera clock 100            256-QAM a camera clock tolerance    qam256_sco_plus_100ppm_clean (not in CI,
      ppm fast and the 0.3-bin carrier offset             of plus or minus 20 ppm, with the   ber_max 0), which fails at 832958d with
@@ -760,19 +760,26 @@ R89  A 64-sample guard, ADC phase wander of    major     None. Cause not traced 
      7. Separately, a one-code AGC step on
      branch 3 reached samples inside a window
      at 257 us, with or without the wander.
-R90  Branch 0 at manual gain code 20 to 34     major     Fixed in commit ecb62bc. A          scripts/record_scale.py at 6426308:
-     beside three branches at code 63 on the             correlator scale s of 0 to 4        codes 20 to 35 give 44.3 to 57.0 dB, no
-     same input. With the record shift of row            shifts fe left before the rounding  saturated record, branch 0 in every
-     R80 no record saturates, but branch 0               (section 4.3.2.1). The AGC's        symbol from its first, 8 of 9 in all
-     never reaches tracking at codes 20 to 31            search-period readings choose it    (MISSED, the first symbol). CI scenarios
-     and fails the guard or pilot test in                in manual mode by the octave of     manual_code_20 (out of the known misses)
-     most symbols at 32 to 34, because the               the block sum, it changes only      and manual_code_34 pass, every frame
-     guard correlator's 8-bit samples                    with a restart, and it is 0 in      bit-exact. agc_startup's dumps equal
-     (round(fe/256), section 4.3.2) fall to              automatic mode. Every code from 20  those of f982748. Branch testbench cases
-     about 1 LSB that far below the target.              to 35 takes s = 4 (19.0 dB of       weak_m43 (s = 4) and weak_m20 (s = 3),
-                                                         quantisation SNR at code 20).       bit-exact in both modes, weak_m43 failed
-                                                         Open: branch 0 starts tracking one  with the scale left out of the
-                                                         symbol after the others.            correlator.
+R90  Branch 0 at manual gain code 20 to 34     major     Fixed in commits ecb62bc, 9891fa5   scripts/record_scale.py at 9f75402:
+     beside three branches at code 63 on the             and 9f75402. A correlator scale s   codes 20 to 35 give 44.35 to 56.70 dB,
+     same input. With the record shift of row            of 0 to 4 shifts fe left before     no saturated record, branch 0 in 9 of 9
+     R80 no record saturates, but branch 0               the rounding (section 4.3.2.1).     combined symbols, every row met (8 of 9
+     never reaches tracking at codes 20 to 31            Every acquisition block read in     at 6426308, first block not read). CI
+     and fails the guard or pilot test in                manual mode, the first of an epoch  scenarios manual_code_20 and
+     most symbols at 32 to 34, because the               included, chooses it by the octave  manual_code_34 pass at f272f92, every
+     guard correlator's 8-bit samples                    of the block sum, it changes only   frame bit-exact.
+     (round(fe/256), section 4.3.2) fall to              with a restart, and it is 0 in      tests/model/test_correlator_scale.py,
+     about 1 LSB that far below the target.              automatic mode, where a pending     101 tests at f272f92, 16 of them fail
+                                                         scale restart is dropped. Every     without the dropped restart; 27 of the
+                                                         code from 20 to 35 takes s = 4      82 at 9891fa5 failed with the first
+                                                         (19.0 dB of quantisation SNR at     block left out. Branch testbench cases
+                                                         code 20) and branch 0 restarts at   weak_m43 (s = 4) and weak_m20 (s = 3),
+                                                         sample 527. Open: a branch weak at  bit-exact, weak_m43 failed with the
+                                                         reset under the AGC is rescaled     scale left out of the correlator;
+                                                         and restarted again when automatic  tests/tb/branch/reduce_check.sv for
+                                                         mode reaches it                     every fe and s. Branch out of context
+                                                         (step_at_fifo_high, a listed        132.36 to 141.82 MHz at aae9926
+                                                         miss).                              (runs/correlator-scale.md).
 R91  jump_p128 with seed 181, and a jump of    major     None. Section 4.3.3 states the      Top-level scenarios jump_p128_seed181
      +128 with a tone 10 dB below the OFDM.              late peak. Proposed: average the    and tone_jump_p128 (not in CI, fail at
      After the reacquisition the acquisition             acquisition peak over two periods,  469c3f0, listed misses).
