@@ -595,11 +595,13 @@ DP16KD and 2 MULT18X18D, in the synthesis step of rtl/branch/ooc.sh (RTL
 of f982748 and of ecb62bc). How the 204 LUT4 divide between the sample
 shift and the scale choice was not measured. A rounding written as
 (fe + 2^(7 - s)) >> (8 - s), which is exact for s of 4 or less, took 88
-LUT4 more and was not kept. The AGC gains 6 LUT4 and 20 FF. Against
-release 1.0 the timing unit takes 3,643 to 3,647 LUT4 (+4.4 to +4.8 %)
-and 3,190 FF (+0.2 %), EBR and MULT18 unchanged (``make growth``,
-d893fce against 187ce8a). The table
-below is from the earlier run named above.
+LUT4 more and was not kept. The AGC gains 6 LUT4 and 20 FF. With the
+registered sample limits and scale reading and with compares against
+constants in LUTs, the timing unit takes 3,626 to 3,629 LUT4 against
+3,422 to 3,423 for release 1.0 (+6.0 %) and 3,219 FF against 3,183
+(+1.1 %), EBR and MULT18 unchanged (``make growth``, d893fce against
+aae9926, both by the synthesis of aae9926). The table below is from the
+earlier run named above.
 
 ==============  =========  ==================================================
 Resource        Count      Use
