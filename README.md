@@ -20,6 +20,13 @@ flow's 200-minute limit and is a failed seed. The status table below comes
 from that run. Two earlier release runs, of 0c0dc98 and 59562f9, failed a
 step each and are recorded in the same file.
 
+Main has moved on from release 1.1. Its RTL, that of aae9926, adds the
+correlator scale of Timing section 4.3.2.1, so that a branch held at a
+manual gain code of 20 to 35 beside three branches on the AGC is combined,
+and synthesis maps compares against constants into LUTs. It is not a
+release: line coverage was not run on it. The table "Main since release
+1.1" under Status gives its figures (runs/correlator-scale.md).
+
 Release 1.0 is commit d893fce, recorded in runs/release-1.0.md. The section
 below says how to move a receiver from 1.0 to 1.1 and how to rebuild 1.0.
 
@@ -150,6 +157,22 @@ The figures below for release 1.1 come from the release run of f982748
 | Framer out of context, a third above clk_tx | 192 MHz on clk_tx, 112 MHz on clk_cmb | clk_tx 170.39, 180.02 and 174.55 MHz; clk_cmb 141.28, 148.50 and 137.08 MHz | `rtl/framer/ooc.sh`, runs/framer-ooc.md | c791fb4 | clk_tx missed |
 | Model unit tests, unit testbenches, flow tests | pass | 229 passed; 11 of 11; 54 of 54 | `make ci` (release run) | f982748 | met |
 
+### Main since release 1.1
+
+The figures below are those of the RTL of aae9926 (commit b51a42f and
+later change only documents and tests), from the runs named in each row.
+
+| Item | Target | Figure | Run | Commit | Status |
+|---|---|---|---|---|---|
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 29.0 min, on a machine shared with four nextpnr runs and the smoke test; 67 CI scenarios pass and 1 is a listed miss (qam256_strong_branches) | `.ci/run` in a fresh clone | aae9926 | met |
+| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB, 0 saturated records, branch 0 in 9 of 9 combined symbols | scripts/record_scale.py, runs/correlator-scale.md | 9f75402 | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 74 of 89 pass and 15 are listed misses (step_at_fifo_high added, manual_code_20 passes); worst latency 17.56 us (qam256_guard128) | `run.py --all --allow-known` | f272f92 | missed (15 listed) |
+| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,629 LUT4 (+6.0 %) and +1.1 % FF, combiner unit +4.5 % LUT4 and +3.4 % FF, EBR and MULT18 unchanged | `make growth` | aae9926 against d893fce | met |
+| Branch out of context, a third above clk_dp | 128 MHz | 132.36, 138.39 and 141.82 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/correlator-scale.md | aae9926 | met |
+| Device use | fits | synthesis 77,001 LUT4 (92.1 %), 61,055 FF; packing 81,198 of 83,640 TRELLIS_COMB (97 %) | `make growth`, `make pack` in `make ci` | aae9926 | met |
+| Four-state run | no unknown control output after reset | clean_64qam passes four-state on Icarus | `make icarus` | aae9926 | met |
+PNR_ROWS
+
 Release 1.0's figures are in runs/release-1.0.md.
 
 ## Known issues
@@ -190,18 +213,20 @@ Missed targets:
    that section 12.6 assumes. Skew between unrelated clocks, on-chip
    variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
    and ODDRX2F are not checked (runs/pnr-hold.md).
-4. A branch at a manual gain code of 20 to 34 beside three at code 63 is
-   not combined in most or all symbols (record_scale.py rows missed, CI
-   scenario manual_code_20 listed). Each symbol now takes a record shift
-   from its pilot level (review row R80, section 6.4.1), so no record
-   saturates and codes 32 to 35 give 54.77 to 56.47 dB against 37.90 to
-   39.09 dB before (1ba5cc2). The branch is now kept out by its guard
-   correlator, whose 8-bit samples fall to about 1 LSB 30 dB below the
-   target (row R90). A divisor of 16 in the model alone combined it in
-   every symbol. A correlator scale from the level in manual mode was
-   built after the release (runs/after-1.1-fixes.md): manual_code_20 then
-   combines all four branches, but branch 0 joins one symbol late, so every
-   record_scale.py row still misses, and it is not in the product yet.
+4. Manual gain codes are met on main but not in release 1.1. The
+   correlator scale of Timing section 4.3.2.1 is in the RTL since aae9926
+   (review rows R80 and R90, runs/correlator-scale.md): every manual row of
+   record_scale.py is met (44.35 to 56.70 dB, branch 0 in 9 of 9 combined
+   symbols, 9f75402), and manual_code_20 and manual_code_34 pass in CI. To
+   join in the first combined symbol the scale is read from the first
+   acquisition block after reset, while every branch is still in manual
+   mode by AGC b's reset value. That costs start-up time: a branch weak at
+   reset under the AGC is rescaled and restarted again when automatic mode
+   reaches it, and step_at_fifo_high now fails (branch 1 missing from one
+   frame after both weak branches joined, cause of that frame not traced),
+   a listed miss. Scenarios whose testbench sets the gain codes after reset
+   (two_path, qpsk_two_path, qam256_two_path) start one symbol later than
+   at f982748, and the worst latency rose from 17.08 to 17.56 us.
 5. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of I/Q
    imbalance on every branch, is missed on a clean channel at 12 dB back-off
    by 1.1 to 3.6 dB (runs/frontend-iq.md, a1c5b64). The imbalance makes the

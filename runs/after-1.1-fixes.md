@@ -16,6 +16,11 @@ needs the whole design placed and routed again before it can be released.
 
 ## 1. Correlator scale (row R90)
 
+The scale is in the product since commit aae9926, with the first block of
+an epoch read as well, a scale restart dropped in automatic mode and the
+sample limits and scale reading registered (runs/correlator-scale.md).
+This section records the form of 4a0eaa4.
+
 A branch in manual gain mode takes a scale s of 0 to 4 for its correlator
 samples, r = (fe x 2^s + 128) >> 8, chosen from the octave of the AGC's
 search-period block sum and changed only through a restart, so the sums
