@@ -171,7 +171,7 @@ later change only documents and tests), from the runs named in each row.
 | Branch out of context, a third above clk_dp | 128 MHz | 132.36, 138.39 and 141.82 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/correlator-scale.md | aae9926 | met |
 | Device use | fits | synthesis 77,001 LUT4 (92.1 %), 61,055 FF; packing 81,198 of 83,640 TRELLIS_COMB (97 %) | `make growth`, `make pack` in `make ci` | aae9926 | met |
 | Four-state run | no unknown control output after reset | clean_64qam passes four-state on Icarus | `make icarus` | aae9926 | met |
-PNR_ROWS
+| Clocks, margin and hold after place and route, four seeds | every clock, 10 % margin, hold too | not shown on this RTL: no seed of aae9926 is recorded | `make seeds` | aae9926 | open |
 
 Release 1.0's figures are in runs/release-1.0.md.
 
