@@ -58,6 +58,10 @@ the other branches keep s = 0.
 | Branch testbench, `tests/tb/branch/run.py` and `--wrapper` | aae9926 | 14 of 14 and 12 of 12 |
 | Correlator sample against the formula for every fe and s = 0 to 4, `tests/tb/branch/reduce_check.sv` (iverilog) | 6b101b4 | 327,680 pairs, 0 mismatches; 1 mismatch with the limit set to 32,641 |
 | Every scenario, `run.py --all --allow-known --jobs 9` | f272f92 | 74 passed, 14 listed misses, 1 failed (step_at_fifo_high, listed since) |
+| The same, `--jobs 8` | aae9926 | the same result line for every scenario but its run time |
+| Netlist smoke test, `make gate` | aae9926 | clean_64qam passes on the synthesised netlist, 2,710 s |
+| Four-state run, `make icarus` | aae9926 | clean_64qam passes |
+| `.ci/run` in a fresh clone, empty HOME | aae9926 | ci: every stage passed, 29.0 min beside four nextpnr runs; 67 CI scenarios pass, 1 listed |
 
 manual_code_20 and manual_code_34 pass in CI, and manual_scale_restarts
 and manual_scale_to_auto pass outside it. qam256_strong_branches, a listed
@@ -115,6 +119,5 @@ without -cmp2softlogic (runs/after-1.1-fixes.md).
 
 ## 5. Not run
 
-The netlist smoke test, the four-state run and line coverage were not run
-on this RTL. The whole design's place and route is recorded below when its
+Line coverage was not run on this RTL. The whole design's place and route is recorded below when its
 seeds end.

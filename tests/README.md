@@ -467,9 +467,9 @@ tests/tb/top/run.py --build build/tb_all --all --allow-known --jobs 9`,
 which ended with "74 passed, 1 failed" and 14 known misses. The failure,
 step_at_fifo_high, is listed since (runs/correlator-scale.md), so the
 same run now reads 74 passed and 15 listed misses, each failing as listed
-with every frame bit-exact against the model. Commit aae9926 after it only
-registers the AGC's scale reading one cycle later, which changes no sample
-index. The results are listed below, with the number of frames and the
+with every frame bit-exact against the model. The same command on commit
+aae9926, which registers the AGC's scale reading one cycle later, gave the
+same result line for every scenario but its run time. The results are listed below, with the number of frames and the
 worst latency of a frame that carries a transmitted symbol (the limit is
 24 µs at the 128-sample guard and 22.67 µs at the 64-sample guard); a
 listed miss prints its reason and no figures. The longest record gap of a
