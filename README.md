@@ -38,7 +38,7 @@ starting at its index) and the Demodulator Interface:
 | Ports, pins, I/O standards, registers, output link, concurrent requests | Demodulator Interface (doc/) |
 | Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
 | Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
-| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/release-1.1.png |
+| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-aae9926.png (seed 2 of aae9926) |
 | Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, unit growth, hold, netlists of the flow | Specification, section 12, Budgets |
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
@@ -172,7 +172,9 @@ later change only documents and tests), from the runs named in each row.
 | Branch out of context, a third above clk_dp | 128 MHz | 132.36, 138.39 and 141.82 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/correlator-scale.md | aae9926 | met |
 | Device use | fits | synthesis 77,001 LUT4 (92.1 %), 61,055 FF; packing 81,198 of 83,640 TRELLIS_COMB (97 %) | `make growth`, `make pack` in `make ci` | aae9926 | met |
 | Four-state run | no unknown control output after reset | clean_64qam passes four-state on Icarus | `make icarus` | aae9926 | met |
-| Clocks, margin and hold after place and route, four seeds | every clock, 10 % margin, hold too | not shown on this RTL: no seed of aae9926 is recorded | `make seeds` | aae9926 | open |
+| Clocks after place and route, committed seed and three others | every clock, hold too | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 112.20 MHz (96), clk_rx 176.49 (144), clk_cmb 104.99 (84), clk_tx 182.82 (144), clk_host 111.36 (48); every crossing within its bound (least 3.11 ns, C12); ecppack packs all four | `make seeds`, runs/correlator-scale.md | aae9926 | met |
+| Timing margin on every clock and seed | 10 % | at least 16.9 % on every clock of the four seeds (clk_dp of seed 2); clk_tx 27.0 % and clk_rx 22.6 % or more | `make seeds` | aae9926 | met |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seeds 2 and 3 (FFT distributed RAM write address), 0.317 ns on clk_cmb of seed 3, 0.358 to 0.361 ns elsewhere | `make seeds` (routed SDF) | aae9926 | not shown |
 
 Release 1.0's figures are in runs/release-1.0.md.
 
@@ -194,7 +196,12 @@ Missed targets:
    (4.10 ns), and out of context the register lands 13 to 18 rows from the
    RAM. Three other forms of the read path were placed alone and none
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
-2. Timing margin of 10 % on every clock and seed is met on seeds 2, 1 and
+2. Timing margin of 10 % on every clock and seed is met on main but not
+   shown for release 1.1. On the RTL of aae9926 all four seeds route and
+   keep 16.9 % or more on every clock (clk_dp of seed 2), clk_tx 27.0 % and
+   clk_rx 22.6 % or more, with the device at 81,198 TRELLIS_COMB (97 %)
+   after compares against constants moved into LUTs
+   (runs/correlator-scale.md). Release 1.1 meets it on seeds 2, 1 and
    3 of f982748 (least 14.3 %, clk_dp). Seed 4 did not route within the
    flow's limit of 200 minutes of nextpnr: 6,463 arcs were still to route
    after 669,000 router iterations in the release run, and 43,161 after
@@ -210,7 +217,8 @@ Missed targets:
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew and finds no violation on seeds 2, 1 and 3. The worst
    hold slack from the routed SDF is 0.359 to 0.361 ns on every clock but
-   clk_dp of seed 2 (0.263 ns), below the clock skew allowance of 0.40 ns
+   clk_dp of seed 2 (0.263 ns; at aae9926 0.263 ns on clk_dp of seeds 2
+   and 3 and 0.317 ns on clk_cmb of seed 3), below the clock skew allowance of 0.40 ns
    that section 12.6 assumes. Skew between unrelated clocks, on-chip
    variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
    and ODDRX2F are not checked (runs/pnr-hold.md).

@@ -117,7 +117,53 @@ without -cmp2softlogic (runs/after-1.1-fixes.md).
 | 9891fa5, `-nowidelut` | 50,326 | 12,863 | 81,947 |
 | 9891fa5, `-nowidelut -cmp2softlogic` | 50,275 | 12,569 | 80,990 |
 
-## 5. Not run
+## 5. Whole design, four seeds
 
-Line coverage was not run on this RTL. The whole design's place and route is recorded below when its
-seeds end.
+`make seeds` in a fresh clone of aae9926 (nextpnr 0.11.1, `--placer
+static`, scripts/floorplan.py, committed seed 2 first, the four nextpnr
+processes at raised priority on a machine shared with the CI, smoke test
+and scenario runs) routed every seed within the 200-minute limit: seed 3
+in about 112 minutes, seeds 1, 4 and 2 in about 119, 127 and 139. Seed 4,
+which did not route at f982748, routed here. The table is from
+build/pnr/seeds.txt of that run.
+
+```
+  clock                 target       seed2       seed1       seed3       seed4
+  clk_tx                 144.0      185.63      189.86      182.82      198.69
+  clk_host                48.0      113.03      111.36      123.72      116.88
+  clk_rx[3]              144.0      209.29      192.60      215.75      201.29
+  clk_rx[2]              144.0      200.52      178.70      200.56      189.43
+  clk_rx[1]              144.0      192.38      176.49      196.54      190.51
+  clk_rx[0]              144.0      206.70      196.58      207.77      191.06
+  clk_dp                  96.0      112.20      120.34      113.48      113.34
+  clk_cmb                 84.0      107.86      107.04      117.38      104.99
+  clk_ref_24              24.0      216.45      225.63      218.63      216.22
+  hold violations                        0           0           0           0
+  verdict                             PASS        PASS        PASS        PASS
+
+PASS: the committed seed (seed2) and 3 of 3 others meet every clock with no hold violation and every crossing within its bound
+```
+
+Every clock of every seed keeps at least 16.9 % (clk_dp of seed 2),
+clk_tx 27.0 % or more and clk_rx 22.6 % or more. Every crossing with a
+routed figure is within its bound, least margin 3.11 ns (C12, clk_rx[2]
+to clk_host, seed 3). ecppack packed all four seeds with exit status 0.
+The packed design takes 81,198 of 83,640 TRELLIS_COMB (97 %) and 61,055
+TRELLIS_FF. Hold against the assumed clock skew allowance of 0.40 ns is
+again not shown: the routed SDF gives 0.263 ns on clk_dp of seeds 2 and 3
+(the FFT's distributed RAM write address) and 0.317 ns on clk_cmb of
+seed 3, and 0.358 to 0.361 ns elsewhere.
+
+| Seed | Clock | MHz | Worst path | Routing |
+|---|---|---|---|---|
+| 2 | clk_dp | 112.20 | timing unit of branch 0, state into the loss_abort_sequence enable | 7.44 of 8.92 ns |
+| 2 | clk_tx | 185.63 | framer FIFO DP16KD output into its register | 1.29 of 5.39 ns |
+| 2 | clk_cmb | 107.86 | framer, frame_mod into the soft_buffer enable | 6.91 of 9.27 ns |
+| 4 | clk_dp | 113.34 | FFT stage 7 of branch 1, butterfly output into the rotator | 5.36 of 8.82 ns |
+| 4 | clk_cmb | 104.99 | framer, queue_pop into the soft_count enable | 7.69 of 9.53 ns |
+
+The placement of seed 2 is in pictures/placement-aae9926.png.
+
+## 6. Not run
+
+Line coverage was not run on this RTL.
