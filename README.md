@@ -234,9 +234,10 @@ Missed targets:
    reset under the AGC is rescaled and restarted again when automatic mode
    reaches it, and step_at_fifo_high now fails (branch 1 missing from one
    frame after both weak branches joined, cause of that frame not traced),
-   a listed miss. Scenarios whose testbench sets the gain codes after reset
-   (two_path, qpsk_two_path, qam256_two_path) start one symbol later than
-   at f982748, and the worst latency rose from 17.08 to 17.56 us.
+   a listed miss. two_path, qpsk_two_path and qam256_two_path start one
+   symbol later than at f982748, which is put down to the first block being
+   read before the testbench's start-up writes land (not traced further,
+   tests/README.md), and the worst latency rose from 17.08 to 17.56 us.
 5. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of I/Q
    imbalance on every branch, is missed on a clean channel at 12 dB back-off
    by 1.1 to 3.6 dB (runs/frontend-iq.md, a1c5b64). The imbalance makes the
