@@ -18,16 +18,23 @@ SEED         ?= 2
 FLOORPLAN    := --pre-place scripts/floorplan.py
 
 .PHONY: ci lint flow-test model-test unit-test tb coverage synth pack cdc pnr pnr-run seeds growth \
+        netlist-checks \
         frozen carry-check figures release clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Synthesis runs beside the simulations, because it takes the longest
-ci: lint flow-test model-test
-	$(MAKE) -j3 --output-sync=target unit-test tb synth
-	$(MAKE) pack cdc carry-check faults
+# The model tests, the unit testbenches, the scenarios and synthesis with
+# the netlist checks after it run side by side: synthesis and its checks take
+# the longest, and the scenarios use TB_JOBS cores of the 15.
+ci: lint flow-test
+	$(MAKE) -j4 --output-sync=target model-test unit-test tb netlist-checks
 	@echo "ci: every stage passed"
+
+# The checks of the synthesised netlist, one after another, because the
+# planted-fault check reuses build/synth
+netlist-checks: synth
+	$(MAKE) -j1 pack cdc carry-check faults
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -59,9 +66,10 @@ unit-test:
 # ----------------------------------------------------------------------------
 # Top-level testbench scenarios
 # ----------------------------------------------------------------------------
-# Six scenarios run at once, because the CI set holds about a thousand
-# symbols and synthesis and the unit testbenches take only three cores
-TB_JOBS ?= 6
+# Nine scenarios run at once: beside them synthesis, the unit testbenches
+# and the model tests take one core each, and the planted-fault check two.
+# They start longest first, by tests/tb/top/durations.txt.
+TB_JOBS ?= 9
 
 tb:
 	$(PYTHON) tests/tb/top/loopback/check.py
