@@ -160,11 +160,12 @@ The figures below for release 1.1 come from the release run of f982748
 ### Main since release 1.1
 
 The figures below are those of the RTL of aae9926 (commit b51a42f and
-later change only documents and tests), from the runs named in each row.
+later change only documents, tests and the CI flow), from the runs named in
+each row.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 29.0 min at aae9926, on a machine shared with four nextpnr runs and the smoke test, and in 26.8 min at 09e8e8f with no other run on the machine; 67 CI scenarios pass and 1 is a listed miss (qam256_strong_branches) | `.ci/run` in a fresh clone | aae9926, 09e8e8f | passes, 6.8 min above the aim |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 15.4 min with the stages side by side and nine scenarios at once, longest first (21.6 min at d3fd28a on the same idle machine, 26.8 min at 09e8e8f); 67 CI scenarios pass and 1 is a listed miss (qam256_strong_branches) | `.ci/run` in a fresh clone, runs/ci-time.md | 286ba5e | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 09e8e8f | met |
 | Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB, 0 saturated records, branch 0 in 9 of 9 combined symbols | scripts/record_scale.py, runs/correlator-scale.md | 9f75402 | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 74 of 89 pass and 15 are listed misses (step_at_fifo_high added, manual_code_20 passes), the same result lines at both commits; worst latency 17.56 us (qam256_guard128) | `run.py --all --allow-known` | f272f92 and aae9926 | missed (15 listed) |
