@@ -231,14 +231,19 @@ Missed targets:
    symbols, 9f75402), and manual_code_20 and manual_code_34 pass in CI. To
    join in the first combined symbol the scale is read from the first
    acquisition block after reset, while every branch is still in manual
-   mode by AGC b's reset value. That costs start-up time: a branch weak at
-   reset under the AGC is rescaled and restarted again when automatic mode
-   reaches it, and step_at_fifo_high now fails (branch 1 missing from one
-   frame after both weak branches joined, cause of that frame not traced),
-   a listed miss. two_path, qpsk_two_path and qam256_two_path start one
-   symbol later than at f982748, which is put down to the first block being
-   read before the testbench's start-up writes land (not traced further,
-   tests/README.md), and the worst latency rose from 17.08 to 17.56 us.
+   mode by AGC b's reset value. A branch weak at reset under the AGC is
+   therefore rescaled and restarted again when automatic mode reaches it.
+   step_at_fifo_high fails, a listed miss, but not through the scale.
+   Branch 1 is left out of frame 25 because the window part of the guard
+   test formed Q from one copy instead of 64 after a one-sample early slip
+   with the 64-sample guard (u = 0.3135 against 5/16 at 12 dB carrier SNR,
+   runs/start-up-traces.md, 259cdd5). The fault lies in the RTL and the
+   model alike and is not fixed, and the start-up only moved the branch's
+   windows onto that slip. two_path, qpsk_two_path and qam256_two_path
+   start one symbol later than at f982748, because their first block lies
+   in the testbench's lead-in of zero codes and sets s = 4, and the arrival
+   of the signal then costs the scale restart that section 4.3.2.1 states.
+   The worst latency rose from 17.08 to 17.56 us.
 5. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of I/Q
    imbalance on every branch, is missed on a clean channel at 12 dB back-off
    by 1.1 to 3.6 dB (runs/frontend-iq.md, a1c5b64). The imbalance makes the

@@ -74,8 +74,10 @@ reaches them at samples 1,182 and 1,606 and restarts them again at s = 0.
 They then join in frames 2 and 3, where at f982748 branch 3 joined at once
 and branch 1 in frame 8 after a loss. Branch 1 is missing from frame 25,
 one frame after both were combined, which the scenario's "undisturbed"
-rule fails. Every frame matched the model. The cause of frame 25 was not
-traced, and the scenario is listed in tests/tb/top/known_misses.txt.
+rule fails. Every frame matched the model. The scenario is listed in
+tests/tb/top/known_misses.txt. The cause of frame 25, traced later in
+runs/start-up-traces.md, is a fault of the guard test's window part
+after an early slip with the 64-sample guard, not the scale.
 
 Reading the first block also costs start-up time where the testbench
 sets the gain codes after reset. In two_path, qpsk_two_path and
@@ -83,9 +85,11 @@ qam256_two_path every branch's first window comes one symbol later than
 at f982748 and the run gives one frame fewer, in the RTL and the model
 alike. A model run of two_path from the case's settings alone reads octave
 19 in the first block and changes no scale, so the later start is put down
-to the first block being read before the start-up writes land. It was not
-traced further. The worst latency of a frame rose from 17.08 to 17.56 us
-(qam256_guard128, limit 24 us).
+to the first block being read before the start-up writes land. The
+trace in runs/start-up-traces.md found instead that the first block
+lies in the testbench's lead-in of zero codes and sets s = 4, and the
+signal's arrival then costs a scale restart. The worst latency of a
+frame rose from 17.08 to 17.56 us (qam256_guard128, limit 24 us).
 
 ```
 f982748 ddddddddffffffffffffffffffffff

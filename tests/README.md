@@ -486,11 +486,12 @@ and 15 were listed, with a worst latency of 17.08 µs against 17.56 µs
 here (qam256_guard128). Several scenarios now give one frame fewer (two_path,
 qpsk_two_path, qam256_two_path). In two_path every branch's first window
 comes 1,152 samples (one symbol) later than at f982748, in the RTL and the
-model alike. A model run from the case's settings alone, without the
-testbench's start-up writes, reads octave 19 in the first block and
-changes no scale, so the later start is put down to the first block being
-read before those writes land (Timing, section 4.3.2.1). It was not
-traced further.
+model alike. The first acquisition block lies in the lead-in of zero codes
+and reads below the floor, so every branch takes s = 4 at sample 559, and
+the next epoch's first block, clipped by the arriving signal, returns it
+to s = 0 at 1,118 (Timing, section 4.3.2.1). The start-up writes play no
+part, because these scenarios stay in manual mode and their GAIN writes
+change no sample (runs/start-up-traces.md, 259cdd5).
 
 | Scenario | In CI | Frames | Worst latency (µs) |
 |---|---|---|---|
