@@ -24,7 +24,7 @@ Main has moved on from release 1.1. Its RTL, that of aae9926, adds the
 correlator scale of Timing section 4.3.2.1, so that a branch held at a
 manual gain code of 20 to 35 beside three branches on the AGC is combined,
 and synthesis maps compares against constants into LUTs. It is not a
-release: line coverage was not run on it. The table "Main since release
+release: no release run was made of it. The table "Main since release
 1.1" under Status gives its figures (runs/correlator-scale.md).
 
 Release 1.0 is commit d893fce, recorded in runs/release-1.0.md. The section
@@ -170,6 +170,7 @@ each row.
 | Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB, 0 saturated records, branch 0 in 9 of 9 combined symbols | scripts/record_scale.py, runs/correlator-scale.md | 9f75402 | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 74 of 89 pass and 15 are listed misses (step_at_fifo_high added, manual_code_20 passes), the same result lines at both commits; worst latency 17.56 us (qam256_guard128) | `run.py --all --allow-known` | f272f92 and aae9926 | missed (15 listed) |
 | Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 2,710 s | `make gate` | aae9926 | met |
+| Line coverage of the RTL by the CI scenarios | 90 % | 96.1 % (5,190 of 5,399 lines outside rtl/sim), 67 CI scenarios pass and 1 is listed | the command of `make coverage` with `--jobs 6` | 259cdd5 | met |
 | Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,629 LUT4 (+6.0 %) and +1.1 % FF, combiner unit +4.5 % LUT4 and +3.4 % FF, EBR and MULT18 unchanged | `make growth` | aae9926 against d893fce | met |
 | Branch out of context, a third above clk_dp | 128 MHz | 132.36, 138.39 and 141.82 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/correlator-scale.md | aae9926 | met |
 | Device use | fits | synthesis 77,001 LUT4 (92.1 %), 61,055 FF; packing 81,198 of 83,640 TRELLIS_COMB (97 %) | `make growth`, `make pack` in `make ci` | aae9926 | met |
