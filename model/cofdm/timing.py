@@ -245,6 +245,7 @@ class Timing:
         self.segment_real = 0
         self.segment_power = 0
         self.reference_copy = 0
+        self.reference_lead = 0
         self.reference_real = 0
         self.reference_power = 0
         self.reference = 0
@@ -415,10 +416,15 @@ class Timing:
             return
         real, _, square = self.entry
 
-        # reference pairs, copies before b(k) and samples late in the body
+        # reference pairs, copies before b(k) and samples late in the body.
+        # The copy sum is held at its last copy, because after an early slip
+        # with the 64-sample guard the copies of symbol k + 1 start at the
+        # last reference pair of symbol k.
         lead = n - (self.next_boundary - REFERENCE_LEAD)
         if 0 <= lead < REFERENCE:
             self.reference_copy = (0 if lead == 0 else self.reference_copy) + square
+            if lead == REFERENCE - 1:
+                self.reference_lead = self.reference_copy
         if self.boundary is not None:
             body = n - (self.boundary + REFERENCE_BODY)
             if 0 <= body < REFERENCE:
@@ -426,7 +432,7 @@ class Timing:
                 self.reference_real = (0 if first else self.reference_real) + real
                 self.reference_power = (0 if first else self.reference_power) + square
                 if body == REFERENCE - 1:
-                    self.reference = (self.reference_copy + self.reference_power
+                    self.reference = (self.reference_lead + self.reference_power
                                       - 2 * self.reference_real)
 
         # segment e - 20 to e - 5 and its copies

@@ -471,10 +471,10 @@ module timing (
 
     logic [15:0]        copy_offset, segment_offset, lead_offset, body_offset;
     logic               copy_match, copy_first, segment_match, segment_first, segment_last;
-    logic               lead_match, lead_first, body_match, body_first, body_last;
+    logic               lead_match, lead_first, lead_last, body_match, body_first, body_last;
     logic               in_copy, in_segment, in_lead, in_body;
     logic [15:0]        copy_power, segment_power;
-    logic [17:0]        lead_power, body_power;
+    logic [17:0]        lead_power, lead_sum, lead_total, body_power;
     logic signed [16:0] segment_real;
     logic signed [18:0] body_real, window_energy;
     logic signed [20:0] window_reference;
@@ -499,6 +499,7 @@ module timing (
         segment_last  <= segment_offset == 16'd15;
         lead_match    <= lead_offset < 16'd64;
         lead_first    <= lead_offset == 16'd0;
+        lead_last     <= lead_offset == 16'd63;
         body_match    <= body_offset < 16'd64;
         body_first    <= body_offset == 16'd0;
         body_last     <= body_offset == 16'd63;
@@ -508,22 +509,28 @@ module timing (
     assign in_segment = s_valid && locked && next_valid && segment_match;
     assign in_lead    = s_valid && locked && next_valid && lead_match;
     assign in_body    = s_valid && locked && boundary_valid && body_match;
+    assign lead_sum   = (lead_first ? 18'd0 : lead_power) + 18'(s_square);
 
     always_ff @(posedge clk) begin
         reference_check <= 1'b0;
         window_check    <= 1'b0;
         window_step     <= window_check;
 
-        // reference energy Q
-        if (in_lead)
-            lead_power <= (lead_first ? 18'd0 : lead_power) + 18'(s_square);
+        // Reference energy Q. The copy sum is held at its last copy, because
+        // after an early slip with the 64-sample guard the copies of the
+        // next symbol start at the last reference pair of this one.
+        if (in_lead) begin
+            lead_power <= lead_sum;
+            if (lead_last)
+                lead_total <= lead_sum;
+        end
         if (in_body) begin
             body_real  <= (body_first ? 19'sd0 : body_real) + 19'(s_product);
             body_power <= (body_first ? 18'd0 : body_power) + 18'(s_square);
             reference_check <= body_last;
         end
         if (reference_check)
-            window_reference <= $signed(21'(lead_power) + 21'(body_power)) -
+            window_reference <= $signed(21'(lead_total) + 21'(body_power)) -
                                 (21'(body_real) <<< 1);
 
         // segment energy U
@@ -550,6 +557,7 @@ module timing (
 
         if (rst || restart) begin
             lead_power       <= '0;
+            lead_total       <= '0;
             body_real        <= '0;
             body_power       <= '0;
             window_reference <= '0;
