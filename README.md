@@ -239,11 +239,14 @@ Missed targets:
    with the 64-sample guard (u = 0.3135 against 5/16 at 12 dB carrier SNR,
    runs/start-up-traces.md, 259cdd5). The fault lies in the RTL and the
    model alike and is not fixed, and the start-up only moved the branch's
-   windows onto that slip. two_path, qpsk_two_path and qam256_two_path
-   start one symbol later than at f982748, because their first block lies
-   in the testbench's lead-in of zero codes and sets s = 4, and the arrival
-   of the signal then costs the scale restart that section 4.3.2.1 states.
-   The worst latency rose from 17.08 to 17.56 us.
+   windows onto that slip. Two model tests in test_window_reference.py
+   show it on the model (Q of 7,342 against 15,434 at 27e50db) and fail
+   until the fix, so the model test stage fails with them. two_path,
+   qpsk_two_path and qam256_two_path start one symbol later than at
+   f982748, because their first block lies in the testbench's lead-in of
+   zero codes and sets s = 4, and the arrival of the signal then costs the
+   scale restart that section 4.3.2.1 states. The worst latency rose from
+   17.08 to 17.56 us.
 5. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of I/Q
    imbalance on every branch, is missed on a clean channel at 12 dB back-off
    by 1.1 to 3.6 dB (runs/frontend-iq.md, a1c5b64). The imbalance makes the

@@ -134,6 +134,13 @@ bad input that each test was given.
 | test_guard::test_low_snr_branch_is_not_restarted | the timing model of fff72fb (window part normalised by P, every failure a bad symbol) |
 | test_guard::test_off_bin_tone_keeps_the_branch | same as above |
 | test_guard::test_jump_of_128_under_a_whole_bin_tone | same as above |
+| test_window_reference::test_reference_energy_over_64_pairs[64-early] | the model of 27e50db (Q of symbol 14 after the early slip 7,342 against 15,434), reference pairs from b(k) + 945, and copies from b(k) - 79 |
+| test_window_reference::test_reference_energy_over_64_pairs[64-late] | reference pairs from b(k) + 945, copies from b(k) - 79, and the pass decision of the window part inverted |
+| test_window_reference::test_reference_energy_over_64_pairs[64-none] | same as above |
+| test_window_reference::test_reference_energy_over_64_pairs[128-early] | same as above |
+| test_window_reference::test_reference_energy_over_64_pairs[128-late] | same as above |
+| test_window_reference::test_reference_energy_over_64_pairs[128-none] | same as above |
+| test_window_reference::test_early_slip_symbol_near_the_limit_is_combined | the model of 27e50db (symbol 14 not combined, u = 0.6291 by its Q of 7,338 against 0.2992 by the full Q of 15,430), and reference pairs from b(k) + 945 |
 | test_review_update::test_offset_beside_a_half_bin_keeps_lock | the branch run at +0.5 bin in place of +0.49 (2 losses, track entered at +0.606 bin) |
 | test_review_update::test_half_bin_offset_keeps_lock | the model of commit 32fbdbb, without the wrap of the fractional loop's error (review row R85) |
 | test_correlator_scale::test_first_reading_after_reset_is_unscaled | scale 1 after reset |
@@ -245,3 +252,47 @@ With the restart kept in automatic mode, both changed tests and 14 of the
 19 new ones failed. The other five, the change at n + 17 and the change
 with s above 0, failed without the restart on a change to automatic mode.
 The faults listed for the file before this amendment were not run again.
+
+## Reference energy of the window part
+
+test_window_reference.py restates the window part of the guard test from
+the specification (Timing, section 4.3.12) on the stored products of
+section 4.3.2, and compares Q and the guard result of every symbol of
+branch 0 with the model. The model's Q is read from its window part at
+e - 5, where it is compared with U. The stimulus is a clean stream at
++0.2 bin whose symbols from the ninth on arrive two samples early or late,
+and the timing loop follows them with slips of one sample. The last test
+adds a scaled body sample to the 16 copies of the segment of the early
+slip symbol, which puts u at 0.2992 with the full Q (64 U = 73,856 against
+5 Q = 77,150) and at 0.6291 with Q of one copy.
+
+On the model of 27e50db, `python3 -m pytest -q
+tests/model/test_window_reference.py` gave "2 failed, 5 passed". The
+symbols with a slip are listed in the following table. Every other symbol
+of the six runs (19 a run, search symbols included) gave the Q of the
+text.
+
+| Guard | Stream | Slip (symbol, b(k), step) | Q, model | Q, text | Result |
+|---|---|---|---|---|---|
+| 64 | 2 samples early | 14, 18,495, -1 | 7,342 | 15,434 | failed |
+| 64 | 2 samples late | 9, 13,055, +1 and 18, 22,848, +1 | 18,266 and 20,692 | the same | passed |
+| 64 | no jump | none | | | passed |
+| 128 | 2 samples early | 16, 21,887, -1 | 14,165 | 14,165 | passed |
+| 128 | 2 samples late | 11, 16,127, +1 | 14,582 | 14,582 | passed |
+| 128 | no jump | none | | | passed |
+| 64 | 2 samples early, segment copies raised | 14, 18,495, -1 | 7,338 | 15,430 | failed, guard fail and start record bits 31 and 30 set |
+
+Q of symbol 14 in the model equals the restated Q with the power of one
+copy, the first copy of symbol 15 at b(k) + 1,007, which is the fault
+traced in Start-up traces of the correlator scale, section 2. Both failing
+tests stay in and fail until the model forms Q over all 64 copies. No
+model with that fix was run, so the tests were not seen to pass on one.
+
+The other bad inputs of the table above were applied from outside, by
+setting REFERENCE_BODY to 945 or REFERENCE_LEAD to 79 in cofdm.timing and
+by wrapping Timing.window_part so that its pass decision was inverted, and
+none is kept. Each made all six cases of
+test_reference_energy_over_64_pairs fail. The last test failed with the
+reference pairs from b(k) + 945 and passed with the other two, which leave
+Q of the slip symbol near its full value or turn the fault's failure into
+a pass.
