@@ -705,8 +705,12 @@ abs(r)^2 + abs(d)^2 - 2 Re(r conj(d)). The power of each copy is summed
 from the power products as the copy itself passes, at b(k) - 80 to
 b(k) - 17 and at e - 1,044 to e - 1,029 (b(k) + G - 20 to b(k) + G - 5),
 when b(k) and b(k+1) are already fixed, so no further squarer is needed.
-Q is complete at b(k) + 1,007 and U at e - 5, and the result leaves with
-the peak part at b(k+1) + 8.
+The copy sum is held in a register of its own at its last copy, b(k) - 17,
+and Q is formed from the held sum. With the 64-sample guard a window that
+slips one sample early puts the first copy of symbol k + 1 at
+b(k+1) - 80 = b(k) + 1,007, the last reference pair of symbol k, and the
+running sum restarts there. Q is complete at b(k) + 1,007 and U at e - 5,
+and the result leaves with the peak part at b(k+1) + 8.
 
 The decisions of the window part are listed in the following table, with
 u = 4 U / Q, the mean energy of a segment pair against that of a reference
