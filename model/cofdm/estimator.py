@@ -449,10 +449,10 @@ class Estimator:
     # -------------------------------------------------------------------------
 
     def goodness(self, table, gain_code, search):
-        """pilot_good: |sum conj(H_a) H'_b| above half of sum W_b.
+        """pilot_good: Re(sum conj(H_a) H'_b) above half of sum W_b.
 
-        pilot_pass, the quality test of the start record, takes the real
-        part of the same sum instead of its magnitude.
+        The same result is the quality test of the start record (pilot_pass)
+        and the pilot check of the lock rule.
         """
         self.pilot_sum = 0
         self.pilot_power = 0
@@ -468,9 +468,8 @@ class Estimator:
         power = np.sum(self.weight(scaled, later))
         self.pilot_sum = total
         self.pilot_power = power
-        self.pilot_good = bool(2 * magnitude(np.real(total), np.imag(total),
-                                             self.fixed) > power)
         self.pilot_pass = bool(2 * np.real(total) > power)
+        self.pilot_good = self.pilot_pass
 
     def integer_search(self, y, table, search, aborted):
         """M(d) between this symbol and the last, d = -2 .. 2."""

@@ -28,6 +28,7 @@ RESTART_HOLD   = 32       # samples between a restart and the new epoch
 FIRST_MARGIN   = 128      # least distance from search end to first boundary
 RESULT_OFFSET  = 96       # estimator result read at b(k+2) + this
 BAD_LIMIT      = 3
+PILOT_LIMIT    = 3        # tracked symbols in a row failing the pilot check
 ERROR_FRACTION = 4        # timing error filter, fraction bits
 ERROR_SHIFT    = 4        # timing error filter gain 1/16
 FREQ_SHIFT     = 2        # fractional loop gain 1/4
@@ -235,6 +236,7 @@ class Timing:
         self.peak = None
         self.error = 0
         self.bad = 0
+        self.pilot_bad = 0
         self.history = deque([None, None, None], maxlen=3)
         self.integer_next = 0
         self.fraction = 0
@@ -507,10 +509,13 @@ class Timing:
 
         oldest = self.history[2]
         if oldest is not None:
-            bad = not oldest.get("guard_good", False) or \
-                (oldest["track"] and not oldest.get("pilot_good", False))
+            # The pilot count is kept apart from the guard test's, so that a
+            # healthy branch at low SNR is not restarted by a mix of the two.
+            bad = not oldest.get("guard_good", False)
+            pilot_bad = oldest["track"] and not oldest.get("pilot_good", False)
             self.bad = self.bad + 1 if bad else 0
-            if self.bad >= BAD_LIMIT:
+            self.pilot_bad = self.pilot_bad + 1 if pilot_bad else 0
+            if self.bad >= BAD_LIMIT or self.pilot_bad >= PILOT_LIMIT:
                 self.restart(n)
                 return
             if oldest["second"]:

@@ -14,7 +14,8 @@ def tone_dbfs(relative_db):
     return relative_db - 12.0 + 10 * np.log10(2)
 
 
-def jumped_branch(cofdm, shift, snr_db=30.0, guard=128, seed=3, tone=None):
+def jumped_branch(cofdm, shift, snr_db=30.0, guard=128, seed=3, tone=None,
+                  symbols=SYMBOLS):
     """Branch 0 of a stream whose symbols from JUMP_AT on arrive `shift` late.
 
     Returns the branch model after its run, the body start of every symbol
@@ -23,7 +24,7 @@ def jumped_branch(cofdm, shift, snr_db=30.0, guard=128, seed=3, tone=None):
     against the OFDM in dB, frequency in bins).
     """
     tx, channel, receiver = cofdm("tx"), cofdm("channel"), cofdm("receiver")
-    sent = tx.transmit(SYMBOLS, mod=2, guard=guard, seed=seed)
+    sent = tx.transmit(symbols, mod=2, guard=guard, seed=seed)
     starts = np.asarray(sent.starts, dtype=np.int64)
     bodies = starts + guard
     stream = sent.samples
@@ -139,3 +140,17 @@ def test_start_record_bits(cofdm):
     assert (word >> 31) & 1 and (word >> 30) & 1
     word = estimator.start_word(5, 0x20, 7, fail=True, guard_fail=False)
     assert (word >> 31) & 1 and not (word >> 30) & 1
+
+
+def test_jump_inside_the_guard_restarts_on_pilot_failures(cofdm):
+    # D = 29 with the 64-sample guard passes the window part and the peak
+    # part, so only the pilot count restarts the branch
+    guard, length = 64, 1024 + 64
+    unit, bodies, end = jumped_branch(cofdm, 29, guard=guard, symbols=26)
+    jump = int(bodies[JUMP_AT]) - guard
+    losses = [loss["sample"] for loss in unit.losses if loss["sample"] > jump]
+    assert losses and losses[0] <= jump + 6 * length
+    tracked = [w for w in unit.windows
+               if w["track"] and not w["cleared"] and w["start"] > losses[0]]
+    assert tracked and tracked[0]["start"] <= jump + 13 * length
+    assert all(on_symbol(w, bodies, guard) for w in tracked if w["start"] + 1024 <= end)

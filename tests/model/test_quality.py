@@ -42,11 +42,21 @@ def test_quality_flag_in_start_record(cofdm):
 
 
 def test_quality_fails_a_misplaced_window(cofdm):
-    # 300 samples off turns neighbouring pilots by 2 pi 8 x 300 / 1024, while
-    # the magnitude check of the lock rule still passes
+    # 300 samples off turns neighbouring pilots by 2 pi 8 x 300 / 1024, so the
+    # pilot check of the lock rule fails with the quality test
     unit = run(cofdm, snr_db=30.0, late=300)
-    assert unit.pilot_good
     assert not unit.pilot_pass
+    assert not unit.pilot_good
+
+
+def test_pilot_check_fails_an_early_window_in_the_guard(cofdm):
+    # 29 samples early, the jump of a camera restart with the 64-sample
+    # guard, keeps the magnitude of the pilot sum but turns its real part
+    # below half of the power
+    unit = run(cofdm, snr_db=30.0, late=-29)
+    assert not unit.pilot_good
+    healthy = run(cofdm, snr_db=30.0)
+    assert healthy.pilot_good
 
 
 def test_pilot_snr_tracks_the_noise(cofdm):

@@ -136,6 +136,23 @@ bad input that each test was given.
 | test_guard::test_jump_of_128_under_a_whole_bin_tone | same as above |
 | test_review_update::test_offset_beside_a_half_bin_keeps_lock | the branch run at +0.5 bin in place of +0.49 (2 losses, track entered at +0.606 bin) |
 | test_review_update::test_half_bin_offset_keeps_lock | the model of commit 32fbdbb, without the wrap of the fractional loop's error (review row R85) |
+| test_pilot_restart::test_third_failure_restarts_at_its_judgement | restart limit of 4, and the restart taken one sample after b(k+3) |
+| test_pilot_restart::test_second_failure_does_not_restart | restart limit of 2 |
+| test_pilot_restart::test_failures_split_by_a_pass | count not returned to 0 by a passing symbol |
+| test_pilot_restart::test_missing_results_count_as_failures | a missing result taken as a pass |
+| test_pilot_restart::test_long_run_of_failures_restarts_once_per_three | restart limit of 4 |
+| test_pilot_restart::test_untracked_failures_do_not_count | failures of untracked symbols after the search counted |
+| test_pilot_restart::test_first_three_tracked_failures_restart | restart limit of 4 |
+| test_pilot_restart::test_search_failures_keep_the_search | failures of every symbol counted, search symbols too |
+| test_pilot_restart::test_third_result_at_the_deadline | result read at b(k+2) + 95 and at b(k+2) + 97 |
+| test_pilot_restart::test_any_restart_clears_the_pilot_count | count kept through a restart and through untracked symbols |
+| test_pilot_restart::test_pass_clears_the_count | same as test_failures_split_by_a_pass |
+| test_pilot_restart::test_weak_guards_restart_on_the_bad_count | restart limit of 4 |
+| test_pilot_restart::test_counts_kept_apart | the timing model of d3fd626 (one count for the peak part and the pilot test), and a restart limit of 4 for the three cases that restart |
+| test_pilot_restart::test_pilot_good_is_the_quality_test | the estimator model of d3fd626 (pilot_good from mag(C)) |
+| test_pilot_restart::test_jump_of_29_late_restarts_and_tracks_again | the timing and estimator models of d3fd626 |
+| test_pilot_restart::test_healthy_qpsk_branch_at_5_db_keeps_track | every symbol that the window part leaves out counted as a pilot failure |
+| test_pilot_restart::test_jump_of_16_late_keeps_track | quality test raised to 2 Re(C) > 1.5 P |
 | test_correlator_scale::test_first_reading_after_reset_is_unscaled | scale 1 after reset |
 | test_correlator_scale::test_scale_restart_at_n_plus_16 | the model without the scale, and the scale restart at n + 17 |
 | test_correlator_scale::test_first_block_after_reset_is_read_in_manual_mode | the first block of an epoch left out of the scale reading |
