@@ -117,7 +117,7 @@ module branch #(
     logic [7:0]         result_sequence;
     logic               guard_valid, guard_pass;
     logic [7:0]         guard_sequence;
-    logic               sym_done, pilot_good, shift_valid;
+    logic               sym_done, pilot_pass, shift_valid;
     logic signed [2:0]  shift;
     logic               smp_valid_t, restart_pulse, lock_waiting, guard_short, boundary_valid;
     logic [1:0]         lock_code;
@@ -166,7 +166,7 @@ module branch #(
         .loss_abort_sequence (loss_abort_sequence),
         .result_valid        (result_valid),
         .result_sequence     (result_sequence),
-        .result_pilot_good   (pilot_good),
+        .result_pilot_pass   (pilot_pass),
         .result_shift_valid  (shift_valid),
         .result_shift        (shift),
         .guard_valid         (guard_valid),
@@ -435,7 +435,7 @@ module branch #(
         .search          (est_search),
         .guard_fail      (est_guard_fail),
         .sym_done        (sym_done),
-        .pilot_good      (pilot_good),
+        .pilot_pass      (pilot_pass),
         .pilot_snr       (pilot_snr),
         .shift_valid     (shift_valid),
         .shift           (shift)

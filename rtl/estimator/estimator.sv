@@ -29,7 +29,7 @@ module estimator (
     input  logic               search,
     input  logic               guard_fail,
     output logic               sym_done,
-    output logic               pilot_good,
+    output logic               pilot_pass,
     output logic [9:0]         pilot_snr,
     output logic               shift_valid,
     output logic signed [2:0]  shift
@@ -1140,7 +1140,6 @@ module estimator (
     /* verilator lint_on UNUSEDSIGNAL */
     logic               summed;
     logic signed [25:0] sum_re, sum_im;
-    logic [25:0]        power;
 
     assign done_tag = tag[LAST_STAGE];
     assign summed   = done_tag.valid
@@ -1154,10 +1153,6 @@ module estimator (
             sum_re <= sum_re + 26'(z13_re);
             sum_im <= sum_im + 26'(z13_im);
         end
-        if (done_tag.first)
-            power <= '0;
-        else if (done_tag.valid && done_tag.good_pair)
-            power <= power + 26'(w13);
     end
 
     // ------------------------------------------------------------------------
@@ -1166,6 +1161,8 @@ module estimator (
     // quality holds 2 Re(C) - P - 1, so its sign bit is the failure flag of
     // the start record. The last pair leaves stage 13 one cycle ahead of the
     // start slot, so the flag is complete when the start record is loaded.
+    // The timing unit's copy is taken from its own register at the last
+    // output, to keep it off the magnitude and search pipeline.
     logic signed [27:0] quality;
 
     always_ff @(posedge clk) begin
@@ -1173,6 +1170,11 @@ module estimator (
             quality <= -28'sd1;
         else if (done_tag.valid && done_tag.good_pair)
             quality <= quality + (28'(z13_re) <<< 1) - 28'($signed({1'b0, w13}));
+
+        if (rst)
+            pilot_pass <= 1'b0;
+        else if (done_tag.last)
+            pilot_pass <= !quality[27];
     end
 
     // ------------------------------------------------------------------------
@@ -1181,31 +1183,25 @@ module estimator (
 
     logic [25:0] absolute_re, absolute_im;
     logic [2:0]  absolute_boundary;
-    logic        absolute_search;
     logic [26:0] magnitude;
     logic [2:0]  magnitude_boundary;
-    logic        magnitude_search;
     logic [26:0] best_magnitude;
     logic [2:0]  best_boundary;
-    logic        good_value;
 
     // the sum of the block just ended, before this output adds to it
     always_ff @(posedge clk) begin
         absolute_re      <= sum_re < 0 ? 26'(-sum_re) : 26'(sum_re);
         absolute_im      <= sum_im < 0 ? 26'(-sum_im) : 26'(sum_im);
-        absolute_search  <= done_tag.search_symbol;
 
         magnitude        <= absolute_re >= absolute_im
                             ? 27'(absolute_re) + 27'(absolute_im >> 1)
                             : 27'(absolute_im) + 27'(absolute_re >> 1);
-        magnitude_search <= absolute_search;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             absolute_boundary  <= BOUNDARY_NONE;
             magnitude_boundary <= BOUNDARY_NONE;
-            good_value         <= 1'b0;
             best_magnitude     <= '0;
             best_boundary      <= BOUNDARY_PILOTS;
         end else begin
@@ -1213,7 +1209,6 @@ module estimator (
             magnitude_boundary <= absolute_boundary;
 
             if (magnitude_boundary == BOUNDARY_PILOTS) begin
-                good_value     <= !magnitude_search && {magnitude, 1'b0} > 28'(power);
                 best_magnitude <= magnitude;
                 best_boundary  <= BOUNDARY_PILOTS;
             end else if (magnitude_boundary != BOUNDARY_NONE
@@ -1259,7 +1254,6 @@ module estimator (
             last_delay   <= 1'b0;
             search_ready <= 1'b0;
             sym_done     <= 1'b0;
-            pilot_good   <= 1'b0;
             shift_valid  <= 1'b0;
             shift        <= 3'sd0;
         end else begin
@@ -1271,7 +1265,6 @@ module estimator (
                 search_ready <= 1'b0;
 
             if (last_delay) begin
-                pilot_good   <= good_value;
                 shift_valid  <= last_search && search_ready && !last_aborted;
                 search_ready <= last_search && !last_aborted;
                 case (final_boundary)

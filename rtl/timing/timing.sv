@@ -49,7 +49,7 @@ module timing (
 
     input  logic               result_valid,
     input  logic [7:0]         result_sequence,
-    input  logic               result_pilot_good,
+    input  logic               result_pilot_pass,
     input  logic               result_shift_valid,
     input  logic signed [2:0]  result_shift,
 
@@ -163,14 +163,14 @@ module timing (
     logic [15:0]        acquire_base, end_index;
     logic               acquire_far;
     logic signed [9:0]  timing_error, error_filtered;
-    logic [1:0]         bad;
+    logic [1:0]         bad, pilot_bad;
     logic [1:0]         searched;
 
     logic [2:0]         h_valid, h_track, h_second;
-    logic [2:0]         h_guard_good, h_pilot_good, h_shift_valid;
+    logic [2:0]         h_guard_good, h_pilot_pass, h_shift_valid;
     logic [7:0]         h_sequence [0:2];
 
-    logic               res_valid, res_pilot_good, res_shift_valid;
+    logic               res_valid, res_pilot_pass, res_shift_valid;
     logic [7:0]         res_sequence;
     logic signed [2:0]  res_shift;
     logic               result_load;
@@ -304,8 +304,9 @@ module timing (
     logic               restart_cycle, restart_sample, restart_boundary;
     logic signed [9:0]  delta, error_next;
     logic signed [1:0]  slip;
-    logic               oldest_bad;
-    logic [1:0]         bad_next;
+    logic               oldest_bad, oldest_pilot_bad;
+    logic [1:0]         bad_next, pilot_bad_next;
+    logic               limit_now, limit_due;
     logic [1:0]         state_now;
     logic [2:0]         early;
     logic               search_flag;
@@ -367,15 +368,34 @@ module timing (
         end
     end
 
-    assign oldest_bad = !h_guard_good[2] || (h_track[2] && !h_pilot_good[2]);
-    assign bad_next   = !h_valid[2] ? bad : oldest_bad ? 2'(bad + 2'd1) : 2'd0;
-    assign early      = (cfg_early > 3'd4) ? 3'd4 : cfg_early;
+    // The pilot count is kept apart from the guard test's, so that a mix of
+    // the two never restarts a healthy branch at low SNR.
+    assign oldest_bad       = !h_guard_good[2];
+    assign oldest_pilot_bad = h_track[2] && !h_pilot_pass[2];
+    assign bad_next         = !h_valid[2] ? bad
+                            : oldest_bad ? 2'(bad + 2'd1) : 2'd0;
+    assign pilot_bad_next   = !h_valid[2] ? pilot_bad
+                            : oldest_pilot_bad ? 2'(pilot_bad + 2'd1) : 2'd0;
+    assign early            = (cfg_early > 3'd4) ? 3'd4 : cfg_early;
+
+    // The count limits are registered to keep them off the boundary decision.
+    // Their inputs change only at a boundary, at the result read and at a
+    // restart, each at least 900 samples before the next boundary.
+    assign limit_now = h_valid[2] && ((oldest_bad && bad == 2'd2) ||
+                                      (oldest_pilot_bad && pilot_bad == 2'd2));
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            limit_due <= 1'b0;
+        else
+            limit_due <= limit_now;
+    end
 
     always_comb begin
         state_now        = waiting ? SEARCH : state;
         restart_boundary = 1'b0;
         if (h_valid[2]) begin
-            if (oldest_bad && bad == 2'd2)
+            if (limit_due)
                 restart_boundary = 1'b1;
             else if (h_second[2]) begin
                 if (h_shift_valid[2])
@@ -595,7 +615,7 @@ module timing (
         if (result_valid) begin
             res_valid       <= 1'b1;
             res_sequence    <= result_sequence;
-            res_pilot_good  <= result_pilot_good;
+            res_pilot_pass  <= result_pilot_pass;
             res_shift_valid <= result_shift_valid;
             res_shift       <= result_shift;
         end
@@ -778,6 +798,7 @@ module timing (
             timing_error    <= '0;
             window_fault    <= 1'b0;
             bad             <= '0;
+            pilot_bad       <= '0;
             searched        <= '0;
             h_valid         <= '0;
             integer_next    <= '0;
@@ -823,13 +844,14 @@ module timing (
                 else if (search_flag)
                     searched <= searched + 2'd1;
                 bad             <= bad_next;
+                pilot_bad       <= pilot_bad_next;
 
                 h_valid         <= {h_valid[1:0], 1'b1};
                 h_track         <= {h_track[1:0], state_now == TRACK};
                 h_second        <= {h_second[1:0],
                                     search_flag && !waiting && searched == 2'd1};
                 h_guard_good    <= {h_guard_good[1:0], 1'b0};
-                h_pilot_good    <= {h_pilot_good[1:0], 1'b0};
+                h_pilot_pass    <= {h_pilot_pass[1:0], 1'b0};
                 h_shift_valid   <= {h_shift_valid[1:0], 1'b0};
                 h_sequence[2]   <= h_sequence[1];
                 h_sequence[1]   <= h_sequence[0];
@@ -844,7 +866,7 @@ module timing (
             // ---- estimator result ----
             if (result_now && h_valid[2]) begin
                 if (res_valid && result_match) begin
-                    h_pilot_good[2]  <= res_pilot_good;
+                    h_pilot_pass[2]  <= res_pilot_pass;
                     h_shift_valid[2] <= res_shift_valid;
                     res_valid        <= result_valid;
                     if (h_second[2] && res_shift_valid) begin
@@ -876,6 +898,7 @@ module timing (
             timing_error   <= '0;
             window_fault   <= 1'b0;
             bad            <= '0;
+            pilot_bad      <= '0;
             searched       <= '0;
             h_valid        <= '0;
             res_valid      <= 1'b0;
@@ -953,6 +976,8 @@ module timing (
             if (reset_seen && s_valid && locked && boundary_valid &&
                 result_now != (n == result_at))
                 $error("timing: early result compare differs at sample %0d", n);
+            if (reset_seen && boundary_now && limit_due != limit_now)
+                $error("timing: early count limit differs at sample %0d", n);
             if (reset_seen && result_match != (res_sequence == h_sequence[2]))
                 $error("timing: early result sequence compare differs at sample %0d", n);
             if (level_valid && level_current && 16'(last_index - level_index) >= 16'd16 &&

@@ -44,9 +44,11 @@ CASES = {
     "fade":         dict(symbols=22, cfo=-0.2, snr=30.0, fade=(100.0, 40000.0)),
     "late_start":   dict(symbols=12, cfo=-0.4, snr=25.0, early=3, lead=700),
     "drift_p100":   dict(symbols=30, cfo=1.2, snr=25.0, sco=100.0),
-    # camera restarts whose phase moves 16 samples early and 128 late
+    # camera restarts whose phase moves 16 samples early, 128 late, and 29
+    # late inside the guard, which only the pilot count sees
     "jump_m16":     dict(symbols=20, cfo=0.3, snr=30.0, jump=(10, -16)),
     "jump_p128_64": dict(symbols=20, cfo=-0.3, snr=25.0, guard=64, jump=(10, 128)),
+    "jump_p29_64":  dict(symbols=26, cfo=0.3, snr=30.0, guard=64, jump=(10, 29)),
     # estimator results given with sample b(k+2) + 95, the last one in time
     # for the read at + 96, and with + 96, which the deadline assertion stops
     # branch 43 dB and 20 dB below the nominal level, correlator scales 4 and 3,

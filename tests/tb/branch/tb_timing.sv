@@ -68,7 +68,7 @@ module tb_timing;
     logic               loss_clear, loss_abort;
     logic [7:0]         loss_clear_sequence, loss_abort_sequence;
 
-    logic               result_valid, result_pilot_good, result_shift_valid;
+    logic               result_valid, result_pilot_pass, result_shift_valid;
     logic [7:0]         result_sequence;
     logic signed [2:0]  result_shift;
     logic               guard_valid, guard_pass;
@@ -154,7 +154,7 @@ module tb_timing;
         .loss_abort_sequence (loss_abort_sequence),
         .result_valid        (result_valid),
         .result_sequence     (result_sequence),
-        .result_pilot_good   (result_pilot_good),
+        .result_pilot_pass   (result_pilot_pass),
         .result_shift_valid  (result_shift_valid),
         .result_shift        (result_shift),
         .guard_valid         (guard_valid),
@@ -343,7 +343,7 @@ module tb_timing;
             end
             if (countdown == 0 || (waiting && unit.boundary_now)) begin
                 result_sequence    <= 8'(delivered);
-                result_pilot_good  <= results[delivered][4];
+                result_pilot_pass  <= results[delivered][4];
                 result_shift_valid <= results[delivered][3];
                 result_shift       <= results[delivered][2:0];
             end

@@ -243,7 +243,7 @@ def expect(specs):
                               full=spec["full_at_start"],
                               guard_fail=bool(spec["guard_fail"]))
         result.append({"words": list(unit.words), "count": len(records),
-                       "good": unit.pilot_good,
+                       "good": unit.pilot_pass,
                        "fail": unit.words[0] >> 31 & 1 if unit.words else None,
                        "snr": unit.snr_register,
                        "shift_valid": unit.shift_valid,
@@ -427,7 +427,7 @@ def compare(specs, marks, expected, drops_expected, events, corrupt):
         cycle, good, valid, shift, snr = done
         latency.append(cycle - rows[plan.N - 1])
         if good != int(result["good"]):
-            failures.append(f"symbol {n}: pilot_good {good}, model {int(result['good'])}")
+            failures.append(f"symbol {n}: pilot_pass {good}, model {int(result['good'])}")
         if snr != result["snr"]:
             failures.append(f"symbol {n}: pilot_snr {snr}, model {result['snr']}")
         if spec["segment"] == "pilot quality":
@@ -444,7 +444,7 @@ def compare(specs, marks, expected, drops_expected, events, corrupt):
                                 f"(model {result['shift']}) for offset {spec['delta']}")
         if spec["delta"] is not None and not spec["search"]:
             if bool(result["good"]) != (spec["delta"] == 0):
-                failures.append(f"symbol {n}: model pilot_good {result['good']} "
+                failures.append(f"symbol {n}: model pilot_pass {result['good']} "
                                 f"at offset {spec['delta']}")
     if latency and max(latency) > LATENCY_LIMIT:
         failures.append(f"sym_done {max(latency)} cycles after the last output")

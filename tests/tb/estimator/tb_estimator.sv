@@ -25,7 +25,7 @@ module tb_estimator;
     logic [71:0]        rec_data;
     logic               drop_event;
     logic               sym_done;
-    logic               pilot_good;
+    logic               pilot_pass;
     logic [9:0]         pilot_snr;
     logic               shift_valid;
     logic signed [2:0]  shift;
@@ -49,7 +49,7 @@ module tb_estimator;
         .search          (search),
         .guard_fail      (guard_fail),
         .sym_done        (sym_done),
-        .pilot_good      (pilot_good),
+        .pilot_pass      (pilot_pass),
         .pilot_snr       (pilot_snr),
         .shift_valid     (shift_valid),
         .shift           (shift)
@@ -137,14 +137,14 @@ module tb_estimator;
 
     // outputs of this cycle beside the rec_full driven in it
     task automatic log_outputs();
-        if ((^{rec_valid, drop_event, sym_done, pilot_good, pilot_snr, shift_valid, shift}) === 1'bx)
+        if ((^{rec_valid, drop_event, sym_done, pilot_pass, pilot_snr, shift_valid, shift}) === 1'bx)
             unknown = unknown + 1;
         if (rec_valid)
             $fdisplay(events, "R %0d %018h %0d", cycle, rec_data, rec_full);
         if (drop_event)
             $fdisplay(events, "X %0d", cycle);
         if (sym_done)
-            $fdisplay(events, "D %0d %0d %0d %0d %0d", cycle, pilot_good,
+            $fdisplay(events, "D %0d %0d %0d %0d %0d", cycle, pilot_pass,
                       shift_valid, shift, pilot_snr);
     endtask
 
