@@ -414,7 +414,7 @@ module timing (
     // Correlator scale
     // -----------------------------------------------------------------------
 
-    logic        scale_pending, scale_here, scale_now, scale_auto, level_current;
+    logic        scale_pending, scale_here, scale_now, scale_auto, scale_set, level_current;
     logic [2:0]  scale_next, scale_restart;
     logic [3:0]  scale_chosen;
     logic [15:0] scale_at, epoch_start;
@@ -441,7 +441,9 @@ module timing (
         scale_here <= (ahead_index == scale_at);
 
     assign scale_now  = s_valid && scale_pending && scale_here && !restart && !cfg_auto;
-    assign scale_auto = cfg_auto && scale != 3'd0 && !restart;
+    // scale_set copies scale != 0 beside the restart decision, because the
+    // scale register itself is placed by the correlator.
+    assign scale_auto = cfg_auto && scale_set && !restart;
 
     always_ff @(posedge clk) begin
         if (level_valid && level_current && scale_chosen != 4'(scale)) begin
@@ -454,6 +456,7 @@ module timing (
             scale_pending <= 1'b0;
         if (restart) begin
             scale         <= scale_restart;
+            scale_set     <= scale_restart != 3'd0;
             limit_high    <= 16'sd32640 >>> scale_restart;
             limit_low     <= -(16'sd32640 >>> scale_restart);
             scale_pending <= 1'b0;
@@ -461,6 +464,7 @@ module timing (
         end
         if (rst) begin
             scale         <= 3'd0;
+            scale_set     <= 1'b0;
             limit_high    <= 16'sd32640;
             limit_low     <= -16'sd32640;
             scale_pending <= 1'b0;
@@ -978,6 +982,8 @@ module timing (
                 $error("timing: early result compare differs at sample %0d", n);
             if (reset_seen && boundary_now && limit_due != limit_now)
                 $error("timing: early count limit differs at sample %0d", n);
+            if (reset_seen && scale_set != (scale != 3'd0))
+                $error("timing: scale copy differs from the scale at sample %0d", n);
             if (reset_seen && result_match != (res_sequence == h_sequence[2]))
                 $error("timing: early result sequence compare differs at sample %0d", n);
             if (level_valid && level_current && 16'(last_index - level_index) >= 16'd16 &&
