@@ -727,18 +727,24 @@ R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find wh
      40-symbol copy of the 256-QAM case
      reacquired in line, so the late landing
      depends on the data.
-R87  256-QAM with the 64-sample guard, a       major     None. Proposed: count a tracked     Top-level scenario qam256_camera_restart
-     camera restart at 100.3 us that puts the            branch's pilot-test failures        (not in CI), which fails at b6b6520 and
-     symbols 29 samples late. The offset lies            toward the restart rule, so that a  is listed as a miss.
-     in the guard test's blind range (section            run of failing symbols restarts it
-     4.3.12.2), so the pilot test rejects                within the three symbols of
-     every symbol but nothing counts toward a            section 4.3.7.
-     restart, and every frame after the
-     restart is empty to the end of the run
-     (15 symbols). At the observed correction
-     rate the branches would realign after
-     about 30 symbols. A 64-QAM copy behaves
-     the same.
+R87  256-QAM with the 64-sample guard, a       major     Fixed in commits 6a084a9 and        Top-level scenarios
+     camera restart at 100.3 us that puts the            1110c39. Three tracked symbols in   qam256_camera_restart (not in CI) and
+     symbols 29 samples late. The offset lies            a row that fail the pilot quality   camera_restart_guard64 (in CI) pass at
+     in the guard test's blind range (section            test 2 Re(C) > P restart the        1110c39, every frame bit-exact, and
+     4.3.12.2), so the pilot test rejected               branch, on a count kept apart from  every other CI result line equals
+     every symbol but nothing counted toward             the guard test's bad count          259cdd5. Branch case jump_p29_64 (fails
+     a restart, and every frame after the                (section 4.3.7). The estimator      with pilot_pass tied to 1),
+     restart was empty to the end of the run             sends the test's result on          tests/tb/branch/pilot_restart.py, 8 of 8
+     (15 symbols). A 64-QAM copy behaved the             pilot_pass from a register beside   and 2 of 2, and
+     same.                                               its accumulator, and its magnitude  tests/model/test_pilot_restart.py, 10 of
+                                                         test is gone. Section 4.3.12.4      whose 36 tests fail on the model of
+                                                         derives the limit of 3 (a healthy   259cdd5.
+                                                         QPSK branch at 5 dB on the two-
+                                                         path channel restarts with a
+                                                         chance of 8.6 x 10^-26 per
+                                                         symbol). Open: the branch placed
+                                                         alone misses 128 MHz on seeds 2
+                                                         and 3 (section 4.3.10).
 R88  strong_branches at 256-QAM. Branch 0 (+9  minor     None. Proposed: after a clipped     Top-level scenario
      dB, clipped at first) settles at code               reading, step by the measured       qam256_strong_branches (in CI, a listed
      21, 0.5 to 1.2 dB above the target                  level once the clip clears instead  miss at 593a82c).

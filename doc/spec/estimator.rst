@@ -47,7 +47,8 @@ rec_data         72     out  branch record (section 3.7)
 rec_full         1      in   the record FIFO cannot take a record this cycle
 drop_event       1      out  one cycle per symbol dropped or cut on rec_full
 sym_done         1      out  the symbol's last output has been processed
-pilot_good       1      out  pilot check result, valid with sym_done
+pilot_pass       1      out  pilot quality test passed (section 6.13),
+                             valid with sym_done
 pilot_snr        10     out  pilot SNR of the last symbol that sent its
                              pilot records, 0.25 dB (section 6.14)
 shift_valid      1      out  integer search result valid, with sym_done
@@ -429,13 +430,17 @@ weight of section 6.4 formed from that value, satu(Re(conj(H'_b) H_b)
 >> 13), not the record field W, which takes the neighbour estimate
 (section 6.3).
 
-and asserts pilot_good when 2 mag(C) > P, that is when the pilots correlate
-to more than half of their power. mag(x) is max(abs(re), abs(im)) plus half
-of min(abs(re), abs(im)), rounded down, which reads 0 to 11.8 % high. On the reference two-path channel at
-E = 4 the true ratio abs(C) / P is 0.95, and with the carriers one or more bins
-off the pilots hold data and the sum no longer adds coherently. The pairs with i odd are the ones whose second pilot arrives 64
-positions after the first, so the first is already in the table. A search
-symbol reports pilot_good = 0.
+C and P feed the pilot quality test of section 6.13, whose result leaves
+on pilot_pass with sym_done. The timing unit counts a tracked symbol with
+pilot_pass = 0 toward a restart (section 4.3.7). pilot_pass is loaded
+from the sign of the quality accumulator at the symbol's last output, so
+it never passes through the magnitude and search pipeline. On the
+reference two-path channel at E = 4 the true ratio abs(C) / P is 0.95, and
+with the carriers one or more bins off the pilots hold data and the sum no
+longer adds coherently. The pairs with i odd are the ones whose second
+pilot arrives 64 positions after the first, so the first is already in
+the table. A search symbol has no pairs in the test and reports
+pilot_pass = 0.
 
 6.7 Integer Carrier Search
 --------------------------
@@ -446,6 +451,9 @@ pilot bin p in the search store (section 6.9), and correlates them with the
 values stored by the previous symbol::
 
     M(d) = mag(sum over pilots of sat(conj(Y_n-1(p + d)) Y_n(p + d) >> 13))
+
+mag(x) is max(abs(re), abs(im)) plus half of min(abs(re), abs(im)),
+rounded down, which reads 0 to 11.8 % high.
 
 For d = 0 the pilot table's two pages serve as the store, so conj(H) H is
 used, which equals conj(Y) Y at the pilots. The d with the largest M(d) is
@@ -470,9 +478,10 @@ words with the branches 47 samples apart. With no bubbles on fft_valid the
 queue meets the FFT by position 1015 at any phase of the pause, by the
 arithmetic of the carrier plan. From there to the end of the symbol the
 record of the output presented in cycle t goes out in cycle t + 14. The end record follows the last carrier record by one cycle, and sym_done,
-pilot_good, shift_valid and shift are asserted 15 cycles (0.16 us) after the
+shift_valid and shift are asserted 15 cycles (0.16 us) after the
 symbol's last FFT output, against 16 agreed with the timing unit and the
-0.25 us of the latency budget.
+0.25 us of the latency budget. pilot_pass is loaded one cycle earlier and
+holds until the next symbol's last output.
 
 6.9 Memories
 ------------
@@ -572,7 +581,7 @@ shift of section 6.4.1, three of them with data carriers at 2^15 - 1 that
 saturate the shifted records and one aborted at position 700. It checks
 every record bit for bit against the model, the start record's flags in
 bits 31 and 30 and its record shift included, the record order and
-count of every symbol, every sym_done with its latency, pilot_good and
+count of every symbol, every sym_done with its latency, pilot_pass and
 pilot_snr, each search decision against the offset applied, that the
 quality windows give the flags 1, 1, 1, 1, 1, 1, 0, 0, 0, and that no
 control output is unknown after the first reset.
@@ -662,7 +671,7 @@ pipeline, one cycle ahead of the start record, so the flag costs no
 latency. The unit keeps 2 Re(C) - P - 1 in one accumulator and takes its
 sign bit.
 
-The real part is used instead of the magnitude of section 6.6 because the
+The real part is used instead of the magnitude because the
 pilot waveform repeats every 128 samples. After a camera restart or a jump
 of the symbol phase the pilots still correlate, but with a phase step
 phi = 2 pi 8 D / 1024 between neighbours for a window D samples off its
@@ -714,9 +723,10 @@ whichever pilots are paired. The guard test of the timing unit (section
 expected boundary, and its result sets bit 31 as well, so D = 128 is seen
 before the data are combined. Section 4.3.12 gives the jumps that neither
 test sees. The measured rates of the pilot test are in the run record
-"Pilot quality test and pilot SNR". A symbol's exclusion by the pilot test
-does not change the lock state, which keeps its own rule of section
-4.3.7, and a branch whose symbols fail stays in the admission reference.
+"Pilot quality test and pilot SNR". A tracked symbol that fails the pilot test
+reports pilot_pass = 0 as well, and three in a row restart the branch
+(section 4.3.7). Until then a branch whose symbols fail stays in the
+admission reference.
 
 6.14 Pilot SNR
 --------------

@@ -64,9 +64,10 @@ track      every window sent to the    any restart, to acquire, with a
 =========  ==========================  ====================================
 
 A restart is caused by a discontinuity flag, a capture loss, a low branch
-enable bit, a guard-length change or three bad symbols in a row, and
-returns the branch to acquire at once (section 4.3.7). RESTARTS b counts the
-returns and the loss count in BRANCH b counts the losses from track.
+enable bit, a guard-length change, three bad symbols in a row or three
+tracked symbols in a row that fail the pilot test, and returns the branch
+to acquire at once (section 4.3.7). RESTARTS b counts the returns and the
+loss count in BRANCH b counts the losses from track.
 
 13.3 Loss and Rejoin
 --------------------
@@ -91,12 +92,16 @@ symbol is not combined (section 7.3). When
 every admitted branch fails, for example in a fade, the combiner sends an
 empty frame with branch mask 0 and scale 0 (section 7.9), the host counts
 it in EMPTY_FRAMES, and IRQ_STATUS bit 11 is set. A branch that fails
-repeatedly still leaves only by the lock rule, which counts a failed peak
-part and a window part that fails under a strong guard correlation as bad
-symbols. The pilot test does not see a jump of the symbol phase near a
-multiple of 128 samples (section 6.13), and the guard test sees every such
-jump except early jumps of up to 15 samples and late jumps that leave the
-window inside the guard (section 4.3.12).
+repeatedly leaves by the lock rule, which counts a failed peak part and a
+window part that fails under a strong guard correlation as bad symbols, or
+after three tracked symbols in a row that fail the pilot test. A branch
+whose symbols fail only the window part, as at low SNR or under an off-bin
+tone, stays in track. The pilot test does not see a jump of the symbol
+phase near a multiple of 128 samples (section 6.13), and the guard test
+sees every such jump except early jumps of up to 15 samples and late jumps
+that leave the window inside the guard (section 4.3.12). Of the late jumps
+inside the guard, those of 17 samples or more at E = 4 fail the pilot test
+and restart the branch (section 4.3.12.4).
 
 13.5 Gain and I/Q Correction at Start-up
 ----------------------------------------

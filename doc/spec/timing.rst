@@ -68,7 +68,7 @@ loss_abort           1      out  abort the symbol being sent
 loss_abort_sequence  8      out  its symbol counter
 result_valid         1      in   estimator result (sym_done)
 result_sequence      8      in   symbol counter of the result
-result_pilot_good    1      in   pilot correlation above threshold
+result_pilot_pass    1      in   pilot quality test passed (section 6.13)
 result_shift_valid   1      in   integer search decision present
 result_shift         3      in   bins to add to the NCO, -2 to 2
 guard_valid          1      out  guard test of a symbol decided
@@ -309,8 +309,8 @@ of its place on the reference two-path channel, at the cost of a lag of
 16 times the drift per symbol (0.74 samples at 40 ppm).
 
 The filter takes every measured symbol, also one that fails the guard test,
-so a tracking branch that has lost its signal keeps slipping until its
-third bad symbol restarts it (section 4.3.7). With no signal at all the
+so a tracking branch that has lost its signal keeps slipping until one of
+the counts of section 4.3.7 restarts it. With no signal at all the
 metric is equal over the span, the first sample wins, delta is -8 and the
 window slips one sample early every second symbol. SLIPS b counts these
 slips like any other. Every top-level scenario ends with idle codes after
@@ -354,7 +354,7 @@ the integer search of section 4.3.6 then finds the shift that completes it.
 The windows at b(1) and b(2) carry search = 1, and the estimator correlates
 the pilots of the second with those of the first over shifts of -2 to +2
 bins (section 6). Every window returns one result (sym_done with
-pilot_good, shift_valid and shift) within 16 cycles of its last FFT output,
+pilot_pass, shift_valid and shift) within 16 cycles of its last FFT output,
 which comes at most 40 cycles after the last sample of the next window. The
 branch wrapper tags each result with the symbol counter of its descriptor.
 The timing unit reads the result of window k at sample b(k+2) + 96 and acts
@@ -375,13 +375,32 @@ search    1      search = 1 on the first two, track = 0      shift, or restart
 track     2      track = 1                                   restart
 ========  =====  ==========================================  ================
 
-At b(k+3) symbol k is counted as bad when it failed the peak part of the
-guard test, when its window part counted toward the lock rule (32 U >=
-3 Q with M >= 0 at its peak, section 4.3.12), or when its window had
-track = 1 and its pilot_good was 0 or missing. Three bad
-symbols in a row restart the branch. Any restart returns the branch to the
-acquire state with I = 0, F = 0 from the new epoch, e = 0 and the bad count
-cleared. The restart conditions are listed in the following table.
+At b(k+3) symbol k is judged by two counts, each of which restarts the
+branch when it reaches 3. The bad count takes the guard test. Symbol k is
+bad when it failed the peak part, or when its window part counted toward
+the lock rule (32 U >= 3 Q with M >= 0 at its peak, section 4.3.12). The
+pilot count takes the estimator's pilot quality test, 2 Re(C) > P over the
+pilot pairs (section 6.13), the same test that leaves a symbol out of the
+combiner. Symbol k fails it when its window had track = 1 and its
+pilot_pass was 0 or missing. The counts are listed in the
+following table.
+
+===========  ==========================  ==========================  =====
+Count        Steps by one on symbol k    Returns to 0 on symbol k    Limit
+===========  ==========================  ==========================  =====
+bad          peak part failed, or        every other symbol          3
+             window part counted
+pilot        track = 1 and pilot_pass 0  every other symbol, also    3
+             or missing                  one with track = 0
+===========  ==========================  ==========================  =====
+
+A symbol that fails only the window part steps neither count, because at
+low SNR the window part fails most healthy symbols (section 4.3.12.4). The
+two counts are kept apart, so that a mix of peak-part and pilot failures
+does not add to the restart chance of a healthy branch. Any restart returns
+the branch to the acquire state with I = 0, F = 0 from the new epoch, e = 0
+and both counts cleared. The restart conditions are listed in the following
+table.
 
 ==============================  ============================================
 Condition                       Restart at
@@ -393,10 +412,15 @@ automatic mode, s not 0         the cycle in which the mode comes into force
 guard length change             the next boundary in search or track, at
                                 once in acquire
 three bad symbols in a row      b(k+3) of the third
+three pilot failures in a row   b(k+3) of the third
 no shift from the search        b(5)
 ==============================  ============================================
 
-loss_event pulses when a restart leaves the track state.
+loss_event pulses when a restart leaves the track state. A restart on
+either count is counted like any other. restart_event pulses, so RESTARTS b
+steps by one, and a restart from track also steps the loss count of
+BRANCH b (Demodulator Interface, section 3.2). No register tells the
+restart causes apart.
 
 4.3.8 Decision rules in samples
 -------------------------------
@@ -421,7 +445,8 @@ window part of the guard   b(k+1) - 5                    guard result of k
 slip, fractional word,     b(k+1) + 7                    b(k+2), guard result
 guard result of k                                        at b(k+1) + 8
 estimator result of k      b(k+2) + 96 (read)            b(k+3)
-bad count, track entry     b(k+3)                        b(k+3)
+bad and pilot counts,      b(k+3)                        b(k+3)
+track entry
 =========================  ============================  ======================
 
 The scale reading of sample n reaches the timing unit five cycles after the
@@ -449,7 +474,11 @@ of the next sample and the next values of the registers, so that the
 decisions at those samples start from registers. The cycle after a write
 of next_boundary or result_at blocks its compare. No boundary or result
 falls on the sample after such a write, so the block never changes a
-decision. The integer word of the search is requested one cycle after the
+decision. The limits of the bad and pilot counts (section 4.3.7) are taken
+from a register loaded every cycle. Its inputs change only at a boundary,
+at the result read and at a restart, each at least 900 samples before the
+next boundary, so the register always equals the direct compare there, and
+an assertion checks that at every boundary. The integer word of the search is requested one cycle after the
 result sample that sets I, and it applies at b(5) as before.
 
 4.3.9 Descriptors, loss and records
@@ -617,6 +646,20 @@ cross products take about half of the correlator, and moving them into
 MULT18 blocks would exceed the 60 multipliers that the floorplan gives each
 side. This is a known miss.
 
+The pilot count of section 4.3.7 takes the timing unit from 3,629 to 3,627
+LUT4 and from 3,219 to 3,223 FF, and the estimator from 4,822 to 4,755
+LUT4 and from 3,431 to 3,402 FF, because pilot_pass replaces the magnitude
+test (``rtl/branch/ooc.sh NAME 1``, stat.txt, commit 1110c39 against
+259cdd5). Placed alone, the branch of 1110c39 reaches 133.28, 127.18,
+126.37, 136.00 and 134.26 MHz on seeds 1 to 5, so seeds 2 and 3 miss 128
+MHz, on an estimator path from est_first into the gain scale and on an
+AGC path from s2_octave into stage 3. The tree before the count misses 128
+MHz on seed 5 (126.55 MHz) on the same AGC path. A copy of 1110c39 with
+the estimator of 259cdd5, which is not a working design, met 128 MHz on
+seeds 2 and 3 (132.31 and 136.52 MHz), so the estimator edit is implicated
+in both misses through placement. This is a known miss (run record
+"Restart on pilot failures").
+
 4.3.11 Verification
 -------------------
 
@@ -648,6 +691,8 @@ drift_p100    25 dB, +1.2 bins, 100 ppm, 30 symbols
 jump_m16      30 dB, +0.3 bin, camera restart that moves the phase 16
               samples early
 jump_p128_64  25 dB, -0.3 bin, guard 64, restart that moves it 128 late
+jump_p29_64   30 dB, +0.3 bin, guard 64, restart that moves it 29 late,
+              inside the guard
 weak_m43      clean, +0.3 bin, 43 dB below the nominal level, scale 4 from
               a reading below the floor (section 4.3.2.1)
 weak_m20      clean, -0.4 bin, 20 dB below the nominal level, E = 2, scale
@@ -668,7 +713,9 @@ Every case passes with Verilator in both modes (run.py and run.py
 --wrapper), and with Icarus in the first (run.py --sim icarus). The disc_window case aborts one tracked symbol, and the fade
 case leaves track after three bad symbols and tracks again. In jump_m16
 the four symbols after the jump fail the guard test and the branch
-reacquires. Each check was seen to fail once. With the window part's
+reacquires. In jump_p29_64 only the pilot count sees the jump, the branch
+restarts at sample 16,321, five symbols after the jump, and tracks again at
+sample 23,965. Each check was seen to fail once. With the window part's
 compare shifted by 2 instead of 4, jump_m16 failed on the guard result of
 symbol 7. With the tighter compare after a lock count in the model and not
 yet in the RTL, the top-level scenario jump_m16 failed the bit-exact check
@@ -684,10 +731,28 @@ rounding in the RTL alone, weak_m43 failed, because the RTL found no peak,
 missed the NCO word that the model applied at sample 4,608 and placed no
 window. With the band that keeps the scale ending
 at octave 19 instead of 20 in the RTL alone, clean_p074 and weak_m20 still
-passed, so that bound is not covered by the branch testbench. run.py --bad-input flips one ADC bit on the RTL side and
-reports the first differing front-end sample, and run.py --late 300 delays
-every estimator result by 300 cycles and stops the simulation at the
-timing unit's deadline assertion.
+passed, so that bound is not covered by the branch testbench. With the
+estimator's pilot_pass tied to 1, jump_p29_64 failed in --wrapper mode (no
+loss in the RTL against one at sample 16,321 in the model), and with
+limit_due held at 0 the count limit assertion stopped it at sample 16,321
+(commit 6a084a9). With scale_set held at 0 the scale copy assertion
+stopped weak_m43 at sample 529 (commit 1110c39). run.py --bad-input flips
+one ADC bit on the RTL side and reports the first differing front-end
+sample, and run.py --late 300 delays every estimator result by 300 cycles
+and stops the simulation at the timing unit's deadline assertion.
+
+tests/tb/branch/pilot_restart.py gives the timing unit injected pilot
+results and checks its restarts against the rule of section 4.3.7, taken
+from the RTL's own windows and NCO words, beside the model comparisons of
+run.py. Its eight cases place pilot failures and weak guards (peak part
+failures) on symbols 10 to 14, so that three pilot failures restart the
+branch and two, a split run or a mix of the two kinds do not. With
+--wrapper it runs a 29-sample camera jump with each guard through the
+whole branch and expects the restart at b(k+5) and a track entry within
+the bound of section 4.3.12.4. At commit 1110c39 the eight cases and the
+two jumps pass (restarts at samples 16,322 and 17,282, tracking again
+7,643 and 8,091 samples later), and --break three_fails, which moves the
+expected restart one sample, fails.
 
 4.3.12 Window part of the guard test
 ------------------------------------
@@ -906,7 +971,10 @@ follows.
   symbol only from D = G - 19 on, the peak part from 90 (40 with the
   64-sample guard), and the pilot test of section 6.13 on average from
   E + D of 21 (cos(2 pi 21 / 128) = 0.514 below 0.522), that is from D of
-  17 at E = 4.
+  17 at E = 4. Three pilot failures in a row restart the branch (section
+  4.3.12.4), so only D = 1 to 16 is still combined with no restart. With
+  the 128-sample guard the pilot test passes again from E + D of 108, and
+  those jumps fail the peak part.
 * With the 64-sample guard on the reference two-path channel, D = 45 to 47
   puts up to 3 samples of the previous symbol's echo in the window.
 
@@ -1003,3 +1071,100 @@ part while the signal is near the noise, but the peak metric is then
 negative, so nothing counts toward the lock rule beyond the peak part, the
 branch stays in track as it did before the window part existed, and it
 is combined again after the fade.
+
+4.3.12.4 Restart on pilot failures
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A jump into the blind range of section 4.3.12.2 (D = 17 to G - E at E = 4)
+leaves every symbol out of the combiner through the pilot test, while the
+bad count of section 4.3.7 sees nothing until the jump reaches 40 (G = 64)
+or 90 (G = 128) samples. Left alone, such a branch is walked back by the
+timing loop at about one sample every second symbol. With the 64-sample
+guard and D = 29 that takes about 30 symbols. The pilot count restarts it
+instead. When windows k to k + 2 are the first three that lie wholly
+after the jump, the restart comes at b(k+5), and the branch tracks again at most 7,774
+samples (G = 64) or 8,222 samples (G = 128) after it, the 32 samples to
+the epoch and the figures of section 4.3.10. The first tracked window
+after the jump therefore starts within 13,214 samples (12.15 symbols, G =
+64) or 13,982 samples (12.14 symbols, G = 128) of b(k), so it is at most
+the 13th window after the jump. The timing loop moves the window by at
+most 2 samples over the three symbols, so at 12 dB a jump with E + D of 25
+or more fails all three with a chance of at least 0.996 (E + D of 23 fails
+with 0.9986 by the formula of section 6.13) and restarts this way. A jump
+with E + D of 21 to 24 can pass one of the three, which returns the count
+to 0, and the loop walks it on toward the range that the pilot test
+passes.
+
+The limit of 3 is set by the chance that a healthy branch restarts. A
+healthy tracked symbol fails the pilot check with the chance q of section
+6.13, and the noise of successive symbols is independent, so a run of
+three starts with a chance below q^3 per symbol. The chance is held to
+10^-15 per symbol at the lowest carrier SNR at which each modulation is
+used, which is one restart in more than 300 years of one branch. The
+specification takes 12 dB for 64-QAM (section 6.13, an assumed figure of
+the decoder board). The distance rule of section 9.2 places 256-QAM
+6.07 dB higher, at 18.07 dB, and 16-QAM 10 log10(63 / 15) = 6.23 dB lower,
+at 5.77 dB. For QPSK the same rule gives -1.22 dB, where the guard test
+fails most healthy symbols and can restart the branch (section 4.3.12.1),
+so QPSK is held to 5 dB, above the 4 dB below which the window part can
+restart a healthy branch. The chances from the formula of section 6.13,
+with cos phi of 0.981 (flat) and 0.94 (reference two-path channel) at E =
+4 and the pilots 1.55 dB above the mean carrier as in section 4.3.12.1,
+are given in the following table (``python3
+scripts/pilot_restart_chance.py``, commit 070e012).
+
+==========  =============  ==============  ==============  ===============
+Modulation  Lowest         q, flat         q, two-path     q^3, two-path
+            carrier SNR
+==========  =============  ==============  ==============  ===============
+QPSK        5 dB           1.4 x 10^-11    4.4 x 10^-9     8.6 x 10^-26
+16-QAM      5.77 dB        3.6 x 10^-15    7.3 x 10^-12    4.0 x 10^-34
+64-QAM      12 dB          below 10^-90    below 10^-72    below 10^-216
+256-QAM     18.07 dB       below 10^-300   below 10^-300   below 10^-300
+QPSK        3 dB           2.2 x 10^-5     2.8 x 10^-4     2.3 x 10^-11
+==========  =============  ==============  ==============  ===============
+
+Every operating point lies far below 10^-15. At 3 dB, below the operating
+points, the chance on the two-path channel is 2.3 x 10^-11 per symbol,
+about one restart in 5 days. The measured rates agree but bound q only
+weakly: no healthy symbol failed the pilot test in 1,176 symbols at 8 dB,
+615 at 5 dB, 616 at 5 dB with the 64-sample guard and 433 at 3 dB
+(section 4.3.12.1), so q at 5 dB is below 6.0 x 10^-3 at 95 %. The figures
+therefore rest on the derivation, whose 49 pairs use disjoint pilots with
+independent noise. Because the two counts never add, the bad count keeps
+the figures of section 4.3.12.1 and the pilot count adds at most q^3 per
+symbol to them.
+
+Counting every symbol that the combiner leaves out would take the window
+part's rate p of healthy symbols, measured at 7.5 x 10^-2 at 8 dB and 0.64
+at 5 dB (section 4.3.12.1). A run of K such symbols starts with a chance
+of about (1 - p) p^K per symbol, so with K = 3 a healthy QPSK branch at 5
+dB would restart about once in 11 symbols. Holding that chance to 10^-15
+would need K of 14 at 8 dB and 78 at 5 dB (90 at the top of the interval,
+0.68), longer than the timing loop takes to walk a jump of 29 samples back
+by itself. The window part therefore counts only through its lock count.
+
+The rule was run at commit 1110c39 (``python3 tests/tb/top/run.py --build
+build/tb --jobs 6 NAME``), with the results listed in the following table
+against 259cdd5, the tree before it. A jump of +29 with the 64-sample guard
+restarts the branches and frames combine again from edge frame 7, as
+derived above. The other scenarios gave the same result lines as 259cdd5,
+and every frame of every run matched the bit-exact model.
+
+=======================  ===========================  ===========================
+Scenario                 259cdd5                      1110c39
+=======================  ===========================  ===========================
+qam256_camera_restart    every frame after the        passes, edge frame 7 mask
+                         restart empty (listed miss)  5, 14 frames
+camera_restart_guard64   not in the tree              passes, edge frame 7 mask f
+camera_restart           passes, 14 frames            the same
+fade_all                 passes, 14 frames            the same
+pilot_low_snr            passes, 22 frames            the same
+low_snr_5db_short        passes, 12 frames            the same
+eye_lane_check           passes, 47 frames            the same
+=======================  ===========================  ===========================
+
+The CI set (``make tb TB_JOBS=6``, 1110c39) gave 68 passed, 0 failed and
+the listed miss qam256_strong_branches, with every result line equal to
+that of 259cdd5 but the added camera_restart_guard64. The long runs below
+12 dB were not run on this tree.

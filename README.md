@@ -282,12 +282,17 @@ design and not differences between RTL and model):
     loop's recovery, and at 256-QAM it reacquired 34 samples late and stayed
     out to the end of the run (qam256_agc_fade, R86, cause not found).
 11. A camera restart that puts the symbols 29 samples late lies in the guard
-    test's blind range, so the branches are not restarted and every frame
-    stays empty for the rest of the run, about 30 symbols by the observed
-    correction rate (qam256_camera_restart, R87). A restart after three
-    pilot-test failures in track was built after the release and passes
-    this case, but the branch then misses 128 MHz out of context on three
-    of five seeds, so it is not in the product (runs/after-1.1-fixes.md).
+    test's blind range, so on the RTL of aae9926 the branches are not
+    restarted and every frame stays empty for the rest of the run
+    (qam256_camera_restart, R87). The restart after three pilot-test
+    failures in track is built on that RTL in 6a084a9 and 1110c39, with the
+    estimator's quality flag on a port of its own. qam256_camera_restart and
+    the new CI scenario camera_restart_guard64 then pass, and every other CI
+    result line is unchanged. The branch placed alone still misses 128 MHz
+    on seeds 2 and 3 of 1110c39 (127.18 and 126.37 MHz, an estimator path
+    and an AGC path), as does 259cdd5 on seed 5 (126.55 MHz, the same AGC
+    path). A copy with the estimator of 259cdd5 meets 128 MHz on both seeds,
+    so the smaller estimator moves the placement (runs/pilot-restart.md).
 12. A clipped strong branch can rest at the AGC dead band's edge and step
     only after 11 symbols (qam256_strong_branches in CI, R88).
 13. The capture FIFO's upward wander margin is about 4 samples and not the 7

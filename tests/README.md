@@ -449,7 +449,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qam256_guard_change | yes | 256-QAM, guard 128 to 64 at symbol 9 and back to 128 at symbol 20 by CONTROL writes, 31 symbols, every branch combined again after each change |
 | qam256_branch_rejoin | yes | 256-QAM, guard 64, branch 0 lost by a lane error at 100 µs and rejoining 40 to 47 samples ahead of the others, which stay undisturbed |
 | qam256_strong_branches | yes | strong_branches at 256-QAM (a listed miss, see known_misses.txt) |
-| qam256_camera_restart | no | 256-QAM, guard 64, camera restart at 100.3 µs that puts the symbols 29 samples late, every branch to be combined again (a listed miss, see known_misses.txt) |
+| qam256_camera_restart | no | 256-QAM, guard 64, camera restart at 100.3 µs that puts the symbols 29 samples late, inside the guard, so only the pilot count restarts the branches, every branch to be combined again |
+| camera_restart_guard64 | yes | qam256_camera_restart at 64-QAM |
 | qam256_guard64_long | no | 256-QAM with the 64-sample guard for 400 symbols at 30 dB, every frame at the full combiner rate, with the framer FIFO's high-water mark |
 | manual_scale_restarts | no | manual_code_20 with RESTARTS b read at 150 µs, so that the scale restart of branch 0 must not be counted (review row R90) |
 | manual_scale_to_auto | no | manual_code_20 for 28 symbols with branch 0 switched to automatic gain at 140 µs, which restarts it from correlator scale 4, and branch 0 rejoining at code 63 with the others undisturbed (review row R90) |
@@ -492,6 +493,13 @@ changes no scale, so the later start is put down to the first block being
 read before those writes land (Timing, section 4.3.2.1). It was not
 traced further.
 
+The rows of qam256_camera_restart and camera_restart_guard64 come from
+commit 1110c39, which adds the pilot count of Timing section 4.3.7. There
+`make tb TB_JOBS=6` gave 68 passed and the one listed miss, with every
+other result line equal to that of 259cdd5, and `run.py --build build/tb
+--jobs 6 NAME` passed qam256_camera_restart (runs/pilot-restart.md). The
+long scenarios were not run again at that commit.
+
 | Scenario | In CI | Frames | Worst latency (µs) |
 |---|---|---|---|
 | adc_fast_200ppm | yes | 38 | 16.36 |
@@ -505,6 +513,7 @@ traced further.
 | agc_switch | yes | 22 | 16.36 |
 | branch_offsets | yes | 12 | 15.98 |
 | camera_restart | yes | 14 | 15.70 |
+| camera_restart_guard64 | yes | 14 | 15.06 |
 | capture_reset_short | yes | 22 | 16.35 |
 | cfo_minus_1p6 | yes | 12 | 15.70 |
 | cfo_plus_2p4 | yes | 12 | 15.91 |
@@ -545,7 +554,7 @@ traced further.
 | qam16 | yes | 12 | 16.47 |
 | qam256_agc_fade | no | listed miss |  |
 | qam256_branch_rejoin | yes | 18 | 17.01 |
-| qam256_camera_restart | no | listed miss |  |
+| qam256_camera_restart | no | 14 | 16.69 |
 | qam256_cfo_plus_0p5 | no | listed miss |  |
 | qam256_cfo_plus_2p4 | no | listed miss |  |
 | qam256_guard128 | yes | 12 | 17.56 |
