@@ -23,8 +23,9 @@ requirements and the documents alone, where a row without a fix says so,
 rows R68 to R70 from the guard test's scenarios, rows R71 to R76 from a
 review of the changed guard test, row R77 from the record exponents, rows
 R78 to R80 from a review of their specification, rows R81 to R86 from a
-review of the 256-QAM field update and rows R87 to R92 from the update's
-scenarios and the scenarios below 12 dB carrier SNR. Fixes from R81 on are
+review of the 256-QAM field update, rows R87 to R92 from the update's
+scenarios and the scenarios below 12 dB carrier SNR, and row R93 from a
+trace of the correlator scale's start-up. Fixes from R81 on are
 proposals only where the row names no commit. The last column names the test or run that
 shows the fix, or says plainly that it does not exist yet.
 
@@ -800,11 +801,25 @@ R92  QPSK at 8, 5 and 3 dB carrier SNR with    minor     None. Proposed: derive 
      test excludes 7.5 % of healthy branch               neighbouring samples, and hold out  low_snr_3db (not in CI, listed misses at
      symbols at 8 dB and 64 % at 5 dB, where             a window that the window part       469c3f0), low_snr_5db_short in CI.
      section 4.3.12.1 derives 5.6 % and 60 %,            finds late at low SNR.
-     and 43 % at 5 dB with the 64-sample
-     guard against 36 %. The derivation
-     treats the 16 compared sample pairs as
+     and 40 % at 5 dB with the 64-sample
+     guard against 36 % (43 % before row
+     R93). The derivation treats the 16
+     compared sample pairs as
      independent, while neighbouring samples
      are correlated. At 3 dB one window that
      starts two samples past its body is
      combined.
+R93  step_at_fifo_high: branch 1 at 12 dB      major     Fixed in commit 7b34d11 (section    tests/model/test_window_reference.py, 7
+     carrier SNR with the 64-sample guard is             4.3.12): the copy sum is held at    tests written from section 4.3.12 apart
+     left out of frame 25. The timing loop               its last copy, b(k) - 17, in a      from the fix, 2 of them failed on the
+     slipped its window one sample early, so             register of its own, and Q is       model before it (Q 7,342 against
+     the copies of the next symbol started at            formed from it, in the model and    15,434). Top-level step_at_fifo_high
+     b(k+1) - 80 = b(k) + 1,007, the last                the RTL.                            passes at 70e3983, 168 frames, and
+     reference pair of symbol k, and the                                                     low_snr_5db_guard64 excludes 246 of 616
+     running copy sum restarted before Q was                                                 healthy symbols, 266 before
+     formed. Q held one copy's power (3,317                                                  (runs/window-reference.md).
+     against about 8,400), u = 0.3135 against
+     5/16, and the symbol was not combined.
+     Every early slip with the 64-sample
+     guard halved Q.
 ===  ========================================  ========  ==================================  ========================================

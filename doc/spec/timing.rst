@@ -876,7 +876,8 @@ from the same study script, run at 832958d, and the pilot figures from
 section 6.13 with the pilots 1.55 dB above the mean carrier. The interval
 is the two-sided 95 % Clopper-Pearson interval. The runs (``python3
 tests/tb/top/run.py NAME``, on the RTL of 832958d, which 32d3460 leaves
-unchanged) are listed in the following table.
+unchanged, and for the 64-sample guard on that of 70e3983, with the held
+copy sum) are listed in the following table.
 
 ===================  =====  =====  ===========  ================  ==================  =======  =======
 Scenario             SNR    Test   Derived      Measured          95 % interval       Symbols  Commit
@@ -885,8 +886,8 @@ low_snr_8db          8 dB   guard  5.6 x 10^-2  7.5 x 10^-2 (88)  6.0 to 9.1 x 1
 low_snr_8db          8 dB   pilot  5 x 10^-31   0                 0 to 3.1 x 10^-3    1,176    32d3460
 low_snr_5db          5 dB   guard  0.60         0.64 (394)        0.60 to 0.68        615      32d3460
 low_snr_5db          5 dB   pilot  1 x 10^-11   0                 0 to 6.0 x 10^-3    615      32d3460
-low_snr_5db_guard64  5 dB   guard  0.36         0.43 (266)        0.39 to 0.47        616      ef84740
-low_snr_5db_guard64  5 dB   pilot  1 x 10^-11   0                 0 to 6.0 x 10^-3    616      ef84740
+low_snr_5db_guard64  5 dB   guard  0.36         0.40 (246)        0.36 to 0.44        616      70e3983
+low_snr_5db_guard64  5 dB   pilot  1 x 10^-11   0                 0 to 6.0 x 10^-3    616      70e3983
 low_snr_3db          3 dB   guard  0.89         0.89 (386)        0.86 to 0.92        433      ef84740
 low_snr_3db          3 dB   pilot  2 x 10^-5    0                 0 to 8.5 x 10^-3    433      ef84740
 low_snr_5db_short    5 dB   guard  0.60         0.66 (21)         0.47 to 0.81        32       32d3460
@@ -894,9 +895,12 @@ pilot_low_snr        12 dB  guard  2.8 x 10^-7  0                 0 to 5.0 x 10^
 ===================  =====  =====  ===========  ================  ==================  =======  =======
 
 Between 5 and 8 dB the guard test excludes more healthy symbols than
-derived, 1.34 times as many at 8 dB, 1.07 times at 5 dB and 1.20 times at
+derived, 1.34 times as many at 8 dB, 1.07 times at 5 dB and 1.11 times at
 5 dB with the 64-sample guard, and each of these intervals leaves out the
-derived figure, at 5 dB with the 128-sample guard only just. At 3 dB the
+derived figure, at 5 dB only just. With the 64-sample guard the run of
+ef84740 excluded 266 symbols (0.43), before the copy sum of Q was held
+(section 4.3.12), because every early slip of the window then left Q with
+one copy. At 3 dB the
 measured and derived rates agree. The derivation treats the 16 segment
 pairs as independent. The signal fills 800 of the 1,024 bins, so
 neighbouring pairs are correlated and U spreads more than the sum of 16
