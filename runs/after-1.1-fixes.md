@@ -1,12 +1,13 @@
-# Fixes built after release 1.1, not yet in the product
+# Fixes built after release 1.1
 
 Three fixes of open review rows were built on the release 1.1 RTL
 (f982748), each in the bit-exact model and the RTL together, with tests
-written from the specification text alone, apart from the code. None of them is
-in the tree of main yet. Their commits are joined to main's history by a
-merge that keeps main's tree unchanged, so each can be checked out and
-rebuilt by its commit. The reasons they stay out are given below. Each
-needs the whole design placed and routed again before it can be released.
+written from the specification text alone, apart from the code. Their
+commits are joined to main's history by a merge that kept main's tree
+unchanged, so each can be checked out and rebuilt by its commit. The
+correlator scale came into the product in aae9926 and the pilot count in
+70e3983, each in a later form described in its own record. The stepped DC
+loop stays out, for the reasons given below.
 
 | Fix | Code | Tests | Main result | Why it stays out |
 |---|---|---|---|---|
@@ -45,6 +46,10 @@ after reset and change the AGC scenarios, so it was not taken. The branch
 was not placed out of context.
 
 ## 2. Restart on pilot-test failures (row R87)
+
+The rule is in the product since commit 70e3983, on the RTL of aae9926,
+with the estimator's quality flag on a port of its own
+(runs/pilot-restart.md). This section records the form of 7c5025d.
 
 A tracked branch whose symbols fail the pilot quality test, 2 Re(C) > P,
 three times in a row restarts at b(k+3) of the third. The count is kept

@@ -95,6 +95,12 @@ figures for 259cdd5 on seeds 1 to 3 are those of aae9926 in the record
 | 4 | 134.34 | 131.67 | 136.00 |
 | 5 | 126.55 | 135.12 | 134.26 |
 
+Merged with the held copy sum of Q (runs/window-reference.md), 70e3983
+reached 126.18, 123.62 and 123.70 MHz on seeds 1 to 3, with the worst
+paths in the estimator's feed control (seeds 1 and 3, from count into the
+enable of feed) and the front end's sign logic (seed 2, s7_q into signs),
+which neither change touches.
+
 The worst paths of the missed seeds are listed below.
 
 | Run | Worst path | Unit |

@@ -469,22 +469,28 @@ The checks below are not made, for the reasons given.
 
 ## 6. Results
 
-Every scenario, the long ones too, was run on commit f272f92 by `python3
-tests/tb/top/run.py --build build/tb_all --all --allow-known --jobs 9`,
-which ended with "74 passed, 1 failed" and 14 known misses. The failure,
-step_at_fifo_high, is listed since (runs/correlator-scale.md), so the
-same run now reads 74 passed and 15 listed misses, each failing as listed
-with every frame bit-exact against the model. The same command on commit
-aae9926, which registers the AGC's scale reading one cycle later, gave the
-same result line for every scenario but its run time. The results are listed below, with the number of frames and the
-worst latency of a frame that carries a transmitted symbol (the limit is
-24 µs at the 128-sample guard and 22.67 µs at the 64-sample guard); a
-listed miss prints its reason and no figures. The longest record gap of a
-branch that stays combined was 3 clk_cmb cycles (adc_slow_bubbles) against
-the limit of 16, and the framer FIFO's high-water mark 104 of 256 entries
-(qam256_agc_fade). In the release run of f982748 (release 1.1) 71 passed
-and 15 were listed, with a worst latency of 17.08 µs against 17.56 µs
-here (qam256_guard128). Several scenarios now give one frame fewer (two_path,
+Every scenario, the long ones too, was run on commit 70e3983, which holds
+the pilot count of Timing section 4.3.7 and the held copy sum of section
+4.3.12, in a fresh clone by `python3 tests/tb/top/run.py --build
+build/tb_all --all --allow-known --jobs 6`. It ended with "76 passed, 1
+failed" and 13 known misses. The failure was step_at_fifo_high, which
+passed while it was still listed and has left the list since
+(runs/window-reference.md), so the same run reads 77 passed and 13 listed
+misses, each failing as listed with every frame bit-exact against the
+model. Every frame count and worst latency equals that of the runs of
+f272f92 and aae9926 (and of 1110c39 for the two camera restart rows), but
+step_at_fifo_high, which now passes, and qam256_camera_restart at 16.68
+against 16.69 µs. The results are listed below, with the number of frames
+and the worst latency of a frame that carries a transmitted symbol (the
+limit is 24 µs at the 128-sample guard and 22.67 µs at the 64-sample
+guard). A listed miss prints its reason and no figures. The longest record
+gap of a branch that stays combined was 3 clk_cmb cycles
+(adc_slow_bubbles) against the limit of 16, and the framer FIFO's
+high-water mark 104 of 256 entries (qam256_guard64_long). In the release
+run of f982748 (release 1.1) 71 passed and 15 were listed, with a worst
+latency of 17.08 µs against 17.56 µs here (qam256_guard128).
+
+Several scenarios give one frame fewer than at f982748 (two_path,
 qpsk_two_path, qam256_two_path). In two_path every branch's first window
 comes 1,152 samples (one symbol) later than at f982748, in the RTL and the
 model alike. The first acquisition block lies in the lead-in of zero codes
@@ -493,13 +499,6 @@ the next epoch's first block, clipped by the arriving signal, returns it
 to s = 0 at 1,118 (Timing, section 4.3.2.1). The start-up writes play no
 part, because these scenarios stay in manual mode and their GAIN writes
 change no sample (runs/start-up-traces.md, 259cdd5).
-
-The rows of qam256_camera_restart and camera_restart_guard64 come from
-commit 1110c39, which adds the pilot count of Timing section 4.3.7. There
-`make tb TB_JOBS=6` gave 68 passed and the one listed miss, with every
-other result line equal to that of 259cdd5, and `run.py --build build/tb
---jobs 6 NAME` passed qam256_camera_restart (runs/pilot-restart.md). The
-long scenarios were not run again at that commit.
 
 | Scenario | In CI | Frames | Worst latency (µs) |
 |---|---|---|---|
@@ -555,7 +554,7 @@ long scenarios were not run again at that commit.
 | qam16 | yes | 12 | 16.47 |
 | qam256_agc_fade | no | listed miss |  |
 | qam256_branch_rejoin | yes | 18 | 17.01 |
-| qam256_camera_restart | no | 14 | 16.69 |
+| qam256_camera_restart | no | 14 | 16.68 |
 | qam256_cfo_plus_0p5 | no | listed miss |  |
 | qam256_cfo_plus_2p4 | no | listed miss |  |
 | qam256_guard128 | yes | 12 | 17.56 |
@@ -586,7 +585,7 @@ long scenarios were not run again at that commit.
 | snapshot_branch | no | 12 | 15.67 |
 | snapshot_fill | yes | 22 | 16.40 |
 | snapshot_three_bad | yes | 14 | 16.40 |
-| step_at_fifo_high | no | listed miss |  |
+| step_at_fifo_high | no | 168 | 15.69 |
 | step_at_fifo_top | no | listed miss |  |
 | strong_branches | yes | 14 | 16.18 |
 | tone_jump_m16 | no | 20 | 16.40 |
