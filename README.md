@@ -20,12 +20,17 @@ flow's 200-minute limit and is a failed seed. The status table below comes
 from that run. Two earlier release runs, of 0c0dc98 and 59562f9, failed a
 step each and are recorded in the same file.
 
-Main has moved on from release 1.1. Its RTL, that of aae9926, adds the
-correlator scale of Timing section 4.3.2.1, so that a branch held at a
-manual gain code of 20 to 35 beside three branches on the AGC is combined,
-and synthesis maps compares against constants into LUTs. It is not a
-release: no release run was made of it. The table "Main since release
-1.1" under Status gives its figures (runs/correlator-scale.md).
+Main has moved on from release 1.1. Its RTL, that of 70e3983, adds three
+fixes. The correlator scale of Timing section 4.3.2.1 (aae9926) lets a
+branch held at a manual gain code of 20 to 35 beside three branches on the
+AGC be combined. A branch whose tracked symbols fail the pilot quality test
+three times in a row now restarts (section 4.3.7, review row R87), so a
+camera restart inside the guard no longer leaves every frame empty. The
+guard test's window part holds the copy sum of Q at its last copy (section
+4.3.12, row R93), so an early window slip with the 64-sample guard no
+longer drops a healthy symbol. Synthesis maps compares against constants
+into LUTs. It is not a release: no release run was made of it. The table
+"Main since release 1.1" under Status gives its figures.
 
 Release 1.0 is commit d893fce, recorded in runs/release-1.0.md. The section
 below says how to move a receiver from 1.0 to 1.1 and how to rebuild 1.0.
@@ -38,7 +43,7 @@ starting at its index) and the Demodulator Interface:
 | Ports, pins, I/O standards, registers, output link, concurrent requests | Demodulator Interface (doc/) |
 | Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
 | Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
-| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-aae9926.png (seed 2 of aae9926) |
+| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-70e3983.png (seed 2 of 70e3983) |
 | Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, unit growth, hold, netlists of the flow | Specification, section 12, Budgets |
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
@@ -159,25 +164,30 @@ The figures below for release 1.1 come from the release run of f982748
 
 ### Main since release 1.1
 
-The figures below are those of the RTL of aae9926 (commit b51a42f and
-later change only documents, tests and the CI flow), from the runs named in
-each row.
+The figures below are those of the RTL of 70e3983 (later commits change
+only documents and tests), from the runs named in each row. Every run of
+70e3983 was made in a fresh clone of it.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 15.4 min with the stages side by side and nine scenarios at once, longest first (21.6 min at d3fd28a on the same idle machine, 26.8 min at 09e8e8f); 67 CI scenarios pass and 1 is a listed miss (qam256_strong_branches) | `.ci/run` in a fresh clone, runs/ci-time.md | 286ba5e | met |
-| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 09e8e8f | met |
-| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB, 0 saturated records, branch 0 in 9 of 9 combined symbols | scripts/record_scale.py, runs/correlator-scale.md | 9f75402 | met |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 74 of 89 pass and 15 are listed misses (step_at_fifo_high added, manual_code_20 passes), the same result lines at both commits; worst latency 17.56 us (qam256_guard128) | `run.py --all --allow-known` | f272f92 and aae9926 | missed (15 listed) |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 2,710 s | `make gate` | aae9926 | met |
-| Line coverage of the RTL by the CI scenarios | 90 % | 96.1 % (5,190 of 5,399 lines outside rtl/sim), 67 CI scenarios pass and 1 is listed | the command of `make coverage` with `--jobs 6` | 259cdd5 | met |
-| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,629 LUT4 (+6.0 %) and +1.1 % FF, combiner unit +4.5 % LUT4 and +3.4 % FF, EBR and MULT18 unchanged | `make growth` | aae9926 against d893fce | met |
-| Branch out of context, a third above clk_dp | 128 MHz | 132.36, 138.39 and 141.82 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh`, runs/correlator-scale.md | aae9926 | met |
-| Device use | fits | synthesis 77,001 LUT4 (92.1 %), 61,055 FF; packing 81,198 of 83,640 TRELLIS_COMB (97 %) | `make growth`, `make pack` in `make ci` | aae9926 | met |
-| Four-state run | no unknown control output after reset | clean_64qam passes four-state on Icarus | `make icarus` | aae9926 | met |
-| Clocks after place and route, committed seed and three others | every clock, hold too | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 112.20 MHz (96), clk_rx 176.49 (144), clk_cmb 104.99 (84), clk_tx 182.82 (144), clk_host 111.36 (48); every crossing within its bound (least 3.11 ns, C12); ecppack packs all four | `make seeds`, runs/correlator-scale.md | aae9926 | met |
-| Timing margin on every clock and seed | 10 % | at least 16.9 % on every clock of the four seeds (clk_dp of seed 2); clk_tx 27.0 % and clk_rx 22.6 % or more | `make seeds` | aae9926 | met |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seeds 2 and 3 (FFT distributed RAM write address), 0.317 ns on clk_cmb of seed 3, 0.358 to 0.361 ns elsewhere | `make seeds` (routed SDF) | aae9926 | not shown |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 13.0 min, on a machine shared with four nextpnr runs; 68 CI scenarios pass and 1 is a listed miss (qam256_strong_branches); 15.4 min at 286ba5e on an idle machine, 21.6 min before the stages ran side by side (runs/ci-time.md) | `.ci/run` in a fresh clone | 70e3983 | met |
+| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 70e3983 | met |
+| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB, 0 saturated records | scripts/record_scale.py | 70e3983 | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 77 of 90 pass and 13 are listed misses (qam256_camera_restart and step_at_fifo_high pass, camera_restart_guard64 added); worst latency 17.56 us (qam256_guard128); framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 6`, runs/window-reference.md | 70e3983 | missed (13 listed) |
+| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | 70e3983 | met |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 2,315 s | `make gate` | 70e3983 | met |
+| Line coverage of the RTL by the CI scenarios | 90 % | 96.1 % (5,202 of 5,411 lines outside rtl/sim), 68 CI scenarios pass and 1 is listed | the command of `make coverage` with `--jobs 3` | 70e3983 | met |
+| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,632-3,636 LUT4 (+6.1 to +6.3 %) and +1.9 % FF, combiner unit 6,051 to 6,322 LUT4 (+4.5 %) and +3.4 % FF, EBR and MULT18 unchanged | `make growth` | 70e3983 against d893fce | met |
+| Branch out of context, a third above clk_dp | 128 MHz | 126.18, 123.62 and 123.70 MHz on seeds 1 to 3, worst paths in the estimator's feed control and the front end's sign logic, outside the changed logic; 1110c39 (pilot count alone) 133.28, 127.18, 126.37, 136.00 and 134.26 MHz on seeds 1 to 5; 259cdd5 misses on seed 5 (126.55 MHz) | `rtl/branch/ooc.sh`, runs/pilot-restart.md | 70e3983 | missed |
+| Device use | fits | synthesis 76,709 LUT4 (91.7 %), 61,031 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 80,878 of 83,640 TRELLIS_COMB (96 %) | `make synth pack` in `make ci` | 70e3983 | met |
+| Four-state run | no unknown control output after reset | clean_64qam passes four-state on Icarus | `make icarus` | 70e3983 | met |
+| Clocks after place and route, committed seed and three others | every clock, hold too | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 106.87 MHz (96), clk_rx 174.13 (144), clk_cmb 103.18 (84), clk_tx 166.11 (144), clk_host 111.81 (48); every crossing within its bound (least 3.76 ns, C12); ecppack packs all four; packing 80,878 of 83,640 TRELLIS_COMB | `make seeds`, runs/closure-70e3983.md | 70e3983 | met |
+| Timing margin on every clock and seed | 10 % | at least 11.3 % on every clock of the four seeds (clk_dp of seed 1); clk_tx 15.4 %, clk_cmb 22.8 % and clk_rx 20.9 % or more (aae9926: 16.9 % least) | `make seeds` | 70e3983 | met |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seeds 2, 1 and 3 (FFT distributed RAM write address), 0.359 to 0.363 ns elsewhere | `make seeds` (routed SDF) | 70e3983 | not shown |
+
+The RTL of aae9926, before the pilot count and the held copy sum, met
+every clock on all four seeds with at least 16.9 % margin (clk_dp of seed
+2, runs/correlator-scale.md).
 
 Release 1.0's figures are in runs/release-1.0.md.
 
@@ -200,11 +210,12 @@ Missed targets:
    RAM. Three other forms of the read path were placed alone and none
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
 2. Timing margin of 10 % on every clock and seed is met on main but not
-   shown for release 1.1. On the RTL of aae9926 all four seeds route and
-   keep 16.9 % or more on every clock (clk_dp of seed 2), clk_tx 27.0 % and
-   clk_rx 22.6 % or more, with the device at 81,198 TRELLIS_COMB (97 %)
-   after compares against constants moved into LUTs
-   (runs/correlator-scale.md). Release 1.1 meets it on seeds 2, 1 and
+   shown for release 1.1. On the RTL of 70e3983 all four seeds route and
+   keep 11.3 % or more on every clock (clk_dp of seed 1), clk_tx 15.4 % and
+   clk_rx 20.9 % or more, with the device at 80,878 TRELLIS_COMB (96 %)
+   (runs/closure-70e3983.md). The least margin is less than the 16.9 % of
+   aae9926 (runs/correlator-scale.md), on paths that the pilot count and
+   the held copy sum do not touch. Release 1.1 meets it on seeds 2, 1 and
    3 of f982748 (least 14.3 %, clk_dp). Seed 4 did not route within the
    flow's limit of 200 minutes of nextpnr: 6,463 arcs were still to route
    after 669,000 router iterations in the release run, and 43,161 after
@@ -220,34 +231,25 @@ Missed targets:
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew and finds no violation on seeds 2, 1 and 3. The worst
    hold slack from the routed SDF is 0.359 to 0.361 ns on every clock but
-   clk_dp of seed 2 (0.263 ns; at aae9926 0.263 ns on clk_dp of seeds 2
-   and 3 and 0.317 ns on clk_cmb of seed 3), below the clock skew allowance of 0.40 ns
-   that section 12.6 assumes. Skew between unrelated clocks, on-chip
+   clk_dp of seed 2 (0.263 ns; at 70e3983 0.263 ns on clk_dp of seeds 2,
+   1 and 3 and 0.359 to 0.363 ns elsewhere), below the clock skew allowance
+   of 0.40 ns that section 12.6 assumes. Skew between unrelated clocks, on-chip
    variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
    and ODDRX2F are not checked (runs/pnr-hold.md).
 4. Manual gain codes are met on main but not in release 1.1. The
    correlator scale of Timing section 4.3.2.1 is in the RTL since aae9926
    (review rows R80 and R90, runs/correlator-scale.md): every manual row of
-   record_scale.py is met (44.35 to 56.70 dB, branch 0 in 9 of 9 combined
-   symbols, 9f75402), and manual_code_20 and manual_code_34 pass in CI. To
-   join in the first combined symbol the scale is read from the first
-   acquisition block after reset, while every branch is still in manual
-   mode by AGC b's reset value. A branch weak at reset under the AGC is
-   therefore rescaled and restarted again when automatic mode reaches it.
-   step_at_fifo_high fails, a listed miss, but not through the scale.
-   Branch 1 is left out of frame 25 because the window part of the guard
-   test formed Q from one copy instead of 64 after a one-sample early slip
-   with the 64-sample guard (u = 0.3135 against 5/16 at 12 dB carrier SNR,
-   runs/start-up-traces.md, 259cdd5). The fault lies in the RTL and the
-   model alike and is not fixed, and the start-up only moved the branch's
-   windows onto that slip. Two model tests in test_window_reference.py
-   show it on the model (Q of 7,342 against 15,434 at 27e50db) and fail
-   until the fix, so the model test stage fails with them. two_path,
-   qpsk_two_path and qam256_two_path start one symbol later than at
-   f982748, because their first block lies in the testbench's lead-in of
-   zero codes and sets s = 4, and the arrival of the signal then costs the
-   scale restart that section 4.3.2.1 states. The worst latency rose from
-   17.08 to 17.56 us.
+   record_scale.py is met (44.35 to 56.70 dB at 70e3983), and
+   manual_code_20 and manual_code_34 pass in CI. To join in the first
+   combined symbol the scale is read from the first acquisition block
+   after reset, while every branch is still in manual mode by AGC b's reset
+   value. A branch weak at reset under the AGC is therefore rescaled and
+   restarted again when automatic mode reaches it. two_path, qpsk_two_path
+   and qam256_two_path start one symbol later than at f982748, because
+   their first block lies in the testbench's lead-in of zero codes and sets
+   s = 4, and the arrival of the signal then costs the scale restart that
+   section 4.3.2.1 states (runs/start-up-traces.md). The worst latency rose
+   from 17.08 to 17.56 us.
 5. MER within 0.5 dB of the balanced channel, with 1 dB and 3 degrees of I/Q
    imbalance on every branch, is missed on a clean channel at 12 dB back-off
    by 1.1 to 3.6 dB (runs/frontend-iq.md, a1c5b64). The imbalance makes the
@@ -259,19 +261,29 @@ Missed targets:
    794 against 600, and the combiner 6,343 LUT4 against 5,500 and 21 MULT18
    against 12. The whole design takes 76,692 LUT4 (91.7 %) and 141 of 156
    MULT18 against about 48,800 and 116.
+7. The branch placed alone misses the out-of-context aim of 128 MHz, a
+   third above clk_dp. At 70e3983 it reaches 126.18, 123.62 and 123.70 MHz
+   on seeds 1 to 3, on paths in the estimator's feed control and the front
+   end's sign logic that the pilot count and the held copy sum do not
+   touch. The pilot count alone (1110c39) missed on seeds 2 and 3 of five
+   (127.18 and 126.37 MHz), and 259cdd5, before both, misses on seed 5
+   (126.55 MHz) on an AGC path, so the figure moves by several per cent
+   with placement alone (runs/pilot-restart.md). Two forms of the pilot
+   flag's path were placed. The whole design is the judge of clk_dp, and
+   its figures are in the status table.
 
 Scenarios that fail, each listed in tests/tb/top/known_misses.txt (every
 frame of every run matched the bit-exact model, so these are limits of the
 design and not differences between RTL and model):
 
-7. 256-QAM with the camera clock 100 ppm off leaves intercarrier
+8. 256-QAM with the camera clock 100 ppm off leaves intercarrier
    interference at the band edge (model MER 24.9 dB, 21.2 dB on carriers
    -400 to -301) and wrong decisions (qam256_sco_plus_100ppm_clean, R81).
    The specification now gives 256-QAM a camera clock tolerance of plus or
    minus 20 ppm (section 4.3.10, 33.8 dB in the model); QPSK to 64-QAM keep
    100 ppm. A fractional resampler per branch was not built (about 32
    MULT18 against 15 free).
-8. A carrier offset that puts a data carrier within about half a bin of the
+9. A carrier offset that puts a data carrier within about half a bin of the
    ADC's DC lets the DC loop follow it: +2.4 bins damages carriers -2 and -3
    (12.0 and 15.0 dB, qam256_cfo_plus_2p4, R82) and +0.5 bin carrier -1
    (qam256_cfo_plus_0p5). Slowing the loop once a branch tracks gave 31.4
@@ -282,26 +294,14 @@ design and not differences between RTL and model):
    fault of the same scenario is fixed (R85, 4380909); at the edge of the
    capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
    times in 60 symbols.
-9. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
-   values are zero, because the soft scale reads the pilot SNR at the 24 to
-   26 dB floor of the leave-one-out estimates while the data reach 31.7 dB
-   (qam256_two_path_clean, R83, section 6.12). The same holds as
-   under-confidence at 64-QAM.
-10. With the 64-sample guard a deep fade can knock a branch out in the gain
+10. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
+    values are zero, because the soft scale reads the pilot SNR at the 24 to
+    26 dB floor of the leave-one-out estimates while the data reach 31.7 dB
+    (qam256_two_path_clean, R83, section 6.12). The same holds as
+    under-confidence at 64-QAM.
+11. With the 64-sample guard a deep fade can knock a branch out in the gain
     loop's recovery, and at 256-QAM it reacquired 34 samples late and stayed
     out to the end of the run (qam256_agc_fade, R86, cause not found).
-11. A camera restart that puts the symbols 29 samples late lies in the guard
-    test's blind range, so on the RTL of aae9926 the branches are not
-    restarted and every frame stays empty for the rest of the run
-    (qam256_camera_restart, R87). The restart after three pilot-test
-    failures in track is built on that RTL in 6a084a9 and 1110c39, with the
-    estimator's quality flag on a port of its own. qam256_camera_restart and
-    the new CI scenario camera_restart_guard64 then pass, and every other CI
-    result line is unchanged. The branch placed alone still misses 128 MHz
-    on seeds 2 and 3 of 1110c39 (127.18 and 126.37 MHz, an estimator path
-    and an AGC path), as does 259cdd5 on seed 5 (126.55 MHz, the same AGC
-    path). A copy with the estimator of 259cdd5 meets 128 MHz on both seeds,
-    so the smaller estimator moves the placement (runs/pilot-restart.md).
 12. A clipped strong branch can rest at the AGC dead band's edge and step
     only after 11 symbols (qam256_strong_branches in CI, R88).
 13. The capture FIFO's upward wander margin is about 4 samples and not the 7
@@ -313,7 +313,8 @@ design and not differences between RTL and model):
     (jump_p128_seed181, tone_jump_p128, R91).
 15. Below 12 dB carrier SNR the guard test excludes more healthy symbols than
     section 4.3.12.1 derives: 7.5 % at 8 dB and 64 % at 5 dB against 5.6 %
-    and 60 %, 43 % at 5 dB with the 64-sample guard against 36 %, and 89 %
+    and 60 %, 40 % at 5 dB with the 64-sample guard against 36 % (43 %
+    before the copy sum of Q was held, runs/window-reference.md), and 89 %
     at 3 dB as derived (QPSK, runs/low-snr.md). The derivation takes the
     compared samples as independent (R92). At 3 dB one window two samples
     late was combined (low_snr_3db). No branch restarted at 3 dB. An off-bin

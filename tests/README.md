@@ -593,10 +593,11 @@ change no sample (runs/start-up-traces.md, 259cdd5).
 | tone_offbin_m6 | yes | 14 | 15.97 |
 | two_path | yes | 11 | 15.88 |
 
-The CI scenarios were run with line coverage in the same release run by
-`make coverage`. The merged line coverage, counted in Verilator's line
-coverage points, is given below. The release target is 90 % of the RTL's
-lines.
+The CI scenarios were run with line coverage on commit 70e3983 by the
+command of `make coverage` with `--jobs 3`, in a fresh clone. The merged
+line coverage, counted in Verilator's line coverage points, is given below.
+The release target is 90 % of the RTL's lines, and the RTL outside
+rtl/sim reaches 96.1 % (5,202 of 5,411).
 
 | Folder | Covered | Points | Coverage |
 |---|---|---|---|
@@ -604,21 +605,19 @@ lines.
 | rtl/capture | 163 | 164 | 99.4 % |
 | rtl/combiner | 790 | 855 | 92.4 % |
 | rtl/common | 108 | 108 | 100.0 % |
-| rtl/estimator | 689 | 743 | 92.7 % |
+| rtl/estimator | 692 | 746 | 92.8 % |
 | rtl/fft | 1468 | 1469 | 99.9 % |
 | rtl/framer | 306 | 340 | 90.0 % |
-| rtl/frontend | 400 | 415 | 96.4 % |
+| rtl/frontend | 408 | 423 | 96.5 % |
 | rtl/host | 355 | 362 | 98.1 % |
 | rtl/sim (primitive models) | 177 | 198 | 89.4 % |
 | rtl/snapshot | 138 | 140 | 98.6 % |
-| rtl/timing | 579 | 597 | 97.0 % |
+| rtl/timing | 630 | 648 | 97.2 % |
 | rtl/top | 62 | 66 | 93.9 % |
-| design (rtl less rtl/sim) | 5140 | 5349 | 96.1 % |
+| design (rtl less rtl/sim) | 5202 | 5411 | 96.1 % |
 
-clean_64qam passed on the synthesised netlist (`make gate`) in the same
-run. Its four-state run on Icarus (`make icarus`) failed to build there,
-because Icarus refused a loop index in a part-select of the estimator, and
-passes at 59562f9, which writes that logic out. The earlier results are
+clean_64qam passed on the synthesised netlist (`make gate`, 2,315 s) and
+four-state on Icarus (`make icarus`) on the same commit. The earlier results are
 kept in runs/release-1.0.md, runs/frame-checker.md, runs/combiner-stall.md,
 runs/long-runs.md, runs/update-scenarios.md and runs/low-snr.md.
 
