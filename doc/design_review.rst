@@ -785,8 +785,8 @@ R90  Branch 0 at manual gain code 20 to 34     major     Fixed in commits ecb62b
                                                          reset under the AGC is rescaled     scale left out of the correlator;
                                                          and restarted again when automatic  tests/tb/branch/reduce_check.sv for
                                                          mode reaches it                     every fe and s. Branch out of context
-                                                         (step_at_fifo_high, a listed        132.36 to 141.82 MHz at aae9926
-                                                         miss).                              (runs/correlator-scale.md).
+                                                         (step_at_fifo_high missed a frame   132.36 to 141.82 MHz at aae9926
+                                                         by row R93).                        (runs/correlator-scale.md).
 R91  jump_p128 with seed 181, and a jump of    major     None. Section 4.3.3 states the      Top-level scenarios jump_p128_seed181
      +128 with a tone 10 dB below the OFDM.              late peak. Proposed: average the    and tone_jump_p128 (not in CI, fail at
      After the reacquisition the acquisition             acquisition peak over two periods,  469c3f0, listed misses).

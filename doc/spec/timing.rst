@@ -660,6 +660,15 @@ seeds 2 and 3 (132.31 and 136.52 MHz), so the estimator edit is implicated
 in both misses through placement. This is a known miss (run record
 "Restart on pilot failures").
 
+The held copy sum of section 4.3.12 adds an 18-bit register. With it and
+the pilot count, ``make growth`` of 70e3983 against d893fce gives the
+timing unit 3,632 to 3,636 LUT4 against 3,422 to 3,423 (+6.1 to +6.3 %)
+and 3,242 FF against 3,183 (+1.9 %), EBR and MULT18 unchanged. The branch
+of 70e3983 placed alone reaches 126.18, 123.62 and 123.70 MHz on seeds 1
+to 3, on estimator and front end paths that neither change touches, and
+the whole design keeps 11.3 % or more on clk_dp on all four seeds (run
+record "Whole design with the pilot count and the held copy sum").
+
 4.3.11 Verification
 -------------------
 
