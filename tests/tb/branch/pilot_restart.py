@@ -71,20 +71,7 @@ def write_case(bench, harness, name, case):
             good = unit.verdicts.get(window["sequence"], True)
             out.write(f"{int(bool(good))} {int(window['search'])} 0\n")
 
-    fe_i, fe_q = unit.frontend_samples
-    expected = {
-        "fe": [(n, int(fe_i[n]), int(fe_q[n])) for n in range(codes_i.size)],
-        "windows": [(w["time"], w["gain"], w["sequence"], int(w["track"]),
-                     int(w["search"])) for w in unit.windows],
-        "words": list(unit.nco.applied),
-        "states": unit.states[1:],
-        "losses": [(loss["sample"], int(loss["cleared"] is not None),
-                    loss["cleared"]["sequence"] if loss["cleared"] else None,
-                    int(loss["aborted"] is not None),
-                    loss["aborted"]["sequence"] if loss["aborted"] else None)
-                   for loss in unit.losses],
-        "guards": [(sequence, int(good)) for sequence, good in unit.guards],
-    }
+    expected = bench.expected_dumps(unit, codes_i.size, unit.guards)
     config = {"guard": guard, "early": EARLY}
     return folder, expected, config
 
@@ -107,20 +94,7 @@ def write_jump(bench, harness, name, case):
         for a, b in zip(codes_i, codes_q):
             out.write(f"0 {int(a) & 0xfff:03x} {int(b) & 0xfff:03x}\n")
 
-    fe_i, fe_q = unit.frontend_samples
-    expected = {
-        "fe": [(n, int(fe_i[n]), int(fe_q[n])) for n in range(codes_i.size)],
-        "windows": [(w["time"], w["gain"], w["sequence"], int(w["track"]),
-                     int(w["search"])) for w in unit.windows],
-        "words": list(unit.nco.applied),
-        "states": unit.states[1:],
-        "losses": [(loss["sample"], int(loss["cleared"] is not None),
-                    loss["cleared"]["sequence"] if loss["cleared"] else None,
-                    int(loss["aborted"] is not None),
-                    loss["aborted"]["sequence"] if loss["aborted"] else None)
-                   for loss in unit.losses],
-        "guards": [(sequence, int(good)) for sequence, good in unit.unit.guards],
-    }
+    expected = bench.expected_dumps(unit, codes_i.size, unit.unit.guards)
     config = {"guard": guard, "early": EARLY}
     return folder, expected, config, unit
 

@@ -93,6 +93,25 @@ def stream(case, seed):
 # Model side
 # -----------------------------------------------------------------------------
 
+def expected_dumps(unit, samples, guards):
+    """The model's front end samples, windows, NCO words, states, losses and
+    guard results, in the form of the testbench's dumps."""
+    fe_i, fe_q = unit.frontend_samples
+    return {
+        "fe": [(n, int(fe_i[n]), int(fe_q[n])) for n in range(samples)],
+        "windows": [(w["time"], w["gain"], w["sequence"], int(w["track"]),
+                     int(w["search"])) for w in unit.windows],
+        "words": list(unit.nco.applied),
+        "states": unit.states[1:],
+        "losses": [(loss["sample"], int(loss["cleared"] is not None),
+                    loss["cleared"]["sequence"] if loss["cleared"] else None,
+                    int(loss["aborted"] is not None),
+                    loss["aborted"]["sequence"] if loss["aborted"] else None)
+                   for loss in unit.losses],
+        "guards": [(sequence, int(good)) for sequence, good in guards],
+    }
+
+
 def write_case(name, case, seed, bad_input):
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -112,21 +131,8 @@ def write_case(name, case, seed, bad_input):
             out.write(f"{int(r['pilot_good'])} {int(r['shift_valid'])} "
                       f"{int(r['shift']) & 7}\n")
 
-    fe_i, fe_q = unit.frontend_samples
-    expected = {
-        "fe": [(n, int(fe_i[n]), int(fe_q[n])) for n in range(codes_i.size)],
-        "windows": [(w["time"], w["gain"], w["sequence"], int(w["track"]),
-                     int(w["search"])) for w in unit.windows],
-        "words": list(unit.nco.applied),
-        "states": unit.states[1:],
-        "losses": [(loss["sample"], int(loss["cleared"] is not None),
-                    loss["cleared"]["sequence"] if loss["cleared"] else None,
-                    int(loss["aborted"] is not None),
-                    loss["aborted"]["sequence"] if loss["aborted"] else None)
-                   for loss in unit.losses],
-        "guards": [(sequence, int(good)) for sequence, good in unit.unit.guards],
-        "scales": [(n % (1 << 16), scale) for n, scale in unit.unit.scales],
-    }
+    expected = expected_dumps(unit, codes_i.size, unit.unit.guards)
+    expected["scales"] = [(n % (1 << 16), scale) for n, scale in unit.unit.scales]
     return folder, expected, config, unit
 
 
