@@ -170,7 +170,7 @@ only documents and tests), from the runs named in each row. Every run of
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 13.0 min, on a machine shared with four nextpnr runs; 68 CI scenarios pass and 1 is a listed miss (qam256_strong_branches); 15.4 min at 286ba5e on an idle machine, 21.6 min before the stages ran side by side (runs/ci-time.md) | `.ci/run` in a fresh clone | 70e3983 | met |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 15.5 min on an idle machine at 10d1d55 (14.2 min at c220997, and 13.0 min at 70e3983 beside four nextpnr runs); 68 CI scenarios pass and 1 is a listed miss (qam256_strong_branches); 21.6 min before the stages ran side by side (runs/ci-time.md) | `.ci/run` in a fresh clone | 10d1d55 | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 70e3983 | met |
 | Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB, 0 saturated records | scripts/record_scale.py | 70e3983 | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 77 of 90 pass and 13 are listed misses (qam256_camera_restart and step_at_fifo_high pass, camera_restart_guard64 added); worst latency 17.56 us (qam256_guard128); framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 6`, runs/window-reference.md | 70e3983 | missed (13 listed) |
