@@ -198,13 +198,7 @@ def main():
         folder, expected, config = write_case(bench, harness, name, case)
         code, log = bench.simulate(args.sim, "tb_timing", folder, config, args.seed,
                                    args.busy, 0, -1)
-        ok = code == 0 and "DONE" in log and \
-            not any(mark in log for mark in ("FAIL", "%Error", "ERROR:"))
-        notes = [] if ok else ["simulator reported an error (see sim.log)"]
-        for key in ("fe", "windows", "words", "states", "losses", "guards"):
-            text, good = bench.compare(key, expected[key], folder / f"rtl_{key}.txt")
-            notes.append(text)
-            ok = ok and good
+        ok, notes = bench.check_run(code, log, expected, folder)
 
         try:
             actual, rule = rule_restarts(bench, folder, case)
@@ -234,13 +228,7 @@ def run_jumps(bench, harness, args, cases):
         folder, expected, config, unit = write_jump(bench, harness, name, case)
         code, log = bench.simulate(args.sim, "tb_branch", folder, config, args.seed,
                                    args.busy, 0, -1)
-        ok = code == 0 and "DONE" in log and \
-            not any(mark in log for mark in ("FAIL", "%Error", "ERROR:"))
-        notes = [] if ok else ["simulator reported an error (see sim.log)"]
-        for key in ("fe", "windows", "words", "states", "losses", "guards"):
-            text, good = bench.compare(key, expected[key], folder / f"rtl_{key}.txt")
-            notes.append(text)
-            ok = ok and good
+        ok, notes = bench.check_run(code, log, expected, folder)
         for text, good in (bench.compare_fft(unit, folder / "rtl_fft.txt"),
                            bench.compare_records(unit, folder / "rtl_records.txt")):
             notes.append(text)

@@ -215,6 +215,19 @@ def compare(name, expected, path):
     return f"{name}: {len(expected)} rows in the model, {len(actual)} in the RTL", False
 
 
+def check_run(code, log, expected, folder):
+    """The simulator's exit and log, then every dump of expected against the
+    RTL's, in the order expected lists them."""
+    ok = code == 0 and "DONE" in log and \
+        not any(mark in log for mark in ("FAIL", "%Error", "ERROR:"))
+    notes = [] if ok else ["simulator reported an error (see sim.log)"]
+    for key in expected:
+        text, good = compare(key, expected[key], folder / f"rtl_{key}.txt")
+        notes.append(text)
+        ok = ok and good
+    return ok, notes
+
+
 def compare_fft(unit, path):
     """Every complete FFT output window against the model's FFT."""
     try:
@@ -318,15 +331,7 @@ def main():
                   f"assertion {'fired' if ok else 'did not fire'}")
             failures += not ok
             continue
-        notes = []
-        ok = code == 0 and "DONE" in log and \
-            not any(mark in log for mark in ("FAIL", "%Error", "ERROR:"))
-        if not ok:
-            notes.append("simulator reported an error (see sim.log)")
-        for key in ("fe", "windows", "words", "states", "losses", "guards", "scales"):
-            text, good = compare(key, expected[key], folder / f"rtl_{key}.txt")
-            notes.append(text)
-            ok = ok and good
+        ok, notes = check_run(code, log, expected, folder)
         if args.wrapper:
             for text, good in (compare_fft(unit, folder / "rtl_fft.txt"),
                                compare_records(unit, folder / "rtl_records.txt")):
