@@ -173,6 +173,8 @@ then 5     trailer: drop mask in bits 3:0, then first data carrier without
 then 2     CRC-32, bits 31:16 then 15:0
 =========  ===============================================================
 
+Bits that the table does not list are zero.
+
 A frame with branch mask 0 is an empty frame. It is sent for a symbol
 in which every admitted branch failed the pilot quality test or the guard
 test, for example during a fade or after a camera restart, and carries scale 0 and zero soft values. A branch that
@@ -519,6 +521,9 @@ DC_I b, DC_Q b
 
 A reset of the whole datapath (bit 8) does the same to all four branches
 at once.
+
+A datapath reset is not a loss. It steps no loss count, sets no IRQ_STATUS
+bit 4 + b and triggers no snapshot.
 
 4. Concurrent requests
 ----------------------

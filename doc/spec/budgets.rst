@@ -9,8 +9,9 @@
 12.1 Latency
 ------------
 
-The specification's limit runs from a symbol's last sample at the ADC pins
-to its last soft bit at the output pins, and is two symbol periods: 24.00 us
+The specification's limit runs from a symbol's last sample at the pins of
+the earliest ADC whose branch is in the frame's branch mask to its last soft
+bit at the output pins, and is two symbol periods: 24.00 us
 with the 128-sample guard and 22.67 us with the 64-sample guard. It holds
 for every modulation, 256-QAM included, and is judged on the worst symbol of
 every scenario. The last data carrier of a symbol is bin 1023, the FFT's
@@ -75,8 +76,9 @@ lane_error          16.31 us    16.34 us    0.03 us
 ==================  ==========  ==========  ========
 
 The total is measured per symbol by the top-level testbench, from the last
-bit of the symbol's last sample at the ADC pins to the last soft bit at the
-output pins, and a scenario fails on any symbol above the limit. The worst
+bit of the symbol's last sample at the pins of the earliest ADC whose
+branch is in the frame's branch mask to the last soft bit at the output
+pins, and a scenario fails on any symbol above the limit. The worst
 symbols measured are given in the following table, with the margin to the
 limit of their guard.
 

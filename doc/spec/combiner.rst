@@ -300,7 +300,8 @@ A shift above 16 gives zero. The codes that the AGC holds have exponents
 from -10 to +4, so s reaches 14 at most between automatic branches with
 L = 0. A manual code below 20 raises e(c) up to +11, and L lowers e down to
 -25, so s reaches 36. A member shifted by 17 or more would add at most
-2 LSB to a sum on a scale 2^17 above its own, so it is left out. The sums
+2 LSB to a sum on a scale 2^17 above its own, so it is left out. It stays
+in hdr_mask. The sums
 are then maximum-ratio on the scale of the member with the largest
 exponent. Because L brings every member's records into the range of the
 AGC's target, that member is the strongest or lies at most 2^4 below it in

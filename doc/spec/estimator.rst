@@ -824,9 +824,12 @@ range, so it hits no other carrier. The bit-exact model showed no carrier with
 errors at -11, -12 and -13 dBFS over 7 symbols each (``PYTHONPATH=model
 scripts/interferer_study.py --levels -11 -12 -13``). The pilot quality test
 passes on such a branch, because the pilots are undisturbed, so the branch
-stays combined, and the tone's own carrier is erased. An off-bin tone
-leaks into the
-neighbouring pilots and lowers the branch's pilot SNR and the soft-value
-scale of the whole symbol, which was not measured. From about 8 dB below
+stays combined, and the tone's own carrier is erased. An off-bin tone on
+one branch below the level at which the window part leaves its symbols out
+is combined at that branch's full weight. The data carriers within a few
+bins of it can then be decided wrong with full confidence, because the
+branch weights and the soft-value scale are per symbol and not per
+carrier. A DC offset step acts as such a tone at the branch's carrier
+offset until the loop of section 4.2.2 has removed it. From about 8 dB below
 the OFDM at half a bin it also fails the window part of the guard test, so
 the branch's symbols are left out (section 4.3.12.3).

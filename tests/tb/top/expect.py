@@ -312,7 +312,8 @@ def window_slips(windows, stream_end_ps):
 
 
 def latency(frame, expected, times):
-    """Last soft bit at the output pins less the symbol's last sample at the ADC pins."""
+    """Last soft bit at the output pins less the symbol's last sample at the
+    pins of the earliest ADC whose branch is in the frame's mask."""
     symbol = frame["symbol"]
     last = expected["starts"][symbol] + 1024 + expected["guards"][symbol] - 1
     pins = []
@@ -323,7 +324,7 @@ def latency(frame, expected, times):
                 pins.append(times[branch][index])
     if not pins:
         return None
-    return frame["payload_end"] - max(pins)
+    return frame["payload_end"] - min(pins)
 
 
 # ----------------------------------------------------------------------------
