@@ -116,11 +116,11 @@ class Branch:
         for n in range(count):
             if plant is not None:
                 i[n], q[n] = plant(n, self.unit.agc)
-            a, b, word = self.nco.step(n, i[n], q[n])
+            a, b, word = self.nco.step(n, i[n], q[n], bool(disc[n]))
             fe_i[n], fe_q[n], words[n] = a, b, word
             if twin_front is not None:
                 twin_front.follow(self.nco)
-                x, y, _ = twin_front.step(n, i[n], q[n])
+                x, y, _ = twin_front.step(n, i[n], q[n], bool(disc[n]))
                 self.twin_samples[n] = complex(x, y)
             self.unit.step(n, a, b, bool(disc[n]), int(time[n]))
 

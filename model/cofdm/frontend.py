@@ -183,7 +183,7 @@ class FrontEnd:
         """DC estimates (I, Q) in 1/16 ADC LSB, saturated to 16 bits."""
         return (saturate(self.dc_i >> DC_SHIFT), saturate(self.dc_q >> DC_SHIFT))
 
-    def dc_fixed(self, code_i, code_q):
+    def dc_fixed(self, code_i, code_q, disc=False):
         x_i = int(code_i) << CODE_SHIFT
         x_q = int(code_q) << CODE_SHIFT
         y_i = x_i - (self.dc_i >> DC_SHIFT)
@@ -191,9 +191,11 @@ class FrontEnd:
         if not self.freeze:
             self.dc_i += y_i
             self.dc_q += y_q
+        if disc and not self.freeze:
+            self.dc_i = self.dc_q = 0
         return saturate(y_i), saturate(y_q)
 
-    def dc_float(self, code_i, code_q):
+    def dc_float(self, code_i, code_q, disc=False):
         x_i = float(code_i) * (1 << CODE_SHIFT)
         x_q = float(code_q) * (1 << CODE_SHIFT)
         y_i = x_i - self.dc_i / (1 << DC_SHIFT)
@@ -201,9 +203,11 @@ class FrontEnd:
         if not self.freeze:
             self.dc_i += y_i
             self.dc_q += y_q
+        if disc and not self.freeze:
+            self.dc_i = self.dc_q = 0.0
         return y_i, y_q
 
-    def iq_fixed(self, n, i, q):
+    def iq_fixed(self, n, i, q, disc=False):
         """Corrected q' of sample n, then the term update of the sample."""
         self.used = (self.gain_term, self.phase_term)
         if self.zero:
@@ -224,7 +228,7 @@ class FrontEnd:
         entry = self.signs.pop(0)
         gain_sign, phase_sign = entry[:2] if self.count < IQ_SWITCH else entry[2:]
 
-        if self.zero:
+        if self.zero or (disc and not self.freeze):
             self.gain_term = self.phase_term = self.count = 0
         elif not self.freeze:
             step = gear_step(self.count)
@@ -242,8 +246,12 @@ class FrontEnd:
         p = self.phase_term / (1 << TERM_FRACTION)
         return (1 + a) * q - p * i
 
-    def step(self, n, code_i, code_q):
-        """Corrected sample n. Returns (fe_i, fe_q) and the word in force."""
+    def step(self, n, code_i, code_q, disc=False):
+        """Corrected sample n. Returns (fe_i, fe_q) and the word in force.
+
+        A sample with the discontinuity flag is corrected with the DC and I/Q
+        terms as they stand, and then restarts them unless they are frozen.
+        """
         if self.pending is not None and self.pending[0] == n:
             self.word = self.pending[1]
             self.pending = None
@@ -252,15 +260,15 @@ class FrontEnd:
             _, self.freeze, self.zero = self.controls.pop(0)
 
         if self.fixed:
-            y_i, y_q = self.dc_fixed(code_i, code_q)
-            y_q = self.iq_fixed(n, y_i, y_q)
+            y_i, y_q = self.dc_fixed(code_i, code_q, disc)
+            y_q = self.iq_fixed(n, y_i, y_q, disc)
             c, s = cos_sin(self.phase)
             rounding = 1 << (PRODUCT_SHIFT - 1)
             out_i = saturate((y_i * c + y_q * s + rounding) >> PRODUCT_SHIFT)
             out_q = saturate((y_q * c - y_i * s + rounding) >> PRODUCT_SHIFT)
             self.phase = (self.phase + self.word) & PHASE_MASK
         else:
-            y_i, y_q = self.dc_float(code_i, code_q)
+            y_i, y_q = self.dc_float(code_i, code_q, disc)
             y_q = self.iq_float(y_i, y_q)
             rotation = np.exp(-2j * np.pi * self.phase_float)
             value = complex(y_i, y_q) * rotation

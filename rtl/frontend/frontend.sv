@@ -122,7 +122,7 @@ module frontend (
         return value[15:0];
     endfunction
 
-    logic s1_freeze, s1_zero;
+    logic s1_freeze, s1_zero, s1_restart;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -139,6 +139,12 @@ module frontend (
                 end
                 phase <= phase + word_now;
             end
+
+            // Restart at a discontinuity
+            if (in_valid && in_disc && !cfg_iq_freeze) begin
+                acc_i <= '0;
+                acc_q <= '0;
+            end
         end
     end
 
@@ -151,6 +157,7 @@ module frontend (
         s1_address <= phase[23:14];
         s1_freeze  <= cfg_iq_freeze;
         s1_zero    <= cfg_iq_zero;
+        s1_restart <= cfg_iq_zero || (in_disc && !cfg_iq_freeze);
     end
 
     // -----------------------------------------------------------------------
@@ -213,7 +220,7 @@ module frontend (
             signs       <= '0;
         end else begin
             if (s1_valid) begin
-                if (s1_zero) begin
+                if (s1_restart) begin
                     gain_term  <= '0;
                     phase_term <= '0;
                     count      <= '0;

@@ -139,7 +139,7 @@ def drive(cofdm, guard, codes_i, codes_q, starts, verdict=passing, late=None,
     for n in range(codes_i.size):
         if n in scheduled:
             deliver(scheduled.pop(n))
-        fe_i[n], fe_q[n], _ = nco.step(n, codes_i[n], codes_q[n])
+        fe_i[n], fe_q[n], _ = nco.step(n, codes_i[n], codes_q[n], bool(disc[n]))
         unit.step(n, fe_i[n], fe_q[n], bool(disc[n]), n)
     unit.starts = starts
     unit.verdicts = verdicts
