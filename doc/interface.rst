@@ -440,13 +440,15 @@ put both ones and zeros on every lane, or a lane shifted by one bit still
 matches it.
 
 Afterwards the host clears LANE_CHECK bit a, returns the ADC to conversions,
-resets the capture (RESET bit a) so that the words realign with every lane
-at its centre, and sets the branch enable bit again. The branch rejoins after
-acquisition. The procedure assumes that the lanes of one ADC are skewed by
-well under half a unit interval (35 taps) against each other, so that every
-centre lies in the same bit. A lane whose eye shows only one edge has its
-centre 35 taps from that edge, on the side that lies within 35 taps of the
-FCO centre.
+resets the capture (RESET bit a) so that the words realign with every lane at
+its centre, and sets the branch enable bit again. The first sample after the
+capture reset carries the discontinuity flag, at which the front end drops the
+DC and I/Q terms that it took from the test pattern (specification, section
+4.2.2), and the branch rejoins after acquisition. The procedure assumes that
+the lanes of one ADC are skewed by well under half a unit interval (35 taps)
+against each other, so that every centre lies in the same bit. A lane whose
+eye shows only one edge has its centre 35 taps from that edge, on the side
+that lies within 35 taps of the FCO centre.
 
 A capture reset loads every DELAYF of ADC a with its default tap, and the
 cell then steps back to its register value. The delay load is timed in the
@@ -642,9 +644,12 @@ samples flow                    first sample that enters it in the clk_dp
                                 cycle in which they arrive, and IQ_GAIN b and
                                 IQ_PHASE b read zero once a sample has passed
                                 with bit 1 set
-a datapath reset of branch b    the I/Q terms, the DC estimates and the step
-and its I/Q terms               count restart from zero, so the correction
-                                converges again from its first step
+a datapath reset, capture       the I/Q terms, the DC estimates and the step
+reset or capture loss of        count restart from zero at the first sample
+branch b and its I/Q terms      after it, so the correction converges again
+                                from its first step. IQ_CONTROL b bit 0 holds
+                                them through a capture reset or loss, and not
+                                through a datapath reset
 a read of IQ_GAIN b, IQ_PHASE   the read returns the value held in one clk_dp
 b, DC_I b or DC_Q b while the   cycle, carried with the branch's other status
 term moves                      by one crossing, so it can be that crossing's

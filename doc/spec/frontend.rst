@@ -28,7 +28,8 @@ is in the clk_dp domain.
 Port            Width  Dir  Function
 ==============  =====  ===  ===================================================
 in_valid        1      in   one sample this cycle (smp_valid)
-in_disc         1      in   discontinuity flag of the sample
+in_disc         1      in   discontinuity flag of the sample, restarts the
+                            DC and I/Q terms
 in_i, in_q      12     in   raw ADC codes
 in_time         24     in   timestamp of the sample (time_now)
 freq_load       1      in   new NCO request from the timing unit
@@ -65,13 +66,18 @@ the following, where acc is a 31-bit signed accumulator cleared by reset and
 
    x   = 16 c
    y   = x - (acc >> 13)
-   acc = acc + y
+   acc = 0 if the sample carries the discontinuity flag, else acc + y
    out = y saturated to -32768 .. 32767
 
 The accumulator is updated with the unsaturated y, so saturation never
-biases the DC estimate. While cfg_iq_freeze is set the accumulator is held
-and y is still formed from it. The DC estimate reported in DC_I b and DC_Q b
-is acc >> 13 saturated to 16 bits, in 1/16 ADC LSB.
+biases the DC estimate. A flagged sample is corrected with the estimate as
+it stands, and the loop starts again from the next sample as after reset.
+The capture flags the first sample after every capture reset and capture
+loss (section 4.1.6), so no estimate taken from the ADC's test pattern or
+from broken words survives a loss. While cfg_iq_freeze is set the
+accumulator is held, at a flagged sample too, and y is still formed from
+it. The DC estimate reported in DC_I b and DC_Q b is acc >> 13 saturated
+to 16 bits, in 1/16 ADC LSB.
 
 4.2.3 NCO derotation
 --------------------
@@ -463,7 +469,9 @@ step is 2^-14 and the pilot error is still below the noise of the terms.
 
 The update made by sample n uses the signs of sample n - 8, which are 0 for
 n < 8, and a step that depends on the count c of updates since reset or the
-last clear.
+last clear. A sample that carries the discontinuity flag is corrected with
+the terms as they stand and then clears a, p and c in place of its update,
+as the DC loop does (section 4.2.2).
 
 .. code-block:: text
 
@@ -490,8 +498,9 @@ the following table.
 ==================  ==================================================
 Setting             Effect on sample n
 ==================  ==================================================
-none                the update above
-cfg_iq_freeze       a, p, c and the DC accumulators are held
+none                the update above, or the clear of a flagged sample
+cfg_iq_freeze       a, p, c and the DC accumulators are held, also at a
+                    flagged sample
 cfg_iq_zero         A = P = 0 for the sample, so q' = q, and a, p and c
                     are cleared; the DC loop is not affected
 both                as cfg_iq_zero, and the DC accumulators are held
@@ -499,9 +508,11 @@ both                as cfg_iq_zero, and the DC accumulators are held
 
 The signs are formed and kept in a table of eight entries whatever the
 settings, so when cfg_iq_zero is released the first updates still use the
-signs of the samples corrected with zero terms. IQ_GAIN b and IQ_PHASE b
-show a >> 4 and p >> 4 (2^-16), and a term held at zero reads as zero once
-a sample has passed.
+signs of the samples corrected with zero terms. In the same way the eight
+updates after a flagged sample use the signs of that sample and the seven
+before it, which can move each term by at most 2^-5 while the step is still
+2^-8. IQ_GAIN b and IQ_PHASE b show a >> 4 and p >> 4 (2^-16), and a term
+held at zero reads as zero once a sample has passed.
 
 The term widths follow from the image rejection. With residual errors e_a
 and e_p the image rejection is 4 / (e_a^2 + e_p^2), so 40 dB needs an error

@@ -113,7 +113,8 @@ interval (sections 4.2.4.4 and 4.2.4.5). A level 25 dB below the target
 settled within 1.3 symbols in agc_startup. A dominant interferer is held
 at the same target as the signal, which puts it at -11 to -13 dBFS in the
 FFT (section 6.15). The DC estimates and the blind I/Q terms start from zero
-after a branch reset and converge from the data (sections 4.2.2 and 4.2.5).
+after a branch reset and at the flagged first sample after every capture
+loss, and converge from the data (sections 4.2.2 and 4.2.5).
 The host can freeze both with IQ_CONTROL b bit 0, for example during a
 snapshot, or hold the I/Q terms at zero with bit 1.
 
