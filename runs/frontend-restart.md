@@ -70,6 +70,16 @@ iq_control and clean_64qam gave the same result lines on both trees.
 `make model-test` passed 375 tests and `make unit-test` 12 of 12 on
 2d18f41.
 
+No committed testbench drives the flag into the front end alone. A copy of
+tests/tb/frontend kept outside the tree drove it at samples 0, 2,000,
+3,500 (cfg_iq_freeze set), 6,000 (cfg_iq_zero set), 7,500 (both), 9,000,
+9,001 and 12,000 of a 14-symbol stream with 1 dB, 3 degrees and DC of 64
+LSB, and with a random flag on every bubble. Every corrected sample, every
+term and the final registers matched the model. The same bench failed with
+the flags withheld from the model (sample 1), with the freeze ignored at a
+flag in the RTL (sample 3,501) and with the accumulator clear taken on a
+bubble (sample 15).
+
 ## 3. Cost
 
 The front end was synthesised as in rtl/branch/ooc.sh (Yosys only, not
@@ -95,7 +105,8 @@ table, which the change does not touch.
 ## 4. Not run
 
 The whole branch was not placed, and the whole design was neither
-synthesised nor placed. The lane check scenario above is not committed.
+synthesised nor placed. The lane check scenario and the front-end bench
+with flags are not committed.
 The eight updates after a flagged sample still use the signs of that
 sample and the seven before it. No run isolates their effect, which
 section 4.2.5 bounds at 2^-5 on each term.
