@@ -553,6 +553,35 @@ def check(expected, run_dir, lead_ps, link_path):
     if "final_mask" in expect and due[-1]["mask"] != expect["final_mask"]:
         problems.append(f"last frame mask {due[-1]['mask']:x}, expected {expect['final_mask']:x}")
 
+    # Every frame after the event that combines a branch must carry its
+    # transmitted symbol with no wrong or zero hard decision. A frame with a
+    # tenth or more of them wrong names no symbol at all.
+    if "correct_after" in expect:
+        rule = expect["correct_after"]
+        judged = [f for f in good if f["start"] > after(rule["at_us"]) and f["mask"]]
+        wrong = [f for f in judged if f["symbol"] is None or f["errors"] > 0]
+        low = [f for f in judged if f["scale"] < rule.get("scale", 0)]
+        if judged:
+            notes.append(f"{len(judged)} frames combine a branch after {rule['at_us']} us, "
+                         f"scale {min(f['scale'] for f in judged)} to {max(f['scale'] for f in judged)}")
+        else:
+            problems.append(f"no frame combines a branch after {rule['at_us']} us")
+        if wrong:
+            shown = []
+            for f in wrong[:3]:
+                if f["symbol"] is None:
+                    shown.append(f"count {f['count']} mask {f['mask']:x} scale {f['scale']} names no symbol")
+                else:
+                    count = round(f["errors"] * len(soft_values(f)))
+                    shown.append(f"count {f['count']} mask {f['mask']:x} scale {f['scale']} symbol "
+                                 f"{f['symbol']} with {count} wrong")
+            problems.append(f"{len(wrong)} of {len(judged)} frames after {rule['at_us']} us carry wrong "
+                            f"decisions ({'; '.join(shown)})")
+        if low:
+            lowest = min(low, key=lambda f: f["scale"])
+            problems.append(f"{len(low)} frames after {rule['at_us']} us with a scale below {rule['scale']}, "
+                            f"lowest {lowest['scale']} in count {lowest['count']}")
+
     for first, second in expect.get("exclusive", []):
         both = [f for f in good if has(f, first) and has(f, second)]
         if both:

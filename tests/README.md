@@ -232,6 +232,7 @@ scenario leaves out is not checked.
 | outage | some transmitted symbol, from two before the event's symbol on, has no frame |
 | frames_after | at least this many frames start after this time |
 | combined_in | for each interval, at least count frames that name a transmitted symbol starting inside it and carry the given branch mask |
+| correct_after | every frame that starts after at_us and combines a branch names a transmitted symbol with no wrong or zero hard decision and, when scale is given, carries at least that scale, and there is at least one such frame |
 | continuous_from_us | from this time, frames follow one a symbol with consecutive counters |
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
