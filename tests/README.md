@@ -330,6 +330,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | empty_beside | branch 2 named as the passing branch in empty_outside_span |
 | three_bad | snapshot_three_bad on the design of 27adf7e (a listed miss, loss 5,654 and start 533 samples against 5,636 and 514) |
 | combined_in | qam256_guard_change with each guard held for 9 symbols, on the design ("1 frames of symbols from 108.0 to 210.0 us with mask f, expected at least 2") |
+| correct_after | on the design of 70e3983, jump_p110 ("4 of 8 frames after 183.0 us carry wrong decisions", none of them naming a symbol), lane_check_rejoin for the scale ("6 frames after 226.0 us with a scale below 65535, lowest 2652") and a 20-symbol copy of jump_p124 with seed 204, which ends before the branches are combined again ("no frame combines a branch after 183.0 us"); 30-symbol copies of jump_p124 with seeds 205 to 209 passed, every frame after the jump empty until the branches were combined again |
 | framer FIFO | qam256_guard64 with `--fifo-limit 100` ("framer FIFO reached 102 entries at 94.26 us, limit 100"), and read_fifo on a fifo.txt with a spoiled line, without its depth line and missing |
 
 The gain loop's checks failed as follows. The landing assertion failed on a
@@ -455,6 +456,9 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qam256_guard64_long | no | 256-QAM with the 64-sample guard for 400 symbols at 30 dB, every frame at the full combiner rate, with the framer FIFO's high-water mark |
 | manual_scale_restarts | no | manual_code_20 with RESTARTS b read at 150 µs, so that the scale restart of branch 0 must not be counted (review row R90) |
 | manual_scale_to_auto | no | manual_code_20 for 28 symbols with branch 0 switched to automatic gain at 140 µs, which restarts it from correlator scale 4, and branch 0 rejoining at code 63 with the others undisturbed (review row R90) |
+| lane_check_rejoin | yes | 256-QAM, four branches at one level on a clean channel, branch 1 through the lane check of interface section 3.4 (test pattern 5A3 hex for 100 µs, RESET bit 1 set for about 2 µs by writes, enable set again at 226 µs), every frame after the enable write free of wrong decisions at scale 65535, branch 1 combined again and the others undisturbed |
+| silence_two_symbols | yes | code 0 on every ADC from guard sample 40 of symbol 9 to 60 samples before the end of symbol 10, with the branches in track, and no wrong decision in any frame that combines a branch after the signal returns (Timing, section 4.3.12.3) |
+| jump_p110, jump_p124 | yes | the camera pauses 110 or 124 samples between symbols 13 and 14, so every window starts 114 or 128 samples early, inside the guard, and the pilots pass; no frame of wrong data after the pause, and every branch combined again after its restart (Operation, section 13.4) |
 
 ## 5. Checks not yet possible
 
