@@ -150,9 +150,10 @@ all branches and the rest for each branch.
    offset (adc_ppm), phase (phase_ps), sinusoidal wander (wander_ps,
    wander_period_us), the branch delay and the camera's clock offset
    (sco_ppm), through the resampler below.
-4. The carrier offset rotates each sample by 2 pi cfo_bins t / 1024, with t
-   the sample's time in nominal samples. A drift of cfo_drift bins per ms
-   adds pi d t^2 / 1024, with d the drift in bins per nominal sample.
+4. The carrier offset rotates each sample by 2 pi c t / 1024, with t the
+   sample's time in nominal samples and c the scenario's cfo_bins plus the
+   branch's own. A drift of cfo_drift bins per ms adds pi d t^2 / 1024,
+   with d the drift in bins per nominal sample.
 5. The branch gain and phase are applied, and a fade zeroes the signal but
    keeps the noise.
 6. Complex white Gaussian noise of variance (1024 / 800) / SNR is added, so
@@ -298,6 +299,7 @@ adc_ppm           0         ADC clock offset
 phase_ps          0         ADC sample phase
 wander_ps         0         amplitude of the sinusoidal phase wander
 wander_period_us  0         period of the wander, 0 for none
+cfo_bins          0         carrier offset in bins, added to the scenario's
 gain_code         20 hex    gain code reported to the receiver
 events            []        {kind, at_us, length_ns}
 tone              null      [level_dbfs, frequency_bins] of an interferer

@@ -33,6 +33,8 @@ class BranchChannel:
     phase_ps: float = 0.0
     wander_ps: float = 0.0
     wander_period_us: float = 0.0
+    # carrier offset in bins, added to the channel's own
+    cfo_bins: float = 0.0
     fades: list = field(default_factory=list)
     levels: list = field(default_factory=list)
     # continuous-wave interferer, (level in dBFS, frequency in bins) or None
@@ -203,7 +205,7 @@ class Channel:
             signal += gain * interpolate(samples, positions - delay)
 
         t = self.sample_times(b, count)
-        signal *= np.exp(2j * np.pi * self.cfo_bins * t / plan.N)
+        signal *= np.exp(2j * np.pi * (self.cfo_bins + branch.cfo_bins) * t / plan.N)
 
         # Carrier drift in bins per ms, a phase quadratic in time
         if self.cfo_drift:

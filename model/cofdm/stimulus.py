@@ -61,6 +61,7 @@ BRANCH_DEFAULTS = {
     "phase_ps":         0.0,
     "wander_ps":        0.0,
     "wander_period_us": 0.0,
+    "cfo_bins":         0.0,
     "gain_code":        0x20,
     "events":           [],
     "tone":             None,
@@ -231,7 +232,8 @@ def build(case):
             dc=tuple(item["dc"]), iq=tuple(item["iq"]),
             adc_ppm=item["adc_ppm"], phase_ps=item["phase_ps"],
             wander_ps=item["wander_ps"],
-            wander_period_us=item["wander_period_us"], fades=fades,
+            wander_period_us=item["wander_period_us"],
+            cfo_bins=item["cfo_bins"], fades=fades,
             levels=levels,
             tone=tuple(item["tone"]) if item["tone"] is not None else None))
     radio = channel.Channel(branches, paths=case["paths"],

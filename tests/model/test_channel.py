@@ -106,3 +106,16 @@ def test_zero_drift_adds_nothing(cofdm):
     offset = channel.Channel(branches=same(cofdm), cfo_bins=0.7, cfo_drift=0.0).received(0, sent.samples, count)
     t = np.arange(count, dtype=np.float64)
     assert np.array_equal(offset, plain * np.exp(2j * np.pi * 0.7 * t / 1024))
+
+
+def test_branch_offset_adds_to_the_channel_offset(cofdm):
+    tx, channel = cofdm("tx"), cofdm("channel")
+    sent = tx.transmit(4, mod=2, guard=128, seed=3)
+    count = len(sent.samples)
+    branches = [channel.BranchChannel(cfo_bins=c) for c in (0.0, -1.967, 0.0, 0.5)]
+    plain = channel.Channel(branches=same(cofdm)).received(1, sent.samples, count)
+    radio = channel.Channel(branches=branches, cfo_bins=0.2)
+    t = np.arange(count, dtype=np.float64)
+    for b, total in ((0, 0.2), (1, 0.2 - 1.967), (3, 0.7)):
+        turned = radio.received(b, sent.samples, count)
+        np.testing.assert_allclose(turned, plain * np.exp(2j * np.pi * total * t / 1024), atol=1e-12)

@@ -659,6 +659,33 @@ def check(expected, run_dir, lead_ps, link_path):
             problems.append(f"{len(far)} carriers more than {tone['span']} bins from the tone "
                             f"have errors, {far[:6]}")
 
+    # Wrong signs per frame. A zero soft value is no decision, so it is not
+    # counted, and a combining frame that names no symbol fails outright.
+    if "wrong_signs" in expect:
+        rule = expect["wrong_signs"]
+        frequencies = data_frequencies()
+        counts, watched = [], {f: [] for f in rule.get("carriers", [])}
+        for frame in named:
+            soft = soft_values(frame)
+            bits = transmitted_bits(expected["bits"][frame["symbol"]], soft.size).astype(bool)
+            wrong = ((soft < 0) != bits) & (soft != 0)
+            if wrong.any():
+                counts.append((frame["count"], int(np.count_nonzero(wrong))))
+            per_carrier = wrong.reshape(-1, 2 * (frame["mod"] + 1))
+            values = soft.reshape(per_carrier.shape)
+            for frequency in watched:
+                d = int(np.nonzero(frequencies == frequency)[0][0])
+                watched[frequency] += [abs(int(v)) for v in values[d][per_carrier[d]]]
+        lost = [f["count"] for f in due if f["mask"] and f["symbol"] is None]
+        report = [f"carrier {f:+d} wrong {len(v)} times, magnitudes {v[:12]}" for f, v in watched.items()]
+        notes += report
+        worst = max((signs for _, signs in counts), default=0)
+        if worst > rule.get("max", 0) or lost:
+            listed = " ".join(f"{count}:{signs}" for count, signs in counts[:12])
+            problems.append(f"wrong signs in {len(counts)} of {len(named)} frames (frame count:signs {listed})"
+                            + (f", combining frames {lost[:6]} name no symbol" if lost else "")
+                            + "".join(f", {text}" for text in report))
+
     if "frames_after" in expect:
         count = sum(1 for f in good if f["start"] > after(expect["frames_after"]["at_us"]))
         if count < expect["frames_after"]["count"]:

@@ -73,6 +73,7 @@ bad input that each test was given.
 | test_channel::test_noise_is_seeded | branch 0 I replaced by a constant |
 | test_channel::test_carrier_drift_is_a_quadratic_phase | drift phase of the opposite sign |
 | test_channel::test_zero_drift_adds_nothing | drift term applied at 0.01 bin per ms when cfo_drift is 0 |
+| test_channel::test_branch_offset_adds_to_the_channel_offset | branch offset multiplied by 0 |
 | test_fft::test_float_twin_scale_and_order | twin scaled by 1.001 |
 | test_fft::test_tone_lands_at_its_position | output order reversed |
 | test_fft::test_fixed_outputs_fit_18_bits | outputs multiplied by 4 |
