@@ -235,6 +235,7 @@ scenario leaves out is not checked.
 | continuous_from_us | from this time, frames follow one a symbol with consecutive counters |
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
+| wrong_signs | at most max soft values of the wrong sign in every frame that names a transmitted symbol, a zero soft value not counted, and no frame that combines a branch but names no symbol; the wrong signs on the listed carriers (carriers, by frequency) are reported with their magnitudes |
 | report_fill | report the final COMBINER_FILL reads |
 | eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
 | frame_errors_max | the final read of FRAME_ERRORS of every ADC is at most this |
@@ -314,6 +315,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | continuous_from_us | continuity asked across the restart of camera_restart |
 | alarm_set, alarm_clear | bit 7 asked set, and bit 6 asked clear, in dco_pause |
 | ber_max | no hard-decision error asked of noise_offsets |
+| wrong_signs | copies of the link of clean_64qam with one soft value of frame 3 negated and the CRC made good again, once on carrier +2 ("wrong signs in 1 of 8 frames (frame count:signs 3:1), carrier +2 wrong 1 times, magnitudes [7]") and once on the first carrier of the payload (the same failure with carrier +2 wrong 0 times), while the unchanged link passed |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
@@ -454,6 +456,9 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qam256_guard64_long | no | 256-QAM with the 64-sample guard for 400 symbols at 30 dB, every frame at the full combiner rate, with the framer FIFO's high-water mark |
 | manual_scale_restarts | no | manual_code_20 with RESTARTS b read at 150 µs, so that the scale restart of branch 0 must not be counted (review row R90) |
 | manual_scale_to_auto | no | manual_code_20 for 28 symbols with branch 0 switched to automatic gain at 140 µs, which restarts it from correlator scale 4, and branch 0 rejoining at code 63 with the others undisturbed (review row R90) |
+| two_path_e0_seed249, two_path_e0_seed267 | yes | reference two-path channel at 30 dB, E = 0 (CONTROL 0F02), carrier offset +0.15 bin, branch delays 0, 3, 7 and 10 samples, from power-up, 16 symbols, no wrong sign in any frame and RESTARTS b read 0 at 180 µs (seeds whose acquisition peaks put the first windows past their body, Timing section 4.3.3) |
+| cfo_minus_1p95 | yes | clean channel, carrier offset -1.95 bins on every branch, so that data carrier +2 lies 0.05 bin from the ADC's DC, 16 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
+| cfo_minus_1p967_one_branch | yes | clean channel, branch 0 at -1.967 bins and the others 5 dB weaker at 0, +0.74 and -1.6 bins, 18 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
 
 ## 5. Checks not yet possible
 
