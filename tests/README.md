@@ -235,7 +235,7 @@ scenario leaves out is not checked.
 | continuous_from_us | from this time, frames follow one a symbol with consecutive counters |
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | ber_max | highest hard-decision error ratio of a frame |
-| wrong_signs | at most max soft values of the wrong sign in every frame that names a transmitted symbol, a zero soft value not counted, and no frame that combines a branch but names no symbol; the wrong signs on the listed carriers (carriers, by frequency) are reported with their magnitudes |
+| wrong_signs | at most max soft values of the wrong sign in every frame that names a transmitted symbol, a zero soft value not counted, and no frame that combines a branch but names no symbol, with the wrong signs on the listed carriers (carriers, by frequency) reported with their magnitudes |
 | report_fill | report the final COMBINER_FILL reads |
 | eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
 | frame_errors_max | the final read of FRAME_ERRORS of every ADC is at most this |
@@ -625,6 +625,40 @@ clean_64qam passed on the synthesised netlist (`make gate`, 2,315 s) and
 four-state on Icarus (`make icarus`) on the same commit. The earlier results are
 kept in runs/release-1.0.md, runs/frame-checker.md, runs/combiner-stall.md,
 runs/long-runs.md, runs/update-scenarios.md and runs/low-snr.md.
+
+The scenarios two_path_e0_seed249, two_path_e0_seed267, cfo_minus_1p95 and
+cfo_minus_1p967_one_branch were added after that run. Each fails on the RTL
+of 70e3983, as the following table shows for the run of commit 88bafcc by
+`python3 tests/tb/top/run.py --no-build --jobs 4` with the four names, with
+the wall-clock seconds of each. Every frame matched the bit-exact model.
+
+| Scenario | Result on the RTL of 70e3983 | Wall-clock seconds |
+|---|---|---|
+| two_path_e0_seed249 | wrong signs in 8 of 10 frames (frame count:signs 0:3 1:1 3:36 4:2 5:4 6:6 7:19 8:1) | 26 |
+| two_path_e0_seed267 | wrong signs in 8 of 10 frames (frame count:signs 0:64 1:10 2:36 3:26 4:22 6:5 7:9 9:2) | 28 |
+| cfo_minus_1p95 | wrong signs in 4 of 10 frames (frame count:signs 6:1 7:2 8:1 9:1), carrier +2 wrong 5 times, magnitudes [7, 7, 7, 7, 7] | 24 |
+| cfo_minus_1p967_one_branch | wrong signs in 3 of 12 frames (frame count:signs 7:1 9:1 10:1), carrier +2 wrong 3 times, magnitudes [7, 7, 7] | 28 |
+
+In the two-path scenarios the frame checker's windows_on_symbols check, run
+on the same captures with a spread of 16 samples, placed the first combined
+windows of branch 1 of seed 249 8 samples past their body and those of
+branches 0, 1 and 3 of seed 267 5 samples past it. The timing loop walked
+them back by one sample every two to four symbols, and at the end of the
+stream they were still 5 and 2 samples late. Both read RESTARTS b as 0 on
+every branch at 180 µs. Of 16 starts at seeds 200 to 215 on the same
+channel with 16 symbols, run on f92571f (the RTL of 70e3983), 12 gave at
+least one wrong sign. At E = 0 the tracked windows of several of them
+stayed one or two samples past their body to the end of the run, and seed
+201 gave one wrong sign with every combined window on its symbol, so a
+mended design can still see a wrong sign on this channel at 30 dB.
+
+No seed was found that shows the second restart after a branch datapath
+reset at E = 4 on a clean channel, so no scenario asks for it. Runs of
+reset_branch without noise, for 40 symbols with resets of branches 0 to 3
+in turn, at seeds 301 to 323 and, with the 64-sample guard, 330 to 333 (run
+on f92571f to 88bafcc, all with the RTL of 70e3983), gave 106
+reacquisitions, and every branch stayed in track from its first tracked
+window to the end of the stream.
 
 ## 7. Register map test
 
