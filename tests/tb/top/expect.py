@@ -109,6 +109,42 @@ def last_read(reads, address):
     return values[-1] if values else None
 
 
+# A scheduled read may wait behind a short register reset or a write
+READ_WAIT_PS = 10e6
+
+
+def check_read_values(items, reads, lead_ps):
+    """Scheduled reads against the words they must return. Each read is the
+    first transaction from its address with its word count that ends within
+    READ_WAIT_PS after its scheduled time."""
+    problems, notes = [], []
+    transactions = {}
+    for time_ps, address, value in reads:
+        transactions.setdefault(time_ps, []).append((address, value))
+    ordered = sorted(transactions.items())
+    used = set()
+    for item in sorted(items, key=lambda r: r["at_us"]):
+        due_ps = lead_ps + item["at_us"] * 1e6
+        found = next((n for n, (time_ps, words) in enumerate(ordered)
+                      if n not in used and due_ps < time_ps <= due_ps + READ_WAIT_PS
+                      and words[0][0] == item["address"]
+                      and len(words) == item["count"]), None)
+        if found is None:
+            problems.append(f"read of {item['address']:02x} at {item['at_us']} us not found")
+            continue
+        used.add(found)
+        time_ps, words = ordered[found]
+        at_us = (time_ps - lead_ps) / 1e6
+        notes.append(f"{item['address']:02x} at {at_us:.2f} us read "
+                     + " ".join(f"{value:04x}" for _, value in words))
+        mask = item.get("mask", 0xFFFF)
+        for (address, value), want in zip(words, item.get("values", [])):
+            if want is not None and value & mask != want & mask:
+                problems.append(f"register {address:02x} read {value:04x} at {at_us:.2f} us, "
+                                f"expected {want:04x}" + (f" under mask {mask:04x}" if mask != 0xFFFF else ""))
+    return problems, notes
+
+
 # ----------------------------------------------------------------------------
 # Counts against the link
 # ----------------------------------------------------------------------------
@@ -838,6 +874,12 @@ def check(expected, run_dir, lead_ps, link_path):
         if low:
             problems.append(f"capture fill of branches {low} never read at "
                             f"{expect['capture_fill_min']} or above")
+
+    # Scheduled reads with the words they must return
+    if any("values" in item for item in expect.get("reads", [])):
+        found, extra = check_read_values(expect["reads"], reads, lead_ps)
+        problems += found
+        notes += extra
 
     if expect.get("report_fill"):
         fill = [last_read(reads, 0x43 + 16 * b) for b in range(4)]

@@ -254,6 +254,7 @@ scenario leaves out is not checked.
 | report_restarts | report the same counts without a limit |
 | branch_share | per named branch, the share of the frames that combine a branch in which it is one lies in the given range |
 | capture_fill_min | the highest CAPTURE_FILL b read of every branch is at least this |
+| reads (values, mask) | each scheduled read that carries values is the first read of its address and word count that ends within 10 µs after its time, and returns those words, a null skipping a word, compared under the mask when one is given |
 | healthy_exclusions, interval | the frame checker's counts of healthy branch symbols that the pilot and guard tests exclude, with the two-sided Clopper-Pearson interval at this confidence, which must hold the scenario's pilot_rate and guard_rate |
 
 Every scenario must also end with both PLLs locked and every DCO active
