@@ -393,6 +393,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | capture_reset_short | yes | 250 ns forced reset of capture 1, shorter than the DCO timeout |
 | dco_pause | yes | 100 ns DCO pause on branch 2 |
 | lane_error | yes | 400 ns lane error on branch 2, loss and rejoin |
+| capture_fill_dco_stop | yes | DCO of ADC 1 stopped for 40 µs at 110 µs, CAPTURE_FILL 1 read 0 at about 4, 10 and 14 µs into the stop, while STATUS shows DCO 1 inactive (specification section 2.2) |
 | early_rejoin | yes | branch 0 lost and rejoining 40 to 47 samples ahead of the others |
 | adc_wander | yes | ADC phase wander up to 8 ns and one ADC 100 ppm slow, no loss and no alarm |
 | mode_changes | yes | 64-QAM, QPSK, 16-QAM and 64-QAM again by CONTROL writes |
