@@ -331,6 +331,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | three_bad | snapshot_three_bad on the design of 27adf7e (a listed miss, loss 5,654 and start 533 samples against 5,636 and 514) |
 | combined_in | qam256_guard_change with each guard held for 9 symbols, on the design ("1 frames of symbols from 108.0 to 210.0 us with mask f, expected at least 2") |
 | framer FIFO | qam256_guard64 with `--fifo-limit 100` ("framer FIFO reached 102 entries at 94.26 us, limit 100"), and read_fifo on a fifo.txt with a spoiled line, without its depth line and missing |
+| reads (values, mask) | on the design of 70e3983, reset_combiner_datapath_irq with its read at 178 µs asked to return 0200 ("register 04 read 0000 at 180.88 us, expected 0200") and with that read taken out of its registers.txt ("read of 04 at 178.0 us not found"), and capture_fill_dco_stop with DCO 1 asked active at 114 µs ("register 03 read 3dfd at 116.88 us, expected 0200 under mask 0200") |
 
 The gain loop's checks failed as follows. The landing assertion failed on a
 copy of agc_step_down with the 64-sample guard and the assumed ADC pipeline
@@ -406,6 +407,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | reset_datapath | yes | whole datapath reset by register for 26 µs, STATUS and BRANCH b and RESTARTS b of every branch read while it lasts, and BRANCH b and STATUS first after it |
 | reset_combiner | yes | combiner reset by register |
 | reset_transmitter | yes | transmitter reset by register |
+| reset_combiner_datapath_irq | yes | combiner reset for 5 µs at 108 µs, four-branch frames again, IRQ_STATUS cleared at 148 µs and read 0000 at 178 µs, then a datapath reset for 3 µs with IRQ_STATUS read 0000 6 µs after it (interface section 3.2, bit 9). The reset time matters, because only a branch left with an odd count of refused records shows the fault, and the reset at 108 µs leaves one |
 | reset_host | yes | host domain reset forced for 1 µs at 16-QAM, so that CONTROL reads its reset value (64-QAM) in the first access after it |
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
