@@ -18,8 +18,11 @@ module async_fifo_tb;
 
     async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) dut (.*);
 
-    always #5.2 wclk = ~wclk;
-    always #5.95 rclk = ~rclk;
+    // A clock that is switched off stops low
+    logic wclk_on = 1, rclk_on = 1;
+
+    always #5.2 if (wclk_on || wclk) wclk = ~wclk;
+    always #5.95 if (rclk_on || rclk) rclk = ~rclk;
 
     int errors = 0;
     logic resync = 1;
@@ -75,6 +78,68 @@ module async_fifo_tb;
         ren <= ($urandom % 3) != 0;
     end
 
+    // Levels while the far side is in reset
+    // Each level must read 0 from the fourth edge of its own clock after the
+    // far reset rises until it falls, whether or not the far clock runs.
+    // The first three failing cycles of each check are shown.
+    string level_checks [4] = '{"rlevel in write reset", "wlevel in read reset",
+                                "write clock never ran", "read clock never ran"};
+    int    level_misses [4] = '{0, 0, 0, 0};
+
+    function automatic void level_miss(input int check, input string values);
+        if (level_misses[check] < 3)
+            $display("FAIL %s: %s at %t", level_checks[check], values, $time);
+        level_misses[check]++;
+        errors++;
+    endfunction
+
+    int wrst_edges = 0;
+    int rrst_edges = 0;
+
+    always @(posedge rclk) begin
+        if (wrst_edges >= 4 && rlevel !== '0)
+            level_miss(0, $sformatf("rlevel %0d", rlevel));
+        wrst_edges = wrst ? wrst_edges + 1 : 0;
+    end
+
+    always @(posedge wclk) begin
+        if (rrst_edges >= 4 && wlevel !== '0)
+            level_miss(1, $sformatf("wlevel %0d", wlevel));
+        rrst_edges = rrst ? rrst_edges + 1 : 0;
+    end
+
+    // Far clock that never ran
+    // One FIFO has a write side and one a read side that was never clocked
+    // and is held in reset, as a capture whose ADC never started is.
+    logic cold_clock = 0;
+    logic cold_rrst = 1, cold_wrst = 1;
+    logic cold_wfull, cold_rempty;
+    logic [ADDR_BITS:0] cold_wlevel, cold_rlevel;
+
+    async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) cold_write (
+        .wclk(cold_clock), .wrst(1'b1), .wen(1'b0), .wdata('0), .wfull(), .wlevel(),
+        .rclk(rclk), .rrst(cold_rrst), .ren(1'b1), .rdata(), .rempty(cold_rempty),
+        .rlevel(cold_rlevel));
+
+    async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) cold_read (
+        .wclk(wclk), .wrst(cold_wrst), .wen(1'b1), .wdata('0), .wfull(cold_wfull), .wlevel(cold_wlevel),
+        .rclk(cold_clock), .rrst(1'b1), .ren(1'b1), .rdata(), .rempty(), .rlevel());
+
+    initial begin
+        repeat (4) @(negedge rclk);
+        cold_rrst = 0;
+        repeat (4) @(negedge wclk);
+        cold_wrst = 0;
+    end
+
+    always @(posedge rclk)
+        if ($time > 100 && (cold_rlevel !== '0 || cold_rempty !== 1'b1))
+            level_miss(2, $sformatf("rlevel %0d, rempty %b", cold_rlevel, cold_rempty));
+
+    always @(posedge wclk)
+        if ($time > 100 && (cold_wlevel !== '0 || cold_wfull !== 1'b1))
+            level_miss(3, $sformatf("wlevel %0d, wfull %b", cold_wlevel, cold_wfull));
+
     // Resets
     // After a reset of either side the order restarts from the next word
     // written, so the expected value is taken from the first word read.
@@ -121,6 +186,37 @@ module async_fifo_tb;
         resync = 0;
         repeat (2000) @(posedge rclk);
 
+        // write reset with the write clock stopped, the reset asserted
+        // without a clock as a reset synchroniser does, and the write
+        // pointer away from zero so that a stale copy of it shows
+        do @(negedge wclk); while (dut.wbin == 0);
+        wclk_on = 0;
+        #100 wrst = 1;
+        repeat (50) @(posedge rclk);
+        wclk_on = 1;
+        repeat (8) @(negedge wclk);
+        wrst = 0;
+        resync = 1;
+        repeat (50) @(posedge rclk);
+        resync = 0;
+        repeat (1000) @(posedge rclk);
+
+        // read reset with the read clock stopped
+        do @(negedge rclk); while (dut.rbin == 0);
+        rclk_on = 0;
+        #100 rrst = 1;
+        repeat (50) @(posedge wclk);
+        rclk_on = 1;
+        repeat (8) @(negedge rclk);
+        rrst = 0;
+        resync = 1;
+        repeat (50) @(posedge rclk);
+        resync = 0;
+        repeat (1000) @(posedge rclk);
+
+        for (int check = 0; check < 4; check++)
+            if (level_misses[check] != 0)
+                $display("FAIL %s: %0d cycles", level_checks[check], level_misses[check]);
         if (read < 5000) begin
             $display("FAIL only %0d words read", read);
             errors++;
