@@ -12,6 +12,9 @@ gate-models:
 gate: synth gate-models
 	$(PYTHON) tests/tb/gate/run.py smoke --build $(BUILD)/gate
 
-# Four-state run of clean_64qam on Icarus, about 6 minutes on one core
+# Four-state runs on Icarus. ADC 1 of capture_fill_never_clocked sends no
+# clock for its first 26 us, and only a four-state run leaves the write side
+# of its capture FIFO unknown until then.
 icarus:
-	$(PYTHON) tests/tb/top/run.py --simulator icarus --build $(BUILD)/tb_icarus --jobs 1 --timeout 1800 clean_64qam
+	$(PYTHON) tests/tb/top/run.py --simulator icarus --build $(BUILD)/tb_icarus --jobs 2 --timeout 1800 \
+	    clean_64qam capture_fill_never_clocked

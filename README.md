@@ -112,7 +112,8 @@ Full-size runs are outside CI:
     make frozen         # pins, clocks and floorplan regions against d893fce
     make figures        # model figures (combined MER, 64-QAM and 256-QAM)
     make gate           # cell model tests and the netlist smoke test
-    make icarus         # four-state run of clean_64qam on Icarus
+    make icarus         # four-state runs of clean_64qam and
+                        # capture_fill_never_clocked on Icarus
     make coverage       # line coverage of the RTL by the CI scenarios
     make release        # make frozen and make ci, then seeds, coverage,
                         # gate, icarus, growth, every scenario and the

@@ -23,7 +23,7 @@ The commands are listed below.
 | `python3 tests/tb/top/run.py NAME ...` | the named scenarios |
 | `python3 tests/tb/top/run.py --coverage --build build/tbcov` | the CI scenarios with line coverage, merged and summed per RTL folder |
 | `python3 tests/tb/top/run.py --simulator icarus --build build/tb_icarus NAME` | one scenario, four-state on Icarus |
-| `make icarus` | clean_64qam four-state on Icarus, the release's check for unknown values after reset |
+| `make icarus` | clean_64qam and capture_fill_never_clocked four-state on Icarus, the release's check for unknown values after reset and in a capture whose ADC clock never ran |
 | `make gate` | synthesis, the cell model tests and clean_64qam on the synthesised netlist (runs/gate-smoke.md) |
 | `python3 tests/tb/top/run.py --model-link` | the checks alone, on the link that the bit-exact model sends for the captured streams |
 | `python3 tests/tb/top/run.py --allow-known` | the CI scenarios, with the known misses reported apart |
@@ -393,8 +393,9 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | guard_change | yes | guard 128 to 64 at symbol 6, with the CONTROL write |
 | capture_reset_short | yes | 250 ns forced reset of capture 1, shorter than the DCO timeout |
 | dco_pause | yes | 100 ns DCO pause on branch 2 |
-| lane_error | yes | 400 ns lane error on branch 2, loss and rejoin |
 | capture_fill_dco_stop | yes | DCO of ADC 1 stopped for 40 µs at 110 µs, CAPTURE_FILL 1 read 0 at about 4, 10 and 14 µs into the stop, while STATUS shows DCO 1 inactive (specification section 2.2) |
+| capture_fill_never_clocked | no | ADC 1 sends no DCO from the start of the simulation until 20 µs into the stimulus (a pause from -10 µs), CAPTURE_FILL 1 read 0 at about 6, 12 and 16 µs while STATUS shows DCO 1 inactive, then branch 1 acquires and joins. It runs four-state in `make icarus`, because Verilator starts the never-clocked write side of the capture FIFO at zero, where Icarus leaves it unknown |
+| lane_error | yes | 400 ns lane error on branch 2, loss and rejoin |
 | early_rejoin | yes | branch 0 lost and rejoining 40 to 47 samples ahead of the others |
 | adc_wander | yes | ADC phase wander up to 8 ns and one ADC 100 ppm slow, no loss and no alarm |
 | mode_changes | yes | 64-QAM, QPSK, 16-QAM and 64-QAM again by CONTROL writes |
@@ -406,8 +407,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | reset_branch | yes | datapath branch 1 reset by register for 30 µs, its sixteen registers and STATUS read while it lasts and BRANCH 1 and STATUS first after it |
 | reset_datapath | yes | whole datapath reset by register for 26 µs, STATUS and BRANCH b and RESTARTS b of every branch read while it lasts, and BRANCH b and STATUS first after it |
 | reset_combiner | yes | combiner reset by register |
-| reset_transmitter | yes | transmitter reset by register |
 | reset_combiner_datapath_irq | yes | combiner reset for 5 µs at 108 µs, four-branch frames again, IRQ_STATUS cleared at 148 µs and read 0000 at 178 µs, then a datapath reset for 3 µs with IRQ_STATUS read 0000 6 µs after it (interface section 3.2, bit 9). The reset time matters, because only a branch left with an odd count of refused records shows the fault, and the reset at 108 µs leaves one |
+| reset_transmitter | yes | transmitter reset by register |
 | reset_host | yes | host domain reset forced for 1 µs at 16-QAM, so that CONTROL reads its reset value (64-QAM) in the first access after it |
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
 | adc_fast_200ppm | yes | ADC 3 200 ppm fast for 40 symbols, fill alarm, overflow, loss and rejoin |
@@ -468,7 +469,7 @@ The checks below are not made, for the reasons given.
 | spi_miso high impedance while CS_N is high, on Verilator | Verilator has two states, so the testbench sees only the level of a pull-up there. On Icarus the check asks for z and rejects any driven level. |
 | Register access in the first cycle after a register-driven reset | The reset ends in its own domain some cycles after the clearing SPI write lands, and the next SPI command takes 2 µs, so the first access is the traffic that crosses the domain's ports, not a register read. The first BRANCH b read after a branch reset is fetched about 1.2 µs after the clear, after the first status word, so the reset state that the interface gives until that word lands is not read at the pins. |
 | Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds, except those of the framer FIFO monitor, which the netlist build leaves out. |
-| Four-state run in CI | `make icarus` takes about 6 minutes on one core, so it is a release step. |
+| Four-state run in CI | `make icarus` takes about 8 minutes on two cores, so it is a release step. |
 | Forced resets on Icarus | Icarus cannot force a bit of a variable that a port drives, so reset_host and capture_reset_short run on Verilator only. |
 
 ## 6. Results
@@ -790,3 +791,34 @@ commit 9109672, where `python3 tests/tb/snapshot/run.py` printed "18 passed,
 0 failed, 0 known misses". The arm was applied again for resets 26 to 109 ns
 after it and abandoned for resets 130 to 422 ns after it. Each of the three
 failed with its `--break`.
+
+## 9. Crossing cell testbenches
+
+tests/tb/common/async_fifo_tb.sv and tests/tb/common/cdc_pulse_tb.sv check
+the shared crossing cells async_fifo and cdc_pulse against the reset rules
+of the specification, section 2.2. The write or source clock has a period of
+10.4 ns and the read or destination clock 11.9 ns. `bash
+tests/tb/common/run.sh` runs both benches on Icarus, four-state, and on
+Verilator, and fails unless all four runs print PASS. run_units.py runs it
+as "crossing fifo".
+
+The checks are listed in the following table.
+
+| Bench | Check | Rule |
+|---|---|---|
+| async_fifo | order | every word read follows the one before, and after a reset of either side in mid-traffic the order restarts from the first word read |
+| async_fifo | write reset | no write is taken in the first cycle of the write reset |
+| async_fifo | read reset | no word is read while the read reset is set |
+| async_fifo | rlevel in write reset | rlevel reads 0 from the fourth rclk edge after wrst rises until it falls, in mid-traffic and with wclk stopped |
+| async_fifo | wlevel in read reset | wlevel reads 0 from the fourth wclk edge after rrst rises until it falls, in mid-traffic and with rclk stopped |
+| async_fifo | write clock never ran | a FIFO whose write side is held in reset and never clocked reads rlevel 0 and rempty 1 |
+| async_fifo | read clock never ran | a FIFO whose read side is held in reset and never clocked reads wlevel 0 and wfull 1 |
+| cdc_pulse | pulses | every source pulse outside a source reset gives exactly one destination pulse |
+| cdc_pulse | source reset | a source reset of 667 ns gives no destination pulse after an odd and after an even number of pulses, and after pulses sent while the destination was in reset |
+
+A stopped clock stops low, and the far reset then rises without a clock
+edge, as the output of a reset synchroniser does. Each clock is stopped with
+its own pointer away from zero, so that a stale copy of the pointer would
+show in the other side's level. A side that was never clocked holds unknown
+values on Icarus and zeros on Verilator, so only the Icarus run can fail the
+two never-clocked checks.
