@@ -467,20 +467,25 @@ class Timing:
         self.next_boundary = self.boundary + self.length + slip
         self.peak = self.next_boundary - 1
 
-        angle = angle_word(cordic_angle(c_re, c_im))
         # Wrap the error into half a bin, so that the two aliases of a
         # half-bin offset are never averaged. F carries into the word's integer.
-        estimate = self.fraction_symbol + angle
-        error = frontend.signed_word(estimate - self.fraction, ERROR_BITS)
-        self.fraction_next = self.fraction + (error >> FREQ_SHIFT)
+        # F is held when the peak part failed, because the angle of a
+        # correlation that holds no signal is noise.
+        if good:
+            angle = angle_word(cordic_angle(c_re, c_im))
+            estimate = self.fraction_symbol + angle
+            error = frontend.signed_word(estimate - self.fraction, ERROR_BITS)
+            self.fraction_next = self.fraction + (error >> FREQ_SHIFT)
         self.request(self.next_boundary, self.integer_next, self.fraction_next)
 
         # A failed window part counts toward the lock rule only under a
         # strong peak (A >= 3P/4), so that a fade does not restart the branch.
         # Once it has counted, the next symbol must pass 32 U < Q, because
         # the window is walked back toward its symbol until the restart.
+        # A failed peak part excludes the symbol too, because a late jump of
+        # nearly a guard passes both the pilot test and the window part.
         held = self.window_held or metric < 0
-        passed = self.window_good and (self.window_close or not self.window_fault)
+        passed = good and self.window_good and (self.window_close or not self.window_fault)
         self.window_fault = not held
         entry = self.history[1]
         if entry is not None:

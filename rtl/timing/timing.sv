@@ -706,7 +706,10 @@ module timing (
                     h_guard_good[1] <= cand_good && (window_held || !cand_strong);
                 guard_valid    <= h_valid[1];
                 guard_sequence <= h_sequence[1];
-                guard_pass     <= window_good && (window_close || !window_fault);
+                // A failed peak part excludes the symbol too, because a late
+                // jump of nearly a guard passes both the pilot test and the
+                // window part.
+                guard_pass     <= cand_good && window_good && (window_close || !window_fault);
                 window_fault   <= cand_strong && !window_held;
                 measure_step   <= 3'd3;
             end
@@ -734,8 +737,10 @@ module timing (
             end else begin
                 // Keep the error within half a bin, so that the two aliases
                 // of a half-bin offset are never averaged.
+                // F is held when the peak part failed, because the angle
+                // of a correlation that holds no signal is noise.
                 fraction_step <= 14'(fraction_symbol + angle_word - fraction);
-                angle_step    <= 2'd1;
+                angle_step    <= cand_good ? 2'd1 : 2'd2;
             end
         end
         case (angle_step)
