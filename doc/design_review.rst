@@ -557,14 +557,19 @@ R74  The jump figures left out that the        minor     Section 4.3.12 derived 
      sees late jumps only from 90, not 76,
      and the pilot test fails them from E + D
      of 21, not D of 21.
-R75  With G = 64, +8 samples of FIFO wander    minor     The exclusion rests on the window   Section 4.3.12.3 from the study script,
-     and a 30 dB step up at 12 dB, 32 of 64              part alone, and the peak part       the five agc scenarios (pass). The worst
-     guard samples are taken at the old gain,            counts toward the lock rule only.   latency and wander together are not
-     A / P = 0.477, the peak part fails, and             A step up of 10 dB or more halves   simulated.
-     guard_pass, which needed both parts,                Q for one symbol, which excludes a
-     left out a symbol whose window had                  healthy symbol at 12 dB with
-     settled.                                            2.1e-3 (G = 64) or 1.6e-2 (G =
-                                                         128), stated in section 4.3.12.3.
+R75  With G = 64, +8 samples of FIFO wander    minor     None now. A failed peak part        Section 4.3.12.3 from the study script,
+     and a 30 dB step up at 12 dB, 32 of 64              excludes the symbol, because a      the five agc scenarios (pass). The worst
+     guard samples are taken at the old gain,            late jump of 104 to 124 samples     latency and wander together are not
+     A / P = 0.477, the peak part fails, and             with the 128-sample guard passes    simulated.
+     guard_pass, which needed both parts,                the pilot test and the window part
+     left out a symbol whose window had                  (section 4.3.12.2), so this worst
+     settled.                                            case leaves one settled symbol
+                                                         out. A step up of 10 dB or more
+                                                         halves Q for one symbol, which
+                                                         excludes a healthy symbol at 12 dB
+                                                         with 2.1e-3 (G = 64) or 1.6e-2 (G
+                                                         = 128), stated in section
+                                                         4.3.12.3.
 R76  Section 3.5 listed a guard descriptor     minor     Section 3.5 says the result         make lint (documents parse).
      field that no port carries; section                 reaches the estimator on its own.
      4.3.12 summed a stored power 1,024                  Section 4.3.12 sums each copy's

@@ -721,8 +721,13 @@ pilot lies on a multiple of 8 bins and turns by a multiple of 2 pi,
 whichever pilots are paired. The guard test of the timing unit (section
 4.3.12) compares the symbol's last guard samples with their copies at the
 expected boundary, and its result sets bit 31 as well, so D = 128 is seen
-before the data are combined. Section 4.3.12 gives the jumps that neither
-test sees. The measured rates of the pilot test are in the run record
+before the data are combined. A late jump that leaves the window inside
+the 128-sample guard with E + D of 108 to 128 passes the pilot test too.
+The guard correlation at the expected boundary then pairs no guard sample
+with its own copy and falls below half its power, so the peak part of the
+guard test fails and the symbol is not combined either. Section 4.3.12.2
+gives the jumps that neither test sees. The measured rates of the pilot
+test are in the run record
 "Pilot quality test and pilot SNR". A tracked symbol that fails the pilot test
 reports pilot_pass = 0 as well, and three in a row restart the branch
 (section 4.3.7). Until then a branch whose symbols fail stays in the

@@ -305,8 +305,9 @@ its 64 guard samples (0.50) are taken before the stage has settled, so
 after a step up of any size A / P is at least 0.50 less the magnitude
 error of 2.8 %. Only at the worst capture latency and FIFO wander together
 can that fall below one half, and the symbol then counts as one bad symbol
-of the lock rule, which alone never restarts the branch. The peak part
-excludes nothing, so the symbol is still combined. The step reaches
+of the lock rule, which alone never restarts the branch. A failed peak
+part also excludes the symbol (section 4.3.2), so that one symbol is then
+not combined, although its window has settled. The step reaches
 neither the segment of the window part nor its copies, but a step up of
 10 dB or more halves its reference energy for one symbol (section
 4.3.12.3). With the 128-sample guard the settled share is at least 0.75. A step down only raises A. After a large step up the old guard

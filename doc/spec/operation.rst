@@ -99,9 +99,13 @@ whose symbols fail only the window part, as at low SNR or under an off-bin
 tone, stays in track. The pilot test does not see a jump of the symbol
 phase near a multiple of 128 samples (section 6.13), and the guard test
 sees every such jump except early jumps of up to 15 samples and late jumps
-that leave the window inside the guard (section 4.3.12). Of the late jumps
-inside the guard, those of 17 samples or more at E = 4 fail the pilot test
-and restart the branch (section 4.3.12.4).
+of up to 89 samples (39 with the 64-sample guard) that leave the window
+inside the guard (section 4.3.12.2). Of the late jumps inside the guard
+at E = 4, those of 1 to 16 samples are combined. Those of 17 to 103
+samples fail the pilot test, and those of 104 to 124, which only the
+128-sample guard allows, pass it and fail the peak part of the guard test.
+Either way the symbols are not combined, and the branch restarts after
+three of them (sections 4.3.7 and 4.3.12.4).
 
 13.5 Gain and I/Q Correction at Start-up
 ----------------------------------------

@@ -73,7 +73,7 @@ result_shift_valid   1      in   integer search decision present
 result_shift         3      in   bins to add to the NCO, -2 to 2
 guard_valid          1      out  guard test of a symbol decided
 guard_sequence       8      out  symbol counter of that symbol's window
-guard_pass           1      out  the symbol passed the window part (4.3.12)
+guard_pass           1      out  the symbol passed both parts of the guard test
 smp_valid            1      out  a sample at the decision stage, to the AGC
 smp_index            16     out  its sample index n
 smp_power            15     out  its unrounded power r_i^2 + r_q^2, at scale s
@@ -128,10 +128,11 @@ A lies within -2.8 % and +6.2 % of abs(C). M is the timing metric, the
 guard correlation less three quarters of the power, and its peak marks the
 last sample of a symbol. The guard test of a symbol has two parts. The
 peak part passes when A > P/2 at the symbol's peak, which is a normalised
-correlation above one half, and feeds only the lock rule. The window
-part (section 4.3.12) passes when the last guard samples before the
-expected boundary still match their copies at the end of the body, and a
-symbol that fails it is not combined. Every shift is an
+correlation above one half. The window part (section 4.3.12) passes when
+the last guard samples before the expected boundary still match their
+copies at the end of the body. A symbol that fails either part is not
+combined, and a failed peak part also counts toward the lock rule (section
+4.3.7). Every shift is an
 arithmetic shift towards minus infinity. The correlator starts a new epoch
 at each restart (section 4.3.7). Within an epoch, d is taken as 0 for the
 first 1,024 samples and the stored products as 0 for the first G, so the
@@ -334,6 +335,13 @@ F(k) + theta - F(k+1) wrapped into -8,192 .. 8,191 (its low 14 bits taken
 as a signed number). The loop gain is 1/4, and the estimate F(k) + theta
 keeps the loop correct although F(k+1) was already set before the
 measurement.
+
+A measurement whose peak part failed (A not above P/2, section 4.3.2)
+holds the word, F(k+2) = F(k+1), and the unchanged word is requested
+again. The angle of a correlation that holds no signal is noise, so a
+fade or a silence of the camera leaves F where it was. In search and track
+the loop therefore moves F only on symbols whose guard correlation is
+above one half of its power.
 
 The wrap is needed because theta is known only modulo one bin. Near half a
 bin the angle of C falls on either side of half a turn, so successive
@@ -870,8 +878,10 @@ can no longer be told apart. A healthy symbol at 5 dB has a mean A / P of
 0.71, below the 3/4 of the peak gate, so the gate is shut for most of its
 symbols and such a branch is restarted less often than once in 50
 symbols, by a factor that was not derived. Below about 4 dB a healthy
-branch can be restarted through the window part. The peak part excludes
-nothing.
+branch can be restarted through the window part. A healthy symbol that
+fails the peak part is excluded as well (section 4.3.2). That chance was
+not derived, so the derived figures below are those of the window part
+alone.
 
 The exclusion rates of healthy symbols were measured at the top level with
 four branches at equal level, QPSK (64-QAM at 12 dB), the 128-sample guard
@@ -902,6 +912,16 @@ low_snr_3db          3 dB   pilot  2 x 10^-5    0                 0 to 8.5 x 10^
 low_snr_5db_short    5 dB   guard  0.60         0.66 (21)         0.47 to 0.81        32       32d3460
 pilot_low_snr        12 dB  guard  2.8 x 10^-7  0                 0 to 5.0 x 10^-2    72       832958d
 ===================  =====  =====  ===========  ================  ==================  =======  =======
+
+Every scenario of the table was run again on 8bae776, where a failed peak
+part also excludes the symbol, and gave the same counts (``python3
+tests/tb/top/run.py --allow-known NAME``). The output links of
+low_snr_8db, low_snr_5db, low_snr_5db_guard64, low_snr_5db_short and
+pilot_low_snr were the same bit for bit as on f92571f (the RTL of
+70e3983), so no symbol of theirs failed the peak part. In low_snr_3db
+14 of 118 frames differed through the held F of section 4.3.5, with the
+same branch masks, so every healthy symbol that failed the peak part
+failed the window part too.
 
 Between 5 and 8 dB the guard test excludes more healthy symbols than
 derived, 1.34 times as many at 8 dB, 1.07 times at 5 dB and 1.11 times at
@@ -988,10 +1008,14 @@ follows.
   symbol only from D = G - 19 on, the peak part from 90 (40 with the
   64-sample guard), and the pilot test of section 6.13 on average from
   E + D of 21 (cos(2 pi 21 / 128) = 0.514 below 0.522), that is from D of
-  17 at E = 4. Three pilot failures in a row restart the branch (section
-  4.3.12.4), so only D = 1 to 16 is still combined with no restart. With
-  the 128-sample guard the pilot test passes again from E + D of 108, and
-  those jumps fail the peak part.
+  17 at E = 4. With the 128-sample guard the pilot test passes again from
+  E + D of 108, where the pilots turn by nearly a whole turn from one to
+  the next while data carrier 8i + j turns by j times 45 degrees. A symbol
+  that fails the pilot test or either part of the guard test is not
+  combined, so at E = 4 only D = 1 to 16 is combined. D = 17 to 103
+  restarts the branch after three pilot failures (section 4.3.12.4), and
+  D = 104 to 124, which passes the pilot test, after three failed peak
+  parts (the bad count of section 4.3.7).
 * With the 64-sample guard on the reference two-path channel, D = 45 to 47
   puts up to 3 samples of the previous symbol's echo in the window.
 
@@ -1012,7 +1036,8 @@ Other conditions change the figures as follows.
 * A residual carrier offset f (in bins) turns every copy by 2 pi f, which
   adds 2 (1 - cos(2 pi f)) to the mean of a matched pair, so on a clean
   channel the window part fails beyond about 0.11 bin. The fractional loop
-  holds f near zero in search and track (section 4.3.5).
+  holds f near zero in search and track, and a symbol whose peak part
+  fails does not move it (section 4.3.5).
 * The sample clock moves the boundary by slips of one sample, and the
   window lies at most 3.35 samples early at 100 ppm, inside the segment's
   gap of 4. At 200 ppm it lies up to 4.93 samples early, and the last pair
@@ -1028,7 +1053,7 @@ Other conditions change the figures as follows.
   (G = 128) or 2.1 x 10^-3 (G = 64) for that one symbol, and below
   10^-20 at 20 dB. A step up can also fail the peak part with the
   64-sample guard (section 4.2.4.6), which counts toward the lock rule
-  and excludes nothing.
+  and leaves that one symbol out.
 * A tone on a whole bin repeats every 1,024 samples and cancels in every
   pair of U and Q alike, so a branch whose AGC holds a dominant on-bin tone
   keeps the figures above at the SNR of its OFDM, and a jump of 128 fails
@@ -1087,15 +1112,24 @@ A deep fade (agc_fade, 30 dB for 24 us on one branch) fails the window
 part while the signal is near the noise, but the peak metric is then
 negative, so nothing counts toward the lock rule beyond the peak part, the
 branch stays in track as it did before the window part existed, and it
-is combined again after the fade.
+is combined again after the fade. The failed peak parts hold F (section
+4.3.5), so the symbols after the fade are taken at the carrier offset of
+before it.
+
+P is the power of the recent samples alone. A symbol whose recent samples
+hold only noise while its guard still holds signal, as at the start of a
+fade under noise, can therefore pass the peak part with a guard
+correlation of signal against noise, and F then takes one step from the
+angle of that noise.
 
 4.3.12.4 Restart on pilot failures
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A jump into the blind range of section 4.3.12.2 (D = 17 to G - E at E = 4)
-leaves every symbol out of the combiner through the pilot test, while the
-bad count of section 4.3.7 sees nothing until the jump reaches 40 (G = 64)
-or 90 (G = 128) samples. Left alone, such a branch is walked back by the
+A jump into the blind range of section 4.3.12.2 (D = 17 to G - E at E = 4,
+up to 103 with the 128-sample guard) leaves every symbol out of the
+combiner through the pilot test, while the bad count of section 4.3.7
+sees nothing until the jump reaches 40 (G = 64) or 90 (G = 128) samples.
+Left alone, such a branch is walked back by the
 timing loop at about one sample every second symbol. With the 64-sample
 guard and D = 29 that takes about 30 symbols. The pilot count restarts it
 instead. When windows k to k + 2 are the first three that lie wholly
