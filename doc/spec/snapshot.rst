@@ -180,7 +180,9 @@ it. With the 128-sample guard the loss therefore comes
 window k. The buffers end two cycles after the loss, so they start
 5,650 + E + 2 - 4,095 - (1,024 + E) = 533 samples into symbol k + 1 and
 hold the whole of symbol k + 2, and the first bad symbol is never in the
-snapshot.
+snapshot. Each slip of the boundary between window k and b(k+5) moves the
+loss and the buffers by one sample, and a branch in a fade can slip
+(section 4.3.4).
 
 All four buffers take part in every fill and stop in the same cycle,
 whichever branch triggered it, so the other branches hold the same cycles
@@ -434,4 +436,8 @@ the design of commit 27adf7e the loss came 5,654 samples after the window
 only against the section's earlier figures (5,636 and 514), which left out
 the 18 cycles between the capture output and the timing unit's decision.
 With the section corrected the scenario passes at commit 9cdfd8c, and it
-passed in the run of every scenario at commit 2ae2809.
+passed in the run of every scenario at commit 2ae2809. From 8bae776 the
+faded branch slips one sample early at b(k+5), so the loss comes 5,653
+samples after the window and the buffers start 532 samples into symbol
+k + 1. The expectation does not count slips, so the scenario is a listed
+miss (run record "Carrier loop and late jumps under a failed peak part").

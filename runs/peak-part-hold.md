@@ -124,7 +124,7 @@ a fade under noise, where the timing error follows the noise (section
 4.3.4), and the held F changes the noise that the correlator sees, so the
 measurement before the restart now slips the boundary one sample early.
 The figures of section 4.4.3 leave such slips out. The scenario passed on
-f92571f in the same testbench build and is now in
+f92571f and is now in
 tests/tb/top/known_misses.txt with that reason.
 
 The branch testbench (`tests/tb/branch/run.py`) was run on copies of the
