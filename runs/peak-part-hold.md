@@ -133,7 +133,12 @@ Without the loop hold the fade case failed on NCO word row 8 (model -3,279
 against RTL -2,143 at sample 12,672). Without the peak part in guard_pass
 all 15 cases still passed, because none of them has a symbol that fails
 the peak part alone, so that term is covered only by the top-level runs
-of a late jump.
+of a late jump. The late 110 stimulus on that copy failed the bit-exact
+compare:
+
+```
+FAIL rep_late_110           checker exit 1: FAIL frame at line 27574 (count 8, mask F): 1054 words differ, first at word 3 (800F, model 8000), 35 s
+```
 
 ## Resources
 
