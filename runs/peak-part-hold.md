@@ -30,7 +30,8 @@ did the same for 10 LUT4 more and was not kept.
 ## Runs
 
 The stimuli below were built for these runs in the scenario format of
-tests/cases and are not kept. They follow fade_all (64-QAM, 128-sample
+tests/cases and are not kept (rep_silence_clean, rep_silence_30db and
+rep_late_D in the run lines). They follow fade_all (64-QAM, 128-sample
 guard, E = 4, no carrier offset, four branches at 0, -1.5, -2.5 and -1.0
 dB).
 
