@@ -333,7 +333,8 @@ Address  Name              Type  Reset    Bits
                                           (saturates at 255, host domain)
 41+16b   RESTARTS b        RO    0000     returns to acquisition from a found
                                           symbol boundary (count, branch)
-42+16b   CAPTURE_FILL b    RO    0000     capture FIFO fill level
+42+16b   CAPTURE_FILL b    RO    0000     capture FIFO fill level, 0 while
+                                          capture b is in reset
 43+16b   COMBINER_FILL b   RC    0000     highest combiner FIFO fill level
                                           since the last read
 44+16b   CARRIER_BINS b    RO    0000     carrier offset in whole bins,

@@ -96,7 +96,11 @@ reader, and its writer drops and counts whole symbols or frames. In the
 first cycle of its own write-side reset the FIFO refuses a write while wfull
 is still low, and wfull rises in the next cycle. The full flag therefore
 leaves flip-flops only, and the writer, which shares that reset, ignores it
-in that cycle. The SPI
+in that cycle. Each fill level of the FIFO (wlevel, rlevel) reads zero from
+the cycle in which its side's synchroniser shows the far reset, or from the
+cycle after its own reset begins, to the cycle after both have ended. The
+pointer of a far side whose clock has stopped keeps its last value, so the
+level would otherwise stay stale for the whole reset. The SPI
 slave ignores a transaction that starts while rst_host is asserted and
 leaves MISO at high impedance.
 

@@ -528,9 +528,7 @@ only and marks branch b as reset for the lapse of section 7.3. It must be
 held for at least four clk_dp cycles, so that clk_cmb sees it. A member whose
 FIFO is emptied in mid-symbol is stalled and dropped by the rules of section
 7.4, at a carrier that depends on the clock phases, so the model predicts it
-only when the records stop at the branch side. The level of FIFO b reads 0
-while the reset is seen and for one cycle after, because rlevel is
-meaningless while the two pointers return to zero. Nothing in a branch's reset or
+only when the records stop at the branch side. Nothing in a branch's reset or
 rejoin touches the state of another branch.
 
 The head buffer words and the lane registers have no reset. A head word is

@@ -264,18 +264,9 @@ module combiner #(
     logic [6:0] peak          [4];
     logic [6:0] clipped_level [4];
 
-    // The level is forced to zero around a branch reset, because rlevel is
-    // meaningless for a cycle or two while the two pointers return to zero,
-    // and fifo_peak would show a full FIFO.
-    logic [3:0] reset_late;
-
     always_ff @(posedge clk_cmb) begin
-        reset_late <= branch_reset;
         for (int b = 0; b < 4; b++) begin
-            if (branch_reset[b] || reset_late[b])
-                clipped_level[b] <= '0;
-            else
-                clipped_level[b] <= level[b][7] ? 7'd127 : level[b][6:0];
+            clipped_level[b] <= level[b][7] ? 7'd127 : level[b][6:0];
             if (rst_cmb) begin
                 peak[b]      <= '0;
                 fifo_peak[b] <= '0;

@@ -90,7 +90,7 @@ module async_fifo #(
     // The look-ahead counts a write that a reset blocks as taken, which only
     // overstates the fill, and keeps the reset terms off the carry chain.
     assign wbin_next = wbin + {{ADDR_BITS{1'b0}}, wen && !level_full};
-    assign wlevel    = wbin - rbin_in_w;
+    assign wlevel    = (whold | rrst_in_w) ? '0 : wbin - rbin_in_w;
     assign wfull     = rrst_in_w | whold | level_full;
     assign wtake     = wen && !wfull && !wrst;
 
@@ -297,6 +297,23 @@ module async_fifo #(
     end
 
     assign rempty = rrst | wrst_in_r | rhold | ~valid_b;
-    assign rlevel = wbin_in_r - rbin + {{ADDR_BITS{1'b0}}, valid_a} + {{ADDR_BITS{1'b0}}, valid_b};
+
+    // Level in reset
+    // A write pointer seen from a stopped or unstarted wclk keeps its last
+    // value, so every term of rlevel is masked while either reset is seen.
+    // The mask sits ahead of the adder, where the pointer decode already
+    // takes two LUT levels, so the level's path gains none.
+    logic                 level_hold;
+    logic [ADDR_BITS:0]   level_write;
+    logic [ADDR_BITS:0]   level_read;
+    logic [1:0]           level_valid;
+
+    assign level_hold  = rhold | wrst_in_r;
+    assign level_write = level_hold ? '0 : wbin_in_r;
+    assign level_read  = level_hold ? '0 : rbin;
+    assign level_valid = level_hold ? '0 : {valid_a, valid_b};
+
+    assign rlevel = level_write - level_read + {{ADDR_BITS{1'b0}}, level_valid[1]}
+                                            + {{ADDR_BITS{1'b0}}, level_valid[0]};
 
 endmodule
