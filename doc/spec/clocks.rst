@@ -142,7 +142,7 @@ C5    clk_tx          clk_host        cdc_bus     period         transmitter sta
 C5    clk_host        clk_tx          cdc_bus     period         acknowledge and reset of C5
 C5    clk_ref_24      clk_host        cdc_sync    period         PLL lock and DCO activity
 C6    clk_dp          clk_cmb         cdc_sync    period         branch resets
-C6    clk_dp          clk_cmb         cdc_pulse   period         branch loss
+C6    clk_dp          clk_cmb         cdc_pulse   period         refused records
 C7    clk_rx[b]       clk_ref_24      cdc_sync    period         DCO activity toggle
 C8    clk_ref_24      clk_dp          reset_sync  period         rst_dp, rst_branch[b]
 C8    clk_ref_24      clk_cmb         reset_sync  period         rst_cmb
@@ -181,7 +181,10 @@ shorter than the destination period: 6.94 ns for the values that step on
 consecutive clk_rx or clk_tx cycles, and 10.42 ns for the write pointer of
 C2. The words of C4, C5 and C11 are held stable from the request toggle
 until its acknowledge returns, so the destination samples them without a
-synchroniser. The snapshot entries of C10 are read only after the fill has
+synchroniser. The toggle of a cdc_pulse has no reset, because a source
+reset that returned it to zero would reach the destination as one more
+pulse. A destination in reset drops the pulses that arrive meanwhile. The
+snapshot entries of C10 are read only after the fill has
 ended (section 4.4.5), and C9 and C13 are transfers inside the I/O cells
 between an edge clock and its slow clock.
 

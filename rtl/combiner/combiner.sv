@@ -126,7 +126,6 @@ module combiner #(
 
         cdc_pulse u_lost (
             .src_clk   (clk_dp),
-            .src_rst   (rst_branch[b]),
             .src_pulse (send),
             .dst_clk   (clk_cmb),
             .dst_rst   (rst_cmb),
