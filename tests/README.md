@@ -626,6 +626,19 @@ four-state on Icarus (`make icarus`) on the same commit. The earlier results are
 kept in runs/release-1.0.md, runs/frame-checker.md, runs/combiner-stall.md,
 runs/long-runs.md, runs/update-scenarios.md and runs/low-snr.md.
 
+capture_fill_dco_stop, capture_fill_never_clocked and
+reset_combiner_datapath_irq were added after that run. They were run on the
+RTL of 70e3983 at commit 93b3fed by `python3 tests/tb/top/run.py
+capture_fill_dco_stop reset_combiner_datapath_irq
+capture_fill_never_clocked` and by `make icarus`, with the results in the
+following table.
+
+| Scenario | Result on the RTL of 70e3983 |
+|---|---|
+| capture_fill_dco_stop | fails, CAPTURE_FILL 1 reads 0004 at 113.88, 119.75 and 123.88 µs, where 0000 is expected, and 0009 before the stop |
+| reset_combiner_datapath_irq | fails, IRQ_STATUS reads 0200 at 195.38 µs, where 0000 is expected, and 0000 at 147.88 and 180.88 µs |
+| capture_fill_never_clocked | passes on Verilator with CAPTURE_FILL 1 at 0000, and fails on Icarus in `make icarus` ("unknown value in registers.txt: 11875000 52 00Xx"), with every CAPTURE_FILL 1 read of the stop at 00Xx |
+
 ## 7. Register map test
 
 tests/tb/host/registers_tb.sv checks the host unit against the register map,
@@ -822,3 +835,17 @@ its own pointer away from zero, so that a stale copy of the pointer would
 show in the other side's level. A side that was never clocked holds unknown
 values on Icarus and zeros on Verilator, so only the Icarus run can fail the
 two never-clocked checks.
+
+At commit 93b3fed, on the RTL of 70e3983, `python3 tests/tb/run_units.py
+--only "crossing fifo"` failed. The checks that failed are listed in the
+following table with the failing cycles or pulses that run.sh counted.
+
+| Simulator | Check | Count |
+|---|---|---|
+| Icarus | rlevel in write reset | 49 cycles, rlevel 10 with wclk stopped |
+| Icarus | wlevel in read reset | 52 cycles, x after power-up, 20 in one cycle of the read reset in mid-traffic and 16 with rclk stopped |
+| Icarus | write clock never ran | 12,774 cycles, rlevel x |
+| Icarus | read clock never ran | 14,608 cycles, wlevel x |
+| Verilator | rlevel in write reset | 49 cycles, rlevel 1 |
+| Verilator | wlevel in read reset | 51 cycles, 9 in the read reset in mid-traffic and 18 with rclk stopped |
+| both | cdc_pulse source reset | 6 pulses for 5 sent after an odd count, and 1 for none after the pulses sent in destination reset |
