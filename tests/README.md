@@ -469,7 +469,7 @@ The checks below are not made, for the reasons given.
 | spi_miso high impedance while CS_N is high, on Verilator | Verilator has two states, so the testbench sees only the level of a pull-up there. On Icarus the check asks for z and rejects any driven level. |
 | Register access in the first cycle after a register-driven reset | The reset ends in its own domain some cycles after the clearing SPI write lands, and the next SPI command takes 2 µs, so the first access is the traffic that crosses the domain's ports, not a register read. The first BRANCH b read after a branch reset is fetched about 1.2 µs after the clear, after the first status word, so the reset state that the interface gives until that word lands is not read at the pins. |
 | Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds, except those of the framer FIFO monitor, which the netlist build leaves out. |
-| Four-state run in CI | `make icarus` takes about 8 minutes on two cores, so it is a release step. |
+| Four-state run in CI | `make icarus` takes about 8 minutes on two cores (452 s on the sources of 93b3fed), so it is a release step. |
 | Forced resets on Icarus | Icarus cannot force a bit of a variable that a port drives, so reset_host and capture_reset_short run on Verilator only. |
 
 ## 6. Results
