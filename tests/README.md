@@ -479,7 +479,7 @@ The checks below are not made, for the reasons given.
 | spi_miso high impedance while CS_N is high, on Verilator | Verilator has two states, so the testbench sees only the level of a pull-up there. On Icarus the check asks for z and rejects any driven level. |
 | Register access in the first cycle after a register-driven reset | The reset ends in its own domain some cycles after the clearing SPI write lands, and the next SPI command takes 2 µs, so the first access is the traffic that crosses the domain's ports, not a register read. The first BRANCH b read after a branch reset is fetched about 1.2 µs after the clear, after the first status word, so the reset state that the interface gives until that word lands is not read at the pins. |
 | Smoke test on the synthesised netlist in CI | It runs (`make gate`, with the project's MULT18X18D and DP16KD models, runs/gate-smoke.md) but takes about 16 minutes, so it is a release step. Every signal that tb_top.sv reads below dut must also be declared in tests/tb/gate/top_wrapper.sv, which the smoke test checks before it builds, except those of the framer FIFO monitor, which the netlist build leaves out. |
-| Four-state run in CI | `make icarus` takes about 8 minutes on two cores, so it is a release step. |
+| Four-state run in CI | `make icarus` takes about 8 minutes on two cores (452 s on the sources of 93b3fed), so it is a release step. |
 | Forced resets on Icarus | Icarus cannot force a bit of a variable that a port drives, so reset_host and capture_reset_short run on Verilator only. |
 
 ## 6. Results
@@ -669,6 +669,19 @@ in turn, at seeds 301 to 323 and, with the 64-sample guard, 330 to 333 (run
 on f92571f to 88bafcc, all with the RTL of 70e3983), gave 106
 reacquisitions, and every branch stayed in track from its first tracked
 window to the end of the stream.
+
+capture_fill_dco_stop, capture_fill_never_clocked and
+reset_combiner_datapath_irq were added after that run. They were run on the
+RTL of 70e3983 at commit 93b3fed by `python3 tests/tb/top/run.py
+capture_fill_dco_stop reset_combiner_datapath_irq
+capture_fill_never_clocked` and by `make icarus`, with the results in the
+following table.
+
+| Scenario | Result on the RTL of 70e3983 |
+|---|---|
+| capture_fill_dco_stop | fails, CAPTURE_FILL 1 reads 0004 at 113.88, 119.75 and 123.88 µs, where 0000 is expected, and 0009 before the stop |
+| reset_combiner_datapath_irq | fails, IRQ_STATUS reads 0200 at 195.38 µs, where 0000 is expected, and 0000 at 147.88 and 180.88 µs |
+| capture_fill_never_clocked | passes on Verilator with CAPTURE_FILL 1 at 0000, and fails on Icarus in `make icarus` ("unknown value in registers.txt: 11875000 52 00Xx"), with every CAPTURE_FILL 1 read of the stop at 00Xx |
 
 ## 7. Register map test
 
@@ -866,3 +879,17 @@ its own pointer away from zero, so that a stale copy of the pointer would
 show in the other side's level. A side that was never clocked holds unknown
 values on Icarus and zeros on Verilator, so only the Icarus run can fail the
 two never-clocked checks.
+
+At commit 93b3fed, on the RTL of 70e3983, `python3 tests/tb/run_units.py
+--only "crossing fifo"` failed. The checks that failed are listed in the
+following table with the failing cycles or pulses that run.sh counted.
+
+| Simulator | Check | Count |
+|---|---|---|
+| Icarus | rlevel in write reset | 49 cycles, rlevel 10 with wclk stopped |
+| Icarus | wlevel in read reset | 52 cycles, x after power-up, 20 in one cycle of the read reset in mid-traffic and 16 with rclk stopped |
+| Icarus | write clock never ran | 12,774 cycles, rlevel x |
+| Icarus | read clock never ran | 14,608 cycles, wlevel x |
+| Verilator | rlevel in write reset | 49 cycles, rlevel 1 |
+| Verilator | wlevel in read reset | 51 cycles, 9 in the read reset in mid-traffic and 18 with rclk stopped |
+| both | cdc_pulse source reset | 6 pulses for 5 sent after an odd count, and 1 for none after the pulses sent in destination reset |
