@@ -70,6 +70,19 @@ iq_control and clean_64qam gave the same result lines on both trees.
 `make model-test` passed 375 tests and `make unit-test` 12 of 12 on
 2d18f41.
 
+The CI set (`python3 tests/tb/top/run.py --jobs 3 --allow-known`) gave 68
+passed, 0 failed and the listed miss qam256_strong_branches on both trees,
+with no frame differing from the model. The first sample after reset
+carries the flag too, so every branch now starts one update later, and 13
+result lines changed. Beside the four above, the worst error ratios of the
+noisy scenarios moved by up to a tenth (jump_p16 8.88e-2 to 9.83e-2,
+low_snr_5db_short 5.21e-2 to 5.07e-2, qam256_two_path 8.64e-2 to 8.54e-2,
+qam256_sco_plus_100ppm and qam256_sco_minus_100ppm), pilot_low_snr at 12
+dB had 9 frames that match no transmitted symbol in place of 5 (worst
+ratio 9.95e-2 against 9.50e-2), the latency of early_rejoin and reset_host
+rose from 16.17 to 16.30 us and from 15.69 to 15.89 us, and the edge scales
+of empty_outside_span moved from 28,446 and 19,082 to 28,018 and 19,124.
+
 No committed testbench drives the flag into the front end alone. A copy of
 tests/tb/frontend kept outside the tree drove it at samples 0, 2,000,
 3,500 (cfg_iq_freeze set), 6,000 (cfg_iq_zero set), 7,500 (both), 9,000,
