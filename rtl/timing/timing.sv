@@ -303,7 +303,7 @@ module timing (
     logic               search_end, measure_now, boundary_now, result_now;
     logic               restart_cycle, restart_sample, restart_boundary;
     logic signed [9:0]  delta, error_next;
-    logic signed [1:0]  slip;
+    logic signed [4:0]  slip, pull;
     logic               oldest_bad, oldest_pilot_bad;
     logic [1:0]         bad_next, pilot_bad_next;
     logic               limit_now, limit_due;
@@ -355,18 +355,27 @@ module timing (
     assign delta = 10'(cand_index - peak);
 
     always_comb begin
-        slip       = 2'sd0;
+        slip       = pull;
         error_next = error_filtered;
         if (state == TRACK) begin
+            slip = 5'sd0;
             if (error_filtered > 10'sd8) begin
-                slip       = 2'sd1;
+                slip       = 5'sd1;
                 error_next = error_filtered - 10'sd16;
             end else if (error_filtered < -10'sd8) begin
-                slip       = -2'sd1;
+                slip       = -5'sd1;
                 error_next = error_filtered + 10'sd16;
             end
         end
     end
+
+    // Pull-in of the search. The single-period peak lands late far more
+    // often than early, so a strong peak (M >= 0) of symbols 1 to 3 that lies
+    // before the predicted one moves the next boundary all the way.
+    always_ff @(posedge clk)
+        if (measure_step == 3'd2)
+            pull <= (state == SEARCH && searched == 2'd2 && delta < 10'sd0 && cand_strong)
+                    ? 5'(delta) : 5'sd0;
 
     // The pilot count is kept apart from the guard test's, so that a mix of
     // the two never restarts a healthy branch at low SNR.
@@ -717,7 +726,7 @@ module timing (
             end
             3'd4: begin
                 next_boundary <= boundary_plus + slip_word;
-                slip_event    <= slip_word != 16'd0;
+                slip_event    <= slip_word != 16'd0 && state == TRACK;
                 measure_step  <= 3'd0;
                 place_step  <= 2'd2;
             end
