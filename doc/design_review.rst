@@ -787,13 +787,13 @@ R90  Branch 0 at manual gain code 20 to 34     major     Fixed in commits ecb62b
                                                          mode reaches it                     every fe and s. Branch out of context
                                                          (step_at_fifo_high missed a frame   132.36 to 141.82 MHz at aae9926
                                                          by row R93).                        (runs/correlator-scale.md).
-R91  jump_p128 with seed 181, and a jump of    major     None. Section 4.3.3 states the      Top-level scenarios jump_p128_seed181
-     +128 with a tone 10 dB below the OFDM.              late peak. Proposed: average the    and tone_jump_p128 (not in CI, fail at
-     After the reacquisition the acquisition             acquisition peak over two periods,  469c3f0, listed misses).
-     peak of a single search period lands up             or hold a reacquired branch out
-     to 7 samples late at 30 dB, so branch               until its window has passed the
-     0's first windows start 1 to 3 samples              guard test's window part once.
-     past their body and are combined. The
+R91  jump_p128 with seed 181, and a jump of    major     The search state pulls the          Top-level scenarios jump_p128_seed181
+     +128 with a tone 10 dB below the OFDM.              boundary in. A strong peak of       and tone_jump_p128 (not in CI), which
+     After the reacquisition the acquisition             symbols 1 to 3 before the           failed at 469c3f0 and pass at c9e3312;
+     peak of a single search period lands up             predicted one moves the next        tests/tb/branch/run.py, whose
+     to 7 samples late at 30 dB, so branch               boundary all the way, up to 8       disc_window and drift_p100 fail with
+     0's first windows start 1 to 3 samples              samples each (section 4.3.3,        the pull-in left out of the RTL;
+     past their body and are combined. The               commit c9e3312).                    scripts/acquisition_peak_study.py.
      same seed without the tone fails the
      same way.
 R92  QPSK at 8, 5 and 3 dB carrier SNR with    minor     None. Proposed: derive the rates    Top-level scenarios low_snr_8db,

@@ -276,19 +276,62 @@ The margin leaves time for the angle and the NCO request. The fractional
 frequency of section 4.3.5 is set from the correlation at p and applies
 from b(1), where the branch enters the search state.
 
-The peak of one period can lie several samples away from the symbol's last
-sample. Past the true peak M falls on average by about one sample's power
-per sample, as a matched pair leaves the sums and an unrelated one enters,
-and the spread of M from one sample to the next is of the same size. In
-jump_p128_seed181 (30 dB, after the restart that follows a jump of +128)
-the peak of branch 0 came 7 samples late, with M at 5,880 against 5,697 at
-the true end, and in low_snr_5db (5 dB) one came 5 samples late. With E =
-4 such a window starts up to 3 samples past its body. Neither part of the
-guard test nor the pilot test sees that, so the first windows are combined
-while the timing loop walks them back by one sample per symbol
-(``python3 tests/tb/top/run.py jump_p128_seed181``, the model's metric
-read at each sample, 469c3f0). How often a peak lands more than E samples
-late was not derived.
+The peak of one period lands late far more often than early. Past the
+symbol's last sample M falls by about one sample's power per sample on a
+flat channel, and by about half of that over the 16 samples of the echo on
+the reference two-path channel, so noise and the data can move the first
+maximum several samples onto that slope. Before the last sample M falls
+faster. The distance of p from the nearest symbol end, rounded to whole
+samples, is given in the following table as the share of runs at least so
+late or so early. Each row holds 1,600 runs (1,200 below 12 dB) over the
+SNRs of its band (clean, 30, 20 and 12 dB, or 8, 5 and 3 dB, QPSK below
+12 dB), each from power-up after a random lead of zero codes or from a
+reset into a running stream, with a random carrier offset within 0.2 bin
+and ADC phase (``python3 scripts/acquisition_peak_study.py --runs 200``,
+commit 6d9ba9e).
+
+=====  ========  ============  ======  ======  ======  ======  =======  =======  =======
+Guard  Channel   SNR           Median  Late 2  Late 4  Late 8  Late 16  Early 4  Early 8
+=====  ========  ============  ======  ======  ======  ======  =======  =======  =======
+128    flat      12 dB and up  0       9.1 %   1.9 %   0.4 %   0.0 %    2.8 %    0.6 %
+128    flat      3 to 8 dB     0       25.5 %  13.1 %  6.0 %   1.8 %    7.6 %    2.8 %
+128    two-path  12 dB and up  0       27.5 %  14.3 %  5.0 %   0.6 %    1.8 %    0.3 %
+128    two-path  3 to 8 dB     +1      45.4 %  30.2 %  17.6 %  6.3 %    7.7 %    3.2 %
+64     flat      12 dB and up  0       7.2 %   1.7 %   0.1 %   0.1 %    1.1 %    0.0 %
+64     flat      3 to 8 dB     0       22.6 %  9.6 %   2.7 %   0.4 %    5.8 %    1.2 %
+64     two-path  12 dB and up  0       27.3 %  12.9 %  2.1 %   0.1 %    0.4 %    0.0 %
+64     two-path  3 to 8 dB     +1      40.6 %  26.6 %  12.3 %  2.2 %    5.1 %    1.3 %
+=====  ========  ============  ======  ======  ======  ======  =======  =======  =======
+
+On the two-path channel at 12 dB and above one acquisition in seven lands
+4 samples late or more, which puts the windows of E = 0 to 3 past their
+body, and one in twenty lands 8 or more. An early offset of the first
+boundary large enough for that tail at E = 0 would put the early tail at
+E = 4 beyond the 20 samples that the pilot test of section 6.13 passes.
+
+The search state therefore pulls the boundary in before the branch tracks.
+The measurements of symbols 1 to 3 (section 4.3.4), taken at b(2) + 7,
+b(3) + 7 and b(4) + 7, set b(3), b(4) and b(5). When such a measurement
+finds its peak delta samples before the predicted one (delta < 0) and
+M >= 0 there, the next boundary is b(k+2) = b(k+1) + L + delta, and
+otherwise b(k+1) + L. A peak after the predicted one moves nothing,
+because it is more often the late slope than a real offset, and a window
+that starts early stays inside the guard and is walked back by the timing
+loop. The gate M >= 0 is the strong-peak condition of the lock count
+(section 4.3.12). It keeps the move off most peaks at 5 dB and below,
+where a healthy symbol's A / P averages 0.71 (section 4.3.12.1) and the
+peak position is too noisy to move a branch by several samples. b(2) is never moved, because the integer
+search correlates the windows at b(1) and b(2). Each move is at most the 8
+samples of the measurement span, so a boundary up to 24 samples late comes
+back before b(5), the first tracked window. A move is not a slip. It does
+not pulse slip_event, SLIPS b does not count it, and the filter e takes
+every measurement as before.
+
+jump_p128_seed181, whose acquisition after the jump puts the peak of
+branch 0 seven samples after the symbol end at 30 dB, and tone_jump_p128
+place none of the 28 combined branch symbols after the jump off its
+symbol, and every frame matches the model (``python3 tests/tb/top/run.py
+jump_p128_seed181 tone_jump_p128``, commit c9e3312).
 
 4.3.4 Window and tracking
 -------------------------
@@ -442,8 +485,9 @@ gain code for window k     block of symbol k - 1         b(k) - 34 (4.2.4)
 E, guard check             b(k)                          window k
 window part reference Q    b(k) + 1,007                  window part of k
 window part of the guard   b(k+1) - 5                    guard result of k
-slip, fractional word,     b(k+1) + 7                    b(k+2), guard result
-guard result of k                                        at b(k+1) + 8
+slip or pull-in,           b(k+1) + 7                    b(k+2), guard result
+fractional word, guard                                   at b(k+1) + 8
+result of k
 estimator result of k      b(k+2) + 96 (read)            b(k+3)
 bad and pilot counts,      b(k+3)                        b(k+3)
 track entry
@@ -668,6 +712,13 @@ of 70e3983 placed alone reaches 126.18, 123.62 and 123.70 MHz on seeds 1
 to 3, on estimator and front end paths that neither change touches, and
 the whole design keeps 11.3 % or more on clk_dp on all four seeds (run
 record "Whole design with the pilot count and the held copy sum").
+
+The pull-in of section 4.3.3 adds a 5-bit register and widens the slip to
+5 bits. The timing unit synthesised alone (``yosys`` with
+``synth_ecp5 -nowidelut -cmp2softlogic -top timing`` on rtl/timing) goes
+from 2,059 LUT4, 794 CCU2C and 3,242 TRELLIS_FF to 2,056, 795 and 3,254
+(f92571f against c9e3312), with the same 2 DP16KD and 2 MULT18X18D. The
+branch and the whole design were not placed with it.
 
 4.3.11 Verification
 -------------------

@@ -308,10 +308,7 @@ design and not differences between RTL and model):
     that section 4.1.5 allows: 70 ns of wander took every branch's capture
     out once the edges had moved 37 to 44 ns early (step_at_fifo_top, R89,
     cause not traced in the RTL).
-14. An acquisition peak can land up to 7 samples late at 30 dB, so the first
-    windows after a reacquisition start past their body and are combined
-    (jump_p128_seed181, tone_jump_p128, R91).
-15. Below 12 dB carrier SNR the guard test excludes more healthy symbols than
+14. Below 12 dB carrier SNR the guard test excludes more healthy symbols than
     section 4.3.12.1 derives: 7.5 % at 8 dB and 64 % at 5 dB against 5.6 %
     and 60 %, 40 % at 5 dB with the 64-sample guard against 36 % (43 %
     before the copy sum of Q was held, runs/window-reference.md), and 89 %
@@ -323,63 +320,63 @@ design and not differences between RTL and model):
 
 Parts not built:
 
-16. An AGC back-off for a dominant tone (review row R50) and a trigger
+15. An AGC back-off for a dominant tone (review row R50) and a trigger
     position for the snapshot (R60) are specified as open and not built.
 
 Weaknesses found by reasoning or by the runs:
 
-17. A level step of 20 dB on one branch saturates the records of one or two
+16. A level step of 20 dB on one branch saturates the records of one or two
     symbols, which are combined unless their pilots fail (R77). The record
     shift does not shift right, so it does not change this. The field check
     excuses and counts them (172 in agc_fade and 18 in agc_step_up at
     5cfcf97, the same 172 at 80c1128).
-18. nextpnr does not time the clk_tx to clk_tx_edge transfer inside ODDRX2F.
+17. nextpnr does not time the clk_tx to clk_tx_edge transfer inside ODDRX2F.
     It is carried as arithmetic with assumed clock-tree figures (section
     8.7, 0.42 ns of margin) until measured.
-19. nextpnr gives every bank's first edge clock index 0 and replaces a BEL
+18. nextpnr gives every bank's first edge clock index 0 and replaces a BEL
     attribute on an ECLKSYNCB or CLKDIVF with its own choice, so the edge
     clock sites cannot be constrained. Every pack and place checks them
     against section 11.8 and fails on any difference.
-20. The ADC input, gain port and output link budgets (section 12.3) rest on
+19. The ADC input, gain port and output link budgets (section 12.3) rest on
     assumed ADC, board and decoder figures, marked as assumed there. The
     default DELAYF taps rest on an assumed clock path of 1.000 ns, 0.250 ns
     more behind the bridge of ADC 2, and a 25 ps tap. The gain loop's
     landing rests on an assumed gain-stage settling of 50 ns and an ADC
     pipeline of 16 samples. The testbench models the same figures, so it
     shows the design against the budgets and not against a board.
-21. Acquisition takes about 84 us (seven symbols) after a restart, so a
+20. Acquisition takes about 84 us (seven symbols) after a restart, so a
     branch rejoins that long after its realignment.
-22. The blind I/Q terms take their error from the data, which the four
+21. The blind I/Q terms take their error from the data, which the four
     branches share, so on a clean channel it does not average out in the
     combiner. Over symbols 8 to 30 they give 10 dB less MER than ideal
     terms, and over symbols 90 to 120 2 dB less (runs/frontend-iq.md).
-23. A tone above -8 dBFS on one data carrier, with OFDM at -12 dBFS under
+22. A tone above -8 dBFS on one data carrier, with OFDM at -12 dBFS under
     it, clips FFT stage 2. The AGC holds a dominant tone at -11 to -13 dBFS,
     but with a target more than 3 dB above the default it holds it above -8
     dBFS (R50).
-24. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
+23. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
     so a loss after three bad symbols never shows the first of them (section
     4.4.3, R60). A host reset after a datapath reset loses the read mapping
     and SNAP_TIME of a full snapshot, as specified.
-25. The timing error filter rounds down, so a late window slip waits for a
+24. The timing error filter rounds down, so a late window slip waits for a
     guard peak two samples late while an early slip needs one (R21, R47).
-26. During a branch datapath reset BRANCH b and STATUS read the branch as in
+25. During a branch datapath reset BRANCH b and STATUS read the branch as in
     reset from the second clk_host cycle after the RESET write until the
     first status word after the reset, so a read fetched in the first cycle
     can still return the live state. A board reset at the pins is not
     simulated (R59).
-27. The first result of adc_fast_200ppm_long (1,287 of 1,298 frames at
+26. The first result of adc_fast_200ppm_long (1,287 of 1,298 frames at
     2fa59f4) came back in no later run, and the build it was made on no
     longer exists, so its cause is not proven (runs/long-runs.md).
-28. The time from a branch loss to its leaving is checked as a bound, not
+27. The time from a branch loss to its leaving is checked as a bound, not
     measured: the loss expectation fails a scenario whose lost branch is
     still in the frame of the second symbol after the event.
-29. Verilator, Icarus and Yosys's hierarchy pass refuse the 1'hx connections
+28. Verilator, Icarus and Yosys's hierarchy pass refuse the 1'hx connections
     of the carry-out cut, so the netlist smoke test simulates the netlist
     before the cut. The cut is proven equivalent on the small designs of
     tests/flow and checked by structure on the whole design in CI (`make
     carry-check`), not proven equivalent there.
-30. The frame checker accepts one frame cut by each combiner or transmitter
+29. The frame checker accepts one frame cut by each combiner or transmitter
     reset in the form of section 8.6, but does not compare a cut frame's
     words with the model's frame, and its reset window's 1 us tail is the
     testbench's own figure (R84).
