@@ -276,12 +276,12 @@ The margin leaves time for the angle and the NCO request. The fractional
 frequency of section 4.3.5 is set from the correlation at p and applies
 from b(1), where the branch enters the search state.
 
-The peak of one period lands late far more often than early. Past the
-symbol's last sample M falls by about one sample's power per sample on a
-flat channel, and by about half of that over the 16 samples of the echo on
-the reference two-path channel, so noise and the data can move the first
-maximum several samples onto that slope. Before the last sample M falls
-faster. The distance of p from the nearest symbol end, rounded to whole
+The peak of one period can lie several samples away from the symbol's
+last sample, because noise and the data move the first maximum along the
+slopes of M. On a flat channel M falls by about one sample's power per
+sample on either side. On the reference two-path channel it falls by
+about half of that over the 16 samples of the echo after the last sample,
+so there the peak lands late far more often than early. The distance of p from the nearest symbol end, rounded to whole
 samples, is given in the following table as the share of runs at least so
 late or so early. Each row holds 1,600 runs (1,200 below 12 dB) over the
 SNRs of its band (clean, 30, 20 and 12 dB, or 8, 5 and 3 dB, QPSK below
@@ -322,8 +322,8 @@ loop. The gate M >= 0 is the strong-peak condition of the lock count
 where a healthy symbol's A / P averages 0.71 (section 4.3.12.1) and the
 peak position is too noisy to move a branch by several samples. b(2) is never moved, because the integer
 search correlates the windows at b(1) and b(2). Each move is at most the 8
-samples of the measurement span, so a boundary up to 24 samples late comes
-back before b(5), the first tracked window. A move is not a slip. It does
+samples of the measurement span, so the three moves can bring a boundary
+up to 24 samples late back before b(5), the first tracked window. A move is not a slip. It does
 not pulse slip_event, SLIPS b does not count it, and the filter e takes
 every measurement as before.
 

@@ -464,8 +464,8 @@ class Timing:
                 slip, self.error = 1, self.error - (1 << ERROR_FRACTION)
             elif self.error < -half:
                 slip, self.error = -1, self.error + (1 << ERROR_FRACTION)
-        # Pull-in of the search. The single-period peak lands late far more
-        # often than early, so a strong peak (M >= 0) of symbols 1 to 3 that
+        # Pull-in of the search. The single-period peak often lands late on a
+        # multipath channel, so a strong peak (M >= 0) of symbols 1 to 3 that
         # lies before the predicted one moves the next boundary all the way.
         elif self.state == SEARCH and self.searched == 2 and delta < 0 \
                 and metric >= 0:

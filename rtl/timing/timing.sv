@@ -369,9 +369,9 @@ module timing (
         end
     end
 
-    // Pull-in of the search. The single-period peak lands late far more
-    // often than early, so a strong peak (M >= 0) of symbols 1 to 3 that lies
-    // before the predicted one moves the next boundary all the way.
+    // Pull-in of the search. The single-period peak often lands late on a
+    // multipath channel, so a strong peak (M >= 0) of symbols 1 to 3 that
+    // lies before the predicted one moves the next boundary all the way.
     always_ff @(posedge clk)
         if (measure_step == 3'd2)
             pull <= (state == SEARCH && searched == 2'd2 && delta < 10'sd0 && cand_strong)
