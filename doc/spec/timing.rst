@@ -618,8 +618,8 @@ The window stays inside the guard up to plus or minus 100 ppm at E = 4. At
 +200 ppm it lags into the next symbol by up to 0.93 samples. From reset the
 branch tracks at sample 8,063 to 8,065 (84 us) in every run above. When the
 first search period finds the peak, b(1) is at most n0 + 1,150 + G + 2L and
-track starts 4L later, which is 8,190 samples (85.3 us) after the epoch with
-the 128-sample guard.
+track starts at most 4L later (less by the pull-in of section 4.3.3), which
+is 8,190 samples (85.3 us) after the epoch with the 128-sample guard.
 
 The window follows the camera's clock in whole-sample slips and nothing
 resamples within a symbol, so a clock offset e leaves the sampling to drift
