@@ -968,12 +968,14 @@ independent pairs, which matters most near the threshold. The measured
 figures are the ones to hold the design to, and the derived ones are low by
 up to a third at 8 dB. No branch was restarted in any of these runs before
 the stimulus ended, 3 dB included (RESTARTS b read 0 on every branch after
-120 symbols), so the restart below about 4 dB was not seen. In low_snr_5db
-the first combined window of branch 3 started one sample after its body,
-and in low_snr_3db a tracking window of branch 3 started two samples after
-its body, five and six samples later than E = 4 places them, and both were
-combined. The first comes from the acquisition (section 4.3.3), the second
-from the tracking loop, whose measured errors are wide at 3 dB.
+120 symbols), so the restart below about 4 dB was not seen. In
+low_snr_3db a tracking window of branch 3 started two samples after its
+body, six samples later than E = 4 places it, and was combined, because
+the tracking loop's measured errors are wide at 3 dB. With the pull-in of
+section 4.3.3 low_snr_5db combines no window off its symbol and excludes
+392 of 616 healthy symbols (0.64, interval 0.60 to 0.67), and low_snr_8db
+excludes 87 of 1,176 (``python3 tests/tb/top/run.py NAME``, commit
+b077a0c, RTL of c9e3312).
 
 4.3.12.2 Jumps of the symbol phase
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -309,10 +309,12 @@ design and not differences between RTL and model):
     out once the edges had moved 37 to 44 ns early (step_at_fifo_top, R89,
     cause not traced in the RTL).
 14. Below 12 dB carrier SNR the guard test excludes more healthy symbols than
-    section 4.3.12.1 derives: 7.5 % at 8 dB and 64 % at 5 dB against 5.6 %
-    and 60 %, 40 % at 5 dB with the 64-sample guard against 36 % (43 %
+    section 4.3.12.1 derives: 7.4 % at 8 dB against 5.6 % (87 of 1,176 at
+    c9e3312), 40 % at 5 dB with the 64-sample guard against 36 % (43 %
     before the copy sum of Q was held, runs/window-reference.md), and 89 %
-    at 3 dB as derived (QPSK, runs/low-snr.md). The derivation takes the
+    at 3 dB as derived (QPSK, runs/low-snr.md). At 5 dB with the 128-sample
+    guard the 64 % measured at c9e3312 holds the derived 60 % in its
+    interval. The derivation takes the
     compared samples as independent (R92). At 3 dB one window two samples
     late was combined (low_snr_3db). No branch restarted at 3 dB. An off-bin
     tone 6 dB below the OFDM keeps its branch in track and out of nearly

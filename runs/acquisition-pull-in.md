@@ -35,6 +35,8 @@ for the integer search. The move is not a slip. Section 4.3.3 states it.
 | early_change_search | passes | failed on the old check, window 2 at 1,154 samples against 1,156; passes on the check of b077a0c |
 | sco_plus_100ppm | passes, 2 early slips or more per branch | 1 early slip net per branch, listed at b077a0c |
 | tests/tb/branch/run.py | 15 of 15 (f92571f) | 15 of 15; disc_window and drift_p100 fail with the pull-in left out of the RTL alone |
+| tests/tb/branch/run.py --wrapper | 13 of 13 (f92571f) | 13 of 13 |
+| tests/tb/branch/pilot_restart.py --wrapper | 2 of 2, tracking again 7,643 and 8,091 samples after the restart (1110c39) | 2 of 2, 7,641 and 8,087 samples |
 | `make unit-test` | not run | 12 passed, 0 failed |
 | `make model-test` | 375 passed (70e3983, runs/window-reference.md) | 375 passed |
 
@@ -43,6 +45,15 @@ The CI run's lines read:
     FAIL early_change_search    branch 0: window 2 is 1154 samples after the one before, expected 1156; ...
     FAIL sco_plus_100ppm        branch 0 slipped 1 times net with the drift, expected at least 2; ...
     66 passed, 2 failed
+
+The long scenarios below 12 dB were run on b077a0c with the RTL of
+c9e3312 (`run.py --no-build --allow-known --jobs 3`). low_snr_5db, listed
+at 32d3460 for a first combined window one sample past its body, passes:
+no window off its symbol and 392 of 616 healthy symbols excluded (interval
+0.597 to 0.674 around the derived 0.60). It leaves the known misses.
+low_snr_8db (87 of 1,176), low_snr_5db_guard64 (249 of 616) and
+low_snr_3db (a tracking window two samples past its body in frame 15)
+fail as listed, and jump_m20_guard64 passes.
 
 In sco_plus_100ppm the camera clock had already moved the peak one sample
 by b(3), so every branch was pulled in one sample and starts tracking that
@@ -68,8 +79,7 @@ The branch was not placed out of context and the whole design was not
 placed and routed with the pull-in, so its effect on clk_dp is not known.
 The pull-in register is loaded from the measurement pipeline's own
 registers, and the slip register gains one input. `make growth` was not
-run. The long scenarios below 12 dB were started on c9e3312 and their
-results are not recorded here. The restart after a branch datapath reset
+run. The restart after a branch datapath reset
 on a clean channel (1 in 24 reacquisitions) was not reproduced, so the
 pull-in is not shown to remove it. At E = 0 on the reference two-path
 channel the tracking loop itself can hold a window about a sample after
