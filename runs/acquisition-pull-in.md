@@ -38,6 +38,8 @@ for the integer search. The move is not a slip. Section 4.3.3 states it.
 | tests/tb/branch/run.py --wrapper | 13 of 13 (f92571f) | 13 of 13 |
 | tests/tb/branch/pilot_restart.py --wrapper | 2 of 2, tracking again 7,643 and 8,091 samples after the restart (1110c39) | 2 of 2, 7,641 and 8,087 samples |
 | `make unit-test` | not run | 12 passed, 0 failed |
+| CI scenarios on the final tree, `run.py --no-build --allow-known --jobs 3` | | 67 passed, 0 failed, 2 listed (qam256_strong_branches, sco_plus_100ppm) at 2b437da |
+| `make icarus` (clean_64qam four-state) | passes (70e3983) | passes at 2b437da |
 | `make model-test` | 375 passed (70e3983, runs/window-reference.md) | 375 passed |
 
 The CI run's lines read:
