@@ -156,10 +156,7 @@ def check_early_change(item, expected, run_dir, reads, lead_ps):
             spacings.append(spacing)
             want = step if n == first else length
             slip = tracked_a and tracked_b and n != first and abs(spacing - want) == 1
-            # The pull-in of the search moves a boundary after an untracked
-            # window other than the epoch's first up to 8 samples early
-            pull = not tracked_a and n >= 2 and want - 8 <= spacing < want
-            if n <= first + 4 and spacing != want and not slip and not pull:
+            if n <= first + 4 and spacing != want and not slip:
                 problems.append(f"branch {branch}: window {n} is {spacing} samples after the one before, "
                                 f"expected {want}")
         notes.append(f"branch {branch} windows around the E write {spacings[max(first - 2, 0):first + 2]}")

@@ -248,7 +248,7 @@ scenario leaves out is not checked.
 | tone | no data carrier farther than span bins from the tone's frequency has a hard-decision error in a named frame, and the carriers with errors are reported |
 | agc_settled | every branch's last gain code change before the last symbol has been sent comes within this many symbol periods of the first stimulus sample |
 | reset_status | while RESET bit 4 + b or bit 8 holds branch b, reads fetched from 0.25 µs after the setting write to the clearing write give lock state 3 in BRANCH b and bit b clear in STATUS, and RESTARTS b and SLIPS b their last reads before it; the first BRANCH b and STATUS reads after the clear give lock state 0 and bit b clear (tests/tb/top/expect_review.py) |
-| early_change | every BRANCH b read within 10 µs of the E write reads search, and each branch's first window after the write follows the one before by 1,152 + old E - new E samples, every other by 1,152 (one more or less between tracked windows, and up to 8 fewer after an untracked window other than the first, for the pull-in of Timing section 4.3.3). A first window that such a pull-in can move is not told apart from one with a new E up to 8 larger |
+| early_change | every BRANCH b read within 10 µs of the E write reads search, and each branch's first window after the write follows the one before by 1,152 + old E - new E samples, every other by 1,152 (one more or less between tracked windows) |
 | eye_counts | the listed taps of the scan count zero, and the taps with errors are exactly those given |
 | empty_beside | an empty frame after the event, the named branch more than 48 samples after every admitted branch, tracking with a window every symbol through the empty frames, and alone in the first frame that combines after them |
 | three_bad | the loss of the branch comes 5,632 + E samples after the window of the named first bad symbol k, the snapshot ends two cycles after it and starts 514 samples into symbol k + 1, window k lies before it and symbol k + 2 inside it (section 4.4.3) |
@@ -328,7 +328,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | tone | interferer_tone on the design before commit 3114d83, whose FFT clipped a full-weight stage (20 carriers with errors) |
 | agc_settled | settling within one symbol asked of agc_startup (it took 1.3 to 1.4 at that run) |
 | reset_status | reset_branch and reset_datapath on the design of 27adf7e, whose BRANCH b reads 2 and STATUS bit b 1 in reset; both passed on copies of their registers.txt with those reads set to the rule |
-| early_change | new E of 4 asked of early_change_search (window spacing 1,152 expected, 1,154 read, a pull-in of 2 samples after E changed from 4 to 0) |
+| early_change | new E of 2 asked of early_change_search (window spacing 1,154 expected, 1,156 read) |
 | eye_counts | eye_fco_far_start with the earlier wait of 2 µs at tap 0 (tap 0 counted 3) |
 | empty_beside | branch 2 named as the passing branch in empty_outside_span |
 | three_bad | snapshot_three_bad on the design of 27adf7e (a listed miss, loss 5,654 and start 533 samples against 5,636 and 514) |
