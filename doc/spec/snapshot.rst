@@ -430,14 +430,8 @@ The top-level scenario snapshot_three_bad arms a ring on a branch that is
 lost after three bad symbols. Its expectation asks for the loss
 5,650 + E cycles after the window of the first bad symbol k starts and for
 buffers that start 533 samples into symbol k + 1, as section 4.4.3 gives
-them, so symbol k lies before the buffers and symbol k + 2 inside them. On
-the design of commit 27adf7e the loss came 5,654 samples after the window
-(E = 4) and the buffers started 533 samples into symbol k + 1. That failed
-only against the section's earlier figures (5,636 and 514), which left out
-the 18 cycles between the capture output and the timing unit's decision.
-With the section corrected the scenario passes at commit 9cdfd8c, and it
-passed in the run of every scenario at commit 2ae2809. From 8bae776 the
-faded branch slips one sample early at b(k+5), so the loss comes 5,653
-samples after the window and the buffers start 532 samples into symbol
-k + 1. The expectation does not count slips, so the scenario is a listed
-miss (run record "Carrier loop and late jumps under a failed peak part").
+them, so symbol k lies before the buffers and symbol k + 2 inside them.
+Those figures take the windows as unmoved. In the scenario the faded branch
+slips one sample early at b(k+5), so the loss comes 5,653 samples after the
+window (E = 4) and the buffers start 532 samples into symbol k + 1, and the
+scenario is a listed miss (commit 8bae776).

@@ -32,7 +32,7 @@ for the integer search. The move is not a slip. Section 4.3.3 states it.
 | jump_p128_seed181 | listed miss, windows 3, 2 and 1 samples past their body combined (469c3f0) | passes, 0 of 28 symbols after the jump from windows off their symbols |
 | tone_jump_p128 | listed miss (469c3f0) | passes, 0 of 28 off their symbols |
 | CI scenarios, `run.py --jobs 3 --allow-known` | 68 passed, 1 listed (70e3983) | 66 passed, 2 failed, 1 listed |
-| early_change_search | passes | failed on the old check, window 2 at 1,154 samples against 1,156; passes on the check of b077a0c |
+| early_change_search | passes | fails, window 2 at 1,154 samples against 1,156; a check widened by 8 samples (b077a0c) passed but would also pass a wrong new E up to 8 larger, so the check was kept exact and the scenario listed (b3c1859) |
 | sco_plus_100ppm | passes, 2 early slips or more per branch | 1 early slip net per branch, listed at b077a0c |
 | tests/tb/branch/run.py | 15 of 15 (f92571f) | 15 of 15; disc_window and drift_p100 fail with the pull-in left out of the RTL alone |
 | tests/tb/branch/run.py --wrapper | 13 of 13 (f92571f) | 13 of 13 |
