@@ -32,13 +32,13 @@ def main(argv=None):
     parser.add_argument("--float", dest="fixed", action="store_false",
                         help="the floating-point twin instead of the bit-exact model")
     parser.add_argument("--dc-shift", type=int,
-                        help="front-end DC loop shift in place of the model's own")
+                        help="one front-end DC loop shift in place of the model's steps")
     parser.add_argument("--worst", type=int, default=6)
     args = parser.parse_args(argv)
 
     # A changed shift is a study of a proposed fix, never the design.
     if args.dc_shift is not None:
-        frontend.DC_SHIFT = args.dc_shift
+        frontend.DC_SHIFT_FIRST = frontend.DC_SHIFT_LAST = args.dc_shift
 
     case = stimulus.load_scenario(args.scenario)
     sent, _, _, codes = stimulus.build(case)

@@ -9,7 +9,8 @@ import numpy as np
 # -----------------------------------------------------------------------------
 
 CODE_SHIFT   = 4          # one ADC LSB is 16 LSB of the corrected sample
-DC_SHIFT     = 13         # DC loop time constant, 8192 samples
+DC_SHIFT_FIRST = 13       # DC loop shift for the first 16,384 updates
+DC_SHIFT_LAST  = 17       # DC loop shift from 131,072 updates on
 SAMPLE_MAX   = (1 << 15) - 1
 SAMPLE_MIN   = -(1 << 15)
 
@@ -83,6 +84,12 @@ def sample_signs(x, y):
     return (sign(x + y) * sign(x - y), sign(x) * sign(y))
 
 
+def dc_lift(count):
+    """Left shift of y into the DC accumulator after `count` updates."""
+    shift = min(max(count.bit_length() - 1, DC_SHIFT_FIRST), DC_SHIFT_LAST)
+    return DC_SHIFT_LAST - shift
+
+
 def gear_step(count):
     """Term step in 2^-20 after `count` updates since reset or clear."""
     shift = GEAR_FIRST + max(0, count.bit_length() - GEAR_HOLD)
@@ -142,6 +149,8 @@ class FrontEnd:
     def reset(self):
         self.dc_i = 0
         self.dc_q = 0
+        self.dc_count = 0
+        self.dc_add = (0, 0)
         self.phase = 0
         self.word = 0
         self.phase_float = 0.0
@@ -181,26 +190,34 @@ class FrontEnd:
     @property
     def dc_estimate(self):
         """DC estimates (I, Q) in 1/16 ADC LSB, saturated to 16 bits."""
-        return (saturate(self.dc_i >> DC_SHIFT), saturate(self.dc_q >> DC_SHIFT))
+        return (saturate(self.dc_i >> DC_SHIFT_LAST),
+                saturate(self.dc_q >> DC_SHIFT_LAST))
 
     def dc_fixed(self, code_i, code_q):
+        """The update made by a sample adds the y of the sample before it."""
+        lift = dc_lift(self.dc_count)
         x_i = int(code_i) << CODE_SHIFT
         x_q = int(code_q) << CODE_SHIFT
-        y_i = x_i - (self.dc_i >> DC_SHIFT)
-        y_q = x_q - (self.dc_q >> DC_SHIFT)
+        y_i = x_i - (self.dc_i >> DC_SHIFT_LAST)
+        y_q = x_q - (self.dc_q >> DC_SHIFT_LAST)
         if not self.freeze:
-            self.dc_i += y_i
-            self.dc_q += y_q
+            self.dc_i += self.dc_add[0]
+            self.dc_q += self.dc_add[1]
+            self.dc_count = min(self.dc_count + 1, 1 << DC_SHIFT_LAST)
+        self.dc_add = (y_i << lift, y_q << lift)
         return saturate(y_i), saturate(y_q)
 
     def dc_float(self, code_i, code_q):
+        lift = dc_lift(self.dc_count)
         x_i = float(code_i) * (1 << CODE_SHIFT)
         x_q = float(code_q) * (1 << CODE_SHIFT)
-        y_i = x_i - self.dc_i / (1 << DC_SHIFT)
-        y_q = x_q - self.dc_q / (1 << DC_SHIFT)
+        y_i = x_i - self.dc_i / (1 << DC_SHIFT_LAST)
+        y_q = x_q - self.dc_q / (1 << DC_SHIFT_LAST)
         if not self.freeze:
-            self.dc_i += y_i
-            self.dc_q += y_q
+            self.dc_i += self.dc_add[0]
+            self.dc_q += self.dc_add[1]
+            self.dc_count = min(self.dc_count + 1, 1 << DC_SHIFT_LAST)
+        self.dc_add = (y_i * (1 << lift), y_q * (1 << lift))
         return y_i, y_q
 
     def iq_fixed(self, n, i, q):

@@ -34,8 +34,8 @@ module frontend (
     output logic signed [15:0] dc_q
 );
 
-    localparam int DC_SHIFT   = 13;
-    localparam int ACC_BITS   = 31;
+    localparam int DC_FRACTION = 17;
+    localparam int ACC_BITS   = 35;
     localparam int TERM_BITS  = 20;
     localparam int COEFF_BITS = 12;
     localparam int COUNT_BITS = 21;
@@ -102,6 +102,9 @@ module frontend (
     logic signed [ACC_BITS-1:0] acc_i, acc_q;
     logic signed [16:0]         x_i, x_q, y_i, y_q;
     logic [23:0]                phase;
+    logic [17:0]                dc_count, dc_count_next;
+    logic [2:0]                 dc_lift, dc_lift_next;
+    logic signed [20:0]         dc_add_i, dc_add_q;
 
     logic                       s1_valid, s1_disc;
     logic [23:0]                s1_time;
@@ -111,8 +114,24 @@ module frontend (
 
     assign x_i = {in_i[11], in_i, 4'b0};
     assign x_q = {in_q[11], in_q, 4'b0};
-    assign y_i = x_i - 17'(acc_i >>> DC_SHIFT);
-    assign y_q = x_q - 17'(acc_q >>> DC_SHIFT);
+    assign y_i = x_i - 17'(acc_i >>> DC_FRACTION);
+    assign y_q = x_q - 17'(acc_q >>> DC_FRACTION);
+
+    // Loop shift 13 to 17 as the update count doubles
+    assign dc_count_next = dc_count + 18'd1;
+
+    always_comb begin
+        if (dc_count_next[17])
+            dc_lift_next = 3'd0;
+        else if (dc_count_next[16])
+            dc_lift_next = 3'd1;
+        else if (dc_count_next[15])
+            dc_lift_next = 3'd2;
+        else if (dc_count_next[14])
+            dc_lift_next = 3'd3;
+        else
+            dc_lift_next = 3'd4;
+    end
 
     function automatic logic signed [15:0] clip16(input logic signed [16:0] value);
         if (value > 17'sd32767)
@@ -128,15 +147,27 @@ module frontend (
         if (rst) begin
             acc_i    <= '0;
             acc_q    <= '0;
+            dc_count <= '0;
+            dc_lift  <= 3'd4;
+            dc_add_i <= '0;
+            dc_add_q <= '0;
             phase    <= '0;
             s1_valid <= 1'b0;
         end else begin
             s1_valid <= in_valid;
             if (in_valid) begin
                 if (!cfg_iq_freeze) begin
-                    acc_i <= acc_i + ACC_BITS'(y_i);
-                    acc_q <= acc_q + ACC_BITS'(y_q);
+                    acc_i <= acc_i + ACC_BITS'(dc_add_i);
+                    acc_q <= acc_q + ACC_BITS'(dc_add_q);
+                    if (!dc_count[17]) begin
+                        dc_count <= dc_count_next;
+                        dc_lift  <= dc_lift_next;
+                    end
                 end
+                // Each update adds the y of the sample before it, which
+                // keeps the shift of y off the accumulator's own path
+                dc_add_i <= 21'(y_i) <<< dc_lift;
+                dc_add_q <= 21'(y_q) <<< dc_lift;
                 phase <= phase + word_now;
             end
         end
@@ -544,8 +575,8 @@ module frontend (
     always_ff @(posedge clk) begin
         iq_gain  <= gain_term[TERM_BITS-1 -: 16];
         iq_phase <= phase_term[TERM_BITS-1 -: 16];
-        dc_i     <= clip_estimate(18'(acc_i >>> DC_SHIFT));
-        dc_q     <= clip_estimate(18'(acc_q >>> DC_SHIFT));
+        dc_i     <= clip_estimate(18'(acc_i >>> DC_FRACTION));
+        dc_q     <= clip_estimate(18'(acc_q >>> DC_FRACTION));
     end
 
 endmodule
