@@ -430,19 +430,22 @@ R59  rst_host is asserted only with the other  minor     The interface says thos
      occur at the ports.                                                                     event, idle and stale, and keep the
                                                                                              buffers). A board reset at the pins is
                                                                                              not simulated.
-R60  A loss after three bad symbols is raised  minor     None in the RTL. Sections 4.4.3     Top-level scenario snapshot_three_bad
-     at b(k+5), at least 5,632 samples after             and 13.7 state what the buffers     (CI), which asks for the loss 5,650 + E
-     the first bad window started, while the             then hold.                          cycles after the first bad window starts
-     buffers keep the 4,096 cycles that end 2                                                and a snapshot from 533 samples into
-     after the loss, so the first bad symbol                                                 symbol k + 1, with symbol k outside the
-     is never in the snapshot.                                                               buffers and k + 2 inside. It failed at
-                                                                                             27adf7e against the earlier figures of
-                                                                                             section 4.4.3 (5,636 and 514), which
-                                                                                             left out the 18 cycles from the capture
-                                                                                             output to the timing unit. With the
-                                                                                             section corrected it passes at 9cdfd8c
-                                                                                             and in the run of every scenario at
-                                                                                             2ae2809.
+R60  A loss after three bad symbols is raised  minor     None in the RTL. Sections 4.4.3     Top-level scenario snapshot_three_bad (CI),
+     at b(k+5), at least 5,632 samples after             and 13.7 state what the buffers     which asks for the loss 5,650 + E cycles
+     the first bad window started, while the             then hold.                          after the first bad window starts and a
+     buffers keep the 4,096 cycles that end 2                                                snapshot from 533 samples into symbol k + 1,
+     after the loss, so the first bad symbol                                                 with symbol k outside the buffers and k + 2
+     is never in the snapshot.                                                               inside. It failed at 27adf7e against the
+                                                                                             earlier figures of section 4.4.3 (5,636 and
+                                                                                             514), which left out the 18 cycles from the
+                                                                                             capture output to the timing unit. With the
+                                                                                             section corrected it passes at 9cdfd8c and
+                                                                                             in the run of every scenario at 2ae2809. At
+                                                                                             22c88eb the faded branch slips one sample
+                                                                                             early before its loss, so the loss comes
+                                                                                             5,653 samples after the window against the
+                                                                                             expected 5,654, and the scenario is listed
+                                                                                             as a miss.
 R61  The interface defined an empty frame by   minor     The interface uses the combiner's   Top-level scenario empty_outside_span
      every tracking branch failing, the                  rule and names this case.           (branches 0 to 2 fade while branch 3
      combiner by every admitted branch. A                                                    tracks 60 samples late, four empty
@@ -635,23 +638,26 @@ R81  256-QAM with the 64-sample guard on a     major     Limit stated. Section 4
      wrong bits. The specification gives
      256-QAM no MER target and no clock
      offset limit.
-R82  A carrier offset of +2.4 bins places      minor     None. Proposed: slow the DC loop    Top-level scenario qam256_cfo_plus_2p4
-     data carriers -2 and -3 within 0.6 bin              once the branch tracks. With a      (not in CI, ber_max 0), which fails at
-     of the ADC's DC. The DC loop of section             shift of 17 the same model run      832958d with an error ratio of 1.1e-3
-     4.2.2 (8,192 samples) follows their                 gives 31.4 and 32.3 dB on the two   and is listed as a miss.
-     energy, and its wander returns at DC, so            carriers and no wrong decision.     scripts/scenario_mer.py with and without
-     on a clean channel the two carriers fall            The shift of 13 can stay for        --dc-shift 17 gives the model figures.
-     to 12.0 and 15.0 dB MER in the model. At            acquisition.
-     256-QAM with the 64-sample guard 25 of
-     39,200 soft values have the wrong sign,
-     and on the design 1.1e-3 of a frame's
-     hard decisions are wrong or zero, every
-     frame bit-exact. -1.6 bins hits carriers
-     +1 and +2 in the same way, and 64-QAM
-     loses 2 bits in 7 symbols at +2.4 bins.
-     Section 4.2.2 places the loop's corner
-     well below the first carrier, which
-     holds only without a carrier offset.
+R82  A carrier offset of +2.4 bins places      minor     Fixed in part at 22c88eb. The DC    Top-level scenarios qam256_cfo_plus_2p4 and
+     data carriers -2 and -3 within 0.6 bin              loop's shift is 13 for the first    qam256_cfo_plus_0p5 (not in CI, ber_max 0)
+     of the ADC's DC. The DC loop of section             16,384 updates and then steps to    fail at 832958d and again at 22c88eb with
+     4.2.2 (8,192 samples) follows their                 17 as its update count doubles      error ratios of 1.07e-3 and 1.79e-4, every
+     energy, and its wander returns at DC, so            (section 4.2.2), with no input      frame bit-exact, and are listed as misses,
+     on a clean channel the two carriers fall            from the timing unit. On a clean    because their 14 symbols end before the
+     to 12.0 and 15.0 dB MER in the model. At            channel at -1.95 bins with DC       first step. scripts/scenario_mer.py gives
+     256-QAM with the 64-sample guard 25 of              offsets the model decides the       the model figures, and the run record "DC
+     39,200 soft values have the wrong sign,             carrier next to DC correctly from   loop steps on the update count" the long
+     and on the design 1.1e-3 of a frame's               about combined symbol 80 at 64-QAM  runs. tests/tb/frontend/run.py compares
+     hard decisions are wrong or zero, every             and 280 at 256-QAM, where shift 13  every sample of the loop with the model
+     frame bit-exact. -1.6 bins hits carriers            alone left wrong decisions          through shift 15.
+     +1 and +2 in the same way, and 64-QAM               throughout (section 4.2.2.1).
+     loses 2 bits in 7 symbols at +2.4 bins.             Before that the carrier can still
+     Section 4.2.2 places the loop's corner              be decided wrong at full
+     well below the first carrier, which                 confidence, because no estimate
+     holds only without a carrier offset.                from sample means separates the DC
+                                                         from it in fewer symbols. A DC
+                                                         estimate from the guard and its
+                                                         copy would, and was not built.
 R83  256-QAM with the 64-sample guard on the   minor     None. Proposed: take the noise for  Top-level scenario qam256_two_path_clean (not
      reference two-path channel without                  the soft scale from the data        in CI, ber_max 0), which fails at
      noise, E = 4, gain codes of two_path.               carriers' distance to their         832958d with an error ratio of 4.4e-2

@@ -55,23 +55,110 @@ term outputs are registered copies and are read through the host crossing.
 4.2.2 DC removal
 ----------------
 
-Each axis has a first-order tracking loop with a shift of 13, which gives a
-time constant of 8,192 samples and a corner at 1.9 kHz, well below the
-first active carrier at 93.75 kHz. For an input code c the loop computes
-the following, where acc is a 31-bit signed accumulator cleared by reset and
->> is an arithmetic shift that rounds towards minus infinity.
+Each axis has a first-order tracking loop with a gain of 2^-k. The shift k
+is 13 for the first 16,384 updates after reset, so that a DC offset is
+removed quickly while the branch acquires, and then rises by one each time
+the update count m doubles, up to 17, so that the estimate follows the
+data carriers next to the ADC's DC less and less. For an input code c
+the loop computes the following for sample n, where acc is a 35-bit
+signed accumulator, L(m) is the bit length of m and >> is an arithmetic
+shift that rounds towards minus infinity.
 
 .. code-block:: text
 
-   x   = 16 c
-   y   = x - (acc >> 13)
-   acc = acc + y
-   out = y saturated to -32768 .. 32767
+   x(n)     = 16 c(n)
+   y(n)     = x(n) - (acc(n) >> 17)
+   u(n)     = y(n) << (17 - k(m(n)))
+   acc(n+1) = acc(n) + u(n - 1),  m(n+1) = min(m(n) + 1, 2^17)  (an update)
+   k(m)     = 13 for m below 2^14, else min(17, L(m) - 1)
+   out(n)   = y(n) saturated to -32768 .. 32767
+
+Reset clears acc and m, and u(-1) is 0. Each update adds the u of the
+sample before it, which keeps the shift out of the loop's path from the
+accumulator back to itself. The delay of one sample is negligible against
+time constants of 8,192 samples and more. The accumulator holds the
+estimate in 2^-17 LSB of the corrected sample at every shift, so a change
+of k changes only the gain of the updates that follow it and the estimate
+never steps. The estimate stays within the range of x, which needs 34
+bits of acc, and one bit is kept as margin.
+
+The shift, its corner and its time constant are listed in the following
+table.
+
+=====================  =====  ========  =============
+Update count m         k      Corner    Time constant
+=====================  =====  ========  =============
+0 to 16,383            13     1,865 Hz  85.3 us
+16,384 to 32,767       14     933 Hz    170.7 us
+32,768 to 65,535       15     466 Hz    341.3 us
+65,536 to 131,071      16     233 Hz    682.7 us
+131,072 and more       17     117 Hz    1.365 ms
+=====================  =====  ========  =============
 
 The accumulator is updated with the unsaturated y, so saturation never
-biases the DC estimate. While cfg_iq_freeze is set the accumulator is held
-and y is still formed from it. The DC estimate reported in DC_I b and DC_Q b
-is acc >> 13 saturated to 16 bits, in 1/16 ADC LSB.
+biases the DC estimate. While cfg_iq_freeze is set the accumulator and m
+are held, and y is still formed from the accumulator. The DC estimate
+reported in DC_I b and DC_Q b is acc >> 17 saturated to 16 bits, in 1/16
+ADC LSB.
+
+A restart of the timing unit (section 4.3.7) leaves acc and m as they
+are, because the DC offset belongs to the ADC and its path and not to the
+camera's signal. A DC step at the ADC therefore decays with the time
+constant of the shift that m has reached, 85.3 us during the first 16,384
+updates after reset and up to 1.365 ms later.
+
+4.2.2.1 Carriers next to the ADC's DC
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The loop is a high-pass with its corner far below the first active
+carrier, but a carrier offset of f bins puts the ADC's DC at -f bins in
+the FFT, and a fractional f leaves a data carrier d bins from it. In each
+symbol of T samples that carrier adds its mean, a random value from its
+data, to the estimate. The estimate therefore wanders, and its wander,
+nearly constant over a window, lands on the carrier with the weight
+sinc(d). The pilots, at least 5.5 bins away, do not see it, so the channel
+estimate does not follow it. For d below about 0.1 the ratio of the
+carrier to the wander is about
+
+.. code-block:: text
+
+   W = 2^(k + 1) / T
+
+which is 11.5 dB at shift 13 and 23.6 dB at shift 17 for T = 1,152, and
+3 dB more per step of k. Over a symbol such a carrier is nearly a constant,
+and it differs from the DC only in that its data change from symbol to
+symbol, so any estimate taken from the mean of the samples wanders in
+this way, and W grows only as the estimate averages more symbols. The steps of k keep the estimate close to the mean of about
+the last m samples, which lowers the wander about as fast as averaging
+allows.
+
+The model gives the figures in the following table on a clean channel at
+a carrier offset of -1.95 bins, which puts data carrier +2 0.05 bin from
+the ADC's DC on every branch, with DC offsets of 3 to 20 LSB, from reset
+(``python3 scripts/scenario_mer.py`` on the study scenario of the run
+record "DC loop steps on the update count", with the model of commit
+22c88eb and, for shift 13 alone, of commit f92571f). A wrong decision is a
+hard-decision bit of the wrong value.
+
+=================  ========  ==============  ==============  ==============
+Modulation, guard  Shift     Combined        Combined        Combined
+                             symbols 1 to    symbols 81 to   symbols 281 to
+                             80              280             313
+=================  ========  ==============  ==============  ==============
+64-QAM, 128        13        73 wrong        136 wrong       22 wrong
+64-QAM, 128        13 to 17  43 wrong        0 wrong         0 wrong
+256-QAM, 64        13        123 wrong       335 wrong       79 wrong
+256-QAM, 64        13 to 17  98 wrong        130 wrong       0 wrong
+=================  ========  ==============  ==============  ==============
+
+Decisions on the carrier next to DC can still be wrong, at full
+confidence, in about the first 80 combined symbols at 64-QAM and the first
+280 at 256-QAM after reset. The 14-symbol scenarios qam256_cfo_plus_0p5 and
+qam256_cfo_plus_2p4 (carriers -1, -2 and -3 within 0.6 bin of DC) fail
+for this reason. The guard and its copy would separate the DC from the
+carrier within a symbol, because the copy of a carrier d bins from DC
+turns by 2 pi d while the DC does not, but the front end has no
+1,024-sample delay of its own samples.
 
 4.2.3 NCO derotation
 --------------------
@@ -491,10 +578,12 @@ the following table.
 Setting             Effect on sample n
 ==================  ==================================================
 none                the update above
-cfg_iq_freeze       a, p, c and the DC accumulators are held
+cfg_iq_freeze       a, p, c, the DC accumulators and their count m are
+                    held
 cfg_iq_zero         A = P = 0 for the sample, so q' = q, and a, p and c
                     are cleared; the DC loop is not affected
-both                as cfg_iq_zero, and the DC accumulators are held
+both                as cfg_iq_zero, and the DC accumulators and m are
+                    held
 ==================  ==================================================
 
 The signs are formed and kept in a table of eight entries whatever the
@@ -531,18 +620,23 @@ phase, correction operands and table, partial products and cosine and
 sine, two sums to q', NCO products, and sum with rounding. A sample leaves
 seven cycles after it enters. The sign path runs alongside it for two more
 cycles and reads its old samples from a 128-entry RAM. The resources of one
-front end are listed in the following table, from the whole-branch run
-rtl/branch/ooc.sh on seed 1 (with a CCU2C counted as two LUT4). The branch
-met 128 MHz on seed 1 (128.47 MHz) and missed it on seed 2 (127.00 MHz),
-both times on a path in the estimator. The front end placed alone reached
-146.6 and 149.3 MHz on the same seeds.
+front end are listed in the following table, from Yosys synthesis of the
+front end alone at commit 22c88eb (synth_ecp5 -nowidelut -cmp2softlogic,
+with a CCU2C counted as two LUT4). Before the steps of the DC loop the same
+synthesis gives 2,933 LUT4 and 1,491 flip-flops, where the whole-branch run
+rtl/branch/ooc.sh gave 2,930 and 1,491, so the steps cost 144 LUT4 and 71
+flip-flops. That whole-branch run met 128 MHz on seed 1 (128.47 MHz) and
+missed it on seed 2 (127.00 MHz), both times on a path in the estimator,
+and the front end placed alone reached 146.6 and 149.3 MHz on the same
+seeds. The front end with the steps has not been placed.
 
 ==============  ==========  =================================================
 Resource        Count       Use
 ==============  ==========  =================================================
-LUT4            2,930       sine table, correction partial products and sums,
-                            saturation, signs, term and DC adders, control
-TRELLIS_FF      1,491       pipeline, terms, sign table and loop registers
+LUT4            3,077       sine table, correction partial products and sums,
+                            saturation, signs, term and DC adders, DC shift,
+                            control
+TRELLIS_FF      1,562       pipeline, terms, sign table and loop registers
 MULT18X18D      4           complex product of the NCO
 DP16KD          1           128 corrected samples for the differences
 ==============  ==========  =================================================
@@ -553,7 +647,7 @@ flip-flops, of which the two Booth products and their sums take most.
 
 The architecture's estimate for the whole front end, AGC included, is
 1,800 LUTs and no RAM. Without the AGC the front end already exceeds it by
-about 1,130 LUT4 and one DP16KD, mostly because the two correction products
+about 1,280 LUT4 and one DP16KD, mostly because the two correction products
 are built in LUTs, and the AGC adds the 516 LUT4 of section 4.2.4.7.
 
 4.2.7 Verification

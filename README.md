@@ -284,16 +284,23 @@ design and not differences between RTL and model):
    100 ppm. A fractional resampler per branch was not built (about 32
    MULT18 against 15 free).
 9. A carrier offset that puts a data carrier within about half a bin of the
-   ADC's DC lets the DC loop follow it: +2.4 bins damages carriers -2 and -3
-   (12.0 and 15.0 dB, qam256_cfo_plus_2p4, R82) and +0.5 bin carrier -1
-   (qam256_cfo_plus_0p5). Slowing the loop once a branch tracks gave 31.4
-   and 32.3 dB in the model from reset. A loop stepped from shift 13 to 17
-   after track entry was built after the release: qam256_cfo_plus_0p5 then
-   passes, +2.4 bins still fails, and it costs about 860 LUT4, so it is not
-   in the product (runs/after-1.1-fixes.md). The half-bin acquisition
-   fault of the same scenario is fixed (R85, 4380909); at the edge of the
-   capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
-   times in 60 symbols.
+   ADC's DC lets the DC loop's estimate wander with that carrier's symbol
+   means, and the wander lands on the carrier (Front end section 4.2.2.1).
+   Since 22c88eb the loop's shift steps from 13 to 17 as its update count
+   doubles. On a clean channel at -1.95 bins with DC offsets the model then
+   has no wrong decision from about combined symbol 80 at 64-QAM and 280 at
+   256-QAM, where shift 13 alone left wrong decisions throughout (run
+   record "DC loop steps on the update count", runs/dc-loop-count.md).
+   Before that the carrier next to DC can still be decided wrong at full
+   confidence, so qam256_cfo_plus_2p4 (carriers -2 and -3, R82) and
+   qam256_cfo_plus_0p5 (carrier -1), 14 symbols each, still fail with
+   1.07e-3 and 1.79e-4 of a frame's decisions wrong or zero at 22c88eb.
+   The same change moves a window slip in snapshot_three_bad (CI), whose
+   loss now comes one sample before the check's figure, every frame
+   bit-exact, so it is listed as well. The half-bin acquisition fault of
+   qam256_cfo_plus_0p5 is fixed (R85, 4380909); at the edge of the capture
+   range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4 times in
+   60 symbols.
 10. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
     values are zero, because the soft scale reads the pilot SNR at the 24 to
     26 dB floor of the leave-one-out estimates while the data reach 31.7 dB
