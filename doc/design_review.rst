@@ -649,8 +649,8 @@ R82  A carrier offset of +2.4 bins places      minor     Fixed in part at 22c88e
      39,200 soft values have the wrong sign,             carrier next to DC correctly from   loop steps on the update count" the long
      and on the design 1.1e-3 of a frame's               about combined symbol 80 at 64-QAM  runs. tests/tb/frontend/run.py compares
      hard decisions are wrong or zero, every             and 280 at 256-QAM, where shift 13  every sample of the loop with the model
-     frame bit-exact. -1.6 bins hits carriers            alone left wrong decisions          through shift 15.
-     +1 and +2 in the same way, and 64-QAM               throughout (section 4.2.2.1).
+     frame bit-exact. -1.6 bins hits carriers            alone left wrong decisions          through shift 15 in CI and through shift 17
+     +1 and +2 in the same way, and 64-QAM               throughout (section 4.2.2.1).       in its long case.
      loses 2 bits in 7 symbols at +2.4 bins.             Before that the carrier can still
      Section 4.2.2 places the loop's corner              be decided wrong at full
      well below the first carrier, which                 confidence, because no estimate

@@ -76,11 +76,17 @@ where shift 13 gave up to 2.
 | Same in the model, worst carriers | -1 at 23.4 dB; -2 and -3 at 12.0 and 15.0 dB | unchanged |
 | CI set, `run.py --ci --allow-known --jobs 3` | 68 pass, 1 listed | 67 pass, 1 listed, snapshot_three_bad fails |
 | make model-test | 375 passed | 375 passed |
-| tests/tb/frontend/run.py | 3 of 3 | 3 of 3 |
+| make unit-test | not run | 12 passed, 0 failed |
+| make lint | not run | passes |
+| tests/tb/frontend/run.py | 3 of 3 | 3 of 3, and the long case (691,200 samples, to shift 17) passes with DC_I and DC_Q at 1,028 and -1,027 against 1,024 |
 | Front end alone, Yosys LUT4 / CCU2C / FF | 2,165 / 384 / 1,491 | 2,283 / 397 / 1,562 |
 
 The CI set ran on the tree of 22c88eb less the comment over the dc_add
-registers, which changes no logic. The 14-symbol scenarios end before
+registers, which changes no logic. Outside CI, `run.py --allow-known
+--jobs 3` at 22c88eb passed qam256_camera_restart, manual_scale_restarts,
+manual_scale_to_auto, step_at_fifo_high, tone_jump_m16 and snapshot_branch,
+and qam256_agc_fade, qam256_two_path_clean, qam256_sco_plus_100ppm_clean,
+jump_p128_seed181, tone_jump_p128 and step_at_fifo_top failed as listed. The 14-symbol scenarios end before
 16,384 updates, so their results are those of shift 13. snapshot_three_bad
 fails by one sample:
 
@@ -95,17 +101,21 @@ listed as a miss.
 
 The front end synthesised alone (synth_ecp5 -nowidelut -cmp2softlogic)
 grows by 118 LUT4, 13 CCU2C and 71 flip-flops, 144 LUT4 with a CCU2C
-counted as two, about 576 for the four branches. The five-way shift of y
+counted as two, about 576 for the four branches. `make synth pack` of the
+whole design at 22c88eb gives 3,085 to 3,086 LUT4 and
+1,562 flip-flops per front end, 77,322 LUT4 and 61,315 flip-flops in all
+against 76,709 and 61,031 at 70e3983, and packs into 81,519 of 83,640
+TRELLIS_COMB (97 %) against 80,878. The five-way shift of y
 into the 21-bit update register takes most of the LUT4, the count 18
 flip-flops and the update registers 42.
 
 ## Not run
 
-The branch was not placed out of context, so its Fmax with the steps is
-not known. The carrier next to DC on one branch only (-1.967 bins, the
-other three at -1.3 bins) was run in the model with shift 13 alone
-(carrier +2 at 22.9 dB, no wrong decision in 7 symbols at 64-QAM) and not
-with the final schedule, whose first step comes after those 14 symbols. The front-end testbench's
-long case (600 symbols, shift 17) and the long and low-SNR top-level
-scenarios were not run. None of this was run with the changes to the
-accumulators' restart.
+Neither the branch out of context nor the whole design was placed and
+routed, so Fmax with the steps is not known, and the netlist smoke test,
+the four-state run and coverage were not run. The carrier next to DC on
+one branch only (-1.967 bins, the other three at -1.3 bins) was run in the
+model with shift 13 alone (carrier +2 at 22.9 dB, no wrong decision in 7
+symbols at 64-QAM) and not with the final schedule, whose first step comes
+after those 14 symbols. The long and low-SNR top-level scenarios were not
+run.
