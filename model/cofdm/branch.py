@@ -40,7 +40,7 @@ class Branch:
         self.fft_outputs.append((re, im))
         records = self.decider.symbol(re, im, window["gain"], window["time"],
                                       window["sequence"], track, search, abort_at,
-                                      guard_fail=guard_fail)
+                                      guard_fail=guard_fail, nco=window["nco"])
         result = {"sequence": window["sequence"],
                   "pilot_good": self.decider.pilot_good,
                   "shift_valid": self.decider.shift_valid,
@@ -56,7 +56,8 @@ class Branch:
             y = fft.fft_float(self.twin_samples[start:start + timing.N])
             records = self.twin.symbol(np.real(y), np.imag(y), window["gain"],
                                        window["time"], window["sequence"], track,
-                                       search, abort_at, guard_fail=guard_fail)
+                                       search, abort_at, guard_fail=guard_fail,
+                                       nco=window["nco"])
         if words:
             self.symbols.append({"time": window["time"], "gain": window["gain"],
                                  "shift": self.decider.record_shift if self.fixed else 0,

@@ -160,6 +160,24 @@ def magnitude(re, im, fixed=True):
     return max(a, b) + 0.5 * min(a, b)
 
 
+def dc_carriers(nco):
+    """Data carriers erased for lying within 3/4 bin of the ADC's DC.
+
+    The DC lies at carrier -m - f for the NCO offset m + f in bins. Only bits
+    16 to 12 of the word are used, m from bits 16 to 14 and f in quarters.
+    """
+    if nco is None:
+        return ()
+    m = ((int(nco) >> 14) + 4) % 8 - 4
+    quarter = (int(nco) >> 12) & 3
+    carriers = []
+    if quarter != 0:
+        carriers.append(-m - 1)
+    if quarter != 3:
+        carriers.append(-m)
+    return tuple(k for k in carriers if k != 0)
+
+
 def record_word(record):
     """72-bit branch record of one carrier (formats 3.7)."""
     mask = (1 << WIDTH) - 1
@@ -330,14 +348,16 @@ class Estimator:
 
     def symbol(self, fft_re, fft_im, gain_code, time=0, sequence=0,
                track=True, search=False, abort_at=None, full=False,
-               guard_fail=False, shift=None):
+               guard_fail=False, shift=None, nco=None):
         """Records of one symbol's 1,024 FFT outputs in output order.
 
         abort_at is the number of outputs received before an abort request
         (None for none). full is rec_full at the start record. guard_fail is
         the timing unit's guard test result, taken with the start record.
         shift forces the record shift, which is otherwise taken from the
-        symbol's pilots (fixed) or zero (twin).
+        symbol's pilots (fixed) or zero (twin). nco is the NCO word in force
+        for the window, whose carriers next to the ADC's DC are erased (None
+        for none).
         """
         fft_re = np.asarray(fft_re)
         fft_im = np.asarray(fft_im)
@@ -359,7 +379,8 @@ class Estimator:
         if shift is None:
             shift = record_shift(pilot_level(y[PILOT_POSITIONS])) if self.fixed else 0
         self.record_shift = int(shift)
-        records = self.carrier_records(y, table, gain_code, self.record_shift)
+        records = self.carrier_records(y, table, gain_code, self.record_shift,
+                                       dc_carriers(nco))
         self.goodness(table, gain_code, search)
         aborted = abort_at is not None and abort_at < plan.N
         self.integer_search(y, table, search, aborted)
@@ -388,7 +409,7 @@ class Estimator:
         self.words.append((KIND_ABORT if aborted else KIND_END) << 70)
         return records
 
-    def carrier_records(self, y, table, gain_code, shift=0):
+    def carrier_records(self, y, table, gain_code, shift=0, near_dc=()):
         pilot_bins = plan.POSITION_BINS[PILOT_POSITIONS]
         data_bins = plan.POSITION_BINS[DATA_POSITIONS]
         dtype = RECORD_FIXED if self.fixed else RECORD_FLOAT
@@ -413,15 +434,15 @@ class Estimator:
         data = slice(plan.PILOT_CARRIERS, plan.ACTIVE_CARRIERS)
         w = self.weight(scaled, h, shift)
 
-        # A data carrier whose FFT output sits at the format's limit carries
-        # an interferer, so it is erased rather than combined at full weight.
+        # Erased data carriers: those next to the ADC's DC, and those whose
+        # FFT output sits at the format's limit, which carry an interferer.
+        erased = np.isin(data_bins, [k % plan.N for k in near_dc])
         if self.fixed:
             values = y[DATA_POSITIONS]
-            erased = np.zeros(values.size, dtype=bool)
             for part in (np.real(values), np.imag(values)):
                 erased |= (part < -ERASE_LIMIT) | (part >= ERASE_LIMIT)
-            z = np.where(erased, 0, z)
-            w = np.where(erased, 0, w)
+        z = np.where(erased, 0, z)
+        w = np.where(erased, 0, w)
         records["bin"][data] = data_bins
         records["w"][data] = w
         records["z_re"][data] = np.real(z)

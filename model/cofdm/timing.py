@@ -556,7 +556,7 @@ class Timing:
             entry = self.window_start[1]
             self.window_start = None
             self.window = {"start": n, "time": int(time), "gain": self.gain_setting(),
-                           "sequence": entry["sequence"], "track": entry["track"],
+                           "nco": self.nco.word, "sequence": entry["sequence"], "track": entry["track"],
                            "search": entry["search"], "cleared": False, "abort": None,
                            "i": [], "q": []}
             entry["window"] = self.window

@@ -256,6 +256,7 @@ module branch #(
     logic [DEPTH-1:0][23:0] entry_time;
     logic [DEPTH-1:0][5:0]  entry_gain;
     logic [DEPTH-1:0][7:0]  entry_sequence;
+    logic [DEPTH-1:0][4:0]  entry_nco;
     logic [1:0]             head, tail;
     logic                   pop;
 
@@ -276,6 +277,7 @@ module branch #(
                 entry_time[tail]     <= desc_time;
                 entry_gain[tail]     <= desc_gain;
                 entry_sequence[tail] <= desc_sequence;
+                entry_nco[tail]      <= freq_word[16:12];
                 entry_track[tail]    <= desc_track;
                 entry_search[tail]   <= desc_search;
                 entry_abort[tail]    <= 1'b0;
@@ -393,6 +395,7 @@ module branch #(
     logic [5:0]         est_gain;
     logic [23:0]        est_time;
     logic [7:0]         est_sequence;
+    logic [4:0]         est_nco;
     logic               head_cleared;
 
     assign head_cleared = loss_clear && loss_clear_sequence == entry_sequence[head];
@@ -405,6 +408,7 @@ module branch #(
         est_gain     <= entry_gain[head];
         est_time     <= entry_time[head];
         est_sequence <= entry_sequence[head];
+        est_nco      <= entry_nco[head];
         est_track    <= entry_track[head] && !head_cleared;
         est_search   <= entry_search[head] && !head_cleared;
         est_abort    <= !rst_branch && abort_now;
@@ -422,6 +426,7 @@ module branch #(
         .gain            (est_gain),
         .timestamp       (est_time),
         .sequence_number (est_sequence),
+        .nco_bin         (est_nco),
         .track           (est_track),
         .abort           (est_abort),
         .rec_valid       (rec_valid),

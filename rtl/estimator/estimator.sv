@@ -14,6 +14,7 @@ module estimator (
     input  logic [5:0]         gain,
     input  logic [23:0]        timestamp,
     input  logic [7:0]         sequence_number,
+    input  logic [4:0]         nco_bin,
     input  logic               track,
     // the port name is fixed by the branch, and Verilator only warns that
     // it is also a C library name
@@ -225,6 +226,7 @@ module estimator (
     logic [23:0] descriptor_time;
     logic [5:0]  descriptor_gain;
     logic [7:0]  descriptor_sequence;
+    logic [4:0]  descriptor_nco;
 
     logic       in_progress;
     logic       take;
@@ -277,6 +279,7 @@ module estimator (
             descriptor_time     <= timestamp;
             descriptor_gain     <= gain;
             descriptor_sequence <= sequence_number;
+            descriptor_nco      <= nco_bin;
         end
     end
 
@@ -988,6 +991,23 @@ module estimator (
     assign prime_re = clip(40'(halve(26'(rescaled9_re >>> 12))));
     assign prime_im = clip(40'(halve(26'(rescaled9_im >>> 12))));
 
+    // Carriers next to the ADC's DC
+    // nco_bin holds bits 16 to 12 of the NCO word, so the DC of the ADC lies
+    // at carrier -m - f/4 for its integer part m and fraction f. A target of
+    // bin 0 never meets a data carrier, so it stands for none.
+    logic signed [3:0] dc_below, dc_above;
+    logic              near_dc10;
+
+    always_ff @(posedge clk) begin
+        if (tag[8].first) begin
+            dc_below <= descriptor_nco[1:0] != 2'd0 ? ~4'(signed'(descriptor_nco[4:2])) : 4'sd0;
+            dc_above <= descriptor_nco[1:0] != 2'd3 ? -4'(signed'(descriptor_nco[4:2])) : 4'sd0;
+        end
+        near_dc10 <= tag[9].data && tag[9].records
+                  && (&tag[9].bin[9:3] || !(|tag[9].bin[9:3]))
+                  && (tag[9].bin[3:0] == dc_below || tag[9].bin[3:0] == dc_above);
+    end
+
     // A data carrier with an FFT part outside -2^15 to 2^15 - 1 holds an
     // interferer, and its record carries Z = W = 0.
     logic erase10, erase11, erase12;
@@ -995,7 +1015,7 @@ module estimator (
     always_ff @(posedge clk) begin
         erase10 <= tag[9].data && tag[9].records
                 && (!(&y9_re[17:15] || !(|y9_re[17:15])) || !(&y9_im[17:15] || !(|y9_im[17:15])));
-        erase11 <= erase10;
+        erase11 <= erase10 || near_dc10;
         erase12 <= erase11;
     end
 
