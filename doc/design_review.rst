@@ -640,17 +640,17 @@ R81  256-QAM with the 64-sample guard on a     major     Limit stated. Section 4
      wrong bits. The specification gives
      256-QAM no MER target and no clock
      offset limit.
-R82  A carrier offset of +2.4 bins places      minor     None. Proposed: slow the DC loop    Top-level scenario qam256_cfo_plus_2p4
-     data carriers -2 and -3 within 0.6 bin              once the branch tracks. With a      (not in CI, ber_max 0), which fails at
-     of the ADC's DC. The DC loop of section             shift of 17 the same model run      832958d with an error ratio of 1.1e-3
-     4.2.2 (8,192 samples) follows their                 gives 31.4 and 32.3 dB on the two   and is listed as a miss.
-     energy, and its wander returns at DC, so            carriers and no wrong decision.     scripts/scenario_mer.py with and without
-     on a clean channel the two carriers fall            The shift of 13 can stay for        --dc-shift 17 gives the model figures.
-     to 12.0 and 15.0 dB MER in the model. At            acquisition.
-     256-QAM with the 64-sample guard 25 of
-     39,200 soft values have the wrong sign,
-     and on the design 1.1e-3 of a frame's
-     hard decisions are wrong or zero, every
+R82  A carrier offset of +2.4 bins places      minor     The estimator erases the data       Top-level scenarios cfo_minus_1p95 and
+     data carriers -2 and -3 within 0.6 bin              carriers within 3/4 bin of the      cfo_minus_1p967_one_branch (CI), which
+     of the ADC's DC. The DC loop of section             ADC's DC in every tracking symbol,  fail at a4bdc05 with carrier +2 wrong at
+     4.2.2 (8,192 samples) follows their                 from NCO word bits 16 to 12 in the  magnitude 7 and pass at c37bcfa. At
+     energy, and its wander returns at DC, so            descriptor (sections 4.2.2 and      c37bcfa qam256_cfo_plus_2p4 (not in CI,
+     on a clean channel the two carriers fall            6.15), so the combiner takes them   ber_max 0) reads 0 on carriers -2 and -3
+     to 12.0 and 15.0 dB MER in the model. At            from the other branches, and a      in every frame and has 1 wrong sign on
+     256-QAM with the 64-sample guard 25 of              carrier that every branch erases    carrier -1 in 1 of 8 frames, and
+     39,200 soft values have the wrong sign,             reads 0 (c37bcfa).                  qam256_cfo_plus_0p5 reads 0 on carrier
+     and on the design 1.1e-3 of a frame's                                                   -1 with no wrong sign. Both stay listed
+     hard decisions are wrong or zero, every                                                 misses.
      frame bit-exact. -1.6 bins hits carriers
      +1 and +2 in the same way, and 64-QAM
      loses 2 bits in 7 symbols at +2.4 bins.

@@ -36,6 +36,8 @@ fft_re, fft_im   18     in   FFT output, signed (section 3.6)
 gain             6      in   descriptor gain code, taken with fft_first
 timestamp        24     in   descriptor time, taken with fft_first
 sequence_number  8      in   descriptor sequence, taken with fft_first
+nco_bin          5      in   bits 16 to 12 of the NCO word in force for the
+                             window, taken with fft_first
 track            1      in   descriptor track flag, taken with fft_first
 search           1      in   run the integer search on this symbol, taken
                              with fft_first
@@ -190,7 +192,8 @@ input-referred to code 32. At a pilot, c_i Z - W is the estimation error on
 the record scale. The pilot check (section 6.6) and the carrier search
 (section 6.7) use the same products with L = 0, because their sums are
 formed before the last pilot arrives.
-A data carrier that holds an interferer is erased instead (section 6.15).
+A data carrier that holds an interferer or lies next to the ADC's DC is
+erased instead (section 6.15).
 
 The shift of 13 is fixed by the level of the top-level scenarios, whose
 ADC input lies 12 dB below full scale at code 32 (the channel back-off of
@@ -790,6 +793,32 @@ exact, so no carrier of a wanted signal that the records can carry is
 erased. A tone on a data carrier is erased from -27 dBFS at any phase,
 and from -30 dBFS at the most favourable one. Pilots are never erased.
 The test reads three bits of each part, one stage before the products.
+
+A data carrier of a tracking symbol that lies within 3/4 bin of the ADC's
+DC is erased in the same way, because the DC loop of section 4.2.2 damages
+it where the channel estimate cannot see the damage. The DC lies at carrier
+-(m + f) for the NCO word in force during the window, with m its integer
+part (word bits 16 to 14, taken modulo 8, which covers the capture range
+of section 4.3.10) and f its fraction, of which nco_bin holds the top two
+bits. The carriers erased are listed in the following table. Carrier 0 is
+the DC null and carries nothing, so no carrier is erased at zero offset.
+
+===============  =================================
+Word bits 13:12  Carriers erased
+===============  =================================
+0                -m
+1 or 2           -m - 1 and -m
+3                -m - 1
+===============  =================================
+
+A carrier that every branch erases is combined from no branch, so each of
+its soft values is 0. The limit takes in carrier -3 at +2.4 bins, 0.6 bin
+from the DC (15.0 dB MER without the erasure, review row R82), and leaves
+carriers +1 and -1 combined at zero offset, where they lie about a bin from
+the DC and the clean 256-QAM scenarios decide them without error. The bin
+compare is registered at stage 10 and joins the erasure at stage 11, with
+the targets loaded from the descriptor as the symbol's first output reaches
+stage 8.
 
 The FFT output format carries a tone up to -18 dBFS. Above that the tone
 must clip, and the FFT places the clip in its last stage, where each

@@ -79,6 +79,16 @@ accumulator is held, at a flagged sample too, and y is still formed from
 it. The DC estimate reported in DC_I b and DC_Q b is acc >> 13 saturated
 to 16 bits, in 1/16 ADC LSB.
 
+The corner lies well below the first active carrier only without a carrier
+offset. The NCO offset o of section 4.3.5 (in bins) places the ADC's DC at
+carrier -o after derotation, and a data carrier that lies within about a
+bin of it moves the loop's estimate within each symbol. The wander and the
+residual DC return on the FFT bins next to -o, where the pilots 8 bins
+away do not see them, so the channel estimate does not follow them and the
+carrier would be decided wrong at full confidence. No estimate taken from
+sample means over a short run avoids this, so the estimator erases the
+data carriers within 3/4 bin of the ADC's DC instead (section 6.15).
+
 4.2.3 NCO derotation
 --------------------
 
