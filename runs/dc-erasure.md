@@ -65,9 +65,20 @@ and 21 LUT4 are mapping noise. Over four branches the whole branch grows by
 336 LUT4 and 152 FF, of which 148 LUT4 and 152 FF are the estimator and the
 wrapper.
 
+## Timing
+
+scripts/estimator_ooc.sh (seed 1, 128 MHz, out of context) routed the
+estimator at 145.73 MHz on a4bdc05 and 148.08 MHz on c37bcfa.
+
+```
+Info: Max frequency for clock 'clk': 148.08 MHz (PASS at 128.00 MHz)
+```
+
+`make unit-test` gave 12 passed, 0 failed, `make model-test` 376 passed and
+`make lint` ended without error, on c37bcfa.
+
 ## Not run
 
-No place and route of the top level was run, so the timing of clk_dp with
-the change is not measured. `make unit-test` and the estimator's
-out-of-context place and route are reported below where they finished. No
-model unit test of the erasure exists yet.
+No place and route of the top level was run, so the timing of clk_dp in the
+full design with the change is not measured, and the estimator was routed
+on one seed only. No model unit test of the erasure exists yet.
