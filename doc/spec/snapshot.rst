@@ -431,7 +431,7 @@ lost after three bad symbols. Its expectation asks for the loss
 5,650 + E cycles after the window of the first bad symbol k starts and for
 buffers that start 533 samples into symbol k + 1, as section 4.4.3 gives
 them, so symbol k lies before the buffers and symbol k + 2 inside them.
-Those figures take the windows as unmoved. In the scenario the faded branch
-slips one sample early at b(k+5), so the loss comes 5,653 samples after the
-window (E = 4) and the buffers start 532 samples into symbol k + 1, and the
-scenario is a listed miss (commit 8bae776).
+Those figures take the windows as unmoved, so a slip of the faded branch
+before its loss moves both by one sample (5,653 and 532 in a run of commit
+8bae776). The scenario passes with 5,654 and 533 (E = 4) on the RTL of
+commit ab1cd9f.
