@@ -98,9 +98,9 @@ check. `.ci/run` installs what it needs and calls it. A
 scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
-fails. The scenario list holds two CI scenarios (manual_code_20 and
-qam256_strong_branches) and thirteen outside CI, and the fault list is
-empty.
+fails. The scenario list holds three CI scenarios (qam256_strong_branches,
+sco_plus_100ppm and early_change_search) and nine outside CI, and the
+fault list is empty.
 
 Full-size runs are outside CI:
 
@@ -284,17 +284,23 @@ design and not differences between RTL and model):
    minus 20 ppm (section 4.3.10, 33.8 dB in the model); QPSK to 64-QAM keep
    100 ppm. A fractional resampler per branch was not built (about 32
    MULT18 against 15 free).
-9. A carrier offset that puts a data carrier within about half a bin of the
-   ADC's DC lets the DC loop follow it: +2.4 bins damages carriers -2 and -3
-   (12.0 and 15.0 dB, qam256_cfo_plus_2p4, R82) and +0.5 bin carrier -1
-   (qam256_cfo_plus_0p5). Slowing the loop once a branch tracks gave 31.4
-   and 32.3 dB in the model from reset. A loop stepped from shift 13 to 17
-   after track entry was built after the release: qam256_cfo_plus_0p5 then
-   passes, +2.4 bins still fails, and it costs about 860 LUT4, so it is not
-   in the product (runs/after-1.1-fixes.md). The half-bin acquisition
-   fault of the same scenario is fixed (R85, 4380909); at the edge of the
-   capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
-   times in 60 symbols.
+9. A data carrier that lies within about a bin of the ADC's DC on a branch
+   is damaged there, because the DC loop's estimate wanders with that
+   carrier's data and the pilots do not see it. Such carriers, those within
+   3/4 bin of the DC by the branch's NCO word, are erased on that branch
+   (section 6.15, R82), so they come out of the other branches or as zero
+   soft values, never as a confident wrong value on a clean channel
+   (cfo_minus_1p95 and cfo_minus_1p967_one_branch pass in CI). When every
+   branch shares the offset, an erased carrier reads 0 in every frame, and
+   the scenarios qam256_cfo_plus_0p5 and qam256_cfo_plus_2p4, which count a
+   zero soft value as an error, stay listed (error ratios 1.4e-3 and
+   3.0e-3, runs/dc-erasure.md). At +2.4 bins carrier -1, 1.4 bins from the
+   DC, still had one wrong sign in 1 of 8 frames at 256-QAM. A loop that
+   steps its shift from 13 to 17 was built and left out: it decided those
+   carriers correctly only after 80 (64-QAM) to 280 (256-QAM) combined
+   symbols and cost about 576 LUT4 (runs/dc-loop-count.md). At the edge of
+   the capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
+   times in 60 symbols (R85).
 10. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
     values are zero, because the soft scale reads the pilot SNR at the 24 to
     26 dB floor of the leave-one-out estimates while the data reach 31.7 dB
@@ -383,6 +389,42 @@ Weaknesses found by reasoning or by the runs:
     reset in the form of section 8.6, but does not compare a cut frame's
     words with the model's frame, and its reset window's 1 us tail is the
     testbench's own figure (R84).
+30. The pull-in of the search (section 4.3.3) moves search windows by up to
+    8 samples, so two CI scenarios whose checks take search windows as
+    unmoved are listed: early_change_search (window 2 at 1,154 samples
+    against 1,156, the check kept exact because a wider one would pass a
+    wrong new E) and sco_plus_100ppm (one early slip per branch in the
+    stream against two asked, the first sample of drift taken before
+    track). At E = 0 on the two-path channel the tracking loop can still
+    hold a window about a sample past its body, which gave a few wrong
+    signs later in model runs, and the restart after a branch datapath
+    reset seen once in 24 at E = 4 was not reproduced in 106 RTL and about
+    190 model reacquisitions, so its mend is not shown
+    (runs/acquisition-pull-in.md).
+31. F is held and the symbol left out when the peak part fails (section
+    4.3.5). A symbol at the start of a fade under noise whose recent samples
+    are noise while its guard still holds signal can pass the peak part, and
+    F then takes one noise step (0.048 bin in a model run at 30 dB, no wrong
+    frame). In the worst case of row R75 (64-sample guard, worst capture
+    latency and wander, a large gain step up) one settled healthy symbol is
+    now left out, which was not simulated (runs/peak-part-hold.md).
+32. The front end's terms restart at the flagged first sample after any
+    capture loss or reset (section 4.2.2). A host that skips the capture
+    reset of the lane check keeps terms learnt from the test pattern,
+    because tap moves set no flag. After a restart the 8 signs already in
+    the pipeline still feed the first updates, which section 4.2.5 bounds
+    at 2^-5 and no run isolates (runs/frontend-restart.md).
+33. A combiner reset during traffic still sets IRQ_STATUS bit 9, because the
+    last refused-record pulses of each branch cross after the combiner has
+    left reset. reset_combiner_datapath_irq clears the register after the
+    combiner reset and checks only the later datapath reset, and its fault
+    showed only for combiner resets that leave an odd count of refused
+    records, while the cell testbench of cdc_pulse checks it at any count
+    (runs/crossing-resets.md).
+34. The erasure next to the ADC's DC reads the NCO word at the descriptor's
+    push, which rests on the word changing only at a boundary, read from the
+    RTL and not asserted. Its carrier index wraps beyond about 4 bins, outside
+    the capture range.
 
 ## Repository
 

@@ -2,7 +2,7 @@
 
 This loop is not in the product. It is kept in the history (22c88eb to
 63e9306) and recorded here because it decided the mend: the carriers next
-to the ADC's DC are erased instead (run record dc-erasure.md).
+to the ADC's DC are erased instead (runs/dc-erasure.md).
 
 A carrier offset of f bins puts the ADC's DC at -f bins in the FFT. At
 -1.93 to -1.97 bins data carrier +2 lies 0.03 to 0.07 bin from it. The DC
