@@ -99,7 +99,7 @@ scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
 fails. The scenario list holds three CI scenarios (qam256_strong_branches,
-sco_plus_100ppm and early_change_search) and nine outside CI, and the
+sco_plus_100ppm and early_change_search) and eleven outside CI, and the
 fault list is empty.
 
 Full-size runs are outside CI:
@@ -320,8 +320,9 @@ design and not differences between RTL and model):
     c9e3312), 40 % at 5 dB with the 64-sample guard against 36 % (43 %
     before the copy sum of Q was held, runs/window-reference.md), and 89 %
     at 3 dB as derived (QPSK, runs/low-snr.md). At 5 dB with the 128-sample
-    guard the 64 % measured at c9e3312 holds the derived 60 % in its
-    interval. The derivation takes the
+    guard 394 of 616 (64 %) are excluded at 24d8230, whose interval (0.6003
+    to 0.6776) just leaves out the derived 60 %, so low_snr_5db stays listed.
+    The derivation takes the
     compared samples as independent (R92). At 3 dB one window two samples
     late was combined (low_snr_3db). No branch restarted at 3 dB. An off-bin
     tone 6 dB below the OFDM keeps its branch in track and out of nearly
@@ -395,7 +396,12 @@ Weaknesses found by reasoning or by the runs:
     against 1,156, the check kept exact because a wider one would pass a
     wrong new E) and sco_plus_100ppm (one early slip per branch in the
     stream against two asked, the first sample of drift taken before
-    track). At E = 0 on the two-path channel the tracking loop can still
+    track). In tone_jump_m16, outside CI, the pull-in places the branch with
+    an off-bin tone 4 samples earlier, so after a camera jump of 16 samples
+    its windows start about 8 samples past their body, pass the window part
+    and the pilot test, and 5 of its symbols are combined off their symbols
+    while the loop walks back (24d8230); without the pull-in the branch
+    restarted. At E = 0 on the two-path channel the tracking loop can still
     hold a window about a sample past its body, which gave a few wrong
     signs later in model runs, and the restart after a branch datapath
     reset seen once in 24 at E = 4 was not reproduced in 106 RTL and about
