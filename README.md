@@ -171,7 +171,7 @@ each row, each made in a fresh clone (runs/closure-24d8230.md).
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 7.5 min beside four nextpnr runs; 76 CI scenarios pass and 3 are listed misses (qam256_strong_branches, sco_plus_100ppm, early_change_search) | `.ci/run` in a fresh clone | 6be9443 | met |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 7.5 min beside three nextpnr runs; 76 CI scenarios pass and 3 are listed misses (qam256_strong_branches, sco_plus_100ppm, early_change_search) | `.ci/run` in a fresh clone | 6be9443 | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 24d8230 | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 87 of 101 pass, 12 were listed misses and 2 failed unlisted (low_snr_5db, 394 of 616 excluded with an interval that just leaves out 0.600, and tone_jump_m16, five symbols combined off their symbols after the pull-in), both listed since; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 24d8230 | missed (14 listed) |
 | Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 24d8230 | met |
