@@ -43,7 +43,7 @@ starting at its index) and the Demodulator Interface:
 | Ports, pins, I/O standards, registers, output link, concurrent requests | Demodulator Interface (doc/) |
 | Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
 | Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
-| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-24d8230.png (seed 3 of 24d8230) |
+| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-24d8230.png (seed 2 of 24d8230) |
 | Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, unit growth, hold, netlists of the flow | Specification, section 12, Budgets |
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
@@ -183,9 +183,9 @@ each row, each made in a fresh clone (runs/closure-24d8230.md).
 | Branch out of context, a third above clk_dp | 128 MHz | 126.18, 123.62 and 123.70 MHz on seeds 1 to 3 at 70e3983; not placed on 24d8230 | `rtl/branch/ooc.sh`, runs/pilot-restart.md | 70e3983 | missed |
 | Device use | fits | synthesis 76,966 LUT4 (92.0 %), 61,231 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,137 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 24d8230 | met |
 | Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus | `make icarus` | 24d8230 | met |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 1, 3 and 4 meet every clock with 0 hold violations; worst of the three: clk_dp 111.66 MHz (96), clk_rx 182.52 (144), clk_cmb 97.99 (84), clk_tx 186.50 (144), clk_host 114.51 (48); every crossing within its bound (least 3.86 ns, C12); ecppack packs all three; seed 2, the committed seed, had not finished routing when this was written | `make seeds`, runs/closure-24d8230.md | 24d8230 | met on seeds 1, 3 and 4, committed seed not shown |
-| Timing margin on every clock and seed | 10 % | at least 16.3 % on every clock of seeds 1, 3 and 4 (clk_dp of seed 1); clk_cmb 16.6 %, clk_tx 29.5 %, clk_rx 26.7 % or more | `make seeds` | 24d8230 | met on three seeds |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seeds 3 and 4 (FFT distributed RAM write address), 0.317 ns on clk_cmb of seed 3, 0.359 to 0.361 ns elsewhere | `make seeds` (routed SDF) | 24d8230 | not shown |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 111.66 MHz (96), clk_rx 176.96 (144), clk_cmb 97.99 (84), clk_tx 177.62 (144), clk_host 114.51 (48); every crossing within its bound (least 3.60 ns, C12); ecppack packs all four | `make seeds`, runs/closure-24d8230.md | 24d8230 | met |
+| Timing margin on every clock and seed | 10 % | at least 16.3 % on every clock of the four seeds (clk_dp of seed 1); clk_cmb 16.6 %, clk_rx 22.9 % and clk_tx 23.3 % or more | `make seeds` | 24d8230 | met |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seeds 3 and 4 (FFT distributed RAM write address), 0.317 ns on clk_dp and clk_cmb of seed 2 and clk_cmb of seed 3, 0.359 to 0.361 ns elsewhere | `make seeds` (routed SDF) | 24d8230 | not shown |
 
 The RTL of 70e3983, before these mends, met every clock on all four seeds
 with at least 11.3 % margin (runs/closure-70e3983.md).
@@ -211,12 +211,9 @@ Missed targets:
    RAM. Three other forms of the read path were placed alone and none
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
 2. Timing margin of 10 % on every clock and seed is met on main but not
-   shown for release 1.1. On the RTL of 24d8230 seeds 1, 3 and 4 route and
+   shown for release 1.1. On the RTL of 24d8230 all four seeds route and
    keep 16.3 % or more on every clock (clk_dp of seed 1), with the device at
-   81,137 TRELLIS_COMB (97 %), and the committed seed 2 had not finished
-   routing after about 110 minutes with 1,833 overused wires
-   (runs/closure-24d8230.md). On the RTL of 70e3983 all four seeds routed
-   with 11.3 % or more (runs/closure-70e3983.md). Release 1.1 meets it on seeds 2, 1 and
+   81,137 TRELLIS_COMB (97 %) (runs/closure-24d8230.md). Release 1.1 meets it on seeds 2, 1 and
    3 of f982748 (least 14.3 %, clk_dp). Seed 4 did not route within the
    flow's limit of 200 minutes of nextpnr: 6,463 arcs were still to route
    after 669,000 router iterations in the release run, and 43,161 after
@@ -232,8 +229,9 @@ Missed targets:
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew and finds no violation on seeds 2, 1 and 3. The worst
    hold slack from the routed SDF is 0.359 to 0.361 ns on every clock but
-   clk_dp of seed 2 (0.263 ns; at 70e3983 0.263 ns on clk_dp of seeds 2,
-   1 and 3 and 0.359 to 0.363 ns elsewhere), below the clock skew allowance
+   clk_dp of seed 2 (0.263 ns; at 24d8230 0.263 ns on clk_dp of seeds 3
+   and 4, 0.317 ns on clk_dp and clk_cmb of seed 2 and 0.359 to 0.361 ns
+   elsewhere), below the clock skew allowance
    of 0.40 ns that section 12.6 assumes. Skew between unrelated clocks, on-chip
    variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
    and ODDRX2F are not checked (runs/pnr-hold.md).

@@ -14,55 +14,55 @@ beside the other runs.
 
 ## Place and route
 
-`make seeds` started at 18:39. Seeds 1, 3 and 4 routed in about 52, 83 and
-106 minutes, met every clock with no hold violation, kept every crossing
-within its bound, and ecppack packed all three. Seed 2, the committed seed,
-was still routing when this record was written: its router had 1,833
-overused wires at iteration 666,000 after 3,886 s of routing and printed no
-line from 20:08 on, so the committed seed is not shown on this RTL.
-
-The summary of seeds 1, 3 and 4 (scripts/pnr_summary.py --seeds) is
-excerpted below. The script takes the first seed named as the committed one.
+`make seeds` started at 18:39. All four seeds routed, seeds 1, 3, 4 and 2
+in about 52, 83, 106 and 118 minutes. Seed 2, the committed seed, printed
+no router line for 26 minutes at 1,833 overused wires and then finished.
+Every seed meets every clock with no hold violation and keeps every
+crossing within its bound, and ecppack packed all four. The summary of the
+run (build/pnr/seeds.txt) is excerpted below.
 
 ```
-  clock                 target       seed1       seed3       seed4
-  clk_tx                 144.0      186.50      192.38      187.93
-  clk_host                48.0      114.51      125.19      117.32
-  clk_rx[3]              144.0      182.52      182.85      183.62
-  clk_rx[2]              144.0      196.58      190.95      204.92
-  clk_rx[1]              144.0      201.33      190.62      185.77
-  clk_rx[0]              144.0      203.21      201.73      202.84
-  clk_dp                  96.0      111.66      115.92      115.61
-  clk_cmb                 84.0       97.99      108.96      108.90
-  clk_ref_24              24.0      238.49      230.31      215.61
-  hold violations                        0           0           0
+  clock                 target       seed2       seed1       seed3       seed4
+  clk_tx                 144.0      177.62      186.50      192.38      187.93
+  clk_host                48.0      122.00      114.51      125.19      117.32
+  clk_rx[3]              144.0      176.96      182.52      182.85      183.62
+  clk_rx[2]              144.0      197.55      196.58      190.95      204.92
+  clk_rx[1]              144.0      180.44      201.33      190.62      185.77
+  clk_rx[0]              144.0      199.80      203.21      201.73      202.84
+  clk_dp                  96.0      115.90      111.66      115.92      115.61
+  clk_cmb                 84.0      112.37       97.99      108.96      108.90
+  clk_ref_24              24.0      225.68      238.49      230.31      215.61
+  hold violations                        0           0           0           0
 
-  hold slack, ns         allow       seed1       seed3       seed4
-  clk_dp                  0.40     0.359 S     0.263 S     0.263 S
-  clk_cmb                 0.40     0.359 S     0.317 S     0.359 S
+  hold slack, ns         allow       seed2       seed1       seed3       seed4
   ...
-  C12 clk_rx[2] -> clk_host cdc_sync              6.94        2.62        3.08        2.17     3.86
+  clk_dp                  0.40     0.317 S     0.359 S     0.263 S     0.263 S
+  clk_cmb                 0.40     0.317 S     0.359 S     0.317 S     0.359 S
   ...
-  verdict                             PASS        PASS        PASS
-NOT SHOWN: hold slack against the assumed clock skew allowance on seed1, seed3, seed4 (S above); the verdict takes hold from nextpnr's own analysis
+  C12 clk_rx[2] -> clk_host cdc_sync              6.94        3.34        2.62        3.08        2.17     3.60
+  ...
+  verdict                             PASS        PASS        PASS        PASS
+NOT SHOWN: hold slack against the assumed clock skew allowance on seed2, seed1, seed3, seed4 (S above); the verdict takes hold from nextpnr's own analysis
+PASS: the committed seed (seed2) and 3 of 3 others meet every clock with no hold violation and every crossing within its bound
 ```
 
-| Clock | Target (MHz) | 70e3983, worst of four seeds | 24d8230, worst of seeds 1, 3, 4 | Margin at 24d8230 |
+| Clock | Target (MHz) | 70e3983, worst of four seeds | 24d8230, worst of four seeds | Margin at 24d8230 |
 |---|---|---|---|---|
 | clk_dp | 96 | 106.87 | 111.66 (seed 1) | 16.3 % |
 | clk_cmb | 84 | 103.18 | 97.99 (seed 1) | 16.6 % |
-| clk_tx | 144 | 166.11 | 186.50 (seed 1) | 29.5 % |
-| clk_rx[0] to [3] | 144 | 174.13 | 182.52 (seed 1, clk_rx[3]) | 26.7 % |
+| clk_tx | 144 | 166.11 | 177.62 (seed 2) | 23.3 % |
+| clk_rx[0] to [3] | 144 | 174.13 | 176.96 (seed 2, clk_rx[3]) | 22.9 % |
 | clk_host | 48 | 111.81 | 114.51 (seed 1) | 138 % |
-| least crossing margin | | 3.76 ns (C12) | 3.86 ns (C12, clk_rx[2], seed 3) | |
+| least crossing margin | | 3.76 ns (C12) | 3.60 ns (C12, clk_rx[2], seed 2) | |
 | packing | | 80,878 TRELLIS_COMB (96 %) | 81,137 of 83,640 TRELLIS_COMB (97 %) | |
 
 Synthesis gives 76,966 LUT4 (92.0 %), 61,231 FF, 95 of 208 DP16KD and 141
 of 156 MULT18, against 76,709 LUT4 and 61,031 FF at 70e3983. Hold is as
 before: nextpnr finds no violation, and the routed SDF gives 0.263 ns on
-clk_dp of seeds 3 and 4 (the FFT's distributed RAM write address), so hold
-against the assumed skew allowance of 0.40 ns is not shown. The placement
-of seed 3 is in pictures/placement-24d8230.png.
+clk_dp of seeds 3 and 4 (the FFT's distributed RAM write address) and
+0.317 ns on clk_dp and clk_cmb of seed 2, so hold against the assumed skew
+allowance of 0.40 ns is not shown. The placement of seed 2 is in
+pictures/placement-24d8230.png.
 
 ## Sign-off runs
 
