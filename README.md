@@ -180,7 +180,7 @@ each row, each made in a fresh clone (runs/closure-24d8230.md).
 | Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 1,221 s | `make gate` | 24d8230 | met |
 | Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,227 of 5,429 lines outside rtl/sim) | the command of `make coverage` with `--jobs 3` | 24d8230 | met |
 | Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,639-3,648 LUT4 (+6.3 to +6.6 %) and +2.2 % FF, combiner unit 6,051 to 6,335 LUT4 (+4.7 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 24d8230 against d893fce | met |
-| Branch out of context, a third above clk_dp | 128 MHz | 126.18, 123.62 and 123.70 MHz on seeds 1 to 3 at 70e3983; not placed on 24d8230 | `rtl/branch/ooc.sh`, runs/pilot-restart.md | 70e3983 | missed |
+| Branch out of context, a third above clk_dp | 128 MHz | 141.44, 132.73 and 129.68 MHz on seeds 1 to 3 (70e3983: 126.18, 123.62 and 123.70 MHz) | `rtl/branch/ooc.sh` | 24d8230 | met |
 | Device use | fits | synthesis 76,966 LUT4 (92.0 %), 61,231 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,137 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 24d8230 | met |
 | Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus | `make icarus` | 24d8230 | met |
 | Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 111.66 MHz (96), clk_rx 176.96 (144), clk_cmb 97.99 (84), clk_tx 177.62 (144), clk_host 114.51 (48); every crossing within its bound (least 3.60 ns, C12); ecppack packs all four | `make seeds`, runs/closure-24d8230.md | 24d8230 | met |
@@ -260,29 +260,18 @@ Missed targets:
    794 against 600, and the combiner 6,343 LUT4 against 5,500 and 21 MULT18
    against 12. The whole design takes 76,692 LUT4 (91.7 %) and 141 of 156
    MULT18 against about 48,800 and 116.
-7. The branch placed alone misses the out-of-context aim of 128 MHz, a
-   third above clk_dp. At 70e3983 it reaches 126.18, 123.62 and 123.70 MHz
-   on seeds 1 to 3, on paths in the estimator's feed control and the front
-   end's sign logic that the pilot count and the held copy sum do not
-   touch. The pilot count alone (1110c39) missed on seeds 2 and 3 of five
-   (127.18 and 126.37 MHz), and 259cdd5, before both, misses on seed 5
-   (126.55 MHz) on an AGC path, so the figure moves by several per cent
-   with placement alone (runs/pilot-restart.md). Two forms of the pilot
-   flag's path were placed. The whole design is the judge of clk_dp, and
-   its figures are in the status table.
-
 Scenarios that fail, each listed in tests/tb/top/known_misses.txt (every
 frame of every run matched the bit-exact model, so these are limits of the
 design and not differences between RTL and model):
 
-8. 256-QAM with the camera clock 100 ppm off leaves intercarrier
+7. 256-QAM with the camera clock 100 ppm off leaves intercarrier
    interference at the band edge (model MER 24.9 dB, 21.2 dB on carriers
    -400 to -301) and wrong decisions (qam256_sco_plus_100ppm_clean, R81).
    The specification now gives 256-QAM a camera clock tolerance of plus or
    minus 20 ppm (section 4.3.10, 33.8 dB in the model); QPSK to 64-QAM keep
    100 ppm. A fractional resampler per branch was not built (about 32
    MULT18 against 15 free).
-9. A data carrier that lies within about a bin of the ADC's DC on a branch
+8. A data carrier that lies within about a bin of the ADC's DC on a branch
    is damaged there, because the DC loop's estimate wanders with that
    carrier's data and the pilots do not see it. Such carriers, those within
    3/4 bin of the DC by the branch's NCO word, are erased on that branch
@@ -299,21 +288,21 @@ design and not differences between RTL and model):
    symbols and cost about 576 LUT4 (runs/dc-loop-count.md). At the edge of
    the capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
    times in 60 symbols (R85).
-10. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
-    values are zero, because the soft scale reads the pilot SNR at the 24 to
-    26 dB floor of the leave-one-out estimates while the data reach 31.7 dB
-    (qam256_two_path_clean, R83, section 6.12). The same holds as
-    under-confidence at 64-QAM.
-11. With the 64-sample guard a deep fade can knock a branch out in the gain
+9. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
+   values are zero, because the soft scale reads the pilot SNR at the 24 to
+   26 dB floor of the leave-one-out estimates while the data reach 31.7 dB
+   (qam256_two_path_clean, R83, section 6.12). The same holds as
+   under-confidence at 64-QAM.
+10. With the 64-sample guard a deep fade can knock a branch out in the gain
     loop's recovery, and at 256-QAM it reacquired 34 samples late and stayed
     out to the end of the run (qam256_agc_fade, R86, cause not found).
-12. A clipped strong branch can rest at the AGC dead band's edge and step
+11. A clipped strong branch can rest at the AGC dead band's edge and step
     only after 11 symbols (qam256_strong_branches in CI, R88).
-13. The capture FIFO's upward wander margin is about 4 samples and not the 7
+12. The capture FIFO's upward wander margin is about 4 samples and not the 7
     that section 4.1.5 allows: 70 ns of wander took every branch's capture
     out once the edges had moved 37 to 44 ns early (step_at_fifo_top, R89,
     cause not traced in the RTL).
-14. Below 12 dB carrier SNR the guard test excludes more healthy symbols than
+13. Below 12 dB carrier SNR the guard test excludes more healthy symbols than
     section 4.3.12.1 derives: 7.4 % at 8 dB against 5.6 % (87 of 1,176 at
     c9e3312), 40 % at 5 dB with the 64-sample guard against 36 % (43 %
     before the copy sum of Q was held, runs/window-reference.md), and 89 %
@@ -328,67 +317,67 @@ design and not differences between RTL and model):
 
 Parts not built:
 
-15. An AGC back-off for a dominant tone (review row R50) and a trigger
+14. An AGC back-off for a dominant tone (review row R50) and a trigger
     position for the snapshot (R60) are specified as open and not built.
 
 Weaknesses found by reasoning or by the runs:
 
-16. A level step of 20 dB on one branch saturates the records of one or two
+15. A level step of 20 dB on one branch saturates the records of one or two
     symbols, which are combined unless their pilots fail (R77). The record
     shift does not shift right, so it does not change this. The field check
     excuses and counts them (172 in agc_fade and 18 in agc_step_up at
     5cfcf97, the same 172 at 80c1128).
-17. nextpnr does not time the clk_tx to clk_tx_edge transfer inside ODDRX2F.
+16. nextpnr does not time the clk_tx to clk_tx_edge transfer inside ODDRX2F.
     It is carried as arithmetic with assumed clock-tree figures (section
     8.7, 0.42 ns of margin) until measured.
-18. nextpnr gives every bank's first edge clock index 0 and replaces a BEL
+17. nextpnr gives every bank's first edge clock index 0 and replaces a BEL
     attribute on an ECLKSYNCB or CLKDIVF with its own choice, so the edge
     clock sites cannot be constrained. Every pack and place checks them
     against section 11.8 and fails on any difference.
-19. The ADC input, gain port and output link budgets (section 12.3) rest on
+18. The ADC input, gain port and output link budgets (section 12.3) rest on
     assumed ADC, board and decoder figures, marked as assumed there. The
     default DELAYF taps rest on an assumed clock path of 1.000 ns, 0.250 ns
     more behind the bridge of ADC 2, and a 25 ps tap. The gain loop's
     landing rests on an assumed gain-stage settling of 50 ns and an ADC
     pipeline of 16 samples. The testbench models the same figures, so it
     shows the design against the budgets and not against a board.
-20. Acquisition takes about 84 us (seven symbols) after a restart, so a
+19. Acquisition takes about 84 us (seven symbols) after a restart, so a
     branch rejoins that long after its realignment.
-21. The blind I/Q terms take their error from the data, which the four
+20. The blind I/Q terms take their error from the data, which the four
     branches share, so on a clean channel it does not average out in the
     combiner. Over symbols 8 to 30 they give 10 dB less MER than ideal
     terms, and over symbols 90 to 120 2 dB less (runs/frontend-iq.md).
-22. A tone above -8 dBFS on one data carrier, with OFDM at -12 dBFS under
+21. A tone above -8 dBFS on one data carrier, with OFDM at -12 dBFS under
     it, clips FFT stage 2. The AGC holds a dominant tone at -11 to -13 dBFS,
     but with a target more than 3 dB above the default it holds it above -8
     dBFS (R50).
-23. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
+22. The loss trigger of the snapshot keeps the 4,096 cycles before the loss,
     so a loss after three bad symbols never shows the first of them (section
     4.4.3, R60). A host reset after a datapath reset loses the read mapping
     and SNAP_TIME of a full snapshot, as specified.
-24. The timing error filter rounds down, so a late window slip waits for a
+23. The timing error filter rounds down, so a late window slip waits for a
     guard peak two samples late while an early slip needs one (R21, R47).
-25. During a branch datapath reset BRANCH b and STATUS read the branch as in
+24. During a branch datapath reset BRANCH b and STATUS read the branch as in
     reset from the second clk_host cycle after the RESET write until the
     first status word after the reset, so a read fetched in the first cycle
     can still return the live state. A board reset at the pins is not
     simulated (R59).
-26. The first result of adc_fast_200ppm_long (1,287 of 1,298 frames at
+25. The first result of adc_fast_200ppm_long (1,287 of 1,298 frames at
     2fa59f4) came back in no later run, and the build it was made on no
     longer exists, so its cause is not proven (runs/long-runs.md).
-27. The time from a branch loss to its leaving is checked as a bound, not
+26. The time from a branch loss to its leaving is checked as a bound, not
     measured: the loss expectation fails a scenario whose lost branch is
     still in the frame of the second symbol after the event.
-28. Verilator, Icarus and Yosys's hierarchy pass refuse the 1'hx connections
+27. Verilator, Icarus and Yosys's hierarchy pass refuse the 1'hx connections
     of the carry-out cut, so the netlist smoke test simulates the netlist
     before the cut. The cut is proven equivalent on the small designs of
     tests/flow and checked by structure on the whole design in CI (`make
     carry-check`), not proven equivalent there.
-29. The frame checker accepts one frame cut by each combiner or transmitter
+28. The frame checker accepts one frame cut by each combiner or transmitter
     reset in the form of section 8.6, but does not compare a cut frame's
     words with the model's frame, and its reset window's 1 us tail is the
     testbench's own figure (R84).
-30. The pull-in of the search (section 4.3.3) moves search windows by up to
+29. The pull-in of the search (section 4.3.3) moves search windows by up to
     8 samples, so two CI scenarios whose checks take search windows as
     unmoved are listed: early_change_search (window 2 at 1,154 samples
     against 1,156, the check kept exact because a wider one would pass a
@@ -405,27 +394,27 @@ Weaknesses found by reasoning or by the runs:
     reset seen once in 24 at E = 4 was not reproduced in 106 RTL and about
     190 model reacquisitions, so its mend is not shown
     (runs/acquisition-pull-in.md).
-31. F is held and the symbol left out when the peak part fails (section
+30. F is held and the symbol left out when the peak part fails (section
     4.3.5). A symbol at the start of a fade under noise whose recent samples
     are noise while its guard still holds signal can pass the peak part, and
     F then takes one noise step (0.048 bin in a model run at 30 dB, no wrong
     frame). In the worst case of row R75 (64-sample guard, worst capture
     latency and wander, a large gain step up) one settled healthy symbol is
     now left out, which was not simulated (runs/peak-part-hold.md).
-32. The front end's terms restart at the flagged first sample after any
+31. The front end's terms restart at the flagged first sample after any
     capture loss or reset (section 4.2.2). A host that skips the capture
     reset of the lane check keeps terms learnt from the test pattern,
     because tap moves set no flag. After a restart the 8 signs already in
     the pipeline still feed the first updates, which section 4.2.5 bounds
     at 2^-5 and no run isolates (runs/frontend-restart.md).
-33. A combiner reset during traffic still sets IRQ_STATUS bit 9, because the
+32. A combiner reset during traffic still sets IRQ_STATUS bit 9, because the
     last refused-record pulses of each branch cross after the combiner has
     left reset. reset_combiner_datapath_irq clears the register after the
     combiner reset and checks only the later datapath reset, and its fault
     showed only for combiner resets that leave an odd count of refused
     records, while the cell testbench of cdc_pulse checks it at any count
     (runs/crossing-resets.md).
-34. The erasure next to the ADC's DC reads the NCO word at the descriptor's
+33. The erasure next to the ADC's DC reads the NCO word at the descriptor's
     push, which rests on the word changing only at a boundary, read from the
     RTL and not asserted. Its carrier index wraps beyond about 4 bins, outside
     the capture range.

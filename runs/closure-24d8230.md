@@ -84,8 +84,23 @@ mask (section 12.1), so the ADCs' own clock offsets in
 adc_fast_200ppm_long count against the design. It was 17.56 us worst at
 70e3983 from the latest ADC.
 
+## Branch placed alone
+
+`rtl/branch/ooc.sh` ran on seeds 1 to 3 in a fresh clone of 24d8230, after
+the four seeds had finished.
+
+| Seed | 70e3983 (MHz) | 24d8230 (MHz) | Aim |
+|---|---|---|---|
+| 1 | 126.18 | 141.44 | 128 |
+| 2 | 123.62 | 132.73 | 128 |
+| 3 | 123.70 | 129.68 | 128 |
+
+The aim is met on the three seeds, with 1.3 % to spare on seed 3. The
+figure moved by several per cent with placement alone at earlier commits
+(runs/pilot-restart.md), so no single change is credited for the rise.
+
 ## Not run
 
-The branch, estimator and timing unit were not placed alone on this RTL,
-except the estimator on one seed (runs/dc-erasure.md), so known issue 7's
-figures are those of 70e3983. No `make release` was run on 24d8230.
+The estimator and timing unit were not placed alone on this RTL, except
+the estimator on one seed (runs/dc-erasure.md). scripts/record_scale.py
+was not run. No `make release` was run on 24d8230.
