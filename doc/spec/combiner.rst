@@ -77,9 +77,11 @@ flip-flops of the buffer and not its 134 data flip-flops.
 fifo_peak[b] is the highest rlevel of FIFO b between two symbol decisions,
 held through the next symbol and clipped at 127. It does not count the two
 words of the head buffer. fifo_overflow pulses for one cycle when a branch
-has offered a record to its full FIFO outside its own reset. Events closer
-than eight clk_dp cycles give one pulse, because the pulse crossing takes at
-most one pulse per four clk_cmb cycles.
+has offered a record to its full FIFO while neither the branch nor the
+combiner is in reset. The FIFO also refuses records while either side's
+reset is seen, and such a record is not an overflow. Events closer than
+eight clk_dp cycles give one pulse, because the pulse crossing takes at most
+one pulse per four clk_cmb cycles.
 
 7.3 Admission
 -------------

@@ -105,7 +105,10 @@ module combiner #(
         // Refused records
         // Events closer than eight clk_dp cycles are merged, because the
         // pulse crossing takes at most one pulse per four clk_cmb cycles.
-        assign lost = rec_valid[b] & rec_full[b] & ~rst_branch[b];
+        // The FIFO also reports full while either side's reset is seen, and
+        // its write level reads zero then, so a record refused to a reset is
+        // not counted.
+        assign lost = rec_valid[b] & rec_full[b] & ~rst_branch[b] & (write_level != '0);
         assign send = pending & (spacing == 3'd0);
 
         always_ff @(posedge clk_dp) begin
@@ -132,10 +135,6 @@ module combiner #(
             .dst_pulse (lost_cmb[b])
         );
 
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [7:0] unused_level;
-        assign unused_level = write_level;
-        /* verilator lint_on UNUSEDSIGNAL */
     end
 
     always_ff @(posedge clk_cmb) begin
