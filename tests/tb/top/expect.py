@@ -833,6 +833,16 @@ def check(expected, run_dir, lead_ps, link_path):
             if alarm & expect.get("alarm_clear", 0):
                 problems.append(f"IRQ_STATUS {alarm:04x} has bits of {expect['alarm_clear']:04x} set")
 
+    # Interrupt pin at the end of the run
+    if "irq_n" in expect:
+        log = pathlib.Path(run_dir, "sim.log").read_text(errors="replace")
+        pins = [line for line in log.splitlines() if line.startswith("TB PINS ")]
+        level = pins[-1].split("irq_n=")[-1].strip() if pins and "irq_n=" in pins[-1] else None
+        if level not in ("0", "1"):
+            problems.append(f"irq_n level at the end not found in sim.log ({level})")
+        elif int(level) != expect["irq_n"]:
+            problems.append(f"irq_n {level} at the end, expected {expect['irq_n']}")
+
     # Window slips in the direction of the drift, from the window starts of
     # each timing unit. A slip back on the next symbol is reported, not failed.
     if "slips" in expect:
