@@ -235,6 +235,7 @@ scenario leaves out is not checked.
 | correct_after | every frame that starts after at_us and combines a branch names a transmitted symbol with no wrong or zero hard decision and, when scale is given, carries at least that scale, and there is at least one such frame |
 | continuous_from_us | from this time, frames follow one a symbol with consecutive counters |
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
+| irq_n | level of irq_n at the end of the run, from the testbench's TB PINS line |
 | ber_max | highest hard-decision error ratio of a frame |
 | wrong_signs | at most max soft values of the wrong sign in every frame that names a transmitted symbol, a zero soft value not counted, and no frame that combines a branch but names no symbol, with the wrong signs on the listed carriers (carriers, by frequency) reported with their magnitudes |
 | report_fill | report the final COMBINER_FILL reads |
@@ -316,6 +317,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | frame_errors_max | reset_host on the design with the host's eye-count bases cleared to zero by the host reset, which read 3 per ADC |
 | continuous_from_us | continuity asked across the restart of camera_restart |
 | alarm_set, alarm_clear | bit 7 asked set, and bit 6 asked clear, in dco_pause |
+| irq_n | at commit b0cd1e6, a copy of reset_combiner_irq with the reset at 108 µs, which leaves bit 9 clear, asked for level 0 ("irq_n 1 at the end, expected 0"), and its sim.log without the TB PINS line ("irq_n level at the end not found in sim.log (None)"), while the same run passed as it stood |
 | ber_max | no hard-decision error asked of noise_offsets |
 | wrong_signs | copies of the link of clean_64qam with one soft value of frame 3 negated and the CRC made good again, once on carrier +2 ("wrong signs in 1 of 8 frames (frame count:signs 3:1), carrier +2 wrong 1 times, magnitudes [7]") and once on the first carrier of the payload (the same failure with carrier +2 wrong 0 times), while the unchanged link passed |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
@@ -412,6 +414,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | reset_datapath | yes | whole datapath reset by register for 26 µs, STATUS and BRANCH b and RESTARTS b of every branch read while it lasts, and BRANCH b and STATUS first after it |
 | reset_combiner | yes | combiner reset by register |
 | reset_combiner_datapath_irq | yes | combiner reset for 5 µs at 108 µs, four-branch frames again, IRQ_STATUS cleared at 148 µs and read 0000 at 178 µs, then a datapath reset for 3 µs with IRQ_STATUS read 0000 6 µs after it (interface section 3.2, bit 9). The reset time matters, because only a branch left with an odd count of refused records shows the fault, and the reset at 108 µs leaves one |
+| reset_combiner_irq | yes | IRQ_MASK 0200 written at 20 µs, IRQ_STATUS read 0000 at 100 µs, RESET 0200 written at 112 µs and cleared by a write 4 µs after that write ends, four-branch frames again, IRQ_STATUS read 0000 at 175 µs and at the end with bit 9 clear, and irq_n high at the end (interface section 3.2, bit 9). The fault shows when the reset begins inside a symbol's records, because records are then still offered to the full FIFOs when it ends |
 | reset_transmitter | yes | transmitter reset by register |
 | reset_host | yes | host domain reset forced for 1 µs at 16-QAM, so that CONTROL reads its reset value (64-QAM) in the first access after it |
 | adc_slow_bubbles | yes | every ADC and the camera 0.5 % slow, so the capture FIFOs run dry and the datapath sees bubbles, with fill alarms and no loss |
@@ -682,6 +685,26 @@ following table.
 | capture_fill_dco_stop | fails, CAPTURE_FILL 1 reads 0004 at 113.88, 119.75 and 123.88 µs, where 0000 is expected, and 0009 before the stop |
 | reset_combiner_datapath_irq | fails, IRQ_STATUS reads 0200 at 195.38 µs, where 0000 is expected, and 0000 at 147.88 and 180.88 µs |
 | capture_fill_never_clocked | passes on Verilator with CAPTURE_FILL 1 at 0000, and fails on Icarus in `make icarus` ("unknown value in registers.txt: 11875000 52 00Xx"), with every CAPTURE_FILL 1 read of the stop at 00Xx |
+
+reset_combiner_irq was added at commit b0cd1e6 and run there, on the RTL
+of 24d8230, by `python3 tests/tb/top/run.py reset_combiner_irq
+reset_combiner_datapath_irq reset_combiner qam256_reset_combiner`. It
+failed with "IRQ_STATUS 0a00 has bits of 0200 set; irq_n 0 at the end,
+expected 1; register 04 read 0200 at 177.88 us, expected 0000" in 27 s,
+after IRQ_STATUS read 0000 at 102.88 µs, before the reset. Every frame
+matched the model, and the other three passed. Copies of the scenario with
+the RESET write at 108 and 112 µs, each cleared 2.5, 4 and 16 µs after the
+setting write (`run.py --no-build`, same commit), gave the results in the
+following table. The register holds 0200 for the wait plus one clearing
+write, 2.2 µs more.
+
+| RESET write | Wait 2.5 µs | Wait 4 µs | Wait 16 µs |
+|---|---|---|---|
+| 108 µs | passes, 0000 at 177.88 µs, irq_n high | passes, 0000, irq_n high | passes, 0000, irq_n high |
+| 112 µs | fails, 0200 at 177.88 µs, irq_n low | fails, 0200, irq_n low | fails, 0200, irq_n low |
+
+A reset shorter than about 2.2 µs cannot be set and cleared by register,
+because one SPI write lasts that long, so 1 µs was not run.
 
 ## 7. Register map test
 
