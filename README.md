@@ -407,18 +407,7 @@ Weaknesses found by reasoning or by the runs:
     because tap moves set no flag. After a restart the 8 signs already in
     the pipeline still feed the first updates, which section 4.2.5 bounds
     at 2^-5 and no run isolates (runs/frontend-restart.md).
-32. A combiner reset that begins inside a symbol's records sets IRQ_STATUS
-    bit 9, although no FIFO overflowed. Each branch goes on offering records
-    to its full FIFO until the write side sees the end of the reset, and the
-    last refusals cross after the combiner has left reset
-    (runs/crossing-resets.md). reset_combiner_irq fails on it (IRQ_STATUS
-    0200 at 177.88 us and irq_n low at the end, at b0cd1e6 on the RTL of
-    24d8230) and is not listed in known_misses.txt, so the CI scenarios fail
-    until the RTL is mended. A reset that begins before a symbol's start
-    record left the bit clear at every length tried. reset_combiner and
-    qam256_reset_combiner, which do not check the bit, also end with
-    IRQ_STATUS 0A00 at b0cd1e6.
-33. The erasure next to the ADC's DC reads the NCO word at the descriptor's
+32. The erasure next to the ADC's DC reads the NCO word at the descriptor's
     push, which rests on the word changing only at a boundary, read from the
     RTL and not asserted. Its carrier index wraps beyond about 4 bins, outside
     the capture range.

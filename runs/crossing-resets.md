@@ -119,9 +119,32 @@ the change does not touch.
 | clk_dp (128) | 196.85 | 187.16 | 210.84 | 194.93 |
 | clk_rx (192) | 219.88 | 231.86 | 196.04 | 202.96 |
 
-## 4. Not run
+## 4. Records refused during a combiner reset
+
+The record FIFO reports full to its writer while the combiner's reset is
+seen on the write side, and a branch that is inside a symbol's records
+offers one to it every cycle, so a combiner reset that began inside a
+symbol set IRQ_STATUS bit 9 with no FIFO full. The refused-record term now
+also asks for a non-zero write level, which the FIFO reads as zero while
+either reset is seen (7a12abd). reset_combiner_irq (RESET 0200 at 112 us
+for 4 us, IRQ_MASK 0200) was written from Interface section 3.2 apart from
+the change.
+
+| Run (`tests/tb/top/run.py`) | 00bd8e0 + test (b0cd1e6) | 24d77aa |
+|---|---|---|
+| reset_combiner_irq | FAIL, IRQ_STATUS 0200 at 177.88 us, irq_n low at the end | PASS, 0000, irq_n high |
+| reset_combiner, qam256_reset_combiner | pass, IRQ_STATUS 0A00 at the end, not checked | pass |
+| reset_combiner_datapath_irq | pass | pass |
+
+`scripts/combiner_ooc.sh` (default build) gave the combiner 6,339 LUT4 and
+5,179 FF on 00bd8e0 and 6,363 LUT4 and 5,179 FF on 7a12abd. The write
+level's subtractor now feeds the term, and clk_dp in the combiner placed
+alone fell from 260.35 MHz (seed 1, 00bd8e0) to 181.00 and 167.11 MHz
+(seeds 1 and 2), against 128. clk_cmb read 140.49 MHz before and 133.55
+and 143.76 MHz after, against 112.
+
+## 5. Not run
 
 The whole design was not placed and routed, so the routed crossing
 figures and the clock margins of 5cda07f are not known. The runs of
-section 1 are not committed scenarios. A combiner reset in traffic still
-sets IRQ_STATUS bit 9, as section 2 shows.
+section 1 are not committed scenarios.

@@ -706,6 +706,10 @@ write, 2.2 µs more.
 A reset shorter than about 2.2 µs cannot be set and cleared by register,
 because one SPI write lasts that long, so 1 µs was not run.
 
+With the refused-record term of Combiner section 7.2 limited to a FIFO that
+is full by its level (commit 7a12abd), the same command at commit 24d77aa
+passed all four, reset_combiner_irq with IRQ_STATUS 0000 and irq_n high.
+
 ## 7. Register map test
 
 tests/tb/host/registers_tb.sv checks the host unit against the register map,
