@@ -99,7 +99,7 @@ scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
 fails. The scenario list holds three CI scenarios (qam256_strong_branches,
-sco_plus_100ppm and early_change_search) and eleven outside CI, and the
+sco_plus_100ppm and early_change_search) and twelve outside CI, and the
 fault list is empty.
 
 Full-size runs are outside CI:

@@ -409,6 +409,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | sco_minus_100ppm | yes | camera clock 100 ppm slow, 38 symbols, at least two late window slips on every branch |
 | reset_capture | yes | capture 2 reset by register in mid-traffic |
 | reset_branch | yes | datapath branch 1 reset by register for 30 µs, its sixteen registers and STATUS read while it lasts and BRANCH 1 and STATUS first after it |
+| reset_branch_late_peak | yes | clean channel, carrier offset +2.157 bins, datapath branch 2 reset by register (RESET bit 6 from 16.1 µs for 2.5 µs), so that it restarts at ADC sample 2,285, where its acquisition peak lands about 13 samples after the symbol's last sample; IRQ_STATUS bit 6 clear and a loss count of 0 in BRANCH 2 at 240 µs, and every branch combined at the end (Timing section 4.3.3) |
 | reset_datapath | yes | whole datapath reset by register for 26 µs, STATUS and BRANCH b and RESTARTS b of every branch read while it lasts, and BRANCH b and STATUS first after it |
 | reset_combiner | yes | combiner reset by register |
 | reset_combiner_datapath_irq | yes | combiner reset for 5 µs at 108 µs, four-branch frames again, IRQ_STATUS cleared at 148 µs and read 0000 at 178 µs, then a datapath reset for 3 µs with IRQ_STATUS read 0000 6 µs after it (interface section 3.2, bit 9). The reset time matters, because only a branch left with an odd count of refused records shows the fault, and the reset at 108 µs leaves one |
@@ -467,6 +468,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | silence_two_symbols | yes | code 0 on every ADC from guard sample 40 of symbol 9 to 60 samples before the end of symbol 10, with the branches in track, and no wrong decision in any frame that combines a branch after the signal returns (Timing, section 4.3.12.3) |
 | jump_p110, jump_p124 | yes | the camera pauses 110 or 124 samples between symbols 13 and 14, so every window starts 114 or 128 samples early, inside the guard, and the pilots pass; no frame of wrong data after the pause, and every branch combined again after its restart (Operation, section 13.4) |
 | two_path_e0_seed249, two_path_e0_seed267 | yes | reference two-path channel at 30 dB, E = 0 (CONTROL 0F02), carrier offset +0.15 bin, branch delays 0, 3, 7 and 10 samples, from power-up, 16 symbols, no wrong sign in any frame and RESTARTS b read 0 at 180 µs (seeds whose acquisition peaks put the first windows past their body, Timing section 4.3.3) |
+| two_path_e0_seed223 | no | reference two-path channel at 30 dB, E = 0, carrier offset -0.041 bin, branch delays 0, 3, 5 and 9 samples, from power-up, 24 symbols, no wrong sign in any frame, every combined window on its symbol and RESTARTS b read 0 at 270 µs (a listed miss, Timing section 4.3.4) |
 | cfo_minus_1p95 | yes | clean channel, carrier offset -1.95 bins on every branch, so that data carrier +2 lies 0.05 bin from the ADC's DC, 16 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
 | cfo_minus_1p967_one_branch | yes | clean channel, branch 0 at -1.967 bins and the others 5 dB weaker at 0, +0.74 and -1.6 bins, 18 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
 
