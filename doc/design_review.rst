@@ -800,7 +800,12 @@ R91  jump_p128 with seed 181, and a jump of    major     The search state pulls 
      0's first windows start 1 to 3 samples              samples each (section 4.3.3,        the pull-in left out of the RTL;
      past their body and are combined. The               commit c9e3312).                    scripts/acquisition_peak_study.py.
      same seed without the tone fails the
-     same way.
+     same way.                                                                               reset_branch_late_peak in CI, a branch
+                                                                                             datapath reset whose acquisition lands
+                                                                                             its windows 9 samples past their body,
+                                                                                             failed on the RTL of 70e3983 (loss
+                                                                                             count 1) and passes at ba15e49
+                                                                                             (runs/reset-reacquisition.md).
 R92  QPSK at 8, 5 and 3 dB carrier SNR with    minor     None. Proposed: derive the rates    Top-level scenarios low_snr_8db,
      the input at the AGC target. The guard              with the correlation of             low_snr_5db, low_snr_5db_guard64 and
      test excludes 7.5 % of healthy branch               neighbouring samples, and hold out  low_snr_3db (not in CI, listed misses at

@@ -388,12 +388,16 @@ Weaknesses found by reasoning or by the runs:
     its windows start about 8 samples past their body, pass the window part
     and the pilot test, and 5 of its symbols are combined off their symbols
     while the loop walks back (24d8230); without the pull-in the branch
-    restarted. At E = 0 on the two-path channel the tracking loop can still
-    hold a window about a sample past its body, which gave a few wrong
-    signs later in model runs, and the restart after a branch datapath
-    reset seen once in 24 at E = 4 was not reproduced in 106 RTL and about
-    190 model reacquisitions, so its mend is not shown
-    (runs/acquisition-pull-in.md).
+    restarted. At E = 0 on the reference two-path channel at 30 dB the
+    tracking loop holds tracked windows one or two samples past their body,
+    because the peak of M lands late under noise more often than early.
+    two_path_e0_seed223 (listed, outside CI) combines 52 of its 70 branch
+    symbols from such windows, with wrong signs in 9 of 18 frames, and the
+    model gave wrong signs after the first three frames in 14 of 48 seeds
+    and in none at E = 4 (runs/reset-reacquisition.md). The restart from
+    track after a branch datapath reset at E = 4 on a flat channel came in 1
+    of 2,600 model reacquisitions of 70e3983 and in none of 2,600 on main,
+    and reset_branch_late_peak in CI shows it mended by the pull-in.
 30. F is held and the symbol left out when the peak part fails (section
     4.3.5). A symbol at the start of a fade under noise whose recent samples
     are noise while its guard still holds signal can pass the peak part, and

@@ -664,13 +664,27 @@ stayed one or two samples past their body to the end of the run, and seed
 201 gave one wrong sign with every combined window on its symbol, so a
 mended design can still see a wrong sign on this channel at 30 dB.
 
-No seed was found that shows the second restart after a branch datapath
-reset at E = 4 on a clean channel, so no scenario asks for it. Runs of
-reset_branch without noise, for 40 symbols with resets of branches 0 to 3
-in turn, at seeds 301 to 323 and, with the 64-sample guard, 330 to 333 (run
-on f92571f to 88bafcc, all with the RTL of 70e3983), gave 106
+Runs of reset_branch without noise, for 40 symbols with resets of branches
+0 to 3 in turn, at seeds 301 to 323 and, with the 64-sample guard, 330 to
+333 (run on f92571f to 88bafcc, all with the RTL of 70e3983), gave 106
 reacquisitions, and every branch stayed in track from its first tracked
-window to the end of the stream.
+window to the end of the stream. The restart from track after a branch
+datapath reset was then found by the model search of
+scripts/reset_restart_study.py (runs/reset-reacquisition.md), and
+reset_branch_late_peak was added for it. On the RTL of 70e3983, in its own
+tree with the scenario and tests/tb/top/expect.py of ba15e49 (the only
+testbench file that differs), `python3 tests/tb/top/run.py
+reset_branch_late_peak` failed in 31 s with "register 04 read 0040 at
+242.88 us, expected 0000 under mask 0040; register 60 read 0102 at 245.75
+us, expected 0000 under mask ff00", every frame bit-exact. At ba15e49, with
+the RTL of 00bd8e0, it passed in 25 s.
+
+two_path_e0_seed223 failed at ba15e49 as listed (`python3
+tests/tb/top/run.py --allow-known two_path_e0_seed223`, 35 s): 52 of its 70
+combined branch symbols came from windows one or two samples past their
+body, and 9 of 18 frames carried wrong signs, none of them among the first
+four (frame count:signs 4:15 7:1 8:2 12:10 13:3 14:1 15:14 16:6 17:7),
+every frame bit-exact.
 
 capture_fill_dco_stop, capture_fill_never_clocked and
 reset_combiner_datapath_irq were added after that run. They were run on the
