@@ -409,7 +409,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | sco_minus_100ppm | yes | camera clock 100 ppm slow, 38 symbols, at least two late window slips on every branch |
 | reset_capture | yes | capture 2 reset by register in mid-traffic |
 | reset_branch | yes | datapath branch 1 reset by register for 30 µs, its sixteen registers and STATUS read while it lasts and BRANCH 1 and STATUS first after it |
-| reset_branch_late_peak | yes | clean channel, carrier offset +2.157 bins, datapath branch 2 reset by register (RESET bit 6 from 16.1 µs for 2.5 µs), so that it restarts at ADC sample 2,285, where its acquisition peak lands about 13 samples after the symbol's last sample; IRQ_STATUS bit 6 clear and a loss count of 0 in BRANCH 2 at 240 µs, and every branch combined at the end (Timing section 4.3.3) |
+| reset_branch_late_peak | yes | clean channel, carrier offset +2.157 bins, datapath branch 2 reset by register (RESET bit 6 from 16.1 µs for 2.5 µs), so that it restarts at ADC sample 2,285, where its acquisition peak lands about 13 samples after the symbol's last sample; IRQ_STATUS bits 4 to 7 clear at 240 µs and a loss count of 0 in every BRANCH b from 244 to 256 µs, and every branch combined at the end (Timing section 4.3.3) |
 | reset_datapath | yes | whole datapath reset by register for 26 µs, STATUS and BRANCH b and RESTARTS b of every branch read while it lasts, and BRANCH b and STATUS first after it |
 | reset_combiner | yes | combiner reset by register |
 | reset_combiner_datapath_irq | yes | combiner reset for 5 µs at 108 µs, four-branch frames again, IRQ_STATUS cleared at 148 µs and read 0000 at 178 µs, then a datapath reset for 3 µs with IRQ_STATUS read 0000 6 µs after it (interface section 3.2, bit 9). The reset time matters, because only a branch left with an odd count of refused records shows the fault, and the reset at 108 µs leaves one |
