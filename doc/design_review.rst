@@ -804,7 +804,7 @@ R91  jump_p128 with seed 181, and a jump of    major     The search state pulls 
                                                                                              datapath reset whose acquisition lands
                                                                                              its windows 9 samples past their body,
                                                                                              failed on the RTL of 70e3983 (loss
-                                                                                             count 1) and passes at ba15e49
+                                                                                             count 1) and passes at cdc0a42
                                                                                              (runs/reset-reacquisition.md).
 R92  QPSK at 8, 5 and 3 dB carrier SNR with    minor     None. Proposed: derive the rates    Top-level scenarios low_snr_8db,
      the input at the AGC target. The guard              with the correlation of             low_snr_5db, low_snr_5db_guard64 and

@@ -48,12 +48,12 @@ guard with no restart. On 70e3983 the restart comes for releases 2,283 to
 reset_branch_late_peak places the same stream in the top-level testbench,
 with RESET bit 6 written at 16.113 µs and cleared 2.5 µs later, so that
 branch 2 restarts at ADC sample 2,285 (timestamp A94 hex). It reads
-IRQ_STATUS and BRANCH 2 at 240 µs.
+IRQ_STATUS at 240 µs and BRANCH 0 to 3 from 244 to 256 µs.
 
 | Run | Result | Wall time |
 |---|---|---|
-| RTL of 70e3983 (own tree, scenario and expect.py of ba15e49), `run.py reset_branch_late_peak` | FAIL: register 04 read 0040, register 60 read 0102 (loss count 1); 20 frames, every one bit-exact | 31 s |
-| ba15e49 (RTL of 00bd8e0), `run.py --allow-known reset_branch_late_peak two_path_e0_seed223` | PASS: 04 read 0000, 60 read 0002 | 25 s |
+| RTL of 70e3983 (own tree, scenario and expect.py of cdc0a42), `run.py --no-build reset_branch_late_peak` | FAIL: register 04 read 0040, register 60 read 0102 (loss count 1 on branch 2); 20 frames, every one bit-exact | 29 s |
+| cdc0a42 (RTL of 00bd8e0), `run.py --no-build --allow-known reset_branch_late_peak two_path_e0_seed223` | PASS: 04 read 0000, 40, 50, 60 and 70 read 0002 | 24 s |
 
 On the RTL of 70e3983 windows2.txt shows windows 0 to 4 at 9 samples past
 their body and the loss 9,266 samples (96.5 µs) after the release. The
@@ -94,7 +94,7 @@ with wrong signs, every frame bit-exact:
     FAIL two_path_e0_seed246    wrong signs in 6 of 18 frames (frame count:signs 4:1 5:11 6:8 11:1 16:1 17:1)
 
 Seed 223, whose wrong signs all come after the first four frames, is kept
-as two_path_e0_seed223 with windows_on_symbols. At ba15e49 52 of its 70
+as two_path_e0_seed223 with windows_on_symbols. At cdc0a42 52 of its 70
 combined branch symbols come from windows one sample (48) or two samples
 (4) past their body. It is listed in tests/tb/top/known_misses.txt. No
 change was made to the design.

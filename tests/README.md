@@ -672,14 +672,14 @@ window to the end of the stream. The restart from track after a branch
 datapath reset was then found by the model search of
 scripts/reset_restart_study.py (runs/reset-reacquisition.md), and
 reset_branch_late_peak was added for it. On the RTL of 70e3983, in its own
-tree with the scenario and tests/tb/top/expect.py of ba15e49 (the only
+tree with the scenario and tests/tb/top/expect.py of cdc0a42 (the only
 testbench file that differs), `python3 tests/tb/top/run.py
-reset_branch_late_peak` failed in 31 s with "register 04 read 0040 at
-242.88 us, expected 0000 under mask 0040; register 60 read 0102 at 245.75
-us, expected 0000 under mask ff00", every frame bit-exact. At ba15e49, with
-the RTL of 00bd8e0, it passed in 25 s.
+reset_branch_late_peak` failed in 29 s with "register 04 read 0040 at
+242.88 us, expected 0000 under mask 00f0; register 60 read 0102 at 254.88
+us, expected 0000 under mask ff00", every frame bit-exact. At cdc0a42, with
+the RTL of 00bd8e0, it passed in 24 s with every BRANCH b read 0002.
 
-two_path_e0_seed223 failed at ba15e49 as listed (`python3
+two_path_e0_seed223 failed at cdc0a42 as listed (`python3
 tests/tb/top/run.py --allow-known two_path_e0_seed223`, 35 s): 52 of its 70
 combined branch symbols came from windows one or two samples past their
 body, and 9 of 18 frames carried wrong signs, none of them among the first
