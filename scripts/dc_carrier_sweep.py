@@ -220,10 +220,13 @@ def summary(results):
             column = band(abs(int(k) + offset), DISTANCES)
             if row is None or column is None:
                 continue
-            cell = table.setdefault((row, column), [0, 0, 0])
+            cell = table.setdefault((row, column), [0, 0, 0, None])
             cell[0] += sum(entry["wrong"])
             cell[1] += sum(entry["wrong"][4:])
             cell[2] = max([cell[2]] + [m for m, n in enumerate(entry["wrong"]) if n])
+            if entry["combined"] == result["frames"] and entry["error"] > 0:
+                mer = -10 * np.log10(entry["error"] / entry["combined"])
+                cell[3] = mer if cell[3] is None else min(cell[3], mer)
     heads = [f"{DISTANCES[i]:.2f} to {min(DISTANCES[i + 1], 4.0):.2f}"
              for i in range(len(DISTANCES) - 1)]
     print("\nWrong signs, of magnitude 4 or more, and the largest magnitude, "
@@ -236,9 +239,23 @@ def summary(results):
             continue
         cells = []
         for column in range(len(heads)):
-            wrong, confident, worst = table.get((row, column), (0, 0, 0))
+            wrong, confident, worst, _ = table.get((row, column), (0, 0, 0, None))
             cells.append(f"{wrong}, {confident}, {worst}" if wrong else
                          ("0" if (row, column) in table else ""))
+        low, high = LEAKS[row], min(LEAKS[row + 1], 0.5)
+        print(f"| {low:.3f} to {high:.3f} | " + " | ".join(cells) + " |")
+
+    print("\nLowest MER in dB of a carrier combined in every frame, on the "
+          "same grid:\n")
+    print("| DC to bin | " + " | ".join(heads) + " |")
+    print("|---" * (len(heads) + 1) + "|")
+    for row in range(len(LEAKS) - 1):
+        if not any((row, c) in table for c in range(len(heads))):
+            continue
+        cells = []
+        for column in range(len(heads)):
+            mer = table.get((row, column), (0, 0, 0, None))[3]
+            cells.append("" if mer is None else f"{mer:.1f}")
         low, high = LEAKS[row], min(LEAKS[row + 1], 0.5)
         print(f"| {low:.3f} to {high:.3f} | " + " | ".join(cells) + " |")
 
