@@ -271,22 +271,34 @@ design and not differences between RTL and model):
    minus 20 ppm (section 4.3.10, 33.8 dB in the model); QPSK to 64-QAM keep
    100 ppm. A fractional resampler per branch was not built (about 32
    MULT18 against 15 free).
-8. A data carrier that lies within about a bin of the ADC's DC on a branch
-   is damaged there, because the DC loop's estimate wanders with that
-   carrier's data and the pilots do not see it. Such carriers, those within
-   3/4 bin of the DC by the branch's NCO word, are erased on that branch
-   (section 6.15, R82), so they come out of the other branches or as zero
-   soft values, never as a confident wrong value on a clean channel
-   (cfo_minus_1p95 and cfo_minus_1p967_one_branch pass in CI). When every
-   branch shares the offset, an erased carrier reads 0 in every frame, and
-   the scenarios qam256_cfo_plus_0p5 and qam256_cfo_plus_2p4, which count a
-   zero soft value as an error, stay listed (error ratios 1.4e-3 and
-   3.0e-3, runs/dc-erasure.md). At +2.4 bins carrier -1, 1.4 bins from the
-   DC, still had one wrong sign in 1 of 8 frames at 256-QAM. A loop that
-   steps its shift from 13 to 17 was built and left out: it decided those
-   carriers correctly only after 80 (64-QAM) to 280 (256-QAM) combined
-   symbols and cost about 576 LUT4 (runs/dc-loop-count.md). At the edge of
-   the capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
+8. A data carrier that lies within about two bins of the ADC's DC on a
+   branch is damaged there, because the DC loop's estimate wanders with the
+   data of the carriers nearest the DC and returns after the NCO as a tone
+   at the DC, which leaks into the carriers beside it and which the pilots
+   do not see. Carriers within 3/4 bin of the DC by the branch's NCO word
+   are erased on that branch (section 6.15, R82). At 64-QAM this leaves no
+   confident wrong value: cfo_minus_1p95 and cfo_minus_1p967_one_branch
+   pass in CI, and a model sweep over the capture range in steps of 0.05
+   bin gave one wrong sign, of magnitude 1, in 4,028 frames. At 256-QAM it
+   does not suffice. With every branch at the same offset, the model sweep
+   in steps of 0.01 bin gave 854 and 703 wrong signs in 20,040 frames on
+   two seeds, 293 and 177 of them of magnitude 4 to 7, on carriers 0.75 to
+   1.77 bins from the DC wherever the DC lies 0.07 bin or more from a bin,
+   and weak ones out to 2.76 bins (runs/dc-carrier-sweep.md, 7d8f31c). The
+   erased carriers read 0 when every branch shares the offset, so
+   qam256_cfo_plus_0p5 and qam256_cfo_plus_2p4, which count a zero soft
+   value as an error, stay listed (1.4e-3 and 3.0e-3, runs/dc-erasure.md).
+   Three mends were tried: a loop slowed once a branch tracks, a loop
+   stepped from shift 13 to 17, correct only after 80 (64-QAM) to 280
+   (256-QAM) combined symbols at about 576 LUT4 (runs/dc-loop-count.md),
+   and the erasure in the product. A wider erasure, every data carrier
+   within 3 bins of the DC unless the DC lies within 1/16 bin of a bin,
+   left no wrong sign at either modulation in the model at 4.45 erased
+   carriers a frame against 1.20 and none at zero offset, but it was not
+   built in the RTL or run in any scenario, and its erased carriers still
+   read 0. What limits every form of the loop is that the DC and the data
+   next to it are told apart only by averaging time. At the edge of the
+   capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
    times in 60 symbols (R85).
 9. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
    values are zero, because the soft scale reads the pilot SNR at the 24 to
