@@ -19,6 +19,7 @@ SCALE_MAX      = 4        # correlator scale, left shift before the rounding
 SCALE_HOLD     = 16       # scale reading's last sample to its restart
 STORE_SHIFT    = 4        # products kept in the guard-length delay
 PEAK_SPAN      = 8        # tracking peak search, samples either side
+PULL_LEAST     = 2        # least early peak that pulls the search in
 WINDOW_SEGMENT = 16       # window part of the guard test
 WINDOW_GAP     = 4        # samples between the segment and the boundary
 REFERENCE      = 64       # reference pairs of the window part
@@ -235,6 +236,7 @@ class Timing:
         self.boundary = None
         self.peak = None
         self.error = 0
+        self.early_last = 0
         self.bad = 0
         self.pilot_bad = 0
         self.history = deque([None, None, None], maxlen=3)
@@ -455,6 +457,7 @@ class Timing:
     def measure(self, n):
         metric, peak, good, c_re, c_im = self.best
         delta = peak - self.peak
+        early = delta if delta < 0 and metric >= 0 else 0
 
         self.error += ((delta << ERROR_FRACTION) - self.error) >> ERROR_SHIFT
         slip = 0
@@ -464,12 +467,14 @@ class Timing:
                 slip, self.error = 1, self.error - (1 << ERROR_FRACTION)
             elif self.error < -half:
                 slip, self.error = -1, self.error + (1 << ERROR_FRACTION)
-        # Pull-in of the search. The single-period peak often lands late on a
-        # multipath channel, so a strong peak (M >= 0) of symbols 1 to 3 that
-        # lies before the predicted one moves the next boundary all the way.
-        elif self.state == SEARCH and self.searched == 2 and delta < 0 \
-                and metric >= 0:
-            slip = delta
+        # Pull-in of the search. The data move a single peak by a few samples
+        # either way, so the boundary moves only when this and the previous
+        # strong peak (M >= 0) both lie PULL_LEAST or more before the
+        # predicted one, and then by the nearer of the two.
+        elif self.state == SEARCH and self.searched == 2 \
+                and early <= -PULL_LEAST and self.early_last <= -PULL_LEAST:
+            slip = max(early, self.early_last)
+        self.early_last = early
         self.next_boundary = self.boundary + self.length + slip
         self.peak = self.next_boundary - 1
 

@@ -369,13 +369,21 @@ module timing (
         end
     end
 
-    // Pull-in of the search. The single-period peak often lands late on a
-    // multipath channel, so a strong peak (M >= 0) of symbols 1 to 3 that
-    // lies before the predicted one moves the next boundary all the way.
+    // Pull-in of the search. The data move a single peak by a few samples
+    // either way, so the boundary moves only when this and the previous
+    // strong peak (M >= 0) both lie two or more samples before the predicted
+    // one, and then by the nearer of the two.
+    logic signed [3:0] early_now, early_last;
+
+    assign early_now = (delta < 10'sd0 && cand_strong) ? 4'(delta) : 4'sd0;
+
     always_ff @(posedge clk)
-        if (measure_step == 3'd2)
-            pull <= (state == SEARCH && searched == 2'd2 && delta < 10'sd0 && cand_strong)
-                    ? 5'(delta) : 5'sd0;
+        if (measure_step == 3'd2) begin
+            pull       <= (state == SEARCH && searched == 2'd2 &&
+                           early_now < -4'sd1 && early_last < -4'sd1)
+                          ? 5'((early_now > early_last) ? early_now : early_last) : 5'sd0;
+            early_last <= early_now;
+        end
 
     // The pilot count is kept apart from the guard test's, so that a mix of
     // the two never restarts a healthy branch at low SNR.
