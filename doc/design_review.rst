@@ -793,14 +793,18 @@ R90  Branch 0 at manual gain code 20 to 34     major     Fixed in commits ecb62b
                                                          (step_at_fifo_high missed a frame   132.36 to 141.82 MHz at aae9926
                                                          by row R93).                        (runs/correlator-scale.md).
 R91  jump_p128 with seed 181, and a jump of    major     The search state pulls the          Top-level scenarios jump_p128_seed181
-     +128 with a tone 10 dB below the OFDM.              boundary in. A strong peak of       and tone_jump_p128 (not in CI), which
-     After the reacquisition the acquisition             symbols 1 to 3 before the           failed at 469c3f0 and pass at c9e3312;
-     peak of a single search period lands up             predicted one moves the next        tests/tb/branch/run.py, whose
-     to 7 samples late at 30 dB, so branch               boundary all the way, up to 8       disc_window and drift_p100 fail with
-     0's first windows start 1 to 3 samples              samples each (section 4.3.3,        the pull-in left out of the RTL;
-     past their body and are combined. The               commit c9e3312).                    scripts/acquisition_peak_study.py.
-     same seed without the tone fails the
-     same way.
+     +128 with a tone 10 dB below the OFDM.              boundary in when two successive     and tone_jump_p128 (not in CI), which
+     After the reacquisition the acquisition             symbols both put a strong peak 2    failed at 469c3f0 and pass at c9e3312
+     peak of a single search period lands up             or more samples before the          and a0ae2ac, and two_path_e0_seed249,
+     to 7 samples late at 30 dB, so branch               predicted one, by the nearer of     two_path_e0_seed267,
+     0's first windows start 1 to 3 samples              the two, up to 8 samples each       early_change_search, sco_plus_100ppm and
+     past their body and are combined. The               (section 4.3.3, commits c9e3312     tone_jump_m16, which pass at a0ae2ac;
+     same seed without the tone fails the                and a0ae2ac). A single symbol's     tests/tb/branch/run.py, whose
+     same way.                                           peak moved boundaries that were in  disc_window and drift_p100 fail with the
+                                                         place (early_change_search,         pull-in left out of the RTL at
+                                                         tone_jump_m16, sco_plus_100ppm at   c9e3312;
+                                                         c9e3312).                           scripts/acquisition_peak_study.py
+                                                                                             --track.
 R92  QPSK at 8, 5 and 3 dB carrier SNR with    minor     None. Proposed: derive the rates    Top-level scenarios low_snr_8db,
      the input at the AGC target. The guard              with the correlation of             low_snr_5db, low_snr_5db_guard64 and
      test excludes 7.5 % of healthy branch               neighbouring samples, and hold out  low_snr_3db (not in CI, listed misses at

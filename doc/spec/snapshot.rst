@@ -432,6 +432,6 @@ lost after three bad symbols. Its expectation asks for the loss
 buffers that start 533 samples into symbol k + 1, as section 4.4.3 gives
 them, so symbol k lies before the buffers and symbol k + 2 inside them.
 Those figures take the windows as unmoved, so a slip of the faded branch
-before its loss moves both by one sample (5,653 and 532 in a run of commit
-8bae776). The scenario passes with 5,654 and 533 (E = 4) on the RTL of
-commit ab1cd9f.
+in the fade before its loss (section 4.3.4) moves both by one sample. The
+branch slips so on the RTL of commit a0ae2ac, and the scenario fails with
+5,653 and 532 (E = 4).

@@ -310,29 +310,88 @@ body, and one in twenty lands 8 or more. An early offset of the first
 boundary large enough for that tail at E = 0 would put the early tail at
 E = 4 beyond the 20 samples that the pilot test of section 6.13 passes.
 
-The search state therefore pulls the boundary in before the branch tracks.
-The measurements of symbols 1 to 3 (section 4.3.4), taken at b(2) + 7,
-b(3) + 7 and b(4) + 7, set b(3), b(4) and b(5). When such a measurement
-finds its peak delta samples before the predicted one (delta < 0) and
-M >= 0 there, the next boundary is b(k+2) = b(k+1) + L + delta, and
-otherwise b(k+1) + L. A peak after the predicted one moves nothing,
-because it is more often the late slope than a real offset, and a window
-that starts early stays inside the guard and is walked back by the timing
-loop. The gate M >= 0 is the strong-peak condition of the lock count
-(section 4.3.12). It keeps the move off most peaks at 5 dB and below,
-where a healthy symbol's A / P averages 0.71 (section 4.3.12.1) and the
-peak position is too noisy to move a branch by several samples. b(2) is never moved, because the integer
-search correlates the windows at b(1) and b(2). Each move is at most the 8
-samples of the measurement span, so the three moves can bring a boundary
-up to 24 samples late back before b(5), the first tracked window. A move is not a slip. It does
-not pulse slip_event, SLIPS b does not count it, and the filter e takes
-every measurement as before.
+The search state therefore pulls the boundary in before the branch
+tracks, when two successive symbols agree that it lies late. The
+measurement of symbol k (section 4.3.4) gives the early distance
+a(k) = delta when its peak lies delta samples before the predicted one
+(delta < 0) and M >= 0 there, and a(k) = 0 otherwise. The measurements of
+symbols 1 to 3, taken at b(2) + 7, b(3) + 7 and b(4) + 7, set b(3), b(4)
+and b(5). When a(k) and a(k-1) are both -2 or less, the next boundary is
+b(k+2) = b(k+1) + L + max(a(k), a(k-1)), the nearer of the two peaks, and
+otherwise b(k+1) + L. Symbol 0, measured at b(1) + 7, moves nothing and
+gives a(0). a(k-1) is taken as measured, also when it has moved b(k+1).
+
+The data move the peak of a single symbol by a few samples either way,
+and by the same amount on every branch, because every branch receives the
+same symbols. With the predicted boundary within half a sample of the
+symbol's last sample, a measured strong peak lies early by 1 sample or
+more in 22 %, by 2 or more in 11 % and by 4 or more in 2.3 % of the
+symbols on a flat channel at 12 dB and above (table below). A late
+boundary moves the peak of every symbol early by its own lateness, so
+successive symbols agree on it, and the nearer of the two peaks leaves out
+the larger scatter. A distance of one sample is not taken, because two
+successive symbols of a boundary in place read it about once in twenty
+(0.22 squared), and a boundary one sample late puts only the windows of
+E = 0 past their body.
+A peak after the predicted one moves nothing, because it is more often
+the late slope than a real offset, and a window that starts early stays
+inside the guard and is walked back by the timing loop. The gate M >= 0
+is the strong-peak condition of the lock count (section 4.3.12). It keeps
+the move off most peaks at 5 dB and below, where a healthy symbol's A / P
+averages 0.71 (section 4.3.12.1) and the peak position is too noisy to
+move a branch by several samples. b(2) is never moved, because the
+integer search correlates the windows at b(1) and b(2). Each move is at
+most the 8 samples of the measurement span, so the three moves can bring
+a boundary up to 24 samples late back before b(5), the first tracked
+window. A move is not a slip. It does not pulse slip_event, SLIPS b does
+not count it, and the filter e takes every measurement as before.
+
+The first tracked window is placed as given in the following table, as
+the share of runs whose window starts at least so many samples later or
+earlier than E places it, and the scatter of the measured peaks as the
+share of measured strong peaks so early or so late. The rows at 12 dB and
+above hold 400 runs each from power-up after a random lead of zero codes,
+over clean, 30, 20 and 12 dB, and the row at 100 ppm holds 100 runs at
+30 dB, all with the 128-sample guard, a random carrier offset within 0.2
+bin and ADC phase, and every estimator result passing (``python3
+scripts/acquisition_peak_study.py --track --runs 100``, commit d5af99e).
+The rows marked single come from the same script run on the model of
+00bd8e0, where one symbol's early peak moved the boundary (commit
+c9e3312).
+
+========  ==============  ======  ======  ======  ======  =======  =======  =======  =======  =======  ======
+Channel   SNR             Rule    Window  Window  Window  Window   Window   Peak     Peak     Peak     Peak
+                                  late 1  late 2  late 4  early 2  early 4  early 1  early 2  early 4  late 2
+========  ==============  ======  ======  ======  ======  =======  =======  =======  =======  =======  ======
+flat      12 dB and up    two     17.0 %  0.8 %   0.0 %   11.8 %   2.0 %    22.2 %   11.4 %   2.3 %    9.9 %
+flat      12 dB and up    single  2.0 %   0.2 %   0.0 %   37.2 %   7.8 %    23.3 %   12.1 %   2.0 %    9.7 %
+two-path  12 dB and up    two     34.0 %  10.5 %  1.5 %   8.8 %    2.5 %    17.3 %   8.9 %    2.6 %    27.8 %
+two-path  12 dB and up    single  8.8 %   1.5 %   0.0 %   30.2 %   7.0 %    16.3 %   8.2 %    2.3 %    29.7 %
+flat      30 dB, 100 ppm  two     53.0 %  4.0 %   0.0 %   11.0 %   3.0 %    24.2 %   14.2 %   2.4 %    9.0 %
+flat      30 dB, 100 ppm  single  10.0 %  0.0 %   0.0 %   27.0 %   6.0 %    22.2 %   12.6 %   1.7 %    11.3 %
+========  ==============  ======  ======  ======  ======  =======  =======  =======  =======  =======  ======
+
+With two symbols the first tracked window starts 4 samples or more early
+in 2 to 3 % of runs, against 6 to 8 % with one, so an early jump of the
+symbol phase finds it near the place that E gives it (section 4.3.12.2).
+In exchange a boundary 1 to 3 samples late is more often left to the
+tracking loop, and on the two-path channel the first tracked window
+starts 2 samples or more late in 10.5 % of runs against 1.5 %, which
+puts it past its body at E = 0 and 1. At 100 ppm the window lags the
+drift by half a sample or more in about half of the runs, which the
+timing loop takes up.
 
 jump_p128_seed181, whose acquisition after the jump puts the peak of
 branch 0 seven samples after the symbol end at 30 dB, and tone_jump_p128
 place none of the 28 combined branch symbols after the jump off its
-symbol, and every frame matches the model (``python3 tests/tb/top/run.py
-jump_p128_seed181 tone_jump_p128``, commit c9e3312).
+symbol. In two_path_e0_seed249 acquisition placed branch 1 eleven samples
+late, its symbols 0 and 1 both read -8 and symbol 2 read -4, and b(5) came
+back to within a sample of its symbol. In early_change_search, where
+acquisition placed every branch exactly and symbol 1 read -2 after
+symbol 0 read -1, nothing moves, and in tone_jump_m16 symbol 1 read -4 on
+every branch after 0 on symbol 0 and moves nothing either. Every frame of
+these runs matches the model (``python3 tests/tb/top/run.py NAME``,
+commit a0ae2ac).
 
 4.3.4 Window and tracking
 -------------------------
@@ -730,7 +789,11 @@ The pull-in of section 4.3.3 adds a 5-bit register and widens the slip to
 ``synth_ecp5 -nowidelut -cmp2softlogic -top timing`` on rtl/timing) goes
 from 2,059 LUT4, 794 CCU2C and 3,242 TRELLIS_FF to 2,056, 795 and 3,254
 (f92571f against c9e3312), with the same 2 DP16KD and 2 MULT18X18D. The
-branch and the whole design were not placed with it.
+agreement of two symbols adds a 4-bit register for a(k-1) and its compare
+and choice, loaded in the same measurement step as the pull register, and
+by the same synthesis takes the timing unit from 2,049 LUT4, 795 CCU2C and
+3,254 TRELLIS_FF to 2,076, 795 and 3,256 (00bd8e0 against a0ae2ac). The
+branch and the whole design were not placed with either.
 
 4.3.11 Verification
 -------------------
@@ -997,9 +1060,12 @@ low_snr_3db a tracking window of branch 3 started two samples after its
 body, six samples later than E = 4 places it, and was combined, because
 the tracking loop's measured errors are wide at 3 dB. With the pull-in of
 section 4.3.3 low_snr_5db combines no window off its symbol and excludes
-392 of 616 healthy symbols (0.64, interval 0.60 to 0.67), and low_snr_8db
-excludes 87 of 1,176 (``python3 tests/tb/top/run.py NAME``, commit
-b077a0c, RTL of c9e3312).
+390 of 616 healthy symbols (0.63, interval 0.594 to 0.671), which holds
+the derived 0.60, low_snr_5db_guard64 excludes 244 of 616 (0.40, interval
+0.357 to 0.436, derived 0.36), low_snr_8db excludes 89 of 1,176 (interval
+6.1 to 9.2 x 10^-2, derived 5.6 x 10^-2) and low_snr_3db still combines
+the window of frame 15 two samples past its body (``python3
+tests/tb/top/run.py --allow-known NAME``, RTL of a0ae2ac).
 
 4.3.12.2 Jumps of the symbol phase
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

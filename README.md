@@ -98,9 +98,9 @@ check. `.ci/run` installs what it needs and calls it. A
 scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
-fails. The scenario list holds three CI scenarios (qam256_strong_branches,
-sco_plus_100ppm and early_change_search) and eleven outside CI, and the
-fault list is empty.
+fails. The scenario list holds one CI scenario (qam256_strong_branches)
+and eight outside CI, and the fault list is empty. snapshot_three_bad, a CI
+scenario, fails and is not listed (known issue 29).
 
 Full-size runs are outside CI:
 
@@ -303,12 +303,12 @@ design and not differences between RTL and model):
     out once the edges had moved 37 to 44 ns early (step_at_fifo_top, R89,
     cause not traced in the RTL).
 13. Below 12 dB carrier SNR the guard test excludes more healthy symbols than
-    section 4.3.12.1 derives: 7.4 % at 8 dB against 5.6 % (87 of 1,176 at
-    c9e3312), 40 % at 5 dB with the 64-sample guard against 36 % (43 %
-    before the copy sum of Q was held, runs/window-reference.md), and 89 %
-    at 3 dB as derived (QPSK, runs/low-snr.md). At 5 dB with the 128-sample
-    guard 394 of 616 (64 %) are excluded at 24d8230, whose interval (0.6003
-    to 0.6776) just leaves out the derived 60 %, so low_snr_5db stays listed.
+    section 4.3.12.1 derives: 7.6 % at 8 dB against 5.6 % (89 of 1,176,
+    interval 6.1 to 9.2 %, at a0ae2ac), and 89 % at 3 dB as derived (QPSK,
+    runs/low-snr.md). At 5 dB the intervals of a0ae2ac hold the derived
+    figures, 390 of 616 (63 %) against 60 % and 244 of 616 (40 %) against
+    36 % with the 64-sample guard, so low_snr_5db and low_snr_5db_guard64
+    are no longer listed, although both lie above the derived rate.
     The derivation takes the
     compared samples as independent (R92). At 3 dB one window two samples
     late was combined (low_snr_3db). No branch restarted at 3 dB. An off-bin
@@ -377,23 +377,24 @@ Weaknesses found by reasoning or by the runs:
     reset in the form of section 8.6, but does not compare a cut frame's
     words with the model's frame, and its reset window's 1 us tail is the
     testbench's own figure (R84).
-29. The pull-in of the search (section 4.3.3) moves search windows by up to
-    8 samples, so two CI scenarios whose checks take search windows as
-    unmoved are listed: early_change_search (window 2 at 1,154 samples
-    against 1,156, the check kept exact because a wider one would pass a
-    wrong new E) and sco_plus_100ppm (one early slip per branch in the
-    stream against two asked, the first sample of drift taken before
-    track). In tone_jump_m16, outside CI, the pull-in places the branch with
-    an off-bin tone 4 samples earlier, so after a camera jump of 16 samples
-    its windows start about 8 samples past their body, pass the window part
-    and the pilot test, and 5 of its symbols are combined off their symbols
-    while the loop walks back (24d8230); without the pull-in the branch
-    restarted. At E = 0 on the two-path channel the tracking loop can still
-    hold a window about a sample past its body, which gave a few wrong
-    signs later in model runs, and the restart after a branch datapath
-    reset seen once in 24 at E = 4 was not reproduced in 106 RTL and about
-    190 model reacquisitions, so its mend is not shown
-    (runs/acquisition-pull-in.md).
+29. The search pulls the boundary in only when two successive symbols put
+    a strong peak 2 or more samples early (section 4.3.3), so a boundary
+    that acquisition places 1 to 3 samples late is often left to the
+    tracking loop. On the two-path channel at 12 dB and above the first
+    tracked window starts a sample or more later than E places it in 34 %
+    of model runs and 2 or more in 10.5 %, against 8.8 % and 1.5 % with
+    the single-symbol move of c9e3312 (scripts/acquisition_peak_study.py
+    --track, d5af99e), which puts it past its body at E = 0.
+    snapshot_three_bad, a CI scenario, fails and is not listed: the faded
+    branch slips one sample early in the fade as section 4.3.4 gives it,
+    so the loss comes 5,653 samples after window 9 against the 5,654 of
+    section 4.4.3, whose figures leave out such slips (a0ae2ac). At E = 0
+    on the two-path channel the tracking loop can still hold a window
+    about a sample past its body, which gave a few wrong signs later in
+    model runs, and the restart after a branch datapath reset seen once in
+    24 at E = 4 was not reproduced in 106 RTL and about 190 model
+    reacquisitions, so its mend is not shown (runs/acquisition-pull-in.md,
+    runs/pull-in-costs.md).
 30. F is held and the symbol left out when the peak part fails (section
     4.3.5). A symbol at the start of a fade under noise whose recent samples
     are noise while its guard still holds signal can pass the peak part, and
