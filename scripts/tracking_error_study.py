@@ -115,6 +115,9 @@ def hysteresis(span, unit, margin):
 # Each measure gives the filter input in sixteenths of a sample.
 MEASURES = {
     "product":        lambda s, u: (first_max(s) - SPAN) << 4,
+    "late limit 2":   lambda s, u: min(first_max(s) - SPAN, 2) << 4,
+    "late limit 3":   lambda s, u: min(first_max(s) - SPAN, 3) << 4,
+    "late limit 4":   lambda s, u: min(first_max(s) - SPAN, 4) << 4,
     "late half":      lambda s, u: (first_max(s) - SPAN) << (3 if first_max(s) > SPAN else 4),
     "early double":   lambda s, u: (first_max(s) - SPAN) << (5 if first_max(s) < SPAN else 4),
     "allowance 1":    lambda s, u: ((first_max(s) - SPAN) << 4) - 16,
@@ -146,6 +149,24 @@ def loop(rows, ends, unit, measure):
             out.append(predicted - frac)
         predicted += slip
     return out
+
+
+def slips(rows, ends, unit, measure, first, symbols=37, search=4):
+    """Net slips over `symbols` measurements from a window on its symbol,
+    the first `search` of them without slips, as in the search state."""
+    predicted, error, net = int(np.round(ends[first])), 0, 0
+    for k in range(first, first + symbols):
+        low = WIDE + predicted - SPAN
+        error += (MEASURES[measure](rows[k][low:low + 2 * SPAN + 1], unit) - error) >> 4
+        slip = 0
+        if k - first >= search:
+            if error > 8:
+                slip, error = 1, error - 16
+            elif error < -8:
+                slip, error = -1, error + 16
+        net += slip
+        predicted += slip
+    return net
 
 
 def main(argv=None):
@@ -182,7 +203,7 @@ def main(argv=None):
               " ".join(f"{v:+5.2f}" for v in shape[WIDE - SPAN:WIDE + SPAN + 1]))
 
     print("\nFirst largest M of the 17 samples centred on the end, against the end:")
-    print("| Channel | SNR | Symbols | Mean | Median | Late 1+ | Late 2+ | Early 1+ | Early 2+ |")
+    print("| Channel | SNR | Symbols | Mean | Median | Late 1+ | Late 2+ | Late 3+ | Late 4+ | Early 1+ | Early 2+ |")
     for (path, snr), found in groups.items():
         offsets = []
         for rows, ends, _ in found:
@@ -194,6 +215,7 @@ def main(argv=None):
         print(f"| {path} | {'clean' if snr is None else f'{snr:.0f} dB'} | {o.size} | "
               f"{np.mean(offsets):+.2f} | {np.median(o):+.0f} | "
               f"{100 * np.mean(o >= 1):.1f} % | {100 * np.mean(o >= 2):.1f} % | "
+              f"{100 * np.mean(o >= 3):.1f} % | {100 * np.mean(o >= 4):.1f} % | "
               f"{100 * np.mean(o <= -1):.1f} % | {100 * np.mean(o <= -2):.1f} % |")
 
     for measure in MEASURES:
@@ -205,6 +227,17 @@ def main(argv=None):
                   f"{np.mean(w):+.2f} | {100 * np.mean(w > 0):.1f} % | "
                   f"{100 * np.mean(w >= 1):.1f} % | {100 * np.mean(w >= 2):.1f} % | "
                   f"{100 * np.mean(w <= -2):.1f} % | {100 * np.mean(w <= -4):.1f} % |")
+
+    if args.sco:
+        print("\nNet slips over 37 measurements from a window on its symbol, "
+              "segments every 7 symbols:")
+        print("| Measurement | Channel | SNR | Segments | Mean | Fewer than 2 |")
+        for measure in MEASURES:
+            for (path, snr), found in groups.items():
+                nets = np.abs([slips(r[0], r[1], r[2], measure, first)
+                               for r in found for first in range(0, len(r[0]) - 40, 7)])
+                print(f"| {measure} | {path} | {'clean' if snr is None else f'{snr:.0f} dB'} | "
+                      f"{nets.size} | {np.mean(nets):.2f} | {100 * np.mean(nets < 2):.0f} % |")
     return 0
 
 
