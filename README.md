@@ -389,12 +389,21 @@ Weaknesses found by reasoning or by the runs:
     and the pilot test, and 5 of its symbols are combined off their symbols
     while the loop walks back (24d8230); without the pull-in the branch
     restarted. At E = 0 on the reference two-path channel at 30 dB the
-    tracking loop holds tracked windows one or two samples past their body,
-    because the peak of M lands late under noise more often than early.
+    tracking loop holds tracked windows one or two samples past their body.
+    M falls by 0.47 of a sample's power per sample after the symbol's last
+    sample against 0.75 before it, so the data carry its first largest M
+    late more often and further than early, with or without noise (mean
+    +0.90 samples against +0.06 on a flat channel, study of 580f5be in
+    runs/tracking-bias.md).
     two_path_e0_seed223 (listed, outside CI) combines 52 of its 70 branch
     symbols from such windows, with wrong signs in 9 of 18 frames, and the
     model gave wrong signs after the first three frames in 14 of 48 seeds
-    and in none at E = 4 (runs/reset-reacquisition.md). The restart from
+    and in none at E = 4 (runs/reset-reacquisition.md). Two measurements
+    that weight or limit a late error were built and left out: a half
+    weight stopped the loop from following a slow camera clock, and a limit
+    of 3 samples left tone_jump_m16 with 34 windows off their symbols
+    against 5. With either, branch 3 of two_path_e0_seed223 enters track a
+    sample past its body from the search and stays there. The restart from
     track after a branch datapath reset at E = 4 on a flat channel came in 1
     of 2,600 model reacquisitions of 70e3983 and in none of 2,600 on main,
     and reset_branch_late_peak in CI shows it mended by the pull-in.
