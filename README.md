@@ -397,16 +397,25 @@ Weaknesses found by reasoning or by the runs:
     the single-symbol move of c9e3312 (scripts/acquisition_peak_study.py
     --track, d5af99e), which puts it past its body at E = 0. At E = 0 on
     the reference two-path channel at 30 dB the tracking loop also holds
-    tracked windows one or two samples past their body, because the peak
-    of M lands late under noise more often than early. two_path_e0_seed223
-    (listed, outside CI) combines 52 of its 70 branch symbols from such
-    windows, with wrong signs in 9 of 18 frames, and the model gave wrong
-    signs after the first three frames in 14 of 48 seeds and in none at
-    E = 4 (runs/reset-reacquisition.md, on 00bd8e0). The restart from track
-    after a branch datapath reset at E = 4 on a flat channel came in 1 of
-    2,600 model reacquisitions of 70e3983 and in none of 2,600 on 00bd8e0,
-    and reset_branch_late_peak in CI shows it mended
-    (runs/acquisition-pull-in.md, runs/pull-in-costs.md).
+    tracked windows one or two samples past their body. M falls by 0.47 of
+    a sample's power per sample after the symbol's last sample against 0.75
+    before it, so the data carry its first largest M late more often and
+    further than early, with or without noise (mean +0.90 samples against
+    +0.06 on a flat channel, study of 580f5be in runs/tracking-bias.md).
+    two_path_e0_seed223 (listed, outside CI) combined 52 of its 70 branch
+    symbols from such windows, with wrong signs in 9 of 18 frames, on
+    00bd8e0, and with the pull-in of two symbols its first frame combines a
+    window off its symbol and 13 of 18 frames carry wrong signs (22f5eb6).
+    The model gave wrong signs after the first three frames in 14 of 48
+    seeds and in none at E = 4 (runs/reset-reacquisition.md, 00bd8e0). Two
+    measurements that weight or limit a late error were built and left
+    out: a half weight stopped the loop from following a slow camera clock
+    (sco_minus_100ppm), and a limit of 3 samples left tone_jump_m16 with 34
+    windows off their symbols. The restart from track after a branch
+    datapath reset at E = 4 on a flat channel came in 1 of 2,600 model
+    reacquisitions of 70e3983 and in none of 2,600 on 00bd8e0, and
+    reset_branch_late_peak in CI shows it mended (runs/acquisition-pull-in.md,
+    runs/pull-in-costs.md).
 30. F is held and the symbol left out when the peak part fails (section
     4.3.5). A symbol at the start of a fade under noise whose recent samples
     are noise while its guard still holds signal can pass the peak part, and
