@@ -210,6 +210,18 @@ def band(value, edges):
     return None
 
 
+def print_grid(title, heads, table, cell_of):
+    print("\n" + title + "\n")
+    print("| DC to bin | " + " | ".join(heads) + " |")
+    print("|---" * (len(heads) + 1) + "|")
+    for row in range(len(LEAKS) - 1):
+        if not any((row, column) in table for column in range(len(heads))):
+            continue
+        cells = [cell_of(row, column) for column in range(len(heads))]
+        low, high = LEAKS[row], min(LEAKS[row + 1], 0.5)
+        print(f"| {low:.3f} to {high:.3f} | " + " | ".join(cells) + " |")
+
+
 def summary(results):
     table = {}
     for result in results:
@@ -229,35 +241,21 @@ def summary(results):
                 cell[3] = mer if cell[3] is None else min(cell[3], mer)
     heads = [f"{DISTANCES[i]:.2f} to {min(DISTANCES[i + 1], 4.0):.2f}"
              for i in range(len(DISTANCES) - 1)]
-    print("\nWrong signs, of magnitude 4 or more, and the largest magnitude, "
-          "by the DC's distance to its nearest bin (rows) and the carrier's "
-          "distance to the DC (columns), in bins:\n")
-    print("| DC to bin | " + " | ".join(heads) + " |")
-    print("|---" * (len(heads) + 1) + "|")
-    for row in range(len(LEAKS) - 1):
-        if not any((row, c) in table for c in range(len(heads))):
-            continue
-        cells = []
-        for column in range(len(heads)):
-            wrong, confident, worst, _ = table.get((row, column), (0, 0, 0, None))
-            cells.append(f"{wrong}, {confident}, {worst}" if wrong else
-                         ("0" if (row, column) in table else ""))
-        low, high = LEAKS[row], min(LEAKS[row + 1], 0.5)
-        print(f"| {low:.3f} to {high:.3f} | " + " | ".join(cells) + " |")
+    def wrong_cell(row, column):
+        wrong, confident, worst, _ = table.get((row, column), (0, 0, 0, None))
+        if wrong:
+            return f"{wrong}, {confident}, {worst}"
+        return "0" if (row, column) in table else ""
 
-    print("\nLowest MER in dB of a carrier combined in every frame, on the "
-          "same grid:\n")
-    print("| DC to bin | " + " | ".join(heads) + " |")
-    print("|---" * (len(heads) + 1) + "|")
-    for row in range(len(LEAKS) - 1):
-        if not any((row, c) in table for c in range(len(heads))):
-            continue
-        cells = []
-        for column in range(len(heads)):
-            mer = table.get((row, column), (0, 0, 0, None))[3]
-            cells.append("" if mer is None else f"{mer:.1f}")
-        low, high = LEAKS[row], min(LEAKS[row + 1], 0.5)
-        print(f"| {low:.3f} to {high:.3f} | " + " | ".join(cells) + " |")
+    def mer_cell(row, column):
+        mer = table.get((row, column), (0, 0, 0, None))[3]
+        return "" if mer is None else f"{mer:.1f}"
+
+    print_grid("Wrong signs, of magnitude 4 or more, and the largest magnitude, "
+               "by the DC's distance to its nearest bin (rows) and the carrier's "
+               "distance to the DC (columns), in bins:", heads, table, wrong_cell)
+    print_grid("Lowest MER in dB of a carrier combined in every frame, on the "
+               "same grid:", heads, table, mer_cell)
 
 
 def main(argv=None):
