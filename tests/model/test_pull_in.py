@@ -1,0 +1,273 @@
+# ============================================================================
+# test_pull_in.py : pull-in of the boundary during the search
+# ============================================================================
+
+import numpy as np
+import pytest
+
+EARLY     = 4
+SEED      = 7
+LEVEL     = 4096    # fe per axis, r of 16 at correlator scale 0
+SYMBOLS   = 12      # symbols of the timing unit in the stream
+FIRST     = 2       # stream symbol that is symbol 0, the one ending at b(1) - 1
+PEAK_SPAN = 8
+TRACK     = 2
+
+
+# ----------------------------------------------------------------------------
+# Stream with placed peaks
+# ----------------------------------------------------------------------------
+
+def stream(guard, offsets, weak=()):
+    """Corrected samples whose guard correlation peaks where the test puts it.
+
+    Symbol k ends offsets[k] samples after (k + 3) L - 1, the last entry of
+    offsets standing for every later symbol. Each sample is a QPSK point
+    with r of 16 per axis. A sample among the last G of a symbol repeats the
+    sample 1,024 before it, and every other sample is that sample turned by
+    a quarter turn, the direction alternating from one sample to the next,
+    so that a run of turned pairs adds at most one turned product to C. C is
+    then real at each symbol end, and on either side M falls by at least 20
+    for every pair that leaves the repeated set. A weak symbol repeats only
+    its last 11G/16 samples, so at its end A / P is 11/16, above the peak
+    part's one half, and M is below 0.
+    """
+    length = 1024 + guard
+    offsets = list(offsets) + [offsets[-1]] * (SYMBOLS - len(offsets))
+    ends = [(s + 1) * length - 1 for s in range(FIRST)]
+    ends += [(k + FIRST + 1) * length - 1 + offset for k, offset in enumerate(offsets)]
+    total = ends[-1] + length
+
+    repeated = np.zeros(total, dtype=bool)
+    for s, end in enumerate(ends):
+        kept = guard * 11 // 16 if s - FIRST in weak else guard
+        repeated[end - kept + 1:end + 1] = True
+
+    rng = np.random.default_rng(SEED)
+    points = (2 * rng.integers(0, 2, 1024) - 1) + 1j * (2 * rng.integers(0, 2, 1024) - 1)
+    samples = np.zeros(total, dtype=np.complex128)
+    samples[:1024] = points
+    turn = np.where(np.arange(total) % 2 == 0, 1j, -1j)
+    for start in range(1024, total, 1024):
+        block = slice(start, min(start + 1024, total))
+        earlier = samples[start - 1024:block.stop - 1024]
+        samples[block] = np.where(repeated[block], earlier, turn[block] * earlier)
+    return (LEVEL * samples.real).astype(np.int64), (LEVEL * samples.imag).astype(np.int64)
+
+
+# ----------------------------------------------------------------------------
+# Guard correlator and measurement, restated from the text
+# ----------------------------------------------------------------------------
+
+def metric(fe_i, fe_q, guard):
+    """M of every sample of an epoch that starts at sample 0."""
+    r_re = np.clip((fe_i + 128) >> 8, -127, 127)
+    r_im = np.clip((fe_q + 128) >> 8, -127, 127)
+    d_re = np.concatenate([np.zeros(1024, dtype=np.int64), r_re[:-1024]])
+    d_im = np.concatenate([np.zeros(1024, dtype=np.int64), r_im[:-1024]])
+
+    def running(product):
+        stored = np.cumsum((product + 8) >> 4)
+        return stored - np.concatenate([np.zeros(guard, dtype=np.int64), stored[:-guard]])
+
+    c_re = running(r_re * d_re + r_im * d_im)
+    c_im = running(r_im * d_re - r_re * d_im)
+    power = running(r_re * r_re + r_im * r_im)
+    big = np.maximum(np.abs(c_re), np.abs(c_im))
+    small = np.minimum(np.abs(c_re), np.abs(c_im))
+    return big + (small >> 2) + (small >> 3) - (power >> 1) - (power >> 2)
+
+
+def measured(m, boundary):
+    """delta and M of the first largest M from b(k+1) - 9 to b(k+1) + 7."""
+    span = m[boundary - 1 - PEAK_SPAN:boundary + PEAK_SPAN]
+    peak = int(np.argmax(span))
+    return peak - PEAK_SPAN, int(span[peak])
+
+
+def early_distance(m, boundary):
+    delta, peak = measured(m, boundary)
+    return delta if delta < 0 and peak >= 0 else 0
+
+
+# ----------------------------------------------------------------------------
+# Timing unit with stand-ins for the NCO and the estimator
+# ----------------------------------------------------------------------------
+
+class Nco:
+    """Takes the requested words and applies none, because the samples
+    given to the unit are already corrected."""
+    pending = None
+    word = 0
+
+    def schedule(self, at, word):
+        pass
+
+
+def run(cofdm, guard, fe_i, fe_q):
+    """Every window passes the pilot test, and the search windows return a
+    shift of 0, each result given when the next window has ended."""
+    timing = cofdm("timing")
+    config = {"guard": guard, "early": EARLY, "gains": [0x20] * 4}
+    waiting = []
+
+    def window_done(window):
+        if waiting:
+            done = waiting.pop()
+            unit.result(done["sequence"], True, done["search"], 0)
+        waiting.append(window)
+
+    unit = timing.Timing(config, Nco(), on_window=window_done)
+    for n in range(fe_i.size):
+        unit.step(n, int(fe_i[n]), int(fe_q[n]), False, n)
+    return unit
+
+
+def boundaries(unit, guard):
+    """b(1), b(2) ... from the window starts."""
+    return [w["start"] - guard + EARLY for w in unit.windows]
+
+
+# The first search period, from G + 1,023 on, holds one peak, the end of the
+# first stream symbol, at its first sample p = L - 1. p + 1 + L lies less
+# than 129 samples after the period's end, so b(1) = p + 1 + 2L = 3L.
+def nominal(guard, k):
+    return (k + FIRST) * (1024 + guard)
+
+
+def expected_boundaries(guard, steps):
+    """b(1), b(2) and then each b(k+1) = b(k) + L + step."""
+    length = 1024 + guard
+    found = [nominal(guard, 1), nominal(guard, 2)]
+    for step in steps:
+        found.append(found[-1] + length + step)
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Moves of b(3), b(4) and b(5)
+# ----------------------------------------------------------------------------
+
+# Offsets of symbols 0, 1, 2 ..., weak symbols, a(0) to a(3), and the moves
+# of b(3), b(4) and b(5). b(k+2) moves by max(a(k), a(k-1)) when both are
+# -2 or less, where a(k) is the early distance of a strong peak (M >= 0),
+# and a(k-1) counts as measured although it has already moved b(k+1).
+CASES = {
+    # two symbols 3 early, b(3) takes both in
+    "both_early_3":   ([-3],        (),   [-3, -3, 0, 0],   [-3, 0, 0]),
+    # the least early distance that moves
+    "both_early_2":   ([-2],        (),   [-2, -2, 0, 0],   [-2, 0, 0]),
+    # -3 is the nearer, and a(1) = -5 pairs again with a(2) = -2
+    "nearer_of_two":  ([-3, -5],    (),   [-3, -5, -2, 0],  [-3, -2, 0]),
+    # symbol 1 alone is early, so b(4) moves and b(3) does not
+    "second_early":   ([0, -3],     (),   [0, -3, -3, 0],   [0, -3, 0]),
+    # symbol 0 alone is early, then symbols 2 and 3 move b(5)
+    "first_early":    ([-3, 0, -3], (),   [-3, 0, -3, -3],  [0, 0, -3]),
+    # 1 sample is never taken, so b(5) stays one sample late
+    "early_by_1":     ([-1],        (),   [-1, -1, -1, -1], [0, 0, 0]),
+    # a peak after the predicted one moves nothing
+    "late_by_3":      ([3],         (),   [0, 0, 0, 0],     [0, 0, 0]),
+    # a weak peak gives a(k) = 0, also as the earlier of a pair
+    "weak_first":     ([-3],        (0,), [0, -3, -3, 0],   [0, -3, 0]),
+    "weak_second":    ([-3],        (1,), [-3, 0, -3, -3],  [0, 0, -3]),
+    # the span limits every move to 8
+    "largest_twice":  ([-16],       (),   [-8, -8, -8, 0],  [-8, -8, 0]),
+}
+
+
+@pytest.mark.parametrize("name", list(CASES))
+@pytest.mark.parametrize("guard", [128, 64])
+def test_search_moves(cofdm, guard, name):
+    offsets, weak, early, moves = CASES[name]
+    fe_i, fe_q = stream(guard, offsets, weak)
+    wanted = expected_boundaries(guard, moves)
+
+    m = metric(fe_i, fe_q, guard)
+    distances = [early_distance(m, b) for b in wanted[:4]]
+    assert distances == early, f"stimulus gives a(k) = {distances}"
+
+    unit = run(cofdm, guard, fe_i, fe_q)
+    found = boundaries(unit, guard)
+    assert found[:5] == wanted, \
+        f"moves {np.diff(found[1:5]) - 1024 - guard} against {moves}"
+    assert unit.losses == []
+    assert (wanted[4], TRACK) in unit.states, "track from b(5)"
+
+
+# ----------------------------------------------------------------------------
+# Filter after a move, and the largest moves
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("guard", [128, 64])
+def test_filter_keeps_the_measurements_of_a_move(cofdm, guard):
+    # A boundary 16 samples late. The filter takes -8, -8 and -8 in the
+    # search and 0 at symbol 3, so e = -8, -16, -23, -22. The first tracked
+    # measurement, 0 at b(5) + 7, leaves e = -21, which slips b(6) one
+    # sample early.
+    length = 1024 + guard
+    fe_i, fe_q = stream(guard, [-16])
+    steps = [-8, -8, 0, -1]
+    wanted = expected_boundaries(guard, steps)
+
+    m = metric(fe_i, fe_q, guard)
+    assert [measured(m, b)[0] for b in wanted[:6]] == [-8, -8, -8, 0, 0, 1]
+
+    unit = run(cofdm, guard, fe_i, fe_q)
+    found = boundaries(unit, guard)
+    assert found[:6] == wanted, \
+        f"steps {np.diff(found[1:6]) - length} against {steps}"
+    assert unit.losses == []
+
+
+@pytest.mark.parametrize("guard", [128, 64])
+def test_three_largest_moves(cofdm, guard):
+    # A boundary 24 samples late reads -8 on symbols 0 to 3, so b(3), b(4)
+    # and b(5) each move by 8 and b(5) lies on its symbol. The window parts
+    # of symbols 1 and 2, which end 24 and 16 samples before their expected
+    # boundaries, count toward the lock rule, but symbol 3 passes, so the
+    # branch tracks from b(5). The filter holds e = -30 after symbol 3, so
+    # b(6) and b(7) slip one sample early each (e = -29, then -12).
+    length = 1024 + guard
+    fe_i, fe_q = stream(guard, [-24])
+    steps = [-8, -8, -8, -1, -1, 0]
+    wanted = expected_boundaries(guard, steps)
+
+    m = metric(fe_i, fe_q, guard)
+    deltas = [measured(m, b)[0] for b in wanted[:7]]
+    assert deltas == [-8, -8, -8, -8, 0, 1, 2]
+    assert [early_distance(m, b) for b in wanted[:4]] == [-8, -8, -8, -8]
+
+    unit = run(cofdm, guard, fe_i, fe_q)
+    found = boundaries(unit, guard)
+    assert found[:8] == wanted, \
+        f"steps {np.diff(found[1:8]) - length} against {steps}"
+    assert unit.losses == []
+    assert (wanted[4], TRACK) in unit.states
+
+
+# ----------------------------------------------------------------------------
+# Track state
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("guard", [128, 64])
+def test_track_state_only_slips(cofdm, guard):
+    # Symbols 3 on end 3 samples early. a(2) = 0, so b(5) stays. Symbols 4
+    # and 5 are measured in track, where the pair moves nothing and only
+    # the filter acts: e = -3 after symbol 3, -6 after 4 and -9 after 5,
+    # which slips b(7) one sample early (e = 7). Symbols 6 to 8 then read
+    # -2 and take e to 4, 1 and -2, so b(8) to b(10) do not slip.
+    length = 1024 + guard
+    fe_i, fe_q = stream(guard, [0, 0, 0, -3])
+    steps = [0, 0, 0, 0, -1, 0, 0, 0]
+    wanted = expected_boundaries(guard, steps)
+
+    m = metric(fe_i, fe_q, guard)
+    deltas = [measured(m, b)[0] for b in wanted[:9]]
+    assert deltas == [0, 0, 0, -3, -3, -3, -2, -2, -2]
+
+    unit = run(cofdm, guard, fe_i, fe_q)
+    found = boundaries(unit, guard)
+    assert found[:10] == wanted, \
+        f"steps {np.diff(found[1:10]) - length} against {steps}"
+    assert unit.losses == []
+    assert (wanted[4], TRACK) in unit.states
