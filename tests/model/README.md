@@ -196,6 +196,19 @@ bad input that each test was given.
 | test_correlator_scale::test_lock_loss_in_manual_mode_keeps_the_scale | the model without the scale, and scale 0 after every restart in manual mode that is not a scale restart |
 | test_correlator_scale::test_scale_does_not_follow_the_level_within_an_epoch | scale readings taken from the blocks of search and track as well |
 | test_correlator_scale::test_automatic_branch_reads_unscaled_samples | scale readings taken in automatic mode |
+| test_pull_in::test_search_moves[G-both_early_3] | no pull-in (G is 128 and 64 in this row and the ones below, and both failed alike) |
+| test_pull_in::test_search_moves[G-both_early_2] | no pull-in, and a least early distance of 3 |
+| test_pull_in::test_search_moves[G-nearer_of_two] | the model of 00bd8e0 (b(3) moved by -5), a least early distance of 3, the farther of the two peaks taken, and a(k-1) taken as 0 once it has moved a boundary |
+| test_pull_in::test_search_moves[G-second_early] | the model of 00bd8e0 (b(3) moved by -3), and no pull-in |
+| test_pull_in::test_search_moves[G-first_early] | the model of 00bd8e0 (b(4) moved by -3), and no pull-in |
+| test_pull_in::test_search_moves[G-early_by_1] | the model of 00bd8e0 (b(3) moved by -1) |
+| test_pull_in::test_search_moves[G-late_by_3] | late peaks taken as well, so that two late peaks move the boundary late by the nearer |
+| test_pull_in::test_search_moves[G-weak_first] | the model of 00bd8e0 (b(3) moved by -3), no pull-in, and no M >= 0 gate |
+| test_pull_in::test_search_moves[G-weak_second] | the model of 00bd8e0 (b(4) moved by -3), no pull-in, and no M >= 0 gate |
+| test_pull_in::test_search_moves[G-largest_twice] | no pull-in, and a(k-1) taken as 0 once it has moved a boundary |
+| test_pull_in::test_filter_keeps_the_measurements_of_a_move[G] | no pull-in, e cleared at a move, and a(k-1) taken as 0 once it has moved a boundary |
+| test_pull_in::test_three_largest_moves[G] | same as above |
+| test_pull_in::test_track_state_only_slips[G] | the model of 00bd8e0 (b(5) moved by -3), and the pull-in applied in track as well |
 
 The correlator scale tests were run against the model of commit f982748,
 which has no scale, and against a scratch copy of the model with the scale
@@ -314,3 +327,82 @@ test_reference_energy_over_64_pairs fail. The last test failed with the
 reference pairs from b(k) + 945 and passed with the other two, which leave
 Q of the slip symbol near its full value or turn the fault's failure into
 a pass.
+
+## Pull-in of the search
+
+test_pull_in.py checks the pull-in of the search (Timing, section 4.3.3)
+on the timing unit alone. The corrected samples are given to it directly,
+a stand-in NCO applies no word, and a stand-in estimator passes every
+pilot test and returns a shift of 0 for the search windows. The stream is
+synthetic. Every sample is a QPSK point with r of 16 per axis. The last G
+samples of each symbol repeat the samples 1,024 before them, and every
+other sample is its partner turned by a quarter turn, in alternate
+directions. M then peaks exactly at each symbol end, free of the scatter
+that data and noise give, and falls by at least 20 for every repeated pair
+that leaves the sum. A weak symbol repeats only its last 11G/16 samples,
+which leaves A / P at 11/16 and M below 0 at its end. The first search
+period holds one peak at its first sample, so b(1) = 3L, and symbol k
+would end at (k + 3) L - 1 with no move.
+
+Each test gives the offsets of the symbol ends and writes out the moves
+that the section's rule gives for them. It first checks the stimulus, with
+M (section 4.3.2) and the measurement over b(k+1) - 9 to b(k+1) + 7
+(section 4.3.4) restated, at the boundaries that the rule gives. It then
+compares the window starts of the model with those boundaries, and checks
+that the branch tracks from b(5) without a restart. The cases are listed
+in the following table. The offsets are those of the ends of symbols 0, 1
+and so on against (k + 3) L - 1, the last holding for every later symbol.
+
+| Case | Offsets | a(0) to a(3) | Moves of b(3), b(4), b(5) |
+|---|---|---|---|
+| both_early_3 | -3 | -3, -3, 0, 0 | -3, 0, 0 |
+| both_early_2 | -2 | -2, -2, 0, 0 | -2, 0, 0 |
+| nearer_of_two | -3, then -5 | -3, -5, -2, 0 | -3, -2, 0 |
+| second_early | 0, then -3 | 0, -3, -3, 0 | 0, -3, 0 |
+| first_early | -3, 0, then -3 | -3, 0, -3, -3 | 0, 0, -3 |
+| early_by_1 | -1 | -1, -1, -1, -1 | 0, 0, 0 |
+| late_by_3 | +3 | 0, 0, 0, 0 | 0, 0, 0 |
+| weak_first | -3, symbol 0 weak | 0, -3, -3, 0 | 0, -3, 0 |
+| weak_second | -3, symbol 1 weak | -3, 0, -3, -3 | 0, 0, -3 |
+| largest_twice | -16 | -8, -8, -8, 0 | -8, -8, 0 |
+
+Three more tests follow the filter e past b(5). With the boundary 16
+samples late, e holds -22 (in sixteenths) at b(5), because it takes the
+measurements of the search as well, and the first tracked measurement
+slips b(6) one sample early. With the boundary 24 samples late, b(3), b(4)
+and b(5) each move by 8, the window parts of symbols 1 and 2 count toward
+the lock rule but that of symbol 3 passes, and b(6) and b(7) then slip one
+sample early each. With the symbols from 3 on ending 3 samples early,
+b(5) stays, the pairs measured in track move nothing, and the filter slips
+b(7) one sample early.
+
+The file holds 26 tests, 13 at each guard length. `python3 -m pytest -q
+tests/model/test_pull_in.py` at commit 4962446 gave the counts below. The
+model of 00bd8e0 was run in a worktree of that commit with the file copied
+into it. The faulty models were scratch copies of the model of d8a2230 with
+one change each in Timing.measure (model/cofdm/timing.py), and none is
+kept.
+
+| Model | Failed | Passed |
+|---|---|---|
+| d8a2230 | 0 | 26 |
+| 00bd8e0, one strong early peak moves the boundary by its own distance | 14 | 12 |
+| d8a2230, no pull-in | 20 | 6 |
+| d8a2230, least early distance 3 | 4 | 22 |
+| d8a2230, late peaks taken as well | 2 | 24 |
+| d8a2230, e cleared at a move | 4 | 22 |
+| d8a2230, pull-in applied in track as well | 2 | 24 |
+| d8a2230, the farther of the two peaks taken | 2 | 24 |
+| d8a2230, a(k-1) taken as 0 once it has moved a boundary | 8 | 18 |
+| d8a2230, no M >= 0 gate | 4 | 22 |
+
+On 00bd8e0 every case in which the two symbols of a pair disagree failed
+at both guard lengths, because that model moves the boundary on one
+strong early peak. nearer_of_two moved b(3) by -5, the distance of symbol
+1 alone. second_early and weak_first moved b(3) by -3 and first_early and
+weak_second moved b(4) by -3, each on one symbol. early_by_1 moved b(3)
+by -1, and in test_track_state_only_slips symbol 3 alone moved b(5) by
+-3. The cases in which both symbols agree give the same boundaries under
+either rule, so both_early_3, both_early_2, late_by_3, largest_twice and
+the two tests of the largest moves passed there. Each of them failed on
+at least one of the faulty models.
