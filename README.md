@@ -415,7 +415,12 @@ Weaknesses found by reasoning or by the runs:
     datapath reset at E = 4 on a flat channel came in 1 of 2,600 model
     reacquisitions of 70e3983 and in none of 2,600 on 00bd8e0, and
     reset_branch_late_peak in CI shows it mended (runs/acquisition-pull-in.md,
-    runs/pull-in-costs.md).
+    runs/pull-in-costs.md). The model tests of the pull-in
+    (tests/model/test_pull_in.py) also show that the filter takes the
+    pulled-in error as well, so after a move of 8 the next boundary slips
+    one sample early and the window can stay a sample early, inside the
+    guard, and that two symbols of silence read M = 0, which passes the
+    strong-peak gate, and pull a boundary that was in place 8 samples in.
 30. F is held and the symbol left out when the peak part fails (section
     4.3.5). A symbol at the start of a fade under noise whose recent samples
     are noise while its guard still holds signal can pass the peak part, and
