@@ -43,7 +43,7 @@ starting at its index) and the Demodulator Interface:
 | Ports, pins, I/O standards, registers, output link, concurrent requests | Demodulator Interface (doc/) |
 | Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
 | Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
-| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-24d8230.png (seed 2 of 24d8230) |
+| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-22f5eb6.png (seed 2 of 22f5eb6) |
 | Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, unit growth, hold, netlists of the flow | Specification, section 12, Budgets |
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
@@ -164,30 +164,33 @@ The figures below for release 1.1 come from the release run of f982748
 
 ### Main since release 1.1
 
-The figures below are those of the RTL of 24d8230 (later commits change
-only documents, tests and the list of known misses), from the runs named in
-each row, each made in a fresh clone (runs/closure-24d8230.md).
+The figures below are those of the RTL of 22f5eb6 (later commits change
+only documents, tests, study scripts and the list of known misses), from
+`make release` in a fresh clone of 22f5eb6 with an empty HOME, in which
+every step passed (runs/closure-22f5eb6.md), unless a row names another
+run. That run is not a named release.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 7.5 min beside three nextpnr runs; 76 CI scenarios pass and 3 are listed misses (qam256_strong_branches, sco_plus_100ppm, early_change_search) | `.ci/run` in a fresh clone | 6be9443 | met |
-| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 24d8230 | met |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 87 of 101 pass, 12 were listed misses and 2 failed unlisted (low_snr_5db, 394 of 616 excluded with an interval that just leaves out 0.600, and tone_jump_m16, five symbols combined off their symbols after the pull-in), both listed since; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 24d8230 | missed (14 listed) |
-| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 24d8230 | met |
-| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met at 70e3983 (44.35 to 56.70 dB); not run on 24d8230 | scripts/record_scale.py | 70e3983 | met at 70e3983 |
-| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.15 dB and 59.89 dB | `make figures` | 24d8230 | met |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 1,221 s | `make gate` | 24d8230 | met |
-| Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,227 of 5,429 lines outside rtl/sim) | the command of `make coverage` with `--jobs 3` | 24d8230 | met |
-| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,639-3,648 LUT4 (+6.3 to +6.6 %) and +2.2 % FF, combiner unit 6,051 to 6,335 LUT4 (+4.7 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 24d8230 against d893fce | met |
-| Branch out of context, a third above clk_dp | 128 MHz | 141.44, 132.73 and 129.68 MHz on seeds 1 to 3 (70e3983: 126.18, 123.62 and 123.70 MHz) | `rtl/branch/ooc.sh` | 24d8230 | met |
-| Device use | fits | synthesis 76,966 LUT4 (92.0 %), 61,231 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,137 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 24d8230 | met |
-| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus | `make icarus` | 24d8230 | met |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 111.66 MHz (96), clk_rx 176.96 (144), clk_cmb 97.99 (84), clk_tx 177.62 (144), clk_host 114.51 (48); every crossing within its bound (least 3.60 ns, C12); ecppack packs all four | `make seeds`, runs/closure-24d8230.md | 24d8230 | met |
-| Timing margin on every clock and seed | 10 % | at least 16.3 % on every clock of the four seeds (clk_dp of seed 1); clk_cmb 16.6 %, clk_rx 22.9 % and clk_tx 23.3 % or more | `make seeds` | 24d8230 | met |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seeds 3 and 4 (FFT distributed RAM write address), 0.317 ns on clk_dp and clk_cmb of seed 2 and clk_cmb of seed 3, 0.359 to 0.361 ns elsewhere | `make seeds` (routed SDF) | 24d8230 | not shown |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | CI_ROW | `.ci/run` in a fresh clone | CI_COMMIT | met |
+| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 22f5eb6 | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 93 of 104 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 22f5eb6 | missed (11 listed) |
+| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 22f5eb6 | met |
+| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records | scripts/record_scale.py | 9558dd6 (RTL of 22f5eb6) | met |
+| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | 22f5eb6 | met |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 1,081 s | `make gate` | 22f5eb6 | met |
+| Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,229 of 5,431 lines outside rtl/sim) | `make coverage` | 22f5eb6 | met |
+| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,660-3,663 LUT4 (+6.9 to +7.0 %) and +2.3 % FF, combiner unit 6,051 to 6,345 LUT4 (+4.9 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 22f5eb6 against d893fce | met |
+| Branch out of context, a third above clk_dp | 128 MHz | 134.37, 139.47 and 131.54 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh` | 9558dd6 (RTL of 22f5eb6) | met |
+| Device use | fits | synthesis 76,976 LUT4 (92.0 %), 61,239 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,139 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 22f5eb6 | met |
+| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus | `make icarus` | 22f5eb6 | met |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 113.43 MHz (96), clk_rx 175.28 (144), clk_cmb 97.57 (84), clk_tx 153.68 (144, seed 4), clk_host 112.65 (48); every crossing within its bound (least 3.61 ns, C12); ecppack packs all four | `make seeds` | 22f5eb6 | met |
+| Timing margin on every clock and seed | 10 % | 16.1 % or more on every clock of seeds 2, 1 and 3 (clk_cmb of seed 2); clk_tx of seed 4 6.7 % (known issue 2) | `make seeds` | 22f5eb6 | missed on seed 4 |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seeds 2 and 1 (FFT distributed RAM write address), 0.317 ns on clk_cmb of seed 4, 0.359 to 0.361 ns elsewhere | `make seeds` (routed SDF) | 22f5eb6 | not shown |
 
-The RTL of 70e3983, before these mends, met every clock on all four seeds
-with at least 11.3 % margin (runs/closure-70e3983.md).
+The RTL of 24d8230 met every clock on all four seeds with at least 16.3 %
+margin (runs/closure-24d8230.md), and that of 70e3983, before the mends of
+both, with at least 11.3 % (runs/closure-70e3983.md).
 
 Release 1.0's figures are in runs/release-1.0.md.
 
@@ -209,10 +212,16 @@ Missed targets:
    (4.10 ns), and out of context the register lands 13 to 18 rows from the
    RAM. Three other forms of the read path were placed alone and none
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
-2. Timing margin of 10 % on every clock and seed is met on main but not
-   shown for release 1.1. On the RTL of 24d8230 all four seeds route and
-   keep 16.3 % or more on every clock (clk_dp of seed 1), with the device at
-   81,137 TRELLIS_COMB (97 %) (runs/closure-24d8230.md). Release 1.1 meets it on seeds 2, 1 and
+2. Timing margin of 10 % on every clock and seed is missed on seed 4 of
+   main and not shown for release 1.1. On the RTL of 22f5eb6 all four
+   seeds route and meet every clock, and seeds 2, 1 and 3 keep 16.1 % or
+   more on every clock, but clk_tx of seed 4 reaches 153.68 MHz (6.7 %).
+   Its worst path is the one-bit resend loop of the transmit status
+   crossing in the host (host.u_tx_status), whose register and next-state
+   LUTs the placer put 43 columns apart (5.47 ns of routing in 6.51 ns),
+   and which no change since 24d8230 touches (runs/closure-22f5eb6.md). On
+   24d8230 all four seeds kept 16.3 % or more (runs/closure-24d8230.md).
+   Release 1.1 meets it on seeds 2, 1 and
    3 of f982748 (least 14.3 %, clk_dp). Seed 4 did not route within the
    flow's limit of 200 minutes of nextpnr: 6,463 arcs were still to route
    after 669,000 router iterations in the release run, and 43,161 after
@@ -228,8 +237,8 @@ Missed targets:
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew and finds no violation on seeds 2, 1 and 3. The worst
    hold slack from the routed SDF is 0.359 to 0.361 ns on every clock but
-   clk_dp of seed 2 (0.263 ns; at 24d8230 0.263 ns on clk_dp of seeds 3
-   and 4, 0.317 ns on clk_dp and clk_cmb of seed 2 and 0.359 to 0.361 ns
+   clk_dp of seed 2 (0.263 ns; at 22f5eb6 0.263 ns on clk_dp of seeds 2
+   and 1, 0.317 ns on clk_cmb of seed 4 and 0.359 to 0.361 ns
    elsewhere), below the clock skew allowance
    of 0.40 ns that section 12.6 assumes. Skew between unrelated clocks, on-chip
    variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
@@ -237,7 +246,7 @@ Missed targets:
 4. Manual gain codes are met on main but not in release 1.1. The
    correlator scale of Timing section 4.3.2.1 is in the RTL since aae9926
    (review rows R80 and R90, runs/correlator-scale.md): every manual row of
-   record_scale.py is met (44.35 to 56.70 dB at 70e3983), and
+   record_scale.py is met (44.35 to 56.70 dB at 9558dd6, RTL of 22f5eb6), and
    manual_code_20 and manual_code_34 pass in CI. To join in the first
    combined symbol the scale is read from the first acquisition block
    after reset, while every branch is still in manual mode by AGC b's reset

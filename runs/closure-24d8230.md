@@ -61,8 +61,8 @@ of 156 MULT18, against 76,709 LUT4 and 61,031 FF at 70e3983. Hold is as
 before: nextpnr finds no violation, and the routed SDF gives 0.263 ns on
 clk_dp of seeds 3 and 4 (the FFT's distributed RAM write address) and
 0.317 ns on clk_dp and clk_cmb of seed 2, so hold against the assumed skew
-allowance of 0.40 ns is not shown. The placement of seed 2 is in
-pictures/placement-24d8230.png.
+allowance of 0.40 ns is not shown. The placement picture of seed 2 was replaced by that of a later run
+(pictures/placement-22f5eb6.png), so that one picture is kept.
 
 ## Sign-off runs
 
