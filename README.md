@@ -219,7 +219,11 @@ Missed targets:
    Its worst path is the one-bit resend loop of the transmit status
    crossing in the host (host.u_tx_status), whose register and next-state
    LUTs the placer put 43 columns apart (5.47 ns of routing in 6.51 ns),
-   and which no change since 24d8230 touches (runs/closure-22f5eb6.md). On
+   and which no change since 24d8230 touches (runs/closure-22f5eb6.md).
+   Every other cell of that crossing lies within 7 columns and 13 rows.
+   The register, with its own clock, CE and LSR nets, was placed in the
+   free flip-flop of a slice that a carry chain of branch 2's datapath
+   fills (X22/Y32/SLICED), read from the routed netlist. On
    24d8230 all four seeds kept 16.3 % or more (runs/closure-24d8230.md).
    Release 1.1 meets it on seeds 2, 1 and
    3 of f982748 (least 14.3 %, clk_dp). Seed 4 did not route within the

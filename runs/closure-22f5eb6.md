@@ -81,7 +81,12 @@ Info:      setup  0.29  6.51 Source host.u_tx_status.resend_TRELLIS_FF_Q.LSR
 Info: 1.04 ns logic, 5.47 ns routing
 ```
 
-Neither change of this RTL touches that cell or the framer. Synthesis gives
+Every other cell of that crossing lies within columns 61 to 68 and rows
+17 to 30 in the routed netlist of seed 4. The resend register, with its own
+clock, CE and LSR nets, sits in the free flip-flop of X22/Y32/SLICED, a
+slice that a carry chain of branch 2's datapath fills, so at 97 % use the
+placer found no nearer slot for that control set. Neither change of this
+RTL touches that cell or the framer. Synthesis gives
 76,976 LUT4 (92.0 %), 61,239 FF, 95 of 208 DP16KD and 141 of 156 MULT18,
 against 76,966 LUT4 and 61,231 FF at 24d8230. Hold is as before: nextpnr
 finds no violation, and the routed SDF gives 0.263 ns on clk_dp of seeds 2
