@@ -424,7 +424,13 @@ Weaknesses found by reasoning or by the runs:
     measurements that weight or limit a late error were built and left
     out: a half weight stopped the loop from following a slow camera clock
     (sco_minus_100ppm), and a limit of 3 samples left tone_jump_m16 with 34
-    windows off their symbols. The restart from track after a branch
+    windows off their symbols. A study of leading-edge measurements found
+    none that meets every aim: the first M within P/64 of the largest,
+    backed off by 43/16 samples, leaves 0.1 to 3.6 % of two-path windows a
+    sample or more past their body against 16.6 to 27.3 % but changes the
+    slips of the drift streams and needs the 17-sample span stored
+    (runs/tracking-edge-study.md, offline and in the model only). The
+    restart from track after a branch
     datapath reset at E = 4 on a flat channel came in 1 of 2,600 model
     reacquisitions of 70e3983 and in none of 2,600 on 00bd8e0, and
     reset_branch_late_peak in CI shows it mended (runs/acquisition-pull-in.md,
