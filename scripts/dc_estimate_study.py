@@ -7,17 +7,23 @@
               [--sweep FROM TO STEP | --offsets O ...] [--mod 3]
               [--guard 128] [--symbols 48] [--seed 107] [--segment L]
               [--gain-shift 2]
-              [--gate 0.0625] [--fraction-bits 14] [--erase] [--jobs 3]
+              [--gate 0.0625] [--fraction-bits 14] [--erase RULE] [--jobs 3]
               [--min-frames 21] [--json FILE] [--read FILE ...]
 
 Runs the bit-exact receiver model, every branch at carrier offset O (bins),
-with the erasure next to the ADC's DC switched off unless --erase is given,
-and with the front end's DC removal replaced at run time by one of:
+with the erasure next to the ADC's DC switched off unless --erase names a
+rule (product: the rule of the estimator, within 3/4 bin; near: only the
+carrier within 1/16 bin of the DC, from word bits 16 to 10), and with the front end's DC removal replaced at run time by one of:
 
   loop    the DC loop of the product (shift 13)
   hold    the loop until the first boundary, then its estimate held
   guard   the loop until the first boundary, then an estimate held and
           moved once a symbol by the guard and its copy
+  turned  as guard, but from the front end's own output and NCO phasors:
+          with Z0, Z1 the sums of the corrected samples and P0, P1 the sums
+          of the derotating phasors over the segment and its copy, the
+          signal cancels in Z1 - Z0 and the DC left after the held value is
+          (Z1 - Z0) / (P1 - P0), so no turn c is formed
   exact   the loop until the first boundary, then the ADC's own offset,
           which no receiver knows, as the floor of the channel
 
@@ -75,8 +81,22 @@ CONDITIONS = {
     "noisy": {"snr_db": 30.0, "paths": [[0, 0.0, 0.0], [16, -6.0, 0.0]],
               "sco_ppm": 20.0},
 }
-METHODS = ("loop", "hold", "guard", "exact")
+METHODS = ("loop", "hold", "guard", "turned", "exact")
 SHOWN_BLOCKS = (1, 2, 4, 6, 8, 10, 15, 20, 30, 40)
+GATE_CLASSES = {"below 1/16": lambda leak: leak < 1 / 16,
+                "1/16 or more": lambda leak: leak >= 1 / 16}
+
+
+def groups(results):
+    """Results by condition, method and the DC's distance to its nearest bin."""
+    for condition in CONDITIONS:
+        for method in METHODS:
+            for name, test in GATE_CLASSES.items():
+                group = [r for r in results
+                         if r["condition"] == condition and r["method"] == method
+                         and test(abs(r["offset"] - round(r["offset"])))]
+                if group:
+                    yield condition, method, name, group
 
 
 # -----------------------------------------------------------------------------
@@ -105,13 +125,18 @@ class StudyFrontEnd(frontend.FrontEnd):
         self.held = None
         self.boundary = None
         self.window = None
-        self.sums = [0j, 0j]
+        self.sums = [0j] * 4
         self.trace = []
         self.updates = []
 
     def step(self, n, code_i, code_q, disc=False):
         self.n = n
-        return super().step(n, code_i, code_q, disc)
+        phase = self.phase
+        out_i, out_q, word = super().step(n, code_i, code_q, disc)
+        if self.method == "turned" and self.held is not None and not disc:
+            cosine, sine = frontend.cos_sin(phase)
+            self.turned_step(n, complex(out_i, out_q), complex(cosine, -sine))
+        return out_i, out_q, word
 
     def dc_fixed(self, code_i, code_q, disc=False):
         n = self.n
@@ -141,8 +166,9 @@ class StudyFrontEnd(frontend.FrontEnd):
 
         x = complex(int(code_i) << frontend.CODE_SHIFT,
                     int(code_q) << frontend.CODE_SHIFT)
+        self.place(unit)
         if self.method == "guard":
-            self.guard_step(n, x, unit)
+            self.guard_step(n, x)
         applied_i = int(np.floor(self.held.real + 0.5))
         applied_q = int(np.floor(self.held.imag + 0.5))
         self.trace.append(complex(applied_i, applied_q))
@@ -151,13 +177,21 @@ class StudyFrontEnd(frontend.FrontEnd):
         return (frontend.saturate(int(x.real) - applied_i),
                 frontend.saturate(int(x.imag) - applied_q))
 
-    def guard_step(self, n, x, unit):
-        # segment of the guard ahead of the window, from the newest boundary
+    def place(self, unit):
+        """Segment of the guard ahead of the window, from the newest boundary."""
         if unit.boundary != self.boundary:
             self.boundary = unit.boundary
             last = unit.boundary + unit.guard - unit.early_setting() - 1
             self.window = (last - self.segment + 1, last, self.word)
-            self.sums = [0j, 0j]
+            self.sums = [0j] * 4
+
+    def gated(self, word):
+        offset = frontend.signed_word(word) / frontend.BIN_WORD
+        step = 2.0 ** -self.fraction_bits
+        offset = np.floor(offset / step + 0.5) * step
+        return offset, abs(offset - round(offset)) < self.gate
+
+    def guard_step(self, n, x):
         if self.window is None:
             return
         first, last, word = self.window
@@ -172,17 +206,37 @@ class StudyFrontEnd(frontend.FrontEnd):
             return
 
         # DC from the guard and its copy, turned by the NCO word
-        offset = frontend.signed_word(word) / frontend.BIN_WORD
-        step = 2.0 ** -self.fraction_bits
-        offset = np.floor(offset / step + 0.5) * step
-        distance = abs(offset - round(offset))
-        if distance < self.gate:
+        offset, gated = self.gated(word)
+        if gated:
             return
         turn = np.exp(2j * np.pi * offset)
         estimate = (self.sums[1] - turn * self.sums[0]) / (self.segment * (1 - turn))
         shift = min(len(self.updates), self.gain_shift)
         self.held += (estimate - self.held) * 2.0 ** -shift
         self.updates.append(estimate)
+
+    def turned_step(self, n, out, phasor):
+        if self.window is None:
+            return
+        first, last, word = self.window
+        if first <= n <= last:
+            self.sums[0] += out
+            self.sums[2] += phasor
+        elif first + timing.N <= n <= last + timing.N:
+            self.sums[1] += out
+            self.sums[3] += phasor
+        if n != last + timing.N:
+            return
+        self.window = None
+        if self.word != word or self.gated(word)[1]:
+            return
+
+        # DC left after the held value, in units of x
+        residual = (self.sums[1] - self.sums[0]) * (1 << frontend.PRODUCT_SHIFT) \
+            / (self.sums[3] - self.sums[2])
+        shift = min(len(self.updates), self.gain_shift)
+        self.held += residual * 2.0 ** -shift
+        self.updates.append(residual)
 
 
 original_timing_init = timing.Timing.__init__
@@ -195,6 +249,19 @@ def timing_init(self, config, nco, *args, **kwargs):
 
 timing.Timing.__init__ = timing_init
 product_dc_carriers = estimator.dc_carriers
+
+
+def near_dc_carriers(nco):
+    if nco is None:
+        return ()
+    m = ((int(nco) >> 14) + 4) % 8 - 4
+    sixteenth = (int(nco) >> 10) & 15
+    carriers = [-m] if sixteenth == 0 else [-m - 1] if sixteenth == 15 else []
+    return tuple(k for k in carriers if k != 0)
+
+
+ERASURES = {"off": lambda nco: (), "product": product_dc_carriers,
+            "near": near_dc_carriers}
 
 
 # -----------------------------------------------------------------------------
@@ -236,8 +303,7 @@ def run(job):
     StudyFrontEnd.gain_shift = options["gain_shift"]
     StudyFrontEnd.gate = options["gate"]
     StudyFrontEnd.fraction_bits = options["fraction_bits"]
-    estimator.dc_carriers = product_dc_carriers if options["erase"] \
-        else (lambda nco: ())
+    estimator.dc_carriers = ERASURES[options["erase"]]
 
     mod = options["mod"]
     case = scenario(offset, condition, mod, options["guard"], options["symbols"],
@@ -325,15 +391,10 @@ def dc_table(results):
           "- ADC offset|, median and largest over branches and offsets, by "
           "symbol period from reset:\n")
     shown = [k for k in SHOWN_BLOCKS]
-    print("| Condition | Method | " + " | ".join(f"{k}" for k in shown)
+    print("| Condition | Method | DC to bin | " + " | ".join(f"{k}" for k in shown)
           + " | Tracked windows after the 10th |")
-    print("|---" * (len(shown) + 3) + "|")
-    for condition in CONDITIONS:
-        for method in METHODS:
-            group = [r for r in results
-                     if r["condition"] == condition and r["method"] == method]
-            if not group:
-                continue
+    print("|---" * (len(shown) + 4) + "|")
+    for condition, method, name, group in groups(results):
             cells = []
             for k in shown:
                 values = [b[k] for r in group for b in r["blocks"] if len(b) > k]
@@ -341,7 +402,7 @@ def dc_table(results):
                              if values else "")
             late = [v for r in group for w in r["windows"] for v in w[10:]]
             tail = f"{np.median(late):.2f} / {np.max(late):.2f}" if late else ""
-            print(f"| {condition} | {method} | " + " | ".join(cells)
+            print(f"| {condition} | {method} | {name} | " + " | ".join(cells)
                   + f" | {tail} |")
 
 
@@ -354,18 +415,13 @@ def lowest_mer(entries, error, count):
 def totals(results):
     print("\nCarriers within 4 bins of the DC, every frame after the first, and "
           "the carriers beyond 8 bins as the channel's floor:\n")
-    print("| Condition | Method | Runs | Frames | Soft values | Wrong signs "
+    print("| Condition | Method | DC to bin | Runs | Frames | Soft values | Wrong signs "
           "| Magnitude 4 or more | Largest | After frame 10 | Offsets with a "
           "wrong sign | Lowest carrier MER (dB) | The same after frame 10 "
           "| Beyond 8 bins: wrong signs a soft value | Beyond 8 bins: MER, "
           "lowest carrier (dB) | Losses |")
-    print("|---" * 15 + "|")
-    for condition in CONDITIONS:
-        for method in METHODS:
-            group = [r for r in results
-                     if r["condition"] == condition and r["method"] == method]
-            if not group:
-                continue
+    print("|---" * 16 + "|")
+    for condition, method, name, group in groups(results):
             entries = [e for r in group for e in r["carriers"].values()]
             frames = sum(r["frames"] for r in group)
             values = sum(e["values"] for e in entries)
@@ -381,7 +437,7 @@ def totals(results):
             far_rate = sum(r["far_wrong"] for r in group) / \
                 max(1, sum(r["far_values"] for r in group))
             losses = sum(sum(r["losses"]) for r in group)
-            print(f"| {condition} | {method} | {len(group)} | {frames} | {values} "
+            print(f"| {condition} | {method} | {name} | {len(group)} | {frames} | {values} "
                   f"| {wrong} | {confident} | {largest} | {late} | {offsets} "
                   f"| {lowest_mer(entries, 'error', 'combined')} "
                   f"| {lowest_mer(entries, 'late_error', 'late_combined')} "
@@ -450,8 +506,7 @@ def main(argv=None):
     parser.add_argument("--gain-shift", type=int, default=2)
     parser.add_argument("--gate", type=float, default=1 / 16)
     parser.add_argument("--fraction-bits", type=int, default=14)
-    parser.add_argument("--erase", action="store_true",
-                        help="keep the product's erasure next to the DC")
+    parser.add_argument("--erase", choices=list(ERASURES), default="off")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--min-frames", type=int, default=21)
     parser.add_argument("--json")
