@@ -48,8 +48,9 @@ with the camera clock +20 ppm off. Both have ADC DC offsets of
 
 The script prints the DC error of every method over time from reset, and
 for the data carriers within 4 bins of the DC the wrong signs by magnitude
-and the MER, with the grid of scripts/dc_carrier_sweep.py. A run with
-fewer than --min-frames counted frames makes the script fail.
+and the MER over the frames in which some branch combined them, with the
+grid of scripts/dc_carrier_sweep.py. A run with fewer than --min-frames
+counted frames makes the script fail.
 """
 
 import argparse
@@ -364,6 +365,8 @@ def run(job):
             for magnitude in np.abs(values[wrong]):
                 entry["wrong"][int(magnitude)] += 1
             entry["frames_wrong"] += int(np.any(wrong))
+            if eq[d] == 0:
+                continue
             error = float(np.abs(eq[d] - levels[d]) ** 2 / power)
             entry["combined"] += 1
             entry["error"] += error
