@@ -3,17 +3,16 @@
 # dc_estimate_study.py : DC estimate from the guard and its copy
 # =============================================================================
 """Usage: PYTHONPATH=model scripts/dc_estimate_study.py
-              [--methods loop hold guard] [--conditions clean noisy]
-              [--sweep FROM TO STEP | --offsets O ...] [--mod 3]
-              [--guard 128] [--symbols 48] [--seed 107] [--segment L]
-              [--gain-shift 2]
-              [--gate 0.0625] [--fraction-bits 14] [--erase RULE] [--jobs 3]
-              [--min-frames 21] [--json FILE] [--read FILE ...]
+              (--sweep FROM TO STEP | --offsets O ... | --check O ...
+               | --read FILE ...)
+              [--methods loop hold guard turned exact]
+              [--conditions clean noisy] [--mod 3] [--guard 128]
+              [--symbols 48] [--seed 107] [--segment L] [--gain-shift 2]
+              [--gate 0.0625] [--fraction-bits 14] [--erase off]
+              [--jobs 3] [--min-frames 21] [--json FILE]
 
 Runs the bit-exact receiver model, every branch at carrier offset O (bins),
-with the erasure next to the ADC's DC switched off unless --erase names a
-rule (product: the rule of the estimator, within 3/4 bin; near: only the
-carrier within 1/16 bin of the DC, from word bits 16 to 10), and with the front end's DC removal replaced at run time by one of:
+with the front end's DC removal replaced at run time by one of:
 
   loop    the DC loop of the product (shift 13)
   hold    the loop until the first boundary, then its estimate held
@@ -27,19 +26,25 @@ carrier within 1/16 bin of the DC, from word bits 16 to 10), and with the front 
   exact   the loop until the first boundary, then the ADC's own offset,
           which no receiver knows, as the floor of the channel
 
-The guard estimate sums the raw samples x = 16 c over the last --segment
-samples of the guard before the window (S0, by default 64 with the
-128-sample guard and 40 with the 64-sample one, clear of a 16-sample echo) and over their copies 1,024
-samples later (S1). The signal part of the copy is the guard turned by the
-carrier offset, c = exp(j 2 pi o) with o the NCO word in bins, and the DC
-is not turned, so
+The erasure next to the ADC's DC is off unless --erase names a rule
+(product: the estimator's rule, within 3/4 bin; near: only the carrier
+within 1/16 bin of the DC, from word bits 16 to 10).
+
+The guard estimate sums the raw samples x (16 times the ADC code) over the
+last --segment samples of the guard before the window (S0, by default 64
+with the 128-sample guard and 27 with the 64-sample one, after the gain
+step that lands on samples b + 9 to b + 32 of Front end section 4.2.4.5)
+and over their copies 1,024 samples later (S1). The
+signal part of the copy is the guard turned by the carrier offset,
+c = exp(j 2 pi o) with o the NCO word in bins, and the DC is not turned, so
 
   DC = (S1 - c S0) / (L (1 - c))
 
-for a segment of L samples. The held value moves by 2^-gain-shift of the
-difference once a symbol, and holds while the DC lies within --gate bin of
-a bin, where 1 - c is small. --fraction-bits rounds the word's fraction
-before c is formed, as a table would.
+for a segment of L samples. Update u (from 0) moves the held value by 2^-s
+of the difference, s = min(u, --gain-shift), so the first updates average
+and the later ones smooth. The value holds while the DC lies within --gate
+bin of a bin, where 1 - c is small. --fraction-bits rounds the word's
+fraction before c is formed, as a table would.
 
 Conditions: clean is a flat channel without noise, noisy the reference
 two-path channel (second path -6 dB at 16 samples) at 30 dB carrier SNR
@@ -50,7 +55,9 @@ The script prints the DC error of every method over time from reset, and
 for the data carriers within 4 bins of the DC the wrong signs by magnitude
 and the MER over the frames in which some branch combined them, with the
 grid of scripts/dc_carrier_sweep.py. A run with fewer than --min-frames
-counted frames makes the script fail.
+counted frames makes the script fail. --check runs the loop method and the
+product's front end on the same codes and fails unless every frame is
+equal.
 """
 
 import argparse
@@ -72,7 +79,7 @@ from cofdm import (combiner, estimator, frontend, plan, qam, receiver,  # noqa: 
                    stimulus, timing)
 
 EARLY     = 4
-ECHO      = 16
+STEP_END  = 32
 REACH     = 4.0
 FAR       = 8.0
 BLOCK     = 1152
@@ -523,7 +530,7 @@ def main(argv=None):
         return report(results, args.min_frames)
 
     if args.segment is None:
-        args.segment = min(64, args.guard - EARLY - ECHO - 4)
+        args.segment = min(64, args.guard - EARLY - STEP_END - 1)
     if not 1 <= args.segment <= args.guard - EARLY:
         parser.error(f"--segment must be 1 to {args.guard - EARLY}")
     options = {"mod": args.mod, "guard": args.guard, "symbols": args.symbols,
