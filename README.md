@@ -309,7 +309,15 @@ design and not differences between RTL and model):
    carriers a frame against 1.20 and none at zero offset, but it was not
    built in the RTL or run in any scenario, and its erased carriers still
    read 0. What limits every form of the loop is that the DC and the data
-   next to it are told apart only by averaging time. At the edge of the
+   next to it are told apart only by averaging time. A model study of an
+   estimate from the last guard samples and their copy, turned by the
+   NCO's offset, which the data do not move, left no wrong sign on a clean
+   channel and none of magnitude 4 or more on the two-path channel at
+   30 dB wherever the DC lies 1/16 bin or more from a bin, at the
+   128-sample guard, against 3,352 and 1,697 of magnitude 4 or more with
+   the loop and the erasure off (runs/dc-estimate-study.md). It was not
+   built, and its cost (about 200 LUT4 and two DP16KD a branch) is an
+   estimate. At the edge of the
    capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
    times in 60 symbols (R85).
 9. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
