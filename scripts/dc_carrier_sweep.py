@@ -68,6 +68,16 @@ def nco_bins(word):
     return (word - (1 << 24) if word >= 1 << 23 else word) / (1 << 14)
 
 
+def count_signs(entry, values, bits):
+    wrong = ((values < 0) != bits) & (values != 0)
+    entry["values"] += values.size
+    entry["zeros"] += int(np.count_nonzero(values == 0))
+    for magnitude in np.abs(values[wrong]):
+        entry["wrong"][int(magnitude)] += 1
+    entry["frames_wrong"] += int(np.any(wrong))
+    return int(np.count_nonzero(wrong))
+
+
 def run(job):
     offset, others, gains, mod, symbols, seed, reach = job
     case = scenario(offset, others, gains, mod, symbols, seed)
@@ -112,13 +122,7 @@ def run(job):
         for k in near:
             d = columns[k]
             entry = tally[k]
-            values = soft[d]
-            wrong = ((values < 0) != bits[d]) & (values != 0)
-            entry["values"] += values.size
-            entry["zeros"] += int(np.count_nonzero(values == 0))
-            for magnitude in np.abs(values[wrong]):
-                entry["wrong"][int(magnitude)] += 1
-            entry["frames_wrong"] += int(np.any(wrong))
+            count_signs(entry, soft[d], bits[d])
 
             # members that erased the carrier
             erased = 0

@@ -365,20 +365,14 @@ def run(job):
         for k in near:
             d = columns[k]
             entry = tally[k]
-            values = soft[d]
-            wrong = ((values < 0) != bits[d]) & (values != 0)
-            entry["values"] += values.size
-            entry["zeros"] += int(np.count_nonzero(values == 0))
-            for magnitude in np.abs(values[wrong]):
-                entry["wrong"][int(magnitude)] += 1
-            entry["frames_wrong"] += int(np.any(wrong))
+            wrong = sweep.count_signs(entry, soft[d], bits[d])
             if eq[d] == 0:
                 continue
             error = float(np.abs(eq[d] - levels[d]) ** 2 / power)
             entry["combined"] += 1
             entry["error"] += error
             if frames > 10:
-                entry["late_wrong"] += int(np.count_nonzero(wrong))
+                entry["late_wrong"] += wrong
                 entry["late_combined"] += 1
                 entry["late_error"] += error
 

@@ -45,7 +45,7 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "scripts"))
 
 import tracking_error_study as shape  # noqa: E402
-from cofdm import channel, frontend, receiver, stimulus, timing, tx  # noqa: E402
+from cofdm import frontend, receiver, stimulus, timing  # noqa: E402
 
 N     = 1024
 GUARD = 128
@@ -142,18 +142,7 @@ def filtered(error, step, nearest):
 
 def stream(job):
     path, snr, symbols, seed, sco = job
-    rng = np.random.default_rng(seed)
-    mod = 2 if snr is None or snr >= 12.0 else 0
-    sent = tx.transmit(symbols, mod=mod, guard=GUARD, seed=seed)
-    paths = ((0, 0.0, 0.0),)
-    if path == "two-path":
-        paths = ((0, 0.0, 0.0), (16, -6.0, float(rng.uniform(0.0, 360.0))))
-    branch = channel.BranchChannel(phase_ps=float(rng.uniform(0.0, 10417.0)))
-    radio = channel.Channel([branch] * 4, paths=paths, snr_db=snr, seed=seed,
-                            sco_ppm=sco)
-    count = sent.samples.size
-    codes_i, codes_q = radio.run(sent.samples, count)[0]
-    m, p = shape.metric(codes_i, codes_q)
+    sent, radio, count, m, p = shape.received(path, snr, symbols, seed, sco)
 
     # Ends are given on the grid of the first end, which a clock offset moves
     # them along. Each row is centred on its own end and shifted from the grid.

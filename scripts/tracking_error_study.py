@@ -60,8 +60,7 @@ def metric(codes_i, codes_q):
     return big + (small >> 2) + (small >> 3) - (p >> 1) - (p >> 2), p
 
 
-def stream(job):
-    path, snr, symbols, seed, sco = job
+def received(path, snr, symbols, seed, sco):
     rng = np.random.default_rng(seed)
     mod = 2 if snr is None or snr >= 12.0 else 0
     sent = tx.transmit(symbols, mod=mod, guard=GUARD, seed=seed)
@@ -74,6 +73,12 @@ def stream(job):
     count = sent.samples.size
     codes_i, codes_q = radio.run(sent.samples, count)[0]
     m, p = metric(codes_i, codes_q)
+    return sent, radio, count, m, p
+
+
+def stream(job):
+    path, snr, symbols, seed, sco = job
+    sent, radio, count, m, p = received(path, snr, symbols, seed, sco)
 
     # M around each symbol end on the grid of the first, from symbol 2 on so
     # that every sum is full; a camera clock offset moves the ends on it
