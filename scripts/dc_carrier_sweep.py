@@ -262,6 +262,14 @@ def summary(results):
                "same grid:", heads, table, mer_cell)
 
 
+def load(paths):
+    results = []
+    for path in paths:
+        with open(path) as handle:
+            results += json.load(handle)
+    return results
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="dc_carrier_sweep.py")
     parser.add_argument("--mod", type=int, choices=(0, 1, 2, 3))
@@ -284,10 +292,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     if args.read:
-        results = []
-        for path in args.read:
-            with open(path) as handle:
-                results += json.load(handle)
+        results = load(args.read)
         return report(results, args.all, args.min_frames)
     if args.mod is None:
         parser.error("--mod is needed unless --read is given")

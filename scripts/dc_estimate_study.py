@@ -517,10 +517,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     if args.read:
-        results = []
-        for path in args.read:
-            with open(path) as handle:
-                results += json.load(handle)
+        results = sweep.load(args.read)
         return report(results, args.min_frames)
 
     if args.segment is None:
