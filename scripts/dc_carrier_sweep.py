@@ -63,6 +63,39 @@ def sent_index(sent, time):
     return index if abs(int(bodies[index]) - time) < GUARD // 2 else None
 
 
+def near_carriers(offset, reach):
+    """Data carriers within reach bins of the DC at carrier -offset, and
+    their columns in the frame."""
+    span = int(np.ceil(reach + abs(offset)))
+    near = [int(k) for k in np.arange(-span, span + 1)
+            if abs(k + offset) <= reach and k % plan.PILOT_STEP != 0]
+    return near, {k: int(np.nonzero(FREQUENCIES == k)[0][0]) for k in near}
+
+
+def sent_frames(combined, slots, sent, mod):
+    """Every combined frame after the first, with its soft values, sent
+    bits and levels, their power and the equalised carriers, or None where
+    no symbol of mod was sent there."""
+    m = 2 * qam.bits_per_axis(mod)
+    first = True
+    for symbol, (members, admitted, _, _) in zip(combined, slots):
+        if not members:
+            continue
+        if first:
+            first = False
+            continue
+        time = min(int(admitted[b]["time"]) for b in members)
+        index = sent_index(sent, time)
+        if index is None or sent.mods[index] != mod:
+            yield members, admitted, None
+            continue
+        levels = np.asarray(sent.levels[index])
+        yield members, admitted, (
+            np.asarray(symbol["soft"]).reshape(-1, m),
+            np.asarray(sent.bits[index]).reshape(-1, m).astype(bool),
+            levels, np.mean(np.abs(levels) ** 2), np.asarray(symbol["eq"]))
+
+
 def nco_bins(word):
     word = int(word) & 0xFFFFFF
     return (word - (1 << 24) if word >= 1 << 23 else word) / (1 << 14)
@@ -88,37 +121,21 @@ def run(job):
     slots = combiner.admit(unit.branch_symbols, unit.config)
 
     # carriers near branch 0's DC
-    near = [int(k) for k in np.arange(-int(np.ceil(reach + abs(offset))),
-                                      int(np.ceil(reach + abs(offset))) + 1)
-            if abs(k + offset) <= reach and k % plan.PILOT_STEP != 0]
-    columns = {k: int(np.nonzero(FREQUENCIES == k)[0][0]) for k in near}
-    m = 2 * qam.bits_per_axis(mod)
+    near, columns = near_carriers(offset, reach)
     tally = {k: {"values": 0, "zeros": 0, "wrong": [0] * (SOFT_MAX + 1),
                  "error": 0.0, "combined": 0, "erased": [0] * 5,
                  "frames_wrong": 0} for k in near}
     frames = 0
     skipped = 0
-    first = True
     words = []
 
     # every combined frame after the first against the symbol sent
-    for symbol, (members, admitted, _, _) in zip(combined, slots):
-        if not members:
-            continue
-        if first:
-            first = False
-            continue
-        time = min(int(admitted[b]["time"]) for b in members)
-        index = sent_index(sent, time)
-        if index is None or sent.mods[index] != mod:
+    for members, admitted, frame in sent_frames(combined, slots, sent, mod):
+        if frame is None:
             skipped += 1
             continue
         frames += 1
-        soft = np.asarray(symbol["soft"]).reshape(-1, m)
-        bits = np.asarray(sent.bits[index]).reshape(-1, m).astype(bool)
-        levels = np.asarray(sent.levels[index])
-        power = np.mean(np.abs(levels) ** 2)
-        eq = np.asarray(symbol["eq"])
+        soft, bits, levels, power, eq = frame
         for k in near:
             d = columns[k]
             entry = tally[k]

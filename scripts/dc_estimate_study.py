@@ -75,8 +75,8 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import dc_carrier_sweep as sweep  # noqa: E402
-from cofdm import (combiner, estimator, frontend, plan, qam, receiver,  # noqa: E402
-                   stimulus, timing)
+from cofdm import (combiner, estimator, frontend, receiver, stimulus,  # noqa: E402
+                   timing)
 
 EARLY     = 4
 STEP_END  = 32
@@ -326,12 +326,8 @@ def run(job):
     slots = combiner.admit(unit.branch_symbols, unit.config)
 
     # carriers near the DC, and the far ones as the channel's own floor
-    near = [int(k) for k in np.arange(-int(np.ceil(REACH + abs(offset))),
-                                      int(np.ceil(REACH + abs(offset))) + 1)
-            if abs(k + offset) <= REACH and k % plan.PILOT_STEP != 0]
-    columns = {k: int(np.nonzero(sweep.FREQUENCIES == k)[0][0]) for k in near}
+    near, columns = sweep.near_carriers(offset, REACH)
     far = np.abs(sweep.FREQUENCIES + offset) > FAR
-    m = 2 * qam.bits_per_axis(mod)
     tally = {k: {"values": 0, "zeros": 0, "wrong": [0] * (sweep.SOFT_MAX + 1),
                  "error": 0.0, "combined": 0, "frames_wrong": 0,
                  "late_wrong": 0, "late_error": 0.0, "late_combined": 0}
@@ -340,24 +336,12 @@ def run(job):
     far_wrong = 0
     far_values = 0
     frames = 0
-    first = True
 
-    for symbol, (members, admitted, _, _) in zip(combined, slots):
-        if not members:
-            continue
-        if first:
-            first = False
-            continue
-        time = min(int(admitted[b]["time"]) for b in members)
-        index = sweep.sent_index(sent, time)
-        if index is None or sent.mods[index] != mod:
+    for _, _, frame in sweep.sent_frames(combined, slots, sent, mod):
+        if frame is None:
             continue
         frames += 1
-        soft = np.asarray(symbol["soft"]).reshape(-1, m)
-        bits = np.asarray(sent.bits[index]).reshape(-1, m).astype(bool)
-        levels = np.asarray(sent.levels[index])
-        power = np.mean(np.abs(levels) ** 2)
-        eq = np.asarray(symbol["eq"])
+        soft, bits, levels, power, eq = frame
         far_error += np.abs(eq[far] - levels[far]) ** 2 / power
         far_wrong += int(np.count_nonzero(((soft[far] < 0) != bits[far])
                                           & (soft[far] != 0)))
