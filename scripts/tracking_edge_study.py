@@ -177,10 +177,7 @@ def loop(rows, powers, ends, shifts, name, first=0, count=None, search=0):
         error = filtered(error, measure(rows[k][span], powers[k][span]), nearest)
         slip = 0
         if k - first >= search:
-            if error > 8:
-                slip, error = 1, error - 16
-            elif error < -8:
-                slip, error = -1, error + 16
+            slip, error = shape.slipped(error)
         out.append(predicted - ends[k])
         net += slip
         predicted += slip

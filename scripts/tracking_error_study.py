@@ -99,6 +99,15 @@ def stream(job):
 # Measurements and the loop, offline
 # -----------------------------------------------------------------------------
 
+def slipped(error):
+    """Slip of the track state for the filter value e, and e after it."""
+    if error > 8:
+        return 1, error - 16
+    if error < -8:
+        return -1, error + 16
+    return 0, error
+
+
 def first_max(values):
     return int(np.argmax(values))
 
@@ -145,11 +154,7 @@ def loop(rows, ends, unit, measure):
         span = row[low:low + 2 * SPAN + 1]
         step = MEASURES[measure](span, unit)
         error += (step - error) >> 4
-        slip = 0
-        if error > 8:
-            slip, error = 1, error - 16
-        elif error < -8:
-            slip, error = -1, error + 16
+        slip, error = slipped(error)
         if k >= 16:
             out.append(predicted - frac)
         predicted += slip
@@ -165,10 +170,7 @@ def slips(rows, ends, unit, measure, first, symbols=37, search=4):
         error += (MEASURES[measure](rows[k][low:low + 2 * SPAN + 1], unit) - error) >> 4
         slip = 0
         if k - first >= search:
-            if error > 8:
-                slip, error = 1, error - 16
-            elif error < -8:
-                slip, error = -1, error + 16
+            slip, error = slipped(error)
         net += slip
         predicted += slip
     return net
