@@ -860,8 +860,9 @@ scripts/interferer_study.py --levels -11 -12 -13``). The pilot quality test
 passes on such a branch, because the pilots are undisturbed, so the branch
 stays combined, and the tone's own carrier is erased. An off-bin tone on
 one branch below the level at which the window part leaves its symbols out
-is combined at that branch's full weight. The data carriers within a few
-bins of it can then be decided wrong with full confidence, because the
+is combined at that branch's full weight. The data carriers within about
+ten bins of it (tones 15 to 25 dB below the OFDM and DC steps of up to 300
+codes) can then be decided wrong with full confidence, because the
 branch weights and the soft-value scale are per symbol and not per
 carrier. A DC offset step acts as such a tone at the branch's carrier
 offset until the loop of section 4.2.2 has removed it. From about 8 dB below
