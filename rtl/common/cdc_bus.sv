@@ -41,26 +41,35 @@ module cdc_bus #(
 
     assign src_busy = src_rst | dst_rst_sync | resend | (request ^ acknowledge_sync);
 
+    // Source registers without enables
+    // resend and request are written as next-state functions, so that
+    // synthesis gives them no clock enable or reset term of their own. They
+    // then share the control set of the source domain's other registers, and
+    // the placer can keep them in any slice next to their LUTs.
+    logic send;
+    logic resend_next;
+
+    assign send        = !src_rst && (resend ? !(request ^ acknowledge_sync) : src_load && !src_busy);
+    assign resend_next = resend ? request ^ acknowledge_sync : dst_rst_seen && !dst_rst_sync;
+
+    always_ff @(posedge src_clk) begin
+        if (src_rst && !KEEP_LAST)
+            request <= 1'b0;
+        else
+            request <= request ^ send;
+    end
+
     always_ff @(posedge src_clk) begin
         if (src_rst) begin
-            if (!KEEP_LAST) begin
-                held    <= RESET;
-                request <= 1'b0;
-            end
+            if (!KEEP_LAST)
+                held <= RESET;
             resend       <= 1'b0;
             dst_rst_seen <= 1'b0;
         end else begin
             dst_rst_seen <= dst_rst_sync;
-            if (dst_rst_seen && !dst_rst_sync)
-                resend <= 1'b1;
-
-            if (resend && !(request ^ acknowledge_sync)) begin
-                request <= ~request;
-                resend  <= 1'b0;
-            end else if (src_load && !src_busy) begin
-                held    <= src_data;
-                request <= ~request;
-            end
+            resend       <= resend_next;
+            if (src_load && !src_busy)
+                held <= src_data;
         end
     end
 
