@@ -20,9 +20,10 @@ module cdc_pulse (
     logic toggle = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
+    // Written without an enable, so the toggle shares the control set of
+    // the source domain's plain registers and can be placed beside its LUT.
     always_ff @(posedge src_clk)
-        if (src_pulse)
-            toggle <= ~toggle;
+        toggle <= toggle ^ src_pulse;
 
     cdc_sync u_sync (.clk(dst_clk), .d(toggle), .q(toggle_sync));
 
