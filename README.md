@@ -437,7 +437,13 @@ Weaknesses found by reasoning or by the runs:
     backed off by 43/16 samples, leaves 0.1 to 3.6 % of two-path windows a
     sample or more past their body against 16.6 to 27.3 % but changes the
     slips of the drift streams and needs the 17-sample span stored
-    (runs/tracking-edge-study.md, offline and in the model only). The
+    (runs/tracking-edge-study.md, offline and in the model only). Built
+    into the bit-exact model and run on the captured streams, that edge
+    left two_path_e0_seed223 with 29 of 70 branch symbols off their
+    symbols and wrong signs in 5 of 18 frames, because acquisition placed
+    branch 0 1.7 samples late and the edge reads it as in place, and it
+    failed low_snr_5db_guard64 (249 of 616 excluded). A pull-in from the
+    edge did worse, so neither was built (runs/tracking-edge.md). The
     restart from track after a branch
     datapath reset at E = 4 on a flat channel came in 1 of 2,600 model
     reacquisitions of 70e3983 and in none of 2,600 on 00bd8e0, and
