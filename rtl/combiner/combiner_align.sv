@@ -288,8 +288,8 @@ module combiner_align (
             take[b] = 1'b0;
             case (state[b])
                 IDLE:    take[b] = !empty[b] && (!is_start[b] || !cfg_enable[b]);
-                HELD:    take[b] = checked[b] && (early[b] || !cfg_enable[b])
-                               || (phase == COMMIT && order_set[b]);
+                HELD:    take[b] = order_set[b] ? phase == COMMIT
+                                        : checked[b] && (early[b] || !cfg_enable[b]);
                 MEMBER:  take[b] = active[b] && (go || is_close[b]);
                 DISCARD: take[b] = !empty[b] && !is_start[b];
             endcase
@@ -337,13 +337,16 @@ module combiner_align (
             run_done <= 1'b0;
 
             // Head states outside the decision
+            // A head that the decision in progress has taken stays held until
+            // COMMIT, even if its branch is disabled, because popping its
+            // records would let it join the set part-way into its symbol.
             for (int b = 0; b < 4; b++) begin
                 case (state[b])
                     IDLE:
                         if (is_start[b] && cfg_enable[b])
                             state[b] <= HELD;
                     HELD:
-                        if (checked[b] && (early[b] || !cfg_enable[b]))
+                        if (checked[b] && (early[b] || !cfg_enable[b]) && !order_set[b])
                             state[b] <= DISCARD;
                     DISCARD:
                         if (is_start[b] || is_close[b])
@@ -496,6 +499,7 @@ module combiner_align (
                     carrier         <= '0;
                     carriers_left   <= 1'b1;
                     commit          <= 1'b1;
+                    order_set       <= 4'd0;
                     phase           <= RUN;
                 end
 
