@@ -56,7 +56,8 @@ fifo_overflow     1      out  a record was refused by a full FIFO
 
 cfg_mod and cfg_guard64 are taken when a symbol's set is decided, so a
 change made between a header and the next decision applies from the next
-symbol on. cfg_enable acts at once on the records at the heads.
+symbol on. cfg_enable acts at once on the records at the heads, except on a
+start record that a decision in progress has taken (section 7.3).
 
 The parameter QAM256 builds the fourth metric level of the demapper, and it
 is 1 in the top level. With QAM256 = 0, as in release 1.0, a requested
@@ -136,6 +137,13 @@ Start records of enabled branches left out of the set are discarded with
 their whole symbol, and every record of a disabled branch is discarded. A
 start record that reaches the head while a symbol runs is held for the next
 decision if it is not early by part 1.
+
+The set is decided from the enable mask and the start records of the
+decision's first cycle. A start record that the decision has taken stays at
+its head until the set is committed, even if its branch is disabled
+meanwhile. An admitted branch is then a member and is dropped where its
+records stop (section 7.4), as a branch disabled in mid-symbol is, and a
+branch left out is discarded.
 
 The decision waits until the information that the rule needs has arrived.
 It is taken at the first cycle in which a start record is held, no expected

@@ -140,8 +140,10 @@ CONTROL guard 64        every branch returns to acquire at its next
 CONTROL E               taken at the next boundary in search or track, at
                         once in acquire
 CONTROL branch enable   a low bit restarts the branch in every cycle and
-                        the combiner discards its records. A high bit lets
-                        it acquire and rejoin
+                        the combiner discards its records, but combines
+                        those of a symbol whose set it has begun to
+                        decide until they stop (section 7.3). A high bit
+                        lets it acquire and rejoin
 GAIN b, AGC b           mode and GAIN b taken at the load sample 34
                         samples before a boundary, at once in acquire, and
                         the target at the end of the next level reading
