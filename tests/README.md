@@ -407,6 +407,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | mode_changes | yes | 64-QAM, QPSK, 16-QAM and 64-QAM again by CONTROL writes |
 | mode_step_down | yes | 64-QAM, 16-QAM, QPSK and 64-QAM again by CONTROL writes, every branch undisturbed |
 | mode_branch_enable | yes | branch 2 disabled by a CONTROL write at 110 µs and enabled again at 146 µs, leaving and rejoining with the others undisturbed |
+| branch_disable_sweep | yes | clean channel, four branches within 1.5 dB, all combined (CONTROL 0F42), and 17 trials in which one branch is disabled by a CONTROL write that ends 3.20 to 4.00 µs after the last sample of a symbol, in steps of 0.05 µs across the combiner's set decision of that symbol, and enabled again once its frame is out; no wrong or zero decision, every scale at least 32,768, every frame equal to the model for its mask and trailer, and every branch combined again (Specification sections 7.3 and 7.4, Operation section 13.6) |
 | sco_plus_100ppm | yes | camera clock 100 ppm fast, 30 symbols, at least two early window slips on every branch |
 | sco_minus_100ppm | yes | camera clock 100 ppm slow, 38 symbols, at least two late window slips on every branch |
 | reset_capture | yes | capture 2 reset by register in mid-traffic |
