@@ -727,6 +727,42 @@ With the refused-record term of Combiner section 7.2 limited to a FIFO that
 is full by its level (commit 7a12abd), the same command at commit 24d77aa
 passed all four, reset_combiner_irq with IRQ_STATUS 0000 and irq_n high.
 
+branch_disable_sweep was added for a branch whose enable bit falls while
+the combiner decides the set of a symbol (Operation section 13.6,
+Specification sections 7.3 and 7.4). A symbol of three clean branches must
+come out right whether the disabled branch is left out of it or combined
+from its start record and dropped where its records stop. Each of its 17
+trials clears one branch's bit with the CONTROL write ending 3.20 to 4.00
+µs after the last sample of a symbol at the pins, in steps of 0.05 µs. The
+start records reach the combiner about 3.5 µs after that sample, because
+the FFT's memories hold through the next guard and the estimator holds the
+first record until the last pilot (Budgets section 12.1), and the decision
+then takes about 0.3 µs. On the RTL of 22f5eb6 it ran from 3.61 to 3.94 µs,
+and the write reached the combiner 134 to 202 ns after its last SCLK edge
+(runs/branch-disable-sweep.md), so the sweep reaches at least 0.2 µs
+beyond the decision on either side. Its checks are listed in the following
+table.
+
+| Check | Rule in this scenario |
+|---|---|
+| frame checker | every frame equals the bit-exact model for its mask and trailer, so a branch in the mask is combined from its own start record, in carrier order, up to the trailer's first carrier |
+| correct_after | every frame from 96 µs on that combines a branch names its symbol with no wrong or zero decision, at a scale of at least 32,768, half the 65,535 that every other frame of the run reads |
+| wrong_signs | no soft value of the wrong sign, and no combining frame that names no symbol |
+| combined_in | all four branches in the frame of the symbol before each trial's symbol, and the disabled branch out of the frame of the symbol after it |
+| rejoins, final_mask | every branch leaves and comes back, and all four are combined at the end |
+
+On commit 85dd9be, whose RTL is that of 22f5eb6, `python3
+tests/tb/top/run.py branch_disable_sweep` failed in 122 s after the build.
+The five trials whose writes end 3.50 to 3.70 µs after the symbol, which
+disable every branch at least once, each sent a frame with mask F that
+drops the disabled branch at data carrier 5 to 34. Each frame read a scale
+of 214 to 455, held 2,433 to 3,526 zero soft values of 4,200 and named no
+symbol, and 1,053 of its words differed from the model. The trials before
+them left the branch out, and those after them dropped it at data carrier
+47 to 67 with every soft value correct. The scenario is in CI, because no
+other test covers this case and its run time is within that of the
+longest CI scenarios (snapshot_fill, 138 s in durations.txt).
+
 ## 7. Register map test
 
 tests/tb/host/registers_tb.sv checks the host unit against the register map,
