@@ -585,11 +585,25 @@ exponents  records at one level with gain codes 20 to     8        35
            branch holding the largest exponent, an abort
 modes      the same, built with QAM256 = 0, which         8        35
            demaps the requested 256-QAM as 64-QAM
+disable    one branch in turn loses cfg_enable 0 to 51    313      35
+           clk_cmb cycles after the symbol's last start
+           record is written, six times over
 =========  =============================================  =======  ========
 
+The outcome of disable depends on the clock phases, so it is judged after
+the run. The testbench writes every header, soft value and trailer to a
+file, and ``cases.py`` requires each symbol to carry the other three
+branches whole and to equal the model for the members and drops that it
+reports. The disabled branch must therefore be left out or combined from
+its start record in carrier order, whole or up to the trailer's first
+carrier. The set decision starts a cycle or two earlier or later from one
+symbol to the next, so the 52 steps are run six times, and on the RTL of
+22f5eb6 cfg_enable fell in each of the 25 cycles from the start of a
+four-branch decision to its commit at least once (runs/branch-disable-sweep.md).
+
 The peak fill is the largest fifo_peak of the four branches. Every scenario
-passes bit for bit. With one expected soft value flipped (``--bad``), every
-scenario fails. On the combiner before the hold limit and the lapse rules,
+but disable passes bit for bit. With one expected soft value flipped
+(``--bad``), every scenario fails. On the combiner before the hold limit and the lapse rules,
 stall refuses records (peak 127), missing reaches a peak of 116 and restart
 gives 3 of its 6 symbols, so all three fail. exponents failed with the
 commit mask left out of the largest exponent (11 errors) and with every

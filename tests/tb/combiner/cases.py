@@ -225,6 +225,17 @@ def scenario(name):
                   [0, 0, 0, 0, 12, 0, 0, 2],
                   [0, 0, 15, 3, 0, 0, 0, 3]]
         return dict(mods=mods, timing=timing, snr=24.0, gains=gains, shifts=shifts)
+    if name == "disable":
+        # From symbol 1 on, one branch loses its enable 0 to 51 clk_cmb cycles
+        # after the last start record of the symbol is written, which steps
+        # through the whole set decision (section 7.3). The decision starts a
+        # cycle or two earlier or later from one symbol to the next, so the
+        # sweep runs six times to reach every cycle of it.
+        steps = 52
+        mods = [2] * (6 * steps + 1)
+        timing = [[(o, 800, False)] * len(mods) for o in (0, 1, 2, 1)]
+        disable = [(s, (2, 0, 3, 1)[s % 4], (s - 1) % steps) for s in range(1, len(mods))]
+        return dict(mods=mods, timing=timing, snr=18.0, disable=disable)
     raise ValueError(f"unknown scenario {name}")
 
 
@@ -235,7 +246,15 @@ PEAK_LIMIT = 101
 
 CASES = ("offsets", "abort", "dead", "rejoin", "modes", "guard64", "lonely", "weak",
          "faint", "stall", "missing", "restart", "quality", "exponents", "low_codes",
-         "record_shifts")
+         "record_shifts", "disable")
+
+# Scenarios whose outcome the clock phases decide, judged from the output
+# dump by check_outcome instead of against one expected output
+OPEN_CASES = ("disable",)
+
+# The enable bit returns this many clk_dp cycles after the last start
+# record of the symbol, after its last record and before the next symbol
+ENABLE_RETURN = 1100
 
 # Reset of every branch before the restart symbol, in clk_dp cycles
 RESET_LEAD = 80
@@ -305,9 +324,17 @@ def build(name, seed, qam256):
                                   "records": source[b][s][:cut], "abort": abort,
                                   "reset": after_reset and s == restart,
                                   "write": write, "fail": fail})
+    # Enable mask changes, by clk_dp cycle and clk_cmb edges after it
+    enables = []
+    for s, b, edges in spec.get("disable", []):
+        last_start = max(symbols_fixed[c][s]["write"] for c in range(4))
+        enables.append((last_start, edges, 0xF & ~(1 << b)))
+        enables.append((last_start + ENABLE_RETURN, 0, 0xF))
+
     config = {"mod": mods, "guard": guard, "enable": 0xF}
     return dict(config=config, streams=streams, fixed=symbols_fixed,
-                floats=symbols_float, length=length, resets=resets)
+                floats=symbols_float, length=length, resets=resets,
+                enables=enables, disable=spec.get("disable", []))
 
 
 def last_write(symbols):
@@ -348,11 +375,104 @@ def write_case(folder, name, seed, qam256, bad):
     with open(os.path.join(folder, "resets.txt"), "w") as f:
         for cycle, mask, cycles in case["resets"]:
             f.write(f"{cycle} {mask} {cycles}\n")
+    with open(os.path.join(folder, "enable.txt"), "w") as f:
+        for cycle, edges, mask in case["enables"]:
+            f.write(f"{cycle} {edges} {mask}\n")
     mods = case["config"]["mod"]
     with open(os.path.join(folder, "config.txt"), "w") as f:
         f.write(f"{case['config']['guard']} {case['config']['enable']} {len(mods)}\n")
         f.write(" ".join(str(m) for m in mods) + "\n")
     return expected
+
+
+# -----------------------------------------------------------------------------
+# Outcomes left to the clock phases
+# -----------------------------------------------------------------------------
+
+def read_outputs(path):
+    """Header, soft words and trailer of every symbol in the testbench dump."""
+    symbols = []
+    with open(path) as f:
+        for line in f:
+            fields = line.split()
+            if fields[0] == "H":
+                count, mod, guard, mask, scale = (int(v) for v in fields[1:])
+                symbols.append({"count": count, "mod": mod, "guard": guard, "mask": mask,
+                                "scale": scale, "soft": []})
+            elif fields[0] == "S":
+                symbols[-1]["soft"].append(int(fields[1], 16))
+            elif fields[0] == "T":
+                symbols[-1]["drop"] = int(fields[1])
+                symbols[-1]["first"] = [int(v) for v in fields[2:6]]
+    return symbols
+
+
+def trimmed(symbol, first, pilots):
+    """Branch symbol whose records stop before data carrier first, or after
+    the given number of pilots when first is 0."""
+    keep = plan.PILOT_CARRIERS + first if first else pilots
+    out = dict(symbol)
+    out["records"] = symbol["records"][:keep]
+    out["abort"] = True
+    return out
+
+
+def model_outcome(case, s, mask, drop, first, pilots, qam256):
+    """Model output of symbol s for the members and drops that the combiner
+    reported."""
+    branches = []
+    for b in range(4):
+        if not (mask >> b) & 1:
+            branches.append([])
+            continue
+        symbol = case["fixed"][b][s]
+        if (drop >> b) & 1:
+            symbol = trimmed(symbol, first[b], pilots)
+        branches.append([symbol])
+    config = {"mod": case["config"]["mod"][s], "guard": case["config"]["guard"], "enable": mask}
+    return combiner.combine(branches, config, fixed=True, qam256=qam256)[0]
+
+
+def check_outcome(folder, name, seed, qam256, bad):
+    """Problems of the dumped output of an open scenario.
+
+    A symbol whose branch lost its enable during the set decision must either
+    leave the branch out or combine it from its start record, in carrier
+    order, whole or up to the carrier where the trailer drops it. Every other
+    branch is combined whole, and each symbol equals the model for the
+    members and drops that it reports.
+    """
+    case = build(name, seed, qam256)
+    outputs = read_outputs(os.path.join(folder, "out.txt"))
+    problems = []
+    if len(outputs) != len(case["config"]["mod"]):
+        problems.append(f"{len(outputs)} symbols out, {len(case['config']['mod'])} sent")
+    disabled = {s: b for s, b, _ in case["disable"]}
+    for s, out in enumerate(outputs[:len(case["config"]["mod"])]):
+        b = disabled.get(s)
+        others = 0xF & ~(1 << b) if b is not None else 0xF
+        if out["mask"] & others != others or out["drop"] & others:
+            problems.append(f"symbol {s}: mask {out['mask']:x} drop {out['drop']:x}, "
+                            f"branches {others:x} whole expected")
+            continue
+        dropped_among_pilots = b is not None and (out["drop"] >> b) & 1 and out["first"][b] == 0
+        counts = range(plan.PILOT_CARRIERS + 1) if dropped_among_pilots else [plan.PILOT_CARRIERS]
+        matched = False
+        for pilots in counts:
+            model = model_outcome(case, s, out["mask"], out["drop"], out["first"], pilots, qam256)
+            words = [int(w) & 0xFFFFFFFF for w in combiner.soft_words(model)]
+            if bad and s == 0:
+                words[5] ^= 0x80000000
+            if (model["scale"] == out["scale"] and words == out["soft"]
+                    and model["drop"] == out["drop"] and list(model["first"]) == out["first"]):
+                matched = True
+                break
+        if not matched:
+            wrong = sum(1 for a, c in zip(words, out["soft"]) if a != c)
+            problems.append(f"symbol {s}: mask {out['mask']:x} drop {out['drop']:x} first "
+                            f"{out['first']} scale {out['scale']} differs from the model "
+                            f"(scale {model['scale']}, {wrong} soft words)")
+    return problems
 
 
 def main():

@@ -8,8 +8,9 @@ module combiner_tb #(
     parameter bit QAM256 = 1'b1
 );
 
-    localparam int MAX_SYMBOLS = 32;
+    localparam int MAX_SYMBOLS = 320;
     localparam int MAX_RESETS  = 8;
+    localparam int MAX_ENABLES = 640;
     localparam int DATA        = 700;
 
     // ------------------------------------------------------------------------
@@ -84,6 +85,11 @@ module combiner_tb #(
 
     int errors = 0;
 
+    // An open scenario's outcome depends on the clock phases, so its output
+    // is dumped for cases.py to judge instead of compared here
+    bit open_case;
+    int out_fd = 0;
+
     task automatic fail(input string message);
         errors++;
         if (errors <= 20)
@@ -126,6 +132,13 @@ module combiner_tb #(
         cfg_guard64 = guard == 64;
         cfg_enable  = 4'(enable);
         cfg_mod     = 2'(mods[0]);
+
+        open_case = $test$plusargs("open");
+        if (open_case) begin
+            out_fd = $fopen({folder, "/out.txt"}, "w");
+            if (out_fd == 0)
+                $fatal(1, "FAIL cannot open %s/out.txt", folder);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -143,6 +156,12 @@ module combiner_tb #(
     logic [3:0]  source_done = 4'd0;
     int          refused = 0;
     int          last_input = 0;
+    int          enables = 0;
+    int          enable_next = 0;
+    int          enable_cycle [MAX_ENABLES];
+    int          enable_edges [MAX_ENABLES];
+    int          enable_mask  [MAX_ENABLES];
+    int          edges_seen = -1;
 
     task automatic fetch(input int b);
         int got;
@@ -165,6 +184,14 @@ module combiner_tb #(
                && $fscanf(fd, "%d %d %d", reset_cycle[resets], reset_mask[resets],
                           reset_length[resets]) == 3)
             resets++;
+        $fclose(fd);
+        fd = $fopen({folder, "/enable.txt"}, "r");
+        if (fd == 0)
+            $fatal(1, "FAIL cannot open %s/enable.txt", folder);
+        while (enables < MAX_ENABLES
+               && $fscanf(fd, "%d %d %d", enable_cycle[enables], enable_edges[enables],
+                          enable_mask[enables]) == 3)
+            enables++;
         $fclose(fd);
         for (int b = 0; b < 4; b++) begin
             source[b] = $fopen($sformatf("%s/branch%0d.txt", folder, b), "r");
@@ -190,6 +217,26 @@ module combiner_tb #(
             rst_branch <= mask;
         end
     end
+
+    // Enable changes. Each is counted in clk_cmb rising edges from the clk_dp
+    // edge that takes the record of its clk_dp cycle, so that a sweep steps
+    // through the combiner's cycles one at a time, and it is applied at the
+    // falling edge after that many edges and one more.
+    always @(posedge clk_dp)
+        if (started && enable_next < enables && edges_seen < 0
+            && dp_cycle == enable_cycle[enable_next] + 1)
+            edges_seen = 0;
+
+    always @(posedge clk_cmb)
+        if (edges_seen >= 0)
+            edges_seen = edges_seen + 1;
+
+    always @(negedge clk_cmb)
+        if (edges_seen > enable_edges[enable_next]) begin
+            cfg_enable  = 4'(enable_mask[enable_next]);
+            enable_next = enable_next + 1;
+            edges_seen  = -1;
+        end
 
     always @(negedge clk_dp) begin
         if (started) begin
@@ -259,12 +306,14 @@ module combiner_tb #(
             if (hdr_valid) begin
                 if (in_symbol)
                     fail("header inside a symbol");
+                if (open_case)
+                    $fwrite(out_fd, "H %0d %0d %0d %0d %0d\n", hdr_count, hdr_mod, hdr_guard, hdr_mask, hdr_scale);
                 if (symbol >= symbols) begin
                     fail("header beyond the expected symbols");
                 end else begin
-                    if (int'(hdr_count) != exp_count[symbol] || int'(hdr_mod) != exp_mod[symbol]
+                    if (!open_case && (int'(hdr_count) != exp_count[symbol] || int'(hdr_mod) != exp_mod[symbol]
                         || int'(hdr_guard) != exp_guard[symbol] || int'(hdr_mask) != exp_mask[symbol]
-                        || int'(hdr_scale) != exp_scale[symbol])
+                        || int'(hdr_scale) != exp_scale[symbol]))
                         fail($sformatf("header %0d: count %0d mod %0d guard %0d mask %h scale %0d, expected %0d %0d %0d %h %0d",
                                        symbol, hdr_count, hdr_mod, hdr_guard, hdr_mask, hdr_scale,
                                        exp_count[symbol], exp_mod[symbol], exp_guard[symbol],
@@ -277,25 +326,30 @@ module combiner_tb #(
             end
 
             if (soft_valid) begin
+                if (open_case)
+                    $fwrite(out_fd, "S %08h\n", soft_data);
                 if (!in_symbol || symbol >= symbols || carrier >= DATA)
                     fail("soft value outside a symbol");
-                else if (soft_data != exp_soft[symbol * DATA + carrier])
+                else if (!open_case && soft_data != exp_soft[symbol * DATA + carrier])
                     fail($sformatf("symbol %0d carrier %0d soft %h, expected %h", symbol,
                                    carrier, soft_data, exp_soft[symbol * DATA + carrier]));
                 carrier++;
             end
 
             if (tlr_valid) begin
+                if (open_case)
+                    $fwrite(out_fd, "T %0d %0d %0d %0d %0d\n", tlr_drop, tlr_first[0], tlr_first[1],
+                            tlr_first[2], tlr_first[3]);
                 if (!in_symbol || symbol >= symbols) begin
                     fail("trailer outside a symbol");
                 end else begin
                     if (carrier != DATA)
                         fail($sformatf("symbol %0d ended after %0d soft words", symbol, carrier));
-                    if (int'(tlr_drop) != exp_drop[symbol]
+                    if (!open_case && (int'(tlr_drop) != exp_drop[symbol]
                         || int'(tlr_first[0]) != exp_first[symbol][0]
                         || int'(tlr_first[1]) != exp_first[symbol][1]
                         || int'(tlr_first[2]) != exp_first[symbol][2]
-                        || int'(tlr_first[3]) != exp_first[symbol][3])
+                        || int'(tlr_first[3]) != exp_first[symbol][3]))
                         fail($sformatf("trailer %0d: drop %h first %0d %0d %0d %0d, expected %h %0d %0d %0d %0d",
                                        symbol, tlr_drop, tlr_first[0], tlr_first[1], tlr_first[2],
                                        tlr_first[3], exp_drop[symbol], exp_first[symbol][0],
@@ -318,6 +372,8 @@ module combiner_tb #(
         repeat (3000) @(posedge clk_cmb);
         if (symbol != symbols)
             fail($sformatf("%0d symbols out, %0d expected", symbol, symbols));
+        if (open_case)
+            $fclose(out_fd);
         $display("RESULT case=%s symbols=%0d errors=%0d refused=%0d overflow=%0d peak=%0d,%0d,%0d,%0d latency_ns=%0.1f memory=%0d hold=%0d backlog=%0d",
                  folder, symbol, errors, refused, overflow_seen, peak[0], peak[1], peak[2], peak[3],
                  latency_max, memory_peak, hold_max, backlog);

@@ -63,13 +63,24 @@ def main():
     for variant, name in runs:
         folder = os.path.join(args.build, "cases", variant, name)
         cases.write_case(folder, name, seed=7, qam256=variant != "qam64", bad=args.bad)
-        done = subprocess.run([binaries[variant], f"+case={folder}"],
-                              capture_output=True, text=True, timeout=600)
+        open_case = name in cases.OPEN_CASES
+        command = [binaries[variant], f"+case={folder}"] + (["+open"] if open_case else [])
+        done = subprocess.run(command, capture_output=True, text=True, timeout=600)
         text = done.stdout + done.stderr
         found = RESULT.search(text)
         # a pass needs the result line, no errors, PASS and a zero exit
         passed = done.returncode == 0 and found is not None and "PASS" in text \
             and int(found.group(3)) == 0
+
+        # an open scenario's dump is judged here, and must exist
+        outcome = []
+        if open_case and passed:
+            try:
+                outcome = cases.check_outcome(folder, name, seed=7, qam256=variant != "qam64",
+                                              bad=args.bad)
+            except (OSError, ValueError, IndexError, KeyError) as error:
+                outcome = [f"output dump unreadable: {error}"]
+            passed = not outcome
         peak_note = None
         if found and max(int(found.group(i)) for i in range(6, 10)) > cases.PEAK_LIMIT:
             passed = False
@@ -88,6 +99,10 @@ def main():
         if not passed:
             if peak_note:
                 print(f"    {peak_note}")
+            for problem in outcome[:6]:
+                print(f"    FAIL {problem}")
+            if len(outcome) > 6:
+                print(f"    ... {len(outcome) - 6} more")
             for line in text.splitlines():
                 if line.startswith("FAIL"):
                     print(f"    {line}")

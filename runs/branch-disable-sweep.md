@@ -90,10 +90,45 @@ at 3.60 µs or earlier or at 3.93 µs or later in the others. The sweep of
 3.20 to 4.00 µs thus reaches at least 0.2 µs (about 17 clk_cmb cycles)
 beyond the decision on either side.
 
+## Combiner unit testbench
+
+The scenario disable of the combiner's unit testbench takes the same case
+cycle by cycle. Four branches send whole symbols at offsets of 0, 1, 2 and
+1 samples, and from symbol 1 on one branch (2, 0, 3, 1 in turn) loses
+cfg_enable k clk_cmb cycles after the clk_dp edge that takes the symbol's
+last start record, k = 0 to 51, six times over (312 symbols). The bit
+returns 1,100 clk_dp cycles after that record. The outputs are judged
+after the run against the model for the members and drops that each
+symbol reports, with the other three branches required whole.
+
+`python3 tests/tb/combiner/run.py` on the RTL of 22f5eb6 built both
+variants, passed every other scenario and failed disable, in 33 s in all:
+
+    default  disable       313      0     35,34,32,34     1760.5    174  174     114  FAIL
+        FAIL symbol 13: mask f drop 1 first [676, 1023, 1023, 1023] scale 351 differs from the model (scale 13973, 700 soft words)
+        ...
+
+A copy of the testbench with a monitor of the decision phase, not kept,
+gave the cycle of the decision in which cfg_enable fell in each symbol.
+The outcomes are listed in the following table.
+
+| Enable falls | Symbols | Outcome | Check |
+|---|---|---|---|
+| before the decision starts (k = 0 to 11) | 68 | branch left out | pass |
+| in cycle 0 to 24 of the decision, before its commit (k = 10 to 36, every cycle 2 to 9 times) | 150 | mask F, branch dropped at data carrier 675 to 699, scale 191 to 2,400 against 2,724 to 16,849 | fail, 700 soft words differ |
+| in the commit cycle or later (k = 35 to 51) | 94 | branch combined whole | pass |
+
+A dump written from the model for the three outcomes (left out, whole, and
+dropped at data carrier 300) passed the check, and failed it with
+`--bad`, which flips one soft value of symbol 0.
+
 ## Not checked
 
-The scenario has not run on a mended combiner, so it has not been seen to
-pass. The model link (`run.py --model-link`) cannot stand in for one,
-because it takes one configuration for the whole run and never leaves a
-disabled branch out. One seed was run, on a clean channel with fixed ADC
-phases.
+Neither the scenario nor the unit test has run on a mended combiner, so
+neither has been seen to pass on the design. The model link (`run.py
+--model-link`) cannot stand in for one, because it takes one configuration
+for the whole run and never leaves a disabled branch out. One seed was
+run at the top level, on a clean channel with fixed ADC phases. Which
+decision cycles the unit test reaches was read from a monitor on the RTL
+of 22f5eb6 only, and a mend that moves the decision by more than about ten
+cycles would need the sweep moved.
