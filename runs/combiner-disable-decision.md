@@ -76,6 +76,13 @@ with t across the decision and joins the drops of later writes, so the
 disabled branch is combined with the records that it sent before it
 restarted, which the frame checker matched against the model.
 
+With branch 2 enabled alone (CONTROL 0442, then 0042 at t = 109.6 and
+109.7 us), 9e3bb98 sent symbol 8 at scale 17 and 19 with every soft value
+0, 32 and 60 words off the model's frame. 7a48210 sent it bit-exact at
+scale 65,535, with branch 2 dropped at data carrier 28 and 40 and zero
+carriers after the drop, as section 7.4 gives for a symbol with no member
+left.
+
 ## Regression runs
 
 `python3 tests/tb/run_units.py --only combiner` at 7a48210 passed, all 18
@@ -99,7 +106,8 @@ framer FIFO high-water mark 104 of 256 entries (qam256_guard_change), over the 8
 ```
 
 The two misses are qam256_strong_branches and snapshot_three_bad, as
-listed.
+listed. `make icarus` at 8a66d33 (the RTL of 7a48210) passed clean_64qam
+and capture_fill_never_clocked four-state.
 
 ## Cost
 
@@ -131,5 +139,5 @@ synthesised combiner_align is 5 LUTs before and after.
 
 The whole design was not synthesised, placed or routed on this RTL, and the
 long scenarios other than snapshot_branch, `make ci` as a whole, the
-coverage, gate-level and four-state runs were not run. No scenario of
-tests/cases holds the disable inside a decision yet.
+coverage and gate-level runs were not run. No scenario of tests/cases
+holds the disable inside a decision yet.
