@@ -52,11 +52,14 @@ module cdc_bus #(
     assign send        = !src_rst && (resend ? !(request ^ acknowledge_sync) : src_load && !src_busy);
     assign resend_next = resend ? request ^ acknowledge_sync : dst_rst_seen && !dst_rst_sync;
 
+    // send is compared with === so that an unknown send in a four-state
+    // simulation, before the acknowledge synchroniser has filled, leaves the
+    // toggle alone as an if would. Synthesis reads it as ==.
     always_ff @(posedge src_clk) begin
         if (src_rst && !KEEP_LAST)
             request <= 1'b0;
         else
-            request <= request ^ send;
+            request <= request ^ (send === 1'b1);
     end
 
     always_ff @(posedge src_clk) begin

@@ -22,8 +22,10 @@ module cdc_pulse (
 
     // Written without an enable, so the toggle shares the control set of
     // the source domain's plain registers and can be placed beside its LUT.
+    // The === leaves it alone on an unknown pulse in a four-state
+    // simulation, as an if would.
     always_ff @(posedge src_clk)
-        toggle <= toggle ^ src_pulse;
+        toggle <= toggle ^ (src_pulse === 1'b1);
 
     cdc_sync u_sync (.clk(dst_clk), .d(toggle), .q(toggle_sync));
 
