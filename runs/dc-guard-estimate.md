@@ -7,19 +7,27 @@ returns as a tone at carrier -o that the pilots 8 bins away do not see. At
 confidence, and the 3/4-bin erasure of Estimator section 6.15 left them
 wrong out to about 2 bins (README known issue 8, runs/dc-carrier-sweep.md).
 
-Once the timing unit is in lock, the front end now holds the DC in the
-loop's accumulator and updates it once a symbol from the last L guard
-samples before the window and their copies 1,024 samples later, whose
-signal is turned by the NCO offset while the DC is not (Front end section
-4.2.2.1).
-The estimate is (S + j cot(pi f) D) / 2L with S = S0 + S1 and D = S1 - S0,
-which is (S1 - c S0) / (L (1 - c)) rewritten so that only a cotangent of
-the word's fraction is needed (section 4.2.2.2). It is smoothed by 2^-s,
+This record is of a form in which, once the timing unit is in lock, the
+front end holds the DC in the loop's accumulator and updates it once a
+symbol from the last L guard samples before the window and their copies
+1,024 samples later, whose signal is turned by the NCO offset while the DC
+is not. The estimate is (S + j cot(pi f) D) / 2L with S = S0 + S1 and
+D = S1 - S0, which is (S1 - c S0) / (L (1 - c)) rewritten so that only a
+cotangent of the word's fraction is needed. It is smoothed by 2^-s,
 s = min(u, 2) with the 128-sample guard and min(u, 4) with the 64-sample
 guard, loaded before the next window, and not formed within 1/16 bin of a
-bin, where the estimator now erases the one carrier on the DC (the rule
+bin, where the estimator erases the one carrier on the DC (the rule
 `--erase near` of runs/dc-estimate-study.md). Every restart hands the DC
-back to the loop. The model change is 034658f and the RTL change 59feae8.
+back to the loop. The model and specification change is 034658f and the
+RTL change 59feae8, with model tests of the rule in 2356203, all on a line
+of work that main records by merge but does not take.
+
+The form is not in the product. In the model it removes every confident
+wrong value next to the DC at 256-QAM with the 128-sample guard, and the
+RTL is bit-exact with it, but the whole design then packs into 84,759 of
+83,640 TRELLIS_COMB, the branch placed alone misses 128 MHz on seed 3, and
+low_snr_5db, low_snr_5db_guard64 and tone_jump_m16, which pass on main,
+fail with it. The sections below give the runs.
 
 ## Model runs
 
@@ -182,9 +190,8 @@ lock_code, lock_waiting and guard_short in branch.sv were moved ahead of
 the front end, which slang needs and Verilator did not. clean_64qam and
 qam256_cfo_plus_0p5 passed again after the move. Of the six failures,
 qam256_cfo_plus_0p5 and qam256_cfo_plus_2p4 (error ratio 0 in 12 frames)
-and snapshot_three_bad passed while listed, and left the list. Three
-scenarios that pass on 9e3bb98 now fail and are listed, every frame
-bit-exact:
+and snapshot_three_bad passed while listed. Three scenarios that pass on
+9e3bb98 fail with the held DC, every frame bit-exact:
 
 | Scenario | With the held DC |
 |---|---|
