@@ -25,10 +25,14 @@ with the front end's DC removal replaced at run time by one of:
           (Z1 - Z0) / (P1 - P0), so no turn c is formed
   exact   the loop until the first boundary, then the ADC's own offset,
           which no receiver knows, as the floor of the channel
+  product the front end of the model as it stands, held DC included
+
+Every method but product runs without the product's held DC of Front end
+section 4.2.2.
 
 The erasure next to the ADC's DC is off unless --erase names a rule
-(product: the estimator's rule, within 3/4 bin; near: only the carrier
-within 1/16 bin of the DC, from word bits 16 to 10).
+(product: the estimator's rule; near: only the carrier within 1/16 bin of
+the DC, from word bits 16 to 10, which the product now uses too).
 
 The guard estimate sums the raw samples x (16 times the ADC code) over the
 last --segment samples of the guard before the window (S0, by default 64
@@ -55,9 +59,9 @@ The script prints the DC error of every method over time from reset, and
 for the data carriers within 4 bins of the DC the wrong signs by magnitude
 and the MER over the frames in which some branch combined them, with the
 grid of scripts/dc_carrier_sweep.py. A run with fewer than --min-frames
-counted frames makes the script fail. --check runs the loop method and the
-product's front end on the same codes and fails unless every frame is
-equal.
+counted frames makes the script fail. --check runs the product method and
+the model's own front end on the same codes and fails unless every frame
+is equal.
 """
 
 import argparse
@@ -89,7 +93,7 @@ CONDITIONS = {
     "noisy": {"snr_db": 30.0, "paths": [[0, 0.0, 0.0], [16, -6.0, 0.0]],
               "sco_ppm": 20.0},
 }
-METHODS = ("loop", "hold", "guard", "turned", "exact")
+METHODS = ("loop", "hold", "guard", "turned", "exact", "product")
 SHOWN_BLOCKS = (1, 2, 4, 6, 8, 10, 15, 20, 30, 40)
 GATE_CLASSES = {"below 1/16": lambda leak: leak < 1 / 16,
                 "1/16 or more": lambda leak: leak >= 1 / 16}
@@ -137,6 +141,9 @@ class StudyFrontEnd(frontend.FrontEnd):
         self.trace = []
         self.updates = []
 
+    def schedule(self, at, word, lock=False, guard=128):
+        super().schedule(at, word, lock and self.method == "product", guard)
+
     def step(self, n, code_i, code_q, disc=False):
         self.n = n
         phase = self.phase
@@ -147,6 +154,10 @@ class StudyFrontEnd(frontend.FrontEnd):
         return out_i, out_q, word
 
     def dc_fixed(self, code_i, code_q, disc=False):
+        if self.method == "product":
+            self.trace.append(complex(self.dc_i >> frontend.DC_SHIFT,
+                                      self.dc_q >> frontend.DC_SHIFT))
+            return super().dc_fixed(code_i, code_q, disc)
         n = self.n
         unit = self.timing
         locked = unit is not None and unit.state != timing.ACQUIRE \
@@ -451,8 +462,8 @@ def report(results, min_frames):
 
 
 def check_loop(offset, condition, options):
-    """The loop method against the product's front end, frame by frame."""
-    StudyFrontEnd.method = "loop"
+    """The product method against the model's front end, frame by frame."""
+    StudyFrontEnd.method = "product"
     estimator.dc_carriers = product_dc_carriers
     case = scenario(offset, condition, options["mod"], options["guard"],
                     options["symbols"], options["seed"])
@@ -481,7 +492,7 @@ def main(argv=None):
     group.add_argument("--offsets", type=float, nargs="+")
     group.add_argument("--read", nargs="+", metavar="JSON")
     group.add_argument("--check", type=float, nargs="+", metavar="O",
-                       help="the loop method against the product, frame by frame")
+                       help="the product method against the model, frame by frame")
     parser.add_argument("--methods", nargs="+", choices=METHODS,
                         default=list(METHODS))
     parser.add_argument("--conditions", nargs="+", choices=list(CONDITIONS),

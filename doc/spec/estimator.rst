@@ -36,7 +36,7 @@ fft_re, fft_im   18     in   FFT output, signed (section 3.6)
 gain             6      in   descriptor gain code, taken with fft_first
 timestamp        24     in   descriptor time, taken with fft_first
 sequence_number  8      in   descriptor sequence, taken with fft_first
-nco_bin          5      in   bits 16 to 12 of the NCO word in force for the
+nco_bin          7      in   bits 16 to 10 of the NCO word in force for the
                              window, taken with fft_first
 track            1      in   descriptor track flag, taken with fft_first
 search           1      in   run the integer search on this symbol, taken
@@ -794,31 +794,31 @@ erased. A tone on a data carrier is erased from -27 dBFS at any phase,
 and from -30 dBFS at the most favourable one. Pilots are never erased.
 The test reads three bits of each part, one stage before the products.
 
-A data carrier of a tracking symbol that lies within 3/4 bin of the ADC's
-DC is erased in the same way, because the DC loop of section 4.2.2 damages
-it where the channel estimate cannot see the damage. The DC lies at carrier
+A data carrier of a tracking symbol that lies within 1/16 bin of the ADC's
+DC is erased in the same way, because the front end does not update its
+held DC there (section 4.2.2.1) and the value held when the DC came there
+would leave that carrier wrong at full confidence. The DC lies at carrier
 -(m + f) for the NCO word in force during the window, with m its integer
 part (word bits 16 to 14, taken modulo 8, which covers the capture range
-of section 4.3.10) and f its fraction, of which nco_bin holds the top two
-bits. The carriers erased are listed in the following table. Carrier 0 is
+of section 4.3.10) and f its fraction, of which nco_bin holds the top four
+bits. The carrier erased is listed in the following table. Carrier 0 is
 the DC null and carries nothing, so no carrier is erased at zero offset.
 
 ===============  =================================
-Word bits 13:12  Carriers erased
+Word bits 13:10  Carrier erased
 ===============  =================================
 0                -m
-1 or 2           -m - 1 and -m
-3                -m - 1
+1 to 14          none
+15               -m - 1
 ===============  =================================
 
 A carrier that every branch erases is combined from no branch, so each of
-its soft values is 0. The limit takes in carrier -3 at +2.4 bins, 0.6 bin
-from the DC (15.0 dB MER without the erasure, review row R82), and leaves
-carriers +1 and -1 combined at zero offset, where they lie about a bin from
-the DC and the clean 256-QAM scenarios decide them without error. The bin
-compare is registered at stage 10 and joins the erasure at stage 11, with
-the targets loaded from the descriptor as the symbol's first output reaches
-stage 8.
+its soft values is 0. That happens only where every branch's DC lies within
+1/16 bin of a bin, and then on one carrier. Every other carrier next to the
+DC is combined, because the held DC leaves no wander for the pilots to
+miss. The bin compare is registered at stage 10 and joins the erasure at
+stage 11, with the target loaded from the descriptor as the symbol's first
+output reaches stage 8.
 
 The FFT output format carries a tone up to -18 dBFS. Above that the tone
 must clip, and the FFT places the clip in its last stage, where each

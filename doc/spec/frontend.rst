@@ -35,6 +35,9 @@ in_time         24     in   timestamp of the sample (time_now)
 freq_load       1      in   new NCO request from the timing unit
 freq_next       24     in   requested NCO word
 freq_at         16     in   sample index from which the word applies
+freq_lock       1      in   the request is made in lock and names a boundary
+freq_guard64    1      in   the timing unit's guard length with the request,
+                            64 samples when set
 cfg_iq_freeze   1      in   hold the DC and I/Q terms (IQ_CONTROL b bit 0)
 cfg_iq_zero     1      in   hold the I/Q terms at zero (IQ_CONTROL b bit 1)
 out_valid       1      out  one corrected sample this cycle
@@ -79,15 +82,149 @@ accumulator is held, at a flagged sample too, and y is still formed from
 it. The DC estimate reported in DC_I b and DC_Q b is acc >> 13 saturated
 to 16 bits, in 1/16 ADC LSB.
 
-The corner lies well below the first active carrier only without a carrier
-offset. The NCO offset o of section 4.3.5 (in bins) places the ADC's DC at
-carrier -o after derotation, and a data carrier that lies within about a
-bin of it moves the loop's estimate within each symbol. The wander and the
-residual DC return on the FFT bins next to -o, where the pilots 8 bins
-away do not see them, so the channel estimate does not follow them and the
-carrier would be decided wrong at full confidence. No estimate taken from
-sample means over a short run avoids this, so the estimator erases the
-data carriers within 3/4 bin of the ADC's DC instead (section 6.15).
+The loop runs while the timing unit acquires and from every restart on.
+Once the timing unit is in lock, the accumulator holds a value that the
+guard of each symbol and its copy update once a symbol (section 4.2.2.1),
+and it takes no loop update. The sample path is the same in both modes.
+
+The NCO offset o of section 4.3.5 (in bins) places the ADC's DC at carrier
+-o after derotation. A loop whose corner lies below the first active
+carrier still follows the data of the carriers within about two bins of
+-o, and its wander returns after the NCO as a tone at -o. The pilots 8 bins
+away do not see it, so the channel estimate does not follow it and a
+carrier next to the DC would be decided wrong at full confidence. In the
+guard and its copy the camera's signal repeats turned by the carrier
+offset while the ADC's DC does not turn, so an estimate taken from the two
+is not moved by the data.
+
+4.2.2.1 Held DC
+^^^^^^^^^^^^^^^
+
+The timing unit marks every NCO request that it makes in lock (freq_lock,
+the state is search or track, or acquisition has placed the first
+boundary) and gives its guard length G with it (freq_guard64). Every
+marked request names a symbol boundary b (section 4.3.5), and the front end
+applies it at sample b. The one request that is not marked is the word 0
+at the epoch of a restart (section 4.3.7). The front end keeps a hold flag,
+a count k of the samples since the last marked word, an update count u and
+one pending value per axis. The events that change them are listed in the
+following table.
+
+====================================  =========================================
+Event                                 Effect
+====================================  =========================================
+marked word applied at sample b       hold set, with u = 0 if it was clear,
+                                      k = 0 at sample b, the sums cleared and
+                                      G taken from the request; a pending
+                                      value is kept
+unmarked word applied                 hold cleared and the pending value
+                                      dropped, the loop runs from the
+                                      accumulator as it stands from this sample
+flagged sample                        corrected with acc as it stands, then
+                                      hold cleared, pending value dropped, acc
+                                      cleared unless cfg_iq_freeze is set
+reset                                 hold cleared, pending value dropped,
+                                      acc cleared, k = 2,047
+====================================  =========================================
+
+While the hold flag is set, every sample is corrected with acc >> 13 as in
+the loop, and acc takes no loop update. Per axis the sample's code c enters
+two sums of codes, S = S0 + S1 and D = S1 - S0, where S0 is the sum over
+the segment of L guard samples that ends four samples before the guard's
+end, and S1 the sum over their copies 1,024 samples later. The count k
+saturates at 2,047. The counts at which the front end acts are listed in
+the following table for both guard lengths.
+
+================================  =====================  =====================
+Item                              G = 128                G = 64
+================================  =====================  =====================
+segment length L                  64                     27
+segment, S += c and D -= c        k = 60 to 123          k = 33 to 59
+copies, S += c and D += c         k = 1,084 to 1,147     k = 1,057 to 1,083
+estimate formed at                k = 1,147              k = 1,083
+pending value loaded at           k = 119                k = 55
+weight A = round(2^19 / 2L)       4,096                  9,709
+last smoothing shift s_max        2                      4
+================================  =====================  =====================
+
+The segment ends four samples before the guard's end for every E, so a
+window placed up to four samples late still leaves it inside the guard. It
+starts after an echo of up to 60 samples (G = 128) or 33 samples (G = 64)
+and after a gain step, which lands on samples b + 9 to b + 32 (section
+4.2.4.5). At the last copy the front end forms the estimate of section
+4.2.2.2 from the sums and the word in force, which is the word applied at
+b because any word applied since would have restarted the count, and from
+it the pending value
+
+.. code-block:: text
+
+   s       = min(u, s_max)
+   pending = acc + ((R - acc) >> s), saturated to -2^30 .. 2^30 - 1
+
+per axis, R being the estimate. No pending value is formed while the DC
+lies within 1/16 bin of a bin. The pending value formed in symbol k is
+loaded into acc by sample b(k+1) + G - 9 in place of that sample's update,
+so it is in force from sample b(k+1) + G - 8, before window k + 1 starts at
+b(k+1) + G - E. Every window is therefore corrected with one constant
+value. A load steps u, and while cfg_iq_freeze is set the pending value is
+dropped at its load sample and u kept. A word applied before a symbol's
+last copy restarts the count, so that symbol forms no estimate. This
+happens when the search pulls the boundary in (section 4.3.3), or when a
+tracked window slips early at E = 0. The next boundary therefore comes at
+least a sample after the last copy, and the load at least G - 8 samples
+after it.
+
+The first update takes the estimate whole and the later ones smooth it, by
+1/4 with the 128-sample guard and by 1/16 with the 64-sample guard, whose
+shorter segment gives an estimate with 3.7 dB more noise.
+
+4.2.2.2 Estimate
+^^^^^^^^^^^^^^^^
+
+With c = exp(j 2 pi o) the turn of the signal from a guard sample to its
+copy, the DC in codes is (S1 - c S0) / (L (1 - c)). Because
+c / (1 - c) = -1 / 2 + j cot(pi f) / 2 and 1 / (1 - c) = 1 / 2 + j cot(pi f)
+/ 2 for the fraction f of o, this equals (S + j cot(pi f) D) / 2L, with S
+and D the complex sums. Only the word's fraction enters, so the estimate
+holds from the first boundary on, before the integer search. The estimate
+R is formed per axis in accumulator units (2^17 per code) as follows, with
+S and D 19-bit signed sums and >> an arithmetic shift that rounds towards
+minus infinity.
+
+.. code-block:: text
+
+   a   = word bits 13:4
+   no estimate when a >> 6 is 0 or 15
+   a'  = a          if a < 512
+         1023 - a   otherwise
+   B   = T_G[a'], negated when a >= 512
+   P_I = A S_I - B D_Q
+   P_Q = A S_Q + B D_I
+   R   = (P >> 2) + 2^12
+
+The table T_G holds round(A cot(pi (a' + 0.5) / 1024)), rounded half up,
+for a' = 64 to 511 (at most 20,428 for G = 128 and 48,422 for G = 64, 16
+bits unsigned), and 0 below, and P needs 34 bits. The half step makes a'
+and 1023 - a' the same distance from a bin. The term 2^12 is half of the unit of acc >> 13, so
+that the value in force is the estimate rounded to 1/16 ADC LSB.
+
+The noise of an estimate is that of 2L samples divided by the magnitude
+of 1 - c, which is 2 sin(pi f') for the DC's distance f' to its nearest bin, so
+the estimate is not formed below f' = 1/16, where the gain passes 2.6. The
+residual DC leaks into a carrier d bins away by about sin(pi f') / (pi d),
+so away from the carrier on the DC the damage from the estimate's noise
+does not grow as the DC nears a bin. The carrier within 1/16 bin of the DC
+keeps the value held when the DC came there, and the estimator erases it
+(section 6.15). A carrier within about 0.15 bin of the DC takes the held
+value's noise whole.
+
+The estimate rests on the DC being the same in the segment and its copy
+and on the window's timing. A gain step between them, or a DC that changes
+with the gain code, spoils one update, which the smoothing then shares
+out. An I/Q imbalance puts the image of the signal into both sums, turned
+the other way, which does not cancel and adds noise at the image's level.
+An echo longer than the part of the guard before the segment puts the
+previous symbol's data into S0.
 
 4.2.3 NCO derotation
 --------------------

@@ -118,7 +118,9 @@ settled within 1.3 symbols in agc_startup. A dominant interferer is held
 at the same target as the signal, which puts it at -11 to -13 dBFS in the
 FFT (section 6.15). The DC estimates and the blind I/Q terms start from zero
 after a branch reset and at the flagged first sample after every capture
-loss, and converge from the data (sections 4.2.2 and 4.2.5).
+loss, and converge from the data (sections 4.2.2 and 4.2.5). From the first
+boundary on, the DC estimate is held and updated once a symbol from the
+guard and its copy, and every restart hands it back to the loop.
 The host can freeze both with IQ_CONTROL b bit 0, for example during a
 snapshot, or hold the I/Q terms at zero with bit 1.
 

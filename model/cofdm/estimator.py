@@ -161,20 +161,18 @@ def magnitude(re, im, fixed=True):
 
 
 def dc_carriers(nco):
-    """Data carriers erased for lying within 3/4 bin of the ADC's DC.
+    """Data carrier erased for lying on the ADC's DC.
 
     The DC lies at carrier -m - f for the NCO offset m + f in bins. Only bits
-    16 to 12 of the word are used, m from bits 16 to 14 and f in quarters.
+    16 to 10 of the word are used, m from bits 16 to 14 and f in sixteenths.
+    A carrier is erased only while the DC lies within 1/16 bin of it, where
+    the front end's held DC is not updated.
     """
     if nco is None:
         return ()
     m = ((int(nco) >> 14) + 4) % 8 - 4
-    quarter = (int(nco) >> 12) & 3
-    carriers = []
-    if quarter != 0:
-        carriers.append(-m - 1)
-    if quarter != 3:
-        carriers.append(-m)
+    sixteenth = (int(nco) >> 10) & 15
+    carriers = [-m] if sixteenth == 0 else [-m - 1] if sixteenth == 15 else []
     return tuple(k for k in carriers if k != 0)
 
 

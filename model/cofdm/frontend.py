@@ -28,6 +28,18 @@ GEAR_LAST      = 20          # last step 2^-20
 GEAR_HOLD      = 9           # count bits held in the first gear
 COUNT_MAX      = 1 << (GEAR_LAST - GEAR_FIRST + GEAR_HOLD - 1)
 
+HOLD_MARGIN    = 4        # held DC: segment ends this far before the guard's end
+HOLD_SEGMENT   = {128: 64, 64: 27}            # L, guard samples summed
+HOLD_WEIGHT    = {128: 4096, 64: 9709}        # round(2^19 / 2L)
+HOLD_SHIFT_MAX = {128: 2, 64: 4}              # last smoothing shift
+HOLD_RESULT    = 2        # product sum to accumulator units, right shift
+HOLD_HALF      = 1 << (DC_SHIFT - 1)           # so that acc >> 13 rounds
+HOLD_LOAD      = 9        # load sample b + G - 9
+HOLD_COUNT_MAX = 2047
+HOLD_ACC_MAX   = (1 << 30) - 1
+HOLD_ACC_MIN   = -(1 << 30)
+COPY_DISTANCE  = 1024
+
 PHASE_BITS   = 24
 PHASE_MASK   = (1 << PHASE_BITS) - 1
 TABLE_BITS   = 10         # phase bits that address the sine table
@@ -45,6 +57,22 @@ def quarter_table():
 
 
 TABLE = [int(v) for v in quarter_table()]
+
+
+def cotangent_table(guard):
+    """Weighted cotangent of the held DC, round(W cot(pi (a + 0.5) / 1024)).
+
+    Entries below 64 lie within 1/16 bin of a bin, where no estimate is
+    formed, and hold 0.
+    """
+    a = np.arange(512)
+    value = HOLD_WEIGHT[guard] / np.tan(np.pi * (a + 0.5) / 1024)
+    value = np.floor(value + 0.5).astype(np.int64)
+    value[a < 64] = 0
+    return [int(v) for v in value]
+
+
+COTANGENT = {guard: cotangent_table(guard) for guard in HOLD_SEGMENT}
 
 
 def saturate(value, low=SAMPLE_MIN, high=SAMPLE_MAX):
@@ -70,6 +98,31 @@ def cos_sin(phase):
 def signed_word(value, bits=PHASE_BITS):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def hold_estimate(guard, word, sums, differences):
+    """DC estimate of one segment and its copies, in accumulator units.
+
+    sums and differences are the (I, Q) pairs of S0 + S1 and S1 - S0 in ADC
+    codes, and word the NCO word in force. Returns None where the DC lies
+    within 1/16 bin of a bin (word bits 13:10 at 0 or 15).
+    """
+    fraction = (int(word) >> 4) & 1023              # word bits 13:4
+    if (fraction >> 6) in (0, 15):
+        return None
+    upper = fraction >> 9
+    cotangent = COTANGENT[guard][1023 - fraction if upper else fraction]
+    if upper:
+        cotangent = -cotangent
+    weight = HOLD_WEIGHT[guard]
+    products = (weight * sums[0] - cotangent * differences[1],
+                weight * sums[1] + cotangent * differences[0])
+    return tuple((p >> HOLD_RESULT) + HOLD_HALF for p in products)
+
+
+def hold_shift(updates, guard):
+    """Smoothing shift of the held DC after `updates` loads."""
+    return min(updates, HOLD_SHIFT_MAX[guard])
 
 
 def sign(value):
@@ -156,10 +209,21 @@ class FrontEnd:
         self.signs = [(0, 0, 0, 0)] * IQ_LAG
         self.controls = []
         self.used = (0, 0)
+        self.hold = False
+        self.hold_guard = 128
+        self.hold_count = HOLD_COUNT_MAX
+        self.hold_updates = 0
+        self.hold_next = None
+        self.hold_sums = [0, 0, 0, 0]
+        self.used_dc = (0, 0, False)
 
-    def schedule(self, at, word):
-        """Load `word` from sample index `at` on. A later request replaces it."""
-        self.pending = (int(at), signed_word(int(word)))
+    def schedule(self, at, word, lock=False, guard=128):
+        """Load `word` from sample index `at` on. A later request replaces it.
+
+        lock marks a request of the timing unit in lock (a boundary), and
+        guard is the timing unit's guard length when it was made.
+        """
+        self.pending = (int(at), signed_word(int(word)), bool(lock), int(guard))
 
     def control(self, at, freeze, zero):
         """Freeze and zero settings in force from sample index `at` on."""
@@ -172,6 +236,7 @@ class FrontEnd:
         self.freeze = other.freeze
         self.zero = other.zero
         self.gain_term, self.phase_term = other.used
+        self.used_dc = other.used_dc
 
     @property
     def iq_terms(self):
@@ -188,24 +253,89 @@ class FrontEnd:
         x_q = int(code_q) << CODE_SHIFT
         y_i = x_i - (self.dc_i >> DC_SHIFT)
         y_q = x_q - (self.dc_q >> DC_SHIFT)
-        if not self.freeze:
+        self.used_dc = (self.dc_i, self.dc_q, self.hold)
+        if self.hold and not disc:
+            self.hold_step(int(code_i), int(code_q))
+        elif not self.freeze and not self.hold:
             self.dc_i += y_i
             self.dc_q += y_q
-        if disc and not self.freeze:
-            self.dc_i = self.dc_q = 0
+        if disc:
+            self.hold_end()
+            if not self.freeze:
+                self.dc_i = self.dc_q = 0
         return saturate(y_i), saturate(y_q)
 
     def dc_float(self, code_i, code_q, disc=False):
         x_i = float(code_i) * (1 << CODE_SHIFT)
         x_q = float(code_q) * (1 << CODE_SHIFT)
+        acc_i, acc_q, hold = self.used_dc
+        if hold:
+            self.dc_i, self.dc_q = float(acc_i), float(acc_q)
         y_i = x_i - self.dc_i / (1 << DC_SHIFT)
         y_q = x_q - self.dc_q / (1 << DC_SHIFT)
-        if not self.freeze:
+        if not self.freeze and not hold:
             self.dc_i += y_i
             self.dc_q += y_q
         if disc and not self.freeze:
             self.dc_i = self.dc_q = 0.0
         return y_i, y_q
+
+    # ---- held DC ---------------------------------------------------------
+
+    def hold_apply(self, lock, guard):
+        """A word applied at this sample. A boundary word keeps or starts the
+        held DC and restarts the segment count, any other word ends it."""
+        if not lock:
+            self.hold_end()
+            return
+        if not self.hold:
+            self.hold = True
+            self.hold_updates = 0
+        self.hold_guard = guard
+        self.hold_count = 0
+        self.hold_sums = [0, 0, 0, 0]
+
+    def hold_end(self):
+        self.hold = False
+        self.hold_next = None
+        self.hold_count = HOLD_COUNT_MAX
+
+    def hold_step(self, code_i, code_q):
+        """Sums of the segment and its copies, the estimate, and the load."""
+        guard = self.hold_guard
+        length = HOLD_SEGMENT[guard]
+        first = guard - HOLD_MARGIN - length
+        count = self.hold_count
+        sums = self.hold_sums
+
+        # S0 + S1 and S1 - S0 per axis
+        if first <= count < first + length:
+            sums[0] += code_i
+            sums[1] += code_q
+            sums[2] -= code_i
+            sums[3] -= code_q
+        elif first + COPY_DISTANCE <= count < first + length + COPY_DISTANCE:
+            sums[0] += code_i
+            sums[1] += code_q
+            sums[2] += code_i
+            sums[3] += code_q
+
+        # Estimate at the last copy, smoothed against the value in force
+        if count == first + length + COPY_DISTANCE - 1:
+            estimate = hold_estimate(guard, self.word, sums[0:2], sums[2:4])
+            if estimate is not None:
+                shift = hold_shift(self.hold_updates, guard)
+                self.hold_next = tuple(
+                    saturate(acc + ((value - acc) >> shift), HOLD_ACC_MIN, HOLD_ACC_MAX)
+                    for acc, value in zip((self.dc_i, self.dc_q), estimate))
+
+        # Load ahead of the next window
+        if count == guard - HOLD_LOAD and self.hold_next is not None:
+            if not self.freeze:
+                self.dc_i, self.dc_q = self.hold_next
+                self.hold_updates += 1
+            self.hold_next = None
+        self.hold_count = min(count + 1, HOLD_COUNT_MAX)
 
     def iq_fixed(self, n, i, q, disc=False):
         """Corrected q' of sample n, then the term update of the sample."""
@@ -253,9 +383,11 @@ class FrontEnd:
         terms as they stand, and then restarts them unless they are frozen.
         """
         if self.pending is not None and self.pending[0] == n:
-            self.word = self.pending[1]
+            _, self.word, lock, guard = self.pending
             self.pending = None
             self.applied.append((n, self.word))
+            if self.fixed:
+                self.hold_apply(lock, guard)
         while self.controls and self.controls[0][0] <= n:
             _, self.freeze, self.zero = self.controls.pop(0)
 

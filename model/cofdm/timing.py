@@ -289,13 +289,16 @@ class Timing:
 
     # The front end has taken every sample before the flag when a capture
     # loss restarts the unit, so a word due among them is still applied.
+    # A request in lock marks a boundary, which the front end's held DC
+    # counts from.
     def request(self, at, integer, fraction):
         word = frontend.signed_word(integer * frontend.BIN_WORD + fraction)
+        marked = (at, word, bool(self.locked()), self.guard)
         pending = self.nco.pending if self.ahead is not None else None
         if pending is not None and pending[0] <= self.ahead:
-            self.deferred = (at, word)
+            self.deferred = marked
         else:
-            self.nco.schedule(at, word)
+            self.nco.schedule(*marked)
         self.words.append((at, word))
 
     # ---- correlator --------------------------------------------------------

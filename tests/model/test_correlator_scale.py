@@ -149,7 +149,7 @@ class Requests:
         self.pending = None
         self.requests = []
 
-    def schedule(self, at, word):
+    def schedule(self, at, word, *marks):
         self.requests.append((int(at), int(word)))
 
 
@@ -758,9 +758,9 @@ def low_branch(cofdm, symbols, changes=(), extra=600, seed=5):
         receiver.Change(after, True, True, values) for after, values in changes])
 
     class Front(frontend.FrontEnd):
-        def schedule(self, at, word):
+        def schedule(self, at, word, *marks):
             REQUESTS.append((int(at), int(word)))
-            super().schedule(at, word)
+            super().schedule(at, word, *marks)
 
     REQUESTS.clear()
     unit = branch.Branch({"guard": GUARD, "early": 4, "gains": [20] * 4},

@@ -100,7 +100,7 @@ class Nco:
     pending = None
     word = 0
 
-    def schedule(self, at, word):
+    def schedule(self, at, word, *marks):
         pass
 
 
