@@ -735,7 +735,17 @@ controls   the same at +0.3 bin, with freeze, zero and both set and released
 noisy      25 dB, -0.7 dB and -2 degrees, DC -40 and 25 LSB, -1.3 bins,
            20 symbols
 long       as imbalance, 600 symbols, outside CI (run.py --all)
+held       30 dB, DC 64 and -64 LSB, +1.3 bins, 40 symbols, with marked NCO
+           requests every 1,152 samples from sample 3,000 (G = 128), a
+           restart word at 21,032 and marked requests every 1,088 samples
+           from 23,000 (G = 64), the fraction moved from request to request,
+           freeze set from sample 30,000 to 31,500
 =========  ==================================================================
+
+The requests of the held case do not follow the symbols of the stream,
+so its estimates are not the stream's DC. The case checks the held DC's
+counts, loads and arithmetic against the model over both guard lengths,
+every smoothing shift, a restart and a frozen load.
 
 run.py --bad-input flips one bit of one I code on the RTL side only, and
 the run then fails at that sample. The front end also runs inside the

@@ -73,6 +73,8 @@ module branch #(
     logic               fe_valid, fe_disc;
     logic signed [15:0] fe_i, fe_q;
     logic [23:0]        fe_time;
+    logic               lock_waiting, guard_short;
+    logic [1:0]         lock_code;
 
     frontend front (
         .clk        (clk_dp),
@@ -85,6 +87,8 @@ module branch #(
         .freq_load  (freq_load),
         .freq_next  (freq_next),
         .freq_at    (freq_at),
+        .freq_lock  (lock_code != 2'd0 || lock_waiting),
+        .freq_guard64 (guard_short),
         .cfg_iq_freeze (cfg_iq_freeze),
         .cfg_iq_zero   (cfg_iq_zero),
         .out_valid  (fe_valid),
@@ -119,8 +123,7 @@ module branch #(
     logic [7:0]         guard_sequence;
     logic               sym_done, pilot_pass, shift_valid;
     logic signed [2:0]  shift;
-    logic               smp_valid_t, restart_pulse, lock_waiting, guard_short, boundary_valid;
-    logic [1:0]         lock_code;
+    logic               smp_valid_t, restart_pulse, boundary_valid;
     logic [15:0]        smp_index, restart_at, boundary;
     logic [14:0]        smp_power;
     logic               level_valid, level_floor;
@@ -256,7 +259,7 @@ module branch #(
     logic [DEPTH-1:0][23:0] entry_time;
     logic [DEPTH-1:0][5:0]  entry_gain;
     logic [DEPTH-1:0][7:0]  entry_sequence;
-    logic [DEPTH-1:0][4:0]  entry_nco;
+    logic [DEPTH-1:0][6:0]  entry_nco;
     logic [1:0]             head, tail;
     logic                   pop;
 
@@ -277,7 +280,7 @@ module branch #(
                 entry_time[tail]     <= desc_time;
                 entry_gain[tail]     <= desc_gain;
                 entry_sequence[tail] <= desc_sequence;
-                entry_nco[tail]      <= freq_word[16:12];
+                entry_nco[tail]      <= freq_word[16:10];
                 entry_track[tail]    <= desc_track;
                 entry_search[tail]   <= desc_search;
                 entry_abort[tail]    <= 1'b0;
@@ -395,7 +398,7 @@ module branch #(
     logic [5:0]         est_gain;
     logic [23:0]        est_time;
     logic [7:0]         est_sequence;
-    logic [4:0]         est_nco;
+    logic [6:0]         est_nco;
     logic               head_cleared;
 
     assign head_cleared = loss_clear && loss_clear_sequence == entry_sequence[head];

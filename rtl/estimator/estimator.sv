@@ -14,7 +14,7 @@ module estimator (
     input  logic [5:0]         gain,
     input  logic [23:0]        timestamp,
     input  logic [7:0]         sequence_number,
-    input  logic [4:0]         nco_bin,
+    input  logic [6:0]         nco_bin,
     input  logic               track,
     // the port name is fixed by the branch, and Verilator only warns that
     // it is also a C library name
@@ -226,7 +226,7 @@ module estimator (
     logic [23:0] descriptor_time;
     logic [5:0]  descriptor_gain;
     logic [7:0]  descriptor_sequence;
-    logic [4:0]  descriptor_nco;
+    logic [6:0]  descriptor_nco;
 
     logic       in_progress;
     logic       take;
@@ -991,21 +991,20 @@ module estimator (
     assign prime_re = clip(40'(halve(26'(rescaled9_re >>> 12))));
     assign prime_im = clip(40'(halve(26'(rescaled9_im >>> 12))));
 
-    // Carriers next to the ADC's DC
-    // nco_bin holds bits 16 to 12 of the NCO word, so the DC of the ADC lies
-    // at carrier -m - f/4 for its integer part m and fraction f. A target of
+    // Carrier on the ADC's DC
+    // nco_bin holds bits 16 to 10 of the NCO word, so the DC of the ADC lies
+    // at carrier -m - f/16 for its integer part m and fraction f. A target of
     // bin 0 never meets a data carrier, so it stands for none.
-    logic signed [3:0] dc_below, dc_above;
+    logic signed [3:0] dc_target;
     logic              near_dc10;
 
     always_ff @(posedge clk) begin
-        if (tag[8].first) begin
-            dc_below <= descriptor_nco[1:0] != 2'd0 ? ~4'(signed'(descriptor_nco[4:2])) : 4'sd0;
-            dc_above <= descriptor_nco[1:0] != 2'd3 ? -4'(signed'(descriptor_nco[4:2])) : 4'sd0;
-        end
+        if (tag[8].first)
+            dc_target <= descriptor_nco[3:0] == 4'd0  ? -4'(signed'(descriptor_nco[6:4]))
+                       : descriptor_nco[3:0] == 4'd15 ? ~4'(signed'(descriptor_nco[6:4])) : 4'sd0;
         near_dc10 <= tag[9].data && tag[9].records
                   && (&tag[9].bin[9:3] || !(|tag[9].bin[9:3]))
-                  && (tag[9].bin[3:0] == dc_below || tag[9].bin[3:0] == dc_above);
+                  && tag[9].bin[3:0] == dc_target;
     end
 
     // A data carrier with an FFT part outside -2^15 to 2^15 - 1 holds an

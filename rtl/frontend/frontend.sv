@@ -15,6 +15,8 @@ module frontend (
     input  logic               freq_load,
     input  logic [23:0]        freq_next,
     input  logic [15:0]        freq_at,
+    input  logic               freq_lock,
+    input  logic               freq_guard64,
 
     input  logic               cfg_iq_freeze,
     input  logic               cfg_iq_zero,
@@ -49,6 +51,7 @@ module frontend (
     logic [23:0] pending_word;
     logic [15:0] pending_at;
     logic        pending_valid;
+    logic        pending_lock, pending_guard64;
     logic [23:0] word_now;
     logic        due, take;
 
@@ -65,6 +68,8 @@ module frontend (
             pending_valid <= 1'b0;
             pending_word  <= '0;
             pending_at    <= '0;
+            pending_lock  <= 1'b0;
+            pending_guard64 <= 1'b0;
             due           <= 1'b0;
         end else begin
             index <= index_after;
@@ -73,6 +78,8 @@ module frontend (
                 pending_valid <= 1'b1;
                 pending_word  <= freq_next;
                 pending_at    <= freq_at;
+                pending_lock  <= freq_lock;
+                pending_guard64 <= freq_guard64;
                 due           <= (freq_at == index_after);
             end else begin
                 if (take)
@@ -123,6 +130,8 @@ module frontend (
     endfunction
 
     logic s1_freeze, s1_zero, s1_restart;
+    logic hold, hold_now, hold_load;
+    logic signed [ACC_BITS-1:0] held_i, held_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -133,7 +142,10 @@ module frontend (
         end else begin
             s1_valid <= in_valid;
             if (in_valid) begin
-                if (!cfg_iq_freeze) begin
+                if (hold_load) begin
+                    acc_i <= held_i;
+                    acc_q <= held_q;
+                end else if (!hold_now && !cfg_iq_freeze) begin
                     acc_i <= acc_i + ACC_BITS'(y_i);
                     acc_q <= acc_q + ACC_BITS'(y_q);
                 end
@@ -159,6 +171,242 @@ module frontend (
         s1_zero    <= cfg_iq_zero;
         s1_restart <= cfg_iq_zero || (in_disc && !cfg_iq_freeze);
     end
+
+
+    // -----------------------------------------------------------------------
+    // Held DC: sample count, sums of the segment and its copies
+    // -----------------------------------------------------------------------
+
+    localparam int COUNT_TOP = 2047;
+
+    logic [10:0] count_held, count_after;
+    logic        hold_guard64, guard_after, held_valid, held_take;
+    logic [9:0]  hold_fraction;
+    logic [2:0]  updates;
+    logic        load_due, segment_due, copy_due, first_due, last_due;
+    logic        hold_drop;
+
+    // count_held is the count of the next sample unless a word applies
+    assign hold_now    = take ? pending_lock : hold;
+    assign held_take   = in_valid && hold && !take && !in_disc && load_due && held_valid;
+    assign hold_load   = held_take && !cfg_iq_freeze;
+    assign hold_drop   = in_valid && (in_disc || (take && !pending_lock));
+    assign count_after = take ? 11'd1 : (count_held == 11'(COUNT_TOP) ? count_held
+                                                                      : count_held + 11'd1);
+    assign guard_after = (take && pending_lock) ? pending_guard64 : hold_guard64;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hold        <= 1'b0;
+            count_held  <= 11'(COUNT_TOP);
+            load_due    <= 1'b0;
+            segment_due <= 1'b0;
+            copy_due    <= 1'b0;
+            first_due   <= 1'b0;
+            last_due    <= 1'b0;
+            updates     <= '0;
+        end else if (in_valid) begin
+            count_held  <= count_after;
+            load_due    <= count_after == (guard_after ? 11'd55 : 11'd119);
+            first_due   <= count_after == (guard_after ? 11'd33 : 11'd60);
+            segment_due <= guard_after ? (count_after >= 11'd33 && count_after <= 11'd59)
+                                       : (count_after >= 11'd60 && count_after <= 11'd123);
+            copy_due    <= guard_after ? (count_after >= 11'd1057 && count_after <= 11'd1083)
+                                       : (count_after >= 11'd1084 && count_after <= 11'd1147);
+            last_due    <= count_after == (guard_after ? 11'd1083 : 11'd1147);
+            if (take) begin
+                hold <= pending_lock;
+                if (pending_lock && !hold)
+                    updates <= '0;
+            end
+            if (hold_load && updates != 3'd4)
+                updates <= updates + 3'd1;
+            if (in_disc)
+                hold <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hold_guard64  <= 1'b0;
+            hold_fraction <= '0;
+        end else if (in_valid && take && pending_lock) begin
+            hold_guard64  <= pending_guard64;
+            hold_fraction <= pending_word[13:4];
+        end
+    end
+
+    // Sums a cycle behind the sample
+    logic               s1_add, s1_negative, s1_first, s1_last;
+    logic signed [11:0] s1_code_i, s1_code_q;
+    logic signed [18:0] segment_sum_i, segment_sum_q, segment_difference_i, segment_difference_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            s1_add  <= 1'b0;
+            s1_last <= 1'b0;
+        end else begin
+            s1_add  <= in_valid && hold && !take && !in_disc && (segment_due || copy_due);
+            s1_last <= in_valid && hold && !take && !in_disc && last_due;
+        end
+        s1_negative <= segment_due;
+        s1_first    <= first_due;
+        s1_code_i   <= in_i;
+        s1_code_q   <= in_q;
+    end
+
+    always_ff @(posedge clk) begin
+        if (s1_add) begin
+            segment_sum_i        <= (s1_first ? 19'sd0 : segment_sum_i) + 19'(s1_code_i);
+            segment_sum_q        <= (s1_first ? 19'sd0 : segment_sum_q) + 19'(s1_code_q);
+            segment_difference_i <= s1_negative ? (s1_first ? 19'sd0 : segment_difference_i) - 19'(s1_code_i)
+                                        : segment_difference_i + 19'(s1_code_i);
+            segment_difference_q <= s1_negative ? (s1_first ? 19'sd0 : segment_difference_q) - 19'(s1_code_q)
+                                        : segment_difference_q + 19'(s1_code_q);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Held DC: estimate and update, one serial adder for both axes
+    // -----------------------------------------------------------------------
+
+    // V = P + 2^14 - 4 acc is formed MSB first over the 16 coefficient bits,
+    // shifted right s times, and 4 acc is added back, so that
+    // V >> 2 = acc + ((R - acc) >> s). Both axes are done 52 cycles after the
+    // last copy at most (s = 4), and the load comes 56 samples after it at
+    // the earliest, so no path spans more than a cycle.
+    (* ram_style = "block" *) logic [15:0] cotangent_table [0:1023];
+    initial begin
+        `include "hold_table.svh"
+    end
+
+    localparam int WIDE = 36;
+
+    logic [9:0]              estimate_fraction;
+    logic                    estimate_guard64, estimate_live, estimate_axis;
+    logic [2:0]              estimate_shift;
+    logic [15:0]             cotangent, weight_bits, cotangent_bits;
+    logic [5:0]              phase_step;
+    logic                    running;
+    logic signed [18:0]      operand_x;
+    logic signed [19:0]      operand_yn, operand_z;
+    logic signed [WIDE-1:0]  serial, addend;
+    logic                    carry;
+    logic                    subtract_b;
+    logic signed [ACC_BITS-1:0] base;
+    logic [8:0]              cotangent_address;
+
+    assign cotangent_address = estimate_fraction[9] ? ~estimate_fraction[8:0] : estimate_fraction[8:0];
+    assign base              = estimate_axis ? acc_q : acc_i;
+
+    always_ff @(posedge clk)
+        cotangent <= cotangent_table[{estimate_guard64, cotangent_address}];
+
+    // The B term enters P_I with -sign and P_Q with +sign of the cotangent
+    assign subtract_b = estimate_axis ? estimate_fraction[9] : !estimate_fraction[9];
+
+    logic [5:0] last_step;
+    assign last_step = 6'd19 + 6'(estimate_shift);
+
+    logic signed [WIDE-1:0] serial_base, serial_sum;
+    logic signed [ACC_BITS-1:0] store_value;
+
+    always_comb begin
+        if (phase_step >= 6'd1 && phase_step <= 6'd17)
+            serial_base = serial <<< 1;
+        else if (phase_step >= 6'd19 && phase_step < last_step)
+            serial_base = serial >>> 1;
+        else
+            serial_base = serial;
+        serial_sum = serial_base + addend + WIDE'(carry);
+    end
+
+    always_comb begin
+        if (serial[WIDE-1:32] != {4{serial[32]}})
+            store_value = serial[WIDE-1] ? ACC_BITS'(-(1 << 30)) : ACC_BITS'((1 << 30) - 1);
+        else
+            store_value = serial[32:2];
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            running       <= 1'b0;
+            estimate_live <= 1'b0;
+            held_valid    <= 1'b0;
+        end else begin
+            if (s1_last && !(estimate_fraction[9:6] == 4'd0 || estimate_fraction[9:6] == 4'd15)) begin
+                running       <= 1'b1;
+                estimate_live <= 1'b1;
+                estimate_axis <= 1'b0;
+                phase_step          <= '0;
+                estimate_shift <= updates > (estimate_guard64 ? 3'd4 : 3'd2)
+                                ? (estimate_guard64 ? 3'd4 : 3'd2) : updates;
+            end else if (running) begin
+                phase_step <= phase_step + 6'd1;
+
+                // Operands, then 17 doubling steps; coefficient bit 14 carries 2^14 in
+                if (phase_step == 6'd0) begin
+                    operand_x      <= estimate_axis ? segment_sum_q : segment_sum_i;
+                    operand_yn     <= subtract_b ? -20'(estimate_axis ? segment_difference_i : segment_difference_q)
+                                                 : 20'(estimate_axis ? segment_difference_i : segment_difference_q);
+                    operand_z      <= subtract_b ? 20'(estimate_axis ? segment_sum_q : segment_sum_i)
+                                                   - 20'(estimate_axis ? segment_difference_i : segment_difference_q)
+                                                 : 20'(estimate_axis ? segment_sum_q : segment_sum_i)
+                                                   + 20'(estimate_axis ? segment_difference_i : segment_difference_q);
+                    weight_bits    <= estimate_guard64 ? 16'd9709 : 16'd4096;
+                    cotangent_bits <= cotangent;
+                    serial         <= '0;
+                    addend         <= '0;
+                    carry          <= 1'b0;
+                end else begin
+                    serial <= serial_sum;
+                    if (phase_step <= 6'd16) begin
+                        case ({weight_bits[15], cotangent_bits[15]})
+                            2'b10:   addend <= WIDE'(operand_x);
+                            2'b01:   addend <= WIDE'(operand_yn);
+                            2'b11:   addend <= WIDE'(operand_z);
+                            default: addend <= '0;
+                        endcase
+                        carry          <= phase_step == 6'd2;
+                        weight_bits    <= weight_bits << 1;
+                        cotangent_bits <= cotangent_bits << 1;
+                    end else if (phase_step == 6'd17) begin
+                        addend <= WIDE'(signed'({~base, 2'b11}));
+                        carry  <= 1'b1;
+                    end else begin
+                        addend <= (phase_step == last_step - 6'd1) ? WIDE'(signed'({base, 2'b00})) : '0;
+                        carry  <= 1'b0;
+                    end
+                end
+
+                // Store the axis, then the next axis or the end
+                if (phase_step == last_step + 6'd1) begin
+                    if (estimate_axis) begin
+                        held_q     <= store_value;
+                        running    <= 1'b0;
+                        held_valid <= estimate_live;
+                    end else begin
+                        held_i        <= store_value;
+                        estimate_axis <= 1'b1;
+                        phase_step          <= '0;
+                    end
+                end
+            end
+
+            if (held_take)
+                held_valid <= 1'b0;
+            if (hold_drop) begin
+                held_valid    <= 1'b0;
+                estimate_live <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk)
+        if (in_valid && hold && !take && !in_disc && last_due) begin
+            estimate_fraction <= hold_fraction;
+            estimate_guard64  <= hold_guard64;
+        end
 
     // -----------------------------------------------------------------------
     // I/Q terms

@@ -136,3 +136,15 @@ def test_twin_follows_the_terms(cofdm):
     assert errors.size > 0.99 * codes_i.size
     assert 0.0 < errors.max() < 12.0
     assert np.sqrt(np.mean(errors ** 2)) < 2.0
+
+
+def test_generated_cotangent_table_matches_the_model(cofdm):
+    import pathlib
+    import re
+    frontend = cofdm("frontend")
+    root = pathlib.Path(__file__).resolve().parents[2]
+    text = (root / "rtl" / "frontend" / "hold_table.svh").read_text()
+    table = {int(a): int(v) for a, v in
+             re.findall(r"cotangent_table\[\s*(\d+)\] = 16'd(\d+);", text)}
+    assert [table[a] for a in range(512)] == frontend.COTANGENT[128]
+    assert [table[512 + a] for a in range(512)] == frontend.COTANGENT[64]

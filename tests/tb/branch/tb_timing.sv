@@ -93,6 +93,8 @@ module tb_timing;
         .freq_load  (freq_load),
         .freq_next  (freq_next),
         .freq_at    (freq_at),
+        .freq_lock  (lock_code != 2'd0 || lock_waiting),
+        .freq_guard64 (guard_short),
         .cfg_iq_freeze (1'b0),
         .cfg_iq_zero   (1'b0),
         .out_valid  (fe_valid),

@@ -31,7 +31,28 @@ CASES = {
     "noisy":     dict(symbols=20, iq=(-0.7, -2.0), dc=(-40, 25), phase=200.0,
                       cfo=-1.3, snr=25.0),
     "long":      dict(symbols=600, iq=(1.0, 3.0), dc=(64, -64), phase=40.0, ci=False),
+    "held":      dict(symbols=40, iq=(0.0, 0.0), dc=(64, -64), phase=40.0, cfo=1.3,
+                      snr=30.0, held=True,
+                      controls=[(30000, 1, 0), (31500, 0, 0)]),
 }
+
+
+def requests(case, count):
+    """NCO requests (sample, at, word, lock, guard) of a branch in lock.
+
+    Marked words every 1,152 samples from sample 3,000, a restart at 21,000
+    whose unmarked word 0 applies 32 samples later, and marked words every
+    1,088 samples with the 64-sample guard from 23,000.
+    """
+    if not case.get("held"):
+        return []
+    word = int(round(case.get("cfo", 0.0) * frontend.BIN_WORD))
+    items = []
+    for start, stop, period, guard in ((3000, 21000, 1152, 128), (23000, count, 1088, 64)):
+        for at in range(start, stop - period, period):
+            items.append((at - 600, at, word + 37 * (at % 5), True, guard))
+    items.append((21000, 21032, 0, False, 128))
+    return sorted(items)
 
 
 def codes(case, seed):
@@ -49,9 +70,13 @@ def model_run(case, codes_i, codes_q):
     controls = case.get("controls", [])
     for at, freeze, zero in controls:
         unit.control(at, freeze, zero)
+    made = {n: (at, word, lock, guard)
+            for n, at, word, lock, guard in requests(case, codes_i.size)}
     outputs = []
     terms = []
     for n in range(codes_i.size):
+        if n in made:
+            unit.schedule(*made[n])
         terms.append((n, unit.gain_term, unit.phase_term))
         out_i, out_q, _ = unit.step(n, codes_i[n], codes_q[n])
         outputs.append((n, int(out_i), int(out_q)))
@@ -125,9 +150,14 @@ def run_case(name, case, folder, seed, busy, bad_input):
     if bad_input:
         driven_i[codes_i.size // 2] ^= 0x20
     freeze, zero = settings_per_sample(case, codes_i.size)
+    made = {n: (at, word, lock, guard)
+            for n, at, word, lock, guard in requests(case, codes_i.size)}
     with open(folder / "input.txt", "w") as out:
-        for f, z, a, b in zip(freeze, zero, driven_i, codes_q):
-            out.write(f"{f} {z} {int(a) & 0xfff:03x} {int(b) & 0xfff:03x}\n")
+        for n, (f, z, a, b) in enumerate(zip(freeze, zero, driven_i, codes_q)):
+            at, word, lock, guard = made.get(n, (0, 0, False, 128))
+            out.write(f"{f} {z} {int(a) & 0xfff:03x} {int(b) & 0xfff:03x} "
+                      f"{int(n in made)} {word & 0xffffff:06x} {at & 0xffff:04x} "
+                      f"{int(lock)} {int(guard == 64)}\n")
 
     command = [str(folder.parent / "obj" / "tb_frontend"), f"+dir={folder}",
                f"+busy={busy}", f"+seed={seed}"]

@@ -11,6 +11,9 @@ module tb_frontend;
     logic [11:0]        in_i = '0, in_q = '0;
     logic [23:0]        in_time = '0;
     logic               freeze = 1'b0, zero = 1'b0;
+    logic               load = 1'b0, lock = 1'b0, guard64 = 1'b0;
+    logic [23:0]        word = '0;
+    logic [15:0]        at = '0;
 
     logic               out_valid, out_disc;
     logic signed [15:0] out_i, out_q;
@@ -28,9 +31,11 @@ module tb_frontend;
         .in_i          (in_i),
         .in_q          (in_q),
         .in_time       (in_time),
-        .freq_load     (1'b0),
-        .freq_next     ('0),
-        .freq_at       ('0),
+        .freq_load     (load),
+        .freq_next     (word),
+        .freq_at       (at),
+        .freq_lock     (lock),
+        .freq_guard64  (guard64),
         .cfg_iq_freeze (freeze),
         .cfg_iq_zero   (zero),
         .out_valid     (out_valid),
@@ -51,14 +56,18 @@ module tb_frontend;
     // Stimulus
     // -----------------------------------------------------------------------
 
-    // input.txt holds one sample a line: freeze, zero, I and Q codes in hex
+    // input.txt holds one sample a line: freeze, zero, I and Q codes in hex,
+    // then an NCO request made as the sample enters: load, word and sample
+    // in hex, lock and guard64
     int    input_file, output_file, term_file, final_file;
     int    busy, seed, count;
     string folder;
 
     initial begin
-        int          fields, f, z;
+        int          fields, f, z, l, k, g;
         logic [11:0] code_i, code_q;
+        logic [23:0] w;
+        logic [15:0] a;
 
         if (!$value$plusargs("dir=%s", folder)) folder = ".";
         if (!$value$plusargs("busy=%d", busy)) busy = 80;
@@ -75,14 +84,21 @@ module tb_frontend;
         rst <= 1'b0;
         count = 0;
         while (!$feof(input_file)) begin
-            fields = $fscanf(input_file, "%d %d %h %h\n", f, z, code_i, code_q);
-            if (fields != 4)
+            fields = $fscanf(input_file, "%d %d %h %h %d %h %h %d %d\n",
+                             f, z, code_i, code_q, l, w, a, k, g);
+            if (fields != 9)
                 break;
             while ($urandom(seed) % 100 >= busy) begin
                 seed = seed + 1;
                 in_valid <= 1'b0;
+                load     <= 1'b0;
                 @(posedge clk);
             end
+            load     <= l[0];
+            word     <= w;
+            at       <= a;
+            lock     <= k[0];
+            guard64  <= g[0];
             seed     = seed + 1;
             in_valid <= 1'b1;
             in_i     <= code_i;
@@ -94,6 +110,7 @@ module tb_frontend;
             @(posedge clk);
         end
         in_valid <= 1'b0;
+        load     <= 1'b0;
         repeat (40) @(posedge clk);
         final_file = $fopen({folder, "/rtl_final.txt"}, "w");
         $fwrite(final_file, "%0d %0d %0d %0d\n", iq_gain, iq_phase, dc_i, dc_q);
