@@ -640,18 +640,18 @@ R81  256-QAM with the 64-sample guard on a     major     Limit stated. Section 4
      wrong bits. The specification gives
      256-QAM no MER target and no clock
      offset limit.
-R82  A carrier offset of +2.4 bins places      minor     The estimator erases the data       Top-level scenarios cfo_minus_1p95 and
-     data carriers -2 and -3 within 0.6 bin              carriers within 3/4 bin of the      cfo_minus_1p967_one_branch (CI), which
-     of the ADC's DC. The DC loop of section             ADC's DC in every tracking symbol,  fail at a4bdc05 with carrier +2 wrong at
-     4.2.2 (8,192 samples) follows their                 from NCO word bits 16 to 12 in the  magnitude 7 and pass at c37bcfa. At
-     energy, and its wander returns at DC, so            descriptor (sections 4.2.2 and      c37bcfa qam256_cfo_plus_2p4 (not in CI,
-     on a clean channel the two carriers fall            6.15), so the combiner takes them   ber_max 0) reads 0 on carriers -2 and -3
-     to 12.0 and 15.0 dB MER in the model. At            from the other branches, and a      in every frame and has 1 wrong sign on
-     256-QAM with the 64-sample guard 25 of              carrier that every branch erases    carrier -1 in 1 of 8 frames, and
-     39,200 soft values have the wrong sign,             reads 0 (c37bcfa).                  qam256_cfo_plus_0p5 reads 0 on carrier
-     and on the design 1.1e-3 of a frame's                                                   -1 with no wrong sign. Both stay listed
-     hard decisions are wrong or zero, every                                                 misses.
-     frame bit-exact. -1.6 bins hits carriers
+R82  A carrier offset of +2.4 bins places      minor     Once the timing unit is in lock     Top-level scenarios cfo_minus_1p95 and
+     data carriers -2 and -3 within 0.6 bin              the front end holds the DC and      cfo_minus_1p967_one_branch (CI) pass at
+     of the ADC's DC. The DC loop of section             updates it once a symbol from the   59feae8, and qam256_cfo_plus_0p5 and
+     4.2.2 (8,192 samples) follows their                 guard and its copy, which the data  qam256_cfo_plus_2p4 (not in CI, ber_max 0)
+     energy, and its wander returns at DC, so            do not move, and the estimator      now pass, every frame bit-exact. Model
+     on a clean channel the two carriers fall            erases only the carrier within      sweeps in runs/dc-guard-estimate.md.
+     to 12.0 and 15.0 dB MER in the model. At            1/16 bin of the DC, from NCO word   low_snr_5db, low_snr_5db_guard64 and
+     256-QAM with the 64-sample guard 25 of              bits 16 to 10 (sections 4.2.2.1     tone_jump_m16 fail with the held DC and are
+     39,200 soft values have the wrong sign,             and 6.15; model 034658f, RTL        listed misses.
+     and on the design 1.1e-3 of a frame's               59feae8). The RTL does not fit the
+     hard decisions are wrong or zero, every             device beside the rest of the
+     frame bit-exact. -1.6 bins hits carriers            design.
      +1 and +2 in the same way, and 64-QAM
      loses 2 bits in 7 symbols at +2.4 bins.
      Section 4.2.2 places the loop's corner
@@ -692,25 +692,25 @@ R84  reset_combiner and reset_transmitter at   minor     The frame checker (comm
      same resets fall between frames, so no              transmitter reset from the reset
      top-level run checks a reset in                     on.
      mid-frame.
-R85  A carrier offset of +0.5 bin (46.9 kHz),  major     Fixed in commit 4380909. The loop   Model test
-     inside the capture range of section                 error F(k) + theta - F(k+1) is      test_half_bin_offset_keeps_lock, now
-     4.3.10. The fractional loop of section              wrapped into plus or minus half a   without the expected-failure mark
-     4.3.5 does not wrap its error at half a             bin (its low 14 bits) before the    (passes at 4380909, fails at 32fbdbb),
-     bin, so its first estimates average the             gain of 1/4, in the model and the   beside
-     two aliases of the offset (-0.498, then             RTL, and F carries into the         test_offset_beside_a_half_bin_keeps_lock.
-     -0.249 bin) and the branch enters track             integer part of the 24-bit word     Branch testbench case half_p050 (+0.5
-     with its NCO word at +0.606 bin. In the             (section 4.3.5). The acquisition    bin, 20 dB, bit-exact in both modes,
-     branch model at 20 dB SNR the branch                estimate may take either alias of   fails against the unwrapped RTL).
-     then loses lock twice in 20 symbols, and            a half bin, and the integer search  tests/tb/branch/sweep.py --symbols 60
-     tests/tb/branch/sweep.py gives 2 losses             completes it. At +0.5 bin the       gives no loss at -1.5, -0.5, +0.5 and
-     in 60 symbols at +0.5 and +2.5 bins and             branch enters track at +0.5003 bin  +1.5 bins. At +2.5 and -2.5 bins, the
-     1 at -1.5. Every branch sees the same               (model test, 20 dB). The timing     edge of the capture range (section
-     offset. On a clean channel at 256-QAM               unit takes 22 LUT4 and 20 FF        4.3.10), the branch still loses lock 2
-     with the 64-sample guard the first seven            fewer.                              and 4 times. Top-level scenario
-     combined symbols have 12.2 to 27.0 dB                                                   qam256_cfo_plus_0p5 is bit-exact and
-     MER, because the loop closes a quarter                                                  starts at 34.8 dB MER, but still fails
-     of the error per symbol, and 3 frames                                                   on carrier -1 next to the ADC's DC (row
-     match no sent symbol, every frame                                                       R82) and stays listed as a miss.
+R85  A carrier offset of +0.5 bin (46.9 kHz),  major     Fixed in commit 4380909. The loop   Model test test_half_bin_offset_keeps_lock,
+     inside the capture range of section                 error F(k) + theta - F(k+1) is      now without the expected-failure mark
+     4.3.10. The fractional loop of section              wrapped into plus or minus half a   (passes at 4380909, fails at 32fbdbb),
+     4.3.5 does not wrap its error at half a             bin (its low 14 bits) before the    beside
+     bin, so its first estimates average the             gain of 1/4, in the model and the   test_offset_beside_a_half_bin_keeps_lock.
+     two aliases of the offset (-0.498, then             RTL, and F carries into the         Branch testbench case half_p050 (+0.5 bin,
+     -0.249 bin) and the branch enters track             integer part of the 24-bit word     20 dB, bit-exact in both modes, fails
+     with its NCO word at +0.606 bin. In the             (section 4.3.5). The acquisition    against the unwrapped RTL).
+     branch model at 20 dB SNR the branch                estimate may take either alias of   tests/tb/branch/sweep.py --symbols 60 gives
+     then loses lock twice in 20 symbols, and            a half bin, and the integer search  no loss at -1.5, -0.5, +0.5 and +1.5 bins.
+     tests/tb/branch/sweep.py gives 2 losses             completes it. At +0.5 bin the       At +2.5 and -2.5 bins, the edge of the
+     in 60 symbols at +0.5 and +2.5 bins and             branch enters track at +0.5003 bin  capture range (section 4.3.10), the branch
+     1 at -1.5. Every branch sees the same               (model test, 20 dB). The timing     still loses lock 2 and 4 times. Top-level
+     offset. On a clean channel at 256-QAM               unit takes 22 LUT4 and 20 FF        scenario qam256_cfo_plus_0p5 is bit-exact
+     with the 64-sample guard the first seven            fewer.                              and starts at 34.8 dB MER, and passes at
+     combined symbols have 12.2 to 27.0 dB                                                   59feae8, where carrier -1 next to the ADC's
+     MER, because the loop closes a quarter                                                  DC is no longer erased (row R82).
+     of the error per symbol, and 3 frames
+     match no sent symbol, every frame
      bit-exact. +0.49 and +1.505 bins are
      clean.
 R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find why the        Top-level scenario qam256_agc_fade (not

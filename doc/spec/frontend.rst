@@ -710,6 +710,14 @@ Before the I/Q correction the front end took 1,309 LUT4 and 706 flip-flops
 in the same run, so the correction costs about 1,600 LUT4 and 790
 flip-flops, of which the two Booth products and their sums take most.
 
+The held DC of section 4.2.2.1 adds 605 LUT4, 118 CCU2C, 384 flip-flops
+and one DP16KD (the cotangent table) to the front end, from Yosys
+synth_ecp5 of frontend.sv alone at 59feae8 against 9e3bb98 (2,777 LUT4, 504
+CCU2C, 1,876 flip-flops and 2 DP16KD against 2,172, 386, 1,492 and 1). Most
+of it lies in the 36-bit serial adder with its operand selects, the four
+19-bit sums and the accumulator's load select. Over four branches this is
+more than the logic that the packing of 22f5eb6 leaves free.
+
 The architecture's estimate for the whole front end, AGC included, is
 1,800 LUTs and no RAM. Without the AGC the front end already exceeds it by
 about 1,130 LUT4 and one DP16KD, mostly because the two correction products

@@ -98,8 +98,8 @@ check. `.ci/run` installs what it needs and calls it. A
 scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
-fails. The scenario list holds two CI scenarios (qam256_strong_branches
-and snapshot_three_bad) and nine outside CI, and the fault list is empty.
+fails. The scenario list holds one CI scenario (qam256_strong_branches)
+and ten outside CI, and the fault list is empty.
 
 Full-size runs are outside CI:
 
@@ -283,43 +283,32 @@ design and not differences between RTL and model):
    minus 20 ppm (section 4.3.10, 33.8 dB in the model); QPSK to 64-QAM keep
    100 ppm. A fractional resampler per branch was not built (about 32
    MULT18 against 15 free).
-8. A data carrier that lies within about two bins of the ADC's DC on a
-   branch is damaged there, because the DC loop's estimate wanders with the
-   data of the carriers nearest the DC and returns after the NCO as a tone
-   at the DC, which leaks into the carriers beside it and which the pilots
-   do not see. Carriers within 3/4 bin of the DC by the branch's NCO word
-   are erased on that branch (section 6.15, R82). At 64-QAM this leaves no
-   confident wrong value: cfo_minus_1p95 and cfo_minus_1p967_one_branch
-   pass in CI, and a model sweep over the capture range in steps of 0.05
-   bin gave one wrong sign, of magnitude 1, in 4,028 frames. At 256-QAM it
-   does not suffice. With every branch at the same offset, the model sweep
-   in steps of 0.01 bin gave 854 and 703 wrong signs in 20,040 frames on
-   two seeds, 293 and 177 of them of magnitude 4 to 7, on carriers 0.75 to
-   1.77 bins from the DC wherever the DC lies 0.07 bin or more from a bin,
-   and weak ones out to 2.76 bins (runs/dc-carrier-sweep.md, 7d8f31c). The
-   erased carriers read 0 when every branch shares the offset, so
-   qam256_cfo_plus_0p5 and qam256_cfo_plus_2p4, which count a zero soft
-   value as an error, stay listed (1.4e-3 and 3.0e-3, runs/dc-erasure.md).
-   Three mends were tried: a loop slowed once a branch tracks, a loop
-   stepped from shift 13 to 17, correct only after 80 (64-QAM) to 280
-   (256-QAM) combined symbols at about 576 LUT4 (runs/dc-loop-count.md),
-   and the erasure in the product. A wider erasure, every data carrier
-   within 3 bins of the DC unless the DC lies within 1/16 bin of a bin,
-   left no wrong sign at either modulation in the model at 4.45 erased
-   carriers a frame against 1.20 and none at zero offset, but it was not
-   built in the RTL or run in any scenario, and its erased carriers still
-   read 0. What limits every form of the loop is that the DC and the data
-   next to it are told apart only by averaging time. A model study of an
-   estimate from the last guard samples and their copy, turned by the
-   NCO's offset, which the data do not move, left no wrong sign on a clean
-   channel and none of magnitude 4 or more on the two-path channel at
-   30 dB wherever the DC lies 1/16 bin or more from a bin, at the
-   128-sample guard, against 3,352 and 1,697 of magnitude 4 or more with
-   the loop and the erasure off (runs/dc-estimate-study.md). It was not
-   built, and its cost (about 200 LUT4 and two DP16KD a branch) is an
-   estimate. At the edge of the
-   capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
-   times in 60 symbols (R85).
+8. Carriers next to the ADC's DC. The front end now holds the DC from the
+   first boundary on and updates it once a symbol from the guard and its
+   copy (section 4.2.2.1), and the estimator erases only the carrier within
+   1/16 bin of the DC (section 6.15), in place of the DC loop and the
+   3/4-bin erasure. In the model (runs/dc-guard-estimate.md, 034658f
+   against 9e3bb98) the sweep over the capture range in steps of 0.05 bin
+   on a clean channel left no wrong sign at 256-QAM or 64-QAM, against 172
+   (53 of magnitude 4 or more) and 1, and 0.12 carriers erased on every
+   branch a frame against 1.19. With ADC DC offsets, the 128-sample guard
+   left no value of magnitude 4 or more on the clean or the noisy
+   two-path channel (60 and 16 before). The 64-sample guard left 5 on the
+   clean channel, all in the first ten frames, and 7 on the noisy one (33
+   and 14 before), on the carrier 0.1 to 0.2 bin from the DC, which takes
+   the held estimate's noise whole. The RTL (59feae8) is bit-exact with
+   the model, and qam256_cfo_plus_0p5, qam256_cfo_plus_2p4 and
+   snapshot_three_bad now pass, but it is not fit to release. It costs 605
+   LUT4, 118 CCU2C, 384 flip-flops and one DP16KD more per front end
+   (Yosys, front end alone), about 3,360 LUT4 over four branches against
+   the 2,501 TRELLIS_COMB left at 22f5eb6. The branch placed alone
+   reaches 128.17 and 123.87 MHz on seeds 1 and 3 against 134.37 and
+   131.54 MHz (worst path in the estimator both times), so seed 3 misses
+   128 MHz. low_snr_5db, low_snr_5db_guard64 and tone_jump_m16, which
+   pass with the DC loop, now fail and are listed (every frame
+   bit-exact). At 5 dB the held estimate, 2L samples a symbol smoothed by
+   1/4, is likely noisier than the loop's 8,192 samples. The tone case is
+   not traced.
 9. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
    values are zero, because the soft scale reads the pilot SNR at the 24 to
    26 dB floor of the leave-one-out estimates while the data reach 31.7 dB
@@ -339,8 +328,9 @@ design and not differences between RTL and model):
     interval 6.1 to 9.2 %, at a0ae2ac), and 89 % at 3 dB as derived (QPSK,
     runs/low-snr.md). At 5 dB the intervals of a0ae2ac hold the derived
     figures, 390 of 616 (63 %) against 60 % and 244 of 616 (40 %) against
-    36 % with the 64-sample guard, so low_snr_5db and low_snr_5db_guard64
-    are no longer listed, although both lie above the derived rate.
+    36 % with the 64-sample guard, although both lie above the derived
+    rate. With the held DC of 59feae8 they read 394 of 615 and 250 of 616
+    and fail (item 8).
     The derivation takes the
     compared samples as independent (R92). At 3 dB one window two samples
     late was combined (low_snr_3db). No branch restarted at 3 dB. An off-bin
