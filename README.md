@@ -307,8 +307,8 @@ design and not differences between RTL and model):
    128 MHz. low_snr_5db, low_snr_5db_guard64 and tone_jump_m16, which
    pass with the DC loop, now fail and are listed (every frame
    bit-exact). At 5 dB the held estimate, 2L samples a symbol smoothed by
-   1/4, is likely noisier than the loop's 8,192 samples. The tone case is
-   not traced.
+   1/4, left a DC error of 18.3 LSB at the median in the model against
+   3.1 with the loop. The tone case is not traced.
 9. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
    values are zero, because the soft scale reads the pilot SNR at the 24 to
    26 dB floor of the leave-one-out estimates while the data reach 31.7 dB

@@ -178,8 +178,15 @@ bit-exact:
 | tone_jump_m16 | branch 1, with the tone at +203.5 bins, does not leave and rejoin after the jump, last frame mask d |
 
 At 5 dB the held estimate takes 2L samples a symbol smoothed by 1/4,
-against the loop's 8,192 samples, which is the likely cause. Neither
-failure was traced in the model.
+against the loop's 8,192 samples. The scenario's codes run through the
+model with the study's front end (product method against loop method, on
+the model of 034658f, with a harness that was not committed) gave a mean
+DC error over the tracked windows of 18.3 LSB at the median and 57.3 at
+most, against 3.1 and 9.0 with the loop, 395 against 389 guard-test
+failures in 620 tracked windows, and one loss of lock on branch 0 against
+none. The held DC is therefore noisier than the loop below about 10 dB,
+and nothing in the rule falls back to the loop there. The tone case was
+not traced.
 
 ## Not run
 
