@@ -127,12 +127,14 @@ reset                                 hold cleared, pending value dropped,
                                       acc cleared, k = 2,047
 ====================================  =========================================
 
-While the hold flag is set, every sample is corrected with acc >> 13 as in
-the loop, and acc takes no loop update. Per axis the sample's code c enters
-two sums of codes, S = S0 + S1 and D = S1 - S0, where S0 is the sum over
-the segment of L guard samples that ends four samples before the guard's
-end, and S1 the sum over their copies 1,024 samples later. The count k
-saturates at 2,047. The counts at which the front end acts are listed in
+The events of one sample act in the order of the table, so a flagged
+sample at which a marked word applies leaves the hold clear. While the
+hold flag is set, every sample is corrected with acc >> 13 as in the loop,
+and acc takes no loop update. Per axis the code c of every sample but a
+flagged one enters two sums of codes, S = S0 + S1 and D = S1 - S0, where
+S0 is the sum over the segment of L guard samples that ends four samples
+before the guard's end, and S1 the sum over their copies 1,024 samples
+later. The count k saturates at 2,047. The counts at which the front end acts are listed in
 the following table for both guard lengths.
 
 ================================  =====================  =====================
@@ -173,6 +175,10 @@ happens when the search pulls the boundary in (section 4.3.3), or when a
 tracked window slips early at E = 0. The next boundary therefore comes at
 least a sample after the last copy, and the load at least G - 8 samples
 after it.
+
+The floating-point twin of the model takes the accumulator of the
+bit-exact front end, unrounded, for every sample that the latter corrects
+with the hold set.
 
 The first update takes the estimate whole and the later ones smooth it, by
 1/4 with the 128-sample guard and by 1/16 with the 64-sample guard, whose
