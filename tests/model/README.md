@@ -118,6 +118,7 @@ bad input that each test was given.
 | test_frontend::test_no_update_without_signal | difference floor set to 0 |
 | test_frontend::test_freeze_and_zero | settings ignored |
 | test_frontend::test_twin_follows_the_terms | twin given zero terms |
+| test_frontend::test_generated_cotangent_table_matches_the_model | entry 100 of hold_table.svh set to 1 |
 | test_quality::test_quality_fails_a_misplaced_window | quality test taken from the magnitude check (pilot_good) |
 | test_quality::test_pilot_snr_tracks_the_noise | SNR_OFFSET set to 0 |
 | test_quality::test_empty_symbol | flagged branches combined like the others (mask F hex) |
