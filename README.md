@@ -291,7 +291,8 @@ design and not differences between RTL and model):
    against 9e3bb98) the sweep over the capture range in steps of 0.05 bin
    on a clean channel left no wrong sign at 256-QAM or 64-QAM, against 172
    (53 of magnitude 4 or more) and 1, and 0.12 carriers erased on every
-   branch a frame against 1.19. With ADC DC offsets, the 128-sample guard
+   branch a frame against 1.19, and in steps of 0.01 bin none in 1,123,840
+   soft values against 854. With ADC DC offsets, the 128-sample guard
    left no value of magnitude 4 or more on the clean or the noisy
    two-path channel (60 and 16 before). The 64-sample guard left 5 on the
    clean channel, all in the first ten frames, and 7 on the noisy one (33

@@ -51,6 +51,12 @@ table.
 |---|---|---|---|---|---|---|
 | 256-QAM, 0.05 bin | 227,840 | 172 | 53 | 0 | 0 | 1.19, 0.12 |
 | 64-QAM, 0.05 bin | 170,376 | 1 | 0 | 0 | 0 | 1.18, 0.12 |
+| 256-QAM, 0.01 bin | 1,123,840 | 854 | 293 | 0 | 0 | 1.20, 0.10 |
+
+The before figures of the 0.01 bin sweep are those of runs/dc-carrier-sweep.md
+(model of 00bd8e0), and the after run is `--sweep -2.5 2.5 0.01 --jobs 2` on
+034658f. Its lowest MER of a carrier combined in every frame within 4 bins
+of the DC is 31.9 dB, against 19.6 dB before.
 
 The study's counts are given in the following table, split by the DC's
 distance to its nearest bin. The last column counts wrong signs after the
@@ -160,6 +166,7 @@ The runs on 59feae8 are listed in the following table.
 | `python3 tests/tb/branch/run.py` | 15 of 15 pass |
 | `python3 tests/tb/estimator/run.py` | PASS |
 | `make lint` | clean |
+| `python3 tests/tb/run_units.py --build build/units` | 12 passed, 0 failed |
 | `python3 tests/tb/top/run.py --all --allow-known --jobs 3` | 90 passed, every frame bit-exact, 8 listed misses and 6 failures |
 
 The run was made on the tree of 59feae8 before the declarations of
@@ -190,9 +197,8 @@ not traced.
 
 ## Not run
 
-The 0.01 bin sweeps of runs/dc-carrier-sweep.md were started and stopped
-to free the machine for the RTL runs, so the model figures rest on the
-0.05 and 0.1 bin grids and seed 107. 64-QAM was swept only with the
+Of the 0.01 bin sweeps only seed 107 was run again, and the study rests on
+the 0.05 and 0.1 bin grids and seed 107. 64-QAM was swept only with the
 128-sample guard. No I/Q imbalance, gain step inside a segment, DC drift
 or fade was run in the model study. The whole design was not synthesised,
 packed or placed, because the front end does not fit. A narrower form,
