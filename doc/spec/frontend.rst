@@ -721,8 +721,9 @@ and one DP16KD (the cotangent table) to the front end, from Yosys
 synth_ecp5 of frontend.sv alone at 59feae8 against 9e3bb98 (2,777 LUT4, 504
 CCU2C, 1,876 flip-flops and 2 DP16KD against 2,172, 386, 1,492 and 1). Most
 of it lies in the 36-bit serial adder with its operand selects, the four
-19-bit sums and the accumulator's load select. Over four branches this is
-more than the logic that the packing of 22f5eb6 leaves free.
+19-bit sums and the accumulator's load select. With it the whole design
+packs into 84,759 of 83,640 TRELLIS_COMB (make pack at 9a02853), so it
+does not fit.
 
 The architecture's estimate for the whole front end, AGC included, is
 1,800 LUTs and no RAM. Without the AGC the front end already exceeds it by

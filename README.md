@@ -301,8 +301,9 @@ design and not differences between RTL and model):
    the model, and qam256_cfo_plus_0p5, qam256_cfo_plus_2p4 and
    snapshot_three_bad now pass, but it is not fit to release. It costs 605
    LUT4, 118 CCU2C, 384 flip-flops and one DP16KD more per front end
-   (Yosys, front end alone), about 3,360 LUT4 over four branches against
-   the 2,501 TRELLIS_COMB left at 22f5eb6. The branch placed alone
+   (Yosys, front end alone), and the whole design packs into 84,759 of
+   83,640 TRELLIS_COMB (101 %, `make pack` on 9a02853) against 81,139 at
+   22f5eb6, so it does not fit. The branch placed alone
    reaches 128.17 and 123.87 MHz on seeds 1 and 3 against 134.37 and
    131.54 MHz (worst path in the estimator both times), so seed 3 misses
    128 MHz. low_snr_5db, low_snr_5db_guard64 and tone_jump_m16, which

@@ -136,8 +136,16 @@ frontend.sv alone and of the branch as rtl/branch/ooc.sh synthesises it,
 
 With a CCU2C counted as two LUT4 the front end grows by about 840 a
 branch, 3,360 over four, against the 2,501 TRELLIS_COMB that the packing
-of 22f5eb6 leaves free, so this form does not fit the device and the
-whole design was not synthesised. Without the serial adder and its
+of 22f5eb6 leaves free. `make pack` on 9a02853 (RTL of 59feae8) confirmed
+it, so this form does not fit the device:
+
+    Info: 	              DP16KD:      99/    208    47%
+    Info: 	          MULT18X18D:     141/    156    90%
+    Info: 	          TRELLIS_FF:   62811/  83640    75%
+    Info: 	        TRELLIS_COMB:   84759/  83640   101%
+
+Synthesis gave 80,472 LUT4 and 62,811 flip-flops against 76,976 and 61,239
+at 22f5eb6, and the packing 84,759 TRELLIS_COMB against 81,139. Without the serial adder and its
 operands the front end took 2,406 LUT4 and 442 CCU2C in a scratch
 synthesis of the working copy that became 59feae8, so the adder with its
 selects costs about 370 LUT4 and 62 CCU2C, and the sums, counts and load
@@ -200,8 +208,8 @@ not traced.
 Of the 0.01 bin sweeps only seed 107 was run again, and the study rests on
 the 0.05 and 0.1 bin grids and seed 107. 64-QAM was swept only with the
 128-sample guard. No I/Q imbalance, gain step inside a segment, DC drift
-or fade was run in the model study. The whole design was not synthesised,
-packed or placed, because the front end does not fit. A narrower form,
+or fade was run in the model study. The whole design was synthesised and
+packed but not placed, because it does not fit. A narrower form,
 with the serial product taken LSB first on a 21-bit adder and the held
 value kept to a few bits below 1/16 LSB, was not built, and its cost of
 about 300 LUT4 a branch is an estimate. The three new failures were not
