@@ -639,6 +639,30 @@ def test_flagged_sample_clears_the_hold(cofdm):
     assert len(set(map(tuple, accs[flag:boundaries[3]]))) > 1
 
 
+def test_reset_clears_the_hold(cofdm):
+    # a reset after symbol 2's estimate clears acc and drops the pending
+    # value, so the hold from boundary 3 on loads nothing until its own
+    # first estimate, which it takes whole
+    word, codes_i, codes_q, boundaries = held_run(symbols=7)
+    unit = recording_front_end(cofdm)
+    reset = boundaries[2] + 1150
+    events = marked(boundaries, word, 128)
+    for n in range(codes_i.size):
+        if n == reset:
+            unit.reset()
+        if n in events:
+            unit.schedule(n, *events[n])
+        unit.step(n, int(codes_i[n]), int(codes_q[n]))
+        if n == reset:
+            after = len(unit.accs) - 1
+    accs = np.asarray(unit.accs[after:], dtype=np.int64)
+    later = {n - reset: event for n, event in events.items() if n >= reset}
+    assert np.array_equal(accs, restated(codes_i[reset:], codes_q[reset:], later))
+    assert tuple(accs[0]) == (16 * codes_i[reset], 16 * codes_q[reset])
+    assert np.all(accs[boundaries[3] - reset:boundaries[4] + 119 - reset]
+                  == accs[boundaries[3] - reset])
+
+
 def test_freeze_drops_the_pending_value(cofdm):
     word, codes_i, codes_q, boundaries = held_run(symbols=7)
     events = marked(boundaries, word, 128)
