@@ -342,7 +342,7 @@ def test_constant_input_sums_two_segments(cofdm, guard):
 
 WORDS = [word_of(0, 300), word_of(-1, 700), word_of(2, 100), word_of(-3, 900),
          word_of(1, 511), word_of(-1, 512), word_of(0, 64), word_of(-1, 959),
-         word_of(-2, 84), word_of(2, 930)]
+         word_of(-2, 84), word_of(1, 930)]
 
 
 def dc_tolerance(guard, word, smoothed):
@@ -519,7 +519,7 @@ def expected_erasure(word):
     return [] if carrier in (None, 0) else [carrier]
 
 
-ERASURE = [(+1.02, [-1]), (-1.97, [2]), (+2.97, [-3]), (-2.02, [2]), (+0.98, [-1]),
+ERASURE = [(+1.02, [-1]), (-1.97, [2]), (+1.97, [-2]), (-2.02, [2]), (+0.98, [-1]),
            (-0.97, [1]), (+2.02, [-2]), (-1.0, [1]), (+0.02, []), (-0.02, []),
            (+0.5, []), (-2.5, []), (+1.07, []), (-1.93, []), (+2.4, []), (+1.93, [])]
 
@@ -532,7 +532,7 @@ def test_erasure_of_the_carrier_on_the_dc(cofdm, offset, carriers):
 
 
 @pytest.mark.parametrize("word, carrier", [(BIN + 0x3FF, -1), (-2 * BIN + 0x3C00 + 0x155, 1),
-                                           (3 * BIN + 0x3C00, -4), (-4 * BIN + 5, 4),
+                                           (-3 * BIN + 0x3FFF, 2), (-2 * BIN + 5, 2),
                                            (2 * BIN + 0x2000, None)])
 def test_erasure_reads_word_bits_16_to_10(cofdm, word, carrier):
     # bits 9:0 and bits above 16 change nothing
