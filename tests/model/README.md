@@ -29,6 +29,8 @@ section's assumed figure. The other bounds are set by these tests.
 | Soft values with different gain codes (bit-exact), differing by one | at most 1 % | test_combiner.py |
 | Image rejection over the last 5 of 40 symbols, 1 dB and 3 degrees, DC of 64 and -64 LSB | above 40 dB | test_frontend.py |
 | DC estimate after 40 symbols against 64 and -64 LSB | within 4 LSB (64 in 1/16 LSB) | test_frontend.py |
+| Held DC, first update against (S1 - c S0) / (L (1 - c)) of the same codes | within 1/32 code and 0.01 code for the table's rounding | test_dc_guard_estimate.py |
+| Held DC after 16 symbols (128-sample guard) or 40 (64-sample guard) against the DC | 1/32 code and six deviations of the code rounding's noise, 1 / (\|1 - c\| sqrt(6L)) per axis, after the last smoothing step | test_dc_guard_estimate.py |
 | Front end against its twin, unsaturated samples, largest and rms difference | below 12 and 2 LSB | test_frontend.py |
 | Mean pilot_snr against the pilot SNR (carrier SNR plus 1.55 dB), 8 symbols at 12 and 24 dB | within 1 dB | test_quality.py |
 | log_code against log2 | within 0.03 | test_quality.py |
@@ -406,3 +408,97 @@ by -1, and in test_track_state_only_slips symbol 3 alone moved b(5) by
 either rule, so both_early_3, both_early_2, late_by_3, largest_twice and
 the two tests of the largest moves passed there. Each of them failed on
 at least one of the faulty models.
+
+## Held DC from the guard
+
+test_dc_guard_estimate.py checks the held DC of the front end (Front end,
+sections 4.2.2.1 and 4.2.2.2) and the erasure of the carrier on the DC
+(Estimator, section 6.15). Its first section restates the held DC from the
+text, with the events, the counts of the count table, the sums, the
+estimate with its cotangent table, the smoothing and the load. The model's
+front end is wrapped so that it notes each request as it applies it, and
+its accumulator is compared with the restatement after every sample. The
+constructed input is a complex Gaussian signal whose guard repeats its last
+G samples, turned by the carrier offset over the whole stream, plus the
+ADC's DC, rounded to codes. Its words lie on the half steps of the table
+(word bits 3:0 at 8), so the table's cotangent is that of the word. The
+timing tests run the timing unit on the model's front end with a stand-in
+estimator, on the channel at 35 dB carrier SNR with a DC of 40 and -30
+codes.
+
+The tests are listed in the following table.
+
+| Test | Rule |
+|---|---|
+| test_count_table_follows_the_rules | the count table follows from L, the four-sample margin, the copy distance and G - 9, and the segment starts after an echo of 60 or 33 samples and a gain step |
+| test_segment_and_load_lie_before_every_window | for E = 0 to 4 the segment ends and the load lies before the window |
+| test_cotangent_table_range | the table's maximum is 20,428 or 48,422 in 16 bits, S and D fit 19 bits and P 34 |
+| test_segment_and_copy_bounds | one code at each end of the segment and its copies, and just outside them, at both guards |
+| test_constant_input_sums_two_segments | a DC alone gives R = A 2L c / 4 + 2^12 |
+| test_first_update_is_the_estimate | bit-exact first update, and acc >> 13 within 1/32 code of the estimate of the codes, at ten offsets from -2.12 to +2.10 bins and both guards |
+| test_held_value_converges_to_the_dc | the held value within the bound above of the DC |
+| test_signal_does_not_move_the_held_value | a signal twice as strong leaves the held value within the same bound |
+| test_window_corrected_with_one_value | acc constant from each load to the next, which lies before the window |
+| test_smoothing_gear | after a loop start, the first update taken whole, then s = min(u, 2) or min(u, 4) on a DC step |
+| test_whole_trajectory_matches_the_text | acc of every sample against the restatement |
+| test_no_update_within_a_sixteenth_of_a_bin | no update where word bits 13:10 are 0 or 15, an update at bits 13:4 of 64 and 959 |
+| test_near_bin_rule_matches_the_erasure_rule | the front end forms no estimate exactly where the estimator erases |
+| test_erasure_of_the_carrier_on_the_dc | the one carrier erased within 1/16 bin of the DC, and none elsewhere, at 16 offsets |
+| test_erasure_reads_word_bits_16_to_10 | word bits 9:0 and above 16 change nothing |
+| test_no_loop_update_while_held | no loop update and no load after a lone marked word |
+| test_unmarked_word_hands_back_to_the_loop | the loop runs from acc as it stands and the pending value is dropped |
+| test_relock_starts_the_gear_again | the first update after a hand-back is taken whole |
+| test_marked_word_keeps_the_hold_and_the_gear | u and the pending value kept over marked words |
+| test_early_word_forms_no_estimate | a marked word before the last copy restarts the count |
+| test_flagged_sample_clears_the_hold | acc cleared, hold cleared, pending value dropped |
+| test_reset_clears_the_hold | acc cleared and pending value dropped by a reset |
+| test_freeze_drops_the_pending_value | loads dropped under freeze, u kept |
+| test_guard_taken_from_each_request | the counts of G = 64 after those of G = 128 |
+| test_random_events_match_the_text | random marked and unmarked words, flags and a freeze |
+| test_requests_in_lock_are_marked_boundaries | every request marked from b(1) on with its boundary and G, one value per window, at E = 0 and 4 and both guards |
+| test_every_restart_hands_back_to_the_loop | the restart word is the one unmarked request, and the loop runs from where it applies, for a flag, capture loss, enable, a guard change, the bad count, the pilot count, no shift and automatic mode |
+
+The scale restart is not tested, because it falls in acquisition before
+b(1) is applied, so the hold is never set when it comes. The saturation of
+the pending value is not tested, because with 12-bit codes R stays within
+plus or minus 2^29 and the loop's acc within plus or minus 2^28.
+
+`python3 -m pytest -q tests/model/test_dc_guard_estimate.py` with the
+121 tests of commit 146cc3b gave the counts below. The faulty models were
+scratch copies of the model of 034658f with one change each, and none is
+kept. The model of main was that of 9e3bb98.
+
+| Model | Failed | Passed |
+|---|---|---|
+| 034658f | 0 | 121 |
+| 9e3bb98 | 92 | 29 |
+| 9e3bb98, schedule taking and ignoring the marks | 92 | 29 |
+| segment ends five samples before the guard's end | 44 | 77 |
+| copies 1,023 samples after the segment | 65 | 56 |
+| s = min(u + 1, s_max) | 82 | 39 |
+| s_max one less | 25 | 96 |
+| estimate formed within 1/16 bin of a bin | 8 | 113 |
+| estimate formed within 1/16 bin above a bin | 4 | 117 |
+| load at G - 8 | 63 | 58 |
+| cotangent not negated for a of 512 or more | 19 | 102 |
+| no 2^12 term in R | 61 | 60 |
+| unmarked word keeps the hold | 10 | 111 |
+| u kept when the hold is set again | 9 | 112 |
+| pending value kept at a hand-back | 4 | 117 |
+| loop update in hold | 85 | 36 |
+| pending value loaded under freeze | 2 | 119 |
+| pending value kept at a reset | 1 | 120 |
+| hold kept at a reset | 1 | 120 |
+| carrier -m erased at word bits 13:10 of 15 | 6 | 115 |
+| b(1) requested unmarked | 12 | 109 |
+| restart word marked | 8 | 113 |
+
+On 9e3bb98, 85 tests failed on its schedule call, which takes no mark, and
+7 erasure cases failed on the 3/4-bin rule, which erases one or two
+carriers there where the 1/16-bin rule erases none. With
+the marks taken and ignored the same 85 failed on the loop, which runs in
+lock there. The 29 that passed are the 15 tests of the text alone and the
+14 erasure cases in which both rules erase the same carrier. The tests of the text alone were each run with one wrong constant
+in a scratch copy of the file (load 118, segment from 61, table maximum
+48,421, E up to 5, the near-bin test of one side only), and each failed.
+
