@@ -43,7 +43,7 @@ starting at its index) and the Demodulator Interface:
 | Ports, pins, I/O standards, registers, output link, concurrent requests | Demodulator Interface (doc/) |
 | Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
 | Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
-| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-22f5eb6.png (seed 2 of 22f5eb6) |
+| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-11ab515.png (seed 2 of 11ab515) |
 | Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, unit growth, hold, netlists of the flow | Specification, section 12, Budgets |
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
@@ -164,33 +164,32 @@ The figures below for release 1.1 come from the release run of f982748
 
 ### Main since release 1.1
 
-The figures below are those of the RTL of 22f5eb6 (later commits change
-only documents, tests, study scripts and the list of known misses), from
-`make release` in a fresh clone of 22f5eb6 with an empty HOME, in which
-every step passed (runs/closure-22f5eb6.md), unless a row names another
-run. That run is not a named release.
+The figures below are those of the RTL of 16e1bf8 (later commits change
+only documents, tests and run records), from `make release` in a fresh
+clone of 11ab515 with an empty HOME (runs/closure-11ab515.md), unless a
+row names another run. Every step of that run passed. That run is not a named release.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 7.7 min; 79 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 402, units 12, flow tests 54 | `.ci/run` in a fresh clone | d720850 | met |
-| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 22f5eb6 | met |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 93 of 104 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 22f5eb6 | missed (11 listed) |
-| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 22f5eb6 | met |
-| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records | scripts/record_scale.py | 9558dd6 (RTL of 22f5eb6) | met |
-| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | 22f5eb6 | met |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 1,081 s | `make gate` | 22f5eb6 | met |
-| Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,229 of 5,431 lines outside rtl/sim) | `make coverage` | 22f5eb6 | met |
-| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,660-3,663 LUT4 (+6.9 to +7.0 %) and +2.3 % FF, combiner unit 6,051 to 6,345 LUT4 (+4.9 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 22f5eb6 against d893fce | met |
-| Branch out of context, a third above clk_dp | 128 MHz | 134.37, 139.47 and 131.54 MHz on seeds 1 to 3 | `rtl/branch/ooc.sh` | 9558dd6 (RTL of 22f5eb6) | met |
-| Device use | fits | synthesis 76,976 LUT4 (92.0 %), 61,239 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,139 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 22f5eb6 | met |
-| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus | `make icarus` | 22f5eb6 | met |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 113.43 MHz (96), clk_rx 175.28 (144), clk_cmb 97.57 (84), clk_tx 153.68 (144, seed 4), clk_host 112.65 (48); every crossing within its bound (least 3.61 ns, C12); ecppack packs all four | `make seeds` | 22f5eb6 | met |
-| Timing margin on every clock and seed | 10 % | 16.1 % or more on every clock of seeds 2, 1 and 3 (clk_cmb of seed 2); clk_tx of seed 4 6.7 % (known issue 2) | `make seeds` | 22f5eb6 | missed on seed 4 |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seeds 2 and 1 (FFT distributed RAM write address), 0.317 ns on clk_cmb of seed 4, 0.359 to 0.361 ns elsewhere | `make seeds` (routed SDF) | 22f5eb6 | not shown |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.9 min; 80 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 402, units 12, flow tests 54 | `make ci` in the release run | 11ab515 | met |
+| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 11ab515 | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 94 of 105 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 11ab515 | missed (11 listed) |
+| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 11ab515 | met |
+| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records; not run again on 16e1bf8 | scripts/record_scale.py | 9558dd6 (RTL of 22f5eb6) | met on 22f5eb6 |
+| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | 11ab515 | met |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 980 s | `make gate` | 11ab515 | met |
+| Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,228 of 5,430 lines outside rtl/sim) | `make coverage` | 11ab515 | met |
+| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,660-3,663 LUT4 (+6.9 to +7.0 %) and +2.3 % FF, combiner unit 6,051 to 6,351 LUT4 (+5.0 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 11ab515 against d893fce | met |
+| Branch out of context, a third above clk_dp | 128 MHz | 134.37, 139.47 and 131.54 MHz on seeds 1 to 3; the branch's RTL is unchanged since | `rtl/branch/ooc.sh` | 9558dd6 (RTL of 22f5eb6) | met |
+| Device use | fits | synthesis 76,978 LUT4 (92.0 %), 61,239 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,139 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 11ab515 | met |
+| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus (both failed on f06f54e, runs/closure-11ab515.md) | `make icarus` | 11ab515 | met |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 97.52 MHz (96, seed 1), clk_rx 176.83 (144), clk_cmb 99.87 (84), clk_tx 170.59 (144), clk_host 112.96 (48); every crossing within its bound (least 4.32 ns, C12); ecppack packs all four | `make seeds` | 11ab515 | met |
+| Timing margin on every clock and seed | 10 % | 18.9 % or more on every clock of seeds 2, 3 and 4 (clk_cmb of seed 4), clk_tx of seed 4 30.4 % (6.7 % at 22f5eb6); clk_dp of seed 1 1.6 % (known issue 2) | `make seeds` | 11ab515 | missed on seed 1 |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seed 3 (FFT distributed RAM write address), 0.317 ns on clk_dp of seed 1, 0.358 to 0.363 ns elsewhere | `make seeds` (routed SDF) | 11ab515 | not shown |
 
-The RTL of 24d8230 met every clock on all four seeds with at least 16.3 %
-margin (runs/closure-24d8230.md), and that of 70e3983, before the mends of
-both, with at least 11.3 % (runs/closure-70e3983.md).
+The RTL of f06f54e, which differs from 16e1bf8 only in the four-state
+form of two toggles, met every clock on all four seeds with at least 13.8 %
+margin, and that of 24d8230 with at least 16.3 % (runs/closure-24d8230.md).
 
 Release 1.0's figures are in runs/release-1.0.md.
 
@@ -212,19 +211,23 @@ Missed targets:
    (4.10 ns), and out of context the register lands 13 to 18 rows from the
    RAM. Three other forms of the read path were placed alone and none
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
-2. Timing margin of 10 % on every clock and seed is missed on seed 4 of
-   main and not shown for release 1.1. On the RTL of 22f5eb6 all four
-   seeds route and meet every clock, and seeds 2, 1 and 3 keep 16.1 % or
-   more on every clock, but clk_tx of seed 4 reaches 153.68 MHz (6.7 %).
-   Its worst path is the one-bit resend loop of the transmit status
-   crossing in the host (host.u_tx_status), whose register and next-state
-   LUTs the placer put 43 columns apart (5.47 ns of routing in 6.51 ns),
-   and which no change since 24d8230 touches (runs/closure-22f5eb6.md).
-   Every other cell of that crossing lies within 7 columns and 13 rows.
-   The register, with its own clock, CE and LSR nets, was placed in the
-   free flip-flop of a slice that a carry chain of branch 2's datapath
-   fills (X22/Y32/SLICED), read from the routed netlist. On
-   24d8230 all four seeds kept 16.3 % or more (runs/closure-24d8230.md).
+2. Timing margin of 10 % on every clock and seed is missed on seed 1 of
+   main and not shown for release 1.1. On the RTL of 16e1bf8
+   all four seeds route and meet every clock, and seeds 2, 3 and 4 keep 18.9 % or more on every clock, but clk_dp of seed 1 reaches 97.52 MHz (1.6 %). Its
+   worst path runs from the combiner's record FIFO of branch 0 through
+   rec_full and seven LUT levels of the estimator's record control into
+   the LSR of end_pending (runs/closure-11ab515.md). Synthesis made the
+   clear of that register a synchronous reset of its own, and the placer
+   put the register 20 columns and 14 rows from its last LUT, because at
+   97 % of the logic cells no nearer slice was free for a register whose
+   LSR no other register shares. The same form had given the clk_tx miss of
+   seed 4 at 22f5eb6 (153.68 MHz, 6.7 %), in the resend register of the
+   transmit status crossing. That one is mended: the source registers of
+   cdc_bus and the toggle of cdc_pulse now share the control set of their
+   domain (134ed5f, 2e2b15d, 16e1bf8, runs/tx-status-placement.md), and
+   seed 4 keeps 30.4 % on clk_tx at 11ab515. That change is the one attempt
+   made so far, and end_pending and the design's other registers with a
+   set or reset term of their own were not changed.
    Release 1.1 meets it on seeds 2, 1 and
    3 of f982748 (least 14.3 %, clk_dp). Seed 4 did not route within the
    flow's limit of 200 minutes of nextpnr: 6,463 arcs were still to route
@@ -241,9 +244,8 @@ Missed targets:
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew and finds no violation on seeds 2, 1 and 3. The worst
    hold slack from the routed SDF is 0.359 to 0.361 ns on every clock but
-   clk_dp of seed 2 (0.263 ns; at 22f5eb6 0.263 ns on clk_dp of seeds 2
-   and 1, 0.317 ns on clk_cmb of seed 4 and 0.359 to 0.361 ns
-   elsewhere), below the clock skew allowance
+   clk_dp of seed 2 (0.263 ns; at 11ab515 0.263 ns on clk_dp of seed 3 and 0.317 ns on clk_dp of seed 1), below the clock
+   skew allowance
    of 0.40 ns that section 12.6 assumes. Skew between unrelated clocks, on-chip
    variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
    and ODDRX2F are not checked (runs/pnr-hold.md).
@@ -315,9 +317,18 @@ design and not differences between RTL and model):
    channel and none of magnitude 4 or more on the two-path channel at
    30 dB wherever the DC lies 1/16 bin or more from a bin, at the
    128-sample guard, against 3,352 and 1,697 of magnitude 4 or more with
-   the loop and the erasure off (runs/dc-estimate-study.md). It was not
-   built, and its cost (about 200 LUT4 and two DP16KD a branch) is an
-   estimate. At the edge of the
+   the loop and the erasure off (runs/dc-estimate-study.md). That estimate,
+   held in lock and updated once a symbol, was then built in the model and
+   the RTL as a fourth mend (034658f, 59feae8, runs/dc-guard-estimate.md).
+   In the model the 256-QAM sweep in steps of 0.01 bin gave no wrong sign
+   against 854, and the scenarios qam256_cfo_plus_0p5 and
+   qam256_cfo_plus_2p4 had no wrong or zero decision, and the RTL was
+   bit-exact with it. It is not in the product, because the design then
+   packed into 84,759 of 83,640 TRELLIS_COMB, the branch placed alone
+   reached 123.87 MHz on seed 3 against 128, and low_snr_5db,
+   low_snr_5db_guard64 and tone_jump_m16 failed, the first because at 5 dB
+   the held value is noisier than the loop (18.3 LSB against 3.1 at the
+   median). At the edge of the
    capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
    times in 60 symbols (R85).
 9. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
@@ -471,6 +482,16 @@ Weaknesses found by reasoning or by the runs:
     push, which rests on the word changing only at a boundary, read from the
     RTL and not asserted. Its carrier index wraps beyond about 4 bins, outside
     the capture range.
+33. A branch disabled while the combiner decides a symbol's set stays in the
+    set if the decision admits it, and is combined from the records it sent
+    before its restart and dropped where they stop (section 7.3), so for
+    that one symbol its records are not discarded. branch_disable_sweep
+    (CI) and the combiner unit testbench's disable case check that every
+    such symbol comes out right (runs/combiner-disable-decision.md). A
+    branch reset shorter than the decision, which the combiner's port
+    allows but the design's reset stretching does not produce, would not be
+    remembered at COMMIT. That case was found by reading the RTL and was
+    not run.
 
 ## Repository
 
