@@ -18,7 +18,7 @@ SEED         ?= 2
 FLOORPLAN    := --pre-place scripts/floorplan.py
 
 .PHONY: ci lint flow-test model-test unit-test tb coverage synth pack cdc pnr pnr-run seeds growth \
-        netlist-checks \
+        netlist-checks far-inputs \
         frozen carry-check figures release clean
 
 # ----------------------------------------------------------------------------
@@ -34,7 +34,7 @@ ci: lint flow-test
 # The checks of the synthesised netlist, one after another, because the
 # planted-fault check reuses build/synth
 netlist-checks: synth
-	$(MAKE) -j1 pack cdc carry-check faults
+	$(MAKE) -j1 pack cdc carry-check far-inputs faults
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -109,6 +109,11 @@ pack: synth
 cdc: synth
 	$(PYTHON) scripts/cdc_check.py $(BUILD)/synth/top.json
 	$(PYTHON) scripts/delay_controls.py netlist $(BUILD)/synth/top.json
+
+# rec_full comes to each estimator from the combiner's FIFO across the
+# device, and must reach the estimator's registers through at most three LUTs
+far-inputs: synth
+	$(PYTHON) scripts/far_inputs.py $(BUILD)/synth/top.json
 
 # The cut netlist must equal the netlist before the cut but for unread carry
 # outs, and the check must catch the faults that it plants in copies of it

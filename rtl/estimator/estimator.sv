@@ -1304,91 +1304,112 @@ module estimator (
     // Record output
     // ------------------------------------------------------------------------
 
-    logic        started, cut, abort_pending, end_pending;
-    logic        started_next, cut_next, abort_pending_next, end_pending_next;
-    logic        load;
-    logic [1:0]  load_kind;
-    logic        lost;
-    logic        drop_next;
-    logic [1:0]  presented_kind;
+    typedef struct packed {
+        logic       started;
+        logic       cut;
+        logic       abort_pending;
+        logic       end_pending;
+        logic       drop;
+        logic       load;
+        logic [1:0] kind;
+    } record_state_t;
+
+    logic          started, cut, abort_pending, end_pending;
+    logic          load;
+    logic [1:0]    load_kind;
+    logic          lost;
+    record_state_t record_step;
+
+    // Kept, so that ABC cannot fold rec_full back into the deep logic
+    (* keep *) record_state_t record_next [2];
 
     logic [1:0]  record_kind;
     logic [69:0] record_fields;
 
-    assign lost           = rec_valid && rec_full;
-    assign presented_kind = record_kind;
+    assign lost = rec_valid && rec_full;
 
+    // Next state for a kept and a lost record
+    // rec_full comes from the combiner's FIFO across the device, so both
+    // outcomes are formed without it and rec_full only picks one. It then
+    // reaches the control registers through one LUT level.
     always_comb begin
-        started_next       = started;
-        cut_next           = cut;
-        abort_pending_next = abort_pending;
-        end_pending_next   = 1'b0;
-        drop_next          = 1'b0;
-        load               = 1'b0;
-        load_kind          = KIND_CARRIER;
+        for (int refused = 0; refused < 2; refused++) begin
+            record_step.started       = started;
+            record_step.cut           = cut;
+            record_step.abort_pending = abort_pending;
+            record_step.end_pending   = 1'b0;
+            record_step.drop          = 1'b0;
+            record_step.load          = 1'b0;
+            record_step.kind          = KIND_CARRIER;
 
-        // a record presented while rec_full is high is lost
-        if (lost) begin
-            case (presented_kind)
-                KIND_START: begin
-                    started_next = 1'b0;
-                    cut_next     = 1'b1;
-                    drop_next    = 1'b1;
-                end
-                KIND_CARRIER: begin
-                    started_next       = 1'b0;
-                    cut_next           = 1'b1;
-                    abort_pending_next = 1'b1;
-                    drop_next          = 1'b1;
-                end
-                KIND_END: begin
-                    abort_pending_next = 1'b1;
-                    drop_next          = 1'b1;
-                end
-                default:
-                    abort_pending_next = 1'b1;
-            endcase
-        end
-
-        // abort of the symbol in progress
-        if (done_tag.token && started_next && !cut_next) begin
-            started_next = 1'b0;
-            cut_next     = 1'b1;
-            load         = 1'b1;
-            load_kind    = KIND_ABORT;
-        end
-
-        if (done_tag.valid && done_tag.start_slot) begin
-            started_next = 1'b0;
-            cut_next     = 1'b0;
-        end
-
-        if (end_pending && !lost) begin
-            load      = 1'b1;
-            load_kind = KIND_END;
-        end else if (abort_pending_next && !load) begin
-            load               = 1'b1;
-            load_kind          = KIND_ABORT;
-            abort_pending_next = 1'b0;
-            if (done_tag.valid && done_tag.start_slot && done_tag.records) begin
-                cut_next  = 1'b1;
-                drop_next = 1'b1;
+            // a record presented while rec_full is high is lost
+            if (refused == 1) begin
+                case (record_kind)
+                    KIND_START: begin
+                        record_step.started = 1'b0;
+                        record_step.cut     = 1'b1;
+                        record_step.drop    = 1'b1;
+                    end
+                    KIND_CARRIER: begin
+                        record_step.started       = 1'b0;
+                        record_step.cut           = 1'b1;
+                        record_step.abort_pending = 1'b1;
+                        record_step.drop          = 1'b1;
+                    end
+                    KIND_END: begin
+                        record_step.abort_pending = 1'b1;
+                        record_step.drop          = 1'b1;
+                    end
+                    default:
+                        record_step.abort_pending = 1'b1;
+                endcase
             end
-        end else if (done_tag.valid && done_tag.records && !cut_next && !load) begin
-            if (done_tag.start_slot) begin
-                load         = 1'b1;
-                started_next = 1'b1;
-                load_kind    = KIND_START;
-            end else if (done_tag.replay ? done_tag.pilot : done_tag.data) begin
-                load      = 1'b1;
-                load_kind = KIND_CARRIER;
-                if (done_tag.last) begin
-                    started_next     = 1'b0;
-                    end_pending_next = 1'b1;
+
+            // abort of the symbol in progress
+            if (done_tag.token && record_step.started && !record_step.cut) begin
+                record_step.started = 1'b0;
+                record_step.cut     = 1'b1;
+                record_step.load    = 1'b1;
+                record_step.kind    = KIND_ABORT;
+            end
+
+            if (done_tag.valid && done_tag.start_slot) begin
+                record_step.started = 1'b0;
+                record_step.cut     = 1'b0;
+            end
+
+            if (end_pending && refused == 0) begin
+                record_step.load = 1'b1;
+                record_step.kind = KIND_END;
+            end else if (record_step.abort_pending && !record_step.load) begin
+                record_step.load          = 1'b1;
+                record_step.kind          = KIND_ABORT;
+                record_step.abort_pending = 1'b0;
+                if (done_tag.valid && done_tag.start_slot && done_tag.records) begin
+                    record_step.cut  = 1'b1;
+                    record_step.drop = 1'b1;
+                end
+            end else if (done_tag.valid && done_tag.records && !record_step.cut && !record_step.load) begin
+                if (done_tag.start_slot) begin
+                    record_step.load    = 1'b1;
+                    record_step.started = 1'b1;
+                    record_step.kind    = KIND_START;
+                end else if (done_tag.replay ? done_tag.pilot : done_tag.data) begin
+                    record_step.load = 1'b1;
+                    record_step.kind = KIND_CARRIER;
+                    if (done_tag.last) begin
+                        record_step.started     = 1'b0;
+                        record_step.end_pending = 1'b1;
+                    end
                 end
             end
+
+            record_next[refused] = record_step;
         end
     end
+
+    assign load      = record_next[lost].load;
+    assign load_kind = record_next[lost].kind;
 
     // Record fields
     // The fields are picked from the stage 13 tag alone and the kind clears
@@ -1417,13 +1438,13 @@ module estimator (
             record_kind   <= KIND_CARRIER;
             drop_event    <= 1'b0;
         end else begin
-            started       <= started_next;
-            cut           <= cut_next;
-            abort_pending <= abort_pending_next;
-            end_pending   <= end_pending_next;
+            started       <= record_next[lost].started;
+            cut           <= record_next[lost].cut;
+            abort_pending <= record_next[lost].abort_pending;
+            end_pending   <= record_next[lost].end_pending;
             rec_valid     <= load;
             record_kind   <= load_kind;
-            drop_event    <= drop_next;
+            drop_event    <= record_next[lost].drop;
         end
     end
 

@@ -93,8 +93,9 @@ the model's unit tests, the unit testbenches and the CI scenarios of the
 top-level testbench on Verilator, synthesises the whole design with Yosys,
 packs it for the LFE5U-85F CABGA381 with nextpnr, checks every clock
 constraint, edge clock site and clock crossing in the netlist, checks the
-carry-out cut of the netlist by structure, and runs the planted-fault
-check. `.ci/run` installs what it needs and calls it. A
+carry-out cut of the netlist by structure, checks that the combiner's
+full flag reaches each estimator's registers through at most three LUT
+levels, and runs the planted-fault check. `.ci/run` installs what it needs and calls it. A
 scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
