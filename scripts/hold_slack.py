@@ -21,10 +21,11 @@ from collections import defaultdict
 
 CELL = re.compile(r'\(CELLTYPE "([^"]+)"\)')
 INSTANCE = re.compile(r"\(INSTANCE (.*)\)\s*$")
-WIRE = re.compile(r"\(INTERCONNECT (\S+) (\S+) \((-?\d+):")
-ARC = re.compile(r"\(IOPATH (\S+) (\S+) \((-?\d+):")
+TRIPLE = r"\((-?\d+):(-?\d+):(-?\d+)\)"
+WIRE = re.compile(r"\(INTERCONNECT (\S+) (\S+) " + TRIPLE)
+ARC = re.compile(r"\(IOPATH (\S+) (\S+) " + TRIPLE)
 CHECK = re.compile(r"\(SETUPHOLD \((?:pos|neg)edge (\S+)\) \((?:pos|neg)edge (\S+)\) "
-                   r"\([-\d:]+\) \((-?\d+):(-?\d+):(-?\d+)\)\)")
+                   + TRIPLE + " " + TRIPLE + r"\)")
 
 
 def unescape(name):
@@ -48,7 +49,9 @@ def clock_name(driver):
 # SDF reading
 # ----------------------------------------------------------------------------
 
-def read(path):
+def read(path, field=0):
+    """Wires, arcs and checks, with delays from the given field of each
+    min:typ:max triple, and each check as (cell, data, clock, hold, setup)."""
     wires = defaultdict(list)
     arcs = defaultdict(list)
     checks = []
@@ -60,18 +63,19 @@ def read(path):
                 if not match:
                     raise ValueError(f"unparsed line: {line.strip()}")
                 source, sink = split_pin(match.group(1)), split_pin(match.group(2))
-                wires[source].append((sink, int(match.group(3))))
+                wires[source].append((sink, int(match.group(3 + field))))
             elif "(IOPATH" in line:
                 match = ARC.search(line)
                 if not match or instance is None:
                     raise ValueError(f"unparsed line: {line.strip()}")
                 arcs[(instance, match.group(1))].append(((instance, match.group(2)),
-                                                         int(match.group(3))))
+                                                         int(match.group(3 + field))))
             elif "(SETUPHOLD" in line:
                 match = CHECK.search(line)
                 if not match or instance is None:
                     raise ValueError(f"unparsed line: {line.strip()}")
-                checks.append((instance, match.group(1), match.group(2), int(match.group(5))))
+                checks.append((instance, match.group(1), match.group(2), int(match.group(8)),
+                               int(match.group(5))))
             elif "(INSTANCE" in line:
                 match = INSTANCE.search(line)
                 instance = unescape(match.group(1).strip()) if match else None
@@ -91,7 +95,7 @@ def analyse(path):
     # A clock pin is one that a hold check names, and its clock is the cell
     # driving it, which nextpnr names after the clock net.
     driver = {sink: source[0] for source, sinks in wires.items() for sink, _ in sinks}
-    clock_pins = {(cell, clock) for cell, _, clock, _ in checks}
+    clock_pins = {(cell, clock) for cell, _, clock, _, _ in checks}
     clock_of = {}
     for pin in clock_pins:
         if pin not in driver:
@@ -125,7 +129,7 @@ def analyse(path):
                 heapq.heappush(queue, (arrival, target, clock, start))
 
     worst = {}
-    for cell, data, clock_pin, hold in checks:
+    for cell, data, clock_pin, hold, _ in checks:
         clock = clock_of[(cell, clock_pin)]
         found = best.get(((cell, data), clock))
         if found is None:
