@@ -513,6 +513,7 @@ Pack, clock constraint and    make pack (CI)          cut, and the packed netlis
 edge clock checks                                     for the edge clock sites
 Netlist crossing check        make cdc (CI)           cut
 Carry-out cut check           make carry-check (CI)   before the cut and cut
+LUT levels behind rec_full    make far-inputs (CI)    cut
 Planted-fault check, pack     make faults (CI)        cut, of each planted copy
 rows
 Place and route               make pnr, make seeds    cut

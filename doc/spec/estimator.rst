@@ -406,7 +406,11 @@ rec_full with a later record       that record is lost, the rest of the
 =================================  ===========================================
 
 A record presented while rec_full is high counts as lost, so the unit
-never writes into a full FIFO. If an abort record is still owed when the
+never writes into a full FIFO. rec_full comes from the combiner across the
+device, so the control state is formed both for a kept and for a lost
+record, and rec_full only selects one. It must reach every register of the
+unit through at most three LUT levels, which ``make far-inputs`` checks in
+the synthesised netlist. If an abort record is still owed when the
 next symbol's start record is due, the abort record takes the slot and the
 new symbol is dropped as well.
 
