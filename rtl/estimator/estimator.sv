@@ -1319,6 +1319,7 @@ module estimator (
     logic [1:0]    load_kind;
     logic          lost;
     record_state_t record_step;
+    record_state_t record_taken;
 
     // Kept, so that ABC cannot fold rec_full back into the deep logic
     (* keep *) record_state_t record_next [2];
@@ -1408,8 +1409,9 @@ module estimator (
         end
     end
 
-    assign load      = record_next[lost].load;
-    assign load_kind = record_next[lost].kind;
+    assign record_taken = lost ? record_next[1] : record_next[0];
+    assign load         = record_taken.load;
+    assign load_kind    = record_taken.kind;
 
     // Record fields
     // The fields are picked from the stage 13 tag alone and the kind clears
@@ -1438,13 +1440,13 @@ module estimator (
             record_kind   <= KIND_CARRIER;
             drop_event    <= 1'b0;
         end else begin
-            started       <= record_next[lost].started;
-            cut           <= record_next[lost].cut;
-            abort_pending <= record_next[lost].abort_pending;
-            end_pending   <= record_next[lost].end_pending;
+            started       <= record_taken.started;
+            cut           <= record_taken.cut;
+            abort_pending <= record_taken.abort_pending;
+            end_pending   <= record_taken.end_pending;
             rec_valid     <= load;
             record_kind   <= load_kind;
-            drop_event    <= record_next[lost].drop;
+            drop_event    <= record_taken.drop;
         end
     end
 
