@@ -38,9 +38,9 @@ endpoint of those seeds was over 8.8 ns.
 
 ## Fix
 
-The record control (36be833) forms its next state twice, once for a kept
-and once for a lost record, and rec_full only selects one of the two. The
-two outcomes are kept nets. Without the keep, ABC folded rec_full back
+The record control (36be833, 515593a) forms its next state twice, once
+for a kept and once for a lost record, and rec_full only selects one of
+the two. The two outcomes are kept nets. Without the keep, ABC folded rec_full back
 into the deep logic and it still reached the registers through five
 levels. With it, end_pending has no LSR of its own and takes its reset in
 its LUT.
@@ -52,25 +52,33 @@ in make ci, with a limit of three levels.
 | Netlist | rec_full to a register, LUT levels | far_inputs.py |
 |---|---|---|
 | 11ab515 (RTL of 16e1bf8) | 4 to 7 (8 in branch 3), 7 to the LSR of end_pending | fails |
-| 36be833 | 1 to 3, 3 at error_valid and error_start | passes |
+| 515593a | 1 to 3, 3 at error_valid and error_start | passes |
 
-scripts/equiv.sh proves the estimator of 36be833 sequentially equivalent
+36be833 picked the taken state as record_next[lost], which Icarus Verilog
+12 could not elaborate (an internal assertion at the member select), so the
+four-state step of the release run of 3108abe failed. 515593a picks it with
+lost ? record_next[1] : record_next[0].
+
+scripts/equiv.sh proves the estimator of 515593a sequentially equivalent
 to that of 16e1bf8 (61,059 equivalence cells, none unproven). With the
 lost-record case of an end record planted to drop no event, one cell is
 left unproven and the script fails.
 
-| Figure (whole-design synthesis) | 16e1bf8 | 36be833 |
-|---|---|---|
-| Estimator LUT4 (CCU2C as two) | 4,755 | 4,763 |
-| Estimator FF | 3,415 | 3,415 |
-| Whole design LUT4 | 76,978 | 77,005 |
-| Packing, TRELLIS_COMB of 83,640 | 81,139 | 81,166 |
+| Figure (whole-design synthesis) | 16e1bf8 | 36be833 | 515593a |
+|---|---|---|---|
+| Estimator LUT4 (CCU2C as two) | 4,755 | 4,763 | 4,767 |
+| Estimator FF | 3,415 | 3,415 | 3,415 |
+| Whole design LUT4 | 76,978 | 77,005 | 77,030 |
+| Packing, TRELLIS_COMB of 83,640 | 81,139 | 81,166 | see runs/closure-515593a.md |
 
-The 12 unit testbenches, make flow-test, lint, synthesis and packing pass
-on 36be833. The branch placed alone (`rtl/branch/ooc.sh`, 128 MHz) reached
-139.59 MHz on seed 3, against 131.54 MHz at 9558dd6.
+The 12 unit testbenches, make flow-test, lint, synthesis and packing
+passed on 36be833, and lint, the estimator's unit testbench and both
+Icarus scenarios on 515593a. The branch of 36be833 placed alone
+(`rtl/branch/ooc.sh`, 128 MHz) reached 131.39, 136.24 and 139.59 MHz on
+seeds 1 to 3, against 134.37, 139.47 and 131.54 MHz at 9558dd6. It was not
+placed alone again at 515593a.
 
 ## Not checked here
 
-The whole design was not placed in this record. Its layout is in the
-release run of the same RTL (runs/closure-3108abe.md).
+The whole design was not placed in this record. Its layouts are in the
+release runs of 3108abe and 515593a (runs/closure-515593a.md).
