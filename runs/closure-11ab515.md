@@ -91,7 +91,8 @@ touches the estimator. The same path was not the worst on any seed of
 f06f54e. It was not mended in this session, and the margin stays listed
 (README known issue 2).
 
-The placement of seed 2 is in pictures/placement-11ab515.png.
+The placement picture of seed 2 was replaced by that of a later run
+(pictures/placement-515593a.png), so that one picture is kept.
 
 ## Not run
 
