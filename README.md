@@ -191,9 +191,8 @@ release.
 
 Seeds 1, 3 and 4 of 3108abe, whose netlist differs from that of 515593a
 in the form of one select, met every clock with at least 12.0 % margin,
-and seed 2 had not routed after 161 minutes, with 48,651 overused wires
-and no progress over the last 28,000 router iterations
-(runs/closure-515593a.md).
+and seed 2 was stopped at the flow's 200-minute limit with 25,749 arcs
+still to route (runs/closure-515593a.md).
 The RTL of 24d8230 met every clock on all four seeds with at least 16.3 %
 (runs/closure-24d8230.md).
 

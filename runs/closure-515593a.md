@@ -9,7 +9,7 @@ sequentially equivalent to that of 16e1bf8.
 ## Run of 3108abe (failed)
 
 `make release` in a fresh clone of 3108abe, with an empty HOME, failed on
-the four-state run. Icarus Verilog 12 stopped with an internal assertion
+the four-state run and the seeds. Icarus Verilog 12 stopped with an internal assertion
 (elab_expr.cc:2677) at the member select of record_next[lost], so neither
 scenario built. ci, coverage, gate, growth, scenarios and figures passed.
 515593a selects the taken state with lost ? record_next[1] :
@@ -25,9 +25,9 @@ Seeds 1, 3 and 4 routed and met every clock with 0 hold violations:
 | clk_rx, worst of four | 144 | 186.71 | 189.11 | 187.23 |
 | clk_host | 48 | 120.53 | 119.09 | 121.52 |
 
-Seed 2 had not routed after 161 minutes. It still had 48,651 overused
-wires at router iteration 568,000, against 48,170 at iteration 540,000,
-and was left to run to the flow's limit of 200 minutes. The worst clk_dp path of seed
+Seed 2 did not route. The flow stopped it at its limit of 200 minutes
+with 25,749 arcs still to route after 651,000 router iterations, so the
+seeds step failed as well as the four-state run. The worst clk_dp path of seed
 4 (9.296 ns, 12.0 % margin) ran from the front end's output register of
 branch 1 over 3.49 ns of route into the saturation compare of the guard
 correlator and the LSR of r_re1. These figures stand for 3108abe only,
