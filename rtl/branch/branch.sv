@@ -6,7 +6,7 @@ module branch #(
     parameter int BRANCH = 0
 ) (
     input  logic        clk_dp,
-    input  logic        rst_branch,
+    input  logic        rst_request,
     input  logic [23:0] time_now,
 
     input  logic        smp_valid,
@@ -45,6 +45,29 @@ module branch #(
     localparam int DEPTH = 4;
 
     // -----------------------------------------------------------------------
+    // Reset copies
+    // -----------------------------------------------------------------------
+
+    // Each unit takes its own two-stage copy of the reset request, placed
+    // among its loads, because one register drove the whole branch's reset
+    // net across the branch's region. Every copy has the depth of the other
+    // copies of the same request, so the whole branch leaves reset in one
+    // cycle with the capture and the combiner's record FIFO.
+    logic rst_branch;
+    logic rst_front;
+    logic rst_gain;
+    logic rst_timing;
+    logic rst_transform;
+    logic rst_estimate;
+
+    reset_pipe branch_pipe    (.clk(clk_dp), .rst_in(rst_request), .rst_out(rst_branch));
+    reset_pipe front_pipe     (.clk(clk_dp), .rst_in(rst_request), .rst_out(rst_front));
+    reset_pipe gain_pipe      (.clk(clk_dp), .rst_in(rst_request), .rst_out(rst_gain));
+    reset_pipe timing_pipe    (.clk(clk_dp), .rst_in(rst_request), .rst_out(rst_timing));
+    reset_pipe transform_pipe (.clk(clk_dp), .rst_in(rst_request), .rst_out(rst_transform));
+    reset_pipe estimate_pipe  (.clk(clk_dp), .rst_in(rst_request), .rst_out(rst_estimate));
+
+    // -----------------------------------------------------------------------
     // Branch status for the host
     // -----------------------------------------------------------------------
 
@@ -76,7 +99,7 @@ module branch #(
 
     frontend front (
         .clk        (clk_dp),
-        .rst        (rst_branch),
+        .rst        (rst_front),
         .in_valid   (smp_valid),
         .in_disc    (smp_disc),
         .in_i       (smp_i),
@@ -129,7 +152,7 @@ module branch #(
 
     timing unit (
         .clk                 (clk_dp),
-        .rst                 (rst_branch),
+        .rst                 (rst_timing),
         .fe_valid            (fe_valid),
         .fe_disc             (fe_disc),
         .fe_i                (fe_i),
@@ -194,7 +217,7 @@ module branch #(
 
     agc gain (
         .clk            (clk_dp),
-        .rst            (rst_branch),
+        .rst            (rst_gain),
         .smp_valid      (smp_valid_t),
         .smp_index      (smp_index),
         .smp_power      (smp_power),
@@ -228,7 +251,7 @@ module branch #(
 
     fft1024 transform (
         .clk       (clk_dp),
-        .rst       (rst_branch),
+        .rst       (rst_transform),
         .in_valid  (win_valid),
         .in_first  (win_first),
         .in_re     (win_i),
@@ -418,7 +441,7 @@ module branch #(
 
     estimator estimate (
         .clk             (clk_dp),
-        .rst             (rst_branch),
+        .rst             (rst_estimate),
         .fft_valid       (est_valid),
         .fft_first       (est_first),
         .fft_re          (est_re),

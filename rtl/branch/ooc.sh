@@ -16,7 +16,7 @@ sources="rtl/frontend/frontend.sv rtl/frontend/agc.sv
          rtl/fft/fft_pkg.sv rtl/fft/fft_adder.sv rtl/fft/fft_butterfly.sv
          rtl/fft/fft_rotator.sv rtl/fft/fft_twiddle.sv rtl/fft/fft1024.sv
          rtl/estimator/estimator_ram.sv rtl/estimator/estimator.sv
-         rtl/branch/branch.sv"
+         rtl/common/reset_pipe.sv rtl/branch/branch.sv"
 files=$(echo $sources)
 
 yosys -q -l "$out/yosys.log" -p "

@@ -238,9 +238,10 @@ module top #(
     logic [3:0][25:0]  snap_entry;
 
     // Local reset copies
-    // The capture's datapath side, the branch and the combiner's record FIFO
-    // write side take copies of equal depth, so they leave reset in the same
-    // cycle and no sample or record falls between them.
+    // The capture's datapath side, each unit of the branch (copies made in
+    // the branch) and the combiner's record FIFO write side take copies of
+    // equal depth, so they leave reset in the same cycle and no sample or
+    // record falls between them.
     logic [3:0] rst_capture_dp;
     logic [3:0] rst_datapath;
     logic       rst_combiner;
@@ -293,7 +294,7 @@ module top #(
             .BRANCH (index)
         ) datapath (
             .clk_dp       (clk_dp),
-            .rst_branch   (rst_datapath[index]),
+            .rst_request  (rst_branch[index]),
             .time_now     (time_now),
             .smp_valid    (smp_valid[index]),
             .smp_disc     (smp_disc[index]),

@@ -182,7 +182,7 @@ def main():
                      ("fft_pkg.sv", "fft_adder.sv", "fft_butterfly.sv", "fft_rotator.sv",
                       "fft_twiddle.sv", "fft1024.sv")] + \
         [root / "rtl/estimator/estimator_ram.sv", root / "rtl/estimator/estimator.sv",
-         root / "rtl/branch/branch.sv"]
+         root / "rtl/common/reset_pipe.sv", root / "rtl/branch/branch.sv"]
     bench.TESTBENCHES["tb_timing"] = unit_files + [root / "tests/tb/branch/tb_timing.sv"]
     bench.TESTBENCHES["tb_branch"] = unit_files + wrapper_files + \
         [root / "tests/tb/branch/tb_branch.sv"]

@@ -25,7 +25,7 @@ WRAPPER = [ROOT / "rtl/fft" / name for name in
            ("fft_pkg.sv", "fft_adder.sv", "fft_butterfly.sv", "fft_rotator.sv",
             "fft_twiddle.sv", "fft1024.sv")] + \
           [ROOT / "rtl/estimator/estimator_ram.sv", ROOT / "rtl/estimator/estimator.sv",
-           ROOT / "rtl/branch/branch.sv"]
+           ROOT / "rtl/common/reset_pipe.sv", ROOT / "rtl/branch/branch.sv"]
 TESTBENCHES = {"tb_timing": UNIT + [ROOT / "tests/tb/branch/tb_timing.sv"],
                "tb_branch": UNIT + WRAPPER + [ROOT / "tests/tb/branch/tb_branch.sv"]}
 KIND_START, KIND_ABORT = 1, 3

@@ -53,7 +53,7 @@ module tb_branch;
 
     branch #(.BRANCH(0)) dut (
         .clk_dp       (clk),
-        .rst_branch   (rst),
+        .rst_request  (rst),
         .time_now     (time_now),
         .smp_valid    (smp_valid),
         .smp_disc     (smp_disc),
