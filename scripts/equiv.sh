@@ -3,7 +3,8 @@
 # equiv.sh : one module against an earlier commit, formally
 # =============================================================================
 # Usage: scripts/equiv.sh BASE MODULE FILE BUILD [SOURCE ...] [-- SLANG OPTION ...]
-# FILE holds MODULE, and the SOURCE files hold the modules below it.
+# FILE holds MODULE, and the SOURCE files hold the modules below it. BASE is
+# a commit, whose FILE is taken, or a file that holds the earlier module.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,7 +16,7 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do sources+=("$1"); shift; done
 mkdir -p "$build"
 
 # Earlier module under another name
-git show "$base:$file" | sed "s/^module $module\b/module ${module}_base/" > "$build/${module}_base.sv"
+{ if [ -f "$base" ]; then cat "$base"; else git show "$base:$file"; fi; } | sed "s/^module $module\b/module ${module}_base/" > "$build/${module}_base.sv"
 grep -q "^module ${module}_base\b" "$build/${module}_base.sv"
 
 # Sequential induction on matched registers
