@@ -43,7 +43,7 @@ starting at its index) and the Demodulator Interface:
 | Ports, pins, I/O standards, registers, output link, concurrent requests | Demodulator Interface (doc/) |
 | Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
 | Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
-| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-515593a.png (seed 2 of 515593a) |
+| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-6c49ad4.png (seed 2 of 6c49ad4) |
 | Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, unit growth, hold, netlists of the flow | Specification, section 12, Budgets |
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
@@ -165,34 +165,36 @@ The figures below for release 1.1 come from the release run of f982748
 
 ### Main since release 1.1
 
-The figures below are those of the RTL of 515593a (later commits change
-only documents and run records), from `make release` in a fresh clone of
-515593a with an empty HOME (runs/closure-515593a.md), unless a row names
-another run. Every step of that run passed. That run is not a named
-release.
+The figures below are those of the RTL of 6c49ad4 (later commits change
+only documents, scripts outside the build and run records), from `make
+release` in a fresh clone of 6c49ad4 with an empty HOME
+(runs/closure-6c49ad4.md), unless a row names another run. Every step of
+that run passed. That run is not a named release.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.1 min as the ci step of the release run; 80 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 402, units 12, flow tests 54 | `make release` (ci step) | 515593a | met |
-| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 515593a | met |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 94 of 105 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 515593a | missed (11 listed) |
-| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 515593a | met |
-| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records; not run again on 16e1bf8 or 515593a | scripts/record_scale.py | 9558dd6 (RTL of 22f5eb6) | met on 22f5eb6 |
-| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | 515593a | met |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 1,104 s | `make gate` | 515593a | met |
-| Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,234 of 5,433 lines outside rtl/sim) | `make coverage` | 515593a | met |
-| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,660-3,663 LUT4 (+6.9 to +7.0 %) and +2.3 % FF, combiner unit 6,051 to 6,351 LUT4 (+5.0 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 515593a against d893fce | met |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.8 min as the ci step of the release run; 80 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 402, units 12, flow tests 54 | `make release` (ci step) | 6c49ad4 | met |
+| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 6c49ad4 | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 94 of 105 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 6c49ad4 | missed (11 listed) |
+| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 6c49ad4 | met |
+| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records; not run again since | scripts/record_scale.py | 9558dd6 (RTL of 22f5eb6) | met on 22f5eb6 |
+| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | 6c49ad4 | met |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 1,000 s | `make gate` | 6c49ad4 | met |
+| Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,234 of 5,433 lines outside rtl/sim) | `make coverage` | 6c49ad4 | met |
+| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,660-3,663 LUT4 (+6.9 to +7.0 %) and +2.3 % FF, combiner unit 6,051 to 6,351 LUT4 (+5.0 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 6c49ad4 against d893fce | met |
 | Branch out of context, a third above clk_dp | 128 MHz | 131.39, 136.24 and 139.59 MHz on seeds 1 to 3 (runs/record-control-depth.md); 515593a changes only the form of one select and was not placed alone | `rtl/branch/ooc.sh` | 36be833 | met |
-| Device use | fits | synthesis 77,030 LUT4 (92.1 %), 61,239 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,191 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 515593a | met |
-| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus (neither built on 3108abe, runs/closure-515593a.md) | `make icarus` | 515593a | met |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 104.55 MHz (96, seed 3), clk_rx 167.73 (144), clk_cmb 101.92 (84), clk_tx 185.15 (144), clk_host 114.64 (48); every crossing within its bound (least 4.32 ns, C8 and C12); ecppack packs all four | `make seeds` | 515593a | met |
-| Timing margin on every clock and seed | 10 % | 15.2 % or more on every clock of seeds 2, 1 and 4 (clk_dp of seed 4), clk_dp of seed 1 23.9 % (1.6 % at 11ab515); clk_dp of seed 3 8.9 % (known issue 2) | `make seeds` | 515593a | missed on seed 3 |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seed 4, 0.317 ns on clk_dp of seed 3 and clk_cmb of seed 1, 0.359 to 0.361 ns elsewhere | `make seeds` (routed SDF) | 515593a | not shown |
+| Device use | fits | synthesis 77,061 LUT4 (92.1 %), 61,287 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,222 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 6c49ad4 | met |
+| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus (neither built on 3108abe, runs/closure-515593a.md) | `make icarus` | 6c49ad4 | met |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 112.82 MHz (96, seed 1), clk_rx 175.38 (144), clk_cmb 99.69 (84), clk_tx 182.52 (144), clk_host 108.71 (48); every crossing within its bound (least 3.63 ns, C12); ecppack packs all four | `make seeds` | 6c49ad4 | met |
+| Timing margin on every clock and seed | 10 % | 17.5 % or more on every clock of all four seeds (clk_dp of seed 1); clk_dp of seed 3 8.9 % at 515593a and of seed 1 1.6 % at 11ab515 (runs/closure-515593a.md) | `make seeds` | 6c49ad4 | met |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seed 4 (FFT distributed RAM write address), 0.358 ns on clk_dp of seed 2, 0.359 to 0.361 ns elsewhere | `make seeds` (routed SDF) | 6c49ad4 | not shown |
 
-Seeds 1, 3 and 4 of 3108abe, whose netlist differs from that of 515593a
-in the form of one select, met every clock with at least 12.0 % margin,
-and seed 2 was stopped at the flow's 200-minute limit with 25,749 arcs
-still to route (runs/closure-515593a.md).
+The RTL of 515593a, which differs from 6c49ad4 in the branch's reset
+copies, met every clock on all four seeds in a release run of its own, in
+which every step passed, but kept only 8.9 % on clk_dp of seed 3
+(runs/closure-515593a.md). Seeds 1, 3 and 4 of 3108abe met every clock
+with at least 12.0 % margin, and its seed 2 was stopped at the flow's
+200-minute limit with 25,749 arcs still to route.
 The RTL of 24d8230 met every clock on all four seeds with at least 16.3 %
 (runs/closure-24d8230.md).
 
@@ -216,23 +218,21 @@ Missed targets:
    (4.10 ns), and out of context the register lands 13 to 18 rows from the
    RAM. Three other forms of the read path were placed alone and none
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
-2. Timing margin of 10 % on every clock and seed is missed on seed 3 of
-   main and not shown for release 1.1. On the RTL of 515593a all four
-   seeds route and meet every clock, and seeds 2, 1 and 4 keep 15.2 % or
-   more on every clock, but clk_dp of seed 3 reaches 104.55 MHz (8.9 %,
-   runs/closure-515593a.md). Its worst path runs from the one register
-   that drives the reset of all of branch 1, which lies outside every
-   floorplan region, over 4.17 ns of route into the timing unit and five
-   LUT levels of the guard angle's control. Two mends were made, each of
-   the path that missed. The source registers of cdc_bus and the toggle of
-   cdc_pulse share the control set of their domain (134ed5f, 2e2b15d,
-   16e1bf8, runs/tx-status-placement.md), which took clk_tx of seed 4 from
-   6.7 % at 22f5eb6 to 30.4 % at 11ab515. The estimator's record control
-   takes rec_full from the combiner's FIFO at its last LUT level (36be833,
-   515593a, runs/record-control-depth.md), which took clk_dp of seed 1 from
-   1.6 % at 11ab515 to 23.9 %. Each new netlist is placed afresh, and each
-   time a path of the same kind, a signal from a far register through
-   several LUT levels, became the worst on another seed.
+2. Timing margin of 10 % on every clock and seed is met on main and not
+   shown for release 1.1. On the RTL of 6c49ad4 all four seeds keep 17.5 %
+   or more on every clock (runs/closure-6c49ad4.md). Three mends led there,
+   each of a path that had missed on one seed, and each was a signal from a
+   far register through several LUT levels. The source registers of cdc_bus
+   and the toggle of cdc_pulse share the control set of their domain
+   (134ed5f, 2e2b15d, 16e1bf8, runs/tx-status-placement.md), which took
+   clk_tx of seed 4 from 6.7 % at 22f5eb6 to 30.4 %. The estimator's record
+   control takes rec_full from the combiner's FIFO at its last LUT level
+   (36be833, 515593a, runs/record-control-depth.md), which took clk_dp of
+   seed 1 from 1.6 % at 11ab515 to 23.9 %. Each unit of a branch takes its
+   own copy of the branch reset (6c49ad4, runs/unit-reset-copies.md), where
+   clk_dp of seed 3 kept 8.9 % at 515593a. A new netlist is placed afresh,
+   so a later change can bring another path of the same kind forward on
+   some seed.
    Release 1.1 meets it on seeds 2, 1 and
    3 of f982748 (least 14.3 %, clk_dp). Seed 4 did not route within the
    flow's limit of 200 minutes of nextpnr: 6,463 arcs were still to route
@@ -245,13 +245,13 @@ Missed targets:
    1.0 kept 7.4 % on the capture reset into a DELAYF load. The IDDRX2F reset
    still comes straight from the capture's reset net, the longest reset
    path to the pins left (4.79 ns on probe 3, seed 1). The device is at 97
-   % of its TRELLIS_COMB (81,191 at 515593a), against 95 % at release 1.0.
+   % of its TRELLIS_COMB (81,222 at 6c49ad4), against 95 % at release 1.0.
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew and finds no violation on seeds 2, 1 and 3. The worst
    hold slack from the routed SDF is 0.359 to 0.361 ns on every clock but
-   clk_dp of seed 2 (0.263 ns; at 515593a 0.263 ns on clk_dp of seed 4,
-   and 0.317 ns on clk_dp of seed 3 and clk_cmb of seed 1), below the
-   clock skew allowance of 0.40 ns that section 12.6 assumes. Skew between unrelated clocks, on-chip
+   clk_dp of seed 2 (0.263 ns; at 6c49ad4 0.263 ns on clk_dp of seed 4 and
+   0.358 ns on clk_dp of seed 2), below the clock skew allowance of 0.40 ns
+   that section 12.6 assumes. Skew between unrelated clocks, on-chip
    variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
    and ODDRX2F are not checked (runs/pnr-hold.md).
 4. Manual gain codes are met on main but not in release 1.1. The

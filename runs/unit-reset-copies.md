@@ -44,5 +44,17 @@ combiner's record FIFO and the host's status crossing.
 
 scripts/branch_reset_equiv.sh proves the branch of 6c49ad4 sequentially
 equivalent to that of 515593a behind one two-stage reset_pipe, as the top
-level fed it (143,271 equivalence cells, none unproven). lint, the 12 unit
-testbenches and make ci pass on 6c49ad4.
+level fed it (143,271 equivalence cells, none unproven). With the timing
+unit's copy planted at three stages, three cells are left unproven and the
+script fails. lint, the 12 unit testbenches and make ci pass on 6c49ad4.
+
+## Result
+
+The release run of 6c49ad4 passed every step (runs/closure-6c49ad4.md).
+
+| Seed | clk_dp at 515593a (MHz) | clk_dp at 6c49ad4 (MHz) | Least margin of any clock at 6c49ad4 |
+|---|---|---|---|
+| 2 | 116.43 | 117.18 | 22.1 % (clk_dp) |
+| 1 | 118.92 | 112.82 | 17.5 % (clk_dp) |
+| 3 | 104.55 | 116.44 | 19.5 % (clk_cmb) |
+| 4 | 110.56 | 115.18 | 20.0 % (clk_dp) |
