@@ -173,7 +173,7 @@ that run passed. That run is not a named release.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.8 min as the ci step of the release run; 80 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 402, units 12, flow tests 54 | `make release` (ci step) | 6c49ad4 | met |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.1 min with `.ci/run` on a fresh clone of 286bcff (6.8 min as the ci step of the release run); 80 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 402, units 12, flow tests 54 | `make release` (ci step) | 6c49ad4 | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 6c49ad4 | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 94 of 105 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 6c49ad4 | missed (11 listed) |
 | Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 6c49ad4 | met |
@@ -182,7 +182,7 @@ that run passed. That run is not a named release.
 | Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 1,000 s | `make gate` | 6c49ad4 | met |
 | Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,234 of 5,433 lines outside rtl/sim) | `make coverage` | 6c49ad4 | met |
 | Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,660-3,663 LUT4 (+6.9 to +7.0 %) and +2.3 % FF, combiner unit 6,051 to 6,351 LUT4 (+5.0 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 6c49ad4 against d893fce | met |
-| Branch out of context, a third above clk_dp | 128 MHz | 131.39, 136.24 and 139.59 MHz on seeds 1 to 3 (runs/record-control-depth.md); 515593a changes only the form of one select and was not placed alone | `rtl/branch/ooc.sh` | 36be833 | met |
+| Branch out of context, a third above clk_dp | 128 MHz | 138.35, 131.18 and 129.12 MHz on seeds 1 to 3 (runs/unit-reset-copies.md) | `rtl/branch/ooc.sh` | 6c49ad4 | met |
 | Device use | fits | synthesis 77,061 LUT4 (92.1 %), 61,287 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,222 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 6c49ad4 | met |
 | Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus (neither built on 3108abe, runs/closure-515593a.md) | `make icarus` | 6c49ad4 | met |
 | Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 112.82 MHz (96, seed 1), clk_rx 175.38 (144), clk_cmb 99.69 (84), clk_tx 182.52 (144), clk_host 108.71 (48); every crossing within its bound (least 3.63 ns, C12); ecppack packs all four | `make seeds` | 6c49ad4 | met |

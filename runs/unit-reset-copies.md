@@ -58,3 +58,7 @@ The release run of 6c49ad4 passed every step (runs/closure-6c49ad4.md).
 | 1 | 118.92 | 112.82 | 17.5 % (clk_dp) |
 | 3 | 104.55 | 116.44 | 19.5 % (clk_cmb) |
 | 4 | 110.56 | 115.18 | 20.0 % (clk_dp) |
+
+The branch placed alone (`rtl/branch/ooc.sh`, 128 MHz, the reset request
+as a port) reached 138.35, 131.18 and 129.12 MHz on seeds 1 to 3 at
+6c49ad4, against 131.39, 136.24 and 139.59 MHz at 36be833.
