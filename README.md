@@ -173,7 +173,7 @@ that run passed. That run is not a named release.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.1 min with `.ci/run` on a fresh clone of 286bcff (6.8 min as the ci step of the release run); 80 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 402, units 12, flow tests 54 | `make release` (ci step) | 6c49ad4 | met |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.1 min with `.ci/run` on a fresh clone of 286bcff (6.8 min as the ci step of the release run); 80 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 402, units 12, flow tests 54 | `.ci/run` in a fresh clone | 286bcff | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 6c49ad4 | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 94 of 105 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 6c49ad4 | missed (11 listed) |
 | Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 6c49ad4 | met |
