@@ -62,9 +62,9 @@ host through the RESET register (section 3.11), by a loss condition, or by
 the board reset, which resets every domain. Each reset is held for at least
 16 cycles of clk_ref (667 ns), which is four or more cycles of the slowest
 clock on either side of any crossing, so the far side of every crossing sees
-it. Within its domain each unit takes its own copy of its reset through
-two registers placed among its loads, and each unit of a branch has a copy
-of its own. All copies of one reset have the same depth, so the capture's
+it. The units on clk_dp, clk_cmb and clk_tx take their reset through a
+copy of two registers placed among their loads, and each unit of a branch
+has a copy of its own. All copies of one reset have the same depth, so the capture's
 datapath side, the branch and the combiner's record FIFO leave a branch
 reset in the same cycle. The effect of each reset alone is given in the
 following table.
