@@ -3,11 +3,12 @@
 # late_window_study.py : tracked windows past their body at E = 0
 # =============================================================================
 """Usage: python3 scripts/late_window_study.py [--seeds N] [--first S]
-          [--jobs J] [--symbols K] [--early E] [--snr DB] [--list]
+          [--jobs J] [--symbols K] [--early E] [--snr DB] [--mod M]
+          [--guard G] [--list]
 
 Runs the bit-exact model of all four branches, the combiner and the
 demapper from power-up on the reference two-path channel (second path
--6 dB at 16 samples), 64-QAM with the 128-sample guard, as in the
+-6 dB at 16 samples), by default 64-QAM with the 128-sample guard, as in the
 scenarios two_path_e0_seed249 and two_path_e0_seed267, once per stream
 seed. Each seed draws its carrier offset within 0.2 bin, the branch
 delays within 10 samples and the ADC phases. Every combined symbol is
@@ -38,7 +39,7 @@ def case_of(seed, args):
                  "phase_ps": float(rng.uniform(0.0, 10417.0)), "gain_code": 32}
                 for b in range(4)]
     raw = {"name": f"late_window_{seed}", "symbols": args.symbols, "seed": seed,
-           "mod": 2, "guard": 128, "early": args.early, "snr_db": args.snr,
+           "mod": args.mod, "guard": args.guard, "early": args.early, "snr_db": args.snr,
            "cfo_bins": round(float(rng.uniform(-0.2, 0.2)), 3),
            "paths": [[0, 0.0, 0.0], [16, -6.0, 45.0]], "branches": branches}
     return stimulus.check_scenario(raw)
@@ -61,7 +62,7 @@ def run_seed(job):
             if not w["track"] or w["cleared"]:
                 continue
             k = int(np.argmin(np.abs(bodies - w["start"])))
-            if abs(w["start"] - bodies[k]) < 128:
+            if abs(w["start"] - bodies[k]) < case["guard"]:
                 windows.setdefault(k, {})[b] = float(w["start"] - bodies[k])
 
     frames = []
@@ -71,13 +72,14 @@ def run_seed(job):
         eq = np.asarray(symbol["eq"])
         best = None
         for index, bits in enumerate(sent.bits):
-            levels = np.asarray(qam.map_bits(np.asarray(bits), 2))
+            levels = np.asarray(qam.map_bits(np.asarray(bits), case["mod"]))
             power = np.mean(np.abs(eq - levels) ** 2)
             if best is None or power < best[0]:
                 best = (power, index, np.asarray(bits))
         _, index, bits = best
-        soft = np.asarray(symbol["soft"]).reshape(700, 6)
-        flags = bits.reshape(700, 6).astype(bool)
+        width = 2 * (case["mod"] + 1)
+        soft = np.asarray(symbol["soft"]).reshape(700, width)
+        flags = bits.reshape(700, width).astype(bool)
         wrong = int(np.count_nonzero(((soft < 0) != flags) & (soft != 0)))
         offsets = {b: windows.get(index, {}).get(b) for b in range(4)
                    if (symbol["mask"] >> b) & 1}
@@ -100,6 +102,8 @@ def main(argv=None):
     parser.add_argument("--symbols", type=int, default=24)
     parser.add_argument("--early", type=int, default=0)
     parser.add_argument("--snr", type=float, default=30.0)
+    parser.add_argument("--mod", type=int, default=2, choices=(0, 1, 2, 3))
+    parser.add_argument("--guard", type=int, default=128, choices=(64, 128))
     parser.add_argument("--skip", type=int, default=3,
                         help="first combined frames taken as the start")
     parser.add_argument("--list", action="store_true")

@@ -20,8 +20,10 @@ SCALE_HOLD     = 16       # scale reading's last sample to its restart
 STORE_SHIFT    = 4        # products kept in the guard-length delay
 PEAK_SPAN      = 8        # tracking peak search, samples either side
 PULL_LEAST     = 2        # least early peak that pulls the search in
-WINDOW_SEGMENT = 16       # window part of the guard test
-WINDOW_GAP     = 4        # samples between the segment and the boundary
+WINDOW_SEGMENT = 16       # window part of the guard test, last samples of the window
+WINDOW_TAIL    = 4        # last pairs of the segment, against the 12 before them
+TAIL_FLOOR     = 24       # least tail excess, above the rounding of the products
+TAIL_MOVE      = 4        # boundary move after a window past its body
 REFERENCE      = 64       # reference pairs of the window part
 REFERENCE_LEAD = 80       # their copies start this far before b(k)
 REFERENCE_BODY = 944      # and their samples this far after b(k)
@@ -139,6 +141,7 @@ class Timing:
         self.states = [(0, ACQUIRE)]
         self.words = []
         self.guards = []
+        self.moves = []
         self.line = [(0, 0)] * N
         self.store = [(0, 0, 0)] * 128
         self.result_register = None
@@ -237,6 +240,7 @@ class Timing:
         self.peak = None
         self.error = 0
         self.early_last = 0
+        self.moved_last = False
         self.bad = 0
         self.pilot_bad = 0
         self.history = deque([None, None, None], maxlen=3)
@@ -246,8 +250,12 @@ class Timing:
         self.fraction_next = 0
         self.window_start = None
         self.copy_power = 0
+        self.copy_head = 0
         self.segment_real = 0
         self.segment_power = 0
+        self.head_real = 0
+        self.head_power = 0
+        self.position = None
         self.reference_copy = 0
         self.reference_lead = 0
         self.reference_real = 0
@@ -257,6 +265,7 @@ class Timing:
         self.window_held = False
         self.window_fault = False
         self.window_close = False
+        self.window_late = False
         if not initial:
             self.request(self.epoch, 0, 0)
 
@@ -414,8 +423,8 @@ class Timing:
             self.read_result()
 
     def window_part(self, n):
-        """Energy U of r - d over the segment before the expected boundary,
-        against the same energy Q over 64 pairs that straddle b(k)."""
+        """Energy U of r - d over the last samples of the window, against the
+        same energy Q over 64 pairs that straddle b(k)."""
         if self.next_boundary is None:
             return
         real, _, square = self.entry
@@ -439,20 +448,31 @@ class Timing:
                     self.reference = (self.reference_lead + self.reference_power
                                       - 2 * self.reference_real)
 
-        # segment e - 20 to e - 5 and its copies
-        end = self.next_boundary - WINDOW_GAP - 1
-        start = end - WINDOW_SEGMENT + 1
-        if start - N <= n <= end - N:
-            self.copy_power = (0 if n == start - N else self.copy_power) + square
-        if start <= n <= end:
-            first = n == start
+        # segment, the last 16 samples of the window, and their copies, the
+        # 16 samples before the window start
+        head = WINDOW_SEGMENT - WINDOW_TAIL
+        if self.window_start is not None:
+            copy = n - (self.window_start[0] - WINDOW_SEGMENT)
+            if 0 <= copy < WINDOW_SEGMENT:
+                if copy == head:
+                    self.copy_head = self.copy_power
+                self.copy_power = (0 if copy == 0 else self.copy_power) + square
+        pair = None if self.position is None else self.position - (N - WINDOW_SEGMENT)
+        if pair is not None and pair >= 0:
+            if pair == head:
+                self.head_real, self.head_power = self.segment_real, self.segment_power
+            first = pair == 0
             self.segment_real = (0 if first else self.segment_real) + real
             self.segment_power = (0 if first else self.segment_power) + square
-            if n == end:
+            if pair == WINDOW_SEGMENT - 1:
                 energy = self.copy_power + self.segment_power - 2 * self.segment_real
+                energy_head = self.copy_head + self.head_power - 2 * self.head_real
                 self.window_good = (energy << 6) < 5 * self.reference
                 self.window_held = (energy << 5) < 3 * self.reference
                 self.window_close = (energy << 5) < self.reference
+                # the 4 last pairs hold more than 3 times the energy of the 12
+                # before them: the window ends past its symbol
+                self.window_late = energy - (energy_head << 2) > TAIL_FLOOR
 
     def measure(self, n):
         metric, peak, good, c_re, c_im = self.best
@@ -461,21 +481,34 @@ class Timing:
 
         self.error += ((delta << ERROR_FRACTION) - self.error) >> ERROR_SHIFT
         slip = 0
+        movable = self.state == TRACK or (self.state == SEARCH and self.searched == 2)
+        # A window past its body moves the next boundary in, unless the
+        # previous measurement moved it already, because this window still
+        # lies where that move corrected.
+        late = movable and self.window_late and not self.moved_last
         if self.state == TRACK:
             half = 1 << (ERROR_FRACTION - 1)
             if self.error > half:
                 slip, self.error = 1, self.error - (1 << ERROR_FRACTION)
             elif self.error < -half:
                 slip, self.error = -1, self.error + (1 << ERROR_FRACTION)
+            if late:
+                slip = -TAIL_MOVE
+            self.moved_last = late
         # Pull-in of the search. The data move a single peak by a few samples
         # either way, so the boundary moves only when this and the previous
         # strong peak (M >= 0) both lie PULL_LEAST or more before the
         # predicted one, and then by the nearer of the two.
-        elif self.state == SEARCH and self.searched == 2 \
-                and early <= -PULL_LEAST and self.early_last <= -PULL_LEAST:
-            slip = max(early, self.early_last)
+        else:
+            if movable and early <= -PULL_LEAST and self.early_last <= -PULL_LEAST:
+                slip = max(early, self.early_last)
+            if late:
+                slip = min(slip, -TAIL_MOVE)
+            self.moved_last = slip != 0
         self.early_last = early
         self.next_boundary = self.boundary + self.length + slip
+        if slip and not (self.state == TRACK and not late):
+            self.moves.append((n, slip))
         self.peak = self.next_boundary - 1
 
         # Wrap the error into half a bin, so that the two aliases of a
@@ -496,7 +529,8 @@ class Timing:
         # A failed peak part excludes the symbol too, because a late jump of
         # nearly a guard passes both the pilot test and the window part.
         held = self.window_held or metric < 0
-        passed = good and self.window_good and (self.window_close or not self.window_fault)
+        passed = good and self.window_good and (self.window_close or not self.window_fault) \
+            and not self.window_late
         self.window_fault = not held
         entry = self.history[1]
         if entry is not None:
@@ -573,9 +607,11 @@ class Timing:
             entry["window"] = self.window
             self.windows.append(self.window)
             self.sequence = (self.sequence + 1) % (1 << SEQUENCE_BITS)
+        self.position = None
         if self.window is not None:
             self.window["i"].append(fe_i)
             self.window["q"].append(fe_q)
+            self.position = len(self.window["i"]) - 1
             if len(self.window["i"]) == N:
                 done, self.window = self.window, None
                 if self.on_window is not None:

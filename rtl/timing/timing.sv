@@ -83,6 +83,8 @@ module timing (
     localparam logic [15:0] FIRST_MARGIN  = 16'd128;
     localparam logic [15:0] RESULT_OFFSET = 16'd96;
     localparam logic [15:0] WINDOW        = 16'd1024;
+    localparam logic signed [21:0] TAIL_FLOOR = 22'sd24;
+    localparam logic signed [4:0]  TAIL_MOVE  = 5'sd4;
 
     // -----------------------------------------------------------------------
     // Correlator
@@ -354,6 +356,14 @@ module timing (
 
     assign delta = 10'(cand_index - peak);
 
+    // A window past its body moves the next boundary in, unless the last
+    // measurement moved it already, because this window still lies where
+    // that move corrected.
+    logic late_move, moved_last;
+
+    assign late_move = window_late && !moved_last &&
+                       (state == TRACK || (state == SEARCH && searched == 2'd2));
+
     always_comb begin
         slip       = pull;
         error_next = error_filtered;
@@ -367,6 +377,8 @@ module timing (
                 error_next = error_filtered + 10'sd16;
             end
         end
+        if (late_move && slip > -TAIL_MOVE)
+            slip = -TAIL_MOVE;
     end
 
     // Pull-in of the search. The data move a single peak by a few samples
@@ -510,34 +522,33 @@ module timing (
     // Window part of the guard test
     // -----------------------------------------------------------------------
 
-    logic [15:0]        copy_offset, segment_offset, lead_offset, body_offset;
-    logic               copy_match, copy_first, segment_match, segment_first, segment_last;
+    logic [15:0]        copy_offset, lead_offset, body_offset;
+    logic               copy_match, copy_first, copy_head;
+    logic               segment_first, segment_head, segment_last;
     logic               lead_match, lead_first, lead_last, body_match, body_first, body_last;
     logic               in_copy, in_segment, in_lead, in_body;
-    logic [15:0]        copy_power, segment_power;
+    logic [15:0]        copy_power, segment_power, head_copy, head_power;
     logic [17:0]        lead_power, lead_sum, lead_total, body_power;
-    logic signed [16:0] segment_real;
-    logic signed [18:0] body_real, window_energy;
+    logic signed [16:0] segment_real, head_real;
+    logic signed [18:0] body_real, window_energy, head_energy;
     logic signed [20:0] window_reference;
     logic               reference_check, window_check, window_step;
-    logic               window_good, window_held, window_close, window_fault;
+    logic               window_good, window_held, window_close, window_late, window_fault;
 
-    // Segment e - 20 to e - 5 with its copies 1,024 samples earlier, and the
-    // reference pairs b(k) + 944 to b(k) + 1,007 with their copies, which lie
-    // before the gain step of window k. The places are compared one stage
-    // early, as the window start is, because the boundaries move only at a
-    // measurement or a boundary, far from every part.
-    assign copy_offset    = ahead_index - next_boundary + 16'd1044;
-    assign segment_offset = ahead_index - next_boundary + 16'd20;
+    // The segment is the last 16 samples of the window, counted by the
+    // window stage, and its copies are the 16 samples before the window
+    // start. The reference pairs b(k) + 944 to b(k) + 1,007 have their
+    // copies before the gain step of window k. The places are compared one
+    // stage early, as the window start is, because the boundaries move only
+    // at a measurement or a boundary, far from every part.
+    assign copy_offset    = ahead_index - win_start + 16'd16;
     assign lead_offset    = ahead_index - next_boundary + 16'd80;
     assign body_offset    = ahead_index - boundary_plus + guard_length + 16'd80;
 
     always_ff @(posedge clk) begin
         copy_match    <= copy_offset < 16'd16;
         copy_first    <= copy_offset == 16'd0;
-        segment_match <= segment_offset < 16'd16;
-        segment_first <= segment_offset == 16'd0;
-        segment_last  <= segment_offset == 16'd15;
+        copy_head     <= copy_offset == 16'd12;
         lead_match    <= lead_offset < 16'd64;
         lead_first    <= lead_offset == 16'd0;
         lead_last     <= lead_offset == 16'd63;
@@ -546,8 +557,13 @@ module timing (
         body_last     <= body_offset == 16'd63;
     end
 
-    assign in_copy    = s_valid && locked && next_valid && copy_match;
-    assign in_segment = s_valid && locked && next_valid && segment_match;
+    // A window can run past the next boundary after a move, where
+    // next_valid is low, so the segment takes only the window stage.
+    assign in_copy       = s_valid && locked && win_pending && copy_match;
+    assign in_segment    = locked && active_now && (&position[9:4]);
+    assign segment_first = position[3:0] == 4'd0;
+    assign segment_head  = position[3:0] == 4'd12;
+    assign segment_last  = position[3:0] == 4'd15;
     assign in_lead    = s_valid && locked && next_valid && lead_match;
     assign in_body    = s_valid && locked && boundary_valid && body_match;
     assign lead_sum   = (lead_first ? 18'd0 : lead_power) + 18'(s_square);
@@ -574,26 +590,39 @@ module timing (
             window_reference <= $signed(21'(lead_total) + 21'(body_power)) -
                                 (21'(body_real) <<< 1);
 
-        // segment energy U
-        if (in_copy)
+        // segment energy U, and H of its first 12 pairs
+        if (in_copy) begin
             copy_power <= (copy_first ? 16'd0 : copy_power) + 16'(s_square);
+            if (copy_head)
+                head_copy <= copy_power;
+        end
         if (in_segment) begin
             segment_real  <= (segment_first ? 17'sd0 : segment_real) + 17'(s_product);
             segment_power <= (segment_first ? 16'd0 : segment_power) + 16'(s_square);
             window_check  <= segment_last;
+            if (segment_head) begin
+                head_real  <= segment_real;
+                head_power <= segment_power;
+            end
         end
-        if (window_check)
+        if (window_check) begin
             window_energy <= $signed(19'(copy_power) + 19'(segment_power)) -
                              (19'(segment_real) <<< 1);
+            head_energy   <= $signed(19'(head_copy) + 19'(head_power)) -
+                             (19'(head_real) <<< 1);
+        end
 
         // Passes when 64 U < 5 Q, holds the lock when 32 U < 3 Q, and after
-        // a symbol that failed the lock term passes only when 32 U < Q
+        // a symbol that failed the lock term passes only when 32 U < Q. The
+        // window ends past its symbol when the last 4 pairs hold more than
+        // TAIL_FLOOR above 3 H, that is U - 4 H > TAIL_FLOOR.
         if (window_step) begin
             window_good  <= (26'(window_energy) <<< 6) <
                             (26'(window_reference) <<< 2) + 26'(window_reference);
             window_held  <= (26'(window_energy) <<< 5) <
                             (26'(window_reference) <<< 1) + 26'(window_reference);
             window_close <= (26'(window_energy) <<< 5) < 26'(window_reference);
+            window_late  <= (22'(window_energy) - (22'(head_energy) <<< 2)) > TAIL_FLOOR;
         end
 
         if (rst || restart) begin
@@ -611,6 +640,7 @@ module timing (
             window_good      <= 1'b0;
             window_held      <= 1'b0;
             window_close     <= 1'b0;
+            window_late      <= 1'b0;
         end
     end
 
@@ -717,6 +747,12 @@ module timing (
                                   (10'((delta <<< 4) - timing_error) >>> 4);
                 angle_start    <= 1'b1;
                 angle_acquire  <= 1'b0;
+                measure_step   <= 3'd3;
+            end
+            // The window part is read a step after the peak, because a
+            // window that a move left behind ends up to 7 samples after the
+            // boundary, one sample before the peak span's last.
+            3'd3: begin
                 // A window part failure counts toward the lock rule only
                 // under a peak with M >= 0, so that a fade restarts nothing.
                 if (h_valid[1])
@@ -726,18 +762,17 @@ module timing (
                 // A failed peak part excludes the symbol too, because a late
                 // jump of nearly a guard passes both the pilot test and the
                 // window part.
-                guard_pass     <= cand_good && window_good && (window_close || !window_fault);
+                guard_pass     <= cand_good && window_good && !window_late &&
+                                  (window_close || !window_fault);
                 window_fault   <= cand_strong && !window_held;
-                measure_step   <= 3'd3;
-            end
-            3'd3: begin
-                timing_error  <= error_next;
-                slip_word     <= 16'(slip);
-                measure_step  <= 3'd4;
+                timing_error   <= error_next;
+                slip_word      <= 16'(slip);
+                moved_last     <= (state == TRACK) ? late_move : slip != 5'sd0;
+                measure_step   <= 3'd4;
             end
             3'd4: begin
                 next_boundary <= boundary_plus + slip_word;
-                slip_event    <= slip_word != 16'd0 && state == TRACK;
+                slip_event    <= slip_word != 16'd0 && state == TRACK && !moved_last;
                 measure_step  <= 3'd0;
                 place_step  <= 2'd2;
             end
@@ -813,6 +848,7 @@ module timing (
             // ---- restart ----
             state           <= ACQUIRE;
             waiting         <= 1'b0;
+            moved_last      <= 1'b0;
             guard64         <= cfg_guard64;
             guard_length    <= guard_new;
             symbol_length   <= WINDOW + guard_new;
@@ -930,6 +966,7 @@ module timing (
             peak_valid     <= 1'b0;
             peak_active    <= 1'b0;
             timing_error   <= '0;
+            moved_last     <= 1'b0;
             window_fault   <= 1'b0;
             bad            <= '0;
             pilot_bad      <= '0;
@@ -1016,6 +1053,10 @@ module timing (
                 $error("timing: scale copy differs from the scale at sample %0d", n);
             if (reset_seen && result_match != (res_sequence == h_sequence[2]))
                 $error("timing: early result sequence compare differs at sample %0d", n);
+            if (measure_step == 3'd3 && (window_check || window_step ||
+                                         (win_active && (&win_count[9:4]))))
+                $error("timing: window part of symbol %0d read before its segment ends",
+                       h_sequence[1]);
             if (level_valid && level_current && 16'(last_index - level_index) >= 16'd16 &&
                 16'(last_index - level_index) < 16'h8000)
                 $error("timing: scale reading of sample %0d is late", level_index);
