@@ -893,24 +893,27 @@ expected restart one sample, fails.
 ------------------------------------
 
 The window part checks, before the data carriers of symbol k are combined,
-that window k still lies on its own symbol. With e = b(k+1) the expected
-boundary, it compares the energy U of r - d over a segment of 16 pairs,
-n = e - 20 to e - 5, with the energy Q of r - d over 64 reference pairs,
-n = b(k) + 944 to b(k) + 1,007, whose copies d lie at b(k) - 80 to
-b(k) - 17 in symbol k - 1. Every reference pair joins samples of two
+that window k still lies on its own symbol. It compares the energy U of
+r - d over a segment of 16 pairs, the last 16 samples of the window,
+n = w(k) + 1,008 to w(k) + 1,023, with the energy Q of r - d over 64
+reference pairs, n = b(k) + 944 to b(k) + 1,007, whose copies d lie at
+b(k) - 80 to b(k) - 17 in symbol k - 1. Every reference pair joins samples of two
 different symbols, so Q is the energy of unrelated pairs under the same
 noise, pilots and interference as the segment. Both energies are formed
 from the rounded stored products of section 4.3.2 as
 abs(r)^2 + abs(d)^2 - 2 Re(r conj(d)). The power of each copy is summed
 from the power products as the copy itself passes, at b(k) - 80 to
-b(k) - 17 and at e - 1,044 to e - 1,029 (b(k) + G - 20 to b(k) + G - 5),
-when b(k) and b(k+1) are already fixed, so no further squarer is needed.
+b(k) - 17 and at w(k) - 16 to w(k) - 1, when b(k) and w(k) are already
+fixed, so no further squarer is needed.
 The copy sum is held in a register of its own at its last copy, b(k) - 17,
 and Q is formed from the held sum. With the 64-sample guard a window that
 slips one sample early puts the first copy of symbol k + 1 at
 b(k+1) - 80 = b(k) + 1,007, the last reference pair of symbol k, and the
-running sum restarts there. Q is complete at b(k) + 1,007 and U at e - 5,
-and the result leaves with the peak part at b(k+1) + 8.
+running sum restarts there. Q is complete at b(k) + 1,007 and U at the
+window's last sample, which a move of up to 8 samples (section 4.3.3)
+can put as late as b(k+1) + 7, and the result leaves with the peak part
+at b(k+1) + 8. H is the same energy over the first 12 pairs of the
+segment, so U - H is that of its last 4 pairs.
 
 The decisions of the window part are listed in the following table, with
 u = 4 U / Q, the mean energy of a segment pair against that of a reference
@@ -926,10 +929,14 @@ passes after a lock count   also 32 U < Q     u below 1/8 for the symbol
 counts toward the lock      32 U >= 3 Q and   u of 3/8 or more under a peak
 rule                        M >= 0 at the     with A >= 3 P / 4
                             peak
+window past its body        U - 4 H > 24      the last 4 pairs hold more
+                                              than 3 H + 24, symbol not
+                                              combined, next boundary moved
+                                              4 samples in (section 4.3.4)
 ==========================  ================  ==============================
 
-A symbol that fails the window part is not combined (start record bits 30
-and 31). It counts toward the lock rule of section 4.3.7 only in the last
+A symbol that fails the window part, or whose window lies past its body,
+is not combined (start record bits 30 and 31). It counts toward the lock rule of section 4.3.7 only in the last
 case, when its pairs are mostly unrelated while the guard correlation is
 strong, which is what a jump of the symbol phase gives. A fade or a low
 SNR lowers the guard correlation as well, so it does not restart the

@@ -312,6 +312,7 @@ module timing (
     logic [1:0]         state_now;
     logic [2:0]         early;
     logic               search_flag;
+    logic               window_late;
 
     assign search_end   = s_valid && in_search && (n == search_last);
 
@@ -533,7 +534,7 @@ module timing (
     logic signed [18:0] body_real, window_energy, head_energy;
     logic signed [20:0] window_reference;
     logic               reference_check, window_check, window_step;
-    logic               window_good, window_held, window_close, window_late, window_fault;
+    logic               window_good, window_held, window_close, window_fault;
 
     // The segment is the last 16 samples of the window, counted by the
     // window stage, and its copies are the 16 samples before the window
