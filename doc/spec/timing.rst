@@ -341,10 +341,18 @@ the move off most peaks at 5 dB and below, where a healthy symbol's A / P
 averages 0.71 (section 4.3.12.1) and the peak position is too noisy to
 move a branch by several samples. b(2) is never moved, because the
 integer search correlates the windows at b(1) and b(2). Each move is at
-most the 8 samples of the measurement span, so the three moves can bring
-a boundary up to 24 samples late back before b(5), the first tracked
-window. A move is not a slip. It does not pulse slip_event, SLIPS b does
-not count it, and the filter e takes every measurement as before.
+most the 8 samples of the measurement span and needs two successive peaks
+that agree. On a multipath channel the data of successive symbols can
+move the peak by several samples in turn, so the pull-in alone can leave
+a boundary 9 to 15 samples late until the branch tracks (on the reference
+two-path channel at 36 dB, peaks of +7, -7 and +7 samples for a boundary
+9 samples late). The window part therefore moves the boundary too. When
+the window of symbol k lies past its body (the tail compare of section
+4.3.12), b(k+2) moves 4 samples in, or by the pull-in where that is
+larger, unless the measurement of symbol k - 1 moved b(k+1), because
+window k then still lies where that move corrected. A move is not a
+slip. It does not pulse slip_event, SLIPS b does not count it, and the
+filter e takes every measurement as before.
 
 The first tracked window is placed as given in the following table, as
 the share of runs whose window starts at least so many samples later or
@@ -407,7 +415,11 @@ as e = e + ((16 delta - e) >> 4). In the track state e above 8 (half a
 sample) slips the window one sample late and subtracts 16, and e below -8
 slips it one sample early and adds 16. The next boundary is then
 b(k+2) = b(k+1) + L + slip, so the window follows the sample clock with no
-sample delay line. The filter gain of 1/16 holds the window within a sample
+sample delay line. When window k lies past its body (section 4.3.12),
+b(k+2) moves 4 samples in, in place of the slip, unless the measurement
+of symbol k - 1 moved b(k+1) in the same way, and e is updated as if no
+move were made. A window up to 4 samples past its body is then back in
+the guard from window k + 2, and one further out is seen again. The filter gain of 1/16 holds the window within a sample
 of its place on the reference two-path channel, at the cost of a lag of
 16 times the drift per symbol (0.74 samples at 40 ppm).
 
@@ -551,8 +563,9 @@ scale restart              last sample n of the block    n + 16, epoch and s'
 gain code for window k     block of symbol k - 1         b(k) - 34 (4.2.4)
 E, guard check             b(k)                          window k
 window part reference Q    b(k) + 1,007                  window part of k
-window part of the guard   b(k+1) - 5                    guard result of k
-slip or pull-in,           b(k+1) + 7                    b(k+2), guard result
+window part of the guard   last sample of window k, at   guard result of k
+                           most b(k+1) + 7
+slip, pull-in or move,     b(k+1) + 7                    b(k+2), guard result
 fractional word, guard                                   at b(k+1) + 8
 result of k
 estimator result of k      b(k+2) + 96 (read)            b(k+3)
@@ -605,11 +618,12 @@ the window's first sample and after the window's last, so the stored bits
 are those of the word in force through the whole window.
 
 The guard test of symbol k ends with the peak measurement at b(k+1) + 7.
-Window k has ended by then (at b(k+1) - E - 1) and its descriptor has
-left the FIFO with output position 0, but output position 1 leaves only
+Window k has ended by then (at b(k+1) - E - 1, or up to 8 samples later
+after a move of section 4.3.3) and its descriptor has left the FIFO with
+output position 0, but output position 1 leaves only
 with the first sample of window k + 1, at b(k+1) + G - E, at least 52
 samples later. The timing unit therefore sends the result on its own, as
-guard_valid with guard_sequence and guard_pass, three cycles after it
+guard_valid with guard_sequence and guard_pass, four cycles after it
 takes sample b(k+1) + 7. The wrapper holds the last result, and the
 estimator takes the symbol's guard field with its start record, which
 follows output position 127. The field reads failed unless the held
@@ -1079,8 +1093,8 @@ tests/tb/top/run.py --allow-known NAME``, RTL of a0ae2ac).
 
 A jump of the symbol phase by D samples (D > 0 when the symbol arrives
 later than predicted) makes m of the 16 segment pairs unrelated, with
-m = min(max(-D - 4, 0), 16) for -G < D < 0, m = min(max(D - G + 20, 0), 16)
-for 0 < D < G, and m = 16 for every jump of G samples or more in either
+m = min(max(-D - E, 0), 16) for -G < D < 0,
+m = min(max(D - G + E + 16, 0), 16) for 0 < D < G, and m = 16 for every jump of G samples or more in either
 direction, up to a whole symbol. Reference pairs stay unrelated for every
 such jump, except that for D from -G - 47 to -48 some of them become
 matched pairs, which only lowers Q. The peak part sees a jump, on average,
@@ -1122,14 +1136,18 @@ follows.
 
 * D = -1 to -4. The window still starts inside the guard, so no sample of
   another symbol enters it. With E below 4, the jumps from -(E + 1) to -4
-  put up to 4 - E samples of the next symbol in the window and are not
-  seen.
+  put up to 4 - E samples of the next symbol in the window, which the tail
+  compare sees as in the next item.
 * D = -5 to -15. Seen in part. The window holds abs(D) - 4 samples (1 to
-  11) of the next symbol and passes with a chance from 0.97 (D = -5) to
-  1.0 x 10^-2 (D = -15). From about D = -10 the window part also counts
-  toward the lock rule and the branch restarts. Nearer jumps are walked
-  back by the timing loop at one sample about every second symbol, and
-  their symbols pass with the chances of the rows they cross.
+  11) of the next symbol and passes the pass compare with a chance from
+  0.97 (D = -5) to 1.0 x 10^-2 (D = -15). The tail compare takes out D =
+  -5 to about -9 where the samples of the next symbol stand above the
+  noise of the segment (most windows at 30 dB, none at 12 dB), and each
+  such symbol moves the boundary 4 samples in. From about D = -10 the
+  window part also counts toward the lock rule and the branch restarts.
+  Nearer jumps are walked back by the moves and by the timing loop at one
+  sample about every second symbol, and their symbols pass with the
+  chances of the rows they cross.
 * D = 1 to G - E (1 to 124 with the 128-sample guard at E = 4). The window
   starts E + D samples early and still lies inside the guard, clear of the
   previous symbol's echo up to E + D = G - 16 on the reference two-path
@@ -1153,25 +1171,26 @@ Every other jump that puts samples of another symbol in the window, D =
 128 among them, fails the window part with a chance of at least
 1 - 7.5 x 10^-3 per symbol at 40 dB, and the symbol is not combined. Together with the pilot test, the jumps of a random restart that
 put samples of another symbol in the window and pass both tests with a
-chance above 10^-2 are D = -5 to -15 at E = 4, 11 of the 1,152 phases
-(1.0 %).
+chance above 10^-2 are D = -5 to -15 at E = 4 and 12 dB, 11 of the 1,152
+phases (1.0 %). At high SNR the tail compare leaves D = -10 to -15.
 
 4.3.12.3 Other conditions
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Other conditions change the figures as follows.
 
-* The early window E does not enter the test. It sets only which jumps
-  put samples of another symbol in the window.
+* The early window E does not enter the compares. It sets where the
+  segment and its copies lie and which jumps put samples of another
+  symbol in the window.
 * A residual carrier offset f (in bins) turns every copy by 2 pi f, which
   adds 2 (1 - cos(2 pi f)) to the mean of a matched pair, so on a clean
   channel the window part fails beyond about 0.11 bin. The fractional loop
   holds f near zero in search and track, and a symbol whose peak part
   fails does not move it (section 4.3.5).
-* The sample clock moves the boundary by slips of one sample, and the
-  window lies at most 3.35 samples early at 100 ppm, inside the segment's
-  gap of 4. At 200 ppm it lies up to 4.93 samples early, and the last pair
-  of the segment can be lost.
+* The sample clock moves the boundary by slips of one sample. A window
+  that lies early keeps every pair of its segment (at most 3.35 samples
+  early at 100 ppm and 4.93 at 200 ppm), and one that lags the drift past
+  its body is seen by the tail compare.
 * On the reference two-path channel the segment, its copies and the
   reference pairs are clear of the echo, so the figures are those of a
   flat channel.
