@@ -8,8 +8,8 @@
 Runs the bit-exact model of four branches on the streams of
 scripts/late_window_study.py (flat or reference two-path channel) and
 prints, by the place of each window start against its body start, the
-spread of U - 4 H of the window part and the share of windows above 24,
-16 and 12.
+spread of U - 4 H of the window part and the share of windows above 31,
+24 and 16.
 """
 
 import argparse
@@ -27,7 +27,7 @@ from cofdm import receiver, stimulus, timing  # noqa: E402
 import late_window_study  # noqa: E402
 
 BANDS = [(-99, -1), (-1, 0), (0, 0.5), (0.5, 1), (1, 2), (2, 5), (5, 99)]
-FLOORS = (24, 16, 12)
+FLOORS = (31, 24, 16)
 
 
 def run_seed(job):

@@ -943,8 +943,8 @@ passes after a lock count   also 32 U < Q     u below 1/8 for the symbol
 counts toward the lock      32 U >= 3 Q and   u of 3/8 or more under a peak
 rule                        M >= 0 at the     with A >= 3 P / 4
                             peak
-window past its body        U - 4 H > 24      the last 4 pairs hold more
-                                              than 3 H + 24, symbol not
+window past its body        U - 4 H > 31      the last 4 pairs hold more
+                                              than 3 H + 31, symbol not
                                               combined, next boundary moved
                                               4 samples in (section 4.3.4)
 ==========================  ================  ==============================

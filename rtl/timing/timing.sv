@@ -83,7 +83,7 @@ module timing (
     localparam logic [15:0] FIRST_MARGIN  = 16'd128;
     localparam logic [15:0] RESULT_OFFSET = 16'd96;
     localparam logic [15:0] WINDOW        = 16'd1024;
-    localparam logic signed [21:0] TAIL_FLOOR = 22'sd24;
+    localparam logic signed [21:0] TAIL_FLOOR = 22'sd31;
     localparam logic signed [4:0]  TAIL_MOVE  = 5'sd4;
 
     // -----------------------------------------------------------------------
@@ -528,10 +528,10 @@ module timing (
     logic               segment_first, segment_head, segment_last;
     logic               lead_match, lead_first, lead_last, body_match, body_first, body_last;
     logic               in_copy, in_segment, in_lead, in_body;
-    logic [15:0]        copy_power, segment_power, head_copy, head_power;
+    logic [15:0]        copy_power, segment_power, head_copy, energy_copy;
     logic [17:0]        lead_power, lead_sum, lead_total, body_power;
-    logic signed [16:0] segment_real, head_real;
-    logic signed [18:0] body_real, window_energy, head_energy;
+    logic signed [16:0] segment_real;
+    logic signed [18:0] body_real, window_energy, head_energy, energy_now;
     logic signed [20:0] window_reference;
     logic               reference_check, window_check, window_step;
     logic               window_good, window_held, window_close, window_fault;
@@ -569,6 +569,12 @@ module timing (
     assign in_body    = s_valid && locked && boundary_valid && body_match;
     assign lead_sum   = (lead_first ? 18'd0 : lead_power) + 18'(s_square);
 
+    // One adder forms H as the first tail pair arrives, when the segment
+    // sums hold the first 12 pairs, and U after the last pair.
+    assign energy_copy = window_check ? copy_power : head_copy;
+    assign energy_now  = $signed(19'(energy_copy) + 19'(segment_power)) -
+                         (19'(segment_real) <<< 1);
+
     always_ff @(posedge clk) begin
         reference_check <= 1'b0;
         window_check    <= 1'b0;
@@ -601,17 +607,11 @@ module timing (
             segment_real  <= (segment_first ? 17'sd0 : segment_real) + 17'(s_product);
             segment_power <= (segment_first ? 16'd0 : segment_power) + 16'(s_square);
             window_check  <= segment_last;
-            if (segment_head) begin
-                head_real  <= segment_real;
-                head_power <= segment_power;
-            end
+            if (segment_head)
+                head_energy <= energy_now;
         end
-        if (window_check) begin
-            window_energy <= $signed(19'(copy_power) + 19'(segment_power)) -
-                             (19'(segment_real) <<< 1);
-            head_energy   <= $signed(19'(head_copy) + 19'(head_power)) -
-                             (19'(head_real) <<< 1);
-        end
+        if (window_check)
+            window_energy <= energy_now;
 
         // Passes when 64 U < 5 Q, holds the lock when 32 U < 3 Q, and after
         // a symbol that failed the lock term passes only when 32 U < Q. The
