@@ -83,7 +83,7 @@ module timing (
     localparam logic [15:0] FIRST_MARGIN  = 16'd128;
     localparam logic [15:0] RESULT_OFFSET = 16'd96;
     localparam logic [15:0] WINDOW        = 16'd1024;
-    localparam logic signed [21:0] TAIL_FLOOR = 22'sd31;
+    localparam logic signed [18:0] TAIL_QUARTER = 19'sd7;
     localparam logic signed [4:0]  TAIL_MOVE  = 5'sd4;
 
     // -----------------------------------------------------------------------
@@ -523,15 +523,17 @@ module timing (
     // Window part of the guard test
     // -----------------------------------------------------------------------
 
-    logic [15:0]        copy_offset, lead_offset, body_offset;
+    logic [15:0]        lead_offset, body_offset;
+    logic [7:0]         copy_offset;
     logic               copy_match, copy_first, copy_head;
     logic               segment_first, segment_head, segment_last;
     logic               lead_match, lead_first, lead_last, body_match, body_first, body_last;
     logic               in_copy, in_segment, in_lead, in_body;
-    logic [15:0]        copy_power, segment_power, head_copy, energy_copy;
+    logic [14:0]        copy_power, segment_power, head_copy, energy_copy;
     logic [17:0]        lead_power, lead_sum, lead_total, body_power;
-    logic signed [16:0] segment_real;
-    logic signed [18:0] body_real, window_energy, head_energy, energy_now;
+    logic signed [15:0] segment_real;
+    logic signed [17:0] window_energy, head_energy, energy_now;
+    logic signed [18:0] body_real;
     logic signed [20:0] window_reference;
     logic               reference_check, window_check, window_step;
     logic               window_good, window_held, window_close, window_fault;
@@ -542,14 +544,16 @@ module timing (
     // copies before the gain step of window k. The places are compared one
     // stage early, as the window start is, because the boundaries move only
     // at a measurement or a boundary, far from every part.
-    assign copy_offset    = ahead_index - win_start + 16'd16;
+    // The copies are counted only while the window is pending, at most G
+    // samples before its start, so 8 bits of the distance suffice.
+    assign copy_offset    = ahead_index[7:0] - win_start[7:0] + 8'd16;
     assign lead_offset    = ahead_index - next_boundary + 16'd80;
     assign body_offset    = ahead_index - boundary_plus + guard_length + 16'd80;
 
     always_ff @(posedge clk) begin
-        copy_match    <= copy_offset < 16'd16;
-        copy_first    <= copy_offset == 16'd0;
-        copy_head     <= copy_offset == 16'd12;
+        copy_match    <= copy_offset < 8'd16;
+        copy_first    <= copy_offset == 8'd0;
+        copy_head     <= copy_offset == 8'd12;
         lead_match    <= lead_offset < 16'd64;
         lead_first    <= lead_offset == 16'd0;
         lead_last     <= lead_offset == 16'd63;
@@ -572,8 +576,8 @@ module timing (
     // One adder forms H as the first tail pair arrives, when the segment
     // sums hold the first 12 pairs, and U after the last pair.
     assign energy_copy = window_check ? copy_power : head_copy;
-    assign energy_now  = $signed(19'(energy_copy) + 19'(segment_power)) -
-                         (19'(segment_real) <<< 1);
+    assign energy_now  = $signed(18'(energy_copy) + 18'(segment_power)) -
+                         (18'(segment_real) <<< 1);
 
     always_ff @(posedge clk) begin
         reference_check <= 1'b0;
@@ -599,13 +603,13 @@ module timing (
 
         // segment energy U, and H of its first 12 pairs
         if (in_copy) begin
-            copy_power <= (copy_first ? 16'd0 : copy_power) + 16'(s_square);
+            copy_power <= (copy_first ? 15'd0 : copy_power) + 15'(s_square);
             if (copy_head)
                 head_copy <= copy_power;
         end
         if (in_segment) begin
-            segment_real  <= (segment_first ? 17'sd0 : segment_real) + 17'(s_product);
-            segment_power <= (segment_first ? 16'd0 : segment_power) + 16'(s_square);
+            segment_real  <= (segment_first ? 16'sd0 : segment_real) + 16'(s_product);
+            segment_power <= (segment_first ? 15'd0 : segment_power) + 15'(s_square);
             window_check  <= segment_last;
             if (segment_head)
                 head_energy <= energy_now;
@@ -615,15 +619,15 @@ module timing (
 
         // Passes when 64 U < 5 Q, holds the lock when 32 U < 3 Q, and after
         // a symbol that failed the lock term passes only when 32 U < Q. The
-        // window ends past its symbol when the last 4 pairs hold more than
-        // TAIL_FLOOR above 3 H, that is U - 4 H > TAIL_FLOOR.
+        // window ends past its symbol when U - 4 H > 31, which is decided as
+        // U / 4 - H > 7 with U / 4 rounded down.
         if (window_step) begin
             window_good  <= (26'(window_energy) <<< 6) <
                             (26'(window_reference) <<< 2) + 26'(window_reference);
             window_held  <= (26'(window_energy) <<< 5) <
                             (26'(window_reference) <<< 1) + 26'(window_reference);
             window_close <= (26'(window_energy) <<< 5) < 26'(window_reference);
-            window_late  <= (22'(window_energy) - (22'(head_energy) <<< 2)) > TAIL_FLOOR;
+            window_late  <= (19'(window_energy >>> 2) - 19'(head_energy)) > TAIL_QUARTER;
         end
 
         if (rst || restart) begin
