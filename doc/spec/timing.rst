@@ -959,13 +959,49 @@ loop walks the window back toward its symbol by one sample about every
 second symbol until the restart, so the next symbol must pass the tighter
 compare.
 
-The segment is placed as follows. It ends 4 samples before the boundary,
-so a healthy window whose boundary lies up to 4 samples early keeps every
-pair, and section 4.3.10 shows at most 3.35 samples at 100 ppm. It starts
-at guard position G - 20 (44 for the 64-sample guard), past the last sample
-b + 32 that a gain step can touch (section 4.2.4.5), and its copies lie at
-the same guard positions of symbol k. The echo of the reference two-path
-channel (16 samples) reaches only the first 16 guard positions.
+The segment is the last 16 samples of the window, so at any E a pair is
+unrelated exactly when the window runs past the end of its symbol, which
+is when the window starts past its body. A window whose boundary lies
+early keeps every pair, and a move or slip decided after the window has
+started does not shift its segment. The copies lie at guard positions
+G - E - 16 to G - E - 1 (at least 44 with the 64-sample guard), past the
+last sample b + 32 that a gain step can touch (section 4.2.4.5). The echo
+of the reference two-path channel (16 samples) reaches only the first 16
+guard positions.
+
+The tail compare sees a window that starts 1 to about 5 samples past its
+body, which the pass compare mostly lets through. Its threshold is set
+by the noise of the same segment, so it takes a window out only where
+the samples of the next symbol stand above that noise, which is where
+they spoil the data. In units of an unrelated pair's mean energy (Q /
+64, about 160 at the nominal level), a healthy segment gives U - 4 H a
+mean of -32 s2 / (1 - rho + s2), and each unrelated tail pair adds about
+1. A window more than about 5 samples past its body has unrelated pairs
+among the first 12 as well, so the tail compare no longer fires, and the
+pass compare and the lock rule take it (section 4.3.12.2). The floor of
+31 lies above the rounding of the stored products, which reached 19 in
+healthy windows on a clean channel. The share of tracked windows whose
+tail compare fired, by the place of the window start against its body
+start, is given in the following table (``python3
+scripts/tail_test_study.py``, four branches as in late_window_study.py,
+128-sample guard, commit a28498c).
+
+==========  ======  ==  ===============  ===========  ==========  ==========
+Channel     SNR     E   1 or more early  0.5 to 1     1 to 2      2 to 5
+                                         past         past        past
+==========  ======  ==  ===============  ===========  ==========  ==========
+flat        60 dB   4   0 of 3,354                    2 of 2
+two-path    36 dB   4   0 of 1,966       2 of 4       14 of 14
+two-path    30 dB   0   0 of 956         42 of 79     25 of 35    19 of 20
+flat        12 dB   4   0 of 2,007                    0 of 4
+==========  ======  ==  ===============  ===========  ==========  ==========
+
+The two-path row at 36 dB is 256-QAM, the others 64-QAM. A window less
+than a sample past its body is seen in about half the cases, because its
+last sample is only partly of the next symbol, and at 12 dB the noise
+hides a window up to 2 samples past, where its ISI lies far below the
+noise. In the 30 dB row, 1 of 637 windows that start within a sample
+before the body fired.
 
 4.3.12.1 Statistics
 ^^^^^^^^^^^^^^^^^^^
