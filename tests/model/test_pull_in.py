@@ -12,6 +12,11 @@ SYMBOLS   = 12      # symbols of the timing unit in the stream
 FIRST     = 2       # stream symbol that is symbol 0, the one ending at b(1) - 1
 PEAK_SPAN = 8
 TRACK     = 2
+SEGMENT   = 16      # window part, the last samples of the window
+HEAD      = 12      # pairs of H, at the start of the segment
+FLOOR     = 24      # least excess of the tail compare
+BODY      = 944     # first reference pair after b(k)
+REFERENCE = 64
 
 
 # ----------------------------------------------------------------------------
@@ -90,6 +95,31 @@ def early_distance(m, boundary):
     return delta if delta < 0 and peak >= 0 else 0
 
 
+def pair_energy(fe_i, fe_q):
+    """abs(r)^2 + abs(d)^2 - 2 Re(r conj(d)) of every sample, from the rounded
+    products, with d taken as 0 for the first 1,024 samples of the epoch."""
+    r_re = np.clip((fe_i + 128) >> 8, -127, 127)
+    r_im = np.clip((fe_q + 128) >> 8, -127, 127)
+    d_re = np.concatenate([np.zeros(1024, dtype=np.int64), r_re[:-1024]])
+    d_im = np.concatenate([np.zeros(1024, dtype=np.int64), r_im[:-1024]])
+    power = (r_re * r_re + r_im * r_im + 8) >> 4
+    real = (r_re * d_re + r_im * d_im + 8) >> 4
+    return power + np.concatenate([np.zeros(1024, dtype=np.int64), power[:-1024]]) - 2 * real
+
+
+def window_part(energy, boundary, guard):
+    """U and H over the last 16 samples of the window at b(k), and Q."""
+    start = boundary + guard - EARLY
+    segment = energy[start + 1024 - SEGMENT:start + 1024]
+    reference = energy[boundary + BODY:boundary + BODY + REFERENCE]
+    return int(segment.sum()), int(segment[:HEAD].sum()), int(reference.sum())
+
+
+def past_body(energy, boundary, guard):
+    u, h, _ = window_part(energy, boundary, guard)
+    return u - 4 * h > FLOOR
+
+
 # ----------------------------------------------------------------------------
 # Timing unit with stand-ins for the NCO and the estimator
 # ----------------------------------------------------------------------------
@@ -148,43 +178,57 @@ def expected_boundaries(guard, steps):
 # Moves of b(3), b(4) and b(5)
 # ----------------------------------------------------------------------------
 
-# Offsets of symbols 0, 1, 2 ..., weak symbols, a(0) to a(3), and the moves
-# of b(3), b(4) and b(5). b(k+2) moves by max(a(k), a(k-1)) when both are
-# -2 or less, where a(k) is the early distance of a strong peak (M >= 0),
-# and a(k-1) counts as measured although it has already moved b(k+1).
+# Offsets of symbols 0, 1, 2 ..., weak symbols, a(0) to a(3), the windows
+# among 1 to 4 that lie past their body by the tail compare, and the moves of
+# b(3), b(4) and b(5). b(k+2) moves by max(a(k), a(k-1)) when both are -2 or
+# less, where a(k) is the early distance of a strong peak (M >= 0), and a(k-1)
+# counts as measured although it has already moved b(k+1). When window k lies
+# past its body, b(k+2) moves by 4 or by that pull-in where it is larger,
+# unless the measurement of symbol k - 1 moved b(k+1). At E = 4 window k lies
+# past its body when the boundary is 5 or more samples late.
 CASES = {
     # two symbols 3 early, b(3) takes both in
-    "both_early_3":   ([-3],        (),   [-3, -3, 0, 0],   [-3, 0, 0]),
+    "both_early_3":   ([-3],        (),   [-3, -3, 0, 0],   (),     [-3, 0, 0]),
     # the least early distance that moves
-    "both_early_2":   ([-2],        (),   [-2, -2, 0, 0],   [-2, 0, 0]),
-    # -3 is the nearer, and a(1) = -5 pairs again with a(2) = -2
-    "nearer_of_two":  ([-3, -5],    (),   [-3, -5, -2, 0],  [-3, -2, 0]),
+    "both_early_2":   ([-2],        (),   [-2, -2, 0, 0],   (),     [-2, 0, 0]),
+    # Window 1 lies one sample past its body, so b(3) moves by 4, more than
+    # the nearer -3. Window 2 lies there too, but b(3) has moved, and a(2)
+    # is then -1.
+    "nearer_of_two":  ([-3, -5],    (),   [-3, -5, -1, -1], (1, 2), [-4, 0, 0]),
+    # -2 is the nearer, and a(1) = -4 pairs again with a(2) = -2, every
+    # window inside its guard
+    "nearer_inside":  ([-2, -4],    (),   [-2, -4, -2, 0],  (),     [-2, -2, 0]),
     # symbol 1 alone is early, so b(4) moves and b(3) does not
-    "second_early":   ([0, -3],     (),   [0, -3, -3, 0],   [0, -3, 0]),
+    "second_early":   ([0, -3],     (),   [0, -3, -3, 0],   (),     [0, -3, 0]),
     # symbol 0 alone is early, then symbols 2 and 3 move b(5)
-    "first_early":    ([-3, 0, -3], (),   [-3, 0, -3, -3],  [0, 0, -3]),
+    "first_early":    ([-3, 0, -3], (),   [-3, 0, -3, -3],  (),     [0, 0, -3]),
     # 1 sample is never taken, so b(5) stays one sample late
-    "early_by_1":     ([-1],        (),   [-1, -1, -1, -1], [0, 0, 0]),
+    "early_by_1":     ([-1],        (),   [-1, -1, -1, -1], (),     [0, 0, 0]),
     # a peak after the predicted one moves nothing
-    "late_by_3":      ([3],         (),   [0, 0, 0, 0],     [0, 0, 0]),
+    "late_by_3":      ([3],         (),   [0, 0, 0, 0],     (),     [0, 0, 0]),
     # a weak peak gives a(k) = 0, also as the earlier of a pair
-    "weak_first":     ([-3],        (0,), [0, -3, -3, 0],   [0, -3, 0]),
-    "weak_second":    ([-3],        (1,), [-3, 0, -3, -3],  [0, 0, -3]),
-    # the span limits every move to 8
-    "largest_twice":  ([-16],       (),   [-8, -8, -8, 0],  [-8, -8, 0]),
+    "weak_first":     ([-3],        (0,), [0, -3, -3, 0],   (),     [0, -3, 0]),
+    "weak_second":    ([-3],        (1,), [-3, 0, -3, -3],  (),     [0, 0, -3]),
+    # The span limits every move to 8. Windows 1 and 2 lie 12 samples past
+    # their body, beyond the tail compare, and window 3 lies 4 past, but the
+    # measurement of symbol 2 has moved b(4).
+    "largest_twice":  ([-16],       (),   [-8, -8, -8, 0],  (3,),   [-8, -8, 0]),
 }
 
 
 @pytest.mark.parametrize("name", list(CASES))
 @pytest.mark.parametrize("guard", [128, 64])
 def test_search_moves(cofdm, guard, name):
-    offsets, weak, early, moves = CASES[name]
+    offsets, weak, early, late, moves = CASES[name]
     fe_i, fe_q = stream(guard, offsets, weak)
     wanted = expected_boundaries(guard, moves)
 
     m = metric(fe_i, fe_q, guard)
     distances = [early_distance(m, b) for b in wanted[:4]]
     assert distances == early, f"stimulus gives a(k) = {distances}"
+    energy = pair_energy(fe_i, fe_q)
+    past = tuple(k for k in range(1, 5) if past_body(energy, wanted[k - 1], guard))
+    assert past == late, f"stimulus puts windows {past} past their body"
 
     unit = run(cofdm, guard, fe_i, fe_q)
     found = boundaries(unit, guard)
@@ -203,7 +247,8 @@ def test_filter_keeps_the_measurements_of_a_move(cofdm, guard):
     # A boundary 16 samples late. The filter takes -8, -8 and -8 in the
     # search and 0 at symbol 3, so e = -8, -16, -23, -22. The first tracked
     # measurement, 0 at b(5) + 7, leaves e = -21, which slips b(6) one
-    # sample early.
+    # sample early. Window 3 lies 4 samples past its body, but the
+    # measurement of symbol 2 has moved b(4), so b(5) stays.
     length = 1024 + guard
     fe_i, fe_q = stream(guard, [-16])
     steps = [-8, -8, 0, -1]
@@ -211,6 +256,8 @@ def test_filter_keeps_the_measurements_of_a_move(cofdm, guard):
 
     m = metric(fe_i, fe_q, guard)
     assert [measured(m, b)[0] for b in wanted[:6]] == [-8, -8, -8, 0, 0, 1]
+    energy = pair_energy(fe_i, fe_q)
+    assert [k for k in range(1, 6) if past_body(energy, wanted[k - 1], guard)] == [3]
 
     unit = run(cofdm, guard, fe_i, fe_q)
     found = boundaries(unit, guard)
@@ -222,27 +269,34 @@ def test_filter_keeps_the_measurements_of_a_move(cofdm, guard):
 @pytest.mark.parametrize("guard", [128, 64])
 def test_three_largest_moves(cofdm, guard):
     # A boundary 24 samples late reads -8 on symbols 0 to 3, so b(3), b(4)
-    # and b(5) each move by 8 and b(5) lies on its symbol. The window parts
-    # of symbols 1 and 2, which end 24 and 16 samples before their expected
-    # boundaries, count toward the lock rule, but symbol 3 passes, so the
-    # branch tracks from b(5). The filter holds e = -30 after symbol 3, so
-    # b(6) and b(7) slip one sample early each (e = -29, then -12).
+    # and b(5) each move by 8 and b(5) lies on its symbol. Windows 1, 2 and
+    # 3 start at the boundaries before those moves and lie 20, 20 and 12
+    # samples past their body, so each counts toward the lock rule (32 U >=
+    # 3 Q under a strong peak). The branch tracks from b(5), and the third
+    # count restarts it at b(6), which the filter has slipped one sample
+    # early (e = -30 after symbol 3, -29 after symbol 4). Window 4 lies 4
+    # samples past its body, but the measurement of symbol 3 has moved b(5).
     length = 1024 + guard
     fe_i, fe_q = stream(guard, [-24])
-    steps = [-8, -8, -8, -1, -1, 0]
+    steps = [-8, -8, -8, -1]
     wanted = expected_boundaries(guard, steps)
 
     m = metric(fe_i, fe_q, guard)
-    deltas = [measured(m, b)[0] for b in wanted[:7]]
-    assert deltas == [-8, -8, -8, -8, 0, 1, 2]
+    deltas = [measured(m, b)[0] for b in wanted[:5]]
+    assert deltas == [-8, -8, -8, -8, 0]
     assert [early_distance(m, b) for b in wanted[:4]] == [-8, -8, -8, -8]
+    energy = pair_energy(fe_i, fe_q)
+    parts = [window_part(energy, b, guard) for b in wanted[:4]]
+    assert [32 * u >= 3 * q for u, _, q in parts] == [True, True, True, False]
+    assert [past_body(energy, b, guard) for b in wanted[:4]] == [False, False, False, True]
 
     unit = run(cofdm, guard, fe_i, fe_q)
     found = boundaries(unit, guard)
-    assert found[:8] == wanted, \
-        f"steps {np.diff(found[1:8]) - length} against {steps}"
-    assert unit.losses == []
+    assert found[:5] == wanted[:5], \
+        f"steps {np.diff(found[1:5]) - length} against {steps[:3]}"
     assert (wanted[4], TRACK) in unit.states
+    assert [loss["sample"] for loss in unit.losses] == [wanted[5]], "restart at b(6)"
+    assert wanted[5] not in found
 
 
 # ----------------------------------------------------------------------------
