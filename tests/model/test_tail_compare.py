@@ -1,0 +1,462 @@
+# ============================================================================
+# test_tail_compare.py : tail compare of the window part and the move
+# ============================================================================
+
+import numpy as np
+import pytest
+
+SEED      = 7
+LEVEL     = 4096    # fe per axis, r of 16 at correlator scale 0
+SYMBOLS   = 14      # symbols of the timing unit in the stream
+FIRST     = 2       # stream symbol that is symbol 0, the one ending at b(1) - 1
+PEAK_SPAN = 8
+SEGMENT   = 16      # pairs of U, the last samples of the window
+HEAD      = 12      # pairs of H, at the start of the segment
+FLOOR     = 24
+BODY      = 944     # first reference pair after b(k)
+REFERENCE = 64
+TRACK     = 2
+JUMP      = 6       # first symbol of a jump in track
+CHECKED   = 14      # boundaries b(1) to b(14) compared
+
+
+# ----------------------------------------------------------------------------
+# Stream with placed symbol ends
+# ----------------------------------------------------------------------------
+
+def stream(guard, offsets):
+    """Corrected samples whose symbol k ends offsets[k] samples after
+    (k + 3) L - 1, the last entry standing for every later symbol.
+
+    Each sample is a QPSK point with r of 16 per axis. The last G samples
+    of a symbol repeat the samples 1,024 before them, and every other sample
+    is that sample turned by a quarter turn, the direction alternating from
+    one sample to the next. M then peaks exactly at each symbol end, a
+    repeated pair has an energy of 0 and a turned pair one of 64, so a window
+    that ends m samples past its body holds m turned pairs at the end of its
+    segment.
+    """
+    length = 1024 + guard
+    offsets = list(offsets) + [offsets[-1]] * (SYMBOLS - len(offsets))
+    ends = [(s + 1) * length - 1 for s in range(FIRST)]
+    ends += [(k + FIRST + 1) * length - 1 + offset for k, offset in enumerate(offsets)]
+    total = ends[-1] + length
+
+    repeated = np.zeros(total, dtype=bool)
+    for end in ends:
+        repeated[end - guard + 1:end + 1] = True
+
+    rng = np.random.default_rng(SEED)
+    points = (2 * rng.integers(0, 2, 1024) - 1) + 1j * (2 * rng.integers(0, 2, 1024) - 1)
+    samples = np.zeros(total, dtype=np.complex128)
+    samples[:1024] = points
+    turn = np.where(np.arange(total) % 2 == 0, 1j, -1j)
+    for start in range(1024, total, 1024):
+        block = slice(start, min(start + 1024, total))
+        earlier = samples[start - 1024:block.stop - 1024]
+        samples[block] = np.where(repeated[block], earlier, turn[block] * earlier)
+    return (LEVEL * samples.real).astype(np.int64), (LEVEL * samples.imag).astype(np.int64)
+
+
+# Steps (a, b) of the I and Q axes, each in the direction of the sample's own
+# sign, that give its pair the energy named. With r = d + step and d of 16
+# per axis the rounded products leave (a^2 + b^2 + 8) >> 4. The steps of 1
+# and 25 lie at right angles to the sample, so Re(r conj(d)) keeps its value
+# and the change lies in the power of the moved sample alone, which a copy
+# summed at the wrong place then loses.
+STEPS = {1: (2, -2), 24: (16, 11), 25: (14, -14), 27: (20, 5), 28: (21, 0), 64: (32, 0)}
+
+
+def set_pair(fe_i, fe_q, n, energy):
+    """Sample n moved off its partner so that their pair has the energy given."""
+    step_i, step_q = STEPS[energy]
+    r_i = (int(fe_i[n]) + 128) >> 8
+    r_q = (int(fe_q[n]) + 128) >> 8
+    fe_i[n] = 256 * (r_i + step_i * np.sign(r_i))
+    fe_q[n] = 256 * (r_q + step_q * np.sign(r_q))
+
+
+# ----------------------------------------------------------------------------
+# Guard correlator, measurement and window part, restated from the text
+# ----------------------------------------------------------------------------
+
+def correlator(fe_i, fe_q):
+    r_re = np.clip((fe_i + 128) >> 8, -127, 127)
+    r_im = np.clip((fe_q + 128) >> 8, -127, 127)
+    d_re = np.concatenate([np.zeros(1024, dtype=np.int64), r_re[:-1024]])
+    d_im = np.concatenate([np.zeros(1024, dtype=np.int64), r_im[:-1024]])
+    return r_re, r_im, d_re, d_im
+
+
+def metric(fe_i, fe_q, guard):
+    """M of every sample of an epoch that starts at sample 0."""
+    r_re, r_im, d_re, d_im = correlator(fe_i, fe_q)
+
+    def running(product):
+        stored = np.cumsum((product + 8) >> 4)
+        return stored - np.concatenate([np.zeros(guard, dtype=np.int64), stored[:-guard]])
+
+    c_re = running(r_re * d_re + r_im * d_im)
+    c_im = running(r_im * d_re - r_re * d_im)
+    power = running(r_re * r_re + r_im * r_im)
+    big = np.maximum(np.abs(c_re), np.abs(c_im))
+    small = np.minimum(np.abs(c_re), np.abs(c_im))
+    return big + (small >> 2) + (small >> 3) - (power >> 1) - (power >> 2)
+
+
+def measured(m, boundary):
+    """delta and M of the first largest M from b(k+1) - 9 to b(k+1) + 7."""
+    span = m[boundary - 1 - PEAK_SPAN:boundary + PEAK_SPAN]
+    peak = int(np.argmax(span))
+    return peak - PEAK_SPAN, int(span[peak])
+
+
+def pair_energy(fe_i, fe_q):
+    """abs(r)^2 + abs(d)^2 - 2 Re(r conj(d)) of every sample from the rounded
+    products, the power of d being the one stored when d itself passed."""
+    r_re, r_im, d_re, d_im = correlator(fe_i, fe_q)
+    power = (r_re * r_re + r_im * r_im + 8) >> 4
+    real = (r_re * d_re + r_im * d_im + 8) >> 4
+    return power + np.concatenate([np.zeros(1024, dtype=np.int64), power[:-1024]]) - 2 * real
+
+
+def window_part(energy, boundary, guard, early):
+    """U and H over the last 16 samples of the window at b(k), and Q."""
+    start = boundary + guard - early
+    segment = energy[start + 1024 - SEGMENT:start + 1024]
+    reference = energy[boundary + BODY:boundary + BODY + REFERENCE]
+    return int(segment.sum()), int(segment[:HEAD].sum()), int(reference.sum())
+
+
+def excess(energy, boundary, guard, early):
+    """U - 4 H, which marks the window as past its body above 24."""
+    u, h, _ = window_part(energy, boundary, guard, early)
+    return u - 4 * h
+
+
+def judged(energy, boundaries, guard, early):
+    """Windows 1, 2 ... that fail the pass or the tail compare, and those
+    that count toward the lock rule (every peak here is strong). The tighter
+    compare after a lock count is left out, because every window that
+    follows a count here fails the tail compare as well."""
+    failed, counted = [], []
+    for k, boundary in enumerate(boundaries, start=1):
+        u, h, q = window_part(energy, boundary, guard, early)
+        if 64 * u >= 5 * q or u - 4 * h > FLOOR:
+            failed.append(k)
+        if 32 * u >= 3 * q:
+            counted.append(k)
+    return failed, counted
+
+
+# ----------------------------------------------------------------------------
+# Timing unit with stand-ins for the NCO and the estimator
+# ----------------------------------------------------------------------------
+
+class Nco:
+    """Takes the requested words and applies none, because the samples
+    given to the unit are already corrected."""
+    pending = None
+    word = 0
+
+    def schedule(self, at, word):
+        pass
+
+
+def run(cofdm, guard, early, fe_i, fe_q):
+    """Every window passes the pilot test, and the search windows return a
+    shift of 0, each result given when the next window has ended."""
+    timing = cofdm("timing")
+    config = {"guard": guard, "early": early, "gains": [0x20] * 4}
+    waiting = []
+
+    def window_done(window):
+        if waiting:
+            done = waiting.pop()
+            unit.result(done["sequence"], True, done["search"], 0)
+        waiting.append(window)
+
+    unit = timing.Timing(config, Nco(), on_window=window_done)
+    for n in range(fe_i.size):
+        unit.step(n, int(fe_i[n]), int(fe_q[n]), False, n)
+    return unit
+
+
+def boundaries(unit, guard, early):
+    """b(1), b(2) ... from the window starts."""
+    return [w["start"] - guard + early for w in unit.windows]
+
+
+def failed_windows(unit, last):
+    """Windows 1 to `last` whose guard result failed."""
+    results = dict(unit.guards)
+    return [k for k, w in enumerate(unit.windows[:last], start=1)
+            if not results[w["sequence"]]]
+
+
+# The first search period holds one peak, the end of the first stream
+# symbol, at p = L - 1, so b(1) = 3L and symbol k ends at (k + 3) L - 1
+# unless it has an offset.
+def expected_boundaries(guard, steps):
+    """b(1), b(2) and then each b(k+1) = b(k) + L + step."""
+    length = 1024 + guard
+    found = [3 * length, 4 * length]
+    for step in steps:
+        found.append(found[-1] + length + step)
+    return found
+
+
+def expected_moves(wanted, moves):
+    """The move that symbol k decides, listed at its measurement b(k+1) + 7."""
+    return [(wanted[k] + PEAK_SPAN - 1, amount) for k, amount in moves]
+
+
+# ----------------------------------------------------------------------------
+# Segment at the end of the window
+# ----------------------------------------------------------------------------
+
+# E and the samples that window 6 and the later windows lie past their body
+# before any move (symbols from 6 on end E + past samples early), with the
+# steps of b(3) to b(14), the windows that fail the guard test and the moves
+# (symbol, samples). A window 1 to 5 samples past its body holds 1 to 5
+# turned pairs at the end of its segment, so U - 4 H is 64 times the
+# samples past (64 for 5, where H holds one turned pair), and it is not
+# combined. b(8) moves 4 samples in. Window 7 still lies past its body, but
+# the measurement of symbol 6 has moved b(8), so b(9) takes only the filter.
+# A window 5 past lies 1 past after the move and moves its boundary again.
+# Every later step is a slip of the filter, which takes the measurements as
+# if no move were made.
+POSITION = {
+    (0, -1): ([0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],     [],           []),
+    (0, 0):  ([0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],     [],           []),
+    (0, 1):  ([0, 0, 0, 0, 0, -4, 0, 0, 0, 0, 1, 0],    [6, 7],       [(6, -4)]),
+    (0, 2):  ([0, 0, 0, 0, 0, -4, 0, 0, 0, 0, 0, 0],    [6, 7],       [(6, -4)]),
+    (0, 4):  ([0, 0, 0, 0, 0, -4, 0, 0, 0, 0, 0, 0],    [6, 7],       [(6, -4)]),
+    (0, 5):  ([0, 0, 0, 0, 0, -4, 0, -4, 0, 0, 0, 0],   [6, 7, 8, 9], [(6, -4), (8, -4)]),
+    (4, -1): ([0, 0, 0, 0, 0, 0, 0, -1, 0, 0, 0, 0],    [],           []),
+    (4, 0):  ([0, 0, 0, 0, 0, 0, 0, -1, 0, 0, 0, -1],   [],           []),
+    (4, 1):  ([0, 0, 0, 0, 0, -4, 0, 0, 0, -1, 0, 0],   [6, 7],       [(6, -4)]),
+    (4, 2):  ([0, 0, 0, 0, 0, -4, 0, -1, 0, 0, 0, 0],   [6, 7],       [(6, -4)]),
+    (4, 4):  ([0, 0, 0, 0, 0, -4, -1, 0, 0, 0, -1, 0],  [6, 7],       [(6, -4)]),
+    (4, 5):  ([0, 0, 0, 0, 0, -4, -1, -4, 0, 0, 0, 0],  [6, 7, 8],    [(6, -4), (8, -4)]),
+}
+
+
+@pytest.mark.parametrize("early,past", list(POSITION))
+@pytest.mark.parametrize("guard", [128, 64])
+def test_window_past_its_body(cofdm, guard, early, past):
+    steps, failed, moves = POSITION[early, past]
+    fe_i, fe_q = stream(guard, [0] * JUMP + [-(early + past)])
+    wanted = expected_boundaries(guard, steps)
+
+    m = metric(fe_i, fe_q, guard)
+    assert measured(m, wanted[JUMP])[0] == max(-(early + past), -PEAK_SPAN)
+    energy = pair_energy(fe_i, fe_q)
+    tail = excess(energy, wanted[JUMP - 1], guard, early)
+    assert tail == (64 * past if 1 <= past <= 4 else 64 if past == 5 else 0)
+    if 1 <= past <= 4:
+        u, _, q = window_part(energy, wanted[JUMP - 1], guard, early)
+        assert 64 * u < 5 * q, "the pass compare alone combines the window"
+    assert judged(energy, wanted[:CHECKED - 1], guard, early) == (failed, [])
+
+    unit = run(cofdm, guard, early, fe_i, fe_q)
+    found = boundaries(unit, guard, early)
+    assert found[:CHECKED] == wanted, \
+        f"steps {np.diff(found[1:CHECKED]) - 1024 - guard} against {steps}"
+    assert failed_windows(unit, CHECKED - 1) == failed
+    assert unit.moves == expected_moves(wanted, moves)
+    assert unit.losses == []
+
+
+@pytest.mark.parametrize("guard", [128, 64])
+def test_window_beyond_the_tail_compare(cofdm, guard):
+    # At E = 4 symbols from 6 on end 10 samples early, so windows 6 to 8 lie
+    # 6 samples past their body. H then holds 2 turned pairs and U - 4 H is
+    # -128, so the tail compare moves nothing, and 32 U >= 3 Q counts each
+    # toward the lock rule. The filter (e = -8, then -16) slips b(9) one
+    # sample early, which leaves window 9 five samples past its body, so the
+    # measurement of symbol 9 moves b(11) 4 samples in, in place of the slip
+    # that e = -16 asks for. The third count restarts the branch there.
+    early = 4
+    length = 1024 + guard
+    fe_i, fe_q = stream(guard, [0] * JUMP + [-10])
+    steps = [0, 0, 0, 0, 0, 0, -1, 0, -4]
+    wanted = expected_boundaries(guard, steps)
+
+    energy = pair_energy(fe_i, fe_q)
+    assert excess(energy, wanted[JUMP - 1], guard, early) == -128
+    assert excess(energy, wanted[8], guard, early) == 64
+    assert judged(energy, wanted[:9], guard, early) == ([6, 7, 8, 9], [6, 7, 8])
+
+    unit = run(cofdm, guard, early, fe_i, fe_q)
+    found = boundaries(unit, guard, early)
+    assert found[:10] == wanted[:10], \
+        f"steps {np.diff(found[1:10]) - length} against {steps[:8]}"
+    assert failed_windows(unit, 9) == [6, 7, 8, 9]
+    assert unit.moves == expected_moves(wanted, [(9, -4)])
+    assert [loss["sample"] for loss in unit.losses] == [wanted[10]], "restart at b(11)"
+
+
+# ----------------------------------------------------------------------------
+# Threshold of the tail compare
+# ----------------------------------------------------------------------------
+
+# Pairs of the segment of window 6 (0 to 15, -1 the pair before it and 16
+# the one after the window) set to the energies given, on the window's own
+# sample or on its copy 1,024 samples earlier, at E = 4 in a stream whose
+# windows lie in place, with U - 4 H and whether the window lies past its
+# body.
+THRESHOLD = {
+    "last_pair_25":       ([(15, "sample", 25)],                   25,   True),
+    "last_pair_24":       ([(15, "sample", 24)],                   24,   False),
+    "head_and_tail_25":   ([(0, "sample", 1), (12, "sample", 28)], 25,   True),
+    "head_and_tail_24":   ([(0, "sample", 1), (12, "sample", 27)], 24,   False),
+    "copy_25":            ([(13, "copy", 25)],                     25,   True),
+    "copy_24":            ([(13, "copy", 24)],                     24,   False),
+    "last_copy":          ([(15, "copy", 25)],                     25,   True),
+    "first_copy":         ([(0, "copy", 1), (12, "sample", 27)],   24,   False),
+    "first_tail_pair":    ([(12, "sample", 64)],                   64,   True),
+    "last_head_pair":     ([(11, "sample", 64)],                   -192, False),
+    "before_the_segment": ([(-1, "sample", 64)],                   0,    False),
+    "after_the_window":   ([(16, "sample", 64)],                   0,    False),
+}
+
+# A window past its body moves b(8) 4 samples in, so windows 8 on start 4
+# samples early. The filter reads +4 from symbol 7 on and slips b(11) one
+# sample late (e = 4, 7, 10).
+MOVED = [0, 0, 0, 0, 0, -4, 0, 0, 1, 0, 0, 0]
+
+
+@pytest.mark.parametrize("name", list(THRESHOLD))
+@pytest.mark.parametrize("guard", [128, 64])
+def test_tail_threshold(cofdm, guard, name):
+    pairs, tail, seen = THRESHOLD[name]
+    early = 4
+    fe_i, fe_q = stream(guard, [0])
+    steps = MOVED if seen else [0] * (CHECKED - 2)
+    wanted = expected_boundaries(guard, steps)
+    start = wanted[JUMP - 1] + guard - early
+    for pair, side, energy in pairs:
+        n = start + 1024 - SEGMENT + pair
+        set_pair(fe_i, fe_q, n if side == "sample" else n - 1024, energy)
+
+    m = metric(fe_i, fe_q, guard)
+    assert [measured(m, b)[0] for b in wanted[:JUMP + 1]] == [0] * (JUMP + 1)
+    energy = pair_energy(fe_i, fe_q)
+    assert excess(energy, wanted[JUMP - 1], guard, early) == tail
+    failed = [JUMP] if seen else []
+    assert judged(energy, wanted[:CHECKED - 1], guard, early) == (failed, [])
+
+    unit = run(cofdm, guard, early, fe_i, fe_q)
+    found = boundaries(unit, guard, early)
+    assert found[:CHECKED] == wanted, \
+        f"steps {np.diff(found[1:CHECKED]) - 1024 - guard} against {steps}"
+    assert failed_windows(unit, CHECKED - 1) == failed
+    assert unit.moves == expected_moves(wanted, [(JUMP, -4)] if seen else [])
+    assert unit.losses == []
+
+
+# ----------------------------------------------------------------------------
+# Move in the search state
+# ----------------------------------------------------------------------------
+
+# Offsets of symbols 0, 1, 2 ..., a(0) to a(3), the windows among 1 to 5
+# that lie past their body, the steps of b(3) to b(6), of which b(6) is the
+# first decision in track, and the moves. A window past its body moves the
+# next boundary but one by 4, or by the pull-in where that is larger, unless
+# the measurement before moved it, and a move of the search is listed with
+# the pull-ins. b(2) never moves.
+SEARCH = {
+    # window 1 lies one sample past its body and no pull-in is due
+    "tail_alone":        ([0, -5],            [0, -5, -1, -1],  (1, 2), [-4, 0, 0, 0],
+                          [(1, -4)]),
+    # the move of 4 is larger than the pull-in of 2
+    "tail_over_pull_in": ([-2, -5],           [-2, -5, -1, -1], (1, 2), [-4, 0, 0, -1],
+                          [(1, -4)]),
+    # the pull-in of 7 is larger than the move of 4
+    "pull_in_over_tail": ([-7],               [-7, -7, 0, 0],   (1, 2), [-7, 0, 0, -1],
+                          [(1, -7)]),
+    # symbol 0 reads the largest early distance and window 1 lies 5 past
+    "symbol_0_largest":  ([-9],               [-8, -8, -1, -1], (1, 2), [-8, 0, 0, -1],
+                          [(1, -8)]),
+    # window 3 lies 4 past, but the measurement of symbol 2 moved b(4)
+    "after_pull_in":     ([-16],              [-8, -8, -8, 0],  (3,),   [-8, -8, 0, -1],
+                          [(1, -8), (2, -8)]),
+    # symbol 3 moves b(5) by 4, and window 4, tracked, lies past its body too
+    "symbol_3":          ([0, 0, -3, -7],     [0, 0, -3, -7],   (3, 4), [0, 0, -4, -1],
+                          [(3, -4)]),
+    # symbol 3 pulls b(5) in by 3, and window 4, tracked, lies past its body
+    "symbol_3_pull_in":  ([0, 0, -3, -3, -6], [0, 0, -3, -3],   (4,),   [0, 0, -3, -1],
+                          [(3, -3)]),
+}
+
+
+@pytest.mark.parametrize("name", list(SEARCH))
+@pytest.mark.parametrize("guard", [128, 64])
+def test_move_in_search(cofdm, guard, name):
+    offsets, early_distances, late, steps, moves = SEARCH[name]
+    early = 4
+    length = 1024 + guard
+    fe_i, fe_q = stream(guard, offsets)
+    wanted = expected_boundaries(guard, steps)
+
+    m = metric(fe_i, fe_q, guard)
+    distances = []
+    for b in wanted[:4]:
+        delta, peak = measured(m, b)
+        distances.append(delta if delta < 0 and peak >= 0 else 0)
+    assert distances == early_distances, f"stimulus gives a(k) = {distances}"
+    energy = pair_energy(fe_i, fe_q)
+    past = tuple(k for k in range(1, 6)
+                 if excess(energy, wanted[k - 1], guard, early) > FLOOR)
+    assert past == late, f"stimulus puts windows {past} past their body"
+    failed, counted = judged(energy, wanted[:5], guard, early)
+    if name == "after_pull_in":
+        assert counted == [1, 2], "windows 1 and 2 lie 12 samples past their body"
+    else:
+        assert counted == []
+
+    unit = run(cofdm, guard, early, fe_i, fe_q)
+    found = boundaries(unit, guard, early)
+    assert found[1] - found[0] == length, "b(2) never moves"
+    assert found[:6] == wanted, \
+        f"steps {np.diff(found[1:6]) - length} against {steps}"
+    assert failed_windows(unit, 5) == failed
+    assert (wanted[4], TRACK) in unit.states, "track from b(5)"
+    assert unit.moves == expected_moves(wanted, moves)
+    assert unit.losses == []
+
+
+# ----------------------------------------------------------------------------
+# Move in place of a slip
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("guard", [128, 64])
+def test_move_in_place_of_a_slip(cofdm, guard):
+    # At E = 4 symbol 6 ends 2 samples early and the later symbols 8 early.
+    # Symbol 6 reads -2 (e = -2) and symbol 7 reads -8 (e = -10), so a slip
+    # of one sample early is due at b(9), and window 7 lies 4 samples past
+    # its body. b(9) moves 4 samples in, in place of the slip, and e takes
+    # the slip's +16 as if no move were made (e = 6). Window 8 lies 4 past
+    # as well but moves nothing. Symbol 8 reads -4 (e = 1), so b(10) does not
+    # slip, where e = -10 would have slipped it. Symbols 9 to 11 read -4
+    # (e = -4, -8, -12) and slip b(13) one sample early.
+    early = 4
+    length = 1024 + guard
+    fe_i, fe_q = stream(guard, [0] * JUMP + [-2, -8])
+    steps = [0, 0, 0, 0, 0, 0, -4, 0, 0, 0, -1, 0]
+    wanted = expected_boundaries(guard, steps)
+
+    m = metric(fe_i, fe_q, guard)
+    assert [measured(m, b)[0] for b in wanted[JUMP:CHECKED]] == \
+        [-2, -8, -4, -4, -4, -4, -3, -3]
+    energy = pair_energy(fe_i, fe_q)
+    assert judged(energy, wanted[:CHECKED - 1], guard, early) == ([7, 8], [])
+
+    unit = run(cofdm, guard, early, fe_i, fe_q)
+    found = boundaries(unit, guard, early)
+    assert found[:CHECKED] == wanted, \
+        f"steps {np.diff(found[1:CHECKED]) - length} against {steps}"
+    assert failed_windows(unit, CHECKED - 1) == [7, 8]
+    assert unit.moves == expected_moves(wanted, [(7, -4)])
+    assert unit.losses == []
