@@ -317,7 +317,7 @@ THRESHOLD = {
     "first_copy":         ([(0, "copy", 1), (12, "sample", 27)],   24,   False),
     "first_tail_pair":    ([(12, "sample", 64)],                   64,   True),
     "last_head_pair":     ([(11, "sample", 64)],                   -192, False),
-    "before_the_segment": ([(-1, "sample", 64)],                   0,    False),
+    "before_the_segment": ([(-1, "sample", 1), (15, "sample", 27)], 27,  True),
     "after_the_window":   ([(16, "sample", 64)],                   0,    False),
 }
 
