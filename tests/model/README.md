@@ -198,7 +198,8 @@ bad input that each test was given.
 | test_correlator_scale::test_automatic_branch_reads_unscaled_samples | scale readings taken in automatic mode |
 | test_pull_in::test_search_moves[G-both_early_3] | no pull-in (G is 128 and 64 in this row and the ones below, and both failed alike) |
 | test_pull_in::test_search_moves[G-both_early_2] | no pull-in, and a least early distance of 3 |
-| test_pull_in::test_search_moves[G-nearer_of_two] | the model of 00bd8e0 (b(3) moved by -5), a least early distance of 3, the farther of the two peaks taken, and a(k-1) taken as 0 once it has moved a boundary |
+| test_pull_in::test_search_moves[G-nearer_of_two] | the model of 48d39a4 (b(3) moved by -3, then b(4) by -2), the farther of the two peaks taken, and a window past its body moving the boundary after a move |
+| test_pull_in::test_search_moves[G-nearer_inside] | no pull-in, a least early distance of 3, the farther of the two peaks taken, and a(k-1) taken as 0 once it has moved a boundary |
 | test_pull_in::test_search_moves[G-second_early] | the model of 00bd8e0 (b(3) moved by -3), and no pull-in |
 | test_pull_in::test_search_moves[G-first_early] | the model of 00bd8e0 (b(4) moved by -3), and no pull-in |
 | test_pull_in::test_search_moves[G-early_by_1] | the model of 00bd8e0 (b(3) moved by -1) |
@@ -207,8 +208,25 @@ bad input that each test was given.
 | test_pull_in::test_search_moves[G-weak_second] | the model of 00bd8e0 (b(4) moved by -3), no pull-in, and no M >= 0 gate |
 | test_pull_in::test_search_moves[G-largest_twice] | no pull-in, and a(k-1) taken as 0 once it has moved a boundary |
 | test_pull_in::test_filter_keeps_the_measurements_of_a_move[G] | no pull-in, e cleared at a move, and a(k-1) taken as 0 once it has moved a boundary |
-| test_pull_in::test_three_largest_moves[G] | same as above |
+| test_pull_in::test_three_largest_moves[G] | the model of 48d39a4 (no restart, window 3 passes), no pull-in, e cleared at a move of the search, and a(k-1) taken as 0 once it has moved a boundary |
 | test_pull_in::test_track_state_only_slips[G] | the model of 00bd8e0 (b(5) moved by -3), and the pull-in applied in track as well |
+| test_tail_compare::test_window_past_its_body[G-E-past], past 1 to 5 | TAIL_MOVE of 3, the segment and its copies 4 samples earlier, and the guard result not failed by the tail compare (G is 128 and 64 in this row and the ones below, and both failed alike) |
+| test_tail_compare::test_window_past_its_body[G-0-past], past -1 and 0 | the segment and its copies one sample later |
+| test_tail_compare::test_window_past_its_body[G-4-past], past -1 and 0 | the pull-in applied in track as well |
+| test_tail_compare::test_window_beyond_the_tail_compare[G] | H left out of the tail compare, and TAIL_MOVE of 3 |
+| test_tail_compare::test_tail_threshold[G-last_pair_25], [G-copy_25], [G-head_and_tail_25] | TAIL_FLOOR of 25 |
+| test_tail_compare::test_tail_threshold[G-last_pair_24], [G-copy_24], [G-head_and_tail_24] | TAIL_FLOOR of 23 |
+| test_tail_compare::test_tail_threshold[G-first_copy] | TAIL_FLOOR of 23, H left out, and U - 3 H in place of U - 4 H |
+| test_tail_compare::test_tail_threshold[G-last_copy] | the copies alone one sample earlier, and TAIL_FLOOR of 25 |
+| test_tail_compare::test_tail_threshold[G-first_tail_pair] | H over the first 13 pairs, and the segment and its copies 4 samples earlier |
+| test_tail_compare::test_tail_threshold[G-last_head_pair] | H left out, and the segment and its copies one sample earlier |
+| test_tail_compare::test_tail_threshold[G-before_the_segment] | the segment and its copies one sample earlier |
+| test_tail_compare::test_tail_threshold[G-after_the_window] | the segment and its copies one sample later |
+| test_tail_compare::test_move_in_search[G-tail_alone] | TAIL_MOVE of 3, and a window past its body moving the boundary after a move |
+| test_tail_compare::test_move_in_search[G-tail_over_pull_in], [G-symbol_3] | the farther of the two peaks taken, and TAIL_MOVE of 3 |
+| test_tail_compare::test_move_in_search[G-pull_in_over_tail], [G-symbol_0_largest] | the move of 4 in place of a larger pull-in |
+| test_tail_compare::test_move_in_search[G-after_pull_in], [G-symbol_3_pull_in] | a pull-in not counted as a move before a window past its body, and a window past its body moving the boundary after a move |
+| test_tail_compare::test_move_in_place_of_a_slip[G] | a replaced slip leaving e as it was, and e cleared at a move in track |
 
 The correlator scale tests were run against the model of commit f982748,
 which has no scale, and against a scratch copy of the model with the scale
@@ -345,39 +363,51 @@ period holds one peak at its first sample, so b(1) = 3L, and symbol k
 would end at (k + 3) L - 1 with no move.
 
 Each test gives the offsets of the symbol ends and writes out the moves
-that the section's rule gives for them. It first checks the stimulus, with
-M (section 4.3.2) and the measurement over b(k+1) - 9 to b(k+1) + 7
-(section 4.3.4) restated, at the boundaries that the rule gives. It then
-compares the window starts of the model with those boundaries, and checks
-that the branch tracks from b(5) without a restart. The cases are listed
-in the following table. The offsets are those of the ends of symbols 0, 1
-and so on against (k + 3) L - 1, the last holding for every later symbol.
+that the section's rules give for them, the move after a window past its
+body included. It first checks the stimulus, with M (section 4.3.2), the
+measurement over b(k+1) - 9 to b(k+1) + 7 (section 4.3.4) and U, H and Q
+of the window part (section 4.3.12) restated, at the boundaries that the
+rules give. It then compares the window starts of the model with those
+boundaries, and checks that the branch tracks from b(5) without a restart.
+The cases are listed in the following table. The offsets are those of the
+ends of symbols 0, 1 and so on against (k + 3) L - 1, the last holding for
+every later symbol. At E = 4 a window lies past its body when its boundary
+is 5 or more samples late.
 
-| Case | Offsets | a(0) to a(3) | Moves of b(3), b(4), b(5) |
-|---|---|---|---|
-| both_early_3 | -3 | -3, -3, 0, 0 | -3, 0, 0 |
-| both_early_2 | -2 | -2, -2, 0, 0 | -2, 0, 0 |
-| nearer_of_two | -3, then -5 | -3, -5, -2, 0 | -3, -2, 0 |
-| second_early | 0, then -3 | 0, -3, -3, 0 | 0, -3, 0 |
-| first_early | -3, 0, then -3 | -3, 0, -3, -3 | 0, 0, -3 |
-| early_by_1 | -1 | -1, -1, -1, -1 | 0, 0, 0 |
-| late_by_3 | +3 | 0, 0, 0, 0 | 0, 0, 0 |
-| weak_first | -3, symbol 0 weak | 0, -3, -3, 0 | 0, -3, 0 |
-| weak_second | -3, symbol 1 weak | -3, 0, -3, -3 | 0, 0, -3 |
-| largest_twice | -16 | -8, -8, -8, 0 | -8, -8, 0 |
+| Case | Offsets | a(0) to a(3) | Windows past their body | Moves of b(3), b(4), b(5) |
+|---|---|---|---|---|
+| both_early_3 | -3 | -3, -3, 0, 0 | none | -3, 0, 0 |
+| both_early_2 | -2 | -2, -2, 0, 0 | none | -2, 0, 0 |
+| nearer_of_two | -3, then -5 | -3, -5, -1, -1 | 1 and 2 | -4, 0, 0 |
+| nearer_inside | -2, then -4 | -2, -4, -2, 0 | none | -2, -2, 0 |
+| second_early | 0, then -3 | 0, -3, -3, 0 | none | 0, -3, 0 |
+| first_early | -3, 0, then -3 | -3, 0, -3, -3 | none | 0, 0, -3 |
+| early_by_1 | -1 | -1, -1, -1, -1 | none | 0, 0, 0 |
+| late_by_3 | +3 | 0, 0, 0, 0 | none | 0, 0, 0 |
+| weak_first | -3, symbol 0 weak | 0, -3, -3, 0 | none | 0, -3, 0 |
+| weak_second | -3, symbol 1 weak | -3, 0, -3, -3 | none | 0, 0, -3 |
+| largest_twice | -16 | -8, -8, -8, 0 | 3 | -8, -8, 0 |
+
+In nearer_of_two window 1 lies one sample past its body, so b(3) moves by
+4, more than the nearer peak. nearer_inside keeps the pairing of two early
+peaks with every window in its guard. Windows 1 and 2 of largest_twice lie
+12 samples past their body, where H holds turned pairs and the tail compare
+sees nothing, and window 3 lies 4 past, but the measurement of symbol 2 has
+moved b(4).
 
 Three more tests follow the filter e past b(5). With the boundary 16
 samples late, e holds -22 (in sixteenths) at b(5), because it takes the
 measurements of the search as well, and the first tracked measurement
 slips b(6) one sample early. With the boundary 24 samples late, b(3), b(4)
-and b(5) each move by 8, the window parts of symbols 1 and 2 count toward
-the lock rule but that of symbol 3 passes, and b(6) and b(7) then slip one
-sample early each. With the symbols from 3 on ending 3 samples early,
-b(5) stays, the pairs measured in track move nothing, and the filter slips
-b(7) one sample early.
+and b(5) each move by 8, but windows 1, 2 and 3 start at the boundaries
+before those moves and lie 20, 20 and 12 samples past their body, so each
+counts toward the lock rule, and the branch restarts at b(6), which the
+filter has slipped one sample early. With the
+symbols from 3 on ending 3 samples early, b(5) stays, the pairs measured
+in track move nothing, and the filter slips b(7) one sample early.
 
-The file holds 26 tests, 13 at each guard length. `python3 -m pytest -q
-tests/model/test_pull_in.py` at commit 4962446 gave the counts below. The
+At commit 4962446 the file held 26 tests, 13 at each guard length, and
+`python3 -m pytest -q tests/model/test_pull_in.py` gave the counts below. The
 model of 00bd8e0 was run in a worktree of that commit with the file copied
 into it. The faulty models were scratch copies of the model of d8a2230 with
 one change each in Timing.measure (model/cofdm/timing.py), and none is
@@ -406,3 +436,98 @@ by -1, and in test_track_state_only_slips symbol 3 alone moved b(5) by
 either rule, so both_early_3, both_early_2, late_by_3, largest_twice and
 the two tests of the largest moves passed there. Each of them failed on
 at least one of the faulty models.
+
+The move after a window past its body (Timing, sections 4.3.3 and 4.3.4,
+commit ffc6dcb) changed nearer_of_two and the 24-sample case as described
+above and added nearer_inside, and the file now holds 28 tests.
+`python3 -m pytest -q tests/model/test_pull_in.py` on the tests of commit
+dd62832 gave 28 passed on the model of ffc6dcb and 4 failed on that of
+48d39a4, before the move, where nearer_of_two moved b(3) by -3 and b(4) by
+-2 and the 24-sample case tracked on. The faults run on these tests are
+listed with those of the tail compare below. early_by_1 failed on none of
+them, and its row above stands from the run of 4962446.
+
+## Tail compare and move
+
+test_tail_compare.py checks the tail compare of the window part and the
+move after a window past its body (Timing, sections 4.3.3, 4.3.4, 4.3.8
+and 4.3.12) on the timing unit alone, with the stand-ins and the
+synthetic stream of the pull-in tests. In that stream a repeated pair has
+an energy of 0 and a turned pair one of 64, and Q is 4,096. A window that
+ends m samples past its body holds m turned pairs at the end of its
+segment, so U - 4 H is 64 m for m of 1 to 4, 64 for m of 5, where H holds
+one turned pair, and -128 for m of 6. Each test first checks its stimulus
+with M, the measurement and U, H and Q restated from the text, at the
+boundaries that the rules give. It then compares the model's window
+starts, its guard results, its record of moves (Timing.moves, a move that
+symbol k decides being listed at b(k+1) + 7) and its restarts with them.
+The model has no slip count, so the rule that SLIPS b does not count a
+move is checked only in so far as the record holds moves and pull-ins and
+no slip.
+
+The tests are listed in the following table. Each runs at both guard
+lengths.
+
+| Test | Stimulus | Checked |
+|---|---|---|
+| test_window_past_its_body | symbols from 6 on end E + past samples early, E of 0 and 4, past of -1, 0, 1, 2, 4 and 5 | a window 1 to 5 samples past its body is not combined and moves b(8) 4 samples in, window 7 moves nothing, a window 5 past moves again at b(10), one in its guard moves nothing, and the filter's slips to b(14) |
+| test_window_beyond_the_tail_compare | E of 4, past of 6 | no move at b(8), windows 6 to 8 count toward the lock rule, window 9, five samples past after a slip, moves b(11) in place of a due slip, and the branch restarts there |
+| test_tail_threshold | windows in place, E of 4, pairs of window 6 set to chosen energies | U - 4 H of 25 fails the guard result and moves b(8) and 24 does neither, on the window's sample and on its copy and with H of 1, energy on the first tail pair, the last head pair, the first and the last copy, the pair before the segment and the pair after the window |
+| test_move_in_search | offsets of symbols 0 to 4 | the move alone, the move over a pull-in of 2, pull-ins of 7 and 8 over the move, no move after a pull-in, the first tracked window past its body after a move or a pull-in of symbol 3, b(2) never moved |
+| test_move_in_place_of_a_slip | E of 4, symbol 6 2 samples early, later symbols 8 early | the move replaces a due slip, and e takes that slip's 16 |
+
+The last test reads "e is updated as if no move were made" (section 4.3.4)
+as the update that the slip would have made, 16 subtracted from an early
+slip's e included.
+
+The file holds 66 tests, 33 at each guard length. `python3 -m pytest -q
+tests/model/test_tail_compare.py tests/model/test_pull_in.py` on the tests
+of commit dd62832 gave the counts below. The model of 48d39a4 ran in a
+scratch folder with its model/ from git archive and the test files beside
+it. The faulty models were scratch copies of the model of ffc6dcb with one
+change each in model/cofdm/timing.py, and none is kept. The shifted
+segments were made by placing the segment and its copies from the window's
+start sample, which with no shift passed all 94 tests. Every fault failed
+both guard lengths alike.
+
+| Model | test_tail_compare failed of 66 | test_pull_in failed of 28 |
+|---|---|---|
+| ffc6dcb | 0 | 0 |
+| 48d39a4, before the tail compare | 66 | 4 |
+| TAIL_MOVE of 3 | 38 | 2 |
+| TAIL_FLOOR of 23 | 8 | 0 |
+| TAIL_FLOOR of 25 | 8 | 0 |
+| a window past its body moving the boundary after a move | 32 | 8 |
+| the segment and its copies 4 samples earlier | 46 | 2 |
+| the segment alone 4 samples earlier | 44 | 2 |
+| the segment and its copies one sample earlier | 22 | 2 |
+| the segment and its copies one sample later | 28 | 2 |
+| the segment and its copies two samples later | 38 | 18 |
+| the copies alone one sample earlier | 2 | 0 |
+| the copies alone one sample later | 12 | 0 |
+| H over the first 13 pairs | 16 | 0 |
+| H left out of the tail compare | 8 | 0 |
+| U - 3 H in place of U - 4 H | 4 | 0 |
+| the move of 4 in place of a larger pull-in | 4 | 0 |
+| a pull-in not counted as a move before a window past its body | 4 | 6 |
+| the guard result not failed by the tail compare | 40 | 0 |
+| e cleared at a move in track | 14 | 0 |
+| a replaced slip leaving e as it was | 2 | 0 |
+| e cleared at a move of the search | 12 | 4 |
+| the pull-in applied in track as well | 18 | 2 |
+| no pull-in | 8 | 20 |
+| least early distance 3 | 0 | 4 |
+| the farther of the two peaks taken | 4 | 4 |
+| a(k-1) taken as 0 once it has moved a boundary | 2 | 8 |
+| late peaks taken as well | 0 | 2 |
+| no M >= 0 gate | 0 | 4 |
+| symbol 0 allowed to move b(2) | 0 | 0 |
+
+On 48d39a4, 22 of the new tests failed only at the record of moves, which
+that model does not keep: the cases in which no window lies past its body
+and the window 6 samples past, whose move falls after the boundaries
+compared. The other 44 failed on their boundaries or guard results. The
+fault that lets symbol 0 move b(2) is equivalent here, because the first
+window starts at b(1) and its tail compare ends after b(2) is fixed, and
+no pull-in is due on symbol 0 alone. Every other fault failed at least one
+test that it was aimed at, as the table of bad inputs lists.
