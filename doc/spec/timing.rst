@@ -349,9 +349,13 @@ two-path channel at 36 dB, peaks of +7, -7 and +7 samples for a boundary
 9 samples late). The window part therefore moves the boundary too. When
 the window of symbol k lies past its body (the tail compare of section
 4.3.12), b(k+2) moves 4 samples in, or by the pull-in where that is
-larger, unless the measurement of symbol k - 1 moved b(k+1), because
-window k then still lies where that move corrected. A move is not a
-slip. It does not pulse slip_event, SLIPS b does not count it, and the
+larger, unless the measurement of symbol k - 1 moved b(k+1) by a move or
+a pull-in, because window k then still lies where that move corrected.
+Where the first boundary lies 18 samples late or more, the windows of
+the search lie so far past their body that their window parts count
+toward the lock rule (section 4.3.12), and on a clean stream at E = 4
+the branch restarts at b(6) and acquires again (model test
+test_pull_in.py). A move is not a slip. It does not pulse slip_event, SLIPS b does not count it, and the
 filter e takes every measurement as before.
 
 The first tracked window is placed as given in the following table, as
@@ -417,9 +421,10 @@ slips it one sample early and adds 16. The next boundary is then
 b(k+2) = b(k+1) + L + slip, so the window follows the sample clock with no
 sample delay line. When window k lies past its body (section 4.3.12),
 b(k+2) moves 4 samples in, in place of the slip, unless the measurement
-of symbol k - 1 moved b(k+1) in the same way, and e is updated as if no
-move were made. A window up to 4 samples past its body is then back in
-the guard from window k + 2, and one further out is seen again. The filter gain of 1/16 holds the window within a sample
+of symbol k - 1 moved b(k+1) by a move or a pull-in, and e is updated as
+if the slip were made. A window up to 4 samples past its body is then
+back in the guard from window k + 2, and one 5 samples past is seen
+again and moved once more. The filter gain of 1/16 holds the window within a sample
 of its place on the reference two-path channel, at the cost of a lag of
 16 times the drift per symbol (0.74 samples at 40 ppm).
 
