@@ -565,10 +565,12 @@ module timing (
     // A window can run past the next boundary after a move, where
     // next_valid is low, so the segment takes only the window stage.
     assign in_copy       = s_valid && locked && win_pending && copy_match;
-    assign in_segment    = locked && active_now && (&position[9:4]);
-    assign segment_first = position[3:0] == 4'd0;
-    assign segment_head  = position[3:0] == 4'd12;
-    assign segment_last  = position[3:0] == 4'd15;
+    // No segment pair is a window's first sample, so the count alone names
+    // it, which keeps the start and restart decisions off these enables.
+    assign in_segment    = s_valid && locked && win_active && (&win_count[9:4]);
+    assign segment_first = win_count[3:0] == 4'd0;
+    assign segment_head  = win_count[3:0] == 4'd12;
+    assign segment_last  = win_count[3:0] == 4'd15;
     assign in_lead    = s_valid && locked && next_valid && lead_match;
     assign in_body    = s_valid && locked && boundary_valid && body_match;
     assign lead_sum   = (lead_first ? 18'd0 : lead_power) + 18'(s_square);
