@@ -274,6 +274,29 @@ def identify(frames, expected):
             frame["symbol"], frame["errors"] = int(symbols[best]), errors[best] / len(soft)
 
 
+def name_from_decisions(frame, expected):
+    """The transmitted symbol that a frame's nonzero soft values name, or None.
+
+    A reset that drops every branch in mid-symbol leaves the carriers after
+    the drop at zero, and a low scale zeroes many values, so a frame can hold
+    a tenth or more zeros and still carry only correct decisions.
+    """
+    soft = soft_values(frame)
+    decided = soft != 0
+    if not decided.any():
+        return None
+    best, fewest = None, None
+    for symbol, hex_bits in enumerate(expected["bits"]):
+        if expected["starts"][symbol] < 0 or expected["mods"][symbol] != frame["mod"] \
+                or len(hex_bits) * 4 != soft.size:
+            continue
+        bits = transmitted_bits(hex_bits, soft.size).astype(bool)
+        wrong = np.count_nonzero((soft[decided] < 0) != bits[decided])
+        if fewest is None or wrong < fewest:
+            best, fewest = symbol, wrong
+    return best if fewest is not None and fewest < 0.1 * np.count_nonzero(decided) else None
+
+
 def data_frequencies():
     """Frequency of every data carrier d, in the order of the soft values."""
     positions = np.arange(1024)
@@ -727,13 +750,29 @@ def check(expected, run_dir, lead_ps, link_path):
 
     # Wrong signs per frame. A zero soft value is no decision, so it is not
     # counted, and a combining frame that names no symbol fails outright.
+    # With erasures, such a frame is named from its nonzero soft values, and
+    # one without any carries no decision.
     if "wrong_signs" in expect:
         rule = expect["wrong_signs"]
         frequencies = data_frequencies()
         counts, watched = [], {f: [] for f in rule.get("carriers", [])}
-        for frame in named:
+        judged = [(frame, frame["symbol"]) for frame in named]
+        blank = []
+        if rule.get("erasures"):
+            for frame in due:
+                if not frame["mask"] or frame["symbol"] is not None:
+                    continue
+                symbol = name_from_decisions(frame, expected)
+                if symbol is not None:
+                    judged.append((frame, symbol))
+                elif not soft_values(frame).any():
+                    blank.append(id(frame))
+            judged.sort(key=lambda item: item[0]["start"])
+            notes.append(f"{len(judged) - len(named)} frames named from their nonzero soft values, "
+                         f"{len(blank)} without a decision")
+        for frame, symbol in judged:
             soft = soft_values(frame)
-            bits = transmitted_bits(expected["bits"][frame["symbol"]], soft.size).astype(bool)
+            bits = transmitted_bits(expected["bits"][symbol], soft.size).astype(bool)
             wrong = ((soft < 0) != bits) & (soft != 0)
             if wrong.any():
                 counts.append((frame["count"], int(np.count_nonzero(wrong))))
@@ -742,13 +781,14 @@ def check(expected, run_dir, lead_ps, link_path):
             for frequency in watched:
                 d = int(np.nonzero(frequencies == frequency)[0][0])
                 watched[frequency] += [abs(int(v)) for v in values[d][per_carrier[d]]]
-        lost = [f["count"] for f in due if f["mask"] and f["symbol"] is None]
+        taken = {id(frame) for frame, _ in judged} | set(blank)
+        lost = [f["count"] for f in due if f["mask"] and id(f) not in taken]
         report = [f"carrier {f:+d} wrong {len(v)} times, magnitudes {v[:12]}" for f, v in watched.items()]
         notes += report
         worst = max((signs for _, signs in counts), default=0)
         if worst > rule.get("max", 0) or lost:
             listed = " ".join(f"{count}:{signs}" for count, signs in counts[:12])
-            problems.append(f"wrong signs in {len(counts)} of {len(named)} frames (frame count:signs {listed})"
+            problems.append(f"wrong signs in {len(counts)} of {len(judged)} frames (frame count:signs {listed})"
                             + (f", combining frames {lost[:6]} name no symbol" if lost else "")
                             + "".join(f", {text}" for text in report))
 
