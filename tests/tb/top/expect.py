@@ -727,16 +727,19 @@ def check(expected, run_dir, lead_ps, link_path):
 
     # Wrong signs per frame. A zero soft value is no decision, so it is not
     # counted, and a combining frame that names no symbol fails outright.
+    # Only wrong signs of magnitude_min or more count against max.
     if "wrong_signs" in expect:
         rule = expect["wrong_signs"]
+        smallest = max(1, rule.get("magnitude_min", 1))
         frequencies = data_frequencies()
         counts, watched = [], {f: [] for f in rule.get("carriers", [])}
         for frame in named:
             soft = soft_values(frame)
             bits = transmitted_bits(expected["bits"][frame["symbol"]], soft.size).astype(bool)
             wrong = ((soft < 0) != bits) & (soft != 0)
-            if wrong.any():
-                counts.append((frame["count"], int(np.count_nonzero(wrong))))
+            counted = wrong & (np.abs(soft) >= smallest)
+            if counted.any():
+                counts.append((frame["count"], int(np.count_nonzero(counted))))
             per_carrier = wrong.reshape(-1, 2 * (frame["mod"] + 1))
             values = soft.reshape(per_carrier.shape)
             for frequency in watched:
@@ -748,7 +751,8 @@ def check(expected, run_dir, lead_ps, link_path):
         worst = max((signs for _, signs in counts), default=0)
         if worst > rule.get("max", 0) or lost:
             listed = " ".join(f"{count}:{signs}" for count, signs in counts[:12])
-            problems.append(f"wrong signs in {len(counts)} of {len(named)} frames (frame count:signs {listed})"
+            problems.append(f"wrong signs{f' of magnitude {smallest} or more' if smallest > 1 else ''} "
+                            f"in {len(counts)} of {len(named)} frames (frame count:signs {listed})"
                             + (f", combining frames {lost[:6]} name no symbol" if lost else "")
                             + "".join(f", {text}" for text in report))
 

@@ -237,7 +237,7 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | irq_n | level of irq_n at the end of the run, from the testbench's TB PINS line |
 | ber_max | highest hard-decision error ratio of a frame |
-| wrong_signs | at most max soft values of the wrong sign in every frame that names a transmitted symbol, a zero soft value not counted, and no frame that combines a branch but names no symbol, with the wrong signs on the listed carriers (carriers, by frequency) reported with their magnitudes |
+| wrong_signs | at most max soft values of the wrong sign in every frame that names a transmitted symbol, a zero soft value not counted, and with magnitude_min only those of that magnitude or more, and no frame that combines a branch but names no symbol, with the wrong signs on the listed carriers (carriers, by frequency) reported with their magnitudes |
 | report_fill | report the final COMBINER_FILL reads |
 | eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
 | frame_errors_max | the final read of FRAME_ERRORS of every ADC is at most this |
@@ -319,7 +319,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | alarm_set, alarm_clear | bit 7 asked set, and bit 6 asked clear, in dco_pause |
 | irq_n | at commit b0cd1e6, a copy of reset_combiner_irq with the reset at 108 µs, which leaves bit 9 clear, asked for level 0 ("irq_n 1 at the end, expected 0"), and its sim.log without the TB PINS line ("irq_n level at the end not found in sim.log (None)"), while the same run passed as it stood |
 | ber_max | no hard-decision error asked of noise_offsets |
-| wrong_signs | copies of the link of clean_64qam with one soft value of frame 3 negated and the CRC made good again, once on carrier +2 ("wrong signs in 1 of 8 frames (frame count:signs 3:1), carrier +2 wrong 1 times, magnitudes [7]") and once on the first carrier of the payload (the same failure with carrier +2 wrong 0 times), while the unchanged link passed |
+| wrong_signs | copies of the link of clean_64qam with one soft value of frame 3 negated and the CRC made good again, once on carrier +2 ("wrong signs in 1 of 8 frames (frame count:signs 3:1), carrier +2 wrong 1 times, magnitudes [7]") and once on the first carrier of the payload (the same failure with carrier +2 wrong 0 times), while the unchanged link passed; with magnitude_min 4, a copy of the link of qam256_guard128 with the first soft value of frame 3 set from 7 to -4 ("wrong signs of magnitude 4 or more in 1 of 8 frames (frame count:signs 3:1)"), while the copies with -3 and with 0 and the unchanged link passed, and the copy with -3 failed without the option |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
