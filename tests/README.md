@@ -475,6 +475,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | two_path_e0_seed223 | no | reference two-path channel at 30 dB, E = 0, carrier offset -0.041 bin, branch delays 0, 3, 5 and 9 samples, from power-up, 24 symbols, no wrong sign in any frame, every combined window on its symbol and RESTARTS b read 0 at 270 µs (a listed miss, Timing section 4.3.4) |
 | cfo_minus_1p95 | yes | clean channel, carrier offset -1.95 bins on every branch, so that data carrier +2 lies 0.05 bin from the ADC's DC, 16 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
 | cfo_minus_1p967_one_branch | yes | clean channel, branch 0 at -1.967 bins and the others 5 dB weaker at 0, +0.74 and -1.6 bins, 18 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
+| qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24, qam256_cfo_minus_2p24 | yes | 256-QAM, 128-sample guard, E = 4, clean channel, every branch at carrier offset +1.23, +2.24, -1.24 or -2.24 bins, levels 0, -1.5, -2.5 and -1 dB, channel phases drawn from the seed, 41 symbols (34 or 35 four-branch frames), no soft value of magnitude 4 or more with the wrong sign, with the wrong signs of the data carriers within 2.5 bins of the ADC's DC reported (Estimator section 6.15) |
+| cfo_minus_2p24 | yes | qam256_cfo_minus_2p24 at 64-QAM, with the same check |
 
 ## 5. Checks not yet possible
 
