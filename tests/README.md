@@ -765,6 +765,23 @@ them left the branch out, and those after them dropped it at data carrier
 other test covers this case and its run time is within that of the
 longest CI scenarios (snapshot_fill, 138 s in durations.txt).
 
+qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24,
+qam256_cfo_minus_2p24 and cfo_minus_2p24 were added for confident wrong
+values next to the ADC's DC, with the offsets and seeds taken from a model
+search (scripts/dc_scenario_search.py, runs/dc-256qam-scenarios.md). Each
+fails on the RTL of 6c49ad4, as the following table shows for the run of
+commit f2f7eab by `python3 tests/tb/top/run.py --build build/tb --jobs 3`
+with the five names, with the wall-clock seconds of each. Every frame
+matched the bit-exact model.
+
+| Scenario | Result on the RTL of 6c49ad4 | Wall-clock seconds |
+|---|---|---|
+| qam256_cfo_plus_1p23 | wrong signs of magnitude 4 or more in 12 of 35 frames, carrier -2 | 43 |
+| qam256_cfo_plus_2p24 | wrong signs of magnitude 4 or more in 13 of 35 frames, carriers -3 and -1 | 37 |
+| qam256_cfo_minus_1p24 | wrong signs of magnitude 4 or more in 11 of 35 frames, carrier +2 | 38 |
+| qam256_cfo_minus_2p24 | wrong signs of magnitude 4 or more in 12 of 35 frames, carriers +3 and +1 | 35 |
+| cfo_minus_2p24 | wrong signs of magnitude 4 or more in 2 of 35 frames (frame count:signs 26:1 27:1), carrier +3, magnitudes 4 and 6 | 35 |
+
 ## 7. Register map test
 
 tests/tb/host/registers_tb.sv checks the host unit against the register map,
