@@ -9,14 +9,13 @@
 
 Runs the bit-exact receiver model on the stream that the top-level
 testbench captures: the zero codes of its lead-in, the first with the
-discontinuity flag, then the ADC codes of the scenario.
-The scenario is a clean channel, 128-sample guard, E = 4, every branch at
-carrier offset O, branch levels 0, -1.5, -2.5 and -1 dB, and channel phases
-drawn from the seed unless --phases gives them. --case runs a scenario
-file instead. Each frame that
-names a transmitted symbol is checked as the wrong_signs key of
-tests/tb/top/expect.py checks it, and the script prints the wrong signs of
-magnitude 4 or more per frame and per carrier.
+discontinuity flag, then the ADC codes of the scenario. The scenario is a
+clean channel, 128-sample guard, E = 4, every branch at carrier offset O,
+branch levels 0, -1.5, -2.5 and -1 dB, and channel phases drawn from the
+seed unless --phases gives them. --case runs a scenario file instead. Each
+frame that names a transmitted symbol is checked as the wrong_signs key of
+tests/tb/top/expect.py checks it with magnitude_min 4, and the script
+prints those wrong signs per frame and per carrier.
 """
 
 import argparse
