@@ -8,8 +8,8 @@
 Runs the bit-exact model of four branches on the streams of
 scripts/late_window_study.py (flat or reference two-path channel) and
 prints, by the place of each window start against its body start, the
-spread of U - 4 H of the window part and the share of windows above 31,
-24 and 16.
+spread of U - 8 H of the window part and the share of windows above 63,
+47 and 31.
 """
 
 import argparse
@@ -27,7 +27,7 @@ from cofdm import receiver, stimulus, timing  # noqa: E402
 import late_window_study  # noqa: E402
 
 BANDS = [(-99, -1), (-1, 0), (0, 0.5), (0.5, 1), (1, 2), (2, 5), (5, 99)]
-FLOORS = (31, 24, 16)
+FLOORS = (63, 47, 31)
 
 
 def run_seed(job):
@@ -38,7 +38,7 @@ def run_seed(job):
     sent, starts, radio, codes = stimulus.build(case)
     count = codes[0][0].size
 
-    # U - 4 H at each segment's last pair, by timing unit
+    # U - 8 H at each segment's last pair, by timing unit
     ends = []
     window_part = timing.Timing.window_part
 
@@ -47,7 +47,7 @@ def run_seed(job):
         if unit.position == timing.N - 1:
             energy = unit.copy_power + unit.segment_power - 2 * unit.segment_real
             head = unit.copy_head + unit.head_power - 2 * unit.head_real
-            ends.append((id(unit), n - timing.N + 1, energy - 4 * head))
+            ends.append((id(unit), n - timing.N + 1, energy - 8 * head))
 
     timing.Timing.window_part = recorded
     unit = receiver.Receiver(stimulus.receiver_config(case), fixed=True)
@@ -100,7 +100,7 @@ def main(argv=None):
         values = excess[band]
         shares = ", ".join(f"above {f} {np.mean(values > f):.4f}" for f in FLOORS)
         print(f"start {low:+g} to {high:+g} samples after the body start: "
-              f"{band.sum()} windows, U - 4 H from {values.min()} to {values.max()}, "
+              f"{band.sum()} windows, U - 8 H from {values.min()} to {values.max()}, "
               f"median {np.median(values):g}, {shares}")
     return 0
 

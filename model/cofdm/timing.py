@@ -21,8 +21,8 @@ STORE_SHIFT    = 4        # products kept in the guard-length delay
 PEAK_SPAN      = 8        # tracking peak search, samples either side
 PULL_LEAST     = 2        # least early peak that pulls the search in
 WINDOW_SEGMENT = 16       # window part of the guard test, last samples of the window
-WINDOW_TAIL    = 4        # last pairs of the segment, against the 12 before them
-TAIL_FLOOR     = 31       # least tail excess, above the rounding of the products
+WINDOW_TAIL    = 8        # last pairs of the segment, against the 8 before them
+TAIL_FLOOR     = 63       # least tail excess, above the rounding of the products
 TAIL_MOVE      = 4        # boundary move after a window past its body
 REFERENCE      = 64       # reference pairs of the window part
 REFERENCE_LEAD = 80       # their copies start this far before b(k)
@@ -470,9 +470,9 @@ class Timing:
                 self.window_good = (energy << 6) < 5 * self.reference
                 self.window_held = (energy << 5) < 3 * self.reference
                 self.window_close = (energy << 5) < self.reference
-                # the 4 last pairs hold more than 3 times the energy of the 12
+                # the 8 last pairs hold more than 7 times the energy of the 8
                 # before them: the window ends past its symbol
-                self.window_late = energy - (energy_head << 2) > TAIL_FLOOR
+                self.window_late = energy - (energy_head << 3) > TAIL_FLOOR
 
     def measure(self, n):
         metric, peak, good, c_re, c_im = self.best

@@ -83,7 +83,7 @@ module timing (
     localparam logic [15:0] FIRST_MARGIN  = 16'd128;
     localparam logic [15:0] RESULT_OFFSET = 16'd96;
     localparam logic [15:0] WINDOW        = 16'd1024;
-    localparam logic signed [18:0] TAIL_QUARTER = 19'sd7;
+    localparam logic signed [18:0] TAIL_EIGHTH = 19'sd7;
     localparam logic signed [4:0]  TAIL_MOVE  = 5'sd4;
 
     // -----------------------------------------------------------------------
@@ -553,7 +553,7 @@ module timing (
     always_ff @(posedge clk) begin
         copy_match    <= copy_offset < 8'd16;
         copy_first    <= copy_offset == 8'd0;
-        copy_head     <= copy_offset == 8'd12;
+        copy_head     <= copy_offset == 8'd8;
         lead_match    <= lead_offset < 16'd64;
         lead_first    <= lead_offset == 16'd0;
         lead_last     <= lead_offset == 16'd63;
@@ -569,14 +569,14 @@ module timing (
     // it, which keeps the start and restart decisions off these enables.
     assign in_segment    = s_valid && locked && win_active && (&win_count[9:4]);
     assign segment_first = win_count[3:0] == 4'd0;
-    assign segment_head  = win_count[3:0] == 4'd12;
+    assign segment_head  = win_count[3:0] == 4'd8;
     assign segment_last  = win_count[3:0] == 4'd15;
     assign in_lead    = s_valid && locked && next_valid && lead_match;
     assign in_body    = s_valid && locked && boundary_valid && body_match;
     assign lead_sum   = (lead_first ? 18'd0 : lead_power) + 18'(s_square);
 
     // One adder forms H as the first tail pair arrives, when the segment
-    // sums hold the first 12 pairs, and U after the last pair.
+    // sums hold the first 8 pairs, and U after the last pair.
     assign energy_copy = window_check ? copy_power : head_copy;
     assign energy_now  = $signed(18'(energy_copy) + 18'(segment_power)) -
                          (18'(segment_real) <<< 1);
@@ -603,7 +603,7 @@ module timing (
             window_reference <= $signed(21'(lead_total) + 21'(body_power)) -
                                 (21'(body_real) <<< 1);
 
-        // segment energy U, and H of its first 12 pairs
+        // segment energy U, and H of its first 8 pairs
         if (in_copy) begin
             copy_power <= (copy_first ? 15'd0 : copy_power) + 15'(s_square);
             if (copy_head)
@@ -621,15 +621,15 @@ module timing (
 
         // Passes when 64 U < 5 Q, holds the lock when 32 U < 3 Q, and after
         // a symbol that failed the lock term passes only when 32 U < Q. The
-        // window ends past its symbol when U - 4 H > 31, which is decided as
-        // U / 4 - H > 7 with U / 4 rounded down.
+        // window ends past its symbol when U - 8 H > 63, which is decided as
+        // U / 8 - H > 7 with U / 8 rounded down.
         if (window_step) begin
             window_good  <= (26'(window_energy) <<< 6) <
                             (26'(window_reference) <<< 2) + 26'(window_reference);
             window_held  <= (26'(window_energy) <<< 5) <
                             (26'(window_reference) <<< 1) + 26'(window_reference);
             window_close <= (26'(window_energy) <<< 5) < 26'(window_reference);
-            window_late  <= (19'(window_energy >>> 2) - 19'(head_energy)) > TAIL_QUARTER;
+            window_late  <= (19'(window_energy >>> 3) - 19'(head_energy)) > TAIL_EIGHTH;
         end
 
         if (rst || restart) begin
