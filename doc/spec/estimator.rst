@@ -36,7 +36,7 @@ fft_re, fft_im   18     in   FFT output, signed (section 3.6)
 gain             6      in   descriptor gain code, taken with fft_first
 timestamp        24     in   descriptor time, taken with fft_first
 sequence_number  8      in   descriptor sequence, taken with fft_first
-nco_bin          5      in   bits 16 to 12 of the NCO word in force for the
+nco_bin          7      in   bits 16 to 10 of the NCO word in force for the
                              window, taken with fft_first
 track            1      in   descriptor track flag, taken with fft_first
 search           1      in   run the integer search on this symbol, taken

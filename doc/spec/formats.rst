@@ -130,7 +130,7 @@ time              24     timestamp of the window's first sample
 gain              6      gain code in force during the window
 sequence          8      branch symbol counter, for status only
 track             1      the branch was tracking when the window started
-nco               5      bits 16 to 12 of the NCO word in force during the
+nco               7      bits 16 to 10 of the NCO word in force during the
                          window, added by the branch wrapper (section 6.15)
 ================  =====  ==================================================
 

@@ -87,7 +87,7 @@ residual DC return on the FFT bins next to -o, where the pilots 8 bins
 away do not see them, so the channel estimate does not follow them and the
 carrier would be decided wrong at full confidence. No estimate taken from
 sample means over a short run avoids this, so the estimator erases the
-data carriers within 3/4 bin of the ADC's DC instead (section 6.15).
+data carriers next to the ADC's DC instead (section 6.15).
 
 4.2.3 NCO derotation
 --------------------

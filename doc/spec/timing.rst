@@ -599,7 +599,7 @@ The branch wrapper holds a descriptor FIFO of four entries (two are in use
 at most) between the window start and the first FFT output, and the
 estimator takes the head's fields with fft_first. Records leave only for
 windows whose descriptor shows track = 1 (section 3.7). The wrapper stores
-bits 16 to 12 of the front end's NCO word (freq_word) with each entry as
+bits 16 to 10 of the front end's NCO word (freq_word) with each entry as
 it is pushed. A word applies at a boundary, G - E samples or more before
 the window's first sample and after the window's last, so the stored bits
 are those of the word in force through the whole window.

@@ -161,20 +161,23 @@ def magnitude(re, im, fixed=True):
 
 
 def dc_carriers(nco):
-    """Data carriers erased for lying within 3/4 bin of the ADC's DC.
+    """Data carriers erased for lying next to the ADC's DC.
 
-    The DC lies at carrier -m - f for the NCO offset m + f in bins. Only bits
-    16 to 12 of the word are used, m from bits 16 to 14 and f in quarters.
+    The DC lies at carrier -m - f for the NCO offset m + f in bins, with m
+    from word bits 16 to 14 and f in sixteenths from bits 13 to 10. With f
+    below 1/16 or from 15/16 on, only the carrier nearest the DC is erased,
+    otherwise every carrier within 2 bins of it.
     """
     if nco is None:
         return ()
     m = ((int(nco) >> 14) + 4) % 8 - 4
-    quarter = (int(nco) >> 12) & 3
-    carriers = []
-    if quarter != 0:
-        carriers.append(-m - 1)
-    if quarter != 3:
-        carriers.append(-m)
+    sixteenth = (int(nco) >> 10) & 15
+    if sixteenth == 0:
+        carriers = [-m]
+    elif sixteenth == 15:
+        carriers = [-m - 1]
+    else:
+        carriers = range(-m - 2, -m + 2)
     return tuple(k for k in carriers if k != 0)
 
 

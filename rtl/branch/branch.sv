@@ -279,7 +279,7 @@ module branch #(
     logic [DEPTH-1:0][23:0] entry_time;
     logic [DEPTH-1:0][5:0]  entry_gain;
     logic [DEPTH-1:0][7:0]  entry_sequence;
-    logic [DEPTH-1:0][4:0]  entry_nco;
+    logic [DEPTH-1:0][6:0]  entry_nco;
     logic [1:0]             head, tail;
     logic                   pop;
 
@@ -300,7 +300,7 @@ module branch #(
                 entry_time[tail]     <= desc_time;
                 entry_gain[tail]     <= desc_gain;
                 entry_sequence[tail] <= desc_sequence;
-                entry_nco[tail]      <= freq_word[16:12];
+                entry_nco[tail]      <= freq_word[16:10];
                 entry_track[tail]    <= desc_track;
                 entry_search[tail]   <= desc_search;
                 entry_abort[tail]    <= 1'b0;
@@ -418,7 +418,7 @@ module branch #(
     logic [5:0]         est_gain;
     logic [23:0]        est_time;
     logic [7:0]         est_sequence;
-    logic [4:0]         est_nco;
+    logic [6:0]         est_nco;
     logic               head_cleared;
 
     assign head_cleared = loss_clear && loss_clear_sequence == entry_sequence[head];

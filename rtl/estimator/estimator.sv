@@ -14,7 +14,7 @@ module estimator (
     input  logic [5:0]         gain,
     input  logic [23:0]        timestamp,
     input  logic [7:0]         sequence_number,
-    input  logic [4:0]         nco_bin,
+    input  logic [6:0]         nco_bin,
     input  logic               track,
     // the port name is fixed by the branch, and Verilator only warns that
     // it is also a C library name
@@ -226,7 +226,7 @@ module estimator (
     logic [23:0] descriptor_time;
     logic [5:0]  descriptor_gain;
     logic [7:0]  descriptor_sequence;
-    logic [4:0]  descriptor_nco;
+    logic [6:0]  descriptor_nco;
 
     logic       in_progress;
     logic       take;
@@ -992,21 +992,56 @@ module estimator (
     assign prime_im = clip(40'(halve(26'(rescaled9_im >>> 12))));
 
     // Carriers next to the ADC's DC
-    // nco_bin holds bits 16 to 12 of the NCO word, so the DC of the ADC lies
-    // at carrier -m - f/4 for its integer part m and fraction f. A target of
-    // bin 0 never meets a data carrier, so it stands for none.
-    logic signed [3:0] dc_below, dc_above;
+    // nco_bin holds bits 16 to 10 of the NCO word, so the DC of the ADC lies
+    // at carrier -m - f for its integer part m and its fraction f, known to a
+    // sixteenth. Within a sixteenth of a bin only the carrier on that bin is
+    // erased, otherwise the two on either side of the DC. Bin 0 in the range
+    // never meets a data carrier.
+    logic signed [2:0] dc_integer;
+    logic [3:0]        dc_fraction;
+    logic signed [3:0] dc_low, dc_high;
     logic              near_dc10;
+
+    assign dc_integer  = signed'(descriptor_nco[6:4]);
+    assign dc_fraction = descriptor_nco[3:0];
 
     always_ff @(posedge clk) begin
         if (tag[8].first) begin
-            dc_below <= descriptor_nco[1:0] != 2'd0 ? ~4'(signed'(descriptor_nco[4:2])) : 4'sd0;
-            dc_above <= descriptor_nco[1:0] != 2'd3 ? -4'(signed'(descriptor_nco[4:2])) : 4'sd0;
+            if (dc_fraction == 4'd0) begin
+                dc_low  <= -4'(dc_integer);
+                dc_high <= -4'(dc_integer);
+            end else if (dc_fraction == 4'd15) begin
+                dc_low  <= ~4'(dc_integer);
+                dc_high <= ~4'(dc_integer);
+            end else begin
+                dc_low  <= ~4'(dc_integer) - 4'sd1;
+                dc_high <= 4'sd1 - 4'(dc_integer);
+            end
         end
-        near_dc10 <= tag[9].data && tag[9].records
-                  && (&tag[9].bin[9:3] || !(|tag[9].bin[9:3]))
-                  && (tag[9].bin[3:0] == dc_below || tag[9].bin[3:0] == dc_above);
     end
+
+    // Range compare by halves
+    // The half compares and the bin window are kept as nets of their own.
+    // Merged, synthesis mapped the compare in five LUT levels, one more than
+    // the single-carrier compares took.
+    (* keep *) logic upper_above_low, upper_at_low, lower_above_low;
+    (* keep *) logic upper_below_high, upper_at_high, lower_below_high;
+    (* keep *) logic dc_window, dc_above_low, dc_below_high;
+
+    assign upper_above_low  = signed'(tag[9].bin[3:2]) > signed'(dc_low[3:2]);
+    assign upper_at_low     = tag[9].bin[3:2] == dc_low[3:2];
+    assign lower_above_low  = tag[9].bin[1:0] >= dc_low[1:0];
+    assign upper_below_high = signed'(tag[9].bin[3:2]) < signed'(dc_high[3:2]);
+    assign upper_at_high    = tag[9].bin[3:2] == dc_high[3:2];
+    assign lower_below_high = tag[9].bin[1:0] <= dc_high[1:0];
+
+    assign dc_window     = tag[9].data && tag[9].records
+                        && (&tag[9].bin[9:3] || !(|tag[9].bin[9:3]));
+    assign dc_above_low  = upper_above_low || (upper_at_low && lower_above_low);
+    assign dc_below_high = upper_below_high || (upper_at_high && lower_below_high);
+
+    always_ff @(posedge clk)
+        near_dc10 <= dc_window && dc_above_low && dc_below_high;
 
     // A data carrier with an FFT part outside -2^15 to 2^15 - 1 holds an
     // interferer, and its record carries Z = W = 0.

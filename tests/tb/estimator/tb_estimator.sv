@@ -40,7 +40,7 @@ module tb_estimator;
         .gain            (gain),
         .timestamp       (timestamp),
         .sequence_number (sequence_number),
-        .nco_bin         (5'd0),
+        .nco_bin         (7'd0),
         .track           (track),
         .abort           (abort),
         .rec_valid       (rec_valid),

@@ -106,6 +106,15 @@ bad input that each test was given.
 | test_estimator::test_z_over_w_recovers_the_levels | w of record 300 raised by 5 % |
 | test_estimator::test_fields_fit_the_record | w of record 0 set to 2^18 |
 | test_estimator::test_gain_code_rescales_to_the_input | z_re raised by 2 % for codes other than 20 hex |
+| test_dc_erasure::test_word_within_a_sixteenth_above_a_bin | the range -m - 2 to -m + 1 at every fraction, and carrier 0 kept in the list |
+| test_dc_erasure::test_word_within_a_sixteenth_below_a_bin | same as above |
+| test_dc_erasure::test_two_carriers_either_side_between_bins | the rule of 48d39a4 (carriers within 3/4 bin by word bits 13:12), the range -m - 3 to -m + 2, the fraction read from word bits 13:11, and carrier 0 kept in the list |
+| test_dc_erasure::test_null_is_never_erased | the rule of 48d39a4, the range -m - 3 to -m + 2, the range at every fraction, and carrier 0 kept in the list |
+| test_dc_erasure::test_sixteenth_boundaries | the rule of 48d39a4, the range -m - 3 to -m + 2, the range at every fraction, carrier 0 kept in the list, and the fraction read from word bits 13:11 |
+| test_dc_erasure::test_quarter_boundaries_change_nothing | the rule of 48d39a4 |
+| test_dc_erasure::test_negative_and_positive_offsets | the rule of 48d39a4, the range -m - 3 to -m + 2, the range at every fraction, and carrier 0 kept in the list |
+| test_dc_erasure::test_every_carrier_within_two_bins_unless_near_a_bin | same as test_sixteenth_boundaries |
+| test_dc_erasure::test_records_of_erased_carriers_are_zero | the list ignored by the records, and carrier 0 kept in the list |
 | test_combiner::test_offsets_within_48_samples_are_combined | mask forced to F hex |
 | test_combiner::test_admission_counts_from_the_earliest_branch | same as above |
 | test_combiner::test_flat_channel_recovers_levels_and_bits | soft value 5 negated |
