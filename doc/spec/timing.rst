@@ -931,8 +931,8 @@ b(k+1) - 80 = b(k) + 1,007, the last reference pair of symbol k, and the
 running sum restarts there. Q is complete at b(k) + 1,007 and U at the
 window's last sample, which a move of up to 8 samples (section 4.3.3)
 can put as late as b(k+1) + 7, and the result leaves with the peak part
-at b(k+1) + 8. H is the same energy over the first 12 pairs of the
-segment, so U - H is that of its last 4 pairs.
+at b(k+1) + 8. H is the same energy over the first 8 pairs of the
+segment, so U - H is that of its last 8 pairs.
 
 The decisions of the window part are listed in the following table, with
 u = 4 U / Q, the mean energy of a segment pair against that of a reference
@@ -948,8 +948,8 @@ passes after a lock count   also 32 U < Q     u below 1/8 for the symbol
 counts toward the lock      32 U >= 3 Q and   u of 3/8 or more under a peak
 rule                        M >= 0 at the     with A >= 3 P / 4
                             peak
-window past its body        U - 4 H > 31      the last 4 pairs hold more
-                                              than 3 H + 31, symbol not
+window past its body        U - 8 H > 63      the last 8 pairs hold more
+                                              than 7 H + 63, symbol not
                                               combined, next boundary moved
                                               4 samples in (section 4.3.4)
 ==========================  ================  ==============================
@@ -974,39 +974,40 @@ last sample b + 32 that a gain step can touch (section 4.2.4.5). The echo
 of the reference two-path channel (16 samples) reaches only the first 16
 guard positions.
 
-The tail compare sees a window that starts 1 to about 5 samples past its
+The tail compare sees a window that starts 1 to about 9 samples past its
 body, which the pass compare mostly lets through. Its threshold is set
 by the noise of the same segment, so it takes a window out only where
 the samples of the next symbol stand above that noise, which is where
 they spoil the data. In units of an unrelated pair's mean energy (Q /
-64, about 160 at the nominal level), a healthy segment gives U - 4 H a
-mean of -32 s2 / (1 - rho + s2), and each unrelated tail pair adds about
-1. A window more than about 5 samples past its body has unrelated pairs
-among the first 12 as well, so the tail compare no longer fires, and the
+64, about 160 at the nominal level), a healthy segment gives U - 8 H a
+mean of -56 s2 / (1 - rho + s2), and each unrelated tail pair adds about
+1. A window more than about 9 samples past its body has unrelated pairs
+among the first 8 as well, so the tail compare no longer fires, and the
 pass compare and the lock rule take it (section 4.3.12.2). The floor of
-31 lies above the rounding of the stored products, which reached 19 in
+63 lies above the rounding of the stored products, which reached 36 in
 healthy windows on a clean channel. The share of tracked windows whose
 tail compare fired, by the place of the window start against its body
 start, is given in the following table (``python3
 scripts/tail_test_study.py``, four branches as in late_window_study.py,
-128-sample guard, commit a28498c).
+128-sample guard, commit c272046).
 
-==========  ======  ==  ===============  ===========  ==========  ==========
-Channel     SNR     E   1 or more early  0.5 to 1     1 to 2      2 to 5
-                                         past         past        past
-==========  ======  ==  ===============  ===========  ==========  ==========
-flat        60 dB   4   0 of 3,354                    2 of 2
-two-path    36 dB   4   0 of 1,966       2 of 4       14 of 14
-two-path    30 dB   0   0 of 956         42 of 79     25 of 35    19 of 20
-flat        12 dB   4   0 of 2,007                    0 of 4
-==========  ======  ==  ===============  ===========  ==========  ==========
+==========  =====  ==  ===========  ==========  ========  ========  ==========
+Channel     SNR    E   1 or more    0.5 to 1    1 to 2    2 to 5    5 or more
+                       early        past        past      past      past
+==========  =====  ==  ===========  ==========  ========  ========  ==========
+flat        60 dB  4   0 of 3,354               2 of 2
+two-path    36 dB  4   0 of 1,966   0 of 4      14 of 14  1 of 1    2 of 2
+two-path    30 dB  0   0 of 908     40 of 96    25 of 41  20 of 20  8 of 12
+flat        20 dB  4   0 of 2,002               2 of 2
+flat        12 dB  4   0 of 2,007               0 of 4
+==========  =====  ==  ===========  ==========  ========  ========  ==========
 
 The two-path row at 36 dB is 256-QAM, the others 64-QAM. A window less
-than a sample past its body is seen in about half the cases, because its
+than a sample past its body is seen in under half the cases, because its
 last sample is only partly of the next symbol, and at 12 dB the noise
-hides a window up to 2 samples past, where its ISI lies far below the
-noise. In the 30 dB row, 1 of 637 windows that start within a sample
-before the body fired.
+hides a window up to 2 samples past, whose ISI lies far below the noise.
+In the 30 dB row none of 635 windows that start within a sample before
+the body fired.
 
 4.3.12.1 Statistics
 ^^^^^^^^^^^^^^^^^^^
@@ -1182,8 +1183,8 @@ follows.
 * D = -5 to -15. Seen in part. The window holds abs(D) - 4 samples (1 to
   11) of the next symbol and passes the pass compare with a chance from
   0.97 (D = -5) to 1.0 x 10^-2 (D = -15). The tail compare takes out D =
-  -5 to about -9 where the samples of the next symbol stand above the
-  noise of the segment (most windows at 30 dB, none at 12 dB), and each
+  -5 to about -13 where the samples of the next symbol stand above the
+  noise of the segment (most windows at 30 dB, few at 12 dB), and each
   such symbol moves the boundary 4 samples in. From about D = -10 the
   window part also counts toward the lock rule and the branch restarts.
   Nearer jumps are walked back by the moves and by the timing loop at one
@@ -1213,7 +1214,7 @@ Every other jump that puts samples of another symbol in the window, D =
 1 - 7.5 x 10^-3 per symbol at 40 dB, and the symbol is not combined. Together with the pilot test, the jumps of a random restart that
 put samples of another symbol in the window and pass both tests with a
 chance above 10^-2 are D = -5 to -15 at E = 4 and 12 dB, 11 of the 1,152
-phases (1.0 %). At high SNR the tail compare leaves D = -10 to -15.
+phases (1.0 %). At high SNR the tail compare leaves D = -14 and -15.
 
 4.3.12.3 Other conditions
 ^^^^^^^^^^^^^^^^^^^^^^^^^
