@@ -13,8 +13,8 @@ FIRST     = 2       # stream symbol that is symbol 0, the one ending at b(1) - 1
 PEAK_SPAN = 8
 TRACK     = 2
 SEGMENT   = 16      # window part, the last samples of the window
-HEAD      = 12      # pairs of H, at the start of the segment
-FLOOR     = 24      # least excess of the tail compare
+HEAD      = 8       # pairs of H, at the start of the segment
+FLOOR     = 63      # least excess of the tail compare
 BODY      = 944     # first reference pair after b(k)
 REFERENCE = 64
 
@@ -117,7 +117,7 @@ def window_part(energy, boundary, guard):
 
 def past_body(energy, boundary, guard):
     u, h, _ = window_part(energy, boundary, guard)
-    return u - 4 * h > FLOOR
+    return u - 8 * h > FLOOR
 
 
 # ----------------------------------------------------------------------------
@@ -185,7 +185,8 @@ def expected_boundaries(guard, steps):
 # counts as measured although it has already moved b(k+1). When window k lies
 # past its body, b(k+2) moves by 4 or by that pull-in where it is larger,
 # unless the measurement of symbol k - 1 moved b(k+1). At E = 4 window k lies
-# past its body when the boundary is 5 or more samples late.
+# past its body when the boundary is 5 or more samples late, and the tail
+# compare sees it up to 13 samples late (9 past its body).
 CASES = {
     # two symbols 3 early, b(3) takes both in
     "both_early_3":   ([-3],        (),   [-3, -3, 0, 0],   (),     [-3, 0, 0]),
@@ -210,8 +211,9 @@ CASES = {
     "weak_first":     ([-3],        (0,), [0, -3, -3, 0],   (),     [0, -3, 0]),
     "weak_second":    ([-3],        (1,), [-3, 0, -3, -3],  (),     [0, 0, -3]),
     # The span limits every move to 8. Windows 1 and 2 lie 12 samples past
-    # their body, beyond the tail compare, and window 3 lies 4 past, but the
-    # measurement of symbol 2 has moved b(4).
+    # their body, where H holds 4 turned pairs and the tail compare sees
+    # nothing, and window 3 lies 4 past, but the measurement of symbol 2 has
+    # moved b(4).
     "largest_twice":  ([-16],       (),   [-8, -8, -8, 0],  (3,),   [-8, -8, 0]),
 }
 
@@ -297,6 +299,50 @@ def test_three_largest_moves(cofdm, guard):
     assert (wanted[4], TRACK) in unit.states
     assert [loss["sample"] for loss in unit.losses] == [wanted[5]], "restart at b(6)"
     assert wanted[5] not in found
+
+
+# Lateness of the first boundary, with the measurements of symbols 0 to 4,
+# the moves of b(3) to b(6) and the windows that count toward the lock rule.
+# At 18 samples symbol 2 still reads -8, so b(3) and b(4) move by 8 and b(5)
+# by the pull-in of 2, and window 3, placed before the move of b(4), lies 6
+# samples past its body, where U reaches 384 (32 U >= 3 Q). Windows 1 to 3
+# count, and the branch restarts at b(6). At 17 samples window 3 lies 5
+# past, U is 320 and it does not count, and the branch tracks on from b(5),
+# one sample late. In both the tail compare sees window 3, but the
+# measurement of symbol 2 has moved b(4). The filter holds e = -23 after
+# symbol 4 in both and slips b(6) one sample early.
+LATE = {
+    17: ([-8, -8, -8, -1, -1], [-8, -8, 0, -1], [1, 2]),
+    18: ([-8, -8, -8, -2, 0], [-8, -8, -2, -1], [1, 2, 3]),
+}
+
+
+@pytest.mark.parametrize("late", list(LATE))
+@pytest.mark.parametrize("guard", [128, 64])
+def test_late_acquisition_restart_limit(cofdm, guard, late):
+    deltas, steps, counted = LATE[late]
+    length = 1024 + guard
+    fe_i, fe_q = stream(guard, [-late])
+    wanted = expected_boundaries(guard, steps)
+
+    m = metric(fe_i, fe_q, guard)
+    assert [measured(m, b)[0] for b in wanted[:5]] == deltas
+    energy = pair_energy(fe_i, fe_q)
+    parts = [window_part(energy, b, guard) for b in wanted[:4]]
+    assert [k for k, (u, _, q) in enumerate(parts, start=1) if 32 * u >= 3 * q] == counted
+    assert [past_body(energy, b, guard) for b in wanted[:4]] == [False, False, True, False]
+
+    unit = run(cofdm, guard, fe_i, fe_q)
+    found = boundaries(unit, guard)
+    assert found[:5] == wanted[:5], \
+        f"steps {np.diff(found[1:5]) - length} against {steps[:3]}"
+    assert (wanted[4], TRACK) in unit.states
+    if len(counted) == 3:
+        assert [loss["sample"] for loss in unit.losses] == [wanted[5]], "restart at b(6)"
+        assert wanted[5] not in found
+    else:
+        assert found[5] == wanted[5]
+        assert unit.losses == []
 
 
 # ----------------------------------------------------------------------------
