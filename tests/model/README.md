@@ -196,33 +196,38 @@ bad input that each test was given.
 | test_correlator_scale::test_lock_loss_in_manual_mode_keeps_the_scale | the model without the scale, and scale 0 after every restart in manual mode that is not a scale restart |
 | test_correlator_scale::test_scale_does_not_follow_the_level_within_an_epoch | scale readings taken from the blocks of search and track as well |
 | test_correlator_scale::test_automatic_branch_reads_unscaled_samples | scale readings taken in automatic mode |
-| test_pull_in::test_search_moves[G-both_early_3] | no pull-in (G is 128 and 64 in this row and the ones below, and both failed alike) |
+| test_pull_in::test_search_moves[G-both_early_3] | no pull-in, and the segment and its copies two samples later (G is 128 and 64 in this row and the ones below, and both failed alike) |
 | test_pull_in::test_search_moves[G-both_early_2] | no pull-in, and a least early distance of 3 |
-| test_pull_in::test_search_moves[G-nearer_of_two] | the model of 48d39a4 (b(3) moved by -3, then b(4) by -2), the farther of the two peaks taken, and a window past its body moving the boundary after a move |
+| test_pull_in::test_search_moves[G-nearer_of_two] | the farther of the two peaks taken, a least early distance of 1, TAIL_MOVE of 3, and a window past its body moving the boundary after a move |
 | test_pull_in::test_search_moves[G-nearer_inside] | no pull-in, a least early distance of 3, the farther of the two peaks taken, and a(k-1) taken as 0 once it has moved a boundary |
-| test_pull_in::test_search_moves[G-second_early] | the model of 00bd8e0 (b(3) moved by -3), and no pull-in |
-| test_pull_in::test_search_moves[G-first_early] | the model of 00bd8e0 (b(4) moved by -3), and no pull-in |
-| test_pull_in::test_search_moves[G-early_by_1] | the model of 00bd8e0 (b(3) moved by -1) |
+| test_pull_in::test_search_moves[G-second_early] | one strong early peak moving the boundary by its own distance (b(3) moved by -3), and no pull-in |
+| test_pull_in::test_search_moves[G-first_early] | one strong early peak moving the boundary by its own distance (b(4) moved by -3), and no pull-in |
+| test_pull_in::test_search_moves[G-early_by_1] | one strong early peak moving the boundary by its own distance, and a least early distance of 1 (b(3) moved by -1) |
 | test_pull_in::test_search_moves[G-late_by_3] | late peaks taken as well, so that two late peaks move the boundary late by the nearer |
-| test_pull_in::test_search_moves[G-weak_first] | the model of 00bd8e0 (b(3) moved by -3), no pull-in, and no M >= 0 gate |
-| test_pull_in::test_search_moves[G-weak_second] | the model of 00bd8e0 (b(4) moved by -3), no pull-in, and no M >= 0 gate |
-| test_pull_in::test_search_moves[G-largest_twice] | no pull-in, and a(k-1) taken as 0 once it has moved a boundary |
-| test_pull_in::test_filter_keeps_the_measurements_of_a_move[G] | no pull-in, e cleared at a move, and a(k-1) taken as 0 once it has moved a boundary |
-| test_pull_in::test_three_largest_moves[G] | the model of 48d39a4 (no restart, window 3 passes), no pull-in, e cleared at a move of the search, and a(k-1) taken as 0 once it has moved a boundary |
-| test_pull_in::test_track_state_only_slips[G] | the model of 00bd8e0 (b(5) moved by -3), and the pull-in applied in track as well |
-| test_tail_compare::test_window_past_its_body[G-E-past], past 1 to 5 | TAIL_MOVE of 3, the segment and its copies 4 samples earlier, and the guard result not failed by the tail compare (G is 128 and 64 in this row and the ones below, and both failed alike) |
-| test_tail_compare::test_window_past_its_body[G-0-past], past -1 and 0 | the segment and its copies one sample later |
-| test_tail_compare::test_window_past_its_body[G-4-past], past -1 and 0 | the pull-in applied in track as well |
-| test_tail_compare::test_window_beyond_the_tail_compare[G] | H left out of the tail compare, and TAIL_MOVE of 3 |
-| test_tail_compare::test_tail_threshold[G-last_pair_25], [G-copy_25], [G-head_and_tail_25] | TAIL_FLOOR of 25 |
-| test_tail_compare::test_tail_threshold[G-last_pair_24], [G-copy_24], [G-head_and_tail_24] | TAIL_FLOOR of 23 |
-| test_tail_compare::test_tail_threshold[G-first_copy] | TAIL_FLOOR of 23, H left out, and U - 3 H in place of U - 4 H |
-| test_tail_compare::test_tail_threshold[G-last_copy] | the copies alone one sample earlier, and TAIL_FLOOR of 25 |
-| test_tail_compare::test_tail_threshold[G-first_tail_pair] | H over the first 13 pairs, and the segment and its copies 4 samples earlier |
+| test_pull_in::test_search_moves[G-weak_first] | one strong early peak moving the boundary by its own distance, no pull-in, and no M >= 0 gate |
+| test_pull_in::test_search_moves[G-weak_second] | one strong early peak moving the boundary by its own distance, no pull-in, and no M >= 0 gate |
+| test_pull_in::test_search_moves[G-largest_twice] | no pull-in, a(k-1) taken as 0 once it has moved a boundary, and a pull-in not counted as a move before a window past its body |
+| test_pull_in::test_filter_keeps_the_measurements_of_a_move[G] | no pull-in, e cleared at a move of the search, and a(k-1) taken as 0 once it has moved a boundary |
+| test_pull_in::test_three_largest_moves[G] | no pull-in, e cleared at a move of the search, a(k-1) taken as 0 once it has moved a boundary, and a window past its body moving the boundary after a move |
+| test_pull_in::test_late_acquisition_restart_limit[G-17] | no pull-in, e cleared at a move of the search, and the segment and its copies one sample later |
+| test_pull_in::test_late_acquisition_restart_limit[G-18] | a least early distance of 3, the farther of the two peaks taken, and the segment and its copies one sample earlier |
+| test_pull_in::test_track_state_only_slips[G] | one strong early peak moving the boundary by its own distance (b(5) moved by -3), and the pull-in applied in track as well |
+| test_tail_compare::test_window_past_its_body[G-E-past], past 1 to 9 | TAIL_MOVE of 3, the segment and its copies 4 samples earlier, a window past its body moving the boundary after a move, and the guard result not failed by the tail compare (G is 128 and 64 in this row and the ones below, and both failed alike) |
+| test_tail_compare::test_window_past_its_body[G-E-past], past 5 to 9 | H over the first 12 pairs, and at 8 and 9 H over the first 9 pairs |
+| test_tail_compare::test_window_past_its_body[G-E-past], past 6, 8 and 9 | the model of 82d2f19 |
+| test_tail_compare::test_window_past_its_body[G-E-past], past -1 and 0 | the segment and its copies two samples later, and at E = 4 the pull-in applied in track as well |
+| test_tail_compare::test_window_beyond_the_tail_compare[G] | U - 4 H in place of U - 8 H, H left out of the tail compare, H over the first 9 pairs, TAIL_FLOOR of 64, the model of 82d2f19, and TAIL_MOVE of 3 |
+| test_tail_compare::test_tail_threshold[G-last_pair_64], [G-copy_64] | TAIL_FLOOR of 64, and TAIL_MOVE of 3 |
+| test_tail_compare::test_tail_threshold[G-last_pair_63], [G-copy_63] | TAIL_FLOOR of 62, and the model of 82d2f19 |
+| test_tail_compare::test_tail_threshold[G-head_and_tail_64], [G-first_tail_pair] | H over the first 9 pairs, TAIL_FLOOR of 64, and the model of 82d2f19 |
+| test_tail_compare::test_tail_threshold[G-head_and_tail_63] | U - 4 H and U - 7 H in place of U - 8 H, H left out, and TAIL_FLOOR of 62 |
+| test_tail_compare::test_tail_threshold[G-first_copy] | U - 7 H in place of U - 8 H, TAIL_FLOOR of 62, and the copies alone one sample later |
+| test_tail_compare::test_tail_threshold[G-last_copy] | the copies alone one sample earlier, and TAIL_FLOOR of 64 |
 | test_tail_compare::test_tail_threshold[G-last_head_pair] | H left out, and the segment and its copies one sample earlier |
-| test_tail_compare::test_tail_threshold[G-before_the_segment] | the segment and its copies one sample earlier |
+| test_tail_compare::test_tail_threshold[G-before_the_segment] | the segment and its copies one sample earlier, and TAIL_FLOOR of 64 |
 | test_tail_compare::test_tail_threshold[G-after_the_window] | the segment and its copies one sample later |
-| test_tail_compare::test_move_in_search[G-tail_alone] | TAIL_MOVE of 3, and a window past its body moving the boundary after a move |
+| test_tail_compare::test_move_in_search[G-tail_alone] | TAIL_MOVE of 3, TAIL_FLOOR of 64, and a window past its body moving the boundary after a move |
+| test_tail_compare::test_move_in_search[G-far_tail_alone] | H over the first 9 pairs, the model of 82d2f19, a window past its body moving the boundary after a move, and a pull-in not counted as a move before a window past its body |
 | test_tail_compare::test_move_in_search[G-tail_over_pull_in], [G-symbol_3] | the farther of the two peaks taken, and TAIL_MOVE of 3 |
 | test_tail_compare::test_move_in_search[G-pull_in_over_tail], [G-symbol_0_largest] | the move of 4 in place of a larger pull-in |
 | test_tail_compare::test_move_in_search[G-after_pull_in], [G-symbol_3_pull_in] | a pull-in not counted as a move before a window past its body, and a window past its body moving the boundary after a move |
@@ -372,7 +377,8 @@ boundaries, and checks that the branch tracks from b(5) without a restart.
 The cases are listed in the following table. The offsets are those of the
 ends of symbols 0, 1 and so on against (k + 3) L - 1, the last holding for
 every later symbol. At E = 4 a window lies past its body when its boundary
-is 5 or more samples late.
+is 5 or more samples late, and the tail compare (U - 8 H > 63) sees it up
+to 13 samples late, 9 past its body.
 
 | Case | Offsets | a(0) to a(3) | Windows past their body | Moves of b(3), b(4), b(5) |
 |---|---|---|---|---|
@@ -391,9 +397,9 @@ is 5 or more samples late.
 In nearer_of_two window 1 lies one sample past its body, so b(3) moves by
 4, more than the nearer peak. nearer_inside keeps the pairing of two early
 peaks with every window in its guard. Windows 1 and 2 of largest_twice lie
-12 samples past their body, where H holds turned pairs and the tail compare
-sees nothing, and window 3 lies 4 past, but the measurement of symbol 2 has
-moved b(4).
+12 samples past their body, where H holds 4 turned pairs and the tail
+compare sees nothing, and window 3 lies 4 past, but the measurement of
+symbol 2 has moved b(4).
 
 Three more tests follow the filter e past b(5). With the boundary 16
 samples late, e holds -22 (in sixteenths) at b(5), because it takes the
@@ -402,50 +408,21 @@ slips b(6) one sample early. With the boundary 24 samples late, b(3), b(4)
 and b(5) each move by 8, but windows 1, 2 and 3 start at the boundaries
 before those moves and lie 20, 20 and 12 samples past their body, so each
 counts toward the lock rule, and the branch restarts at b(6), which the
-filter has slipped one sample early. With the
-symbols from 3 on ending 3 samples early, b(5) stays, the pairs measured
-in track move nothing, and the filter slips b(7) one sample early.
+filter has slipped one sample early. With the symbols from 3 on ending 3
+samples early, b(5) stays, the pairs measured in track move nothing, and
+the filter slips b(7) one sample early.
 
-At commit 4962446 the file held 26 tests, 13 at each guard length, and
-`python3 -m pytest -q tests/model/test_pull_in.py` gave the counts below. The
-model of 00bd8e0 was run in a worktree of that commit with the file copied
-into it. The faulty models were scratch copies of the model of d8a2230 with
-one change each in Timing.measure (model/cofdm/timing.py), and none is
-kept.
+test_late_acquisition_restart_limit checks the least lateness of the first
+boundary that restarts the branch at b(6), which section 4.3.3 gives as 18
+samples. At 18 samples b(3) and b(4) move by 8 and b(5) by 2, and window
+3, placed before the move of b(4), lies 6 samples past its body with U of
+384, which is the third count toward the lock rule (32 U >= 3 Q). At 17
+samples window 3 lies 5 past with U of 320, and the branch tracks on from
+b(5), one sample late. In both the tail compare sees window 3, but the
+measurement of symbol 2 has moved b(4), so it moves nothing.
 
-| Model | Failed | Passed |
-|---|---|---|
-| d8a2230 | 0 | 26 |
-| 00bd8e0, one strong early peak moves the boundary by its own distance | 14 | 12 |
-| d8a2230, no pull-in | 20 | 6 |
-| d8a2230, least early distance 3 | 4 | 22 |
-| d8a2230, late peaks taken as well | 2 | 24 |
-| d8a2230, e cleared at a move | 4 | 22 |
-| d8a2230, pull-in applied in track as well | 2 | 24 |
-| d8a2230, the farther of the two peaks taken | 2 | 24 |
-| d8a2230, a(k-1) taken as 0 once it has moved a boundary | 8 | 18 |
-| d8a2230, no M >= 0 gate | 4 | 22 |
-
-On 00bd8e0 every case in which the two symbols of a pair disagree failed
-at both guard lengths, because that model moves the boundary on one
-strong early peak. nearer_of_two moved b(3) by -5, the distance of symbol
-1 alone. second_early and weak_first moved b(3) by -3 and first_early and
-weak_second moved b(4) by -3, each on one symbol. early_by_1 moved b(3)
-by -1, and in test_track_state_only_slips symbol 3 alone moved b(5) by
--3. The cases in which both symbols agree give the same boundaries under
-either rule, so both_early_3, both_early_2, late_by_3, largest_twice and
-the two tests of the largest moves passed there. Each of them failed on
-at least one of the faulty models.
-
-The move after a window past its body (Timing, sections 4.3.3 and 4.3.4,
-commit ffc6dcb) changed nearer_of_two and the 24-sample case as described
-above and added nearer_inside, and the file now holds 28 tests.
-`python3 -m pytest -q tests/model/test_pull_in.py` on the tests of commit
-dd62832 gave 28 passed on the model of ffc6dcb and 4 failed on that of
-48d39a4, before the move, where nearer_of_two moved b(3) by -3 and b(4) by
--2 and the 24-sample case tracked on. The faults run on these tests are
-listed with those of the tail compare below. early_by_1 failed on none of
-them, and its row above stands from the run of 4962446.
+The file holds 32 tests, 16 at each guard length. The faults run on them
+are listed with those of the tail compare below.
 
 ## Tail compare and move
 
@@ -455,79 +432,92 @@ and 4.3.12) on the timing unit alone, with the stand-ins and the
 synthetic stream of the pull-in tests. In that stream a repeated pair has
 an energy of 0 and a turned pair one of 64, and Q is 4,096. A window that
 ends m samples past its body holds m turned pairs at the end of its
-segment, so U - 4 H is 64 m for m of 1 to 4, 64 for m of 5, where H holds
-one turned pair, and -128 for m of 6. Each test first checks its stimulus
-with M, the measurement and U, H and Q restated from the text, at the
-boundaries that the rules give. It then compares the model's window
-starts, its guard results, its record of moves (Timing.moves, a move that
-symbol k decides being listed at b(k+1) + 7) and its restarts with them.
-The model has no slip count, so the rule that SLIPS b does not count a
-move is checked only in so far as the record holds moves and pull-ins and
-no slip.
+segment, so U - 8 H is 64 m for m of 1 to 8, exactly 64 for m of 9, where
+H holds one turned pair, and -384 for m of 10. From 6 samples past U is
+384 or more, so the window also counts toward the lock rule. Each test
+first checks its stimulus with M, the measurement and U, H and Q restated
+from the text, at the boundaries that the rules give. It then compares the
+model's window starts, its guard results, its record of moves
+(Timing.moves, a move that symbol k decides being listed at b(k+1) + 7)
+and its restarts with them. The model has no slip count, so the rule that
+SLIPS b does not count a move is checked only in so far as the record
+holds moves and pull-ins and no slip.
 
 The tests are listed in the following table. Each runs at both guard
 lengths.
 
 | Test | Stimulus | Checked |
 |---|---|---|
-| test_window_past_its_body | symbols from 6 on end E + past samples early, E of 0 and 4, past of -1, 0, 1, 2, 4 and 5 | a window 1 to 5 samples past its body is not combined and moves b(8) 4 samples in, window 7 moves nothing, a window 5 past moves again at b(10), one in its guard moves nothing, and the filter's slips to b(14) |
-| test_window_beyond_the_tail_compare | E of 4, past of 6 | no move at b(8), windows 6 to 8 count toward the lock rule, window 9, five samples past after a slip, moves b(11) in place of a due slip, and the branch restarts there |
-| test_tail_threshold | windows in place, E of 4, pairs of window 6 set to chosen energies | U - 4 H of 25 fails the guard result and moves b(8) and 24 does neither, on the window's sample and on its copy and with H of 1, energy on the first tail pair, the last head pair, the first and the last copy, the pair before the segment and the pair after the window |
-| test_move_in_search | offsets of symbols 0 to 4 | the move alone, the move over a pull-in of 2, pull-ins of 7 and 8 over the move, no move after a pull-in, the first tracked window past its body after a move or a pull-in of symbol 3, b(2) never moved |
+| test_window_past_its_body | symbols from 6 on end E + past samples early, E of 0 and 4, past of -1, 0, 1, 2, 4, 5, 6, 8 and 9 | a window 1 to 9 samples past its body is not combined and moves b(8) 4 samples in, window 7 moves nothing, a window 5 to 9 past moves again at b(10), windows 6 and 7 of a window 6 to 9 past count toward the lock rule without a restart, one in its guard moves nothing, and the filter's slips to b(14) |
+| test_window_beyond_the_tail_compare | E of 4, past of 10 | no move at b(8), windows 6 to 8 count toward the lock rule, window 9, nine samples past after a slip, moves b(11) in place of a due slip, and the branch restarts there |
+| test_tail_threshold | windows in place, E of 4, pairs of window 6 set to chosen energies | U - 8 H of 64 fails the guard result and moves b(8) and 63 does neither, on the window's sample and on its copy and with H of 1, energy on the first tail pair, the last head pair, the first and the last copy, the pair before the segment and the pair after the window |
+| test_move_in_search | offsets of symbols 0 to 4 | the move alone of a window 1 and 9 samples past, the move over a pull-in of 2, pull-ins of 7 and 8 over the move, no move after a move or a pull-in, the first tracked window past its body after a move or a pull-in of symbol 3, b(2) never moved |
 | test_move_in_place_of_a_slip | E of 4, symbol 6 2 samples early, later symbols 8 early | the move replaces a due slip, and e takes that slip's 16 |
 
-The last test reads "e is updated as if no move were made" (section 4.3.4)
-as the update that the slip would have made, 16 subtracted from an early
-slip's e included.
+The threshold cases set one or two pairs with a step of the sample off its
+partner. The step that gives an energy of 1 lies at right angles to the
+sample, so that its energy lies in the power of the moved sample alone. No
+step at right angles gives 63 or 64, so those of 63, 64, 70 and 71 also
+change Re(r conj(d)). The last test reads "e is updated as if the slip
+were made" (section 4.3.4) as the update that the slip would have made, 16
+subtracted from an early slip's e included.
 
-The file holds 66 tests, 33 at each guard length. `python3 -m pytest -q
+The file holds 80 tests, 40 at each guard length. `python3 -m pytest -q
 tests/model/test_tail_compare.py tests/model/test_pull_in.py` on the tests
-of commit dd62832 gave the counts below. The model of 48d39a4 ran in a
-scratch folder with its model/ from git archive and the test files beside
-it. The faulty models were scratch copies of the model of ffc6dcb with one
-change each in model/cofdm/timing.py, and none is kept. The shifted
-segments were made by placing the segment and its copies from the window's
-start sample, which with no shift passed all 94 tests. Every fault failed
-both guard lengths alike.
+of commit 8234148 gave the counts below. Each model ran in a scratch
+folder with the test files beside it. The model of 82d2f19, before the
+tail compare of 8 against 8 pairs, came from git archive. The faulty
+models were scratch copies of the model of 6509a49 with one change each
+in model/cofdm/timing.py, and none is kept. The shifted segments were made
+by placing the segment and its copies from the window's start sample,
+which with no shift passed all 112 tests. Every fault failed both guard
+lengths alike.
 
-| Model | test_tail_compare failed of 66 | test_pull_in failed of 28 |
+| Model | test_tail_compare failed of 80 | test_pull_in failed of 32 |
 |---|---|---|
-| ffc6dcb | 0 | 0 |
-| 48d39a4, before the tail compare | 66 | 4 |
-| TAIL_MOVE of 3 | 38 | 2 |
-| TAIL_FLOOR of 23 | 8 | 0 |
-| TAIL_FLOOR of 25 | 8 | 0 |
-| a window past its body moving the boundary after a move | 32 | 8 |
-| the segment and its copies 4 samples earlier | 46 | 2 |
-| the segment alone 4 samples earlier | 44 | 2 |
-| the segment and its copies one sample earlier | 22 | 2 |
-| the segment and its copies one sample later | 28 | 2 |
-| the segment and its copies two samples later | 38 | 18 |
-| the copies alone one sample earlier | 2 | 0 |
-| the copies alone one sample later | 12 | 0 |
-| H over the first 13 pairs | 16 | 0 |
+| 6509a49 | 0 | 0 |
+| 82d2f19, U - 4 H > 31 over the last 4 pairs against the first 12 | 24 | 0 |
+| H over the first 12 pairs | 24 | 0 |
+| H over the first 9 pairs | 16 | 0 |
+| U - 4 H in place of U - 8 H | 6 | 0 |
+| U - 7 H in place of U - 8 H | 4 | 0 |
 | H left out of the tail compare | 8 | 0 |
-| U - 3 H in place of U - 4 H | 4 | 0 |
+| TAIL_FLOOR of 62 | 8 | 0 |
+| TAIL_FLOOR of 64 | 34 | 2 |
+| TAIL_MOVE of 3 | 52 | 2 |
+| a window past its body moving the boundary after a move or a pull-in (moved_last left out) | 46 | 12 |
+| the segment and its copies 4 samples earlier | 54 | 4 |
+| the segment alone 4 samples earlier | 52 | 4 |
+| the segment and its copies one sample earlier | 24 | 4 |
+| the segment and its copies one sample later | 38 | 4 |
+| the segment and its copies two samples later | 48 | 20 |
+| the copies alone one sample earlier | 2 | 0 |
+| the copies alone one sample later | 2 | 0 |
 | the move of 4 in place of a larger pull-in | 4 | 0 |
-| a pull-in not counted as a move before a window past its body | 4 | 6 |
-| the guard result not failed by the tail compare | 40 | 0 |
-| e cleared at a move in track | 14 | 0 |
-| a replaced slip leaving e as it was | 2 | 0 |
-| e cleared at a move of the search | 12 | 4 |
-| the pull-in applied in track as well | 18 | 2 |
-| no pull-in | 8 | 20 |
-| least early distance 3 | 0 | 4 |
-| the farther of the two peaks taken | 4 | 4 |
-| a(k-1) taken as 0 once it has moved a boundary | 2 | 8 |
+| a pull-in not counted as a move before a window past its body | 6 | 10 |
+| the guard result not failed by the tail compare | 52 | 0 |
+| e cleared at a move in track | 26 | 0 |
+| a replaced slip leaving e as it was | 4 | 0 |
+| e cleared at a move of the search | 14 | 8 |
+| the pull-in applied in track as well | 30 | 2 |
+| no pull-in | 10 | 24 |
+| least early distance 3 | 0 | 6 |
+| least early distance 1 | 8 | 6 |
+| one strong early peak moves the boundary by its own distance | 12 | 18 |
+| the farther of the two peaks taken | 4 | 6 |
+| a(k-1) taken as 0 once it has moved a boundary | 4 | 12 |
 | late peaks taken as well | 0 | 2 |
 | no M >= 0 gate | 0 | 4 |
 | symbol 0 allowed to move b(2) | 0 | 0 |
 
-On 48d39a4, 22 of the new tests failed only at the record of moves, which
-that model does not keep: the cases in which no window lies past its body
-and the window 6 samples past, whose move falls after the boundaries
-compared. The other 44 failed on their boundaries or guard results. The
-fault that lets symbol 0 move b(2) is equivalent here, because the first
-window starts at b(1) and its tail compare ends after b(2) is fixed, and
-no pull-in is due on symbol 0 alone. Every other fault failed at least one
-test that it was aimed at, as the table of bad inputs lists.
+On 82d2f19 the windows 6, 8 and 9 samples past their body, window 1 of
+far_tail_alone and window 9 of test_window_beyond_the_tail_compare, both 9
+past, were not seen, and the threshold cases last_pair_63, copy_63,
+head_and_tail_64 and first_tail_pair gave the other decision. The pull-in
+tests pass on it, because the only window 6 to 9 samples past among them,
+window 3 of the 18-sample case, follows the pull-in of b(4) and moves
+nothing under either rule. The fault that lets symbol 0 move b(2) is equivalent here,
+because the first window starts at b(1) and its tail compare ends after
+b(2) is fixed, and no pull-in is due on symbol 0 alone. Every other fault
+failed at least one test that it was aimed at, as the table of bad inputs
+lists.
