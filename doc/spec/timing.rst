@@ -349,13 +349,18 @@ two-path channel at 36 dB, peaks of +7, -7 and +7 samples for a boundary
 9 samples late). The window part therefore moves the boundary too. When
 the window of symbol k lies past its body (the tail compare of section
 4.3.12), b(k+2) moves 4 samples in, or by the pull-in where that is
-larger, unless the measurement of symbol k - 1 moved b(k+1) by a move or
-a pull-in, because window k then still lies where that move corrected.
-Where the first boundary lies 18 samples late or more, the windows of
-the search lie so far past their body that their window parts count
-toward the lock rule (section 4.3.12), and on a clean stream at E = 4
-the branch restarts at b(6) and acquires again (model test
-test_pull_in.py). A move is not a slip. It does not pulse slip_event, SLIPS b does not count it, and the
+larger. The move of 4 is held back when the measurement of symbol k - 1
+moved b(k+1) by a move or a pull-in, because window k then still lies
+where that move corrected, and the pull-in is not held back. Where the
+first boundary lies 18 samples late or more, the windows of the search
+lie so far past their body that their window parts count toward the
+lock rule (section 4.3.12), and on a clean stream at E = 4 the branch
+restarts at b(6) and acquires again, up to 24 samples late with the
+64-sample guard and 40 with the 128-sample guard. Later still, M at the
+edge of the measurement span is below 0, so neither the pull-in nor the
+lock count acts, the windows are left out, and the branch either
+restarts some symbols later or is walked back by the timing loop (model
+test test_pull_in.py). A move is not a slip. It does not pulse slip_event, SLIPS b does not count it, and the
 filter e takes every measurement as before.
 
 The first tracked window is placed as given in the following table, as
@@ -423,7 +428,7 @@ sample delay line. When window k lies past its body (section 4.3.12),
 b(k+2) moves 4 samples in, in place of the slip, unless the measurement
 of symbol k - 1 moved b(k+1) by a move or a pull-in, and e is updated as
 if the slip were made. A window up to 4 samples past its body is then
-back in the guard from window k + 2, and one 5 samples past is seen
+back in the guard from window k + 2, and one 5 to 9 samples past is seen
 again and moved once more. The filter gain of 1/16 holds the window within a sample
 of its place on the reference two-path channel, at the cost of a lag of
 16 times the drift per symbol (0.74 samples at 40 ppm).
@@ -981,8 +986,8 @@ the samples of the next symbol stand above that noise, which is where
 they spoil the data. In units of an unrelated pair's mean energy (Q /
 64, about 160 at the nominal level), a healthy segment gives U - 8 H a
 mean of -56 s2 / (1 - rho + s2), and each unrelated tail pair adds about
-1. A window more than about 9 samples past its body has unrelated pairs
-among the first 8 as well, so the tail compare no longer fires, and the
+1. From 9 samples past its body the first 8 pairs hold unrelated pairs
+as well, and from 10 on the tail compare no longer fires, so the
 pass compare and the lock rule take it (section 4.3.12.2). The floor of
 63 lies above the rounding of the stored products, which reached 36 in
 healthy windows on a clean channel. The share of tracked windows whose
