@@ -31,7 +31,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from cofdm import combiner, receiver, stimulus  # noqa: E402
+from cofdm import combiner, plan, receiver, stimulus  # noqa: E402
 
 # -----------------------------------------------------------------------------
 # Testbench figures
@@ -69,6 +69,9 @@ RESET_TIME = (32, 32, 32, 32, 33, 32)
 
 # Samples from the end of the next window to the last record of a symbol
 RECORD_LAG = 200
+
+# Data carriers this close to the DC, counted apart
+NEAR_DC = 3
 
 FORMS = {
     "power-up":    {"mod": 3, "snr": 36.0, "guard": 128, "early": 4, "resets": False},
@@ -193,8 +196,11 @@ class Run:
                                  axis=1)
         best = int(np.argmin(wrong))
         named = decided.any() and wrong[best] < 0.1 * np.count_nonzero(decided)
+        signs = ((soft < 0) != self.bits[best, :soft.size]) & decided
+        near = np.repeat(np.abs(plan.DATA_FREQS) <= NEAR_DC, soft.size // plan.DATA_CARRIERS)
         return {"mask": sum(1 << b for b in members), "offsets": offsets,
                 "symbol": best if named else None, "wrong": int(wrong[best]) if named else 0,
+                "near": int(np.count_nonzero(signs & near)) if named else 0,
                 "decided": bool(decided.any()), "at_us": index / 96.0}
 
 
@@ -263,7 +269,7 @@ def show(result, verbose):
         if f in marked or verbose:
             print(f"    segment {f['segment']} at {f['at_us']:7.1f} us mask "
                   f"{f['mask']:x} symbol {f['symbol']} wrong {f['wrong']} "
-                  f"window against body {f['offsets']}")
+                  f"({f['near']} near the DC) window against body {f['offsets']}")
 
 
 def layout(raw):
@@ -303,13 +309,19 @@ def main(argv=None):
     with ProcessPoolExecutor(args.jobs) as pool:
         results = list(pool.map(work, jobs))
     wrong = late = 0
+    signs = near = 0
     for result in results:
         show(result, args.list)
         wrong += any(failed(f) for f in result["frames"])
         late += any(past(f) for f in result["frames"])
+        placed = [f for f in result["frames"] if not f["cut"] and not past(f)]
+        signs += sum(f["wrong"] for f in placed)
+        near += sum(f["near"] for f in placed)
     print(f"{args.form}: seeds {args.first} to {args.first + args.seeds - 1}, "
           f"{args.symbols} symbols: {wrong} with wrong signs, {late} with a "
-          f"combined window past its body")
+          f"combined window past its body; frames with every window at or before "
+          f"its body carry {signs} wrong signs, {near} of them on carriers within "
+          f"{NEAR_DC} of the DC")
     return 0
 
 
