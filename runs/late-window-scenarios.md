@@ -7,7 +7,7 @@ symbols both read a strong peak 2 or more samples early, and by at most 8,
 so a boundary that acquisition places late can reach the track state
 still past the body, and the loop of section 4.3.4 then walks it back one
 sample every two or three symbols. The guard and pilot tests do not see a
-window a few samples past its body, so it is combined. Five top-level
+window a few samples past its body, so it is combined. Four top-level
 scenarios were added that show this on the RTL of 6c49ad4, from power-up
 and after a whole datapath reset at E = 4 and 256-QAM, and at E = 0.
 
@@ -45,8 +45,8 @@ restarts the search with the 64-sample guard. With a lead-in of 423
 samples on every branch the model had given 33 wrong signs against the
 RTL's 35 in one frame of a trial, and with the guard change placed by
 capture index in place of timestamp it had given 20 against 19. With the
-figures above it gives the wrong signs of every frame of the five
-scenarios below.
+figures above it gives the wrong signs of every frame of the scenarios
+below.
 
 In the reset form the windows were late after the first reset of seeds
 134 and 215, the second of 42 and 127, the fourth of 229 and the fifth of
@@ -62,19 +62,22 @@ Each scenario keeps the parameters that the script drew for its seed
 for the reset form) and asks for no wrong sign in any frame, every
 combined window on its symbol where the frame checker can place windows
 (not across a datapath reset), and every branch combined at the end. The
-reset scenarios keep only the first reset, after which both seeds fail.
+reset scenario keeps only the first reset, after which its seed fails.
 They were run at 4620627 by `python3 tests/tb/top/run.py --jobs 1
 two_path_qam256_seed449 two_path_qam256_reset_seed215
 two_path_qam256_reset_seed134 two_path_e0_guard64_seed12
 two_path_e0_guard128_seed7`, while a search took three other cores, with
 the results in the following table. Every frame matched the bit-exact
-model in each.
+model in each. two_path_qam256_reset_seed134 was not kept, because five
+frames of its stream whose windows start at or before their body carry
+wrong signs off the carriers next to the DC (1 or 2 each), which a
+correct placement of its windows need not remove.
 
 | Scenario | Frames | Result on the RTL of 6c49ad4 | Wall time |
 |---|---|---|---|
 | two_path_qam256_seed449 | 16 | 16 combined windows off their symbols (branches 0, 1, 2), wrong signs in 8 of 12 frames (frame count:signs 0:33 1:127 2:53 3:53 4:21 5:1 8:1 11:1), 11 of them on carriers -3 to +3 | 23 s |
 | two_path_qam256_reset_seed215 | 22 | wrong signs in 13 of 18 frames (4:1 5:70 7:61 8:77 9:34 10:50 11:58 12:45 13:36 14:6 15:30 16:8 ...), 14 of them on carriers -3 to +3 | 32 s |
-| two_path_qam256_reset_seed134 | 22 | wrong signs in 8 of 18 frames (4:32 5:96 6:26 8:3 9:1 13:1 14:1 17:1), 1 of them on carriers -3 to +3 | 33 s |
+| two_path_qam256_reset_seed134 (not kept) | 22 | wrong signs in 8 of 18 frames (4:32 5:96 6:26 8:3 9:1 13:1 14:1 17:1), 1 of them on carriers -3 to +3 | 33 s |
 | two_path_e0_guard64_seed12 | 16 | 48 of 48 combined windows off their symbols, wrong signs in every frame (0:33 1:6 2:23 3:4 4:49 5:21 6:29 7:27 8:2 9:15 10:10 11:5) | 23 s |
 | two_path_e0_guard128_seed7 | 16 | 24 of 48 combined windows off their symbols (branches 0 and 2), wrong signs in 7 of 12 frames (0:4 1:2 2:25 6:11 7:6 9:1 11:1) | 24 s |
 
@@ -90,8 +93,8 @@ first tracked windows of branches 0, 1 and 2 start 8, 8 and 7 samples past
 their body, still 5, 5 and 4 past it 60 us later, while branch 3 tracks 2
 samples inside the guard. Branches 0 to 2 leave and rejoin the frames
 several times, so frames combine one to four branches. In
-two_path_qam256_reset_seed134 every branch tracks from a window 1 or 2
-samples past its body and reaches the body start within 36 us. At E = 0
+two_path_qam256_reset_seed134 every branch tracked from a window 1 or 2
+samples past its body and reached the body start within 36 us. At E = 0
 every window of two_path_e0_guard64_seed12 starts 4 to 5 samples past its
 body at first and 1 to 2 at the end. In two_path_e0_guard128_seed7 branch
 2 starts 5 samples past and ends 2 past, and branch 0 stays 1 past.
@@ -131,9 +134,12 @@ scenarios check the wrong signs alone, and a timing unit that still
 combines a window a sample past its body without a wrong sign passes
 them. Their window offsets above were read by hand.
 
-The 256-QAM scenarios also carry 1 to 14 wrong signs on the carriers next
-to the DC, which the timing unit does not cause, so they pass only once
-the erasure next to the DC covers them at 256-QAM as well. In the
+The 256-QAM scenarios also carry 11 and 14 wrong signs on the carriers
+next to the DC, which the timing unit does not cause, so they pass only
+once the erasure next to the DC covers them at 256-QAM as well. In
+two_path_qam256_seed449 the frame of symbol 14, whose windows start 0 to
+1 sample before their body, carries one wrong sign elsewhere, which a
+correct placement of its windows need not remove. In the
 power-up search, 142 frames with every window in place, of about 7,200,
 carried the 211 wrong signs that lay elsewhere (600 seeds of about 12
 frames), so a scenario of 12 frames at 36 dB meets such a wrong sign in

@@ -476,7 +476,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | cfo_minus_1p95 | yes | clean channel, carrier offset -1.95 bins on every branch, so that data carrier +2 lies 0.05 bin from the ADC's DC, 16 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
 | cfo_minus_1p967_one_branch | yes | clean channel, branch 0 at -1.967 bins and the others 5 dB weaker at 0, +0.74 and -1.6 bins, 18 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
 | two_path_qam256_seed449 | yes | reference two-path channel at 36 dB on every branch at equal levels, 256-QAM, E = 4 (CONTROL 0F43), carrier offset -0.152 bin, branch delays 8, 8, 1 and 0 samples, from power-up, 18 symbols, no wrong sign in any frame, every combined window on its symbol, and every branch combined at the end (a seed whose acquisition places branches 0 to 2 past their body, Timing sections 4.3.3 and 4.3.4) |
-| two_path_qam256_reset_seed215, two_path_qam256_reset_seed134 | yes | the same channel and settings at +0.032 and +0.064 bin, with a whole datapath reset at 132 and 128 µs, 46.7 and 42.7 µs after the symbol of the first four-branch frame, 32 symbols, no wrong sign in any frame and every branch combined at the end (seeds whose reacquisition places branches past their body) |
+| two_path_qam256_reset_seed215 | yes | the same channel and settings at +0.032 bin, with a whole datapath reset at 132 µs, 46.7 µs after the symbol of the first four-branch frame, 32 symbols, no wrong sign in any frame and every branch combined at the end (a seed whose reacquisition places branches 0 to 2 past their body) |
 | two_path_e0_guard64_seed12, two_path_e0_guard128_seed7 | yes | reference two-path channel at 30 dB at equal levels, 64-QAM, E = 0 with the 64-sample guard (CONTROL 0F06) and the 128-sample guard (CONTROL 0F02), from power-up, 18 symbols, no wrong sign in any frame, every combined window on its symbol and every branch combined at the end |
 
 ## 5. Checks not yet possible
@@ -766,10 +766,10 @@ them left the branch out, and those after them dropped it at data carrier
 other test covers this case and its run time is within that of the
 longest CI scenarios (snapshot_fill, 138 s in durations.txt).
 
-The five two_path_qam256 and two_path_e0_guard scenarios were added for
+The four two_path_qam256 and two_path_e0_guard scenarios were added for
 combined windows that acquisition leaves past their body, with their
 stream seeds chosen on the bit-exact model by scripts/late_window_search.py.
-Each fails on the RTL of 6c49ad4 with every frame bit-exact, in 21 to 30 s
+Each fails on the RTL of 6c49ad4 with every frame bit-exact, in 23 to 32 s
 each, as runs/late-window-scenarios.md records.
 
 ## 7. Register map test
