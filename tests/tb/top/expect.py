@@ -757,6 +757,9 @@ def check(expected, run_dir, lead_ps, link_path):
         rule = expect["wrong_signs"]
         smallest = max(1, rule.get("magnitude_min", 1))
         frequencies = data_frequencies()
+        # from_carrier leaves out the carriers nearer to carrier 0, which
+        # interpolate across the gap between the pilots at -8 and +8
+        nearest = rule.get("from_carrier", 1)
         counts, watched = [], {f: [] for f in rule.get("carriers", [])}
         judged = [(frame, frame["symbol"]) for frame in named]
         blank = []
@@ -776,10 +779,12 @@ def check(expected, run_dir, lead_ps, link_path):
             soft = soft_values(frame)
             bits = transmitted_bits(expected["bits"][symbol], soft.size).astype(bool)
             wrong = ((soft < 0) != bits) & (soft != 0)
-            counted = wrong & (np.abs(soft) >= smallest)
+            width = 2 * (frame["mod"] + 1)
+            outside = np.repeat(np.abs(frequencies) >= nearest, width)
+            counted = wrong & (np.abs(soft) >= smallest) & outside
             if counted.any():
                 counts.append((frame["count"], int(np.count_nonzero(counted))))
-            per_carrier = wrong.reshape(-1, 2 * (frame["mod"] + 1))
+            per_carrier = wrong.reshape(-1, width)
             values = soft.reshape(per_carrier.shape)
             for frequency in watched:
                 d = int(np.nonzero(frequencies == frequency)[0][0])
@@ -791,7 +796,8 @@ def check(expected, run_dir, lead_ps, link_path):
         worst = max((signs for _, signs in counts), default=0)
         if worst > rule.get("max", 0) or lost:
             listed = " ".join(f"{count}:{signs}" for count, signs in counts[:12])
-            problems.append(f"wrong signs{f' of magnitude {smallest} or more' if smallest > 1 else ''} "
+            problems.append(f"wrong signs{f' of magnitude {smallest} or more' if smallest > 1 else ''}"
+                            f"{f' on carriers from {nearest} out' if nearest > 1 else ''} "
                             f"in {len(counts)} of {len(judged)} frames (frame count:signs {listed})"
                             + (f", combining frames {lost[:6]} name no symbol" if lost else "")
                             + "".join(f", {text}" for text in report))
