@@ -640,18 +640,18 @@ R81  256-QAM with the 64-sample guard on a     major     Limit stated. Section 4
      wrong bits. The specification gives
      256-QAM no MER target and no clock
      offset limit.
-R82  A carrier offset of +2.4 bins places      minor     The estimator erases the data       Top-level scenarios cfo_minus_1p95 and
-     data carriers -2 and -3 within 0.6 bin              carriers within 3/4 bin of the      cfo_minus_1p967_one_branch (CI), which
-     of the ADC's DC. The DC loop of section             ADC's DC in every tracking symbol,  fail at a4bdc05 with carrier +2 wrong at
-     4.2.2 (8,192 samples) follows their                 from NCO word bits 16 to 12 in the  magnitude 7 and pass at c37bcfa. At
-     energy, and its wander returns at DC, so            descriptor (sections 4.2.2 and      c37bcfa qam256_cfo_plus_2p4 (not in CI,
-     on a clean channel the two carriers fall            6.15), so the combiner takes them   ber_max 0) reads 0 on carriers -2 and -3
-     to 12.0 and 15.0 dB MER in the model. At            from the other branches, and a      in every frame and has 1 wrong sign on
-     256-QAM with the 64-sample guard 25 of              carrier that every branch erases    carrier -1 in 1 of 8 frames, and
-     39,200 soft values have the wrong sign,             reads 0 (c37bcfa).                  qam256_cfo_plus_0p5 reads 0 on carrier
-     and on the design 1.1e-3 of a frame's                                                   -1 with no wrong sign. Both stay listed
-     hard decisions are wrong or zero, every                                                 misses.
-     frame bit-exact. -1.6 bins hits carriers
+R82  A carrier offset of +2.4 bins places      minor     The estimator erases, in every      Top-level scenarios cfo_minus_1p95 and
+     data carriers -2 and -3 within 0.6 bin              tracking symbol, the data carriers  cfo_minus_1p967_one_branch (CI), which
+     of the ADC's DC. The DC loop of section             within 2 bins of the ADC's DC, or   fail at a4bdc05 with carrier +2 wrong at
+     4.2.2 (8,192 samples) follows their                 the one carrier on the bin when     magnitude 7 and pass at c37bcfa and
+     energy, and its wander returns at DC, so            the DC lies within 1/16 bin of a    be8462c. At be8462c qam256_cfo_plus_2p4
+     on a clean channel the two carriers fall            bin, from NCO word bits 16 to 10    (not in CI, ber_max 0) reads 0 on
+     to 12.0 and 15.0 dB MER in the model. At            in the descriptor (sections 4.2.2   carriers -4 to -1 in every frame, and
+     256-QAM with the 64-sample guard 25 of              and 6.15), so the combiner takes    qam256_cfo_plus_0p5 on carriers -2, -1
+     39,200 soft values have the wrong sign,             them from the other branches, and   and +1, both with no wrong sign, so both
+     and on the design 1.1e-3 of a frame's               a carrier that every branch erases  stay listed misses. Model tests
+     hard decisions are wrong or zero, every             reads 0 (c37bcfa, be8462c).         test_dc_erasure.py, and the sweep of
+     frame bit-exact. -1.6 bins hits carriers                                                section 6.15.
      +1 and +2 in the same way, and 64-QAM
      loses 2 bits in 7 symbols at +2.4 bins.
      Section 4.2.2 places the loop's corner

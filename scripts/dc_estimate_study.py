@@ -27,7 +27,7 @@ with the front end's DC removal replaced at run time by one of:
           which no receiver knows, as the floor of the channel
 
 The erasure next to the ADC's DC is off unless --erase names a rule
-(product: the estimator's rule, within 3/4 bin; near: only the carrier
+(product: the estimator's rule of section 6.15; near: only the carrier
 within 1/16 bin of the DC, from word bits 16 to 10).
 
 The guard estimate sums the raw samples x (16 times the ADC code) over the

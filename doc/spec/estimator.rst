@@ -798,31 +798,64 @@ erased. A tone on a data carrier is erased from -27 dBFS at any phase,
 and from -30 dBFS at the most favourable one. Pilots are never erased.
 The test reads three bits of each part, one stage before the products.
 
-A data carrier of a tracking symbol that lies within 3/4 bin of the ADC's
-DC is erased in the same way, because the DC loop of section 4.2.2 damages
-it where the channel estimate cannot see the damage. The DC lies at carrier
+A data carrier of a tracking symbol that lies next to the ADC's DC is
+erased in the same way, because the DC loop of section 4.2.2 damages it
+where the channel estimate cannot see the damage. The DC lies at carrier
 -(m + f) for the NCO word in force during the window, with m its integer
-part (word bits 16 to 14, taken modulo 8, which covers the capture range
-of section 4.3.10) and f its fraction, of which nco_bin holds the top two
-bits. The carriers erased are listed in the following table. Carrier 0 is
-the DC null and carries nothing, so no carrier is erased at zero offset.
+part (word bits 16 to 14, taken modulo 8, which covers the capture range of
+section 4.3.10) and f its fraction, of which nco_bin holds the top four
+bits (word bits 13 to 10). The carriers erased are listed in the following
+table. The rule is the same at every modulation, since the estimator does
+not know the modulation. Carrier 0 is the DC null and carries nothing, so
+it is never among them, and no carrier is erased at zero offset.
 
 ===============  =================================
-Word bits 13:12  Carriers erased
+Word bits 13:10  Carriers erased
 ===============  =================================
 0                -m
-1 or 2           -m - 1 and -m
-3                -m - 1
+1 to 14          -m - 2 to -m + 1
+15               -m - 1
 ===============  =================================
 
-A carrier that every branch erases is combined from no branch, so each of
-its soft values is 0. The limit takes in carrier -3 at +2.4 bins, 0.6 bin
-from the DC (15.0 dB MER without the erasure, review row R82), and leaves
-carriers +1 and -1 combined at zero offset, where they lie about a bin from
-the DC and the clean 256-QAM scenarios decide them without error. The bin
-compare is registered at stage 10 and joins the erasure at stage 11, with
-the targets loaded from the descriptor as the symbol's first output reaches
-stage 8.
+The loop's residual returns after the NCO as a tone at the DC. On a bin
+the tone hits only the carrier under it, and off a bin it leaks into the
+carriers nearby as any tone between bins does. The carriers within 2 bins
+of the DC are therefore erased unless the word lies within 1/16 bin of a
+whole bin, where only the carrier nearest the DC is. Carriers +1 and -1
+stay combined at zero offset. A carrier that every branch erases is
+combined from no branch, so each of its soft values is 0.
+
+The bit-exact model was swept over the capture range with every branch at
+the same offset, on a clean channel with the 128-sample guard, E = 4 and
+the branch levels of qam256_cfo_plus_2p4, 40 frames an offset (run record
+"Erasure width next to the ADC's DC", ``PYTHONPATH=model
+scripts/dc_carrier_sweep.py --mod M --sweep -2.5 2.5 STEP [--seed 211]
+--jobs 4``). The counts over the data carriers within 4 bins of the DC are
+given in the following table for this rule (be8462c) and for the earlier
+erasure of the carriers within 3/4 bin (48d39a4). The last columns give
+the carriers that every branch erases in a frame and the lowest MER of a
+carrier that some branch combined in every frame.
+
+=============================  ======  ========  =======  ===========  ======  =======  =========
+Sweep                          Frames  Erasure   Commit   Wrong signs  4 or    Erased   Lowest
+                                                                       more    a frame  MER (dB)
+=============================  ======  ========  =======  ===========  ======  =======  =========
+256-QAM, 0.02 bin, seed 107    10,040  3/4 bin   48d39a4  430          145     1.20     19.8
+256-QAM, 0.02 bin, seed 107    10,040  2 bins    be8462c  6            0       2.87     27.6
+256-QAM, 0.02 bin, seed 211    10,040  3/4 bin   48d39a4  348          89      1.19     21.7
+256-QAM, 0.02 bin, seed 211    10,040  2 bins    be8462c  3            0       2.85     27.4
+64-QAM, 0.05 bin, seed 107     4,028   3/4 bin   48d39a4  1            0       1.18     21.4
+64-QAM, 0.05 bin, seed 107     4,028   2 bins    be8462c  0            0       2.84     28.4
+=============================  ======  ========  =======  ===========  ======  =======  =========
+
+The wrong signs that remain at 256-QAM are of magnitude 1 and 2, on
+carriers 2.2 to 2.8 bins from the DC at 27.6 to 31.3 dB MER, where 256-QAM
+errs now and then on a clean channel. Every branch erases 3 or 4 carriers
+where the word lies 1/16 bin or more from a whole bin, and at most 1
+within it. The range is loaded from the descriptor as the symbol's first
+output reaches stage 8, as a low and a high carrier (signed, 4 bits each,
+equal for a single carrier), and the bin compare is registered at stage 10
+and joins the erasure at stage 11.
 
 The FFT output format carries a tone up to -18 dBFS. Above that the tone
 must clip, and the FFT places the clip in its last stage, where each
