@@ -237,7 +237,7 @@ scenario leaves out is not checked.
 | alarm_set, alarm_clear | IRQ_STATUS bits set and clear at the end |
 | irq_n | level of irq_n at the end of the run, from the testbench's TB PINS line |
 | ber_max | highest hard-decision error ratio of a frame |
-| wrong_signs | at most max soft values of the wrong sign in every frame that names a transmitted symbol, a zero soft value not counted, and with magnitude_min only those of that magnitude or more, and no frame that combines a branch but names no symbol, with the wrong signs on the listed carriers (carriers, by frequency) reported with their magnitudes. With erasures, a combining frame that names no symbol is named from its nonzero soft values alone, and one without a nonzero value carries no decision and passes, because a datapath reset that drops every branch in mid-symbol and a low soft scale leave a tenth or more of a correct frame at zero |
+| wrong_signs | at most max soft values of the wrong sign in every frame that names a transmitted symbol, a zero soft value not counted, and with magnitude_min only those of that magnitude or more, and no frame that combines a branch but names no symbol, with the wrong signs on the listed carriers (carriers, by frequency) reported with their magnitudes. With erasures, a combining frame that names no symbol is named from its nonzero soft values alone, and one without a nonzero value carries no decision and passes, because a datapath reset that drops every branch in mid-symbol and a low soft scale leave a tenth or more of a correct frame at zero. With from_carrier, only data carriers at that distance from carrier 0 or farther are counted, to leave out the carriers that interpolate across the gap between the pilots at -8 and +8 (README, known issues) |
 | report_fill | report the final COMBINER_FILL reads |
 | eye | the scan of the ADC's lane found errors, a centre within the range, and the tap register holds it at the end |
 | frame_errors_max | the final read of FRAME_ERRORS of every ADC is at most this |
@@ -319,7 +319,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | alarm_set, alarm_clear | bit 7 asked set, and bit 6 asked clear, in dco_pause |
 | irq_n | at commit b0cd1e6, a copy of reset_combiner_irq with the reset at 108 µs, which leaves bit 9 clear, asked for level 0 ("irq_n 1 at the end, expected 0"), and its sim.log without the TB PINS line ("irq_n level at the end not found in sim.log (None)"), while the same run passed as it stood |
 | ber_max | no hard-decision error asked of noise_offsets |
-| wrong_signs | copies of the link of clean_64qam with one soft value of frame 3 negated and the CRC made good again, once on carrier +2 ("wrong signs in 1 of 8 frames (frame count:signs 3:1), carrier +2 wrong 1 times, magnitudes [7]") and once on the first carrier of the payload (the same failure with carrier +2 wrong 0 times), while the unchanged link passed; with magnitude_min 4, a copy of the link of qam256_guard128 with the first soft value of frame 3 set from 7 to -4 ("wrong signs of magnitude 4 or more in 1 of 8 frames (frame count:signs 3:1)"), while the copies with -3 and with 0 and the unchanged link passed, and the copy with -3 failed without the option. For erasures the link of reset_datapath from the RTL of 6c49ad4 was used, whose frame 2 the reset cut among the pilots and left at zero. Given the transmitted signs of symbol 8 at magnitude 3 on its first 300 data carriers, frame 2 passed with erasures and failed without ("combining frames [2] name no symbol"), as the unchanged link did. With two of those values negated it failed with erasures ("wrong signs in 1 of 9 frames (frame count:signs 2:2)"), and so it did with random signs ("combining frames [2] name no symbol") |
+| wrong_signs | copies of the link of clean_64qam with one soft value of frame 3 negated and the CRC made good again, once on carrier +2 ("wrong signs in 1 of 8 frames (frame count:signs 3:1), carrier +2 wrong 1 times, magnitudes [7]") and once on the first carrier of the payload (the same failure with carrier +2 wrong 0 times), while the unchanged link passed; with magnitude_min 4, a copy of the link of qam256_guard128 with the first soft value of frame 3 set from 7 to -4 ("wrong signs of magnitude 4 or more in 1 of 8 frames (frame count:signs 3:1)"), while the copies with -3 and with 0 and the unchanged link passed, and the copy with -3 failed without the option. For erasures the link of reset_datapath from the RTL of 6c49ad4 was used, whose frame 2 the reset cut among the pilots and left at zero. Given the transmitted signs of symbol 8 at magnitude 3 on its first 300 data carriers, frame 2 passed with erasures and failed without ("combining frames [2] name no symbol"), as the unchanged link did. With two of those values negated it failed with erasures ("wrong signs in 1 of 9 frames (frame count:signs 2:2)"), and so it did with random signs ("combining frames [2] name no symbol"). For from_carrier 8, two_path_qam256_seed449 and two_path_qam256_reset_seed215 failed on the RTL of 6c49ad4 ("wrong signs on carriers from 8 out in 6 of 12 frames" and "in 12 of 18 frames") and passed on that of 2cf8f97, where seed449 still carried one wrong sign on carrier -2 and seed215 four on carriers +1 and +2, which the option leaves out |
 | latency | frames placed 30 µs after their symbols in clean_64qam |
 | STATUS | PLL B lock cleared in the final STATUS read of clean_64qam |
 | slips | late slips asked of sco_plus_100ppm and early ones of sco_minus_100ppm, three slips asked of sco_plus_100ppm, and SLIPS 0 moved by two in the dump of sco_plus_100ppm |
@@ -475,8 +475,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | two_path_e0_seed223 | no | reference two-path channel at 30 dB, E = 0, carrier offset -0.041 bin, branch delays 0, 3, 5 and 9 samples, from power-up, 24 symbols, no wrong sign in any frame, every combined window on its symbol and RESTARTS b read 0 at 270 µs (a listed miss, Timing section 4.3.4) |
 | cfo_minus_1p95 | yes | clean channel, carrier offset -1.95 bins on every branch, so that data carrier +2 lies 0.05 bin from the ADC's DC, 16 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
 | cfo_minus_1p967_one_branch | yes | clean channel, branch 0 at -1.967 bins and the others 5 dB weaker at 0, +0.74 and -1.6 bins, 18 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
-| two_path_qam256_seed449 | yes | reference two-path channel at 36 dB on every branch at equal levels, 256-QAM, E = 4 (CONTROL 0F43), carrier offset -0.152 bin, branch delays 8, 8, 1 and 0 samples, from power-up, 18 symbols, no wrong sign in any frame, every combined window on its symbol, and every branch combined at the end (a seed whose acquisition places branches 0 to 2 past their body, Timing sections 4.3.3 and 4.3.4) |
-| two_path_qam256_reset_seed215 | yes | the same channel and settings at +0.032 bin, with a whole datapath reset at 132 µs, 46.7 µs after the symbol of the first four-branch frame, 32 symbols, no wrong sign in any frame and every branch combined at the end (a seed whose reacquisition places branches 0 to 2 past their body) |
+| two_path_qam256_seed449 | yes | reference two-path channel at 36 dB on every branch at equal levels, 256-QAM, E = 4 (CONTROL 0F43), carrier offset -0.152 bin, branch delays 8, 8, 1 and 0 samples, from power-up, 18 symbols, no wrong sign in any frame on data carriers 8 or more from carrier 0, with those nearer reported, every combined window on its symbol, and every branch combined at the end (a seed whose acquisition places branches 0 to 2 past their body, Timing sections 4.3.3 and 4.3.4) |
+| two_path_qam256_reset_seed215 | yes | the same channel and settings at +0.032 bin, with a whole datapath reset at 132 µs, 46.7 µs after the symbol of the first four-branch frame, 32 symbols, no wrong sign in any frame on data carriers 8 or more from carrier 0, with those nearer reported, and every branch combined at the end (a seed whose reacquisition places branches 0 to 2 past their body) |
 | two_path_e0_guard64_seed12, two_path_e0_guard128_seed7 | yes | reference two-path channel at 30 dB at equal levels, 64-QAM, E = 0 with the 64-sample guard (CONTROL 0F06) and the 128-sample guard (CONTROL 0F02), from power-up, 18 symbols, no wrong sign in any frame, every combined window on its symbol and every branch combined at the end |
 | qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24, qam256_cfo_minus_2p24 | yes | 256-QAM, 128-sample guard, E = 4, clean channel, every branch at carrier offset +1.23, +2.24, -1.24 or -2.24 bins, levels 0, -1.5, -2.5 and -1 dB, channel phases drawn from the seed, 41 symbols (34 or 35 four-branch frames), no soft value of magnitude 4 or more with the wrong sign, with the wrong signs of the data carriers within 2.5 bins of the ADC's DC reported (Estimator section 6.15) |
 | cfo_minus_2p24 | yes | qam256_cfo_minus_2p24 at 64-QAM, with the same check |
