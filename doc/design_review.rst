@@ -24,8 +24,9 @@ rows R68 to R70 from the guard test's scenarios, rows R71 to R76 from a
 review of the changed guard test, row R77 from the record exponents, rows
 R78 to R80 from a review of their specification, rows R81 to R86 from a
 review of the 256-QAM field update, rows R87 to R92 from the update's
-scenarios and the scenarios below 12 dB carrier SNR, and row R93 from a
-trace of the correlator scale's start-up. Fixes from R81 on are
+scenarios and the scenarios below 12 dB carrier SNR, row R93 from a
+trace of the correlator scale's start-up, and rows R94 and R95 from the
+scenarios of late acquisitions on the reference two-path channel. Fixes from R81 on are
 proposals only where the row names no commit. The last column names the test or run that
 shows the fix, or says plainly that it does not exist yet.
 
@@ -837,4 +838,30 @@ R93  step_at_fifo_high: branch 1 at 12 dB      major     Fixed in commit 7b34d11
      5/16, and the symbol was not combined.
      Every early slip with the 64-sample
      guard halved Q.
+R94  The reference two-path channel at 36 dB,  major     The segment is the last 16 samples  Top-level scenarios
+     256-QAM, E = 4. The data move each                  of the window, and a tail compare,  two_path_qam256_seed449,
+     symbol's peak by several samples the                U - 8 H > 63 with H the energy of   two_path_qam256_reset_seed215,
+     same way on every branch, so an                     the first 8 pairs, takes out a      two_path_e0_guard64_seed12 and
+     acquisition 9 to 15 samples late is not             window past its body and moves the  two_path_e0_guard128_seed7 (CI), which
+     pulled in (the peaks of successive                  next boundary 4 samples in          fail on the RTL of 6c49ad4 and pass at
+     symbols read +7, -7, +7) and the                    (sections 4.3.3, 4.3.4 and 4.3.12,  2cf8f97; model tests
+     branches track with windows up to 9                 commits 1eb31d9 to c272046).        test_tail_compare.py and
+     samples past their body, 33 to 127 wrong                                                test_pull_in.py;
+     signs a frame. The segment of the window                                                scripts/tail_test_study.py and
+     part lay at e - 20 to e - 5 at every E,                                                 late_window_study.py
+     so it passed a window up to 5 samples                                                   (runs/late-window-tail.md).
+     past its body at E = 4 and did not reach
+     the last samples of a window at E below
+     4, where the same cause gave wrong signs
+     at E = 0.
+R95  The reference two-path channel at 36 dB,  minor     None. Proposed: interpolate across  scripts/scenario_mer.py on
+     256-QAM, every window in its guard. Data            the gap from the pilots at -16,     two_path_qam256_seed449; the two 256-QAM
+     carriers -7 to +7 interpolate across the            -8, +8 and +16.                     late-window scenarios count wrong signs
+     16-carrier gap between the pilots at -8                                                 from carrier 8 out and report carriers
+     and +8, where the 16-sample echo turns                                                  -7 to +7 (README, known issues).
+     the channel by 90 degrees, and reach 20
+     to 24 dB MER against about 31 dB
+     elsewhere, in the bit-exact model and in
+     its twin alike, so single soft values of
+     magnitude 1 have the wrong sign.
 ===  ========================================  ========  ==================================  ========================================

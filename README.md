@@ -290,52 +290,31 @@ design and not differences between RTL and model):
    minus 20 ppm (section 4.3.10, 33.8 dB in the model); QPSK to 64-QAM keep
    100 ppm. A fractional resampler per branch was not built (about 32
    MULT18 against 15 free).
-8. A data carrier that lies within about two bins of the ADC's DC on a
-   branch is damaged there, because the DC loop's estimate wanders with the
-   data of the carriers nearest the DC and returns after the NCO as a tone
-   at the DC, which leaks into the carriers beside it and which the pilots
-   do not see. Carriers within 3/4 bin of the DC by the branch's NCO word
-   are erased on that branch (section 6.15, R82). At 64-QAM this leaves no
-   confident wrong value: cfo_minus_1p95 and cfo_minus_1p967_one_branch
-   pass in CI, and a model sweep over the capture range in steps of 0.05
-   bin gave one wrong sign, of magnitude 1, in 4,028 frames. At 256-QAM it
-   does not suffice. With every branch at the same offset, the model sweep
-   in steps of 0.01 bin gave 854 and 703 wrong signs in 20,040 frames on
-   two seeds, 293 and 177 of them of magnitude 4 to 7, on carriers 0.75 to
-   1.77 bins from the DC wherever the DC lies 0.07 bin or more from a bin,
-   and weak ones out to 2.76 bins (runs/dc-carrier-sweep.md, 7d8f31c). The
-   erased carriers read 0 when every branch shares the offset, so
+8. A data carrier next to the ADC's DC on a branch is damaged there,
+   because the DC loop's estimate wanders with the data of the carriers
+   nearest the DC and returns after the NCO as a tone at the DC, which leaks
+   into the carriers beside it and which the pilots do not see. Every data
+   carrier within 2 bins of the DC by the branch's NCO word is erased on
+   that branch, or only the one on the bin when the DC lies within 1/16 bin
+   of a bin (section 6.15, R82, be8462c), at every modulation, because the
+   estimator does not know the modulation. In the model sweep over the
+   capture range with every branch at one offset this left no wrong sign of
+   magnitude 4 or more at 256-QAM, against 145 and 89 on two seeds with the
+   3/4-bin rule of c37bcfa, and 6 and 3 of magnitude 1 and 2, on carriers
+   2.2 to 2.8 bins from the DC, and none at 64-QAM, where the 3/4-bin rule
+   had left confident wrong values too (cfo_minus_2p24, CI,
+   runs/dc-erasure-width.md, runs/dc-256qam-scenarios.md). The price is
+   2.84 to 2.87 carriers erased on every branch a frame when every branch
+   shares the offset, against 1.18 to 1.20. Erased carriers read 0, so
    qam256_cfo_plus_0p5 and qam256_cfo_plus_2p4, which count a zero soft
-   value as an error, stay listed (1.4e-3 and 3.0e-3, runs/dc-erasure.md).
-   Three mends were tried: a loop slowed once a branch tracks, a loop
-   stepped from shift 13 to 17, correct only after 80 (64-QAM) to 280
-   (256-QAM) combined symbols at about 576 LUT4 (runs/dc-loop-count.md),
-   and the erasure in the product. A wider erasure, every data carrier
-   within 3 bins of the DC unless the DC lies within 1/16 bin of a bin,
-   left no wrong sign at either modulation in the model at 4.45 erased
-   carriers a frame against 1.20 and none at zero offset, but it was not
-   built in the RTL or run in any scenario, and its erased carriers still
-   read 0. What limits every form of the loop is that the DC and the data
-   next to it are told apart only by averaging time. A model study of an
-   estimate from the last guard samples and their copy, turned by the
-   NCO's offset, which the data do not move, left no wrong sign on a clean
-   channel and none of magnitude 4 or more on the two-path channel at
-   30 dB wherever the DC lies 1/16 bin or more from a bin, at the
-   128-sample guard, against 3,352 and 1,697 of magnitude 4 or more with
-   the loop and the erasure off (runs/dc-estimate-study.md). That estimate,
-   held in lock and updated once a symbol, was then built in the model and
-   the RTL as a fourth mend (034658f, 59feae8, runs/dc-guard-estimate.md).
-   In the model the 256-QAM sweep in steps of 0.01 bin gave no wrong sign
-   against 854, and the scenarios qam256_cfo_plus_0p5 and
-   qam256_cfo_plus_2p4 had no wrong or zero decision, and the RTL was
-   bit-exact with it. It is not in the product, because the design then
-   packed into 84,759 of 83,640 TRELLIS_COMB, the branch placed alone
-   reached 123.87 MHz on seed 3 against 128, and low_snr_5db,
-   low_snr_5db_guard64 and tone_jump_m16 failed, the first because at 5 dB
-   the held value is noisier than the loop (18.3 LSB against 3.1 at the
-   median). At the edge of the
-   capture range (+2.5 and -2.5 bins) a branch still loses lock 2 and 4
-   times in 60 symbols (R85).
+   value as an error, stay listed (4.3e-3 and 5.7e-3). The sweeps are of
+   clean channels at the 128-sample guard, and the 64-sample guard, noise,
+   multipath and offsets that differ between branches were not swept. What
+   limits the loop is that the DC and the data next to it are told apart
+   only by averaging time. An estimate of the DC from the guard, held in
+   lock, left no wrong sign in the model but did not fit the device
+   (runs/dc-guard-estimate.md). At the edge of the capture range (+2.5 and
+   -2.5 bins) a branch still loses lock 2 and 4 times in 60 symbols (R85).
 9. On the reference two-path channel without noise, 4.5 % of 256-QAM soft
    values are zero, because the soft scale reads the pilot SNR at the 24 to
    26 dB floor of the leave-one-out estimates while the data reach 31.7 dB
@@ -425,51 +404,29 @@ Weaknesses found by reasoning or by the runs:
     reset in the form of section 8.6, but does not compare a cut frame's
     words with the model's frame, and its reset window's 1 us tail is the
     testbench's own figure (R84).
-29. The search pulls the boundary in only when two successive symbols put
-    a strong peak 2 or more samples early (section 4.3.3), so a boundary
-    that acquisition places 1 to 3 samples late is often left to the
-    tracking loop. On the two-path channel at 12 dB and above the first
-    tracked window starts a sample or more later than E places it in 34 %
-    of model runs and 2 or more in 10.5 %, against 8.8 % and 1.5 % with
-    the single-symbol move of c9e3312 (scripts/acquisition_peak_study.py
-    --track, d5af99e), which puts it past its body at E = 0. At E = 0 on
-    the reference two-path channel at 30 dB the tracking loop also holds
-    tracked windows one or two samples past their body. M falls by 0.47 of
-    a sample's power per sample after the symbol's last sample against 0.75
-    before it, so the data carry its first largest M late more often and
-    further than early, with or without noise (mean +0.90 samples against
-    +0.06 on a flat channel, study of 580f5be in runs/tracking-bias.md).
-    two_path_e0_seed223 (listed, outside CI) combined 52 of its 70 branch
-    symbols from such windows, with wrong signs in 9 of 18 frames, on
-    00bd8e0, and with the pull-in of two symbols its first frame combines a
-    window off its symbol and 13 of 18 frames carry wrong signs (22f5eb6).
-    The model gave wrong signs after the first three frames in 14 of 48
-    seeds and in none at E = 4 (runs/reset-reacquisition.md, 00bd8e0). Two
-    measurements that weight or limit a late error were built and left
-    out: a half weight stopped the loop from following a slow camera clock
-    (sco_minus_100ppm), and a limit of 3 samples left tone_jump_m16 with 34
-    windows off their symbols. A study of leading-edge measurements found
-    none that meets every aim: the first M within P/64 of the largest,
-    backed off by 43/16 samples, leaves 0.1 to 3.6 % of two-path windows a
-    sample or more past their body against 16.6 to 27.3 % but changes the
-    slips of the drift streams and needs the 17-sample span stored
-    (runs/tracking-edge-study.md, offline and in the model only). Built
-    into the bit-exact model and run on the captured streams, that edge
-    left two_path_e0_seed223 with 29 of 70 branch symbols off their
-    symbols and wrong signs in 5 of 18 frames, because acquisition placed
-    branch 0 1.7 samples late and the edge reads it as in place, and it
-    failed low_snr_5db_guard64 (249 of 616 excluded). A pull-in from the
-    edge did worse, so neither was built (runs/tracking-edge.md). The
-    restart from track after a branch
-    datapath reset at E = 4 on a flat channel came in 1 of 2,600 model
-    reacquisitions of 70e3983 and in none of 2,600 on 00bd8e0, and
-    reset_branch_late_peak in CI shows it mended (runs/acquisition-pull-in.md,
-    runs/pull-in-costs.md). The model tests of the pull-in
-    (tests/model/test_pull_in.py) also show that the filter takes the
-    pulled-in error as well, so after a move of 8 the next boundary slips
-    one sample early and the window can stay a sample early, inside the
-    guard, and that two symbols of silence read M = 0, which passes the
-    strong-peak gate, and pull a boundary that was in place 8 samples in.
+29. A window that starts past its body is seen by the tail compare of the
+    window part, which leaves the symbol out and moves the next boundary 4
+    samples in (Timing sections 4.3.3, 4.3.4 and 4.3.12, R94,
+    runs/late-window-tail.md). It sees a window only where the samples of
+    the next symbol stand above the noise of the segment. At 30 dB on the
+    reference two-path channel at E = 0 it took out 40 of 96 windows less
+    than a sample past their body, 25 of 41 one to two samples past and
+    all 20 two to five past (scripts/tail_test_study.py, c272046). So at
+    E = 0 on that channel a window up to two samples past is still combined
+    now and then. In 26 model seeds of scripts/late_window_study.py 25 of
+    1,768 tracked windows started a sample or more past their body, against
+    287 on 48d39a4, and 5 of 442 frames carried wrong signs (10 signs),
+    against 61 frames and 655 signs. From about 10 samples past, the first
+    8 pairs of the segment are unrelated too, and only the pass compare and
+    the lock rule see the window. An acquisition 18 or more samples late
+    now restarts the branch through the lock rule (up to 24 samples late
+    with the 64-sample guard and 40 with the 128-sample guard) where three
+    pull-ins could once bring it back, and later still the windows are left
+    out until the branch restarts or the timing loop walks them back
+    (model test test_pull_in.py). The timing loop still holds windows about
+    half a sample late on the two-path channel (runs/tracking-bias.md), so
+    at E = 0 they are moved in now and then and walked back. A move is not
+    counted in SLIPS b.
 30. F is held and the symbol left out when the peak part fails (section
     4.3.5). A symbol at the start of a fade under noise whose recent samples
     are noise while its guard still holds signal can pass the peak part, and
@@ -497,6 +454,17 @@ Weaknesses found by reasoning or by the runs:
     allows but the design's reset stretching does not produce, would not be
     remembered at COMMIT. That case was found by reading the RTL and was
     not run.
+34. On the reference two-path channel the data carriers -7 to +7
+    interpolate across the 16-carrier gap between the pilots at -8 and +8,
+    over which the 16-sample echo turns the channel by 90 degrees, and
+    reach 20 to 24 dB MER against about 31 dB elsewhere, in the bit-exact
+    model and in its twin alike (scripts/scenario_mer.py on
+    two_path_qam256_seed449 at 2cf8f97, R95). At 256-QAM and 36 dB single
+    soft values of magnitude 1 then have the wrong sign there, with every
+    window in its guard (one in two_path_qam256_seed449, four in
+    two_path_qam256_reset_seed215), so those two scenarios count wrong
+    signs from carrier 8 out. An interpolation that takes the pilots at
+    -16 and +16 as well was not built.
 
 ## Repository
 
