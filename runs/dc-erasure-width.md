@@ -91,6 +91,28 @@ No path through the erasure compare is among the critical ones. The
 packed estimator takes 5,225 TRELLIS_COMB against 5,205. The README's
 figures for this flow, 137.48, 145.41 and 145.26 MHz, are of 5cfcf97.
 
+## Branch out of context
+
+`rtl/branch/ooc.sh branch_sSEED SEED` for seeds 1 to 3, run side by side
+at 128 MHz on clk_dp. The figures of 48d39a4 equal those that the README
+gives for 6c49ad4, whose RTL is the same.
+
+| Seed | 48d39a4 | be8462c | Critical path at be8462c |
+|---|---|---|---|
+| 1 | 138.35 MHz | 133.07 MHz | front end s5_q into the derotation multiplier |
+| 2 | 131.18 MHz | 134.59 MHz | front end output into the guard correlator's carry chain |
+| 3 | 129.12 MHz | 129.55 MHz | AGC block_start into block_armed |
+
+```
+Info: Max frequency for clock 'clk_dp': 133.07 MHz (PASS at 128.00 MHz)
+Info: Max frequency for clock 'clk_dp': 134.59 MHz (PASS at 128.00 MHz)
+Info: Max frequency for clock 'clk_dp': 129.55 MHz (PASS at 128.00 MHz)
+```
+
+No critical path runs through the estimator. The changes of -5.28 to
++3.41 MHz come from placing a new netlist, because the RTL on the paths
+named above is unchanged.
+
 ## Checks
 
 `make model-test` passed 558 tests, of which the 156 of
@@ -185,11 +207,11 @@ know the modulation.
 ## Not run
 
 No place and route of the whole design was run, so clk_dp in the full
-layout is not measured with the change. The sweeps are clean channels at
-the 128-sample guard with every branch at one offset, on two seeds at
-256-QAM and one at 64-QAM. The 64-sample guard, noise, multipath, a DC
-offset at the ADC and offsets that differ between branches were not swept.
-No top-level scenario of the 256-QAM case at +1.18 to +1.25 bins was
-added. The scenarios that count a zero soft value as an error still fail
-whenever every branch shares an offset away from a bin, now on 3 or 4
+layout is measured only on the branch placed alone. The sweeps are clean
+channels at the 128-sample guard with every branch at one offset, on two
+seeds at 256-QAM and one at 64-QAM. The 64-sample guard, noise, multipath,
+a DC offset at the ADC and offsets that differ between branches were not
+swept. No top-level scenario of the 256-QAM case at +1.18 to +1.25 bins
+was added. The scenarios that count a zero soft value as an error still
+fail whenever every branch shares an offset away from a bin, now on 3 or 4
 carriers in place of 1 or 2.
