@@ -720,9 +720,9 @@ R86  agc_fade (branch 3 down 30 dB at 110 us   major     None. Proposed: find wh
      branch stays in track through this fade             64-sample guard (step landing       The copies at 64-QAM with the 64-sample
      and is combined again after it. With the            against the shorter guard, section  guard and at 256-QAM with the 128-sample
      64-sample guard it loses lock at sample             4.2.4.5), keep the branch in track  guard pass.
-     17,003, 52 samples after the AGC's step             through them as at the 128-sample
-     to code 22 hex on the way back (sample              guard, and reject a reacquired
-     16,951). At 256-QAM it reacquires with              window that lies more than the
+     17,003, 52 samples after the AGC's step             through them as at the 128-sample   At 2cf8f97 it passes, every branch
+     to code 22 hex on the way back (sample              guard, and reject a reacquired      combined at the end, after the change
+     16,951). At 256-QAM it reacquires with              window that lies more than the      of R94. The run was not traced.
      its windows 34 samples later than the               timing loop's 8-sample reach from
      other branches' and is left out of every            the combined set instead of
      frame to the end of the run (masks ffff             tracking it there.

@@ -1133,7 +1133,13 @@ the derived 0.60, low_snr_5db_guard64 excludes 244 of 616 (0.40, interval
 0.357 to 0.436, derived 0.36), low_snr_8db excludes 89 of 1,176 (interval
 6.1 to 9.2 x 10^-2, derived 5.6 x 10^-2) and low_snr_3db still combines
 the window of frame 15 two samples past its body (``python3
-tests/tb/top/run.py --allow-known NAME``, RTL of a0ae2ac).
+tests/tb/top/run.py --allow-known NAME``, RTL of a0ae2ac). With the
+segment on the window's last 16 samples (RTL of 2cf8f97) the same runs
+give 390 for low_snr_5db, 89 for low_snr_8db and 247 for
+low_snr_5db_guard64 (interval 0.362 to 0.441), which leaves out the
+derived 0.36 by little. After each slip of the noisy loop that segment
+lies a sample away from the old one, so other symbols are drawn. No tail
+compare fired in the model run of that stream.
 
 4.3.12.2 Jumps of the symbol phase
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

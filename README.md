@@ -322,7 +322,10 @@ design and not differences between RTL and model):
    under-confidence at 64-QAM.
 10. With the 64-sample guard a deep fade can knock a branch out in the gain
     loop's recovery, and at 256-QAM it reacquired 34 samples late and stayed
-    out to the end of the run (qam256_agc_fade, R86, cause not found).
+    out to the end of the run (qam256_agc_fade, R86, cause not found). On
+    the RTL of 2cf8f97 that scenario passes with every branch combined at
+    the end. The change to the window part (R94) is the only change to the
+    branch's timing since, and the run was not traced.
 11. A clipped strong branch can rest at the AGC dead band's edge and step
     only after 11 symbols (qam256_strong_branches in CI, R88).
 12. The capture FIFO's upward wander margin is about 4 samples and not the 7

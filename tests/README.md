@@ -454,7 +454,7 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | qam256_reset_combiner | yes | reset_combiner at 256-QAM with the 64-sample guard, the reset inside a frame, which is closed with the complemented CRC (review row R84) |
 | qam256_reset_transmitter | yes | reset_transmitter at 256-QAM with the 64-sample guard, the reset inside a frame, which is cut without a CRC (review row R84) |
 | qam256_cfo_plus_0p5 | no | 256-QAM, 64-sample guard, clean, +0.5 bin, no hard-decision error asked (review row R85, fixed, and row R82, open, a listed miss) |
-| qam256_agc_fade | no | agc_fade at 256-QAM with the 64-sample guard, every branch combined at the end (review row R86, a listed miss) |
+| qam256_agc_fade | no | agc_fade at 256-QAM with the 64-sample guard, every branch combined at the end (review row R86) |
 | qam256_snr18 | yes | 256-QAM, guard 64, every branch at 18 dB carrier SNR (12 dB of 64-QAM plus the 6.1 dB that 256-QAM needs for the same symbol error rate), carrier offset +0.3 bin |
 | qam256_sco_plus_100ppm | yes | 256-QAM, guard 64, camera clock 100 ppm fast and carrier offset +2.4 bins, 16 symbols |
 | qam256_sco_minus_100ppm | yes | 256-QAM, guard 64, camera clock 100 ppm slow and carrier offset +2.4 bins, 16 symbols |
