@@ -374,7 +374,9 @@ bin and ADC phase, and every estimator result passing (``python3
 scripts/acquisition_peak_study.py --track --runs 100``, commit d5af99e).
 The rows marked single come from the same script run on the model of
 00bd8e0, where one symbol's early peak moved the boundary (commit
-c9e3312).
+c9e3312), and the row marked move on the model of 2cf8f97, which adds the
+move after a window past its body (section 4.3.12). Its flat rows equal
+those of d5af99e.
 
 ========  ==============  ======  ======  ======  ======  =======  =======  =======  =======  =======  ======
 Channel   SNR             Rule    Window  Window  Window  Window   Window   Peak     Peak     Peak     Peak
@@ -384,6 +386,7 @@ flat      12 dB and up    two     17.0 %  0.8 %   0.0 %   11.8 %   2.0 %    22.2
 flat      12 dB and up    single  2.0 %   0.2 %   0.0 %   37.2 %   7.8 %    23.3 %   12.1 %   2.0 %    9.7 %
 two-path  12 dB and up    two     34.0 %  10.5 %  1.5 %   8.8 %    2.5 %    17.3 %   8.9 %    2.6 %    27.8 %
 two-path  12 dB and up    single  8.8 %   1.5 %   0.0 %   30.2 %   7.0 %    16.3 %   8.2 %    2.3 %    29.7 %
+two-path  12 dB and up    move    33.8 %  9.8 %   1.2 %   8.5 %    2.5 %    17.1 %   8.8 %    2.6 %    27.8 %
 flat      30 dB, 100 ppm  two     53.0 %  4.0 %   0.0 %   11.0 %   3.0 %    24.2 %   14.2 %   2.4 %    9.0 %
 flat      30 dB, 100 ppm  single  10.0 %  0.0 %   0.0 %   27.0 %   6.0 %    22.2 %   12.6 %   1.7 %    11.3 %
 ========  ==============  ======  ======  ======  ======  =======  =======  =======  =======  =======  ======
