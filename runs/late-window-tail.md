@@ -77,6 +77,30 @@ of c272046 misses 128 MHz on a path of the AGC's leading-one stage
 (s2_octave to s3_fraction through eight LUT levels), which the change
 does not touch.
 
+## Scenarios
+
+The scenarios of the late acquisitions (runs/late-window-scenarios.md)
+were written apart from the change, on the RTL of 6c49ad4, where each
+fails. `python3 tests/tb/top/run.py NAME` on the RTL of 6c49ad4 and of
+2cf8f97, which holds this change and the wider erasure next to the DC
+(runs/dc-erasure-width.md), every frame bit-exact:
+
+| Scenario | 6c49ad4 | 2cf8f97 |
+|---|---|---|
+| two_path_qam256_seed449 | windows off their symbol, wrong signs from carrier 8 out in 6 of 12 frames (up to 120) | pass, one wrong sign of magnitude 1 on carrier -2 |
+| two_path_qam256_reset_seed215 | wrong signs from carrier 8 out in 12 of 18 frames (up to 71) | pass, four of magnitude 1 on carriers +1 and +2 |
+| two_path_e0_guard64_seed12 | windows off their symbol, wrong signs in 12 of 12 frames | pass |
+| two_path_e0_guard128_seed7 | windows off their symbol, wrong signs in 7 of 12 frames | pass |
+| two_path_e0_seed223 (listed) | 13 of 18 frames with wrong signs (22f5eb6) | frame 1 combines a window a sample past its body, 3 wrong signs in 2 frames |
+
+The carriers -7 to +7 are left out of the 256-QAM scenarios' count, with
+their wrong signs reported, for the reason given below. In the run of
+every scenario on 2cf8f97, qam256_agc_fade passed and left the list of
+misses, and low_snr_5db_guard64 excluded 247 healthy symbols of 616
+against 244 and joined it, because after a slip its segment now lies a
+sample away from the old one. The branch placed alone on the RTL of
+2cf8f97 reaches 132.50, 128.25 and 133.74 MHz on seeds 1 to 3.
+
 ## Not run or not met
 
 The near-zero carriers of the 256-QAM rows are a separate limit: carriers
