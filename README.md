@@ -20,17 +20,14 @@ flow's 200-minute limit and is a failed seed. The status table below comes
 from that run. Two earlier release runs, of 0c0dc98 and 59562f9, failed a
 step each and are recorded in the same file.
 
-Main has moved on from release 1.1. Its RTL, that of 70e3983, adds three
-fixes. The correlator scale of Timing section 4.3.2.1 (aae9926) lets a
-branch held at a manual gain code of 20 to 35 beside three branches on the
-AGC be combined. A branch whose tracked symbols fail the pilot quality test
-three times in a row now restarts (section 4.3.7, review row R87), so a
-camera restart inside the guard no longer leaves every frame empty. The
-guard test's window part holds the copy sum of Q at its last copy (section
-4.3.12, row R93), so an early window slip with the 64-sample guard no
-longer drops a healthy symbol. Synthesis maps compares against constants
-into LUTs. It is not a release: no release run was made of it. The table
-"Main since release 1.1" under Status gives its figures.
+Main has moved on from release 1.1. Its RTL, that of 2cf8f97, adds the
+fixes that the Status table and the known issues below name. The latest
+two are the tail compare of the guard test's window part, which leaves out
+a window that starts past its body and moves the next boundary in (Timing
+section 4.3.12, review row R94), and the erasure of every data carrier
+within 2 bins of the ADC's DC (Estimator section 6.15, row R82). It is
+not a release. The table "Main since release 1.1" under Status gives its
+figures.
 
 Release 1.0 is commit d893fce, recorded in runs/release-1.0.md. The section
 below says how to move a receiver from 1.0 to 1.1 and how to rebuild 1.0.
@@ -43,7 +40,7 @@ starting at its index) and the Demodulator Interface:
 | Ports, pins, I/O standards, registers, output link, concurrent requests | Demodulator Interface (doc/) |
 | Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
 | Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
-| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-6c49ad4.png (seed 2 of 6c49ad4) |
+| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-e9eecae.png (seed 2 of e9eecae) |
 | Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, unit growth, hold, netlists of the flow | Specification, section 12, Budgets |
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
@@ -165,38 +162,35 @@ The figures below for release 1.1 come from the release run of f982748
 
 ### Main since release 1.1
 
-The figures below are those of the RTL of 6c49ad4 (later commits change
-only documents, scripts outside the build and run records), from `make
-release` in a fresh clone of 6c49ad4 with an empty HOME
-(runs/closure-6c49ad4.md), unless a row names another run. Every step of
+The figures below are those of the RTL of 2cf8f97 (later commits change
+only documents, tests, scripts outside the build and run records), from
+`make release` in a fresh clone of e9eecae with an empty HOME
+(runs/closure-e9eecae.md), unless a row names another run. Every step of
 that run passed. That run is not a named release.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.1 min with `.ci/run` on a fresh clone of 286bcff (6.8 min as the ci step of the release run); 80 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 402, units 12, flow tests 54 | `.ci/run` in a fresh clone | 286bcff | met |
-| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 6c49ad4 | met |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 94 of 105 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 6c49ad4 | missed (11 listed) |
-| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.10 us at guard 64 (qam256_branch_rejoin) over every scenario that passed | `run.py --all` | 6c49ad4 | met |
-| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records; not run again since | scripts/record_scale.py | 9558dd6 (RTL of 22f5eb6) | met on 22f5eb6 |
-| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | 6c49ad4 | met |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 1,000 s | `make gate` | 6c49ad4 | met |
-| Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,234 of 5,433 lines outside rtl/sim) | `make coverage` | 6c49ad4 | met |
-| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,660-3,663 LUT4 (+6.9 to +7.0 %) and +2.3 % FF, combiner unit 6,051 to 6,351 LUT4 (+5.0 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 6c49ad4 against d893fce | met |
-| Branch out of context, a third above clk_dp | 128 MHz | 138.35, 131.18 and 129.12 MHz on seeds 1 to 3 (runs/unit-reset-copies.md) | `rtl/branch/ooc.sh` | 6c49ad4 | met |
-| Device use | fits | synthesis 77,061 LUT4 (92.1 %), 61,287 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,222 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | 6c49ad4 | met |
-| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus (neither built on 3108abe, runs/closure-515593a.md) | `make icarus` | 6c49ad4 | met |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 112.82 MHz (96, seed 1), clk_rx 175.38 (144), clk_cmb 99.69 (84), clk_tx 182.52 (144), clk_host 108.71 (48); every crossing within its bound (least 3.63 ns, C12); ecppack packs all four | `make seeds` | 6c49ad4 | met |
-| Timing margin on every clock and seed | 10 % | 17.5 % or more on every clock of all four seeds (clk_dp of seed 1); clk_dp of seed 3 8.9 % at 515593a and of seed 1 1.6 % at 11ab515 (runs/closure-515593a.md) | `make seeds` | 6c49ad4 | met |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seed 4 (FFT distributed RAM write address), 0.358 ns on clk_dp of seed 2, 0.359 to 0.361 ns elsewhere | `make seeds` (routed SDF) | 6c49ad4 | not shown |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.5 min as the ci step of the release run; 89 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 644, units 12, flow tests 54 | `make release` (ci step) | e9eecae | met |
+| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | e9eecae | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 103 of 114 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | e9eecae | missed (11 listed) |
+| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.15 us at guard 64 (qam256_agc_fade) over every scenario that passed | `run.py --all` | e9eecae | met |
+| Windows past their body, reference two-path channel | no wrong sign, no such window combined | two_path_qam256_seed449, two_path_qam256_reset_seed215, two_path_e0_guard64_seed12 and two_path_e0_guard128_seed7 pass (CI), all four failing on 6c49ad4; the two 256-QAM ones count from carrier 8 out (known issue 34); two_path_e0_seed223 stays listed (known issue 29) | `run.py NAME` | e9eecae | met but for known issues 29 and 34 |
+| No confident wrong value next to the ADC's DC | no soft value of magnitude 4 or more with the wrong sign | qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24, qam256_cfo_minus_2p24 and cfo_minus_2p24 pass (CI), all five failing on 6c49ad4; model sweeps 0 of magnitude 4 or more (runs/dc-erasure-width.md) | `run.py NAME` | e9eecae | met |
+| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records | scripts/record_scale.py | a60bd8c (RTL of 2cf8f97) | met |
+| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | e9eecae | met |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 951 s | `make gate` | e9eecae | met |
+| Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,251 of 5,450 lines outside rtl/sim) | `make coverage` | e9eecae | met |
+| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,708-3,730 LUT4 (+8.3 to +9.0 %) and +3.2 % FF, combiner unit 6,051 to 6,348 LUT4 (+4.9 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | e9eecae against d893fce | met |
+| Branch out of context, a third above clk_dp | 128 MHz | 132.50, 128.25 and 133.74 MHz on seeds 1 to 3 (runs/late-window-tail.md) | `rtl/branch/ooc.sh` | 2cf8f97 | met |
+| Device use | fits | synthesis 77,345 LUT4 (92.5 %), 61,455 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,512 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | e9eecae | met |
+| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus | `make icarus` | e9eecae | met |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 109.96 MHz (96, seed 1), clk_rx 167.31 (144), clk_cmb 94.32 (84), clk_tx 184.74 (144), clk_host 116.95 (48); every crossing within its bound (least 3.59 ns, C12); ecppack packs all four | `make seeds` | e9eecae | met |
+| Timing margin on every clock and seed | 10 % | 12.3 % or more on every clock of all four seeds (clk_cmb of seed 4); 17.5 % at 6c49ad4 (runs/closure-6c49ad4.md) | `make seeds` | e9eecae | met |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.317 ns on clk_dp and clk_cmb of seed 1, 0.358 to 0.361 ns on the other seeds | `make seeds` (routed SDF) | e9eecae | not shown |
 
-The RTL of 515593a, which differs from 6c49ad4 in the branch's reset
-copies, met every clock on all four seeds in a release run of its own, in
-which every step passed, but kept only 8.9 % on clk_dp of seed 3
-(runs/closure-515593a.md). Seeds 1, 3 and 4 of 3108abe met every clock
-with at least 12.0 % margin, and its seed 2 was stopped at the flow's
-200-minute limit with 25,749 arcs still to route.
-The RTL of 24d8230 met every clock on all four seeds with at least 16.3 %
-(runs/closure-24d8230.md).
+The RTL of 6c49ad4 met every clock on all four seeds with at least
+17.5 % (runs/closure-6c49ad4.md), and that of 515593a kept only 8.9 % on
+clk_dp of seed 3 (runs/closure-515593a.md).
 
 Release 1.0's figures are in runs/release-1.0.md.
 
@@ -219,8 +213,11 @@ Missed targets:
    RAM. Three other forms of the read path were placed alone and none
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
 2. Timing margin of 10 % on every clock and seed is met on main and not
-   shown for release 1.1. On the RTL of 6c49ad4 all four seeds keep 17.5 %
-   or more on every clock (runs/closure-6c49ad4.md). Three mends led there,
+   shown for release 1.1. On the RTL of 2cf8f97 all four seeds of the
+   release run of e9eecae keep 12.3 % or more on every clock, the least on
+   clk_cmb of seed 4 in the combiner, which that change left alone
+   (runs/closure-e9eecae.md), against 17.5 % at 6c49ad4. Three mends led to
+   that margin,
    each of a path that had missed on one seed, and each was a signal from a
    far register through several LUT levels. The source registers of cdc_bus
    and the toggle of cdc_pulse share the control set of their domain
@@ -245,12 +242,14 @@ Missed targets:
    1.0 kept 7.4 % on the capture reset into a DELAYF load. The IDDRX2F reset
    still comes straight from the capture's reset net, the longest reset
    path to the pins left (4.79 ns on probe 3, seed 1). The device is at 97
-   % of its TRELLIS_COMB (81,222 at 6c49ad4), against 95 % at release 1.0.
+   % of its TRELLIS_COMB (81,512 at e9eecae), against 95 % at release 1.0.
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew and finds no violation on seeds 2, 1 and 3. The worst
    hold slack from the routed SDF is 0.359 to 0.361 ns on every clock but
    clk_dp of seed 2 (0.263 ns; at 6c49ad4 0.263 ns on clk_dp of seed 4 and
-   0.358 ns on clk_dp of seed 2), below the clock skew allowance of 0.40 ns
+   0.358 ns on clk_dp of seed 2; at e9eecae 0.317 ns on clk_dp and clk_cmb
+   of seed 1 and 0.358 ns or more elsewhere), below the clock skew
+   allowance of 0.40 ns
    that section 12.6 assumes. Skew between unrelated clocks, on-chip
    variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
    and ODDRX2F are not checked (runs/pnr-hold.md).

@@ -65,7 +65,8 @@ elsewhere.
 | Figures | 62.17 dB (64-QAM) and 59.89 dB (256-QAM) against the twin |
 | CI | 402 model tests, 12 unit testbenches, 80 CI scenarios pass and 2 are listed |
 
-The placement picture of seed 2 is runs/pictures/placement-6c49ad4.png.
+The placement picture of seed 2 was replaced by that of a later run
+(pictures/placement-e9eecae.png), so that one picture is kept.
 
 ## Not run
 
