@@ -217,8 +217,7 @@ Missed targets:
    release run of e9eecae keep 12.3 % or more on every clock, the least on
    clk_cmb of seed 4 in the combiner, which that change left alone
    (runs/closure-e9eecae.md), against 17.5 % at 6c49ad4. Three mends led to
-   that margin,
-   each of a path that had missed on one seed, and each was a signal from a
+   that margin, each of a path that had missed on one seed, and each was a signal from a
    far register through several LUT levels. The source registers of cdc_bus
    and the toggle of cdc_pulse share the control set of their domain
    (134ed5f, 2e2b15d, 16e1bf8, runs/tx-status-placement.md), which took
