@@ -76,6 +76,13 @@ of seed 4, in the combiner, which the change does not touch, so a new
 placement of the whole design brought that path forward. The placement
 picture of seed 2 is runs/pictures/placement-e9eecae.png.
 
+## Failed run
+
+A first `make release` of 70cc5d0, whose RTL is the same, stopped in its
+ci step with "No space left on device": build folders of earlier runs
+had filled the machine's disk. They were deleted, and the run above was
+started afresh on e9eecae, which changes only a specification table.
+
 ## Not run
 
 scripts/record_scale.py was run on the model of a60bd8c (RTL of 2cf8f97)
