@@ -170,7 +170,7 @@ that run passed. That run is not a named release.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.5 min as the ci step of the release run; 89 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 644, units 12, flow tests 54 | `make release` (ci step) | e9eecae | met |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.2 min with `.ci/run` on a fresh clone of 6f0b25e (6.5 min as the ci step of the release run of e9eecae); 89 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 644, units 12, flow tests 54 | `.ci/run` in a fresh clone | 6f0b25e | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | e9eecae | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 103 of 114 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | e9eecae | missed (11 listed) |
 | Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.15 us at guard 64 (qam256_agc_fade) over every scenario that passed | `run.py --all` | e9eecae | met |
