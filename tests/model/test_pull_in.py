@@ -5,89 +5,21 @@
 import numpy as np
 import pytest
 
+import guard_stream
+from guard_stream import expected_boundaries, measured, metric, pair_energy
+
 EARLY     = 4
-SEED      = 7
-LEVEL     = 4096    # fe per axis, r of 16 at correlator scale 0
 SYMBOLS   = 12      # symbols of the timing unit in the stream
-FIRST     = 2       # stream symbol that is symbol 0, the one ending at b(1) - 1
-PEAK_SPAN = 8
 TRACK     = 2
-SEGMENT   = 16      # window part, the last samples of the window
-HEAD      = 8       # pairs of H, at the start of the segment
 FLOOR     = 63      # least excess of the tail compare
-BODY      = 944     # first reference pair after b(k)
-REFERENCE = 64
 
 
 # ----------------------------------------------------------------------------
-# Stream with placed peaks
+# Stream, measurement and timing unit at E = 4
 # ----------------------------------------------------------------------------
 
 def stream(guard, offsets, weak=()):
-    """Corrected samples whose guard correlation peaks where the test puts it.
-
-    Symbol k ends offsets[k] samples after (k + 3) L - 1, the last entry of
-    offsets standing for every later symbol. Each sample is a QPSK point
-    with r of 16 per axis. A sample among the last G of a symbol repeats the
-    sample 1,024 before it, and every other sample is that sample turned by
-    a quarter turn, the direction alternating from one sample to the next,
-    so that a run of turned pairs adds at most one turned product to C. C is
-    then real at each symbol end, and on either side M falls by at least 20
-    for every pair that leaves the repeated set. A weak symbol repeats only
-    its last 11G/16 samples, so at its end A / P is 11/16, above the peak
-    part's one half, and M is below 0.
-    """
-    length = 1024 + guard
-    offsets = list(offsets) + [offsets[-1]] * (SYMBOLS - len(offsets))
-    ends = [(s + 1) * length - 1 for s in range(FIRST)]
-    ends += [(k + FIRST + 1) * length - 1 + offset for k, offset in enumerate(offsets)]
-    total = ends[-1] + length
-
-    repeated = np.zeros(total, dtype=bool)
-    for s, end in enumerate(ends):
-        kept = guard * 11 // 16 if s - FIRST in weak else guard
-        repeated[end - kept + 1:end + 1] = True
-
-    rng = np.random.default_rng(SEED)
-    points = (2 * rng.integers(0, 2, 1024) - 1) + 1j * (2 * rng.integers(0, 2, 1024) - 1)
-    samples = np.zeros(total, dtype=np.complex128)
-    samples[:1024] = points
-    turn = np.where(np.arange(total) % 2 == 0, 1j, -1j)
-    for start in range(1024, total, 1024):
-        block = slice(start, min(start + 1024, total))
-        earlier = samples[start - 1024:block.stop - 1024]
-        samples[block] = np.where(repeated[block], earlier, turn[block] * earlier)
-    return (LEVEL * samples.real).astype(np.int64), (LEVEL * samples.imag).astype(np.int64)
-
-
-# ----------------------------------------------------------------------------
-# Guard correlator and measurement, restated from the text
-# ----------------------------------------------------------------------------
-
-def metric(fe_i, fe_q, guard):
-    """M of every sample of an epoch that starts at sample 0."""
-    r_re = np.clip((fe_i + 128) >> 8, -127, 127)
-    r_im = np.clip((fe_q + 128) >> 8, -127, 127)
-    d_re = np.concatenate([np.zeros(1024, dtype=np.int64), r_re[:-1024]])
-    d_im = np.concatenate([np.zeros(1024, dtype=np.int64), r_im[:-1024]])
-
-    def running(product):
-        stored = np.cumsum((product + 8) >> 4)
-        return stored - np.concatenate([np.zeros(guard, dtype=np.int64), stored[:-guard]])
-
-    c_re = running(r_re * d_re + r_im * d_im)
-    c_im = running(r_im * d_re - r_re * d_im)
-    power = running(r_re * r_re + r_im * r_im)
-    big = np.maximum(np.abs(c_re), np.abs(c_im))
-    small = np.minimum(np.abs(c_re), np.abs(c_im))
-    return big + (small >> 2) + (small >> 3) - (power >> 1) - (power >> 2)
-
-
-def measured(m, boundary):
-    """delta and M of the first largest M from b(k+1) - 9 to b(k+1) + 7."""
-    span = m[boundary - 1 - PEAK_SPAN:boundary + PEAK_SPAN]
-    peak = int(np.argmax(span))
-    return peak - PEAK_SPAN, int(span[peak])
+    return guard_stream.stream(guard, offsets, SYMBOLS, weak)
 
 
 def early_distance(m, boundary):
@@ -95,24 +27,8 @@ def early_distance(m, boundary):
     return delta if delta < 0 and peak >= 0 else 0
 
 
-def pair_energy(fe_i, fe_q):
-    """abs(r)^2 + abs(d)^2 - 2 Re(r conj(d)) of every sample, from the rounded
-    products, with d taken as 0 for the first 1,024 samples of the epoch."""
-    r_re = np.clip((fe_i + 128) >> 8, -127, 127)
-    r_im = np.clip((fe_q + 128) >> 8, -127, 127)
-    d_re = np.concatenate([np.zeros(1024, dtype=np.int64), r_re[:-1024]])
-    d_im = np.concatenate([np.zeros(1024, dtype=np.int64), r_im[:-1024]])
-    power = (r_re * r_re + r_im * r_im + 8) >> 4
-    real = (r_re * d_re + r_im * d_im + 8) >> 4
-    return power + np.concatenate([np.zeros(1024, dtype=np.int64), power[:-1024]]) - 2 * real
-
-
 def window_part(energy, boundary, guard):
-    """U and H over the last 16 samples of the window at b(k), and Q."""
-    start = boundary + guard - EARLY
-    segment = energy[start + 1024 - SEGMENT:start + 1024]
-    reference = energy[boundary + BODY:boundary + BODY + REFERENCE]
-    return int(segment.sum()), int(segment[:HEAD].sum()), int(reference.sum())
+    return guard_stream.window_part(energy, boundary, guard, EARLY)
 
 
 def past_body(energy, boundary, guard):
@@ -120,58 +36,13 @@ def past_body(energy, boundary, guard):
     return u - 8 * h > FLOOR
 
 
-# ----------------------------------------------------------------------------
-# Timing unit with stand-ins for the NCO and the estimator
-# ----------------------------------------------------------------------------
-
-class Nco:
-    """Takes the requested words and applies none, because the samples
-    given to the unit are already corrected."""
-    pending = None
-    word = 0
-
-    def schedule(self, at, word):
-        pass
-
-
 def run(cofdm, guard, fe_i, fe_q):
-    """Every window passes the pilot test, and the search windows return a
-    shift of 0, each result given when the next window has ended."""
-    timing = cofdm("timing")
-    config = {"guard": guard, "early": EARLY, "gains": [0x20] * 4}
-    waiting = []
-
-    def window_done(window):
-        if waiting:
-            done = waiting.pop()
-            unit.result(done["sequence"], True, done["search"], 0)
-        waiting.append(window)
-
-    unit = timing.Timing(config, Nco(), on_window=window_done)
-    for n in range(fe_i.size):
-        unit.step(n, int(fe_i[n]), int(fe_q[n]), False, n)
-    return unit
+    return guard_stream.run(cofdm, guard, EARLY, fe_i, fe_q)
 
 
 def boundaries(unit, guard):
-    """b(1), b(2) ... from the window starts."""
-    return [w["start"] - guard + EARLY for w in unit.windows]
+    return guard_stream.boundaries(unit, guard, EARLY)
 
-
-# The first search period, from G + 1,023 on, holds one peak, the end of the
-# first stream symbol, at its first sample p = L - 1. p + 1 + L lies less
-# than 129 samples after the period's end, so b(1) = p + 1 + 2L = 3L.
-def nominal(guard, k):
-    return (k + FIRST) * (1024 + guard)
-
-
-def expected_boundaries(guard, steps):
-    """b(1), b(2) and then each b(k+1) = b(k) + L + step."""
-    length = 1024 + guard
-    found = [nominal(guard, 1), nominal(guard, 2)]
-    for step in steps:
-        found.append(found[-1] + length + step)
-    return found
 
 
 # ----------------------------------------------------------------------------

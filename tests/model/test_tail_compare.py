@@ -5,16 +5,12 @@
 import numpy as np
 import pytest
 
-SEED      = 7
-LEVEL     = 4096    # fe per axis, r of 16 at correlator scale 0
+import guard_stream
+from guard_stream import (PEAK_SPAN, SEGMENT, boundaries, expected_boundaries,
+                          measured, metric, pair_energy, run, window_part)
+
 SYMBOLS   = 14      # symbols of the timing unit in the stream
-FIRST     = 2       # stream symbol that is symbol 0, the one ending at b(1) - 1
-PEAK_SPAN = 8
-SEGMENT   = 16      # pairs of U, the last samples of the window
-HEAD      = 8       # pairs of H, at the start of the segment
 FLOOR     = 63      # least excess of the tail compare
-BODY      = 944     # first reference pair after b(k)
-REFERENCE = 64
 TRACK     = 2
 JUMP      = 6       # first symbol of a jump in track
 CHECKED   = 14      # boundaries b(1) to b(14) compared
@@ -25,37 +21,7 @@ CHECKED   = 14      # boundaries b(1) to b(14) compared
 # ----------------------------------------------------------------------------
 
 def stream(guard, offsets):
-    """Corrected samples whose symbol k ends offsets[k] samples after
-    (k + 3) L - 1, the last entry standing for every later symbol.
-
-    Each sample is a QPSK point with r of 16 per axis. The last G samples
-    of a symbol repeat the samples 1,024 before them, and every other sample
-    is that sample turned by a quarter turn, the direction alternating from
-    one sample to the next. M then peaks exactly at each symbol end, a
-    repeated pair has an energy of 0 and a turned pair one of 64, so a window
-    that ends m samples past its body holds m turned pairs at the end of its
-    segment.
-    """
-    length = 1024 + guard
-    offsets = list(offsets) + [offsets[-1]] * (SYMBOLS - len(offsets))
-    ends = [(s + 1) * length - 1 for s in range(FIRST)]
-    ends += [(k + FIRST + 1) * length - 1 + offset for k, offset in enumerate(offsets)]
-    total = ends[-1] + length
-
-    repeated = np.zeros(total, dtype=bool)
-    for end in ends:
-        repeated[end - guard + 1:end + 1] = True
-
-    rng = np.random.default_rng(SEED)
-    points = (2 * rng.integers(0, 2, 1024) - 1) + 1j * (2 * rng.integers(0, 2, 1024) - 1)
-    samples = np.zeros(total, dtype=np.complex128)
-    samples[:1024] = points
-    turn = np.where(np.arange(total) % 2 == 0, 1j, -1j)
-    for start in range(1024, total, 1024):
-        block = slice(start, min(start + 1024, total))
-        earlier = samples[start - 1024:block.stop - 1024]
-        samples[block] = np.where(repeated[block], earlier, turn[block] * earlier)
-    return (LEVEL * samples.real).astype(np.int64), (LEVEL * samples.imag).astype(np.int64)
+    return guard_stream.stream(guard, offsets, SYMBOLS)
 
 
 # Steps (a, b) of the I and Q axes, each in the direction of the sample's own
@@ -79,56 +45,8 @@ def set_pair(fe_i, fe_q, n, energy):
 
 
 # ----------------------------------------------------------------------------
-# Guard correlator, measurement and window part, restated from the text
+# Window part decisions, restated from the text
 # ----------------------------------------------------------------------------
-
-def correlator(fe_i, fe_q):
-    r_re = np.clip((fe_i + 128) >> 8, -127, 127)
-    r_im = np.clip((fe_q + 128) >> 8, -127, 127)
-    d_re = np.concatenate([np.zeros(1024, dtype=np.int64), r_re[:-1024]])
-    d_im = np.concatenate([np.zeros(1024, dtype=np.int64), r_im[:-1024]])
-    return r_re, r_im, d_re, d_im
-
-
-def metric(fe_i, fe_q, guard):
-    """M of every sample of an epoch that starts at sample 0."""
-    r_re, r_im, d_re, d_im = correlator(fe_i, fe_q)
-
-    def running(product):
-        stored = np.cumsum((product + 8) >> 4)
-        return stored - np.concatenate([np.zeros(guard, dtype=np.int64), stored[:-guard]])
-
-    c_re = running(r_re * d_re + r_im * d_im)
-    c_im = running(r_im * d_re - r_re * d_im)
-    power = running(r_re * r_re + r_im * r_im)
-    big = np.maximum(np.abs(c_re), np.abs(c_im))
-    small = np.minimum(np.abs(c_re), np.abs(c_im))
-    return big + (small >> 2) + (small >> 3) - (power >> 1) - (power >> 2)
-
-
-def measured(m, boundary):
-    """delta and M of the first largest M from b(k+1) - 9 to b(k+1) + 7."""
-    span = m[boundary - 1 - PEAK_SPAN:boundary + PEAK_SPAN]
-    peak = int(np.argmax(span))
-    return peak - PEAK_SPAN, int(span[peak])
-
-
-def pair_energy(fe_i, fe_q):
-    """abs(r)^2 + abs(d)^2 - 2 Re(r conj(d)) of every sample from the rounded
-    products, the power of d being the one stored when d itself passed."""
-    r_re, r_im, d_re, d_im = correlator(fe_i, fe_q)
-    power = (r_re * r_re + r_im * r_im + 8) >> 4
-    real = (r_re * d_re + r_im * d_im + 8) >> 4
-    return power + np.concatenate([np.zeros(1024, dtype=np.int64), power[:-1024]]) - 2 * real
-
-
-def window_part(energy, boundary, guard, early):
-    """U and H over the last 16 samples of the window at b(k), and Q."""
-    start = boundary + guard - early
-    segment = energy[start + 1024 - SEGMENT:start + 1024]
-    reference = energy[boundary + BODY:boundary + BODY + REFERENCE]
-    return int(segment.sum()), int(segment[:HEAD].sum()), int(reference.sum())
-
 
 def excess(energy, boundary, guard, early):
     """U - 8 H, which marks the window as past its body above 63."""
@@ -154,60 +72,14 @@ def judged(energy, boundaries, guard, early):
 
 
 # ----------------------------------------------------------------------------
-# Timing unit with stand-ins for the NCO and the estimator
+# Results of the timing unit
 # ----------------------------------------------------------------------------
-
-class Nco:
-    """Takes the requested words and applies none, because the samples
-    given to the unit are already corrected."""
-    pending = None
-    word = 0
-
-    def schedule(self, at, word):
-        pass
-
-
-def run(cofdm, guard, early, fe_i, fe_q):
-    """Every window passes the pilot test, and the search windows return a
-    shift of 0, each result given when the next window has ended."""
-    timing = cofdm("timing")
-    config = {"guard": guard, "early": early, "gains": [0x20] * 4}
-    waiting = []
-
-    def window_done(window):
-        if waiting:
-            done = waiting.pop()
-            unit.result(done["sequence"], True, done["search"], 0)
-        waiting.append(window)
-
-    unit = timing.Timing(config, Nco(), on_window=window_done)
-    for n in range(fe_i.size):
-        unit.step(n, int(fe_i[n]), int(fe_q[n]), False, n)
-    return unit
-
-
-def boundaries(unit, guard, early):
-    """b(1), b(2) ... from the window starts."""
-    return [w["start"] - guard + early for w in unit.windows]
-
 
 def failed_windows(unit, last):
     """Windows 1 to `last` whose guard result failed."""
     results = dict(unit.guards)
     return [k for k, w in enumerate(unit.windows[:last], start=1)
             if not results[w["sequence"]]]
-
-
-# The first search period holds one peak, the end of the first stream
-# symbol, at p = L - 1, so b(1) = 3L and symbol k ends at (k + 3) L - 1
-# unless it has an offset.
-def expected_boundaries(guard, steps):
-    """b(1), b(2) and then each b(k+1) = b(k) + L + step."""
-    length = 1024 + guard
-    found = [3 * length, 4 * length]
-    for step in steps:
-        found.append(found[-1] + length + step)
-    return found
 
 
 def expected_moves(wanted, moves):
