@@ -34,6 +34,8 @@ BAD_LIMIT      = 3
 PILOT_LIMIT    = 3        # tracked symbols in a row failing the pilot check
 ERROR_FRACTION = 4        # timing error filter, fraction bits
 ERROR_SHIFT    = 4        # timing error filter gain 1/16
+LATE_LIMIT     = 3        # largest late error the filter takes
+EARLY_LEAST    = 2        # least E that a window is placed with
 FREQ_SHIFT     = 2        # fractional loop gain 1/4
 ERROR_BITS     = 14       # loop error wraps at half a bin
 ANGLE_BITS     = 16
@@ -479,7 +481,10 @@ class Timing:
         delta = peak - self.peak
         early = delta if delta < 0 and metric >= 0 else 0
 
-        self.error += ((delta << ERROR_FRACTION) - self.error) >> ERROR_SHIFT
+        # A late peak of 4 or more is mostly the slow late slope of M on a
+        # multipath channel, so the filter takes it as 3.
+        late_limited = min(delta, LATE_LIMIT)
+        self.error += ((late_limited << ERROR_FRACTION) - self.error) >> ERROR_SHIFT
         slip = 0
         movable = self.state == TRACK or (self.state == SEARCH and self.searched == 2)
         # A window past its body moves the next boundary in, unless the
@@ -584,7 +589,9 @@ class Timing:
             self.restart(n)
             return
 
-        early = self.early_setting()
+        # Below E = 2 the late bias of the tracked boundary on a multipath
+        # channel would start the window past its body.
+        early = max(self.early_setting(), EARLY_LEAST)
         search = self.state == SEARCH and self.searched < 2
         entry = {"sequence": self.sequence, "track": self.state == TRACK,
                  "search": search, "second": search and self.searched == 1}

@@ -355,7 +355,14 @@ module timing (
     assign result_now   = s_valid && locked && boundary_valid && result_here &&
                           !result_blocked;
 
-    assign delta = 10'(cand_index - peak);
+    // The timing error is formed as the candidate is taken, so that the
+    // filter's two adders follow a register. A late error of 4 or more is
+    // mostly the slow late slope of M on a multipath channel, and the filter
+    // takes it as 3.
+    logic signed [9:0] delta_taken, delta_limited;
+
+    assign delta         = delta_taken;
+    assign delta_limited = (delta_taken > 10'sd3) ? 10'sd3 : delta_taken;
 
     // A window past its body moves the next boundary in, unless the last
     // measurement moved it already, because this window still lies where
@@ -406,7 +413,10 @@ module timing (
                             : oldest_bad ? 2'(bad + 2'd1) : 2'd0;
     assign pilot_bad_next   = !h_valid[2] ? pilot_bad
                             : oldest_pilot_bad ? 2'(pilot_bad + 2'd1) : 2'd0;
-    assign early            = (cfg_early > 3'd4) ? 3'd4 : cfg_early;
+    // Below E = 2 the late bias of the tracked boundary on a multipath
+    // channel would start the window past its body.
+    assign early            = (cfg_early > 3'd4) ? 3'd4 :
+                              (cfg_early < 3'd2) ? 3'd2 : cfg_early;
 
     // The count limits are registered to keep them off the boundary decision.
     // Their inputs change only at a boundary, at the result read and at a
@@ -740,6 +750,7 @@ module timing (
         // ---- measurement pipeline ----
         if (search_done || measure_step == 3'd1) begin
             cand_index <= pending_taken ? pending_index : best_index;
+            delta_taken <= 10'((pending_taken ? pending_index : best_index) - peak);
             cand_good  <= peak_good;
             cand_strong <= pending_taken ? !pending_metric[20] : !best_metric[20];
             cand_re    <= pending_taken ? pending_re : best_re;
@@ -751,7 +762,7 @@ module timing (
                 measure_step <= 3'd2;
             3'd2: begin
                 error_filtered <= timing_error +
-                                  (10'((delta <<< 4) - timing_error) >>> 4);
+                                  (10'((delta_limited <<< 4) - timing_error) >>> 4);
                 angle_start    <= 1'b1;
                 angle_acquire  <= 1'b0;
                 measure_step   <= 3'd3;
@@ -1063,6 +1074,9 @@ module timing (
             if (measure_step == 3'd3 && (window_check || window_step ||
                                          (win_active && (&win_count[9:4]))))
                 $error("timing: window part of symbol %0d read before its segment ends",
+                       h_sequence[1]);
+            if (measure_step == 3'd2 && delta_taken != 10'(cand_index - peak))
+                $error("timing: timing error of symbol %0d differs from the candidate",
                        h_sequence[1]);
             if (level_valid && level_current && 16'(last_index - level_index) >= 16'd16 &&
                 16'(last_index - level_index) < 16'h8000)
