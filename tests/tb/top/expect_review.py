@@ -123,6 +123,11 @@ def check_reset_status(run_dir, reads):
 # E change while the branches search
 # ----------------------------------------------------------------------------
 
+def placed(early):
+    """E that places the window: CONTROL's E within 2 to 4."""
+    return min(max(early, 2), 4)
+
+
 def check_early_change(item, expected, run_dir, reads, lead_ps):
     """Every branch reads the search state around the write, and its windows
     take the new E from the first boundary after the write."""
@@ -130,7 +135,7 @@ def check_early_change(item, expected, run_dir, reads, lead_ps):
     write_ps = lead_ps + item["write_us"] * 1e6
     arrive_ps = write_ps + WRITE_PS
     length = 1024 + expected["guards"][0]
-    step = length + item["from"] - item["to"]
+    step = length + placed(item["from"]) - placed(item["to"])
     fetched = expect.fetch_times(reads)
 
     for branch in range(4):
