@@ -4,14 +4,16 @@
 
 import numpy as np
 
-SEED      = 7
-LEVEL     = 4096    # fe per axis, r of 16 at correlator scale 0
-FIRST     = 2       # stream symbol that is symbol 0, the one ending at b(1) - 1
-PEAK_SPAN = 8
-SEGMENT   = 16      # pairs of U, the last samples of the window
-HEAD      = 8       # pairs of H, at the start of the segment
-BODY      = 944     # first reference pair after b(k)
-REFERENCE = 64
+SEED        = 7
+LEVEL       = 4096  # fe per axis, r of 16 at correlator scale 0
+FIRST       = 2     # stream symbol that is symbol 0, the one ending at b(1) - 1
+PEAK_SPAN   = 8
+SEGMENT     = 16    # pairs of U, the last samples of the window
+HEAD        = 8     # pairs of H, at the start of the segment
+BODY        = 944   # first reference pair after b(k)
+REFERENCE   = 64
+EARLY_MOST  = 4     # written E above this is taken as 4
+EARLY_LEAST = 2     # least E that a window is placed with
 
 
 # ----------------------------------------------------------------------------
@@ -103,9 +105,15 @@ def pair_energy(fe_i, fe_q):
     return power + np.concatenate([np.zeros(1024, dtype=np.int64), power[:-1024]]) - 2 * real
 
 
+def placed(early):
+    """E' that places the window for the E written, max(min(E, 4), 2)."""
+    return max(min(early, EARLY_MOST), EARLY_LEAST)
+
+
 def window_part(energy, boundary, guard, early):
-    """U and H over the last 16 samples of the window at b(k), and Q."""
-    start = boundary + guard - early
+    """U and H over the last 16 samples of the window at b(k), and Q, for the
+    E written."""
+    start = boundary + guard - placed(early)
     segment = energy[start + 1024 - SEGMENT:start + 1024]
     reference = energy[boundary + BODY:boundary + BODY + REFERENCE]
     return int(segment.sum()), int(segment[:HEAD].sum()), int(reference.sum())
@@ -145,8 +153,8 @@ def run(cofdm, guard, early, fe_i, fe_q):
 
 
 def boundaries(unit, guard, early):
-    """b(1), b(2) ... from the window starts."""
-    return [w["start"] - guard + early for w in unit.windows]
+    """b(1), b(2) ... from the window starts, for the E written."""
+    return [w["start"] - guard + placed(early) for w in unit.windows]
 
 
 # The first search period, from G + 1,023 on, holds one peak, the end of the

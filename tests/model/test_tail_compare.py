@@ -7,7 +7,7 @@ import pytest
 
 import guard_stream
 from guard_stream import (PEAK_SPAN, SEGMENT, boundaries, expected_boundaries,
-                          measured, metric, pair_energy, run, window_part)
+                          measured, metric, pair_energy, placed, run, window_part)
 
 SYMBOLS   = 14      # symbols of the timing unit in the stream
 FLOOR     = 63      # least excess of the tail compare
@@ -91,8 +91,9 @@ def expected_moves(wanted, moves):
 # Segment at the end of the window
 # ----------------------------------------------------------------------------
 
-# E and the samples that window 6 and the later windows lie past their body
-# before any move (symbols from 6 on end E + past samples early), with the
+# E written and the samples that window 6 and the later windows lie past
+# their body before any move (symbols from 6 on end E' + past samples early,
+# E' = max(min(E, 4), 2) placing the window), with the
 # steps of b(3) to b(14), the windows that fail the guard test, those that
 # count toward the lock rule and the moves (symbol, samples). A window 1 to 9
 # samples past its body holds as many turned pairs at the end of its
@@ -106,16 +107,23 @@ def expected_moves(wanted, moves):
 # count toward the lock rule, window 8 does not, and the branch tracks on.
 # Every later step is a slip of the filter, which takes every measurement
 # as before.
+#
+# E of 0 places the window as E of 2 does, so its rows are worked out at
+# E' = 2. E of 1 and 2 would repeat them and are left out. The windows that
+# fail, count and move are those of E of 4, and only the filter's slips
+# differ, because the symbols end 2 samples later and every measurement
+# from symbol 6 on reads 2 samples later, or less where the span's edge of
+# -8 holds it.
 POSITION = {
     (0, -1): ([0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],     [],           [],     []),
-    (0, 0):  ([0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],     [],           [],     []),
-    (0, 1):  ([0, 0, 0, 0, 0, -4, 0, 0, 0, 0, 1, 0],    [6, 7],       [],     [(6, -4)]),
+    (0, 0):  ([0, 0, 0, 0, 0, 0, 0, 0, 0, -1, 0, 0],    [],           [],     []),
+    (0, 1):  ([0, 0, 0, 0, 0, -4, 0, 0, 0, 0, 0, 0],    [6, 7],       [],     [(6, -4)]),
     (0, 2):  ([0, 0, 0, 0, 0, -4, 0, 0, 0, 0, 0, 0],    [6, 7],       [],     [(6, -4)]),
-    (0, 4):  ([0, 0, 0, 0, 0, -4, 0, 0, 0, 0, 0, 0],    [6, 7],       [],     [(6, -4)]),
-    (0, 5):  ([0, 0, 0, 0, 0, -4, 0, -4, 0, 0, 0, 0],   [6, 7, 8, 9], [],     [(6, -4), (8, -4)]),
-    (0, 6):  ([0, 0, 0, 0, 0, -4, 0, -4, 0, 0, 1, 0],   [6, 7, 8, 9], [6, 7], [(6, -4), (8, -4)]),
+    (0, 4):  ([0, 0, 0, 0, 0, -4, 0, -1, 0, 0, 0, 0],   [6, 7],       [],     [(6, -4)]),
+    (0, 5):  ([0, 0, 0, 0, 0, -4, -1, -4, 0, 0, 0, 0],  [6, 7, 8],    [],     [(6, -4), (8, -4)]),
+    (0, 6):  ([0, 0, 0, 0, 0, -4, -1, -4, 0, 0, 0, 0],  [6, 7, 8, 9], [6, 7], [(6, -4), (8, -4)]),
     (0, 8):  ([0, 0, 0, 0, 0, -4, -1, -4, 0, 0, 0, 0],  [6, 7, 8, 9], [6, 7], [(6, -4), (8, -4)]),
-    (0, 9):  ([0, 0, 0, 0, 0, -4, -1, -4, 0, 0, 0, 0],  [6, 7, 8, 9], [6, 7], [(6, -4), (8, -4)]),
+    (0, 9):  ([0, 0, 0, 0, 0, -4, -1, -4, 0, -1, 0, 0], [6, 7, 8, 9], [6, 7], [(6, -4), (8, -4)]),
     (4, -1): ([0, 0, 0, 0, 0, 0, 0, -1, 0, 0, 0, 0],    [],           [],     []),
     (4, 0):  ([0, 0, 0, 0, 0, 0, 0, -1, 0, 0, 0, -1],   [],           [],     []),
     (4, 1):  ([0, 0, 0, 0, 0, -4, 0, 0, 0, -1, 0, 0],   [6, 7],       [],     [(6, -4)]),
@@ -132,11 +140,11 @@ POSITION = {
 @pytest.mark.parametrize("guard", [128, 64])
 def test_window_past_its_body(cofdm, guard, early, past):
     steps, failed, counted, moves = POSITION[early, past]
-    fe_i, fe_q = stream(guard, [0] * JUMP + [-(early + past)])
+    fe_i, fe_q = stream(guard, [0] * JUMP + [-(placed(early) + past)])
     wanted = expected_boundaries(guard, steps)
 
     m = metric(fe_i, fe_q, guard)
-    assert measured(m, wanted[JUMP])[0] == max(-(early + past), -PEAK_SPAN)
+    assert measured(m, wanted[JUMP])[0] == max(-(placed(early) + past), -PEAK_SPAN)
     energy = pair_energy(fe_i, fe_q)
     tail = excess(energy, wanted[JUMP - 1], guard, early)
     assert tail == (64 * past if 1 <= past <= 8 else 64 if past == 9 else 0)
@@ -223,7 +231,7 @@ def test_tail_threshold(cofdm, guard, name):
     fe_i, fe_q = stream(guard, [0])
     steps = MOVED if seen else [0] * (CHECKED - 2)
     wanted = expected_boundaries(guard, steps)
-    start = wanted[JUMP - 1] + guard - early
+    start = wanted[JUMP - 1] + guard - placed(early)
     for pair, side, energy in pairs:
         n = start + 1024 - SEGMENT + pair
         set_pair(fe_i, fe_q, n if side == "sample" else n - 1024, energy)
