@@ -218,9 +218,9 @@ THRESHOLD = {
 }
 
 # A window past its body moves b(8) 4 samples in, so windows 8 on start 4
-# samples early. The filter reads +4 from symbol 7 on and slips b(11) one
-# sample late (e = 4, 7, 10).
-MOVED = [0, 0, 0, 0, 0, -4, 0, 0, 1, 0, 0, 0]
+# samples early. The filter reads +4 from symbol 7 on, takes it as 3 and
+# slips b(12) one sample late (e = 3, 5, 7, 9).
+MOVED = [0, 0, 0, 0, 0, -4, 0, 0, 0, 1, 0, 0]
 
 
 @pytest.mark.parametrize("name", list(THRESHOLD))
