@@ -133,9 +133,11 @@ class Nco:
         pass
 
 
-def run(cofdm, guard, early, fe_i, fe_q):
+def run(cofdm, guard, early, fe_i, fe_q, settings=None, after=None):
     """Every window passes the pilot test, and the search windows return a
-    shift of 0, each result given when the next window has ended."""
+    shift of 0, each result given when the next window has ended. `settings`
+    (receiver.Settings) is handed to the unit, and after(n, unit) is called
+    once sample n has been taken."""
     timing = cofdm("timing")
     config = {"guard": guard, "early": early, "gains": [0x20] * 4}
     waiting = []
@@ -146,9 +148,11 @@ def run(cofdm, guard, early, fe_i, fe_q):
             unit.result(done["sequence"], True, done["search"], 0)
         waiting.append(window)
 
-    unit = timing.Timing(config, Nco(), on_window=window_done)
+    unit = timing.Timing(config, Nco(), on_window=window_done, settings=settings)
     for n in range(fe_i.size):
         unit.step(n, int(fe_i[n]), int(fe_q[n]), False, n)
+        if after is not None:
+            after(n, unit)
     return unit
 
 
