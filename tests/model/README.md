@@ -241,6 +241,20 @@ bad input that each test was given.
 | test_tail_compare::test_move_in_search[G-pull_in_over_tail], [G-symbol_0_largest] | the move of 4 in place of a larger pull-in |
 | test_tail_compare::test_move_in_search[G-after_pull_in], [G-symbol_3_pull_in] | a pull-in not counted as a move before a window past its body, and a window past its body moving the boundary after a move |
 | test_tail_compare::test_move_in_place_of_a_slip[G] | a replaced slip leaving e as it was, and e cleared at a move in track |
+| test_tail_compare::test_window_past_its_body[G-0-past] | the model of 4ae20ab (window at b + G - E), and EARLY_LEAST of 1 and of 3; at past 1, 5, 6 and 9 also the copies of the window part placed by the written E |
+| test_tail_compare::test_tail_threshold[G-name], the six cases past the body | the model of 4ae20ab (late error taken whole), and LATE_LIMIT of 1, 2 and 4 |
+| test_window_placement::test_window_start[G-E-source], E of 0 and 1 | the model of 4ae20ab, and EARLY_LEAST of 1 and of 3 |
+| test_window_placement::test_window_start[G-2-source] | EARLY_LEAST of 3 |
+| test_window_placement::test_window_start[G-E-source], E of 3 and 4 | every window placed one sample later |
+| test_window_placement::test_window_start[G-E-source], E of 5 to 7 | E not limited to 4 |
+| test_window_placement::test_early_change_at_a_boundary[G-4_to_0-at], [G-1_to_5-at] | the model of 4ae20ab, EARLY_LEAST of 1 and of 3, and E read from the configuration alone |
+| test_window_placement::test_early_change_at_a_boundary[G-7_to_3-at] | E not limited to 4, and E read from the configuration alone |
+| test_window_placement::test_one_late_peak[G-3] | LATE_LIMIT of 1 and of 2 |
+| test_window_placement::test_one_late_peak[G-late], late of 4, 5 and 8 | the model of 4ae20ab, and LATE_LIMIT of 1, 2 and 4 |
+| test_window_placement::test_late_peak_in_search[G] | the model of 4ae20ab, LATE_LIMIT of 1, 2 and 4, and the limit applied in track alone |
+| test_window_placement::test_early_peak_taken_whole[G] | early errors limited to -3 as well |
+| test_window_placement::test_steady_late_error_slips[G] | LATE_LIMIT of 1 |
+| test_window_placement::test_drift_is_followed[G] | LATE_LIMIT of 1 and of 2 |
 
 The correlator scale tests were run against the model of commit f982748,
 which has no scale, and against a scratch copy of the model with the scale
@@ -457,7 +471,7 @@ lengths.
 
 | Test | Stimulus | Checked |
 |---|---|---|
-| test_window_past_its_body | symbols from 6 on end E + past samples early, E of 0 and 4, past of -1, 0, 1, 2, 4, 5, 6, 8 and 9 | a window 1 to 9 samples past its body is not combined and moves b(8) 4 samples in, window 7 moves nothing, a window 5 to 9 past moves again at b(10), windows 6 and 7 of a window 6 to 9 past count toward the lock rule without a restart, one in its guard moves nothing, and the filter's slips to b(14) |
+| test_window_past_its_body | symbols from 6 on end E' + past samples early, E of 0 (placed at E' = 2) and 4, past of -1, 0, 1, 2, 4, 5, 6, 8 and 9 | a window 1 to 9 samples past its body is not combined and moves b(8) 4 samples in, window 7 moves nothing, a window 5 to 9 past moves again at b(10), windows 6 and 7 of a window 6 to 9 past count toward the lock rule without a restart, one in its guard moves nothing, and the filter's slips to b(14) |
 | test_window_beyond_the_tail_compare | E of 4, past of 10 | no move at b(8), windows 6 to 8 count toward the lock rule, window 9, nine samples past after a slip, moves b(11) in place of a due slip, and the branch restarts there |
 | test_tail_threshold | windows in place, E of 4, pairs of window 6 set to chosen energies | U - 8 H of 64 fails the guard result and moves b(8) and 63 does neither, on the window's sample and on its copy and with H of 1, energy on the first tail pair, the last head pair, the first and the last copy, the pair before the segment and the pair after the window |
 | test_move_in_search | offsets of symbols 0 to 4 | the move alone of a window 1 and 9 samples past, the move over a pull-in of 2, pull-ins of 7 and 8 over the move, no move after a move or a pull-in, the first tracked window past its body after a move or a pull-in of symbol 3, b(2) never moved |
@@ -530,3 +544,85 @@ because the first window starts at b(1) and its tail compare ends after
 b(2) is fixed, and no pull-in is due on symbol 0 alone. Every other fault
 failed at least one test that it was aimed at, as the table of bad inputs
 lists.
+
+## Window placement and the late limit
+
+Timing section 4.3.4 places window k at w(k) = b(k) + G - E', where
+E' = max(E, 2) and E is the CONTROL value (bits 6:4) taken as 4 above 4,
+so E of 0 and 1 place the window as E of 2 does. Its filter takes a late
+timing error of 4 or more as 3, e = e + ((16 min(delta, 3) - e) >> 4).
+Early errors are taken whole, and the slips, the pull-in's early distance
+and the move after a window past its body are unchanged and use the
+unlimited delta. guard_stream.py places the segment of the window part,
+its copies and the boundaries read back from the window starts by E'.
+
+test_window_placement.py checks both rules on the timing unit alone, with
+the stand-ins and the synthetic stream of the pull-in tests. The filter e
+is read from Timing.error after each measurement, at b(k+1) + 7. Each test
+first checks its stimulus with the measurement restated from the text. The
+expected boundaries, e, failed windows and moves were worked out from the
+rules with a scratch restatement of the loop, which is not kept, and the
+comments give the arithmetic of each case. The tests are listed in the
+following table. Each runs at both guard lengths.
+
+| Test | Stimulus | Checked |
+|---|---|---|
+| test_window_start | symbols in place, E of 0 to 7 written, in the configuration and as the register value of the settings | window k starts at b(k) + G - E' with E' of 2, 2, 2, 3, 4, 4, 4 and 4 and holds the 1,024 samples from there, every window passes, nothing moves |
+| test_early_change_at_a_boundary | E changed from 4 to 0, 1 to 5 and 7 to 3 after sample b(6) - 1 or after b(6) | window 6 takes the new E in the first case and window 7 in the second |
+| test_one_late_peak | symbol 6 ends 3, 4, 5 or 8 samples late and the later symbols 2 late | e of 3 after symbol 6 in every case, then 4 to 8, and one slip late at b(14) |
+| test_late_peak_in_search | symbol 1 ends 8 samples late and the later symbols 2 late | e of 3 after symbol 1, nothing moved in the search, the first slip at b(9) |
+| test_early_peak_taken_whole | symbol 6 ends 8 samples early and the later symbols 5 early | e of -8 after symbol 6, b(8) moved 4 samples in, and e of -9 after symbol 7, which slips b(9) early |
+| test_steady_late_error_slips | symbols from 6 on end 2 samples late | e of 2 to 8 and one slip late at b(15) |
+| test_drift_is_followed | one sample of drift every 8 symbols from symbol 6 on | slips late at b(23), b(33), b(42) and b(51), no peak more than 3 samples late |
+
+Taken whole, the late peaks of 4, 5 and 8 would give e of 4, 5 and 8 and
+slip b(13), b(12) and b(9), and the peak of 8 in the search would slip
+b(6). A peak of 3 and a steady error of 2 read the same under the limit,
+and in the drift no peak lies more than 3 samples late, so those cases
+show that the limit leaves such errors whole and the drift followed.
+
+On the model of 7fc33ef the tests of test_tail_compare.py of that commit
+failed 30 of 80. The 18 rows of test_window_past_its_body at E = 0 failed
+because the model places their windows at E' = 2. The 12 cases of
+test_tail_threshold whose window lies past its body failed because the
+filter takes the +4 readings after the move as 3, so the slip falls at
+b(12) and not at b(11). The rows at E = 0 now use symbols that end
+E' + past samples early, so each window still lies the same number of
+samples past its body, and their boundaries are worked out at E' = 2. E of
+1 and 2 would repeat those rows and are not added. No assertion was
+removed or eased.
+
+`python3 -m pytest -q tests/model/test_tail_compare.py
+tests/model/test_pull_in.py tests/model/test_window_placement.py` gave the
+counts below. Each model ran in a scratch folder with the test files
+beside it. The model of 4ae20ab is that of 7fc33ef with the timing.py of
+4ae20ab, the only model file that differs. The faulty models were scratch
+copies of the model of 7fc33ef with one change each in
+model/cofdm/timing.py, and none is kept. Every fault failed both guard
+lengths alike.
+
+| Model | Tests of | test_tail_compare failed of 80 | test_pull_in failed of 32 | test_window_placement failed of 60 |
+|---|---|---|---|---|
+| 7fc33ef | 7fc33ef | 30 | 0 | |
+| 4ae20ab | 7fc33ef | 0 | 0 | |
+| 7fc33ef | e743e29 | 0 | 0 | 0 |
+| 4ae20ab | e743e29 | 30 | 0 | 24 |
+| LATE_LIMIT of 2 | e743e29 | 12 | 0 | 12 |
+| LATE_LIMIT of 1 | e743e29 | 12 | 0 | 14 |
+| LATE_LIMIT of 4 | e743e29 | 12 | 0 | 8 |
+| early errors limited to -3 as well | e743e29 | 36 | 0 | 2 |
+| the limit applied in track alone | e743e29 | 0 | 0 | 2 |
+| EARLY_LEAST of 3 | e743e29 | 18 | 0 | 20 |
+| EARLY_LEAST of 1 | e743e29 | 18 | 0 | 16 |
+| E not limited to 4 | e743e29 | 0 | 0 | 20 |
+| E read from the configuration alone, not from the settings | e743e29 | 0 | 0 | 12 |
+| the copies of the window part placed by the written E | e743e29 | 8 | 0 | 0 |
+| every window placed one sample later | e743e29 | 80 | 32 | 60 |
+
+On the model of 4ae20ab the new tests that failed are test_window_start
+at E of 0 and 1, the E changes from 4 to 0 and from 1 to 5, the single
+late peaks of 4, 5 and 8 and the late peak in the search. The other 36
+cases are the same under both rules, and each failed on one of the faults
+above, as the table of bad inputs lists. Window starts at E of 3 and 4
+failed only with every window a sample later. The register's read-back of
+the written E is not part of the model and is not checked here.
