@@ -690,13 +690,37 @@ def check(expected, run_dir, lead_ps, link_path):
                          f"{sum(1 for f in combined if f['mask'] & mask != mask)} of {len(combined)} "
                          f"frames that combine a branch")
             if broken:
-                problems.append(f"undisturbed branches missing from {len(broken)} frames")
+                listed = " ".join(f"{f['count']}:{f['mask']:x}" for f in broken[:8])
+                problems.append(f"undisturbed branches missing from {len(broken)} frames "
+                                f"(frame count:mask {listed})")
             dropped = [f["count"] for f in due[first:]
                        if f["words"][6 + f["words"][5]] & mask]
             if dropped:
                 problems.append(f"undisturbed branches dropped in mid-symbol in frames {dropped[:4]}")
             if gaps:
                 problems.append(f"symbol counter jumps {gaps[:3]} while undisturbed branches tracked")
+
+    # Empty frames up to the last named one. Those of the idle codes after
+    # the stimulus are not counted.
+    if "empty_max" in expect:
+        empty = [f["count"] for f in due if f["mask"] == 0]
+        notes.append(f"empty frames {len(empty)}")
+        if len(empty) > expect["empty_max"]:
+            problems.append(f"{len(empty)} empty frames (counts {empty[:8]}), "
+                            f"at most {expect['empty_max']} expected")
+
+    # Frames from the first that combines every enabled branch
+    if "full_frames_min" in expect:
+        enabled = expected["config"]["enable"]
+        first = next((n for n, f in enumerate(due) if f["mask"] == enabled), None)
+        if first is None:
+            problems.append(f"no frame combines every enabled branch ({enabled:x})")
+        else:
+            count = len(due) - first
+            notes.append(f"{count} frames from the first with mask {enabled:x} (count {due[first]['count']})")
+            if count < expect["full_frames_min"]:
+                problems.append(f"{count} frames from the first with mask {enabled:x}, "
+                                f"expected at least {expect['full_frames_min']}")
 
     # Outage: some symbol whose frame could still be on its way at the event
     # (two symbols before it, by the latency limit) or any later one has none

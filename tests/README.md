@@ -228,7 +228,9 @@ scenario leaves out is not checked.
 | guards | header guard bits in order, repeats merged |
 | loss | the branch was combined before the event, is out of the frame of the second symbol after the event, and rejoins when asked |
 | rejoins | the branch leaves at least once, at a time of the design's choosing, and is combined again later |
-| undisturbed | once all of these branches are combined, every later frame holds them and the symbol counter has no gap |
+| undisturbed | once all of these branches are combined, every later frame holds them and the symbol counter has no gap, judged up to the last frame that names a transmitted symbol, with the count and mask of each frame that lacks one |
+| empty_max | at most this many frames with no branch, up to the last frame that names a transmitted symbol |
+| full_frames_min | at least this many frames from the first one that combines every enabled branch to the last that names a transmitted symbol |
 | outage | some transmitted symbol, from two before the event's symbol on, has no frame |
 | frames_after | at least this many frames start after this time |
 | combined_in | for each interval, at least count frames that name a transmitted symbol starting inside it and carry the given branch mask |
@@ -312,6 +314,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | loss | branch 1 named as the lost branch in dco_pause |
 | undisturbed | branch 2, the paused one, named undisturbed in dco_pause |
 | outage | an outage asked of dco_pause |
+| empty_max, full_frames_min | the design's link of clean_64qam at 4ae20ab with frame 3's mask set to 0 and its CRC made good again ("1 empty frames (counts [3]), at most 0 expected"), and the link of fade_all ("4 empty frames (counts [3, 4, 5, 6])"), while the unchanged link of clean_64qam passed; 100 frames asked of clean_64qam ("8 frames from the first with mask f, expected at least 100"). The copy with frame 3 at mask 7 failed undisturbed with "(frame count:mask 3:7)" |
 | frames_after | 100 frames asked after 110 µs in dco_pause |
 | eye | a centre of 40 to 44, and lane 0, which was not scanned, asked of eye_fco_scan (on the design's run) |
 | frame_errors_max | reset_host on the design with the host's eye-count bases cleared to zero by the host reset, which read 3 per ADC |
