@@ -483,6 +483,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | two_path_e0_guard64_seed12, two_path_e0_guard128_seed7 | yes | reference two-path channel at 30 dB at equal levels, 64-QAM, E = 0 with the 64-sample guard (CONTROL 0F06) and the 128-sample guard (CONTROL 0F02), from power-up, 18 symbols, no wrong sign in any frame, every combined window on its symbol and every branch combined at the end |
 | qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24, qam256_cfo_minus_2p24 | yes | 256-QAM, 128-sample guard, E = 4, clean channel, every branch at carrier offset +1.23, +2.24, -1.24 or -2.24 bins, levels 0, -1.5, -2.5 and -1 dB, channel phases drawn from the seed, 41 symbols (34 or 35 four-branch frames), no soft value of magnitude 4 or more with the wrong sign, with the wrong signs of the data carriers within 2.5 bins of the ADC's DC reported (Estimator section 6.15) |
 | cfo_minus_2p24 | yes | qam256_cfo_minus_2p24 at 64-QAM, with the same check |
+| steady_e0_guard64_seed59, steady_e0_guard128_seed58 | yes | reference two-path channel with the echo in phase at 30 dB, every branch at the AGC's target under the AGC, 64-QAM, E = 0 with the 64-sample guard (CONTROL 0F06) and the 128-sample guard (0F02), carrier offsets +0.115, +0.058, -0.103 and -0.006 bin, channel phases 67.7, 318.6, 161.1 and 208.2 degrees, branch delays 1, 2, 1 and 7 samples, 24 symbols from power-up: no empty frame, every branch in every frame from the first that combines all four, at least 11 or 10 such frames (120 us), and no wrong sign (listed misses, runs/steady-two-path-scenarios.md) |
+| steady_e2_guard128_seed307 | yes | the same with E = 2 (CONTROL 0F22), carrier offsets +0.177, -0.046, +0.179 and +0.100 bin, channel phases 180.9, 102.2, 201.6 and 39.4 degrees and branch delays 0, 3, 9 and 7 samples, with the same checks (a listed miss) |
 
 ## 5. Checks not yet possible
 
