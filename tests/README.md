@@ -228,7 +228,9 @@ scenario leaves out is not checked.
 | guards | header guard bits in order, repeats merged |
 | loss | the branch was combined before the event, is out of the frame of the second symbol after the event, and rejoins when asked |
 | rejoins | the branch leaves at least once, at a time of the design's choosing, and is combined again later |
-| undisturbed | once all of these branches are combined, every later frame holds them and the symbol counter has no gap |
+| undisturbed | once all of these branches are combined, every later frame holds them and the symbol counter has no gap, judged up to the last frame that names a transmitted symbol, with the count and mask of each frame that lacks one |
+| empty_max | at most this many frames with no branch, up to the last frame that names a transmitted symbol |
+| full_frames_min | at least this many frames from the first one that combines every enabled branch to the last that names a transmitted symbol |
 | outage | some transmitted symbol, from two before the event's symbol on, has no frame |
 | frames_after | at least this many frames start after this time |
 | combined_in | for each interval, at least count frames that name a transmitted symbol starting inside it and carry the given branch mask |
@@ -312,6 +314,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | loss | branch 1 named as the lost branch in dco_pause |
 | undisturbed | branch 2, the paused one, named undisturbed in dco_pause |
 | outage | an outage asked of dco_pause |
+| empty_max, full_frames_min | the design's link of clean_64qam at 4ae20ab with frame 3's mask set to 0 and its CRC made good again ("1 empty frames (counts [3]), at most 0 expected"), and the link of fade_all ("4 empty frames (counts [3, 4, 5, 6])"), while the unchanged link of clean_64qam passed; 100 frames asked of clean_64qam ("8 frames from the first with mask f, expected at least 100"). The copy with frame 3 at mask 7 failed undisturbed with "(frame count:mask 3:7)" |
 | frames_after | 100 frames asked after 110 µs in dco_pause |
 | eye | a centre of 40 to 44, and lane 0, which was not scanned, asked of eye_fco_scan (on the design's run) |
 | frame_errors_max | reset_host on the design with the host's eye-count bases cleared to zero by the host reset, which read 3 per ADC |
@@ -480,6 +483,8 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | two_path_e0_guard64_seed12, two_path_e0_guard128_seed7 | yes | reference two-path channel at 30 dB at equal levels, 64-QAM, E = 0 with the 64-sample guard (CONTROL 0F06) and the 128-sample guard (CONTROL 0F02), from power-up, 18 symbols, no wrong sign in any frame, every combined window on its symbol and every branch combined at the end |
 | qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24, qam256_cfo_minus_2p24 | yes | 256-QAM, 128-sample guard, E = 4, clean channel, every branch at carrier offset +1.23, +2.24, -1.24 or -2.24 bins, levels 0, -1.5, -2.5 and -1 dB, channel phases drawn from the seed, 41 symbols (34 or 35 four-branch frames), no soft value of magnitude 4 or more with the wrong sign, with the wrong signs of the data carriers within 2.5 bins of the ADC's DC reported (Estimator section 6.15) |
 | cfo_minus_2p24 | yes | qam256_cfo_minus_2p24 at 64-QAM, with the same check |
+| steady_e0_guard64_seed59, steady_e0_guard128_seed58 | yes | reference two-path channel with the echo in phase at 30 dB, every branch at the AGC's target under the AGC, 64-QAM, E = 0 with the 64-sample guard (CONTROL 0F06) and the 128-sample guard (0F02), carrier offsets +0.115, +0.058, -0.103 and -0.006 bin, channel phases 67.7, 318.6, 161.1 and 208.2 degrees, branch delays 1, 2, 1 and 7 samples, 24 symbols from power-up: no empty frame, every branch in every frame from the first that combines all four, at least 11 or 10 such frames (120 us), and no wrong sign (listed misses, runs/steady-two-path-scenarios.md) |
+| steady_e2_guard128_seed307 | yes | the same with E = 2 (CONTROL 0F22), carrier offsets +0.177, -0.046, +0.179 and +0.100 bin, channel phases 180.9, 102.2, 201.6 and 39.4 degrees and branch delays 0, 3, 9 and 7 samples, with the same checks (a listed miss) |
 
 ## 5. Checks not yet possible
 
