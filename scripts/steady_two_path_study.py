@@ -3,13 +3,15 @@
 # steady_two_path_study.py : random steady two-path runs at E = 0 and 2
 # =============================================================================
 """Usage: python3 scripts/steady_two_path_study.py [--seeds N] [--first S]
-          [--jobs J] [--snr DB] [--symbols K] [--brief] [--strict]
+          [--jobs J] [--snr DB] [--symbols K] [--manual] [--brief]
+          [--strict]
 
 Runs the bit-exact model of all four branches, the combiner and the
 demapper from power-up on the reference two-path channel (second path
 -6 dB at 16 samples, in phase with the first) at equal levels, 64-QAM,
-with the AGC of every branch in automatic mode through the model's
-closed gain loop and no camera clock offset. The receiver starts with the
+with no camera clock offset and the AGC of every branch in automatic mode
+through the model's closed gain loop. With --manual, AGC b keeps its reset
+value and every branch holds code 32. The receiver starts with the
 reset value of CONTROL (E = 4, 128-sample guard), and CONTROL is written
 8 us after power-up with every branch enabled and 64-QAM: 0F06 (64-sample
 guard, E = 0), 0F02 (128-sample guard, E = 0) or 0F22 (128-sample guard,
@@ -94,12 +96,12 @@ def scenario(seed, drawn, symbols, snr):
     return stimulus.check_scenario(raw)
 
 
-def branch_settings(b, word, write_at):
-    """Reset CONTROL with the AGC in automatic mode, then the CONTROL write."""
+def branch_settings(b, word, write_at, auto):
+    """Reset CONTROL, then the CONTROL write."""
     def values(fields):
         return {"guard": fields["guard"], "early": fields["early"],
                 "enable": bool((fields["enable"] >> b) & 1), "gain": 32,
-                "loss": False, "auto": True, "target": AGC_TARGET}
+                "loss": False, "auto": auto, "target": AGC_TARGET}
     start = values(control_fields(RESET_CONTROL))
     change = receiver.Change(write_at - 1, True, True, values(control_fields(word)))
     return receiver.Settings(start, [change], flush=False)
@@ -109,13 +111,13 @@ def branch_settings(b, word, write_at):
 # Model run
 # -----------------------------------------------------------------------------
 
-def model_run(seed, drawn, symbols, snr):
+def model_run(seed, drawn, symbols, snr, auto):
     case = scenario(seed, drawn, symbols, snr)
     sent, starts, radio, codes = stimulus.build(case)
     count = codes[0][0].size
     fields = control_fields(drawn["control"])
     config = {"mod": fields["mod"], "guard": fields["guard"], "early": fields["early"],
-              "enable": fields["enable"], "agc_auto": [1] * 4,
+              "enable": fields["enable"], "agc_auto": [int(auto)] * 4,
               "agc_target": [AGC_TARGET] * 4}
     unit = receiver.Receiver(config, fixed=True)
     write_at = round(WRITE_US * 96)
@@ -127,7 +129,7 @@ def model_run(seed, drawn, symbols, snr):
     branch_symbols = []
     for b in range(4):
         branch = receiver.settled_branch(unit.config, b,
-                                         branch_settings(b, drawn["control"], write_at))
+                                         branch_settings(b, drawn["control"], write_at, auto))
         plant = agc.Plant(radio.analogue[b], dc=tuple(case["branches"][b]["dc"]))
         branch_symbols.append(branch.run(np.zeros(count), np.zeros(count), disc, stamps,
                                          plant=plant))
@@ -186,7 +188,8 @@ def run_seed(job):
     seed, args = job
     drawn = draw(seed)
     try:
-        frames, end_us, length_us, restarts = model_run(seed, drawn, args.symbols, args.snr)
+        frames, end_us, length_us, restarts = model_run(seed, drawn, args.symbols, args.snr,
+                                                        not args.manual)
     except Exception:
         return {"seed": seed, "drawn": drawn, "error": "crash\n" + traceback.format_exc()}
     full = [k for k, f in enumerate(frames) if f["mask"] == 0xF]
@@ -295,6 +298,8 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--snr", type=float, default=30.0)
     parser.add_argument("--symbols", type=int, default=40)
+    parser.add_argument("--manual", action="store_true",
+                        help="AGC off, every branch at gain code 32")
     parser.add_argument("--brief", action="store_true",
                         help="frame rows only for failing runs")
     parser.add_argument("--strict", action="store_true",
