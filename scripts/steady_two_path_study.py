@@ -167,7 +167,16 @@ def model_run(seed, drawn, symbols, snr, auto):
     length_us = plan.symbol_length(fields["guard"]) / 96.0
     end_us = (starts[-1] + max(drawn["delays"])) / 96.0 + length_us
     restarts = [[loss["sample"] for loss in branch.losses] for branch in unit.branches]
-    return frames, end_us, length_us, restarts
+
+    # first window of each branch after power-up, tracked or not
+    firsts = []
+    for b, branch in enumerate(unit.branches):
+        if branch.windows:
+            start = branch.windows[0]["start"]
+            firsts.append(round(float(start - bodies[b][np.argmin(np.abs(bodies[b] - start))]), 1))
+        else:
+            firsts.append(None)
+    return frames, end_us, length_us, restarts, firsts
 
 
 def judge(soft, bits):
@@ -188,8 +197,8 @@ def run_seed(job):
     seed, args = job
     drawn = draw(seed)
     try:
-        frames, end_us, length_us, restarts = model_run(seed, drawn, args.symbols, args.snr,
-                                                        not args.manual)
+        frames, end_us, length_us, restarts, firsts = model_run(
+            seed, drawn, args.symbols, args.snr, not args.manual)
     except Exception:
         return {"seed": seed, "drawn": drawn, "error": "crash\n" + traceback.format_exc()}
     full = [k for k, f in enumerate(frames) if f["mask"] == 0xF]
@@ -223,7 +232,8 @@ def run_seed(job):
     if any(f["wrong"] for f in seen):
         reasons.append("signs")
     in_span = bool(missing) or any(f["mask"] != 0xF or f["wrong"] for f in judged)
-    return {"seed": seed, "drawn": drawn, "restarts": restarts, "in_span": in_span,
+    return {"seed": seed, "drawn": drawn, "restarts": restarts, "firsts": firsts,
+            "in_span": in_span,
             "reasons": reasons, "before": before, "missing": missing, "judged": judged,
             "late": late, "past": past,
             "past_combined": [p for p in past if (judged[p[0]]["mask"] >> p[1]) & 1],
@@ -255,7 +265,8 @@ def show(result, brief):
           f"past 1+ {len(result['past'])} ({len(result['past_combined'])} combined)"
           + (f"  no frame for symbols {result['missing']}" if result["missing"] else ""))
     print(f"    cfo {drawn['cfos']} delays {drawn['delays']} phases {drawn['phases']} "
-          f"ADC ps {drawn['adc_ps']} restarts {result['restarts']}; "
+          f"ADC ps {drawn['adc_ps']}")
+    print(f"    first windows {result['firsts']} restarts {result['restarts']}; "
           f"before the first F: masks "
           f"{' '.join(format(f['mask'], 'x') for f in before) or 'none'}")
     if brief and not result["reasons"]:
@@ -325,6 +336,9 @@ def main(argv=None):
               f"runs failed")
     print(f"failing seeds: {[r['seed'] for r in done if r['reasons']]}")
     print(f"runs with a branch restart: {sum(any(r['restarts']) for r in done)} of {len(done)}")
+    print(f"runs with a first window 8 samples or more past its body: "
+          f"{sum(any(o is not None and o >= 8 for o in r['firsts']) for r in done)} "
+          f"of {len(done)}")
     if done:
         firsts = sorted((r["judged"][0]["at_us"], r["seed"]) for r in done)
         print(f"first mask-F frame: median {firsts[len(firsts) // 2][0]:.1f} us, latest "
