@@ -89,7 +89,8 @@ all start 0.8 to 1.8 samples before their body, which was not explained.
 With the AGC the first mask-F frame came at a median of 181.3 us, against
 85.3 us in manual mode. A branch restarted in 65 of 80 runs (8 of 80 in
 manual mode), and the first window of at least one branch lay 8 samples
-or more past its body in 67 runs (11). The first acquisition block reads
+or more past its body in 67 runs (11). With the 128-sample guard 262 of
+the 264 first windows lay 20.1 to 35.6 samples past their body. The first acquisition block reads
 the level from the epoch at sample 32 to sample 543, and the code steps
 from 32 to 29 toward the target, 3 dB down, which reaches the samples
 about 51 samples later. The camera's symbol 0 starts at power-up, so the
