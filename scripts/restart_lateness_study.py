@@ -291,14 +291,18 @@ def from_on(shares, share):
 
 
 def model_commit():
+    def git(*args):
+        return subprocess.run(["git", *args], cwd=ROOT, capture_output=True, text=True,
+                              check=True).stdout.strip()
+
     try:
-        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
-                              capture_output=True, text=True, check=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "model"], cwd=ROOT,
-                                 capture_output=True, text=True, check=True).stdout.strip()
+        head = git("rev-parse", "--short", "HEAD")
+        last = git("log", "-1", "--format=%h", "--", "model")
+        changed = git("status", "--porcelain", "--", "model")
     except (OSError, subprocess.CalledProcessError):
         return "a checkout outside git"
-    return head + (" with local changes to model/" if changed else "")
+    text = f"{head} (model/ last changed at {last})"
+    return text + (" with local changes to model/" if changed else "")
 
 
 def main(argv=None):
