@@ -148,6 +148,8 @@ def placed_timing(ends, late, watch):
                 else:
                     cause = "other"
                 self.restarts.append((self.crossed, self.state, cause))
+
+                # a run ends at its first restart
                 super().restart(n, initial)
                 raise Stop()
             super().restart(n, initial)
@@ -172,10 +174,10 @@ def one_run(job):
     if echo is not None:
         echo = float(rng.uniform(0.0, 360.0)) if echo == "random" else echo
         paths = ((0, 0.0, 0.0), (16, -6.0, echo))
-    ray = channel.BranchChannel(phase_deg=float(rng.uniform(0.0, 360.0)),
+    antenna = channel.BranchChannel(phase_deg=float(rng.uniform(0.0, 360.0)),
                                 delay_samples=int(rng.integers(0, 11)),
                                 phase_ps=float(rng.uniform(0.0, 10417.0)))
-    radio = channel.Channel([ray] * 4, paths=paths, snr_db=setting["snr"],
+    radio = channel.Channel([antenna] * 4, paths=paths, snr_db=setting["snr"],
                             cfo_bins=float(rng.uniform(-0.2, 0.2)), seed=seed)
     count = sent.samples.size
     codes_i, codes_q = radio.run(sent.samples, count)[0]
