@@ -230,7 +230,9 @@ Address  Name              Type  Reset    Bits
 00       ID                RO    CF05     device identifier
 01       CONTROL           RW    0F42     1:0 modulation, 2 guard 64,
                                           6:4 early window E (writes above 4
-                                          are held at 4), 11:8 branch enable
+                                          are held at 4; E = 0 and 1 place
+                                          the window as E = 2), 11:8 branch
+                                          enable
 02       RESET             RW    0000     3:0 capture b, 7:4 datapath branch
                                           b, 8 whole datapath, 9 combiner,
                                           10 transmitter (each held in reset

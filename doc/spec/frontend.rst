@@ -291,15 +291,14 @@ cycle before the strobe rises and holds for a cycle after it falls (section
 to b + 3, so the first sample taken while the stage moves is b + 17 to
 b + 19 and the first settled sample is b + 22 to b + 24. With the FIFO
 wander the step covers samples b + 9 to b + 32. Window k - 1 ends at
-b - E - 1 and window k starts at b + G - E, which gives the margins in the
-following table, in samples.
+b - E' - 1 and window k starts at b + G - E', with E' = max(E, 2) (Timing
+section 4.3.4), which gives the margins in the following table, in
+samples. E = 0 and 1 have the margins of E = 2.
 
 =====  =====================  =====================  =====================
-E      Margin before the      Margin after the       Margin after the
+E'     Margin before the      Margin after the       Margin after the
        step                   step, G = 128          step, G = 64
 =====  =====================  =====================  =====================
-0      9                      95                     31
-1      10                     94                     30
 2      11                     93                     29
 3      12                     92                     28
 4      13                     91                     27
@@ -396,7 +395,8 @@ checker runs the model on the captured samples, so every frame and every
 code on the pins (gain<b>.txt against the model's codes) is checked bit for
 bit. The driver also knows each symbol's first guard sample at its ADC from
 the stimulus, and fails the run when a step issued while the branch was
-locked reaches a sample outside b - E + 1 to b + G - E - 2 of every symbol.
+locked reaches a sample outside b - E' + 1 to b + G - E' - 2 of every
+symbol.
 
 The AGC scenarios are listed in the following table, with their guard
 length G, their E and their results from ``tests/tb/top/run.py --ci``

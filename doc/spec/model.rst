@@ -237,13 +237,16 @@ Channel           Mod      Symbols  Bit-exact against   Against the  Twin
                                                                      levels
 ================  =======  =======  ==================  ===========  ==========
 clean, E = 4      64-QAM   17       62.17 dB (56.00)    39.14 dB     39.17 dB
-clean, E = 0      64-QAM   17       62.16 dB            38.72 dB     38.74 dB
-two-path, E = 4   64-QAM   17       56.33 dB            37.42 dB     37.43 dB
+clean, E = 0      64-QAM   17       62.17 dB            39.19 dB     39.22 dB
+two-path, E = 4   64-QAM   17       55.75 dB            37.06 dB     37.06 dB
 clean, E = 4      256-QAM  17       59.89 dB (55.73)    35.69 dB     35.74 dB
 ================  =======  =======  ==================  ===========  ==========
 
 Both targets are met, the 256-QAM one by 20.8 dB. The figures are from
-commit 074cb81. With the demapper scale of 256-QAM coarsened by 2^8
+commit 957b338, where E = 0 places the window as E = 2 (Timing section
+4.3.4). The model of 4ae20ab, with the whole late error in the timing
+filter, gave 56.33 dB and 37.42 dB on the two-path channel and
+62.14 dB and 39.21 dB at E = 0. With the demapper scale of 256-QAM coarsened by 2^8
 in a copy of the model, the 256-QAM figure fell to 27.63 dB and the script
 failed.
 

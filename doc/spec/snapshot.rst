@@ -176,9 +176,10 @@ event lies in the buffers. A restart after three bad symbols is raised at
 b(k+5) for a first bad symbol k (section 4.3.7), in the cycle in which the
 timing unit decides on that sample, 18 cycles after the capture delivered
 it. With the 128-sample guard the loss therefore comes
-5 x 1,152 - 128 + E + 18 = 5,650 + E cycles after the first sample of
-window k. The buffers end two cycles after the loss, so they start
-5,650 + E + 2 - 4,095 - (1,024 + E) = 533 samples into symbol k + 1 and
+5 x 1,152 - 128 + E' + 18 = 5,650 + E' cycles after the first sample of
+window k, with E' = max(E, 2) as Timing section 4.3.4 places the window.
+The buffers end two cycles after the loss, so they start
+5,650 + E' + 2 - 4,095 - (1,024 + E') = 533 samples into symbol k + 1 and
 hold the whole of symbol k + 2, and the first bad symbol is never in the
 snapshot. Each slip of the boundary between window k and b(k+5) moves the
 loss and the buffers by one sample, and a branch in a fade can slip
@@ -428,7 +429,7 @@ passed all 18 checks. The arm was applied again after resets that came 26 to
 
 The top-level scenario snapshot_three_bad arms a ring on a branch that is
 lost after three bad symbols. Its expectation asks for the loss
-5,650 + E cycles after the window of the first bad symbol k starts and for
+5,650 + E' cycles after the window of the first bad symbol k starts and for
 buffers that start 533 samples into symbol k + 1, as section 4.4.3 gives
 them, so symbol k lies before the buffers and symbol k + 2 inside them.
 Those figures take the windows as unmoved, so a slip of the faded branch

@@ -23,7 +23,8 @@ Every decision is taken at a sample index, never at a clock cycle, so
 bubbles and stalls leave the results unchanged. G is the guard length (128
 or 64), L = 1,024 + G is the symbol length and b(k) is the index of the
 first guard sample of symbol k as the unit predicts it. Symbol k ends at
-b(k+1) - 1, and window k starts at w(k) = b(k) + G - E(k).
+b(k+1) - 1, and window k starts at w(k) = b(k) + G - E'(k), with
+E' = max(E, 2) (section 4.3.4).
 
 4.3.1 Ports
 -----------
@@ -331,8 +332,9 @@ boundary moves the peak of every symbol early by its own lateness, so
 successive symbols agree on it, and the nearer of the two peaks leaves out
 the larger scatter. A distance of one sample is not taken, because two
 successive symbols of a boundary in place read it about once in twenty
-(0.22 squared), and a boundary one sample late puts only the windows of
-E = 0 past their body.
+(0.22 squared), and a boundary one sample late puts no window past its
+body, because section 4.3.4 places every window at least 2 samples before
+the predicted body.
 A peak after the predicted one moves nothing, because it is more often
 the late slope than a real offset, and a window that starts early stays
 inside the guard and is walked back by the timing loop. The gate M >= 0
@@ -397,7 +399,8 @@ symbol phase finds it near the place that E gives it (section 4.3.12.2).
 In exchange a boundary 1 to 3 samples late is more often left to the
 tracking loop, and on the two-path channel the first tracked window
 starts 2 samples or more late in 10.5 % of runs against 1.5 %, which
-puts it past its body at E = 0 and 1. At 100 ppm the window lags the
+puts it at its body at E = 2 and below (section 4.3.4) and past it from
+3 samples late. At 100 ppm the window lags the
 drift by half a sample or more in about half of the runs, which the
 timing loop takes up.
 
@@ -417,13 +420,23 @@ commit a0ae2ac).
 -------------------------
 
 At each boundary b(k), E(k) is taken from cfg_early and window k is placed
-at w(k) = b(k) + G - E(k). A window is never cut short, and no window
-starts at a boundary scheduled after a restart.
+at w(k) = b(k) + G - E'(k), with E' = max(E, 2). E = 0 and E = 1 therefore
+place the window as E = 2 does, and CONTROL reads back the value written.
+On a multipath channel the tracked boundary of a branch lies up to about
+1.5 samples late (below), so a window placed 0 or 1 sample before the
+predicted body would start past its body in a large share of the symbols
+and be left out by the tail compare of section 4.3.12. A window is never
+cut short, and no window starts at a boundary scheduled after a restart.
 
 Symbol k is measured over the 17 samples from b(k+1) - 9 to b(k+1) + 7.
 The first sample with the largest M gives the timing error
 delta = argmax - (b(k+1) - 1), which drives a filter e with 4 fraction bits
-as e = e + ((16 delta - e) >> 4). In the track state e above 8 (half a
+as e = e + ((16 min(delta, 3) - e) >> 4). A late error of 4 or more is
+taken as 3, because on the reference two-path channel M falls after the
+symbol's last sample at about half the rate at which it rises before it
+(section 4.3.3), and the data of a single symbol often put the first
+largest M several samples down that slope. Early errors are taken whole,
+and the pull-in and the moves use the whole error. In the track state e above 8 (half a
 sample) slips the window one sample late and subtracts 16, and e below -8
 slips it one sample early and adds 16. The next boundary is then
 b(k+2) = b(k+1) + L + slip, so the window follows the sample clock with no
@@ -1015,7 +1028,8 @@ than a sample past its body is seen in under half the cases, because its
 last sample is only partly of the next symbol, and at 12 dB the noise
 hides a window up to 2 samples past, whose ISI lies far below the noise.
 In the 30 dB row none of 635 windows that start within a sample before
-the body fired.
+the body fired. That row was taken on the model of c272046, which placed
+windows at E = 0 itself, where section 4.3.4 now places them as at E = 2.
 
 4.3.12.1 Statistics
 ^^^^^^^^^^^^^^^^^^^
@@ -1147,8 +1161,10 @@ compare fired in the model run of that stream.
 4.3.12.2 Jumps of the symbol phase
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A jump of the symbol phase by D samples (D > 0 when the symbol arrives
-later than predicted) makes m of the 16 segment pairs unrelated, with
+In this section E stands for E' = max(E, 2), which places the window
+(section 4.3.4). A jump of the symbol phase by D samples (D > 0 when the
+symbol arrives later than predicted) makes m of the 16 segment pairs
+unrelated, with
 m = min(max(-D - E, 0), 16) for -G < D < 0,
 m = min(max(D - G + E + 16, 0), 16) for 0 < D < G, and m = 16 for every jump of G samples or more in either
 direction, up to a whole symbol. Reference pairs stay unrelated for every

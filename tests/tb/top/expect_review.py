@@ -35,7 +35,7 @@ def symbol_window(windows, expected, times, branch, symbol):
     """The window of a transmitted symbol: the first one pushed after its
     first window sample left the ADC pins, within 2 us."""
     guard = expected["guards"][symbol]
-    early = expected["config"]["early"]
+    early = placed(expected["config"]["early"])
     index = expected["starts"][symbol] + round(expected["adc"][branch]["delay_samples"]) + guard - early
     pin_ps = times[branch].get(index)
     if pin_ps is None:
@@ -250,14 +250,14 @@ def check_empty_beside(item, expected, run_dir, good, lead_ps):
 # ----------------------------------------------------------------------------
 
 def check_three_bad(item, expected, run_dir, reads, times):
-    """The loss comes 5,650 + E cycles after the window of the first bad
+    """The loss comes 5,650 + E' cycles after the window of the first bad
     symbol k starts, and the snapshot that it triggers starts 533 samples
     into symbol k + 1 and holds the whole of symbol k + 2, so symbol k is
     not in it."""
     problems, notes = [], []
     branch, symbol = item["branch"], item["symbol"]
     guard = expected["guards"][symbol]
-    early = expected["config"]["early"]
+    early = placed(expected["config"]["early"])
     length = 1024 + guard
     windows = read_windows(run_dir, branch)
     window = symbol_window(windows, expected, times, branch, symbol)
