@@ -445,9 +445,30 @@ b(k+2) moves 4 samples in, in place of the slip, unless the measurement
 of symbol k - 1 moved b(k+1) by a move or a pull-in, and e is updated as
 if the slip were made. A window up to 4 samples past its body is then
 back in the guard from window k + 2, and one 5 to 9 samples past is seen
-again and moved once more. The filter gain of 1/16 holds the window within a sample
-of its place on the reference two-path channel, at the cost of a lag of
-16 times the drift per symbol (0.74 samples at 40 ppm).
+again and moved once more. The filter gain of 1/16 costs a lag of 16
+times the drift per symbol (0.74 samples at 40 ppm).
+
+On the reference two-path channel at 30 dB the tracked windows start on
+average within 0.15 sample of the place that E' gives, 76 to 85 % of them
+within a sample of it and none more than 2.7 samples later. So 0.05 % of
+them at E = 2 and 0.3 % at E = 0 start past their body, by 0.7 sample at
+most. The following table gives the runs of scripts/steady_two_path_study.py
+(80 seeds, four branches at equal levels under the AGC, 64-QAM, CONTROL
+written 8 us after power-up, carrier offsets within 0.2 bin, ADC delays of
+0 to 10 samples), judged for 120 us from the first frame that combines
+every branch, on the model of 957b338 and on that of 4ae20ab, which placed
+the window at E itself and took the whole late error. A run fails on an
+empty frame, a frame without every branch or a wrong sign.
+
+=======  ====  ====================  ===========  =====================  ===========
+CONTROL  Runs  Runs failed, 4ae20ab  Runs failed  Windows past their     Windows
+                                                   body, 4ae20ab          past their
+                                                                          body
+=======  ====  ====================  ===========  =====================  ===========
+0F06     14    8                     0            216 of 616             0 of 616
+0F02     19    7                     0            174 of 760             4 of 760
+0F22     47    0                     0            9 of 1,880             1 of 1,880
+=======  ====  ====================  ===========  =====================  ===========
 
 The filter takes every measured symbol, also one that fails the guard test,
 so a tracking branch that has lost its signal keeps slipping until one of

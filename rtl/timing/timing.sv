@@ -574,7 +574,15 @@ module timing (
 
     // A window can run past the next boundary after a move, where
     // next_valid is low, so the segment takes only the window stage.
-    assign in_copy       = s_valid && locked && win_pending && copy_match;
+    // In the cycle after a boundary the copy compare still holds the last
+    // window's start, whose distance aliases into the copy range when a move
+    // put the boundary inside that window, so no copy is taken there.
+    logic copy_stale;
+
+    always_ff @(posedge clk)
+        copy_stale <= boundary_now;
+
+    assign in_copy       = s_valid && locked && win_pending && copy_match && !copy_stale;
     // No segment pair is a window's first sample, so the count alone names
     // it, which keeps the start and restart decisions off these enables.
     assign in_segment    = s_valid && locked && win_active && (&win_count[9:4]);
@@ -1075,6 +1083,9 @@ module timing (
                                          (win_active && (&win_count[9:4]))))
                 $error("timing: window part of symbol %0d read before its segment ends",
                        h_sequence[1]);
+            if (reset_seen && s_valid && locked && win_pending &&
+                in_copy != (16'(n - win_start + 16'd16) < 16'd16))
+                $error("timing: early copy compare differs at sample %0d", n);
             if (measure_step == 3'd2 && delta_taken != 10'(cand_index - peak))
                 $error("timing: timing error of symbol %0d differs from the candidate",
                        h_sequence[1]);
