@@ -353,16 +353,23 @@ the window of symbol k lies past its body (the tail compare of section
 4.3.12), b(k+2) moves 4 samples in, or by the pull-in where that is
 larger. The move of 4 is held back when the measurement of symbol k - 1
 moved b(k+1) by a move or a pull-in, because window k then still lies
-where that move corrected, and the pull-in is not held back. Where the
-first boundary lies 18 samples late or more, the windows of the search
-lie so far past their body that their window parts count toward the
-lock rule (section 4.3.12), and on a clean stream at E = 4 the branch
-restarts at b(6) and acquires again, up to 24 samples late with the
-64-sample guard and 40 with the 128-sample guard. Later still, M at the
-edge of the measurement span is below 0, so neither the pull-in nor the
-lock count acts, the windows are left out, and the branch either
-restarts some symbols later or is walked back by the timing loop (model
-test test_pull_in.py). A move is not a slip. It does not pulse slip_event, SLIPS b does not count it, and the
+where that move corrected, and the pull-in is not held back. From about
+13 samples late (14 with the 64-sample guard) the windows of the search
+can lie so far past their body that their window parts count toward the
+lock rule (section 4.3.12), and the branch can restart at b(6) and acquire
+again. At E = 4, 256-QAM and 36 dB on the reference two-path channel, half
+of the branches restart by b(12) from about 19 samples late, nine in ten
+from about 24 (31 with the 64-sample guard) and every one of 40 runs from
+36 (34). On a clean stream the same figures are 18, 22 (28) and 31 (29)
+(``python3 scripts/restart_lateness_study.py --runs 40``, model of
+7fc33ef). Up to about 48 samples late (26 to 28 with the 64-sample guard)
+the bad count restarts most branches, many of them at b(6). From about 56
+(clean) or 64 (two-path) samples late, and 32 or 36 with the 64-sample
+guard, M at the edge of the measurement span is mostly below 0, so
+neither the pull-in nor the lock count acts, the windows are left out, and
+the branch restarts on the pilot count some symbols later (same script,
+20 runs per lateness, model of 4ae20ab) or is walked back by the timing
+loop (model test test_pull_in.py). A move is not a slip. It does not pulse slip_event, SLIPS b does not count it, and the
 filter e takes every measurement as before.
 
 The first tracked window is placed as given in the following table, as

@@ -210,3 +210,19 @@ The rows share their streams, so one stream that defeats the window part
 shows in many rows. A search move is named a tail move from the unit's
 tail flag at that measurement, which the script reads rather than
 derives.
+
+## Run on the changed timing unit
+
+The sweep was run again on the model of 7fc33ef, whose timing filter takes
+a late error of 4 or more as 3 and which places windows below E = 2 as at
+E = 2 (`python3 scripts/restart_lateness_study.py --runs 40 --jobs 4
+--conditions two-path clean two-path-guard64 clean-guard64`, checkout at
+8db5709). Neither change acts in the search at E = 4, and the figures
+equal those above.
+
+| Condition | N | Half | 90 % | Every run |
+|---|---|---|---|---|
+| two-path | 13 | 19 | 24 | 36 |
+| clean | 13 | 18 | 22 | 31 |
+| two-path-guard64 | 14 | 19 | 31 | 34 |
+| clean-guard64 | 14 | 18 | 28 | 29 |
