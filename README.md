@@ -96,8 +96,9 @@ levels, and runs the planted-fault check. `.ci/run` installs what it needs and c
 scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
-fails. The scenario list holds two CI scenarios (qam256_strong_branches
-and snapshot_three_bad) and nine outside CI, and the fault list is empty.
+fails. The scenario list holds five CI scenarios (qam256_strong_branches,
+snapshot_three_bad and the three steady two-path scenarios of known issue
+35) and nine outside CI, and the fault list is empty.
 
 Full-size runs are outside CI:
 
@@ -427,7 +428,10 @@ Weaknesses found by reasoning or by the runs:
     (model test test_pull_in.py). The timing loop still holds windows about
     half a sample late on the two-path channel (runs/tracking-bias.md), so
     at E = 0 they are moved in now and then and walked back. A move is not
-    counted in SLIPS b.
+    counted in SLIPS b. When every branch's window lies past its body at
+    once, every branch is left out and the frame is sent empty, and at E = 2
+    single branches are left out after all four have been combined
+    (known issue 35).
 30. F is held and the symbol left out when the peak part fails (section
     4.3.5). A symbol at the start of a fade under noise whose recent samples
     are noise while its guard still holds signal can pass the peak part, and
@@ -466,6 +470,23 @@ Weaknesses found by reasoning or by the runs:
     two_path_qam256_reset_seed215), so those two scenarios count wrong
     signs from carrier 8 out. An interpolation that takes the pilots at
     -16 and +16 as well was not built.
+35. The steady two-path scenarios steady_e0_guard64_seed59,
+    steady_e0_guard128_seed58 and steady_e2_guard128_seed307 (CI, listed)
+    fail on the RTL of 2cf8f97 (runs/steady-two-path-scenarios.md). At
+    30 dB under the AGC, tracking windows 0 to 1 sample past their body are
+    left out by the tail compare (Timing section 4.3.12), which empties
+    frame 15 of the first and frame 3 of the second and takes branch 3
+    out of frame 8 of the third. After each move of 4 samples in, the RTL
+    also adds one sample of the next window's own tail to that window's
+    copy sum, which section 4.3.12 does not, so its tail compare can fire
+    where the model's does not. That empties frame 4 of the second
+    scenario and takes branches 3 and 1 out of frames 9 and 12 of the
+    third. The frame checker compares each frame with the model for the
+    frame's own mask, so a branch that the RTL alone leaves out passes it,
+    and it fails only where a frame becomes empty (the second scenario,
+    from frame 5 on). The testbench starts the camera stream after its
+    lead-in of 8.5 us, so a camera that sends from power-up is not
+    simulated.
 
 ## Repository
 
