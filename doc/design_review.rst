@@ -25,8 +25,9 @@ review of the changed guard test, row R77 from the record exponents, rows
 R78 to R80 from a review of their specification, rows R81 to R86 from a
 review of the 256-QAM field update, rows R87 to R92 from the update's
 scenarios and the scenarios below 12 dB carrier SNR, row R93 from a
-trace of the correlator scale's start-up, and rows R94 and R95 from the
-scenarios of late acquisitions on the reference two-path channel. Fixes from R81 on are
+trace of the correlator scale's start-up, rows R94 and R95 from the
+scenarios of late acquisitions on the reference two-path channel, and row
+R96 from the steady scenarios on that channel at E = 0 and 2. Fixes from R81 on are
 proposals only where the row names no commit. The last column names the test or run that
 shows the fix, or says plainly that it does not exist yet.
 
@@ -864,4 +865,18 @@ R95  The reference two-path channel at 36 dB,  minor     None. Proposed: interpo
      elsewhere, in the bit-exact model and in
      its twin alike, so single soft values of
      magnitude 1 have the wrong sign.
+R96  The reference two-path channel at 30 dB,  major     The filter takes a late error of 4  Top-level scenarios
+     E = 0 and 2, a steady channel under the             or more as 3, E = 0 and 1 place     steady_e0_guard64_seed59,
+     AGC. One data-driven peak 8 samples late            the window as E = 2 (section        steady_e0_guard128_seed58 and
+     raised e past half a sample and slipped             4.3.4, commit 7fc33ef), and no      steady_e2_guard128_seed307 (CI), which
+     every branch late at once, and a                    copy is summed in the cycle after   fail on the RTL of 2cf8f97 and pass at
+     branch's tracked boundary settled up to             a boundary (a166e7a).               5a818c8; two_path_e0_seed223 passes;
+     about 1.5 samples late, so windows                                                      model tests test_window_placement.py;
+     started past their body, the tail                                                       scripts/steady_two_path_study.py, 0 of
+     compare left them out, and at E = 0 a                                                   80 runs failing against 15
+     whole symbol was lost (frame sent                                                       (runs/window-place.md).
+     empty). After a move of 4 samples in,
+     the RTL also added a stray copy sample
+     to the finishing window's U, which the
+     model did not.
 ===  ========================================  ========  ==================================  ========================================

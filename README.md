@@ -20,14 +20,17 @@ flow's 200-minute limit and is a failed seed. The status table below comes
 from that run. Two earlier release runs, of 0c0dc98 and 59562f9, failed a
 step each and are recorded in the same file.
 
-Main has moved on from release 1.1. Its RTL, that of 2cf8f97, adds the
+Main has moved on from release 1.1. Its RTL, that of a166e7a, adds the
 fixes that the Status table and the known issues below name. The latest
-two are the tail compare of the guard test's window part, which leaves out
-a window that starts past its body and moves the next boundary in (Timing
-section 4.3.12, review row R94), and the erasure of every data carrier
-within 2 bins of the ADC's DC (Estimator section 6.15, row R82). It is
-not a release. The table "Main since release 1.1" under Status gives its
-figures.
+change the timing unit. Its filter takes a late timing error of 4 samples
+or more as 3, E = 0 and E = 1 of CONTROL now place the window as E = 2
+does, and no stray copy sample enters the window part after a move
+(Timing section 4.3.4, review row R96). Before them came the tail compare
+of the guard test's window part, which leaves out a window that starts
+past its body and moves the next boundary in (section 4.3.12, row R94),
+and the erasure of every data carrier within 2 bins of the ADC's DC
+(Estimator section 6.15, row R82). Main is not a release. The table
+"Main since release 1.1" under Status gives its figures.
 
 Release 1.0 is commit d893fce, recorded in runs/release-1.0.md. The section
 below says how to move a receiver from 1.0 to 1.1 and how to rebuild 1.0.
@@ -96,9 +99,9 @@ levels, and runs the planted-fault check. `.ci/run` installs what it needs and c
 scenario or planted fault that fails today is listed with its reason in
 tests/tb/top/known_misses.txt or tests/faults/known_misses.txt. CI reports
 it as a miss, and fails if a listed one starts to pass or an unlisted one
-fails. The scenario list holds five CI scenarios (qam256_strong_branches,
-snapshot_three_bad and the three steady two-path scenarios of known issue
-35) and nine outside CI, and the fault list is empty.
+fails. The scenario list holds three CI scenarios (qam256_strong_branches,
+snapshot_three_bad and two_path_e0_guard64_seed12) and eight outside CI,
+and the fault list is empty.
 
 Full-size runs are outside CI:
 
@@ -175,7 +178,7 @@ that run passed. That run is not a named release.
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | e9eecae | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 103 of 114 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | e9eecae | missed (11 listed) |
 | Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.15 us at guard 64 (qam256_agc_fade) over every scenario that passed | `run.py --all` | e9eecae | met |
-| Windows past their body, reference two-path channel | no wrong sign, no such window combined | two_path_qam256_seed449, two_path_qam256_reset_seed215, two_path_e0_guard64_seed12 and two_path_e0_guard128_seed7 pass (CI), all four failing on 6c49ad4; the two 256-QAM ones count from carrier 8 out (known issue 34); two_path_e0_seed223 stays listed (known issue 29) | `run.py NAME` | e9eecae | met but for known issues 29 and 34 |
+| Windows past their body, reference two-path channel | no wrong sign, no such window combined, every branch in every frame of a steady channel | steady_e0_guard64_seed59, steady_e0_guard128_seed58 and steady_e2_guard128_seed307 (CI, CONTROL 0F06, 0F02, 0F22) pass, all three failing on 2cf8f97; two_path_qam256_seed449, two_path_qam256_reset_seed215 and two_path_e0_guard128_seed7 pass (CI), the two 256-QAM ones counting from carrier 8 out (known issue 34); two_path_e0_seed223 passes and left the list; two_path_e0_guard64_seed12 is listed for one wrong sign of magnitude 1 in a frame of two branches before all four are combined; model study 0 of 80 runs failing (known issue 29) | `run.py NAME`, scripts/steady_two_path_study.py | 5a818c8 | met but one listed |
 | No confident wrong value next to the ADC's DC | no soft value of magnitude 4 or more with the wrong sign | qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24, qam256_cfo_minus_2p24 and cfo_minus_2p24 pass (CI), all five failing on 6c49ad4; model sweeps 0 of magnitude 4 or more (runs/dc-erasure-width.md) | `run.py NAME` | e9eecae | met |
 | Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records | scripts/record_scale.py | a60bd8c (RTL of 2cf8f97) | met |
 | Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | e9eecae | met |
@@ -334,10 +337,10 @@ design and not differences between RTL and model):
 13. Below 12 dB carrier SNR the guard test excludes more healthy symbols than
     section 4.3.12.1 derives: 7.6 % at 8 dB against 5.6 % (89 of 1,176,
     interval 6.1 to 9.2 %, at a0ae2ac), and 89 % at 3 dB as derived (QPSK,
-    runs/low-snr.md). At 5 dB the intervals of a0ae2ac hold the derived
-    figures, 390 of 616 (63 %) against 60 % and 244 of 616 (40 %) against
-    36 % with the 64-sample guard, so low_snr_5db and low_snr_5db_guard64
-    are no longer listed, although both lie above the derived rate.
+    runs/low-snr.md). At 5 dB low_snr_5db excludes 395 of 616 (64 %, interval
+    60.2 to 67.9 %) against the derived 60 % and is listed, and
+    low_snr_5db_guard64's interval holds the derived 36 % (5a818c8, listed
+    misses of the run of every scenario).
     The derivation takes the
     compared samples as independent (R92). At 3 dB one window two samples
     late was combined (low_snr_3db). No branch restarted at 3 dB. An off-bin
@@ -385,7 +388,8 @@ Weaknesses found by reasoning or by the runs:
     4.4.3, R60). A host reset after a datapath reset loses the read mapping
     and SNAP_TIME of a full snapshot, as specified.
 23. The timing error filter rounds down, so a late window slip waits for a
-    guard peak two samples late while an early slip needs one (R21, R47).
+    guard peak two samples late while an early slip needs one (R21, R47),
+    and it takes a late error of 4 or more as 3 (section 4.3.4).
 24. During a branch datapath reset BRANCH b and STATUS read the branch as in
     reset from the second clk_host cycle after the RESET write until the
     first status word after the reset, so a read fetched in the first cycle
@@ -411,27 +415,24 @@ Weaknesses found by reasoning or by the runs:
     samples in (Timing sections 4.3.3, 4.3.4 and 4.3.12, R94,
     runs/late-window-tail.md). It sees a window only where the samples of
     the next symbol stand above the noise of the segment. At 30 dB on the
-    reference two-path channel at E = 0 it took out 40 of 96 windows less
-    than a sample past their body, 25 of 41 one to two samples past and
-    all 20 two to five past (scripts/tail_test_study.py, c272046). So at
-    E = 0 on that channel a window up to two samples past is still combined
-    now and then. In 26 model seeds of scripts/late_window_study.py 25 of
-    1,768 tracked windows started a sample or more past their body, against
-    287 on 48d39a4, and 5 of 442 frames carried wrong signs (10 signs),
-    against 61 frames and 655 signs. From about 10 samples past, the first
-    8 pairs of the segment are unrelated too, and only the pass compare and
-    the lock rule see the window. An acquisition 18 or more samples late
-    now restarts the branch through the lock rule (up to 24 samples late
-    with the 64-sample guard and 40 with the 128-sample guard) where three
-    pull-ins could once bring it back, and later still the windows are left
-    out until the branch restarts or the timing loop walks them back
-    (model test test_pull_in.py). The timing loop still holds windows about
-    half a sample late on the two-path channel (runs/tracking-bias.md), so
-    at E = 0 they are moved in now and then and walked back. A move is not
-    counted in SLIPS b. When every branch's window lies past its body at
-    once, every branch is left out and the frame is sent empty, and at E = 2
-    single branches are left out after all four have been combined
-    (known issue 35).
+    reference two-path channel, with windows placed at E = 0 itself, it took
+    out 40 of 96 windows less than a sample past their body, 25 of 41 one to
+    two samples past and all 20 two to five past (scripts/tail_test_study.py,
+    c272046). From about 10 samples past, the first 8 pairs of the segment
+    are unrelated too, and only the pass compare and the lock rule see the
+    window. In one model run a search window 19 samples past its body, with
+    every pair unrelated, read u = 0.246 and passed the pass compare
+    (runs/restart-lateness.md). From about 13 samples late (14 with the
+    64-sample guard) an acquisition can restart the branch through the lock
+    rule, and nine in ten do from 22 to 31 samples late (section 4.3.3).
+    E = 0 and 1 place the window as E = 2 (section 4.3.4), because a
+    branch's tracked boundary can settle up to about 1.5 samples late on the
+    two-path channel. In 80 model runs at E = 0 and 2 on that channel
+    (scripts/steady_two_path_study.py, 957b338) 5 of 3,256 tracked windows
+    started past their body, by 0.67 sample at most, and no run lost a
+    branch or carried a wrong sign in the 120 us judged, against 15 runs
+    and 399 windows on 4ae20ab (runs/window-place.md). A move is not
+    counted in SLIPS b.
 30. F is held and the symbol left out when the peak part fails (section
     4.3.5). A symbol at the start of a fade under noise whose recent samples
     are noise while its guard still holds signal can pass the peak part, and
@@ -470,23 +471,26 @@ Weaknesses found by reasoning or by the runs:
     two_path_qam256_reset_seed215), so those two scenarios count wrong
     signs from carrier 8 out. An interpolation that takes the pilots at
     -16 and +16 as well was not built.
-35. The steady two-path scenarios steady_e0_guard64_seed59,
-    steady_e0_guard128_seed58 and steady_e2_guard128_seed307 (CI, listed)
-    fail on the RTL of 2cf8f97 (runs/steady-two-path-scenarios.md). At
-    30 dB under the AGC, tracking windows 0 to 1 sample past their body are
-    left out by the tail compare (Timing section 4.3.12), which empties
-    frame 15 of the first and frame 3 of the second and takes branch 3
-    out of frame 8 of the third. After each move of 4 samples in, the RTL
-    also adds one sample of the next window's own tail to that window's
-    copy sum, which section 4.3.12 does not, so its tail compare can fire
-    where the model's does not. That empties frame 4 of the second
-    scenario and takes branches 3 and 1 out of frames 9 and 12 of the
-    third. The frame checker compares each frame with the model for the
-    frame's own mask, so a branch that the RTL alone leaves out passes it,
-    and it fails only where a frame becomes empty (the second scenario,
-    from frame 5 on). The testbench starts the camera stream after its
-    lead-in of 8.5 us, so a camera that sends from power-up is not
-    simulated.
+35. The frame checker compares each frame with the model for the frame's
+    own mask, so a branch that the RTL alone leaves out of a frame passes
+    it, and it fails only where a frame becomes empty. This hid a stray copy
+    sample of the RTL after a move of 4 samples in, which raised one
+    window's U and left its branch out where the model kept it; it is
+    mended at a166e7a and a simulation assertion now checks every copy
+    (runs/window-place.md), but the checker's gap remains. The testbench
+    starts the camera stream after its lead-in of 8.5 us, so a camera that
+    sends from power-up is not simulated (runs/steady-two-path-scenarios.md).
+36. Under the AGC from power-up with the camera stream already running, the
+    first gain step of the first acquisition block (3 dB down at sample
+    543) falls inside the correlator span of the first search period and
+    puts its peak at the start of the period, so the first boundary lands
+    20 to 36 samples late. In the model study of known issue 29, 262 of 264
+    first windows with the 128-sample guard lay that late, a branch
+    restarted in 65 of 80 runs against 8 with the AGC in manual mode, and
+    the first frame with every branch came at a median of 181 us against
+    85 us (runs/steady-two-path-study.md). The data are right once the
+    branches have restarted. A stream that starts at a random phase after
+    power-up was not measured, and no mend was built.
 
 ## Repository
 

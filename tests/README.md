@@ -333,7 +333,7 @@ when the scenario asked for the wrong outcome, as listed below.
 | tone | interferer_tone on the design before commit 3114d83, whose FFT clipped a full-weight stage (20 carriers with errors) |
 | agc_settled | settling within one symbol asked of agc_startup (it took 1.3 to 1.4 at that run) |
 | reset_status | reset_branch and reset_datapath on the design of 27adf7e, whose BRANCH b reads 2 and STATUS bit b 1 in reset; both passed on copies of their registers.txt with those reads set to the rule |
-| early_change | new E of 2 asked of early_change_search (window spacing 1,154 expected, 1,156 read) |
+| early_change | new E of 3 asked of early_change_search, whose E of 0 places the window as E = 2 (window spacing 1,153 expected, 1,154 read) |
 | eye_counts | eye_fco_far_start with the earlier wait of 2 µs at tap 0 (tap 0 counted 3) |
 | empty_beside | branch 2 named as the passing branch in empty_outside_span |
 | three_bad | snapshot_three_bad on the design of 27adf7e (a listed miss, loss 5,654 and start 533 samples against 5,636 and 514) |
@@ -475,12 +475,12 @@ and ADC phase, and 64-QAM, the 128-sample guard and E = 4 are used.
 | silence_two_symbols | yes | code 0 on every ADC from guard sample 40 of symbol 9 to 60 samples before the end of symbol 10, with the branches in track, and no wrong decision in any frame that combines a branch after the signal returns (Timing, section 4.3.12.3) |
 | jump_p110, jump_p124 | yes | the camera pauses 110 or 124 samples between symbols 13 and 14, so every window starts 114 or 128 samples early, inside the guard, and the pilots pass; no frame of wrong data after the pause, and every branch combined again after its restart (Operation, section 13.4) |
 | two_path_e0_seed249, two_path_e0_seed267 | yes | reference two-path channel at 30 dB, E = 0 (CONTROL 0F02), carrier offset +0.15 bin, branch delays 0, 3, 7 and 10 samples, from power-up, 16 symbols, no wrong sign in any frame and RESTARTS b read 0 at 180 µs (seeds whose acquisition peaks put the first windows past their body, Timing section 4.3.3) |
-| two_path_e0_seed223 | no | reference two-path channel at 30 dB, E = 0, carrier offset -0.041 bin, branch delays 0, 3, 5 and 9 samples, from power-up, 24 symbols, no wrong sign in any frame, every combined window on its symbol and RESTARTS b read 0 at 270 µs (a listed miss, Timing section 4.3.4) |
+| two_path_e0_seed223 | no | reference two-path channel at 30 dB, E = 0, carrier offset -0.041 bin, branch delays 0, 3, 5 and 9 samples, from power-up, 24 symbols, no wrong sign in any frame, every combined window on its symbol and RESTARTS b read 0 at 270 µs (passes since 7fc33ef, where E = 0 places the window as E = 2, Timing section 4.3.4) |
 | cfo_minus_1p95 | yes | clean channel, carrier offset -1.95 bins on every branch, so that data carrier +2 lies 0.05 bin from the ADC's DC, 16 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
 | cfo_minus_1p967_one_branch | yes | clean channel, branch 0 at -1.967 bins and the others 5 dB weaker at 0, +0.74 and -1.6 bins, 18 symbols, no wrong sign, with the wrong signs of carrier +2 reported |
 | two_path_qam256_seed449 | yes | reference two-path channel at 36 dB on every branch at equal levels, 256-QAM, E = 4 (CONTROL 0F43), carrier offset -0.152 bin, branch delays 8, 8, 1 and 0 samples, from power-up, 18 symbols, no wrong sign in any frame on data carriers 8 or more from carrier 0, with those nearer reported, every combined window on its symbol, and every branch combined at the end (a seed whose acquisition places branches 0 to 2 past their body, Timing sections 4.3.3 and 4.3.4) |
 | two_path_qam256_reset_seed215 | yes | the same channel and settings at +0.032 bin, with a whole datapath reset at 132 µs, 46.7 µs after the symbol of the first four-branch frame, 32 symbols, no wrong sign in any frame on data carriers 8 or more from carrier 0, with those nearer reported, and every branch combined at the end (a seed whose reacquisition places branches 0 to 2 past their body) |
-| two_path_e0_guard64_seed12, two_path_e0_guard128_seed7 | yes | reference two-path channel at 30 dB at equal levels, 64-QAM, E = 0 with the 64-sample guard (CONTROL 0F06) and the 128-sample guard (CONTROL 0F02), from power-up, 18 symbols, no wrong sign in any frame, every combined window on its symbol and every branch combined at the end |
+| two_path_e0_guard64_seed12, two_path_e0_guard128_seed7 | yes | reference two-path channel at 30 dB at equal levels, 64-QAM, E = 0 with the 64-sample guard (CONTROL 0F06) and the 128-sample guard (CONTROL 0F02), from power-up, 18 symbols, no wrong sign in any frame, every combined window on its symbol and every branch combined at the end; E = 0 places the window as E = 2 since 7fc33ef, and two_path_e0_guard64_seed12 is a listed miss (one wrong sign in a frame of two branches) |
 | qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24, qam256_cfo_minus_2p24 | yes | 256-QAM, 128-sample guard, E = 4, clean channel, every branch at carrier offset +1.23, +2.24, -1.24 or -2.24 bins, levels 0, -1.5, -2.5 and -1 dB, channel phases drawn from the seed, 41 symbols (34 or 35 four-branch frames), no soft value of magnitude 4 or more with the wrong sign, with the wrong signs of the data carriers within 2.5 bins of the ADC's DC reported (Estimator section 6.15) |
 | cfo_minus_2p24 | yes | qam256_cfo_minus_2p24 at 64-QAM, with the same check |
 | steady_e0_guard64_seed59, steady_e0_guard128_seed58 | yes | reference two-path channel with the echo in phase at 30 dB, every branch at the AGC's target under the AGC, 64-QAM, E = 0 with the 64-sample guard (CONTROL 0F06) and the 128-sample guard (0F02), carrier offsets +0.115, +0.058, -0.103 and -0.006 bin, channel phases 67.7, 318.6, 161.1 and 208.2 degrees, branch delays 1, 2, 1 and 7 samples, 24 symbols from power-up: no empty frame, every branch in every frame from the first that combines all four, at least 11 or 10 such frames (120 us), and no wrong sign (listed misses, runs/steady-two-path-scenarios.md) |
