@@ -166,8 +166,10 @@ The figures below for release 1.1 come from the release run of f982748
 
 ### Main since release 1.1
 
-The figures below are those of the RTL of 2cf8f97 (later commits change
-only documents, tests, scripts outside the build and run records), from
+The last finished layout is that of e9eecae, whose RTL is that of 2cf8f97.
+The RTL of a166e7a changes the timing unit and has no finished layout yet,
+so the rows of place and route, hold, device use, coverage, the netlist
+smoke test, the four-state run and unit growth below are those of
 `make release` in a fresh clone of e9eecae with an empty HOME
 (runs/closure-e9eecae.md), unless a row names another run. Every step of
 that run passed. That run is not a named release.
