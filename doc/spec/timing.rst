@@ -939,7 +939,12 @@ estimator's pilot_pass tied to 1, jump_p29_64 failed in --wrapper mode (no
 loss in the RTL against one at sample 16,321 in the model), and with
 limit_due held at 0 the count limit assertion stopped it at sample 16,321
 (commit 6a084a9). With scale_set held at 0 the scale copy assertion
-stopped weak_m43 at sample 529 (commit 1110c39). run.py --bad-input flips
+stopped weak_m43 at sample 529 (commit 1110c39). With the copy gate of
+the window part taken out (in_copy without copy_stale), the copy compare
+assertion, which checks every copy against the 16-bit distance to the
+window start, stopped tone_jump_m16, jump_m16, two_path_e0_guard128_seed7
+and two_path_qam256_reset_seed215 of the top-level testbench (commit
+a166e7a). run.py --bad-input flips
 one ADC bit on the RTL side and reports the first differing front-end
 sample, and run.py --late 300 delays every estimator result by 300 cycles
 and stops the simulation at the timing unit's deadline assertion.
