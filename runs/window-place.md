@@ -110,11 +110,24 @@ passed, 91 CI scenarios pass and 3 are listed, model tests 704.
 
 `make growth` at fccc717: timing unit 3,728 to 3,730 LUT4 (+8.9 to
 +9.0 % against release 1.0, 3,708 to 3,730 before), 3,295 FF (+3.5 %,
-+3.2 % before). Branch out of context (`rtl/branch/ooc.sh`, RTL of
-7fc33ef): 123.81, 130.91 and 129.82 MHz on seeds 1 to 3 against 128. The
-path that misses on seed 1 runs from est_first through the estimator's
-gain_scale logic (1.84 ns logic, 6.24 ns route), which the change does
-not touch.
++3.2 % before). Branch out of context (`rtl/branch/ooc.sh`) against
+128 MHz:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 2cf8f97 (runs/late-window-tail.md) | 132.50 | 128.25 | 133.74 |
+| 7fc33ef | 123.81 | 130.91 | 129.82 |
+| a166e7a | 130.57 | 125.57 | 134.23 |
+
+The path that misses on seed 1 of 7fc33ef and seed 2 of a166e7a is the
+same, from est_first or est_valid through the estimator's starting, gain
+and gain_scale logic into a gain_scale register, 10 LUT levels with
+1.84 ns of logic and 6.1 to 6.2 ns of route. The change does not touch
+the estimator, so the new placement of the branch brought that path
+forward.
+
+scripts/record_scale.py on the model of 26eb6c3 met every row, with
+codes 20 to 35 at 44.35 to 56.70 dB (64-QAM) as on a60bd8c.
 
 ## Not run
 
