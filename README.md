@@ -43,7 +43,7 @@ starting at its index) and the Demodulator Interface:
 | Ports, pins, I/O standards, registers, output link, concurrent requests | Demodulator Interface (doc/) |
 | Pin and bank plan, edge clock sites | Specification, section 11, Pins and Banks |
 | Clocks, resets and every clock crossing | Specification, section 2, Clocks, Resets and Crossings |
-| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-e9eecae.png (seed 2 of e9eecae) |
+| Floorplan: regions, their use in the release run, rules for later changes | Specification, section 14, Floorplan, and the picture runs/pictures/placement-5a818c8.png (seed 2 of 5a818c8) |
 | Budgets: latency, output link, I/O timing with assumed figures, crossings, resources, unit growth, hold, netlists of the flow | Specification, section 12, Budgets |
 | Review findings and their cover | Design Review (doc/) |
 | Run records | runs/ |
@@ -166,33 +166,31 @@ The figures below for release 1.1 come from the release run of f982748
 
 ### Main since release 1.1
 
-The last finished layout is that of e9eecae, whose RTL is that of 2cf8f97.
-The RTL of a166e7a changes the timing unit and has no finished layout yet,
-so the rows of place and route, hold, device use, coverage, the netlist
-smoke test, the four-state run and unit growth below are those of
-`make release` in a fresh clone of e9eecae with an empty HOME
-(runs/closure-e9eecae.md), unless a row names another run. Every step of
+The figures below are those of the RTL of a166e7a (later commits change
+only documents, tests, scripts outside the build and run records), from
+`make release` in a fresh clone of 5a818c8 with an empty HOME
+(runs/closure-5a818c8.md), unless a row names another run. Every step of
 that run passed. That run is not a named release.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.2 min with `.ci/run` on a fresh clone of 6f0b25e (6.5 min as the ci step of the release run of e9eecae); 89 CI scenarios pass and 2 are listed misses (qam256_strong_branches, snapshot_three_bad); model tests 644, units 12, flow tests 54 | `.ci/run` in a fresh clone | 6f0b25e | met |
-| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | e9eecae | met |
-| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 103 of 114 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | e9eecae | missed (11 listed) |
-| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.15 us at guard 64 (qam256_agc_fade) over every scenario that passed | `run.py --all` | e9eecae | met |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.4 min as the ci step of the release run of 5a818c8; 91 CI scenarios pass and 3 are listed misses (qam256_strong_branches, snapshot_three_bad, two_path_e0_guard64_seed12); model tests 704, units 12, flow tests 54 | `make ci` in a fresh clone, empty HOME | 5a818c8 | met |
+| Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 5a818c8 | met |
+| Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 106 of 117 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 5a818c8 | missed (11 listed) |
+| Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.12 us at guard 64 (qam256_agc_fade) over every scenario that passed | `run.py --all` | 5a818c8 | met |
 | Windows past their body, reference two-path channel | no wrong sign, no such window combined, every branch in every frame of a steady channel | steady_e0_guard64_seed59, steady_e0_guard128_seed58 and steady_e2_guard128_seed307 (CI, CONTROL 0F06, 0F02, 0F22) pass, all three failing on 2cf8f97; two_path_qam256_seed449, two_path_qam256_reset_seed215 and two_path_e0_guard128_seed7 pass (CI), the two 256-QAM ones counting from carrier 8 out (known issue 34); two_path_e0_seed223 passes and left the list; two_path_e0_guard64_seed12 is listed for one wrong sign of magnitude 1 in a frame of two branches before all four are combined; model study 0 of 80 runs failing (known issue 29) | `run.py NAME`, scripts/steady_two_path_study.py | 5a818c8 | met but one listed |
-| No confident wrong value next to the ADC's DC | no soft value of magnitude 4 or more with the wrong sign | qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24, qam256_cfo_minus_2p24 and cfo_minus_2p24 pass (CI), all five failing on 6c49ad4; model sweeps 0 of magnitude 4 or more (runs/dc-erasure-width.md) | `run.py NAME` | e9eecae | met |
-| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records | scripts/record_scale.py | a60bd8c (RTL of 2cf8f97) | met |
-| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | e9eecae | met |
-| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 951 s | `make gate` | e9eecae | met |
-| Line coverage of the RTL by the CI scenarios | 90 % | 96.3 % (5,251 of 5,450 lines outside rtl/sim) | `make coverage` | e9eecae | met |
-| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,708-3,730 LUT4 (+8.3 to +9.0 %) and +3.2 % FF, combiner unit 6,051 to 6,348 LUT4 (+4.9 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | e9eecae against d893fce | met |
-| Branch out of context, a third above clk_dp | 128 MHz | 132.50, 128.25 and 133.74 MHz on seeds 1 to 3 (runs/late-window-tail.md) | `rtl/branch/ooc.sh` | 2cf8f97 | met |
-| Device use | fits | synthesis 77,345 LUT4 (92.5 %), 61,455 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,512 of 83,640 TRELLIS_COMB (97 %) | `make seeds` (synth and nextpnr) | e9eecae | met |
-| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus | `make icarus` | e9eecae | met |
-| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 109.96 MHz (96, seed 1), clk_rx 167.31 (144), clk_cmb 94.32 (84), clk_tx 184.74 (144), clk_host 116.95 (48); every crossing within its bound (least 3.59 ns, C12); ecppack packs all four | `make seeds` | e9eecae | met |
-| Timing margin on every clock and seed | 10 % | 12.3 % or more on every clock of all four seeds (clk_cmb of seed 4); 17.5 % at 6c49ad4 (runs/closure-6c49ad4.md) | `make seeds` | e9eecae | met |
-| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.317 ns on clk_dp and clk_cmb of seed 1, 0.358 to 0.361 ns on the other seeds | `make seeds` (routed SDF) | e9eecae | not shown |
+| No confident wrong value next to the ADC's DC | no soft value of magnitude 4 or more with the wrong sign | qam256_cfo_plus_1p23, qam256_cfo_plus_2p24, qam256_cfo_minus_1p24, qam256_cfo_minus_2p24 and cfo_minus_2p24 pass (CI), all five failing on 6c49ad4; model sweeps 0 of magnitude 4 or more (runs/dc-erasure-width.md) | `run.py NAME` | 5a818c8 | met |
+| Record scale, branch 0 at a manual code beside three at code 63 | 33 dB, no saturated record, every branch combined | every row met: codes 20 to 35 give 44.35 to 56.70 dB at 64-QAM with branch 0 in every combined symbol, 0 saturated records | scripts/record_scale.py | 26eb6c3 (RTL of a166e7a) | met |
+| Combined MER against the twin, clean channel, four branches | 33 dB (64-QAM), 39.07 dB (256-QAM) | 62.17 dB and 59.89 dB | `make figures` | 5a818c8 | met |
+| Netlist smoke test | clean_64qam passes on the synthesised netlist | passes, 854 s | `make gate` | 5a818c8 | met |
+| Line coverage of the RTL by the CI scenarios | 90 % | 96.4 % (5,259 of 5,457 lines outside rtl/sim) | `make coverage` | 5a818c8 | met |
+| Unit growth against release 1.0 | at most +10 % | timing unit 3,422 to 3,727-3,733 LUT4 (+8.9 to +9.1 %) and 3,183 to 3,295 FF (+3.5 %), combiner unit 6,051 to 6,350 LUT4 (+4.9 %) and +3.3 % FF, EBR and MULT18 unchanged | `make growth` | 5a818c8 against d893fce | met |
+| Branch out of context, a third above clk_dp | 128 MHz | 130.57, 125.57 and 134.23 MHz on seeds 1 to 3; seed 2 misses on an estimator path (est_valid through the gain logic into gain_scale, 10 LUT levels), which the change does not touch (runs/window-place.md) | `rtl/branch/ooc.sh` | a166e7a | missed on seed 2 |
+| Device use | fits | synthesis 77,419 LUT4 (92.6 %), 61,495 FF, 95 of 208 EBR, 141 of 156 MULT18; packing 81,606 of 83,640 TRELLIS_COMB (97.6 %) | `make seeds` (synth and nextpnr) | 5a818c8 | met |
+| Four-state run | no unknown control output after reset | clean_64qam and capture_fill_never_clocked pass four-state on Icarus | `make icarus` | 5a818c8 | met |
+| Clocks after place and route, committed seed and three others | every clock, hold too, on the committed seed and one other | seeds 2 (committed), 1, 3 and 4 meet every clock with 0 hold violations; worst of the four: clk_dp 108.54 MHz (96, seed 3), clk_rx 164.34 (144), clk_cmb 100.11 (84), clk_tx 166.14 (144), clk_host 110.83 (48); every crossing within its bound (least 4.17 ns, C12); ecppack packs all four | `make seeds` | 5a818c8 | met |
+| Timing margin on every clock and seed | 10 % | 13.1 % or more on every clock of all four seeds (clk_dp of seed 3); 12.3 % at e9eecae (runs/closure-e9eecae.md) | `make seeds` | 5a818c8 | met |
+| Hold against the assumed clock skew allowance | slack above 0.40 ns | 0.263 ns on clk_dp of seed 3 (FFT distributed RAM write address), 0.317 ns on clk_cmb of seed 1, 0.359 to 0.361 ns elsewhere | `make seeds` (routed SDF) | 5a818c8 | not shown |
 
 The RTL of 6c49ad4 met every clock on all four seeds with at least
 17.5 % (runs/closure-6c49ad4.md), and that of 515593a kept only 8.9 % on
@@ -219,10 +217,11 @@ Missed targets:
    RAM. Three other forms of the read path were placed alone and none
    reached 192 MHz on three seeds (best 180.02, 180.51 and 189.29 MHz).
 2. Timing margin of 10 % on every clock and seed is met on main and not
-   shown for release 1.1. On the RTL of 2cf8f97 all four seeds of the
-   release run of e9eecae keep 12.3 % or more on every clock, the least on
-   clk_cmb of seed 4 in the combiner, which that change left alone
-   (runs/closure-e9eecae.md), against 17.5 % at 6c49ad4. Three mends led to
+   shown for release 1.1. On the RTL of a166e7a all four seeds of the
+   release run of 5a818c8 keep 13.1 % or more on every clock, the least on
+   clk_dp of seed 3 in the FFT, which that change left alone
+   (runs/closure-5a818c8.md), against 12.3 % at e9eecae and 17.5 % at
+   6c49ad4. Three mends led to
    that margin, each of a path that had missed on one seed, and each was a signal from a
    far register through several LUT levels. The source registers of cdc_bus
    and the toggle of cdc_pulse share the control set of their domain
@@ -247,13 +246,15 @@ Missed targets:
    1.0 kept 7.4 % on the capture reset into a DELAYF load. The IDDRX2F reset
    still comes straight from the capture's reset net, the longest reset
    path to the pins left (4.79 ns on probe 3, seed 1). The device is at 97
-   % of its TRELLIS_COMB (81,512 at e9eecae), against 95 % at release 1.0.
+   % of its TRELLIS_COMB (81,606 at 5a818c8), against 95 % at release 1.0.
 3. Hold against clock skew is not shown. nextpnr 0.11.1 checks hold with no
    clock network skew and finds no violation on seeds 2, 1 and 3. The worst
    hold slack from the routed SDF is 0.359 to 0.361 ns on every clock but
    clk_dp of seed 2 (0.263 ns; at 6c49ad4 0.263 ns on clk_dp of seed 4 and
    0.358 ns on clk_dp of seed 2; at e9eecae 0.317 ns on clk_dp and clk_cmb
-   of seed 1 and 0.358 ns or more elsewhere), below the clock skew
+   of seed 1 and 0.358 ns or more elsewhere; at 5a818c8 0.263 ns on clk_dp
+   of seed 3, 0.317 ns on clk_cmb of seed 1 and 0.359 ns or more
+   elsewhere), below the clock skew
    allowance of 0.40 ns
    that section 12.6 assumes. Skew between unrelated clocks, on-chip
    variation beyond nextpnr's delay spread and the transfers inside IDDRX2F
@@ -341,8 +342,8 @@ design and not differences between RTL and model):
     interval 6.1 to 9.2 %, at a0ae2ac), and 89 % at 3 dB as derived (QPSK,
     runs/low-snr.md). At 5 dB low_snr_5db excludes 395 of 616 (64 %, interval
     60.2 to 67.9 %) against the derived 60 % and is listed, and
-    low_snr_5db_guard64's interval holds the derived 36 % (5a818c8, listed
-    misses of the run of every scenario).
+    low_snr_5db_guard64's interval holds the derived 36 % (release run of
+    5a818c8, runs/closure-5a818c8.md).
     The derivation takes the
     compared samples as independent (R92). At 3 dB one window two samples
     late was combined (low_snr_3db). No branch restarted at 3 dB. An off-bin

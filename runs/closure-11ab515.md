@@ -92,7 +92,7 @@ f06f54e. It was not mended in this session, and the margin stays listed
 (README known issue 2).
 
 The placement picture of seed 2 was replaced by that of a later run
-(pictures/placement-e9eecae.png), so that one picture is kept.
+(pictures/placement-5a818c8.png), so that one picture is kept.
 
 ## Not run
 

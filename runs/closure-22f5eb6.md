@@ -92,7 +92,7 @@ against 76,966 LUT4 and 61,231 FF at 24d8230. Hold is as before: nextpnr
 finds no violation, and the routed SDF gives 0.263 ns on clk_dp of seeds 2
 and 1 and 0.317 ns on clk_cmb of seed 4, so hold against the assumed skew
 allowance of 0.40 ns is not shown. The placement picture of seed 2 was
-replaced by that of a later run (pictures/placement-e9eecae.png), so that
+replaced by that of a later run (pictures/placement-5a818c8.png), so that
 one picture is kept.
 
 ## Sign-off runs

@@ -62,7 +62,7 @@ before: nextpnr finds no violation, and the routed SDF gives 0.263 ns on
 clk_dp of seeds 3 and 4 (the FFT's distributed RAM write address) and
 0.317 ns on clk_dp and clk_cmb of seed 2, so hold against the assumed skew
 allowance of 0.40 ns is not shown. The placement picture of seed 2 was replaced by that of a later run
-(pictures/placement-e9eecae.png), so that one picture is kept.
+(pictures/placement-5a818c8.png), so that one picture is kept.
 
 ## Sign-off runs
 

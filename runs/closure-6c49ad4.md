@@ -66,7 +66,7 @@ elsewhere.
 | CI | 402 model tests, 12 unit testbenches, 80 CI scenarios pass and 2 are listed |
 
 The placement picture of seed 2 was replaced by that of a later run
-(pictures/placement-e9eecae.png), so that one picture is kept.
+(pictures/placement-5a818c8.png), so that one picture is kept.
 
 ## Not run
 

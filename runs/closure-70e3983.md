@@ -62,4 +62,4 @@ routed SDF is 0.263 ns on clk_dp of seeds 2, 1 and 3 (the FFT's
 distributed RAM write address) and 0.359 to 0.363 ns elsewhere, below the
 assumed skew allowance of 0.40 ns, so hold against skew is not shown.
 
-The placement picture of seed 2 was replaced by that of a later run (pictures/placement-e9eecae.png), so that one picture is kept.
+The placement picture of seed 2 was replaced by that of a later run (pictures/placement-5a818c8.png), so that one picture is kept.

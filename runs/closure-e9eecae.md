@@ -74,7 +74,7 @@ delay memory read address), and 0.358 to 0.361 ns on the other seeds.
 Against 6c49ad4 the least margin fell from 17.5 % to 12.3 %, on clk_cmb
 of seed 4, in the combiner, which the change does not touch, so a new
 placement of the whole design brought that path forward. The placement
-picture of seed 2 is runs/pictures/placement-e9eecae.png.
+picture of seed 2 was replaced by that of a later run (pictures/placement-5a818c8.png), so that one picture is kept.
 
 ## Failed run
 

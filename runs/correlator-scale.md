@@ -166,7 +166,7 @@ seed 3, and 0.358 to 0.361 ns elsewhere.
 | 4 | clk_dp | 113.34 | FFT stage 7 of branch 1, butterfly output into the rotator | 5.36 of 8.82 ns |
 | 4 | clk_cmb | 104.99 | framer, queue_pop into the soft_count enable | 7.69 of 9.53 ns |
 
-The placement picture of seed 2 was replaced by that of a later run (pictures/placement-e9eecae.png).
+The placement picture of seed 2 was replaced by that of a later run (pictures/placement-5a818c8.png).
 
 ## 6. Not run
 

@@ -81,7 +81,7 @@ Seed 1 used the following after packing: TRELLIS_COMB 81,664 of 83,640
 (97 %), TRELLIS_FF 59,113 (70 %), DP16KD 95 of 208, MULT18X18D 129 of
 156, and the I/O, PLL and clock cells of run 12.
 
-The placement picture of this run was replaced by that of a later run (pictures/placement-e9eecae.png).
+The placement picture of this run was replaced by that of a later run (pictures/placement-5a818c8.png).
 
 ## Not met or not checked
 

@@ -186,7 +186,7 @@ DP16KD and 141 of 156 MULT18X18D.
 
 The picture of this placement was replaced by that of seed 2 of the
 release run of 0c0dc98, and later by that of seed 2 of aae9926
-(pictures/placement-e9eecae.png), so that one placement picture is kept.
+(pictures/placement-5a818c8.png), so that one placement picture is kept.
 
 ## 4. Worst paths
 

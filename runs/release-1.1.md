@@ -137,7 +137,7 @@ The worst paths of clk_dp and clk_cmb on seeds 1 and 2 are listed below.
 After packing the design takes 81,139 of 83,640 TRELLIS_COMB (97 %), 95 of
 208 DP16KD and 141 of 156 MULT18X18D, against 79,678 TRELLIS_COMB at
 release 1.0. The placement picture of seed 2 was replaced by that of seed 2 of aae9926
-(pictures/placement-e9eecae.png), so that one picture is kept.
+(pictures/placement-5a818c8.png), so that one picture is kept.
 
 ## 3. Hold
 
