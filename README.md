@@ -174,7 +174,7 @@ that run passed. That run is not a named release.
 
 | Item | Target | Figure | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.4 min as the ci step of the release run of 5a818c8; 91 CI scenarios pass and 3 are listed misses (qam256_strong_branches, snapshot_three_bad, two_path_e0_guard64_seed12); model tests 704, units 12, flow tests 54 | `make ci` in a fresh clone, empty HOME | 5a818c8 | met |
+| Whole CI on a clean clone, empty HOME | passes, about 20 minutes | ci: every stage passed in 6.9 min with `.ci/run` on a fresh clone of a1ef1a2 (6.4 min as the ci step of the release run of 5a818c8); 91 CI scenarios pass and 3 are listed misses (qam256_strong_branches, snapshot_three_bad, two_path_e0_guard64_seed12); model tests 704, units 12, flow tests 54 | `.ci/run` in a fresh clone | a1ef1a2 | met |
 | Pins, clocks and floorplan of release 1.0 | constraints/ and the floorplan regions equal d893fce | no difference | `make frozen` | 5a818c8 | met |
 | Every scenario, long ones too, every frame bit-exact against the model | every scenario passes | 106 of 117 pass and 11 are listed misses, 0 unlisted failures; every frame bit-exact; framer FIFO high-water mark 104 of 256 | `run.py --all --allow-known --jobs 4` | 5a818c8 | missed (11 listed) |
 | Latency, from a symbol's last sample at the earliest masked ADC's pins to its last soft bit at the output pins | 24.00 us (guard 128), 22.67 us (guard 64) | worst 19.03 us at guard 128 (adc_fast_200ppm_long, ADCs 200 ppm apart) and 17.12 us at guard 64 (qam256_agc_fade) over every scenario that passed | `run.py --all` | 5a818c8 | met |
