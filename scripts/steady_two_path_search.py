@@ -5,7 +5,7 @@
 """Usage: python3 scripts/steady_two_path_search.py CASE [--seeds N]
           [--first S] [--jobs J] [--symbols K] [--list] [--write SEED]
 
-CASE fixes the channel of one problem report on the reference two-path
+CASE fixes the channel of one steady two-path case on the reference two-path
 channel (second path -6 dB, 16 samples, in phase) at 30 dB, 64-QAM, every
 branch at one level and under the AGC: e0-guard64 (CONTROL 0F06),
 e0-guard128 (0F02, the branches of e0-guard64) or e2-guard128 (0F22).
@@ -50,7 +50,7 @@ AGC_WORD = 0x1E01
 AUTO_TIMES = (0x3CE, 0x49E, 0x576, 0x646)
 
 # -----------------------------------------------------------------------------
-# Problem reports
+# Steady two-path cases
 # -----------------------------------------------------------------------------
 
 CASE_A = {"guard": 64, "early": 0,
@@ -67,16 +67,16 @@ CASES = {"e0-guard64": CASE_A,
 
 
 def scenario(seed, name, symbols):
-    report = CASES[name]
+    channel = CASES[name]
     rng = np.random.default_rng(seed)
     adc_phases = rng.integers(0, 6, 4) * search.BAND_PS + rng.uniform(*search.PHASE_MARGIN_PS, 4)
-    branches = [{"gain_db": 0.0, "phase_deg": round(float(np.degrees(report["phase_rad"][b])), 1),
-                 "cfo_bins": report["cfo"][b], "delay_samples": report["delays"][b],
+    branches = [{"gain_db": 0.0, "phase_deg": round(float(np.degrees(channel["phase_rad"][b])), 1),
+                 "cfo_bins": channel["cfo"][b], "delay_samples": channel["delays"][b],
                  "dc": [0, 0], "iq": [0.0, 0.0], "adc_ppm": 0.0, "phase_ps": int(adc_phases[b]),
                  "wander_ps": 0, "wander_period_us": 0, "gain_code": 32, "events": []}
                 for b in range(4)]
     return {"name": f"steady_{name}_{seed}", "symbols": symbols, "seed": seed,
-            "mod": 2, "guard": report["guard"], "early": report["early"], "enable": 15,
+            "mod": 2, "guard": channel["guard"], "early": channel["early"], "enable": 15,
             "snr_db": 30.0, "cfo_bins": 0.0, "sco_ppm": 0.0, "backoff_db": BACKOFF_DB,
             "paths": [[0, 0.0, 0.0], [16, -6.0, 0.0]],
             "branches": branches, "resets": [], "analogue": True,

@@ -147,10 +147,10 @@ show both cases.
 In seed 1, window 3 started 2.1 samples past its body and its window
 part read u = 0.380 against 3/8 (U = 1,236, Q = 13,027), so it counted.
 In seed 16, symbol 0 read -1, so b(3) stayed, and window 3 lay 9 samples
-past its body like windows 1 and 2. That is the case of the problem
-report, whose peaks of +7, +5, -8 and -7 left b(3) and b(4) in place.
+past its body like windows 1 and 2, as when peaks of +7, +5, -8 and -7
+leave b(3) and b(4) in place.
 A branch 8 samples late was pulled in by b(5) in 39 of 40 runs and never
-restarted, as reported.
+restarted.
 
 The scatter also works the other way. In seed 27 window 3 started 19.1
 samples past its body, where all 16 pairs are unrelated, and read

@@ -14,8 +14,8 @@ Each scenario fails on the RTL of 2cf8f97 and is a listed miss.
 ## 1. Scenarios
 
 The scenarios are listed in the following table. The carrier offsets,
-channel phases and branch delays are those of the two problem reports,
-given per branch in the order 0 to 3, with the phases in degrees to 0.1.
+channel phases and branch delays are fixed per branch, in the order 0 to
+3, with the phases in degrees to 0.1.
 
 | Scenario | CONTROL | Carrier offsets (bin) | Channel phases (degrees) | Delays (samples) | Seed | ADC phases (ps) |
 |---|---|---|---|---|---|---|
@@ -42,8 +42,9 @@ the idle codes after the stream and are not judged.
 
 ## 2. Choice of seeds and ADC phases
 
-The reports do not give the noise or the ADC phases, so the seed and the
-phases were chosen for a failure of the kind reported.
+The cases fix neither the noise nor the ADC phases, so the seed and the
+phases were chosen so that each scenario fails on the RTL of 2cf8f97 with
+an empty frame or a frame short of a branch.
 scripts/steady_two_path_search.py runs the bit-exact model on the streams
 that the testbench captures, from the analogue samples as the testbench
 reads them and with the AGC writes of the scenarios, and draws the ADC
@@ -162,7 +163,7 @@ power-up is not simulated. The scenario format has no field for a stream
 in the lead-in. The writes of AGC b come at scenario time 0, during
 acquisition.
 
-The reports give no input level. The scenarios put it at the AGC's target,
+The cases give no input level. The scenarios put it at the AGC's target,
 where the codes hold. The search model does not follow the gain stage when
 the AGC steps, nor the RTL's extra copy sample, so it does not predict the
 second frame of a pair.
