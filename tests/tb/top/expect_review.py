@@ -35,7 +35,7 @@ def symbol_window(windows, expected, times, branch, symbol):
     """The window of a transmitted symbol: the first one pushed after its
     first window sample left the ADC pins, within 2 us."""
     guard = expected["guards"][symbol]
-    early = placed(expected["config"]["early"])
+    early = expect.placed(expected["config"]["early"])
     index = expected["starts"][symbol] + round(expected["adc"][branch]["delay_samples"]) + guard - early
     pin_ps = times[branch].get(index)
     if pin_ps is None:
@@ -123,11 +123,6 @@ def check_reset_status(run_dir, reads):
 # E change while the branches search
 # ----------------------------------------------------------------------------
 
-def placed(early):
-    """E that places the window: CONTROL's E within 2 to 4."""
-    return min(max(early, 2), 4)
-
-
 def check_early_change(item, expected, run_dir, reads, lead_ps):
     """Every branch reads the search state around the write, and its windows
     take the new E from the first boundary after the write."""
@@ -135,7 +130,7 @@ def check_early_change(item, expected, run_dir, reads, lead_ps):
     write_ps = lead_ps + item["write_us"] * 1e6
     arrive_ps = write_ps + WRITE_PS
     length = 1024 + expected["guards"][0]
-    step = length + placed(item["from"]) - placed(item["to"])
+    step = length + expect.placed(item["from"]) - expect.placed(item["to"])
     fetched = expect.fetch_times(reads)
 
     for branch in range(4):
@@ -257,7 +252,7 @@ def check_three_bad(item, expected, run_dir, reads, times):
     problems, notes = [], []
     branch, symbol = item["branch"], item["symbol"]
     guard = expected["guards"][symbol]
-    early = placed(expected["config"]["early"])
+    early = expect.placed(expected["config"]["early"])
     length = 1024 + guard
     windows = read_windows(run_dir, branch)
     window = symbol_window(windows, expected, times, branch, symbol)

@@ -212,8 +212,7 @@ def write_config(expected, path, forced_resets=True):
     # Analogue samples, scaled by the gain pins behind the assumed gain stage
     if expected.get("analogue"):
         stage = expected["gain_stage"]
-        # the E that places the windows, within 2 to 4 (Timing section 4.3.4)
-        lines.append(f"early {min(max(config['early'], 2), 4)} 0 0 0 0")
+        lines.append(f"early {expect.placed(config['early'])} 0 0 0 0")
         for b, adc in enumerate(expected["adc"]):
             lines.append(f"analogue {b} {adc['dc'][0]} {adc['dc'][1]} "
                          f"{stage['settling_ns'] * 1e3} {stage['pipeline']}")
